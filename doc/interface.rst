@@ -1,0 +1,303 @@
+=======================
+Sinopia-DBC interface
+=======================
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - video clock, 81.675 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``clk`` domain, active low
+   * - ``vin_E_y`` (E is ``l`` or ``r``)
+     - in
+     - 10
+     - ``clk``
+     - luma of eye E
+   * - ``vin_E_c``
+     - in
+     - 10
+     - ``clk``
+     - chroma of eye E, Cb on even and Cr on odd pixels
+   * - ``vin_E_de``
+     - in
+     - 1
+     - ``clk``
+     - data-enable of eye E
+   * - ``vin_E_h``, ``vin_E_v``, ``vin_E_f``
+     - in
+     - 1
+     - ``clk``
+     - BT.1120 horizontal blanking, vertical blanking and field flags
+   * - ``vout_E_y``, ``vout_E_c``
+     - out
+     - 10
+     - ``clk``
+     - resampled luma and chroma, 0x040 and 0x200 outside active pixels
+   * - ``vout_E_de``, ``vout_E_h``, ``vout_E_v``, ``vout_E_f``
+     - out
+     - 1
+     - ``clk``
+     - the input flags delayed by 192 clocks
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 25 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``reg_clk`` domain, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 16
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 16
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     -
+     - scan chain inputs and outputs
+
+Register handshake
+==================
+
+The host drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
+``reg_req`` no earlier than the same ``reg_clk`` edge, and holds all four
+until ``reg_ack`` is high. It then lowers ``reg_req`` and waits for
+``reg_ack`` to fall before the next request. The block captures address, data
+and direction on the ``reg_clk`` edge that first samples ``reg_req`` high.
+``reg_ack`` rises within 12 ``reg_clk`` cycles of that edge and
+``reg_rdata`` holds the read data while ``reg_ack`` is high (0 for a write).
+
+No transfer is acknowledged while either domain is in reset. The outcomes
+of a transfer that meets a reset are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` asserted while a request is pending and ``reg_req`` stays
+       high
+     - Nothing is acknowledged during the reset. After release the request is
+       executed afresh with the held address and data and acknowledged once.
+       A write made before the reset is lost with the reset of the settings.
+   * - ``rst_n`` asserted while ``reg_ack`` is high
+     - ``reg_ack`` falls within 4 ``reg_clk`` cycles. If ``reg_req`` is still
+       high after the release, the access is made again and acknowledged
+       again.
+   * - ``reg_rst_n`` asserted during a transfer
+     - ``reg_ack`` falls and stays low. A write whose request had already
+       reached the ``clk`` side is made in full with the held address and
+       data; otherwise it is not made. It is never made in part.
+   * - first ``reg_clk`` cycle after ``reg_rst_n`` is released, or first
+       ``clk`` cycle after ``rst_n`` is released
+     - A request raised then is served normally; ``reg_ack`` waits until both
+       domains are out of reset.
+
+Register map
+============
+
+Addresses not listed read 0 and ignore writes. Settings read back their
+pending value at their own address and their active value at the address
+plus 0x40. Signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5DBC
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0001
+     - bit 0 ``auto``: 1 lets the loop unit set the translation, 0 applies
+       ``MANUAL_TRANSLATION``
+   * - 0x02
+     - ``MANUAL_TRANSLATION``
+     - RW
+     - 0
+     - signed translation in 1/32 pixel for manual mode
+   * - 0x03
+     - ``SEARCH_MIN``
+     - RW
+     - 0xFFE8 (-24)
+     - signed search start in decimated pixels, clamped to -47 .. 0
+   * - 0x04
+     - ``STRIP_BLOCKS``
+     - RW
+     - 2
+     - block columns of each edge strip, clamped to half the block columns
+   * - 0x05
+     - ``MIN_COUNT``
+     - RW
+     - 8
+     - confident winners a region needs for a percentile
+   * - 0x06
+     - ``TEXTURE_MIN``
+     - RW
+     - 512
+     - least block texture for a confident winner
+   * - 0x07
+     - ``CONFIDENCE_MIN``
+     - RW
+     - 64
+     - least margin of the second-best SAD over the best
+   * - 0x08
+     - ``NEAR_PCT``
+     - RW
+     - 5
+     - near percentile in 1/256 (bits 7:0)
+   * - 0x09
+     - ``FAR_PCT``
+     - RW
+     - 250
+     - far percentile in 1/256 (bits 7:0)
+   * - 0x0A
+     - ``BUDGET_NEAR``
+     - RW
+     - 0xFFD8 (-40)
+     - signed nearest allowed disparity, full-resolution pixels
+   * - 0x0B
+     - ``BUDGET_FAR``
+     - RW
+     - 60
+     - signed farthest allowed disparity, full-resolution pixels
+   * - 0x0C
+     - ``EDGE_NEAR``
+     - RW
+     - 0
+     - signed nearest allowed disparity in the edge strips
+   * - 0x0D
+     - ``CUT_THRESHOLD``
+     - RW
+     - 96
+     - cut threshold in 1/256 of the histograms' total (bits 7:0)
+   * - 0x20
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - sticky bits, cleared by writing 1: 0 eye mismatch, 1 left underrun, 2
+       right underrun, 3 clamp. Live bits: 8 interlaced, 9 last field valid,
+       10 last field cut, 11 jump deferred
+   * - 0x21
+     - ``WIDTH``
+     - RO
+     - 0
+     - active width of the last complete line
+   * - 0x22
+     - ``HEIGHT``
+     - RO
+     - 0
+     - active lines of the last complete field
+   * - 0x23
+     - ``TRANSLATION``
+     - RO
+     - 0
+     - signed translation of the left eye in 1/32 pixel, from the next output
+       field on
+   * - 0x24
+     - ``ZOOM``
+     - RO
+     - 0
+     - ``65536 - s``
+   * - 0x25
+     - ``WINNERS``
+     - RO
+     - 0
+     - confident winners of the last field
+   * - 0x26
+     - ``NEAR``
+     - RO
+     - 0x8000
+     - near percentile of the last valid field, full-resolution pixels
+   * - 0x27
+     - ``FAR``
+     - RO
+     - 0x8000
+     - far percentile of the last valid field
+   * - 0x28
+     - ``NEAR_LEFT``
+     - RO
+     - 0x8000
+     - near percentile of the left strip, 0x8000 when the strip is not valid
+   * - 0x29
+     - ``NEAR_RIGHT``
+     - RO
+     - 0x8000
+     - near percentile of the right strip, 0x8000 when not valid
+   * - 0x2A
+     - ``FIELDS``
+     - RO
+     - 0
+     - field boundaries since reset, modulo 65536
+   * - 0x2B
+     - ``CUTS``
+     - RO
+     - 0
+     - jumps taken since reset
+   * - 0x2C
+     - ``TARGET``
+     - RO
+     - 0
+     - signed clamped target translation of the last boundary
+
+The status values of a boundary are written together when the loop unit
+finishes, at most 600 clocks after the boundary. ``WIDTH`` and ``HEIGHT``
+follow the input. ``NEAR``, ``FAR``, ``NEAR_LEFT`` and ``NEAR_RIGHT`` are
+updated only for a valid field. ``WINNERS``, ``TARGET`` and the live bits are
+updated at every boundary.

@@ -1,0 +1,96 @@
+=========================
+Sinopia-DBC verification
+=========================
+
+Test pictures
+=============
+
+The testbench and the reference model draw the same test pictures from one
+integer hash, so that the model can compute the estimator's histograms and
+the loop's decisions for exactly the pixels the testbench drives. All
+arithmetic is on unsigned 32-bit words.
+
+``mix(v)``::
+
+    v ^= v >> 16
+    v *= 0x7FEB352D
+    v ^= v >> 15
+    v *= 0x846CA68B
+    v ^= v >> 16
+
+A textured picture with seed ``S`` (a 16-bit shot number) has, at position
+``x`` of field line ``l``:
+
+* ``T(x, l) = mix((S << 20) ^ (l << 11) ^ (x & 0x7FF))``, taken for ``x``
+  from -256 to ``W + 255``, where a negative ``x`` wraps in its low 11 bits.
+* left eye: ``y = 64 + (T(x, l) & 0x3FF) * 7 / 8`` (64 to 959) and ``c = 448
+  + ((T(x, l) >> 16) & 0x7F)``;
+* right eye: the same with ``T(x - d(x), l)``, where ``d(x)`` is the
+  full-resolution disparity of the third of the line that ``x`` lies in
+  (``x < W/3``, ``x < 2W/3``, else), three signed integers given per field.
+
+A flat picture has ``y = 512`` and ``c = 512`` on every pixel of both eyes.
+
+Test rasters
+============
+
+A line is an active part (``h`` = 0) of ``W`` pixel clocks, plus one clock
+with ``de`` low after every 10 pixels when gaps are on, followed by
+``HBLANK`` clocks with ``h`` = 1 and ``de`` = 0. ``v`` and ``f`` change on
+the first clock of a line's active part. A field is ``VBLANK`` lines with
+``v`` = 1 followed by ``H`` lines with ``v`` = 0; ``f`` alternates 0, 1 from
+field to field when the raster is interlaced and stays 0 otherwise. The
+test starts with field 0 and ends after its last field and one more vertical
+blanking. The field boundary of field ``i`` therefore falls in the first
+blanking line of field ``i + 1``.
+
+Case files
+==========
+
+A case ``tests/cases/NAME.case`` is written by hand. Each line is a command;
+``#`` starts a comment; numbers are decimal or 0x-prefixed. Field and line
+indices count from 0, and the lines of a field include its blanking lines
+first. A register or reset command starts on the first clock of that line's
+active part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Meaning
+   * - ``raster W H HBLANK VBLANK INTERLACED GAPS``
+     - the raster, once, first
+   * - ``field SEED D0 D1 D2 [flat] [mismatch]``
+     - one line per field in order: shot seed, the three disparities, a flat
+       picture, or a right-eye ``f`` inverted on the first blanking line
+   * - ``write FIELD LINE ADDR VALUE``
+     - register write
+   * - ``read FIELD LINE ADDR``
+     - register read, compared with the model's value
+   * - ``read_any FIELD LINE ADDR``
+     - register read whose value the model lists as a set
+   * - ``reset_clk FIELD LINE CLOCKS``
+     - ``rst_n`` low for that many ``clk`` cycles
+   * - ``reset_reg FIELD LINE CYCLES``
+     - ``reg_rst_n`` low for that many ``reg_clk`` cycles
+
+The reference model reads a case and writes ``tests/cases/NAME.expect``
+(generated, committed, with a header naming its generator). Each line is one
+of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``field J T S``
+     - output field ``J`` is resampled with left-eye translation ``T``
+       (1/32 pixel, signed) and step ``S``; the right eye uses ``-T``
+   * - ``read FIELD LINE ADDR VALUE``
+     - expected read data
+   * - ``read_any FIELD LINE ADDR V1 V2 ...``
+     - the read data must be one of these
+
+Output field ``J`` is the output of input field ``J``. Fields whose output
+has not been decided (a reset inside them) are listed with the translation
+in force, which after a reset is 0 and 65536.
