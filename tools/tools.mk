@@ -1,0 +1,44 @@
+# Tool commands and the targets that run them; included by the top Makefile
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+
+$(if $(SRAM_VIEWS),,$(error include mk/front_end.mk ahead of tools/tools.mk))
+
+DESIGN_JSON ?= design.json
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/sinopia_dbc.v
+SYNTH_THREADS ?= 8
+LUMA_TAPS ?=
+
+# Read only when design.json exists, so that other targets work without it
+SYNTH_TOP = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 scripts/design_files.py top --design $(DESIGN_JSON)))
+SYNTH_RTL = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 scripts/design_files.py files --design $(DESIGN_JSON)))
+
+SYNTH_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(patsubst %,$(SRAM_VIEWS_DIR)/%_TT_1p8V_25C.lib,$(SRAM_MACROS))
+
+.PHONY: synth eqcheck
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(SYNTH_RTL) constraints/sinopia_dbc.sdc flow/dont_use.txt $(SRAM_VIEWS)
+	mkdir -p $(SYNTH_DIR)
+	rm -f $@
+	LUMA_TAPS=$(LUMA_TAPS) SYNTH_THREADS=$(SYNTH_THREADS) SRAM_VIEWS=$(SRAM_VIEWS_DIR) \
+	    $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_TOP) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	python3 scripts/cell_counts.py $@ $(addprefix --liberty ,$(SYNTH_LIBERTY)) > $(SYNTH_DIR)/cell_counts.txt
+	head -14 $(SYNTH_DIR)/cell_counts.txt
+
+# Equivalence of a gate netlist with the RTL; the synthesis stages guide the proof
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_DIR ?= build/eqcheck
+
+eqcheck: $(EQCHECK_NETLIST) $(SRAM_VIEWS)
+	DESIGN_JSON=$(DESIGN_JSON) LUMA_TAPS=$(LUMA_TAPS) \
+	    tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR)
