@@ -1,0 +1,148 @@
+"""Case files and the raster timing they imply."""
+
+import math
+from dataclasses import dataclass, field as dataclass_field
+
+CLK_PERIOD_NS = 12.2436
+REG_CLK_PERIOD_NS = 40.0
+BOUNDARY_DELAY = 256
+
+
+class CaseError(Exception):
+    pass
+
+
+@dataclass
+class Raster:
+    width: int
+    height: int
+    hblank: int
+    vblank: int
+    interlaced: bool
+    gaps: bool
+
+    @property
+    def active_clocks(self):
+        return self.width + (self.width // 10 if self.gaps else 0)
+
+    @property
+    def line_clocks(self):
+        return self.active_clocks + self.hblank
+
+    @property
+    def field_lines(self):
+        return self.vblank + self.height
+
+    def field_start(self, index):
+        return index * self.field_lines * self.line_clocks
+
+    def line_start(self, field_index, line):
+        return self.field_start(field_index) + line * self.line_clocks
+
+    def first_active(self, field_index):
+        """Clock at which v falls for field_index."""
+        return self.line_start(field_index, self.vblank)
+
+    def boundary(self, field_index):
+        return self.field_start(field_index + 1) + BOUNDARY_DELAY
+
+    def parity(self, field_index):
+        return field_index & 1 if self.interlaced else 0
+
+
+@dataclass
+class Field:
+    seed: int
+    disparities: tuple
+    flat: bool = False
+    mismatch: bool = False
+
+
+@dataclass
+class Command:
+    kind: str
+    field: int
+    line: int
+    values: tuple
+    order: int
+    text: str
+
+
+@dataclass
+class Case:
+    name: str
+    raster: Raster = None
+    fields: list = dataclass_field(default_factory=list)
+    commands: list = dataclass_field(default_factory=list)
+
+
+def number(text):
+    return int(text, 0)
+
+
+def parse(path, name=None):
+    case = Case(name=name or path)
+    with open(path) as handle:
+        for line_number, raw in enumerate(handle, 1):
+            text = raw.split("#", 1)[0].strip()
+            if not text:
+                continue
+            words = text.split()
+            kind, arguments = words[0], words[1:]
+            where = f"{path}:{line_number}"
+            try:
+                if kind == "raster":
+                    if case.raster is not None or case.fields or case.commands:
+                        raise CaseError("raster must come once, first")
+                    width, height, hblank, vblank, interlaced, gaps = (number(a) for a in arguments)
+                    case.raster = Raster(width, height, hblank, vblank, bool(interlaced), bool(gaps))
+                elif kind == "field":
+                    flags = set(arguments[4:])
+                    if flags - {"flat", "mismatch"}:
+                        raise CaseError(f"unknown field option {sorted(flags)}")
+                    seed = number(arguments[0]) & 0xFFFF
+                    disparities = tuple(number(a) for a in arguments[1:4])
+                    case.fields.append(Field(seed, disparities, "flat" in flags, "mismatch" in flags))
+                elif kind in ("write", "read", "read_any", "reset_clk", "reset_reg"):
+                    counts = {"write": 4, "read": 3, "read_any": 3, "reset_clk": 3, "reset_reg": 3}
+                    if len(arguments) != counts[kind]:
+                        raise CaseError(f"{kind} takes {counts[kind]} numbers")
+                    values = tuple(number(a) for a in arguments)
+                    case.commands.append(Command(kind, values[0], values[1], values[2:],
+                                                 len(case.commands), text))
+                else:
+                    raise CaseError(f"unknown command {kind}")
+            except (ValueError, IndexError) as error:
+                raise CaseError(f"{where}: cannot read '{text}' ({error})") from error
+            except CaseError as error:
+                raise CaseError(f"{where}: {error}") from error
+    check(case)
+    return case
+
+
+def check(case):
+    raster = case.raster
+    if raster is None:
+        raise CaseError(f"{case.name}: no raster")
+    if not case.fields:
+        raise CaseError(f"{case.name}: no fields")
+    if raster.width % 32 or not 256 <= raster.width <= 1920:
+        raise CaseError(f"{case.name}: width must be a multiple of 32 from 256 to 1920")
+    if not 32 <= raster.height <= 1080:
+        raise CaseError(f"{case.name}: height must be 32 to 1080")
+    if raster.hblank < 64:
+        raise CaseError(f"{case.name}: horizontal blanking below 64 clocks")
+    if raster.vblank * raster.line_clocks < 1024:
+        raise CaseError(f"{case.name}: vertical blanking below 1024 clocks")
+    for index, entry in enumerate(case.fields):
+        if entry.mismatch and raster.vblank < 2:
+            raise CaseError(f"{case.name}: field {index} mismatch needs two blanking lines")
+    for command in case.commands:
+        last_field = len(case.fields)
+        limit = raster.vblank if command.field == last_field else raster.field_lines
+        if not (0 <= command.field <= last_field and 0 <= command.line < limit):
+            raise CaseError(f"{case.name}: '{command.text}' lies outside the test")
+
+
+def clk_cycles_of_reg_cycles(cycles):
+    return math.ceil(cycles * REG_CLK_PERIOD_NS / CLK_PERIOD_NS)
