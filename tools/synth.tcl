@@ -59,6 +59,7 @@ set_dont_use $removed
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs {rst_n reg_rst_n}
 
 # Design
 set parameters {}
@@ -67,6 +68,9 @@ if {[setting LUMA_TAPS ""] ne ""} {
 }
 read_rtl -top $top {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Synthesis aims at a 10% late derate, 5% beyond the layout's, to leave room for placement and the tree
+set_timing_derate -late 1.10
 
 # Instantiated clock gates stay, including any whose enable is tied on
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
