@@ -1,21 +1,25 @@
 """Clock-level account of one case: resets, boundaries, loop runs and register accesses."""
 
-from dataclasses import dataclass, field as dataclass_field
+import itertools
+from dataclasses import dataclass
 
 import numpy as np
 
 from . import registers as reg
 from .case import CaseError, clk_cycles_of_reg_cycles
-from .estimator import BINS, REGIONS, field_statistics
+from .estimator import BINS, REGIONS, clamp_search_min, field_statistics, strip_count
 from .loop import Boundary, LoopUnit
 from .pictures import field_picture
 
 RESET_SYNC_CLOCKS = 2
 REG_RESET_SYNC_CYCLES = 2
-ACCESS_CLOCKS = 64
+TRANSACTION_MIN = clk_cycles_of_reg_cycles(10) - 1
+TRANSACTION_MAX = clk_cycles_of_reg_cycles(20)
 LOOP_CLOCKS = 600
 OUTPUT_DELAY = 192
 EVENT_MARGIN = 4
+BRANCH_LIMIT = 4096
+NEVER = None
 
 
 @dataclass
@@ -28,18 +32,13 @@ class Entry:
 
 
 @dataclass
-class Access:
+class Window:
     command: object
-    start: int
-    end: int
-    nominal: float
-
-
-@dataclass
-class Result:
-    fields: list = dataclass_field(default_factory=list)
-    reads: list = dataclass_field(default_factory=list)
-    boundaries: list = dataclass_field(default_factory=list)
+    train: tuple
+    slot: int
+    low: int
+    high: int
+    placements: list
 
 
 class Timeline:
@@ -51,18 +50,24 @@ class Timeline:
         high = nominal if high is None else high
         self.entries.setdefault(address, []).append(Entry(nominal, low, high, reg.word(value), hardware))
 
-    def values(self, address, nominal, low, high):
+    def values(self, address, low, high):
+        """Every value the register can show to an access anywhere in low .. high."""
         entries = sorted(self.entries.get(address, []), key=lambda entry: entry.nominal)
-        before = [entry for entry in entries if entry.nominal <= nominal]
-        possible = {before[-1].value if before else 0}
+        possible = set()
+        current = 0
         for index, entry in enumerate(entries):
+            if entry.nominal <= low:
+                current = entry.value
+            elif entry.nominal <= high:
+                possible.add(entry.value)
             if entry.hardware and entry.low <= high and entry.high >= low:
                 possible.add(entry.value)
                 possible.add(entries[index - 1].value if index else 0)
-        return sorted(possible)
+        possible.add(current)
+        return possible
 
 
-def intervals_overlap(low_a, high_a, low_b, high_b):
+def overlaps(low_a, high_a, low_b, high_b):
     return low_a <= high_b and low_b <= high_a
 
 
@@ -70,7 +75,7 @@ class Simulation:
     def __init__(self, case):
         self.case = case
         self.raster = case.raster
-        self.timeline = Timeline()
+        self.field_count = len(case.fields)
         self.clk_resets = []
         self.reg_resets = []
         for command in case.commands:
@@ -81,35 +86,77 @@ class Simulation:
                 cycles = command.values[0] + REG_RESET_SYNC_CYCLES
                 self.reg_resets.append((start, start + clk_cycles_of_reg_cycles(cycles)))
         self.statistics_cache = {}
+        self.windows = self.place_accesses()
 
-    # reset helpers
     def alive(self, low, high):
         """True when rst_n holds the clk domain out of reset over the whole interval."""
-        return not any(intervals_overlap(start, end - 1, low, high) for start, end in self.clk_resets)
+        return not any(overlaps(start, end - 1, low, high) for start, end in self.clk_resets)
 
     def place_accesses(self):
-        accesses = []
-        per_line = {}
+        """Window of each register access, and the distinct places a write can land."""
+        windows = []
+        slots = {}
+        resets = sorted([(start, end, "clk") for start, end in self.clk_resets]
+                        + [(start, end, "reg") for start, end in self.reg_resets])
+        boundaries = [self.raster.boundary(index) for index in range(self.field_count)]
         for command in self.case.commands:
             if command.kind not in ("write", "read", "read_any"):
                 continue
-            key = (command.field, command.line)
-            slot = per_line.get(key, 0)
-            per_line[key] = slot + 1
-            start = self.raster.line_start(command.field, command.line)
-            while True:
-                end = start + ACCESS_CLOCKS * (slot + 1)
-                moved = False
-                for reset_start, reset_end in self.clk_resets + self.reg_resets:
-                    if reset_start <= start < reset_end:
-                        start = reset_end
-                        moved = True
-                    elif start < reset_start <= end:
-                        raise CaseError(f"'{command.text}' meets the start of a reset")
-                if not moved:
-                    break
-            accesses.append(Access(command, start, end, start + ACCESS_CLOCKS * slot + ACCESS_CLOCKS / 2))
-        return accesses
+            train = (command.field, command.line)
+            slot = slots.get(train, 0)
+            slots[train] = slot + 1
+            start = self.raster.line_start(*train)
+            low = start + TRANSACTION_MIN * slot
+            high = start + TRANSACTION_MAX * (slot + 1)
+            placements = [low]
+            for reset_start, reset_end, domain in resets:
+                if reset_start <= low < reset_end:
+                    high += reset_end - low
+                    low = reset_end
+                    placements = [low]
+                elif low < reset_start <= high:
+                    # the access is made before the reset or again after it
+                    high += reset_end - reset_start + TRANSACTION_MAX
+                    placements.append(reset_end)
+                    if domain == "reg":
+                        placements.append(NEVER)
+            for boundary in boundaries:
+                if low < boundary + EVENT_MARGIN and boundary - EVENT_MARGIN <= high:
+                    placements.append(boundary + EVENT_MARGIN + 1)
+            placements = [p for p in placements if p is NEVER or not self.inside_reset(p)]
+            windows.append(Window(command, train, slot, low, high, sorted(set(placements), key=str)))
+        return windows
+
+    def inside_reset(self, time):
+        return any(start <= time < end for start, end in self.clk_resets + self.reg_resets)
+
+    def branches(self):
+        """Every ordered choice of landing place for the writes whose outcome is open."""
+        open_writes = [window for window in self.windows
+                       if window.command.kind == "write" and len(window.placements) > 1]
+        choices = [window.placements for window in open_writes]
+        count = 1
+        for options in choices:
+            count *= len(options)
+        if count > BRANCH_LIMIT:
+            raise CaseError(f"{count} orderings of writes near boundaries or resets; space them out")
+        for combination in itertools.product(*choices):
+            chosen = {id(window): place for window, place in zip(open_writes, combination)}
+            if self.ordered(chosen):
+                yield chosen
+
+    def ordered(self, chosen):
+        last = {}
+        for window in self.windows:
+            if window.command.kind != "write":
+                continue
+            place = chosen.get(id(window), window.placements[0])
+            if place is NEVER:
+                continue
+            if place < last.get(window.train, -1):
+                return False
+            last[window.train] = place
+        return True
 
     def statistics(self, index, settings):
         entry = self.case.fields[index]
@@ -122,85 +169,82 @@ class Simulation:
             self.statistics_cache[key] = (bank, tags)
         return self.statistics_cache[key]
 
-    def measurement_events(self, events):
-        """WIDTH and HEIGHT become valid after the first complete line and field of every alive period."""
+    def measurement_events(self):
+        """WIDTH and HEIGHT become known after the first complete line and field of every release."""
         raster = self.raster
+        events = []
         releases = [0] + [end for _, end in self.clk_resets]
-        field_count = len(self.case.fields)
         for release in releases:
             following = [start for start, _ in self.clk_resets if start >= release]
             stop = min(following) if following else float("inf")
-            for index in range(field_count):
-                line_start = None
-                for line in range(raster.vblank, raster.field_lines):
-                    candidate = raster.line_start(index, line)
-                    if candidate > release:
-                        line_start = candidate
-                        break
-                if line_start is not None:
-                    done = line_start + raster.active_clocks
-                    if done < stop:
-                        events.append((done, 1, "width", None))
+            for index in range(self.field_count):
+                starts = [raster.line_start(index, line) for line in range(raster.vblank, raster.field_lines)]
+                starts = [start for start in starts if start > release]
+                if starts:
+                    if starts[0] + raster.active_clocks < stop:
+                        events.append((starts[0] + raster.active_clocks, 1, "width", None))
                     break
-            for index in range(field_count):
+            for index in range(self.field_count):
                 if raster.first_active(index) > release:
-                    done = raster.field_start(index + 1)
-                    if done < stop:
-                        events.append((done, 1, "height", None))
+                    if raster.field_start(index + 1) < stop:
+                        events.append((raster.field_start(index + 1), 1, "height", None))
                     break
+        return events
 
-    def run(self):
+    def run(self, chosen):
         raster = self.raster
-        timeline = self.timeline
-        result = Result()
-        field_count = len(self.case.fields)
+        timeline = Timeline()
 
-        # initial register values
         pending = reg.reset_settings()
         active = dict(pending)
         status = dict(reg.STATUS_RESETS)
-        for address, value in pending.items():
-            timeline.record(address, value, -1)
-            timeline.record(address + reg.ACTIVE_OFFSET, value, -1)
-        for address, value in status.items():
-            timeline.record(address, value, -1)
         timeline.record(0x00, reg.IDENTIFIER, -1)
 
-        events = []
-        for start, end in self.clk_resets:
-            events.append((start, 0, "reset", end))
-        for index in range(field_count):
-            events.append((raster.first_active(index), 2, "field_start", index))
-            events.append((raster.boundary(index), 3, "boundary", index))
-            if self.case.fields[index].mismatch:
-                events.append((raster.line_start(index, raster.vblank - 1), 2, "mismatch", index))
-        self.measurement_events(events)
-        accesses = self.place_accesses()
-        for access in accesses:
-            events.append((access.nominal, 4, "access", access))
-        events.sort(key=lambda event: (event[0], event[1]))
+        def record_settings(time, which, low=None, high=None, hardware=False):
+            for address, value in pending.items() if which == "pending" else active.items():
+                offset = 0 if which == "pending" else reg.ACTIVE_OFFSET
+                timeline.record(address + offset, value, time, low, high, hardware)
 
-        boundary_times = []
         loop = LoopUnit()
         sticky = 0
-        mismatch_seen = False
-        started = {}
-        filling = {}
-        width = 0
-        translations = [(-1, 0, 65536)]
 
         def record_status(time, low, high, hardware):
             status[reg.STATUS] = sticky | loop.status_bits()
             for address, value in status.items():
                 timeline.record(address, value, time, low, high, hardware)
 
+        record_settings(-1, "pending")
+        record_settings(-1, "active")
+        record_status(-1, -1, -1, False)
+
+        events = self.measurement_events()
+        for start, end in self.clk_resets:
+            events.append((start, 0, "reset", end))
+        for index in range(self.field_count):
+            events.append((raster.first_active(index), 2, "field_start", index))
+            events.append((raster.boundary(index), 3, "boundary", index))
+            if self.case.fields[index].mismatch:
+                events.append((raster.line_start(index, raster.vblank - 1), 2, "mismatch", index))
+        for order, window in enumerate(self.windows):
+            if window.command.kind == "write":
+                place = chosen.get(id(window), window.placements[0])
+                if place is not NEVER:
+                    events.append((place, 4 + order / 1e6, "write", window))
+        events.sort(key=lambda event: (event[0], event[1]))
+
+        mismatch_seen = False
+        started = {}
+        filling = {}
+        width = 0
+        translations = [(-1, 0, 65536)]
+        boundaries = []
+
         for time, _, kind, payload in events:
             if kind == "reset":
                 pending = reg.reset_settings()
                 active = dict(pending)
-                for address, value in pending.items():
-                    timeline.record(address, value, time)
-                    timeline.record(address + reg.ACTIVE_OFFSET, value, time)
+                record_settings(time, "pending")
+                record_settings(time, "active")
                 loop = LoopUnit()
                 sticky = 0
                 mismatch_seen = False
@@ -211,10 +255,9 @@ class Simulation:
                 translations.append((time, 0, 65536))
 
             elif kind == "field_start":
-                index = payload
                 if self.alive(time - 1, time):
-                    started[index] = raster.parity(index)
-                    filling[index] = reg.setting_values(active)
+                    started[payload] = raster.parity(payload)
+                    filling[payload] = reg.setting_values(active)
 
             elif kind == "mismatch":
                 line_end = time + raster.line_clocks
@@ -234,24 +277,20 @@ class Simulation:
 
             elif kind == "boundary":
                 index = payload
-                rise = raster.field_start(index + 1)
-                if not self.alive(rise - 1, time):
+                if not self.alive(raster.field_start(index + 1) - 1, time):
                     continue
-                boundary_times.append(time)
                 active = dict(pending)
-                for address, value in active.items():
-                    timeline.record(address + reg.ACTIVE_OFFSET, value, time,
-                                    time - EVENT_MARGIN, time + EVENT_MARGIN, True)
+                record_settings(time, "active", time - EVENT_MARGIN, time + EVENT_MARGIN, True)
 
                 counted = index in started and self.alive(raster.first_active(index) - 1, time)
                 good = counted and not mismatch_seen
                 if counted:
                     bank, tags = self.statistics(index, filling[index])
                 else:
-                    settings = filling.get(index, reg.setting_values(active))
+                    settings = reg.setting_values(active)
                     bank = np.zeros((REGIONS, BINS), dtype=np.int64)
-                    tags = (max(-47, min(0, settings["search_min"])),
-                            min(settings["strip_blocks"], raster.width // 128 // 2))
+                    tags = (clamp_search_min(settings["search_min"]),
+                            strip_count(settings["strip_blocks"], raster.width // 128))
                 parity = started.get(index)
                 previous = started.get(index - 1) if parity is not None else None
                 clamped = loop.run(Boundary(good, bank, tags, width, parity, previous,
@@ -272,52 +311,79 @@ class Simulation:
                 status[reg.TARGET] = loop.target
                 record_status(time + LOOP_CLOCKS / 2, time, time + LOOP_CLOCKS, True)
                 translations.append((time + LOOP_CLOCKS, loop.translation, loop.step))
-                result.boundaries.append({
-                    "field": index, "good": good, "winners": int(bank.sum()),
+                boundaries.append({
+                    "field": index, "good": good, "valid": loop.last_valid,
+                    "winners": int(bank.sum()), "bank": bank, "target": loop.target,
                     "translation": loop.translation, "step": loop.step,
-                    "target": loop.target, "cut": loop.last_cut, "pending": loop.pending,
+                    "cut": loop.last_cut, "pending": loop.pending, "cuts": loop.cuts,
                 })
 
-            elif kind == "access":
+            elif kind == "write":
                 command = payload.command
                 address = command.values[0] & 0xFF
-                if command.kind == "write":
-                    value = reg.word(command.values[1])
-                    for boundary in boundary_times + [raster.boundary(i) for i in range(field_count)]:
-                        if intervals_overlap(payload.start, payload.end,
-                                             boundary - EVENT_MARGIN, boundary + EVENT_MARGIN):
-                            raise CaseError(f"'{command.text}' lands on a field boundary")
-                    if address in reg.SETTINGS:
-                        pending[address] = reg.stored(address, value)
-                        timeline.record(address, pending[address], time)
-                    elif address == reg.STATUS:
-                        for boundary in [raster.boundary(i) for i in range(field_count)]:
-                            if intervals_overlap(payload.start, payload.end, boundary,
-                                                 boundary + LOOP_CLOCKS):
-                                raise CaseError(f"'{command.text}' meets a loop run")
-                        sticky &= ~(value & reg.STICKY_MASK)
-                        record_status(time, time, time, False)
-                else:
-                    result.reads.append((command, payload))
+                value = reg.word(command.values[1])
+                if address in reg.SETTINGS:
+                    pending[address] = reg.stored(address, value)
+                    timeline.record(address, pending[address], time)
+                elif address == reg.STATUS:
+                    sticky &= ~(value & reg.STICKY_MASK)
+                    record_status(time, time, time, False)
 
-        # reads
-        reads = []
-        for command, access in result.reads:
-            address = command.values[0] & 0xFF
-            values = timeline.values(address, access.nominal, access.start, access.end)
-            if command.kind == "read" and len(values) > 1:
-                raise CaseError(f"'{command.text}' is too close to a change of the register"
-                                f" ({', '.join(hex(v) for v in values)}); use read_any")
-            reads.append((command, values))
-        result.reads = reads
-
-        # output fields
-        for index in range(field_count):
+        fields = []
+        for index in range(self.field_count):
             latch = raster.first_active(index) + OUTPUT_DELAY
             end = raster.field_start(index + 1) + OUTPUT_DELAY
-            if not self.alive(latch, end):
-                translation, step = 0, 65536
+            if self.alive(latch, end):
+                fields.append((index,) + [(t, s) for when, t, s in translations if when <= latch][-1])
             else:
-                translation, step = [(t, s) for when, t, s in translations if when <= latch][-1]
-            result.fields.append((index, translation, step))
-        return result
+                fields.append((index, 0, 65536))
+        return timeline, fields, boundaries
+
+    def read_window(self, window, chosen):
+        """The read's window, narrowed by the writes of its own train before and after it."""
+        low, high = window.low, window.high
+        for other in self.windows:
+            if other.train != window.train or other.command.kind != "write":
+                continue
+            place = chosen.get(id(other), other.placements[0])
+            if place is NEVER:
+                continue
+            if other.slot < window.slot:
+                low = max(low, place)
+            elif other.slot > window.slot:
+                high = min(high, place - 1)
+        return low, high
+
+
+def expected(case):
+    """Output fields and read values of a case, the same in every ordering that it leaves open."""
+    simulation = Simulation(case)
+    fields = None
+    boundaries = None
+    reads = {}
+    for chosen in simulation.branches():
+        timeline, branch_fields, branch_boundaries = simulation.run(chosen)
+        if fields is None:
+            fields, boundaries = branch_fields, branch_boundaries
+        elif branch_fields != fields:
+            differing = [a for a, b in zip(fields, branch_fields) if a != b]
+            raise CaseError(f"a write near a boundary or reset leaves output field {differing[0][0]} open")
+        for window in simulation.windows:
+            if window.command.kind == "write":
+                continue
+            address = window.command.values[0] & 0xFF
+            low, high = simulation.read_window(window, chosen)
+            values = timeline.values(address, low, high)
+            reads.setdefault(id(window), set()).update(values)
+
+    results = []
+    for window in simulation.windows:
+        if window.command.kind == "write":
+            continue
+        values = sorted(reads[id(window)])
+        command = window.command
+        if command.kind == "read" and len(values) > 1:
+            listed = ", ".join(f"0x{value:04X}" for value in values)
+            raise CaseError(f"'{command.text}' can see {listed}; move it or use read_any")
+        results.append((command, window, values))
+    return fields, results, boundaries
