@@ -299,5 +299,5 @@ plus 0x40. Signed values are two's complement.
 The status values of a boundary are written together when the loop unit
 finishes, at most 600 clocks after the boundary. ``WIDTH`` and ``HEIGHT``
 follow the input. ``NEAR``, ``FAR``, ``NEAR_LEFT`` and ``NEAR_RIGHT`` are
-updated only for a valid field. ``WINNERS``, ``TARGET`` and the live bits are
-updated at every boundary.
+updated only for a valid field. ``TARGET`` is updated when a target is
+computed. ``WINNERS`` and the live bits are updated at every boundary.

@@ -237,7 +237,10 @@ Statistics
 
 Each confident winner increments word ``64 * region + bin`` of the fill bank,
 one of two 256x32 ping-pong banks. Both banks are cleared after every
-``rst_n`` release, before the first winner of the first counted field.
+``rst_n`` release, before the first winner of the first counted field. A
+field is counted when its start was seen, so nothing is binned in the field
+in which ``rst_n`` is released, and its ``WINNERS`` is 0. A field with an
+eye mismatch is binned as usual.
 
 Field boundary
 --------------
@@ -249,6 +252,16 @@ boundary the pending settings become active and the loop unit starts.
 
 A field is *good* when its start was seen after the last ``rst_n`` release
 and no eye mismatch occurred between the previous boundary and this one.
+A start is seen only when ``v`` falls after it was sampled high from the
+pins since the release. The capture register's reset value does not count,
+so the field in which ``rst_n`` is released is never good. A boundary
+happens only when ``rst_n`` stays high from the rise of ``v`` to the
+boundary. A reset in those 256 clocks loses that boundary, and ``FIELDS``
+does not count it.
+
+An eye mismatch is any clock out of reset on which the two eyes' ``de``,
+``h``, ``v`` or ``f`` differ. It sets the sticky status bit at once and
+spoils the field whose boundary comes next.
 
 Loop unit
 =========
@@ -256,7 +269,10 @@ Loop unit
 The loop unit runs once per boundary, reads the new (just filled) bank and
 the reference bank side by side, and finishes within 600 clocks. It uses the
 settings that became active at this boundary, and the search start and strip
-count that the new bank was filled under (its *tags*).
+count that the new bank was filled under (its *tags*). The tags are the
+values in use, ``smin`` after its clamp and ``strip`` after its clamp to
+half the block columns, so two register values that clamp alike are the
+same tags.
 
 Counts and validity
 -------------------
@@ -337,6 +353,13 @@ A deferred jump stays pending until a later valid field after which no
 deferral applies; that field's target is then taken as a jump. Manual mode
 never defers.
 
+A pending jump is taken at such a field even when its tags differ from the
+reference (rule 4), because the jump needs no comparison. Manual mode runs
+no cut test and drops a pending jump. The ``f`` of a field is known only
+when its start was seen, so deferral and the ``interlaced`` bit need both
+fields' starts seen since the last ``rst_n`` release. The first jump after a
+reset is therefore never deferred.
+
 Whatever the decision, ``t`` is finally clamped to ``+-tmax`` of the current
 width, and a width below 256 forces ``t`` to 0.
 
@@ -353,6 +376,21 @@ deferred ones included. ``TARGET`` is updated whenever a target is computed
 (a valid field, or manual mode) and holds otherwise. The live ``interlaced``
 bit is 1 when the last two fields had different ``f``.
 
+The other live bits describe the last boundary: ``last field valid`` is the
+field's validity, ``last field cut`` is 1 when a cut was found (rule 3, or
+the cut test of rule 5), whether or not the jump was deferred, and ``jump
+deferred`` is 1 while a jump is pending. The sticky ``CLAMP`` bit is set
+when a computed target lies beyond ``+-tmax``. The final clamp of ``t`` after
+a width change does not set it. A write to ``STATUS`` clears its sticky bits
+at once, not at the boundary.
+
+``WIDTH`` and ``HEIGHT`` count only complete lines and fields. A line is
+complete when its ``h`` fall was sampled after the release of ``rst_n``,
+and a field when its start was seen. ``WIDTH`` is updated at the end of
+each complete line and ``HEIGHT`` when ``v`` rises after each complete
+field. Until the first complete line after a reset ``WIDTH`` is 0, which
+forces ``t`` to 0 and ``s`` to 65536.
+
 Bank roles
 ----------
 
@@ -367,7 +405,10 @@ Settings and register port
 ==========================
 
 Every setting has a pending copy, written through the register port, and an
-active copy, which takes the pending value at each field boundary. A write
+active copy, which takes the pending value at each field boundary. A
+setting stores only its defined bits (``CONTROL`` bit 0, ``NEAR_PCT``,
+``FAR_PCT`` and ``CUT_THRESHOLD`` bits 7:0, every other setting 16 bits),
+and the rest read 0. The active copies are read only. A write
 that lands on the boundary clock takes effect one field later. Status
 registers are 16 bits wide and each is read in one ``clk`` cycle, so a read
 is always coherent. The register map and the handshake are in

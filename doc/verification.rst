@@ -23,11 +23,15 @@ A textured picture with seed ``S`` (a 16-bit shot number) has, at position
 
 * ``T(x, l) = mix((S << 20) ^ (l << 11) ^ (x & 0x7FF))``, taken for ``x``
   from -256 to ``W + 255``, where a negative ``x`` wraps in its low 11 bits.
+  ``l`` counts the field's active lines from 0, so blanking lines have no
+  number here.
 * left eye: ``y = 64 + (T(x, l) & 0x3FF) * 7 / 8`` (64 to 959) and ``c = 448
   + ((T(x, l) >> 16) & 0x7F)``;
 * right eye: the same with ``T(x - d(x), l)``, where ``d(x)`` is the
   full-resolution disparity of the third of the line that ``x`` lies in
-  (``x < W/3``, ``x < 2W/3``, else), three signed integers given per field.
+  (``3x < W``, ``3x < 2W``, else), three signed integers given per field
+  within -256 to 256. The comparison is exact, so at ``W`` = 256 the first
+  third is pixels 0 to 85.
 
 A flat picture has ``y = 512`` and ``c = 512`` on every pixel of both eyes.
 
@@ -35,13 +39,16 @@ Test rasters
 ============
 
 A line is an active part (``h`` = 0) of ``W`` pixel clocks, plus one clock
-with ``de`` low after every 10 pixels when gaps are on, followed by
-``HBLANK`` clocks with ``h`` = 1 and ``de`` = 0. ``v`` and ``f`` change on
+with ``de`` low after every 10th pixel when gaps are on, followed by
+``HBLANK`` clocks with ``h`` = 1 and ``de`` = 0. The gap after the line's
+last pixel is kept when ``W`` is a multiple of 10, so every line lasts ``W +
+floor(W / 10) + HBLANK`` clocks with gaps and ``W + HBLANK`` without. A
+blanking line has the same clocks with ``de`` low throughout. ``v`` and ``f`` change on
 the first clock of a line's active part. A field is ``VBLANK`` lines with
 ``v`` = 1 followed by ``H`` lines with ``v`` = 0; ``f`` alternates 0, 1 from
 field to field when the raster is interlaced and stays 0 otherwise. The
-test starts with field 0 and ends after its last field and one more vertical
-blanking. The field boundary of field ``i`` therefore falls in the first
+test starts with field 0, with both resets already released, and ends after
+its last field and one more vertical blanking. The field boundary of field ``i`` therefore falls in the first
 blanking line of field ``i + 1``.
 
 Case files
@@ -62,7 +69,8 @@ active part.
      - the raster, once, first
    * - ``field SEED D0 D1 D2 [flat] [mismatch]``
      - one line per field in order: shot seed, the three disparities, a flat
-       picture, or a right-eye ``f`` inverted on the first blanking line
+       picture, or a right-eye ``f`` inverted during the field's last
+       blanking line
    * - ``write FIELD LINE ADDR VALUE``
      - register write
    * - ``read FIELD LINE ADDR``
@@ -94,3 +102,37 @@ of:
 Output field ``J`` is the output of input field ``J``. Fields whose output
 has not been decided (a reset inside them) are listed with the translation
 in force, which after a reset is 0 and 65536.
+
+The mismatch is placed on the last blanking line because that line lies
+wholly between the previous field's boundary and the field's own, so
+exactly this field is spoiled. It needs ``VBLANK`` of at least 2.
+
+The first line of an ``.expect`` file is a ``#`` comment naming its
+generator. Field lines come first, in order of ``J``, with ``T`` and ``S``
+in decimal. Read lines follow in the order the accesses are made, with the
+address and each 16-bit read value in 0x-prefixed hexadecimal.
+
+Register timing
+---------------
+
+The model places register accesses on the ``clk`` clock so that it can tell
+which field boundary a write precedes and which values a read can see.
+Commands on one line form a train, made one after another in file order. A
+transaction, from one request to the next, takes 10 to 20 ``reg_clk``
+cycles, so access ``k`` (from 0) of a train is made between ``32 k`` and
+``66 (k + 1)`` clocks after the line starts. The testbench raises each
+request within one ``reg_clk`` cycle of the previous acknowledge falling. An
+access that would start during either reset is made after the release, and
+one that meets the start of a reset may be made before it or again after
+the release. A write that meets the start of a ``reg_rst_n`` reset may
+also be lost.
+
+A setting's active copy changes at the boundary, and the values that the
+loop unit reports change at some clock within 600 clocks after it.
+``WIDTH`` changes at the end of the first complete line after a reset, and
+``HEIGHT`` when ``v`` rises after the first complete field. Where a write
+may land on either side of such an event, the model follows every order it
+can take. A ``read`` that can see more than one value is refused, and a
+``read_any`` lists every value it can see. A case in which such a write
+leaves an output field's translation open is refused too.
+
