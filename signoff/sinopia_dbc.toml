@@ -60,6 +60,23 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets steady while it clocks"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.done"]
+reason = "the four-phase request and done flags of the register port cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_we", "u_register_port.hold_addr", "u_register_port.hold_wdata"]
+to = ["u_register_port.acc_we", "u_register_port.acc_addr", "u_register_port.acc_wdata"]
+reason = "held on reg_clk from before the request flag rises until it falls, and loaded on clk only by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.u_read_data.q"]
+to = ["u_register_port.reg_rdata"]
+reason = "held on clk until the next access, and loaded on reg_clk only by the synchronized done flag"
+
 [power]
 mode = "func"
 # sources.VDD and sources.VSS: the feed points at the west and east ends of the met5 straps and at
