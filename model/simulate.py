@@ -124,7 +124,7 @@ class Simulation:
                 if low < boundary + EVENT_MARGIN and boundary - EVENT_MARGIN <= high:
                     placements.append(boundary + EVENT_MARGIN + 1)
             placements = [p for p in placements if p is NEVER or not self.inside_reset(p)]
-            windows.append(Window(command, train, slot, low, high, sorted(set(placements), key=str)))
+            windows.append(Window(command, train, slot, low, high, list(dict.fromkeys(placements))))
         return windows
 
     def inside_reset(self, time):

@@ -1,0 +1,41 @@
+"""Prints the expected output of one line of one eye for a case."""
+
+import argparse
+import sys
+
+from .case import parse
+from .pictures import field_picture
+from .resampler import load_coefficients, resample_line
+from .simulate import expected
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.line", description=__doc__)
+    parser.add_argument("case")
+    parser.add_argument("field", type=int, help="output field")
+    parser.add_argument("line", type=int, help="active line of the field, from 0")
+    parser.add_argument("--eye", choices=("l", "r"), default="l")
+    parser.add_argument("--taps", type=int, default=8, help="LUMA_TAPS of the RTL")
+    arguments = parser.parse_args(argv)
+
+    case = parse(arguments.case)
+    fields, _, _ = expected(case)
+    _, translation, step = fields[arguments.field]
+    if arguments.eye == "r":
+        translation = -translation
+    entry = case.fields[arguments.field]
+    raster = case.raster
+    picture = field_picture(raster.width, raster.height, entry.seed, entry.disparities,
+                            entry.flat, lines=[arguments.line])
+    luma, chroma = picture[arguments.eye]
+    out_luma, out_chroma = resample_line(luma[0], chroma[0], translation, step,
+                                         *load_coefficients(arguments.taps))
+    print(f"# field {arguments.field} line {arguments.line} eye {arguments.eye}"
+          f" translation {translation} step {step}: x y c")
+    for x, (y, c) in enumerate(zip(out_luma, out_chroma)):
+        print(x, y, c)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
