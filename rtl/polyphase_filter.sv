@@ -1,0 +1,139 @@
+// One polyphase FIR of the resampler: coefficient lookup, two multiplier stages, the sum with
+// rounding, and the clipped output register.
+//
+// The phase arrives one clock before the pixels, so that the coefficients are looked up and
+// registered while the tap window is being filled. Each 10-bit pixel is split into two 5-bit
+// halves; the first stage registers both half products of every tap, and the second adds the
+// halves of each pair of taps. The pair sums and the rounding constant are added in the third
+// stage, and the fourth clips to 4..1019 into the output register, which shows BLANK outside
+// active pixels.
+module polyphase_filter #(
+    parameter int TAPS = 8,
+    parameter logic [32*TAPS*10-1:0] TABLE = '0,
+    parameter logic [9:0] BLANK = 10'h040
+) (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic [4:0]        phase,
+    input  logic [TAPS*10-1:0] pixels,
+    input  logic              active,
+    output logic [9:0]        result
+);
+
+    localparam int PAIRS = (TAPS + 1) / 2;
+    localparam int SUM_WIDTH = sum_width(TABLE);
+
+    // Bits of a signed sum that holds every partial sum of any phase, rounding included
+    function automatic int sum_width(input logic [32*TAPS*10-1:0] table_bits);
+        int largest;
+        largest = 128;
+        for (int row = 0; row < 32; row++) begin
+            int positive;
+            int negative;
+            positive = 0;
+            negative = 0;
+            for (int tap = 0; tap < TAPS; tap++) begin
+                logic signed [9:0] value;
+                value = table_bits[(row * TAPS + tap) * 10 +: 10];
+                if (value > 0) begin
+                    positive += int'(value);
+                end else begin
+                    negative -= int'(value);
+                end
+            end
+            if (1023 * positive + 128 > largest) begin
+                largest = 1023 * positive + 128;
+            end
+            if (1023 * negative > largest) begin
+                largest = 1023 * negative;
+            end
+        end
+        sum_width = 2;
+        while ((1 << (sum_width - 1)) <= largest) begin
+            sum_width++;
+        end
+    endfunction
+
+    // coefficient lookup
+    logic signed [9:0] coefficient [TAPS];
+
+    always_ff @(posedge clk) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+            coefficient[tap] <= TABLE[(int'(phase) * TAPS + tap) * 10 +: 10];
+        end
+    end
+
+    // multiplier stage 1: half products
+    logic signed [14:0] product_low [TAPS];
+    logic signed [14:0] product_high [TAPS];
+    logic               active_1;
+
+    always_ff @(posedge clk) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+            product_low[tap] <= coefficient[tap] * $signed({1'b0, pixels[tap*10 +: 5]});
+            product_high[tap] <= coefficient[tap] * $signed({1'b0, pixels[tap*10+5 +: 5]});
+        end
+    end
+
+    // multiplier stage 2: both halves of a pair of taps
+    logic signed [SUM_WIDTH-1:0] pair_next [PAIRS];
+    logic signed [SUM_WIDTH-1:0] pair_sum [PAIRS];
+    logic                        active_2;
+
+    always_comb begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            pair_next[pair] = '0;
+            for (int tap = 2 * pair; tap < 2 * pair + 2 && tap < TAPS; tap++) begin
+                pair_next[pair] += SUM_WIDTH'(product_low[tap]) + (SUM_WIDTH'(product_high[tap]) <<< 5);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pair_sum <= pair_next;
+    end
+
+    // sum and rounding
+    logic signed [SUM_WIDTH-1:0] total;
+    logic signed [SUM_WIDTH-9:0] level;
+    logic                        active_3;
+
+    always_comb begin
+        total = SUM_WIDTH'(128);
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            total += pair_sum[pair];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        level <= total[SUM_WIDTH-1:8];
+    end
+
+    // clip into the output register
+    logic [9:0] clipped;
+
+    always_comb begin
+        if (level < 4) begin
+            clipped = 10'd4;
+        end else if (level > 1019) begin
+            clipped = 10'd1019;
+        end else begin
+            clipped = level[9:0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_1 <= 1'b0;
+            active_2 <= 1'b0;
+            active_3 <= 1'b0;
+            result <= BLANK;
+        end else begin
+            active_1 <= active;
+            active_2 <= active_1;
+            active_3 <= active_2;
+            result <= active_3 ? clipped : BLANK;
+        end
+    end
+
+endmodule

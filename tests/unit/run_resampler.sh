@@ -1,0 +1,44 @@
+#!/bin/sh
+# Resampler bench at 6, 8 and 10 luma taps, and a run with a wrong reference that must fail.
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/resampler}
+mkdir -p "$out"
+
+build() {
+    taps=$1
+    verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH \
+        --top-module resampler_tb -GLUMA_TAPS="$taps" --Mdir "$out/obj_$taps" -o resampler_tb \
+        -I"$root/rtl" -I"$root/rtl/sram" \
+        "$root/rtl/resampler_coefficients.sv" \
+        "$root/tests/unit/resampler_tb.sv" \
+        "$root/rtl/flag_delay.sv" \
+        "$root/rtl/resampler.sv" \
+        "$root/rtl/polyphase_filter.sv" \
+        "$root/rtl/clock_gate.sv" \
+        "$root/rtl/sram/sram_512x32.sv" \
+        "$root/rtl/sram/sky130_sram_2kbyte_1rw1r_32x512_8_model.sv" \
+        "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v" \
+        > "$out/build_$taps.log" 2>&1 || { tail -20 "$out/build_$taps.log"; exit 1; }
+}
+
+for taps in 6 8 10; do
+    build "$taps"
+    # random start state of every flop and of the line buffer
+    "$out/obj_$taps/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=$taps \
+        | tee "$out/resampler_tb_$taps.log"
+    grep -q '^PASS resampler_tb' "$out/resampler_tb_$taps.log"
+done
+
+# A reference off by one in a single pixel must fail the bench.
+if "$out/obj_8/resampler_tb" +bad_reference > "$out/bad_reference.log" 2>&1; then
+    echo "FAIL: a wrong reference was not flagged"
+    exit 1
+fi
+grep -q 'expected' "$out/bad_reference.log" || {
+    echo "FAIL: the wrong-reference run failed for another reason"
+    tail -5 "$out/bad_reference.log"
+    exit 1
+}
+echo "wrong reference flagged as expected"
