@@ -17,7 +17,7 @@ def wrong_inputs():
     for name in os.listdir(FOLDER):
         if name.startswith("test_") and name.endswith(".py"):
             with open(os.path.join(FOLDER, name)) as handle:
-                names.update(re.findall(r'pick\("(\w+)"', handle.read()))
+                names.update(re.findall(r"""pick\(["'](\w+)["']""", handle.read()))
     return sorted(names)
 
 

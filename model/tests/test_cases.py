@@ -1,0 +1,77 @@
+import contextlib
+import io
+import os
+import shutil
+import tempfile
+import unittest
+
+from model.case import CaseError, parse
+from model.expect import main as expect_main
+from model.simulate import expected
+from model.tests import pick
+
+RASTER = "raster 256 32 64 4 0 1\n"
+SHOT = "field 7 8 8 8\n"
+
+
+def run_case(text):
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "probe.case")
+        with open(path, "w") as handle:
+            handle.write(text)
+        return expected(parse(path))
+
+
+def reads_of(text):
+    _, reads, _ = run_case(text)
+    return {command.text: values for command, _, values in reads}
+
+
+class CaseTest(unittest.TestCase):
+    def test_read_on_a_loop_run_is_refused(self):
+        # line 1 of field 1 starts 345 clocks into the blanking, inside the loop run
+        line = pick("refused", 1, 5)
+        with self.assertRaises(CaseError):
+            run_case(RASTER + SHOT * 3 + f"read 1 {line} 0x2A\n")
+        reads = reads_of(RASTER + SHOT * 3 + "read_any 1 1 0x2A\n")
+        self.assertEqual(reads["read_any 1 1 0x2A"], [0, 1])
+
+    def test_reset_spoils_its_field(self):
+        text = (RASTER + SHOT * 4 + "write 0 5 0x05 1\n"
+                + f"reset_clk 1 {pick('reset', 12, 2)} 40\n"
+                + "write 1 20 0x05 1\nread 2 4 0x20\nread 2 4 0x2A\nread 2 4 0x25\n"
+                + "read 3 4 0x20\nread 3 4 0x2B\n")
+        reads = reads_of(text)
+        self.assertEqual(reads["read 2 4 0x2A"], [1])
+        self.assertEqual(reads["read 2 4 0x25"], [0])
+        self.assertEqual(reads["read 2 4 0x20"], [0])
+        # the next field is the first valid one, and so a cut
+        self.assertEqual(reads["read 3 4 0x20"], [0x0600])
+        self.assertEqual(reads["read 3 4 0x2B"], [1])
+
+    def test_register_reset_keeps_settings(self):
+        text = (RASTER + SHOT * 3 + "write 0 5 0x06 300\n"
+                + f"reset_{pick('keep', 'reg', 'clk')} 0 10 4\nread 0 12 0x06\nread 1 5 0x46\n")
+        reads = reads_of(text)
+        self.assertEqual(reads["read 0 12 0x06"], [300])
+        self.assertEqual(reads["read 1 5 0x46"], [300])
+
+    def test_check_mode_finds_a_changed_expect(self):
+        folder = tempfile.mkdtemp()
+        quiet = io.StringIO()
+        try:
+            case = os.path.join(folder, "probe.case")
+            with open(case, "w") as handle:
+                handle.write(RASTER + SHOT * 2 + "read 1 5 0x00\n")
+            with contextlib.redirect_stdout(quiet), contextlib.redirect_stderr(quiet):
+                self.assertEqual(expect_main([case]), 0)
+                self.assertEqual(expect_main(["--check", case]), 0)
+                with open(case[:-5] + ".expect", "a") as handle:
+                    handle.write(pick("changed", "read 1 6 0x00 0x5DBC\n", ""))
+                self.assertEqual(expect_main(["--check", case]), 1)
+        finally:
+            shutil.rmtree(folder)
+
+
+if __name__ == "__main__":
+    unittest.main()
