@@ -136,3 +136,27 @@ can take. A ``read`` that can see more than one value is refused, and a
 ``read_any`` lists every value it can see. A case in which such a write
 leaves an output field's translation open is refused too.
 
+
+Reference model
+===============
+
+The model in ``model/`` is plain Python with NumPy. It computes each
+field's histograms bit-exactly from the test pictures and runs the loop unit
+at every boundary, so a 1920x540 field takes about 0.3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Use
+   * - ``python3 -m model.expect [CASE ...]``
+     - writes ``NAME.expect`` beside each case (all of ``tests/cases`` by
+       default), ``--trace`` prints the loop unit's decision at every boundary
+   * - ``python3 -m model.expect --check``
+     - regenerates every ``.expect`` in a temporary folder and fails on any
+       difference from the committed files
+   * - ``python3 -m model.line CASE FIELD LINE --eye l``
+     - prints the expected luma and chroma of one output line
+   * - ``python3 -m model.tests``
+     - runs the model's self-tests, then runs them again once for every
+       deliberately wrong input and fails unless each is caught
