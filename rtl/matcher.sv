@@ -141,65 +141,111 @@ module matcher (
     end
 
     // processed left pixel
+    // A compared position takes three clocks: the differences of candidates
+    // 0-23 (a), those of 24-47 while 0-23 are summed (b), and the sums of
+    // 24-47 (c). Block flags follow the halves because the next position may
+    // already be loaded in clock b.
     logic       process_a;
     logic       process_b;
+    logic       process_c;
     logic [8:0] process_column;
+    logic [7:0] delayed_left;
     logic [7:0] current_left;
     logic [7:0] previous_left;
-    logic       block_start;
-    logic       block_end;
+    logic       start_low;
+    logic       start_high;
+    logic       end_low;
+    logic       end_high;
+    logic [3:0] block_low;
+    logic [3:0] block_high;
 
-    assign block_start = process_column[4:0] == 5'd0;
-    assign block_end = process_column[4:0] == 5'd31;
+    always_comb begin
+        delayed_left = pixel_left;
+        for (int i = 0; i < CANDIDATES - 1; i++) begin
+            if (delay == 6'(i + 1)) begin
+                delayed_left = history[i];
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             process_a <= 1'b0;
             process_b <= 1'b0;
+            process_c <= 1'b0;
         end else begin
             process_a <= compare;
             process_b <= process_a;
+            process_c <= process_b;
         end
     end
 
     always_ff @(posedge clk) begin
         if (compare) begin
             process_column <= step_column;
-            current_left <= delay == 6'd0 ? pixel_left : history[delay - 6'd1];
+            current_left <= delayed_left;
         end
         if (process_a) begin
             previous_left <= current_left;
+            start_low <= process_column[4:0] == 5'd0;
+            end_low <= process_column[4:0] == 5'd31;
+            block_low <= process_column[8:5];
+        end
+        if (process_b) begin
+            start_high <= start_low;
+            end_high <= end_low;
+            block_high <= block_low;
         end
     end
 
-    // differences, candidates 0-23 in the first clock and 24-47 in the second
+    // absolute differences
+    logic       difference_clk;
+    logic [7:0] differences [UNITS];
+
+    function automatic logic [7:0] distance(input logic [7:0] a, input logic [7:0] b);
+        return a > b ? a - b : b - a;
+    endfunction
+
+    clock_gate u_difference_gate (
+        .clk         (clk),
+        .enable      (process_a || process_b),
+        .test_enable (scan_en),
+        .gated_clk   (difference_clk)
+    );
+
+    always_ff @(posedge difference_clk) begin
+        for (int u = 0; u < UNITS; u++) begin
+            differences[u] <= distance(current_left, process_b ? window[u+UNITS] : window[u]);
+        end
+    end
+
+    // per-block sums, candidates 0-23 and 24-47
     logic        low_clk;
     logic        high_clk;
     logic [12:0] sums_low [UNITS];
     logic [12:0] sums_high [UNITS];
     logic [12:0] unit_total [UNITS];
 
-    function automatic logic [7:0] distance(input logic [7:0] a, input logic [7:0] b);
-        return a > b ? a - b : b - a;
-    endfunction
-
     always_comb begin
         for (int u = 0; u < UNITS; u++) begin
-            unit_total[u] = (block_start ? 13'd0 : (process_b ? sums_high[u] : sums_low[u]))
-                + {5'd0, distance(current_left, process_b ? window[u+UNITS] : window[u])};
+            if (process_c) begin
+                unit_total[u] = (start_high ? 13'd0 : sums_high[u]) + {5'd0, differences[u]};
+            end else begin
+                unit_total[u] = (start_low ? 13'd0 : sums_low[u]) + {5'd0, differences[u]};
+            end
         end
     end
 
     clock_gate u_low_gate (
         .clk         (clk),
-        .enable      (process_a),
+        .enable      (process_b),
         .test_enable (scan_en),
         .gated_clk   (low_clk)
     );
 
     clock_gate u_high_gate (
         .clk         (clk),
-        .enable      (process_b),
+        .enable      (process_c),
         .test_enable (scan_en),
         .gated_clk   (high_clk)
     );
@@ -217,11 +263,15 @@ module matcher (
     end
 
     // texture of the block's left pixels
+    logic [7:0]  texture_step;
     logic [12:0] texture;
 
     always_ff @(posedge clk) begin
         if (process_a) begin
-            texture <= block_start ? 13'd0 : texture + {5'd0, distance(current_left, previous_left)};
+            texture_step <= distance(current_left, previous_left);
+        end
+        if (process_b) begin
+            texture <= start_low ? 13'd0 : texture + {5'd0, texture_step};
         end
     end
 
@@ -236,13 +286,13 @@ module matcher (
         if (!rst_n) begin
             hold_load <= 1'b0;
         end else begin
-            hold_load <= process_b && block_end;
+            hold_load <= process_c && end_high;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (process_b && block_end) begin
-            done_block <= process_column[8:5];
+        if (process_c && end_high) begin
+            done_block <= block_high;
         end
     end
 
@@ -431,7 +481,7 @@ module matcher (
         .rd_data (read_data2)
     );
 
-    assign busy = line_open || flush_left != 6'd0 || process_a || process_b || hold_load
+    assign busy = line_open || flush_left != 6'd0 || process_a || process_b || process_c || hold_load
         || sequence_active || read_valid || add_valid || write_valid || sum_valid;
 
     // hazards

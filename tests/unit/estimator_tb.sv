@@ -274,11 +274,26 @@ module estimator_tb;
         end
     end
 
+    // Checks of the checks: +late_drain holds the estimator busy past the
+    // first boundary, which its drain assertion must report.
+    initial begin
+        if ($test$plusargs("late_drain")) begin
+            @(posedge raster_v);
+            force u_dut.busy = 1'b1;
+            repeat (BOUNDARY_DELAY + 16) @(posedge clk);
+            release u_dut.busy;
+        end
+    end
+
     // Bins and the drain are counted on the raster's own v, so that a reset,
     // which shows blanking on the flags, does not end a field.
     always @(posedge clk) begin
         raster_v_previous <= raster_v;
         busy_previous <= u_dut.busy;
+        if (rst_n && $isunknown({bin_valid, bin_valid ? {bin_region, bin_index} : 8'd0})) begin
+            $error("estimator_tb: unknown winner output");
+            failures++;
+        end
         if (bin_valid) begin
             histogram[64 * bin_region + bin_index]++;
             if (bin_region == 2'd3) begin

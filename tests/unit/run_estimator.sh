@@ -23,11 +23,30 @@ for case in tests/cases/estimator_*.fields; do
     seed=$(( $(printf "%s" "$name" | cksum | cut -d" " -f1) % 100000 + 1 ))
     if "$out/obj/estimator_tb" +stimulus="$out/$name/stimulus.txt" +expect="$out/$name/expect.txt" \
         +verilator+rand+reset+2 +verilator+seed+"$seed" > "$out/$name/run.log" 2>&1; then
-        echo "$name: $(tail -2 "$out/$name/run.log" | head -1)"
+        echo "$name: PASS, $(grep -h "worst drain" "$out/$name/run.log" | sed "s/estimator_tb: //")"
     else
         echo "$name: FAIL"
         tail -20 "$out/$name/run.log"
         status=1
     fi
 done
+
+# The bench must reject a wrong histogram and a late drain.
+bad=$out/estimator_small
+awk 'NR == 1 { $1 = $1 + 1 } { print }' "$bad/expect.txt" > "$bad/expect_wrong.txt"
+if "$out/obj/estimator_tb" +stimulus="$bad/stimulus.txt" +expect="$bad/expect_wrong.txt" > "$bad/wrong.log" 2>&1; then
+    echo "estimator_small with a wrong histogram: passed, which it must not"
+    status=1
+else
+    echo "estimator_small with a wrong histogram: rejected"
+fi
+if "$out/obj/estimator_tb" +stimulus="$bad/stimulus.txt" +expect="$bad/expect.txt" +late_drain > "$bad/late.log" 2>&1; then
+    echo "estimator_small with a late drain: passed, which it must not"
+    status=1
+elif grep -q "still busy 256 clocks" "$bad/late.log"; then
+    echo "estimator_small with a late drain: rejected by the drain assertion"
+else
+    echo "estimator_small with a late drain: failed, but not by the drain assertion"
+    status=1
+fi
 exit $status
