@@ -168,18 +168,18 @@ module loop_unit (
     logic              good;
     logic              parity;
     logic [10:0]       width;
-    logic signed [5:0] new_search;
+    logic signed [6:0] new_search;
     logic [2:0]        new_strip;
-    logic signed [5:0] search_clamped;
+    logic signed [6:0] search_clamped;
     logic [2:0]        strip_clamped;
 
     always_comb begin
         if ($signed(set_search_min) > 16'sd0) begin
-            search_clamped = 6'sd0;
+            search_clamped = 7'sd0;
         end else if ($signed(set_search_min) < -16'sd47) begin
-            search_clamped = -6'sd47;
+            search_clamped = -7'sd47;
         end else begin
-            search_clamped = set_search_min[5:0];
+            search_clamped = set_search_min[6:0];
         end
         if (set_strip_blocks > {13'd0, line_width[10:8]}) begin
             strip_clamped = line_width[10:8];
@@ -427,10 +427,12 @@ module loop_unit (
     logic signed [15:0] translation;
     logic [15:0]       zoom;
     logic              reference_valid;
-    logic signed [5:0] reference_search;
+    logic signed [6:0] reference_search;
     logic [2:0]        reference_strip;
     logic              last_parity;
     logic              last_parity_known;
+    logic              parity_known;
+    logic              after_first;
     logic              pending;
 
     assign finishing = (state == FINISH);
@@ -474,7 +476,7 @@ module loop_unit (
     function automatic logic signed [9:0] bin_disparity(input logic [5:0] bin);
         logic [9:0] base;
         logic [9:0] offset;
-        base = {{2{new_search[5]}}, new_search, 2'b00};
+        base = {new_search[6], new_search, 2'b00};
         offset = {3'd0, bin, 1'b0} + {4'd0, bin} + 10'd1;
         return $signed(base + offset);
     endfunction
@@ -556,8 +558,12 @@ module loop_unit (
 
     assign tags_match = (new_search == reference_search) && (new_strip == reference_strip);
     assign cut_detected = (difference_total > limit_cut);
+    // A field's f is known when its start was seen. Every field after the
+    // first boundary since reset was seen, and the first one counts as seen
+    // when it was good, because no separate flag comes with the boundary.
+    assign parity_known = good || after_first;
     assign defer = !parity && last_parity && last_parity_known;
-    assign interlaced = good && last_parity_known && (parity != last_parity);
+    assign interlaced = parity_known && last_parity_known && (parity != last_parity);
     assign target_known = !automatic_mode || field_valid;
 
     always_ff @(posedge clk) begin
@@ -665,10 +671,11 @@ module loop_unit (
             translation <= 16'sd0;
             zoom <= 16'd0;
             reference_valid <= 1'b0;
-            reference_search <= 6'sd0;
+            reference_search <= 7'sd0;
             reference_strip <= 3'd0;
             last_parity <= 1'b0;
             last_parity_known <= 1'b0;
+            after_first <= 1'b0;
             pending <= 1'b0;
             field_count <= 16'd0;
             cut_count <= 16'd0;
@@ -683,7 +690,8 @@ module loop_unit (
             translation <= decided;
             zoom <= width_small ? 16'd0 : divider_quotient[15:0];
             last_parity <= parity;
-            last_parity_known <= good;
+            last_parity_known <= parity_known;
+            after_first <= 1'b1;
             pending <= pending_next;
             field_count <= field_count + 16'd1;
             winners_status <= winners;

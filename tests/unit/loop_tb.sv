@@ -200,6 +200,7 @@ module loop_tb;
         int    cycles;
         bit    burst;
 
+        #1 rst_n = 1'b0;
         if (!$value$plusargs("vectors=%s", path)) begin
             $fatal(1, "no +vectors= file given");
         end

@@ -71,6 +71,7 @@ class Sequence:
         self.filling = default_settings()
         self.active = default_settings()
         self.previous_parity = None
+        self.after_first = False
         self.width = 1920
         self.bank = scene(self.rng, 600)
 
@@ -79,6 +80,7 @@ class Sequence:
         self.active = dict(settings or default_settings())
         self.filling = dict(self.active)
         self.previous_parity = None
+        self.after_first = False
         self.records.append((RESET, 0, 0, 0, self.active, np.zeros((REGIONS, BINS), dtype=np.int64), None))
 
     def field(self, bank, parity=0, good=True, width=None, change=None):
@@ -88,7 +90,8 @@ class Sequence:
         if change:
             self.active = dict(self.active, **change)
         tags = strip_tags(self.filling, self.width)
-        known = parity if good else None
+        # every field after the first boundary since reset had its start seen
+        known = parity if (good or self.after_first) else None
         previous = self.previous_parity if known is not None else None
         loop = self.loop
         clamped = loop.run(Boundary(good, bank, tags, self.width, known, previous, dict(self.active)))
@@ -97,6 +100,7 @@ class Sequence:
                   word(loop.target), loop.status_bits() >> 8, int(clamped), int(loop.last_valid))
         self.records.append((FIELD, int(good), parity, self.width, dict(self.active), bank, expect))
         self.previous_parity = known
+        self.after_first = True
         self.filling = dict(self.active)
 
     def write(self, path):
@@ -140,6 +144,14 @@ def build(seed):
     seq.field(scene(rng, 800, centre=40))
     seq.field(scene(rng, 800, centre=10))
     seq.field(nudge(rng, shot, 10), change={"strip_blocks": 5})
+    seq.field(nudge(rng, shot, 10))
+
+    # search starts that clamp alike are the same tags
+    seq.field(nudge(rng, shot, 10), change={"search_min": -60})
+    seq.field(nudge(rng, shot, 10), change={"search_min": -47})
+    seq.field(nudge(rng, shot, 10), change={"search_min": 3})
+    seq.field(nudge(rng, shot, 10), change={"search_min": 0})
+    seq.field(nudge(rng, shot, 10), change={"search_min": -24})
     seq.field(nudge(rng, shot, 10))
 
     # percentile, strip and budget settings
@@ -193,6 +205,12 @@ def build(seed):
     seq.field(scene(rng, 500), parity=0)
     seq.field(scene(rng, 500), parity=1)
 
+    # reset in vertical blanking: the first field was seen, so its f counts
+    seq.reset()
+    seq.field(scene(rng, 500, centre=12), parity=1)
+    seq.field(scene(rng, 500, centre=50), parity=0)
+    seq.field(scene(rng, 500, centre=50), parity=1)
+
     # random fields
     for _ in range(40):
         change = None
@@ -229,8 +247,12 @@ def main():
     args = parser.parse_args()
     seq = build(args.seed)
     seq.write(args.output)
-    fields = [record for record in seq.records if record[0] == FIELD]
-    print(f"{len(fields)} fields, {sum(record[6][8] > 0 for record in fields)} after a jump")
+    fields = [record[6] for record in seq.records if record[0] == FIELD]
+    flags = [expect[10] for expect in fields]
+    print(f"{len(fields)} fields: {sum(flag >> 1 & 1 for flag in flags)} valid, "
+          f"{sum(flag >> 2 & 1 for flag in flags)} with a cut, "
+          f"{sum(flag >> 3 & 1 for flag in flags)} with a jump deferred, "
+          f"{sum(expect[11] for expect in fields)} with the target clamped")
 
 
 if __name__ == "__main__":

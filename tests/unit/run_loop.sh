@@ -6,8 +6,6 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/loop}
 mkdir -p "$out"
 
-python3 "$root/tests/unit/loop_vectors.py" "$out/loop_fields.txt"
-
 verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH \
     --top-module loop_tb --Mdir "$out/obj_loop" -o loop_tb \
     -I"$root/rtl" -I"$root/rtl/sram" \
@@ -21,13 +19,21 @@ verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-DECLFILENAME -Wno-LATC
     "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v" \
     > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
-# random start state of every flop and of the SRAM models
-"$out/obj_loop/loop_tb" +vectors="$out/loop_fields.txt" +verilator+rand+reset+2 +verilator+seed+7 \
-    | tee "$out/loop_tb.log"
-grep -q '^PASS loop_tb' "$out/loop_tb.log"
+# four field sequences, each from a random start state of every flop and SRAM word
+for seed in 1 2 3 4; do
+    python3 "$root/tests/unit/loop_vectors.py" --seed $seed "$out/loop_fields_$seed.txt"
+    "$out/obj_loop/loop_tb" +vectors="$out/loop_fields_$seed.txt" +verilator+rand+reset+2 \
+        +verilator+seed+$seed > "$out/loop_tb_$seed.log" 2>&1 || true
+    grep '^FIGURE' "$out/loop_tb_$seed.log"
+    grep -q '^PASS loop_tb' "$out/loop_tb_$seed.log" || {
+        grep -m 20 'ERROR' "$out/loop_tb_$seed.log"
+        tail -3 "$out/loop_tb_$seed.log"
+        exit 1
+    }
+done
 
 # A winner on the boundary clock must trip the statistics assertion.
-if "$out/obj_loop/loop_tb" +vectors="$out/loop_fields.txt" +late_winner=1 > "$out/late_winner.log" 2>&1; then
+if "$out/obj_loop/loop_tb" +vectors="$out/loop_fields_1.txt" +late_winner=1 > "$out/late_winner.log" 2>&1; then
     echo "FAIL: a winner on the boundary clock was not flagged"
     exit 1
 fi
