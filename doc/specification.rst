@@ -176,6 +176,36 @@ input rules above this does not happen. A position past the end of the line
 reads the line's own last pixel, which the write side has always completed
 by then because the output runs 176 clocks behind the input.
 
+Bits 29:20 of each word hold the luma of the pixel written before it. Word 1
+of a line therefore carries the luma of pixel 0 beside the chroma of pixel 1,
+and one read serves a position left of the line of either type. A word is
+read only in a clock after its write has reached the memory, so the buffer
+never reads and writes one address in the same clock. On an underrun the read
+is skipped, the window takes the values it would take past the end of the
+line, and the resampler's ``underrun`` output pulses for one clock for each
+such position. The chroma clamp ``W - 2 + (p & 1)`` is applied as written also
+to an odd width, which only a line cut by a reset can have.
+
+Resampler timing
+----------------
+
+The flag delay has two taps for the resampler, the load tap at stage 168 and
+the read tap at stage 184. The read tap is 8 clocks ahead of the output
+register, which covers the phase accumulator, the buffer read, the tap window,
+two multiplier stages, the sum and the clip. At each line start on the load
+tap, 16 clocks before the read tap sees it, the resampler preloads its tap
+window with positions ``n(0) - 3 .. n(0) + 4`` (``n(0) - 4 .. n(0) + 5`` for
+10 luma taps), one buffer read a clock.
+
+For the resampler a line starts on the first clock with ``h`` and ``v`` both
+low after a clock on which either was high. For every raster that meets the
+input rules this is the line start of the raster conventions.
+
+Each resampler takes ``t`` and ``s`` at the first line start of every field
+on its load tap, the first line start after a reset included. Until then a
+reset leaves ``t = 0`` and ``s = 65536``. A step above 65536 is taken as
+65536.
+
 Disparity estimator
 ===================
 

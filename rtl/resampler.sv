@@ -202,10 +202,13 @@ module resampler
     logic signed [12:0] right_position;
     logic               fetch;
     logic [16:0]        fraction_sum;
+    logic signed [12:0] right_next;
     logic               advance;
     logic               preload_more;
 
+    // the increment is ready before the carry, which only selects it
     assign fraction_sum = {1'b0, fraction} + step;
+    assign right_next = right_position + 13'sd1;
     assign preload_more = preload_count != '0;
     assign advance = preload_more || (read_active && fraction_sum[16]);
 
@@ -229,7 +232,9 @@ module resampler
                 end else if (read_active) begin
                     fraction <= fraction_sum[15:0];
                 end
-                right_position <= right_position + 13'(advance);
+                if (advance) begin
+                    right_position <= right_next;
+                end
                 fetch <= advance;
             end
         end
