@@ -91,9 +91,11 @@ of:
 
    * - Line
      - Meaning
-   * - ``field J T S``
+   * - ``field J T S [jump]``
      - output field ``J`` is resampled with left-eye translation ``T``
-       (1/32 pixel, signed) and step ``S``; the right eye uses ``-T``
+       (1/32 pixel, signed) and step ``S``; the right eye uses ``-T``.
+       ``jump`` marks a field whose values were taken as a jump in auto mode,
+       where the slew limit does not apply
    * - ``read FIELD LINE ADDR VALUE``
      - expected read data
    * - ``read_any FIELD LINE ADDR V1 V2 ...``

@@ -20,7 +20,7 @@ def main(argv=None):
 
     case = parse(arguments.case)
     fields, _, _ = expected(case)
-    _, translation, step = fields[arguments.field]
+    _, translation, step, _ = fields[arguments.field]
     if arguments.eye == "r":
         translation = -translation
     entry = case.fields[arguments.field]

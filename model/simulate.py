@@ -236,7 +236,7 @@ class Simulation:
         started = {}
         filling = {}
         width = 0
-        translations = [(-1, 0, 65536)]
+        translations = [(-1, 0, 65536, False)]
         boundaries = []
 
         for time, _, kind, payload in events:
@@ -252,7 +252,7 @@ class Simulation:
                 width = 0
                 status = dict(reg.STATUS_RESETS)
                 record_status(time, time, time, False)
-                translations.append((time, 0, 65536))
+                translations.append((time, 0, 65536, False))
 
             elif kind == "field_start":
                 if self.alive(time - 1, time):
@@ -293,6 +293,7 @@ class Simulation:
                             strip_count(settings["strip_blocks"], raster.width // 128))
                 parity = started.get(index)
                 previous = started.get(index - 1) if parity is not None else None
+                cuts_before = loop.cuts
                 clamped = loop.run(Boundary(good, bank, tags, width, parity, previous,
                                             reg.setting_values(active)))
                 if clamped:
@@ -310,7 +311,8 @@ class Simulation:
                 status[reg.CUTS] = loop.cuts
                 status[reg.TARGET] = loop.target
                 record_status(time + LOOP_CLOCKS / 2, time, time + LOOP_CLOCKS, True)
-                translations.append((time + LOOP_CLOCKS, loop.translation, loop.step))
+                translations.append((time + LOOP_CLOCKS, loop.translation, loop.step,
+                                     loop.cuts != cuts_before))
                 boundaries.append({
                     "field": index, "good": good, "valid": loop.last_valid,
                     "winners": int(bank.sum()), "bank": bank, "target": loop.target,
@@ -334,9 +336,10 @@ class Simulation:
             latch = raster.first_active(index) + OUTPUT_DELAY
             end = raster.field_start(index + 1) + OUTPUT_DELAY
             if self.alive(latch, end):
-                fields.append((index,) + [(t, s) for when, t, s in translations if when <= latch][-1])
+                in_force = [entry for entry in translations if entry[0] <= latch][-1]
+                fields.append((index,) + in_force[1:])
             else:
-                fields.append((index, 0, 65536))
+                fields.append((index, 0, 65536, False))
         return timeline, fields, boundaries
 
     def read_window(self, window, chosen):
