@@ -272,6 +272,14 @@ field is counted when its start was seen, so nothing is binned in the field
 in which ``rst_n`` is released, and its ``WINNERS`` is 0. A field with an
 eye mismatch is binned as usual.
 
+A word keeps its count in bits 15:0 and bits 31:16 stay 0, because a field
+has at most 1,005 blocks (15 columns of 67 rows). Winners for one word on
+consecutive clocks each count. A winner that arrives from the boundary clock
+until the next fill bank is clear is dropped, and the assertion reports it.
+When the loop unit finishes, the bank to be filled next is cleared, one word
+a clock over all 256 words, so clearing ends 727 clocks after the boundary.
+After an ``rst_n`` release both banks are cleared in the first 256 clocks.
+
 Field boundary
 --------------
 
@@ -303,6 +311,11 @@ count that the new bank was filled under (its *tags*). The tags are the
 values in use, ``smin`` after its clamp and ``strip`` after its clamp to
 half the block columns, so two register values that clamp alike are the
 same tags.
+
+The loop unit starts reading 4 clocks after the boundary, when the last
+increment of the field has reached its bank, and finishes 470 clocks after
+the boundary at every setting. Its totals and running sums are 16 bits wide,
+which holds every count a field can have.
 
 Counts and validity
 -------------------
