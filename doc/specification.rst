@@ -262,6 +262,38 @@ Regions
 left strip (region 0), those at ``NB - strip`` and above the right strip
 (region 2), and the rest the center (region 1), which can be empty.
 
+Estimator timing
+----------------
+
+Field lines are counted from the fall of the left eye's ``v``. Only complete
+block rows and complete block columns produce winners. The lines after the
+last complete block row take no part, and the decimated pixels right of the
+last complete block column serve only as right-eye pixels of the search. For
+the regions, ``NB`` is taken from the measured width (``WIDTH``), which the
+raster rules make equal to the width of every line of the field.
+
+The estimator gives one winner at a time, in block column order and at least
+64 clocks apart. The last winner of a field is binned at most 140 clocks after
+the field's last active pixel, whatever the width. The worst case is
+``SEARCH_MIN`` = 0, where 47 positions are compared after the line end at two
+clocks each. The rest is 2 clocks of decimation, 4 to compare the last
+position, 32 memory reads (the final sums are read twice, once for ``best``
+and once for ``second`` and the neighbours) and 8 of winner pipeline. An
+assertion reports any estimator activity once ``v`` has been high for 256
+clocks.
+
+The estimator uses ``SEARCH_MIN``, ``STRIP_BLOCKS``, ``TEXTURE_MIN`` and
+``CONFIDENCE_MIN`` as the active copies give them. Since these change only at
+the boundary, after the drain and before the next field's first line, every
+field is measured under one set.
+
+Nothing that the memories hold after power-up is used. The first decimated
+line of a block row writes its partial SADs without reading them, and an odd
+field line reads only what the even line before it wrote.
+
+Candidates 0 and 47 take no offset, so ``d`` is at most 188 and bin 63 is
+never filled.
+
 Statistics
 ----------
 
