@@ -17,6 +17,7 @@ TRANSACTION_MIN = clk_cycles_of_reg_cycles(10) - 1
 TRANSACTION_MAX = clk_cycles_of_reg_cycles(20)
 LOOP_CLOCKS = 600
 OUTPUT_DELAY = 192
+LOAD_TAP = 168
 EVENT_MARGIN = 4
 BRANCH_LIMIT = 4096
 NEVER = None
@@ -333,8 +334,10 @@ class Simulation:
 
         fields = []
         for index in range(self.field_count):
-            latch = raster.first_active(index) + OUTPUT_DELAY
-            end = raster.field_start(index + 1) + OUTPUT_DELAY
+            # from the resampler taking its values to the last active output pixel
+            latch = raster.first_active(index) + LOAD_TAP
+            last_line = raster.field_start(index + 1) - raster.line_clocks
+            end = last_line + raster.active_clocks + OUTPUT_DELAY
             if self.alive(latch, end):
                 in_force = [entry for entry in translations if entry[0] <= latch][-1]
                 fields.append((index,) + in_force[1:])
