@@ -1,0 +1,129 @@
+# Session set-up shared by every layout stage
+
+set_thread_count 8
+source flow/settings/common.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set sram_views $::env(SRAM_VIEWS)
+file mkdir $flow_dir/reports
+
+proc read_libraries {} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        read_liberty -corner $corner $::env(LIB_$corner)
+        foreach macro $::env(MACRO_NAMES) {
+            read_liberty -corner $corner [lindex [glob $::sram_views/$macro*.lib] 0]
+        }
+    }
+}
+
+proc read_physical {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach macro $::env(MACRO_NAMES) {
+        read_lef $::sram_views/$macro.lef
+    }
+}
+
+proc read_cell_list {} {
+    set cells {}
+    set file [open $::env(DONT_USE_FILE)]
+    foreach line [split [read $file] \n] {
+        set line [string trim [lindex [split $line #] 0]]
+        if {$line ne ""} { lappend cells {*}$line }
+    }
+    close $file
+    if {[llength $cells] == 0} { error "cell list $::env(DONT_USE_FILE) is empty" }
+    set_dont_use $cells
+}
+
+# The flow times the func mode with the test pins free, so that the shift
+# paths through SCD also get hold repair.
+proc read_constraints {} {
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_wire_rc -signal -layer $::env(SIGNAL_WIRE_LAYER)
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+
+# Every stage but the first starts from the database of the one before.
+# Behind the tree the SDC is read with clock_tree_built set, so that the port
+# budgets count from the registers' mean clock arrival.
+proc load_stage {{tree ""}} {
+    read_libraries
+    read_db $::env(STAGE_IN)
+    read_cell_list
+    if {$tree eq "-tree"} {
+        set ::clock_tree_built 1
+    }
+    read_constraints
+    if {$tree eq "-tree"} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# The database for the next stage, and a DEF for sign-off and pictures
+proc save_stage {} {
+    write_db $::env(STAGE_OUT)
+    write_def [file rootname $::env(STAGE_OUT)].def
+}
+
+proc stage_name {} { file rootname [file tail $::env(STAGE_OUT)] }
+
+proc report_file {} { return $::flow_dir/reports/[stage_name].txt }
+
+# Figures of a stage, printed and kept in its report
+proc stage_report {args} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER}} { continue }
+        if {[string match *decap* [$master getName]] || [string match *fill* [$master getName]]} { continue }
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set lines {}
+    lappend lines "stage [stage_name]"
+    lappend lines [format "utilization_pct %.2f" [expr {100.0 * $used / $core_area}]]
+    lappend lines "instances [llength [$block getInsts]]"
+    foreach line $args { lappend lines $line }
+    set text [join $lines \n]
+    puts $text
+    set file [open [report_file] w]
+    puts $file $text
+    close $file
+}
+
+proc timing_lines {} {
+    set lines {}
+    foreach corner $::env(CORNERS) {
+        lappend lines [format "wns_%s_ns %.3f" $corner [worst_slack -max -corner $corner]]
+        lappend lines [format "tns_%s_ns %.3f" $corner [total_negative_slack -max -corner $corner]]
+        lappend lines [format "hold_%s_ns %.3f" $corner [worst_slack -min -corner $corner]]
+    }
+    return $lines
+}
+
+# Hold repair with plain buffers (the cell list bars the delay cells). The
+# cells it adds are listed for the hold share.
+proc repair_hold {} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    set added [open $::flow_dir/hold_cells_[stage_name].txt w]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            puts $added "[$inst getName] [[$inst getMaster] getName]"
+            incr count
+        }
+    }
+    close $added
+    return $count
+}

@@ -1,0 +1,41 @@
+# Kit, libraries and corners shared by every stage
+
+set ::env(DESIGN_NAME) sinopia_dbc
+set ::env(PLATFORM) sky130hd
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set ::env(TECH_LEF) $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set ::env(SC_LEF) $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set ::env(SC_GDS) $kit/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set ::env(MACRO_GDS) [glob $kit/sky130_sram_macros/gds/sky130_sram_*.gds]
+
+# Timing corners, slow first
+set ::env(CORNERS) {ss ff}
+set ::env(LIB_ss) $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set ::env(LIB_ff) $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# The SRAMs have a typical view only, so both corners read the same run-time copy.
+set ::env(MACRO_NAMES) {
+    sky130_sram_2kbyte_1rw1r_32x512_8
+    sky130_sram_1kbyte_1rw1r_8x1024_8
+    sky130_sram_1kbyte_1rw1r_32x256_8
+}
+
+# Extraction rules for the slow and fast corners
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set ::env(RCX_RULES_ss) $rules/rules.openrcx.sky130A.max.calibre
+set ::env(RCX_RULES_ff) $rules/rules.openrcx.sky130A.min.calibre
+
+# Wire estimates before routing
+set ::env(SIGNAL_WIRE_LAYER) met2
+set ::env(CLOCK_WIRE_LAYER) met3
+
+# Hard keep-out round each SRAM, for rows and the grid
+set ::env(MACRO_PLACE_HALO) 10
+
+set ::env(PLACE_SITE) unithd
+set ::env(TAP_CELL_NAME) sky130_fd_sc_hd__tapvpwrvgnd_1
+set ::env(TIE_CELL) sky130_fd_sc_hd__conb_1
+set ::env(SCAN_BUFFER) sky130_fd_sc_hd__buf_4
+set ::env(MIN_ROUTING_LAYER) met1
+set ::env(MAX_ROUTING_LAYER) met4

@@ -1,0 +1,9 @@
+# Tap cells
+source flow/common.tcl
+source flow/settings/pdn.tcl
+load_stage
+
+tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME)
+
+stage_report
+save_stage
