@@ -1,12 +1,9 @@
-// One polyphase FIR of the resampler: coefficient lookup, two multiplier stages, the sum with
-// rounding, and the clipped output register.
+// One polyphase FIR of the resampler, from the phase to the clipped output register.
 //
-// The phase arrives one clock before the pixels, so that the coefficients are looked up and
-// registered while the tap window is being filled. Each 10-bit pixel is split into two 5-bit
-// halves; the first stage registers both half products of every tap, and the second adds the
-// halves of each pair of taps. The pair sums and the rounding constant are added in the third
-// stage, and the fourth clips to 4..1019 into the output register, which shows BLANK outside
-// active pixels.
+// The phase arrives one clock before the pixels, so the coefficients are looked up while the
+// tap window settles. Each pixel is multiplied in two 5-bit halves whose products are
+// registered, the halves of each pair of taps are added in the second multiplier stage, and
+// the pair sums are added with the rounding constant before the clip to 4..1019.
 module polyphase_filter #(
     parameter int TAPS = 8,
     parameter logic [32*TAPS*10-1:0] TABLE = '0,
@@ -16,7 +13,7 @@ module polyphase_filter #(
     input  logic              rst_n,
     input  logic [4:0]        phase,
     input  logic [TAPS*10-1:0] pixels,
-    input  logic              active,
+    input  logic              output_active,
     output logic [9:0]        result
 );
 
@@ -66,7 +63,6 @@ module polyphase_filter #(
     // multiplier stage 1: half products
     logic signed [14:0] product_low [TAPS];
     logic signed [14:0] product_high [TAPS];
-    logic               active_1;
 
     always_ff @(posedge clk) begin
         for (int tap = 0; tap < TAPS; tap++) begin
@@ -78,7 +74,6 @@ module polyphase_filter #(
     // multiplier stage 2: both halves of a pair of taps
     logic signed [SUM_WIDTH-1:0] pair_next [PAIRS];
     logic signed [SUM_WIDTH-1:0] pair_sum [PAIRS];
-    logic                        active_2;
 
     always_comb begin
         for (int pair = 0; pair < PAIRS; pair++) begin
@@ -96,7 +91,6 @@ module polyphase_filter #(
     // sum and rounding
     logic signed [SUM_WIDTH-1:0] total;
     logic signed [SUM_WIDTH-9:0] level;
-    logic                        active_3;
 
     always_comb begin
         total = SUM_WIDTH'(128);
@@ -124,15 +118,9 @@ module polyphase_filter #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active_1 <= 1'b0;
-            active_2 <= 1'b0;
-            active_3 <= 1'b0;
             result <= BLANK;
         end else begin
-            active_1 <= active;
-            active_2 <= active_1;
-            active_3 <= active_2;
-            result <= active_3 ? clipped : BLANK;
+            result <= output_active ? clipped : BLANK;
         end
     end
 

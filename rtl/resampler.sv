@@ -346,10 +346,10 @@ module resampler
         end
     end
 
-    // Phase, chroma type and activity of each output pixel, aligned with its window
+    // Phase and chroma type of each output pixel for its window, activity for the output
     logic [4:0] phase_stage [3];
     logic [4:1] odd_stage;
-    logic [4:1] active_stage;
+    logic [7:1] active_stage;
 
     always_ff @(posedge clk) begin
         phase_stage[0] <= fraction[15:11];
@@ -362,7 +362,7 @@ module resampler
         if (!rst_n) begin
             active_stage <= '0;
         end else begin
-            active_stage <= {active_stage[3:1], read_active};
+            active_stage <= {active_stage[6:1], read_active};
         end
     end
 
@@ -384,12 +384,12 @@ module resampler
         .TABLE (LUMA_TABLE),
         .BLANK (10'h040)
     ) u_luma (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .phase  (phase_stage[2]),
-        .pixels (luma_pixels),
-        .active (active_stage[4]),
-        .result (out_y)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .phase         (phase_stage[2]),
+        .pixels        (luma_pixels),
+        .output_active (active_stage[7]),
+        .result        (out_y)
     );
 
     polyphase_filter #(
@@ -397,12 +397,12 @@ module resampler
         .TABLE (CHROMA_4),
         .BLANK (10'h200)
     ) u_chroma (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .phase  ({odd_stage[3], phase_stage[2][4:1]}),
-        .pixels (chroma_pixels),
-        .active (active_stage[4]),
-        .result (out_c)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .phase         ({odd_stage[3], phase_stage[2][4:1]}),
+        .pixels        (chroma_pixels),
+        .output_active (active_stage[7]),
+        .result        (out_c)
     );
 
     // unused inputs and memory bits
@@ -413,6 +413,10 @@ module resampler
     // The memory must never read and write one address in the same cycle.
     assert property (@(posedge clk) disable iff (!rst_n)
         !(read_enable && write_enable && read_address == write_address));
+
+    // The preload is over before the line's first output pixel.
+    assert property (@(posedge clk) disable iff (!rst_n)
+        read_start |-> !preload_first && preload_count == '0);
 
     // The write side is never more than one line ahead of the read side.
     assert property (@(posedge clk) disable iff (!rst_n)

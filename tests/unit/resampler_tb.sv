@@ -201,6 +201,7 @@ module resampler_tb;
     bit           capture_in_line = 1'b0;
     bit           skip_data = 1'b0;
     bit           bad_reference = 1'b0;
+    int           dump_file = 0;
     int           errors = 0;
     int           lines_checked = 0;
     int           pixels_checked = 0;
@@ -237,6 +238,14 @@ module resampler_tb;
         end
         if (record.skip) begin
             return;
+        end
+        if (dump_file != 0) begin
+            $fwrite(dump_file, "%0d %0d %0d", width, record.shift, record.stride);
+            for (int x = 0; x < width; x++) begin
+                $fwrite(dump_file, " %0d %0d %0d %0d", record.luma[x], record.chroma[x],
+                        output_luma[x], output_chroma[x]);
+            end
+            $fwrite(dump_file, "\n");
         end
         for (int x = 0; x < width; x++) begin
             line_luma[x] = record.luma[x];
@@ -400,6 +409,7 @@ module resampler_tb;
     int widths[3] = '{256, 1280, 1920};
 
     initial begin
+        string dump_name;
         int shift;
         int width;
         int stride;
@@ -407,6 +417,9 @@ module resampler_tb;
             bad_reference = 1'b1;
         end
         void'($value$plusargs("seed=%d", seed));
+        if ($value$plusargs("dump=%s", dump_name)) begin
+            dump_file = $fopen(dump_name, "w");
+        end
 
         repeat (5) @(negedge clk);
         rst_n = 1'b1;
@@ -481,6 +494,9 @@ module resampler_tb;
         if (errors != 0) begin
             $display("FAIL resampler_tb: %0d errors", errors);
             $fatal(1, "resampler_tb failed");
+        end
+        if (dump_file != 0) begin
+            $fclose(dump_file);
         end
         $display("PASS resampler_tb");
         $finish;

@@ -27,9 +27,19 @@ for taps in 6 8 10; do
     build "$taps"
     # random start state of every flop and of the line buffer
     "$out/obj_$taps/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=$taps \
-        | tee "$out/resampler_tb_$taps.log"
+        +dump="$out/lines_$taps.txt" | tee "$out/resampler_tb_$taps.log"
     grep -q '^PASS resampler_tb' "$out/resampler_tb_$taps.log"
+    # the same lines through the reference model
+    python3 "$root/tests/unit/resampler_model_check.py" --luma-taps "$taps" "$out/lines_$taps.txt"
 done
+
+# A changed output pixel must fail the model check.
+sed '1s/^\([0-9]* [-0-9]* [0-9]* [0-9]* [0-9]*\) \([0-9]*\)/\1 1023/' "$out/lines_8.txt" > "$out/lines_bad.txt"
+if python3 "$root/tests/unit/resampler_model_check.py" "$out/lines_bad.txt" > "$out/model_bad.log" 2>&1; then
+    echo "FAIL: a changed output pixel passed the model check"
+    exit 1
+fi
+echo "changed output pixel flagged as expected"
 
 # A reference off by one in a single pixel must fail the bench.
 if "$out/obj_8/resampler_tb" +bad_reference > "$out/bad_reference.log" 2>&1; then
