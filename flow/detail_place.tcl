@@ -1,0 +1,21 @@
+# Repair of slew, load and fanout, then legal placement
+source flow/common.tcl
+source flow/settings/place.tcl
+load_stage
+
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end > $::flow_dir/reports/2_3_place_paths.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $::flow_dir/reports/2_3_place_paths.txt
+
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+stage_report {*}[timing_lines] "scan_en_fanout [expr {[llength [$scan_enable getITerms]]}]"
+save_stage
