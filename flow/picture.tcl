@@ -1,0 +1,16 @@
+# Layout picture from a stage's DEF
+source flow/settings/common.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach macro $::env(MACRO_NAMES) {
+    read_lef $::env(SRAM_VIEWS)/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Supply wires would hide the cells
+set options {}
+foreach control {"Nets/Power" "Nets/Ground"} {
+    lappend options -display_option [list $control false]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)

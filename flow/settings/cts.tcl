@@ -1,0 +1,17 @@
+# Clock tree and timing repair
+
+set ::env(CTS_BUF_LIST) {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set ::env(CTS_ROOT_BUF) sky130_fd_sc_hd__clkbuf_8
+set ::env(CTS_CLUSTER_SIZE) 30
+set ::env(CTS_CLUSTER_DIAMETER) 60
+
+# Bounds the skew that the tree builder may spend on timing (ns)
+set ::env(CTS_MAX_SKEW) 0.25
+
+# A clock with this many registers or fewer may get no tree of its own
+set ::env(CTS_SMALL_CLOCK) 10
+
+set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(TNS_END_PERCENT) 100
+set ::env(HOLD_SLACK_MARGIN) 0.10
+set ::env(HOLD_BUFFER_PERCENT) 8

@@ -1,0 +1,18 @@
+# Global and detailed routing
+
+set ::env(MIN_CLK_ROUTING_LAYER) met3
+
+# Capacity held back per layer for the detailed router's pin access and vias.
+# Set here, ahead of global routing only, because the placer reads them too.
+set ::env(ROUTING_LAYER_ADJUSTMENTS) {met1 0.45 met2 0.35 met3 0.20 met4 0.15}
+
+set ::env(GRT_CONGESTION_ITERATIONS) 100
+
+set ::env(DIODE_CELL) sky130_fd_sc_hd__diode_2
+set ::env(ANTENNA_RATIO_MARGIN) 30
+
+set ::env(DECAP_CELLS) {sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set ::env(FILL_CELLS) {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+set ::env(DETAILED_ROUTE_END_ITERATION) 64
+set ::env(ROUTE_SEED) 1
