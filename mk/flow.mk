@@ -1,0 +1,95 @@
+# Layout stages from the synthesized netlist to GDS. Each stage saves its
+# database in FLOW_DIR and runs again only when the content of its inputs
+# changes: a stage's .sum holds the hashes of its script, settings, inputs and
+# the database before it, and is rewritten only when they differ.
+
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= build/synth/sinopia_dbc.v
+FLOW_SDC ?= constraints/sinopia_dbc.sdc
+FLOW_CELL_LIST ?= flow/dont_use.txt
+FLOW_SRAM_VIEWS ?= build/sram_views
+FLOW_PICTURE_WIDTH ?= 1200
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+include tools/pnr.mk
+$(if $(PNR),,$(error PNR, the router's command line, is not set))
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+    DONT_USE_FILE=$(FLOW_CELL_LIST) SRAM_VIEWS=$(FLOW_SRAM_VIEWS)
+FLOW_SHARED = flow/common.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_CELL_LIST) \
+    $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lef $(FLOW_SRAM_VIEWS)/*.lib))
+
+.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan hold-share flow-times FORCE
+FORCE:
+
+# Stage NAME: script, database before it, other inputs
+define flow_stage
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "stage $(1)"
+	@$(FLOW_ENV) STAGE_IN=$(3) STAGE_OUT=$$@ \
+	    /usr/bin/time -f '$(1) %e s %M kB' -o $(FLOW_DIR)/logs/$(1).time \
+	    $(PNR) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -25 $(FLOW_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
+	@cat $(FLOW_DIR)/logs/$(1).time
+
+$(FLOW_DIR)/$(1).sum: $(3) flow/$(2).tcl $(4) $(FLOW_SHARED) FORCE
+	@mkdir -p $(FLOW_DIR)
+	@sha256sum $(3) flow/$(2).tcl $(4) $(FLOW_SHARED) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_stage,1_1_floorplan,floorplan,$(FLOW_NETLIST),flow/settings/floorplan.tcl flow/settings/pdn.tcl scripts/scan_swap.tcl))
+$(eval $(call flow_stage,1_2_tapcell,tapcell,$(FLOW_DIR)/1_1_floorplan.odb,flow/settings/pdn.tcl))
+$(eval $(call flow_stage,1_3_pdn,pdn,$(FLOW_DIR)/1_2_tapcell.odb,flow/settings/pdn.tcl))
+$(eval $(call flow_stage,1_4_scan,scan_swap,$(FLOW_DIR)/1_3_pdn.odb,scripts/scan_swap.tcl))
+$(eval $(call flow_stage,2_1_gpl,global_place,$(FLOW_DIR)/1_4_scan.odb,flow/settings/place.tcl))
+$(eval $(call flow_stage,2_2_stitch,scan_stitch,$(FLOW_DIR)/2_1_gpl.odb,flow/settings/place.tcl scripts/scan_stitch.tcl scripts/scan_chains.tcl))
+$(eval $(call flow_stage,2_3_place,detail_place,$(FLOW_DIR)/2_2_stitch.odb,flow/settings/place.tcl))
+$(eval $(call flow_stage,3_1_cts,cts,$(FLOW_DIR)/2_3_place.odb,flow/settings/cts.tcl))
+$(eval $(call flow_stage,3_2_repair,repair_timing,$(FLOW_DIR)/3_1_cts.odb,flow/settings/cts.tcl))
+$(eval $(call flow_stage,3_3_hold,repair_hold,$(FLOW_DIR)/3_2_repair.odb,flow/settings/cts.tcl))
+$(eval $(call flow_stage,4_1_grt,global_route,$(FLOW_DIR)/3_3_hold.odb,flow/settings/cts.tcl flow/settings/route.tcl))
+$(eval $(call flow_stage,4_2_route,detail_route,$(FLOW_DIR)/4_1_grt.odb,flow/settings/cts.tcl flow/settings/route.tcl))
+$(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_2_route.odb,flow/settings/cts.tcl flow/settings/route.tcl))
+
+floorplan: $(FLOW_DIR)/1_4_scan.odb
+gpl: $(FLOW_DIR)/2_2_stitch.odb
+place: $(FLOW_DIR)/2_3_place.odb
+cts: $(FLOW_DIR)/3_3_hold.odb
+route: $(FLOW_DIR)/4_2_route.odb
+finish: $(FLOW_DIR)/sinopia_dbc.odb
+flow: gds picture hold-share check-floorplan
+
+# GDS: the routed DEF with the cells' and SRAMs' own layouts
+gds: $(FLOW_DIR)/sinopia_dbc.gds
+
+$(FLOW_DIR)/sinopia_dbc.gds: $(FLOW_DIR)/sinopia_dbc.odb flow/merge_gds.py flow/settings/common.tcl
+	$(FLOW_ENV) $(KLAYOUT) -zz -r flow/merge_gds.py \
+	    -rd def_file=$(FLOW_DIR)/sinopia_dbc.def -rd gds_file=$@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	tail -3 $(FLOW_DIR)/logs/gds.log
+
+# Picture of the routed layout; any stage's DEF with FLOW_PICTURE_STAGE
+FLOW_PICTURE_STAGE ?= sinopia_dbc
+picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE).png
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE=$(abspath $@) \
+	    PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) $(OPENROAD) -no_init -exit flow/picture.tcl \
+	    > $(FLOW_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture_$*.log; exit 1; }
+
+# Floorplan and scan targets on the placed design
+FLOOR_CHECK_STAGE ?= 2_3_place
+check-floorplan: $(FLOW_DIR)/$(FLOOR_CHECK_STAGE).odb
+	$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/$(FLOOR_CHECK_STAGE).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Hold buffers as a share of cell area
+hold-share: $(FLOW_DIR)/sinopia_dbc.odb
+	$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/sinopia_dbc.def HOLD_LISTS="$(wildcard $(FLOW_DIR)/hold_cells_*.txt)" \
+	    $(OPENROAD) -no_init -exit scripts/hold_share.tcl
+
+# Time and peak memory of each stage run so far
+flow-times:
+	@cat $(sort $(wildcard $(FLOW_DIR)/logs/*.time))
