@@ -491,6 +491,8 @@ module matcher (
                 else $error("matcher: pixel while the previous step or the flush is in progress");
             assert (!(hold_load && (sequence_active || read_valid || add_valid)))
                 else $error("matcher: block finished while the memories still use the holding copy");
+            assert (!(write_valid && memory_rd_en && memory_wr_addr == memory_rd_addr))
+                else $error("matcher: read and write of one partial-SAD word in one clock");
         end
     end
 
