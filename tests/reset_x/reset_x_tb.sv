@@ -1,0 +1,104 @@
+// Four-state reset check: every flip-flop and memory starts unknown, data
+// inputs stay unknown, and after both resets no control output may be X.
+`timescale 1ns/1ps
+module reset_x_tb;
+
+    logic        clk = 1'b0;
+    logic        reg_clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        reg_rst_n = 1'b0;
+
+    logic [9:0]  vout_l_y;
+    logic [9:0]  vout_l_c;
+    logic        vout_l_de;
+    logic        vout_l_h;
+    logic        vout_l_v;
+    logic        vout_l_f;
+    logic [9:0]  vout_r_y;
+    logic [9:0]  vout_r_c;
+    logic        vout_r_de;
+    logic        vout_r_h;
+    logic        vout_r_v;
+    logic        vout_r_f;
+    logic        reg_ack;
+    logic [15:0] reg_rdata;
+    logic [8:0]  scan_out;
+
+    int errors = 0;
+    int checked = 0;
+
+    always #6.1218 clk = ~clk;
+    always #20.0 reg_clk = ~reg_clk;
+
+    sinopia_dbc dut (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .vin_l_y   (10'bx),
+        .vin_l_c   (10'bx),
+        .vin_l_de  (1'b0),
+        .vin_l_h   (1'b1),
+        .vin_l_v   (1'b1),
+        .vin_l_f   (1'b0),
+        .vin_r_y   (10'bx),
+        .vin_r_c   (10'bx),
+        .vin_r_de  (1'b0),
+        .vin_r_h   (1'b1),
+        .vin_r_v   (1'b1),
+        .vin_r_f   (1'b0),
+        .vout_l_y  (vout_l_y),
+        .vout_l_c  (vout_l_c),
+        .vout_l_de (vout_l_de),
+        .vout_l_h  (vout_l_h),
+        .vout_l_v  (vout_l_v),
+        .vout_l_f  (vout_l_f),
+        .vout_r_y  (vout_r_y),
+        .vout_r_c  (vout_r_c),
+        .vout_r_de (vout_r_de),
+        .vout_r_h  (vout_r_h),
+        .vout_r_v  (vout_r_v),
+        .vout_r_f  (vout_r_f),
+        .reg_clk   (reg_clk),
+        .reg_rst_n (reg_rst_n),
+        .reg_req   (1'b0),
+        .reg_we    (1'bx),
+        .reg_addr  (8'bx),
+        .reg_wdata (16'bx),
+        .reg_ack   (reg_ack),
+        .reg_rdata (reg_rdata),
+        .scan_en   (1'b0),
+        .scan_mode (1'b0),
+        .scan_in   (9'bx),
+        .scan_out  (scan_out)
+    );
+
+    // control outputs after reset
+    always @(negedge clk) begin
+        if (rst_n && reg_rst_n) begin
+            checked++;
+            if ($isunknown({vout_l_de, vout_l_h, vout_l_v, vout_l_f,
+                            vout_r_de, vout_r_h, vout_r_v, vout_r_f, reg_ack})) begin
+                errors++;
+                if (errors <= 5) begin
+                    $display("RESET_X unknown control output at %0t: l %b%b%b%b r %b%b%b%b ack %b",
+                             $time, vout_l_de, vout_l_h, vout_l_v, vout_l_f,
+                             vout_r_de, vout_r_h, vout_r_v, vout_r_f, reg_ack);
+                end
+            end
+        end
+    end
+
+    initial begin
+        repeat (8) @(posedge reg_clk);
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        repeat (2000) @(posedge clk);
+        if (checked == 0 || errors != 0) begin
+            $display("RESET_X FAIL: %0d unknown control outputs in %0d checked clocks", errors, checked);
+            $error("unknown control output after reset");
+        end else begin
+            $display("RESET_X PASS: no unknown control output in %0d clocks after reset", checked);
+        end
+        $finish;
+    end
+
+endmodule
