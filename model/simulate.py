@@ -51,6 +51,13 @@ class Timeline:
         high = nominal if high is None else high
         self.entries.setdefault(address, []).append(Entry(nominal, low, high, reg.word(value), hardware))
 
+    def cut_short(self, time):
+        for entries in self.entries.values():
+            for entry in entries:
+                if entry.nominal >= time:
+                    entry.nominal = entry.low
+                    entry.high = min(entry.high, time)
+
     def values(self, address, low, high):
         """Every value the register can show to an access anywhere in low .. high."""
         entries = sorted(self.entries.get(address, []), key=lambda entry: entry.nominal)
@@ -242,6 +249,9 @@ class Simulation:
 
         for time, _, kind, payload in events:
             if kind == "reset":
+                # a loop run that the reset cuts short may or may not have finished
+                timeline.cut_short(time)
+                translations = [entry for entry in translations if entry[0] < time]
                 pending = reg.reset_settings()
                 active = dict(pending)
                 record_settings(time, "pending")

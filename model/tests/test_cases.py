@@ -49,6 +49,17 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(reads["read 3 4 0x20"], [0x0600])
         self.assertEqual(reads["read 3 4 0x2B"], [1])
 
+    def test_reset_during_loop_run(self):
+        # the boundary of field 1 falls 256 clocks into field 2, and line 1 starts at 345
+        text = (RASTER + SHOT * 4 + pick("loop_run", "reset_clk 2 1 20\n", "")
+                + "read 2 6 0x2A\nread 3 6 0x2A\n")
+        reads = reads_of(text)
+        self.assertEqual(reads["read 2 6 0x2A"], [0])
+        self.assertEqual(reads["read 3 6 0x2A"], [1])
+        # the same reset just before the boundary loses it instead
+        reads = reads_of(text.replace("reset_clk 2 1", "reset_clk 2 0"))
+        self.assertEqual(reads["read 2 6 0x2A"], [0])
+
     def test_register_reset_keeps_settings(self):
         text = (RASTER + SHOT * 3 + "write 0 5 0x06 300\n"
                 + f"reset_{pick('keep', 'reg', 'clk')} 0 10 4\nread 0 12 0x06\nread 1 5 0x46\n")
