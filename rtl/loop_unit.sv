@@ -53,7 +53,6 @@ module loop_unit (
         IDLE,
         DRAIN,
         PASS_TOTALS,
-        SUMS,
         PRODUCTS,
         PASS_PERCENTILES,
         TARGET,
@@ -62,7 +61,7 @@ module loop_unit (
     } state_t;
 
     localparam logic [7:0] DRAIN_CYCLES = 8'd3;
-    localparam logic [7:0] TARGET_STEPS = 8'd8;
+    localparam logic [7:0] TARGET_STEPS = 8'd7;
     localparam logic [2:0] PRODUCT_COUNT = 3'd5;
 
     state_t     state;
@@ -76,6 +75,7 @@ module loop_unit (
     logic       product_last;
     logic       divider_start;
     logic       divider_busy;
+    logic [22:0] divider_quotient;
 
     // sequence
     assign issue_last = (issue_bin == 6'd63) && (issue_region == 2'd2);
@@ -119,15 +119,12 @@ module loop_unit (
                     end else if (pipe_empty) begin
                         step <= 8'd0;
                         if (state == PASS_TOTALS) begin
-                            state <= SUMS;
+                            state <= PRODUCTS;
+                            product_index <= 3'd0;
                         end else begin
                             state <= TARGET;
                         end
                     end
-                end
-                SUMS: begin
-                    state <= PRODUCTS;
-                    product_index <= 3'd0;
                 end
                 PRODUCTS: begin
                     step <= step + 8'd1;
@@ -249,8 +246,10 @@ module loop_unit (
         sum_pair <= {1'b0, data_new} + {1'b0, data_reference};
     end
 
-    // first pass: region totals and the cut test sums
-    logic [15:0] region_total [3];
+    // first pass: field and strip totals and the cut test sums
+    logic [15:0] winners;
+    logic [15:0] left_total;
+    logic [15:0] right_total;
     logic [16:0] difference_total;
     logic [16:0] pair_total;
     logic        starting;
@@ -259,14 +258,20 @@ module loop_unit (
 
     always_ff @(posedge clk) begin
         if (starting) begin
-            region_total[0] <= 16'd0;
-            region_total[1] <= 16'd0;
-            region_total[2] <= 16'd0;
+            winners <= 16'd0;
+            left_total <= 16'd0;
+            right_total <= 16'd0;
             difference_total <= 17'd0;
             pair_total <= 17'd0;
         end else if (state == PASS_TOTALS) begin
-            if (data_valid && (data_region != 2'd3)) begin
-                region_total[data_region] <= region_total[data_region] + data_new;
+            if (data_valid) begin
+                winners <= winners + data_new;
+                if (data_region == 2'd0) begin
+                    left_total <= left_total + data_new;
+                end
+                if (data_region == 2'd2) begin
+                    right_total <= right_total + data_new;
+                end
             end
             if (sum_valid) begin
                 difference_total <= difference_total + {1'b0, sum_difference};
@@ -275,8 +280,7 @@ module loop_unit (
         end
     end
 
-    // field total and validity
-    logic [15:0] winners;
+    // validity
     logic [15:0] min_count;
     logic        field_valid;
     logic        left_valid;
@@ -285,13 +289,10 @@ module loop_unit (
     assign min_count = (set_min_count == 16'd0) ? 16'd1 : set_min_count;
 
     always_ff @(posedge clk) begin
-        if (state == SUMS) begin
-            winners <= region_total[0] + region_total[1] + region_total[2];
-        end
         if (state == PRODUCTS) begin
             field_valid <= good && (winners >= min_count);
-            left_valid <= (region_total[0] >= min_count);
-            right_valid <= (region_total[2] >= min_count);
+            left_valid <= (left_total >= min_count);
+            right_valid <= (right_total >= min_count);
         end
     end
 
@@ -319,11 +320,11 @@ module loop_unit (
                 multiplier = set_far_pct[7:0];
             end
             3'd2: begin
-                multiplicand = {1'b0, region_total[0]};
+                multiplicand = {1'b0, left_total};
                 multiplier = set_near_pct[7:0];
             end
             3'd3: begin
-                multiplicand = {1'b0, region_total[2]};
+                multiplicand = {1'b0, right_total};
                 multiplier = set_near_pct[7:0];
             end
             default: begin
@@ -362,7 +363,7 @@ module loop_unit (
         end
     end
 
-    // second pass: running sums and the first bin over each limit
+    // second pass: running sums and the disparity of the first bin over each limit
     logic [15:0] running_field;
     logic [15:0] running_left;
     logic [15:0] running_right;
@@ -370,10 +371,21 @@ module loop_unit (
     logic        found_far;
     logic        found_left;
     logic        found_right;
-    logic [5:0]  bin_near;
-    logic [5:0]  bin_far;
-    logic [5:0]  bin_left;
-    logic [5:0]  bin_right;
+    logic signed [9:0] disparity_near;
+    logic signed [9:0] disparity_far;
+    logic signed [9:0] disparity_left;
+    logic signed [9:0] disparity_right;
+    logic signed [9:0] sum_disparity;
+
+    function automatic logic signed [9:0] bin_disparity(input logic signed [6:0] search, input logic [5:0] bin);
+        logic [9:0] base;
+        logic [9:0] offset;
+        base = {search[6], search, 2'b00};
+        offset = {3'd0, bin, 1'b0} + {4'd0, bin} + 10'd1;
+        return $signed(base + offset);
+    endfunction
+
+    assign sum_disparity = bin_disparity(new_search, sum_bin);
 
     always_ff @(posedge clk) begin
         if (starting) begin
@@ -384,10 +396,10 @@ module loop_unit (
             found_far <= 1'b0;
             found_left <= 1'b0;
             found_right <= 1'b0;
-            bin_near <= 6'd63;
-            bin_far <= 6'd63;
-            bin_left <= 6'd63;
-            bin_right <= 6'd63;
+            disparity_near <= 10'sd0;
+            disparity_far <= 10'sd0;
+            disparity_left <= 10'sd0;
+            disparity_right <= 10'sd0;
         end else if (state == PASS_PERCENTILES) begin
             if (data_valid) begin
                 running_field <= running_field + data_new;
@@ -401,21 +413,21 @@ module loop_unit (
             if (sum_valid && (sum_region == 2'd0)) begin
                 if (!found_left && (running_left > limit_left)) begin
                     found_left <= 1'b1;
-                    bin_left <= sum_bin;
+                    disparity_left <= sum_disparity;
                 end
             end
             if (sum_valid && (sum_region == 2'd2)) begin
                 if (!found_near && (running_field > limit_near)) begin
                     found_near <= 1'b1;
-                    bin_near <= sum_bin;
+                    disparity_near <= sum_disparity;
                 end
                 if (!found_far && (running_field > limit_far)) begin
                     found_far <= 1'b1;
-                    bin_far <= sum_bin;
+                    disparity_far <= sum_disparity;
                 end
                 if (!found_right && (running_right > limit_right)) begin
                     found_right <= 1'b1;
-                    bin_right <= sum_bin;
+                    disparity_right <= sum_disparity;
                 end
             end
         end
@@ -445,24 +457,17 @@ module loop_unit (
     );
 
     // target, steps 0 to 4
-    logic signed [9:0]  disparity_near;
-    logic signed [9:0]  disparity_far;
-    logic signed [9:0]  disparity_left;
-    logic signed [9:0]  disparity_right;
-    logic signed [17:0] margin_near;
     logic signed [17:0] margin_left;
     logic signed [17:0] margin_right;
-    logic signed [17:0] margin_far;
     logic signed [17:0] low;
-    logic signed [17:0] low_with_left;
-    logic signed [17:0] delta;
+    logic signed [17:0] high;
     logic signed [17:0] midpoint;
+    logic signed [17:0] delta;
     logic signed [21:0] target_wide;
     logic signed [11:0] target;
     logic               target_clamped;
     logic signed [11:0] limit;
     logic [10:0]        limit_magnitude;
-    logic [22:0]        divider_quotient;
     logic               width_small;
     logic               automatic_mode;
 
@@ -473,58 +478,48 @@ module loop_unit (
     assign width_small = (width < 11'd256);
     assign automatic_mode = set_control[0];
 
-    function automatic logic signed [9:0] bin_disparity(input logic [5:0] bin);
-        logic [9:0] base;
-        logic [9:0] offset;
-        base = {new_search[6], new_search, 2'b00};
-        offset = {3'd0, bin, 1'b0} + {4'd0, bin} + 10'd1;
-        return $signed(base + offset);
-    endfunction
 
-    assign low_with_left = (left_valid && (margin_left > margin_near)) ? margin_left : margin_near;
-    assign midpoint = 18'((19'(low) + 19'(margin_far)) >>> 1);
+    assign margin_left = 18'($signed(set_edge_near)) - 18'(disparity_left);
+    assign margin_right = 18'($signed(set_edge_near)) - 18'(disparity_right);
+    assign midpoint = 18'((19'(low) + 19'(high)) >>> 1);
+
+    always_comb begin
+        if (automatic_mode) begin
+            target_wide = 22'(delta) <<< 4;
+        end else begin
+            target_wide = 22'($signed(set_manual_translation));
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (state == TARGET) begin
             case (step)
                 8'd0: begin
-                    disparity_near <= bin_disparity(bin_near);
-                    disparity_far <= bin_disparity(bin_far);
-                    disparity_left <= bin_disparity(bin_left);
-                    disparity_right <= bin_disparity(bin_right);
+                    low <= 18'($signed(set_budget_near)) - 18'(disparity_near);
+                    high <= 18'($signed(set_budget_far)) - 18'(disparity_far);
                 end
                 8'd1: begin
-                    margin_near <= 18'($signed(set_budget_near)) - 18'(disparity_near);
-                    margin_left <= 18'($signed(set_edge_near)) - 18'(disparity_left);
-                    margin_right <= 18'($signed(set_edge_near)) - 18'(disparity_right);
-                    margin_far <= 18'($signed(set_budget_far)) - 18'(disparity_far);
+                    if (left_valid && (margin_left > low)) begin
+                        low <= margin_left;
+                    end
                 end
                 8'd2: begin
-                    if (right_valid && (margin_right > low_with_left)) begin
+                    if (right_valid && (margin_right > low)) begin
                         low <= margin_right;
-                    end else begin
-                        low <= low_with_left;
                     end
                 end
                 8'd3: begin
-                    if (low > margin_far) begin
+                    if (low > high) begin
                         delta <= midpoint;
                     end else if (low > 18'sd0) begin
                         delta <= low;
-                    end else if (margin_far < 18'sd0) begin
-                        delta <= margin_far;
+                    end else if (high < 18'sd0) begin
+                        delta <= high;
                     end else begin
                         delta <= 18'sd0;
                     end
                 end
                 8'd4: begin
-                    if (automatic_mode) begin
-                        target_wide <= 22'(delta) <<< 4;
-                    end else begin
-                        target_wide <= 22'($signed(set_manual_translation));
-                    end
-                end
-                8'd5: begin
                     target_clamped <= 1'b1;
                     if (target_wide > 22'(limit)) begin
                         target <= limit;
@@ -541,7 +536,7 @@ module loop_unit (
         end
     end
 
-    // decision, steps 5 to 7
+    // decision, steps 4 to 6
     logic        tags_match;
     logic        cut_detected;
     logic        cut;
@@ -558,6 +553,7 @@ module loop_unit (
 
     assign tags_match = (new_search == reference_search) && (new_strip == reference_strip);
     assign cut_detected = (difference_total > limit_cut);
+
     // A field's f is known when its start was seen. Every field after the
     // first boundary since reset was seen, and the first one counts as seen
     // when it was good, because no separate flag comes with the boundary.
@@ -569,14 +565,14 @@ module loop_unit (
     always_ff @(posedge clk) begin
         if (state == TARGET) begin
             case (step)
-                8'd5: begin
+                8'd4: begin
                     cut <= automatic_mode && field_valid && (!reference_valid || (tags_match && cut_detected));
                 end
-                8'd6: begin
+                8'd5: begin
                     jump_wanted <= automatic_mode && field_valid && (cut || pending);
                     gap <= 17'(target) - 17'(translation);
                 end
-                8'd7: begin
+                8'd6: begin
                     if (width_small) begin
                         decided <= 16'sd0;
                     end else if (chosen > 17'(limit)) begin

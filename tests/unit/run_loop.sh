@@ -19,7 +19,8 @@ verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-DECLFILENAME -Wno-LATC
     "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v" \
     > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
-# four field sequences, each from a random start state of every flop and SRAM word
+# four field sequences, each from a random start state of every flop and SRAM word,
+# and the first again in the four-state simulator
 for seed in 1 2 3 4; do
     python3 "$root/tests/unit/loop_vectors.py" --seed $seed "$out/loop_fields_$seed.txt"
     "$out/obj_loop/loop_tb" +vectors="$out/loop_fields_$seed.txt" +verilator+rand+reset+2 \
@@ -32,6 +33,18 @@ for seed in 1 2 3 4; do
     }
 done
 
+printf '%s\n' "$root/tests/unit/loop_tb.sv" "$root/rtl/statistics.sv" "$root/rtl/loop_unit.sv" \
+    "$root/rtl/serial_divider.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sram/sram_256x32.sv" \
+    "$root/rtl/sram/sky130_sram_1kbyte_1rw1r_32x256_8_model.sv" \
+    "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v" > "$out/loop_tb.f"
+(cd "$out" && poppy sim -f loop_tb.f --top loop_tb --seed 1 +vectors="$out/loop_fields_1.txt") \
+    > "$out/loop_tb_four_state.log" 2>&1 || true
+grep -q '^PASS loop_tb' "$out/loop_tb_four_state.log" || {
+    grep -m 20 -i 'error' "$out/loop_tb_four_state.log"
+    exit 1
+}
+echo "four-state run passed"
+
 # A winner on the boundary clock must trip the statistics assertion.
 if "$out/obj_loop/loop_tb" +vectors="$out/loop_fields_1.txt" +late_winner=1 > "$out/late_winner.log" 2>&1; then
     echo "FAIL: a winner on the boundary clock was not flagged"
@@ -43,3 +56,4 @@ grep -q 'no_winner_while_closed' "$out/late_winner.log" || {
     exit 1
 }
 echo "late winner flagged as expected"
+echo "PASS statistics and loop unit bench"
