@@ -1,12 +1,10 @@
-// Block matcher. Each decimated left pixel is compared with 48 right pixels
-// from x + smin on; the left eye is delayed by smin + 47 positions so that
-// all 48 sit in a window of the latest right pixels, and the window is
-// flushed with the line's last right pixel after the line ends. Per-block
-// sums of a line build up in registers, 24 differences a clock over two
-// clocks, and at the end of every 32-pixel block they are added into the
-// three partial-SAD memories from a holding copy. On the eighth decimated
-// line of a block row the final sums go to the winner, and are then read a
-// second time so that the winner can look for the runner-up.
+// Block matcher. The left eye is delayed by smin + 47 positions, so that the
+// 48 candidates of each left pixel sit in a window of the newest right pixels,
+// and after the line the window is flushed with its last right pixel. Sums of
+// each block build up in registers, 24 differences a clock, and at the end of
+// a 32-pixel block a holding copy of them is added into the three partial-SAD
+// memories; on the eighth line of a block row the final sums go to the winner
+// twice, first for the best candidate and then for the runner-up.
 module matcher (
     input  logic        clk,
     input  logic        rst_n,
