@@ -186,6 +186,11 @@ line, and the resampler's ``underrun`` output pulses for one clock for each
 such position. The chroma clamp ``W - 2 + (p & 1)`` is applied as written also
 to an odd width, which only a line cut by a reset can have.
 
+The buffer holds every position that the read side needs as long as ``(W -
+1) * (65536 - s) / 65536`` stays below 300 pixels, so a 1920-pixel line needs
+``s >= 55300``. The loop unit's steps are never below 63016. A smaller step
+reads words that the write side has already replaced.
+
 Resampler timing
 ----------------
 

@@ -358,23 +358,26 @@ module resampler_tb;
 
     // One field: vertical blanking lines, then active lines. The settings for the field are
     // applied when its blanking starts, as the loop unit does. Gaps: 0 none, 1 one clock
-    // after every 10 pixels, 2 random at the highest allowed rate.
+    // after every 10 pixels, 2 random at the highest allowed rate, 3 as 2 and also on the
+    // first and last clock of each line. A varied field gives each line its own width.
     task automatic drive_field(int width, int lines, int gaps, int shift, int stride,
-                               bit field_odd, bit narrow_values);
+                               bit field_odd, bit narrow_values, bit varied = 1'b0);
         int since_gap;
+        int line_width;
         translation = 16'(shift);
         step = 17'(stride);
         for (int line = 0; line < 2 + lines; line++) begin
             bit blank_line;
             blank_line = line < 2;
-            since_gap = 0;
-            for (int pixel = 0; pixel < width; ) begin
+            since_gap = gaps == 3 ? 10 : 0;
+            line_width = varied && !blank_line ? 256 + random_below(1665) : width;
+            for (int pixel = 0; pixel < line_width; ) begin
                 @(negedge clk);
                 vin_h = 1'b0;
                 vin_v = blank_line;
                 vin_f = field_odd;
                 if (!blank_line && gaps != 0 && since_gap >= 10
-                    && (gaps == 1 || random_below(3) == 0)) begin
+                    && (gaps == 1 || random_below(3) == 0 || (gaps == 3 && pixel == 0))) begin
                     vin_de = 1'b0;
                     since_gap = 0;
                 end else begin
@@ -389,6 +392,10 @@ module resampler_tb;
                     since_gap++;
                     pixel++;
                 end
+            end
+            if (!blank_line && gaps == 3 && since_gap >= 10) begin
+                @(negedge clk);
+                vin_de = 1'b0;
             end
             for (int clock = 0; clock < 64 + random_below(8); clock++) begin
                 @(negedge clk);
@@ -447,6 +454,14 @@ module resampler_tb;
             stride = field % 2 == 0 ? step_for(shift, width) : 60000 + random_below(5537);
             drive_field(width, 2, random_below(3), shift, stride, field[0], 1'b0);
         end
+
+        // gaps on the first and last clock of a line, lines of changing width, translations
+        // beyond the zoom's reach and the smallest steps that the buffer holds
+        drive_field(1280, 3, 3, 300, step_for(300, 1280), 1'b0, 1'b0);
+        drive_field(0, 6, 2, -500, 61000, 1'b0, 1'b0, 1'b1);
+        drive_field(0, 6, 3, 1600, 65536, 1'b1, 1'b0, 1'b1);
+        drive_field(1920, 2, 2, 1000, 55300, 1'b0, 1'b0);
+        drive_field(720, 2, 3, -32768, 40000, 1'b0, 1'b0);
 
         // a translation kept from a wider format, and a narrow line after a wide one
         drive_field(1920, 2, 1, largest_translation(1920), step_for(largest_translation(1920), 1920),
