@@ -392,6 +392,8 @@ module matcher (
     end
 
     // addition
+    // The holding copy's word is selected a clock ahead, in the read clock,
+    // so that the add clock holds only the adder.
     logic [12:0] addend0;
     logic [12:0] addend1;
     logic [12:0] addend2;
@@ -401,13 +403,16 @@ module matcher (
     logic [15:0] base2;
     logic [15:0] base_texture;
     logic        write_valid;
-    logic        first_word;
 
-    assign first_word = add_pass == 1'b0 && add_index == 4'd0;
-    assign addend0 = add_pass ? 13'd0 : hold[6'(add_index)];
-    assign addend1 = add_pass ? 13'd0 : hold[6'(LANE) + 6'(add_index)];
-    assign addend2 = add_pass ? 13'd0 : hold[6'(2*LANE) + 6'(add_index)];
-    assign addend_texture = first_word ? hold_texture : 13'd0;
+    always_ff @(posedge clk) begin
+        if (read_valid) begin
+            addend0 <= read_pass ? 13'd0 : hold[6'(read_index)];
+            addend1 <= read_pass ? 13'd0 : hold[6'(LANE) + 6'(read_index)];
+            addend2 <= read_pass ? 13'd0 : hold[6'(2*LANE) + 6'(read_index)];
+            addend_texture <= (!read_pass && read_index == 4'd0) ? hold_texture : 13'd0;
+        end
+    end
+
     assign base0 = add_taken ? stored0[15:0] : 16'd0;
     assign base1 = add_taken ? stored1 : 16'd0;
     assign base2 = add_taken ? stored2 : 16'd0;
