@@ -20,7 +20,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 FLOW_SHARED = flow/common.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_CELL_LIST) \
     $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lef $(FLOW_SRAM_VIEWS)/*.lib))
 
-.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan hold-share flow-times FORCE
+.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan hold-share test-checks flow-times FORCE
 FORCE:
 
 # Stage NAME: script, database before it, other inputs
@@ -93,3 +93,19 @@ hold-share: $(FLOW_DIR)/sinopia_dbc.odb
 # Time and peak memory of each stage run so far
 flow-times:
 	@cat $(sort $(wildcard $(FLOW_DIR)/logs/*.time))
+
+# Each check must reject a faulty copy of the placed design
+FLOOR_FAULTS = orientation pin_side keepout chain
+test-checks: $(FLOW_DIR)/$(FLOOR_CHECK_STAGE).odb $(FLOW_DIR)/sinopia_dbc.odb
+	mkdir -p $(FLOW_DIR)/faults
+	for fault in $(FLOOR_FAULTS); do \
+	    $(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/$(FLOOR_CHECK_STAGE).def FAULT=$$fault FAULTY_DEF=$(FLOW_DIR)/faults/$$fault.def \
+	        $(OPENROAD) -no_init -exit tests/cases/floorplan_faults.tcl > $(FLOW_DIR)/faults/$$fault.log 2>&1 || exit 1; \
+	    if $(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/faults/$$fault.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	        > $(FLOW_DIR)/faults/$$fault.check 2>&1; then echo "floorplan check passed a $$fault fault"; exit 1; fi; \
+	    grep '^FAIL' $(FLOW_DIR)/faults/$$fault.check | sed "s/^/$$fault: /"; \
+	done
+	if $(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/sinopia_dbc.def HOLD_LISTS=tests/cases/hold_cells_everything.txt \
+	    $(OPENROAD) -no_init -exit scripts/hold_share.tcl > $(FLOW_DIR)/faults/hold.check 2>&1; then \
+	    echo "hold share passed every cell as a hold cell"; exit 1; fi
+	grep '^FAIL' $(FLOW_DIR)/faults/hold.check
