@@ -278,14 +278,14 @@ the regions, ``NB`` is taken from the measured width (``WIDTH``), which the
 raster rules make equal to the width of every line of the field.
 
 The estimator gives one winner at a time, in block column order and at least
-64 clocks apart. The last winner of a field is binned at most 140 clocks after
-the field's last active pixel, whatever the width. The worst case is
-``SEARCH_MIN`` = 0, where 47 positions are compared after the line end at two
-clocks each. The rest is 2 clocks of decimation, 4 to compare the last
-position, 32 memory reads (the final sums are read twice, once for ``best``
-and once for ``second`` and the neighbours) and 8 of winner pipeline. An
-assertion reports any estimator activity once ``v`` has been high for 256
-clocks.
+64 clocks apart. The last winner of a field is binned at most 139 clocks after
+``h`` rises at the end of the field's last active line, whatever the width.
+The worst case is ``SEARCH_MIN`` = 0, where 47 positions are compared after
+the line end at two clocks each (94 clocks). The rest is 4 clocks to compare
+the last position, 32 memory reads (the final sums are read twice, once for
+``best`` and once for ``second`` and the neighbours) and 9 clocks of line-end
+detection and winner pipeline. An assertion reports any estimator activity
+once ``v`` has been high for 256 clocks.
 
 The estimator uses ``SEARCH_MIN``, ``STRIP_BLOCKS``, ``TEXTURE_MIN`` and
 ``CONFIDENCE_MIN`` as the active copies give them. Since these change only at

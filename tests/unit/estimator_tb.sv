@@ -152,7 +152,7 @@ module estimator_tb;
     logic [9:0] raster_l_y;
     logic [9:0] raster_r_y;
     int   cycle;
-    int   last_pixel_cycle;
+    int   line_end_cycle;
 
     assign cap_de = in_reset ? 1'b0 : raster_de;
     assign cap_h = in_reset ? 1'b1 : raster_h;
@@ -188,9 +188,6 @@ module estimator_tb;
             raster_l_y = active_line ? luma(field, field_line, x) : 10'd64;
             raster_r_y = active_line ? luma(field, field_line, x - shift_of(field, x)) : 10'd64;
             clock_out(field, line, clock_of_line);
-            if (active_line) begin
-                last_pixel_cycle = cycle;
-            end
             clock_of_line++;
             if (gaps != 0 && (x + 1) % 10 == 0) begin
                 raster_de = 1'b0;
@@ -202,6 +199,9 @@ module estimator_tb;
         raster_h = 1'b1;
         for (int c = 0; c < hblank; c++) begin
             clock_out(field, line, clock_of_line);
+            if (active_line && c == 0) begin
+                line_end_cycle = cycle;
+            end
             clock_of_line++;
         end
     endtask
@@ -212,9 +212,10 @@ module estimator_tb;
     int boundary_countdown;
     int v_rise_cycle;
     int drain_from_v;
-    int drain_from_pixel;
+    int busy_fall_cycle;
+    int drain_from_line;
     int worst_from_v;
-    int worst_from_pixel;
+    int worst_from_line;
     int failures;
     logic raster_v_previous = 1'b1;
     logic busy_previous;
@@ -231,6 +232,8 @@ module estimator_tb;
         int wrong;
         winners = 0;
         wrong = 0;
+        drain_from_line = busy_fall_cycle - line_end_cycle;
+        drain_from_v = busy_fall_cycle - v_rise_cycle;
         for (int w = 0; w < WORDS; w++) begin
             winners += histogram[w];
             if (checked[current_field] != 0 && histogram[w] != expected[current_field][w]) begin
@@ -243,13 +246,13 @@ module estimator_tb;
             histogram[w] = 0;
         end
         if (checked[current_field] != 0) begin
-            $display("estimator_tb: field %0d: %0d winners, %0d bins differ, drain %0d clocks after the last pixel, %0d after v rose",
-                current_field, winners, wrong, drain_from_pixel, drain_from_v);
+            $display("estimator_tb: field %0d: %0d winners, %0d bins differ, drain %0d clocks after the last line ended, %0d after v rose",
+                current_field, winners, wrong, drain_from_line, drain_from_v);
             if (wrong != 0) begin
                 failures++;
             end
-            if (drain_from_pixel > worst_from_pixel) begin
-                worst_from_pixel = drain_from_pixel;
+            if (drain_from_line > worst_from_line) begin
+                worst_from_line = drain_from_line;
             end
             if (drain_from_v > worst_from_v) begin
                 worst_from_v = drain_from_v;
@@ -303,13 +306,10 @@ module estimator_tb;
         end
         if (raster_v && !raster_v_previous && current_field < field_count) begin
             v_rise_cycle = cycle;
-            drain_from_v = 0;
-            drain_from_pixel = 0;
             boundary_countdown = BOUNDARY_DELAY;
         end
-        if (busy_previous && !u_dut.busy && raster_v) begin
-            drain_from_v = cycle - v_rise_cycle;
-            drain_from_pixel = cycle - last_pixel_cycle;
+        if (busy_previous && !u_dut.busy) begin
+            busy_fall_cycle = cycle;
         end
         if (boundary_countdown > 0) begin
             boundary_countdown--;
@@ -329,9 +329,10 @@ module estimator_tb;
         failures = 0;
         current_field = 0;
         boundary_countdown = 0;
-        worst_from_v = 0;
-        worst_from_pixel = 0;
-        last_pixel_cycle = 0;
+        worst_from_line = 0;
+        worst_from_v = -BOUNDARY_DELAY;
+        line_end_cycle = 0;
+        busy_fall_cycle = 0;
         for (int w = 0; w < WORDS; w++) begin
             histogram[w] = 0;
         end
@@ -363,8 +364,8 @@ module estimator_tb;
             $display("estimator_tb: only %0d of %0d fields closed", current_field, field_count);
             failures++;
         end
-        $display("estimator_tb: worst drain %0d clocks after the last active pixel, %0d after v rose",
-            worst_from_pixel, worst_from_v);
+        $display("estimator_tb: worst drain %0d clocks after the last active line ended, %0d after v rose",
+            worst_from_line, worst_from_v);
         if (failures != 0) begin
             $fatal(1, "estimator_tb: FAIL, %0d faults", failures);
         end
