@@ -2,7 +2,7 @@
 // exactly 192 clocks; each eye is shifted horizontally and zoomed slightly so
 // that the measured near and far disparities stay inside the depth budget.
 module sinopia_dbc #(
-    parameter int LUMA_TAPS = 8
+    parameter int LUMA_TAPS = 10
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -81,7 +81,7 @@ def write_hex(path, table, taps, what):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".", help="project root")
-    parser.add_argument("--luma-taps", type=int, default=8, choices=LUMA_TAP_COUNTS,
+    parser.add_argument("--luma-taps", type=int, default=10, choices=LUMA_TAP_COUNTS,
                         help="tap count of the testbench's luma table")
     args = parser.parse_args()
     root = pathlib.Path(args.root)

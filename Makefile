@@ -1,0 +1,59 @@
+# Sinopia-DBC: RTL to GDS, hand-off views and sign-off.
+# The tool commands live in tools/; every stage writes under build/.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := flow
+
+LUMA_TAPS ?=
+SIGNOFF_CONFIG := signoff/sinopia_dbc.toml
+SIGNOFF ?= signoff
+
+include mk/front_end.mk
+include tools/tools.mk
+include mk/flow.mk
+
+.PHONY: test ci coefficients check-coefficients model-check bench reset-x \
+    signoff signoff-ci signoff-early signoff-timing views clean
+
+# The test command of the README, which CI runs
+test: ci
+
+ci: check-coefficients check-cell-list test-audit model-check signoff-ci \
+    gpl eqcheck signoff-early check-floorplan reset-x
+
+# Coefficient tables, generated for the RTL, the model and the testbench
+coefficients:
+	python3 scripts/coefficients.py
+
+check-coefficients:
+	mkdir -p build/coefficients/rtl build/coefficients/model build/coefficients/tests/cases
+	python3 scripts/coefficients.py --root build/coefficients
+	diff rtl/resampler_coefficients.sv build/coefficients/rtl/resampler_coefficients.sv
+	diff model/coefficients.json build/coefficients/model/coefficients.json
+	diff tests/cases/coefficients_luma.hex build/coefficients/tests/cases/coefficients_luma.hex
+	diff tests/cases/coefficients_chroma.hex build/coefficients/tests/cases/coefficients_chroma.hex
+
+# Reference model: its own tests, and the committed expectations regenerated
+model-check:
+	python3 -m model.tests
+	python3 -m model.expect --check tests/cases/*.case
+
+# Testbench runs in Verilator, outside sign-off
+bench:
+	scripts/run_bench.sh
+
+# Sign-off: the whole run, the CI subset and the early check on the placed design
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
+
+signoff-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci -j 8
+
+signoff-early: $(FLOW_DIR)/2_3_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_3_place.def --out build/signoff_early -j 8
+
+signoff-timing:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff_timing -j 8
+
+clean:
+	rm -rf build/*
