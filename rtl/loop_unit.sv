@@ -435,6 +435,7 @@ module loop_unit (
 
     // persistent loop state, loaded only when the loop finishes
     logic              status_clk;
+    logic              status_load;
     logic              finishing;
     logic signed [15:0] translation;
     logic [15:0]       zoom;
@@ -449,9 +450,14 @@ module loop_unit (
 
     assign finishing = (state == FINISH);
 
+    // The gate also opens during reset, so that these registers take their
+    // reset values on a clock edge too. A simulator in which the synchronized
+    // reset starts low never shows them its falling edge.
+    assign status_load = finishing || !rst_n;
+
     clock_gate u_status_gate (
         .clk         (clk),
-        .enable      (finishing),
+        .enable      (status_load),
         .test_enable (scan_en),
         .gated_clk   (status_clk)
     );
@@ -728,9 +734,11 @@ module loop_unit (
     assign stat_target = target_status;
     assign stat_flags = {4'd0, live_flags};
 
-    // checks
-    boundary_while_idle: assert property (
-        @(posedge clk) field_boundary |-> (state == IDLE)
-    );
+    // checks, out of reset only
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            boundary_while_idle: assert (!field_boundary || (state == IDLE));
+        end
+    end
 
 endmodule

@@ -218,21 +218,14 @@ module statistics (
     assign loop_rd_new = fill_bank ? bank1_rd_data : bank0_rd_data;
     assign loop_rd_reference = fill_bank ? bank0_rd_data : bank1_rd_data;
 
-    // checks
-    no_winner_while_closed: assert property (
-        @(posedge clk) bin_valid |-> fill_open
-    );
-
-    boundary_while_filling: assert property (
-        @(posedge clk) field_boundary |-> (state == FILL)
-    );
-
-    loop_reads_in_loop: assert property (
-        @(posedge clk) loop_rd_en |-> ((state == LOOP) && !accept_valid && !fetch_valid && !add_valid)
-    );
-
-    clear_without_increment: assert property (
-        @(posedge clk) clearing |-> !write_valid
-    );
+    // checks, out of reset only
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            no_winner_while_closed: assert (!bin_valid || fill_open);
+            boundary_while_filling: assert (!field_boundary || (state == FILL));
+            loop_reads_in_loop: assert (!loop_rd_en || ((state == LOOP) && !accept_valid && !fetch_valid && !add_valid));
+            clear_without_increment: assert (!clearing || !write_valid);
+        end
+    end
 
 endmodule

@@ -10,7 +10,8 @@ module loop_tb;
     localparam int CLEAR_LIMIT = 1024;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b1;
+    // Reset is low from time 0, so the first reset has no falling edge.
+    logic rst_n = 1'b0;
 
     always #6.1218 clk = ~clk;
 
@@ -200,7 +201,6 @@ module loop_tb;
         int    cycles;
         bit    burst;
 
-        #1 rst_n = 1'b0;
         if (!$value$plusargs("vectors=%s", path)) begin
             $fatal(1, "no +vectors= file given");
         end
