@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Build the testbench in Verilator and run its cases (all, or those named)
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+design=${DESIGN_JSON:-design.json}
+out=build/bench
+kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+period_ns=12.2436
+tests=(workload strips tall wide clamp_1280 cut_interlaced flat mismatch registers resets black_cut settings_change)
+if [ $# -gt 0 ]; then
+    tests=("$@")
+fi
+
+rtl=$(python3 scripts/design_files.py files --design "$design")
+includes=""
+for folder in $(python3 scripts/design_files.py inc --design "$design"); do
+    includes="$includes -I$folder"
+done
+
+# The clock gate wrapper instantiates a kit cell, so the kit's functional models come in as a library.
+mkdir -p $out/logs
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
+    -DFUNCTIONAL -DUNIT_DELAY= -Itb $includes \
+    --top-module sinopia_dbc_tb -Mdir $out/verilator \
+    tb/sinopia_dbc_tb.sv $rtl -v $kit/primitives.v -v $kit/sky130_fd_sc_hd.v \
+    > $out/logs/build.log 2>&1 || { tail -20 $out/logs/build.log; exit 1; }
+
+failed=0
+total=0
+printf '%-16s %8s  %s\n' run seconds result
+for test in "${tests[@]}"; do
+    log=$out/logs/$test.log
+    start=$(date +%s%N)
+    $out/verilator/Vsinopia_dbc_tb +test=$test +period_ns=$period_ns > "$log" 2>&1 || true
+    elapsed=$(( ($(date +%s%N) - start) / 1000000 ))
+    total=$(( total + elapsed ))
+
+    # Verilator's own report follows the bench's last line
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    result=$last
+    if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+        failed=$(( failed + 1 ))
+        result="FAIL ($last)"
+    fi
+    printf '%-16s %8.2f  %s\n' "$test" "$(echo "$elapsed / 1000" | bc -l)" "$result"
+done
+printf '%-16s %8.2f\n' total "$(echo "$total / 1000" | bc -l)"
+
+passed=$(( ${#tests[@]} - failed ))
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

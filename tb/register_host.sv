@@ -1,0 +1,220 @@
+// Four-phase register host on reg_clk, with the handshake rules checked on every edge
+module register_host
+  import sinopia_dbc_tb_pkg::*;
+(
+  input  logic        reg_clk,
+  input  logic        rst_n,
+  output logic        reg_rst_n,
+  output logic        reg_req,
+  output logic        reg_we,
+  output logic [7:0]  reg_addr,
+  output logic [15:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [15:0] reg_rdata,
+  output logic        idle
+);
+
+  localparam int POWER_UP_CYCLES = 4;
+  localparam int ACK_LIMIT = 13;
+  localparam int ACK_LIMIT_AFTER_RESET = 20;
+  localparam int SETTLE_CYCLES = 4;
+  localparam int RELEASE_LIMIT = 16;
+  localparam int CLK_RESET_ACK_CYCLES = 4;
+
+  localparam int HOST_IDLE = 0;
+  localparam int HOST_WAIT_ACK = 1;
+  localparam int HOST_WAIT_RELEASE = 2;
+
+  int state;
+  int current;
+  int wait_cycles;
+  int reset_cycles_left;
+  int clk_reset_cycles;
+  int reg_reset_cycles;
+  int quiet_cycles;
+  bit disturbed;
+  bit ack_seen;
+  bit previous_ack;
+  bit previous_req;
+  logic [15:0] first_rdata;
+  int transfers;
+  int longest_ack;
+
+  initial begin
+    reg_rst_n = 1'b1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    state = HOST_IDLE;
+    current = -1;
+    wait_cycles = 0;
+    reset_cycles_left = POWER_UP_CYCLES;
+    clk_reset_cycles = 0;
+    reg_reset_cycles = 0;
+    quiet_cycles = 0;
+    idle = 1'b0;
+    disturbed = 1'b0;
+    ack_seen = 1'b0;
+    previous_ack = 1'b0;
+    previous_req = 1'b0;
+    transfers = 0;
+    longest_ack = 0;
+    #1 reg_rst_n = 1'b0;
+  end
+
+  function automatic string transfer_text(int index);
+    if (index < 0)
+      return "no transfer";
+    if (command_kind[index] == COMMAND_WRITE)
+      return $sformatf("'%s 0x%04h'", command_text[index], command_value[index]);
+    return $sformatf("'%s'", command_text[index]);
+  endfunction
+
+  function automatic string state_text();
+    case (state)
+      HOST_WAIT_ACK: return $sformatf("%s waiting for reg_ack", transfer_text(current));
+      HOST_WAIT_RELEASE: return $sformatf("%s with reg_ack high", transfer_text(current));
+      default: return "an idle port";
+    endcase
+  endfunction
+
+  // read data of the current transfer
+  function automatic void check_read_data(logic [15:0] data);
+    bit matched = 0;
+    string choices = "";
+    if (command_kind[current] == COMMAND_WRITE) begin
+      if (data !== 16'h0000)
+        fail($sformatf("%s: reg_rdata %h during the acknowledge of a write, expected 0", transfer_text(current), data));
+      return;
+    end
+    for (int i = 0; i < expect_count[current]; i++) begin
+      if (data === expect_value[current][i][15:0])
+        matched = 1;
+      choices = {choices, $sformatf(" %04h", expect_value[current][i][15:0])};
+    end
+    if (!matched)
+      fail($sformatf("%s read %h, expected%s", transfer_text(current), data, choices));
+  endfunction
+
+  always @(posedge reg_clk) begin
+    bit ack;
+    bit rise;
+    bit fall;
+    bit start_next;
+
+    ack = reg_ack === 1'b1;
+    rise = ack && !previous_ack;
+    fall = !ack && previous_ack;
+
+    // how long each reset has been seen
+    clk_reset_cycles = (rst_n === 1'b0) ? clk_reset_cycles + 1 : 0;
+    reg_reset_cycles = (reg_rst_n === 1'b0) ? reg_reset_cycles + 1 : 0;
+    if (rst_n === 1'b0 && clk_reset_cycles == 1 && $realtime > 100.0)
+      $display("NOTE: rst_n asserted at %0.1f ns, meeting %s", $realtime, state_text());
+    quiet_cycles = (clk_reset_cycles > 0 || reg_reset_cycles > 0) ? 0 : quiet_cycles + 1;
+    if (quiet_cycles < SETTLE_CYCLES)
+      disturbed = 1'b1;
+
+    // handshake rules
+    if ($isunknown(reg_ack))
+      fail($sformatf("reg_ack unknown at %0.1f ns", $realtime));
+    if (rise && !previous_req)
+      fail($sformatf("reg_ack rose at %0.1f ns without a request", $realtime));
+    if (rise && (clk_reset_cycles > 0 || reg_reset_cycles > 0))
+      fail($sformatf("reg_ack rose at %0.1f ns while a domain is in reset", $realtime));
+    if (ack && reg_reset_cycles > 1)
+      fail($sformatf("reg_ack high at %0.1f ns while reg_rst_n is low", $realtime));
+    if (ack && clk_reset_cycles > CLK_RESET_ACK_CYCLES)
+      fail($sformatf("reg_ack still high at %0.1f ns, %0d cycles into rst_n", $realtime, clk_reset_cycles));
+    if (fall && previous_req && clk_reset_cycles == 0 && reg_reset_cycles == 0 && !disturbed)
+      fail($sformatf("reg_ack fell at %0.1f ns while reg_req was still high", $realtime));
+    if (ack && state == HOST_IDLE && reg_reset_cycles == 0 && clk_reset_cycles == 0)
+      fail($sformatf("reg_ack high at %0.1f ns with no transfer", $realtime));
+    if (ack && current >= 0 && ack_seen && reg_rdata !== first_rdata)
+      fail($sformatf("%s: reg_rdata changed from %h to %h while reg_ack was high", transfer_text(current),
+                     first_rdata, reg_rdata));
+    previous_ack = ack;
+    previous_req = reg_req;
+
+    // reg_rst_n, from the case
+    start_next = 1'b0;
+    if (reset_cycles_left > 0) begin
+      reset_cycles_left--;
+      if (reset_cycles_left == 0) begin
+        reg_rst_n <= 1'b1;
+        start_next = 1'b1;
+      end
+    end else if (register_reset_request > 0) begin
+      $display("NOTE: %s asserts reg_rst_n at %0.1f ns, meeting %s", register_reset_place, $realtime, state_text());
+      reg_rst_n <= 1'b0;
+      reset_cycles_left = register_reset_request;
+      register_reset_request = 0;
+      if (state != HOST_IDLE && current >= 0)
+        $display("NOTE: %s dropped by reg_rst_n", transfer_text(current));
+      reg_req <= 1'b0;
+      state = HOST_IDLE;
+      current = -1;
+      ack_seen = 1'b0;
+    end else begin
+      start_next = 1'b1;
+    end
+
+    // transfer in progress
+    if (reset_cycles_left == 0 || start_next) begin
+      case (state)
+        HOST_WAIT_ACK: begin
+          wait_cycles++;
+          if (disturbed && (clk_reset_cycles > 0 || reg_reset_cycles > 0))
+            wait_cycles = 0;
+          if (ack) begin
+            check_read_data(reg_rdata);
+            first_rdata = reg_rdata;
+            ack_seen = 1'b1;
+            if (wait_cycles > longest_ack && !disturbed)
+              longest_ack = wait_cycles;
+            reg_req <= 1'b0;
+            state = HOST_WAIT_RELEASE;
+            wait_cycles = 0;
+          end else if (wait_cycles > (disturbed ? ACK_LIMIT_AFTER_RESET : ACK_LIMIT)) begin
+            fail($sformatf("%s: no reg_ack within %0d reg_clk cycles", transfer_text(current), wait_cycles - 1));
+            reg_req <= 1'b0;
+            state = HOST_WAIT_RELEASE;
+            wait_cycles = 0;
+          end
+        end
+        HOST_WAIT_RELEASE: begin
+          wait_cycles++;
+          if (!ack) begin
+            state = HOST_IDLE;
+            current = -1;
+            ack_seen = 1'b0;
+            transfers++;
+          end else if (wait_cycles > RELEASE_LIMIT) begin
+            fail($sformatf("%s: reg_ack still high %0d reg_clk cycles after reg_req fell", transfer_text(current),
+                           wait_cycles));
+            state = HOST_IDLE;
+            current = -1;
+            ack_seen = 1'b0;
+          end
+        end
+        default: ;
+      endcase
+
+      // next transfer, on the same edge that saw reg_ack low
+      if (state == HOST_IDLE && register_queue.size() > 0 && start_next) begin
+        current = register_queue.pop_front();
+        reg_addr <= command_address[current][7:0];
+        reg_we <= command_kind[current] == COMMAND_WRITE;
+        reg_wdata <= (command_kind[current] == COMMAND_WRITE) ? command_value[current][15:0] : 16'h0000;
+        reg_req <= 1'b1;
+        state = HOST_WAIT_ACK;
+        wait_cycles = 0;
+        disturbed = quiet_cycles < SETTLE_CYCLES || reset_cycles_left == 0 && reg_rst_n === 1'b0;
+        ack_seen = 1'b0;
+      end
+    end
+    idle = state == HOST_IDLE && register_queue.size() == 0 && reset_cycles_left == 0 && register_reset_request == 0;
+  end
+
+endmodule

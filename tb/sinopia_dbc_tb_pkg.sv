@@ -1,0 +1,581 @@
+// Shared state and reference functions of the Sinopia-DBC testbench
+package sinopia_dbc_tb_pkg;
+
+  localparam int MAX_FIELDS = 64;
+  localparam int MAX_COMMANDS = 512;
+  localparam int MAX_CHOICES = 8;
+  localparam int HISTORY = 512;
+  localparam int LATENCY = 192;
+  localparam int MAX_RESETS = 32;
+  localparam int MESSAGE_LIMIT = 40;
+
+  localparam int COMMAND_WRITE = 0;
+  localparam int COMMAND_READ = 1;
+  localparam int COMMAND_READ_ANY = 2;
+  localparam int COMMAND_RESET_CLK = 3;
+  localparam int COMMAND_RESET_REG = 4;
+
+  localparam int BLANK_Y = 'h040;
+  localparam int BLANK_C = 'h200;
+  localparam int UNIT_STEP = 65536;
+
+  // run
+  string test_name;
+  int error_count;
+  int message_count;
+  bit loaded;
+
+  // raster
+  int width;
+  int height;
+  int hblank;
+  int vblank;
+  bit interlaced;
+  bit gaps;
+  int active_clocks;
+  int line_clocks;
+  int field_lines;
+
+  // fields
+  int field_count;
+  int field_seed [MAX_FIELDS];
+  int field_disparity [MAX_FIELDS][3];
+  bit field_flat [MAX_FIELDS];
+  bit field_mismatch [MAX_FIELDS];
+
+  // commands, in file order
+  int command_count;
+  int command_kind [MAX_COMMANDS];
+  int command_field [MAX_COMMANDS];
+  int command_line [MAX_COMMANDS];
+  int command_address [MAX_COMMANDS];
+  int command_value [MAX_COMMANDS];
+  string command_text [MAX_COMMANDS];
+  int expect_count [MAX_COMMANDS];
+  int expect_value [MAX_COMMANDS][MAX_CHOICES];
+
+  // expected translation and step of each output field
+  bit field_listed [MAX_FIELDS + 1];
+  bit field_marked_jump [MAX_FIELDS + 1];
+  int field_translation [MAX_FIELDS + 1];
+  int field_step [MAX_FIELDS + 1];
+
+  // coefficients
+  int luma_taps;
+  int luma_coefficient [32][16];
+  int chroma_coefficient [32][4];
+
+  // input history, indexed by the clk edge that samples it
+  bit history_de [HISTORY][2];
+  bit history_h [HISTORY][2];
+  bit history_v [HISTORY][2];
+  bit history_f [HISTORY][2];
+  int history_y [HISTORY][2];
+  int history_c [HISTORY][2];
+  bit history_active [HISTORY];
+  int history_field [HISTORY];
+  int history_line [HISTORY];
+  int history_x [HISTORY];
+  bit history_after_reset [HISTORY];
+
+  // rst_n events, as the clk edges after which rst_n fell and rose
+  int reset_count;
+  int reset_assert_edge [MAX_RESETS];
+  int reset_release_edge [MAX_RESETS];
+
+  // work handed from the video source to the register host
+  int register_queue [$];
+  int register_reset_request;
+  string register_reset_place;
+
+  // figures
+  int input_de_rise_edge;
+  int input_active_clocks;
+  int output_active_pixels;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (message_count < MESSAGE_LIMIT)
+      $display("ERROR: %s", message);
+    else if (message_count == MESSAGE_LIMIT)
+      $display("ERROR: further errors are counted but not printed");
+    message_count++;
+  endfunction
+
+  // text
+  function automatic int split_words(string text, output string words [16]);
+    int count = 0;
+    string current = "";
+    for (int i = 0; i < 16; i++)
+      words[i] = "";
+    for (int i = 0; i < text.len(); i++) begin
+      byte character = text[i];
+      if (character == "#")
+        break;
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (current.len() > 0 && count < 16) begin
+          words[count] = current;
+          count++;
+        end
+        current = "";
+      end else begin
+        current = {current, string'(character)};
+      end
+    end
+    if (current.len() > 0 && count < 16) begin
+      words[count] = current;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit parse_number(string text, output int value);
+    longint result = 0;
+    bit negative = 0;
+    int start = 0;
+    int base = 10;
+    value = 0;
+    if (text.len() == 0)
+      return 0;
+    if (text[0] == "-") begin
+      negative = 1;
+      start = 1;
+    end
+    if (text.len() > start + 2 && text[start] == "0" && (text[start + 1] == "x" || text[start + 1] == "X")) begin
+      base = 16;
+      start += 2;
+    end
+    if (start >= text.len())
+      return 0;
+    for (int i = start; i < text.len(); i++) begin
+      byte character = text[i];
+      int digit;
+      if (character >= "0" && character <= "9")
+        digit = character - "0";
+      else if (base == 16 && character >= "a" && character <= "f")
+        digit = character - "a" + 10;
+      else if (base == 16 && character >= "A" && character <= "F")
+        digit = character - "A" + 10;
+      else
+        return 0;
+      result = result * base + digit;
+    end
+    value = negative ? int'(-result) : int'(result);
+    return 1;
+  endfunction
+
+  function automatic bit parse_numbers(string words [16], int first, int count, output int values [8]);
+    for (int i = 0; i < 8; i++)
+      values[i] = 0;
+    for (int i = 0; i < count; i++)
+      if (!parse_number(words[first + i], values[i]))
+        return 0;
+    return 1;
+  endfunction
+
+  // case file
+  task automatic load_case(string path);
+    int handle;
+    string text;
+    string words [16];
+    int values [8];
+    int count;
+    int line_number = 0;
+    bit have_raster = 0;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    field_count = 0;
+    command_count = 0;
+    while ($fgets(text, handle) != 0) begin
+      line_number++;
+      count = split_words(text, words);
+      if (count == 0)
+        continue;
+      if (words[0] == "raster") begin
+        if (count != 7 || !parse_numbers(words, 1, 6, values) || have_raster) begin
+          fail($sformatf("%s:%0d: bad raster line", path, line_number));
+          continue;
+        end
+        width = values[0];
+        height = values[1];
+        hblank = values[2];
+        vblank = values[3];
+        interlaced = values[4] != 0;
+        gaps = values[5] != 0;
+        have_raster = 1;
+      end else if (words[0] == "field") begin
+        if (count < 5 || !parse_numbers(words, 1, 4, values) || field_count >= MAX_FIELDS) begin
+          fail($sformatf("%s:%0d: bad field line", path, line_number));
+          continue;
+        end
+        field_seed[field_count] = values[0] & 'hFFFF;
+        for (int i = 0; i < 3; i++)
+          field_disparity[field_count][i] = values[1 + i];
+        field_flat[field_count] = 0;
+        field_mismatch[field_count] = 0;
+        for (int i = 5; i < count; i++) begin
+          if (words[i] == "flat")
+            field_flat[field_count] = 1;
+          else if (words[i] == "mismatch")
+            field_mismatch[field_count] = 1;
+          else
+            fail($sformatf("%s:%0d: unknown field option %s", path, line_number, words[i]));
+        end
+        field_count++;
+      end else begin
+        int kind;
+        int numbers;
+        if (words[0] == "write") begin
+          kind = COMMAND_WRITE;
+          numbers = 4;
+        end else if (words[0] == "read") begin
+          kind = COMMAND_READ;
+          numbers = 3;
+        end else if (words[0] == "read_any") begin
+          kind = COMMAND_READ_ANY;
+          numbers = 3;
+        end else if (words[0] == "reset_clk") begin
+          kind = COMMAND_RESET_CLK;
+          numbers = 3;
+        end else if (words[0] == "reset_reg") begin
+          kind = COMMAND_RESET_REG;
+          numbers = 3;
+        end else begin
+          fail($sformatf("%s:%0d: unknown command %s", path, line_number, words[0]));
+          continue;
+        end
+        if (count != numbers + 1 || !parse_numbers(words, 1, numbers, values) || command_count >= MAX_COMMANDS) begin
+          fail($sformatf("%s:%0d: bad %s line", path, line_number, words[0]));
+          continue;
+        end
+        command_kind[command_count] = kind;
+        command_field[command_count] = values[0];
+        command_line[command_count] = values[1];
+        command_address[command_count] = (kind == COMMAND_RESET_CLK || kind == COMMAND_RESET_REG) ? 0 : values[2] & 'hFF;
+        command_value[command_count] = (kind == COMMAND_WRITE) ? values[3] & 'hFFFF :
+                                       (kind == COMMAND_RESET_CLK || kind == COMMAND_RESET_REG) ? values[2] : 0;
+        command_text[command_count] = $sformatf("%s %0d %0d 0x%02h", words[0], values[0], values[1], values[2] & 'hFF);
+        if (kind == COMMAND_RESET_CLK || kind == COMMAND_RESET_REG)
+          command_text[command_count] = $sformatf("%s %0d %0d %0d", words[0], values[0], values[1], values[2]);
+        expect_count[command_count] = 0;
+        command_count++;
+      end
+    end
+    $fclose(handle);
+
+    if (!have_raster)
+      fail($sformatf("%s: no raster line", path));
+    if (field_count == 0)
+      fail($sformatf("%s: no fields", path));
+    if (width < 256 || width > 1920 || width % 32 != 0 || height < 32 || height > 1080 || hblank < 64)
+      fail($sformatf("%s: raster outside the supported range", path));
+    active_clocks = width + (gaps ? width / 10 : 0);
+    line_clocks = active_clocks + hblank;
+    field_lines = vblank + height;
+    if (vblank * line_clocks < 1024)
+      fail($sformatf("%s: vertical blanking below 1024 clocks", path));
+    for (int i = 0; i < command_count; i++) begin
+      int limit = (command_field[i] == field_count) ? vblank : field_lines;
+      if (command_field[i] < 0 || command_field[i] > field_count || command_line[i] < 0 || command_line[i] >= limit)
+        fail($sformatf("%s: '%s' lies outside the test", path, command_text[i]));
+    end
+  endtask
+
+  // expected results from the reference model
+  task automatic load_expect(string path);
+    int handle;
+    string text;
+    string words [16];
+    int values [8];
+    int count;
+    int line_number = 0;
+
+    for (int j = 0; j <= MAX_FIELDS; j++) begin
+      field_listed[j] = 0;
+      field_marked_jump[j] = 0;
+      field_translation[j] = 0;
+      field_step[j] = UNIT_STEP;
+    end
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(text, handle) != 0) begin
+      line_number++;
+      count = split_words(text, words);
+      if (count == 0)
+        continue;
+      if (words[0] == "field") begin
+        if (count < 4 || !parse_numbers(words, 1, 3, values) || values[0] < 0 || values[0] > MAX_FIELDS) begin
+          fail($sformatf("%s:%0d: bad field line", path, line_number));
+          continue;
+        end
+        field_listed[values[0]] = 1;
+        field_translation[values[0]] = values[1];
+        field_step[values[0]] = values[2];
+        for (int i = 4; i < count; i++)
+          if (words[i] == "jump" || words[i] == "cut")
+            field_marked_jump[values[0]] = 1;
+      end else if (words[0] == "read" || words[0] == "read_any") begin
+        int kind = (words[0] == "read") ? COMMAND_READ : COMMAND_READ_ANY;
+        int found = -1;
+        int choices = count - 4;
+        if (count < 5 || choices > MAX_CHOICES || (kind == COMMAND_READ && choices != 1)) begin
+          fail($sformatf("%s:%0d: bad %s line", path, line_number, words[0]));
+          continue;
+        end
+        if (!parse_numbers(words, 1, 3, values)) begin
+          fail($sformatf("%s:%0d: bad %s line", path, line_number, words[0]));
+          continue;
+        end
+        for (int i = 0; i < command_count && found < 0; i++)
+          if (command_kind[i] == kind && expect_count[i] == 0 && command_field[i] == values[0]
+              && command_line[i] == values[1] && command_address[i] == (values[2] & 'hFF))
+            found = i;
+        if (found < 0) begin
+          fail($sformatf("%s:%0d: no such command in the case", path, line_number));
+          continue;
+        end
+        for (int i = 0; i < choices; i++) begin
+          int choice;
+          if (!parse_number(words[4 + i], choice))
+            fail($sformatf("%s:%0d: bad value %s", path, line_number, words[4 + i]));
+          expect_value[found][i] = choice & 'hFFFF;
+        end
+        expect_count[found] = choices;
+      end else begin
+        fail($sformatf("%s:%0d: unknown line %s", path, line_number, words[0]));
+      end
+    end
+    $fclose(handle);
+
+    for (int j = 0; j < field_count; j++)
+      if (!field_listed[j])
+        fail($sformatf("%s: output field %0d is not listed", path, j));
+    for (int i = 0; i < command_count; i++)
+      if ((command_kind[i] == COMMAND_READ || command_kind[i] == COMMAND_READ_ANY) && expect_count[i] == 0)
+        fail($sformatf("%s: no expected value for '%s'", path, command_text[i]));
+  endtask
+
+  task automatic load_coefficients(string luma_path, string chroma_path);
+    logic [9:0] luma_words [0:512];
+    logic [9:0] chroma_words [0:256];
+    for (int i = 0; i <= 512; i++)
+      luma_words[i] = 'x;
+    for (int i = 0; i <= 256; i++)
+      chroma_words[i] = 'x;
+    $readmemh(luma_path, luma_words);
+    $readmemh(chroma_path, chroma_words);
+    luma_taps = int'(luma_words[0]);
+    if ($isunknown(luma_words[0]) || luma_taps < 6 || luma_taps > 10 || luma_taps % 2 != 0) begin
+      fail($sformatf("%s: bad tap count", luma_path));
+      luma_taps = 8;
+      return;
+    end
+    if ($isunknown(chroma_words[0]) || chroma_words[0] != 4) begin
+      fail($sformatf("%s: bad tap count", chroma_path));
+      return;
+    end
+    for (int phase = 0; phase < 32; phase++) begin
+      int sum = 0;
+      for (int tap = 0; tap < luma_taps; tap++) begin
+        logic [9:0] word = luma_words[1 + phase * luma_taps + tap];
+        if ($isunknown(word))
+          fail($sformatf("%s: table too short", luma_path));
+        luma_coefficient[phase][tap] = int'($signed(word));
+        sum += luma_coefficient[phase][tap];
+      end
+      if (sum != 256)
+        fail($sformatf("%s: phase %0d sums to %0d", luma_path, phase, sum));
+      sum = 0;
+      for (int tap = 0; tap < 4; tap++) begin
+        logic [9:0] word = chroma_words[1 + phase * 4 + tap];
+        if ($isunknown(word))
+          fail($sformatf("%s: table too short", chroma_path));
+        chroma_coefficient[phase][tap] = int'($signed(word));
+        sum += chroma_coefficient[phase][tap];
+      end
+      if (sum != 256)
+        fail($sformatf("%s: phase %0d sums to %0d", chroma_path, phase, sum));
+    end
+  endtask
+
+  // test pictures
+  function automatic int unsigned mix(int unsigned value);
+    value ^= value >> 16;
+    value *= 32'h7FEB352D;
+    value ^= value >> 15;
+    value *= 32'h846CA68B;
+    value ^= value >> 16;
+    return value;
+  endfunction
+
+  function automatic int unsigned texture(int seed, int line, int position);
+    int unsigned key;
+    key = (seed << 20) ^ (line << 11) ^ (position & 'h7FF);
+    return mix(key);
+  endfunction
+
+  function automatic int disparity_at(int field, int position);
+    if (3 * position < width)
+      return field_disparity[field][0];
+    if (3 * position < 2 * width)
+      return field_disparity[field][1];
+    return field_disparity[field][2];
+  endfunction
+
+  // luma in bits 9:0 and chroma in bits 25:16 of pixel x of an active line
+  function automatic int picture(int eye, int field, int line, int position);
+    int unsigned code;
+    int luma;
+    int chroma;
+    if (field_flat[field])
+      return (512 << 16) | 512;
+    if (eye == 0)
+      code = texture(field_seed[field], line, position);
+    else
+      code = texture(field_seed[field], line, position - disparity_at(field, position));
+    luma = 64 + int'(code & 'h3FF) * 7 / 8;
+    chroma = 448 + int'((code >> 16) & 'h7F);
+    return (chroma << 16) | luma;
+  endfunction
+
+  // reference resampling
+  function automatic int clip_sample(int value);
+    if (value < 4)
+      return 4;
+    if (value > 1019)
+      return 1019;
+    return value;
+  endfunction
+
+  function automatic longint start_position(int eye, int translation);
+    int own = (eye == 0) ? translation : -translation;
+    int magnitude = (own < 0) ? -own : own;
+    return longint'(2048) * longint'(own + magnitude);
+  endfunction
+
+  function automatic longint source_position(int eye, int translation, int step, int x);
+    return start_position(eye, translation) + longint'(x) * longint'(step);
+  endfunction
+
+  // luma in bits 9:0 and chroma in bits 25:16 of output pixel x
+  function automatic int resample(int eye, int field, int line, int x, int translation, int step);
+    longint position = source_position(eye, translation, step, x);
+    int whole = int'(position >>> 16);
+    int luma_phase = int'((position >>> 11) & 31);
+    int odd = (whole ^ x) & 1;
+    int base = whole - odd;
+    int chroma_phase = (odd << 4) | int'((position >>> 12) & 15);
+    int luma_sum = 0;
+    int chroma_sum = 0;
+    for (int tap = 0; tap < luma_taps; tap++) begin
+      int where = whole - luma_taps / 2 + 1 + tap;
+      if (where < 0)
+        where = 0;
+      if (where > width - 1)
+        where = width - 1;
+      luma_sum += luma_coefficient[luma_phase][tap] * (picture(eye, field, line, where) & 'h3FF);
+    end
+    for (int tap = 0; tap < 4; tap++) begin
+      int where = base - 2 + 2 * tap;
+      if (where < 0)
+        where = where & 1;
+      if (where > width - 1)
+        where = width - 2 + (where & 1);
+      chroma_sum += chroma_coefficient[chroma_phase][tap] * ((picture(eye, field, line, where) >> 16) & 'h3FF);
+    end
+    return (clip_sample((chroma_sum + 128) >>> 8) << 16) | clip_sample((luma_sum + 128) >>> 8);
+  endfunction
+
+  // jump rules
+  function automatic bit usable_field(int field);
+    return field >= 0 && field < field_count && !field_flat[field] && !field_mismatch[field];
+  endfunction
+
+  function automatic bit shot_starts(int field);
+    if (!usable_field(field))
+      return 0;
+    for (int previous = field - 1; previous >= 0; previous--)
+      if (usable_field(previous))
+        return field_seed[previous] != field_seed[field];
+    return 1;
+  endfunction
+
+  function automatic bit clock_reset_near(int first, int last);
+    for (int i = 0; i < command_count; i++)
+      if (command_kind[i] == COMMAND_RESET_CLK && command_field[i] >= first && command_field[i] <= last)
+        return 1;
+    return 0;
+  endfunction
+
+  // auto bit of CONTROL after every command of fields up to and including field
+  function automatic bit auto_after(int field);
+    bit auto_mode = 1;
+    for (int i = 0; i < command_count; i++) begin
+      if (command_field[i] > field)
+        continue;
+      if (command_kind[i] == COMMAND_WRITE && command_address[i] == 'h01)
+        auto_mode = command_value[i][0];
+      if (command_kind[i] == COMMAND_RESET_CLK)
+        auto_mode = 1;
+    end
+    return auto_mode;
+  endfunction
+
+  // manual mode may have decided the boundary of this field (writes on line 0 can race it)
+  function automatic bit manual_possible(int field);
+    if (field < 0)
+      return 0;
+    return !auto_after(field - 1) || !auto_after(field) || !auto_after(field + 1);
+  endfunction
+
+  // may output field j differ from field j - 1 by more than the slew allows
+  function automatic bit jump_allowed(int j);
+    if (field_marked_jump[j])
+      return 1;
+    if (shot_starts(j - 1) || (interlaced && shot_starts(j - 2)))
+      return 1;
+    if (manual_possible(j - 1) || manual_possible(j - 2))
+      return 1;
+    if (clock_reset_near(j - 3, j))
+      return 1;
+    if (j <= 2)
+      return 1;
+    return 0;
+  endfunction
+
+  // the slew rule: within a shot p(0) and p(W-1) move at most a quarter pixel a field
+  function automatic void check_field_change(int j);
+    longint limit = UNIT_STEP / 4;
+    bit jumped = 0;
+    for (int eye = 0; eye < 2; eye++) begin
+      longint first_before = source_position(eye, field_translation[j - 1], field_step[j - 1], 0);
+      longint first_after = source_position(eye, field_translation[j], field_step[j], 0);
+      longint last_before = source_position(eye, field_translation[j - 1], field_step[j - 1], width - 1);
+      longint last_after = source_position(eye, field_translation[j], field_step[j], width - 1);
+      longint first_move = first_after - first_before;
+      longint last_move = last_after - last_before;
+      if (first_move < 0)
+        first_move = -first_move;
+      if (last_move < 0)
+        last_move = -last_move;
+      if (first_move > limit || last_move > limit)
+        jumped = 1;
+    end
+    if (!jumped)
+      return;
+    assert (jump_allowed(j))
+    else fail($sformatf("output field %0d: translation %0d -> %0d moves a source position by more than a quarter pixel within a shot",
+                        j, field_translation[j - 1], field_translation[j]));
+    if (interlaced && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 2)
+      assert (0)
+      else fail($sformatf("output field %0d: translation jumps between the two fields of a frame", j));
+  endfunction
+
+endpackage
