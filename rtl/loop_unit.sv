@@ -439,6 +439,8 @@ module loop_unit (
     logic              finishing;
     logic signed [15:0] translation;
     logic [15:0]       zoom;
+    logic [15:0]       zoom_next;
+    logic [16:0]       step_value;
     logic              reference_valid;
     logic signed [6:0] reference_search;
     logic [2:0]        reference_strip;
@@ -632,6 +634,7 @@ module loop_unit (
     logic [10:0] magnitude;
 
     assign magnitude = 11'(decided[15] ? -decided : decided);
+    assign zoom_next = width_small ? 16'd0 : divider_quotient[15:0];
     assign divider_start = starting || ((state == DIVIDE) && (step == TARGET_STEPS));
 
     always_comb begin
@@ -672,6 +675,7 @@ module loop_unit (
         if (!rst_n) begin
             translation <= 16'sd0;
             zoom <= 16'd0;
+            step_value <= 17'h10000;
             reference_valid <= 1'b0;
             reference_search <= 7'sd0;
             reference_strip <= 3'd0;
@@ -690,7 +694,8 @@ module loop_unit (
             live_flags <= 4'd0;
         end else if (finishing) begin
             translation <= decided;
-            zoom <= width_small ? 16'd0 : divider_quotient[15:0];
+            zoom <= zoom_next;
+            step_value <= 17'h10000 - {1'b0, zoom_next};
             last_parity <= parity;
             last_parity_known <= parity_known;
             after_first <= 1'b1;
@@ -721,7 +726,7 @@ module loop_unit (
     assign clamp_event = finishing && target_known && target_clamped;
 
     assign next_translation = translation;
-    assign next_step = 17'h10000 - {1'b0, zoom};
+    assign next_step = step_value;
     assign stat_translation = translation;
     assign stat_zoom = zoom;
     assign stat_winners = winners_status;
