@@ -37,7 +37,7 @@ printf '%s\n' "$root/tests/unit/loop_tb.sv" "$root/rtl/statistics.sv" "$root/rtl
     "$root/rtl/serial_divider.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sram/sram_256x32.sv" \
     "$root/rtl/sram/sky130_sram_1kbyte_1rw1r_32x256_8_model.sv" \
     "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v" > "$out/loop_tb.f"
-(cd "$out" && poppy sim -f loop_tb.f --top loop_tb --seed 1 +vectors="$out/loop_fields_1.txt") \
+"$root/tools/four_state_sim.sh" "$out" "$out/loop_tb.f" loop_tb +vectors="$out/loop_fields_1.txt" \
     > "$out/loop_tb_four_state.log" 2>&1 || true
 grep -q '^PASS loop_tb' "$out/loop_tb_four_state.log" || {
     grep -m 20 -i 'error' "$out/loop_tb_four_state.log"
