@@ -18,7 +18,7 @@ include mk/flow.mk
 # The test command of the README, which CI runs
 test: ci
 
-ci: check-coefficients check-cell-list test-audit model-check signoff-ci \
+ci: check-coefficients check-cell-list check-sram-derate test-audit model-check signoff-ci \
     gpl eqcheck signoff-early check-floorplan reset-x
 
 # Coefficient tables, generated for the RTL, the model and the testbench

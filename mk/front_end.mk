@@ -30,3 +30,13 @@ test-audit:
 	! python3 scripts/audit_cells.py tests/cases/audit_listed_cell.v
 	! python3 scripts/audit_cells.py tests/cases/audit_no_cells.v
 	python3 scripts/audit_cells.py tests/cases/audit_clean.v
+
+# SRAM slow-corner derate from the standard cells' ss/tt ratio; an empty Liberty folder must fail
+sram-derate:
+	python3 scripts/sram_derate.py
+
+check-sram-derate:
+	mkdir -p build/cells/empty
+	python3 scripts/sram_derate.py --output build/cells/sram_derate.tcl
+	diff constraints/sram_derate.tcl build/cells/sram_derate.tcl
+	! python3 scripts/sram_derate.py --liberty-dir build/cells/empty --output build/cells/unread.tcl
