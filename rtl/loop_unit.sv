@@ -60,6 +60,8 @@ module loop_unit (
         FINISH
     } state_t;
 
+    // The first read waits 4 clocks, until the statistics unit has written
+    // the increment of a winner binned on the clock before the boundary.
     localparam logic [7:0] DRAIN_CYCLES = 8'd3;
     localparam logic [7:0] TARGET_STEPS = 8'd7;
     localparam logic [2:0] PRODUCT_COUNT = 3'd5;
@@ -104,6 +106,8 @@ module loop_unit (
                         issuing <= 1'b1;
                     end
                 end
+                // Both passes read in bin order with the three regions of a
+                // bin together, as the field percentile needs.
                 PASS_TOTALS,
                 PASS_PERCENTILES: begin
                     if (issuing) begin
