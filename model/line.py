@@ -1,12 +1,25 @@
 """Prints the expected output of one line of one eye for a case."""
 
 import argparse
+import os
 import sys
 
 from .case import parse
 from .pictures import field_picture
 from .resampler import load_coefficients, resample_line
 from .simulate import expected
+
+TESTBENCH_TABLE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                               "tests", "cases", "coefficients_luma.hex")
+
+
+def testbench_taps():
+    """The tap count that heads the testbench's luma table."""
+    with open(TESTBENCH_TABLE) as handle:
+        for text in handle:
+            if text.strip() and not text.startswith("//"):
+                return int(text, 16)
+    raise ValueError(f"{TESTBENCH_TABLE}: no tap count")
 
 
 def main(argv=None):
@@ -15,7 +28,7 @@ def main(argv=None):
     parser.add_argument("field", type=int, help="output field")
     parser.add_argument("line", type=int, help="active line of the field, from 0")
     parser.add_argument("--eye", choices=("l", "r"), default="l")
-    parser.add_argument("--taps", type=int, default=8, help="LUMA_TAPS of the RTL")
+    parser.add_argument("--taps", type=int, help="LUMA_TAPS (default: that of the testbench's table)")
     arguments = parser.parse_args(argv)
 
     case = parse(arguments.case)
@@ -29,7 +42,7 @@ def main(argv=None):
                             entry.flat, lines=[arguments.line])
     luma, chroma = picture[arguments.eye]
     out_luma, out_chroma = resample_line(luma[0], chroma[0], translation, step,
-                                         *load_coefficients(arguments.taps))
+                                         *load_coefficients(arguments.taps or testbench_taps()))
     print(f"# field {arguments.field} line {arguments.line} eye {arguments.eye}"
           f" translation {translation} step {step}: x y c")
     for x, (y, c) in enumerate(zip(out_luma, out_chroma)):
