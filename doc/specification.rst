@@ -314,7 +314,7 @@ has at most 1,005 blocks (15 columns of 67 rows). Winners for one word on
 consecutive clocks each count. A winner that arrives from the boundary clock
 until the next fill bank is clear is dropped, and the assertion reports it.
 When the loop unit finishes, the bank to be filled next is cleared, one word
-a clock over all 256 words, so clearing ends 725 clocks after the boundary.
+a clock over all 256 words, so clearing ends 731 clocks after the boundary.
 After an ``rst_n`` release both banks are cleared in the first 256 clocks.
 
 Field boundary
@@ -350,7 +350,7 @@ half the block columns, so two register values that clamp alike are the
 same tags.
 
 The loop unit starts reading 4 clocks after the boundary, when the last
-increment of the field has reached its bank, and finishes 468 clocks after
+increment of the field has reached its bank, and finishes 474 clocks after
 the boundary at every setting. Its totals and running sums are 16 bits wide,
 which holds every count a field can have.
 

@@ -63,8 +63,9 @@ module loop_unit (
     // The first read waits 4 clocks, until the statistics unit has written
     // the increment of a winner binned on the clock before the boundary.
     localparam logic [7:0] DRAIN_CYCLES = 8'd3;
-    localparam logic [7:0] TARGET_STEPS = 8'd7;
+    localparam logic [7:0] TARGET_STEPS = 8'd8;
     localparam logic [2:0] PRODUCT_COUNT = 3'd5;
+    localparam logic [7:0] PRODUCT_STEPS = 8'd8;
 
     state_t     state;
     logic [7:0] step;
@@ -81,7 +82,7 @@ module loop_unit (
 
     // sequence
     assign issue_last = (issue_bin == 6'd63) && (issue_region == 2'd2);
-    assign product_last = (product_index == PRODUCT_COUNT - 3'd1) && (step[2:0] == 3'd7);
+    assign product_last = (product_index == PRODUCT_COUNT - 3'd1) && (step == PRODUCT_STEPS);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -132,7 +133,8 @@ module loop_unit (
                 end
                 PRODUCTS: begin
                     step <= step + 8'd1;
-                    if (step[2:0] == 3'd7) begin
+                    if (step == PRODUCT_STEPS) begin
+                        step <= 8'd0;
                         product_index <= product_index + 3'd1;
                     end
                     if (product_last) begin
@@ -301,8 +303,11 @@ module loop_unit (
     end
 
     // Percentile and cut limits by shift and add, one multiplier bit per
-    // clock. Since 256 * sum > n * p holds exactly when sum > floor(n * p / 256),
-    // only the product shifted right by 8 is kept.
+    // clock after a clock that loads the operands. Since 256 * sum > n * p
+    // holds exactly when sum > floor(n * p / 256), only the product shifted
+    // right by 8 is kept.
+    logic [16:0] multiplicand_select;
+    logic [7:0]  multiplier_select;
     logic [16:0] multiplicand;
     logic [7:0]  multiplier;
     logic [23:0] product;
@@ -316,47 +321,50 @@ module loop_unit (
     always_comb begin
         case (product_index)
             3'd0: begin
-                multiplicand = {1'b0, winners};
-                multiplier = set_near_pct[7:0];
+                multiplicand_select = {1'b0, winners};
+                multiplier_select = set_near_pct[7:0];
             end
             3'd1: begin
-                multiplicand = {1'b0, winners};
-                multiplier = set_far_pct[7:0];
+                multiplicand_select = {1'b0, winners};
+                multiplier_select = set_far_pct[7:0];
             end
             3'd2: begin
-                multiplicand = {1'b0, left_total};
-                multiplier = set_near_pct[7:0];
+                multiplicand_select = {1'b0, left_total};
+                multiplier_select = set_near_pct[7:0];
             end
             3'd3: begin
-                multiplicand = {1'b0, right_total};
-                multiplier = set_near_pct[7:0];
+                multiplicand_select = {1'b0, right_total};
+                multiplier_select = set_near_pct[7:0];
             end
             default: begin
-                multiplicand = pair_total;
-                multiplier = set_cut_threshold[7:0];
+                multiplicand_select = pair_total;
+                multiplier_select = set_cut_threshold[7:0];
             end
         endcase
     end
 
     always_comb begin
         product_next = {product, 1'b0};
-        if (multiplier[3'd7 - step[2:0]]) begin
+        if (multiplier[7]) begin
             product_next = product_next + {8'd0, multiplicand};
         end
     end
 
     always_ff @(posedge clk) begin
         if (state == PRODUCTS) begin
-            if (step[2:0] == 3'd0) begin
-                product <= multiplier[7] ? {7'd0, multiplicand} : 24'd0;
+            if (step == 8'd0) begin
+                multiplicand <= multiplicand_select;
+                multiplier <= multiplier_select;
+                product <= 24'd0;
             end else begin
+                multiplier <= {multiplier[6:0], 1'b0};
                 product <= product_next[23:0];
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if ((state == PRODUCTS) && (step[2:0] == 3'd7)) begin
+        if ((state == PRODUCTS) && (step == PRODUCT_STEPS)) begin
             case (product_index)
                 3'd0: limit_near <= product_next[23:8];
                 3'd1: limit_far <= product_next[23:8];
@@ -469,8 +477,7 @@ module loop_unit (
     );
 
     // target, steps 0 to 4
-    logic signed [17:0] margin_left;
-    logic signed [17:0] margin_right;
+    logic signed [17:0] margin;
     logic signed [17:0] low;
     logic signed [17:0] high;
     logic signed [17:0] midpoint;
@@ -479,20 +486,15 @@ module loop_unit (
     logic signed [11:0] target;
     logic               target_clamped;
     logic signed [11:0] limit;
-    logic [10:0]        limit_magnitude;
+    logic signed [11:0] limit_negative;
     logic               width_small;
     logic               automatic_mode;
 
     // The divider still holds floor(8 W / 13) from the start of the loop until
     // the step division starts after the last target step.
-    assign limit_magnitude = divider_quotient[10:0];
-    assign limit = $signed({1'b0, limit_magnitude});
+    assign limit = $signed({1'b0, divider_quotient[10:0]});
     assign width_small = (width < 11'd256);
     assign automatic_mode = set_control[0];
-
-
-    assign margin_left = 18'($signed(set_edge_near)) - 18'(disparity_left);
-    assign margin_right = 18'($signed(set_edge_near)) - 18'(disparity_right);
     assign midpoint = 18'((19'(low) + 19'(high)) >>> 1);
 
     always_comb begin
@@ -503,21 +505,26 @@ module loop_unit (
         end
     end
 
+    // Each step takes one subtraction or one comparison, so that no step is
+    // deeper than two carry chains.
     always_ff @(posedge clk) begin
         if (state == TARGET) begin
             case (step)
                 8'd0: begin
                     low <= 18'($signed(set_budget_near)) - 18'(disparity_near);
                     high <= 18'($signed(set_budget_far)) - 18'(disparity_far);
+                    margin <= 18'($signed(set_edge_near)) - 18'(disparity_left);
+                    limit_negative <= -limit;
                 end
                 8'd1: begin
-                    if (left_valid && (margin_left > low)) begin
-                        low <= margin_left;
+                    if (left_valid && (margin > low)) begin
+                        low <= margin;
                     end
+                    margin <= 18'($signed(set_edge_near)) - 18'(disparity_right);
                 end
                 8'd2: begin
-                    if (right_valid && (margin_right > low)) begin
-                        low <= margin_right;
+                    if (right_valid && (margin > low)) begin
+                        low <= margin;
                     end
                 end
                 8'd3: begin
@@ -535,8 +542,8 @@ module loop_unit (
                     target_clamped <= 1'b1;
                     if (target_wide > 22'(limit)) begin
                         target <= limit;
-                    end else if (target_wide < -22'(limit)) begin
-                        target <= -limit;
+                    end else if (target_wide < 22'(limit_negative)) begin
+                        target <= limit_negative;
                     end else begin
                         target <= target_wide[11:0];
                         target_clamped <= 1'b0;
@@ -548,7 +555,7 @@ module loop_unit (
         end
     end
 
-    // decision, steps 4 to 6
+    // decision, steps 4 to 7
     logic        tags_match;
     logic        cut_detected;
     logic        cut;
@@ -574,6 +581,7 @@ module loop_unit (
     assign interlaced = parity_known && last_parity_known && (parity != last_parity);
     assign target_known = !automatic_mode || field_valid;
 
+    // Without a cut the translation moves by at most 3/32 pixel a field.
     always_ff @(posedge clk) begin
         if (state == TARGET) begin
             case (step)
@@ -585,12 +593,21 @@ module loop_unit (
                     gap <= 17'(target) - 17'(translation);
                 end
                 8'd6: begin
+                    if (gap > 17'sd3) begin
+                        slewed <= 17'(translation) + 17'sd3;
+                    end else if (gap < -17'sd3) begin
+                        slewed <= 17'(translation) - 17'sd3;
+                    end else begin
+                        slewed <= 17'(target);
+                    end
+                end
+                8'd7: begin
                     if (width_small) begin
                         decided <= 16'sd0;
                     end else if (chosen > 17'(limit)) begin
                         decided <= 16'(limit);
-                    end else if (chosen < -17'(limit)) begin
-                        decided <= -16'(limit);
+                    end else if (chosen < 17'(limit_negative)) begin
+                        decided <= 16'(limit_negative);
                     end else begin
                         decided <= chosen[15:0];
                     end
@@ -598,17 +615,6 @@ module loop_unit (
                 default: begin
                 end
             endcase
-        end
-    end
-
-    // Without a cut the translation moves by at most 3/32 pixel a field.
-    always_comb begin
-        if (gap > 17'sd3) begin
-            slewed = 17'(translation) + 17'sd3;
-        end else if (gap < -17'sd3) begin
-            slewed = 17'(translation) - 17'sd3;
-        end else begin
-            slewed = 17'(translation) + gap;
         end
     end
 
