@@ -13,6 +13,14 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v
 srams=$(realpath build/sram_views)
 libs="$cells $srams/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $srams/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib $srams/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 
+# A netlist older than any RTL file cannot be proved against it
+for file in $files; do
+    if [ "$file" -nt "$netlist" ]; then
+        echo "EQUIVALENCE FAIL: $file is newer than $netlist; synthesize again"
+        exit 1
+    fi
+done
+
 # eqcheck refuses paths through the build link and inputs in its own folder
 rm -rf "$work"
 mkdir -p "$work/in"
