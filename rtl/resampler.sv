@@ -150,9 +150,16 @@ module resampler
 
     assign positive = next_translation > 0;
 
+    // The gate also opens during reset, so the reset value is clocked in as
+    // well as set asynchronously; a simulator that starts with reset already
+    // low sees no reset edge.
+    logic field_enable;
+
+    assign field_enable = field_start | ~rst_n;
+
     clock_gate u_field_gate (
         .clk         (clk),
-        .enable      (field_start),
+        .enable      (field_enable),
         .test_enable (scan_en),
         .gated_clk   (field_clk)
     );

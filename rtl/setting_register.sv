@@ -12,10 +12,15 @@ module setting_register #(
 );
 
     logic gated_clk;
+    logic enable;
+
+    // Open during reset too, so the reset value is also clocked in: a
+    // simulator that starts with reset already low sees no reset edge.
+    assign enable = load | ~rst_n;
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (enable),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
