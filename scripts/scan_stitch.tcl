@@ -138,55 +138,74 @@ proc q_net {inst} {
     return $net
 }
 
+# Removes a net that nothing reads, and the buffers and tie cell behind it
+proc drop_unread {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return }
+        }
+        set driver [net_driver $net]
+        set next NULL
+        if {$driver ne "NULL"} {
+            set cell [$driver getInst]
+            set inputs [signal_inputs $cell]
+            if {[llength $inputs] == 1} {
+                set next [[lindex $inputs 0] getNet]
+            } elseif {[llength $inputs] != 0} {
+                return
+            }
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                    # a tie cell that still drives its other output
+                    $driver disconnect
+                    odb::dbNet_destroy $net
+                    return
+                }
+            }
+            odb::dbInst_destroy $cell
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# True when a net is driven by a tie cell, straight or through buffers
+proc tied {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return 0 }
+        set cell [$driver getInst]
+        if {[string match *conb* [[$cell getMaster] getName]]} { return 1 }
+        set inputs [signal_inputs $cell]
+        if {[llength $inputs] != 1} { return 0 }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+
 # The scan output was tied low in the netlist, through a port buffer or
-# straight from a tie cell. The buffer is kept and fed from the chain's end.
+# straight from a tie cell. The port buffer is kept and fed from the chain's
+# end, and whatever drove it before is removed once nothing reads it.
 proc connect_scan_out {port_name inst} {
     set block [ord::get_db_block]
-    set port [$block findBTerm $port_name]
-    set net [$port getNet]
+    set net [[$block findBTerm $port_name] getNet]
+    if {![tied $net]} { error "$port_name is not tied low in the netlist" }
     set driver [net_driver $net]
-    if {$driver eq "NULL"} { error "$port_name has no driver" }
     set cell [$driver getInst]
-    set tie ""
     if {[string match *conb* [[$cell getMaster] getName]]} {
-        set tie $cell
         $driver disconnect
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] ${port_name}_buffer]
         [$buffer findITerm X] connect $net
         set input [$buffer findITerm A]
+        set old NULL
     } else {
-        set inputs [signal_inputs $cell]
-        if {[llength $inputs] != 1} { error "$port_name is driven by [$cell getName], not a buffer" }
-        set input [lindex $inputs 0]
-        set tied [net_driver [$input getNet]]
-        if {$tied eq "NULL" || ![string match *conb* [[[$tied getInst] getMaster] getName]]} {
-            error "$port_name is not tied low in the netlist"
-        }
-        set tie [$tied getInst]
+        set input [lindex [signal_inputs $cell] 0]
+        set old [$input getNet]
         $input disconnect
     }
     $input connect [q_net $inst]
-
-    # drop the tie cell once nothing reads it
-    set used 0
-    foreach iterm [$tie getITerms] {
-        set tie_net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $tie_net ne "NULL" && [llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] > 1} {
-            set used 1
-        }
-    }
-    if {!$used} {
-        foreach iterm [$tie getITerms] {
-            set tie_net [$iterm getNet]
-            if {[$iterm isOutputSignal] && $tie_net ne "NULL"} {
-                $iterm disconnect
-                if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
-                    odb::dbNet_destroy $tie_net
-                }
-            }
-        }
-        odb::dbInst_destroy $tie
-    }
+    if {$old ne "NULL"} { drop_unread $old }
 }
 
 proc stitch_chain {index flops} {
