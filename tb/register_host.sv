@@ -39,6 +39,7 @@ module register_host
   logic [15:0] first_rdata;
   int transfers;
   int longest_ack;
+  int edges;
 
   initial begin
     reg_rst_n = 1'b1;
@@ -49,7 +50,8 @@ module register_host
     state = HOST_IDLE;
     current = -1;
     wait_cycles = 0;
-    reset_cycles_left = POWER_UP_CYCLES;
+    reset_cycles_left = 0;
+    edges = 0;
     clk_reset_cycles = 0;
     reg_reset_cycles = 0;
     quiet_cycles = 0;
@@ -60,7 +62,6 @@ module register_host
     previous_req = 1'b0;
     transfers = 0;
     longest_ack = 0;
-    #1 reg_rst_n = 1'b0;
   end
 
   function automatic string transfer_text(int index);
@@ -97,7 +98,20 @@ module register_host
       fail($sformatf("%s read %h, expected%s", transfer_text(current), data, choices));
   endfunction
 
+  // reg_rst_n falls just after time 0, as rst_n does
+  initial #1 reg_rst_n = 1'b0;
+
+  // the first edge applies the reset to flip-flops that saw no edge on it
   always @(posedge reg_clk) begin
+    edges++;
+    if (edges == 1)
+      reset_cycles_left = POWER_UP_CYCLES;
+    else
+      serve_edge();
+  end
+
+  // One reg_clk edge: rules, resets and the transfer in progress
+  task automatic serve_edge();
     bit ack;
     bit rise;
     bit fall;
@@ -110,7 +124,7 @@ module register_host
     // how long each reset has been seen
     clk_reset_cycles = (rst_n === 1'b0) ? clk_reset_cycles + 1 : 0;
     reg_reset_cycles = (reg_rst_n === 1'b0) ? reg_reset_cycles + 1 : 0;
-    if (rst_n === 1'b0 && clk_reset_cycles == 1 && $realtime > 100.0)
+    if (rst_n === 1'b0 && clk_reset_cycles == 1 && reset_count > 1)
       $display("NOTE: rst_n asserted at %0.1f ns, meeting %s", $realtime, state_text());
     quiet_cycles = (clk_reset_cycles > 0 || reg_reset_cycles > 0) ? 0 : quiet_cycles + 1;
     if (quiet_cycles < SETTLE_CYCLES)
@@ -215,6 +229,6 @@ module register_host
       end
     end
     idle = state == HOST_IDLE && register_queue.size() == 0 && reset_cycles_left == 0 && register_reset_request == 0;
-  end
+  endtask
 
 endmodule

@@ -201,6 +201,7 @@ module sinopia_dbc_tb;
   int limit_cycles;
   initial begin
     wait (start === 1'b1);
+    @(posedge clk);
     limit_cycles = 200 + (field_count * field_lines + vblank) * line_clocks + DRAIN_CYCLES + 20000;
     wait (source_done === 1'b1);
     repeat (DRAIN_CYCLES) @(posedge clk);
@@ -221,7 +222,7 @@ module sinopia_dbc_tb;
   task automatic finish_run();
     int latency = u_monitor_l.output_de_rise_edge - input_de_rise_edge;
     if (input_de_rise_edge < 0 || u_monitor_l.output_de_rise_edge < 0) begin
-      fail("no data-enable edge reached the outputs");
+      fail($sformatf("no data-enable edge reached the outputs (%0d %0d)", input_de_rise_edge, u_monitor_l.output_de_rise_edge));
     end else begin
       $display("FIGURE latency_cycles %0d", latency);
       if (latency != LATENCY)

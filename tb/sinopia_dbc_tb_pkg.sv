@@ -105,26 +105,25 @@ package sinopia_dbc_tb_pkg;
   // text
   function automatic int split_words(string text, output string words [16]);
     int count = 0;
-    string current = "";
+    int start = -1;
+    int stop = text.len();
     for (int i = 0; i < 16; i++)
       words[i] = "";
-    for (int i = 0; i < text.len(); i++) begin
-      byte character = text[i];
-      if (character == "#")
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == "#") begin
+        stop = i;
         break;
-      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
-        if (current.len() > 0 && count < 16) begin
-          words[count] = current;
-          count++;
-        end
-        current = "";
-      end else begin
-        current = {current, string'(character)};
       end
-    end
-    if (current.len() > 0 && count < 16) begin
-      words[count] = current;
-      count++;
+    for (int i = 0; i <= stop; i++) begin
+      bit blank = i == stop || text[i] <= 8'd32;
+      if (!blank && start < 0)
+        start = i;
+      if (blank && start >= 0) begin
+        if (count < 16)
+          words[count] = text.substr(start, i - 1);
+        count++;
+        start = -1;
+      end
     end
     return count;
   endfunction

@@ -76,6 +76,7 @@ module video_monitor
     sample = cycle - LATENCY;
     slot = (sample >= 0) ? sample % HISTORY : 0;
 
+    // the first edge applies the reset to flip-flops that saw no edge on it
     if (cycle >= 2) begin
       state = classify(cycle, sample);
 

@@ -21,8 +21,8 @@ module video_source
   output logic       done
 );
 
-  localparam int RESET_RELEASE_EDGE = 16;
-  localparam int FIRST_FIELD_EDGE = 48;
+  localparam int RESET_RELEASE_EDGE = 20;
+  localparam int FIRST_FIELD_EDGE = 52;
 
   int field;
   int line;
@@ -32,7 +32,7 @@ module video_source
   bit running;
   bit previous_de;
 
-  // rst_n falls after time 0 so that every asynchronous reset sees an edge
+  // rst_n falls just after time 0, so that an asynchronous reset sees an edge in every start state
   initial begin
     rst_n = 1'b1;
     done = 1'b0;
