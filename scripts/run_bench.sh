@@ -13,17 +13,20 @@ if [ $# -gt 0 ]; then
 fi
 
 rtl=$(python3 scripts/design_files.py files --design "$design")
+models=$(ls rtl/sram/*_model.sv)
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 includes=""
-for folder in $(python3 scripts/design_files.py inc --design "$design"); do
+for folder in $(python3 scripts/design_files.py inc --design "$design") \
+              $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design"); do
     includes="$includes -I$folder"
 done
 
 # The clock gate wrapper instantiates a kit cell, so the kit's functional models come in as a library.
 mkdir -p $out/logs
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
-    -DFUNCTIONAL -DUNIT_DELAY= -Itb $includes \
+    -DFUNCTIONAL -DUNIT_DELAY= $includes \
     --top-module sinopia_dbc_tb -Mdir $out/verilator \
-    tb/sinopia_dbc_tb.sv $rtl -v $kit/primitives.v -v $kit/sky130_fd_sc_hd.v \
+    $bench $rtl $models -v $kit/primitives.v -v $kit/sky130_fd_sc_hd.v \
     > $out/logs/build.log 2>&1 || { tail -20 $out/logs/build.log; exit 1; }
 
 failed=0

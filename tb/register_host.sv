@@ -1,4 +1,6 @@
 // Four-phase register host on reg_clk, with the handshake rules checked on every edge
+`ifndef REGISTER_HOST_SV
+`define REGISTER_HOST_SV
 module register_host
   import sinopia_dbc_tb_pkg::*;
 (
@@ -232,3 +234,5 @@ module register_host
   endtask
 
 endmodule
+
+`endif

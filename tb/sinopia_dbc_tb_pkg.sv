@@ -1,4 +1,6 @@
 // Shared state and reference functions of the Sinopia-DBC testbench
+`ifndef SINOPIA_DBC_TB_PKG_SV
+`define SINOPIA_DBC_TB_PKG_SV
 package sinopia_dbc_tb_pkg;
 
   localparam int MAX_FIELDS = 64;
@@ -578,3 +580,5 @@ package sinopia_dbc_tb_pkg;
   endfunction
 
 endpackage
+
+`endif

@@ -1,4 +1,6 @@
 // Checks one eye's outputs on every clock against the delayed input and the reference resampling
+`ifndef VIDEO_MONITOR_SV
+`define VIDEO_MONITOR_SV
 module video_monitor
   import sinopia_dbc_tb_pkg::*;
 (
@@ -166,3 +168,5 @@ module video_monitor
   end
 
 endmodule
+
+`endif

@@ -1,4 +1,6 @@
 // Both eyes' raster and pictures, with the case's resets and register commands
+`ifndef VIDEO_SOURCE_SV
+`define VIDEO_SOURCE_SV
 module video_source
   import sinopia_dbc_tb_pkg::*;
 (
@@ -203,3 +205,5 @@ module video_source
   end
 
 endmodule
+
+`endif
