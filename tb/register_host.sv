@@ -42,6 +42,7 @@ module register_host
   int transfers;
   int longest_ack;
   int edges;
+  int request_cycles;
 
   initial begin
     reg_rst_n = 1'b1;
@@ -74,10 +75,22 @@ module register_host
     return $sformatf("'%s'", command_text[index]);
   endfunction
 
+  // place of an access in the train of its line, from 0
+  function automatic int train_position(int index);
+    int position = 0;
+    for (int i = 0; i < index; i++)
+      if (command_field[i] == command_field[index] && command_line[i] == command_line[index]
+          && command_kind[i] != COMMAND_RESET_CLK && command_kind[i] != COMMAND_RESET_REG)
+        position++;
+    return position;
+  endfunction
+
   function automatic string state_text();
     case (state)
-      HOST_WAIT_ACK: return $sformatf("%s waiting for reg_ack", transfer_text(current));
-      HOST_WAIT_RELEASE: return $sformatf("%s with reg_ack high", transfer_text(current));
+      HOST_WAIT_ACK: return $sformatf("%s (access %0d of its line) %0d cycles after its request, waiting for reg_ack",
+                                      transfer_text(current), train_position(current), request_cycles);
+      HOST_WAIT_RELEASE: return $sformatf("%s (access %0d of its line) %0d cycles after its request, with reg_ack high",
+                                          transfer_text(current), train_position(current), request_cycles);
       default: return "an idle port";
     endcase
   endfunction
@@ -119,6 +132,7 @@ module register_host
     bit fall;
     bit start_next;
 
+    request_cycles++;
     ack = reg_ack === 1'b1;
     rise = ack && !previous_ack;
     fall = !ack && previous_ack;
@@ -224,6 +238,7 @@ module register_host
         reg_we <= command_kind[current] == COMMAND_WRITE;
         reg_wdata <= (command_kind[current] == COMMAND_WRITE) ? command_value[current][15:0] : 16'h0000;
         reg_req <= 1'b1;
+        request_cycles = 0;
         state = HOST_WAIT_ACK;
         wait_cycles = 0;
         disturbed = quiet_cycles < SETTLE_CYCLES || reset_cycles_left == 0 && reg_rst_n === 1'b0;
