@@ -30,3 +30,8 @@ check_antennas -report_file $::flow_dir/reports/5_route_antenna.rpt
 set violations [detailed_route_num_drvs]
 stage_report "router_violations $violations" "antenna_nets [ant::antenna_violation_count]"
 save_stage
+
+# A route that ends with violations stops the flow; its DEF stays for a look
+if {$violations > 0} {
+    error "detailed route ended with $violations violations"
+}

@@ -8,7 +8,7 @@ FLOW_NETLIST ?= build/synth/sinopia_dbc.v
 FLOW_SDC ?= constraints/sinopia_dbc.sdc
 FLOW_CELL_LIST ?= flow/dont_use.txt
 FLOW_SRAM_VIEWS ?= build/sram_views
-FLOW_PICTURE_WIDTH ?= 1200
+FLOW_PICTURE_WIDTH ?= 1600
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
