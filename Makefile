@@ -11,6 +11,7 @@ SIGNOFF ?= signoff
 include mk/front_end.mk
 include tools/tools.mk
 include mk/flow.mk
+include tools/sim.mk
 
 .PHONY: test ci coefficients check-coefficients model-check bench reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean

@@ -5,8 +5,8 @@ module reset_x_tb;
 
     logic        clk = 1'b0;
     logic        reg_clk = 1'b0;
-    logic        rst_n = 1'b0;
-    logic        reg_rst_n = 1'b0;
+    logic        rst_n;
+    logic        reg_rst_n;
 
     logic [9:0]  vout_l_y;
     logic [9:0]  vout_l_c;
@@ -87,7 +87,12 @@ module reset_x_tb;
         end
     end
 
+    // The resets fall from unknown at time 0, ahead of the first clock edge,
+    // so that the asynchronous resets act before any register is clocked.
+    // +skip_reset holds them high instead, a run that must fail.
     initial begin
+        rst_n = $test$plusargs("skip_reset");
+        reg_rst_n = $test$plusargs("skip_reset");
         repeat (8) @(posedge reg_clk);
         rst_n = 1'b1;
         reg_rst_n = 1'b1;
