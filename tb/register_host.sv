@@ -101,7 +101,8 @@ module register_host
     string choices = "";
     if (command_kind[current] == COMMAND_WRITE) begin
       if (data !== 16'h0000)
-        fail($sformatf("%s: reg_rdata %h during the acknowledge of a write, expected 0", transfer_text(current), data));
+        fail($sformatf("%s: reg_rdata %h during the acknowledge of a write, expected 0", transfer_text(current), data),
+             MESSAGE_REGISTER);
       return;
     end
     for (int i = 0; i < expect_count[current]; i++) begin
@@ -110,7 +111,7 @@ module register_host
       choices = {choices, $sformatf(" %04h", expect_value[current][i][15:0])};
     end
     if (!matched)
-      fail($sformatf("%s read %h, expected%s", transfer_text(current), data, choices));
+      fail($sformatf("%s read %h, expected%s", transfer_text(current), data, choices), MESSAGE_REGISTER);
   endfunction
 
   // reg_rst_n falls just after time 0, as rst_n does
@@ -148,22 +149,23 @@ module register_host
 
     // handshake rules
     if ($isunknown(reg_ack))
-      fail($sformatf("reg_ack unknown at %0.1f ns", $realtime));
+      fail($sformatf("reg_ack unknown at %0.1f ns", $realtime), MESSAGE_REGISTER);
     if (rise && !previous_req)
-      fail($sformatf("reg_ack rose at %0.1f ns without a request", $realtime));
+      fail($sformatf("reg_ack rose at %0.1f ns without a request", $realtime), MESSAGE_REGISTER);
     if (rise && (clk_reset_cycles > 0 || reg_reset_cycles > 0))
-      fail($sformatf("reg_ack rose at %0.1f ns while a domain is in reset", $realtime));
+      fail($sformatf("reg_ack rose at %0.1f ns while a domain is in reset", $realtime), MESSAGE_REGISTER);
     if (ack && reg_reset_cycles > 1)
-      fail($sformatf("reg_ack high at %0.1f ns while reg_rst_n is low", $realtime));
+      fail($sformatf("reg_ack high at %0.1f ns while reg_rst_n is low", $realtime), MESSAGE_REGISTER);
     if (ack && clk_reset_cycles > CLK_RESET_ACK_CYCLES)
-      fail($sformatf("reg_ack still high at %0.1f ns, %0d cycles into rst_n", $realtime, clk_reset_cycles));
+      fail($sformatf("reg_ack still high at %0.1f ns, %0d cycles into rst_n", $realtime, clk_reset_cycles),
+           MESSAGE_REGISTER);
     if (fall && previous_req && clk_reset_cycles == 0 && reg_reset_cycles == 0 && !disturbed)
-      fail($sformatf("reg_ack fell at %0.1f ns while reg_req was still high", $realtime));
+      fail($sformatf("reg_ack fell at %0.1f ns while reg_req was still high", $realtime), MESSAGE_REGISTER);
     if (ack && state == HOST_IDLE && reg_reset_cycles == 0 && clk_reset_cycles == 0)
-      fail($sformatf("reg_ack high at %0.1f ns with no transfer", $realtime));
+      fail($sformatf("reg_ack high at %0.1f ns with no transfer", $realtime), MESSAGE_REGISTER);
     if (ack && current >= 0 && ack_seen && reg_rdata !== first_rdata)
       fail($sformatf("%s: reg_rdata changed from %h to %h while reg_ack was high", transfer_text(current),
-                     first_rdata, reg_rdata));
+                     first_rdata, reg_rdata), MESSAGE_REGISTER);
     previous_ack = ack;
     previous_req = reg_req;
 
@@ -207,7 +209,8 @@ module register_host
             state = HOST_WAIT_RELEASE;
             wait_cycles = 0;
           end else if (wait_cycles > (disturbed ? ACK_LIMIT_AFTER_RESET : ACK_LIMIT)) begin
-            fail($sformatf("%s: no reg_ack within %0d reg_clk cycles", transfer_text(current), wait_cycles - 1));
+            fail($sformatf("%s: no reg_ack within %0d reg_clk cycles", transfer_text(current), wait_cycles - 1),
+                 MESSAGE_REGISTER);
             reg_req <= 1'b0;
             state = HOST_WAIT_RELEASE;
             wait_cycles = 0;
@@ -222,7 +225,7 @@ module register_host
             transfers++;
           end else if (wait_cycles > RELEASE_LIMIT) begin
             fail($sformatf("%s: reg_ack still high %0d reg_clk cycles after reg_req fell", transfer_text(current),
-                           wait_cycles));
+                           wait_cycles), MESSAGE_REGISTER);
             state = HOST_IDLE;
             current = -1;
             ack_seen = 1'b0;

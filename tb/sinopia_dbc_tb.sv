@@ -174,12 +174,14 @@ module sinopia_dbc_tb;
   initial begin
     start = 1'b0;
     error_count = 0;
-    message_count = 0;
+    message_count = '{default: 0};
     reset_count = 0;
     register_reset_request = 0;
     input_de_rise_edge = -1;
     input_active_clocks = 0;
     output_active_pixels = 0;
+    for (int j = 0; j <= MAX_FIELDS; j++)
+      field_mismatches[j] = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
       test_name = "";
@@ -191,10 +193,11 @@ module sinopia_dbc_tb;
     if (error_count > 0) begin
       $display("BENCH FAIL: %0d errors reading the case", error_count);
       $finish;
+    end else begin
+      $display("NOTE: test %s, %0dx%0d, %0d fields, %0d commands, %0d luma taps", test_name, width, height,
+               field_count, command_count, luma_taps);
+      start = 1'b1;
     end
-    $display("NOTE: test %s, %0dx%0d, %0d fields, %0d commands, %0d luma taps", test_name, width, height,
-             field_count, command_count, luma_taps);
-    start = 1'b1;
   end
 
   // end of the run
@@ -214,7 +217,7 @@ module sinopia_dbc_tb;
   always @(posedge clk) begin
     if (start && cycle > limit_cycles && limit_cycles > 0) begin
       fail($sformatf("watchdog: the run did not end within %0d clk cycles (%0d register transfers still queued)",
-                     limit_cycles, register_queue.size()));
+                     limit_cycles, register_queue.size()), MESSAGE_RULE);
       finish_run();
     end
   end
@@ -222,23 +225,27 @@ module sinopia_dbc_tb;
   task automatic finish_run();
     int latency = u_monitor_l.output_de_rise_edge - input_de_rise_edge;
     if (input_de_rise_edge < 0 || u_monitor_l.output_de_rise_edge < 0) begin
-      fail($sformatf("no data-enable edge reached the outputs (%0d %0d)", input_de_rise_edge, u_monitor_l.output_de_rise_edge));
+      fail("no data-enable edge reached the outputs", MESSAGE_RULE);
     end else begin
       $display("FIGURE latency_cycles %0d", latency);
       if (latency != LATENCY)
-        fail($sformatf("latency %0d clocks, expected %0d", latency, LATENCY));
+        fail($sformatf("latency %0d clocks, expected %0d", latency, LATENCY), MESSAGE_RULE);
       if (u_monitor_r.output_de_rise_edge - input_de_rise_edge != latency)
-        fail("the eyes' latencies differ");
+        fail("the eyes' latencies differ", MESSAGE_RULE);
     end
     if (test_name == "workload") begin
       if (input_active_clocks == 0)
-        fail("no active input video");
+        fail("no active input video", MESSAGE_RULE);
       else
         $display("FIGURE pixels_per_clock %0.3f", real'(output_active_pixels) / real'(input_active_clocks));
       if (output_active_pixels != input_active_clocks)
         fail($sformatf("%0d output pixels for %0d clocks of active input video", output_active_pixels,
-                       input_active_clocks));
+                       input_active_clocks), MESSAGE_RULE);
     end
+    for (int j = 0; j <= field_count; j++)
+      if (field_mismatches[j] > 0)
+        $display("NOTE: output field %0d (translation %0d, step %0d): %0d pixels differ", j, field_translation[j],
+                 field_step[j], field_mismatches[j]);
     $display("NOTE: %0d clk cycles, %0d register transfers, slowest reg_ack after %0d reg_clk cycles",
              cycle, u_host.transfers, u_host.longest_ack);
     if (error_count == 0)

@@ -24,7 +24,7 @@ package sinopia_dbc_tb_pkg;
   // run
   string test_name;
   int error_count;
-  int message_count;
+  int message_count [3];
   bit loaded;
 
   // raster
@@ -94,14 +94,21 @@ package sinopia_dbc_tb_pkg;
   int input_de_rise_edge;
   int input_active_clocks;
   int output_active_pixels;
+  int field_mismatches [MAX_FIELDS + 1];
 
-  function automatic void fail(string message);
+  // Each kind of message has its own limit, so that a flood of pixel errors hides no register error.
+  // Rules are printed every time.
+  localparam int MESSAGE_VIDEO = 0;
+  localparam int MESSAGE_REGISTER = 1;
+  localparam int MESSAGE_RULE = 2;
+
+  function automatic void fail(string message, int kind = MESSAGE_VIDEO);
     error_count++;
-    if (message_count < MESSAGE_LIMIT)
+    if (kind == MESSAGE_RULE || message_count[kind] < MESSAGE_LIMIT)
       $display("ERROR: %s", message);
-    else if (message_count == MESSAGE_LIMIT)
-      $display("ERROR: further errors are counted but not printed");
-    message_count++;
+    else if (message_count[kind] == MESSAGE_LIMIT)
+      $display("ERROR: further %s errors are counted but not printed", kind == MESSAGE_VIDEO ? "video" : "register");
+    message_count[kind]++;
   endfunction
 
   // text
@@ -551,6 +558,18 @@ package sinopia_dbc_tb_pkg;
     return 0;
   endfunction
 
+  // the clamp that a zoom of 1.04 hides, and the step that goes with the translation
+  function automatic void check_field_values(int j);
+    int limit = 8 * width / 13;
+    int magnitude = (field_translation[j] < 0) ? -field_translation[j] : field_translation[j];
+    assert (magnitude <= limit)
+    else fail($sformatf("output field %0d: translation %0d beyond the clamp of %0d at width %0d", j,
+                        field_translation[j], limit, width), MESSAGE_RULE);
+    assert (field_step[j] == UNIT_STEP - 4096 * magnitude / width)
+    else fail($sformatf("output field %0d: step %0d does not belong to translation %0d at width %0d", j,
+                        field_step[j], field_translation[j], width), MESSAGE_RULE);
+  endfunction
+
   // the slew rule: within a shot p(0) and p(W-1) move at most a quarter pixel a field
   function automatic void check_field_change(int j);
     longint limit = UNIT_STEP / 4;
@@ -573,10 +592,10 @@ package sinopia_dbc_tb_pkg;
       return;
     assert (jump_allowed(j))
     else fail($sformatf("output field %0d: translation %0d -> %0d moves a source position by more than a quarter pixel within a shot",
-                        j, field_translation[j - 1], field_translation[j]));
+                        j, field_translation[j - 1], field_translation[j]), MESSAGE_RULE);
     if (interlaced && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 2)
       assert (0)
-      else fail($sformatf("output field %0d: translation jumps between the two fields of a frame", j));
+      else fail($sformatf("output field %0d: translation jumps between the two fields of a frame", j), MESSAGE_RULE);
   endfunction
 
 endpackage

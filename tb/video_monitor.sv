@@ -28,7 +28,7 @@ module video_monitor
 
   initial begin
     output_de_rise_edge = -1;
-    checked_field = 0;
+    checked_field = -1;
     bound_field = -1;
     mismatches = 0;
     previous_de = 1'b0;
@@ -108,7 +108,7 @@ module video_monitor
               bound_field = field;
               assert (0)
               else fail($sformatf("%s: source position %0d/65536 lies outside the line (translation %0d, step %0d)",
-                                  where_text(sample), position, translation, step));
+                                  where_text(sample), position, translation, step), MESSAGE_RULE);
             end
           end
         end
@@ -141,6 +141,8 @@ module video_monitor
         end else if (!data_normal) begin
           mismatches++;
           if (active)
+            field_mismatches[history_field[slot]]++;
+          if (active)
             fail($sformatf("cycle %0d %s: y %h c %h, expected y %h c %h (translation %0d, step %0d)",
                            cycle, where_text(sample), vout_y, vout_c, expected_y, expected_c,
                            history_after_reset[slot] ? 0 : field_translation[history_field[slot]],
@@ -152,8 +154,11 @@ module video_monitor
 
         // slew rule, once an output field shows its first pixel
         if (eye == 0 && active && history_field[slot] > checked_field) begin
-          for (int j = checked_field + 1; j <= history_field[slot]; j++)
-            check_field_change(j);
+          for (int j = checked_field + 1; j <= history_field[slot]; j++) begin
+            check_field_values(j);
+            if (j > 0)
+              check_field_change(j);
+          end
           checked_field = history_field[slot];
         end
       end
