@@ -502,19 +502,6 @@ package sinopia_dbc_tb_pkg;
   endfunction
 
   // jump rules
-  function automatic bit usable_field(int field);
-    return field >= 0 && field < field_count && !field_flat[field] && !field_mismatch[field];
-  endfunction
-
-  function automatic bit shot_starts(int field);
-    if (!usable_field(field))
-      return 0;
-    for (int previous = field - 1; previous >= 0; previous--)
-      if (usable_field(previous))
-        return field_seed[previous] != field_seed[field];
-    return 1;
-  endfunction
-
   function automatic bit clock_reset_near(int first, int last);
     for (int i = 0; i < command_count; i++)
       if (command_kind[i] == COMMAND_RESET_CLK && command_field[i] >= first && command_field[i] <= last)
@@ -522,16 +509,22 @@ package sinopia_dbc_tb_pkg;
     return 0;
   endfunction
 
-  // auto bit of CONTROL after every command of fields up to and including field
+  // auto bit of CONTROL after every command of fields up to and including field, in the order of their lines
   function automatic bit auto_after(int field);
     bit auto_mode = 1;
+    int latest = -1;
     for (int i = 0; i < command_count; i++) begin
-      if (command_field[i] > field)
+      int place = command_field[i] * 65536 + command_line[i];
+      if (command_field[i] > field || place < latest)
         continue;
-      if (command_kind[i] == COMMAND_WRITE && command_address[i] == 'h01)
+      if (command_kind[i] == COMMAND_WRITE && command_address[i] == 'h01) begin
         auto_mode = command_value[i][0];
-      if (command_kind[i] == COMMAND_RESET_CLK)
+        latest = place;
+      end
+      if (command_kind[i] == COMMAND_RESET_CLK) begin
         auto_mode = 1;
+        latest = place;
+      end
     end
     return auto_mode;
   endfunction
@@ -543,19 +536,10 @@ package sinopia_dbc_tb_pkg;
     return !auto_after(field - 1) || !auto_after(field) || !auto_after(field + 1);
   endfunction
 
-  // may output field j differ from field j - 1 by more than the slew allows
+  // May output field j differ from field j - 1 by more than the slew allows? Only a jump that the .expect marks,
+  // a manual translation, or the return to zero after an rst_n reset.
   function automatic bit jump_allowed(int j);
-    if (field_marked_jump[j])
-      return 1;
-    if (shot_starts(j - 1) || (interlaced && shot_starts(j - 2)))
-      return 1;
-    if (manual_possible(j - 1) || manual_possible(j - 2))
-      return 1;
-    if (clock_reset_near(j - 3, j))
-      return 1;
-    if (j <= 2)
-      return 1;
-    return 0;
+    return field_marked_jump[j] || manual_possible(j - 1) || manual_possible(j - 2) || clock_reset_near(j - 3, j);
   endfunction
 
   // the clamp that a zoom of 1.04 hides, and the step that goes with the translation
@@ -593,7 +577,7 @@ package sinopia_dbc_tb_pkg;
     assert (jump_allowed(j))
     else fail($sformatf("output field %0d: translation %0d -> %0d moves a source position by more than a quarter pixel within a shot",
                         j, field_translation[j - 1], field_translation[j]), MESSAGE_RULE);
-    if (interlaced && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 2)
+    if (interlaced && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 1)
       assert (0)
       else fail($sformatf("output field %0d: translation jumps between the two fields of a frame", j), MESSAGE_RULE);
   endfunction
