@@ -2,10 +2,15 @@ include = "signoff/sinopia_dbc.limits.toml"
 design = "design.json"
 patience = 2
 
+# The folders of the netlist and the layout that a run judges (-D synth=... -D flow=...)
+[vars]
+synth = "build/synth"
+flow = "build/flow"
+
 [files]
-synth = "build/synth/sinopia_dbc.v"
-def = "build/flow/sinopia_dbc.def"
-gds = "build/flow/sinopia_dbc.gds"
+synth = "$synth/sinopia_dbc.v"
+def = "$flow/sinopia_dbc.def"
+gds = "$flow/sinopia_dbc.gds"
 
 # Modes
 [[mode]]
