@@ -1,0 +1,95 @@
+# Hand-off views of the routed block in FLOW_DIR, for chip integration
+
+VIEWS_DIR ?= build/views
+VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_MODES := func shift capture
+STA ?= sta
+
+$(if $(PNR),,$(error include mk/flow.mk ahead of mk/views.mk))
+
+VIEWS_ROUTED := $(FLOW_DIR)/sinopia_dbc.odb
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sinopia_dbc__$(corner).lib)
+VIEWS_SPEF := $(VIEWS_DIR)/sinopia_dbc__ss_100C_1v60.spef $(VIEWS_DIR)/sinopia_dbc__ff_n40C_1v95.spef
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sinopia_dbc.$(mode).sdc)
+VIEWS_FILES := $(VIEWS_DIR)/sinopia_dbc.gds $(VIEWS_DIR)/sinopia_dbc.lef $(VIEWS_DIR)/sinopia_dbc.v \
+    $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC)
+VIEWS_SCRIPTS := flow/views.tcl flow/common.tcl flow/settings/common.tcl flow/settings/views.tcl
+
+# The timing views' SDC: func mode without the input driving cell
+VIEWS_MODEL_SDC := $(VIEWS_DIR)/model/sinopia_dbc.func.sdc
+
+VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_MODEL_SDC)
+VIEWS_REFERENCE_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lib))
+
+.PHONY: views check-views test-views
+
+views: $(VIEWS_FILES) $(VIEWS_DIR)/sinopia_dbc_audit.txt check-views
+
+# One router session of flow/views.tcl: log name, then the view's variables
+define views_session
+@mkdir -p $(VIEWS_DIR)/logs
+@echo "views $(1)"
+@$(VIEWS_ENV) $(2) $(PNR) flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+    || { tail -20 $(VIEWS_DIR)/logs/$(1).log; rm -f $@; exit 1; }
+endef
+
+# Layout and netlist
+$(VIEWS_DIR)/sinopia_dbc.gds: $(FLOW_DIR)/sinopia_dbc.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/sinopia_dbc.v: $(VIEWS_ROUTED)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/sinopia_dbc.v $@
+
+$(VIEWS_DIR)/sinopia_dbc.lef: $(VIEWS_ROUTED) $(VIEWS_SCRIPTS)
+	$(call views_session,abstract,VIEW=abstract)
+
+# Cell-list audit of the hand-off netlist and of the routed DEF, fill and taps included
+$(VIEWS_DIR)/sinopia_dbc_audit.txt: $(VIEWS_DIR)/sinopia_dbc.v $(VIEWS_ROUTED) scripts/audit_cells.py $(FLOW_CELL_LIST)
+	python3 scripts/audit_cells.py --list $(FLOW_CELL_LIST) $(VIEWS_DIR)/sinopia_dbc.v $(FLOW_DIR)/sinopia_dbc.def > $@.new \
+	    || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# Timing views, one session a corner, each with its SPEF
+$(VIEWS_MODEL_SDC): $(FLOW_SDC)
+	@mkdir -p $(dir $@)
+	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "$< must hold exactly one set_driving_cell line"; exit 1; }
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/sinopia_dbc__%.lib $(VIEWS_DIR)/sinopia_dbc__%.spef: $(VIEWS_ROUTED) $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPTS) \
+    constraints/sram_derate.tcl
+	$(call views_session,model_$*,VIEW=model VIEW_CORNER=$*)
+
+# Constraints by mode, with each port budget's reference register written out
+$(VIEWS_DIR)/sinopia_dbc.%.sdc: $(VIEWS_ROUTED) $(FLOW_SDC) $(VIEWS_SCRIPTS) constraints/sram_derate.tcl
+	$(call views_session,sdc_$*,VIEW=constraints VIEW_MODE=$*)
+
+# Every port in each timing view and in the abstract: views, log
+define check_liberty
+( VIEWS_NETLIST=$(VIEWS_DIR)/sinopia_dbc.v VIEWS_LIBERTY="$(1)" REFERENCE_LIBERTY="$(VIEWS_REFERENCE_LIBERTY)" \
+    $(STA) -no_init -no_splash -exit scripts/check_views.tcl > $(2) 2>&1; \
+    status=$$?; grep -E '^(FAIL|timing views)' $(2); exit $$status )
+endef
+
+define check_abstract
+( $(FLOW_ENV) VIEWS_NETLIST=$(VIEWS_DIR)/sinopia_dbc.v VIEWS_LEF=$(1) \
+    $(OPENROAD) -no_init -exit scripts/check_abstract.tcl > $(2) 2>&1; \
+    status=$$?; grep -E '^(FAIL|abstract)' $(2); exit $$status )
+endef
+
+check-views: $(VIEWS_FILES)
+	$(call check_liberty,$(VIEWS_LIBERTY),$(VIEWS_DIR)/logs/check_liberty.log)
+	$(call check_abstract,$(VIEWS_DIR)/sinopia_dbc.lef,$(VIEWS_DIR)/logs/check_abstract.log)
+
+# Both checks must reject a view that lacks one port
+test-views: $(VIEWS_FILES)
+	mkdir -p $(VIEWS_DIR)/faults
+	python3 tests/cases/view_faults.py liberty $(VIEWS_DIR)/sinopia_dbc__ff_n40C_1v95.lib $(VIEWS_DIR)/faults/no_reg_ack.lib reg_ack
+	if $(call check_liberty,$(VIEWS_DIR)/faults/no_reg_ack.lib,$(VIEWS_DIR)/faults/liberty.log); then \
+	    echo "view check passed a Liberty view without reg_ack"; exit 1; fi
+	python3 tests/cases/view_faults.py lef $(VIEWS_DIR)/sinopia_dbc.lef $(VIEWS_DIR)/faults/no_vin_l_y3.lef 'vin_l_y[3]'
+	if $(call check_abstract,$(VIEWS_DIR)/faults/no_vin_l_y3.lef,$(VIEWS_DIR)/faults/abstract.log); then \
+	    echo "abstract check passed an abstract without vin_l_y[3]"; exit 1; fi
