@@ -1,0 +1,396 @@
+=============================
+Sinopia-DBC integration notes
+=============================
+
+Sinopia-DBC is delivered as one hardened block, ``sinopia_dbc``, routed flat
+on sky130_fd_sc_hd with eight kit SRAMs. The block is 3,429.30 by 1,716.32 um,
+with video entering on the west edge and leaving on the east edge, the
+register port on the north edge and the scan pins on the south edge. Signals
+use met1 to met4. The supply grid uses met4 and met5, and its met5 straps run
+the full width of the block.
+
+Unless another command is named, every figure below was read from the views
+of one run of ``make views`` on the routed layout in ``build/views_flow``
+(``FLOW_DIR=build/views_flow``). A different layout run can move them
+slightly, so read them again from the views you are given.
+
+Views
+=====
+
+``make views`` builds the layout first if its database is out of date, then
+writes the views into ``build/views`` and checks them. ``FLOW_DIR`` selects
+another layout folder and ``VIEWS_DIR`` another output folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Contents
+   * - ``sinopia_dbc.gds``
+     - layout, a copy of the flow's final GDS
+   * - ``sinopia_dbc.lef``
+     - abstract, with every signal pin as routed and every layer blocked
+       over the whole block
+   * - ``sinopia_dbc__ss_100C_1v60.lib``,
+       ``sinopia_dbc__tt_025C_1v80.lib``,
+       ``sinopia_dbc__ff_n40C_1v95.lib``
+     - timing model of the block at each corner, library names
+       ``sinopia_dbc_<corner>``
+   * - ``sinopia_dbc__ss_100C_1v60.spef``,
+       ``sinopia_dbc__ff_n40C_1v95.spef``
+     - parasitics of the flow's own extraction, with the kit's maximum and
+       minimum RC rules
+   * - ``sinopia_dbc__tt_025C_1v80.spef``
+     - parasitics with the kit's nominal RC rules, extracted for the typical
+       model
+   * - ``sinopia_dbc.v``
+     - final netlist of the flow, without tap and decap cells
+   * - ``sinopia_dbc.func.sdc``, ``sinopia_dbc.shift.sdc``,
+       ``sinopia_dbc.capture.sdc``
+     - constraints of each mode
+   * - ``sinopia_dbc_audit.txt``
+     - cell-list audit of the netlist and of the routed DEF
+   * - ``sinopia_dbc_scan.json``
+     - scan chain description, written by ``make scan-description``
+
+Each timing model is written in a session that loads only its own corner,
+because with several corners loaded every model takes the slow corner's
+clock-to-output and hides hold misses at the top. The models are written
+from the func-mode constraints without the ``set_driving_cell`` line. The
+model writer would otherwise count the buf_4 driver into every input arc,
+and the top then counts its own driver a second time. Port arcs are
+measured from the edge at the block's clock pin and include the block's
+clock tree.
+
+The mode SDCs are written from the routed database after the clock tree
+was built. Each port budget therefore names its reference register (the
+register nearest the mean clock arrival) by its flat instance name, and
+the files need none of the project's scripts to be read. They keep the
+driving cell and the 20 fF loads of the block's own sign-off.
+
+``make check-views`` reads every Liberty model in OpenSTA and the abstract
+in OpenROAD, and compares both with the ports of ``sinopia_dbc.v``. It fails
+on a missing or extra port, on a wrong direction, on a port without a timing
+arc (``scan_en`` and ``scan_mode`` excepted, since func mode holds them
+constant), on a signal pin shape outside met1 to met4, and on a supply pin
+without a met5 shape. ``make test-views`` removes ``reg_ack`` from a copy of
+the fast model and ``vin_l_y[3]`` from a copy of the abstract, and passes
+only when the check rejects both.
+
+Pins
+====
+
+The positions are the pin centers in the routed DEF, measured along the
+edge from the south-west corner of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - Edge
+     - Layer
+     - Ports, in order along the edge
+     - Position (um)
+   * - west
+     - met3
+     - ``vin_l_y``, ``vin_l_c``, ``vin_l_de``, ``vin_l_h``, ``vin_l_v``,
+       ``vin_l_f``
+     - y 509.7 to 831.3
+   * -
+     -
+     - ``clk``, ``rst_n``
+     - y 848.3, 868.0
+   * -
+     -
+     - ``vin_r_y``, ``vin_r_c``, ``vin_r_de``, ``vin_r_h``, ``vin_r_v``,
+       ``vin_r_f``
+     - y 884.3 to 1,177.4
+   * - east
+     - met3
+     - ``vout_l_*`` in the order of ``vin_l_*``
+     - y 509.7 to 831.3
+   * -
+     -
+     - ``vout_r_*`` in the order of ``vin_r_*``
+     - y 884.3 to 1,177.4
+   * - north
+     - met2
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - x 1,638.8 to 2,642.5
+   * - south
+     - met2
+     - ``scan_en``, ``scan_mode``, ``scan_in[0:8]``, ``scan_out[0:8]``
+     - x 36.6 to 3,392.7
+   * - all
+     - met4, met5
+     - ``VDD``, ``VSS``
+     - see `Power`_
+
+Each output pin of an eye sits at the height of the matching input pin,
+so the two video buses can run straight across the chip. Buses run from
+bit 0 upward or eastward.
+
+Clocks and port budgets
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in func and capture
+     - Period in shift
+   * - ``clk``
+     - west
+     - 12.2436 ns (81.675 MHz)
+     - 40 ns
+   * - ``reg_clk``
+     - north
+     - 40 ns (25 MHz)
+     - 40 ns
+
+The two clocks are asynchronous, and every crossing between them is inside
+the block. Setup uncertainty is 0.37 ns and hold uncertainty 0.05 ns. The
+block was closed with these port budgets, each counted from the mean
+arrival of the clock at the block's registers rather than from the clock
+pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+   * - ``vin_*``
+     - input delay 4.9 ns (the SDI receiver)
+   * - ``vout_*``
+     - output delay 5.5 ns (the output formatter)
+   * - ``reg_*``
+     - 20 ns each way on ``reg_clk``
+   * - every port in shift mode
+     - 20 ns each way
+
+Every input was timed with a sky130_fd_sc_hd__buf_4 driver and every output
+with a 20 fF load. The top must keep its own share within these budgets.
+The models give the same port timing as arcs from the block's clock pin.
+The table lists them at zero input transition, with the clock-to-output
+delay at 20 fF. A negative setup time means that the data may arrive after
+the clock edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk`` insertion delay, earliest to latest register
+     - 3.56 to 4.65
+     - 1.93 to 2.51
+     - 1.27 to 1.62
+   * - ``vin_*`` setup to ``clk``
+     - -3.45 to -2.14
+     - -1.89 to -1.22
+     - -1.22 to -0.82
+   * - ``vin_*`` hold to ``clk``
+     - 2.90 to 4.03
+     - 1.59 to 2.19
+     - 1.05 to 1.40
+   * - ``clk`` to ``vout_*``
+     - 5.48 to 6.40
+     - 2.95 to 3.43
+     - 1.91 to 2.22
+   * - ``reg_clk`` insertion delay
+     - 0.58 to 0.62
+     - 0.32 to 0.35
+     - 0.21 to 0.23
+   * - ``reg_*`` inputs, setup to ``reg_clk``
+     - -0.11 to 0.52
+     - -0.12 to 0.19
+     - -0.11 to 0.08
+   * - ``reg_*`` inputs, hold to ``reg_clk``
+     - -0.25 to 0.21
+     - -0.06 to 0.18
+     - -0.01 to 0.14
+   * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
+     - 1.72 to 2.54
+     - 0.91 to 1.32
+     - 0.59 to 0.85
+
+The ``clk`` tree of the block is long, so the video hold times at the pins
+are large. A top that clocks its video source and sink registers from an
+ideal point must delay their clock by about the block's insertion delay,
+or the ``vin_*`` hold arcs fail at the fast corner. The models also carry
+the internal limit of each clock as a minimum period (``clk`` 10.10 ns at
+ss_100C_1v60) and its pulse widths.
+
+Resets
+======
+
+``rst_n`` (west) resets the ``clk`` domain and ``reg_rst_n`` (north) the
+``reg_clk`` domain. Both are active low and asserted asynchronously. Each is
+released through a two-flop reset synchronizer (``reset_sync``) clocked by
+its own domain, so the top can assert and release either reset at any
+time. In ``scan_mode`` both synchronizers pass the port reset straight
+through, which lets the tester control the resets. Inside the block the
+path from each reset pin to its registers is bounded by a ``set_max_delay``
+of one ``clk`` period (12.2436 ns, ``-ignore_clock_latency``) and is not
+checked for hold. The models show this as a setup arc from ``rst_n`` to
+``clk`` and from ``reg_rst_n`` to ``reg_clk``, which the top can treat as an
+asynchronous input.
+
+A reset of one domain leaves the other running. While ``rst_n`` is low the
+outputs show blanking (``vout_*_de`` low, luma 0x040, chroma 0x200). No
+register transfer is acknowledged while either domain is in reset, and the
+outcome of a transfer that meets either reset is given in
+``interface.rst``. After a scan test the block needs an ``rst_n`` reset
+before it carries video again.
+
+Scan
+====
+
+Every flip-flop is a scan flop, and the SRAMs are outside the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - as in operation
+   * - shift
+     - 1
+     - 1
+     - both at 40 ns
+   * - capture
+     - 1
+     - 0
+     - ``clk`` at 12.2436 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0 to 7 (``scan_in[0:7]`` to ``scan_out[0:7]``)
+     - ``clk``
+     - 1,010 or 1,011
+   * - 8 (``scan_in[8]`` to ``scan_out[8]``)
+     - ``reg_clk``
+     - 48
+
+No chain crosses a clock domain, so there are no lockup latches, and no
+chain inverts. The chains are stitched by location after the first global
+placement. The RTL ties ``scan_out`` low, so the chains exist only in the
+layout netlist. The clock gates are sky130_fd_sc_hd__sdlclkp cells whose
+test enable is ``scan_en``, so every gate is open during shift.
+
+The chain description for the tester comes from the routed layout.
+``make scan-description`` traces every chain of the routed DEF, through the
+buffers that repair added, into ``build/views/sinopia_dbc_scan.json``, and
+fails on a chain that is open, forked or incomplete. The lengths above come
+from that command on the same layout. The top must hold ``scan_mode`` and
+``scan_en`` at 0 in operation.
+
+Power
+=====
+
+The supply nets are ``VDD`` and ``VSS``. In the abstract each has two kinds
+of pin shape:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - ``VDD``
+     - ``VSS``
+   * - met5
+     - 3.2 um straps across the full width, 180 um apart
+     - 9 straps, centered at y = 176.24 + 180 k um
+     - 9 straps, centered at y = 86.24 + 180 k um
+   * - met4
+     - 1.6 um straps, 90 um apart, that reach the north or south edge where
+       no SRAM stands in the way
+     - 15 ends on the north edge, 6 on the south
+     - 13 ends on the north edge, 7 on the south
+
+Here k runs from 0 to 8. The block is fed at the ends of its straps on the
+die edge: the met5 ends on the west and east edges and the met4 ends on the
+north and south edges (39 points for ``VDD`` and 38 for ``VSS``). The
+layout flow writes them to ``reports/power_sources.txt`` in its folder, in
+the form of the supply sources of the sign-off configuration.
+
+The PDK has no metal above met5, and the abstract blocks met5 over the whole
+block. The top cannot drop vias onto the block's straps from above. It joins
+the grid by continuing its own met5 straps in line with the block's at the
+west and east edges, each at least 3.2 um wide, and its met4 straps in line
+with the block's met4 ends at the north and south edges. A top that joins
+only some of these ends sees more drop inside the block than the block's
+sign-off reports.
+
+IR-drop budget
+--------------
+
+The static drop limit is 2% of the supply on each rail (36 mV at 1.80 V),
+with each SRAM taken at 5 mW. In a hierarchy the drops of the levels add.
+The block's sign-off reports its own static drop, from the feed points to
+every cell (the ``ir`` check in ``build/signoff/sinopia_dbc/report.json``).
+The top's grid, from the pads to the block's feed points, must stay within
+the rest of the 2%. These notes give no figure for either share, because
+no sign-off run of this layout has reported one yet.
+
+SRAM views
+==========
+
+The kit's SRAM Liberty exists only at the typical corner (TT, 1.8 V, 25 C),
+and every corner reads that view. Any timing or power figure that rests on
+the SRAMs is therefore an estimate. To cover slow silicon, the constraints
+derate the SRAMs' late delays and setup checks by 2.5
+(``constraints/sram_derate.tcl``, generated by ``scripts/sram_derate.py``
+from the standard cells' ss/tt delay ratio), on top of the 10% that every
+corner applies to these views. The mode SDCs carry the same derates, which
+makes setup into the SRAMs pessimistic at the fast corner. No port arc of
+the timing models passes through an SRAM, because every port is registered
+next to its pin, so the models do not depend on these estimates.
+
+Latency
+=======
+
+The video path is exactly 192 ``clk`` cycles long from the input pins to the
+output pins, at every setting, and ``vout_*_de``, ``h``, ``v`` and ``f``
+are the input flags delayed by the same amount. An input sampled on edge n
+appears at the outputs after edge n + 191, so the output formatter samples
+it on edge n + 192. The chip's audio delay is set against this figure, so
+any register stage that the top adds on the video path must be added to the
+audio delay too. Every testbench run that passes video prints ``FIGURE
+latency_cycles``, and the bench fails if it is not 192.
+
+Cell-list audit
+===============
+
+The yield-approved cell list is ``flow/dont_use.txt``, generated from the
+installed Liberty by ``scripts/cell_list.py``. ``make views`` runs
+``scripts/audit_cells.py`` on the hand-off netlist and on the routed DEF,
+whose fill, tap and decap cells the netlist leaves out, and writes
+``sinopia_dbc_audit.txt``. It fails the build on any listed cell. The run
+above found none among 46,639 instances of 155 masters in the netlist and
+425,387 instances of 162 masters in the DEF. The top must audit its own
+netlist against the same list, since the block's abstract hides its cells.
+
+What was not checked
+====================
+
+* The abstract and the models have not been used in a top-level layout or
+  timed against a top, because no top exists yet.
+* The models have not been compared with flat timing of the block inside a
+  top. They leave out the exceptions between the two clocks, which apply
+  only to paths inside the block.
+* The GDS copy is checked by the block's sign-off (DRC and LVS), not by
+  ``make views``.
