@@ -112,6 +112,8 @@ module register_host
     end
     if (!matched)
       fail($sformatf("%s read %h, expected%s", transfer_text(current), data, choices), MESSAGE_REGISTER);
+    else if (expect_count[current] > 1)
+      $display("NOTE: %s read %h, one of%s", transfer_text(current), data, choices);
   endfunction
 
   // reg_rst_n falls just after time 0, as rst_n does
