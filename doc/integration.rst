@@ -153,9 +153,9 @@ Clocks and port budgets
 
 The two clocks are asynchronous, and every crossing between them is inside
 the block. Setup uncertainty is 0.37 ns and hold uncertainty 0.05 ns. The
-block was closed with these port budgets, each counted from the mean
-arrival of the clock at the block's registers rather than from the clock
-pin:
+block's constraints leave these port budgets to the top, each counted from
+the mean arrival of the clock at the block's registers rather than from the
+clock pin:
 
 .. list-table::
    :header-rows: 1
