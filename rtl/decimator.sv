@@ -235,7 +235,7 @@ module decimator (
     assign busy = in_line || across_valid || pixel_valid || stop_odd || line_end;
 
     // hazards
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (!(memory_wr_en && memory_rd_en && memory_wr_addr == memory_rd_addr))
                 else $error("decimator: read and write of one line memory word in one clock");

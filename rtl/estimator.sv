@@ -121,7 +121,7 @@ module estimator (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (!(busy && blanking_clocks[8]))
                 else $error("estimator: still busy 256 clocks after v rose");

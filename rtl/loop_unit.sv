@@ -750,7 +750,7 @@ module loop_unit (
     assign stat_flags = {4'd0, live_flags};
 
     // checks, out of reset only
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             boundary_while_idle: assert (!field_boundary || (state == IDLE));
         end

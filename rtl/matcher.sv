@@ -488,7 +488,7 @@ module matcher (
         || sequence_active || read_valid || add_valid || write_valid || sum_valid;
 
     // hazards
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             assert (!(pixel_valid && (step_previous || flush_left != 6'd0)))
                 else $error("matcher: pixel while the previous step or the flush is in progress");

@@ -219,7 +219,7 @@ module statistics (
     assign loop_rd_reference = fill_bank ? bank0_rd_data : bank1_rd_data;
 
     // checks, out of reset only
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             no_winner_while_closed: assert (!bin_valid || fill_open);
             boundary_while_filling: assert (!field_boundary || (state == FILL));
