@@ -173,10 +173,11 @@ clock pin:
 
 Every input was timed with a sky130_fd_sc_hd__buf_4 driver and every output
 with a 20 fF load. The top must keep its own share within these budgets.
-The models give the same port timing as arcs from the block's clock pin.
-The table lists them at zero input transition, with the clock-to-output
-delay at 20 fF. A negative setup time means that the data may arrive after
-the clock edge at the pin.
+The models describe the same ports by arcs from the block's clock pin,
+with the 5% on-chip variation of the constraints included. The table gives
+their range over every pin of a group at zero input transition, with the
+clock-to-output delay at 20 fF. A negative setup time means that the data
+may arrive after the clock edge at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -185,10 +186,10 @@ the clock edge at the pin.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk`` insertion delay, earliest to latest register
-     - 3.56 to 4.65
-     - 1.93 to 2.51
-     - 1.27 to 1.62
+   * - ``clk`` insertion delay of the rising edge, early to late
+     - 4.07 to 4.65
+     - 2.22 to 2.51
+     - 1.45 to 1.62
    * - ``vin_*`` setup to ``clk``
      - -3.45 to -2.14
      - -1.89 to -1.22
@@ -201,10 +202,10 @@ the clock edge at the pin.
      - 5.48 to 6.40
      - 2.95 to 3.43
      - 1.91 to 2.22
-   * - ``reg_clk`` insertion delay
-     - 0.58 to 0.62
-     - 0.32 to 0.35
-     - 0.21 to 0.23
+   * - ``reg_clk`` insertion delay of the rising edge
+     - 0.60 to 0.62
+     - 0.33 to 0.35
+     - 0.22 to 0.23
    * - ``reg_*`` inputs, setup to ``reg_clk``
      - -0.11 to 0.52
      - -0.12 to 0.19
