@@ -51,6 +51,9 @@ another layout folder and ``VIEWS_DIR`` another output folder.
      - constraints of each mode
    * - ``sinopia_dbc_audit.txt``
      - cell-list audit of the netlist and of the routed DEF
+   * - ``sinopia_dbc_arcs.txt``
+     - range of each kind of port arc in the three models, from
+       ``scripts/view_arcs.py``
    * - ``sinopia_dbc_scan.json``
      - scan chain description, written by ``make scan-description``
 
@@ -176,7 +179,7 @@ with a 20 fF load. The top must keep its own share within these budgets.
 The models describe the same ports by arcs from the block's clock pin,
 with the 5% on-chip variation of the constraints included. The table gives
 their range over every pin of a group at zero input transition, with the
-clock-to-output delay at 20 fF. A negative setup time means that the data
+clock-to-output delay at 20 fF, as ``sinopia_dbc_arcs.txt`` lists them. A negative setup time means that the data
 may arrive after the clock edge at the pin.
 
 .. list-table::
@@ -207,7 +210,7 @@ may arrive after the clock edge at the pin.
      - 0.33 to 0.35
      - 0.22 to 0.23
    * - ``reg_*`` inputs, setup to ``reg_clk``
-     - -0.11 to 0.52
+     - -0.10 to 0.52
      - -0.12 to 0.19
      - -0.11 to 0.08
    * - ``reg_*`` inputs, hold to ``reg_clk``

@@ -24,7 +24,7 @@ VIEWS_REFERENCE_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky13
 
 .PHONY: views check-views test-views
 
-views: $(VIEWS_FILES) $(VIEWS_DIR)/sinopia_dbc_audit.txt check-views
+views: $(VIEWS_FILES) $(VIEWS_DIR)/sinopia_dbc_audit.txt $(VIEWS_DIR)/sinopia_dbc_arcs.txt check-views
 
 # One router session of flow/views.tcl: log name, then the view's variables
 define views_session
@@ -62,6 +62,11 @@ $(VIEWS_MODEL_SDC): $(FLOW_SDC)
 $(VIEWS_DIR)/sinopia_dbc__%.lib $(VIEWS_DIR)/sinopia_dbc__%.spef: $(VIEWS_ROUTED) $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPTS) \
     constraints/sram_derate.tcl
 	$(call views_session,model_$*,VIEW=model VIEW_CORNER=$*)
+
+# Port arcs of the timing views, for the integration notes
+$(VIEWS_DIR)/sinopia_dbc_arcs.txt: $(VIEWS_LIBERTY) scripts/view_arcs.py
+	python3 scripts/view_arcs.py $(VIEWS_LIBERTY) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 # Constraints by mode, with each port budget's reference register written out
 $(VIEWS_DIR)/sinopia_dbc.%.sdc: $(VIEWS_ROUTED) $(FLOW_SDC) $(VIEWS_SCRIPTS) constraints/sram_derate.tcl
