@@ -9,10 +9,10 @@ register port on the north edge and the scan pins on the south edge. Signals
 use met1 to met4. The supply grid uses met4 and met5, and its met5 straps run
 the full width of the block.
 
-Unless another command is named, every figure below was read from the views
-of one run of ``make views`` on the routed layout in ``build/views_flow``
-(``FLOW_DIR=build/views_flow``). A different layout run can move them
-slightly, so read them again from the views you are given.
+Unless another command is named, every figure below was read from one run
+of ``make views`` and ``make scan-description`` on one routed layout. A
+different layout run can move them slightly, so read them again from the
+views you are given.
 
 Views
 =====
