@@ -57,6 +57,10 @@ another layout folder and ``VIEWS_DIR`` another output folder.
    * - ``sinopia_dbc_scan.json``
      - scan chain description, written by ``make scan-description``
 
+Every input pin of the abstract carries its gate area and every output pin
+its diffusion area, with the metal that the block's own wiring puts on the
+pin's net, so the top's router can check antennas across the block's edge.
+
 Each timing model is written in a session that loads only its own corner,
 because with several corners loaded every model takes the slow corner's
 clock-to-output and hides hold misses at the top. The models are written
