@@ -183,8 +183,9 @@ with a 20 fF load. The top must keep its own share within these budgets.
 The models describe the same ports by arcs from the block's clock pin,
 with the 5% on-chip variation of the constraints included. The table gives
 their range over every pin of a group at zero input transition, with the
-clock-to-output delay at 20 fF, as ``sinopia_dbc_arcs.txt`` lists them. A negative setup time means that the data
-may arrive after the clock edge at the pin.
+clock-to-output delay at 20 fF, as ``sinopia_dbc_arcs.txt`` lists them. A
+negative setup time means that the data may arrive after the clock edge at
+the pin.
 
 .. list-table::
    :header-rows: 1
@@ -227,9 +228,9 @@ may arrive after the clock edge at the pin.
      - 0.59 to 0.85
 
 The ``clk`` tree of the block is long, so the video hold times at the pins
-are large. A top that clocks its video source and sink registers from an
-ideal point must delay their clock by about the block's insertion delay,
-or the ``vin_*`` hold arcs fail at the fast corner. The models also carry
+are large. A top whose video source registers are clocked at the time of
+the block's clock pin must delay their clock by about the block's insertion
+delay, or the ``vin_*`` hold arcs fail at the fast corner. The models also carry
 the internal limit of each clock as a minimum period (``clk`` 10.10 ns at
 ss_100C_1v60) and its pulse widths.
 
@@ -278,7 +279,7 @@ Every flip-flop is a scan flop, and the SRAMs are outside the chains.
    * - capture
      - 1
      - 0
-     - ``clk`` at 12.2436 ns
+     - ``clk`` at 12.2436 ns, ``reg_clk`` at 40 ns
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +389,7 @@ Cell-list audit
 The yield-approved cell list is ``flow/dont_use.txt``, generated from the
 installed Liberty by ``scripts/cell_list.py``. ``make views`` runs
 ``scripts/audit_cells.py`` on the hand-off netlist and on the routed DEF,
-whose fill, tap and decap cells the netlist leaves out, and writes
+which also holds the tap, decap and fill cells, and writes
 ``sinopia_dbc_audit.txt``. It fails the build on any listed cell. The run
 above found none among 46,639 instances of 155 masters in the netlist and
 425,387 instances of 162 masters in the DEF. The top must audit its own
