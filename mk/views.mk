@@ -76,13 +76,13 @@ $(VIEWS_DIR)/sinopia_dbc.%.sdc: $(VIEWS_ROUTED) $(FLOW_SDC) $(VIEWS_SCRIPTS) con
 define check_liberty
 ( VIEWS_NETLIST=$(VIEWS_DIR)/sinopia_dbc.v VIEWS_LIBERTY="$(1)" REFERENCE_LIBERTY="$(VIEWS_REFERENCE_LIBERTY)" \
     $(STA) -no_init -no_splash -exit scripts/check_views.tcl > $(2) 2>&1; \
-    status=$$?; grep -E '^(FAIL|timing views)' $(2); exit $$status )
+    status=$$?; grep -E '^(FAIL|Error|timing views)' $(2); exit $$status )
 endef
 
 define check_abstract
 ( $(FLOW_ENV) VIEWS_NETLIST=$(VIEWS_DIR)/sinopia_dbc.v VIEWS_LEF=$(1) \
     $(OPENROAD) -no_init -exit scripts/check_abstract.tcl > $(2) 2>&1; \
-    status=$$?; grep -E '^(FAIL|abstract)' $(2); exit $$status )
+    status=$$?; grep -E '^(FAIL|\[ERROR|Error|abstract)' $(2); exit $$status )
 endef
 
 check-views: $(VIEWS_FILES)
@@ -95,6 +95,8 @@ test-views: $(VIEWS_FILES)
 	python3 tests/cases/view_faults.py liberty $(VIEWS_DIR)/sinopia_dbc__ff_n40C_1v95.lib $(VIEWS_DIR)/faults/no_reg_ack.lib reg_ack
 	if $(call check_liberty,$(VIEWS_DIR)/faults/no_reg_ack.lib,$(VIEWS_DIR)/faults/liberty.log); then \
 	    echo "view check passed a Liberty view without reg_ack"; exit 1; fi
+	grep -q '^FAIL .*: no pin reg_ack$$' $(VIEWS_DIR)/faults/liberty.log
 	python3 tests/cases/view_faults.py lef $(VIEWS_DIR)/sinopia_dbc.lef $(VIEWS_DIR)/faults/no_vin_l_y3.lef 'vin_l_y[3]'
 	if $(call check_abstract,$(VIEWS_DIR)/faults/no_vin_l_y3.lef,$(VIEWS_DIR)/faults/abstract.log); then \
 	    echo "abstract check passed an abstract without vin_l_y[3]"; exit 1; fi
+	grep -q '^FAIL .*: no pin vin_l_y\[3\]$$' $(VIEWS_DIR)/faults/abstract.log

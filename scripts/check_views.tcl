@@ -23,6 +23,10 @@ if {[dict size $ports] == 0} {
 }
 puts "netlist: [dict size $ports] ports"
 
+if {[llength $::env(VIEWS_LIBERTY)] == 0} {
+    error "VIEWS_LIBERTY names no timing view"
+}
+
 set failures 0
 proc fail {message} {
     puts "FAIL $message"
