@@ -234,6 +234,13 @@ delay, or the ``vin_*`` hold arcs fail at the fast corner. The models also carry
 the internal limit of each clock as a minimum period (``clk`` 10.10 ns at
 ss_100C_1v60) and its pulse widths.
 
+The insertion delays stand in the models as clock tree paths of the clock
+pins. OpenSTA uses them in two ways. With ideal clocks it takes them out of
+the block's arcs, as if the block's registers were clocked at the ideal
+edge like the top's own registers before its tree is built. With
+propagated clocks the arcs count from the clock pin as the table gives them.
+Time the top with propagated clocks once its tree exists.
+
 Resets
 ======
 
