@@ -101,6 +101,11 @@ module input_capture (
     assign v_rise = ~last_v & cap_l_v;
     assign active = cap_l_de & ~cap_l_h & ~cap_l_v;
 
+    // state since the release of reset
+    logic running;
+    logic armed;
+    logic start_seen;
+
     // line width
     logic [10:0] pixel_count;
     logic        first_pixel;
@@ -119,11 +124,30 @@ module input_capture (
         end
     end
 
-    // A line without active pixels leaves the width as it was.
+    // A line counts only if its h fall came from the pins after the release,
+    // not from the capture registers' reset value; a line without active
+    // pixels leaves the width as it was.
+    logic line_armed;
+    logic line_complete;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_armed <= 1'b0;
+            line_complete <= 1'b0;
+        end else begin
+            if (running && cap_l_h) begin
+                line_armed <= 1'b1;
+            end
+            if (h_fall) begin
+                line_complete <= line_armed;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_width <= 11'd0;
-        end else if (h_rise && pixel_count != 11'd0) begin
+        end else if (h_rise && line_complete && pixel_count != 11'd0) begin
             line_width <= pixel_count;
         end
     end
@@ -147,7 +171,7 @@ module input_capture (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             field_height <= 11'd0;
-        end else if (v_rise && line_count != 11'd0) begin
+        end else if (v_rise && start_seen && line_count != 11'd0) begin
             field_height <= line_count;
         end
     end
@@ -155,9 +179,6 @@ module input_capture (
     // field start and parity
     // The capture registers hold the reset value until the first edge after
     // release, so a v of 1 counts only once running is set.
-    logic running;
-    logic armed;
-    logic start_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
