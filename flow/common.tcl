@@ -43,8 +43,24 @@ proc read_constraints {} {
     set ::env(SIGNOFF_MODE) func
     read_sdc $::env(SDC_FILE)
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    set_wire_rc -signal -layer $::env(SIGNAL_WIRE_LAYER)
-    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    set_wire_rates
+}
+
+# Placement estimates take the measured averages; global-route estimates
+# take each layer's resistance from the LEF and the measured capacitance.
+proc set_wire_rates {} {
+    set tech [[ord::get_db] getTech]
+    set dbu [$tech getDbUnitsPerMicron]
+    foreach corner $::env(CORNERS) {
+        lassign $::env(WIRE_RC_$corner) resistance capacitance
+        set_wire_rc -signal -corner $corner -resistance $resistance -capacitance $capacitance
+        set_wire_rc -clock -corner $corner -resistance $resistance -capacitance $capacitance
+        foreach name {met1 met2 met3 met4 met5} {
+            set layer [$tech findLayer $name]
+            set per_um [expr {[$layer getResistance] / (double([$layer getWidth]) / $dbu) / 1000.0}]
+            set_layer_rc -corner $corner -layer $name -resistance $per_um -capacitance $capacitance
+        }
+    }
 }
 
 # Every stage but the first starts from the database of the one before.
@@ -105,6 +121,8 @@ proc timing_lines {} {
         lappend lines [format "tns_%s_ns %.3f" $corner [total_negative_slack -max -corner $corner]]
         lappend lines [format "hold_%s_ns %.3f" $corner [worst_slack -min -corner $corner]]
     }
+    lappend lines "slew_violations [sta::max_slew_violation_count]"
+    lappend lines "capacitance_violations [sta::max_capacitance_violation_count]"
     return $lines
 }
 

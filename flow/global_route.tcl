@@ -1,5 +1,6 @@
 # Global route, timing repair on its wires, and antenna repair
 source flow/common.tcl
+source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 load_stage -tree
@@ -20,7 +21,7 @@ set before [timing_lines]
 
 # Repair on the routed estimates; cells that move are routed again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
 detailed_placement

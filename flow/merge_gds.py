@@ -80,6 +80,14 @@ def main():
         print(f"no layout for {len(missing)} cells: {sorted(missing)[:10]}")
         sys.exit(1)
 
+    # Pin shapes are drawn metal too, so that wires of the level above reach them
+    for number in ROUTING.values():
+        pins = layout.find_layer(number, 16)
+        if pins is None:
+            continue
+        drawing = layout.layer(number, 20)
+        top.shapes(drawing).insert(top.shapes(pins))
+
     layout.write(gds_file)
     print(f"wrote {gds_file}: top {top.name}, {layout.cells()} cells")
 

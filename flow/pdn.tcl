@@ -36,7 +36,8 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# Feed points: the strap ends on the die edge
+# Feed points: the strap ends on the die edge, taken half a strap width
+# inside so that each point lies on the metal
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,16 +48,21 @@ foreach net {VDD VSS} {
         foreach box [$swire getWires] {
             if {[$box isVia]} { continue }
             set layer [[$box getTechLayer] getName]
-            if {$layer eq "met5" && ([$box xMin] == [$die xMin] || [$box xMax] == [$die xMax])} {
-                set x [expr {[$box xMin] == [$die xMin] ? [$box xMin] : [$box xMax]}]
+            set ends {}
+            if {$layer eq "met5"} {
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            } elseif {$layer eq "met4" && ([$box yMin] == [$die yMin] || [$box yMax] == [$die yMax])} {
+                set inset [expr {[$box getDY] / 2}]
+                if {[$box xMin] == [$die xMin]} { lappend ends [expr {[$box xMin] + $inset}] $y }
+                if {[$box xMax] == [$die xMax]} { lappend ends [expr {[$box xMax] - $inset}] $y }
+            } elseif {$layer eq "met4"} {
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {[$box yMin] == [$die yMin] ? [$box yMin] : [$box yMax]}]
-            } else {
-                continue
+                set inset [expr {[$box getDX] / 2}]
+                if {[$box yMin] == [$die yMin]} { lappend ends $x [expr {[$box yMin] + $inset}] }
+                if {[$box yMax] == [$die yMax]} { lappend ends $x [expr {[$box yMax] - $inset}] }
             }
-            dict lappend points $net [format {["%s", %.3f, %.3f]} $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            foreach {x y} $ends {
+                dict lappend points $net [format {["%s", %.3f, %.3f]} $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            }
         }
     }
 }

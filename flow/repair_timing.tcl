@@ -1,11 +1,12 @@
 # Setup repair behind the tree, at the slow and fast corners together
 source flow/common.tcl
+source flow/settings/place.tcl
 source flow/settings/cts.tcl
 load_stage -tree
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 check_placement

@@ -170,39 +170,30 @@ proc drop_unread {net} {
     }
 }
 
-# True when a net is driven by a tie cell, straight or through buffers
-proc tied {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} { return 0 }
-        set cell [$driver getInst]
-        if {[string match *conb* [[$cell getMaster] getName]]} { return 1 }
-        set inputs [signal_inputs $cell]
-        if {[llength $inputs] != 1} { return 0 }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return 0
-}
-
-# The scan output was tied low in the netlist, through a port buffer or
-# straight from a tie cell. The port buffer is kept and fed from the chain's
-# end, and whatever drove it before is removed once nothing reads it.
+# The scan output is tied low in the RTL, so the netlist drives it from a
+# port buffer or straight from a tie cell. The port buffer is kept and fed
+# from the chain's end, and whatever drove it before is removed once nothing
+# reads it. Timing-driven placement may have rebuilt the tie's fanout, so
+# only the port buffer itself is relied on.
 proc connect_scan_out {port_name inst} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port_name] getNet]
-    if {![tied $net]} { error "$port_name is not tied low in the netlist" }
     set driver [net_driver $net]
+    if {$driver eq "NULL"} { error "$port_name has no driver" }
     set cell [$driver getInst]
-    if {[string match *conb* [[$cell getMaster] getName]]} {
+    set master [[$cell getMaster] getName]
+    if {[string match *conb* $master]} {
         $driver disconnect
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] ${port_name}_buffer]
         [$buffer findITerm X] connect $net
         set input [$buffer findITerm A]
         set old NULL
-    } else {
+    } elseif {[regexp {__(clk)?buf_[0-9]+$} $master]} {
         set input [lindex [signal_inputs $cell] 0]
         set old [$input getNet]
         $input disconnect
+    } else {
+        error "$port_name is driven by $master [$cell getName], not by a tie or a port buffer"
     }
     $input connect [q_net $inst]
     if {$old ne "NULL"} { drop_unread $old }

@@ -3,9 +3,14 @@
 set ::env(DESIGN_NAME) sinopia_dbc
 set ::env(PLATFORM) sky130hd
 
+# The cell library's LEFs as the platform packs them, which is how sign-off
+# reads them. The kit's own cell LEF gives the router other antenna gate
+# areas, and three nets then passed its antenna check and failed sign-off's.
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set ::env(TECH_LEF) $platform/lef/sky130_fd_sc_hd.tlef
+set ::env(SC_LEF) $platform/lef/sky130_fd_sc_hd_merged.lef
+
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set ::env(TECH_LEF) $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set ::env(SC_LEF) $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set ::env(SC_GDS) $kit/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 set ::env(MACRO_GDS) [glob $kit/sky130_sram_macros/gds/sky130_sram_*.gds]
 
@@ -26,9 +31,12 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set ::env(RCX_RULES_ss) $rules/rules.openrcx.sky130A.max.calibre
 set ::env(RCX_RULES_ff) $rules/rules.openrcx.sky130A.min.calibre
 
-# Wire estimates before routing
-set ::env(SIGNAL_WIRE_LAYER) met2
-set ::env(CLOCK_WIRE_LAYER) met3
+# Wire capacitance for the estimates before extraction, per corner, in pF
+# per um. These are the averages over the signal nets of this design's
+# extracted layout (the max rules at ss, the min rules at ff); the LEF's own
+# values come to less than half. Resistance in kohm per um, vias included.
+set ::env(WIRE_RC_ss) {0.00156 0.000184}
+set ::env(WIRE_RC_ff) {0.00107 0.000148}
 
 # Hard keep-out round each SRAM, for rows and the grid
 set ::env(MACRO_PLACE_HALO) 10

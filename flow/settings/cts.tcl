@@ -8,6 +8,10 @@ set ::env(CTS_CLUSTER_DIAMETER) 60
 # Bounds the skew that the tree builder may spend on timing (ns)
 set ::env(CTS_MAX_SKEW) 0.25
 
+# Slew at the register clock pins at the slow corner (ns). Sign-off allows
+# 150 ps at the typical corner, which the tree here does not see.
+set ::env(CTS_MAX_SLEW) 0.15
+
 # A clock with this many registers or fewer may get no tree of its own
 set ::env(CTS_SMALL_CLOCK) 10
 

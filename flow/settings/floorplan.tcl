@@ -7,7 +7,7 @@ set ::env(CORE_UTILIZATION) 45
 set ::env(DIE_ASPECT) 2.0
 
 # Share of cell area that repair and the scan enable tree add before the placed check
-set ::env(CELL_GROWTH) 0.03
+set ::env(CELL_GROWTH) 0.25
 
 # Die margin outside the core {bottom top left right}, in um. North and south
 # are routing channels for the SRAM pin edges that face the die edge.
