@@ -23,14 +23,12 @@ module video_monitor
   int output_de_rise_edge;
   int checked_field;
   int bound_field;
-  int mismatches;
   bit previous_de;
 
   initial begin
     output_de_rise_edge = -1;
     checked_field = -1;
     bound_field = -1;
-    mismatches = 0;
     previous_de = 1'b0;
   end
 
@@ -122,32 +120,27 @@ module video_monitor
 
       if (state == STATE_BLANK) begin
         if (!(flags_blank && data_blank)) begin
-          mismatches++;
           fail($sformatf("cycle %0d eye %s: blanking expected during and after rst_n, got de %b h %b v %b f %b y %h c %h",
                          cycle, eye == 0 ? "l" : "r", vout_de, vout_h, vout_v, vout_f, vout_y, vout_c));
         end
       end else if (state == STATE_EITHER) begin
         if (!(flags_blank && data_blank) && !(flags_normal && data_normal)) begin
-          mismatches++;
           fail($sformatf("cycle %0d eye %s: neither blanking nor the input after the rst_n release", cycle,
                          eye == 0 ? "l" : "r"));
         end
       end else begin
         if (!flags_normal) begin
-          mismatches++;
           fail($sformatf("cycle %0d eye %s: flags de %b h %b v %b f %b, expected the input's of cycle %0d: %b %b %b %b",
                          cycle, eye == 0 ? "l" : "r", vout_de, vout_h, vout_v, vout_f, sample,
                          history_de[slot][eye], history_h[slot][eye], history_v[slot][eye], history_f[slot][eye]));
         end else if (!data_normal) begin
-          mismatches++;
-          if (active)
+          if (active) begin
             field_mismatches[history_field[slot]]++;
-          if (active)
             fail($sformatf("cycle %0d %s: y %h c %h, expected y %h c %h (translation %0d, step %0d)",
-                           cycle, where_text(sample), vout_y, vout_c, expected_y, expected_c,
+                           cycle, where_text(sample), vout_y, vout_c, expected_y[9:0], expected_c[9:0],
                            history_after_reset[slot] ? 0 : field_translation[history_field[slot]],
                            history_after_reset[slot] ? UNIT_STEP : field_step[history_field[slot]]));
-          else
+          end else
             fail($sformatf("cycle %0d eye %s: y %h c %h outside active pixels, expected 040 200",
                            cycle, eye == 0 ? "l" : "r", vout_y, vout_c));
         end
