@@ -15,6 +15,16 @@ foreach macro $::env(MACRO_NAMES) {
 read_def $::env(SCAN_DEF)
 set block [ord::get_db_block]
 
+# Buffer or inverter of the kit, by name, with its output pin; repair and
+# antenna fixing use every kind
+proc repeater {master} {
+    if {![regexp {__(clk)?(buf|bufbuf|bufinv|inv)_[0-9]+$} [$master getName] -> clock kind]} {
+        return {}
+    }
+    if {$kind in {inv bufinv}} { return {inv Y} }
+    return {buf X}
+}
+
 # Port behind a pin through buffers and inverters, with the inversions counted
 proc source_port {iterm} {
     set inversions 0
@@ -26,12 +36,9 @@ proc source_port {iterm} {
         }
         set driver [net_driver $net]
         if {$driver eq "NULL"} { return {} }
-        set master [[$driver getInst] getMaster]
-        if {[regexp {__(clk)?inv_[0-9]+$} [$master getName]]} {
-            incr inversions
-        } elseif {![regexp {__(clk)?buf_[0-9]+$} [$master getName]]} {
-            return {}
-        }
+        set kind [lindex [repeater [[$driver getInst] getMaster]] 0]
+        if {$kind eq ""} { return {} }
+        if {$kind eq "inv"} { incr inversions }
         set iterm [[$driver getInst] findITerm A]
     }
     return {}
@@ -56,11 +63,13 @@ proc scan_loads {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} { continue }
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst $inversions]
-            } elseif {[regexp {__(clk)?(buf|inv)_[0-9]+$} $master -> clock kind]} {
-                set out [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+                continue
+            }
+            lassign [repeater [$inst getMaster]] kind pin
+            if {$kind ne ""} {
+                set out [[$inst findITerm $pin] getNet]
                 if {$out ne "NULL"} {
                     lappend stack [list $out [expr {$inversions + ($kind eq "inv")}]]
                 }

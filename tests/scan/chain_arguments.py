@@ -16,13 +16,12 @@ def main():
     if len(chains) != args.chains:
         sys.exit(f"{args.description}: {len(chains)} chains, the bench shifts {args.chains}")
 
-    words = []
     for index, chain in enumerate(chains):
         if chain["chain"] != index or chain["length"] != len(chain["cells"]):
             sys.exit(f"{args.description}: chain {index} is out of order or its length is wrong")
-        words.append(f"+length{index}={chain['length']}")
-        words.append(f"+invert{index}={int(chain['inverting'])}")
-    print(" ".join(words))
+    lengths = ",".join(str(chain["length"]) for chain in chains)
+    inverting = ",".join(str(int(chain["inverting"])) for chain in chains)
+    print(f"+lengths={lengths} +inverting={inverting}")
 
 
 if __name__ == "__main__":

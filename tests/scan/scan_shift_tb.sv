@@ -26,8 +26,10 @@ module scan_shift_tb;
     logic        reg_ack;
     logic [15:0] reg_rdata;
 
+    string lengths_text;
+    string inverting_text;
     int length [CHAINS];
-    bit inverting [CHAINS];
+    int inverting [CHAINS];
     int matched [CHAINS];
     int errors = 0;
     int longest = 0;
@@ -95,7 +97,7 @@ module scan_shift_tb;
         for (int chain = 0; chain < CHAINS; chain++) begin
             if (m >= length[chain] && m < length[chain] + PATTERN_BITS) begin
                 logic expected;
-                expected = stream_bit(chain, m - length[chain]) ^ inverting[chain];
+                expected = stream_bit(chain, m - length[chain]) ^ (inverting[chain] != 0);
                 if (scan_out[chain] === expected) begin
                     matched[chain]++;
                 end else begin
@@ -111,15 +113,19 @@ module scan_shift_tb;
     endtask
 
     initial begin
+        if (!$value$plusargs("lengths=%s", lengths_text) || !$value$plusargs("inverting=%s", inverting_text)
+            || $sscanf(lengths_text, "%d,%d,%d,%d,%d,%d,%d,%d,%d", length[0], length[1], length[2], length[3],
+                       length[4], length[5], length[6], length[7], length[8]) != CHAINS
+            || $sscanf(inverting_text, "%d,%d,%d,%d,%d,%d,%d,%d,%d", inverting[0], inverting[1], inverting[2],
+                       inverting[3], inverting[4], inverting[5], inverting[6], inverting[7], inverting[8]) != CHAINS) begin
+            $display("SCAN FAIL: +lengths=L0,..,L8 and +inverting=I0,..,I8 are needed for the %0d chains", CHAINS);
+            $fatal(1);
+        end
         for (int chain = 0; chain < CHAINS; chain++) begin
-            int invert;
-            if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] <= 0) begin
-                $display("SCAN FAIL: no length for chain %0d (+length%0d=N)", chain, chain);
+            if (length[chain] <= 0) begin
+                $display("SCAN FAIL: chain %0d has no length", chain);
                 $fatal(1);
             end
-            invert = 0;
-            void'($value$plusargs($sformatf("invert%0d=%%d", chain), invert));
-            inverting[chain] = invert != 0;
             matched[chain] = 0;
             if (length[chain] > longest) longest = length[chain];
         end
