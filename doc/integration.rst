@@ -309,10 +309,35 @@ test enable is ``scan_en``, so every gate is open during shift.
 
 The chain description for the tester comes from the routed layout.
 ``make scan-description`` traces every chain of the routed DEF, through the
-buffers that repair added, into ``build/views/sinopia_dbc_scan.json``, and
-fails on a chain that is open, forked or incomplete. The lengths above come
-from that command on the same layout. The top must hold ``scan_mode`` and
-``scan_en`` at 0 in operation.
+buffers and inverters that repair added, into
+``build/views/sinopia_dbc_scan.json``, and fails on a chain that is open,
+forked or incomplete. The lengths above come from that command on the same
+layout. The top must hold ``scan_mode`` and ``scan_en`` at 0 in operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``scan_enable``
+     - the enable port and its active level (``scan_en``, ``high``)
+   * - ``test_mode``
+     - the port held during shift and capture and its value (``scan_mode``, 1)
+   * - ``shift_period_ns``
+     - the shift clock period of both clocks (40)
+   * - ``chains[].clock``, ``shift_edge``
+     - the clock port that shifts the chain and its active edge
+   * - ``chains[].scan_in``, ``scan_out``, ``length``
+     - the chain's ports and its number of flip-flops
+   * - ``chains[].inverting``, ``inverted_cells``
+     - whether ``scan_out`` gives the complement of what entered, and the
+       places of flip-flops that hold the complement
+   * - ``chains[].cells``
+     - the flip-flops from ``scan_in`` to ``scan_out``, by instance name in
+       the netlist without Verilog escapes
+
+A bit shifted into a chain of length ``L`` appears at its ``scan_out`` after
+``L`` rising edges. ``make scan-sim`` checks that on the final netlist.
 
 Power
 =====

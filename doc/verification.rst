@@ -162,3 +162,60 @@ at every boundary, so a 1920x540 field takes about 0.3 s.
    * - ``python3 -m model.tests``
      - runs the model's self-tests, then runs them again once for every
        deliberately wrong input and fails unless each is caught
+
+
+Gate-level checks
+=================
+
+Two short simulations run on the gate netlists as well as on the RTL. Both
+run in the four-state simulator. Netlists use the kit's functional cell
+models without delays and the SRAM models of ``rtl/sram``, so they show
+function only, and timing is left to sign-off.
+
+Four-state reset
+----------------
+
+``tests/reset_x/reset_x_tb.sv`` starts with every flip-flop and SRAM word
+unknown, drives the video data, ``scan_in`` and the register port's
+address, data and direction as X, and holds ``reg_req`` low. Both resets
+fall from X to 0 at time 0, ahead of the first clock edge, and rise together
+after eight ``reg_clk`` cycles. For the next 2,000 ``clk`` cycles the
+``de``, ``h``, ``v`` and ``f`` outputs of both eyes and ``reg_ack`` must
+never be unknown.
+
+``make reset-x`` runs it on the RTL, on ``build/synth/sinopia_dbc.v`` and on
+the final netlist, after a run on the RTL with ``+skip_reset``, which holds
+both resets high from time 0 and must fail.
+
+Scan shift
+----------
+
+``tests/scan/scan_shift_tb.sv`` holds ``scan_mode`` and ``scan_en`` at 1,
+both resets released and both clocks at 40 ns in phase, and shifts all nine
+chains at once. ``scan_in`` changes and ``scan_out`` is sampled at the
+falling edge. Into chain ``c`` it shifts 64 bits, then zeros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Value
+   * - 0 to 15
+     - 1, 0, 1, 0, ...
+   * - 16 to 47
+     - 0, except a 1 at bit ``16 + 3c``
+   * - 48 to 63
+     - 1, except a 0 at bit ``48 + c``
+
+With ``L`` the chain's length in the scan chain description, bit ``n`` must
+appear at ``scan_out[c]`` just before rising edge ``L + n``, counting the
+first edge after bit 0 is driven as edge 0. Every one of the 64 bits must
+match, and an X never matches. A chain one flop longer or shorter than
+described, or fed from another chain, fails.
+
+``make scan-sim`` reads the lengths from ``build/views/sinopia_dbc_scan.json``
+and runs the bench on the final netlist. ``make scan-fault`` runs it on a
+copy from ``tests/scan/break_chain.py`` in which the ``SCD`` connections of
+the flip-flops at places 100 and 600 of chain 4 are swapped, which shortens
+that chain by 500 and closes the flip-flops between them into a loop. It
+passes only when the bench fails on chain 4 and on no other chain.
