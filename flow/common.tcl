@@ -46,20 +46,22 @@ proc read_constraints {} {
     set_wire_rates
 }
 
-# Placement estimates take the measured averages; global-route estimates
-# take each layer's resistance from the LEF and the measured capacitance.
+# Signal estimates take the measured averages. Layers take their resistance
+# from the LEF and the measured capacitance, and the clock nets, which are
+# routed on met3 and met4, take that layer's figures rather than the signal
+# average with its many vias.
 proc set_wire_rates {} {
     set tech [[ord::get_db] getTech]
     set dbu [$tech getDbUnitsPerMicron]
     foreach corner $::env(CORNERS) {
         lassign $::env(WIRE_RC_$corner) resistance capacitance
-        set_wire_rc -signal -corner $corner -resistance $resistance -capacitance $capacitance
-        set_wire_rc -clock -corner $corner -resistance $resistance -capacitance $capacitance
         foreach name {met1 met2 met3 met4 met5} {
             set layer [$tech findLayer $name]
             set per_um [expr {[$layer getResistance] / (double([$layer getWidth]) / $dbu) / 1000.0}]
             set_layer_rc -corner $corner -layer $name -resistance $per_um -capacitance $capacitance
         }
+        set_wire_rc -signal -corner $corner -resistance $resistance -capacitance $capacitance
+        set_wire_rc -clock -corner $corner -layer $::env(MIN_CLK_ROUTING_LAYER)
     }
 }
 

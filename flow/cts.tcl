@@ -10,7 +10,6 @@ clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUF) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew $::env(CTS_MAX_SLEW)
 
 # A clock with only a few registers can be left without a tree; its port

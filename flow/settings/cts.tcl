@@ -5,12 +5,14 @@ set ::env(CTS_ROOT_BUF) sky130_fd_sc_hd__clkbuf_8
 set ::env(CTS_CLUSTER_SIZE) 30
 set ::env(CTS_CLUSTER_DIAMETER) 60
 
-# Bounds the skew that the tree builder may spend on timing (ns)
-set ::env(CTS_MAX_SKEW) 0.25
-
 # Slew at the register clock pins at the slow corner (ns). Sign-off allows
 # 150 ps at the typical corner, which the tree here does not see.
 set ::env(CTS_MAX_SLEW) 0.15
+
+# The skew is left unbounded on purpose. With -max_skew the builder delayed
+# every branch to match those behind the clock gates, 24 to 33 levels deep,
+# and a latency of 8.4 ns at ss left the resets' 12.24 ns bound, which counts
+# from the mean clock arrival, 2.1 ns short.
 
 # A clock with this many registers or fewer may get no tree of its own
 set ::env(CTS_SMALL_CLOCK) 10

@@ -1,7 +1,5 @@
 # Global and detailed routing
 
-set ::env(MIN_CLK_ROUTING_LAYER) met3
-
 # Capacity held back per layer for the detailed router's pin access and vias.
 # Set here, ahead of global routing only, because the placer reads them too.
 set ::env(ROUTING_LAYER_ADJUSTMENTS) {met1 0.45 met2 0.35 met3 0.20 met4 0.15}
