@@ -35,9 +35,9 @@ module register_port (
     logic        done_seen;
 
     // A new transfer is taken from the registered request once the previous
-    // one has fully returned to idle, so that a request still high after a
-    // reset is served afresh.
-    assign capture = request_in & ~request & ~reg_ack & ~done_seen;
+    // one has returned to idle, so a request still high after a reset is
+    // served afresh and one raised before reg_ack fell waits for it.
+    assign capture = request_in & ~request & ~reg_ack;
 
     always_ff @(posedge reg_clk or negedge rst_reg_n) begin
         if (!rst_reg_n) begin
@@ -68,15 +68,18 @@ module register_port (
         .q     (done_seen)
     );
 
-    // The ack stays high until the done flag has returned, so the next request
-    // never meets a done flag of the previous one.
+    // The ack follows the done flag, so the next request never meets a done
+    // flag of the previous one. After reg_rst_n the done synchronizer samples
+    // again more than two reg_clk periods after the reset asserted, and the
+    // clk side clears the done flag of a withdrawn request within four clk
+    // periods, so reg_clk periods down to 25 ns are safe.
     always_ff @(posedge reg_clk or negedge rst_reg_n) begin
         if (!rst_reg_n) begin
             reg_ack <= 1'b0;
             reg_rdata <= 16'd0;
         end else begin
-            reg_ack <= done_seen & (request | reg_ack);
-            if (done_seen && request && !reg_ack) begin
+            reg_ack <= done_seen;
+            if (done_seen) begin
                 reg_rdata <= acc_rdata;
             end
         end

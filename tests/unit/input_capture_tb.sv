@@ -7,7 +7,12 @@ module input_capture_tb;
     localparam int HBLANK = 16;
     localparam int HEIGHT = 6;
     localparam int VBLANK = 8;
-    localparam int BOUNDARY_DELAY = 256;
+
+    // +boundary_delay=N sets the delay the bench expects; the run script uses
+    // a wrong one to see the checks fail.
+    int boundary_delay = 256;
+
+    initial void'($value$plusargs("boundary_delay=%d", boundary_delay));
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b1;
@@ -155,7 +160,7 @@ module input_capture_tb;
                 $display("ERROR step %0d: eye_mismatch %b", step, eye_mismatch);
             end
             if (cap_l_v && !last_cap_v) begin
-                pending_boundary.push_back(cycle + BOUNDARY_DELAY);
+                pending_boundary.push_back(cycle + boundary_delay);
             end
             if (field_boundary) begin
                 if (pending_boundary.size() == 0 || pending_boundary[0] != cycle) begin
@@ -217,8 +222,9 @@ module input_capture_tb;
     initial begin
         line_clocks = WIDTH + HBLANK;
 
-        // Release in the third active line, 10 pixels in: 38 pixels of that
-        // line and three whole lines are measured, and the field is not good.
+        // Release in the third active line, 10 pixels in: that line is not
+        // measured, the three whole lines after it give the width, and the
+        // field has no height and is not good.
         fork
             reset_between(0, VBLANK * line_clocks + 2 * line_clocks + 10);
             field(1'b0, HEIGHT, WIDTH, -1, 1'b0, 0);
@@ -230,12 +236,12 @@ module input_capture_tb;
         // an empty line, a short last line and a mismatch on the boundary clock
         // of this field, which counts for the next one
         field(1'b1, HEIGHT, 40, 3, 1'b0, 0);
-        mismatch_step.push_back(step + 1 + BOUNDARY_DELAY);
+        mismatch_step.push_back(step + 1 + 256);
         // gaps, good apart from the mismatch above
         field(1'b0, HEIGHT, WIDTH, -1, 1'b1, 0);
         // mismatch on the clock before the boundary of this field
         field(1'b1, HEIGHT, WIDTH, -1, 1'b0, 0);
-        mismatch_step.push_back(step + BOUNDARY_DELAY);
+        mismatch_step.push_back(step + 256);
         field(1'b0, HEIGHT, WIDTH, -1, 1'b0, 0);
         // reset in vertical blanking after the boundary: the next field is good
         fork
@@ -250,7 +256,7 @@ module input_capture_tb;
         field(1'b1, HEIGHT, WIDTH, -1, 1'b0, 0);
         repeat (VBLANK) line(WIDTH, 1'b1, 1'b0, 1'b0);
 
-        expect_boundary(0, WIDTH, 4, 1'b0, 1'b0);
+        expect_boundary(0, WIDTH, 0, 1'b0, 1'b0);
         expect_boundary(1, WIDTH, HEIGHT, 1'b1, 1'b1);
         expect_boundary(2, WIDTH, HEIGHT, 1'b0, 1'b0);
         expect_boundary(3, 40, HEIGHT - 1, 1'b1, 1'b1);

@@ -64,8 +64,14 @@ module settings_tb;
                       16'h00FF, 16'h00FF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'h00FF};
     end
 
+    // +block_id=N sets the ID the bench expects; the run script uses a wrong
+    // one to see the checks fail.
+    logic [15:0] block_id = 16'h5DBC;
+
+    initial void'($value$plusargs("block_id=%h", block_id));
+
     function automatic logic [15:0] expected(input logic [7:0] address);
-        if (address == 8'h00) return 16'h5DBC;
+        if (address == 8'h00) return block_id;
         if (address >= 8'h01 && address <= 8'h0D) return pending[address];
         if (address >= 8'h41 && address <= 8'h4D) return active[address - 8'h40];
         case (address)
