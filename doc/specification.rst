@@ -338,6 +338,10 @@ An eye mismatch is any clock out of reset on which the two eyes' ``de``,
 ``h``, ``v`` or ``f`` differ. It sets the sticky status bit at once and
 spoils the field whose boundary comes next.
 
+The boundary is the 256th clock after the one on which the capture register
+first holds ``v`` = 1. A further rise of ``v`` within those clocks starts the
+count again. A mismatch on the boundary clock itself spoils the next field.
+
 Loop unit
 =========
 
@@ -503,6 +507,45 @@ request and are stable until the next request. Each reset reaches the other
 domain only through a synchronizer there and acts as a synchronous clear of
 that side's handshake, so no flip-flop of a running domain changes
 asynchronously.
+
+A write to ``STATUS`` clears the sticky bits written as 1, but an event on
+the same clock sets its bit again, so no event is lost. ``STATUS`` bits 4 to
+7 and 12 to 15 read 0. Inside the block the settings answer an access on the
+``clk`` cycle after it with the read data, or 0 for a write, and hold that
+value until the next access, which is what the register port carries back
+to ``reg_clk``.
+
+The port takes a request from its registered copy of ``reg_req`` once it is
+idle, that is with no request outstanding and ``reg_ack`` low. Address, data
+and direction are loaded on that edge, one ``reg_clk`` edge after the one
+that first samples ``reg_req`` high. ``reg_ack`` follows the done flag, so it
+rises at most 7 ``reg_clk`` edges after ``reg_req`` is first sampled high, and
+falls about 5 cycles after ``reg_req`` falls, when the clk side has seen the
+request withdrawn. A whole transfer, from raising ``reg_req`` to ``reg_ack``
+falling, takes 12 to 13 ``reg_clk`` cycles. A request raised before
+``reg_ack`` has fallen is taken once it falls. ``reg_rdata`` keeps its value
+while ``reg_ack`` is low and is 0 after ``reg_rst_n``.
+
+The reset of the ``reg_clk`` side reaches the ``clk`` side only as the fall of
+the request flag through its synchronizer, and the reset of the ``clk`` side
+reaches the ``reg_clk`` side only as the fall of the done flag through its
+synchronizer. This gives the following outcomes.
+
+* An access made before ``rst_n`` asserted can still raise ``reg_ack`` on
+  the first three ``reg_clk`` edges after the assertion, because its done
+  flag was already in the synchronizer. After those edges ``reg_ack`` does not
+  rise until the ``clk`` side is out of reset, and a high ``reg_ack`` falls
+  within four ``reg_clk`` cycles of the assertion.
+* A request that is still high when either reset ends is served as a new
+  transfer, with the address and data present then, and acknowledged once.
+* A write whose request reached the ``clk`` side before ``reg_rst_n``
+  asserted is made in full with the held address and data, since the
+  holding registers have no reset and load only when a request is taken.
+
+These outcomes rely on two ``reg_clk`` periods being longer than four
+``clk`` periods, so that after ``reg_rst_n`` the done synchronizer first
+samples again when the ``clk`` side has cleared the done flag of a withdrawn
+request. ``reg_clk`` may therefore run at periods down to 25 ns.
 
 Test
 ====
