@@ -545,7 +545,11 @@ synchronizer. This gives the following outcomes.
 These outcomes rely on two ``reg_clk`` periods being longer than four
 ``clk`` periods, so that after ``reg_rst_n`` the done synchronizer first
 samples again when the ``clk`` side has cleared the done flag of a withdrawn
-request. ``reg_clk`` may therefore run at periods down to 25 ns.
+request. ``reg_clk`` may therefore run at periods down to 25 ns. ``rst_n``
+must stay low for at least eight ``clk`` cycles. After a shorter pulse a
+request that is still high can be made again while the done flag of the
+first access is still in the synchronizer, and ``reg_rdata`` could then take
+read data that is changing.
 
 Test
 ====

@@ -79,7 +79,7 @@ module register_port (
             reg_rdata <= 16'd0;
         end else begin
             reg_ack <= done_seen;
-            if (done_seen) begin
+            if (done_seen && !reg_ack) begin
                 reg_rdata <= acc_rdata;
             end
         end

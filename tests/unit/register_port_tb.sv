@@ -9,10 +9,12 @@ module register_port_tb;
     localparam realtime HOST_DELAY = 5.0;
 
     // The port runs at 40 ns, and the handshake holds down to 25 ns, where
-    // races between the handshake and the resets come closest. +ack_limit=N
-    // sets the ack latency the bench accepts.
+    // races between the handshake and the resets come closest. rst_n pulses
+    // last at least eight clk cycles. +ack_limit=N and +clk_reset_min=NS
+    // change the ack latency the bench accepts and the shortest rst_n pulse.
     realtime reg_period = 40.0;
     int      ack_limit = 12;
+    realtime clk_reset_min = 8 * 2 * CLK_HALF;
 
     initial begin
         void'($value$plusargs("reg_period=%f", reg_period));
@@ -20,6 +22,7 @@ module register_port_tb;
             ack_limit = 6 + int'($ceil(80.0 / reg_period));
         end
         void'($value$plusargs("ack_limit=%d", ack_limit));
+        void'($value$plusargs("clk_reset_min=%f", clk_reset_min));
     end
 
     logic        clk = 1'b0;
@@ -135,15 +138,38 @@ module register_port_tb;
         end
     end
 
+    // Qualified crossings: the held request must not change while the clk
+    // side may take it over, nor the read data while reg_rdata may load it.
+    always @(dut.hold_we or dut.hold_addr or dut.hold_wdata) begin
+        if (dut.request_seen || dut.start) begin
+            errors++;
+            $display("ERROR %0t: held request changed while the clk side takes it over", $realtime);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (acc_valid && dut.done_seen && !reg_ack) begin
+            errors++;
+            $display("ERROR %0t: read data reloaded while reg_rdata loads it", $realtime);
+        end
+    end
+
     // reg_ack falls within four reg_clk cycles of rst_n
     always @(negedge rst_n) begin
         if (reg_ack) begin
-            #(4 * reg_period);
             checks++;
-            if (reg_ack) begin
-                errors++;
-                $display("ERROR %0t: reg_ack still high four cycles after rst_n", $realtime);
-            end
+            fork : ack_fall
+                begin
+                    wait (!reg_ack);
+                    disable ack_fall;
+                end
+                begin
+                    #(4 * reg_period);
+                    errors++;
+                    $display("ERROR %0t: reg_ack still high four cycles after rst_n", $realtime);
+                    disable ack_fall;
+                end
+            join
         end
     end
 
@@ -471,9 +497,17 @@ module register_port_tb;
             for (int we = 0; we < 2; we++) begin
                 for (int i = 0; i < 195; i++) begin
                     // reset lengths from a few ns to several cycles of either clock
-                    reset_case(kind == 0, 1'(we), -3.0 + 3.7 * i, 2.0 + real'((i * 27) % (kind == 0 ? 180 : 70)),
+                    reset_case(kind == 0, 1'(we), -3.0 + 3.7 * i,
+                               kind == 0 ? clk_reset_min + real'((i * 27) % 180) : 2.0 + real'((i * 27) % 70),
                                kind == 2);
                 end
+            end
+        end
+
+        // the shortest rst_n pulses around the time the done flag rises
+        for (int we = 0; we < 2; we++) begin
+            for (int i = 0; i < 160; i++) begin
+                reset_case(1'b1, 1'(we), 40.0 + 1.1 * i, clk_reset_min + 1.3 * (i % 9), 1'b0);
             end
         end
 

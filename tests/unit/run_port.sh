@@ -59,6 +59,7 @@ pass register_port_tb register_port_25ns +reg_period=25
 must_fail input_capture_tb input_capture_wrong_delay +boundary_delay=255
 must_fail settings_tb settings_wrong_id +block_id=5DBD
 must_fail register_port_tb register_port_short_limit +ack_limit=5
+must_fail register_port_tb register_port_short_reset +clk_reset_min=1
 
 # four-state runs: every flop starts unknown
 for top in input_capture_tb settings_tb register_port_tb; do
