@@ -9,7 +9,7 @@ $(if $(PNR),,$(error include mk/flow.mk ahead of mk/views.mk))
 
 VIEWS_ROUTED := $(FLOW_DIR)/sinopia_dbc.odb
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sinopia_dbc__$(corner).lib)
-VIEWS_SPEF := $(VIEWS_DIR)/sinopia_dbc__ss_100C_1v60.spef $(VIEWS_DIR)/sinopia_dbc__ff_n40C_1v95.spef
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sinopia_dbc__$(corner).spef)
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sinopia_dbc.$(mode).sdc)
 VIEWS_FILES := $(VIEWS_DIR)/sinopia_dbc.gds $(VIEWS_DIR)/sinopia_dbc.lef $(VIEWS_DIR)/sinopia_dbc.v \
     $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC)
@@ -22,9 +22,9 @@ VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_MODEL_SDC)
 VIEWS_REFERENCE_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lib))
 
-.PHONY: views check-views test-views
+.PHONY: views check-views compare-views test-views
 
-views: $(VIEWS_FILES) $(VIEWS_DIR)/sinopia_dbc_audit.txt $(VIEWS_DIR)/sinopia_dbc_arcs.txt check-views
+views: $(VIEWS_FILES) $(VIEWS_DIR)/sinopia_dbc_audit.txt $(VIEWS_DIR)/sinopia_dbc_arcs.txt check-views compare-views
 
 # One router session of flow/views.tcl: log name, then the view's variables
 define views_session
@@ -89,8 +89,32 @@ check-views: $(VIEWS_FILES)
 	$(call check_liberty,$(VIEWS_LIBERTY),$(VIEWS_DIR)/logs/check_liberty.log)
 	$(call check_abstract,$(VIEWS_DIR)/sinopia_dbc.lef,$(VIEWS_DIR)/logs/check_abstract.log)
 
-# Both checks must reject a view that lacks one port
-test-views: $(VIEWS_FILES)
+# Port slack of each timing view against flat timing of the netlist: corner, view, log
+VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
+VIEWS_FLAT := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_COMPARE_DIR)/flat_$(corner).tcl)
+
+$(VIEWS_COMPARE_DIR)/flat_%.tcl: $(VIEWS_DIR)/sinopia_dbc.v $(VIEWS_DIR)/sinopia_dbc__%.spef $(VIEWS_MODEL_SDC) \
+    scripts/compare_views.tcl
+	@mkdir -p $(VIEWS_COMPARE_DIR)
+	@echo "flat timing $*"
+	@COMPARE_SIDE=flat COMPARE_DIR=$(VIEWS_COMPARE_DIR) VIEW_CORNER=$* VIEWS_NETLIST=$(VIEWS_DIR)/sinopia_dbc.v \
+	    REFERENCE_LIBERTY="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$*.lib $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lib))" \
+	    VIEW_SPEF=$(VIEWS_DIR)/sinopia_dbc__$*.spef VIEW_SDC=$(VIEWS_MODEL_SDC) \
+	    $(STA) -no_init -no_splash -exit scripts/compare_views.tcl > $(VIEWS_COMPARE_DIR)/flat_$*.log 2>&1 \
+	    || { tail -5 $(VIEWS_COMPARE_DIR)/flat_$*.log; rm -f $@; exit 1; }
+
+define compare_view
+( COMPARE_SIDE=model COMPARE_DIR=$(VIEWS_COMPARE_DIR) VIEW_CORNER=$(1) VIEW_LIBERTY=$(2) VIEW_SDC=$(VIEWS_MODEL_SDC) \
+    $(STA) -no_init -no_splash -exit scripts/compare_views.tcl > $(3) 2>&1; \
+    status=$$?; grep -E '^(FAIL|Error|$(1):)' $(3); exit $$status )
+endef
+
+compare-views: $(VIEWS_FLAT) $(VIEWS_LIBERTY)
+	$(foreach corner,$(VIEWS_CORNERS),$(call compare_view,$(corner),$(VIEWS_DIR)/sinopia_dbc__$(corner).lib,$(VIEWS_COMPARE_DIR)/model_$(corner).log) && ) true
+
+# Both checks must reject a view that lacks one port, and the comparison a
+# model whose clock-to-output arcs are 10% fast
+test-views: $(VIEWS_FILES) $(VIEWS_FLAT)
 	mkdir -p $(VIEWS_DIR)/faults
 	python3 tests/cases/view_faults.py liberty $(VIEWS_DIR)/sinopia_dbc__ff_n40C_1v95.lib $(VIEWS_DIR)/faults/no_reg_ack.lib reg_ack
 	if $(call check_liberty,$(VIEWS_DIR)/faults/no_reg_ack.lib,$(VIEWS_DIR)/faults/liberty.log); then \
@@ -100,3 +124,7 @@ test-views: $(VIEWS_FILES)
 	if $(call check_abstract,$(VIEWS_DIR)/faults/no_vin_l_y3.lef,$(VIEWS_DIR)/faults/abstract.log); then \
 	    echo "abstract check passed an abstract without vin_l_y[3]"; exit 1; fi
 	grep -q '^FAIL .*: no pin vin_l_y\[3\]$$' $(VIEWS_DIR)/faults/abstract.log
+	python3 tests/cases/view_faults.py faster $(VIEWS_DIR)/sinopia_dbc__ff_n40C_1v95.lib $(VIEWS_DIR)/faults/faster.lib
+	if $(call compare_view,ff_n40C_1v95,$(VIEWS_DIR)/faults/faster.lib,$(VIEWS_DIR)/faults/compare.log); then \
+	    echo "comparison passed a model with fast outputs"; exit 1; fi
+	grep -q '^FAIL .*: vout setup slack .* better than flat$$' $(VIEWS_DIR)/faults/compare.log

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Write a copy of a Liberty or LEF view without one pin, for the view checks to reject."""
+"""Write a faulty copy of a Liberty or LEF view, for the view checks to reject.
+
+liberty and lef drop the named pin; faster takes 10% off every clock-to-output delay.
+"""
 
 import argparse
 import re
@@ -29,19 +32,41 @@ def drop_lef_pin(text, pin):
     return result
 
 
+def faster_outputs(text):
+    """Scale the delay tables of every clock-to-output arc by 0.9."""
+    def scale_table(match):
+        values = re.sub(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) * 0.9:.5f}", match.group(2))
+        return match.group(1) + values
+
+    def scale_group(match):
+        body = match.group(0)
+        if "timing_type : rising_edge;" not in body:
+            return body
+        return re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^;]*)", scale_table, body)
+
+    result, count = re.subn(r"timing\(\) \{.*?\n      \}", scale_group, text, flags=re.DOTALL)
+    if "rising_edge" not in text or count == 0:
+        sys.exit("no clock-to-output arc in the Liberty")
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["liberty", "lef"])
+    parser.add_argument("kind", choices=["liberty", "lef", "faster"])
     parser.add_argument("view")
     parser.add_argument("output")
-    parser.add_argument("pin")
+    parser.add_argument("pin", nargs="?")
     arguments = parser.parse_args()
+    if arguments.kind != "faster" and not arguments.pin:
+        parser.error(f"{arguments.kind} needs the pin to drop")
 
     text = open(arguments.view).read()
     if arguments.kind == "liberty":
         text = drop_liberty_pin(text, arguments.pin)
-    else:
+    elif arguments.kind == "lef":
         text = drop_lef_pin(text, arguments.pin)
+    else:
+        text = faster_outputs(text)
     with open(arguments.output, "w") as handle:
         handle.write(text)
 
