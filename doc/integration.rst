@@ -81,9 +81,15 @@ in OpenROAD, and compares both with the ports of ``sinopia_dbc.v``. It fails
 on a missing or extra port, on a wrong direction, on a port without a timing
 arc (``scan_en`` and ``scan_mode`` excepted, since func mode holds them
 constant), on a signal pin shape outside met1 to met4, and on a supply pin
-without a met5 shape. ``make test-views`` removes ``reg_ack`` from a copy of
-the fast model and ``vin_l_y[3]`` from a copy of the abstract, and passes
-only when the check rejects both.
+without a met5 shape.
+
+``make compare-views`` times the netlist flat in OpenSTA with each corner's
+SPEF and the func constraints, then the same corner's model in a wrapper
+under the same constraints, and fails where a port slack of the model is
+more than 10 ps better than flat. ``make test-views`` removes ``reg_ack``
+from a copy of the fast model and ``vin_l_y[3]`` from a copy of the
+abstract, and cuts the clock-to-output delays of another copy by 10%. It
+passes only when the checks reject all three.
 
 Pins
 ====
@@ -180,12 +186,16 @@ clock pin:
 
 Every input was timed with a sky130_fd_sc_hd__buf_4 driver and every output
 with a 20 fF load. The top must keep its own share within these budgets.
-The models describe the same ports by arcs from the block's clock pin,
-with the 5% on-chip variation of the constraints included. The table gives
-their range over every pin of a group at zero input transition, with the
-clock-to-output delay at 20 fF, as ``sinopia_dbc_arcs.txt`` lists them. A
-negative setup time means that the data may arrive after the clock edge at
-the pin.
+The models describe the same ports by arcs from the block's clock pin.
+Their setup and hold arcs include the 5% on-chip variation of the
+constraints. Their clock tree paths and clock-to-output arcs do not, so the
+top must derate the block's instance as the block's constraints do
+(``set_timing_derate -early 0.95`` and ``-late 1.05``). OpenSTA applies such
+a derate to the model's delays and leaves its setup and hold arcs alone.
+The table gives the arcs as the models hold them, over every pin of a
+group at zero input transition and with the clock-to-output delay at 20 fF,
+as ``sinopia_dbc_arcs.txt`` lists them. A negative setup time means that
+the data may arrive after the clock edge at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +250,15 @@ the block's arcs, as if the block's registers were clocked at the ideal
 edge like the top's own registers before its tree is built. With
 propagated clocks the arcs count from the clock pin as the table gives them.
 Time the top with propagated clocks once its tree exists.
+
+With the derate on, ``make compare-views`` found every input slack of the
+models within 1 ps of flat timing at every corner. The output slacks of the
+models were lower, by up to 0.82 ns for ``vout_*`` and 0.06 ns for
+``reg_*`` at ss_100C_1v60. Flat timing measures an output budget against a
+register inside the block, whose clock shares most of the tree with the
+launching register, so it removes the variation of that shared part. A
+top's capture registers share only the top's own tree with the block, so
+the model's figure is the one that applies at the top.
 
 Resets
 ======
@@ -432,8 +451,8 @@ What was not checked
 
 * The abstract and the models have not been used in a top-level layout or
   timed against a top, because no top exists yet.
-* The models have not been compared with flat timing of the block inside a
-  top. They leave out the exceptions between the two clocks, which apply
+* The models were compared with flat timing of the block alone, not inside
+  a top. They leave out the exceptions between the two clocks, which apply
   only to paths inside the block.
 * The GDS copy is checked by the block's sign-off (DRC and LVS), not by
   ``make views``.
