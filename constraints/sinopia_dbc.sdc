@@ -99,35 +99,32 @@ if {$in_shift} {
     set_output_delay {*}$register_clock -max 20.0 $register_chain_output
     set_output_delay {*}$register_clock -min 0.0 $register_chain_output
 } else {
-    # Outside shift the tester leaves the chain pins idle. A zero budget keeps the first and last
-    # flop of each chain timed without asking for an exception.
     set_input_delay {*}$video_clock 0.0 [concat $test_inputs $video_chain_inputs]
     set_output_delay {*}$video_clock 0.0 $video_chain_outputs
     set_input_delay {*}$register_clock 0.0 $register_chain_input
     set_output_delay {*}$register_clock 0.0 $register_chain_output
+    # Outside shift the tester leaves the chain pins idle and no budget applies. A clk period bounds
+    # the first and last flop of each chain, and hold is not checked at the pins.
+    set_max_delay 12.2436 -ignore_clock_latency -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_max_delay 12.2436 -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -to [get_ports scan_out*]
 }
 
 # Resets
-if {$in_shift} {
-    set_input_delay {*}$video_clock -max 20.0 [get_ports rst_n]
-    set_input_delay {*}$video_clock -min 0.0 [get_ports rst_n]
-    set_input_delay {*}$register_clock -max 20.0 [get_ports reg_rst_n]
-    set_input_delay {*}$register_clock -min 0.0 [get_ports reg_rst_n]
-} else {
-    set_input_delay {*}$video_clock 0.0 [get_ports rst_n]
-    set_input_delay {*}$register_clock 0.0 [get_ports reg_rst_n]
-    # Both resets are asynchronous to the clocks and released through two-flop synchronizers
-    # (bypassed in capture), so a clk period bounds assertion and removal is not checked at the pins.
-    set_max_delay 12.2436 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-}
+set_input_delay {*}$video_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$register_clock 0.0 [get_ports reg_rst_n]
+# Both resets are asynchronous and released through two-flop synchronizers, which scan mode
+# bypasses while the tester holds them. A clk period bounds assertion and removal is not
+# checked at the pins.
+set_max_delay 12.2436 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Crossings between clk and reg_clk
-if {!$in_shift} {
-    # The clocks are asynchronous. Every crossing goes through a two-flop synchronizer or is held
-    # data qualified by one, so a clk period bounds it and hold is not checked across.
-    set_max_delay 12.2436 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-    set_max_delay 12.2436 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-}
+# The clocks are asynchronous. Every crossing goes through a two-flop synchronizer or is held
+# data qualified by one, so a clk period bounds it and hold is not checked across. In shift no
+# chain crosses, and the functional paths that the scan muxes deselect are bounded the same way.
+set_max_delay 12.2436 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 12.2436 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
