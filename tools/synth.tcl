@@ -1,5 +1,4 @@
 # Synthesis: gatesyn tools/synth.tcl OUT_DIR TOP RTL_FILES..
-# Optional environment: LUMA_TAPS, SYNTH_THREADS, SRAM_VIEWS, DONT_USE_LIST, SDC_FILE
 
 lassign $argv out_dir top
 set rtl_files [lrange $argv 2 end]

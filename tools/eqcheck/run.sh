@@ -1,6 +1,5 @@
 #!/bin/bash
-# Equivalence check of a gate netlist against the RTL: tools/eqcheck/run.sh NETLIST STAGES_DIR WORK_DIR
-# Environment: DESIGN_JSON (design.json), LUMA_TAPS, EQCHECK_WALL_S (3600), EQCHECK_THREADS (8)
+# Equivalence of a gate netlist with the RTL: tools/eqcheck/run.sh NETLIST STAGES_DIR WORK_DIR
 set -euo pipefail
 
 netlist=$1
