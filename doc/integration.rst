@@ -3,7 +3,7 @@ Sinopia-DBC integration notes
 =============================
 
 Sinopia-DBC is delivered as one hardened block, ``sinopia_dbc``, routed flat
-on sky130_fd_sc_hd with eight kit SRAMs. The block is 3,429.30 by 1,716.32 um,
+on sky130_fd_sc_hd with eight kit SRAMs. The block is 3,493.70 by 1,746.24 um,
 with video entering on the west edge and leaving on the east edge, the
 register port on the north edge and the scan pins on the south edge. Signals
 use met1 to met4. The supply grid uses met4 and met5, and its met5 straps run
@@ -28,7 +28,9 @@ another layout folder and ``VIEWS_DIR`` another output folder.
    * - File
      - Contents
    * - ``sinopia_dbc.gds``
-     - layout, a copy of the flow's final GDS
+     - layout, a copy of the flow's final GDS, with every pin shape drawn on
+       its metal as well as on the pin layer, so that a top wire ending on
+       the pin meets metal
    * - ``sinopia_dbc.lef``
      - abstract, with every signal pin as routed and every layer blocked
        over the whole block
@@ -45,7 +47,7 @@ another layout folder and ``VIEWS_DIR`` another output folder.
      - parasitics with the kit's nominal RC rules, extracted for the typical
        model
    * - ``sinopia_dbc.v``
-     - final netlist of the flow, without tap and decap cells
+     - final netlist of the flow, without tap, decap and fill cells
    * - ``sinopia_dbc.func.sdc``, ``sinopia_dbc.shift.sdc``,
        ``sinopia_dbc.capture.sdc``
      - constraints of each mode
@@ -109,33 +111,33 @@ edge from the south-west corner of the block.
      - met3
      - ``vin_l_y``, ``vin_l_c``, ``vin_l_de``, ``vin_l_h``, ``vin_l_v``,
        ``vin_l_f``
-     - y 509.7 to 831.3
+     - y 510.3 to 845.6
    * -
      -
      - ``clk``, ``rst_n``
-     - y 848.3, 868.0
+     - y 863.3, 883.0
    * -
      -
      - ``vin_r_y``, ``vin_r_c``, ``vin_r_de``, ``vin_r_h``, ``vin_r_v``,
        ``vin_r_f``
-     - y 884.3 to 1,177.4
+     - y 900.0 to 1,206.7
    * - east
      - met3
      - ``vout_l_*`` in the order of ``vin_l_*``
-     - y 509.7 to 831.3
+     - y 510.3 to 845.6
    * -
      -
      - ``vout_r_*`` in the order of ``vin_r_*``
-     - y 884.3 to 1,177.4
+     - y 900.0 to 1,206.7
    * - north
      - met2
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-     - x 1,638.8 to 2,642.5
+     - x 1,639.7 to 2,705.9
    * - south
      - met2
      - ``scan_en``, ``scan_mode``, ``scan_in[0:8]``, ``scan_out[0:8]``
-     - x 36.6 to 3,392.7
+     - x 38.4 to 3,455.3
    * - all
      - met4, met5
      - ``VDD``, ``VSS``
@@ -205,43 +207,43 @@ the data may arrive after the clock edge at the pin.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` insertion delay of the rising edge, early to late
-     - 4.07 to 4.65
-     - 2.22 to 2.51
-     - 1.45 to 1.62
+     - 7.88 to 8.45
+     - 4.27 to 4.55
+     - 2.80 to 2.97
    * - ``vin_*`` setup to ``clk``
-     - -3.45 to -2.14
-     - -1.89 to -1.22
-     - -1.22 to -0.82
+     - -6.06 to -4.78
+     - -3.29 to -2.62
+     - -2.17 to -1.76
    * - ``vin_*`` hold to ``clk``
-     - 2.90 to 4.03
-     - 1.59 to 2.19
-     - 1.05 to 1.40
+     - 6.01 to 7.11
+     - 3.25 to 3.84
+     - 2.15 to 2.53
    * - ``clk`` to ``vout_*``
-     - 5.48 to 6.40
-     - 2.95 to 3.43
-     - 1.91 to 2.22
+     - 9.35 to 10.22
+     - 5.07 to 5.48
+     - 3.32 to 3.58
    * - ``reg_clk`` insertion delay of the rising edge
-     - 0.60 to 0.62
-     - 0.33 to 0.35
+     - 0.61 to 0.62
+     - 0.34 to 0.34
      - 0.22 to 0.23
    * - ``reg_*`` inputs, setup to ``reg_clk``
-     - -0.10 to 0.52
-     - -0.12 to 0.19
-     - -0.11 to 0.08
+     - -0.11 to 0.95
+     - -0.13 to 0.42
+     - -0.11 to 0.23
    * - ``reg_*`` inputs, hold to ``reg_clk``
-     - -0.25 to 0.21
-     - -0.06 to 0.18
-     - -0.01 to 0.14
+     - -0.66 to 0.22
+     - -0.27 to 0.18
+     - -0.15 to 0.14
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 1.72 to 2.54
-     - 0.91 to 1.32
-     - 0.59 to 0.85
+     - 1.88 to 2.69
+     - 1.00 to 1.39
+     - 0.65 to 0.90
 
 The ``clk`` tree of the block is long, so the video hold times at the pins
 are large. A top whose video source registers are clocked at the time of
 the block's clock pin must delay their clock by about the block's insertion
 delay, or the ``vin_*`` hold arcs fail at the fast corner. The models also carry
-the internal limit of each clock as a minimum period (``clk`` 10.10 ns at
+the internal limit of each clock as a minimum period (``clk`` 12.05 ns at
 ss_100C_1v60) and its pulse widths.
 
 The insertion delays stand in the models as clock tree paths of the clock
@@ -378,12 +380,12 @@ of pin shape:
    * - met4
      - 1.6 um straps, 90 um apart, that reach the north or south edge where
        no SRAM stands in the way
-     - 15 ends on the north edge, 6 on the south
-     - 13 ends on the north edge, 7 on the south
+     - 15 ends on the north edge, 7 on the south
+     - 15 ends on the north edge, 7 on the south
 
 Here k runs from 0 to 8. The block is fed at the ends of its straps on the
 die edge: the met5 ends on the west and east edges and the met4 ends on the
-north and south edges (39 points for ``VDD`` and 38 for ``VSS``). The
+north and south edges (40 points for each net). The
 layout flow writes them to ``reports/power_sources.txt`` in its folder, in
 the form of the supply sources of the sign-off configuration.
 
@@ -442,8 +444,8 @@ installed Liberty by ``scripts/cell_list.py``. ``make views`` runs
 ``scripts/audit_cells.py`` on the hand-off netlist and on the routed DEF,
 which also holds the tap, decap and fill cells, and writes
 ``sinopia_dbc_audit.txt``. It fails the build on any listed cell. The run
-above found none among 46,639 instances of 155 masters in the netlist and
-425,387 instances of 162 masters in the DEF. The top must audit its own
+above found none among 61,019 instances of 168 masters in the netlist and
+459,733 instances of 175 masters in the DEF. The top must audit its own
 netlist against the same list, since the block's abstract hides its cells.
 
 What was not checked
