@@ -38,7 +38,11 @@ Shift
 
 Every chain passed, none inverting. The run takes about 2 s in the
 simulator, and 7 s through make, most of it in checking that the layout
-stages are up to date.
+stages are up to date. As a cross-check the same bench and netlist were
+built once in Verilator (``--binary --timing --x-initial unique``, 16
+minutes to build on four threads) and run from random start states
+(``+verilator+rand+reset+2``, seeds 1 and 2). Both passed in 0.5 s. That
+build is too slow for a make target and is not repeated.
 
 .. list-table::
    :header-rows: 1
