@@ -8,8 +8,9 @@ those lengths (``make scan-sim``).
 First traces
 ------------
 
-The stitching step traces its chains right after stitching, through plain
-buffers only. On the routed DEF the same trace stopped twice:
+At the time the stitching step traced its chains through plain buffers
+only. On the routed DEF that trace, and then the description's first
+version, stopped:
 
 .. code-block:: text
 
