@@ -13,7 +13,7 @@ include tools/tools.mk
 include mk/flow.mk
 include tools/sim.mk
 
-.PHONY: test ci coefficients check-coefficients model-check bench reset-x \
+.PHONY: own-checks unit test ci coefficients check-coefficients model-check bench reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
 
 # The test command of the README, which CI runs
@@ -39,16 +39,26 @@ model-check:
 	python3 -m model.tests
 	python3 -m model.expect --check tests/cases/*.case
 
+# Unit benches of the RTL's units
+unit:
+	for script in tests/unit/run_*.sh; do bash $$script || exit 1; done
+
 # Testbench runs in Verilator, outside sign-off
 bench:
 	scripts/run_bench.sh
 
 # Sign-off: the whole run, the CI subset and the early check on the placed design
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
+# The project's own checks beside sign-off: scan shift, four-state reset, hold share,
+# floorplan and scan targets, and the cell-list audit of the routed netlist
+own-checks: reset-x scan-sim scan-fault hold-share check-floorplan
+	python3 scripts/audit_cells.py $(FLOW_DIR)/sinopia_dbc.v
+
+signoff: flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -j 8
+	$(MAKE) own-checks
 
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci -j 8
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci -j 8
 
 signoff-early: $(FLOW_DIR)/2_3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_3_place.def --out build/signoff_early -j 8
