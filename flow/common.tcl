@@ -147,3 +147,32 @@ proc repair_hold {} {
     close $added
     return $count
 }
+
+# Every port that switches meets a buffer first: each load of an input, and
+# the driver of an output. Timing-driven placement and repair can take out
+# the port buffers of synthesis, so such a port gets one back.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set clocks [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+    set added 0
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] in {POWER GROUND} || [$port getName] in $clocks} { continue }
+        set net [$port getNet]
+        if {$net eq "NULL"} { continue }
+        set input [expr {[$port getIoType] eq "INPUT"}]
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || ![regexp {__(clk)?buf_[0-9]+$} [$master getName]]} { set bare 1 }
+            }
+        }
+        if {$bare} {
+            set name [string map {[ _ ] ""} [$port getName]]
+            insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+                -buffer_name ${name}_port_buffer -net_name ${name}_port
+            incr added
+        }
+    }
+    return $added
+}

@@ -6,6 +6,7 @@ load_stage
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+buffer_bare_ports
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement

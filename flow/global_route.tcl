@@ -22,6 +22,7 @@ set before [timing_lines]
 # Repair on the routed estimates; cells that move are routed again
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+buffer_bare_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold
 detailed_placement

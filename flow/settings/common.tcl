@@ -45,6 +45,7 @@ set ::env(PLACE_SITE) unithd
 set ::env(TAP_CELL_NAME) sky130_fd_sc_hd__tapvpwrvgnd_1
 set ::env(TIE_CELL) sky130_fd_sc_hd__conb_1
 set ::env(SCAN_BUFFER) sky130_fd_sc_hd__buf_4
+set ::env(PORT_BUFFER) sky130_fd_sc_hd__buf_4
 set ::env(MIN_ROUTING_LAYER) met1
 set ::env(MAX_ROUTING_LAYER) met4
 set ::env(MIN_CLK_ROUTING_LAYER) met3
