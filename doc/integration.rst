@@ -207,43 +207,43 @@ the data may arrive after the clock edge at the pin.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` insertion delay of the rising edge, early to late
-     - 7.88 to 8.45
-     - 4.27 to 4.55
-     - 2.80 to 2.97
+     - 4.03 to 4.56
+     - 2.20 to 2.46
+     - 1.44 to 1.60
    * - ``vin_*`` setup to ``clk``
-     - -6.06 to -4.78
-     - -3.29 to -2.62
-     - -2.17 to -1.76
+     - -3.05 to -1.14
+     - -1.69 to -0.72
+     - -1.12 to -0.50
    * - ``vin_*`` hold to ``clk``
-     - 6.01 to 7.11
-     - 3.25 to 3.84
-     - 2.15 to 2.53
+     - 1.98 to 3.65
+     - 1.13 to 2.00
+     - 0.77 to 1.32
    * - ``clk`` to ``vout_*``
-     - 9.35 to 10.22
-     - 5.07 to 5.48
-     - 3.32 to 3.58
+     - 5.46 to 6.13
+     - 2.93 to 3.27
+     - 1.91 to 2.12
    * - ``reg_clk`` insertion delay of the rising edge
-     - 0.61 to 0.62
-     - 0.34 to 0.34
-     - 0.22 to 0.23
+     - 0.63 to 0.64
+     - 0.35 to 0.36
+     - 0.24 to 0.24
    * - ``reg_*`` inputs, setup to ``reg_clk``
-     - -0.11 to 0.95
-     - -0.13 to 0.42
-     - -0.11 to 0.23
+     - -0.07 to 1.21
+     - -0.07 to 0.56
+     - -0.07 to 0.32
    * - ``reg_*`` inputs, hold to ``reg_clk``
-     - -0.66 to 0.22
-     - -0.27 to 0.18
-     - -0.15 to 0.14
+     - -0.88 to 0.25
+     - -0.39 to 0.16
+     - -0.23 to 0.12
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 1.88 to 2.69
-     - 1.00 to 1.39
-     - 0.65 to 0.90
+     - 1.95 to 2.94
+     - 1.04 to 1.57
+     - 0.69 to 1.02
 
 The ``clk`` tree of the block is long, so the video hold times at the pins
 are large. A top whose video source registers are clocked at the time of
 the block's clock pin must delay their clock by about the block's insertion
 delay, or the ``vin_*`` hold arcs fail at the fast corner. The models also carry
-the internal limit of each clock as a minimum period (``clk`` 12.05 ns at
+the internal limit of each clock as a minimum period (``clk`` 10.58 ns at
 ss_100C_1v60) and its pulse widths.
 
 The insertion delays stand in the models as clock tree paths of the clock
@@ -255,7 +255,7 @@ Time the top with propagated clocks once its tree exists.
 
 With the derate on, ``make compare-views`` found every input slack of the
 models within 1 ps of flat timing at every corner. The output slacks of the
-models were lower, by up to 0.82 ns for ``vout_*`` and 0.06 ns for
+models were lower, by up to 0.44 ns for ``vout_*`` and 0.07 ns for
 ``reg_*`` at ss_100C_1v60. Flat timing measures an output budget against a
 register inside the block, whose clock shares most of the tree with the
 launching register, so it removes the variation of that shared part. A
@@ -444,8 +444,8 @@ installed Liberty by ``scripts/cell_list.py``. ``make views`` runs
 ``scripts/audit_cells.py`` on the hand-off netlist and on the routed DEF,
 which also holds the tap, decap and fill cells, and writes
 ``sinopia_dbc_audit.txt``. It fails the build on any listed cell. The run
-above found none among 61,019 instances of 168 masters in the netlist and
-459,733 instances of 175 masters in the DEF. The top must audit its own
+above found none among 56,513 instances of 177 masters in the netlist and
+456,016 instances of 184 masters in the DEF. The top must audit its own
 netlist against the same list, since the block's abstract hides its cells.
 
 What was not checked
