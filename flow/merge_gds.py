@@ -65,7 +65,7 @@ def main():
     top = layout.top_cell()
 
     # Swap each abstract for the cell's own layout
-    kit_gds = [os.path.join(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros/gds", f"{macro}.gds") for macro in macros]
+    kit_gds = [os.path.join(values["MACRO_GDS_DIR"], f"{macro}.gds") for macro in macros]
     missing = set(cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA") and "_VIA" not in cell.name)
     for path in [values["SC_GDS"]] + kit_gds:
         library = pya.Layout()

@@ -95,7 +95,7 @@ flow-times:
 	@cat $(sort $(wildcard $(FLOW_DIR)/logs/*.time))
 
 # Each check must reject a faulty copy of the placed design
-FLOOR_FAULTS = orientation pin_side keepout chain
+FLOOR_FAULTS = orientation pin_side keepout chain supply
 test-checks: $(FLOW_DIR)/$(FLOOR_CHECK_STAGE).odb $(FLOW_DIR)/sinopia_dbc.odb
 	mkdir -p $(FLOW_DIR)/faults
 	for fault in $(FLOOR_FAULTS); do \

@@ -71,6 +71,19 @@ proc check_design {} {
     judge utilization [expr {abs($utilization - $::target_utilization) <= $::utilization_tolerance}] \
         [format "%.2f%% (target %.0f +-%.0f)" $utilization $::target_utilization $::utilization_tolerance]
 
+    # Supplies: every cell's supply pins on VDD or VSS
+    set floating 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [$iterm getSigType]
+            if {$type ni {POWER GROUND}} { continue }
+            set net [$iterm getNet]
+            set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            if {$net eq "NULL" || [$net getName] ne $want} { incr floating }
+        }
+    }
+    judge supplies [expr {$floating == 0}] "$floating supply pins off VDD and VSS"
+
     # Outline
     set aspect [expr {double([$die dx]) / [$die dy]}]
     judge outline [expr {abs($aspect - $::target_aspect) <= $::aspect_tolerance}] \
@@ -106,6 +119,17 @@ proc check_design {} {
             if {$row eq "south" && [$box yMin] != [$core yMin]} { set flush 0 }
         }
         judge macro_flush_$row $flush "every SRAM on the $row core edge"
+
+        # Legal: inside the core, on the manufacturing grid, fixed
+        set grid [[$block getTech] getManufacturingGrid]
+        set legal 1
+        foreach inst $placed {
+            set box [$inst getBBox]
+            if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} { set legal 0 }
+            if {[$box xMin] % $grid || [$box yMin] % $grid} { set legal 0 }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { set legal 0 }
+        }
+        judge macro_legal_$row $legal "inside the core, on the grid and fixed"
 
         # Gaps between neighbours
         set least_gap 1e9

@@ -1,7 +1,6 @@
 # Kit, libraries and corners shared by every stage
 
 set ::env(DESIGN_NAME) sinopia_dbc
-set ::env(PLATFORM) sky130hd
 
 # The cell library's LEFs as the platform packs them, which is how sign-off
 # reads them. The kit's own cell LEF gives the router other antenna gate
@@ -12,7 +11,7 @@ set ::env(SC_LEF) $platform/lef/sky130_fd_sc_hd_merged.lef
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set ::env(SC_GDS) $kit/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
-set ::env(MACRO_GDS) [glob $kit/sky130_sram_macros/gds/sky130_sram_*.gds]
+set ::env(MACRO_GDS_DIR) $kit/sky130_sram_macros/gds
 
 # Timing corners, slow first
 set ::env(CORNERS) {ss ff}

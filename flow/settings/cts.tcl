@@ -14,9 +14,6 @@ set ::env(CTS_MAX_SLEW) 0.15
 # and a latency of 8.4 ns at ss left the resets' 12.24 ns bound, which counts
 # from the mean clock arrival, 2.1 ns short.
 
-# A clock with this many registers or fewer may get no tree of its own
-set ::env(CTS_SMALL_CLOCK) 10
-
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(TNS_END_PERCENT) 100
 set ::env(HOLD_SLACK_MARGIN) 0.10

@@ -4,7 +4,6 @@ set ::env(PLACE_DENSITY) 0.50
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) 1
-set ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) 0
 set ::env(PLACE_SEED) 1
 
 # Fanout limit for repair, so that scan_en and the resets get buffer trees

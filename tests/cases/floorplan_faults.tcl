@@ -57,6 +57,16 @@ switch $::env(FAULT) {
             }
         }
     }
+    supply {
+        # one cell's power pin left off the grid
+        foreach inst [$block getInsts] {
+            set pin [$inst findITerm VPWR]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                $pin disconnect
+                break
+            }
+        }
+    }
     default { error "unknown fault $::env(FAULT)" }
 }
 write_def $::env(FAULTY_DEF)
