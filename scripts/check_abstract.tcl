@@ -1,6 +1,4 @@
-# Block abstract against the block's ports, in OpenROAD:
-# openroad -no_init -exit scripts/check_abstract.tcl
-# VIEWS_NETLIST is the block's netlist and VIEWS_LEF its abstract.
+# Block abstract against the block's ports, run by OpenROAD from mk/views.mk
 source flow/settings/common.tcl
 
 set design $::env(DESIGN_NAME)

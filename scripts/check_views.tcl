@@ -1,7 +1,4 @@
-# Timing views against the block's ports, in OpenSTA:
-# sta -no_init -no_splash -exit scripts/check_views.tcl
-# VIEWS_NETLIST is the block's netlist, VIEWS_LIBERTY the views, and
-# REFERENCE_LIBERTY the cell and SRAM libraries that link the netlist.
+# Timing views against the block's ports, run by OpenSTA from mk/views.mk
 
 set design sinopia_dbc
 

@@ -1,8 +1,4 @@
-# Port slack of one corner's timing view against flat timing of the block, in OpenSTA:
-# sta -no_init -no_splash -exit scripts/compare_views.tcl
-# COMPARE_SIDE=flat times the netlist with VIEW_SPEF and writes the results and
-# a wrapper into COMPARE_DIR; COMPARE_SIDE=model then times VIEW_LIBERTY in the
-# wrapper and compares. Both read VIEW_SDC, the views' func-mode constraints.
+# Port slack of a timing view against flat timing of the block, run by OpenSTA from mk/views.mk
 
 set design sinopia_dbc
 set side $::env(COMPARE_SIDE)
@@ -14,6 +10,7 @@ set wrapper $compare_dir/wrapper.v
 # A model may be this much more optimistic than the flat block
 set tolerance 0.010
 
+# Port groups: name, from, to
 set groups {
     vin         {vin_*}                                 {}
     vout        {}                                      {vout_*}
