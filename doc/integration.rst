@@ -83,15 +83,17 @@ in OpenROAD, and compares both with the ports of ``sinopia_dbc.v``. It fails
 on a missing or extra port, on a wrong direction, on a port without a timing
 arc (``scan_en`` and ``scan_mode`` excepted, since func mode holds them
 constant), on a signal pin shape outside met1 to met4, and on a supply pin
-without a met5 shape.
+without a met5 shape. It also reads each mode SDC alone against the netlist
+and fails on any object that the file names and the netlist lacks.
 
 ``make compare-views`` times the netlist flat in OpenSTA with each corner's
 SPEF and the func constraints, then the same corner's model in a wrapper
 under the same constraints, and fails where a port slack of the model is
 more than 10 ps better than flat. ``make test-views`` removes ``reg_ack``
 from a copy of the fast model and ``vin_l_y[3]`` from a copy of the
-abstract, and cuts the clock-to-output delays of another copy by 10%. It
-passes only when the checks reject all three.
+abstract, renames ``vout_l_y[2]`` in a copy of the func SDC, and cuts the
+clock-to-output delays of another copy of the fast model by 10%. It passes
+only when the checks reject all four.
 
 Pins
 ====

@@ -85,9 +85,18 @@ define check_abstract
     status=$$?; grep -E '^(FAIL|\[ERROR|Error|abstract)' $(2); exit $$status )
 endef
 
+# Each mode's SDC read alone against the netlist, with the slow library its driving cell names
+define check_mode_sdc
+( VIEWS_NETLIST=$(VIEWS_DIR)/sinopia_dbc.v VIEW_SDC=$(1) \
+    REFERENCE_LIBERTY="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lib))" \
+    $(STA) -no_init -no_splash -exit scripts/check_mode_sdc.tcl > $(2) 2>&1; \
+    status=$$?; grep -E '^(FAIL|Error)|read alone' $(2); exit $$status )
+endef
+
 check-views: $(VIEWS_FILES)
 	$(call check_liberty,$(VIEWS_LIBERTY),$(VIEWS_DIR)/logs/check_liberty.log)
 	$(call check_abstract,$(VIEWS_DIR)/sinopia_dbc.lef,$(VIEWS_DIR)/logs/check_abstract.log)
+	$(foreach mode,$(VIEWS_MODES),$(call check_mode_sdc,$(VIEWS_DIR)/sinopia_dbc.$(mode).sdc,$(VIEWS_DIR)/logs/check_sdc_$(mode).log) && ) true
 
 # Port slack of each timing view against flat timing of the netlist: corner, view, log
 VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
@@ -112,8 +121,9 @@ endef
 compare-views: $(VIEWS_FLAT) $(VIEWS_LIBERTY)
 	$(foreach corner,$(VIEWS_CORNERS),$(call compare_view,$(corner),$(VIEWS_DIR)/sinopia_dbc__$(corner).lib,$(VIEWS_COMPARE_DIR)/model_$(corner).log) && ) true
 
-# Both checks must reject a view that lacks one port, and the comparison a
-# model whose clock-to-output arcs are 10% fast
+# The checks must reject a view that lacks one port and constraints that name
+# a port the netlist lacks, and the comparison a model whose clock-to-output
+# arcs are 10% fast
 test-views: $(VIEWS_FILES) $(VIEWS_FLAT)
 	mkdir -p $(VIEWS_DIR)/faults
 	python3 tests/cases/view_faults.py liberty $(VIEWS_DIR)/sinopia_dbc__ff_n40C_1v95.lib $(VIEWS_DIR)/faults/no_reg_ack.lib reg_ack
@@ -124,6 +134,10 @@ test-views: $(VIEWS_FILES) $(VIEWS_FLAT)
 	if $(call check_abstract,$(VIEWS_DIR)/faults/no_vin_l_y3.lef,$(VIEWS_DIR)/faults/abstract.log); then \
 	    echo "abstract check passed an abstract without vin_l_y[3]"; exit 1; fi
 	grep -q '^FAIL .*: no pin vin_l_y\[3\]$$' $(VIEWS_DIR)/faults/abstract.log
+	python3 tests/cases/view_faults.py sdc $(VIEWS_DIR)/sinopia_dbc.func.sdc $(VIEWS_DIR)/faults/renamed_port.sdc 'vout_l_y[2]'
+	if $(call check_mode_sdc,$(VIEWS_DIR)/faults/renamed_port.sdc,$(VIEWS_DIR)/faults/sdc.log); then \
+	    echo "SDC check passed constraints on a port the netlist lacks"; exit 1; fi
+	grep -q '^FAIL .*: [0-9]* objects not found$$' $(VIEWS_DIR)/faults/sdc.log
 	python3 tests/cases/view_faults.py faster $(VIEWS_DIR)/sinopia_dbc__ff_n40C_1v95.lib $(VIEWS_DIR)/faults/faster.lib
 	if $(call compare_view,ff_n40C_1v95,$(VIEWS_DIR)/faults/faster.lib,$(VIEWS_DIR)/faults/compare.log); then \
 	    echo "comparison passed a model with fast outputs"; exit 1; fi

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write a faulty copy of a Liberty or LEF view, for the view checks to reject.
 
-liberty and lef drop the named pin; faster takes 10% off every clock-to-output delay.
+liberty and lef drop the named pin, sdc renames the named port wherever the
+constraints name it, and faster takes 10% off every clock-to-output delay.
 """
 
 import argparse
@@ -32,6 +33,14 @@ def drop_lef_pin(text, pin):
     return result
 
 
+def rename_sdc_port(text, pin):
+    pattern = r"get_ports \{%s\}" % re.escape(pin)
+    result, count = re.subn(pattern, "get_ports {%s_renamed}" % pin, text)
+    if count == 0:
+        sys.exit(f"the constraints never name the port {pin}")
+    return result
+
+
 def faster_outputs(text):
     """Scale the delay tables of every clock-to-output arc by 0.9."""
     def scale_table(match):
@@ -52,7 +61,7 @@ def faster_outputs(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["liberty", "lef", "faster"])
+    parser.add_argument("kind", choices=["liberty", "lef", "sdc", "faster"])
     parser.add_argument("view")
     parser.add_argument("output")
     parser.add_argument("pin", nargs="?")
@@ -65,6 +74,8 @@ def main():
         text = drop_liberty_pin(text, arguments.pin)
     elif arguments.kind == "lef":
         text = drop_lef_pin(text, arguments.pin)
+    elif arguments.kind == "sdc":
+        text = rename_sdc_port(text, arguments.pin)
     else:
         text = faster_outputs(text)
     with open(arguments.output, "w") as handle:
