@@ -441,8 +441,11 @@ A pending jump is taken at such a field even when its tags differ from the
 reference (rule 4), because the jump needs no comparison. Manual mode runs
 no cut test and drops a pending jump. The ``f`` of a field is known only
 when its start was seen, so deferral and the ``interlaced`` bit need both
-fields' starts seen since the last ``rst_n`` release. The first jump after a
-reset is therefore never deferred.
+fields' starts seen since the last ``rst_n`` release. The first boundary
+after a reset therefore never defers a jump or sets the ``interlaced`` bit.
+A field spoilt by an eye mismatch still has a known ``f`` when its start was
+seen. When such a field with ``f`` = 1 is the first after a reset, the jump
+found in the valid field with ``f`` = 0 that follows is deferred.
 
 Whatever the decision, ``t`` is finally clamped to ``+-tmax`` of the current
 width, and a width below 256 forces ``t`` to 0.

@@ -2,7 +2,8 @@
 // timing from the captured left-eye flags. It measures the width of the last
 // line and the height of the last field, checks that the two eyes' flags agree,
 // and raises field_boundary 256 clocks after the left eye's v rises, together
-// with field_good and the parity of the field that ended.
+// with field_good, the parity of the field that ended and whether its start
+// was seen since the release of reset.
 module input_capture (
     input  logic        clk,
     input  logic        rst_n,
@@ -38,6 +39,7 @@ module input_capture (
     output logic        field_boundary,
     output logic        field_good,
     output logic        field_parity,
+    output logic        field_started,
     output logic        eye_mismatch
 );
 
@@ -197,6 +199,11 @@ module input_capture (
             end
         end
     end
+
+    // Vertical blanking is longer than the boundary delay, so v cannot fall
+    // again before the boundary and start_seen still describes the field
+    // that ended, like field_parity.
+    assign field_started = start_seen;
 
     // boundary timer
     logic       timing;

@@ -12,6 +12,7 @@ module loop_unit (
     input  logic               field_boundary,
     input  logic               field_good,
     input  logic               field_parity,
+    input  logic               field_started,
     input  logic [10:0]        line_width,
 
     input  logic [15:0]        set_control,
@@ -170,6 +171,7 @@ module loop_unit (
     // boundary snapshot: the settings still active here are the new bank's tags
     logic              good;
     logic              parity;
+    logic              parity_known;
     logic [10:0]       width;
     logic signed [6:0] new_search;
     logic [2:0]        new_strip;
@@ -195,6 +197,7 @@ module loop_unit (
         if (field_boundary && (state == IDLE)) begin
             good <= field_good;
             parity <= field_parity;
+            parity_known <= field_started;
             width <= line_width;
             new_search <= search_clamped;
             new_strip <= strip_clamped;
@@ -458,8 +461,6 @@ module loop_unit (
     logic [2:0]        reference_strip;
     logic              last_parity;
     logic              last_parity_known;
-    logic              parity_known;
-    logic              after_first;
     logic              pending;
 
     assign finishing = (state == FINISH);
@@ -573,10 +574,9 @@ module loop_unit (
     assign tags_match = (new_search == reference_search) && (new_strip == reference_strip);
     assign cut_detected = (difference_total > limit_cut);
 
-    // A field's f is known when its start was seen. Every field after the
-    // first boundary since reset was seen, and the first one counts as seen
-    // when it was good, because no separate flag comes with the boundary.
-    assign parity_known = good || after_first;
+    // A field's f is known when its start was seen since reset. A start once
+    // seen stays seen until the next reset, so a known last f implies a known
+    // current one and defer needs no term of its own for it.
     assign defer = !parity && last_parity && last_parity_known;
     assign interlaced = parity_known && last_parity_known && (parity != last_parity);
     assign target_known = !automatic_mode || field_valid;
@@ -691,7 +691,6 @@ module loop_unit (
             reference_strip <= 3'd0;
             last_parity <= 1'b0;
             last_parity_known <= 1'b0;
-            after_first <= 1'b0;
             pending <= 1'b0;
             field_count <= 16'd0;
             cut_count <= 16'd0;
@@ -708,7 +707,6 @@ module loop_unit (
             step_value <= 17'h10000 - {1'b0, zoom_next};
             last_parity <= parity;
             last_parity_known <= parity_known;
-            after_first <= 1'b1;
             pending <= pending_next;
             field_count <= field_count + 16'd1;
             winners_status <= winners;
@@ -753,6 +751,7 @@ module loop_unit (
     always @(posedge clk) begin
         if (rst_n) begin
             boundary_while_idle: assert (!field_boundary || (state == IDLE));
+            good_field_started: assert (!field_boundary || !field_good || field_started);
         end
     end
 

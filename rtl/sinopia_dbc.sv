@@ -84,6 +84,7 @@ module sinopia_dbc #(
     logic        field_boundary;
     logic        field_good;
     logic        field_parity;
+    logic        field_started;
     logic        eye_mismatch;
 
     input_capture u_capture (
@@ -118,6 +119,7 @@ module sinopia_dbc #(
         .field_boundary (field_boundary),
         .field_good     (field_good),
         .field_parity   (field_parity),
+        .field_started  (field_started),
         .eye_mismatch   (eye_mismatch)
     );
 
@@ -326,6 +328,7 @@ module sinopia_dbc #(
         .field_boundary         (field_boundary),
         .field_good             (field_good),
         .field_parity           (field_parity),
+        .field_started          (field_started),
         .line_width             (line_width),
         .set_control            (set_control),
         .set_manual_translation (set_manual_translation),

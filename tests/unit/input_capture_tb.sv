@@ -1,5 +1,5 @@
 // Unit bench of the input capture: pin registers, width and height, field
-// boundary timing, field_good across resets and eye mismatches.
+// boundary timing, field_good and field_started across resets and eye mismatches.
 `timescale 1ns/1ps
 module input_capture_tb;
 
@@ -47,6 +47,7 @@ module input_capture_tb;
     logic        field_boundary;
     logic        field_good;
     logic        field_parity;
+    logic        field_started;
     logic        eye_mismatch;
 
     int errors = 0;
@@ -141,6 +142,7 @@ module input_capture_tb;
         int   height;
         logic good;
         logic parity;
+        logic started;
     } boundary_t;
 
     boundary_t seen[$];
@@ -169,7 +171,7 @@ module input_capture_tb;
                 end else begin
                     void'(pending_boundary.pop_front());
                 end
-                seen.push_back('{int'(line_width), int'(field_height), field_good, field_parity});
+                seen.push_back('{int'(line_width), int'(field_height), field_good, field_parity, field_started});
             end else if (pending_boundary.size() != 0 && pending_boundary[0] == cycle) begin
                 errors++;
                 $display("ERROR step %0d: field_boundary missing", step);
@@ -194,17 +196,18 @@ module input_capture_tb;
     end
 
     task automatic expect_boundary(input int index, input int width, input int height, input logic good,
-                                   input logic parity);
+                                   input logic parity, input logic started);
         checks++;
         if (index >= seen.size()) begin
             errors++;
             $display("ERROR boundary %0d never came", index);
         end else if (seen[index].width != width || seen[index].height != height
-                     || seen[index].good !== good || seen[index].parity !== parity) begin
+                     || seen[index].good !== good || seen[index].parity !== parity
+                     || seen[index].started !== started) begin
             errors++;
-            $display("ERROR boundary %0d: width %0d height %0d good %b parity %b, expected %0d %0d %b %b",
+            $display("ERROR boundary %0d: width %0d height %0d good %b parity %b started %b, expected %0d %0d %b %b %b",
                      index, seen[index].width, seen[index].height, seen[index].good, seen[index].parity,
-                     width, height, good, parity);
+                     seen[index].started, width, height, good, parity, started);
         end
     endtask
 
@@ -248,23 +251,24 @@ module input_capture_tb;
             reset_between(step + 300, step + 340);
             field(1'b1, HEIGHT, WIDTH, -1, 1'b0, 0);
         join
-        // reset between v rising and the boundary: the field before has no boundary
+        // reset between v rising and the boundary: the field before has no boundary,
+        // and the first field after the release is seen but spoilt by a mismatch
         fork
             reset_between(step + 30, step + 60);
-            field(1'b0, HEIGHT, WIDTH, -1, 1'b0, 0);
+            field(1'b0, HEIGHT, WIDTH, -1, 1'b0, VBLANK * line_clocks + 70);
         join
         field(1'b1, HEIGHT, WIDTH, -1, 1'b0, 0);
         repeat (VBLANK) line(WIDTH, 1'b1, 1'b0, 1'b0);
 
-        expect_boundary(0, WIDTH, 0, 1'b0, 1'b0);
-        expect_boundary(1, WIDTH, HEIGHT, 1'b1, 1'b1);
-        expect_boundary(2, WIDTH, HEIGHT, 1'b0, 1'b0);
-        expect_boundary(3, 40, HEIGHT - 1, 1'b1, 1'b1);
-        expect_boundary(4, WIDTH, HEIGHT, 1'b0, 1'b0);
-        expect_boundary(5, WIDTH, HEIGHT, 1'b0, 1'b1);
-        expect_boundary(6, WIDTH, HEIGHT, 1'b1, 1'b0);
-        expect_boundary(7, WIDTH, HEIGHT, 1'b1, 1'b0);
-        expect_boundary(8, WIDTH, HEIGHT, 1'b1, 1'b1);
+        expect_boundary(0, WIDTH, 0, 1'b0, 1'b0, 1'b0);
+        expect_boundary(1, WIDTH, HEIGHT, 1'b1, 1'b1, 1'b1);
+        expect_boundary(2, WIDTH, HEIGHT, 1'b0, 1'b0, 1'b1);
+        expect_boundary(3, 40, HEIGHT - 1, 1'b1, 1'b1, 1'b1);
+        expect_boundary(4, WIDTH, HEIGHT, 1'b0, 1'b0, 1'b1);
+        expect_boundary(5, WIDTH, HEIGHT, 1'b0, 1'b1, 1'b1);
+        expect_boundary(6, WIDTH, HEIGHT, 1'b1, 1'b0, 1'b1);
+        expect_boundary(7, WIDTH, HEIGHT, 1'b0, 1'b0, 1'b1);
+        expect_boundary(8, WIDTH, HEIGHT, 1'b1, 1'b1, 1'b1);
         checks++;
         if (seen.size() != 9) begin
             errors++;

@@ -22,6 +22,7 @@ module loop_tb;
     logic        field_boundary = 1'b0;
     logic        field_good = 1'b0;
     logic        field_parity = 1'b0;
+    logic        field_started = 1'b0;
     logic [10:0] line_width = 11'd0;
     logic [15:0] setting [SETTINGS];
 
@@ -70,6 +71,7 @@ module loop_tb;
         .field_boundary         (field_boundary),
         .field_good             (field_good),
         .field_parity           (field_parity),
+        .field_started          (field_started),
         .line_width             (line_width),
         .set_control            (setting[0]),
         .set_manual_translation (setting[1]),
@@ -191,6 +193,7 @@ module loop_tb;
         int    file;
         int    kind;
         int    good;
+        int    started;
         int    parity;
         int    width;
         int    values [SETTINGS];
@@ -214,8 +217,8 @@ module loop_tb;
         end
 
         while (!$feof(file)) begin
-            loaded = $fscanf(file, "%d %d %d %d", kind, good, parity, width);
-            if (loaded != 4) begin
+            loaded = $fscanf(file, "%d %d %d %d %d", kind, good, started, parity, width);
+            if (loaded != 5) begin
                 break;
             end
             foreach (values[index]) begin
@@ -253,6 +256,7 @@ module loop_tb;
             line_width = 11'(width);
             field_good = good[0];
             field_parity = parity[0];
+            field_started = started[0];
             field_boundary = 1'b1;
             if (late_winner != 0) begin
                 bin_valid = 1'b1;

@@ -71,7 +71,7 @@ class Sequence:
         self.filling = default_settings()
         self.active = default_settings()
         self.previous_parity = None
-        self.after_first = False
+        self.start_seen = False
         self.width = 1920
         self.bank = scene(self.rng, 600)
 
@@ -80,33 +80,41 @@ class Sequence:
         self.active = dict(settings or default_settings())
         self.filling = dict(self.active)
         self.previous_parity = None
-        self.after_first = False
-        self.records.append((RESET, 0, 0, 0, self.active, np.zeros((REGIONS, BINS), dtype=np.int64), None))
+        self.start_seen = False
+        self.records.append((RESET, 0, 0, 0, 0, self.active, np.zeros((REGIONS, BINS), dtype=np.int64), None))
 
-    def field(self, bank, parity=0, good=True, width=None, change=None):
-        """One boundary; change holds the settings written during the field, active from it on."""
+    def field(self, bank, parity=0, good=True, started=True, width=None, change=None):
+        """One boundary; change holds the settings written during the field, active from it on.
+
+        started says whether the field's start was seen since the last reset. A good field was
+        always seen, and once one start is seen every later field's is too, until the next reset.
+        """
+        if good and not started:
+            raise ValueError("a good field must have had its start seen")
+        if self.start_seen and not started:
+            raise ValueError("a start once seen stays seen until the next reset")
         if width is not None:
             self.width = width
         if change:
             self.active = dict(self.active, **change)
         tags = strip_tags(self.filling, self.width)
-        # every field after the first boundary since reset had its start seen
-        known = parity if (good or self.after_first) else None
+        known = parity if started else None
         previous = self.previous_parity if known is not None else None
         loop = self.loop
         clamped = loop.run(Boundary(good, bank, tags, self.width, known, previous, dict(self.active)))
         expect = (word(loop.translation), loop.step, loop.winners, word(loop.near), word(loop.far),
                   word(loop.near_left), word(loop.near_right), loop.fields, loop.cuts,
                   word(loop.target), loop.status_bits() >> 8, int(clamped), int(loop.last_valid))
-        self.records.append((FIELD, int(good), parity, self.width, dict(self.active), bank, expect))
+        self.records.append((FIELD, int(good), int(started), parity, self.width, dict(self.active),
+                             bank, expect))
         self.previous_parity = known
-        self.after_first = True
+        self.start_seen = started
         self.filling = dict(self.active)
 
     def write(self, path):
         with open(path, "w") as out:
-            for kind, good, parity, width, settings, bank, expect in self.records:
-                values = [kind, good, parity, width]
+            for kind, good, started, parity, width, settings, bank, expect in self.records:
+                values = [kind, good, started, parity, width]
                 values += [word(settings[name]) for name in SETTING_NAMES]
                 values += [int(count) for count in bank.reshape(-1)]
                 values += list(expect) if expect is not None else [0] * 13
@@ -119,7 +127,7 @@ def build(seed):
     seq.reset()
 
     # partial field after reset, then the first valid field is a cut
-    seq.field(scene(rng, 300), good=False)
+    seq.field(scene(rng, 300), good=False, started=False)
     shot = scene(rng, 700, centre=30)
     seq.field(shot)
     for _ in range(4):
@@ -201,7 +209,7 @@ def build(seed):
 
     # reset in the middle of a shot, then the first valid field again
     seq.reset()
-    seq.field(scene(rng, 500), good=False, parity=1)
+    seq.field(scene(rng, 500), good=False, started=False, parity=1)
     seq.field(scene(rng, 500), parity=0)
     seq.field(scene(rng, 500), parity=1)
 
@@ -210,6 +218,22 @@ def build(seed):
     seq.field(scene(rng, 500, centre=12), parity=1)
     seq.field(scene(rng, 500, centre=50), parity=0)
     seq.field(scene(rng, 500, centre=50), parity=1)
+
+    # Reset, then a first field whose start was seen but whose eyes disagreed. Its f still
+    # counts: after f = 1 the first valid field is a cut that waits for the next first field,
+    # and after f = 0 the interlaced bit is set and the cut is taken at once.
+    seq.reset()
+    seq.field(scene(rng, 500, centre=40), good=False, parity=1)
+    shot = scene(rng, 500, centre=8)
+    seq.field(shot, parity=0)
+    shot = nudge(rng, shot, 10)
+    seq.field(shot, parity=1)
+    seq.field(nudge(rng, shot, 10), parity=0)
+    seq.reset()
+    seq.field(scene(rng, 500, centre=40), good=False, parity=0)
+    shot = scene(rng, 500, centre=50)
+    seq.field(shot, parity=1)
+    seq.field(nudge(rng, shot, 10), parity=0)
 
     # random fields
     for _ in range(40):
@@ -247,7 +271,7 @@ def main():
     args = parser.parse_args()
     seq = build(args.seed)
     seq.write(args.output)
-    fields = [record[6] for record in seq.records if record[0] == FIELD]
+    fields = [record[7] for record in seq.records if record[0] == FIELD]
     flags = [expect[10] for expect in fields]
     print(f"{len(fields)} fields: {sum(flag >> 1 & 1 for flag in flags)} valid, "
           f"{sum(flag >> 2 & 1 for flag in flags)} with a cut, "
