@@ -110,13 +110,22 @@ Register handshake
 The host drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
 ``reg_req`` no earlier than the same ``reg_clk`` edge, and holds all four
 until ``reg_ack`` is high. It then lowers ``reg_req`` and waits for
-``reg_ack`` to fall before the next request. The block captures address, data
-and direction on the ``reg_clk`` edge that first samples ``reg_req`` high.
-``reg_ack`` rises within 12 ``reg_clk`` cycles of that edge and
-``reg_rdata`` holds the read data while ``reg_ack`` is high (0 for a write).
+``reg_ack`` to fall before the next request. The block registers ``reg_req``
+on every ``reg_clk`` edge and takes address, data and direction into its
+holding registers one edge after it first samples ``reg_req`` high, which the
+host cannot observe because it holds them. ``reg_ack`` rises at most 7
+``reg_clk`` edges after ``reg_req`` is first sampled high, and a whole
+transfer takes 12 to 13 ``reg_clk`` cycles. ``reg_rdata`` holds the read
+data while ``reg_ack`` is high (0 for a write) and keeps it while
+``reg_ack`` is low. ``reg_clk`` periods down to 25 ns are supported.
 
-No transfer is acknowledged while either domain is in reset. The outcomes
-of a transfer that meets a reset are:
+``rst_n`` must stay low for at least 8 ``clk`` cycles. A shorter pulse can
+reload the read data while an old done flag is still crossing, so that a
+read returns changing data.
+
+No transfer is started while either domain is in reset, and from the fourth
+``reg_clk`` edge after ``rst_n`` asserts none is acknowledged until both are
+out of reset. The outcomes of a transfer that meets a reset are:
 
 .. list-table::
    :header-rows: 1
@@ -125,21 +134,31 @@ of a transfer that meets a reset are:
      - Outcome
    * - ``rst_n`` asserted while a request is pending and ``reg_req`` stays
        high
-     - Nothing is acknowledged during the reset. After release the request is
-       executed afresh with the held address and data and acknowledged once.
-       A write made before the reset is lost with the reset of the settings.
+     - An access made before the reset asserted can still raise ``reg_ack``
+       on the first three ``reg_clk`` edges after the assertion. Otherwise
+       nothing is acknowledged during the reset. After the release the
+       request is executed afresh with the held address and data and
+       acknowledged once. A write made before the reset is lost with the
+       reset of the settings.
    * - ``rst_n`` asserted while ``reg_ack`` is high
      - ``reg_ack`` falls within 4 ``reg_clk`` cycles. If ``reg_req`` is still
        high after the release, the access is made again and acknowledged
        again.
    * - ``reg_rst_n`` asserted during a transfer
-     - ``reg_ack`` falls and stays low. A write whose request had already
-       reached the ``clk`` side is made in full with the held address and
-       data; otherwise it is not made. It is never made in part.
+     - ``reg_ack`` falls and stays low while ``reg_rst_n`` is low, and
+       ``reg_rdata`` reads 0. A write whose request had already reached the
+       ``clk`` side is made in full with the held address and data;
+       otherwise it is not made. It is never made in part. A request still
+       high when the reset ends is served as a new transfer and acknowledged
+       once.
    * - first ``reg_clk`` cycle after ``reg_rst_n`` is released, or first
        ``clk`` cycle after ``rst_n`` is released
      - A request raised then is served normally; ``reg_ack`` waits until both
        domains are out of reset.
+
+Each reset reaches the other domain only as the fall of its own handshake
+flag through that flag's two-flop synchronizer, so no flip-flop of the
+running domain changes asynchronously.
 
 Register map
 ============
