@@ -1,6 +1,7 @@
 # Floorplan: outline, rows, tracks, SRAM rows, keep-outs and pins
 source flow/common.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/pdn.tcl
 source scripts/scan_swap.tcl
 
 read_physical
@@ -38,7 +39,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-source flow/settings/pdn.tcl
 set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_share [expr {[um [$tap getWidth]] / (2.0 * $::env(TAPCELL_DISTANCE))}]
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
@@ -155,7 +155,11 @@ foreach inst [lrange $north 0 2] {
 }
 set inst [lindex $north 3]
 set master [$inst getMaster]
+set packed_east [expr {$x - $::env(MACRO_NORTH_GAP)}]
 set x [expr {$core_urx - $edge_gap - [um [$master getWidth]]}]
+if {$x - $packed_east < 2 * $channel} {
+    error [format "no room for the register port between HIST1 and LB_R (%.1f um)" [expr {$x - $packed_east}]]
+}
 set y [expr {$core_ury - [um [$master getHeight]]}]
 place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $y] -orientation MX -exact
 
@@ -286,7 +290,13 @@ foreach inst [dict get $row_macros south] {
     set west $x2
 }
 lappend gaps [expr {$west + $halo}] [expr {$core_urx - $halo}]
-spread_pins [ports {scan_en scan_mode scan_in* scan_out*}] bottom $gaps
+
+# Each chain's input and output side by side, chain 0 westmost like its flops
+set scan_pins [ports {scan_en scan_mode}]
+foreach input [ports scan_in*] output [ports scan_out*] {
+    lappend scan_pins $input $output
+}
+spread_pins $scan_pins bottom $gaps
 
 foreach port [$block getBTerms] {
     if {[$port getFirstPinPlacementStatus] eq "NONE"} {
