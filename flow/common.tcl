@@ -81,10 +81,13 @@ proc load_stage {{tree ""}} {
     }
 }
 
-# The database for the next stage, and a DEF for sign-off and pictures
+# The database for the next stage, a DEF for sign-off and pictures, and a
+# netlist without the cells that have no logic, for the equivalence check
 proc save_stage {} {
+    set stem [file rootname $::env(STAGE_OUT)]
     write_db $::env(STAGE_OUT)
-    write_def [file rootname $::env(STAGE_OUT)].def
+    write_def $stem.def
+    write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(DECAP_CELLS) $::env(FILL_CELLS)] $stem.v
 }
 
 proc stage_name {} { file rootname [file tail $::env(STAGE_OUT)] }

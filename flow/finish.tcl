@@ -9,8 +9,6 @@ check_placement
 
 # Saved ahead of extraction, which drops the router's patches
 save_stage
-write_verilog -remove_cells [concat $::env(DECAP_CELLS) $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \
-    $::flow_dir/$::env(DESIGN_NAME).v
 
 # Timing at each corner on its own extraction rules
 set lines {}

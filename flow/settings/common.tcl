@@ -42,6 +42,8 @@ set ::env(MACRO_PLACE_HALO) 10
 
 set ::env(PLACE_SITE) unithd
 set ::env(TAP_CELL_NAME) sky130_fd_sc_hd__tapvpwrvgnd_1
+set ::env(DECAP_CELLS) {sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set ::env(FILL_CELLS) {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set ::env(TIE_CELL) sky130_fd_sc_hd__conb_1
 set ::env(SCAN_BUFFER) sky130_fd_sc_hd__buf_4
 set ::env(PORT_BUFFER) sky130_fd_sc_hd__buf_4

@@ -9,8 +9,6 @@ set ::env(GRT_CONGESTION_ITERATIONS) 100
 set ::env(DIODE_CELL) sky130_fd_sc_hd__diode_2
 set ::env(ANTENNA_RATIO_MARGIN) 30
 
-set ::env(DECAP_CELLS) {sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
-set ::env(FILL_CELLS) {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 set ::env(DETAILED_ROUTE_END_ITERATION) 64
 set ::env(ROUTE_SEED) 1
