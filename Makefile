@@ -54,7 +54,7 @@ bench:
 own-checks: reset-x scan-sim scan-fault hold-share check-floorplan
 	python3 scripts/audit_cells.py $(FLOW_DIR)/sinopia_dbc.v
 
-signoff: flow
+signoff: flow views scan-description
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -j 8
 	$(MAKE) own-checks
 
