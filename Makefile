@@ -12,6 +12,7 @@ include mk/front_end.mk
 include tools/tools.mk
 include mk/flow.mk
 include tools/sim.mk
+include tools/bench.mk
 include mk/views.mk
 
 .PHONY: own-checks unit test ci coefficients check-coefficients model-check bench reset-x \
