@@ -101,9 +101,13 @@ of:
    * - ``read_any FIELD LINE ADDR V1 V2 ...``
      - the read data must be one of these
 
-Output field ``J`` is the output of input field ``J``. Fields whose output
-has not been decided (a reset inside them) are listed with the translation
-in force, which after a reset is 0 and 65536.
+Output field ``J`` is the output of input field ``J``. An output field's
+values are those that the resampler latched at the field's first active
+line on its load tap, and a later reset does not change them. After an
+``rst_n`` reset inside a field the testbench takes 0 and 65536 for the
+rest of that field. A field that a reset reaches before its first active
+pixel is output is listed with 0 and 65536, because none of it is shown
+with the latched values.
 
 The mismatch is placed on the last blanking line because that line lies
 wholly between the previous field's boundary and the field's own, so

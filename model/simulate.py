@@ -344,14 +344,14 @@ class Simulation:
 
         fields = []
         for index in range(self.field_count):
-            # from the resampler taking its values to the last active output pixel
+            # values latched at the first line start on the load tap
             latch = raster.first_active(index) + LOAD_TAP
-            last_line = raster.field_start(index + 1) - raster.line_clocks
-            end = last_line + raster.active_clocks + OUTPUT_DELAY
-            if self.alive(latch, end):
+            first_pixel = raster.first_active(index) + OUTPUT_DELAY
+            if self.alive(latch, first_pixel):
                 in_force = [entry for entry in translations if entry[0] <= latch][-1]
                 fields.append((index,) + in_force[1:])
             else:
+                # a reset before the first output pixel leaves nothing shown with the latched values
                 fields.append((index, 0, 65536, False))
         return timeline, fields, boundaries
 

@@ -60,6 +60,15 @@ class CaseTest(unittest.TestCase):
         reads = reads_of(text.replace("reset_clk 2 1", "reset_clk 2 0"))
         self.assertEqual(reads["read 2 6 0x2A"], [0])
 
+    def test_reset_keeps_field_start_values(self):
+        # output field 1 starts with the manual translation, and rst_n at field 2 line 0 cuts its last lines
+        manual = RASTER + SHOT * 4 + "write 0 5 0x01 0\nwrite 0 6 0x02 100\n"
+        fields, _, _ = run_case(manual + f"reset_clk {pick('field_start', '2 0', '1 3')} 30\n")
+        self.assertEqual(fields[1], (1, 100, 63936, False))
+        # the same reset before the first active line of field 1
+        fields, _, _ = run_case(manual + "reset_clk 1 3 30\n")
+        self.assertEqual(fields[1], (1, 0, 65536, False))
+
     def test_register_reset_keeps_settings(self):
         text = (RASTER + SHOT * 3 + "write 0 5 0x06 300\n"
                 + f"reset_{pick('keep', 'reg', 'clk')} 0 10 4\nread 0 12 0x06\nread 1 5 0x46\n")
