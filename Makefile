@@ -60,7 +60,7 @@ signoff: flow views scan-description
 	$(MAKE) own-checks
 
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci -j 8
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
 
 signoff-early: $(FLOW_DIR)/2_3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_3_place.def --out build/signoff_early -j 8

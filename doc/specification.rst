@@ -554,6 +554,13 @@ request that is still high can be made again while the done flag of the
 first access is still in the synchronizer, and ``reg_rdata`` could then take
 read data that is changing.
 
+RTL freeze
+==========
+
+The RTL was frozen at commit 102bf53, after the first full sign-off run and
+the testbench's mutation and coverage runs. A later change to ``rtl/`` needs
+a reason from a report, a review or a failing test, named in its commit.
+
 Test
 ====
 
