@@ -44,6 +44,32 @@ def layer_map():
     return pya.LayerMap.from_string("\n".join(lines))
 
 
+def region(layout, top, number, datatype, store):
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return pya.Region()
+    return pya.Region(top.begin_shapes_rec(index), store)
+
+
+# Some cells stop their npc short of the cell edge, so an abutting cell's npc
+# can come closer than the 0.27 um of npc.2. The rule asks for such shapes to
+# be merged: the gaps are closed with npc in the top cell, each patch kept
+# 0.09 um from licon on diffusion (licon.4).
+def merge_npc(layout, top):
+    # hierarchical regions, so that each cell's shapes are worked on once
+    store = pya.DeepShapeStore()
+    npc = region(layout, top, 95, 20, store).merged()
+    patches = npc.sized(135).sized(-135) - npc
+    licon = region(layout, top, 66, 44, store)
+    diffusion = region(layout, top, 65, 20, store) + region(layout, top, 65, 44, store)
+    contacts = licon & diffusion
+    if contacts.separation_check(patches, 90).size() or not (contacts & patches).is_empty():
+        print("an npc patch would come within 0.09 um of a diffusion contact")
+        sys.exit(1)
+    top.shapes(layout.layer(95, 20)).insert(patches.flatten())
+    print(f"npc gaps under 0.27 um closed: {patches.count()}")
+
+
 def main():
     values, macros = settings()
     sram_views = os.environ["SRAM_VIEWS"]
@@ -79,6 +105,8 @@ def main():
     if missing:
         print(f"no layout for {len(missing)} cells: {sorted(missing)[:10]}")
         sys.exit(1)
+
+    merge_npc(layout, top)
 
     # Pin shapes are drawn metal too, so that wires of the level above reach them
     for number in ROUTING.values():
