@@ -12,7 +12,7 @@ a depth budget. Both eyes pass through in exactly 192 clocks at every setting.
 The block is closed flat as one level, ``sinopia_dbc``, on sky130_fd_sc_hd
 with the yield-approved cell list, at 81.675 MHz, with eight SRAM macros of
 the kit. This document is the reference for the RTL, the reference model
-(``model/``) and the testbench. Ports and registers are specified in
+(``model/``), the testbench and the layout flow. Ports and registers are specified in
 ``interface.rst``.
 
 Clocks, resets and modes
@@ -569,3 +569,565 @@ and chain 8 the ``reg_clk`` ones. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, with the test
 enable on ``scan_en``. The SRAMs are outside the chains. After scan the block
 needs a reset.
+
+Floorplan
+=========
+
+The block is a flat rectangle twice as wide as it is tall, and the video
+flows along its long side from the west edge to the east edge. The outline,
+the SRAM rows and the pins are set by ``flow/floorplan.tcl`` with the
+settings in ``flow/settings/floorplan.tcl``. Measured figures in this and
+the next two sections come from the layout of the full sign-off run at
+commit 6dff6a7 (40,828 synthesized cells, 8,209 flip-flops, made by ``make
+synth`` and ``make flow``). The outline follows the cell area, so a new
+synthesis moves them slightly.
+
+Outline and utilization
+-----------------------
+
+Utilization is the area of standard cells and macros over the core area,
+and the target is 45%. The floorplan script reads the synthesized netlist,
+measures both areas by query, and solves for the core:
+
+* Synthesis gives 371,978 um² of standard cells. Each flip-flop is counted
+  at the size of its scan twin, because the flops are swapped for scan
+  flops right after the floorplan, which gives 424,446 um².
+* The clock tree, timing repair, hold buffers and the scan enable tree come
+  later, so the script plans for 25% more cell area (``CELL_GROWTH``):
+  424,446 × 1.25 = 530,558 um².
+* The eight SRAMs cover 2,007,391 um²: five 32x512 macros of 683.10 ×
+  416.54 um, one 8x1024 of 455.30 × 446.46 um and two 32x256 of 479.78 ×
+  397.50 um.
+* Without taps the core would be (530,558 + 2,007,391) / 0.45 = 5.640 mm².
+* Tap cells (0.46 um wide, 14 um apart in alternate rows) cover 0.46 / 28 =
+  1.64% of the rows, and rows cover everything but the SRAMs. Counting them
+  as cells gives (530,558 + 2,007,391 × (1 - 0.0164)) / (0.45 - 0.0164) =
+  5.778 mm².
+
+The die is 2:1. It has a margin of 46.24 um (17 rows) outside the core on
+the north and south sides, which is the channel for the SRAM pin edges that
+face the die edge, and 12.42 um (27 sites) on the west and east sides. With
+``w + 24.84 = 2 (h + 92.48)`` and ``w h = 5.778 mm²``, rounded to whole rows
+and sites, the core is 3,482.20 × 1,659.20 um and the die 3,507.04 ×
+1,751.68 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+   * - Standard cells
+     - about 0.5 mm²
+     - 0.372 mm² synthesized, 0.602 mm² routed (taps, tree, repair and hold
+       buffers included, decap and fill excluded)
+   * - Macros
+     - 2.0 mm²
+     - 2.007 mm²
+   * - Core
+     - about 3,300 × 1,650 um
+     - 3,482.20 × 1,659.20 um (5.778 mm²)
+   * - Die
+     - 2:1
+     - 3,507.04 × 1,751.68 um (2.002:1)
+   * - Utilization
+     - 45%
+     - 41.18% at the floorplan, 45.17% routed
+
+Of the 0.602 mm² of routed cells, 0.061 mm² are the 48,784 taps. The clock
+tree, repair, hold and port buffers added 0.117 mm², which is 27.5% of the
+0.424 mm² counted at the floorplan against the 25% allowed for, so
+utilization landed just above the target. ``make check-floorplan`` holds
+the placed design to 45 ± 2% and to an aspect ratio of 2.0 ± 0.1.
+
+SRAM rows
+---------
+
+The SRAMs stand in two rows, flush with the north and south core edges,
+and leave the band between them to the logic. Each is found by its master
+and a pattern of its instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - SRAM
+     - Instance (flat name)
+     - x (um)
+     - Orientation
+   * - north
+     - DEC, 1024x8
+     - ``u_estimator.u_decimator.u_line_memory.u_macro``
+     - 52.44 to 507.74
+     - MX
+   * - north
+     - HIST0, 256x32
+     - ``u_statistics.u_bank0.u_macro``
+     - 567.64 to 1,047.42
+     - MX
+   * - north
+     - HIST1, 256x32
+     - ``u_statistics.u_bank1.u_macro``
+     - 1,107.68 to 1,587.46
+     - MX
+   * - north
+     - LB_R, 512x32
+     - ``u_resampler_r.u_line_buffer.u_macro``
+     - 2,771.50 to 3,454.60
+     - MX
+   * - south
+     - SAD0, 512x32
+     - ``u_estimator.u_matcher.u_sad0.u_macro``
+     - 162.38 to 845.48
+     - R0
+   * - south
+     - SAD1, 512x32
+     - ``u_estimator.u_matcher.u_sad1.u_macro``
+     - 995.44 to 1,678.54
+     - R0
+   * - south
+     - SAD2, 512x32
+     - ``u_estimator.u_matcher.u_sad2.u_macro``
+     - 1,828.50 to 2,511.60
+     - R0
+   * - south
+     - LB_L, 512x32
+     - ``u_resampler_l.u_line_buffer.u_macro``
+     - 2,661.56 to 3,344.66
+     - R0
+
+The order follows the data. The estimator works on the incoming video, so
+its memories take the western part of the die: the decimated line (DEC) in
+the north-west corner, where both eyes arrive, and the three partial-SAD
+memories along the south edge from the west. The histogram banks follow DEC
+in the north row, beside the loop unit and the settings. The line buffers
+belong to the resamplers, whose filters and output registers drive the east
+pins, so they stand at the east end of each row, LB_L in the south on the
+left eye's half of the die and LB_R in the north on the right eye's half.
+Between the rows the band from y = 462.78 um to 1,258.98 um (796 um at its
+narrowest, under DEC) carries both video buses across the die.
+
+Every SRAM has its read port (``dout1``) on the north edge of its LEF view
+and its write data (``din0``) on the south edge. The south row is placed R0
+and the north row MX (flipped), so every read edge faces the centre of the
+die, where the logic that takes the read data is placed. The write edges
+face the die edge, and the 46.24 um die margin is their channel.
+
+Channels and keep-outs
+----------------------
+
+* Every SRAM has a hard keep-out of 10 um (``MACRO_PLACE_HALO``). No row
+  and no cell lies in it.
+* Every SRAM has a soft blockage 40 um wide round it (``MACRO_PLACE_CHANNEL``),
+  so that global placement leaves the pin escapes free. Buffers and
+  repair may still use it.
+* The south row shares out its free width evenly:
+  (3,482.20 - 4 × 683.10) / 5 = 149.96 um between neighbours and at both
+  ends.
+* The north row packs DEC, HIST0 and HIST1 from the west with 60 um gaps
+  (``MACRO_NORTH_GAP``), and puts LB_R at the east end. The end gaps are
+  max(40, 14 + 2 × 10) = 40 um, a channel that also leaves room for a
+  tapped row beside the keep-out. The room between HIST1 and LB_R,
+  2,771.50 - 1,587.46 = 1,184.04 um, is kept for the register port. The
+  floorplan stops if it is less than two channels.
+* Any gap between neighbours up to three channels (120 um) is softly
+  blocked as a whole, which covers the 60 um gaps of the north row.
+* Rows are cut under the SRAMs and their keep-outs, and any row piece
+  narrower than 14 um is removed, because it could not hold a tap at the
+  14 um tap distance.
+
+Pins
+----
+
+Pins are spread evenly over a stretch of their edge, on met3 on the west and
+east edges and on met2 on the north and south edges. The video corridor is
+the band between the SRAM rows less a channel on each side, from 462.78 + 40
+= 502.78 um to 1,258.98 - 40 = 1,218.98 um. Its middle is the core's middle,
+y = 875.84 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Stretch (um)
+     - Pitch (um)
+   * - west
+     - ``clk``, ``rst_n``
+     - y 855.84 to 895.84, within 20 um of the middle
+     - 20
+   * - west
+     - ``vin_l_*`` (24 pins)
+     - y 502.78 to 855.84, the southern half of the corridor
+     - 14.71
+   * - west
+     - ``vin_r_*`` (24 pins)
+     - y 895.84 to 1,218.98, the northern half
+     - 13.46
+   * - east
+     - ``vout_l_*``, ``vout_r_*``
+     - at the heights of the matching inputs
+     - as the inputs
+   * - north
+     - ``reg_*`` (45 pins)
+     - x 1,627.46 to 2,731.50, between HIST1 and LB_R with a channel clear
+       of each
+     - 24.53
+   * - south
+     - ``scan_en``, ``scan_mode``, then ``scan_in[c]`` beside
+       ``scan_out[c]`` for c = 0 to 8
+     - the five gaps of the south row, inside the keep-outs (5 × 129.96
+       um)
+     - 32.49
+
+The scan pins go in chain order from the west because the chains are cut
+from west to east. ``doc/integration.rst`` lists each pin's position in the
+routed layout.
+
+Power grid
+==========
+
+The supply nets are ``VDD`` and ``VSS``. The grid is built by
+``flow/pdn.tcl`` with the widths and pitches of ``flow/settings/pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch of one net (um)
+     - Reaches
+   * - met1
+     - rails along the cell rows
+     - 0.48
+     - 2.72 (one row)
+     - every row
+   * - met4
+     - vertical straps, offset 20 um into the core
+     - 1.6
+     - 90
+     - the north and south die edges, where no SRAM is in the way
+   * - met5
+     - horizontal straps, offset 40 um into the core
+     - 3.2
+     - 180
+     - the west and east die edges
+
+Every SRAM has its supply pins on met4. The met5 straps pass over the SRAMs
+and are joined to those pins by vias, and at least two straps of each net
+cross every SRAM (two of each over the north row, two ``VDD`` and three
+``VSS`` over the south row). Signals are routed on met1 to met4 only.
+
+The grid is fed at the ends of its straps on the die edge: the met5 ends on
+the west and east edges and the met4 ends on the north and south edges. In
+the measured layout that is 40 points a net (18 met5 ends, and 22 met4 ends
+of which 15 or 14 are on the north edge). The power grid stage writes them
+to ``reports/power_sources.txt`` in its layout folder, in the form that
+sign-off's configuration takes as the supply sources.
+
+Static drop budget
+------------------
+
+The limit is 2% of 1.8 V, which is 36 mV on ``VDD`` and 36 mV on ``VSS``
+separately. The following is an estimate from the planned power, to be
+replaced by sign-off's measured static IR drop.
+
+The planned power is about 80 mW: 40 mW for the eight SRAMs at 5 mW each,
+about 25 mW for the flip-flop clock pins before gating, and the rest for
+the logic. That is 80 mW / 1.8 V = 44 mA, which we take as 45 mA on each
+net.
+
+The met5 sheet resistance is 0.0285 ohm per square, with a minimum width of
+1.6 um. Both are in the kit's technology LEF
+(``$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef``,
+``LAYER met5``, ``RESISTANCE RPERSQ`` and ``WIDTH``). The platform LEF that
+the flow reads (``$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef``)
+gives the same value, and so do OpenROAD's RC settings for the platform
+(``setRC.tcl``, met5 at 1.781e-5 kohm per um of a 1.6 um wire).
+
+Take the worst case in which met5 alone carries the current. A 180 um pitch
+over the 1,659 um core gives 9 straps of each net, each 3,507 um long (the
+die width), so each strap carries 45 mA / 9 = 5 mA, drawn evenly along it.
+A strap of resistance ``R`` fed at both ends and loaded evenly with ``I``
+drops ``I R / 8`` at its middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - met5 strap
+     - Resistance end to end
+     - Drop at the middle
+     - Against 36 mV
+   * - 1.6 um (minimum)
+     - 0.0285 × 3,507 / 1.6 = 62.5 ohm
+     - 5 mA × 62.5 / 8 = 39.0 mV
+     - misses by 3 mV
+   * - 3.2 um
+     - 0.0285 × 3,507 / 3.2 = 31.2 ohm
+     - 5 mA × 31.2 / 8 = 19.5 mV
+     - meets it, 16.5 mV left
+
+Minimum straps fed only from the west and east would therefore miss the
+budget in met5 alone. The 3.2 um straps leave 16.5 mV for the met4 straps,
+the vias and the met1 rails, and the met4 feed points on the north and
+south edges carry part of the current, which the table does not count. An
+earlier analysis of the grid by OpenROAD at ss, with 20% activity and 5 mW
+for each SRAM (90 mW in all), gave a worst drop of 0.62% on ``VDD`` and
+0.78% on ``VSS`` (``runs/layout_closing.rst``). Sign-off feeds each net at
+the sources that its configuration lists, or else over the block's met5
+pins along their whole length, which would hide most of the drop computed
+here. Its figure therefore stands for this grid only when the feed points
+above are listed as its sources.
+
+Clocking
+========
+
+Clocks and trees
+----------------
+
+``clk`` enters on the west edge and ``reg_clk`` on the north edge, and
+each has a tree of its own. ``flow/cts.tcl`` builds both with the settings
+of ``flow/settings/cts.tcl``:
+
+* buffers sky130_fd_sc_hd__clkbuf_2, _4 and _8, with clkbuf_8 at the root,
+  all on the cell list (clkbuf_16 is not),
+* clusters of at most 30 sinks within 60 um,
+* a slew of at most 150 ps at the register clock pins at ss,
+* clock nets routed on met3 and met4 and estimated with met3's figures.
+
+The SRAM clock pins (``clk0`` and ``clk1`` of each macro) are sinks of the
+``clk`` tree like the flip-flops and are balanced with them. The clock
+gates sit higher in the tree, and their flip-flops are sinks of the same
+tree behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk``
+     - ``reg_clk``
+   * - Sinks
+     - 8,177 (8,161 flip-flops, 16 SRAM clock pins)
+     - 48 flip-flops
+   * - Buffers
+     - 2,531
+     - 6
+   * - Depth
+     - 12 to 17
+     - 2
+   * - Latency and skew as built (the builder's estimate)
+     - 5.18 to 5.77 ns, 595 ps
+     - 0.97 to 0.98 ns, 6 ps
+   * - Arrival at the flip-flops, routed, ss
+     - 4.63 to 5.36 ns, mean 5.04 ns
+     - 0.81 to 0.82 ns
+   * - Arrival at the SRAM clock pins, routed, ss
+     - 4.88 to 5.21 ns
+     -
+   * - Arrival at the clock gates, routed, ss
+     - 3.12 to 4.60 ns
+     -
+
+The figures as built are from the tree stage's log. The routed arrivals
+are from OpenSTA on the routed netlist with the flow's ss parasitics and
+the func constraints, each the midpoint of the early and late arrival
+under the 5% derates.
+
+Skew is left unbounded on purpose. With a skew bound the builder delayed
+every branch to match those behind the clock gates, which made the tree 27
+to 33 levels deep with 8.4 to 9.0 ns of latency, and the resets' 12.24 ns bound,
+counted from the mean clock arrival, missed by 2.1 ns
+(``runs/layout_closing.rst``). Without the bound the gates get the clock up
+to 2.2 ns before the flip-flops, and the paths to their enables pay for
+it. The worst gate enable still has 5.77 ns of slack at ss.
+
+The port budgets in ``constraints/sinopia_dbc.sdc`` count from the mean
+clock arrival at the registers, through sign-off's ``at_mean_arrival``
+helper. Before the tree there is no arrival, and the budgets count from the
+ideal clock edge. Right after building the tree, ``flow/cts.tcl`` marks the
+tree as built and reads the SDC again with propagated clocks, so that each
+port budget is referred to the register nearest the mean arrival. Every
+later stage loads the constraints the same way.
+
+Clock gates
+-----------
+
+The RTL has 22 clock gates, each a ``clock_gate`` wrapper around
+sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+   * - matcher
+     - 5 (difference, high, hold, low, window)
+   * - loop unit
+     - 1 (status)
+   * - resamplers
+     - 2 (one field gate for each eye)
+   * - settings
+     - 14 (the active copies, the 12 pending settings and the read data)
+
+Scan clocks
+-----------
+
+In shift both clocks run at 40 ns from their own pins through the same
+trees. ``scan_en`` opens every clock gate, and ``scan_mode`` passes both
+port resets straight through their synchronizers. Each chain stays on one
+tree (1,020 or 1,021 flip-flops on each ``clk`` chain and 48 on the
+``reg_clk`` chain in the measured layout), so the two trees need no
+balancing against each other. In capture ``clk`` runs at speed
+(12.2436 ns). The flow times func mode with ``scan_en`` and ``scan_mode``
+left free, so that the shift paths through the scan inputs also get hold
+repair.
+
+Cycle budget at ss
+------------------
+
+The ``clk`` cycle is 12.2436 ns, timed at ss_100C_1v60 with 0.37 ns of
+setup uncertainty and 5% on-chip variation (late delays × 1.05, early ×
+0.95). Clock reconvergence pessimism is removed, so the variation costs
+5% of the data path and about 10% of the part of the two clock paths that
+they do not share.
+
+Every flip-flop is a scan flop, and the scan multiplexer in front of ``D``
+lengthens the setup time. At ss, with a falling data edge at mid-table
+slews of the kit's Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plain flop
+     - Setup (ns)
+     - Scan flop
+     - Setup (ns)
+     - Scan cost (ns)
+   * - dfxtp_1
+     - 0.59
+     - sdfxtp_1
+     - 0.71
+     - 0.12
+   * - edfxtp_1
+     - 0.69
+     - sedfxtp_1
+     - 1.11
+     - 0.42
+   * - dfrtp_1
+     - 0.60
+     - sdfrtp_1
+     - 1.05
+     - 0.45
+
+Clock-to-output at ss is 0.81 ns for sdfxtp_1 and 1.02 ns for sedfxtp_1.
+Between two sdfxtp_1 flops this leaves
+(12.244 - 0.37 - 0.71) / 1.05 - 0.81 = 9.82 ns of logic and wire at ss
+before derating, and between two sedfxtp_1 flops (with enable)
+(12.244 - 0.37 - 1.11) / 1.05 - 1.02 = 9.23 ns. Skew between the two
+flops comes on top, because the tree's skew is not bounded.
+
+The worst path of the measured layout (OpenSTA as above) runs from
+``u_resampler_r.u_luma.pair_sum[2][9]`` to ``u_resampler_r.u_luma.level[11]``
+in the luma filter's adder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the cycle
+     - ns
+   * - launch clock later than capture clock, after pessimism removal
+     - 0.28
+   * - clock to output (sdfxtp_1)
+     - 0.79
+   * - logic and wire, 31 cells
+     - 8.75
+   * - setup (sdfxtp_1)
+     - 0.46
+   * - uncertainty
+     - 0.37
+   * - slack
+     - 1.59
+   * - total
+     - 12.24
+
+SRAM reads
+----------
+
+The SRAMs register their address on the rising edge and give read data
+after the falling edge, so a read has half a cycle. Their Liberty views are
+typical only (tt, 1.8 V, 25 C). To cover slow silicon, the constraints
+multiply their late delays and setup checks by 2.50 at ss
+(``constraints/sram_derate.tcl``, generated by ``scripts/sram_derate.py``
+from the 90th percentile of the standard cells' ss-to-tt delay ratio,
+2.487, rounded up to 0.05). On the late side this takes the place of the
+10% that the constraints give the typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read path
+     - ns
+   * - half cycle, to the falling edge
+     - 6.12
+   * - clock to ``dout1``, 0.34 to 0.53 ns typical × 2.50
+     - 0.85 to 1.32
+   * - setup of the capturing scan flop
+     - 0.71 to 1.11
+   * - uncertainty
+     - 0.37
+   * - left for wire and logic after ``dout1``, worst case, before the 5%
+       derate and the clock skew
+     - 12.24 - 6.12 - 1.32 - 1.11 - 0.37 = 3.32
+
+The worst read of the measured layout, from HIST1 into
+``u_statistics.read_count[6]``, has 0.75 ns of logic and 3.21 ns of slack.
+Writes and addresses have a whole cycle, with a setup of 0.103 × 2.50 =
+0.26 ns at the SRAM, and the worst (``din0`` of HIST1) has 3.61 ns of
+slack.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers, so what
+remains inside the block is the cycle less the outside budget and the
+uncertainty. The capture register at the west pins and the output register
+at the east pins take all of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside the block
+     - Measured worst
+   * - ``vin_*`` to the capture register
+     - 4.9 ns
+     - 12.244 - 4.9 - 0.37 = 6.97 ns for the input wire, the setup and the
+       register's clock offset from the mean
+     - ``vin_r_c[8]``: 3.24 ns of wire and buffers, 0.46 ns setup, the
+       register's early clock 0.61 ns before the reference's late clock,
+       2.67 ns slack
+   * - output register to ``vout_*``
+     - 5.5 ns
+     - 12.244 - 5.5 - 0.37 = 6.37 ns for the clock offset, clock to output
+       and the output wire
+     - ``vout_r_c[7]``: 2.31 ns in all, 4.07 ns slack
+   * - ``reg_*``, both ways on ``reg_clk``
+     - 20 ns
+     - 40 - 20 - 0.37 = 19.63 ns
+     - 17.02 ns slack (``reg_rdata[8]``)
+   * - every port in shift
+     - 20 ns
+     - 19.63 ns
+     - not read here
+
+Flat timing across a hierarchy
+==============================
+
+The block is closed as one flat level, ``sinopia_dbc``, with no hardened
+partition inside it. Its netlist, parasitics and constraints already cover
+every path, so sign-off's timing of the block is flat timing, and the
+flat-timing script that a hierarchy of hardened blocks needs does not
+apply. For the same reason the whole 2% static drop belongs to this one
+level. A chip that places the block shares its own drop budget with it.
