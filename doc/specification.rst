@@ -870,18 +870,17 @@ drops ``I R / 8`` at its middle.
 
 Minimum straps fed only from the west and east would therefore miss the
 budget in met5 alone. The 3.2 um straps leave 16.5 mV for the met4 straps,
-the vias and the met1 rails, and the met4 feed points on the north and
-south edges carry part of the current, which the table does not count. An
-earlier analysis of the grid by OpenROAD at ss, with 20% activity and 5 mW
-for each SRAM (90 mW in all), gave a worst drop of 0.62% on ``VDD`` and
-0.78% on ``VSS`` (``runs/layout_closing.rst``). Sign-off's own check has
-not yet given a figure on this layout, because its power analysis stopped
-on the scan input buffers, whose bracketed names it could not match in the
-parasitics. Sign-off feeds each net at
-the sources that its configuration lists, or else over the block's met5
-pins along their whole length, which would hide most of the drop computed
-here. Its figure therefore stands for this grid only when the feed points
-above are listed as its sources.
+the vias and the met1 rails, and the met4 feed points on the north and south
+edges carry part of the current, which the table does not count. An earlier
+analysis of the grid by OpenROAD at ss, with 20% activity and 5 mW for each
+SRAM (90 mW in all), gave a worst drop of 0.62% on ``VDD`` and 0.78% on
+``VSS`` (``runs/layout_closing.rst``). Sign-off's own check has not yet
+given a figure on this layout, because its power analysis stopped on the
+scan input buffers, whose bracketed names it could not match in the
+parasitics. Sign-off feeds each net at the sources that its configuration
+lists, or else over the block's met5 pins along their whole length, which
+would hide most of the drop computed here. Its figure therefore stands for
+this grid only when the feed points above are listed as its sources.
 
 Clocking
 ========
