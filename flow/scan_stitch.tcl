@@ -10,7 +10,7 @@ set chains [stitch_scan_chains $::env(SCAN_CLOCKS) $::env(SCAN_SPARE_CLOCK) $::e
 # The new port buffers go beside their ports; detailed placement makes them legal
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
-    set buffer [$block findInst [$port getName]_buffer]
+    set buffer [$block findInst [port_buffer_name [$port getName]]]
     if {$buffer eq "NULL"} { continue }
     set box [$port getBBox]
     set core [$block getCoreArea]

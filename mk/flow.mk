@@ -109,3 +109,11 @@ test-checks: $(FLOW_DIR)/$(FLOOR_CHECK_STAGE).odb $(FLOW_DIR)/sinopia_dbc.odb
 	    $(OPENROAD) -no_init -exit scripts/hold_share.tcl > $(FLOW_DIR)/faults/hold.check 2>&1; then \
 	    echo "hold share passed every cell as a hold cell"; exit 1; fi
 	grep '^FAIL' $(FLOW_DIR)/faults/hold.check
+
+# Sign-off's power feed points, copied from the grid the flow built; check-power-sources fails when they differ
+power-sources: $(FLOW_DIR)/1_3_pdn.odb
+	{ head -4 signoff/power_sources.toml; cat $(FLOW_DIR)/reports/power_sources.txt; } > build/power_sources.toml
+	mv build/power_sources.toml signoff/power_sources.toml
+
+check-power-sources: $(FLOW_DIR)/1_3_pdn.odb
+	{ head -4 signoff/power_sources.toml; cat $(FLOW_DIR)/reports/power_sources.txt; } | diff - signoff/power_sources.toml

@@ -112,6 +112,12 @@ proc order_chain {flops column_width} {
     return $ordered
 }
 
+# Bus brackets in a new instance or net name do not survive the parasitics'
+# name escaping, so port buffers take the port's name with plain underscores
+proc port_buffer_name {port_name} {
+    return [string map {[ _ ] {}} $port_name]_buffer
+}
+
 proc connect_scan_in {port_name inst} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
@@ -120,8 +126,8 @@ proc connect_scan_in {port_name inst} {
         set net [odb::dbNet_create $block $port_name]
         $port connect $net
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] ${port_name}_buffer]
-    set inner [odb::dbNet_create $block ${port_name}_buffered]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] [port_buffer_name $port_name]]
+    set inner [odb::dbNet_create $block [port_buffer_name $port_name]ed]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
     [$inst findITerm SCD] connect $inner
@@ -184,7 +190,7 @@ proc connect_scan_out {port_name inst} {
     set master [[$cell getMaster] getName]
     if {[string match *conb* $master]} {
         $driver disconnect
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] ${port_name}_buffer]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] [port_buffer_name $port_name]]
         [$buffer findITerm X] connect $net
         set input [$buffer findITerm A]
         set old NULL

@@ -1,4 +1,4 @@
-include = "signoff/sinopia_dbc.limits.toml"
+include = ["signoff/sinopia_dbc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 2
 
@@ -84,5 +84,4 @@ reason = "held on clk until the next access, and loaded on reg_clk only by the s
 
 [power]
 mode = "func"
-# sources.VDD and sources.VSS: the feed points at the west and east ends of the met5 straps and at
-# the north and south ends of the met4 straps, entered from the routed grid by the physical flow
+# the feed points come from signoff/power_sources.toml

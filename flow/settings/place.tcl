@@ -11,7 +11,7 @@ set ::env(MAX_FANOUT) 24
 
 # Share of the slew and load limits kept in hand by repair, in percent.
 # Placement estimates fall short of the extracted wires at the slow corner.
-set ::env(SLEW_MARGIN) 30
+set ::env(SLEW_MARGIN) 40
 set ::env(CAP_MARGIN) 20
 
 # Chains 0 to 7 on clk, chain 8 on reg_clk
