@@ -41,3 +41,23 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 32 (npc.2)
      - 45.69% of a 3,434.8 x 1,719.0 um die
      - ``signoff_first.rst``
+   * - so2: second full sign-off
+     - 6dff6a7
+     - GDS, sign-off (every check)
+     - +1.232 (sign-off, capture ss)
+     - 0
+     - +0.083 (sign-off, ff)
+     - see ``layout_closing.rst``
+     - router 0, KLayout 0
+     - 45.17% of a 3,507.0 x 1,751.7 um die
+     - ``signoff_second.rst``
+   * - so3: scan buffers renamed, feed points given
+     - 22e5d76
+     - GDS, sign-off with ``--record``
+     - +1.710 (flow)
+     - 0
+     - +0.080 (flow)
+     -
+     -
+     - 45.35%
+     - ``signoff_second.rst``
