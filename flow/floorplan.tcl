@@ -304,6 +304,23 @@ foreach port [$block getBTerms] {
     }
 }
 
+# Each constant input gets its own tie cell. Timing-driven placement would
+# otherwise grow buffer and inverter trees behind a shared tie, whose slow
+# edges sign-off counts against the slew limit.
+set tie [lindex [get_lib_cells */$::env(TIE_CELL)] 0]
+set tie_library [get_name [get_property $tie library]]
+foreach port {LO HI} {
+    repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_library/$::env(TIE_CELL)/$port
+}
+
+# The new ties stand at their loads, some of them SRAM pins off the rows;
+# global placement places them with the other cells.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TIE_CELL)} {
+        $inst setPlacementStatus NONE
+    }
+}
+
 stage_report \
     [format "core_um %.2f %.2f" $core_width $core_height] \
     [format "die_um %.2f %.2f" $die_width $die_height] \

@@ -24,3 +24,6 @@ set ::env(MACRO_NORTH_GAP) 60
 
 set ::env(IO_PLACER_H) met3
 set ::env(IO_PLACER_V) met2
+
+# Gap between a tie cell and its load, in um
+set ::env(TIE_SEPARATION) 1
