@@ -96,8 +96,30 @@ utilization (flow)         45.7%               45.3%
 router violations          0                   0
 =========================  ==================  ==================
 
-All eight groups passed on the second layout. Not checked in these runs:
-DRC and LVS, power and static IR drop, which needs the workload's
-activity. An estimate by OpenROAD's grid analysis at ss, with 20% activity
+All eight groups passed on the second layout.
+
+DRC and LVS then ran on that layout. LVS passed (the SRAMs as black boxes).
+DRC found only npc.2, 64 times:
+
+.. code-block:: text
+
+   fail rule/npc.2: 64 of 'npc.2 : min. npc spacing, should be manually merged if less
+   than : 0.27um' at (2801.78, 1097.78) in sinopia_dbc, ...
+
+Cells such as and2_0 stop their npc 0.16 um short of their edge, so an
+abutting decap or o21ai_0 brings its own npc within 0.27 um. As the rule
+asks, the GDS merge now closes each such gap with npc in the top cell, and
+stops if a patch would come within 0.09 um of a diffusion contact. A spacing
+check of npc on the new GDS finds no gap; the full deck has not been run on
+it again.
+
+A later layout showed 16 register inputs at 0.51 ns, all behind one tie
+cell through a tree of inverters that timing-driven placement had built;
+the flow's timing gave them 0.06 ns. The floorplan now gives each tie load
+its own tie cell. Sign-off's electrical group has not been run on that
+layout.
+
+Not checked in these runs: power and static IR drop, which need the
+workload's activity. An estimate by OpenROAD's grid analysis at ss, with 20% activity
 and 5 mW for each SRAM (90 mW in all), gave a worst drop of 0.62% on VDD
 and 0.78% on VSS from the feed points of ``reports/power_sources.txt``.
