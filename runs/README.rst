@@ -60,4 +60,14 @@ a full sign-off ran, KLayout's.
      -
      -
      - 45.35%
-     - ``signoff_second.rst``
+     - ``signoff_second.rst`` (cut off before DRC ended, no result kept)
+   * - so4: fourth full sign-off, SIGNOFF PASS
+     - 4246454
+     - GDS, sign-off with ``--record``
+     - +1.884 (sign-off, func and capture ss)
+     - 0
+     - +0.086 (sign-off, ff)
+     - 0 (router 0 violations)
+     - router 0, KLayout 0
+     - 45.41% of a 3,507.0 x 1,751.7 um die
+     - ``signoff_fourth.rst``

@@ -11,52 +11,61 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: not signed off.** The last full sign-off run did not give SIGNOFF
-PASS; the open items are listed below and in `signoff/pending`.
+**Status: signed off.** The full sign-off run so4 gave SIGNOFF PASS in
+every mode and corner (29 groups passed, none waived). One project row
+stays in `signoff/pending`: the locked planned size, which is twice the
+specification's.
 
 ## Targets and results
 
-Figures are from the full sign-off run so2 (`signoff run` on the layout
-made by `make synth` and `make flow` at commit 6dff6a7, with the RTL frozen
-at 102bf53), and from the project's own checks on that layout. `runs/`
-records each run.
+Figures are from the full sign-off run so4 (`signoff run --record` on the
+layout made by `make synth` and `make flow` at commit 4246454, with the RTL
+frozen at 102bf53), and from the project's own checks on that layout
+(`make own-checks`). `runs/signoff.csv` holds the run's recorded figures and
+`runs/` records each run.
 
-| target | specification | measured (so2) | status |
+| target | specification | measured (so4) | status |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | 81.675 MHz (12.2436 ns) | setup slack +1.232 ns worst over func, capture and shift | met |
-| hold at ff_n40C_1v95 (and every corner), 0.05 ns | >= 0 | +0.083 ns | met |
+| core clock at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | 81.675 MHz (12.2436 ns) | setup slack +1.884 ns worst over func, capture and shift | met |
+| hold at ff_n40C_1v95 (and every corner), 0.05 ns | >= 0 | +0.086 ns | met |
 | register clock, scan shift | 25 MHz | timed in func, capture and shift | met |
-| port budgets | 4.9 ns in (west), 5.5 ns out (east), 20 ns register port | in the SDC at the mean clock arrival; sign-off sdc, constrained, exceptions pass | met |
+| port budgets | 4.9 ns in (west), 5.5 ns out (east), 20 ns register port | in the SDC at the mean clock arrival (port skew 0.306 ns); sdc, constrained and exceptions pass | met |
 | latency, every run | exactly 192 clocks | 192 in all twelve runs | met |
 | throughput | 1 pixel per eye per clock | 1.0 | met |
 | size | about 39,000 instances | 40,820 synthesized at LUMA_TAPS = 10 | met |
-| outline | about 2:1 at 45% utilization | 3,507.0 x 1,751.7 um die (2.00:1), 45.17% routed | met |
+| outline | about 2:1 at 45% utilization | 3,507.0 x 1,751.7 um die (2.00:1), 45.41% routed | met |
 | pins | video west and east, register port north | floorplan check passes | met |
 | routing layers | signals met1 to met4, grid met4 and met5 | routing check and floorplan check pass | met |
-| static IR drop, SRAMs at 5 mW | within 2% per rail | not measured: the power check could not match the scan buffers' names in so2 | open |
-| cell list | no listed cell in the routed netlist | audit: 59,077 instances, none listed | met |
-| hold buffers | under 8% of cell area | 0.88% | met |
+| static IR drop, SRAMs at 5 mW | within 2% per rail | 0.81% (14.6 mV) worst, 124.0 mW in all | met (estimate) |
+| cell list | no listed cell in the routed netlist | audit: 61,380 instances, none listed | met |
+| hold buffers | under 8% of cell area | 0.79% | met |
 | DRC, LVS | clean | 0 markers; LVS 12 of 12 | met |
-| function | testbench, coverage, mutants, gate simulation | 16 of 16 runs; lines 99.2%, branches 98.4%; mutants 86.7% and 95%; gate simulation 24 of 24 | met |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv passes; the rtl check was killed by a lack of memory in so2 | open |
+| function | testbench, coverage, mutants, gate simulation | 16 of 16 runs; lines 99.2%, branches 98.4%; mutants 86.7% and 95.0%; gate simulation 24 of 24 | met, with survivors listed in `doc/verification.rst` |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv 6 of 6; rtl 7 of 7, with 61 of 25,135 compare points resting on 20,000 random cycles | met |
 
 ## Closed and open
 
 Closed: the RTL (frozen at 102bf53), the testbench and reference model,
 synthesis with the cell list, the full layout to GDS with nine scan chains,
-and sign-off in every mode and corner for timing, clocks, electrical
-limits, placement, routing, antennas, grid, DRC and LVS, with the project's
-own scan shift, four-state reset, floorplan, hold-share and cell-list
-checks passing.
+and sign-off in every mode and corner, with the project's own scan shift,
+four-state reset, floorplan, hold-share and cell-list checks passing on the
+same layout.
 
-Open (listed in `signoff/pending`): the static IR drop and power, which
-sign-off could not compute on so2 because two scan port buffers had
-bracketed names (renamed since, at 22e5d76); the RTL-to-netlist check,
-which was killed by a lack of memory while other runs shared the machine;
-and the runs record, which needs a full run with `--record`. The locked
-planned size is also listed: it is twice the specification's. The SRAM
-timing rests on typical-only views with a 2.5 slow derate, so every figure
-that involves an SRAM is an estimate.
+Open or limited:
+
+- The locked planned size (78,000 cells) is twice the specification's
+  "about 39,000 instances", so its size bar judges nothing. It stands as a
+  project row in `signoff/pending`.
+- The SRAM timing and power rest on typical-only views, with a 2.5 slow
+  derate on timing and 5 mW for each macro, so every figure that involves
+  an SRAM is an estimate. DRC and LVS treat the SRAMs as black boxes, and
+  DRC did not check density.
+- The RTL-to-netlist proof left 61 compare points in the chroma multipliers
+  to 20,000 random cycles instead of a proof.
+- Five mutants survive the testbench. `doc/verification.rst` lists them with
+  the reason each stands.
+- Coverage misses a width change in mid-stream and the path for widths under
+  256 pixels.
 
 ## Building and testing
 
@@ -65,7 +74,7 @@ The test command, which CI runs, is
     make test
 
 It checks the generated tables, the cell list and its audit, the reference
-model, runs `signoff run signoff/sinopia_dbc.toml --only lock,design,bench,mutants`,
+model, runs `signoff run signoff/sinopia_dbc.toml --only lock,design,bench,coverage,mutants`,
 synthesizes, lays the design out through global placement, proves the
 netlist equal to the RTL, runs the early sign-off check on the placed
 design, holds the placement to the floorplan and scan targets, and runs the
@@ -76,7 +85,8 @@ four-state reset simulation. Other targets:
 | `make synth` | synthesis with the cell list, to `build/synth/` |
 | `make flow` | floorplan to GDS, to `build/flow/`, with the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan description, cell-list audit |
-| `make signoff` | the whole sign-off run on the last layout |
+| `make signoff` | the whole sign-off run on the last layout, then `make own-checks` |
+| `make own-checks` | scan shift and a broken chain, four-state reset, hold share, floorplan and scan targets, cell-list audit |
 | `make bench` | the testbench runs in Verilator |
 | `make unit` | the unit benches |
 | `make scan-sim` | scan shift through every chain of the final netlist |
