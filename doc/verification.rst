@@ -168,6 +168,44 @@ at every boundary, so a 1920x540 field takes about 0.3 s.
        deliberately wrong input and fails unless each is caught
 
 
+Mutation and coverage
+=====================
+
+Sign-off runs the twelve testbench runs on mutated copies of the netlist
+and on the RTL with coverage. In run so4 the bench killed 86.7% of all
+mutants and 95.0% of the control group, and reached 99.2% of lines and
+98.4% of branches. Five mutants survive. None has a test that kills it yet,
+and the reasons below come from reading the RTL, not from a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``rtl/sync_2ff.sv``: the first stage of the register request
+       synchronizer never reset
+     - Likely equivalent. The clock runs through every reset of at least
+       eight cycles, so the stage is flushed to the reset value of its input.
+   * - ``rtl/input_capture.sv``: ``~cap_l_h`` stuck at 1 in the capture's
+       active flag
+     - No run drives ``de`` high while ``h`` is high. A directed case is
+       still to be written.
+   * - ``rtl/clock_gate.sv``: a settings register's gated clock inverted
+     - The pending setting's inputs are stable for many cycles around its
+       load, so a zero-delay simulation cannot see the half-cycle shift.
+       Timing sign-off covers that path.
+   * - ``rtl/sinopia_dbc.sv``: bit 11 of the right eye's negated translation
+       stuck at 1
+     - No run drives the translation negative far enough to clear that
+       bit. A case with a far-disparity scene is still to be written.
+   * - ``rtl/resampler.sv``: the chroma window's double advance held
+     - No run uses a scale step that advances the chroma window by two
+       samples in one clock. A case is still to be written.
+
+Coverage misses a width change in mid-stream and the path for lines under
+256 pixels.
+
+
 Gate-level checks
 =================
 
