@@ -188,19 +188,23 @@ and the reasons below come from reading the RTL, not from a run.
        eight cycles, so the stage is flushed to the reset value of its input.
    * - ``rtl/input_capture.sv``: ``~cap_l_h`` stuck at 1 in the capture's
        active flag
-     - No run drives ``de`` high while ``h`` is high. A directed case is
-       still to be written.
+     - No run drives ``de`` high while ``h`` is high. The specification
+       defines that clock as no pixel, so a case is valid, but it needs a
+       raster option in the case format, the video source and the model.
    * - ``rtl/clock_gate.sv``: a settings register's gated clock inverted
      - The pending setting's inputs are stable for many cycles around its
        load, so a zero-delay simulation cannot see the half-cycle shift.
        Timing sign-off covers that path.
    * - ``rtl/sinopia_dbc.sv``: bit 11 of the right eye's negated translation
        stuck at 1
-     - No run drives the translation negative far enough to clear that
-       bit. A case with a far-disparity scene is still to be written.
-   * - ``rtl/resampler.sv``: the chroma window's double advance held
-     - No run uses a scale step that advances the chroma window by two
-       samples in one clock. A case is still to be written.
+     - Cause not found. ``clamp_1280`` drives the translation to -787, so
+       the right eye gets +787, whose bit 11 is clear, and the mutant
+       should move that eye's start position. Whether the monitor accepts
+       either state in that field, or the mutation run ends that case
+       early, is still to be looked at.
+   * - ``rtl/resampler.sv``: the chroma window's edge copy held
+     - The branch fills the chroma window past a line edge. The scale and
+       phase that reach it in a run have not been found.
 
 Coverage misses a width change in mid-stream and the path for lines under
 256 pixels.
