@@ -88,3 +88,9 @@ min = 192
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 192
+
+# outline at 45% utilization of the frozen netlist, about 2:1 (3,507.0 x 1,751.7 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 6081000
+max = 6205000
