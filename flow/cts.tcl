@@ -1,20 +1,287 @@
-# Clock tree
+# Clock tree: a placed trunk for clk, and the builder below its taps
 source flow/common.tcl
 source flow/settings/cts.tcl
 load_stage
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+set core [$block getCoreArea]
+set core_middle [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+
+# Logic band between the SRAM rows
+set band_low [um [$core yMin]]
+set band_high [um [$core yMax]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    if {[um [$box yMax]] < $core_middle} {
+        set band_low [expr {max($band_low, [um [$box yMax]])}]
+    } else {
+        set band_high [expr {min($band_high, [um [$box yMin]])}]
+    }
+}
+
+# Sinks of the clk port net and the nets behind its clock gates
+set clk_port [$block findBTerm clk]
+set clk_net [$clk_port getNet]
+set root_sinks {}
+set gates {}
+foreach iterm [$clk_net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lappend root_sinks $iterm
+    set master [[$iterm getInst] getMaster]
+    if {[string match *clkp* [$master getName]]} { lappend gates [$iterm getInst] }
+}
+set gated_nets {}
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    lappend gated_nets [$output getNet]
+}
+puts [format "clk: %d sinks on the port net, %d clock gates, band %.1f to %.1f um" \
+    [llength $root_sinks] [llength $gates] $band_low $band_high]
+
+# Clock gates at the centre of the flip-flops that they gate, ahead of legalization
+foreach gate $gates net $gated_nets {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $gate setPlacementStatus PLACED
+}
+
+# Tap grid over the core's width and the band's height
+set x_low [um [$core xMin]]
+set x_high [um [$core xMax]]
+set columns $::env(CLOCK_TRUNK_COLUMNS)
+set rows $::env(CLOCK_TRUNK_ROWS)
+set centre_x [expr {($x_low + $x_high) / 2.0}]
+set centre_y [expr {($band_low + $band_high) / 2.0}]
+
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+set trunk_cells {}
+set trunk_nets {}
+set tap_nets {}
+set taps {}
+
+proc trunk_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    lappend ::trunk_nets $net
+    return $net
+}
+
+proc trunk_buffer {name x y input} {
+    set inst [odb::dbInst_create $::block $::trunk_master $name]
+    set width [$::trunk_master getWidth]
+    set height [$::trunk_master getHeight]
+    $inst setLocation [expr {[dbu $x] - $width / 2}] [expr {[dbu $y] - $height / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [trunk_net ${name}_out]
+    [$inst findITerm Y] connect $output
+    lappend ::trunk_cells $inst
+    return $output
+}
+
+# A straight run from one trunk point to the next, with an inverter at its
+# start and more wherever the run is longer than the trunk span
+proc trunk_run {name from_x from_y to_x to_y input} {
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set pieces [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_SPAN))))}]
+    set net $input
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+        set share [expr {double($piece) / $pieces}]
+        set x [expr {$from_x + $share * ($to_x - $from_x)}]
+        set y [expr {$from_y + $share * ($to_y - $from_y)}]
+        set net [trunk_buffer ${name}_$piece $x $y $net]
+    }
+    return $net
+}
+
+# H-tree: each node splits its region in x while it has more than one
+# column, then in y, and each leaf is a tap. Clock gates get nets of their
+# own, so that they load no trunk net: a run beside each run into a node of
+# two columns for the large gates, and one more inverter at each node of two
+# rows for the small ones, level with its taps.
+proc h_tree {name x y width height columns rows input {large_net ""} {small_net ""}} {
+    if {$columns == 1 && $rows == 1} {
+        lappend ::tap_nets $input
+        lappend ::taps [list $x $y $input $large_net $small_net]
+        return
+    }
+    if {$columns > 1} {
+        set offset [expr {$width / 4.0}]
+        foreach side {0 1} sign {-1 1} {
+            set child_x [expr {$x + $sign * $offset}]
+            set net [trunk_run ${name}$side $x $y $child_x $y $input]
+            if {$columns == 4} {
+                set large_net [trunk_run ${name}${side}_large $x $y $child_x $y $input]
+            }
+            h_tree ${name}$side $child_x $y [expr {$width / 2.0}] $height [expr {$columns / 2}] $rows $net $large_net
+        }
+    } else {
+        if {$rows == 2} {
+            set small_net [trunk_buffer ${name}_small $x $y $input]
+        }
+        set offset [expr {$height / 4.0}]
+        foreach side {0 1} sign {-1 1} {
+            set child_y [expr {$y + $sign * $offset}]
+            set net [trunk_run ${name}$side $x $y $x $child_y $input]
+            h_tree ${name}$side $x $child_y $width [expr {$height / 2.0}] $columns [expr {$rows / 2}] $net $large_net $small_net
+        }
+    }
+}
+
+# Feed from the port to the centre of the H-tree, along the port's height
+set pin_box [lindex [[lindex [$clk_port getBPins] 0] getBoxes] 0]
+set port_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set port_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set root_x [expr {max($port_x, [um [$core xMin]] + 5.0)}]
+
+# The port meets a buffer, as every switching port does, and the feed's
+# inverters start behind it.
+foreach iterm $root_sinks { $iterm disconnect }
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)] clk_trunk_port]
+$port_buffer setLocation [dbu $root_x] [expr {[dbu $port_y] - [$trunk_master getHeight] / 2}]
+$port_buffer setPlacementStatus PLACED
+[$port_buffer findITerm A] connect $clk_net
+set feed [trunk_net clk_trunk_port_out]
+[$port_buffer findITerm X] connect $feed
+lappend trunk_cells $port_buffer
+set feed [trunk_run clk_trunk_feed $root_x $port_y $centre_x $centre_y $feed]
+h_tree clk_trunk_h $centre_x $centre_y [expr {$x_high - $x_low}] [expr {$band_high - $band_low}] $columns $rows $feed
+
+# Each sink of the port net to its nearest tap. The builder puts a deeper
+# tree behind a large clock gate, so such a gate takes a net two inverters
+# earlier than its tap, and a small one a net level with it.
+foreach iterm $root_sinks {
+    set box [$iterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set best ""
+    set best_distance Inf
+    foreach tap $taps {
+        lassign $tap tap_x tap_y net early small
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+            if {[$iterm getInst] in $gates} {
+                set gated [[[$iterm getInst] findITerm GCLK] getNet]
+                set best [expr {[llength [$gated getITerms]] > $::env(CLOCK_GATE_LARGE) ? $early : $small}]
+            }
+        }
+    }
+    $iterm connect $best
+}
+
+# Every path from the port to a tap must pass an even number of inverters
+foreach tap $taps {
+    set stages 0
+    set net [lindex $tap 2]
+    while {$net ne [[$port_buffer findITerm X] getNet]} {
+        set driver [$net getFirstOutput]
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr stages
+    }
+    if {$stages % 2 != 0} { error "tap [[lindex $tap 2] getName] is $stages inverters from the port" }
+}
+puts [format "clk trunk: %d buffers, %d taps, centre %.1f %.1f um" \
+    [llength $trunk_cells] [llength $tap_nets] $centre_x $centre_y]
+
+# Trunk cells stay where they are put
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+
+# The builder below the taps, behind the clock gates and on reg_clk
 estimate_parasitics -placement
+set built_nets [concat $tap_nets $gated_nets [[$block findBTerm reg_clk] getNet]]
 clock_tree_synthesis \
+    -clk_nets [lmap net $built_nets { $net getName }] \
     -buf_list $::env(CTS_BUF_LIST) \
     -root_buf $::env(CTS_ROOT_BUF) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -max_slew $::env(CTS_MAX_SLEW)
+    -max_slew $::env(CTS_MAX_SLEW) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -sink_buffer_max_cap_derate $::env(CTS_CAP_DERATE)
+
+# Balance. The builder's trees below the taps and gates differ in depth, so
+# each tree whose registers get the clock early gets buffers at its root,
+# one for each step of delay that it lacks against the latest tree.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# With both corners loaded the late arrival is the slow corner's
+proc rise_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc tree_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match *clkp* [$master getName]]} { continue }
+        if {[$master isBlock] || [$master isSequential]} {
+            lappend found [$inst getName]/[[$iterm getMTerm] getName]
+        } else {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend found {*}[tree_sinks [$output getNet]] }
+            }
+        }
+    }
+    return $found
+}
+
+set tree_means {}
+foreach net [concat $tap_nets $gated_nets] {
+    set pins [tree_sinks $net]
+    if {[llength $pins] == 0} { continue }
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [rise_arrival [get_pins $pin]]}] }
+    lappend tree_means [list $net [expr {$sum / [llength $pins]}] [llength $pins]]
+}
+set latest [tcl::mathfunc::max {*}[lmap entry $tree_means { lindex $entry 1 }]]
+set step $::env(CLOCK_PAD_STEP)
+set pads 0
+foreach entry $tree_means {
+    lassign $entry net mean count
+    set missing [expr {round(($latest - $mean) / $step)}]
+    puts [format "tree %-40s %5d sinks, mean %.3f ns, %d pad buffers" [$net getName] $count $mean $missing]
+    for {set index 0} {$index < $missing} {incr index} {
+        set name [$net getName]_pad$index
+        insert_buffer -net [$net getName] -buffer_cell $::env(CLOCK_PAD_BUFFER) -buffer_name $name -net_name ${name}_in
+        incr pads
+    }
+}
+puts "clk balance: $pads pad buffers, latest tree mean [format %.3f $latest] ns"
+
+foreach inst $trunk_cells {
+    set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $trunk_nets {
+    set_dont_touch [get_nets [$net getName]]
+}
 
 # A clock with only a few registers can be left without a tree; its port
 # net then gets one buffer so that sign-off sees a built clock.
-set block [ord::get_db_block]
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         set net [[$block findBTerm [get_full_name $source]] getNet]
@@ -22,7 +289,7 @@ foreach clock [all_clocks] {
         set buffered 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
-                if {[string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+                if {[regexp {clk(buf|inv)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
                 incr sinks
             }
         }

@@ -20,7 +20,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 FLOW_SHARED = flow/common.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_CELL_LIST) \
     $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lef $(FLOW_SRAM_VIEWS)/*.lib))
 
-.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan hold-share test-checks flow-times FORCE
+.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan hold-share test-checks flow-times clock-report FORCE
 FORCE:
 
 # Stage NAME: script, database before it, other inputs
@@ -117,3 +117,14 @@ power-sources: $(FLOW_DIR)/1_3_pdn.odb
 
 check-power-sources: $(FLOW_DIR)/1_3_pdn.odb
 	{ head -4 signoff/power_sources.toml; cat $(FLOW_DIR)/reports/power_sources.txt; } | diff - signoff/power_sources.toml
+
+# Insertion delay, skew, buffer count and power of the clk tree at ss; any
+# stage with CLOCK_STAGE, on extracted wires for the routed block
+CLOCK_STAGE ?= sinopia_dbc
+CLOCK_POWER ?=
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
+	$(FLOW_ENV) CLOCK_DEF=$(FLOW_DIR)/$(CLOCK_STAGE).def CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt \
+	    CLOCK_TRUNK=1 CLOCK_SINKS=$(FLOW_DIR)/reports/clock_$(CLOCK_STAGE)_sinks.txt CLOCK_SPEF=$(if $(filter sinopia_dbc,$(CLOCK_STAGE)),$(FLOW_DIR)/sinopia_dbc_ss.spef) CLOCK_POWER=$(CLOCK_POWER) \
+	    $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$(CLOCK_STAGE).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/clock_$(CLOCK_STAGE).log; exit 1; }
+	cat $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt

@@ -1,18 +1,34 @@
 # Clock tree and timing repair
 
-set ::env(CTS_BUF_LIST) {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set ::env(CTS_BUF_LIST) {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set ::env(CTS_ROOT_BUF) sky130_fd_sc_hd__clkbuf_8
 set ::env(CTS_CLUSTER_SIZE) 30
-set ::env(CTS_CLUSTER_DIAMETER) 60
+set ::env(CTS_CLUSTER_DIAMETER) 120
+set ::env(CTS_BUF_DISTANCE) 600
+set ::env(CTS_CAP_DERATE) 1.0
 
-# Slew at the register clock pins at the slow corner (ns). Sign-off allows
-# 150 ps at the typical corner, which the tree here does not see.
-set ::env(CTS_MAX_SLEW) 0.15
+# Slew at the register clock pins at ss: sign-off's 150 ps at tt times the
+# clock buffers' lowest ss/tt transition ratio, 1.557, less 15% for the
+# builder's wire estimate, is 0.199 ns (scripts/clock_slew_target.py).
+set ::env(CTS_MAX_SLEW) 0.19
 
-# The skew is left unbounded on purpose. With -max_skew the builder delayed
-# every branch to match those behind the clock gates, 24 to 33 levels deep,
-# and a latency of 8.4 ns at ss left the resets' 12.24 ns bound, which counts
-# from the mean clock arrival, 2.1 ns short.
+# Trunk of clk: an H-tree of taps over the logic band, fed from the port
+# Inverters: clkinv_8 drives 150 fF in 0.35 ns at ss, where clkbuf_8 takes 0.58 ns.
+set ::env(CLOCK_TRUNK_CELL) sky130_fd_sc_hd__clkinv_8
+set ::env(CLOCK_PORT_BUFFER) sky130_fd_sc_hd__clkbuf_8
+set ::env(CLOCK_TRUNK_COLUMNS) 8
+set ::env(CLOCK_TRUNK_ROWS) 2
+
+# Clock gates with more flip-flops than this hang two inverters above their tap
+set ::env(CLOCK_GATE_LARGE) 100
+
+# Balancing buffers at the roots of the builder's trees, and the delay of
+# one at ss with a light load and the late derate (ns)
+set ::env(CLOCK_PAD_BUFFER) sky130_fd_sc_hd__clkbuf_4
+set ::env(CLOCK_PAD_STEP) 0.41
+
+# Longest trunk run between two buffers, in um
+set ::env(CLOCK_TRUNK_SPAN) 1000
 
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(TNS_END_PERCENT) 100

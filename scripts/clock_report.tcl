@@ -1,0 +1,165 @@
+# Insertion delay, skew, buffers and power of the clk tree, at ss, from a stage's DEF
+#
+# CLOCK_DEF    the stage's DEF
+# CLOCK_SPEF   extracted ss parasitics; without it the placement estimate
+# CLOCK_POWER  optional: power/instances.tsv of a sign-off power run on the same layout
+# CLOCK_REPORT where the figures go
+
+source flow/common.tcl
+set ::env(CORNERS) ss
+
+read_physical
+read_libraries
+read_def $::env(CLOCK_DEF)
+read_cell_list
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+set block [ord::get_db_block]
+
+# Walk the clk network from the port: buffers and gates, and the sinks behind each gate
+set buffers {}
+set gates {}
+set sinks {}
+set group_of {}
+set pending [list [list [[$block findBTerm clk] getNet] ""]]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net group
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[string match *clkp* $name]} {
+            lappend gates $inst
+            lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+        } elseif {[$master isBlock] || [$master isSequential]} {
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            lappend sinks $pin
+            dict set group_of $pin $group
+        } elseif {[regexp {__(clk)?(buf|inv)_} $name]} {
+            lappend buffers $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend pending [list [$output getNet] $group] }
+            }
+        } else {
+            error "unexpected cell $name ([$inst getName]) in the clk network"
+        }
+    }
+}
+if {[llength $sinks] == 0} { error "no sinks found behind the clk port" }
+
+# Arrival of the rising edge: the middle of the early and late arrival under the derates
+proc arrival {pin} {
+    set object [get_pins $pin]
+    if {$object eq ""} { error "no pin $pin in the timing graph" }
+    set late [get_property $object arrival_max_rise]
+    set early [get_property $object arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        error "no clock arrival at $pin"
+    }
+    expr {($late + $early) / 2.0}
+}
+
+proc spread {values} {
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    list [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+set all {}
+set by_group {}
+set macro_pins {}
+set listing ""
+if {[info exists ::env(CLOCK_SINKS)]} { set listing [open $::env(CLOCK_SINKS) w] }
+foreach pin $sinks {
+    set value [arrival $pin]
+    if {$listing ne ""} {
+        set inst [[$block findInst [lindex [split $pin /] 0]] getLocation]
+        puts $listing [format "%s %.3f %.1f %.1f" $pin $value [expr {[lindex $inst 0] / 1000.0}] [expr {[lindex $inst 1] / 1000.0}]]
+    }
+    lappend all $value
+    dict lappend by_group [dict get $group_of $pin] $value
+    if {[string match *u_macro/* $pin]} { lappend macro_pins $value }
+}
+
+if {$listing ne ""} { close $listing }
+
+set lines {}
+lappend lines "clk tree at ss_100C_1v60, $parasitics, from [file tail $::env(CLOCK_DEF)]"
+lassign [spread $all] mean low high
+lappend lines [format "sinks %d (%d SRAM clock pins)" [llength $all] [llength $macro_pins]]
+lappend lines [format "insertion_mean_ns %.3f" $mean]
+lappend lines [format "insertion_min_ns %.3f" $low]
+lappend lines [format "insertion_max_ns %.3f" $high]
+lappend lines [format "skew_ns %.3f" [expr {$high - $low}]]
+lassign [spread $macro_pins] macro_mean macro_low macro_high
+lappend lines [format "sram_clock_pins_ns %.3f to %.3f" $macro_low $macro_high]
+
+set masters {}
+foreach inst $buffers { dict incr masters [[$inst getMaster] getName] }
+lappend lines "buffers [llength $buffers]"
+foreach master [lsort [dict keys $masters]] {
+    lappend lines "  $master [dict get $masters $master]"
+}
+
+set trunk {}
+foreach inst $buffers {
+    if {[string match clk_trunk* [$inst getName]]} {
+        lappend trunk [list [$inst getName] [arrival [$inst getName]/A]]
+    }
+}
+if {[info exists ::env(CLOCK_TRUNK)]} {
+    foreach entry [lsort -real -index 1 $trunk] {
+        lappend lines [format "  trunk %-40s %.3f" {*}$entry]
+    }
+}
+lappend lines "gated groups: gate, sinks, mean, min, max, skew (ns)"
+foreach group [lsort [dict keys $by_group]] {
+    lassign [spread [dict get $by_group $group]] group_mean group_low group_high
+    set label [expr {$group eq "" ? "(ungated)" : $group}]
+    lappend lines [format "  %-52s %5d %.3f %.3f %.3f %.3f" $label [llength [dict get $by_group $group]] \
+        $group_mean $group_low $group_high [expr {$group_high - $group_low}]]
+}
+
+# Clock network power: buffers and gates, against the whole block
+if {[info exists ::env(CLOCK_POWER)] && $::env(CLOCK_POWER) ne ""} {
+    set names {}
+    foreach inst [concat $buffers $gates] { dict set names [$inst getName] 1 }
+    set file [open $::env(CLOCK_POWER)]
+    gets $file header
+    if {[lindex [split $header \t] end] ne "total_w"} { error "unexpected header in $::env(CLOCK_POWER)" }
+    set total 0.0
+    set tree 0.0
+    set found 0
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        set power [lindex $fields end]
+        set total [expr {$total + $power}]
+        if {[dict exists $names [lindex $fields 0]]} {
+            set tree [expr {$tree + $power}]
+            incr found
+        }
+    }
+    close $file
+    if {$found != [dict size $names]} {
+        error "[expr {[dict size $names] - $found}] clock cells missing from $::env(CLOCK_POWER)"
+    }
+    lappend lines [format "clock_network_power_mw %.2f of %.2f (%.1f%%)" \
+        [expr {$tree * 1000}] [expr {$total * 1000}] [expr {100.0 * $tree / $total}]]
+}
+
+set text [join $lines \n]
+puts $text
+set file [open $::env(CLOCK_REPORT) w]
+puts $file $text
+close $file
