@@ -20,7 +20,7 @@ SYNTH_RTL = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 scripts/design_files
 SYNTH_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(patsubst %,$(SRAM_VIEWS_DIR)/%_TT_1p8V_25C.lib,$(SRAM_MACROS))
 
-.PHONY: synth eqcheck eqcheck-layout
+.PHONY: synth eqcheck eqcheck-layout eqcheck-final
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -46,7 +46,8 @@ eqcheck: $(EQCHECK_NETLIST) $(SRAM_VIEWS)
 # Equivalence of the placed design with its scan chains, the last netlist that CI builds
 FLOW_DIR ?= build/flow
 EQCHECK_LAYOUT_DB ?= $(FLOW_DIR)/2_2_stitch.odb
-EQCHECK_LAYOUT_NETLIST := build/eqcheck_layout/netlist/sinopia_dbc.v
+EQCHECK_LAYOUT_DIR ?= build/eqcheck_layout
+EQCHECK_LAYOUT_NETLIST = $(EQCHECK_LAYOUT_DIR)/netlist/sinopia_dbc.v
 
 eqcheck-layout: $(EQCHECK_LAYOUT_DB) $(SRAM_VIEWS)
 	mkdir -p $(dir $(EQCHECK_LAYOUT_NETLIST))
@@ -54,4 +55,8 @@ eqcheck-layout: $(EQCHECK_LAYOUT_DB) $(SRAM_VIEWS)
 	    $(LAYPNR) -no_init -exit tools/eqcheck/write_netlist.tcl > $(dir $(EQCHECK_LAYOUT_NETLIST))write.log 2>&1 \
 	    || { tail -10 $(dir $(EQCHECK_LAYOUT_NETLIST))write.log; exit 1; }
 	DESIGN_JSON=$(DESIGN_JSON) LUMA_TAPS=$(LUMA_TAPS) \
-	    tools/eqcheck/run.sh $(EQCHECK_LAYOUT_NETLIST) $(SYNTH_DIR)/stages build/eqcheck_layout/job
+	    tools/eqcheck/run.sh $(EQCHECK_LAYOUT_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_LAYOUT_DIR)/job
+
+# Equivalence of the routed netlist, the one that sign-off compares with the RTL
+eqcheck-final: $(FLOW_DIR)/sinopia_dbc.odb
+	$(MAKE) eqcheck-layout EQCHECK_LAYOUT_DB=$(FLOW_DIR)/sinopia_dbc.odb EQCHECK_LAYOUT_DIR=build/eqcheck_final

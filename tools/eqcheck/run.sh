@@ -47,7 +47,7 @@ input_paths:
 verilog_design1_top: $top
 verilog_design2_top: $top
 liberty_files: [$lib_list]
-mode: replace
+registers: paired
 golden_x: free
 coarse_cells: true
 clock: [clk, reg_clk]
@@ -60,6 +60,8 @@ report_json: report.json
 log_file: eqcheck.log
 JOB
 
+# Registers are paired by name, so every register's next state is proved, the multiplier
+# products included, which the sign-off RTL check leaves to random cycles.
 # Two clocks need control_rule off, so glitches and crossings are left to the crossing check.
 # Only exit 0 is a proof; 2 means no answer, which can hide a real difference.
 cd "$work"
@@ -68,6 +70,9 @@ eqcheck --config job.yaml > run.log 2>&1
 status=$?
 set -e
 tail -5 run.log
+if [ $status -eq 0 ]; then
+    python3 -c 'import json, sys; r = json.load(open(sys.argv[1]))["registers"]; print("registers paired:", r["paired"], "unpaired:", r["unpaired"])' report.json
+fi
 if [ $status -ne 0 ]; then
     echo "EQUIVALENCE FAIL: eqcheck exit $status ($work/run.log)"
     exit 1
