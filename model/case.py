@@ -6,6 +6,8 @@ from dataclasses import dataclass, field as dataclass_field
 CLK_PERIOD_NS = 12.2436
 REG_CLK_PERIOD_NS = 40.0
 BOUNDARY_DELAY = 256
+MIN_WIDTH = 64
+MIN_TWO_BLANKS = 192
 
 
 class CaseError(Exception):
@@ -33,22 +35,6 @@ class Raster:
     def field_lines(self):
         return self.vblank + self.height
 
-    def field_start(self, index):
-        return index * self.field_lines * self.line_clocks
-
-    def line_start(self, field_index, line):
-        return self.field_start(field_index) + line * self.line_clocks
-
-    def first_active(self, field_index):
-        """Clock at which v falls for field_index."""
-        return self.line_start(field_index, self.vblank)
-
-    def boundary(self, field_index):
-        return self.field_start(field_index + 1) + BOUNDARY_DELAY
-
-    def parity(self, field_index):
-        return field_index & 1 if self.interlaced else 0
-
 
 @dataclass
 class Field:
@@ -74,6 +60,15 @@ class Case:
     raster: Raster = None
     fields: list = dataclass_field(default_factory=list)
     commands: list = dataclass_field(default_factory=list)
+    sections: list = dataclass_field(default_factory=list)
+
+    def raster_of(self, index):
+        """Raster of field index; the blanking after the last field keeps the last raster."""
+        chosen = self.raster
+        for first, raster in self.sections:
+            if first <= index:
+                chosen = raster
+        return chosen
 
 
 def number(text):
@@ -92,10 +87,14 @@ def parse(path, name=None):
             where = f"{path}:{line_number}"
             try:
                 if kind == "raster":
-                    if case.raster is not None or case.fields or case.commands:
-                        raise CaseError("raster must come once, first")
+                    if case.raster is None and (case.fields or case.commands):
+                        raise CaseError("the first raster must come first")
+                    if case.raster is not None and case.sections[-1][0] == len(case.fields):
+                        raise CaseError("a raster change needs a field before it")
                     width, height, hblank, vblank, interlaced, gaps = (number(a) for a in arguments)
-                    case.raster = Raster(width, height, hblank, vblank, bool(interlaced), bool(gaps))
+                    raster = Raster(width, height, hblank, vblank, bool(interlaced), bool(gaps))
+                    case.raster = case.raster or raster
+                    case.sections.append((len(case.fields), raster))
                 elif kind == "field":
                     flags = set(arguments[4:])
                     if flags - {"flat", "mismatch"}:
@@ -121,24 +120,29 @@ def parse(path, name=None):
 
 
 def check(case):
-    raster = case.raster
-    if raster is None:
+    if case.raster is None:
         raise CaseError(f"{case.name}: no raster")
     if not case.fields:
         raise CaseError(f"{case.name}: no fields")
-    if raster.width % 32 or not 256 <= raster.width <= 1920:
-        raise CaseError(f"{case.name}: width must be a multiple of 32 from 256 to 1920")
-    if not 32 <= raster.height <= 1080:
-        raise CaseError(f"{case.name}: height must be 32 to 1080")
-    if raster.hblank < 64:
-        raise CaseError(f"{case.name}: horizontal blanking below 64 clocks")
-    if raster.vblank * raster.line_clocks < 1024:
-        raise CaseError(f"{case.name}: vertical blanking below 1024 clocks")
+    if case.sections[-1][0] == len(case.fields):
+        raise CaseError(f"{case.name}: a raster change needs a field after it")
+    for _, raster in case.sections:
+        if raster.width % 32 or not MIN_WIDTH <= raster.width <= 1920:
+            raise CaseError(f"{case.name}: width must be a multiple of 32 from {MIN_WIDTH} to 1920")
+        if not 32 <= raster.height <= 1080:
+            raise CaseError(f"{case.name}: height must be 32 to 1080")
+        if raster.hblank < 64:
+            raise CaseError(f"{case.name}: horizontal blanking below 64 clocks")
+        if raster.active_clocks + 2 * raster.hblank < MIN_TWO_BLANKS:
+            raise CaseError(f"{case.name}: a line with two blankings is below {MIN_TWO_BLANKS} clocks")
+        if raster.vblank * raster.line_clocks < 1024:
+            raise CaseError(f"{case.name}: vertical blanking below 1024 clocks")
     for index, entry in enumerate(case.fields):
-        if entry.mismatch and raster.vblank < 2:
+        if entry.mismatch and case.raster_of(index).vblank < 2:
             raise CaseError(f"{case.name}: field {index} mismatch needs two blanking lines")
     for command in case.commands:
         last_field = len(case.fields)
+        raster = case.raster_of(command.field)
         limit = raster.vblank if command.field == last_field else raster.field_lines
         if not (0 <= command.field <= last_field and 0 <= command.line < limit):
             raise CaseError(f"{case.name}: '{command.text}' lies outside the test")

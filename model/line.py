@@ -37,7 +37,7 @@ def main(argv=None):
     if arguments.eye == "r":
         translation = -translation
     entry = case.fields[arguments.field]
-    raster = case.raster
+    raster = case.raster_of(arguments.field)
     picture = field_picture(raster.width, raster.height, entry.seed, entry.disparities,
                             entry.flat, lines=[arguments.line])
     luma, chroma = picture[arguments.eye]

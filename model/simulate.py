@@ -8,6 +8,7 @@ import numpy as np
 from . import registers as reg
 from .case import CaseError, clk_cycles_of_reg_cycles
 from .estimator import BINS, REGIONS, clamp_search_min, field_statistics, strip_count
+from .layout import Layout
 from .loop import Boundary, LoopUnit
 from .pictures import field_picture
 
@@ -82,12 +83,12 @@ def overlaps(low_a, high_a, low_b, high_b):
 class Simulation:
     def __init__(self, case):
         self.case = case
-        self.raster = case.raster
+        self.layout = Layout(case)
         self.field_count = len(case.fields)
         self.clk_resets = []
         self.reg_resets = []
         for command in case.commands:
-            start = self.raster.line_start(command.field, command.line)
+            start = self.layout.line_start(command.field, command.line)
             if command.kind == "reset_clk":
                 self.clk_resets.append((start, start + command.values[0] + RESET_SYNC_CLOCKS))
             elif command.kind == "reset_reg":
@@ -106,14 +107,14 @@ class Simulation:
         slots = {}
         resets = sorted([(start, end, "clk") for start, end in self.clk_resets]
                         + [(start, end, "reg") for start, end in self.reg_resets])
-        boundaries = [self.raster.boundary(index) for index in range(self.field_count)]
+        boundaries = [self.layout.boundary(index) for index in range(self.field_count)]
         for command in self.case.commands:
             if command.kind not in ("write", "read", "read_any"):
                 continue
             train = (command.field, command.line)
             slot = slots.get(train, 0)
             slots[train] = slot + 1
-            start = self.raster.line_start(*train)
+            start = self.layout.line_start(*train)
             low = start + TRANSACTION_MIN * slot
             high = start + TRANSACTION_MAX * (slot + 1)
             placements = [low]
@@ -168,39 +169,39 @@ class Simulation:
 
     def statistics(self, index, settings):
         entry = self.case.fields[index]
-        key = (entry.seed, entry.disparities, entry.flat, settings["search_min"],
+        raster = self.layout.raster(index)
+        key = (entry.seed, entry.disparities, entry.flat, raster.width, raster.height, settings["search_min"],
                settings["strip_blocks"], settings["texture_min"], settings["confidence_min"])
         if key not in self.statistics_cache:
-            picture = field_picture(self.raster.width, self.raster.height, entry.seed,
+            picture = field_picture(raster.width, raster.height, entry.seed,
                                     entry.disparities, entry.flat)
             bank, tags, _ = field_statistics(picture["l"][0], picture["r"][0], settings)
             self.statistics_cache[key] = (bank, tags)
         return self.statistics_cache[key]
 
     def measurement_events(self):
-        """WIDTH and HEIGHT become known after the first complete line and field of every release."""
-        raster = self.raster
+        """WIDTH after every complete line and HEIGHT after every complete field of each release.
+
+        Only the first line of each field is listed, since the width changes only between fields.
+        """
+        layout = self.layout
         events = []
         releases = [0] + [end for _, end in self.clk_resets]
         for release in releases:
             following = [start for start, _ in self.clk_resets if start >= release]
             stop = min(following) if following else float("inf")
             for index in range(self.field_count):
-                starts = [raster.line_start(index, line) for line in range(raster.vblank, raster.field_lines)]
-                starts = [start for start in starts if start > release]
-                if starts:
-                    if starts[0] + raster.active_clocks < stop:
-                        events.append((starts[0] + raster.active_clocks, 1, "width", None))
-                    break
+                raster = layout.raster(index)
+                starts = [start for start in layout.active_lines(index) if start > release]
+                if starts and starts[0] + raster.active_clocks < stop:
+                    events.append((starts[0] + raster.active_clocks, 1, "width", raster.width))
             for index in range(self.field_count):
-                if raster.first_active(index) > release:
-                    if raster.field_start(index + 1) < stop:
-                        events.append((raster.field_start(index + 1), 1, "height", None))
-                    break
+                if layout.first_active(index) > release and layout.field_start(index + 1) < stop:
+                    events.append((layout.field_start(index + 1), 1, "height", layout.raster(index).height))
         return events
 
     def run(self, chosen):
-        raster = self.raster
+        layout = self.layout
         timeline = Timeline()
 
         pending = reg.reset_settings()
@@ -229,10 +230,10 @@ class Simulation:
         for start, end in self.clk_resets:
             events.append((start, 0, "reset", end))
         for index in range(self.field_count):
-            events.append((raster.first_active(index), 2, "field_start", index))
-            events.append((raster.boundary(index), 3, "boundary", index))
+            events.append((layout.first_active(index), 2, "field_start", index))
+            events.append((layout.boundary(index), 3, "boundary", index))
             if self.case.fields[index].mismatch:
-                events.append((raster.line_start(index, raster.vblank - 1), 2, "mismatch", index))
+                events.append((layout.line_start(index, layout.raster(index).vblank - 1), 2, "mismatch", index))
         for order, window in enumerate(self.windows):
             if window.command.kind == "write":
                 place = chosen.get(id(window), window.placements[0])
@@ -267,33 +268,33 @@ class Simulation:
 
             elif kind == "field_start":
                 if self.alive(time - 1, time):
-                    started[payload] = raster.parity(payload)
+                    started[payload] = layout.parity(payload)
                     filling[payload] = reg.setting_values(active)
 
             elif kind == "mismatch":
-                line_end = time + raster.line_clocks
+                line_end = time + layout.raster(payload).line_clocks
                 if self.alive(time, line_end):
                     sticky |= reg.STICKY_MISMATCH
                     mismatch_seen = True
                     record_status(time, time, line_end, True)
 
             elif kind == "width":
-                width = raster.width
+                width = payload
                 status[reg.WIDTH] = width
                 record_status(time, time - EVENT_MARGIN, time + EVENT_MARGIN, True)
 
             elif kind == "height":
-                status[reg.HEIGHT] = raster.height
+                status[reg.HEIGHT] = payload
                 record_status(time, time - EVENT_MARGIN, time + EVENT_MARGIN, True)
 
             elif kind == "boundary":
                 index = payload
-                if not self.alive(raster.field_start(index + 1) - 1, time):
+                if not self.alive(layout.field_start(index + 1) - 1, time):
                     continue
                 active = dict(pending)
                 record_settings(time, "active", time - EVENT_MARGIN, time + EVENT_MARGIN, True)
 
-                counted = index in started and self.alive(raster.first_active(index) - 1, time)
+                counted = index in started and self.alive(layout.first_active(index) - 1, time)
                 good = counted and not mismatch_seen
                 if counted:
                     bank, tags = self.statistics(index, filling[index])
@@ -301,7 +302,7 @@ class Simulation:
                     settings = reg.setting_values(active)
                     bank = np.zeros((REGIONS, BINS), dtype=np.int64)
                     tags = (clamp_search_min(settings["search_min"]),
-                            strip_count(settings["strip_blocks"], raster.width // 128))
+                            strip_count(settings["strip_blocks"], layout.raster(index).width // 128))
                 parity = started.get(index)
                 previous = started.get(index - 1) if parity is not None else None
                 cuts_before = loop.cuts
@@ -345,8 +346,8 @@ class Simulation:
         fields = []
         for index in range(self.field_count):
             # values latched at the first line start on the load tap
-            latch = raster.first_active(index) + LOAD_TAP
-            first_pixel = raster.first_active(index) + OUTPUT_DELAY
+            latch = layout.first_active(index) + LOAD_TAP
+            first_pixel = layout.first_active(index) + OUTPUT_DELAY
             if self.alive(latch, first_pixel):
                 in_force = [entry for entry in translations if entry[0] <= latch][-1]
                 fields.append((index,) + in_force[1:])
