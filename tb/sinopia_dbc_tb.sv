@@ -205,7 +205,7 @@ module sinopia_dbc_tb;
   initial begin
     wait (start === 1'b1);
     @(posedge clk);
-    limit_cycles = 200 + (field_count * field_lines + vblank) * line_clocks + DRAIN_CYCLES + 20000;
+    limit_cycles = 200 + case_clocks() + DRAIN_CYCLES + 20000;
     wait (source_done === 1'b1);
     repeat (DRAIN_CYCLES) @(posedge clk);
     wait (host_idle === 1'b1);

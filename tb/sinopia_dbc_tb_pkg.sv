@@ -27,7 +27,7 @@ package sinopia_dbc_tb_pkg;
   int message_count [3];
   bit loaded;
 
-  // raster
+  // raster of the field being driven
   int width;
   int height;
   int hblank;
@@ -38,12 +38,18 @@ package sinopia_dbc_tb_pkg;
   int line_clocks;
   int field_lines;
 
-  // fields
+  // fields, and the raster of each (index field_count is the closing blanking)
   int field_count;
   int field_seed [MAX_FIELDS];
   int field_disparity [MAX_FIELDS][3];
   bit field_flat [MAX_FIELDS];
   bit field_mismatch [MAX_FIELDS];
+  int field_width [MAX_FIELDS + 1];
+  int field_height [MAX_FIELDS + 1];
+  int field_hblank [MAX_FIELDS + 1];
+  int field_vblank [MAX_FIELDS + 1];
+  bit field_interlaced [MAX_FIELDS + 1];
+  bit field_gaps [MAX_FIELDS + 1];
 
   // commands, in file order
   int command_count;
@@ -190,6 +196,7 @@ package sinopia_dbc_tb_pkg;
     int count;
     int line_number = 0;
     bit have_raster = 0;
+    bit field_since_raster = 0;
 
     handle = $fopen(path, "r");
     if (handle == 0) begin
@@ -204,7 +211,8 @@ package sinopia_dbc_tb_pkg;
       if (count == 0)
         continue;
       if (words[0] == "raster") begin
-        if (count != 7 || !parse_numbers(words, 1, 6, values) || have_raster) begin
+        if (count != 7 || !parse_numbers(words, 1, 6, values) || (have_raster && !field_since_raster)
+            || (!have_raster && (field_count > 0 || command_count > 0))) begin
           fail($sformatf("%s:%0d: bad raster line", path, line_number));
           continue;
         end
@@ -215,11 +223,15 @@ package sinopia_dbc_tb_pkg;
         interlaced = values[4] != 0;
         gaps = values[5] != 0;
         have_raster = 1;
+        field_since_raster = 0;
+        check_raster(path);
       end else if (words[0] == "field") begin
         if (count < 5 || !parse_numbers(words, 1, 4, values) || field_count >= MAX_FIELDS) begin
           fail($sformatf("%s:%0d: bad field line", path, line_number));
           continue;
         end
+        keep_raster(field_count);
+        field_since_raster = 1;
         field_seed[field_count] = values[0] & 'hFFFF;
         for (int i = 0; i < 3; i++)
           field_disparity[field_count][i] = values[1 + i];
@@ -277,21 +289,71 @@ package sinopia_dbc_tb_pkg;
 
     if (!have_raster)
       fail($sformatf("%s: no raster line", path));
-    if (field_count == 0)
-      fail($sformatf("%s: no fields", path));
-    if (width < 256 || width > 1920 || width % 32 != 0 || height < 32 || height > 1080 || hblank < 64)
-      fail($sformatf("%s: raster outside the supported range", path));
+    if (field_count == 0 || !field_since_raster)
+      fail($sformatf("%s: no fields after the last raster line", path));
+    keep_raster(field_count);
+    for (int i = 0; i < command_count; i++) begin
+      int limit;
+      if (command_field[i] < 0 || command_field[i] > field_count) begin
+        fail($sformatf("%s: '%s' lies outside the test", path, command_text[i]));
+        continue;
+      end
+      select_raster(command_field[i]);
+      limit = (command_field[i] == field_count) ? vblank : field_lines;
+      if (command_line[i] < 0 || command_line[i] >= limit)
+        fail($sformatf("%s: '%s' lies outside the test", path, command_text[i]));
+    end
+    select_raster(0);
+  endtask
+
+  // Lines below 64 pixels, or with too little blanking for two of them to cover the output delay, are refused.
+  function automatic void check_raster(string path);
     active_clocks = width + (gaps ? width / 10 : 0);
     line_clocks = active_clocks + hblank;
     field_lines = vblank + height;
+    if (width < 64 || width > 1920 || width % 32 != 0 || height < 32 || height > 1080 || hblank < 64
+        || active_clocks + 2 * hblank < 192)
+      fail($sformatf("%s: raster %0dx%0d outside the supported range", path, width, height));
     if (vblank * line_clocks < 1024)
       fail($sformatf("%s: vertical blanking below 1024 clocks", path));
-    for (int i = 0; i < command_count; i++) begin
-      int limit = (command_field[i] == field_count) ? vblank : field_lines;
-      if (command_field[i] < 0 || command_field[i] > field_count || command_line[i] < 0 || command_line[i] >= limit)
-        fail($sformatf("%s: '%s' lies outside the test", path, command_text[i]));
+  endfunction
+
+  function automatic void keep_raster(int field);
+    field_width[field] = width;
+    field_height[field] = height;
+    field_hblank[field] = hblank;
+    field_vblank[field] = vblank;
+    field_interlaced[field] = interlaced;
+    field_gaps[field] = gaps;
+  endfunction
+
+  function automatic void select_raster(int field);
+    width = field_width[field];
+    height = field_height[field];
+    hblank = field_hblank[field];
+    vblank = field_vblank[field];
+    interlaced = field_interlaced[field];
+    gaps = field_gaps[field];
+    active_clocks = width + (gaps ? width / 10 : 0);
+    line_clocks = active_clocks + hblank;
+    field_lines = vblank + height;
+  endfunction
+
+  // clocks from the start of field 0 to the end of the closing blanking
+  function automatic int case_clocks();
+    int total = 0;
+    for (int field = 0; field <= field_count; field++) begin
+      int lines = field_vblank[field] + (field < field_count ? field_height[field] : 0);
+      int clocks = field_width[field] + (field_gaps[field] ? field_width[field] / 10 : 0) + field_hblank[field];
+      total += lines * clocks;
     end
-  endtask
+    return total;
+  endfunction
+
+  function automatic bit raster_changed(int field);
+    return field > 0 && field <= field_count && (field_width[field] != field_width[field - 1]
+           || field_height[field] != field_height[field - 1] || field_interlaced[field] != field_interlaced[field - 1]);
+  endfunction
 
   // expected results from the reference model
   task automatic load_expect(string path);
@@ -430,9 +492,9 @@ package sinopia_dbc_tb_pkg;
   endfunction
 
   function automatic int disparity_at(int field, int position);
-    if (3 * position < width)
+    if (3 * position < field_width[field])
       return field_disparity[field][0];
-    if (3 * position < 2 * width)
+    if (3 * position < 2 * field_width[field])
       return field_disparity[field][1];
     return field_disparity[field][2];
   endfunction
@@ -474,6 +536,7 @@ package sinopia_dbc_tb_pkg;
 
   // luma in bits 9:0 and chroma in bits 25:16 of output pixel x
   function automatic int resample(int eye, int field, int line, int x, int translation, int step);
+    int width = field_width[field];
     longint position = source_position(eye, translation, step, x);
     int whole = int'(position >>> 16);
     int luma_phase = int'((position >>> 11) & 31);
@@ -537,13 +600,16 @@ package sinopia_dbc_tb_pkg;
   endfunction
 
   // May output field j differ from field j - 1 by more than the slew allows? Only a jump that the .expect marks,
-  // a manual translation, or the return to zero after an rst_n reset.
+  // a manual translation, the return to zero after an rst_n reset, or the clamp to a new raster's width.
   function automatic bit jump_allowed(int j);
-    return field_marked_jump[j] || manual_possible(j - 1) || manual_possible(j - 2) || clock_reset_near(j - 3, j);
+    return field_marked_jump[j] || manual_possible(j - 1) || manual_possible(j - 2) || clock_reset_near(j - 3, j)
+           || raster_changed(j - 1) || raster_changed(j);
   endfunction
 
-  // the clamp that a zoom of 1.04 hides, and the step that goes with the translation
+  // The clamp that a zoom of 1.04 hides, and the step that goes with the translation. Both belong to the
+  // width that the loop unit measured, which is that of the input field before the output field.
   function automatic void check_field_values(int j);
+    int width = field_width[j > 0 ? j - 1 : 0];
     int limit = 8 * width / 13;
     int magnitude = (field_translation[j] < 0) ? -field_translation[j] : field_translation[j];
     assert (magnitude <= limit)
@@ -556,6 +622,7 @@ package sinopia_dbc_tb_pkg;
 
   // the slew rule: within a shot p(0) and p(W-1) move at most a quarter pixel a field
   function automatic void check_field_change(int j);
+    int width = field_width[j];
     longint limit = UNIT_STEP / 4;
     bit jumped = 0;
     for (int eye = 0; eye < 2; eye++) begin
@@ -577,7 +644,7 @@ package sinopia_dbc_tb_pkg;
     assert (jump_allowed(j))
     else fail($sformatf("output field %0d: translation %0d -> %0d moves a source position by more than a quarter pixel within a shot",
                         j, field_translation[j - 1], field_translation[j]), MESSAGE_RULE);
-    if (interlaced && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 1)
+    if (field_interlaced[j] && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 1)
       assert (0)
       else fail($sformatf("output field %0d: translation jumps between the two fields of a frame", j), MESSAGE_RULE);
   endfunction

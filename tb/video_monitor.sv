@@ -102,7 +102,9 @@ module video_monitor
             automatic longint position = source_position(eye, translation, step, history_x[slot]);
             expected_y = pixel & 'h3FF;
             expected_c = (pixel >> 16) & 'h3FF;
-            if ((position < 0 || (position >>> 16) > width - 1) && bound_field != field) begin
+            // the first field of a new raster is resampled with the values for the width before it
+            if ((position < 0 || (position >>> 16) > field_width[field] - 1) && bound_field != field
+                && !raster_changed(field)) begin
               bound_field = field;
               assert (0)
               else fail($sformatf("%s: source position %0d/65536 lies outside the line (translation %0d, step %0d)",

@@ -199,6 +199,7 @@ module video_source
         end else if (line == field_lines) begin
           line = 0;
           field++;
+          select_raster(field);
         end
       end
     end
