@@ -6,8 +6,8 @@ from dataclasses import dataclass, field as dataclass_field
 CLK_PERIOD_NS = 12.2436
 REG_CLK_PERIOD_NS = 40.0
 BOUNDARY_DELAY = 256
-MIN_WIDTH = 64
-MIN_TWO_BLANKS = 192
+MIN_WIDTH = 32
+MIN_TWO_BLANKS = 182
 
 
 class CaseError(Exception):
@@ -134,7 +134,7 @@ def check(case):
         if raster.hblank < 64:
             raise CaseError(f"{case.name}: horizontal blanking below 64 clocks")
         if raster.active_clocks + 2 * raster.hblank < MIN_TWO_BLANKS:
-            raise CaseError(f"{case.name}: a line with two blankings is below {MIN_TWO_BLANKS} clocks")
+            raise CaseError(f"{case.name}: a line and the next blanking last under {MIN_TWO_BLANKS} clocks")
         if raster.vblank * raster.line_clocks < 1024:
             raise CaseError(f"{case.name}: vertical blanking below 1024 clocks")
     for index, entry in enumerate(case.fields):

@@ -306,13 +306,13 @@ package sinopia_dbc_tb_pkg;
     select_raster(0);
   endtask
 
-  // Lines below 64 pixels, or with too little blanking for two of them to cover the output delay, are refused.
+  // A line and the next blanking must last 182 clocks, or the line buffer write runs two lines ahead of the read.
   function automatic void check_raster(string path);
     active_clocks = width + (gaps ? width / 10 : 0);
     line_clocks = active_clocks + hblank;
     field_lines = vblank + height;
-    if (width < 64 || width > 1920 || width % 32 != 0 || height < 32 || height > 1080 || hblank < 64
-        || active_clocks + 2 * hblank < 192)
+    if (width < 32 || width > 1920 || width % 32 != 0 || height < 32 || height > 1080 || hblank < 64
+        || active_clocks + 2 * hblank < 182)
       fail($sformatf("%s: raster %0dx%0d outside the supported range", path, width, height));
     if (vblank * line_clocks < 1024)
       fail($sformatf("%s: vertical blanking below 1024 clocks", path));

@@ -76,6 +76,34 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(reads["read 0 12 0x06"], [300])
         self.assertEqual(reads["read 1 5 0x46"], [300])
 
+    def test_raster_change(self):
+        # 315 is the clamp at 512 pixels, and the first boundary at 256 clamps it to 157
+        text = ("raster 512 32 64 2 0 1\n" + SHOT * 2 + pick("raster_change", "raster 256 32 64 4 0 1\n", "")
+                + SHOT * 3 + "write 0 5 0x01 0\nwrite 0 6 0x02 400\nwrite 2 6 0x01 1\n"
+                + "read 2 3 0x21\nread 3 6 0x21\nread 3 6 0x22\nread 3 6 0x23\n")
+        fields, _, _ = run_case(text)
+        self.assertEqual(fields[2], (2, 315, 63016, False))
+        self.assertEqual(fields[3], (3, 157, 63024, False))
+        reads = reads_of(text)
+        self.assertEqual(reads["read 2 3 0x21"], [512])
+        self.assertEqual(reads["read 3 6 0x21"], [256])
+        self.assertEqual(reads["read 3 6 0x23"], [157])
+        with self.assertRaises(CaseError):
+            run_case(RASTER + RASTER + SHOT)
+
+    def test_short_lines(self):
+        # below 256 pixels the translation is 0 even in manual mode
+        manual = "write 0 5 0x01 0\nwrite 0 6 0x02 100\nread 1 14 0x2C\n"
+        fields, reads, _ = run_case("raster 192 32 64 4 0 1\n" + SHOT * 2 + manual)
+        self.assertEqual(fields[1], (1, 0, 65536, False))
+        self.assertEqual(reads[0][2], [100])
+        # a line and the next blanking must cover 182 clocks
+        short = "raster 32 32 64 12 0 0\n" + SHOT * 2
+        with self.assertRaises(CaseError):
+            run_case(short)
+        fields, _, _ = run_case(short.replace(" 64 ", f" {pick('short_line', 75, 74)} "))
+        self.assertEqual(fields[1], (1, 0, 65536, False))
+
     def test_check_mode_finds_a_changed_expect(self):
         folder = tempfile.mkdtemp()
         quiet = io.StringIO()
