@@ -89,6 +89,11 @@ from 32 to 1080 lines a field, and requires:
 * the two eyes' flags equal on every clock (a mismatch is detected, see
   below).
 
+The raster may change in vertical blanking, for example from 1080i fields
+to 720p frames at a program switch, with no reset and no register write
+(see Raster changes). Lines narrower than 256 pixels pass through without
+translation or zoom (see Lines under 256 pixels).
+
 The capture registers reset to blanking (``de`` 0, ``h`` 1, ``v`` 1, ``f``
 0). A line in progress when ``rst_n`` is released is therefore seen as
 starting at its first active pixel after the release.
@@ -487,6 +492,94 @@ valid, the new bank is cleared and filled again, and the reference is kept,
 so that the next cut test compares with the last valid field, even across a
 black or mismatched field. Clearing finishes within 1,024 clocks of the
 boundary.
+
+Raster changes
+==============
+
+Every unit takes the raster from the flags as they arrive, so the block
+needs no reset and no setting when the raster changes between two fields.
+Each field must meet the input rules of its own raster, and the change must
+fall in vertical blanking, so that every line of a field has the field's
+width. Below, field ``k`` is the first field of the new raster and ``W_k``
+its width.
+
+Nothing in the flag delay depends on the raster. ``de``, ``h``, ``v`` and
+``f`` reach the outputs exactly 192 clocks after the input across the
+change, and every clock that is not an active pixel shows 0x040 and 0x200.
+
+The loop unit computes each translation and step with the width measured in
+the field that ended, and the resamplers apply them to the next field. Field
+``k`` is therefore resampled with the ``t`` and ``s`` of the old width. When
+``W_k`` is smaller, an eye with a positive own translation has source
+positions past the end of its lines. They read the line's last pixel, as any
+position past the end does, and the write side has completed the line by
+then, so no underrun is reported. For example, after 1920-wide fields at
+``t`` = -1181 (``s`` = 63017), the right eye starts 73.8 pixels into a
+1280-wide line, and its pixels 1255 to 1279 all lie past the end. When
+``W_k`` is larger, the zoom is slightly more than needed and every position
+stays inside the line.
+
+The estimator measures field ``k`` with its own width. The last winner of
+the old raster is binned long before ``WIDTH`` changes at the end of the
+first line of field ``k``, and the first winner of the new raster comes 16
+lines later, so the block columns and the regions of every field belong to
+that field. At the boundary of field ``k`` the loop unit runs as at any other
+boundary, with ``tmax = floor(8 W_k / 13)``:
+
+* The strip tag is ``min(STRIP_BLOCKS, floor(W_k / 256))``. When the clamp
+  gives another value than the reference's, for example 1920 to 256 pixels
+  with ``STRIP_BLOCKS`` = 2, the field counts as a settings change (rule 4)
+  and ``t`` holds.
+* Otherwise the cut test compares the new field with the last valid field
+  of the old raster, and at a program switch it normally finds a cut.
+* An interlaced field with ``f`` = 1 followed by a progressive frame
+  (``f`` = 0) looks like the end of a frame. A jump found in the first
+  progressive frame is therefore deferred and taken at the next boundary,
+  and the ``interlaced`` bit reads 1 until that boundary.
+* The final clamp then brings a held or slewed ``t`` inside ``+-tmax`` of
+  ``W_k``. This can move ``t`` by more than the slew limit within one field.
+  It is not a jump, so ``CUTS`` does not count it, and it does not set the
+  sticky ``CLAMP`` bit. A later slew starts from the clamped value.
+* ``s`` is recomputed for ``W_k``, so field ``k + 1`` is the first with the
+  step of its own width.
+
+For example, in the testbench's ``wide`` run the 1920-wide interlaced fields
+end on ``f`` = 1 in manual mode at ``t`` = -1181, and 1280x48 progressive
+frames of a new shot follow in auto mode. The boundary of the first frame
+finds a cut, defers it, and clamps ``t`` to -787 (``s`` = 63018). The next
+boundary takes the jump to the new target of 304.
+
+``WIDTH`` takes ``W_k`` at the end of the first active line of field ``k``,
+and ``HEIGHT`` the new height when ``v`` rises after it. No status bit
+marks the change. The reference bank, its tags and a pending jump are kept
+across it.
+
+Lines under 256 pixels
+----------------------
+
+Lines of 32 to 255 pixels, in multiples of 32, pass through the video path
+as any other. At every boundary at which ``WIDTH`` is below 256 the loop
+unit sets ``t`` to 0 and ``s`` to 65536, in manual mode too, so the eyes
+pass through unchanged from the next output field on. The target is still
+computed and clamped to ``+-floor(8 W / 13)`` (118 at 192 pixels), and a
+target beyond it sets ``CLAMP``. ``TARGET``, the cut test, ``CUTS`` and the
+bank roles work as at any width.
+
+The estimator finds ``floor(W / 128)`` block columns. Lines of 128 to 255
+pixels give one column, which lies in the center because the strips clamp
+to ``floor(W / 256)`` = 0, so ``NEAR_LEFT`` and ``NEAR_RIGHT`` read 0x8000.
+Lines under 128 pixels give no winner, so ``WINNERS`` is 0 and no field is
+valid.
+
+The line buffer limits short lines. The resampler reads a line until about
+184 clocks plus the line's active clocks after the line started at the
+input, and the write side must not start the line after next before then.
+Runs at 32, 64 and 128 pixels show that a line's active clocks plus twice
+the horizontal blanking must be at least 182 clocks. With less, the write
+side runs two lines ahead, the resampler repeats its window edge instead of
+reading the line, and its assertion on the line count fires. With the
+minimum blanking of 64 clocks every width from 64 pixels works, and 32-pixel
+lines need 75 clocks of blanking.
 
 Settings and register port
 ==========================
