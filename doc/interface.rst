@@ -320,3 +320,39 @@ finishes, at most 600 clocks after the boundary. ``WIDTH`` and ``HEIGHT``
 follow the input. ``NEAR``, ``FAR``, ``NEAR_LEFT`` and ``NEAR_RIGHT`` are
 updated only for a valid field. ``TARGET`` is updated when a target is
 computed. ``WINNERS`` and the live bits are updated at every boundary.
+
+Raster changes
+==============
+
+The raster may change in vertical blanking without a reset or a register
+write, and lines may be as narrow as 32 pixels (the specification gives the
+blanking that short lines need). With field ``k`` the first field of the new
+raster and ``W_k`` its width, the ports and registers show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Across the change
+   * - ``vout_E_de``, ``h``, ``v``, ``f``
+     - the input flags 192 clocks later on every clock, as before
+   * - ``vout_E_y``, ``vout_E_c`` of output field ``k``
+     - resampled with the translation and step that the old width gave;
+       source positions past the end of a narrower line repeat its last
+       pixel
+   * - ``vout_E_y``, ``vout_E_c`` from output field ``k + 1``
+     - resampled with values computed for ``W_k``
+   * - ``WIDTH``
+     - ``W_k`` from the end of the first active line of field ``k``
+   * - ``HEIGHT``
+     - the new height from the rise of ``v`` after field ``k``
+   * - ``TRANSLATION``, ``ZOOM``
+     - after the boundary of field ``k``, clamped to ``+-floor(8 W_k / 13)``
+       and with the step of ``W_k``; 0 and 0 while ``WIDTH`` is below 256
+   * - ``STATUS``
+     - ``CLAMP`` is not set by the clamp of a held translation; ``jump
+       deferred`` is set when the last interlaced field had ``f`` = 1 and a
+       cut is found in the first progressive frame; no bit marks the change
+   * - ``CUTS``, ``TARGET``, ``WINNERS``, ``NEAR`` to ``NEAR_RIGHT``
+     - as at any boundary; below 128 pixels ``WINNERS`` is 0, and below 256
+       pixels ``NEAR_LEFT`` and ``NEAR_RIGHT`` read 0x8000
