@@ -354,5 +354,6 @@ raster and ``W_k`` its width, the ports and registers show:
        deferred`` is set when the last interlaced field had ``f`` = 1 and a
        cut is found in the first progressive frame; no bit marks the change
    * - ``CUTS``, ``TARGET``, ``WINNERS``, ``NEAR`` to ``NEAR_RIGHT``
-     - as at any boundary; below 128 pixels ``WINNERS`` is 0, and below 256
-       pixels ``NEAR_LEFT`` and ``NEAR_RIGHT`` read 0x8000
+     - as at any boundary; ``WINNERS`` is 0 for lines under 128 pixels, and
+       a valid field under 256 pixels sets ``NEAR_LEFT`` and ``NEAR_RIGHT``
+       to 0x8000
