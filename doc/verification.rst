@@ -45,11 +45,19 @@ last pixel is kept when ``W`` is a multiple of 10, so every line lasts ``W +
 floor(W / 10) + HBLANK`` clocks with gaps and ``W + HBLANK`` without. A
 blanking line has the same clocks with ``de`` low throughout. ``v`` and ``f`` change on
 the first clock of a line's active part. A field is ``VBLANK`` lines with
-``v`` = 1 followed by ``H`` lines with ``v`` = 0; ``f`` alternates 0, 1 from
-field to field when the raster is interlaced and stays 0 otherwise. The
-test starts with field 0, with both resets already released, and ends after
-its last field and one more vertical blanking. The field boundary of field ``i`` therefore falls in the first
-blanking line of field ``i + 1``.
+``v`` = 1 followed by ``H`` lines with ``v`` = 0. In an interlaced raster
+``f`` is the lowest bit of the field's number in the case, and otherwise 0.
+The test starts with field 0, with both resets already released, and ends
+after its last field and one more vertical blanking of the last raster. The
+field boundary of field ``i`` therefore falls in the first blanking line of
+field ``i + 1``, whose raster gives the clocks of that line.
+
+A case can change the raster between two fields. Each field, with its
+blanking lines ahead of it, follows the raster that was last given before
+its ``field`` line. For example, two ``raster`` lines with four fields
+after each give fields 0 to 3 in the first raster and fields 4 to 7, the
+blanking of field 4 included, in the second. An interlaced raster that
+starts at an odd field therefore starts with ``f`` = 1.
 
 Case files
 ==========
@@ -66,7 +74,10 @@ active part.
    * - Command
      - Meaning
    * - ``raster W H HBLANK VBLANK INTERLACED GAPS``
-     - the raster, once, first
+     - the raster, first, and again ahead of the first field of each later
+       raster. ``W`` is a multiple of 32 from 32 to 1920, ``H`` from 32 to
+       1080, ``HBLANK`` at least 64, ``VBLANK`` lines at least 1,024 clocks,
+       and a line's clocks plus ``HBLANK`` at least 182
    * - ``field SEED D0 D1 D2 [flat] [mismatch]``
      - one line per field in order: shot seed, the three disparities, a flat
        picture, or a right-eye ``f`` inverted during the field's last
@@ -206,8 +217,17 @@ and the reasons below come from reading the RTL, not from a run.
      - The branch fills the chroma window past a line edge. The scale and
        phase that reach it in a run have not been found.
 
-Coverage misses a width change in mid-stream and the path for lines under
-256 pixels.
+Run so4 missed a width change in mid-stream and lines under 256 pixels.
+The ``wide``, ``clamp_1280`` and ``strips`` runs now cover both, and
+coverage rose to 99.5% of lines and 99.0% of branches
+(``runs/coverage_raster.rst``). The points still missed are a field start
+while ``h`` is high, a line that starts with ``de`` low, the loop unit's
+unused state codes and its status registers' gated clock without
+``finishing``, a step above 65536 at the resampler, and ``scan_mode`` at the
+reset synchronizers. The first two need ``v`` to fall in horizontal
+blanking and a gap on the first clock of a line, which the specification
+allows but the test rasters do not make. The others are not reached in
+functional mode with ``scan_en`` at 0.
 
 
 Gate-level checks
