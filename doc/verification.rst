@@ -214,8 +214,11 @@ and the reasons below come from reading the RTL, not from a run.
        either state in that field, or the mutation run ends that case
        early, is still to be looked at.
    * - ``rtl/resampler.sv``: the chroma window's edge copy held
-     - The branch fills the chroma window past a line edge. The scale and
-       phase that reach it in a run have not been found.
+     - The branch fills the chroma window past the end of a line of odd
+       width, which only an ``rst_n`` that cuts a line makes. The first
+       fields after a narrowing raster change in ``wide``, ``clamp_1280``
+       and ``strips`` read past the end of many even-width lines, and a
+       mutation run after they were added still left the mutant alive.
 
 Run so4 missed a width change in mid-stream and lines under 256 pixels.
 The ``wide``, ``clamp_1280`` and ``strips`` runs now cover both, and

@@ -121,3 +121,57 @@ reach the resampler's third arm while meeting the rule.
 After
 -----
 
+The same command with ``--out build/cov`` at 3a29810 passed, and
+``--only mutants --out build/mut -j 4`` at 8a11374 passed as well:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 45 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   lines     99.492 % (at least 90), 1176 of 1182 covered
+   branches  98.955 % (at least 90), 568 of 574 covered
+   PASS  mutants      2 of 2 items passed, 961 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - so4 and 5d4a0ad
+     - 3a29810 (``cov``, ``mut``)
+   * - lines covered
+     - 1,172 of 1,182 (99.2%)
+     - 1,176 of 1,182 (99.5%)
+   * - branches covered
+     - 565 of 574 (98.4%)
+     - 568 of 574 (99.0%)
+   * - simulation time of the twelve runs (sign-off's ``rtl_simulation_s``)
+     - 15.2 s
+     - 21.9 s
+   * - ``make bench``, Verilator, one thread
+     - 16.9 s
+     - 17.8 s
+   * - mutants caught, all and control
+     - 86.7% and 95.0%
+     - 86.7% and 95.0%, the same five survivors
+
+The three points above are now covered. The six still missed are two
+decimator branches that need ``v`` to fall in horizontal blanking or a gap
+on a line's first clock, the loop unit's unused state codes, its status
+registers clocked without ``finishing`` (only with ``scan_en``), a step
+above 65536 at the resampler, and ``scan_mode`` at the reset synchronizer.
+
+Each new check was seen to fail once. With field 4 of ``wide.expect``
+changed to -1178 the run failed with 112,882 differing pixels in that
+field, and with field 5 changed to -784 with 110,127 in field 5. The
+model's self-tests gained a raster change and short lines, each caught on
+its wrong input (29 of 29).
+
+Not run
+-------
+
+The simulator's bench runs (``make bench-sim``) and the gate-level runs
+of sign-off were not repeated for these cases. The raster change was only
+driven as a narrowing (1920 to 1280 and 1280 to 640 pixels) and as a
+change to lines under 256 pixels. A widening change, a change from
+progressive to interlaced, and a change of the strip tag (for example 1920
+to 256 pixels) are specified from reading the RTL and have no run.
