@@ -222,8 +222,8 @@ and the reasons below come from reading the RTL, not from a run.
 
 Run so4 missed a width change in mid-stream and lines under 256 pixels.
 The ``wide``, ``clamp_1280`` and ``strips`` runs now cover both, and
-coverage rose to 99.5% of lines and 99.0% of branches
-(``runs/coverage_raster.rst``). The points still missed are a field start
+coverage rose to 99.5% of lines and 99.0% of branches in the coverage run
+at 3a29810 (``runs/coverage_raster.rst``). The points still missed are a field start
 while ``h`` is high, a line that starts with ``de`` low, the loop unit's
 unused state codes and its status registers' gated clock without
 ``finishing``, a step above 65536 at the resampler, and ``scan_mode`` at the
