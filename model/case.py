@@ -7,6 +7,9 @@ CLK_PERIOD_NS = 12.2436
 REG_CLK_PERIOD_NS = 40.0
 BOUNDARY_DELAY = 256
 
+# de_in_blanking and early_v change no pixel, line or boundary, so the model only reads them
+RASTER_OPTIONS = {"de_in_blanking", "early_v"}
+
 
 class CaseError(Exception):
     pass
@@ -20,6 +23,8 @@ class Raster:
     vblank: int
     interlaced: bool
     gaps: bool
+    de_in_blanking: bool = False
+    early_v: bool = False
 
     @property
     def active_clocks(self):
@@ -94,8 +99,12 @@ def parse(path, name=None):
                 if kind == "raster":
                     if case.raster is not None or case.fields or case.commands:
                         raise CaseError("raster must come once, first")
-                    width, height, hblank, vblank, interlaced, gaps = (number(a) for a in arguments)
-                    case.raster = Raster(width, height, hblank, vblank, bool(interlaced), bool(gaps))
+                    options = set(arguments[6:])
+                    if options - RASTER_OPTIONS:
+                        raise CaseError(f"unknown raster option {sorted(options - RASTER_OPTIONS)}")
+                    width, height, hblank, vblank, interlaced, gaps = (number(a) for a in arguments[:6])
+                    case.raster = Raster(width, height, hblank, vblank, bool(interlaced), bool(gaps),
+                                         "de_in_blanking" in options, "early_v" in options)
                 elif kind == "field":
                     flags = set(arguments[4:])
                     if flags - {"flat", "mismatch"}:

@@ -34,6 +34,8 @@ package sinopia_dbc_tb_pkg;
   int vblank;
   bit interlaced;
   bit gaps;
+  bit de_in_blanking;
+  bit early_v;
   int active_clocks;
   int line_clocks;
   int field_lines;
@@ -204,7 +206,7 @@ package sinopia_dbc_tb_pkg;
       if (count == 0)
         continue;
       if (words[0] == "raster") begin
-        if (count != 7 || !parse_numbers(words, 1, 6, values) || have_raster) begin
+        if (count < 7 || !parse_numbers(words, 1, 6, values) || have_raster) begin
           fail($sformatf("%s:%0d: bad raster line", path, line_number));
           continue;
         end
@@ -214,6 +216,16 @@ package sinopia_dbc_tb_pkg;
         vblank = values[3];
         interlaced = values[4] != 0;
         gaps = values[5] != 0;
+        de_in_blanking = 0;
+        early_v = 0;
+        for (int i = 7; i < count; i++) begin
+          if (words[i] == "de_in_blanking")
+            de_in_blanking = 1;
+          else if (words[i] == "early_v")
+            early_v = 1;
+          else
+            fail($sformatf("%s:%0d: unknown raster option %s", path, line_number, words[i]));
+        end
         have_raster = 1;
       end else if (words[0] == "field") begin
         if (count < 5 || !parse_numbers(words, 1, 4, values) || field_count >= MAX_FIELDS) begin

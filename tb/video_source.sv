@@ -131,6 +131,8 @@ module video_source
     if (running && !done) begin
       h = position >= active_clocks;
       v = field >= field_count || line < vblank;
+      if (early_v && field < field_count && line == vblank - 1 && h)
+        v = 1'b0;
       f = interlaced && field[0];
       right_f = f;
       if (field < field_count && field_mismatch[field] && line == vblank - 1)
@@ -138,6 +140,10 @@ module video_source
       gap = gaps && (position % 11 == 10);
       x = gaps ? position - position / 11 : position;
       de = !h && !v && !gap;
+
+      // Data under de in horizontal blanking is no pixel, so it carries texture that must not show.
+      if (de_in_blanking && h && !v)
+        de = 1'b1;
     end
     pixel[0] = (BLANK_C << 16) | BLANK_Y;
     pixel[1] = pixel[0];

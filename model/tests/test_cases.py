@@ -69,6 +69,15 @@ class CaseTest(unittest.TestCase):
         fields, _, _ = run_case(manual + "reset_clk 1 3 30\n")
         self.assertEqual(fields[1], (1, 0, 65536, False))
 
+    def test_raster_options(self):
+        options = pick("raster_option", "de_in_blanking early_v", "de_in_blank")
+        plain = RASTER + SHOT * 3 + "read 1 4 0x21\nread 1 4 0x22\n"
+        marked = plain.replace(RASTER, RASTER.strip() + f" {options}\n")
+        self.assertEqual(run_case(marked)[0], run_case(plain)[0])
+        self.assertEqual(reads_of(marked), reads_of(plain))
+        with self.assertRaises(CaseError):
+            run_case(plain.replace(RASTER, RASTER.strip() + " de_in_blank\n"))
+
     def test_register_reset_keeps_settings(self):
         text = (RASTER + SHOT * 3 + "write 0 5 0x06 300\n"
                 + f"reset_{pick('keep', 'reg', 'clk')} 0 10 4\nread 0 12 0x06\nread 1 5 0x46\n")
