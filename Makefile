@@ -15,7 +15,7 @@ include tools/sim.mk
 include tools/bench.mk
 include mk/views.mk
 
-.PHONY: own-checks unit test ci coefficients check-coefficients model-check bench reset-x \
+.PHONY: own-checks unit test ci coefficients check-coefficients model-check bench formal reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
 
 # The test command of the README, which CI runs
@@ -40,6 +40,10 @@ check-coefficients:
 model-check:
 	python3 -m model.tests
 	python3 -m model.expect --check tests/cases/*.case
+
+# Proof that the loop unit's translation stays within 12 signed bits
+formal:
+	cd tests/formal && sby -f --prefix $(CURDIR)/build/formal/translation_range translation_range.sby
 
 # Unit benches of the RTL's units
 unit:
