@@ -51,6 +51,19 @@ test starts with field 0, with both resets already released, and ends after
 its last field and one more vertical blanking. The field boundary of field ``i`` therefore falls in the first
 blanking line of field ``i + 1``.
 
+Two raster options, given as words after ``GAPS``, bend this timing within
+the specification's rules. With ``de_in_blanking``, ``de`` stays high on
+every clock of horizontal blanking while ``v`` is 0, and the data on those
+clocks carries texture. None of them is a pixel, so the outputs must show
+0x040 and 0x200 there. With ``early_v``, ``v`` falls at the start of the
+horizontal blanking of a field's last blanking line, one blanking interval
+before the field's first line, as a BT.1120 source that changes ``v`` in
+the EAV does. The field still starts with that first line. Neither option
+changes a pixel, a line or a boundary, so the model only reads them. Only
+the two together give clocks with ``de`` high, ``h`` high and ``v`` low
+before a field's first pixel, which a capture that ignores ``h`` counts as
+an extra line.
+
 Case files
 ==========
 
@@ -65,8 +78,8 @@ active part.
 
    * - Command
      - Meaning
-   * - ``raster W H HBLANK VBLANK INTERLACED GAPS``
-     - the raster, once, first
+   * - ``raster W H HBLANK VBLANK INTERLACED GAPS [OPTION ...]``
+     - the raster, once, first, with ``de_in_blanking`` or ``early_v``
    * - ``field SEED D0 D1 D2 [flat] [mismatch]``
      - one line per field in order: shot seed, the three disparities, a flat
        picture, or a right-eye ``f`` inverted during the field's last
@@ -171,40 +184,93 @@ at every boundary, so a 1920x540 field takes about 0.3 s.
 Mutation and coverage
 =====================
 
-Sign-off runs the twelve testbench runs on mutated copies of the netlist
-and on the RTL with coverage. In run so4 the bench killed 86.7% of all
-mutants and 95.0% of the control group, and reached 99.2% of lines and
-98.4% of branches. Five mutants survive. None has a test that kills it yet,
-and the reasons below come from reading the RTL, not from a run.
+Sign-off runs the twelve testbench runs on mutated copies of the RTL and on
+the RTL with coverage. In run so4 the bench killed 86.7% of all mutants and
+95.0% of the control group, and reached 99.2% of lines and 98.4% of
+branches. After the ``registers`` case took both raster options, the
+``bench,mutants`` run ``mut_check`` on commit ``96cb39c`` killed 90.0% of
+all mutants (27 of 30) and 95.0% of the control group (19 of 20). Coverage
+was not rerun. Four mutants survive.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
-   * - ``rtl/sync_2ff.sv``: the first stage of the register request
-       synchronizer never reset
-     - Likely equivalent. The clock runs through every reset of at least
-       eight cycles, so the stage is flushed to the reset value of its input.
+     - Status
+     - Shown by
    * - ``rtl/input_capture.sv``: ``~cap_l_h`` stuck at 1 in the capture's
        active flag
-     - No run drives ``de`` high while ``h`` is high. The specification
-       defines that clock as no pixel, so a case is valid, but it needs a
-       raster option in the case format, the video source and the model.
-   * - ``rtl/clock_gate.sv``: a settings register's gated clock inverted
-     - The pending setting's inputs are stable for many cycles around its
-       load, so a zero-delay simulation cannot see the half-cycle shift.
-       Timing sign-off covers that path.
-   * - ``rtl/sinopia_dbc.sv``: bit 11 of the right eye's negated translation
-       stuck at 1
-     - Cause not found. ``clamp_1280`` drives the translation to -787, so
-       the right eye gets +787, whose bit 11 is clear, and the mutant
-       should move that eye's start position. Whether the monitor accepts
-       either state in that field, or the mutation run ends that case
-       early, is still to be looked at.
-   * - ``rtl/resampler.sv``: the chroma window's edge copy held
-     - The branch fills the chroma window past a line edge. The scale and
-       phase that reach it in a run have not been found.
+     - Killed. The mutant counts the clocks with ``de`` high in the
+       blanking before the first line as a line, so ``HEIGHT`` reads
+       0x0021 instead of 0x0020. Either raster option alone leaves it
+       alive.
+     - ``registers`` in ``mut_check``
+   * - ``rtl/sinopia_dbc.sv``: bit 11 of the right eye's negation input
+       (``next_translation``) stuck at 1
+     - Equivalent. The mutation is on the input of the negation, not on
+       the right eye's translation. The loop unit clamps the translation to
+       ``floor(8 W / 13)``, at most 1,181, and every value that ``decided``
+       takes is a 12-bit limit or lies between the two, so bits 15 to 11
+       always equal the sign. A
+       negative translation already has bit 11 set, and a non-negative one
+       gives the right eye a translation of 0 or less with or without the
+       bit, which the resampler turns into start position 0.
+     - ``make formal``
+   * - ``rtl/sync_2ff.sv``: the first stage of the register request
+       synchronizer never reset
+     - Not equivalent, and no test. The stage keeps sampling ``request``
+       during ``rst_n``. A request raised during that reset (as in the
+       ``resets`` case) is then seen one ``clk`` cycle earlier after the
+       release. The access still comes after the release and within the
+       specified transfer time, so the testbench, which knows the port's
+       timing only as that range, cannot tell the two apart.
+     - proof of the mutated copy against the design, below
+   * - ``rtl/clock_gate.sv``: the clock of ``CONFIDENCE_MIN``'s pending
+       register gate inverted
+     - Not equivalent, and no test. The pending copy loads on the falling
+       edge of the write's clock instead of the next rising edge. The
+       difference shows only when the write lands on the boundary clock,
+       where the specification says it takes effect a field later. The
+       testbench cannot place a write on one given clock, because the
+       crossing's latency is specified only as a range, and the model
+       accepts either field for such a write.
+     - reading of the RTL, no run
+   * - ``rtl/resampler.sv``: the select of the chroma edge copy for the
+       second position past an odd-width line
+     - Not killed. The branch runs only for a line of odd width, which only
+       a line cut by the release of ``rst_n`` has. The resampler's settings
+       are reset with it, so that field is resampled with translation 0 and
+       step 65536, where every output pixel takes its chroma from one tap
+       (chroma phase 0 is 0, 256, 0, 0). No scale or phase reaches the
+       copied value, so we take the mutant as equivalent, but no proof has
+       been run.
+     - reading of the RTL, no run
+
+The proof behind ``make formal`` (``tests/formal/translation_range.sby``)
+runs the loop unit alone with every input free, the clock gate's output
+free, and ``rst_n`` low at power-up. It asserts that ``next_translation``
+and the loop's ``decided`` stay within -2048 to 2047 (``decided`` only once
+the loop has left ``TARGET``, because it has no reset), and that the right
+eye's start position is the same with and without bit 11 forced. The
+design's own assertions in the loop unit are removed, so that the inputs
+are freer than the design's. It passes by k-induction in about a second::
+
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+
+Without the reset at power-up the same proof fails in its base case on
+``translation_in_range`` and ``same_right_start``, and with bit 10 forced
+instead of bit 11 its induction fails on ``same_right_start``.
+
+For the synchronizer, a copy of ``sync_2ff`` without the first stage's
+reset was compared with the design in a small proof that holds ``rst_n``
+low for the first two clock edges. It fails::
+
+    summary:   failed assertion miter.same_q at miter.sv:14.9-14.41 step 5
+
+The counterexample has ``d`` high while ``rst_n`` is low. The copy and the
+comparison were made in the build folder and are not kept.
 
 Coverage misses a width change in mid-stream and the path for lines under
 256 pixels.
