@@ -189,8 +189,9 @@ the RTL with coverage. In run so4 the bench killed 86.7% of all mutants and
 95.0% of the control group, and reached 99.2% of lines and 98.4% of
 branches. After the ``registers`` case took both raster options, the
 ``bench,mutants`` run ``mut_check`` on commit ``96cb39c`` killed 90.0% of
-all mutants (27 of 30) and 95.0% of the control group (19 of 20). Coverage
-was not rerun. Four mutants survive.
+all mutants (27 of 30) and 95.0% of the control group (19 of 20), and the
+``coverage`` run ``cov`` on commit ``cbce95a`` reached 99.3% of lines and
+98.6% of branches. Four mutants survive.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +245,8 @@ was not rerun. Four mutants survive.
        (chroma phase 0 is 0, 256, 0, 0). No scale or phase reaches the
        copied value, so we take the mutant as equivalent, but no proof has
        been run.
-     - reading of the RTL, no run
+     - ``cov``: both arms of the branch are covered, so the bench does
+       reach the copy and the mutant stays unseen
 
 The proof behind ``make formal`` (``tests/formal/translation_range.sby``)
 runs the loop unit alone with every input free, the clock gate's output

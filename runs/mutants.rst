@@ -40,7 +40,9 @@ written from it cannot see the shift. A proof of the synchronizer's mutated
 copy against the design fails with a request held high through the reset.
 The chroma edge-copy mutant is reached only on a line cut by the release of
 ``rst_n``, which is always resampled at translation 0 and step 65536, where
-the copied chroma has coefficient 0. No run was made for the last two.
+the copied chroma has coefficient 0. The coverage run ``cov`` shows both
+arms of that branch covered, so the bench reaches the copy and still does
+not see the mutant. No run was made for the clock gate mutant.
 
 Fix
 ---
@@ -79,10 +81,13 @@ Results
      - 95.0% (19 of 20)
      - 4
 
+The coverage run ``cov`` (``--only coverage``) on ``cbce95a`` reached
+99.3% of lines and 98.6% of branches, against 99.2% and 98.4% in so4.
+
 Not checked
 -----------
 
-Coverage was not rerun. The clock gate and chroma edge-copy mutants rest on
-reading the RTL, with no run, and the synchronizer's comparison was made on
+The clock gate mutant rests on reading the RTL, with no run, the chroma
+edge-copy mutant has no proof, and the synchronizer's comparison was made on
 a copy in the build folder that is not kept. No survivor was set aside in
 the configuration.
