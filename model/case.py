@@ -9,6 +9,9 @@ BOUNDARY_DELAY = 256
 MIN_WIDTH = 32
 MIN_TWO_BLANKS = 182
 
+# de_in_blanking and early_v change no pixel, line or boundary, so the model only reads them
+RASTER_OPTIONS = {"de_in_blanking", "early_v"}
+
 
 class CaseError(Exception):
     pass
@@ -22,6 +25,8 @@ class Raster:
     vblank: int
     interlaced: bool
     gaps: bool
+    de_in_blanking: bool = False
+    early_v: bool = False
 
     @property
     def active_clocks(self):
@@ -91,8 +96,12 @@ def parse(path, name=None):
                         raise CaseError("the first raster must come first")
                     if case.raster is not None and case.sections[-1][0] == len(case.fields):
                         raise CaseError("a raster change needs a field before it")
-                    width, height, hblank, vblank, interlaced, gaps = (number(a) for a in arguments)
-                    raster = Raster(width, height, hblank, vblank, bool(interlaced), bool(gaps))
+                    options = set(arguments[6:])
+                    if options - RASTER_OPTIONS:
+                        raise CaseError(f"unknown raster option {sorted(options - RASTER_OPTIONS)}")
+                    width, height, hblank, vblank, interlaced, gaps = (number(a) for a in arguments[:6])
+                    raster = Raster(width, height, hblank, vblank, bool(interlaced), bool(gaps),
+                                    "de_in_blanking" in options, "early_v" in options)
                     case.raster = case.raster or raster
                     case.sections.append((len(case.fields), raster))
                 elif kind == "field":

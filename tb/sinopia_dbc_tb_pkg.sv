@@ -34,6 +34,8 @@ package sinopia_dbc_tb_pkg;
   int vblank;
   bit interlaced;
   bit gaps;
+  bit de_in_blanking;
+  bit early_v;
   int active_clocks;
   int line_clocks;
   int field_lines;
@@ -50,6 +52,8 @@ package sinopia_dbc_tb_pkg;
   int field_vblank [MAX_FIELDS + 1];
   bit field_interlaced [MAX_FIELDS + 1];
   bit field_gaps [MAX_FIELDS + 1];
+  bit field_de_in_blanking [MAX_FIELDS + 1];
+  bit field_early_v [MAX_FIELDS + 1];
 
   // commands, in file order
   int command_count;
@@ -211,7 +215,7 @@ package sinopia_dbc_tb_pkg;
       if (count == 0)
         continue;
       if (words[0] == "raster") begin
-        if (count != 7 || !parse_numbers(words, 1, 6, values) || (have_raster && !field_since_raster)
+        if (count < 7 || !parse_numbers(words, 1, 6, values) || (have_raster && !field_since_raster)
             || (!have_raster && (field_count > 0 || command_count > 0))) begin
           fail($sformatf("%s:%0d: bad raster line", path, line_number));
           continue;
@@ -222,6 +226,16 @@ package sinopia_dbc_tb_pkg;
         vblank = values[3];
         interlaced = values[4] != 0;
         gaps = values[5] != 0;
+        de_in_blanking = 0;
+        early_v = 0;
+        for (int i = 7; i < count; i++) begin
+          if (words[i] == "de_in_blanking")
+            de_in_blanking = 1;
+          else if (words[i] == "early_v")
+            early_v = 1;
+          else
+            fail($sformatf("%s:%0d: unknown raster option %s", path, line_number, words[i]));
+        end
         have_raster = 1;
         field_since_raster = 0;
         check_raster(path);
@@ -325,6 +339,8 @@ package sinopia_dbc_tb_pkg;
     field_vblank[field] = vblank;
     field_interlaced[field] = interlaced;
     field_gaps[field] = gaps;
+    field_de_in_blanking[field] = de_in_blanking;
+    field_early_v[field] = early_v;
   endfunction
 
   function automatic void select_raster(int field);
@@ -334,6 +350,8 @@ package sinopia_dbc_tb_pkg;
     vblank = field_vblank[field];
     interlaced = field_interlaced[field];
     gaps = field_gaps[field];
+    de_in_blanking = field_de_in_blanking[field];
+    early_v = field_early_v[field];
     active_clocks = width + (gaps ? width / 10 : 0);
     line_clocks = active_clocks + hblank;
     field_lines = vblank + height;
