@@ -40,10 +40,8 @@ coefficient times a 5-bit half of a pixel), or a bit of a pair sum.
 Synthesis rebuilds these products as adder trees of its own, so the check
 finds few internal points to cut them at and solves each bit largely
 whole. Its SAT
-sweep runs with a fixed limit of 3,000 conflicts a point. Solving the
-check's own left-over miter again with a limit of 200,000 decided all 61
-points as equal in 6.8 s, at 3,871 conflicts a point on average, so the
-limit is the only thing that stops the proof. No difference was found.
+sweep runs with a fixed limit of 3,000 conflicts a point, as its log
+shows, and these bits need more.
 
 A configuration setting cannot raise that limit. A second run with
 ``patience = 8`` in place of 2 (not committed) ran the sweep with the same
