@@ -1,6 +1,7 @@
 # Clock tree: a placed trunk for clk, and the builder below its taps
 source flow/common.tcl
 source flow/settings/cts.tcl
+source flow/clock_balance.tcl
 load_stage
 
 set block [ord::get_db_block]
@@ -219,59 +220,12 @@ clock_tree_synthesis \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -sink_buffer_max_cap_derate $::env(CTS_CAP_DERATE)
 
-# Balance. The builder's trees below the taps and gates differ in depth, so
-# each tree whose registers get the clock early gets buffers at its root,
-# one for each step of delay that it lacks against the latest tree.
+# Balance the trees, with the constraints read as behind the tree
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# With both corners loaded the late arrival is the slow corner's
-proc rise_arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-
-proc tree_sinks {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match *clkp* [$master getName]]} { continue }
-        if {[$master isBlock] || [$master isSequential]} {
-            lappend found [$inst getName]/[[$iterm getMTerm] getName]
-        } else {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} { lappend found {*}[tree_sinks [$output getNet]] }
-            }
-        }
-    }
-    return $found
-}
-
-set tree_means {}
-foreach net [concat $tap_nets $gated_nets] {
-    set pins [tree_sinks $net]
-    if {[llength $pins] == 0} { continue }
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [rise_arrival [get_pins $pin]]}] }
-    lappend tree_means [list $net [expr {$sum / [llength $pins]}] [llength $pins]]
-}
-set latest [tcl::mathfunc::max {*}[lmap entry $tree_means { lindex $entry 1 }]]
-set step $::env(CLOCK_PAD_STEP)
-set pads 0
-foreach entry $tree_means {
-    lassign $entry net mean count
-    set missing [expr {round(($latest - $mean) / $step)}]
-    puts [format "tree %-40s %5d sinks, mean %.3f ns, %d pad buffers" [$net getName] $count $mean $missing]
-    for {set index 0} {$index < $missing} {incr index} {
-        set name [$net getName]_pad$index
-        insert_buffer -net [$net getName] -buffer_cell $::env(CLOCK_PAD_BUFFER) -buffer_name $name -net_name ${name}_in
-        incr pads
-    }
-}
-puts "clk balance: $pads pad buffers, latest tree mean [format %.3f $latest] ns"
+balance_clock_trees cts
 
 foreach inst $trunk_cells {
     set_dont_touch [get_cells [$inst getName]]

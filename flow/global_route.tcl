@@ -3,6 +3,7 @@ source flow/common.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/clock_balance.tcl
 load_stage -tree
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -20,7 +21,10 @@ report_checks -path_delay max -group_path_count 5 -format end > $::flow_dir/repo
 set before [timing_lines]
 
 # Repair on the routed estimates; cells that move are routed again
+# The clk trees again, on routed wires
 global_route -start_incremental
+balance_clock_trees grt
+estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 buffer_bare_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

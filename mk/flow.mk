@@ -47,10 +47,10 @@ $(eval $(call flow_stage,1_4_scan,scan_swap,$(FLOW_DIR)/1_3_pdn.odb,scripts/scan
 $(eval $(call flow_stage,2_1_gpl,global_place,$(FLOW_DIR)/1_4_scan.odb,flow/settings/place.tcl))
 $(eval $(call flow_stage,2_2_stitch,scan_stitch,$(FLOW_DIR)/2_1_gpl.odb,flow/settings/place.tcl scripts/scan_stitch.tcl scripts/scan_chains.tcl))
 $(eval $(call flow_stage,2_3_place,detail_place,$(FLOW_DIR)/2_2_stitch.odb,flow/settings/place.tcl))
-$(eval $(call flow_stage,3_1_cts,cts,$(FLOW_DIR)/2_3_place.odb,flow/settings/cts.tcl))
+$(eval $(call flow_stage,3_1_cts,cts,$(FLOW_DIR)/2_3_place.odb,flow/settings/cts.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,3_2_repair,repair_timing,$(FLOW_DIR)/3_1_cts.odb,flow/settings/place.tcl flow/settings/cts.tcl))
 $(eval $(call flow_stage,3_3_hold,repair_hold,$(FLOW_DIR)/3_2_repair.odb,flow/settings/cts.tcl))
-$(eval $(call flow_stage,4_1_grt,global_route,$(FLOW_DIR)/3_3_hold.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl))
+$(eval $(call flow_stage,4_1_grt,global_route,$(FLOW_DIR)/3_3_hold.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,4_2_route,detail_route,$(FLOW_DIR)/4_1_grt.odb,flow/settings/cts.tcl flow/settings/route.tcl))
 $(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_2_route.odb,flow/settings/cts.tcl flow/settings/route.tcl))
 
