@@ -20,7 +20,7 @@ SYNTH_RTL = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 scripts/design_files
 SYNTH_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(patsubst %,$(SRAM_VIEWS_DIR)/%_TT_1p8V_25C.lib,$(SRAM_MACROS))
 
-.PHONY: synth eqcheck eqcheck-layout eqcheck-final
+.PHONY: synth equivalence equivalence-layout equivalence-final
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -39,7 +39,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(SYNTH_RTL) constraints/sinopi
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR ?= build/eqcheck
 
-eqcheck: $(EQCHECK_NETLIST) $(SRAM_VIEWS)
+equivalence: $(EQCHECK_NETLIST) $(SRAM_VIEWS)
 	DESIGN_JSON=$(DESIGN_JSON) LUMA_TAPS=$(LUMA_TAPS) \
 	    tools/eqcheck/run.sh $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR)
 
@@ -49,7 +49,7 @@ EQCHECK_LAYOUT_DB ?= $(FLOW_DIR)/2_2_stitch.odb
 EQCHECK_LAYOUT_DIR ?= build/eqcheck_layout
 EQCHECK_LAYOUT_NETLIST = $(EQCHECK_LAYOUT_DIR)/netlist/sinopia_dbc.v
 
-eqcheck-layout: $(EQCHECK_LAYOUT_DB) $(SRAM_VIEWS)
+equivalence-layout: $(EQCHECK_LAYOUT_DB) $(SRAM_VIEWS)
 	mkdir -p $(dir $(EQCHECK_LAYOUT_NETLIST))
 	LAYOUT_DB=$(EQCHECK_LAYOUT_DB) LAYOUT_NETLIST=$(EQCHECK_LAYOUT_NETLIST) \
 	    $(LAYPNR) -no_init -exit tools/eqcheck/write_netlist.tcl > $(dir $(EQCHECK_LAYOUT_NETLIST))write.log 2>&1 \
@@ -58,5 +58,5 @@ eqcheck-layout: $(EQCHECK_LAYOUT_DB) $(SRAM_VIEWS)
 	    tools/eqcheck/run.sh $(EQCHECK_LAYOUT_NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_LAYOUT_DIR)/job
 
 # Equivalence of the routed netlist, the one that sign-off compares with the RTL
-eqcheck-final: $(FLOW_DIR)/sinopia_dbc.odb
+equivalence-final: $(FLOW_DIR)/sinopia_dbc.odb
 	$(MAKE) eqcheck-layout EQCHECK_LAYOUT_DB=$(FLOW_DIR)/sinopia_dbc.odb EQCHECK_LAYOUT_DIR=build/eqcheck_final
