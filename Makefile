@@ -22,7 +22,7 @@ include mk/views.mk
 test: ci
 
 ci: check-coefficients check-cell-list check-sram-derate test-audit model-check signoff-ci \
-    gpl eqcheck signoff-early check-floorplan reset-x
+    gpl equivalence signoff-early check-floorplan reset-x
 
 # Coefficient tables, generated for the RTL, the model and the testbench
 coefficients:
