@@ -981,61 +981,138 @@ Clocking
 Clocks and trees
 ----------------
 
-``clk`` enters on the west edge and ``reg_clk`` on the north edge, and
-each has a tree of its own. ``flow/cts.tcl`` builds both with the settings
-of ``flow/settings/cts.tcl``:
+``clk`` enters in the middle of the west edge, beside ``rst_n`` and between
+the two eyes' input buses, and ``reg_clk`` enters on the north edge with
+the register port. ``reg_clk`` has 48 flip-flops beside its pins and gets a
+small tree from the builder. The ``clk`` tree has 8,177 sinks (8,161
+flip-flops and the 16 clock pins of the SRAMs) spread over the whole
+logic band between the SRAM rows, 3,482 um wide and 796 um high, so it is
+built in two parts by ``flow/cts.tcl`` with the settings of
+``flow/settings/cts.tcl``:
 
-* buffers sky130_fd_sc_hd__clkbuf_2, _4 and _8, with clkbuf_8 at the root,
-  all on the cell list (clkbuf_16 is not),
-* clusters of at most 30 sinks within 60 um,
-* a slew of at most 150 ps at the register clock pins at ss,
-* clock nets routed on met3 and met4 and estimated with met3's figures.
+* a trunk of sky130_fd_sc_hd__clkinv_8 placed by the script: a feed from
+  the pin to the middle of the band and an H-tree from there to 16 taps,
+  8 columns over the core width and 2 rows over the band,
+* below each tap and each clock gate, the tree builder, which clusters the
+  registers into leaves and buffers them up to the tap.
 
-The SRAM clock pins (``clk0`` and ``clk1`` of each macro) are sinks of the
-``clk`` tree like the flip-flops and are balanced with them. The clock
-gates sit higher in the tree, and their flip-flops are sinks of the same
-tree behind them.
+The trunk uses inverters because an inverter is the faster stage for a long
+wire. At ss, clkinv_8 drives 150 fF (about 850 um of met3 or met4 with its
+loads) in 0.35 ns, where clkbuf_8 needs 0.58 ns, and clkbuf_16 is not on the
+cell list. The script checks that every path from the pin to a tap passes an
+even number of inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk stage
+     - Run (um)
+     - Cells
+   * - port buffer at the pin (clkbuf_8, since every port meets a buffer)
+     - a few
+     - 1
+   * - feed, pin to the middle of the band (x = 1,753.5, y = 860.9)
+     - 1,741, in two runs
+     - 2
+   * - level 1, to the middle of each half
+     - 870
+     - 2
+   * - level 2, to the middle of each quarter
+     - 435
+     - 4
+   * - level 3, to each column
+     - 218
+     - 8
+   * - level 4, to each tap, 199 um above and below the band's middle
+     - 199
+     - 16
+
+Every run is one inverter at its start, since no run is longer than the
+1,000 um span allowed (``CLOCK_TRUNK_SPAN``). The H-tree is symmetric, so
+the taps differ only by the loads that the builder hangs on them.
+
+Slew target
+~~~~~~~~~~~
+
+Sign-off holds the slew at the register clock pins to 150 ps at the typical
+corner, and the builder works at ss. ``scripts/clock_slew_target.py``
+interpolates, for clkbuf_2, _4 and _8 and every input slew in their tables,
+the load at which the tt output transition is 150 ps, and reads the ss
+transition at that load. The lowest ss/tt ratio is 1.557 (clkbuf_2,
+rising). With 15% kept back because the builder estimates the wires before
+they are routed, the target at ss is 150 × 1.557 × 0.85 = 199 ps, and the
+builder is given 190 ps (``CTS_MAX_SLEW``). The routed layout measured
+116 ps at tt.
+
+Latency and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage of the trunk costs about 0.2 ns on a short run and 0.45 ns on a
+long one at ss, so the taps get the clock about 2.5 ns after the pin: 0.27
+for the port buffer with the input's driver, 0.3 and 0.45 for the feed,
+0.45 for level 1, 0.37 for level 2 and about 0.2 for each of levels 3 and
+4, with 5% of late derate. The builder's trees below the taps have three to
+five levels of about 0.35 ns, 1.1 to 1.6 ns, so the budget for the mean
+insertion delay at ss is 2.5 + 1.4 = 3.9 ns, under the 4.0 ns target. Moving
+the pin to the north edge above the middle of the band would save one feed
+stage (about 0.45 ns), which the target does not need, so the pin stays on
+the west edge where the plan has it.
+
+The skew budget is 0.4 ns at ss:
+
+* the trunk, whose taps differ only by their loads, about 0.05 ns,
+* the spread inside one of the builder's trees, up to 0.15 ns,
+* the balancing step below, whose rounding leaves up to half a step,
+  0.2 ns.
+
+The trees below the taps and gates differ in depth with the number and
+spread of their registers, by up to 1.4 ns. ``flow/clock_balance.tcl``
+therefore measures the mean late arrival of each tree's registers and puts
+buffers (clkbuf_4, 0.41 ns each at ss with a light load) at the root of
+every tree that is early, one for each step that it lacks against the
+latest tree. It does this once at the tree stage on the placement estimate
+and again at global routing on the routed estimate, where the small gated
+trees came out up to 0.5 ns earlier than the first estimate.
+
+Measured
+~~~~~~~~
+
+From the routed layout of commit 7e47ec0 (run ct1 in ``runs/clock_tree.rst``),
+with ``make clock-report`` on the flow's extracted ss parasitics (each
+register's arrival the middle of its early and late rising arrival) and
+sign-off's ``slack``, ``clocks`` and ``electrical`` checks:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Target
      - ``clk``
-     - ``reg_clk``
-   * - Sinks
-     - 8,177 (8,161 flip-flops, 16 SRAM clock pins)
-     - 48 flip-flops
-   * - Buffers
-     - 2,531
-     - 6
-   * - Depth
-     - 12 to 17
-     - 2
-   * - Latency and skew as built (the builder's estimate)
-     - 5.18 to 5.77 ns, 595 ps
-     - 0.97 to 0.98 ns, 6 ps
-   * - Arrival at the flip-flops, routed, ss
-     - 4.63 to 5.36 ns, mean 5.04 ns
-     - 0.81 to 0.82 ns
-   * - Arrival at the SRAM clock pins, routed, ss
-     - 4.88 to 5.21 ns
+   * - Mean insertion delay at ss
+     - at most 4.0 ns
+     - 3.64 ns (sign-off: 3.67 ns)
+   * - Insertion delay at ss, earliest to latest sink
      -
-   * - Arrival at the clock gates, routed, ss
-     - 3.12 to 4.60 ns
-     -
+     - 3.34 to 3.80 ns
+   * - Skew over all sinks at ss
+     - at most 0.4 ns
+     - 0.46 ns (sign-off: 0.45 ns), missed
+   * - Tree cells (buffers and inverters, trunk and pads included)
+     - fewer than 1,000
+     - 1,110, missed
+   * - Slew at the register clock pins at tt
+     - at most 150 ps
+     - 116 ps
+   * - Port registers from the mean arrival
+     - at most 300 ps
+     - 220 ps
 
-The figures as built are from the tree stage's log. The routed arrivals
-are from OpenSTA on the routed netlist with the flow's ss parasitics and
-the func constraints, each the midpoint of the early and late arrival
-under the 5% derates.
-
-Skew is left unbounded on purpose. With a skew bound the builder delayed
-every branch to match those behind the clock gates, which made the tree 27
-to 33 levels deep with 8.4 to 9.0 ns of latency, and the resets' 12.24 ns bound,
-counted from the mean clock arrival, missed by 2.1 ns
-(``runs/layout_closing.rst``). Without the bound the gates get the clock up
-to 2.2 ns before the flip-flops, and the paths to their enables pay for
-it. The worst gate enable still has 5.77 ns of slack at ss.
+The two misses have the same cause. At a slew of 190 ps a leaf cell drives
+11 to 18 registers, and the builder joins the leaves in levels of only three
+to six, so its trees take about 990 cells and differ in depth, which the 81
+balancing buffers then make up in steps of 0.41 ns. The earliest sinks are
+the clock pins of SAD0 and SAD2, whose ``clk0`` lies on the die-edge side of
+the macro, 3.34 ns against 3.39 ns for the earliest flip-flop.
 
 The port budgets in ``constraints/sinopia_dbc.sdc`` count from the mean
 clock arrival at the registers, through sign-off's ``at_mean_arrival``
@@ -1047,6 +1124,15 @@ later stage loads the constraints the same way.
 
 Clock gates
 -----------
+
+Each clock gate is moved to the centre of the flip-flops that it gates
+before the tree is built. The builder puts a tree of its own behind each
+gate, and a gate with many registers has a deeper tree than the taps'
+trees, so the gates do not hang on the taps. The seven gates with more than
+100 flip-flops (the matcher's five, the loop unit's status gate and the
+active settings) take a run of their own beside each level-2 run, two
+inverters earlier than the taps. The 15 small gates take one more inverter
+at each column, level with the taps. Neither loads a trunk net.
 
 The RTL has 22 clock gates, each a ``clock_gate`` wrapper around
 sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``:
@@ -1120,7 +1206,7 @@ Between two sdfxtp_1 flops this leaves
 (12.244 - 0.37 - 0.71) / 1.05 - 0.81 = 9.82 ns of logic and wire at ss
 before derating, and between two sedfxtp_1 flops (with enable)
 (12.244 - 0.37 - 1.11) / 1.05 - 1.02 = 9.23 ns. Skew between the two
-flops comes on top, because the tree's skew is not bounded.
+flops, up to 0.46 ns, comes on top.
 
 The worst path of the measured layout (OpenSTA as above) runs from
 ``u_resampler_r.u_luma.pair_sum[2][9]`` to ``u_resampler_r.u_luma.level[11]``

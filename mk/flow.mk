@@ -20,7 +20,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 FLOW_SHARED = flow/common.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_CELL_LIST) \
     $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lef $(FLOW_SRAM_VIEWS)/*.lib))
 
-.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan hold-share test-checks flow-times clock-report FORCE
+.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan hold-share test-checks flow-times clock-report sram-hold FORCE
 FORCE:
 
 # Stage NAME: script, database before it, other inputs
@@ -128,3 +128,12 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
 	    $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$(CLOCK_STAGE).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/clock_$(CLOCK_STAGE).log; exit 1; }
 	cat $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt
+
+# Hold at ff at every SRAM's inputs and on the paths from its outputs
+sram-hold: $(FLOW_DIR)/sinopia_dbc.odb scripts/sram_hold.tcl
+	$(FLOW_ENV) SRAM_HOLD_DEF=$(FLOW_DIR)/sinopia_dbc.def SRAM_HOLD_SPEF=$(FLOW_DIR)/sinopia_dbc_ff.spef \
+	    SRAM_HOLD_REPORT=$(FLOW_DIR)/reports/sram_hold.txt \
+	    $(OPENROAD) -no_init -exit scripts/sram_hold.tcl > $(FLOW_DIR)/logs/sram_hold.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/sram_hold.log; exit 1; }
+	grep -E '\((MET|VIOLATED)\)' $(FLOW_DIR)/reports/sram_hold.txt
+	! grep -q VIOLATED $(FLOW_DIR)/reports/sram_hold.txt

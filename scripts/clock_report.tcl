@@ -138,13 +138,11 @@ if {[info exists ::env(CLOCK_POWER)] && $::env(CLOCK_POWER) ne ""} {
     set file [open $::env(CLOCK_POWER)]
     gets $file header
     if {[lindex [split $header \t] end] ne "total_w"} { error "unexpected header in $::env(CLOCK_POWER)" }
-    set total 0.0
     set tree 0.0
     set found 0
     while {[gets $file line] >= 0} {
         set fields [split $line \t]
         set power [lindex $fields end]
-        set total [expr {$total + $power}]
         if {[dict exists $names [lindex $fields 0]]} {
             set tree [expr {$tree + $power}]
             incr found
@@ -154,8 +152,14 @@ if {[info exists ::env(CLOCK_POWER)] && $::env(CLOCK_POWER) ne ""} {
     if {$found != [dict size $names]} {
         error "[expr {[dict size $names] - $found}] clock cells missing from $::env(CLOCK_POWER)"
     }
-    lappend lines [format "clock_network_power_mw %.2f of %.2f (%.1f%%)" \
-        [expr {$tree * 1000}] [expr {$total * 1000}] [expr {100.0 * $tree / $total}]]
+    # The block's power from the run's own report, which adds the SRAMs' power
+    set report [file join [file dirname [file dirname $::env(CLOCK_POWER)]] report.json]
+    set file [open $report]
+    set json [read $file]
+    close $file
+    if {![regexp {"power_mw":\s*([0-9.eE+-]+)} $json -> block]} { error "no power_mw in $report" }
+    lappend lines [format "clock_network_power_mw %.2f of %.2f (%.1f%%)" [expr {$tree * 1000}] $block \
+        [expr {100.0 * $tree * 1000 / $block}]]
 }
 
 set text [join $lines \n]
