@@ -1,0 +1,99 @@
+Designed clk tree (run ct1)
+===========================
+
+The so4 layout built ``clk`` with one call of the tree builder. It passed
+sign-off, but the tree had 2,121 cells (``make clock-report`` on the so4
+layout, rebuilt from commit 5d4a0ad, which reproduces so4's sign-off
+figures exactly), 4.46 to 5.16 ns of insertion delay at ss, 0.70 ns of skew
+that nothing bounded, and clock gates that saw the clock up to 2.2 ns
+before their flip-flops. Its slew aim was 150 ps at ss, where sign-off asks
+150 ps at tt.
+
+Cause and fix
+-------------
+
+A first trunk of clkbuf_8 (H-tree to 16 taps, the builder below) put the
+taps 3.4 ns after the pin and the registers at 5.4 to 7.4 ns: every buffer
+stage cost 0.4 to 0.5 ns at ss, the builder's trees below the taps were four
+to seven levels deep, and the gates, hung on the taps like registers, added
+their own trees behind the leaves. The changes that followed, each judged
+on the tree stage's estimate:
+
+* clkinv_8 for the trunk (0.35 ns for 150 fF against 0.58 ns for clkbuf_8)
+  and runs of up to 1,000 um: taps at about 2.5 ns,
+* inverters allowed in the builder's trees: 1.2 ns less below the taps,
+* the large gates on a run of their own two inverters earlier, the small
+  ones on an inverter level with the taps: gated registers within 0.4 ns of
+  the rest, where they had been 0.6 to 1.5 ns late,
+* padding at the roots of early trees, at the tree stage and again at
+  global routing, where the placement estimate had left the small gated
+  trees up to 0.5 ns early.
+
+A pad at single early sinks after the trees were balanced was tried and
+dropped: on the global-route estimate it padded 198 registers, which the
+routed layout did not need.
+
+Figures
+-------
+
+Both layouts with ``make clock-report`` (ss, extracted by the flow, each
+register's arrival the middle of its early and late rising arrival) and
+sign-off's ``slack``, ``clocks``, ``electrical``, ``sdc`` and ``constrained``
+checks (so4: the full run; ct1: run ``so_t1`` on the layout of 7e47ec0).
+The clock power is the tree cells' share of sign-off's workload power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - so4 (4246454)
+     - ct1 (7e47ec0)
+   * - Tree cells on ``clk``
+     - 2,121 buffers
+     - 1,110 (32 trunk inverters, 13 gate-net inverters, port buffer, 81
+       pads, 983 from the builder)
+   * - Mean insertion delay at ss
+     - 4.82 ns (sign-off 4.86)
+     - 3.64 ns (sign-off 3.67)
+   * - Earliest to latest sink at ss
+     - 4.46 to 5.16 ns
+     - 3.34 to 3.80 ns
+   * - Skew at ss
+     - 0.70 ns (sign-off 0.67)
+     - 0.46 ns (sign-off 0.45)
+   * - Worst skew inside one gated group
+     - 0.17 ns
+     - 0.05 ns
+   * - Clock slew at tt (sign-off)
+     - 99 ps
+     - 116 ps
+   * - Port registers from the mean arrival (sign-off)
+     - 0.306 ns
+     - 0.220 ns
+   * - Setup slack, worst mode at ss (sign-off)
+     - +1.884 ns
+     - +2.161 ns
+   * - Hold slack at ff (sign-off)
+     - +0.086 ns
+     - +0.056 ns
+   * - Hold buffers added by the flow
+     - 1,144
+     - 790
+   * - Tree cells' power at the workload
+     - 14.2 mW of 124.0 (11.4%)
+     - from the final run, see ``README.md``
+
+What is still open
+------------------
+
+Two targets are missed: skew is 0.46 ns against 0.4, and the tree has
+1,110 cells against fewer than 1,000. At the 190 ps slew aim a leaf drives
+11 to 18 registers, the builder joins leaves in levels of three to six, and
+its trees differ in depth by up to 1.4 ns, which the pads make up in steps
+of 0.41 ns. The earliest sinks are the ``clk0`` pins of SAD0 and SAD2 on the
+die-edge side of their macros. A finer padding step or a trunk that reaches
+further down were not tried in this run.
+
+``scripts/clock_report.tcl`` stops on a power file that lacks a tree cell;
+run with the power file of so4 on the ct1 layout it failed with "1185 clock
+cells missing", as it should.
