@@ -138,8 +138,8 @@ out of reset. The outcomes of a transfer that meets a reset are:
        on the first three ``reg_clk`` edges after the assertion. Otherwise
        nothing is acknowledged during the reset. After the release the
        request is executed afresh with the held address and data and
-       acknowledged once. A write made before the reset is lost with the
-       reset of the settings.
+       acknowledged once, at a fixed count of edges given below. A write
+       made before the reset is lost with the reset of the settings.
    * - ``rst_n`` asserted while ``reg_ack`` is high
      - ``reg_ack`` falls within 4 ``reg_clk`` cycles. If ``reg_req`` is still
        high after the release, the access is made again and acknowledged
@@ -159,6 +159,20 @@ out of reset. The outcomes of a transfer that meets a reset are:
 Each reset reaches the other domain only as the fall of its own handshake
 flag through that flag's two-flop synchronizer, so no flip-flop of the
 running domain changes asynchronously.
+
+For a request that is still high when ``rst_n`` is released, the timing
+after the release is fixed by the edges of the two clocks. We number the
+``clk`` rising edges from the first one that samples ``rst_n`` high. The
+access is made in the cycle after edge 5, the done flag rises on edge 6,
+and ``reg_ack`` rises on the third ``reg_clk`` rising edge after edge 6.
+This holds when ``reg_req`` was first sampled high at least two ``reg_clk``
+edges before edge 1, so that the registered request is already high
+throughout the reset. The count assumes no ``reg_clk`` edge falls within a
+flip-flop's setup and hold window of edge 6. On silicon such an edge may be
+resolved either way, so ``reg_ack`` may then rise one ``reg_clk`` edge
+later. For example, with edge 6 at 508,107.634 ns in the ``resets`` case,
+where ``reg_clk`` rises at 508,107.300 ns, ``reg_ack`` rises at
+508,187.300 ns.
 
 Register map
 ============

@@ -4,6 +4,7 @@
 module register_host
   import sinopia_dbc_tb_pkg::*;
 (
+  input  logic        clk,
   input  logic        reg_clk,
   input  logic        rst_n,
   output logic        reg_rst_n,
@@ -22,6 +23,8 @@ module register_host
   localparam int SETTLE_CYCLES = 4;
   localparam int RELEASE_LIMIT = 16;
   localparam int CLK_RESET_ACK_CYCLES = 4;
+  localparam int HELD_DONE_CLOCKS = 6;
+  localparam int HELD_ACK_EDGES = 3;
 
   localparam int HOST_IDLE = 0;
   localparam int HOST_WAIT_ACK = 1;
@@ -43,6 +46,10 @@ module register_host
   int longest_ack;
   int edges;
   int request_cycles;
+  int release_clocks;
+  bit held_request;
+  realtime held_done_time;
+  int held_edges;
 
   initial begin
     reg_rst_n = 1'b1;
@@ -65,6 +72,10 @@ module register_host
     previous_req = 1'b0;
     transfers = 0;
     longest_ack = 0;
+    release_clocks = 0;
+    held_request = 1'b0;
+    held_done_time = 0;
+    held_edges = -1;
   end
 
   function automatic string transfer_text(int index);
@@ -116,6 +127,47 @@ module register_host
       $display("NOTE: %s read %h, one of%s", transfer_text(current), data, choices);
   endfunction
 
+  // Request held through rst_n
+  // Its access is made again after the release, and the done flag rises on the sixth clk edge that
+  // samples rst_n high. reg_ack must then rise on exactly the third reg_clk edge after that flag.
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      release_clocks = 0;
+      held_request = 1'b0;
+      held_edges = -1;
+    end else if (release_clocks < HELD_DONE_CLOCKS) begin
+      release_clocks++;
+      if (release_clocks == 1)
+        held_request = state == HOST_WAIT_ACK && request_cycles >= 3 && reg_req === 1'b1 && reg_rst_n === 1'b1
+                       && reg_reset_cycles == 0 && !ack_seen;
+      if (release_clocks == HELD_DONE_CLOCKS && held_request) begin
+        held_done_time = $realtime;
+        held_edges = 0;
+      end
+    end
+  end
+
+  task automatic check_held_request(bit ack);
+    if (held_edges < 0)
+      return;
+    if (!held_request || state != HOST_WAIT_ACK || reg_rst_n !== 1'b1) begin
+      held_edges = -1;
+      return;
+    end
+    held_edges++;
+    if (ack && held_edges <= HELD_ACK_EDGES)
+      fail($sformatf("%s: reg_ack rose %0d reg_clk edges after the done flag of a request held through rst_n (%0.3f ns), expected %0d",
+                     transfer_text(current), held_edges - 1, held_done_time, HELD_ACK_EDGES), MESSAGE_REGISTER);
+    else if (!ack && held_edges == HELD_ACK_EDGES + 1)
+      fail($sformatf("%s: reg_ack still low %0d reg_clk edges after the done flag of a request held through rst_n (%0.3f ns)",
+                     transfer_text(current), HELD_ACK_EDGES, held_done_time), MESSAGE_REGISTER);
+    else if (ack)
+      $display("NOTE: %s held through rst_n, reg_ack on reg_clk edge %0d after the done flag at %0.3f ns",
+               transfer_text(current), HELD_ACK_EDGES, held_done_time);
+    if (ack || held_edges > HELD_ACK_EDGES)
+      held_edges = -1;
+  endtask
+
   // reg_rst_n falls just after time 0, as rst_n does
   initial #1 reg_rst_n = 1'b0;
 
@@ -139,6 +191,7 @@ module register_host
     ack = reg_ack === 1'b1;
     rise = ack && !previous_ack;
     fall = !ack && previous_ack;
+    check_held_request(ack);
 
     // how long each reset has been seen
     clk_reset_cycles = (rst_n === 1'b0) ? clk_reset_cycles + 1 : 0;

@@ -141,6 +141,7 @@ module sinopia_dbc_tb;
   );
 
   register_host u_host (
+    .clk       (clk),
     .reg_clk   (reg_clk),
     .rst_n     (rst_n),
     .reg_rst_n (reg_rst_n),
