@@ -166,13 +166,14 @@ after the release is fixed by the edges of the two clocks. We number the
 access is made in the cycle after edge 5, the done flag rises on edge 6,
 and ``reg_ack`` rises on the third ``reg_clk`` rising edge after edge 6.
 This holds when ``reg_req`` was first sampled high at least two ``reg_clk``
-edges before edge 1, so that the registered request is already high
-throughout the reset. The count assumes no ``reg_clk`` edge falls within a
+edges before edge 1, so that the registered request is high before the
+``clk`` domain leaves reset. The count assumes no ``reg_clk`` edge falls within a
 flip-flop's setup and hold window of edge 6. On silicon such an edge may be
 resolved either way, so ``reg_ack`` may then rise one ``reg_clk`` edge
 later. For example, with edge 6 at 508,107.634 ns in the ``resets`` case,
 where ``reg_clk`` rises at 508,107.300 ns, ``reg_ack`` rises at
-508,187.300 ns.
+508,227.300 ns. A first synchronizer stage that is not reset would raise it
+one ``reg_clk`` period earlier.
 
 Register map
 ============
