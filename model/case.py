@@ -57,6 +57,7 @@ class Command:
     values: tuple
     order: int
     text: str
+    on_boundary: bool = False
 
 
 @dataclass
@@ -111,13 +112,16 @@ def parse(path, name=None):
                     seed = number(arguments[0]) & 0xFFFF
                     disparities = tuple(number(a) for a in arguments[1:4])
                     case.fields.append(Field(seed, disparities, "flat" in flags, "mismatch" in flags))
-                elif kind in ("write", "read", "read_any", "reset_clk", "reset_reg"):
-                    counts = {"write": 4, "read": 3, "read_any": 3, "reset_clk": 3, "reset_reg": 3}
+                elif kind in ("write", "write_boundary", "read", "read_any", "reset_clk", "reset_reg"):
+                    counts = {"write": 4, "write_boundary": 4, "read": 3, "read_any": 3, "reset_clk": 3,
+                              "reset_reg": 3}
                     if len(arguments) != counts[kind]:
                         raise CaseError(f"{kind} takes {counts[kind]} numbers")
                     values = tuple(number(a) for a in arguments)
-                    case.commands.append(Command(kind, values[0], values[1], values[2:],
-                                                 len(case.commands), text))
+                    # the testbench times a boundary write so that it lands on the next boundary clock
+                    on_boundary = kind == "write_boundary"
+                    case.commands.append(Command("write" if on_boundary else kind, values[0], values[1],
+                                                 values[2:], len(case.commands), text, on_boundary))
                 else:
                     raise CaseError(f"unknown command {kind}")
             except (ValueError, IndexError) as error:

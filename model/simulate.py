@@ -115,6 +115,12 @@ class Simulation:
             slot = slots.get(train, 0)
             slots[train] = slot + 1
             start = self.layout.line_start(*train)
+            if command.on_boundary:
+                place = min(boundary for boundary in boundaries if boundary > start)
+                if self.inside_reset(place) or slot > 0:
+                    raise CaseError(f"'{command.text}' must open its line's train, away from resets")
+                windows.append(Window(command, train, slot, place, place, [place]))
+                continue
             low = start + TRANSACTION_MIN * slot
             high = start + TRANSACTION_MAX * (slot + 1)
             placements = [low]

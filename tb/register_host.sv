@@ -29,6 +29,13 @@ module register_host
   localparam int HOST_IDLE = 0;
   localparam int HOST_WAIT_ACK = 1;
   localparam int HOST_WAIT_RELEASE = 2;
+  localparam int HOST_WAIT_BOUNDARY = 3;
+
+  // A request raised on a reg_clk edge is registered twice on reg_clk, then passes two clk flops, and
+  // the access is made one clock later, so the write is taken on the fourth clk edge after the second
+  // reg_clk edge.
+  localparam int REQUEST_REG_EDGES = 2;
+  localparam int WRITE_CLK_EDGES = 4;
 
   int state;
   int current;
@@ -50,6 +57,12 @@ module register_host
   bit held_request;
   realtime held_done_time;
   int held_edges;
+  int clk_edges;
+  longint clk_time_ps;
+  longint clk_period_ps;
+  longint reg_clk_time_ps;
+  longint reg_clk_period_ps;
+  int boundary_wait_from;
 
   initial begin
     reg_rst_n = 1'b1;
@@ -76,7 +89,42 @@ module register_host
     held_request = 1'b0;
     held_done_time = 0;
     held_edges = -1;
+    clk_edges = 0;
+    clk_time_ps = -1;
+    clk_period_ps = 0;
+    reg_clk_time_ps = -1;
+    reg_clk_period_ps = 0;
+    boundary_wait_from = 0;
   end
+
+  // clk edges, numbered as the bench's cycle count
+  always @(posedge clk) begin
+    longint now;
+    now = longint'($realtime * 1000.0 + 0.5);
+    if (clk_time_ps >= 0)
+      clk_period_ps = now - clk_time_ps;
+    clk_time_ps = now;
+    clk_edges++;
+  end
+
+  // clk edge on which a write requested on this reg_clk edge is taken
+  function automatic int write_edge();
+    longint request_time = reg_clk_time_ps + REQUEST_REG_EDGES * reg_clk_period_ps;
+    int first = clk_edges - 1 + int'((request_time - clk_time_ps) / clk_period_ps) + 1;
+    return first + WRITE_CLK_EDGES - 1;
+  endfunction
+
+  task automatic raise_request();
+    reg_addr <= command_address[current][7:0];
+    reg_we <= command_kind[current] == COMMAND_WRITE;
+    reg_wdata <= (command_kind[current] == COMMAND_WRITE) ? command_value[current][15:0] : 16'h0000;
+    reg_req <= 1'b1;
+    request_cycles = 0;
+    state = HOST_WAIT_ACK;
+    wait_cycles = 0;
+    disturbed = quiet_cycles < SETTLE_CYCLES || reset_cycles_left == 0 && reg_rst_n === 1'b0;
+    ack_seen = 1'b0;
+  endtask
 
   function automatic string transfer_text(int index);
     if (index < 0)
@@ -173,6 +221,11 @@ module register_host
 
   // the first edge applies the reset to flip-flops that saw no edge on it
   always @(posedge reg_clk) begin
+    longint now;
+    now = longint'($realtime * 1000.0 + 0.5);
+    if (reg_clk_time_ps >= 0)
+      reg_clk_period_ps = now - reg_clk_time_ps;
+    reg_clk_time_ps = now;
     edges++;
     if (edges == 1)
       reset_cycles_left = POWER_UP_CYCLES;
@@ -292,15 +345,25 @@ module register_host
       // next transfer, on the same edge that saw reg_ack low
       if (state == HOST_IDLE && register_queue.size() > 0 && start_next) begin
         current = register_queue.pop_front();
-        reg_addr <= command_address[current][7:0];
-        reg_we <= command_kind[current] == COMMAND_WRITE;
-        reg_wdata <= (command_kind[current] == COMMAND_WRITE) ? command_value[current][15:0] : 16'h0000;
-        reg_req <= 1'b1;
-        request_cycles = 0;
-        state = HOST_WAIT_ACK;
-        wait_cycles = 0;
-        disturbed = quiet_cycles < SETTLE_CYCLES || reset_cycles_left == 0 && reg_rst_n === 1'b0;
-        ack_seen = 1'b0;
+        if (command_on_boundary[current]) begin
+          state = HOST_WAIT_BOUNDARY;
+          boundary_wait_from = clk_edges;
+        end else begin
+          raise_request();
+        end
+      end
+
+      // A boundary write waits for the one reg_clk edge from which it is taken on the boundary clock.
+      if (state == HOST_WAIT_BOUNDARY && start_next && boundary_load_edge > boundary_wait_from) begin
+        if (write_edge() == boundary_load_edge) begin
+          $display("NOTE: %s requested at %0.1f ns for the boundary on clk edge %0d", transfer_text(current),
+                   $realtime, boundary_load_edge);
+          raise_request();
+        end else if (write_edge() > boundary_load_edge) begin
+          fail($sformatf("%s: no reg_clk edge places it on the boundary clock (clk edge %0d)",
+                         transfer_text(current), boundary_load_edge), MESSAGE_REGISTER);
+          raise_request();
+        end
       end
     end
     idle = state == HOST_IDLE && register_queue.size() == 0 && reset_cycles_left == 0 && register_reset_request == 0;

@@ -63,6 +63,7 @@ package sinopia_dbc_tb_pkg;
   int command_address [MAX_COMMANDS];
   int command_value [MAX_COMMANDS];
   string command_text [MAX_COMMANDS];
+  bit command_on_boundary [MAX_COMMANDS];
   int expect_count [MAX_COMMANDS];
   int expect_value [MAX_COMMANDS][MAX_CHOICES];
 
@@ -96,6 +97,8 @@ package sinopia_dbc_tb_pkg;
   int reset_release_edge [MAX_RESETS];
 
   // work handed from the video source to the register host
+  // boundary_load_edge is the clk edge on which the next boundary loads the active settings.
+  int boundary_load_edge = -1;
   int register_queue [$];
   int register_reset_request;
   string register_reset_place;
@@ -263,9 +266,14 @@ package sinopia_dbc_tb_pkg;
       end else begin
         int kind;
         int numbers;
+        bit on_boundary = 0;
         if (words[0] == "write") begin
           kind = COMMAND_WRITE;
           numbers = 4;
+        end else if (words[0] == "write_boundary") begin
+          kind = COMMAND_WRITE;
+          numbers = 4;
+          on_boundary = 1;
         end else if (words[0] == "read") begin
           kind = COMMAND_READ;
           numbers = 3;
@@ -287,6 +295,7 @@ package sinopia_dbc_tb_pkg;
           continue;
         end
         command_kind[command_count] = kind;
+        command_on_boundary[command_count] = on_boundary;
         command_field[command_count] = values[0];
         command_line[command_count] = values[1];
         command_address[command_count] = (kind == COMMAND_RESET_CLK || kind == COMMAND_RESET_REG) ? 0 : values[2] & 'hFF;

@@ -33,6 +33,7 @@ module video_source
   bit field_reset_seen;
   bit running;
   bit previous_de;
+  bit previous_v;
 
   // rst_n falls just after time 0, so that an asynchronous reset sees an edge in every start state
   initial begin
@@ -45,6 +46,7 @@ module video_source
     reset_clocks_left = 0;
     field_reset_seen = 1'b0;
     previous_de = 1'b0;
+    previous_v = 1'b0;
     {vin_l_de, vin_l_h, vin_l_v, vin_l_f} = 4'b0110;
     {vin_r_de, vin_r_h, vin_r_v, vin_r_f} = 4'b0110;
     vin_l_y = BLANK_Y[9:0];
@@ -191,6 +193,12 @@ module video_source
     if (de && !previous_de && input_de_rise_edge < 0)
       input_de_rise_edge = sample;
     previous_de = de;
+
+    // The capture registers v and its boundary timer starts on the next clock, so the boundary
+    // loads the active settings 258 edges after this one.
+    if (running && !done && v && !previous_v)
+      boundary_load_edge = cycle + 258;
+    previous_v = v;
     if (!h && !v)
       input_active_clocks++;
 

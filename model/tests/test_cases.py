@@ -36,6 +36,15 @@ class CaseTest(unittest.TestCase):
         reads = reads_of(RASTER + SHOT * 3 + "read_any 1 1 0x2A\n")
         self.assertEqual(reads["read_any 1 1 0x2A"], [0, 1])
 
+    def test_write_on_the_boundary_clock(self):
+        # the write reaches the pending copy only, so the active copy takes it a field later
+        kind = pick("boundary_write", "write_boundary", "write")
+        reads = reads_of(RASTER + SHOT * 3 + f"{kind} 0 20 0x07 70\n"
+                         + "read_any 1 4 0x47\nread 1 4 0x07\nread 2 4 0x47\n")
+        self.assertEqual(reads["read_any 1 4 0x47"], [64])
+        self.assertEqual(reads["read 1 4 0x07"], [70])
+        self.assertEqual(reads["read 2 4 0x47"], [70])
+
     def test_reset_spoils_its_field(self):
         text = (RASTER + SHOT * 4 + "write 0 5 0x05 1\n"
                 + f"reset_clk 1 {pick('reset', 12, 2)} 40\n"
