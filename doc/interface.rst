@@ -119,6 +119,16 @@ transfer takes 12 to 13 ``reg_clk`` cycles. ``reg_rdata`` holds the read
 data while ``reg_ack`` is high (0 for a write) and keeps it while
 ``reg_ack`` is low. ``reg_clk`` periods down to 25 ns are supported.
 
+Counted in edges of the two clocks, the crossing has no spread. When the
+host raises ``reg_req`` on ``reg_clk`` edge R, the request flag rises on
+edge R + 2. The access is made in the ``clk`` cycle after the third ``clk``
+rising edge that follows edge R + 2, so a write is taken on the fourth. The
+range above covers every phase of the two clocks. A testbench that knows both
+clocks can therefore place a write on a given ``clk`` edge, such as the
+boundary clock of a field (``specification.rst``, "Settings and register
+port"). The same setup and hold caveat applies as for the reset timing
+below.
+
 ``rst_n`` must stay low for at least 8 ``clk`` cycles. A shorter pulse can
 reload the read data while an old done flag is still crossing, so that a
 read returns changing data.

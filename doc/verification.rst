@@ -231,23 +231,24 @@ all mutants (27 of 30) and 95.0% of the control group (19 of 20), and the
      - ``make formal``
    * - ``rtl/sync_2ff.sv``: the first stage of the register request
        synchronizer never reset
-     - Not equivalent, and no test. The stage keeps sampling ``request``
-       during ``rst_n``. A request raised during that reset (as in the
-       ``resets`` case) is then seen one ``clk`` cycle earlier after the
-       release. The access still comes after the release and within the
-       specified transfer time, so the testbench, which knows the port's
-       timing only as that range, cannot tell the two apart.
-     - proof of the mutated copy against the design, below
+     - Killed. The stage keeps sampling ``request`` during ``rst_n``, so a
+       request held through that reset is taken one ``clk`` cycle earlier
+       after the release. The register host checks the exact edge on which
+       ``reg_ack`` then rises (``interface.rst``). In ``resets`` the read
+       ``read 3 12 0x2A`` has a ``reg_clk`` edge between the mutant's done
+       flag and the design's, and fails with ``reg_ack rose 2 reg_clk
+       edges after the done flag``.
+     - ``resets`` in MUT_RUN
    * - ``rtl/clock_gate.sv``: the clock of ``CONFIDENCE_MIN``'s pending
        register gate inverted
-     - Not equivalent, and no test. The pending copy loads on the falling
-       edge of the write's clock instead of the next rising edge. The
-       difference shows only when the write lands on the boundary clock,
-       where the specification says it takes effect a field later. The
-       testbench cannot place a write on one given clock, because the
-       crossing's latency is specified only as a range, and the model
-       accepts either field for such a write.
-     - reading of the RTL, no run
+     - Killed. The pending copy loads on the falling edge of the write's
+       own clock instead of the next rising edge, so a write on the
+       boundary clock takes effect at that boundary. The case command
+       ``write_boundary`` makes the register host raise ``reg_req`` on the
+       one ``reg_clk`` edge from which the write is taken on the boundary
+       clock, and the model places it there. In ``registers`` the mutant's
+       ``read 1 4 0x47`` returns 0x0046 instead of 0x0040.
+     - ``registers`` in MUT_RUN
    * - ``rtl/resampler.sv``: the select of the chroma edge copy for the
        second position past an odd-width line
      - Not killed. The branch runs only for a line of odd width, which only
@@ -278,15 +279,6 @@ are freer than the design's. It passes by k-induction in about a second::
 Without the reset at power-up the same proof fails in its base case on
 ``translation_in_range`` and ``same_right_start``, and with bit 10 forced
 instead of bit 11 its induction fails on ``same_right_start``.
-
-For the synchronizer, a copy of ``sync_2ff`` without the first stage's
-reset was compared with the design in a small proof that holds ``rst_n``
-low for the first two clock edges. It fails::
-
-    summary:   failed assertion miter.same_q at miter.sv:14.9-14.41 step 5
-
-The counterexample has ``d`` high while ``rst_n`` is low. The copy and the
-comparison were made in the build folder and are not kept.
 
 Run so4 missed a width change in mid-stream and lines under 256 pixels.
 The ``wide``, ``clamp_1280`` and ``strips`` runs now cover both, and
