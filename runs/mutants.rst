@@ -84,10 +84,66 @@ Results
 The coverage run ``cov`` (``--only coverage``) on ``cbce95a`` reached
 99.3% of lines and 98.6% of branches, against 99.2% and 98.4% in so4.
 
+Synchronizer and clock gate
+---------------------------
+
+A second pass took the synchronizer and clock gate survivors. Its baseline
+(``--only mutants --out build/mut`` on ``ea27ba6``) again left four
+survivors, numbers 2, 12, 19 and 93 of the draw. Number 19 is the
+translation bit that ``make formal`` shows equivalent, which sign-off's own
+proof does not decide.
+
+Both remaining mutants move an event by less than one ``clk`` cycle, and
+the bench could not see that because the crossing was specified only as a
+range. In RTL simulation the crossing has no spread once both clocks are
+known. A request raised on ``reg_clk`` edge R is registered on edge R + 2,
+and a write is taken on the fourth ``clk`` edge after that. After a
+release of ``rst_n`` with a request still high, the done flag rises on the
+sixth ``clk`` edge that samples ``rst_n`` high, and ``reg_ack`` on the
+third ``reg_clk`` edge after it. ``doc/interface.rst`` now gives both
+counts.
+
+The register host checks the ``reg_ack`` edge for every request held
+through ``rst_n``. The ``resets`` case has four of them, and in one (``read
+3 12 0x2A``) a ``reg_clk`` edge falls between the mutant's done flag and
+the design's. The synchronizer mutant fails there:
+
+.. code-block:: text
+
+   ERROR: 'read 3 12 0x2a': reg_ack rose 2 reg_clk edges after the done flag of a request held through rst_n (508107.634 ns), expected 3
+
+For the clock gate, the case format took a ``write_boundary`` command. The
+register host waits for the next boundary, which the video source announces
+when ``v`` rises (the active copies load 258 ``clk`` edges later), and
+raises ``reg_req`` on the one ``reg_clk`` edge from which the write is
+taken on that boundary clock. A boundary without such an edge fails the
+run. The model places the write on the boundary itself, after the active
+copies have loaded, so it no longer accepts either field. The
+``registers`` case writes ``CONFIDENCE_MIN`` on the boundary of field 0,
+because the boundaries of fields 1 to 3 have no fitting ``reg_clk`` edge.
+It reads the active copy in the next field and again after the following
+boundary. The mutant loads the pending copy on the falling edge of the
+write's own clock, so the write takes effect one field early:
+
+.. code-block:: text
+
+   ERROR: 'read 1 4 0x47' read 0046, expected 0040
+
+Both failures were seen on mutated copies of the RTL in the build folder,
+which are not kept, with ``scripts/run_bench.sh``.
+
+MUT_RESULTS
 Not checked
 -----------
 
-The clock gate mutant rests on reading the RTL, with no run, the chroma
-edge-copy mutant has no proof, and the synchronizer's comparison was made on
-a copy in the build folder that is not kept. No survivor was set aside in
-the configuration.
+The chroma edge-copy mutant (number 93) is still not killed and has no
+proof. The drawn change keeps the default arm for the second position past
+an odd-width line, so that position copies ``window_c[WINDOW-2]`` instead of
+``window_c[WINDOW-3]``. The argument for equivalence needs more than the
+resampler's own settings at reset. With free flags, an output line longer
+than the written one would read the copied chroma at coefficient 256 even
+at translation 0, so a proof must also take in the flag delay, which keeps
+the read side's line as long as the written one. No such proof was
+attempted, and no run shows this mutant equivalent. The translation bit (number 19) still counts as a
+survivor in sign-off, which does not take ``make formal``'s proof. No
+survivor was set aside in the configuration.
