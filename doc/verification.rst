@@ -203,7 +203,11 @@ branches. After the ``registers`` case took both raster options, the
 ``bench,mutants`` run ``mut_check`` on commit ``96cb39c`` killed 90.0% of
 all mutants (27 of 30) and 95.0% of the control group (19 of 20), and the
 ``coverage`` run ``cov`` on commit ``cbce95a`` reached 99.3% of lines and
-98.6% of branches. Four mutants survive.
+98.6% of branches. Once the testbench checked the crossing's exact edges,
+the ``bench,mutants`` run ``mut_check`` on commit ``139d0df`` of branch
+verif2 killed 96.7% of all mutants (29 of 30) and 95.0% of the control
+group (19 of 20). Two mutants survive, the translation bit that
+``make formal`` shows equivalent and the chroma edge copy.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +242,7 @@ all mutants (27 of 30) and 95.0% of the control group (19 of 20), and the
        ``read 3 12 0x2A`` has a ``reg_clk`` edge between the mutant's done
        flag and the design's, and fails with ``reg_ack rose 2 reg_clk
        edges after the done flag``.
-     - ``resets`` in MUT_RUN
+     - ``resets`` in ``mut_check`` at ``139d0df``
    * - ``rtl/clock_gate.sv``: the clock of ``CONFIDENCE_MIN``'s pending
        register gate inverted
      - Killed. The pending copy loads on the falling edge of the write's
@@ -248,7 +252,7 @@ all mutants (27 of 30) and 95.0% of the control group (19 of 20), and the
        one ``reg_clk`` edge from which the write is taken on the boundary
        clock, and the model places it there. In ``registers`` the mutant's
        ``read 1 4 0x47`` returns 0x0046 instead of 0x0040.
-     - ``registers`` in MUT_RUN
+     - ``registers`` in ``mut_check`` at ``139d0df``
    * - ``rtl/resampler.sv``: the select of the chroma edge copy for the
        second position past an odd-width line
      - Not killed. The branch runs only for a line of odd width, which only

@@ -59,31 +59,6 @@ uses both. Its ``.expect`` file did not change. The mutant now fails there:
 The bench still has twelve runs. ``make bench`` took 17.8 s for all of
 them, and sign-off's bench check passed all 16 items in 34 s.
 
-Results
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Commit
-     - All mutants
-     - Control group
-     - Survivors
-   * - so4
-     - main
-     - 86.7% (26 of 30)
-     - 95.0% (19 of 20)
-     - 5
-   * - mut_check (``--only bench,mutants``)
-     - ``96cb39c`` on verif
-     - 90.0% (27 of 30)
-     - 95.0% (19 of 20)
-     - 4
-
-The coverage run ``cov`` (``--only coverage``) on ``cbce95a`` reached
-99.3% of lines and 98.6% of branches, against 99.2% and 98.4% in so4.
-
 Synchronizer and clock gate
 ---------------------------
 
@@ -120,7 +95,8 @@ taken on that boundary clock. A boundary without such an edge fails the
 run. The model places the write on the boundary itself, after the active
 copies have loaded, so it no longer accepts either field. The
 ``registers`` case writes ``CONFIDENCE_MIN`` on the boundary of field 0,
-because the boundaries of fields 1 to 3 have no fitting ``reg_clk`` edge.
+because the host found no fitting ``reg_clk`` edge at the boundary of
+field 3, and the edge counts give none at fields 1 and 2 either.
 It reads the active copy in the next field and again after the following
 boundary. The mutant loads the pending copy on the falling edge of the
 write's own clock, so the write takes effect one field early:
@@ -132,7 +108,53 @@ write's own clock, so the write takes effect one field early:
 Both failures were seen on mutated copies of the RTL in the build folder,
 which are not kept, with ``scripts/run_bench.sh``.
 
-MUT_RESULTS
+The repeated check (``--only bench,mutants --out build/mut_check`` on
+``139d0df``) passed the bench's 16 items in 35 s and caught both mutants:
+
+.. code-block:: text
+
+   2,all,caught,test=resets,rtl/sync_2ff.sv:11: u_register_port.u_request_sync.meta is never reset
+   12,all,caught,test=registers,rtl/clock_gate.sv:9: ... inverted at pin CLK of u_settings.u_pending_confidence_min.u_clock_gate.u_cell
+   PASS  mutants      2 of 2 items passed, 984 s
+
+``make bench`` took 19.3 s for the twelve runs, and ``make model-check``
+and ``make formal`` passed.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - All mutants
+     - Control group
+     - Survivors
+   * - so4
+     - main
+     - 86.7% (26 of 30)
+     - 95.0% (19 of 20)
+     - 5
+   * - mut_check (``--only bench,mutants``)
+     - ``96cb39c`` on verif
+     - 90.0% (27 of 30)
+     - 95.0% (19 of 20)
+     - 4
+   * - mut (``--only mutants``)
+     - ``ea27ba6`` on verif2
+     - 90.0% (27 of 30)
+     - 95.0% (19 of 20)
+     - 4
+   * - mut_check (``--only bench,mutants``)
+     - ``139d0df`` on verif2
+     - 96.7% (29 of 30)
+     - 95.0% (19 of 20)
+     - 2
+
+The coverage run ``cov`` (``--only coverage``) on ``cbce95a`` reached
+99.3% of lines and 98.6% of branches, against 99.2% and 98.4% in so4.
+
 Not checked
 -----------
 
