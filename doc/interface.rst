@@ -119,6 +119,16 @@ transfer takes 12 to 13 ``reg_clk`` cycles. ``reg_rdata`` holds the read
 data while ``reg_ack`` is high (0 for a write) and keeps it while
 ``reg_ack`` is low. ``reg_clk`` periods down to 25 ns are supported.
 
+Counted in edges of the two clocks, the crossing has no spread. When the
+host raises ``reg_req`` on ``reg_clk`` edge R, the request flag rises on
+edge R + 2. The access is made in the ``clk`` cycle after the third ``clk``
+rising edge that follows edge R + 2, so a write is taken on the fourth. The
+range above covers every phase of the two clocks. A testbench that knows both
+clocks can therefore place a write on a given ``clk`` edge, such as the
+boundary clock of a field (``specification.rst``, "Settings and register
+port"). The same setup and hold caveat applies as for the reset timing
+below.
+
 ``rst_n`` must stay low for at least 8 ``clk`` cycles. A shorter pulse can
 reload the read data while an old done flag is still crossing, so that a
 read returns changing data.
@@ -138,8 +148,8 @@ out of reset. The outcomes of a transfer that meets a reset are:
        on the first three ``reg_clk`` edges after the assertion. Otherwise
        nothing is acknowledged during the reset. After the release the
        request is executed afresh with the held address and data and
-       acknowledged once. A write made before the reset is lost with the
-       reset of the settings.
+       acknowledged once, at a fixed count of edges given below. A write
+       made before the reset is lost with the reset of the settings.
    * - ``rst_n`` asserted while ``reg_ack`` is high
      - ``reg_ack`` falls within 4 ``reg_clk`` cycles. If ``reg_req`` is still
        high after the release, the access is made again and acknowledged
@@ -159,6 +169,21 @@ out of reset. The outcomes of a transfer that meets a reset are:
 Each reset reaches the other domain only as the fall of its own handshake
 flag through that flag's two-flop synchronizer, so no flip-flop of the
 running domain changes asynchronously.
+
+For a request that is still high when ``rst_n`` is released, the timing
+after the release is fixed by the edges of the two clocks. We number the
+``clk`` rising edges from the first one that samples ``rst_n`` high. The
+access is made in the cycle after edge 5, the done flag rises on edge 6,
+and ``reg_ack`` rises on the third ``reg_clk`` rising edge after edge 6.
+This holds when ``reg_req`` was first sampled high at least two ``reg_clk``
+edges before edge 1, so that the registered request is high before the
+``clk`` domain leaves reset. The count assumes no ``reg_clk`` edge falls within a
+flip-flop's setup and hold window of edge 6. On silicon such an edge may be
+resolved either way, so ``reg_ack`` may then rise one ``reg_clk`` edge
+later. For example, with edge 6 at 508,107.634 ns in the ``resets`` case,
+where ``reg_clk`` rises at 508,107.300 ns, ``reg_ack`` rises at
+508,227.300 ns. A first synchronizer stage that is not reset would raise it
+one ``reg_clk`` period earlier.
 
 Register map
 ============
