@@ -71,3 +71,63 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - 45.41% of a 3,507.0 x 1,751.7 um die
      - ``signoff_fourth.rst``
+   * - ct0: clkbuf_8 H-tree to 16 taps, gates on the taps
+     - a60c0dc (earlier drafts of ``flow/cts.tcl``)
+     - tree stage, judged on the placement estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst`` (mean insertion 6.0 ns, then 4.8 ns: rejected)
+   * - ct1: clkinv_8 H-tree, gate nets, padding at the tree stage and at global routing
+     - 7e47ec0
+     - GDS; sign-off ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained`` (so_t1)
+     - +2.161 (sign-off)
+     - 0
+     - +0.056 (sign-off, ff)
+     - 96 tracks on 88 gcell edges
+     - router 0
+     - 45.33%
+     - ``clock_tree.rst``, ``sram_fast_derate.rst``
+   * - ct1 with a pad at every early sink (not kept)
+     - 7e47ec0 and a draft of ``flow/global_route.tcl``
+     - GDS
+     - +1.897 (flow)
+     - 0
+     - +0.068 (flow, ff)
+     - 
+     - 
+     - 
+     - ``clock_tree.rst`` (198 pads: rejected)
+   * - mut, mut_check: mutation check after the raster options and the exact crossing checks
+     - ea27ba6, 96cb39c, 139d0df
+     - sign-off ``bench``, ``mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst`` (86.7% to 96.7% of all mutants)
+   * - cov: coverage after the raster change and short lines
+     - 5d4a0ad, 3a29810
+     - sign-off ``bench``, ``coverage``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``coverage_raster.rst`` (lines 99.2% to 99.5%, branches 98.4% to 99.0%)
+   * - rtl_check: the RTL check alone, and the paired equivalence job
+     - 5d4a0ad
+     - sign-off ``rtl``; equivalence on the synthesized, stitched and routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rtl_proof.rst``

@@ -27,6 +27,7 @@ set block [ord::get_db_block]
 
 # Walk the clk network from the port: buffers and gates, and the sinks behind each gate
 set buffers {}
+set loads {}
 set gates {}
 set sinks {}
 set group_of {}
@@ -47,10 +48,14 @@ while {[llength $pending] > 0} {
             lappend sinks $pin
             dict set group_of $pin $group
         } elseif {[regexp {__(clk)?(buf|inv)_} $name]} {
-            lappend buffers $inst
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} { lappend pending [list [$output getNet] $group] }
+            set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+            if {[$output getNet] eq "NULL"} {
+                # an antenna repair's load cell
+                lappend loads $inst
+                continue
             }
+            lappend buffers $inst
+            lappend pending [list [$output getNet] $group]
         } else {
             error "unexpected cell $name ([$inst getName]) in the clk network"
         }
@@ -108,6 +113,7 @@ lappend lines [format "sram_clock_pins_ns %.3f to %.3f" $macro_low $macro_high]
 set masters {}
 foreach inst $buffers { dict incr masters [[$inst getMaster] getName] }
 lappend lines "buffers [llength $buffers]"
+lappend lines "antenna load cells [llength $loads]"
 foreach master [lsort [dict keys $masters]] {
     lappend lines "  $master [dict get $masters $master]"
 }

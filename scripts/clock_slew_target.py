@@ -49,6 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--limit-ns", type=float, default=0.150, help="sign-off's clock slew limit at tt")
     parser.add_argument("--margin", type=float, default=0.15, help="share kept back for the wire estimate")
+    parser.add_argument("--max-input-slew", type=float, default=0.3, help="largest input slew of a tree cell at tt")
     parser.add_argument("--liberty-dir", default=LIB)
     args = parser.parse_args()
 
@@ -60,7 +61,7 @@ def main():
             slews, loads, rows = typical[edge]
             slow_slews, slow_loads, slow_rows = slow[edge]
             for index, slew in enumerate(slews):
-                if slew > args.limit_ns:
+                if slew > args.max_input_slew:
                     continue
                 load = interpolate(rows[index], loads, args.limit_ns)
                 if load is None:

@@ -8,8 +8,9 @@ set ::env(CTS_BUF_DISTANCE) 600
 set ::env(CTS_CAP_DERATE) 1.0
 
 # Slew at the register clock pins at ss: sign-off's 150 ps at tt times the
-# clock buffers' lowest ss/tt transition ratio, 1.557, less 15% for the
-# builder's wire estimate, is 0.199 ns (scripts/clock_slew_target.py).
+# clock buffers' lowest ss/tt transition ratio for input slews up to 0.3 ns,
+# 1.549, less 15% for the builder's wire estimate, is 0.197 ns
+# (scripts/clock_slew_target.py).
 set ::env(CTS_MAX_SLEW) 0.19
 
 # Trunk of clk: an H-tree of taps over the logic band, fed from the port
