@@ -159,3 +159,107 @@ requirements.
        check, since ``constraints/sinopia_dbc.sdc`` applies
        ``constraints/sram_derate.tcl``. ``make check-sram-derate`` derives
        the factor again from the Liberty and fails on a difference.
+
+Clock structure review
+======================
+
+The clocking section was rewritten for the designed ``clk`` tree (run ct1,
+``runs/clock_tree.rst``) and reviewed in the same way, by a reviewer with
+only the requirements and the new section, who recomputed its figures from
+the kit's Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - The skew budget counts half a balancing step, but rounding to the
+       nearest step leaves each tree within half a step of the latest on
+       either side, so two trees can end a whole step (0.41 ns) apart. The
+       budget is then 0.05 + 0.15 + 0.41 = 0.61 ns, and the pad's own delay
+       with a light load is nearer 0.24 to 0.29 ns than 0.41.
+     - high
+     - The budget in the specification now counts the whole step. Rounds
+       of smaller pads (clkbuf_2, 0.2 ns) with a new estimate after each
+       were tried. They balanced the placement estimate but routed worse
+       (0.63 ns of skew, 1,204 cells), so the one-pass 0.41 ns step stays
+       and the 0.4 ns skew target stays missed at 0.46 ns.
+     - ``make clock-report`` on ct1 and on the round-based trial
+       (``runs/clock_tree.rst``)
+   * - C2
+     - Hold at ff between the earliest and the latest tree: with 0.41 ns of
+       skew at ss (about 0.17 ns at ff), a direct flop-to-flop path across
+       two trees misses hold by about 0.1 ns, and without delay cells or
+       lockup latches each such path needs buffers.
+     - medium
+     - The flow's hold repair at ff covers these paths. The hold buffers
+       fell from 1,144 (so4, 0.70 ns of skew) to 790 and take 0.56% of
+       cell area, against the 8% limit.
+     - sign-off ``slack`` (hold +0.056 ns at ff in so_t1), ``make
+       hold-share``
+   * - C3
+     - The latency budget's stage figures add up to 2.24 ns, not 2.5, and
+       balancing raises every tree to the latest, so the mean is the trunk
+       plus the deepest tree: 2.5 + 1.75 = 4.25 ns by the section's own
+       figures, over 4.0.
+     - low
+     - The budget is restated as trunk, deepest tree and the gate cell. The
+       measured mean is 3.64 ns.
+     - ``make clock-report`` (ct1)
+   * - C4
+     - The trunk is not symmetric where the gate runs hang: the large-gate
+       inverters load the level-1 nets and the small-gate inverters the
+       level-3 nets, so a half with the matcher's gates gets its taps about
+       0.2 ns later.
+     - medium
+     - The specification says so. The balancing pass measures each tree
+       after the trunk, so the load difference is padded out with the rest.
+       Every path from the pin to a tap is checked for an even number of
+       inverters; the gate nets take their polarity from the same runs.
+     - ``make clock-report`` (trunk arrivals), the parity check in
+       ``flow/cts.tcl``
+   * - C5
+     - The clock-gate argument has the depths the wrong way round: a tap's
+       tree with 400 to 800 registers is deeper than a gate's with 150, and
+       the gate cell adds 0.32 to 0.44 ns, so a gated tree hung two
+       inverters early lands early and needs pads.
+     - medium
+     - The text now gives the measured placement: gated trees land within
+       the spread of the taps' trees before padding, and the 81 pads cover
+       both.
+     - ``make clock-report`` (gated groups), sign-off ``slack``
+   * - C6
+     - The lowest ss/tt transition ratio is 1.549 once input slews up to
+       0.28 ns are counted, not 1.557, and the routed layout left the 15%
+       wire reserve unused (116 ps at tt), so a 225 ps aim would save about
+       18% of the leaves.
+     - medium
+     - ``scripts/clock_slew_target.py`` now counts input slews up to 0.3 ns
+       (1.549, target 0.197 ns). A 0.22 ns aim was tried at the tree stage:
+       the builder's latest tree came 0.38 ns later and its cells fell by
+       only about 60, so the 190 ps aim stays.
+     - tree-stage trials recorded in ``runs/clock_tree.rst``
+   * - C7
+     - Nothing in the balancing holds the port registers within 300 ps of
+       the mean arrival; a west-edge register on a tree left 0.4 ns early
+       would be 0.39 ns from the mean.
+     - medium
+     - Sign-off's ``clocks`` check measures it on every layout. ct1 has
+       0.22 ns.
+     - sign-off ``clocks`` (so_t1, so5)
+   * - C8
+     - The section never says what the chip top must do with 3.67 ns of
+       insertion at ss and about 1.4 ns at ff: a top that clocks the output
+       formatter at the block's pin edge fails the 5.5 ns output budget by
+       about 3.3 ns at ss.
+     - high
+     - The integration notes give the insertion delay at each corner from
+       the timing models and say that the top's tree must take ``clk`` as a
+       sink with that delay and balance the SDI receiver and the output
+       formatter against the mean arrival.
+     - ``make views`` (``sinopia_dbc_arcs.txt``), ``doc/integration.rst``

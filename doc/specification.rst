@@ -1038,39 +1038,49 @@ Sign-off holds the slew at the register clock pins to 150 ps at the typical
 corner, and the builder works at ss. ``scripts/clock_slew_target.py``
 interpolates, for clkbuf_2, _4 and _8 and every input slew in their tables,
 the load at which the tt output transition is 150 ps, and reads the ss
-transition at that load. The lowest ss/tt ratio is 1.557 (clkbuf_2,
-rising). With 15% kept back because the builder estimates the wires before
-they are routed, the target at ss is 150 × 1.557 × 0.85 = 199 ps, and the
-builder is given 190 ps (``CTS_MAX_SLEW``). The routed layout measured
-116 ps at tt.
+transition at that load, for input slews up to 0.3 ns. The lowest ss/tt
+ratio is 1.549 (clkbuf_2, rising). With 15% kept back because the builder
+estimates the wires before they are routed, the target at ss is
+150 × 1.549 × 0.85 = 197 ps, and the builder is given 190 ps
+(``CTS_MAX_SLEW``). The routed layout measured 116 ps at tt.
 
 Latency and skew budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A stage of the trunk costs about 0.2 ns on a short run and 0.45 ns on a
-long one at ss, so the taps get the clock about 2.5 ns after the pin: 0.27
-for the port buffer with the input's driver, 0.3 and 0.45 for the feed,
-0.45 for level 1, 0.37 for level 2 and about 0.2 for each of levels 3 and
-4, with 5% of late derate. The builder's trees below the taps have three to
-five levels of about 0.35 ns, 1.1 to 1.6 ns, so the budget for the mean
-insertion delay at ss is 2.5 + 1.4 = 3.9 ns, under the 4.0 ns target. Moving
-the pin to the north edge above the middle of the band would save one feed
-stage (about 0.45 ns), which the target does not need, so the pin stays on
-the west edge where the plan has it.
+long one at ss: 0.27 for the port buffer with the input's driver, 0.3 and
+0.45 for the feed, 0.45 for level 1, 0.37 for level 2 and about 0.2 for
+each of levels 3 and 4, 2.24 ns to the taps, or 2.35 ns with the 5% late
+derate. Balancing raises every tree to the latest one, so the mean
+insertion delay is the trunk plus the deepest tree below a tap or a gate.
+The builder's trees have three to five levels of about 0.35 ns, so the
+deepest costs up to 1.75 ns, and the budget is 2.35 + 1.75 = 4.1 ns, just
+over the 4.0 ns target. It was met because the deepest tree measured 1.4 ns
+(below). Moving the pin to the north edge above the middle of the band would
+save one feed stage, about 0.26 ns, so the pin stays on the west edge where
+the plan has it.
 
-The skew budget is 0.4 ns at ss:
+The skew budget at ss is the sum of
 
-* the trunk, whose taps differ only by their loads, about 0.05 ns,
+* the trunk's own spread, about 0.05 ns where the taps differ only by the
+  builder's loads, and up to 0.2 ns where the gate runs load a level-1 net
+  (the balancing below measures and pads this with the rest),
 * the spread inside one of the builder's trees, up to 0.15 ns,
-* the balancing step below, whose rounding leaves up to half a step,
-  0.2 ns.
+* the balancing step below, whose rounding leaves every tree within half a
+  step of the latest on either side, so up to one whole step between two
+  trees, 0.41 ns.
+
+This comes to 0.61 ns, over the 0.4 ns target, which a finer balancing step
+would need to meet. Rounds of 0.2 ns pads were tried and routed worse
+(``runs/clock_tree.rst``).
 
 The trees below the taps and gates differ in depth with the number and
 spread of their registers, by up to 1.4 ns. ``flow/clock_balance.tcl``
 therefore measures the mean late arrival of each tree's registers and puts
-buffers (clkbuf_4, 0.41 ns each at ss with a light load) at the root of
-every tree that is early, one for each step that it lacks against the
-latest tree. It does this once at the tree stage on the placement estimate
+buffers (clkbuf_4, counted as 0.41 ns each, its delay into 20 fF at ss
+with the late derate; into a lighter load it adds less) at the root of
+every tree that is early, as many as the nearest whole number of steps
+that it lacks against the latest tree. It does this once at the tree stage on the placement estimate
 and again at global routing on the routed estimate, where the small gated
 trees came out up to 0.5 ns earlier than the first estimate.
 
@@ -1126,13 +1136,18 @@ Clock gates
 -----------
 
 Each clock gate is moved to the centre of the flip-flops that it gates
-before the tree is built. The builder puts a tree of its own behind each
-gate, and a gate with many registers has a deeper tree than the taps'
-trees, so the gates do not hang on the taps. The seven gates with more than
-100 flip-flops (the matcher's five, the loop unit's status gate and the
-active settings) take a run of their own beside each level-2 run, two
-inverters earlier than the taps. The 15 small gates take one more inverter
-at each column, level with the taps. Neither loads a trunk net.
+before the tree is built, and the builder puts a tree of its own behind it.
+A gate hung on a tap like a register would get the clock at the leaves'
+time and add its own cell and tree behind that, 0.6 to 1.5 ns late. So the
+seven gates with more than 100 flip-flops (the matcher's five, the loop
+unit's status gate and the active settings) take a run of their own beside
+each level-2 run, two inverters earlier than the taps, and the 15 small
+gates take one more inverter at each column, level with the taps. On the
+tree stage's estimate the gated trees then landed between 3.27 and 4.23 ns,
+inside the taps' spread of 2.94 to 4.11 ns, and the balancing pads both.
+The gate runs do load the trunk: the large-gate inverters sit on the
+level-1 nets and the small ones on the level-3 nets, which delays the taps
+of a half with many gates by up to 0.2 ns.
 
 The RTL has 22 clock gates, each a ``clock_gate`` wrapper around
 sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``:

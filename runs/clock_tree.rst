@@ -29,9 +29,18 @@ on the tree stage's estimate:
   global routing, where the placement estimate had left the small gated
   trees up to 0.5 ns early.
 
-A pad at single early sinks after the trees were balanced was tried and
-dropped: on the global-route estimate it padded 198 registers, which the
-routed layout did not need.
+Three more changes were tried after the review of the new clocking section
+(``doc/design_review.rst``, C1 and C6) and dropped:
+
+* a pad at single early sinks after the trees were balanced: on the
+  global-route estimate it padded 198 registers, which the routed layout
+  did not need,
+* rounds of 0.2 ns pads (clkbuf_2) with a new estimate after each, at the
+  tree stage and at global routing: 101 and 76 pads, and the routed layout
+  came out with a mean of 3.92 ns, 0.63 ns of skew and 1,204 cells,
+* a 220 ps slew aim with those rounds: the builder's latest tree moved
+  from 4.23 to 4.61 ns on the tree stage's estimate and its cells fell by
+  only about 60, against 173 pads.
 
 Figures
 -------
