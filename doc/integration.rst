@@ -3,14 +3,15 @@ Sinopia-DBC integration notes
 =============================
 
 Sinopia-DBC is delivered as one hardened block, ``sinopia_dbc``, routed flat
-on sky130_fd_sc_hd with eight kit SRAMs. The block is 3,493.70 by 1,746.24 um,
+on sky130_fd_sc_hd with eight kit SRAMs. The block is 3,507.04 by 1,751.68 um,
 with video entering on the west edge and leaving on the east edge, the
 register port on the north edge and the scan pins on the south edge. Signals
 use met1 to met4. The supply grid uses met4 and met5, and its met5 straps run
 the full width of the block.
 
 Unless another command is named, every figure below was read from one run
-of ``make views`` and ``make scan-description`` on one routed layout. A
+of ``make views`` and ``make scan-description`` on the routed layout of
+commit 7e47ec0, which is the layout that sign-off run so5 judged. A
 different layout run can move them slightly, so read them again from the
 views you are given.
 
@@ -113,33 +114,33 @@ edge from the south-west corner of the block.
      - met3
      - ``vin_l_y``, ``vin_l_c``, ``vin_l_de``, ``vin_l_h``, ``vin_l_v``,
        ``vin_l_f``
-     - y 510.3 to 845.6
+     - y 510.3 to 848.3
    * -
      -
      - ``clk``, ``rst_n``
-     - y 863.3, 883.0
+     - y 866.0, 885.7
    * -
      -
      - ``vin_r_y``, ``vin_r_c``, ``vin_r_de``, ``vin_r_h``, ``vin_r_v``,
        ``vin_r_f``
-     - y 900.0 to 1,206.7
+     - y 902.7 to 1,212.1
    * - east
      - met3
      - ``vout_l_*`` in the order of ``vin_l_*``
-     - y 510.3 to 845.6
+     - y 510.3 to 848.3
    * -
      -
      - ``vout_r_*`` in the order of ``vin_r_*``
-     - y 900.0 to 1,206.7
+     - y 902.7 to 1,212.1
    * - north
      - met2
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-     - x 1,639.7 to 2,705.9
+     - x 1,639.7 to 2,719.3
    * - south
      - met2
      - ``scan_en``, ``scan_mode``, ``scan_in[0:8]``, ``scan_out[0:8]``
-     - x 38.4 to 3,455.3
+     - x 38.9 to 3,468.2
    * - all
      - met4, met5
      - ``VDD``, ``VSS``
@@ -209,43 +210,54 @@ the data may arrive after the clock edge at the pin.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` insertion delay of the rising edge, early to late
-     - 4.03 to 4.56
-     - 2.20 to 2.46
-     - 1.44 to 1.60
+     - 3.29 to 3.74
+     - 1.81 to 2.05
+     - 1.20 to 1.36
    * - ``vin_*`` setup to ``clk``
-     - -3.05 to -1.14
-     - -1.69 to -0.72
-     - -1.12 to -0.50
+     - -2.35 to -0.06
+     - -1.35 to -0.15
+     - -0.92 to -0.16
    * - ``vin_*`` hold to ``clk``
-     - 1.98 to 3.65
-     - 1.13 to 2.00
-     - 0.77 to 1.32
+     - 0.89 to 2.83
+     - 0.57 to 1.61
+     - 0.42 to 1.08
    * - ``clk`` to ``vout_*``
-     - 5.46 to 6.13
-     - 2.93 to 3.27
-     - 1.91 to 2.12
+     - 4.46 to 5.85
+     - 2.43 to 3.18
+     - 1.61 to 2.07
    * - ``reg_clk`` insertion delay of the rising edge
-     - 0.63 to 0.64
-     - 0.35 to 0.36
-     - 0.24 to 0.24
+     - 0.85 to 0.86
+     - 0.47 to 0.47
+     - 0.31 to 0.32
    * - ``reg_*`` inputs, setup to ``reg_clk``
-     - -0.07 to 1.21
-     - -0.07 to 0.56
-     - -0.07 to 0.32
+     - -0.27 to 0.84
+     - -0.18 to 0.39
+     - -0.14 to 0.21
    * - ``reg_*`` inputs, hold to ``reg_clk``
-     - -0.88 to 0.25
-     - -0.39 to 0.16
-     - -0.23 to 0.12
+     - -0.50 to 0.47
+     - -0.22 to 0.28
+     - -0.12 to 0.20
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 1.95 to 2.94
-     - 1.04 to 1.57
-     - 0.69 to 1.02
+     - 2.43 to 3.27
+     - 1.31 to 1.70
+     - 0.86 to 1.11
 
-The ``clk`` tree of the block is long, so the video hold times at the pins
-are large. A top whose video source registers are clocked at the time of
-the block's clock pin must delay their clock by about the block's insertion
-delay, or the ``vin_*`` hold arcs fail at the fast corner. The models also carry
-the internal limit of each clock as a minimum period (``clk`` 10.58 ns at
+The ``clk`` tree of the block is an inverter H-tree from the west pin to 16
+taps with the tree builder's trees below them (``doc/specification.rst``,
+Clocking). Its mean insertion delay is 3.67 ns at ss_100C_1v60 in sign-off,
+and the models give 3.29 to 3.74 ns at ss, 1.81 to 2.05 ns at tt and 1.20
+to 1.36 ns at ff. The port budgets count from that mean arrival, not from
+the pin. The top's clock tree must therefore take the block's ``clk`` pin
+as a sink with this insertion delay at each corner, and balance the SDI
+receiver's and the output formatter's registers against the block's
+registers, not against its pin. A top that clocks the output formatter at
+the time of the block's pin loses the whole insertion delay from the 5.5 ns
+output budget (about 3.3 ns short at ss), and one that clocks the SDI
+receiver early fails the ``vin_*`` hold arcs at ff. The spread of the
+insertion between ss and ff (about 2.4 ns) is not a fixed offset, so the
+top's tree must track it like its own, and the 5% on-chip variation on
+the block's part of the path is the top's to count. The models also carry
+the internal limit of each clock as a minimum period (``clk`` 10.34 ns at
 ss_100C_1v60) and its pulse widths.
 
 The insertion delays stand in the models as clock tree paths of the clock
@@ -255,14 +267,13 @@ edge like the top's own registers before its tree is built. With
 propagated clocks the arcs count from the clock pin as the table gives them.
 Time the top with propagated clocks once its tree exists.
 
-With the derate on, ``make compare-views`` found every input slack of the
-models within 1 ps of flat timing at every corner. The output slacks of the
-models were lower, by up to 0.44 ns for ``vout_*`` and 0.07 ns for
-``reg_*`` at ss_100C_1v60. Flat timing measures an output budget against a
-register inside the block, whose clock shares most of the tree with the
-launching register, so it removes the variation of that shared part. A
-top's capture registers share only the top's own tree with the block, so
-the model's figure is the one that applies at the top.
+With the derate on, ``make compare-views`` passed at every corner: no port
+slack of a model was more than 10 ps better than flat timing of the block.
+Flat timing measures an output budget against a register inside the block,
+whose clock shares most of the tree with the launching register, so it
+removes the variation of that shared part, and the models' output slacks
+are the lower ones. A top's capture registers share only the top's own tree
+with the block, so the model's figure is the one that applies at the top.
 
 Resets
 ======
