@@ -59,8 +59,10 @@ bench:
 own-checks: reset-x scan-sim scan-fault hold-share check-floorplan
 	python3 scripts/audit_cells.py $(FLOW_DIR)/sinopia_dbc.v
 
+# SIGNOFF_FLAGS=--release for the release bars, --record to refresh runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: flow views scan-description
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -j 8
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 signoff-ci:
