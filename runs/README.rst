@@ -131,3 +131,13 @@ a full sign-off ran, KLayout's.
      - 
      - 
      - ``rtl_proof.rst``
+   * - so5: fifth full sign-off, SIGNOFF PASS, with the designed clk tree
+     - layout 7e47ec0, judged at ac25ed5
+     - GDS, sign-off with ``--record``
+     - +2.161 (sign-off, func and capture ss)
+     - 0
+     - +0.056 (sign-off, ff)
+     - 96 tracks on 88 gcell edges (router 0 violations)
+     - router 0, KLayout 0
+     - 45.33% of a 3,507.0 x 1,751.7 um die
+     - ``signoff_fifth.rst``

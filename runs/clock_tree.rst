@@ -90,7 +90,7 @@ The clock power is the tree cells' share of sign-off's workload power.
      - 790
    * - Tree cells' power at the workload
      - 14.2 mW of 124.0 (11.4%)
-     - from the final run, see ``README.md``
+     - 13.1 mW of 122.8 (10.7%, so5)
 
 What is still open
 ------------------

@@ -11,61 +11,75 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: signed off.** The full sign-off run so4 gave SIGNOFF PASS in
-every mode and corner (29 groups passed, none waived). One project row
-stays in `signoff/pending`: the locked planned size, which is twice the
-specification's.
+**Status: signed off.** The full sign-off run so5 gave SIGNOFF PASS in
+every mode and corner (29 groups passed, none waived, `signoff/pending`
+empty). The release run of version 1.0 from a clean checkout is recorded in
+`runs/` when it has finished; see "Closed and open".
 
 ## Targets and results
 
-Figures are from the full sign-off run so4 (`signoff run --record` on the
-layout made by `make synth` and `make flow` at commit 4246454, with the RTL
-frozen at 102bf53), and from the project's own checks on that layout
-(`make own-checks`). `runs/signoff.csv` holds the run's recorded figures and
-`runs/` records each run.
+Figures are from the full sign-off run so5 (`signoff run --record` on the
+layout made by `make synth` and `make flow` at commit 7e47ec0, with the RTL
+frozen at 102bf53 and the testbench of ac25ed5), from the project's own
+checks on that layout (`make own-checks`), and from `make clock-report`
+and `make sram-hold` on it. `runs/signoff.csv` holds the run's recorded
+figures and `runs/` records each run.
 
-| target | specification | measured (so4) | status |
+| target | specification | measured (so5) | status |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | 81.675 MHz (12.2436 ns) | setup slack +1.884 ns worst over func, capture and shift | met |
-| hold at ff_n40C_1v95 (and every corner), 0.05 ns | >= 0 | +0.086 ns | met |
+| core clock at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | 81.675 MHz (12.2436 ns) | setup slack +2.161 ns worst over func, capture and shift | met |
+| hold at ff_n40C_1v95 (and every corner), 0.05 ns | >= 0 | +0.056 ns | met |
 | register clock, scan shift | 25 MHz | timed in func, capture and shift | met |
-| port budgets | 4.9 ns in (west), 5.5 ns out (east), 20 ns register port | in the SDC at the mean clock arrival (port skew 0.306 ns); sdc, constrained and exceptions pass | met |
+| port budgets | 4.9 ns in (west), 5.5 ns out (east), 20 ns register port | in the SDC at the mean clock arrival (port registers within 0.220 ns of it); sdc, constrained and exceptions pass | met |
+| `clk` mean insertion delay at ss | at most 4.0 ns | 3.64 ns (sign-off 3.67 ns), from 4.82 ns in so4 | met |
+| `clk` skew at ss, registers and SRAM clock pins | at most 0.4 ns | 0.46 ns (sign-off 0.45 ns), from 0.70 ns in so4 | missed |
+| `clk` tree cells | fewer than 1,000 | 1,110, from 2,121 in so4 | missed |
+| clock slew at tt | at most 150 ps | 116 ps | met |
 | latency, every run | exactly 192 clocks | 192 in all twelve runs | met |
 | throughput | 1 pixel per eye per clock | 1.0 | met |
-| size | about 39,000 instances | 40,820 synthesized at LUMA_TAPS = 10 | met |
-| outline | about 2:1 at 45% utilization | 3,507.0 x 1,751.7 um die (2.00:1), 45.41% routed | met |
+| size | about 39,000 instances | 40,820 synthesized at LUMA_TAPS = 10 (`build/synth/cell_counts.txt`, written by `scripts/cell_counts.py` in `make synth`) | met |
+| outline | about 2:1 at 45% utilization | 3,507.0 x 1,751.7 um die (6,143,212 um2, 2.00:1), 45.33% routed | met |
 | pins | video west and east, register port north | floorplan check passes | met |
 | routing layers | signals met1 to met4, grid met4 and met5 | routing check and floorplan check pass | met |
-| static IR drop, SRAMs at 5 mW | within 2% per rail | 0.81% (14.6 mV) worst, 124.0 mW in all | met (estimate) |
-| cell list | no listed cell in the routed netlist | audit: 61,380 instances, none listed | met |
-| hold buffers | under 8% of cell area | 0.79% | met |
+| static IR drop, SRAMs at 5 mW | within 2% per rail | 0.81% (14.5 mV) worst, 122.8 mW in all, of which the clock tree cells 13.1 mW | met (estimate) |
+| SRAM hold at ff with the 0.60 early derate | >= 0 | +0.199 ns into an SRAM, +6.185 ns from one | met (estimate) |
+| cell list | no listed cell in the routed netlist | audit: 463,502 instances in the DEF, none listed | met |
+| hold buffers | under 8% of cell area | 0.56% | met |
 | DRC, LVS | clean | 0 markers; LVS 12 of 12 | met |
-| function | testbench, coverage, mutants, gate simulation | 16 of 16 runs; lines 99.2%, branches 98.4%; mutants 86.7% and 95.0%; gate simulation 24 of 24 | met, with survivors listed in `doc/verification.rst` |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv 6 of 6; rtl 7 of 7, with 61 of 25,135 compare points resting on 20,000 random cycles | met |
+| function | testbench, coverage, mutants, gate simulation | 16 of 16 runs; lines 99.7%, branches 99.1%; mutants 96.7% and 95.0%; gate simulation 24 of 24 | met, with two survivors listed in `doc/verification.rst` |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv 6 of 6; rtl 7 of 7, with 61 of 25,135 compare points resting on 20,000 random cycles there and proved register by register by the project's equivalence check | met |
 
 ## Closed and open
 
 Closed: the RTL (frozen at 102bf53), the testbench and reference model,
-synthesis with the cell list, the full layout to GDS with nine scan chains,
-and sign-off in every mode and corner, with the project's own scan shift,
+synthesis with the cell list, the full layout to GDS with nine scan chains
+and a designed `clk` tree (an inverter H-tree from the west pin to 16 taps
+with the tree builder below them, `doc/specification.rst`, Clocking), and
+sign-off in every mode and corner, with the project's own scan shift,
 four-state reset, floorplan, hold-share and cell-list checks passing on the
 same layout.
 
 Open or limited:
 
-- The locked planned size (78,000 cells) is twice the specification's
-  "about 39,000 instances", so its size bar judges nothing. It stands as a
-  project row in `signoff/pending`.
-- The SRAM timing and power rest on typical-only views, with a 2.5 slow
-  derate on timing and 5 mW for each macro, so every figure that involves
-  an SRAM is an estimate. DRC and LVS treat the SRAMs as black boxes, and
-  DRC did not check density.
-- The RTL-to-netlist proof left 61 compare points in the chroma multipliers
-  to 20,000 random cycles instead of a proof.
-- Five mutants survive the testbench. `doc/verification.rst` lists them with
-  the reason each stands.
-- Coverage misses a width change in mid-stream and the path for widths under
-  256 pixels.
+- The `clk` tree misses two of its own targets: skew is 0.46 ns against
+  0.4 ns, and it has 1,110 cells against fewer than 1,000. The builder's
+  trees below the taps differ in depth and are padded in steps of 0.41 ns
+  (`runs/clock_tree.rst`). Finer padding was tried and routed worse.
+- The SRAM timing and power rest on typical-only views, with derates of
+  0.60 (early) and 2.50 (late) on timing and 5 mW for each macro, so every
+  figure that involves an SRAM is an estimate. DRC and LVS treat the SRAMs
+  as black boxes, and DRC did not check density.
+- Sign-off's RTL check leaves 61 compare points, product and pair-sum bits
+  in all four resampler filters, to 20,000 random cycles, because its SAT
+  sweep stops at a fixed conflict limit. The project's equivalence check
+  proves those points register by register on the synthesized and the
+  routed netlists (`runs/rtl_proof.rst`).
+- Two mutants survive sign-off's mutation check. The translation bit
+  (`rtl/sinopia_dbc.sv:227`) is proved equivalent by `make formal`; the
+  chroma edge copy (`rtl/resampler.sv:343`) has neither a killing test nor
+  a proof (`doc/verification.rst`).
+- Three raster changes are specified from reading the RTL only: a widening
+  change, progressive to interlaced, and a change of the strip tag.
 
 ## Building and testing
 
@@ -85,7 +99,11 @@ four-state reset simulation. Other targets:
 | `make synth` | synthesis with the cell list, to `build/synth/` |
 | `make flow` | floorplan to GDS, to `build/flow/`, with the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan description, cell-list audit |
-| `make signoff` | the whole sign-off run on the last layout, then `make own-checks` |
+| `make signoff` | the layout, the hand-off views and the whole sign-off run, then `make own-checks`; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make clock-report` | insertion delay, skew, cells and power of the `clk` tree |
+| `make sram-hold` | hold at ff into every SRAM and from its outputs |
+| `make equivalence` | the synthesized netlist proved equal to the RTL, register by register |
+| `make formal` | the bounded and inductive proofs of `tests/formal` |
 | `make own-checks` | scan shift and a broken chain, four-state reset, hold share, floorplan and scan targets, cell-list audit |
 | `make bench` | the testbench runs in Verilator |
 | `make unit` | the unit benches |
