@@ -141,3 +141,13 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - 45.33% of a 3,507.0 x 1,751.7 um die
      - ``signoff_fifth.rst``
+   * - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - ac25ed5
+     - synthesis to GDS, views, sign-off ``--release``, own checks
+     - +2.161 (sign-off)
+     - 0
+     - +0.056 (sign-off, ff)
+     - as so5 (same DEF)
+     - router 0, KLayout 0
+     - 45.33%
+     - ``release_1_0.rst``

@@ -11,10 +11,12 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: signed off.** The full sign-off run so5 gave SIGNOFF PASS in
-every mode and corner (29 groups passed, none waived, `signoff/pending`
-empty). The release run of version 1.0 from a clean checkout is recorded in
-`runs/` when it has finished; see "Closed and open".
+**Status: release 1.0, signed off.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit ac25ed5 rebuilt the block to GDS with its
+hand-off views and gave SIGNOFF PASS with the release bars (30 groups
+passed, none waived, nothing pending), and the project's own checks passed
+on the same layout (`runs/release_1_0.rst`). Its layout is the one of the
+full sign-off run so5, whose figures the table gives.
 
 ## Targets and results
 
@@ -108,6 +110,12 @@ four-state reset simulation. Other targets:
 | `make bench` | the testbench runs in Verilator |
 | `make unit` | the unit benches |
 | `make scan-sim` | scan shift through every chain of the final netlist |
+
+The hand-off set for chip integration is built by `make views` into
+`build/views` (GDS, LEF abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, netlist, SPEF, the SDC of each mode, the scan chain
+description and the cell-list audit), and `doc/integration.rst` describes
+it.
 
 `build/` may be a link to a cache folder; every result in it is rebuilt
 from committed files, and a layout stage runs again only when the content
