@@ -417,9 +417,11 @@ The static drop limit is 2% of the supply on each rail (36 mV at 1.80 V),
 with each SRAM taken at 5 mW. In a hierarchy the drops of the levels add.
 The block's sign-off reports its own static drop, from the feed points to
 every cell (the ``ir`` check in ``build/signoff/sinopia_dbc/report.json``).
-The top's grid, from the pads to the block's feed points, must stay within
-the rest of the 2%. These notes give no figure for either share, because
-no sign-off run of this layout has reported one yet.
+In run so5 (and the release run on the same layout) it was 0.81%
+(14.5 mV) on the worse rail at 122.8 mW, fed at the 40 points of each net
+listed above. The top's grid, from the pads to the block's feed points,
+must therefore stay within the remaining 1.19% (21.5 mV), and less where it
+joins only some of the ends.
 
 SRAM views
 ==========
