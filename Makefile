@@ -21,7 +21,7 @@ include mk/views.mk
 # The test command of the README, which CI runs
 test: ci
 
-ci: check-coefficients check-cell-list check-sram-derate test-audit model-check signoff-ci \
+ci: check-coefficients check-cell-list check-sram-derate check-spare-plan test-audit model-check signoff-ci \
     gpl equivalence signoff-early check-floorplan reset-x
 
 # Coefficient tables, generated for the RTL, the model and the testbench
@@ -68,8 +68,8 @@ signoff: flow views scan-description
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
 
-signoff-early: $(FLOW_DIR)/2_3_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_3_place.def --out build/signoff_early -j 8
+signoff-early: $(FLOW_DIR)/2_4_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_4_place.def --out build/signoff_early -j 8
 
 signoff-timing:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff_timing -j 8

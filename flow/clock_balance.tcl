@@ -21,7 +21,8 @@ proc clock_tree_sinks {net} {
     return $found
 }
 
-# Roots: nets driven by a trunk cell or a clock gate that feed no trunk cell
+# Roots: nets driven by a trunk cell or a clock gate that feed no trunk cell;
+# a spare clock gate drives no net
 proc clock_tree_roots {} {
     set roots {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -35,6 +36,7 @@ proc clock_tree_roots {} {
             continue
         }
         set net [$output getNet]
+        if {$net eq "NULL"} { continue }
         set inner 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [string match clk_trunk_* [[$iterm getInst] getName]]} { set inner 1 }

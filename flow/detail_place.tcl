@@ -14,8 +14,8 @@ improve_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format end > $::flow_dir/reports/2_3_place_paths.txt
-report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $::flow_dir/reports/2_3_place_paths.txt
+report_checks -path_delay max -group_path_count 5 -format end > $::flow_dir/reports/[stage_name]_paths.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $::flow_dir/reports/[stage_name]_paths.txt
 
 set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 stage_report {*}[timing_lines] "scan_en_fanout [expr {[llength [$scan_enable getITerms]]}]"

@@ -20,7 +20,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 FLOW_SHARED = flow/common.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_CELL_LIST) \
     $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lef $(FLOW_SRAM_VIEWS)/*.lib))
 
-.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan hold-share test-checks flow-times clock-report sram-hold FORCE
+.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan check-spare-plan hold-share test-checks flow-times clock-report sram-hold FORCE
 FORCE:
 
 # Stage NAME: script, database before it, other inputs
@@ -46,8 +46,9 @@ $(eval $(call flow_stage,1_3_pdn,pdn,$(FLOW_DIR)/1_2_tapcell.odb,flow/settings/p
 $(eval $(call flow_stage,1_4_scan,scan_swap,$(FLOW_DIR)/1_3_pdn.odb,scripts/scan_swap.tcl))
 $(eval $(call flow_stage,2_1_gpl,global_place,$(FLOW_DIR)/1_4_scan.odb,flow/settings/place.tcl))
 $(eval $(call flow_stage,2_2_stitch,scan_stitch,$(FLOW_DIR)/2_1_gpl.odb,flow/settings/place.tcl scripts/scan_stitch.tcl scripts/scan_chains.tcl))
-$(eval $(call flow_stage,2_3_place,detail_place,$(FLOW_DIR)/2_2_stitch.odb,flow/settings/place.tcl))
-$(eval $(call flow_stage,3_1_cts,cts,$(FLOW_DIR)/2_3_place.odb,flow/settings/cts.tcl flow/clock_balance.tcl))
+$(eval $(call flow_stage,2_3_spares,spares,$(FLOW_DIR)/2_2_stitch.odb,flow/settings/place.tcl flow/settings/spares.tcl flow/settings/spare_plan.tcl))
+$(eval $(call flow_stage,2_4_place,detail_place,$(FLOW_DIR)/2_3_spares.odb,flow/settings/place.tcl))
+$(eval $(call flow_stage,3_1_cts,cts,$(FLOW_DIR)/2_4_place.odb,flow/settings/cts.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,3_2_repair,repair_timing,$(FLOW_DIR)/3_1_cts.odb,flow/settings/place.tcl flow/settings/cts.tcl))
 $(eval $(call flow_stage,3_3_hold,repair_hold,$(FLOW_DIR)/3_2_repair.odb,flow/settings/cts.tcl))
 $(eval $(call flow_stage,4_1_grt,global_route,$(FLOW_DIR)/3_3_hold.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/clock_balance.tcl))
@@ -56,7 +57,7 @@ $(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_2_route.odb,flow/setti
 
 floorplan: $(FLOW_DIR)/1_4_scan.odb
 gpl: $(FLOW_DIR)/2_2_stitch.odb
-place: $(FLOW_DIR)/2_3_place.odb
+place: $(FLOW_DIR)/2_4_place.odb
 cts: $(FLOW_DIR)/3_3_hold.odb
 route: $(FLOW_DIR)/4_2_route.odb
 finish: $(FLOW_DIR)/sinopia_dbc.odb
@@ -81,7 +82,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	    > $(FLOW_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture_$*.log; exit 1; }
 
 # Floorplan and scan targets on the placed design
-FLOOR_CHECK_STAGE ?= 2_3_place
+FLOOR_CHECK_STAGE ?= 2_4_place
 check-floorplan: $(FLOW_DIR)/$(FLOOR_CHECK_STAGE).odb
 	$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/$(FLOOR_CHECK_STAGE).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
@@ -117,6 +118,14 @@ power-sources: $(FLOW_DIR)/1_3_pdn.odb
 
 check-power-sources: $(FLOW_DIR)/1_3_pdn.odb
 	{ head -4 signoff/power_sources.toml; cat $(FLOW_DIR)/reports/power_sources.txt; } | diff - signoff/power_sources.toml
+
+# Spacing of the spare islands, generated from the slow corner's Liberty; an unreadable Liberty must fail
+check-spare-plan:
+	mkdir -p build/cells
+	python3 scripts/spare_plan.py --output build/cells/spare_plan.tcl > /dev/null
+	diff flow/settings/spare_plan.tcl build/cells/spare_plan.tcl
+	echo 'library (empty) { }' > build/cells/empty.lib
+	! python3 scripts/spare_plan.py --liberty build/cells/empty.lib --output build/cells/unread.tcl 2> /dev/null
 
 # Insertion delay, skew, buffer count and power of the clk tree at ss; any
 # stage with CLOCK_STAGE, on extracted wires for the routed block

@@ -30,6 +30,7 @@ proc check_design {} {
     source flow/settings/floorplan.tcl
     source flow/settings/place.tcl
     source flow/settings/route.tcl
+    source flow/settings/spares.tcl
 
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)
@@ -278,15 +279,21 @@ proc check_design {} {
     }
     judge routing_layers [expr {[llength $high] == 0}] "signal shapes above $::top_signal_layer: [lrange $high 0 9]"
 
-    # Scan: every flop is a scan flop and sits in exactly one chain
+    # Scan: every flop but the spares is a scan flop and sits in exactly one chain
     source scripts/scan_stitch.tcl
     source scripts/scan_chains.tcl
     set plain 0
+    set spare_flops 0
     foreach inst $cells {
         set master [[$inst getMaster] getName]
-        if {[regexp {__e?df[a-z]+_[0-9]+$} $master]} { incr plain }
+        if {![regexp {__e?df[a-z]+_[0-9]+$} $master]} { continue }
+        if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr plain
+        }
     }
-    judge scan_flops [expr {$plain == 0}] "$plain flops without scan"
+    judge scan_flops [expr {$plain == 0}] "$plain flops without scan, besides $spare_flops spares"
 
     set flops [scan_flops]
     set domains {}
