@@ -59,4 +59,4 @@ equivalence-layout: $(EQCHECK_LAYOUT_DB) $(SRAM_VIEWS)
 
 # Equivalence of the routed netlist, the one that sign-off compares with the RTL
 equivalence-final: $(FLOW_DIR)/sinopia_dbc.odb
-	$(MAKE) eqcheck-layout EQCHECK_LAYOUT_DB=$(FLOW_DIR)/sinopia_dbc.odb EQCHECK_LAYOUT_DIR=build/eqcheck_final
+	$(MAKE) equivalence-layout EQCHECK_LAYOUT_DB=$(FLOW_DIR)/sinopia_dbc.odb EQCHECK_LAYOUT_DIR=build/eqcheck_final
