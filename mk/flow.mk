@@ -111,6 +111,37 @@ test-checks: $(FLOW_DIR)/$(FLOOR_CHECK_STAGE).odb $(FLOW_DIR)/sinopia_dbc.odb
 	    echo "hold share passed every cell as a hold cell"; exit 1; fi
 	grep '^FAIL' $(FLOW_DIR)/faults/hold.check
 
+# Spare cells: the mix of each island, reach over the rows and tie-offs
+.PHONY: spare-check test-spare-check
+SPARE_CHECK_STAGE ?= sinopia_dbc
+SPARE_SETTINGS ?= flow/settings/spares.tcl
+SPARE_PLAN ?= flow/settings/spare_plan.tcl
+SPARE_ENV = $(FLOW_ENV) SPARE_SETTINGS=$(SPARE_SETTINGS) SPARE_PLAN=$(SPARE_PLAN)
+SPARE_DEF = $(FLOW_DIR)/$(SPARE_CHECK_STAGE).def
+spare-check: $(FLOW_DIR)/$(SPARE_CHECK_STAGE).odb
+	$(SPARE_ENV) CHECK_DEF=$(SPARE_DEF) $(OPENROAD) -no_init -exit scripts/spare_check.tcl
+
+# The spare check must pass the layout and reject each faulty copy of it,
+# each on its own line of the check (fault:line)
+SPARE_FAULTS = island:grid input_logic:inputs input_floating:inputs kind_short:mix clock:clocks \
+    reset:resets output:outputs none:spares
+test-spare-check: $(FLOW_DIR)/$(SPARE_CHECK_STAGE).odb
+	mkdir -p $(FLOW_DIR)/faults
+	$(SPARE_ENV) CHECK_DEF=$(SPARE_DEF) $(OPENROAD) -no_init -exit scripts/spare_check.tcl \
+	    > $(FLOW_DIR)/faults/spare_good.check 2>&1 || { sed -n '/^spare check/,$$p' $(FLOW_DIR)/faults/spare_good.check; exit 1; }
+	tail -1 $(FLOW_DIR)/faults/spare_good.check
+	for pair in $(SPARE_FAULTS); do \
+	    fault=$${pair%%:*}; line=$${pair#*:}; \
+	    $(SPARE_ENV) CHECK_DEF=$(SPARE_DEF) FAULT=$$fault FAULTY_DEF=$(FLOW_DIR)/faults/spare_$$fault.def \
+	        $(OPENROAD) -no_init -exit tests/cases/spare_faults.tcl > $(FLOW_DIR)/faults/spare_$$fault.log 2>&1 \
+	        || { tail -5 $(FLOW_DIR)/faults/spare_$$fault.log; exit 1; }; \
+	    if $(SPARE_ENV) CHECK_DEF=$(FLOW_DIR)/faults/spare_$$fault.def $(OPENROAD) -no_init -exit scripts/spare_check.tcl \
+	        > $(FLOW_DIR)/faults/spare_$$fault.check 2>&1; then echo "spare check passed a $$fault fault"; exit 1; fi; \
+	    grep '^FAIL' $(FLOW_DIR)/faults/spare_$$fault.check | sed "s/^/$$fault: /"; \
+	    grep -q "^FAIL $$line:" $(FLOW_DIR)/faults/spare_$$fault.check || { echo "no FAIL $$line on the $$fault fault"; exit 1; }; \
+	    rm -f $(FLOW_DIR)/faults/spare_$$fault.def; \
+	done
+
 # Sign-off's power feed points, copied from the grid the flow built; check-power-sources fails when they differ
 power-sources: $(FLOW_DIR)/1_3_pdn.odb
 	{ head -4 signoff/power_sources.toml; cat $(FLOW_DIR)/reports/power_sources.txt; } > build/power_sources.toml
