@@ -46,6 +46,150 @@ proc clock_tree_roots {} {
     return $roots
 }
 
+proc tree_mean {net} {
+    set pins [clock_tree_sinks $net]
+    if {[llength $pins] == 0} { return "" }
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc tree_means {} {
+    set means {}
+    foreach net [clock_tree_roots] {
+        set mean [tree_mean $net]
+        if {$mean ne ""} { lappend means [list $net $mean [llength [clock_tree_sinks $net]]] }
+    }
+    return $means
+}
+
+proc pin_arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
+
+# A pad ahead of a net's loads, or of the given loads only. The router
+# appends a number to the name, so the pad is found as the loads' driver.
+proc add_pad {net cell name {loads {}}} {
+    set driver [[$net getFirstOutput] getInst]
+    unset_dont_touch [get_cells [$driver getName]]
+    unset_dont_touch [get_nets [$net getName]]
+    if {[llength $loads] == 0} {
+        insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -net_name ${name}_in
+        set pad [[$net getFirstOutput] getInst]
+    } else {
+        insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell $cell -buffer_name $name -net_name ${name}_out
+        set pad [[[[ord::get_db_block] findITerm [lindex $loads 0]] getNet] getFirstOutput]
+        set pad [$pad getInst]
+    }
+    $pad setDoNotTouch 1
+    $driver setDoNotTouch 1
+    return $pad
+}
+
+# Undo of add_pad: the pad's driver takes the pad's output net back
+proc remove_pad {pad} {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm X] getNet]
+    set driver [$input getFirstOutput]
+    set loads [lsearch -all -inline -not -exact [$output getITerms] [$output getFirstOutput]]
+    $pad setDoNotTouch 0
+    $input setDoNotTouch 0
+    $output setDoNotTouch 0
+    odb::dbInst_destroy $pad
+    set held {}
+    foreach iterm [concat [list $driver] $loads] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    if {[llength [$input getITerms]] == 1} {
+        $driver connect $output
+        odb::dbNet_destroy $input
+    } else {
+        foreach load $loads { $load connect $input }
+        odb::dbNet_destroy $output
+    }
+    foreach inst $held { $inst setDoNotTouch 1 }
+}
+
+# The net that a tree's own driver drives, ahead of any pads
+proc driver_net {net} {
+    set inst [[$net getFirstOutput] getInst]
+    while {[string match *_pad* [$inst getName]] && [$inst findITerm A] ne "NULL"} {
+        set net [[$inst findITerm A] getNet]
+        set inst [[$net getFirstOutput] getInst]
+    }
+    return $net
+}
+
+# Fine balancing on a fresh estimate after the coarse pads. Each early tree
+# tries one more pad of each fine size ahead of its coarse pads, where it
+# loads only their input, and keeps the one that brings it nearest the
+# latest tree. SRAM clock pins, single sinks at the end of long legs, get
+# pads of their own in the same way.
+proc balance_clock_fine {stage estimate} {
+    estimate_parasitics $estimate
+    set means [tree_means]
+    set latest [tcl::mathfunc::max {*}[lmap entry $means { lindex $entry 1 }]]
+    set limit $::env(CLOCK_FINE_TOLERANCE)
+    set pads 0
+    foreach entry $means {
+        lassign $entry root mean
+        for {set round 0} {$round < 3 && $latest - $mean > $limit} {incr round} {
+            set best ""
+            set best_error [expr {$latest - $mean}]
+            foreach cell $::env(CLOCK_FINE_BUFFERS) {
+                set name [[[[driver_net $root] getFirstOutput] getInst] getName]_${stage}_fine$round
+                set pad [add_pad [driver_net $root] $cell $name]
+                estimate_parasitics $estimate
+                set error [expr {abs($latest - [tree_mean $root])}]
+                remove_pad $pad
+                if {$error < $best_error} {
+                    set best $cell
+                    set best_error $error
+                }
+            }
+            if {$best eq ""} { break }
+            add_pad [driver_net $root] $best $name
+            incr pads
+            estimate_parasitics $estimate
+            set mean [tree_mean $root]
+        }
+        puts [format "tree %-40s fine to %.3f ns" [$root getName] $mean]
+    }
+    foreach net [clock_tree_roots] {
+        foreach pin [clock_tree_sinks $net] {
+            set inst [[ord::get_db_block] findInst [file dirname $pin]]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { continue }
+            set arrival [pin_arrival $pin]
+            set stem [string map {. _} [$inst getName]]_[file tail $pin]_${stage}
+            for {set round 0} {$round < 4 && $latest - $arrival > $limit} {incr round} {
+                set best ""
+                set best_error [expr {$latest - $arrival}]
+                foreach cell $::env(CLOCK_FINE_BUFFERS) {
+                    set leaf [[[ord::get_db_block] findITerm $pin] getNet]
+                    set pad [add_pad $leaf $cell ${stem}_pad$round $pin]
+                    estimate_parasitics $estimate
+                    set error [expr {abs($latest - [pin_arrival $pin])}]
+                    remove_pad $pad
+                    if {$error < $best_error} {
+                        set best $cell
+                        set best_error $error
+                    }
+                }
+                if {$best eq ""} { break }
+                set leaf [[[ord::get_db_block] findITerm $pin] getNet]
+                add_pad $leaf $best ${stem}_pad$round $pin
+                incr pads
+                estimate_parasitics $estimate
+                set arrival [pin_arrival $pin]
+            }
+            puts [format "sram pin %-50s to %.3f ns" $pin $arrival]
+        }
+    }
+    puts "clk balance ($stage, fine): $pads pad buffers against a latest tree of [format %.3f $latest] ns"
+}
+
 proc balance_clock_trees {stage} {
     set means {}
     foreach net [clock_tree_roots] {
@@ -60,7 +204,7 @@ proc balance_clock_trees {stage} {
     set pads 0
     foreach entry $means {
         lassign $entry net mean count
-        set missing [expr {round(($latest - $mean) / $step)}]
+        set missing [expr {int(floor(($latest - $mean) / $step + 0.25))}]
         puts [format "tree %-40s %5d sinks, mean %.3f ns, %d pad buffers" [$net getName] $count $mean $missing]
         if {$missing == 0} { continue }
 
@@ -69,12 +213,14 @@ proc balance_clock_trees {stage} {
         set root [$net getName]
         unset_dont_touch [get_cells [$driver getName]]
         unset_dont_touch [get_nets $root]
+        set added {}
         for {set index 0} {$index < $missing} {incr index} {
             set name [$driver getName]_${stage}_pad$index
             insert_buffer -net $root -buffer_cell $::env(CLOCK_PAD_BUFFER) -buffer_name $name -net_name ${name}_in
-            set_dont_touch [get_cells $name]
+            lappend added [[$net getFirstOutput] getInst]
             incr pads
         }
+        foreach pad $added { $pad setDoNotTouch 1 }
         set_dont_touch [get_cells [$driver getName]]
     }
     puts "clk balance ($stage): $pads pad buffers, latest tree mean [format %.3f $latest] ns"

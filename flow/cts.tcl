@@ -226,6 +226,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_clock_trees cts
+balance_clock_fine cts -placement
 
 foreach inst $trunk_cells {
     set_dont_touch [get_cells [$inst getName]]

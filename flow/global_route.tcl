@@ -24,6 +24,7 @@ set before [timing_lines]
 # The clk trees again, on routed wires
 global_route -start_incremental
 balance_clock_trees grt
+balance_clock_fine grt -global_routing
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 buffer_bare_ports

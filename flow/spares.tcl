@@ -1,4 +1,4 @@
-# Spare-cell islands for metal-only fixes, ahead of legal placement
+# Spare-cell islands for metal-only fixes, placed legally and fixed
 source flow/common.tcl
 source flow/settings/place.tcl
 source flow/settings/spares.tcl
@@ -90,11 +90,14 @@ proc on_macro {x y} {
     }
     return 0
 }
+# The grid's step is 5 um inside the pitch, so that snapping to the rows
+# leaves no point of the plain grid just beyond it.
+set step [expr {$pitch - 5.0}]
 set grid 0
 set row 0
-for {set y [expr {$core_y0 + $pitch / 2.0}]} {$y < $core_y1} {set y [expr {$y + $pitch}]} {
+for {set y [expr {$core_y0 + $step / 2.0}]} {$y < $core_y1} {set y [expr {$y + $step}]} {
     set column 0
-    for {set x [expr {$core_x0 + ($row % 2) * $pitch}]} {$x < $core_x1 + $pitch} {set x [expr {$x + 2 * $pitch}]} {
+    for {set x [expr {$core_x0 + ($row % 2) * $step}]} {$x < $core_x1 + $step} {set x [expr {$x + 2 * $step}]} {
         set x_in [expr {min($x, $core_x1)}]
         if {![on_macro $x_in $y]} {
             lappend islands [list [format g%02d_%02d $column $row] {*}[row_spot [expr {$x_in - $island_width / 2}] $y]]
@@ -105,13 +108,13 @@ for {set y [expr {$core_y0 + $pitch / 2.0}]} {$y < $core_y1} {set y [expr {$y + 
     incr row
 }
 
-# Row points on a 20 um grid, and each one's distance to its nearest island
+# Every other row sampled every 10 um, and each point's distance to its nearest island
 set points {}
 foreach row $row_boxes {
     lassign $row x0 y0 x1 y1
-    if {int(round(($y0 - $core_y0) / 2.72)) % 7 != 0} { continue }
-    for {set x $x0} {$x <= $x1} {set x [expr {$x + 20}]} {
-        lappend points $x $y0
+    if {int(round(($y0 - $core_y0) / 2.72)) % 2 != 0} { continue }
+    for {set x $x0} {$x <= $x1} {set x [expr {$x + 10}]} {
+        lappend points $x [expr {($y0 + $y1) / 2}]
     }
 }
 proc nearest_all {} {
@@ -128,8 +131,8 @@ proc nearest_all {} {
 }
 nearest_all
 
-# Islands added where a row point is still out of reach; the cells of an
-# island sit up to half its width from its centre, so we aim 20 um short.
+# Islands added where a row point is farther than a pitch from every island,
+# which leaves the reach's margin for the spread of an island's cells
 set extra 0
 while {1} {
     set worst -1
@@ -142,10 +145,31 @@ while {1} {
         }
         incr index
     }
-    if {$worst <= $reach - 20} { break }
+    if {$worst <= $pitch} { break }
     set x [lindex $points [expr {2 * $worst_index}]]
     set y [lindex $points [expr {2 * $worst_index + 1}]]
-    set spot [row_spot [expr {$x - $island_width / 2}] $y]
+
+    # The island goes to the middle of the uncovered points round the
+    # farthest one, pulled back until it still covers that point
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach {px py} $points distance $distances {
+        if {$distance > $pitch && abs($px - $x) + abs($py - $y) <= 2 * $pitch} {
+            set sum_x [expr {$sum_x + $px}]
+            set sum_y [expr {$sum_y + $py}]
+            incr count
+        }
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set gap [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$gap > 0.8 * $pitch} {
+        set share [expr {0.8 * $pitch / $gap}]
+        set centre_x [expr {$x + $share * ($centre_x - $x)}]
+        set centre_y [expr {$y + $share * ($centre_y - $y)}]
+    }
+    set spot [row_spot [expr {$centre_x - $island_width / 2}] $centre_y]
     lappend islands [list [format f%02d $extra] {*}$spot]
     incr extra
     set new_distances {}
@@ -159,33 +183,29 @@ puts [format "spares: %d islands (%d beside SRAMs, %d on the grid, %d added), fa
     [llength $islands] [llength $macros] $grid $extra $worst]
 
 # Cells of an island on two rows, inputs on the island's tie cell
-set tie_type [[$tie_master findMTerm HI] getSigType]
-set spares 0
-foreach island $islands {
-    lassign $island name x y
-    set stem $prefix${name}_
-    set high [odb::dbNet_create $block ${stem}hi]
-    set low [odb::dbNet_create $block ${stem}lo]
-    set tie [odb::dbInst_create $block $tie_master ${stem}tie]
+proc create_island {name x y} {
+    set stem $::prefix${name}_
+    set high [odb::dbNet_create $::block ${stem}hi]
+    set low [odb::dbNet_create $::block ${stem}lo]
+    set tie [odb::dbInst_create $::block $::tie_master ${stem}tie]
     [$tie findITerm HI] connect $high
     [$tie findITerm LO] connect $low
     set cells [list $tie]
-    foreach {kind count master} $mix {
+    foreach {kind count master} $::mix {
         for {set copy 0} {$copy < $count} {incr copy} {
-            set inst [odb::dbInst_create $block $master ${stem}${kind}_$copy]
+            set inst [odb::dbInst_create $::block $master ${stem}${kind}_$copy]
             foreach mterm [$master getMTerms] {
                 if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} { continue }
                 set net [expr {[$mterm getName] in $::env(SPARE_HIGH_PINS) ? $high : $low}]
                 [$inst findITerm [$mterm getName]] connect $net
             }
             lappend cells $inst
-            incr spares
         }
     }
     set offset {0 0}
     foreach inst $cells {
         set lane [expr {[lindex $offset 0] <= [lindex $offset 1] ? 0 : 1}]
-        set lane_y [expr {$y + ($lane == 1 ? ($y + 2.72 <= $core_y1 - 2.72 ? 2.72 : -2.72) : 0)}]
+        set lane_y [expr {$y + ($lane == 1 ? ($y + 2.72 <= $::core_y1 - 2.72 ? 2.72 : -2.72) : 0)}]
         $inst setLocation [dbu [expr {$x + [lindex $offset $lane]}]] [dbu $lane_y]
         $inst setPlacementStatus PLACED
         lset offset $lane [expr {[lindex $offset $lane] + [um [[$inst getMaster] getWidth]]}]
@@ -197,7 +217,74 @@ foreach island $islands {
     }
     $high setDoNotTouch 1
     $low setDoNotTouch 1
+    return $cells
 }
+
+set island_cells {}
+foreach island $islands {
+    lassign $island name x y
+    dict set island_cells $name [create_island $name $x $y]
+}
+
+# Legal places, then the reach measured from the cells where they landed:
+# an island covers a point for every kind when the distance to its centre
+# plus its cells' spread is within the reach. Islands go where it is not,
+# until it is everywhere; then the spares are fixed.
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+for {set round 0} {$round < 4} {incr round} {
+    detailed_placement
+    set centres {}
+    dict for {name cells} $island_cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $cells {
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + [um [$box xCenter]]}]
+            set sum_y [expr {$sum_y + [um [$box yCenter]]}]
+        }
+        set centre_x [expr {$sum_x / [llength $cells]}]
+        set centre_y [expr {$sum_y / [llength $cells]}]
+        set spread 0.0
+        foreach inst $cells {
+            set box [$inst getBBox]
+            set spread [expr {max($spread, abs([um [$box xCenter]] - $centre_x) + abs([um [$box yCenter]] - $centre_y))}]
+        }
+        lappend centres [list $centre_x $centre_y $spread]
+    }
+    set worst 0.0
+    set uncovered {}
+    foreach {x y} $points {
+        set best 1e12
+        foreach centre $centres {
+            lassign $centre cx cy spread
+            set distance [expr {abs($cx - $x) + abs($cy - $y) + $spread}]
+            if {$distance < $best} { set best $distance }
+        }
+        if {$best > $worst} { set worst $best }
+        if {$best > $reach - 5} { lappend uncovered $x $y }
+    }
+    puts [format "spares: round %d, %d islands, farthest row point %.0f um with the spread" $round [dict size $island_cells] $worst]
+    if {[llength $uncovered] == 0} { break }
+    set added {}
+    foreach {x y} $uncovered {
+        set near 0
+        foreach spot $added {
+            if {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y) < $pitch / 2} { set near 1 }
+        }
+        if {$near} { continue }
+        set spot [row_spot [expr {$x - $island_width / 2}] $y]
+        set name [format f%02d $extra]
+        lappend islands [list $name {*}$spot]
+        dict set island_cells $name [create_island $name {*}$spot]
+        lappend added [list $x $y]
+        incr extra
+    }
+}
+if {$worst > $reach - 5} { error "spare islands leave a row point [format %.0f $worst] um from a spare" }
+dict for {name cells} $island_cells {
+    foreach inst $cells { $inst setPlacementStatus LOCKED }
+}
+set spares [expr {[dict size $island_cells] * ([llength [dict get $island_cells [lindex [dict keys $island_cells] 0]]] - 1)}]
 global_connect
 
 set cell_area 0.0

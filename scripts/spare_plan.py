@@ -9,8 +9,8 @@ limit, with the slow input edge at that limit and one load pin at its end.
 Points within a Manhattan distance d of a centre form a diamond, and diamonds
 tile the plane on a staggered grid: rows d apart, islands 2d apart along a
 row, every other row shifted by d. The islands stand on such a grid with d
-the reach less 20 um, since the cells of an island spread up to that far
-from its centre.
+the reach less 30 um: the cells of an island lie up to 15 um from its
+centre, and legalization moved them up to 8 um more.
 """
 
 import argparse
@@ -24,7 +24,7 @@ LIB = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
 # Capacitance of a long signal wire in fF/um: the 2-pin nets over 700 um of
 # the extracted layout of run so5 carry 0.13 to 0.15 fF/um at the max rules.
 LONG_WIRE_FF_PER_UM = 0.15
-ISLAND_SPREAD = 20
+ISLAND_SPREAD = 30
 
 
 def cell_body(text, name):

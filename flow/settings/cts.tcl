@@ -28,6 +28,11 @@ set ::env(CLOCK_GATE_LARGE) 100
 set ::env(CLOCK_PAD_BUFFER) sky130_fd_sc_hd__clkbuf_4
 set ::env(CLOCK_PAD_STEP) 0.41
 
+# Fine balancing: pad sizes tried, and how early a tree or an SRAM clock pin
+# may stay against the latest tree (ns)
+set ::env(CLOCK_FINE_BUFFERS) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set ::env(CLOCK_FINE_TOLERANCE) 0.08
+
 # Longest trunk run between two buffers, in um
 set ::env(CLOCK_TRUNK_SPAN) 1000
 
