@@ -190,15 +190,10 @@ proc balance_clock_fine {stage estimate} {
     puts "clk balance ($stage, fine): $pads pad buffers against a latest tree of [format %.3f $latest] ns"
 }
 
+# Coarse balancing: whole pads where a tree is early by more than three
+# quarters of one, so that the fine pads make up the rest
 proc balance_clock_trees {stage} {
-    set means {}
-    foreach net [clock_tree_roots] {
-        set pins [clock_tree_sinks $net]
-        if {[llength $pins] == 0} { continue }
-        set sum 0.0
-        foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
-        lappend means [list $net [expr {$sum / [llength $pins]}] [llength $pins]]
-    }
+    set means [tree_means]
     set latest [tcl::mathfunc::max {*}[lmap entry $means { lindex $entry 1 }]]
     set step $::env(CLOCK_PAD_STEP)
     set pads 0
