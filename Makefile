@@ -15,14 +15,14 @@ include tools/sim.mk
 include tools/bench.mk
 include mk/views.mk
 
-.PHONY: own-checks unit test ci coefficients check-coefficients model-check bench formal reset-x \
+.PHONY: own-checks check-placed-spares unit test ci coefficients check-coefficients model-check bench formal reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
 
 # The test command of the README, which CI runs
 test: ci
 
 ci: check-coefficients check-cell-list check-sram-derate check-spare-plan test-audit model-check signoff-ci \
-    gpl equivalence signoff-early check-floorplan reset-x
+    gpl equivalence signoff-early check-floorplan check-placed-spares reset-x
 
 # Coefficient tables, generated for the RTL, the model and the testbench
 coefficients:
@@ -56,7 +56,7 @@ bench:
 # Sign-off: the whole run, the CI subset and the early check on the placed design
 # The project's own checks beside sign-off: scan shift, four-state reset, hold share,
 # floorplan and scan targets, and the cell-list audit of the routed netlist
-own-checks: reset-x scan-sim scan-fault hold-share check-floorplan
+own-checks: reset-x scan-sim scan-fault hold-share check-floorplan spare-check test-spare-check
 	python3 scripts/audit_cells.py $(FLOW_DIR)/sinopia_dbc.v
 
 # SIGNOFF_FLAGS=--release for the release bars, --record to refresh runs/signoff.csv
@@ -67,6 +67,10 @@ signoff: flow views scan-description
 
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
+
+# The spare islands on the placed design, as CI builds it
+check-placed-spares:
+	$(MAKE) spare-check SPARE_CHECK_STAGE=2_4_place
 
 signoff-early: $(FLOW_DIR)/2_4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_4_place.def --out build/signoff_early -j 8
