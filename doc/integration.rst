@@ -454,6 +454,45 @@ any register stage that the top adds on the video path must be added to the
 audio delay too. Every testbench run that passes video prints ``FIGURE
 latency_cycles``, and the bench fails if it is not 192.
 
+Spare cells
+===========
+
+The block carries 121 islands of spare cells for metal-only fixes, inserted
+after global placement (``doc/specification.rst``, Spare cells). Each
+island holds two ``inv_2``, two ``nand2_2``, one each of ``nor2_2``,
+``a21oi_2``, ``o21ai_2``, ``xor2_2``, ``mux2_2``, ``buf_4``, ``dfxtp_1``,
+``dfrtp_1`` and ``dlclkp_1``, and a ``conb_1`` whose outputs tie every
+spare input. Every instance name begins with ``spare_`` followed by the
+island: ``g<column>_<row>`` on a staggered grid of 160 um over the logic,
+``s<n>`` beside SRAM n, and ``f<n>`` where the grid left a row point out of
+reach. Every point of the standard-cell rows lies within 180 um, Manhattan
+distance, of a spare of each kind. ``make spare-check`` lists the islands
+with their positions and measures that distance on the routed layout.
+
+The spares sit inside the block, so the abstract does not show them and the
+top needs no keep-out or connection for them. Their leakage is in the
+block's power figures.
+
+A fix to the block after its base layers are made uses them as follows, as
+an ECO script on the routed database:
+
+#. Take the nearest island with a free spare of each kind the fix needs.
+   Keep every new leg under 180 um, which a drive-1 gate of the block drives
+   at ss within the 0.5 ns transition limit.
+#. Disconnect the spare's inputs from its island's tie nets and connect
+   them to the nets of the fix, and move the changed loads to the spare's
+   output. A spare flip-flop also needs its ``CLK`` on the nearest leaf net
+   of the ``clk`` tree and its ``RESET_B`` on the reset of the registers
+   round it. A spare clock gate takes ``CLK`` from a leaf and drives the
+   flip-flops that it gates.
+#. Route the touched nets again in incremental mode (``global_route
+   -start_incremental``, remove their wires, ``global_route
+   -end_incremental``, ``detailed_route``). Only metal and via layers
+   change.
+#. Sign the fix off with its own configuration, the same limits and a
+   ``[frozen]`` table that excepts ``spare_*`` and the nets that the fix
+   names. A fix that adds a clock load must show hold at ff again.
+
 Cell-list audit
 ===============
 

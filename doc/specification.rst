@@ -829,6 +829,120 @@ Channels and keep-outs
   narrower than 14 um is removed, because it could not hold a tap at the
   14 um tap distance.
 
+Spare cells
+-----------
+
+Once the chip's base layers are made, a fix to this block can only change
+metal and vias, so it must be built from cells that are already placed.
+The layout carries islands of spare cells for that, inserted after global
+placement by ``flow/spares.tcl`` (stage ``2_3_spares``), so that detailed
+placement legalizes the logic round them. The outline does not change.
+
+Each island holds one of each of the cells below, two of the commonest, and
+a tie cell. The kinds follow what synthesis builds this design from (40,828
+cells from ``make synth``): two-input NAND is 17.4% of the cells, inverters
+14.4%, OR-AND-invert 8.1%, XOR and XNOR 9.4%, NOR 5.0% and AND-OR-invert
+3.7%. A fix usually adds an inverter or a gate to a decode or an enable, so
+the spares are the simple gates at drive 2, which suits a longer wire than
+a local net's. A buffer drives a long leg, a mux changes a select, and the
+two kinds of flip-flop (4,322 without reset and 1,766 with) and a clock gate
+cover a missing register stage or enable. Every kind is on the approved
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Use in a fix
+   * - ``inv_2``
+     - 2
+     - polarity, a missing inversion
+   * - ``nand2_2``
+     - 2
+     - decode, gating a term
+   * - ``nor2_2``, ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - decode and enable terms
+   * - ``xor2_2``
+     - 1
+     - compare, parity, conditional inversion
+   * - ``mux2_2``
+     - 1
+     - select
+   * - ``buf_4``
+     - 1
+     - a leg longer than a spare gate drives
+   * - ``dfxtp_1``, ``dfrtp_1``
+     - 1 each
+     - a register stage without and with reset
+   * - ``dlclkp_1``
+     - 1
+     - a clock enable
+   * - ``conb_1``
+     - 1
+     - ties the island's inputs
+
+An island covers 145.2 um² in two rows about 28 um long.
+
+The spacing comes from the first leg of a fix, the wire from the logic to
+the spare. A gate that is already placed drives it and cannot be resized.
+A ``nand2_1``, the commonest gate at drive 1, drives 0.0296 pF at ss within
+the SDC's transition limit of 0.5 ns with its own input at that limit. One
+``nand2_1`` pin takes 0.0023 pF, which leaves 0.0273 pF of wire. The long
+nets of the extracted so5 layout (two-pin nets over 700 um) carry 0.13 to
+0.15 fF/um, so the leg may be 182 um long, and we take a reach of 180 um.
+That leg adds about 0.5 ns and the spare itself about as much, which fits
+in the worst setup slack of every layout so far (at least 1.8 ns at ss), so
+the transition limit and not the period sets the reach.
+``scripts/spare_plan.py`` derives it from the Liberty and the SDC into
+``flow/settings/spare_plan.tcl``, and ``make check-spare-plan`` in CI
+compares the two.
+
+Points within a Manhattan distance d of an island form a diamond, and
+diamonds tile the plane on a staggered grid: rows d apart, islands 2d apart
+along a row, every other row shifted by d. The islands stand on such a grid
+with d = 160 um, the reach less 20 um for the spread of an island's cells.
+Grid points on an SRAM are dropped. One island goes beside each SRAM, in
+the rows next to its keep-out at the end of its write edge nearer the
+middle of the die. Islands are then added at the farthest row point, every
+7th row sampled every 20 um, until every such point is within 160 um of an
+island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Islands
+     - Count
+   * - on the staggered grid (``spare_g<column>_<row>_``)
+     - 77
+   * - beside the SRAMs (``spare_s<n>_``, SRAMs in name order)
+     - 8
+   * - added where a row point was out of reach (``spare_f<n>_``)
+     - 36
+   * - in all, with 1,573 spare cells and 121 tie cells
+     - 121
+
+The spares cover 17,563 um², which is 3.5% of the standard-cell area
+before the clock tree and 0.30% of the core, so they raise utilization by
+0.3 points. The islands added along the SRAM keep-outs account for most of
+the count beyond the plain grid.
+
+The spares are drawn so that they do nothing until a fix uses them:
+
+* Every input is on the island's tie cell: the flip-flops' resets on its
+  high output, everything else on its low output, so every output is
+  steady. Spare outputs drive no net.
+* The flip-flops are plain ``dfxtp`` and ``dfrtp``, so they are on no scan
+  chain, and their clocks are tied, so they are not on the clock tree.
+  ``make check-floorplan`` counts them apart from the scan flops.
+* The logic spares, the tie cells and the tie nets are marked dont-touch,
+  so repair, resizing and hold fixing leave them alone. The flip-flops are
+  not, because the tree builder stops on a dont-touch flip-flop. With tied
+  clocks they have no timing path to repair.
+* Every instance name begins with ``spare_``, so a later ``[frozen]`` table
+  can except ``spare_*``.
+
 Pins
 ----
 
