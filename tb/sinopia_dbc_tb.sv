@@ -223,6 +223,31 @@ module sinopia_dbc_tb;
     end
   end
 
+  // Across every raster change, the last v rise of the old raster and the first v fall and pixel of the new
+  // one must reach both eyes' outputs after exactly the latency.
+  function automatic void check_change_latency();
+    string names [3] = '{"v rise", "v fall", "first pixel"};
+    for (int j = 1; j < field_count; j++) begin
+      if (!field_new_raster[j])
+        continue;
+      for (int eye = 0; eye < 2; eye++) begin
+        int measured [3];
+        string text = "";
+        for (int k = 0; k < 3; k++) begin
+          measured[k] = eye == 0 ? u_monitor_l.change_latency[j][k] : u_monitor_r.change_latency[j][k];
+          text = {text, $sformatf(", %s %0d", names[k], measured[k])};
+          if (measured[k] != LATENCY)
+            fail($sformatf("raster change at field %0d, eye %s: %s latency %0d clocks, expected %0d", j,
+                           eye == 0 ? "l" : "r", names[k], measured[k], LATENCY), MESSAGE_RULE);
+        end
+        $display("NOTE: raster change at field %0d (%0dx%0d%s to %0dx%0d%s), eye %s latency%s", j,
+                 field_width[j - 1], field_height[j - 1], field_interlaced[j - 1] ? "i" : "p",
+                 field_width[j], field_height[j], field_interlaced[j] ? "i" : "p", eye == 0 ? "l" : "r",
+                 text.substr(1, text.len() - 1));
+      end
+    end
+  endfunction
+
   task automatic finish_run();
     int latency = u_monitor_l.output_de_rise_edge - input_de_rise_edge;
     if (input_de_rise_edge < 0 || u_monitor_l.output_de_rise_edge < 0) begin
@@ -234,6 +259,7 @@ module sinopia_dbc_tb;
       if (u_monitor_r.output_de_rise_edge - input_de_rise_edge != latency)
         fail("the eyes' latencies differ", MESSAGE_RULE);
     end
+    check_change_latency();
     if (test_name == "workload") begin
       if (input_active_clocks == 0)
         fail("no active input video", MESSAGE_RULE);

@@ -54,6 +54,7 @@ package sinopia_dbc_tb_pkg;
   bit field_gaps [MAX_FIELDS + 1];
   bit field_de_in_blanking [MAX_FIELDS + 1];
   bit field_early_v [MAX_FIELDS + 1];
+  bit field_new_raster [MAX_FIELDS + 1];
 
   // commands, in file order
   int command_count;
@@ -102,6 +103,11 @@ package sinopia_dbc_tb_pkg;
   int register_queue [$];
   int register_reset_request;
   string register_reset_place;
+
+  // input edges of each field, as the clk edges that sample them
+  int input_field_start_edge [MAX_FIELDS + 1];
+  int input_first_pixel_edge [MAX_FIELDS + 1];
+  int input_field_end_edge [MAX_FIELDS + 1];
 
   // figures
   int input_de_rise_edge;
@@ -212,6 +218,12 @@ package sinopia_dbc_tb_pkg;
     end
     field_count = 0;
     command_count = 0;
+    for (int j = 0; j <= MAX_FIELDS; j++) begin
+      field_new_raster[j] = 0;
+      input_field_start_edge[j] = -1;
+      input_first_pixel_edge[j] = -1;
+      input_field_end_edge[j] = -1;
+    end
     while ($fgets(text, handle) != 0) begin
       line_number++;
       count = split_words(text, words);
@@ -248,6 +260,7 @@ package sinopia_dbc_tb_pkg;
           continue;
         end
         keep_raster(field_count);
+        field_new_raster[field_count] = have_raster && !field_since_raster && field_count > 0;
         field_since_raster = 1;
         field_seed[field_count] = values[0] & 'hFFFF;
         for (int i = 0; i < 3; i++)
@@ -377,9 +390,12 @@ package sinopia_dbc_tb_pkg;
     return total;
   endfunction
 
-  function automatic bit raster_changed(int field);
-    return field > 0 && field <= field_count && (field_width[field] != field_width[field - 1]
-           || field_height[field] != field_height[field - 1] || field_interlaced[field] != field_interlaced[field - 1]);
+  function automatic bit width_changed(int field);
+    return field > 0 && field <= field_count && field_width[field] != field_width[field - 1];
+  endfunction
+
+  function automatic bit width_narrowed(int field);
+    return field > 0 && field <= field_count && field_width[field] < field_width[field - 1];
   endfunction
 
   // expected results from the reference model
@@ -627,10 +643,11 @@ package sinopia_dbc_tb_pkg;
   endfunction
 
   // May output field j differ from field j - 1 by more than the slew allows? Only a jump that the .expect marks,
-  // a manual translation, the return to zero after an rst_n reset, or the clamp to a new raster's width.
+  // a manual translation, the return to zero after an rst_n reset, or the clamp and step for a new width, which
+  // the loop unit computes at the boundary of the first field of that width.
   function automatic bit jump_allowed(int j);
     return field_marked_jump[j] || manual_possible(j - 1) || manual_possible(j - 2) || clock_reset_near(j - 3, j)
-           || raster_changed(j - 1) || raster_changed(j);
+           || width_changed(j - 1);
   endfunction
 
   // The clamp that a zoom of 1.04 hides, and the step that goes with the translation. Both belong to the
@@ -647,9 +664,16 @@ package sinopia_dbc_tb_pkg;
                         field_step[j], field_translation[j], width), MESSAGE_RULE);
   endfunction
 
-  // the slew rule: within a shot p(0) and p(W-1) move at most a quarter pixel a field
+  // After progressive fields a first interlaced field with f = 0 looks like one more progressive frame, so a jump
+  // found in it is not deferred and lands on output field j, the second field of that frame.
+  function automatic bit frame_after_progressive(int j);
+    return j >= 2 && field_interlaced[j - 1] && !field_interlaced[j - 2];
+  endfunction
+
+  // The slew rule: within a shot p(0) and p(W-1) move at most a quarter pixel a field. Across a width change
+  // W is the narrower width, the last pixel that both fields have.
   function automatic void check_field_change(int j);
-    int width = field_width[j];
+    int width = field_width[j] < field_width[j - 1] ? field_width[j] : field_width[j - 1];
     longint limit = UNIT_STEP / 4;
     bit jumped = 0;
     for (int eye = 0; eye < 2; eye++) begin
@@ -671,7 +695,8 @@ package sinopia_dbc_tb_pkg;
     assert (jump_allowed(j))
     else fail($sformatf("output field %0d: translation %0d -> %0d moves a source position by more than a quarter pixel within a shot",
                         j, field_translation[j - 1], field_translation[j]), MESSAGE_RULE);
-    if (field_interlaced[j] && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 1)
+    if (field_interlaced[j] && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 1
+        && !frame_after_progressive(j))
       assert (0)
       else fail($sformatf("output field %0d: translation jumps between the two fields of a frame", j), MESSAGE_RULE);
   endfunction

@@ -20,17 +20,55 @@ module video_monitor
   localparam int STATE_NORMAL = 2;
   localparam int CAPTURE_WINDOW = 4;
 
+  localparam int EDGE_END = 0;
+  localparam int EDGE_START = 1;
+  localparam int EDGE_PIXEL = 2;
+
   int output_de_rise_edge;
   int checked_field;
   int bound_field;
   bit previous_de;
+  bit previous_v;
+  bit previous_pixel;
+  bit pixel_due;
+
+  // latency of the last edge of the old raster and the first two of the new one, by field
+  int change_latency [MAX_FIELDS + 1][3];
 
   initial begin
     output_de_rise_edge = -1;
     checked_field = -1;
     bound_field = -1;
     previous_de = 1'b0;
+    previous_v = 1'b1;
+    previous_pixel = 1'b0;
+    pixel_due = 1'b0;
+    for (int j = 0; j <= MAX_FIELDS; j++)
+      for (int k = 0; k < 3; k++)
+        change_latency[j][k] = -1;
   end
+
+  // The latest input edge of the same kind at or before an output edge names its field. Fields last far
+  // longer than the latency, so a wrong latency shows as a wrong figure, not as another field.
+  function automatic void note_edge(int kind, int edge_now);
+    int found = -1;
+    int input_edge = -1;
+    for (int j = 0; j < field_count; j++) begin
+      int candidate = kind == EDGE_END ? input_field_end_edge[j]
+                      : kind == EDGE_START ? input_field_start_edge[j] : input_first_pixel_edge[j];
+      if (candidate >= 0 && candidate <= edge_now && candidate > input_edge) begin
+        found = j;
+        input_edge = candidate;
+      end
+    end
+    if (found < 0)
+      return;
+    // v rises at the end of the field before the new raster
+    if (kind == EDGE_END)
+      found++;
+    if (found < field_count && field_new_raster[found] && change_latency[found][kind] < 0)
+      change_latency[found][kind] = edge_now - input_edge;
+  endfunction
 
   // blanking while a reset wipes the pipeline, either value while the capture restarts
   function automatic int classify(int edge_now, int sample);
@@ -102,9 +140,10 @@ module video_monitor
             automatic longint position = source_position(eye, translation, step, history_x[slot]);
             expected_y = pixel & 'h3FF;
             expected_c = (pixel >> 16) & 'h3FF;
-            // the first field of a new raster is resampled with the values for the width before it
+            // The first field of a new raster is resampled with the values for the width before it, which
+            // reach past the end only of a narrower line.
             if ((position < 0 || (position >>> 16) > field_width[field] - 1) && bound_field != field
-                && !raster_changed(field)) begin
+                && !width_narrowed(field)) begin
               bound_field = field;
               assert (0)
               else fail($sformatf("%s: source position %0d/65536 lies outside the line (translation %0d, step %0d)",
@@ -157,6 +196,20 @@ module video_monitor
           checked_field = history_field[slot];
         end
       end
+
+      // edges for the latency across raster changes
+      if (vout_v === 1'b1 && !previous_v)
+        note_edge(EDGE_END, cycle);
+      if (vout_v === 1'b0 && previous_v) begin
+        note_edge(EDGE_START, cycle);
+        pixel_due = 1'b1;
+      end
+      if (vout_de === 1'b1 && vout_h === 1'b0 && vout_v === 1'b0 && !previous_pixel && pixel_due) begin
+        note_edge(EDGE_PIXEL, cycle);
+        pixel_due = 1'b0;
+      end
+      previous_v = vout_v !== 1'b0;
+      previous_pixel = vout_de === 1'b1 && vout_h === 1'b0 && vout_v === 1'b0;
 
       // figures
       if (vout_de === 1'b1 && !previous_de && output_de_rise_edge < 0)

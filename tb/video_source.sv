@@ -194,6 +194,16 @@ module video_source
       input_de_rise_edge = sample;
     previous_de = de;
 
+    // edges around each field, for the latency across raster changes
+    if (running && !done) begin
+      if (v && !previous_v && field > 0)
+        input_field_end_edge[field - 1] = sample;
+      if (!v && previous_v && field < field_count && input_field_start_edge[field] < 0)
+        input_field_start_edge[field] = sample;
+      if (de && !h && !v && field < field_count && input_first_pixel_edge[field] < 0)
+        input_first_pixel_edge[field] = sample;
+    end
+
     // The capture registers v and its boundary timer starts on the next clock, so the boundary
     // loads the active settings 258 edges after this one.
     if (running && !done && v && !previous_v)
