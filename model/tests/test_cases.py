@@ -109,6 +109,47 @@ class CaseTest(unittest.TestCase):
         with self.assertRaises(CaseError):
             run_case(RASTER + RASTER + SHOT)
 
+    def test_widening(self):
+        # the first 512 field shows the 256 values, and its boundary clamps to 315 instead of 157
+        text = (RASTER + SHOT * 2 + pick("widening", "raster 512 32 64 2 0 1\n", "") + SHOT * 2
+                + "write 0 5 0x01 0\nwrite 0 6 0x02 400\nread 3 3 0x21\nread 3 3 0x23\n")
+        fields, _, _ = run_case(text)
+        self.assertEqual(fields[2], (2, 157, 63024, False))
+        self.assertEqual(fields[3], (3, 315, 63016, False))
+        reads = reads_of(text)
+        self.assertEqual(reads["read 3 3 0x21"], [512])
+        self.assertEqual(reads["read 3 3 0x23"], [315])
+
+    def test_strip_tag_change(self):
+        # 512 pixels give a strip tag of 2 and 256 pixels 1, so the program switch finds no cut and t holds
+        text = ("raster 512 32 64 2 0 1\n" + "field 7 -8 -8 -8\n" * 2
+                + pick("strip_tag", "raster 256 32 64 4 0 1\n", "") + "field 9 20 20 20\n" * 2
+                + "write 0 5 0x05 1\nread 3 3 0x20\nread 3 3 0x2B\nread 3 3 0x23\nread 4 3 0x23\n")
+        fields, _, _ = run_case(text)
+        self.assertEqual(fields[1], (1, 128, fields[1][2], True))
+        self.assertEqual(fields[3][1], 128)
+        reads = reads_of(text)
+        self.assertEqual(reads["read 3 3 0x20"], [0x0200])
+        self.assertEqual(reads["read 3 3 0x2B"], [1])
+        self.assertEqual(reads["read 3 3 0x23"], [128])
+        # the next field has the reference's tags again, so the cut test runs and the translation slews
+        self.assertEqual(reads["read 4 3 0x23"], [125])
+
+    def test_progressive_to_interlaced(self):
+        # The first interlaced field has f = 0 after progressive frames, so its cut is taken at once.
+        # The next f = 0 field follows f = 1, so its cut is deferred.
+        text = (RASTER + SHOT * 2 + pick("interlace", "raster 256 32 64 4 1 1\n", "raster 256 32 64 4 0 1\n")
+                + "field 8 -8 -8 -8\n" * 2 + "field 9 68 68 68\n" * 2
+                + "write 0 5 0x05 1\nread 3 3 0x20\nread 4 3 0x20\nread 5 3 0x20\nread 6 3 0x2B\n")
+        fields, _, _ = run_case(text)
+        self.assertTrue(fields[3][3])
+        self.assertEqual(fields[5], (5,) + fields[4][1:])
+        reads = reads_of(text)
+        self.assertEqual(reads["read 3 3 0x20"], [0x0600])
+        self.assertEqual(reads["read 4 3 0x20"], [0x0300])
+        self.assertEqual(reads["read 5 3 0x20"], [0x0F00])
+        self.assertEqual(reads["read 6 3 0x2B"], [3])
+
     def test_short_lines(self):
         # below 256 pixels the translation is 0 even in manual mode
         manual = "write 0 5 0x01 0\nwrite 0 6 0x02 100\nread 1 14 0x2C\n"
