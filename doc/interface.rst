@@ -364,7 +364,7 @@ raster and ``W_k`` its width, the ports and registers show:
    * - ``vout_E_y``, ``vout_E_c`` of output field ``k``
      - resampled with the translation and step that the old width gave;
        source positions past the end of a narrower line repeat its last
-       pixel
+       pixel, and on a wider line every position lies inside it
    * - ``vout_E_y``, ``vout_E_c`` from output field ``k + 1``
      - resampled with values computed for ``W_k``
    * - ``WIDTH``
@@ -377,7 +377,11 @@ raster and ``W_k`` its width, the ports and registers show:
    * - ``STATUS``
      - ``CLAMP`` is not set by the clamp of a held translation; ``jump
        deferred`` is set when the last interlaced field had ``f`` = 1 and a
-       cut is found in the first progressive frame; no bit marks the change
+       cut is found in the first progressive frame; no bit marks the
+       change. After progressive frames, ``interlaced`` reads 1 from the
+       boundary of the first field with ``f`` = 1, and ``jump deferred``
+       stays 0 for a cut in a first interlaced field with ``f`` = 0. When
+       the strip tag changes, ``last field cut`` stays 0
    * - ``CUTS``, ``TARGET``, ``WINNERS``, ``NEAR`` to ``NEAR_RIGHT``
      - as at any boundary; ``WINNERS`` is 0 for lines under 128 pixels, and
        a valid field under 256 pixels sets ``NEAR_LEFT`` and ``NEAR_RIGHT``

@@ -435,8 +435,9 @@ Interlaced formats: when the field just ended has ``f`` = 0 and the field
 before it had ``f`` = 1, the next field is a second field. A jump is then
 deferred: ``t`` holds for one field, and the jump is taken at the next
 boundary with that field's own target, whether or not its own cut test
-fires. Both fields of every output frame therefore share one translation
-across a cut.
+fires. Within an interlaced stream both fields of every output frame
+therefore share one translation across a cut. The first frame after
+progressive fields is the exception (see Raster changes).
 
 A deferred jump stays pending until a later valid field after which no
 deferral applies; that field's target is then taken as a jump. Manual mode
@@ -536,6 +537,13 @@ boundary, with ``tmax = floor(8 W_k / 13)``:
   (``f`` = 0) looks like the end of a frame. A jump found in the first
   progressive frame is therefore deferred and taken at the next boundary,
   and the ``interlaced`` bit reads 1 until that boundary.
+* A progressive frame followed by an interlaced field with ``f`` = 0 looks
+  like one more progressive frame. A jump found in that field is taken at
+  once, so it lands on the second field of the first interlaced frame, and
+  the ``interlaced`` bit reads 0 until the boundary of the first field with
+  ``f`` = 1. From there on jumps are deferred as in any interlaced stream.
+  An interlaced raster that starts with ``f`` = 1 takes a jump found in
+  that field at once too, and it lands on the first field of a frame.
 * The final clamp then brings a held or slewed ``t`` inside ``+-tmax`` of
   ``W_k``. This can move ``t`` by more than the slew limit within one field.
   It is not a jump, so ``CUTS`` does not count it, and it does not set the
@@ -548,6 +556,19 @@ end on ``f`` = 1 in manual mode at ``t`` = -1181, and 1280x48 progressive
 frames of a new shot follow in auto mode. The boundary of the first frame
 finds a cut, defers it, and clamps ``t`` to -787 (``s`` = 63018). The next
 boundary takes the jump to the new target of 304.
+
+In the ``clamp_1280`` run, 640-wide fields at ``t`` = 387 are followed by
+one 1920-wide field of a new shot. It is resampled with ``s`` = 63060, the
+step for 640, and its last left-eye position is 1870.7, inside the line.
+Both widths give a strip tag of 2, so its boundary runs the cut test, finds
+the cut and jumps to 112 (``s`` = 65298). A 256-wide field of another shot
+follows, shown with those values (its left eye reads past the line end from
+pixel 250 on), and at its boundary the strip tag is 1. The loop unit skips
+the cut test and holds ``t`` at 112, inside the clamp of 157, with ``s`` =
+63744, although the shot changed. In the ``black_cut`` run, a cut found in
+the first interlaced field (``f`` = 0) after progressive frames is taken at
+once, and the next cut, found in an ``f`` = 0 field after an ``f`` = 1
+field, is deferred.
 
 ``WIDTH`` takes ``W_k`` at the end of the first active line of field ``k``,
 and ``HEIGHT`` the new height when ``v`` rises after it. No status bit

@@ -296,6 +296,21 @@ blanking and a gap on the first clock of a line, which the specification
 allows but the test rasters do not make. The others are not reached in
 functional mode with ``scan_en`` at 0.
 
+A widening change, a change from progressive to interlaced and a change of
+the strip tag were specified from reading the RTL until ``clamp_1280`` and
+``black_cut`` took them. ``clamp_1280`` widens from 640 to 1920 pixels and
+then narrows to 256, where the strip tag falls from 2 to 1, and
+``black_cut`` switches from progressive to interlaced fields. At every
+raster change the testbench checks that the last ``v`` rise of the old
+raster and the first ``v`` fall and active pixel of the new one take
+exactly 192 clocks on both eyes, beside the flags and blanking of every
+clock and the status reads. Both runs match the model. The change to
+interlaced showed that a cut found in the first interlaced field is taken
+at once and lands on the second field of that frame, which the frame rule
+now accepts for that frame alone and which stands as a miss
+(``runs/coverage_raster.rst``). The coverage and mutation figures did not
+change (sign-off runs ``so_bench_after`` and ``so_mut_after`` at 5d7556b).
+
 
 Gate-level checks
 =================

@@ -166,12 +166,176 @@ field, and with field 5 changed to -784 with 110,127 in field 5. The
 model's self-tests gained a raster change and short lines, each caught on
 its wrong input (29 of 29).
 
+Widening, strip tag and interlace
+---------------------------------
+
+Three changes were still specified from reading the RTL only: a widening
+change, a change from progressive to interlaced, and a change of the strip
+tag. We drove them by extending two runs, so the bench keeps its twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added
+     - What it shows
+   * - ``clamp_1280``
+     - one 1920x32 field of a new shot after the 640x32 fields, then one
+       256x32 field of another shot
+     - the 1920 field resampled with 387 and the step for 640 (63060), every
+       source position inside the line; ``WIDTH`` 0x0280 on its first line
+       and 0x0780 after it; a cut at its boundary, where both widths give a
+       strip tag of 2, and the jump to 112; the 256 field shown with 112 and
+       the step for 1920, its left eye reading past the line end; at its
+       boundary the strip tag 1 against the reference's 2, so no cut test
+       across the program switch (``TRANSLATION`` 0x0070, ``ZOOM`` 0x0700,
+       ``CUTS`` 1, ``STATUS`` 0x0200 with the clamp bit clear)
+   * - ``black_cut``
+     - one more progressive field, then four 256x32 interlaced fields of two
+       shots
+     - a cut found in the first interlaced field (``f`` = 0) and taken at
+       once (``STATUS`` 0x0600); ``STATUS`` 0x0300 after the first ``f`` = 1
+       field; the cut of the next ``f`` = 0 field deferred (0x0F00) and
+       taken one field later (``CUTS`` 4, ``TRANSLATION`` -112)
+
+The testbench gained a check of the latency across each raster change. It
+measures the last ``v`` rise of the old raster and the first ``v`` fall and
+active pixel of the new one on both eyes, fails unless each is 192 clocks,
+and prints one line for each eye and change. Flags and blanking were
+already compared with the input on every clock, and the status by the reads
+above. From ``clamp_1280`` and ``black_cut``:
+
+.. code-block:: text
+
+   NOTE: raster change at field 7 (640x32p to 1920x32p), eye l latency v rise 192, v fall 192, first pixel 192
+   NOTE: raster change at field 8 (1920x32p to 256x32p), eye r latency v rise 192, v fall 192, first pixel 192
+   NOTE: raster change at field 8 (256x32p to 256x32i), eye l latency v rise 192, v fall 192, first pixel 192
+
+Three exemptions of the testbench were narrowed. A source position past the
+line end is now accepted only after a narrowing change. The slew rule
+compares ``p(W-1)`` at the narrower of the two widths and excuses only the
+field after a width change, so a change of interlace alone excuses nothing.
+
+What failed
+~~~~~~~~~~~
+
+With the frame rule as it stood, ``black_cut`` failed with one error and no
+differing pixel:
+
+.. code-block:: text
+
+   ERROR: output field 9: translation jumps between the two fields of a frame
+   BENCH FAIL: 1 errors
+
+The design and the model agree. The first interlaced field, field 8 with
+``f`` = 0, follows a progressive frame with ``f`` = 0, so the loop unit's
+``defer`` (``rtl/loop_unit.sv:580``) is 0 at the boundary of field 8
+(112,036 clocks after the start of field 0). The jump to 128 is taken
+there, and output field 9, the second field of that frame, shows it while
+field 8 showed -64.
+The specification's rule for interlaced formats gives exactly this, but its
+sentence that both fields of every output frame share one translation does
+not hold for this frame. A first field with ``f`` = 0 cannot be told from
+one more progressive frame at its own boundary.
+
+We wrote the exception into the specification (Raster changes), and the
+frame rule now accepts it for the first interlaced frame after progressive
+fields alone. We list it as a miss against the aim of the interlaced rule.
+Sharing the translation in that frame too would need an RTL change that
+holds a jump decided in an ``f`` = 0 field after an ``f`` = 0 field until
+the next field's ``f`` is seen at its ``v`` fall, which comes before its
+first line reaches the load tap. The RTL was not changed.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new or narrowed check was seen to fail once on a wrong input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong input
+     - Result
+   * - a stand-in design that adds one output stage once seven output
+       fields of ``clamp_1280`` have ended
+     - ``FIGURE latency_cycles 192``, then ``ERROR: raster change at field
+       7, eye l: v fall latency 193 clocks, expected 192`` and the same for
+       the first pixel, both eyes, and at field 8
+   * - ``clamp_1280.expect`` field 7 with step 65536
+     - ``ERROR: eye l field 7 line 0 pixel 1896: source position
+       125841408/65536 lies outside the line``
+   * - ``clamp_1280.expect`` field 7 at 380 with its step for 640
+     - ``ERROR: output field 7: translation 390 -> 380 moves a source
+       position by more than a quarter pixel within a shot``
+   * - ``black_cut.expect`` field 9 without ``jump``
+     - ``ERROR: output field 9: translation -64 -> 128 moves a source
+       position by more than a quarter pixel within a shot``, the only error
+   * - ``black_cut.expect`` field 11 with the deferred jump to -112
+     - ``ERROR: output field 11: translation jumps between the two fields
+       of a frame``
+
+The model's self-tests gained a widening, a strip tag change and a change
+to interlaced, each caught on its wrong input (``make model-check``: 36
+tests, 34 of 34 wrong inputs caught).
+
+Figures
+~~~~~~~
+
+We ran ``signoff run signoff/sinopia_dbc.toml --only bench,coverage -j 4``
+and ``--only mutants -j 4`` at 1804998 (``so_bench_before``,
+``so_mut_before``) and at 5d7556b (``so_bench_after``, ``so_mut_after``).
+All four passed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 49 s
+   PASS  coverage     3 of 3 items passed, 51 s
+   PASS  mutants      2 of 2 items passed, 1045 s
+
+The machine carried other jobs, and the CPU time of the same twelve runs
+varied from 13.7 s to 21.3 s between repeats, so we also counted the
+instructions of each run with callgrind, which repeat exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1804998
+     - 5d7556b
+   * - clocks of the twelve runs
+     - 2,429,043
+     - 2,568,008 (``clamp_1280`` 327,944, ``black_cut`` 150,878)
+   * - instructions of the twelve runs, Verilator build
+     - 64.43 billion
+     - 69.26 billion (+7.5%), of which ``clamp_1280`` +33.8% and
+       ``black_cut`` +75.4%, and the other ten runs +1.2% to +1.5% for the
+       new checks
+   * - simulation time (sign-off's ``rtl_simulation_s``)
+     - 17.3 s
+     - 22.6 s, and 18.7 s and 16.0 s in two runs of ``--only bench`` that
+       alternated with two at 1804998 (18.9 s and 20.6 s)
+   * - ``bench`` and ``coverage`` together, wall
+     - 40 s
+     - 52 s
+   * - ``mutants``, wall
+     - 1,058 s
+     - 1,045 s
+   * - mutants caught, all and control
+     - 96.7% and 95.0%
+     - 96.7% and 95.0%, the same two survivors
+   * - lines and branches covered
+     - 1,178 of 1,182 and 569 of 574
+     - the same
+
+The added runs reach no new line or branch. ``make bench-sim`` in the
+four-state simulator passed all twelve runs at 5d7556b as well.
+
 Not run
 -------
 
-The simulator's bench runs (``make bench-sim``) and the gate-level runs
-of sign-off were not repeated for these cases. The raster change was only
-driven as a narrowing (1920 to 1280 and 1280 to 640 pixels) and as a
-change to lines under 256 pixels. A widening change, a change from
-progressive to interlaced, and a change of the strip tag (for example 1920
-to 256 pixels) are specified from reading the RTL and have no run.
+The gate-level runs of sign-off were not repeated for these cases. A
+change of the strip tag was run only downwards (1920 to 256 pixels, 2 to
+1), and the change to interlaced only with a first field of ``f`` = 0. Not
+run are a raster change that meets an ``rst_n`` reset or a register write
+near its boundary, a change of blanking or gaps alone, and a change from
+lines under 256 pixels to wider lines.
