@@ -89,6 +89,9 @@ class LoopUnit:
     interlaced: bool = False
     last_valid: bool = False
     last_cut: bool = False
+    provisional: bool = False
+    held_translation: int = 0
+    held_step: int = 65536
 
     def run(self, boundary):
         settings = boundary.settings
@@ -134,6 +137,8 @@ class LoopUnit:
 
         # decision
         cut = False
+        held = 0 if width < 256 else clamp(self.translation, -limit, limit)
+        self.provisional = False
         if not auto:
             self.translation = target
             self.pending = False
@@ -149,6 +154,10 @@ class LoopUnit:
                 self.translation = target
                 self.pending = False
                 self.cuts = (self.cuts + 1) & 0xFFFF
+                # after two fields with f = 0 the next field may still turn out to be a second field
+                self.provisional = boundary.parity == 0 and boundary.previous_parity == 0
+                self.held_translation = held
+                self.held_step = step_of(held, width)
             elif self.reference_tags == boundary.tags:
                 self.translation += clamp(target - self.translation, -SLEW, SLEW)
 
@@ -164,6 +173,17 @@ class LoopUnit:
             self.reference = bank.copy()
             self.reference_tags = boundary.tags
         return clamped
+
+    def field_start(self, parity):
+        """The next field's v fall: a provisional jump is withdrawn and deferred when its f is 1."""
+        withdrawn = self.provisional and parity == 1
+        if withdrawn:
+            self.translation = self.held_translation
+            self.step = self.held_step
+            self.pending = True
+            self.cuts = (self.cuts - 1) & 0xFFFF
+            self.provisional = False
+        return withdrawn
 
     def status_bits(self):
         return ((self.interlaced << 8) | (self.last_valid << 9)

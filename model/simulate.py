@@ -276,6 +276,12 @@ class Simulation:
                 if self.alive(time - 1, time):
                     started[payload] = layout.parity(payload)
                     filling[payload] = reg.setting_values(active)
+                    if loop.field_start(layout.parity(payload)):
+                        status[reg.TRANSLATION] = loop.translation
+                        status[reg.ZOOM] = 65536 - loop.step
+                        status[reg.CUTS] = loop.cuts
+                        record_status(time, time, time + EVENT_MARGIN, True)
+                        translations.append((time, loop.translation, loop.step, False))
 
             elif kind == "mismatch":
                 line_end = time + layout.raster(payload).line_clocks

@@ -462,13 +462,15 @@ module loop_unit (
     logic              last_parity;
     logic              last_parity_known;
     logic              pending;
+    logic              provisional;
+    logic              withdraw;
 
     assign finishing = (state == FINISH);
 
     // The gate also opens during reset, so that these registers take their
     // reset values on a clock edge too. A simulator in which the synchronized
     // reset starts low never shows them its falling edge.
-    assign status_load = finishing || !rst_n;
+    assign status_load = finishing || withdraw || !rst_n;
 
     clock_gate u_status_gate (
         .clk         (clk),
@@ -568,8 +570,10 @@ module loop_unit (
     logic signed [16:0] slewed;
     logic signed [16:0] chosen;
     logic signed [15:0] decided;
+    logic signed [11:0] held;
     logic        pending_next;
     logic        jump_taken;
+    logic        provisional_next;
 
     assign tags_match = (new_search == reference_search) && (new_strip == reference_strip);
     assign cut_detected = (difference_total > limit_cut);
@@ -580,6 +584,14 @@ module loop_unit (
     assign defer = !parity && last_parity && last_parity_known;
     assign interlaced = parity_known && last_parity_known && (parity != last_parity);
     assign target_known = !automatic_mode || field_valid;
+
+    // After two fields with f = 0 the next field may still be the second one
+    // of the first interlaced frame. Such a jump is taken at once but keeps the
+    // value a deferral would give (held), and is withdrawn when v falls for a
+    // field with f = 1, at least 294 clocks after the loop finishes and over
+    // 160 clocks before the resamplers take the translation.
+    assign provisional_next = jump_taken && !parity && !last_parity && last_parity_known;
+    assign withdraw = provisional && field_parity;
 
     // Without a cut the translation moves by at most 3/32 pixel a field.
     always_ff @(posedge clk) begin
@@ -610,6 +622,15 @@ module loop_unit (
                         decided <= 16'(limit_negative);
                     end else begin
                         decided <= chosen[15:0];
+                    end
+                    if (width_small) begin
+                        held <= 12'sd0;
+                    end else if (17'(translation) > 17'(limit)) begin
+                        held <= limit;
+                    end else if (17'(translation) < 17'(limit_negative)) begin
+                        held <= limit_negative;
+                    end else begin
+                        held <= translation[11:0];
                     end
                 end
                 default: begin
@@ -642,15 +663,22 @@ module loop_unit (
     logic [22:0] dividend;
     logic [10:0] divisor;
     logic [10:0] magnitude;
+    logic [10:0] held_magnitude;
 
+    // The division after the loop gives the zoom of the held translation,
+    // which stays in the divider until the next boundary.
     assign magnitude = 11'(decided[15] ? -decided : decided);
+    assign held_magnitude = 11'(held[11] ? -held : held);
     assign zoom_next = width_small ? 16'd0 : divider_quotient[15:0];
-    assign divider_start = starting || ((state == DIVIDE) && (step == TARGET_STEPS));
+    assign divider_start = starting || ((state == DIVIDE) && (step == TARGET_STEPS)) || finishing;
 
     always_comb begin
         if (starting) begin
             dividend = {9'd0, width, 3'd0};
             divisor = 11'd13;
+        end else if (finishing) begin
+            dividend = {held_magnitude, 12'd0};
+            divisor = width;
         end else begin
             dividend = {magnitude, 12'd0};
             divisor = width;
@@ -692,6 +720,7 @@ module loop_unit (
             last_parity <= 1'b0;
             last_parity_known <= 1'b0;
             pending <= 1'b0;
+            provisional <= 1'b0;
             field_count <= 16'd0;
             cut_count <= 16'd0;
             near_field <= 16'h8000;
@@ -708,6 +737,7 @@ module loop_unit (
             last_parity <= parity;
             last_parity_known <= parity_known;
             pending <= pending_next;
+            provisional <= provisional_next;
             field_count <= field_count + 16'd1;
             winners_status <= winners;
             live_flags <= {pending_next, cut, field_valid, interlaced};
@@ -726,6 +756,14 @@ module loop_unit (
                 near_left <= left_valid ? 16'(disparity_left) : 16'h8000;
                 near_right <= right_valid ? 16'(disparity_right) : 16'h8000;
             end
+        end else if (withdraw) begin
+            translation <= 16'(held);
+            zoom <= zoom_next;
+            step_value <= 17'h10000 - {1'b0, zoom_next};
+            pending <= 1'b1;
+            provisional <= 1'b0;
+            cut_count <= cut_count - 16'd1;
+            live_flags[3] <= 1'b1;
         end
     end
 
@@ -752,6 +790,7 @@ module loop_unit (
         if (rst_n) begin
             boundary_while_idle: assert (!field_boundary || (state == IDLE));
             good_field_started: assert (!field_boundary || !field_good || field_started);
+            withdraw_after_division: assert (!withdraw || !divider_busy);
         end
     end
 

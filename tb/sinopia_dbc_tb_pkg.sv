@@ -664,12 +664,6 @@ package sinopia_dbc_tb_pkg;
                         field_step[j], field_translation[j], width), MESSAGE_RULE);
   endfunction
 
-  // After progressive fields a first interlaced field with f = 0 looks like one more progressive frame, so a jump
-  // found in it is not deferred and lands on output field j, the second field of that frame.
-  function automatic bit frame_after_progressive(int j);
-    return j >= 2 && field_interlaced[j - 1] && !field_interlaced[j - 2];
-  endfunction
-
   // The slew rule: within a shot p(0) and p(W-1) move at most a quarter pixel a field. Across a width change
   // W is the narrower width, the last pixel that both fields have.
   function automatic void check_field_change(int j);
@@ -695,8 +689,7 @@ package sinopia_dbc_tb_pkg;
     assert (jump_allowed(j))
     else fail($sformatf("output field %0d: translation %0d -> %0d moves a source position by more than a quarter pixel within a shot",
                         j, field_translation[j - 1], field_translation[j]), MESSAGE_RULE);
-    if (field_interlaced[j] && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 1
-        && !frame_after_progressive(j))
+    if (field_interlaced[j] && (j & 1) && !clock_reset_near(j - 3, j) && !manual_possible(j - 1) && j > 1)
       assert (0)
       else fail($sformatf("output field %0d: translation jumps between the two fields of a frame", j), MESSAGE_RULE);
   endfunction

@@ -136,16 +136,22 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(reads["read 4 3 0x23"], [125])
 
     def test_progressive_to_interlaced(self):
-        # The first interlaced field has f = 0 after progressive frames, so its cut is taken at once.
-        # The next f = 0 field follows f = 1, so its cut is deferred.
+        # The first interlaced field has f = 0 after progressive frames. Its cut is taken provisionally,
+        # withdrawn when the next field starts with f = 1, and taken at that field's boundary, so it lands
+        # on the first field of the next frame. The next f = 0 field follows f = 1, so its cut is deferred.
         text = (RASTER + SHOT * 2 + pick("interlace", "raster 256 32 64 4 1 1\n", "raster 256 32 64 4 0 1\n")
                 + "field 8 -8 -8 -8\n" * 2 + "field 9 68 68 68\n" * 2
-                + "write 0 5 0x05 1\nread 3 3 0x20\nread 4 3 0x20\nread 5 3 0x20\nread 6 3 0x2B\n")
+                + "write 0 5 0x05 1\nread 3 3 0x20\nread 3 3 0x2B\nread 3 12 0x20\nread 3 12 0x2B\n"
+                + "read 4 3 0x20\nread 5 3 0x20\nread 6 3 0x2B\n")
         fields, _, _ = run_case(text)
-        self.assertTrue(fields[3][3])
-        self.assertEqual(fields[5], (5,) + fields[4][1:])
+        self.assertEqual(fields[3], (3,) + fields[2][1:3] + (False,))
+        self.assertTrue(fields[4][3])
+        self.assertEqual(fields[5], (5,) + fields[4][1:3] + (False,))
         reads = reads_of(text)
         self.assertEqual(reads["read 3 3 0x20"], [0x0600])
+        self.assertEqual(reads["read 3 3 0x2B"], [2])
+        self.assertEqual(reads["read 3 12 0x20"], [0x0E00])
+        self.assertEqual(reads["read 3 12 0x2B"], [1])
         self.assertEqual(reads["read 4 3 0x20"], [0x0300])
         self.assertEqual(reads["read 5 3 0x20"], [0x0F00])
         self.assertEqual(reads["read 6 3 0x2B"], [3])

@@ -111,6 +111,36 @@ class DecisionTest(unittest.TestCase):
         loop.run(boundary(bank_at(32), parity=1, previous=0))
         self.assertEqual((loop.translation, loop.pending, loop.cuts), (0, False, 2))
 
+    def test_jump_after_progressive_waits_for_second_field(self):
+        # After two fields with f = 0 a jump is taken provisionally and withdrawn when the next field has f = 1
+        loop = LoopUnit()
+        loop.run(boundary(bank_at(10), parity=0, previous=0))
+        self.assertEqual((loop.translation, loop.cuts, loop.provisional), (400, 1, True))
+        self.assertTrue(loop.field_start(pick("withdraw", 1, 0)))
+        self.assertEqual((loop.translation, loop.step, loop.pending, loop.cuts), (0, 65536, True, 0))
+        # the boundary of that second field takes its own target
+        loop.run(boundary(bank_at(60), parity=1, previous=0))
+        self.assertEqual((loop.translation, loop.pending, loop.cuts, loop.provisional), (-400, False, 1, False))
+
+    def test_progressive_jump_stands(self):
+        loop = LoopUnit()
+        loop.run(boundary(bank_at(10), parity=0, previous=0))
+        self.assertFalse(loop.field_start(pick("progressive", 0, 1)))
+        self.assertEqual((loop.translation, loop.pending, loop.cuts), (400, False, 1))
+        # a jump after f = 1 lands on a first field and is never withdrawn
+        loop.run(boundary(bank_at(60), parity=1, previous=0))
+        self.assertFalse(loop.provisional)
+
+    def test_withdrawn_jump_keeps_the_clamp(self):
+        # the withdrawn jump leaves the held translation clamped to the new width, as a deferral would
+        loop = LoopUnit()
+        loop.run(boundary(bank_at(10), parity=0, previous=0))
+        near = Boundary(True, bank_at(60), (SEARCH_MIN, 2), pick("narrow", 512, WIDTH), 0, 0,
+                        settings(edge_near=-100))
+        loop.run(near)
+        loop.field_start(1)
+        self.assertEqual((loop.translation, loop.step), (315, 65536 - 4096 * 315 // 512))
+
     def test_pending_jump_survives_invalid_field(self):
         loop = LoopUnit()
         loop.run(boundary(bank_at(10), parity=1, previous=0))

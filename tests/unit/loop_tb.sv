@@ -113,17 +113,20 @@ module loop_tb;
     int clamps = 0;
     int late_winner = 0;
 
-    // the resampler values move only when the loop finishes
+    // The resampler values move only when the loop finishes, or when field_parity rises, which
+    // withdraws a jump taken after two fields with f = 0.
     logic signed [15:0] held_translation;
     logic [16:0]        held_step;
     logic               done_before = 1'b0;
     logic               was_reset = 1'b0;
+    logic               parity_before = 1'b0;
+    logic               parity_rose = 1'b0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             was_reset <= 1'b1;
         end
-        if (rst_n && was_reset && !done_before) begin
+        if (rst_n && was_reset && !done_before && !parity_rose) begin
             if ((next_translation !== held_translation) || (next_step !== held_step)) begin
                 $display("ERROR: translation or step changed outside a loop finish");
                 errors++;
@@ -132,6 +135,8 @@ module loop_tb;
         held_translation <= next_translation;
         held_step <= next_step;
         done_before <= loop_done;
+        parity_rose <= field_parity && !parity_before;
+        parity_before <= field_parity;
     end
 
     task automatic check(input string name, input int got, input int expected);

@@ -101,6 +101,8 @@ class Sequence:
         known = parity if started else None
         previous = self.previous_parity if known is not None else None
         loop = self.loop
+        # the bench raises field_parity with the boundary, where a provisional jump is withdrawn
+        loop.field_start(parity)
         clamped = loop.run(Boundary(good, bank, tags, self.width, known, previous, dict(self.active)))
         expect = (word(loop.translation), loop.step, loop.winners, word(loop.near), word(loop.far),
                   word(loop.near_left), word(loop.near_right), loop.fields, loop.cuts,
