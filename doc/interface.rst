@@ -341,8 +341,11 @@ plus 0x40. Signed values are two's complement.
      - signed clamped target translation of the last boundary
 
 The status values of a boundary are written together when the loop unit
-finishes, at most 600 clocks after the boundary. ``WIDTH`` and ``HEIGHT``
-follow the input. ``NEAR``, ``FAR``, ``NEAR_LEFT`` and ``NEAR_RIGHT`` are
+finishes, at most 600 clocks after the boundary. A jump taken after two
+fields with ``f`` = 0 is withdrawn when the next field starts with ``f`` =
+1. ``TRANSLATION``, ``ZOOM`` and ``CUTS`` then return to the values of a
+deferral and ``jump deferred`` is set, within 3 clocks of the ``v`` fall at
+the pins. ``WIDTH`` and ``HEIGHT`` follow the input. ``NEAR``, ``FAR``, ``NEAR_LEFT`` and ``NEAR_RIGHT`` are
 updated only for a valid field. ``TARGET`` is updated when a target is
 computed. ``WINNERS`` and the live bits are updated at every boundary.
 
@@ -379,9 +382,10 @@ raster and ``W_k`` its width, the ports and registers show:
        deferred`` is set when the last interlaced field had ``f`` = 1 and a
        cut is found in the first progressive frame; no bit marks the
        change. After progressive frames, ``interlaced`` reads 1 from the
-       boundary of the first field with ``f`` = 1, and ``jump deferred``
-       stays 0 for a cut in a first interlaced field with ``f`` = 0. When
-       the strip tag changes, ``last field cut`` stays 0
+       boundary of the first field with ``f`` = 1. A cut found in a first
+       interlaced field with ``f`` = 0 reads as a jump taken until the next
+       ``v`` fall, and from there ``jump deferred`` is 1 and ``CUTS`` one
+       less. When the strip tag changes, ``last field cut`` stays 0
    * - ``CUTS``, ``TARGET``, ``WINNERS``, ``NEAR`` to ``NEAR_RIGHT``
      - as at any boundary; ``WINNERS`` is 0 for lines under 128 pixels, and
        a valid field under 256 pixels sets ``NEAR_LEFT`` and ``NEAR_RIGHT``

@@ -435,9 +435,28 @@ Interlaced formats: when the field just ended has ``f`` = 0 and the field
 before it had ``f`` = 1, the next field is a second field. A jump is then
 deferred: ``t`` holds for one field, and the jump is taken at the next
 boundary with that field's own target, whether or not its own cut test
-fires. Within an interlaced stream both fields of every output frame
-therefore share one translation across a cut. The first frame after
-progressive fields is the exception (see Raster changes).
+fires.
+
+When the field just ended and the field before it both had ``f`` = 0, as
+progressive frames have, the jump is taken at once but stays provisional
+until the next field starts. If the next field has ``f`` = 1, it is the
+second field of the first interlaced frame, and the jump is withdrawn when
+its ``v`` falls. ``t`` and ``s`` then take the values that a deferral would
+have given (the old ``t`` clamped for the current width), and the jump is
+pending and taken at the next boundary as above. If the next field has
+``f`` = 0, the jump stands, so progressive frames take every jump at once
+as before. Both fields of every output frame therefore share one
+translation across a cut, the first frame after progressive fields
+included. Only the first jump after a reset can land on a second field,
+because the field before it has no known ``f`` (see below).
+
+The withdrawal comes in time for the resamplers. The loop unit finishes 730
+clocks after ``v`` rises, and the next field's ``v`` falls at least 1,024
+clocks after it, so the withdrawal comes at least 294 clocks after the loop
+finishes. In those clocks the divider computes the step of the held
+translation (24 clocks). ``t`` and ``s`` change two clocks after the
+capture register holds the fall of ``v``, and the resamplers take them at
+the first line start on the load tap, at least 165 clocks after that.
 
 A deferred jump stays pending until a later valid field after which no
 deferral applies; that field's target is then taken as a jump. Manual mode
@@ -465,16 +484,20 @@ Status
 
 ``FIELDS`` counts every boundary, the first partial field after reset too.
 ``CUTS`` counts jumps taken in auto mode, the first one after reset and
-deferred ones included. ``TARGET`` is updated whenever a target is computed
-(a valid field, or manual mode) and holds otherwise. The live ``interlaced``
-bit is 1 when the last two fields had different ``f``.
+deferred ones included. A withdrawn jump is taken off again when it is
+withdrawn and counted when it is taken later, so in the first interlaced
+frame after progressive fields ``CUTS`` reads one more from the loop's
+finish until the next ``v`` fall. ``TARGET`` is updated whenever a target
+is computed (a valid field, or manual mode) and holds otherwise. The live
+``interlaced`` bit is 1 when the last two fields had different ``f``.
 
 The other live bits describe the last boundary: ``last field valid`` is the
 field's validity, ``last field cut`` is 1 when a cut was found (rule 3, or
 the cut test of rule 5), whether or not the jump was deferred, and ``jump
-deferred`` is 1 while a jump is pending. The sticky ``CLAMP`` bit is set
-when a computed target lies beyond ``+-tmax``. The final clamp of ``t`` after
-a width change does not set it. A write to ``STATUS`` clears its sticky bits
+deferred`` is 1 while a jump is pending, which after a withdrawal is from
+the ``v`` fall on. The sticky ``CLAMP`` bit is set when a computed target
+lies beyond ``+-tmax``. The final clamp of ``t`` after a width change does
+not set it. A write to ``STATUS`` clears its sticky bits
 at once, not at the boundary.
 
 ``WIDTH`` and ``HEIGHT`` count only complete lines and fields. A line is
@@ -538,12 +561,13 @@ boundary, with ``tmax = floor(8 W_k / 13)``:
   progressive frame is therefore deferred and taken at the next boundary,
   and the ``interlaced`` bit reads 1 until that boundary.
 * A progressive frame followed by an interlaced field with ``f`` = 0 looks
-  like one more progressive frame. A jump found in that field is taken at
-  once, so it lands on the second field of the first interlaced frame, and
-  the ``interlaced`` bit reads 0 until the boundary of the first field with
-  ``f`` = 1. From there on jumps are deferred as in any interlaced stream.
-  An interlaced raster that starts with ``f`` = 1 takes a jump found in
-  that field at once too, and it lands on the first field of a frame.
+  like one more progressive frame at that field's boundary. A jump found in
+  that field is taken provisionally and withdrawn when the next field
+  starts with ``f`` = 1 (see Decision), so it lands on the first field of
+  the next frame. The ``interlaced`` bit reads 0 until the boundary of the
+  first field with ``f`` = 1. An interlaced raster that starts with ``f`` =
+  1 takes a jump found in that field at once, and it lands on the first
+  field of a frame.
 * The final clamp then brings a held or slewed ``t`` inside ``+-tmax`` of
   ``W_k``. This can move ``t`` by more than the slew limit within one field.
   It is not a jump, so ``CUTS`` does not count it, and it does not set the
@@ -565,10 +589,16 @@ the cut and jumps to 112 (``s`` = 65298). A 256-wide field of another shot
 follows, shown with those values (its left eye reads past the line end from
 pixel 250 on), and at its boundary the strip tag is 1. The loop unit skips
 the cut test and holds ``t`` at 112, inside the clamp of 157, with ``s`` =
-63744, although the shot changed. In the ``black_cut`` run, a cut found in
-the first interlaced field (``f`` = 0) after progressive frames is taken at
-once, and the next cut, found in an ``f`` = 0 field after an ``f`` = 1
-field, is deferred.
+63744, although the shot changed.
+
+In the ``black_cut`` run, progressive frames at ``t`` = -64 are followed by
+interlaced fields of a new shot, the first of them (field 8) with ``f`` =
+0. Its boundary finds the cut and takes the jump to 128 (``CUTS`` 3,
+``STATUS`` 0x0600). Field 9 starts with ``f`` = 1, so the jump is withdrawn
+at its ``v`` fall (``TRANSLATION`` -64, ``CUTS`` 2, ``STATUS`` 0x0E00), and
+the boundary of field 9 takes it with that field's target of 128. Output
+fields 8 and 9 both show -64, and the jump lands on field 10. The next cut,
+found in an ``f`` = 0 field after an ``f`` = 1 field, is deferred.
 
 ``WIDTH`` takes ``W_k`` at the end of the first active line of field ``k``,
 and ``HEIGHT`` the new height when ``v`` rises after it. No status bit

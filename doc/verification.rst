@@ -304,12 +304,18 @@ then narrows to 256, where the strip tag falls from 2 to 1, and
 raster change the testbench checks that the last ``v`` rise of the old
 raster and the first ``v`` fall and active pixel of the new one take
 exactly 192 clocks on both eyes, beside the flags and blanking of every
-clock and the status reads. Both runs match the model. The change to
-interlaced showed that a cut found in the first interlaced field is taken
-at once and lands on the second field of that frame, which the frame rule
-now accepts for that frame alone and which stands as a miss
-(``runs/coverage_raster.rst``). The coverage and mutation figures did not
-change (sign-off runs ``so_bench_after`` and ``so_mut_after`` at 5d7556b).
+clock and the status reads. Both runs match the model.
+
+With the RTL as it stood, ``black_cut`` failed the frame rule with
+``ERROR: output field 9: translation jumps between the two fields of a
+frame``. Its first interlaced field has ``f`` = 0 after a progressive frame,
+so the loop unit did not defer the cut found in it, and the jump landed on
+the second field of that frame. The loop unit now takes such a jump
+provisionally and withdraws it when the next field starts with ``f`` = 1,
+which the specification gives under Decision. The frame rule applies to
+every frame again except the first after a reset, ``black_cut`` passes, and
+progressive and steady interlaced runs are unchanged
+(``runs/coverage_raster.rst``).
 
 
 Gate-level checks

@@ -194,9 +194,11 @@ tag. We drove them by extending two runs, so the bench keeps its twelve:
      - one more progressive field, then four 256x32 interlaced fields of two
        shots
      - a cut found in the first interlaced field (``f`` = 0) and taken at
-       once (``STATUS`` 0x0600); ``STATUS`` 0x0300 after the first ``f`` = 1
-       field; the cut of the next ``f`` = 0 field deferred (0x0F00) and
-       taken one field later (``CUTS`` 4, ``TRANSLATION`` -112)
+       its boundary (``STATUS`` 0x0600) and, since the fix in the loop
+       unit, withdrawn when the next field starts with ``f`` = 1 (``STATUS``
+       0x0E00); ``STATUS`` 0x0300 after the first ``f`` = 1 field; the cut
+       of the next ``f`` = 0 field deferred (0x0F00) and taken one field
+       later (``CUTS`` 4, ``TRANSLATION`` -112)
 
 The testbench gained a check of the latency across each raster change. It
 measures the last ``v`` rise of the old raster and the first ``v`` fall and
@@ -238,13 +240,10 @@ sentence that both fields of every output frame share one translation does
 not hold for this frame. A first field with ``f`` = 0 cannot be told from
 one more progressive frame at its own boundary.
 
-We wrote the exception into the specification (Raster changes), and the
-frame rule now accepts it for the first interlaced frame after progressive
-fields alone. We list it as a miss against the aim of the interlaced rule.
-Sharing the translation in that frame too would need an RTL change that
-holds a jump decided in an ``f`` = 0 field after an ``f`` = 0 field until
-the next field's ``f`` is seen at its ``v`` fall, which comes before its
-first line reaches the load tap. The RTL was not changed.
+At first we wrote this into the specification as an exception and let
+the frame rule accept it for that frame. Since the plan requires both
+fields of a frame to share one translation, the exception was taken out
+again and the loop unit was fixed (Fix in the loop unit, below).
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -330,6 +329,101 @@ instructions of each run with callgrind, which repeat exactly.
 The added runs reach no new line or branch. ``make bench-sim`` in the
 four-state simulator passed all twelve runs at 5d7556b as well.
 
+Fix in the loop unit
+--------------------
+
+The cause is that a field with ``f`` = 0 after another with ``f`` = 0
+looks the same at its boundary whether the next field is a progressive
+frame or the second field of the first interlaced frame. Only the next
+field's ``f`` tells them apart, and it is known when that field's ``v``
+falls. The loop unit finishes 730 clocks after ``v`` rises and the next
+``v`` fall comes at least 1,024 clocks after it, while the resamplers take
+``t`` and ``s`` at least 165 clocks after the fall, so there is time to
+act on it.
+
+The loop unit now takes such a jump provisionally. At the same boundary it
+keeps the value a deferral would have given (the old ``t`` clamped for the
+current width), and the divider computes its step in the 24 clocks after
+the loop finishes. When ``field_parity`` rises at the next ``v`` fall, the
+jump is withdrawn: ``t`` and ``s`` take the kept values, the jump becomes
+pending, ``CUTS`` drops by one and ``jump deferred`` is set. The boundary of
+that ``f`` = 1 field then takes the pending jump as in any interlaced
+stream. A field with ``f`` = 0 needs no action, so the loop unit needs no
+new port, and progressive and steady interlaced streams see no change at
+any clock. Only ``rtl/loop_unit.sv`` changed. The model does the same in
+``LoopUnit.field_start``, which the simulation calls at every ``v`` fall.
+
+The testbench's exception for the first interlaced frame was removed, so
+the frame rule holds for every frame except the first after a reset.
+``black_cut`` gained four reads on line 12 of field 9, after the
+withdrawal. Regenerating every ``.expect`` changed only ``black_cut``:
+
+.. code-block:: text
+
+   -field 9 128 63488 jump
+   -field 10 128 63488
+   +field 9 -64 64512
+   +field 10 128 63488 jump
+   +read 9 12 0x20 0x0E00
+   +read 9 12 0x2B 0x0002
+   +read 9 12 0x23 0xFFC0
+   +read 9 12 0x24 0x0400
+
+With the loop unit as it stood and the testbench without its exception,
+``black_cut`` still fails with the error above, the only one of the run,
+in a scratch copy of d85c8e2. The model's self-tests gained a withdrawn
+jump, a jump that stands when the next field has ``f`` = 0, and a
+withdrawal after a narrowing, where the kept value is the clamped one, each
+caught on its wrong input (``make model-check``: 39 tests, 37 of 37 wrong
+inputs caught). The unit bench's vectors hold 9 withdrawals over its four
+seeds, and its check that the resampler values move only when the loop
+finishes now also allows the clock after ``field_parity`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before (d85c8e2, without the frame exception for ``black_cut``)
+     - after
+   * - ``black_cut``
+     - ``ERROR: output field 9: translation jumps between the two fields
+       of a frame``, ``BENCH FAIL: 1 errors``
+     - BENCH PASS
+   * - output fields 8, 9 and 10 of ``black_cut``
+     - -64, 128 (jump), 128
+     - -64, -64, 128 (jump)
+   * - twelve runs of ``scripts/run_bench.sh``
+     - 11 passed, 1 failed
+     - 12 passed
+   * - lines covered (``so_bench2``)
+     - 1,178 of 1,182
+     - 1,201 of 1,205
+   * - branches covered (``so_bench2``)
+     - 569 of 574
+     - 577 of 582
+   * - mutants caught, all and control (``so_mut2``)
+     - 96.7% and 95.0%
+     - 96.7% (29 of 30) and 95.0% (19 of 20), the same two survivors
+
+The first mutation run after the fix (``so_mut``) passed at 93.3% and 95.0%
+with one new survivor in the withdrawal:
+
+.. code-block:: text
+
+   note: survivor 26 (all): rtl/loop_unit.sv:759: bit 1 of the value after 'end else if (withdraw) begin' inverted, in the logic of u_loop.zoom (Yosys's $mux, pin Y, bit 1 of 16)
+
+It changes only the ``ZOOM`` register, which ``black_cut`` did not read
+after the withdrawal. The fourth read above (``ZOOM`` 0x0400) catches it.
+With that bit inverted by hand, the run fails with ``ERROR: 'read 9 12
+0x24' read 0402, expected 0400``. The figures in the table are from
+``so_mut2`` and ``so_bench2``, run after that read was added.
+
+The figures before are those of ``so_bench_after`` and ``so_mut_after``
+above, whose RTL and runs d85c8e2 keeps. The new lines and branches are all
+reached. The five branches still missed are the same points as before, the
+status registers' gated clock without ``finishing`` now showing as the
+``else`` of the withdrawal.
+
 Not run
 -------
 
@@ -338,4 +432,10 @@ change of the strip tag was run only downwards (1920 to 256 pixels, 2 to
 1), and the change to interlaced only with a first field of ``f`` = 0. Not
 run are a raster change that meets an ``rst_n`` reset or a register write
 near its boundary, a change of blanking or gaps alone, and a change from
-lines under 256 pixels to wider lines.
+lines under 256 pixels to wider lines. The withdrawal was run in the
+testbench only at an unchanged width of 256. A withdrawal after a width
+change or under 256 pixels, and an ``rst_n`` reset between the loop's
+finish and the next ``v`` fall, were run only in the model's self-tests or
+not at all. A first jump after a reset into interlaced fields that start
+with ``f`` = 0 still lands on the second field of that frame, since the
+field before it has no known ``f``, and the frame rule still excuses it.
