@@ -296,6 +296,27 @@ blanking and a gap on the first clock of a line, which the specification
 allows but the test rasters do not make. The others are not reached in
 functional mode with ``scan_en`` at 0.
 
+A widening change, a change from progressive to interlaced and a change of
+the strip tag were specified from reading the RTL until ``clamp_1280`` and
+``black_cut`` took them. ``clamp_1280`` widens from 640 to 1920 pixels and
+then narrows to 256, where the strip tag falls from 2 to 1, and
+``black_cut`` switches from progressive to interlaced fields. At every
+raster change the testbench checks that the last ``v`` rise of the old
+raster and the first ``v`` fall and active pixel of the new one take
+exactly 192 clocks on both eyes, beside the flags and blanking of every
+clock and the status reads. Both runs match the model.
+
+With the RTL as it stood, ``black_cut`` failed the frame rule with
+``ERROR: output field 9: translation jumps between the two fields of a
+frame``. Its first interlaced field has ``f`` = 0 after a progressive frame,
+so the loop unit did not defer the cut found in it, and the jump landed on
+the second field of that frame. The loop unit now takes such a jump
+provisionally and withdraws it when the next field starts with ``f`` = 1,
+which the specification gives under Decision. The frame rule applies to
+every frame again except the first after a reset, ``black_cut`` passes, and
+progressive and steady interlaced runs are unchanged
+(``runs/coverage_raster.rst``).
+
 
 Gate-level checks
 =================
