@@ -81,7 +81,11 @@ requirements.
      - In interlaced formats a jump waits for the first field of a frame.
      - Bench run ``cut_interlaced``: cuts in a first and in a second field;
        the bench checks that both fields of each output frame share a
-       translation.
+       translation. Bench run ``black_cut`` adds the first interlaced frame
+       after progressive ones, where the block cannot tell a first field
+       from one more progressive frame: it failed that check until the loop
+       unit withdrew such a jump once the next field's ``f`` rose
+       (``runs/coverage_raster.rst``).
    * - 7
      - With the scale tracking the translation, a slew of 1/4 pixel moves the
        left edge by 1/2 pixel in one field.
