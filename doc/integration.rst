@@ -59,6 +59,9 @@ another layout folder and ``VIEWS_DIR`` another output folder.
        ``scripts/view_arcs.py``
    * - ``sinopia_dbc_scan.json``
      - scan chain description, written by ``make scan-description``
+   * - ``sinopia_dbc_spares.txt``
+     - spare-cell islands with their centres and cells, from
+       ``scripts/spare_list.py``
 
 Every input pin of the abstract carries its gate area and every output pin
 its diffusion area, with the metal that the block's own wiring puts on the
@@ -300,7 +303,9 @@ before it carries video again.
 Scan
 ====
 
-Every flip-flop is a scan flop, and the SRAMs are outside the chains.
+Every flip-flop is a scan flop but the 298 spare flip-flops (two in each
+spare island, clock and data tied, see Spare cells), and the SRAMs are
+outside the chains.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +335,7 @@ Every flip-flop is a scan flop, and the SRAMs are outside the chains.
      - Flip-flops per chain
    * - 0 to 7 (``scan_in[0:7]`` to ``scan_out[0:7]``)
      - ``clk``
-     - 1,010 or 1,011
+     - 1,021 or 1,022
    * - 8 (``scan_in[8]`` to ``scan_out[8]``)
      - ``reg_clk``
      - 48
@@ -457,17 +462,19 @@ latency_cycles``, and the bench fails if it is not 192.
 Spare cells
 ===========
 
-The block carries 121 islands of spare cells for metal-only fixes, inserted
+The block carries 149 islands of spare cells for metal-only fixes, inserted
 after global placement (``doc/specification.rst``, Spare cells). Each
 island holds two ``inv_2``, two ``nand2_2``, one each of ``nor2_2``,
 ``a21oi_2``, ``o21ai_2``, ``xor2_2``, ``mux2_2``, ``buf_4``, ``dfxtp_1``,
 ``dfrtp_1`` and ``dlclkp_1``, and a ``conb_1`` whose outputs tie every
 spare input. Every instance name begins with ``spare_`` followed by the
-island: ``g<column>_<row>`` on a staggered grid of 160 um over the logic,
+island: ``g<column>_<row>`` on a staggered grid of 150 um over the logic,
 ``s<n>`` beside SRAM n, and ``f<n>`` where the grid left a row point out of
 reach. Every point of the standard-cell rows lies within 180 um, Manhattan
-distance, of a spare of each kind. ``make spare-check`` lists the islands
-with their positions and measures that distance on the routed layout.
+distance, of a spare of each kind (159.9 um at most in the release
+layout). ``sinopia_dbc_spares.txt`` in the hand-off set lists every island
+with its centre and cells, and ``make spare-check`` measures that distance
+on the routed layout.
 
 The spares sit inside the block, so the abstract does not show them and the
 top needs no keep-out or connection for them. Their leakage is in the

@@ -890,13 +890,13 @@ placement by ``flow/spares.tcl`` (stage ``2_3_spares``), so that detailed
 placement legalizes the logic round them. The outline does not change.
 
 Each island holds one of each of the cells below, two of the commonest, and
-a tie cell. The kinds follow what synthesis builds this design from (40,828
+a tie cell. The kinds follow what synthesis builds this design from (41,168
 cells from ``make synth``): two-input NAND is 17.4% of the cells, inverters
-14.4%, OR-AND-invert 8.1%, XOR and XNOR 9.4%, NOR 5.0% and AND-OR-invert
-3.7%. A fix usually adds an inverter or a gate to a decode or an enable, so
+14.5%, OR-AND-invert 8.2%, XOR and XNOR 9.3%, NOR 5.0% and AND-OR-invert
+3.6%. A fix usually adds an inverter or a gate to a decode or an enable, so
 the spares are the simple gates at drive 2, which suits a longer wire than
 a local net's. A buffer drives a long leg, a mux changes a select, and the
-two kinds of flip-flop (4,322 without reset and 1,766 with) and a clock gate
+two kinds of flip-flop (4,334 without reset and 1,767 with) and a clock gate
 cover a missing register stage or enable. Every kind is on the approved
 list.
 
@@ -953,12 +953,20 @@ compares the two.
 Points within a Manhattan distance d of an island form a diamond, and
 diamonds tile the plane on a staggered grid: rows d apart, islands 2d apart
 along a row, every other row shifted by d. The islands stand on such a grid
-with d = 160 um, the reach less 20 um for the spread of an island's cells.
-Grid points on an SRAM are dropped. One island goes beside each SRAM, in
-the rows next to its keep-out at the end of its write edge nearer the
-middle of the die. Islands are then added at the farthest row point, every
-7th row sampled every 20 um, until every such point is within 160 um of an
-island.
+with d = 150 um, the reach less 30 um, because an island's cells lie up to
+15 um from its centre and legalization moved them up to 8 um more. The
+grid's step is 5 um less still, so that snapping to the rows leaves no
+point just beyond d. Grid points on an SRAM are dropped. One island goes
+beside each SRAM, in the rows next to its keep-out on the side nearer the
+middle of the die, aimed at the end of its write edge. In the south row it
+stays there. The north row's SRAMs have only 40 um rows between them at the
+die edge, and legalization moved those four islands to the band's end of
+the gaps, level with the read edges. Islands are then added where a row
+point, every other row sampled every 10 um, is farther than d from every
+island. The stage then legalizes the islands, measures the reach again
+from where their cells landed (the distance to an island's centre plus the
+spread of its cells), adds islands where that exceeds the reach, and fixes
+the spares in place, so that later legalization cannot move them.
 
 .. list-table::
    :header-rows: 1
@@ -966,18 +974,22 @@ island.
    * - Islands
      - Count
    * - on the staggered grid (``spare_g<column>_<row>_``)
-     - 77
+     - 102
    * - beside the SRAMs (``spare_s<n>_``, SRAMs in name order)
      - 8
    * - added where a row point was out of reach (``spare_f<n>_``)
-     - 36
-   * - in all, with 1,573 spare cells and 121 tie cells
-     - 121
+     - 39
+   * - in all, with 1,937 spare cells and 149 tie cells
+     - 149
 
-The spares cover 17,563 um², which is 3.5% of the standard-cell area
-before the clock tree and 0.30% of the core, so they raise utilization by
-0.3 points. The islands added along the SRAM keep-outs account for most of
-the count beyond the plain grid.
+The spares cover 21,626 um², which is 4.4% of the standard-cell area
+before the clock tree and 0.37% of the core, so routed utilization is
+45.69% with them and 45.32% without. The count follows from the reach, and
+the share is within the few percent of cell area that blocks commonly
+keep as spares. It also stays inside the 2% utilization tolerance of the
+floorplan. In the
+routed layout of run so6 every point of the rows lies within 159.9 um of a
+spare of each kind (``make spare-check``).
 
 The spares are drawn so that they do nothing until a fix uses them:
 
@@ -1149,7 +1161,7 @@ Clocks and trees
 ``clk`` enters in the middle of the west edge, beside ``rst_n`` and between
 the two eyes' input buses, and ``reg_clk`` enters on the north edge with
 the register port. ``reg_clk`` has 48 flip-flops beside its pins and gets a
-small tree from the builder. The ``clk`` tree has 8,177 sinks (8,161
+small tree from the builder. The ``clk`` tree has 8,190 sinks (8,174
 flip-flops and the 16 clock pins of the SRAMs) spread over the whole
 logic band between the SRAM rows, 3,482 um wide and 796 um high, so it is
 built in two parts by ``flow/cts.tcl`` with the settings of
@@ -1231,23 +1243,31 @@ The skew budget at ss is the sum of
   builder's loads, and up to 0.2 ns where the gate runs load a level-1 net
   (the balancing below measures and pads this with the rest),
 * the spread inside one of the builder's trees, up to 0.15 ns,
-* the balancing step below, whose rounding leaves every tree within half a
-  step of the latest on either side, so up to one whole step between two
-  trees, 0.41 ns.
+* the balancing below, which leaves each tree up to 0.08 ns early against
+  the latest one on the estimate it balances, and the difference between
+  that estimate and the routed layout, which spread the trees' means by
+  about 0.15 ns more.
 
-This comes to 0.61 ns, over the 0.4 ns target, which a finer balancing step
-would need to meet. Rounds of 0.2 ns pads were tried and routed worse
-(``runs/clock_tree.rst``).
+This comes to 0.43 ns at most, just over the 0.4 ns target.
 
 The trees below the taps and gates differ in depth with the number and
 spread of their registers, by up to 1.4 ns. ``flow/clock_balance.tcl``
-therefore measures the mean late arrival of each tree's registers and puts
-buffers (clkbuf_4, counted as 0.41 ns each, its delay into 20 fF at ss
-with the late derate; into a lighter load it adds less) at the root of
-every tree that is early, as many as the nearest whole number of steps
-that it lacks against the latest tree. It does this once at the tree stage on the placement estimate
-and again at global routing on the routed estimate, where the small gated
-trees came out up to 0.5 ns earlier than the first estimate.
+therefore measures the mean late arrival of each tree's registers and pads
+the root of every early tree in two passes:
+
+* Coarse: clkbuf_4 buffers, counted as 0.41 ns each (their delay into 20 fF
+  at ss with the late derate), where a tree is early by at least three
+  quarters of a step, one for each such step.
+* Fine: on a fresh estimate, each tree still more than 0.08 ns early tries
+  one more pad of clkbuf_1, clkbuf_2 and clkbuf_4 in turn, ahead of its
+  coarse pads where it loads only their input, and keeps the one that
+  brings its mean nearest the latest tree, up to three times.
+
+The clock pins of the SRAMs are single sinks at the end of long legs and
+came 0.3 to 0.6 ns before their trees' registers, so the fine pass pads
+each early SRAM clock pin on its own leaf net in the same way. Both passes
+run at the tree stage on the placement estimate, before hold repair, and
+again at global routing on the routed estimate.
 
 Measured
 ~~~~~~~~

@@ -24,7 +24,8 @@ VIEWS_REFERENCE_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky13
 
 .PHONY: views check-views compare-views test-views
 
-views: $(VIEWS_FILES) $(VIEWS_DIR)/sinopia_dbc_audit.txt $(VIEWS_DIR)/sinopia_dbc_arcs.txt check-views compare-views
+views: $(VIEWS_FILES) $(VIEWS_DIR)/sinopia_dbc_audit.txt $(VIEWS_DIR)/sinopia_dbc_arcs.txt $(VIEWS_DIR)/sinopia_dbc_spares.txt \
+    check-views compare-views
 
 # One router session of flow/views.tcl: log name, then the view's variables
 define views_session
@@ -52,6 +53,11 @@ $(VIEWS_DIR)/sinopia_dbc_audit.txt: $(VIEWS_DIR)/sinopia_dbc.v $(VIEWS_ROUTED) s
 	    || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
+
+# The spare islands with their positions and cells
+$(VIEWS_DIR)/sinopia_dbc_spares.txt: $(VIEWS_ROUTED) scripts/spare_list.py
+	python3 scripts/spare_list.py $(FLOW_DIR)/sinopia_dbc.def > $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 # Timing views, one session a corner, each with its SPEF
 $(VIEWS_MODEL_SDC): $(FLOW_SDC)

@@ -1,5 +1,5 @@
-Designed clk tree (run ct1)
-===========================
+Designed clk tree (runs ct1 to ct3)
+===================================
 
 The so4 layout built ``clk`` with one call of the tree builder. It passed
 sign-off, but the tree had 2,121 cells (``make clock-report`` on the so4
@@ -106,3 +106,95 @@ further down were not tried in this run.
 ``scripts/clock_report.tcl`` stops on a power file that lacks a tree cell;
 run with the power file of so4 on the ct1 layout it failed with "1185 clock
 cells missing", as it should.
+
+Release 1.1: a deeper trunk and fine balancing (ct2, ct3)
+---------------------------------------------------------
+
+The spares changed the placement, and with the ct1 tree the first layout
+with spares (sp1, commit f4e85e1) came out with 0.68 ns of skew, 1,199
+tree cells and a mean insertion of 3.71 ns. Its arrivals showed where the
+skew came from. The tree means still spread by 0.39 ns after the 0.41 ns
+pads, the latest tree being a small gated one that a grt pad had pushed
+past the rest, and four SRAM clock pins came 0.2 to 0.25 ns before the
+earliest flip-flop (``u_sad2/clk1`` at 3.26 ns against 3.50 ns).
+
+Two structural attempts followed, each routed from the same placement.
+
+* ct2, a trunk that reaches further down: 16 columns by 4 rows of taps (64,
+  of which 52 had sinks once the unused ones were removed), so that the
+  builder's trees below were smaller. It needed 137 pads at the tree stage
+  and 82 at global routing, because smaller trees differ more in depth
+  with their sink counts, and routed with 0.58 ns of skew and 1,514 cells.
+  Sign-off's ``slack``, ``clocks``, ``electrical`` and ``power`` passed
+  on it (run ``so_ct2``).
+* ct3, fine balancing on the ct1 trunk: the coarse pads as before, then
+  on a fresh estimate a pad of clkbuf_1, clkbuf_2 or clkbuf_4 for each tree
+  still more than 0.08 ns early, chosen by trying each, and pads of their
+  own for early SRAM clock pins (``doc/specification.rst``, Latency and skew
+  budget). Three routed runs on the sp1 placement gave 0.418, 0.499 (coarse
+  pads rounded down) and 0.429 ns of skew (clock wires estimated at the
+  extracted 0.168 fF/um instead of the signal average of 1.56), with
+  1,201 to 1,276 cells and a mean insertion of 3.94 to 4.01 ns.
+
+ct3 is kept, without the clock wire estimate, which raised the mean above
+4.0 ns and did not reduce the cells. The table compares ct1 with ct3 on the
+layout of the final run so6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ct1 (so5, 7e47ec0)
+     - sp1 with the ct1 tree (f4e85e1)
+     - ct2 (sp1 placement)
+     - ct3 (so6)
+   * - Tree cells on ``clk``
+     - 1,110
+     - 1,199
+     - 1,514
+     - 1,260 (45 trunk, 39 coarse and 95 fine pads, 1 SRAM pin pad)
+   * - Mean insertion delay at ss
+     - 3.64 ns
+     - 3.71 ns
+     - 3.73 ns
+     - 3.90 ns
+   * - Earliest to latest sink at ss
+     - 3.34 to 3.80 ns
+     - 3.26 to 3.94 ns
+     - 3.35 to 3.93 ns
+     - 3.61 to 4.03 ns
+   * - Skew at ss
+     - 0.46 ns
+     - 0.68 ns
+     - 0.58 ns
+     - 0.43 ns
+   * - Worst skew inside one gated group
+     - 0.05 ns
+     - 0.04 ns
+     - not measured
+     - 0.07 ns
+   * - Hold slack at ff (sign-off)
+     - +0.056 ns
+     - +0.073 ns
+     - +0.072 ns
+     - SO6_HOLD
+   * - Tree cells' power at the workload
+     - 13.1 mW of 122.8
+     - not measured
+     - 15.2 mW of 124.9
+     - SO6_CLOCK_POWER
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+Both targets are still missed in so6, skew by 0.03 ns and the cell count by
+260. The earliest sinks are three flip-flops and the ``clk0`` pin of the
+line memory on one leaf at the west end, at 3.61 ns. Without that leaf the
+sinks span 3.69 to 4.03 ns, 0.35 ns. Fine balancing works on estimates,
+which place a tree's mean within about 0.15 ns of the routed one, and
+balances whole trees, not single leaves. A balancing pass on the routed
+database, with extracted arrivals and an incremental route, would remove
+both limits; it needs room for the pads among the fill cells and was not
+tried. The cells are set by the builder: about 1,000 of the 1,260 are its
+leaves and levels at the 190 ps slew aim, and the pads add what balancing
+needs.
