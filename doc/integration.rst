@@ -213,43 +213,43 @@ the data may arrive after the clock edge at the pin.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` insertion delay of the rising edge, early to late
-     - 3.29 to 3.74
-     - 1.81 to 2.05
-     - 1.20 to 1.36
+     - 3.55 to 3.97
+     - 1.96 to 2.18
+     - 1.30 to 1.45
    * - ``vin_*`` setup to ``clk``
-     - -2.35 to -0.06
-     - -1.35 to -0.15
-     - -0.92 to -0.16
+     - -2.52 to -0.30
+     - -1.45 to -0.27
+     - -0.99 to -0.24
    * - ``vin_*`` hold to ``clk``
-     - 0.89 to 2.83
-     - 0.57 to 1.61
-     - 0.42 to 1.08
+     - 1.19 to 3.07
+     - 0.72 to 1.74
+     - 0.52 to 1.17
    * - ``clk`` to ``vout_*``
-     - 4.46 to 5.85
-     - 2.43 to 3.18
-     - 1.61 to 2.07
+     - 4.91 to 5.86
+     - 2.66 to 3.16
+     - 1.75 to 2.07
    * - ``reg_clk`` insertion delay of the rising edge
-     - 0.85 to 0.86
-     - 0.47 to 0.47
-     - 0.31 to 0.32
+     - 0.55 to 0.56
+     - 0.31 to 0.31
+     - 0.21 to 0.21
    * - ``reg_*`` inputs, setup to ``reg_clk``
-     - -0.27 to 0.84
-     - -0.18 to 0.39
-     - -0.14 to 0.21
+     - -0.03 to 1.05
+     - -0.05 to 0.49
+     - -0.05 to 0.28
    * - ``reg_*`` inputs, hold to ``reg_clk``
-     - -0.50 to 0.47
-     - -0.22 to 0.28
-     - -0.12 to 0.20
+     - -0.75 to 0.20
+     - -0.34 to 0.13
+     - -0.19 to 0.10
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 2.43 to 3.27
-     - 1.31 to 1.70
-     - 0.86 to 1.11
+     - 1.97 to 3.04
+     - 1.05 to 1.60
+     - 0.69 to 1.05
 
 The ``clk`` tree of the block is an inverter H-tree from the west pin to 16
 taps with the tree builder's trees below them (``doc/specification.rst``,
 Clocking). Its mean insertion delay is 3.67 ns at ss_100C_1v60 in sign-off,
-and the models give 3.29 to 3.74 ns at ss, 1.81 to 2.05 ns at tt and 1.20
-to 1.36 ns at ff. The port budgets count from that mean arrival, not from
+and the models give 3.55 to 3.97 ns at ss, 1.96 to 2.18 ns at tt and 1.30
+to 1.45 ns at ff. The port budgets count from that mean arrival, not from
 the pin. The top's clock tree must therefore take the block's ``clk`` pin
 as a sink with this insertion delay at each corner, and balance the SDI
 receiver's and the output formatter's registers against the block's
@@ -508,8 +508,8 @@ installed Liberty by ``scripts/cell_list.py``. ``make views`` runs
 ``scripts/audit_cells.py`` on the hand-off netlist and on the routed DEF,
 which also holds the tap, decap and fill cells, and writes
 ``sinopia_dbc_audit.txt``. It fails the build on any listed cell. The run
-above found none among 60,047 instances of 154 masters in the netlist and
-463,502 instances of 161 masters in the DEF. The top must audit its own
+above found none among 62,248 instances of 156 masters in the netlist and
+464,678 instances of 163 masters in the DEF. The top must audit its own
 netlist against the same list, since the block's abstract hides its cells.
 
 What was not checked
