@@ -15,7 +15,7 @@ include tools/sim.mk
 include tools/bench.mk
 include mk/views.mk
 
-.PHONY: own-checks check-placed-spares unit test ci coefficients check-coefficients model-check bench formal reset-x \
+.PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
 
 # The test command of the README, which CI runs
@@ -56,7 +56,7 @@ bench:
 # Sign-off: the whole run, the CI subset and the early check on the placed design
 # The project's own checks beside sign-off: scan shift, four-state reset, hold share,
 # floorplan and scan targets, and the cell-list audit of the routed netlist
-own-checks: reset-x scan-sim scan-fault hold-share check-floorplan spare-check test-spare-check
+own-checks: reset-x scan-sim scan-fault hold-share check-floorplan spare-check test-placed-spare-check
 	python3 scripts/audit_cells.py $(FLOW_DIR)/sinopia_dbc.v
 
 # SIGNOFF_FLAGS=--release for the release bars, --record to refresh runs/signoff.csv
@@ -68,9 +68,14 @@ signoff: flow views scan-description
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
 
-# The spare islands on the placed design, as CI builds it
+# The spare islands on the placed design, as CI builds it, and the check's
+# faults there, where the fixed spares stand as in the routed layout and
+# the copies are a quarter of the size
 check-placed-spares:
 	$(MAKE) spare-check SPARE_CHECK_STAGE=2_4_place
+
+test-placed-spare-check:
+	$(MAKE) test-spare-check SPARE_CHECK_STAGE=2_4_place
 
 signoff-early: $(FLOW_DIR)/2_4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_4_place.def --out build/signoff_early -j 8
