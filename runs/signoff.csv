@@ -1,16 +1,16 @@
 name,figure,value
 sinopia_dbc,bench_latency_cycles,192
 sinopia_dbc,bench_pixels_per_clock,1
-sinopia_dbc,cell_area_um2,550734
-sinopia_dbc,core_area_um2,5.77767e+06
-sinopia_dbc,die_area_um2,6.14321e+06
+sinopia_dbc,cell_area_um2,574316
+sinopia_dbc,core_area_um2,5.78484e+06
+sinopia_dbc,die_area_um2,6.15033e+06
 sinopia_dbc,excepted_endpoints,10966
 sinopia_dbc,exceptions,16
-sinopia_dbc,hold_slack_ns,0.055609
+sinopia_dbc,hold_slack_ns,0.081702
 sinopia_dbc,max_delays_ns,12.2436
 sinopia_dbc,period_ns,12.2436
-sinopia_dbc,power_mw,122.849
-sinopia_dbc,setup_slack_ns,2.16099
-sinopia_dbc,synth_cells,40820
-sinopia_dbc,timed_endpoints,61957
-sinopia_dbc,wire_length_um,2.626e+06
+sinopia_dbc,power_mw,123.788
+sinopia_dbc,setup_slack_ns,2.13932
+sinopia_dbc,synth_cells,41160
+sinopia_dbc,timed_endpoints,62036
+sinopia_dbc,wire_length_um,2.70426e+06
