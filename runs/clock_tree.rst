@@ -164,10 +164,15 @@ layout of the final run so6.
      - 3.35 to 3.93 ns
      - 3.61 to 4.03 ns
    * - Skew at ss
-     - 0.46 ns
+     - 0.46 ns (sign-off 0.45)
      - 0.68 ns
      - 0.58 ns
-     - 0.43 ns
+     - 0.43 ns (sign-off 0.52)
+   * - Mean insertion in sign-off
+     - 3.67 ns
+     - not measured
+     - not measured
+     - 3.93 ns
    * - Worst skew inside one gated group
      - 0.05 ns
      - 0.04 ns
@@ -177,18 +182,23 @@ layout of the final run so6.
      - +0.056 ns
      - +0.073 ns
      - +0.072 ns
-     - SO6_HOLD
+     - +0.082 ns
    * - Tree cells' power at the workload
      - 13.1 mW of 122.8
      - not measured
      - 15.2 mW of 124.9
-     - SO6_CLOCK_POWER
+     - 13.5 mW of 123.8 (10.9%)
 
 What is still open
 ~~~~~~~~~~~~~~~~~~
 
 Both targets are still missed in so6, skew by 0.03 ns and the cell count by
-260. The earliest sinks are three flip-flops and the ``clk0`` pin of the
+260. Sign-off's own skew figure rose from 0.45 to 0.52 ns. It is not
+measured as ``make clock-report`` measures (the middle of each sink's early
+and late arrival), and the two were within 0.01 ns of each other in so5,
+where the trees had fewer pad stages in series. We have not traced which
+sinks sign-off's figure comes from. On that measure fine balancing gained
+nothing, and the 0.26 ns of extra insertion delay is its cost. The earliest sinks are three flip-flops and the ``clk0`` pin of the
 line memory on one leaf at the west end, at 3.61 ns. Without that leaf the
 sinks span 3.69 to 4.03 ns, 0.35 ns. Fine balancing works on estimates,
 which place a tree's mean within about 0.15 ns of the routed one, and
