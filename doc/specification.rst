@@ -1272,10 +1272,11 @@ again at global routing on the routed estimate.
 Measured
 ~~~~~~~~
 
-From the routed layout of commit 7e47ec0 (run ct1 in ``runs/clock_tree.rst``),
-with ``make clock-report`` on the flow's extracted ss parasitics (each
-register's arrival the middle of its early and late rising arrival) and
-sign-off's ``slack``, ``clocks`` and ``electrical`` checks:
+From the routed layout of commit 6e8d9a5 (run so6, ct3 in
+``runs/clock_tree.rst``), with ``make clock-report`` on the flow's extracted
+ss parasitics (each register's arrival the middle of its early and late
+rising arrival) and sign-off's ``slack``, ``clocks`` and ``electrical``
+checks:
 
 .. list-table::
    :header-rows: 1
@@ -1285,29 +1286,32 @@ sign-off's ``slack``, ``clocks`` and ``electrical`` checks:
      - ``clk``
    * - Mean insertion delay at ss
      - at most 4.0 ns
-     - 3.64 ns (sign-off: 3.67 ns)
+     - 3.90 ns (sign-off: 3.93 ns)
    * - Insertion delay at ss, earliest to latest sink
      -
-     - 3.34 to 3.80 ns
+     - 3.61 to 4.03 ns
    * - Skew over all sinks at ss
      - at most 0.4 ns
-     - 0.46 ns (sign-off: 0.45 ns), missed
+     - 0.43 ns (sign-off: 0.52 ns), missed
    * - Tree cells (buffers and inverters, trunk and pads included)
      - fewer than 1,000
-     - 1,110, missed
+     - 1,260, missed
    * - Slew at the register clock pins at tt
      - at most 150 ps
-     - 116 ps
+     - 112 ps
    * - Port registers from the mean arrival
      - at most 300 ps
-     - 220 ps
+     - 213 ps
 
-The two misses have the same cause. At a slew of 190 ps a leaf cell drives
-11 to 18 registers, and the builder joins the leaves in levels of only three
-to six, so its trees take about 990 cells and differ in depth, which the 81
-balancing buffers then make up in steps of 0.41 ns. The earliest sinks are
-the clock pins of SAD0 and SAD2, whose ``clk0`` lies on the die-edge side of
-the macro, 3.34 ns against 3.39 ns for the earliest flip-flop.
+The earliest sinks are three flip-flops and the line memory's ``clk0`` on
+one leaf at the west end, at 3.61 ns; without that leaf the sinks span 3.69
+to 4.03 ns. Balancing works on estimates, which put a tree's mean within
+about 0.15 ns of the routed one, and on whole trees, so one early leaf stays
+early. The cells are mostly the builder's: at a slew of 190 ps a leaf cell
+drives 11 to 18 registers and the builder joins the leaves in levels of
+three to six, about 1,080 cells, to which the trunk adds 45 and the pads
+135. Sign-off's own skew figure is not measured the same way and came out
+higher than in release 1.0 (0.45 ns), which had fewer pads in series.
 
 The port budgets in ``constraints/sinopia_dbc.sdc`` count from the mean
 clock arrival at the registers, through sign-off's ``at_mean_arrival``
