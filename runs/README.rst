@@ -151,3 +151,53 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - 45.33%
      - ``release_1_0.rst``
+   * - sp1: first layout with spare cells (121 islands)
+     - f4e85e1
+     - GDS, sign-off ``--only`` 14 groups (run ``so_sp1``)
+     - +2.181 (sign-off)
+     - 0
+     - +0.073 (sign-off, ff)
+     - 
+     - router 0
+     - 
+     - ``spare_cells.rst`` (reach 185.4 um after legalization: failed)
+   * - ct2: trunk of 16 by 4 taps (not kept)
+     - ct2 on f4e85e1
+     - GDS, sign-off ``slack``, ``clocks``, ``electrical``, ``power``
+     - +2.175 (sign-off)
+     - 0
+     - +0.072 (sign-off, ff)
+     - 
+     - router 0
+     - 
+     - ``clock_tree.rst`` (skew 0.58 ns, 1,514 cells)
+   * - ct3a to ct3c: fine balancing on the sp1 placement
+     - ct3 on 61ed281
+     - GDS
+     - +1.570 to +1.673 (flow)
+     - 0
+     - +0.078 to +0.083 (flow, ff)
+     - 
+     - router 0
+     - 
+     - ``clock_tree.rst`` (skew 0.418 to 0.499 ns)
+   * - sp2: spares legalized and fixed in their stage, fine balancing
+     - 1624bcc
+     - GDS
+     - +1.789 (flow)
+     - 0
+     - +0.073 (flow, ff)
+     - 
+     - router 0
+     - 45.70%
+     - ``spare_cells.rst`` (reach 174.2 um)
+   * - so6: sixth full sign-off, SIGNOFF PASS, with spares and the loop unit fix
+     - layout 6e8d9a5, recorded at ad6e82c
+     - GDS, sign-off with ``--record``
+     - +2.139 (sign-off)
+     - 0
+     - +0.082 (sign-off, ff)
+     - 118 tracks on 105 gcell edges (router 0 violations)
+     - router 0, KLayout 0
+     - 45.69% of a 3,505.7 x 1,754.4 um die
+     - ``signoff_sixth.rst``
