@@ -165,13 +165,13 @@ layout of the final run so6.
      - 3.61 to 4.03 ns
    * - Skew at ss
      - 0.46 ns (sign-off 0.45)
-     - 0.68 ns
-     - 0.58 ns
+     - 0.68 ns (sign-off 0.46)
+     - 0.58 ns (sign-off 0.48)
      - 0.43 ns (sign-off 0.52)
    * - Mean insertion in sign-off
      - 3.67 ns
-     - not measured
-     - not measured
+     - 3.74 ns
+     - 3.75 ns
      - 3.93 ns
    * - Worst skew inside one gated group
      - 0.05 ns
@@ -185,7 +185,7 @@ layout of the final run so6.
      - +0.082 ns
    * - Tree cells' power at the workload
      - 13.1 mW of 122.8
-     - not measured
+     - 13.6 mW of 123.2 (sign-off's clock power)
      - 15.2 mW of 124.9
      - 13.5 mW of 123.8 (10.9%)
 
@@ -193,12 +193,17 @@ What is still open
 ~~~~~~~~~~~~~~~~~~
 
 Both targets are still missed in so6, skew by 0.03 ns and the cell count by
-260. Sign-off's own skew figure rose from 0.45 to 0.52 ns. It is not
-measured as ``make clock-report`` measures (the middle of each sink's early
-and late arrival), and the two were within 0.01 ns of each other in so5,
-where the trees had fewer pad stages in series. We have not traced which
-sinks sign-off's figure comes from. On that measure fine balancing gained
-nothing, and the 0.26 ns of extra insertion delay is its cost. The earliest sinks are three flip-flops and the ``clk0`` pin of the
+260. Sign-off's own skew figure disagrees with ``make clock-report`` (the
+middle of each sink's early and late arrival on the flow's extraction) and
+even ranks the trees the other way: 0.46 ns for the ct1 tree on the sp1
+placement, 0.48 ns for ct2 and 0.52 ns for ct3, against 0.68, 0.58 and
+0.43 ns. The two measures were within 0.01 ns of each other in so5. We
+have not traced which sinks sign-off's figure comes from, so we cannot say
+which of the two the early SRAM pins of sp1 and the pad chains of ct3 move.
+The specification's target is held to ``make clock-report``, on which ct3
+is the best tree, and it was kept on that measure. On sign-off's measure it
+is the worst of the three, and its 0.2 ns of extra insertion delay buys
+nothing there. The earliest sinks are three flip-flops and the ``clk0`` pin of the
 line memory on one leaf at the west end, at 3.61 ns. Without that leaf the
 sinks span 3.69 to 4.03 ns, 0.35 ns. Fine balancing works on estimates,
 which place a tree's mean within about 0.15 ns of the routed one, and

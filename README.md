@@ -91,7 +91,11 @@ Open or limited:
   sinks, three flip-flops and the line memory's `clk0` on one leaf, come
   at 3.61 ns; without that leaf the sinks span 0.35 ns. Balancing works on
   estimates and on whole trees, and the builder's leaves at the 190 ps slew
-  aim take about 1,000 cells (`runs/clock_tree.rst`).
+  aim take about 1,000 cells (`runs/clock_tree.rst`). Sign-off's own skew
+  figure disagrees with that measure: it reads 0.52 ns for this tree and
+  0.46 ns for the 1.0 tree on the same spares placement, so on sign-off's
+  figure the fine balancing made skew worse, and it costs 0.26 ns of mean
+  insertion delay.
 - The SRAM timing and power rest on typical-only views, with derates of
   0.60 (early) and 2.50 (late) on timing and 5 mW for each macro, so every
   figure that involves an SRAM is an estimate. DRC and LVS treat the SRAMs
