@@ -1310,8 +1310,9 @@ about 0.15 ns of the routed one, and on whole trees, so one early leaf stays
 early. The cells are mostly the builder's: at a slew of 190 ps a leaf cell
 drives 11 to 18 registers and the builder joins the leaves in levels of
 three to six, about 1,080 cells, to which the trunk adds 45 and the pads
-135. Sign-off's own skew figure is not measured the same way and came out
-higher than in release 1.0 (0.45 ns), which had fewer pads in series.
+135. Sign-off's own skew figure is not measured the same way. It came out at
+0.52 ns, higher than the 0.45 ns of release 1.0 and the 0.46 ns of the 1.0
+tree on the same spares placement (``runs/clock_tree.rst``).
 
 The port budgets in ``constraints/sinopia_dbc.sdc`` count from the mean
 clock arrival at the registers, through sign-off's ``at_mean_arrival``
