@@ -261,7 +261,10 @@ group (19 of 20). Two mutants survive, the translation bit that
        step 65536, where every output pixel takes its chroma from one tap
        (chroma phase 0 is 0, 256, 0, 0). No scale or phase reaches the
        copied value, so we take the mutant as equivalent, but no proof has
-       been run. The fields after a narrowing raster change in ``wide``,
+       landed: a k-induction proof of the resampler against a mutated copy,
+       with the raster and the write side as invariants, was attempted in
+       release 1.1 and did not close. It stays an open survivor, numbered 94
+       in run so6. The fields after a narrowing raster change in ``wide``,
        ``clamp_1280`` and ``strips`` read past the end of many even-width
        lines, and do not reach it either.
      - ``cov``: both arms of the branch are covered, so the bench does

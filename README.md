@@ -107,7 +107,8 @@ Open or limited:
 - Two mutants survive sign-off's mutation check. The translation bit
   (`rtl/sinopia_dbc.sv:227`) is proved equivalent by `make formal`; the
   chroma edge copy (`rtl/resampler.sv:343`) has neither a killing test nor
-  a proof yet (`doc/verification.rst`).
+  a proof: an inductive proof against a mutated copy was attempted and did
+  not close (`doc/verification.rst`).
 - An interlaced stream that starts with `f` = 0 right after a reset takes
   its first jump on a second field, because the field before it has no
   known `f`. The specification states it and the testbench excuses it.
