@@ -201,3 +201,13 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - 45.69% of a 3,505.7 x 1,754.4 um die
      - ``signoff_sixth.rst``
+   * - release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - ad6e82c
+     - synthesis to GDS, views, sign-off ``--release``, own checks
+     - +2.139 (sign-off)
+     - 0
+     - +0.082 (sign-off, ff)
+     - as so6 (same DEF)
+     - router 0, KLayout 0
+     - 45.69%
+     - ``release_1_1.rst``

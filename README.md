@@ -11,10 +11,13 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: release 1.1 candidate.** The full sign-off run so6 gave SIGNOFF
-PASS on the layout with spare cells (`runs/signoff_sixth.rst`), and its
-figures are recorded at commit ad6e82c. The release run from a clean
-checkout of that commit, with the release bars, has not been recorded yet.
+**Status: release 1.1, signed off.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit ad6e82c rebuilt the block to GDS with its
+spare cells and hand-off views and gave SIGNOFF PASS with the release bars
+(30 groups passed, none waived, nothing pending, the recorded figures
+matched), and the project's own checks passed on the same layout
+(`runs/release_1_1.rst`). Its layout is byte for byte the one of the full
+sign-off run so6, whose figures the table gives.
 
 Release 1.0 is commit ac25ed5. Building that commit still gives the 1.0
 layout: `make flow` in a clean checkout of it wrote a DEF byte-identical to
