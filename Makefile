@@ -15,14 +15,14 @@ include tools/sim.mk
 include tools/bench.mk
 include mk/views.mk
 
-.PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal reset-x \
+.PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-edge-copy reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
 
 # The test command of the README, which CI runs
 test: ci
 
 ci: check-coefficients check-cell-list check-sram-derate check-spare-plan test-audit model-check signoff-ci \
-    gpl equivalence signoff-early check-floorplan check-placed-spares reset-x
+    gpl equivalence signoff-early check-floorplan check-placed-spares reset-x formal
 
 # Coefficient tables, generated for the RTL, the model and the testbench
 coefficients:
@@ -41,9 +41,26 @@ model-check:
 	python3 -m model.tests
 	python3 -m model.expect --check tests/cases/*.case
 
-# Proof that the loop unit's translation stays within 12 signed bits
-formal:
-	cd tests/formal && sby -f --prefix $(CURDIR)/build/formal/translation_range translation_range.sby
+# Proofs: the loop unit's translation stays within 12 signed bits; it keeps its reset
+# values until a line that the release did not cut has run (with a run that must fail);
+# the chroma edge copy's arm runs under the raster rules, and its value reaches an
+# output once the reset translation rule is dropped (a run that must fail)
+FORMAL_DIR := build/formal
+
+$(FORMAL_DIR)/edge_copy/resampler.sv: rtl/resampler.sv tests/formal/strip_assertions.py
+	@mkdir -p $(dir $@)
+	python3 tests/formal/strip_assertions.py $< $@.new && mv $@.new $@
+
+formal: $(FORMAL_DIR)/edge_copy/resampler.sv
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/translation_range translation_range.sby
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/loop_reset loop_reset.sby
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy edge_copy.sby reach exposed
+
+# The unbounded proof that the chroma edge copy never reaches an output; it has not
+# closed (doc/verification.rst), so it stops after FORMAL_LIMIT seconds and then fails
+FORMAL_LIMIT ?= 3600
+formal-edge-copy: $(FORMAL_DIR)/edge_copy/resampler.sv
+	cd tests/formal && timeout $(FORMAL_LIMIT) sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy edge_copy.sby proof
 
 # Unit benches of the RTL's units
 unit:
