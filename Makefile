@@ -15,7 +15,7 @@ include tools/sim.mk
 include tools/bench.mk
 include mk/views.mk
 
-.PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-edge-copy reset-x \
+.PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
 
 # The test command of the README, which CI runs
@@ -41,26 +41,69 @@ model-check:
 	python3 -m model.tests
 	python3 -m model.expect --check tests/cases/*.case
 
-# Proofs: the loop unit's translation stays within 12 signed bits; it keeps its reset
-# values until a line that the release did not cut has run (with a run that must fail);
-# the chroma edge copy's arm runs under the raster rules, and its value reaches an
-# output once the reset translation rule is dropped (a run that must fail)
+# Proofs of tests/formal: the loop unit's translation stays within 12 signed bits; it keeps
+# its reset values until a line that the release did not cut has run; the resampler and a
+# copy with a changed chroma edge copy give the same outputs, layer by layer, with the
+# filters apart. Task noreset must fail without the reset. Each task has its own work
+# folder, so that they run side by side (FORMAL_JOBS).
 FORMAL_DIR := build/formal
+FORMAL_JOBS ?= 6
+EDGE_COPY_PROOFS := raster short_lines $(addprefix within_,0 1 2 3 4 5 6 7 8 9) write_side read_side copies
+# the longest first
+FORMAL_RUNS := edge_copy_filter_luma edge_copy_raster translation_range loop_reset_proof loop_reset_noreset \
+    $(addprefix edge_copy_,$(filter-out raster,$(EDGE_COPY_PROOFS))) edge_copy_filter_chroma
+EDGE_COPY_RTL := $(FORMAL_DIR)/edge_copy/resampler.sv $(FORMAL_DIR)/edge_copy/resampler_mutant.sv
+
+# Bounded runs from reset that must fail, each on its own assertion: reach (the changed arm
+# runs under the rules), exposed (without the reset translation rule its value reaches an
+# output), short_gap (with 181 clocks from a line's end to the start of the line after
+# next, the write side runs two lines ahead). They take longer than CI allows.
+FORMAL_BOUNDED := reach exposed short_gap
+BOUNDED_FAILS_reach := arm_not_run
+BOUNDED_FAILS_exposed := same_chroma_pixel
+BOUNDED_FAILS_short_gap := write_side_ahead
 
 $(FORMAL_DIR)/edge_copy/resampler.sv: rtl/resampler.sv tests/formal/strip_assertions.py
 	@mkdir -p $(dir $@)
 	python3 tests/formal/strip_assertions.py $< $@.new && mv $@.new $@
 
-formal: $(FORMAL_DIR)/edge_copy/resampler.sv
-	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/translation_range translation_range.sby
-	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/loop_reset loop_reset.sby
-	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy edge_copy.sby reach exposed
+$(FORMAL_DIR)/edge_copy/resampler_mutant.sv: rtl/resampler.sv tests/formal/strip_assertions.py
+	@mkdir -p $(dir $@)
+	python3 tests/formal/strip_assertions.py --mutant $< $@.new && mv $@.new $@
 
-# The unbounded proof that the chroma edge copy never reaches an output; it has not
-# closed (doc/verification.rst), so it stops after FORMAL_LIMIT seconds and then fails
-FORMAL_LIMIT ?= 3600
-formal-edge-copy: $(FORMAL_DIR)/edge_copy/resampler.sv
-	cd tests/formal && timeout $(FORMAL_LIMIT) sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy edge_copy.sby proof
+formal: $(EDGE_COPY_RTL)
+	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-,$(FORMAL_RUNS))
+
+formal-bounded: $(EDGE_COPY_RTL)
+	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-bounded-,$(FORMAL_BOUNDED))
+
+formal-translation_range:
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/translation_range translation_range.sby > /dev/null \
+	    || { tail -20 $(FORMAL_DIR)/translation_range/logfile.txt; exit 1; }
+	@echo "$@: passed"
+
+formal-loop_reset_%:
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/loop_reset_$* loop_reset.sby $* > /dev/null \
+	    || { tail -20 $(FORMAL_DIR)/loop_reset_$*_$*/logfile.txt; exit 1; }
+	@echo "$@: passed"
+
+formal-edge_copy_filter_%:
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_filter_$* edge_copy_filter.sby $* > /dev/null \
+	    || { tail -20 $(FORMAL_DIR)/edge_copy_filter_$*_$*/logfile.txt; exit 1; }
+	@echo "$@: passed"
+
+formal-edge_copy_%: $(EDGE_COPY_RTL)
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_$* edge_copy.sby $* > /dev/null \
+	    || { tail -20 $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
+	@echo "$@: passed"
+
+# sby passes an expected failure, and the log must name the assertion
+formal-bounded-%: $(EDGE_COPY_RTL)
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_$* edge_copy.sby $* > /dev/null \
+	    || { tail -20 $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
+	grep -q "Assert failed in edge_copy:.*$(BOUNDED_FAILS_$*)" $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt \
+	    || { echo "$*: the failure is not on $(BOUNDED_FAILS_$*)"; grep "Assert failed" $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
+	@echo "$@: failed as expected on $(BOUNDED_FAILS_$*)"
 
 # Unit benches of the RTL's units
 unit:

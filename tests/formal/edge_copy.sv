@@ -1,29 +1,71 @@
-// Proof wrapper: the chroma edge copy for the second position past an odd-width line
-// (rtl/resampler.sv, the arm that takes window_c[WINDOW-3]) never reaches an output.
+// Proof wrapper: the resampler against a copy with a changed chroma edge copy (the arm for
+// the second position past an odd-width line holds window_c[WINDOW-1] instead of taking
+// window_c[WINDOW-3]).
 //
-// The resampler runs behind its capture register and flag delay, as in the block, from a
-// release of rst_n at any point of the raster. A ghost bit beside each chroma window entry
-// marks an entry whose value a changed select of that arm could alter: the arm sets it,
-// shifts move it, the other edge copies carry it from the entry they copy, and a word read
-// from the line buffer clears it. Pixel values never steer the resampler's control, so a
-// design with any other value in that arm differs from this one only in marked entries.
-// The proof asserts that no marked entry meets a nonzero chroma coefficient in a product
-// that reaches an active output pixel; then out_c is the same for every select of the arm.
+// Both copies take the same capture register, flag delay and line buffer data, from a
+// release of rst_n at any point of the raster, and start from one state at power-up. Ghost
+// registers travel beside the flag delay with each clock's pixel count and line number since
+// the release, so that the invariants can tie the lines on the resampler's taps to what the
+// write side counted. The invariants come in layers, each proved with the ones below it
+// assumed: the raster and flag delay (1, with the short-line invariants as group 1), the
+// first line's pixels within its final width, in groups of stages (2), the write side and
+// the taps' lines (3), the read side of the design with its own hazard check (4), and the
+// two copies (5). Layer 0 is a bounded run from reset on the outputs alone. The filters are
+// left out; edge_copy_filter.sv proves that two filters agree whenever their pixels agree
+// on every tap of nonzero coefficient of a shown pixel, which layer 5 asserts.
 //
-// Input rules, from the specification's raster conventions:
-//  * every line (a stretch of clocks with h and v low, as the resampler counts lines) has
-//    an even number of at least 32 active pixels, except the line that runs when rst_n is
-//    released (the capture register then sees only its end);
-//  * de is low at most once in any 11 clocks of a line (here: 8 pixels in its first 16);
-//  * horizontal blanking lasts at least 64 clocks;
-//  * a line's active clocks plus twice the horizontal blanking are at least 182 clocks
-//    (the specification's rule for lines under 256 pixels);
-//  * the loop unit's translation and step keep their reset values, 0 and 65536, until
-//    200 clocks after the first line start that the release did not cut (loop_reset.sby
-//    proves this of the loop unit).
-// With FREE_TRANSLATION the last rule is dropped, and the proof must fail. Task reach shows
-// that the arm runs under these rules.
-module edge_copy (
+// Input rules, from the specification:
+//  * lines of at most 1,920 pixels and, except the line that runs when rst_n is released,
+//    an even number of at least 32;
+//  * de low at most once in 11 clocks of a line (here: three of a line's first four clocks
+//    carry pixels);
+//  * horizontal blanking of at least 64 clocks;
+//  * from the last clock of a line to the first clock of the line after next, at least
+//    GAP = 182 clocks (a line's active clocks plus twice the horizontal blanking);
+//  * the loop unit keeps translation 0 and step 65536 until 200 clocks after the first
+//    line start that the release did not cut (loop_reset.sby proves it).
+
+`define INVARIANT(level, name, condition, property) \
+    if (LAYER >= level) begin : name \
+        always_comb begin \
+            if (condition) begin \
+                if (LAYER == level && !(LAYER == 1 && GROUP == 1)) begin \
+                    holds : assert (property); \
+                end else begin \
+                    given : assume (property); \
+                end \
+            end \
+        end \
+    end
+
+// Layer 1 in group 1: the short-line invariants, with the rest of layer 1 assumed. The
+// rest of layer 1 does not need them.
+`define GAP_INVARIANT(name, condition, property) \
+    if (LAYER >= 1) begin : name \
+        always_comb begin \
+            if (condition) begin \
+                if (LAYER == 1 && GROUP == 1) begin \
+                    holds : assert (property); \
+                end else if (LAYER > 1) begin \
+                    given : assume (property); \
+                end \
+            end \
+        end \
+    end
+
+module edge_copy
+    import resampler_coefficients::*;
+#(
+    parameter int LAYER = 5,
+    parameter int GROUP = 0,
+    parameter int GAP = 182,
+    // raster of the bounded tasks, in clocks since the release: the cut line's clocks, the
+    // second line's start and clocks, the third line's start (0: none)
+    parameter int CUT = 3,
+    parameter int SECOND_START = 0,
+    parameter int SECOND_CLOCKS = 0,
+    parameter int THIRD_START = 0
+) (
     input  logic               clk,
     input  logic               rst_n,
     input  logic [9:0]         vin_y,
@@ -32,23 +74,22 @@ module edge_copy (
     input  logic               vin_h,
     input  logic               vin_v,
     input  logic signed [15:0] next_translation,
-    input  logic [16:0]        next_step
+    input  logic [16:0]        next_step,
+    input  logic [11:0]        width_guess
 );
 
     localparam int LUMA_TAPS = 10;
     localparam int WINDOW = 10;
-    localparam int LEFT = 4;
+    localparam int RIGHT = 5;
+    localparam int LOAD_STAGE = 168;
+    localparam int READ_STAGE = 184;
+    localparam int LAST = 192;
 
-    // rst_n is low on the first clock only. Registers without a reset start free, so a
-    // later reset, which leaves them as they are, is covered as well.
+    // rst_n is low at power-up
     logic first = 1'b1;
 
     always_ff @(posedge clk) begin
         first <= 1'b0;
-    end
-
-    always_comb begin
-        reset_once : assume (rst_n == !first);
     end
 
     // capture register, reset to blanking
@@ -75,9 +116,19 @@ module edge_copy (
         end
     end
 
-    logic load_de, load_h, load_v, load_f;
-    logic read_de, read_h, read_v, read_f;
-    logic out_de, out_h, out_v, out_f;
+    // flag delay
+    logic load_de;
+    logic load_h;
+    logic load_v;
+    logic load_f;
+    logic read_de;
+    logic read_h;
+    logic read_v;
+    logic read_f;
+    logic out_de;
+    logic out_h;
+    logic out_v;
+    logic out_f;
 
     flag_delay u_flags (
         .clk     (clk),
@@ -100,9 +151,13 @@ module edge_copy (
         .out_f   (out_f)
     );
 
-    logic [9:0] out_y;
-    logic [9:0] out_c;
-    logic       underrun;
+    // design and mutated copy
+    logic [9:0] design_y;
+    logic [9:0] design_c;
+    logic       design_underrun;
+    logic [9:0] mutant_y;
+    logic [9:0] mutant_c;
+    logic       mutant_underrun;
 
     resampler #(
         .LUMA_TAPS (LUMA_TAPS)
@@ -125,170 +180,612 @@ module edge_copy (
         .read_f           (read_f),
         .next_translation (next_translation),
         .next_step        (next_step),
-        .out_y            (out_y),
-        .out_c            (out_c),
-        .underrun         (underrun)
+        .out_y            (design_y),
+        .out_c            (design_c),
+        .underrun         (design_underrun)
     );
 
-    // input rules at the capture register
-    logic       in_line;
-    logic       in_line_q;
-    logic       line_start;
-    logic       line_end;
-    logic [7:0] since_release;
-    logic       parity;
-    logic [5:0] line_pixels;
-    logic [4:0] line_clocks;
-    logic       cut_line;
-    logic [6:0] blanking;
-    logic [7:0] full_age;
-    logic [7:0] last_end;
-    logic [7:0] end_before;
+    resampler_mutant #(
+        .LUMA_TAPS (LUMA_TAPS)
+    ) u_mutant (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (1'b0),
+        .wr_y             (cap_y),
+        .wr_c             (cap_c),
+        .wr_de            (cap_de),
+        .wr_h             (cap_h),
+        .wr_v             (cap_v),
+        .load_de          (load_de),
+        .load_h           (load_h),
+        .load_v           (load_v),
+        .load_f           (load_f),
+        .read_de          (read_de),
+        .read_h           (read_h),
+        .read_v           (read_v),
+        .read_f           (read_f),
+        .next_translation (next_translation),
+        .next_step        (next_step),
+        .out_y            (mutant_y),
+        .out_c            (mutant_c),
+        .underrun         (mutant_underrun)
+    );
 
-    assign in_line = !cap_h && !cap_v;
-    assign line_start = in_line && !in_line_q;
-    assign line_end = !in_line && in_line_q;
+    // flags of every stage, the capture register as stage 1
+    logic [LAST:1] stage_de;
+    logic [LAST:1] stage_h;
+    logic [LAST:1] stage_v;
+    logic [LAST:1] in_line;
+    logic [LAST:1] active;
+    logic [LAST:1] line_start;
+    logic [LAST:1] line_end;
+    logic [LAST:1] fresh;
+
+    assign stage_de = {u_flags.de_stage, cap_de};
+    assign stage_h = {u_flags.h_stage, cap_h};
+    assign stage_v = {u_flags.v_stage, cap_v};
+    assign in_line = ~stage_h & ~stage_v;
+    assign active = stage_de & in_line;
+    assign line_start = in_line & ~{1'b0, in_line[LAST:2]};
+    assign line_end = in_line & ~{in_line[LAST-1:1], 1'b1};
+
+    // no two bits set
+    function automatic logic at_most_one(input logic [LAST:1] bits);
+        return (bits & (bits - 1'b1)) == '0;
+    endfunction
+
+    // raster at the capture register
+    logic [11:0] since_release;
+    logic [11:0] line_pixels;
+    logic [11:0] previous_pixels;
+    logic [2:0]  lines;
+    logic [6:0]  blanking;
+    logic [2:0]  line_clocks;
+    logic        first_cut;
+    logic        first_done;
+    logic [11:0] first_final;
+    logic [11:0] first_width;
+    logic [11:0] count_now;
+    logic [2:0]  line_now;
+    logic [2:0]  clocks_now;
+    logic        line_cut;
+
+    assign count_now = line_start[1] ? 12'd0 : line_pixels;
+    assign line_now = line_start[1] && lines != 3'd7 ? lines + 3'd1 : lines;
+    assign clocks_now = line_start[1] ? 3'd0 : line_clocks;
+    assign line_cut = lines == 3'd1 && first_cut;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_line_q <= 1'b0;
-            since_release <= 8'd0;
-            parity <= 1'b0;
-            line_pixels <= 6'd0;
-            line_clocks <= 5'd0;
-            cut_line <= 1'b0;
-            blanking <= 7'd64;
-            full_age <= 8'd0;
-            last_end <= 8'd255;
-            end_before <= 8'd255;
+            since_release <= '0;
+            line_pixels <= '0;
+            previous_pixels <= '0;
+            lines <= '0;
+            blanking <= 7'd127;
+            line_clocks <= '0;
+            first_cut <= 1'b0;
+            first_done <= 1'b0;
+            first_width <= '0;
+            first_final <= '0;
         end else begin
-            in_line_q <= in_line;
-            since_release <= since_release == 8'd255 ? since_release : since_release + 8'd1;
-            parity <= (line_start ? 1'b0 : parity) ^ (cap_de && in_line);
-            if (line_start) begin
-                line_pixels <= 6'(cap_de);
-                line_clocks <= 5'd1;
-                cut_line <= since_release == 8'd1;
-            end else if (in_line) begin
-                line_pixels <= line_pixels == 6'd32 ? line_pixels : line_pixels + 6'(cap_de);
-                line_clocks <= line_clocks == 5'd16 ? line_clocks : line_clocks + 5'd1;
+            since_release <= since_release == 12'd4095 ? since_release : since_release + 12'd1;
+            line_pixels <= count_now + 12'(active[1]);
+            lines <= line_now;
+            line_clocks <= in_line[1] && clocks_now != 3'd4 ? clocks_now + 3'd1 : clocks_now;
+            if (line_start[1]) begin
+                previous_pixels <= line_pixels;
             end
-            if (in_line) begin
-                blanking <= 7'd0;
-            end else if (blanking != 7'd64) begin
+            if (line_start[1] && lines == 3'd0) begin
+                first_cut <= since_release == 12'd1;
+                first_final <= width_guess;
+            end
+            if (!in_line[1] && in_line[2] && lines == 3'd1) begin
+                first_done <= 1'b1;
+                first_width <= line_pixels;
+            end
+            if (in_line[1]) begin
+                blanking <= '0;
+            end else if (blanking != 7'd127) begin
                 blanking <= blanking + 7'd1;
             end
-            if (full_age != 8'd0 || line_start && since_release != 8'd1) begin
-                full_age <= full_age == 8'd255 ? full_age : full_age + 8'd1;
-            end
-            // clocks since the last two line ends
-            if (line_end) begin
-                last_end <= 8'd1;
-                end_before <= last_end == 8'd255 ? last_end : last_end + 8'd1;
-            end else begin
-                last_end <= last_end == 8'd255 ? last_end : last_end + 8'd1;
-                end_before <= end_before == 8'd255 ? end_before : end_before + 8'd1;
-            end
         end
     end
 
-    // The capture register shows the pins from since_release 1 on; a line that is running
-    // then is the line cut by the release.
     always_comb begin
-        if (rst_n) begin
-            // every line but the cut one has an even width of at least 32 pixels
-            if (line_end && !cut_line) begin
-                even_width : assume (!parity && line_pixels == 6'd32);
-            end
-            // de is low at most once in any 11 clocks of a line
-            if (in_line && line_clocks == 5'd16) begin
-                pixels_early : assume (line_pixels >= 6'd8);
-            end
-            // horizontal blanking of at least 64 clocks
-            if (line_start) begin
-                horizontal_blanking : assume (blanking == 7'd64);
-            end
-            // short lines: a line's active clocks plus twice the horizontal blanking are
-            // at least 182 clocks, so the line after next starts 182 clocks or more after
-            // a line ends
-            if (line_start) begin
-                short_lines : assume (end_before >= 8'd182);
-            end
-`ifndef FREE_TRANSLATION
-            // The loop unit keeps translation 0 and step 65536 until 200 clocks after the
-            // first line that the release did not cut started (loop_reset.sby).
-            if (full_age < 8'd200) begin
-                reset_translation : assume (next_translation == 16'sd0);
-                reset_step : assume (next_step == 17'd65536);
-            end
-`endif
+        for (int s = 1; s <= LAST; s++) begin
+            fresh[s] = s <= int'(since_release);
         end
     end
 
-    // ghost marks beside the chroma window
-    logic [WINDOW-1:0] marked;
+    // clocks since the first line start that the release did not cut, as in loop_reset.sv
+    logic [7:0] full_age;
 
-`ifdef CLEAR_MARKS
-    // The design and a changed copy start from one state, so no entry differs at power-up.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            full_age <= 8'd0;
+        end else if (full_age != 8'd0 || line_start[1] && since_release != 12'd1) begin
+            full_age <= full_age == 8'd255 ? full_age : full_age + 8'd1;
+        end
+    end
+
+    // lines since the release, modulo 4, as the resampler counts them
+    logic [1:0] lines_wrap;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lines_wrap <= '0;
+        end else begin
+            lines_wrap <= lines_wrap + 2'(line_start[1]);
+        end
+    end
+
+    // ghosts beside the flag delay: pixels ahead of the clock in its line, lines since the
+    // release, saturating and modulo 4
+    logic [11:0] ghost_count [LAST:2];
+    logic [2:0]  ghost_line [LAST:2];
+    logic [1:0]  ghost_wrap [LAST:2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 2; s <= LAST; s++) begin
+                ghost_count[s] <= '0;
+                ghost_line[s] <= '0;
+                ghost_wrap[s] <= '0;
+            end
+        end else begin
+            ghost_count[2] <= count_now;
+            ghost_line[2] <= line_now;
+            ghost_wrap[2] <= lines_wrap + 2'(line_start[1]);
+            for (int s = 3; s <= LAST; s++) begin
+                ghost_count[s] <= ghost_count[s-1];
+                ghost_line[s] <= ghost_line[s-1];
+                ghost_wrap[s] <= ghost_wrap[s-1];
+            end
+        end
+    end
+
+    // input rules
     always_comb begin
         if (first) begin
-            clear_marks : assume (marked == '0);
+            reset_at_start : assume (!rst_n);
         end
-    end
+`ifdef FIXED_RASTER
+        // Bounded tasks: one release after the first clock and a fixed raster, so that the
+        // search is over the pixels, the translation and the step alone. The input rules
+        // stay, so a raster that breaks them leaves no trace and the task fails.
+        if (!first) begin
+            one_release : assume (rst_n);
+        end
+        if (since_release != 12'd0) begin
+            fixed_raster : assume (!cap_v && cap_de == !cap_h
+                                   && !cap_h == (int'(since_release) <= CUT
+                                                 || SECOND_START != 0 && int'(since_release) >= SECOND_START
+                                                    && int'(since_release) < SECOND_START + SECOND_CLOCKS
+                                                 || THIRD_START != 0 && int'(since_release) >= THIRD_START));
+        end
 `endif
 
-    always_ff @(posedge clk) begin
-        if (u_design.shift_stage[3]) begin
-            marked <= {1'b0, marked[WINDOW-1:1]};
-            if (u_design.copy_stage[3]) begin
-                if (u_design.first_stage[3]) begin
-                    marked[WINDOW-1] <= marked[WINDOW-1];
-                end else if (u_design.second_stage[3]) begin
-                    marked[WINDOW-1] <= 1'b1;
-                end else begin
-                    marked[WINDOW-1] <= marked[WINDOW-2];
-                end
-            end else begin
-                marked[WINDOW-1] <= 1'b0;
+        // Lines hold at most 1,920 pixels and, except the line that runs when rst_n is
+        // released, an even number of at least 32. de is low at most once in 11 clocks of a
+        // line, so three of a line's first four clocks carry pixels. Horizontal blanking
+        // lasts 64 clocks at least.
+        line_width_limit : assume (line_pixels <= 12'd1920);
+        if (!in_line[1] && in_line[2] && !line_cut) begin
+            legal_width : assume (!line_pixels[0] && line_pixels >= 12'd32);
+        end
+        if (in_line[1] && clocks_now == 3'd3) begin
+            pixels_early : assume (line_pixels + 12'(active[1]) >= 12'd3);
+        end
+        if (line_start[1] && since_release != 12'd1) begin
+            horizontal_blanking : assume (blanking >= 7'd64);
+        end
+
+        // The first line's final width is guessed at its start, so that the invariants can
+        // compare each of its pixels with a constant. Every run has a guess that holds.
+        if (lines == 3'd1 && !first_done) begin
+            first_guess_bound : assume (line_pixels <= first_final);
+        end
+        if (!in_line[1] && in_line[2] && lines == 3'd1) begin
+            first_guess_right : assume (line_pixels == first_final);
+        end
+
+
+    end
+
+    // Short lines: from the last clock of a line to the first clock of the line after
+    // next, at least GAP clocks (a line's active clocks plus twice the horizontal blanking
+    // in a steady raster). A line that ends at stage s <= GAP + 1 has at most one line
+    // start after it.
+    for (genvar s = 3; s <= GAP + 1; s++) begin : short_line
+        always_comb begin
+            if (line_end[s]) begin
+                gap : assume (at_most_one(line_start & (((LAST)'(1) << (s - 1)) - 1'b1)));
             end
         end
     end
 
-    // The chroma filter multiplies tap k of the window with its coefficient register; the
-    // product reaches the output register three clocks later, where it is kept when the
-    // output pixel is active (active_stage[7] then, active_stage[4] now).
-    logic [3:0] tap_marked;
-
     always_comb begin
-        for (int tap = 0; tap < 4; tap++) begin
-            tap_marked[tap] = u_design.odd_stage[4] ? marked[LEFT-3+2*tap] : marked[LEFT-2+2*tap];
+`ifndef FREE_TRANSLATION
+        // The loop unit keeps translation 0 and step 65536 until 200 clocks after the
+        // first line start that the release did not cut (loop_reset.sby).
+        if (full_age < 8'd200) begin
+            reset_translation : assume (next_translation == 16'sd0);
+            reset_step : assume (next_step == 17'd65536);
+        end
+`endif
+    end
+
+    // Layer 1: raster, flag delay and write side
+
+    // stages before the release hold the reset values
+    `INVARIANT(1, reset_stages, 1'b1, (~fresh & (stage_de | ~stage_h | ~stage_v)) == '0)
+    `INVARIANT(1, blanking_stages, 1'b1, ((in_line >> 1) & (((LAST)'(1) << blanking) - 1)) == '0)
+
+    for (genvar s = 2; s < LAST; s++) begin : stage
+        // a clock continues the count and line of the clock before it
+        `INVARIANT(1, count_continues, in_line[s] && in_line[s+1],
+                   ghost_count[s] == ghost_count[s+1] + 12'(active[s+1]) && ghost_line[s] == ghost_line[s+1])
+        `INVARIANT(1, count_starts, line_start[s],
+                   ghost_count[s] == 12'd0
+                   && ghost_line[s] == (ghost_line[s+1] == 3'd7 ? 3'd7 : ghost_line[s+1] + 3'd1))
+        `INVARIANT(1, line_holds, !in_line[s], ghost_line[s] == ghost_line[s+1])
+        `INVARIANT(1, line_order, 1'b1, ghost_line[s] <= ghost_line[2] && ghost_line[s] >= ghost_line[s+1])
+        `INVARIANT(1, line_counted, in_line[s], ghost_line[s] != 3'd0)
+        `INVARIANT(1, ghost_reset, !fresh[s], ghost_count[s] == 12'd0 && ghost_line[s] == 3'd0)
+        `INVARIANT(1, count_in_range, 1'b1, ghost_count[s] + 12'(active[s]) <= 12'd1920)
+        // 64 clocks of blanking ahead of every line start
+        `INVARIANT(1, blanking_ahead, line_start[s], ((in_line >> s) & (((LAST)'(1) << 64) - 1)) == '0)
+        // The first line's pixels stay within its final width. Layer 2 proves these in
+        // groups of 19 stages, since the solver slows down steeply with their number. The
+        // other groups are assumed only for the clock before, so no group rests on itself.
+        logic within_width;
+
+        assign within_width = !(in_line[s] && ghost_line[s] == 3'd1)
+                              || ghost_count[s] + 12'(active[s]) <= first_final;
+
+        if (LAYER == 2 && (s - 2) / 19 == GROUP) begin : width_bound
+            always_comb begin
+                holds : assert (within_width);
+            end
+        end else if (LAYER == 2) begin : width_bound_before
+            logic held;
+
+            always_ff @(posedge clk) begin
+                held <= within_width;
+            end
+
+            always_comb begin
+                given : assume (held);
+            end
+        end else if (LAYER > 2) begin : width_bound
+            always_comb begin
+                given : assume (within_width);
+            end
         end
     end
 
-    logic [3:0] tap_used;
+    // Short lines down the delay: a line that ends at stage e has at most one line start
+    // within GAP stages after it. So while the load tap is in a line's preload or the read
+    // tap in its active clocks, the write side is at most one line further.
+    for (genvar e = 3; e <= READ_STAGE + 1; e++) begin : gap_stage
+        localparam int FIRST = e - GAP > 2 ? e - GAP : 2;
 
-    always_comb begin
-        for (int tap = 0; tap < 4; tap++) begin
-            tap_used[tap] = tap_marked[tap] && u_design.u_chroma.coefficient[tap] != 10'sd0;
+        `GAP_INVARIANT(line_gap, line_end[e],
+                   at_most_one(line_start & ((((LAST)'(1) << (e - 1)) - 1'b1) & ~(((LAST)'(1) << (FIRST - 1)) - 1'b1))))
+    end
+
+    `GAP_INVARIANT(taps_apart, line_start[LOAD_STAGE+11:LOAD_STAGE+2] != '0 || active[READ_STAGE+1],
+               at_most_one({line_start[LOAD_STAGE:3], 2'b00}))
+
+    // the wrap-around line count down the delay
+    `INVARIANT(1, wrap_monitor, 1'b1, lines_wrap == ghost_wrap[2])
+
+    for (genvar s = 2; s < LAST; s++) begin : wrap_stage
+        `INVARIANT(1, wrap_steps, 1'b1, ghost_wrap[s] == ghost_wrap[s+1] + 2'(line_start[s]))
+    end
+
+    // full_age follows the first line start that the release did not cut down the delay
+    `INVARIANT(1, full_age_started, 1'b1,
+               (full_age == 8'd0) == (lines == 3'd0 || lines == 3'd1 && first_cut))
+
+    for (genvar s = 2; s < LAST; s++) begin : uncut_start
+        `INVARIANT(1, full_age_stage, line_start[s] && ghost_line[s] == (first_cut ? 3'd2 : 3'd1),
+                   full_age == 8'(s - 1))
+        `INVARIANT(1, cut_line_stage, line_start[s] && ghost_line[s] == 3'd1 && first_cut,
+                   full_age < 8'(s))
+    end
+
+    // a line has three pixels once its start is four stages in
+    for (genvar s = 2; s <= 4; s++) begin : line_head
+        `INVARIANT(1, clocks_counted, line_start[s] && ghost_line[s] == lines && in_line[s-1:1] == '1,
+                   line_clocks == 3'(s - 1))
+    end
+
+    for (genvar s = 5; s < LAST; s++) begin : line_body
+        `INVARIANT(1, pixels_early_kept, line_start[s] && in_line[s-1:s-3] == 3'b111 && ghost_line[s] == lines
+                   && lines != 3'd0 && lines != 3'd7,
+                   line_pixels >= 12'd3)
+    end
+
+    // the capture register against the first ghost stage
+    `INVARIANT(1, monitor_count, 1'b1, line_pixels == ghost_count[2] + 12'(active[2]))
+    `INVARIANT(1, monitor_line, 1'b1, lines == ghost_line[2])
+    `INVARIANT(1, widths_in_range, 1'b1, first_width <= 12'd1920 && previous_pixels <= 12'd1920)
+    `INVARIANT(1, first_guess_kept, first_done, first_width == first_final)
+    `INVARIANT(1, first_line_ended, first_done,
+               lines == 3'd1 && first_width == line_pixels && (!in_line[1] || line_start[1])
+               || lines == 3'd2 && first_width == previous_pixels
+               || lines >= 3'd3)
+    `INVARIANT(1, first_line_done, lines == 3'd1 && !in_line[2] && (!in_line[1] || line_start[1]), first_done)
+    `INVARIANT(1, no_line_yet, lines == 3'd0, !first_done && !first_cut && line_pixels == 12'd0)
+    `INVARIANT(1, first_line_over, lines >= 3'd2, first_done)
+    `INVARIANT(1, odd_only_cut, (!in_line[1] || line_start[1]) && !in_line[2] && lines != 3'd0 && !line_cut,
+               !line_pixels[0] && line_pixels >= 12'd32)
+    `INVARIANT(1, odd_previous_cut, lines >= 3'd2 && !(lines == 3'd2 && first_cut),
+               !previous_pixels[0] && previous_pixels >= 12'd32)
+
+    // write side
+    `INVARIANT(3, write_line_ghost, ghost_line[3] != 3'd7, u_design.write_line == ghost_line[3][1:0])
+    `INVARIANT(3, write_flags_ghost, 1'b1,
+               u_design.write_done == !in_line[3] && u_design.write_in_line == in_line[2]
+               && u_design.write_enable == active[2] && u_design.write_start == line_start[2])
+    `INVARIANT(3, write_count_start, line_start[2], u_design.write_count == previous_pixels)
+    `INVARIANT(3, write_count_ghost, !line_start[2],
+               u_design.write_count + 12'(active[2]) == line_pixels && u_design.write_previous == previous_pixels)
+    `INVARIANT(3, odd_count_cut, u_design.write_done && u_design.write_count[0],
+               ghost_line[3] == 3'd1 && first_cut && first_done && u_design.write_count == first_width)
+    `INVARIANT(3, odd_previous_write, u_design.write_previous[0] && !line_start[2],
+               ghost_line[3] == 3'd2 && first_cut && first_done && u_design.write_previous == first_width)
+
+    `INVARIANT(3, write_line_wrap, 1'b1, u_design.write_line == ghost_wrap[3])
+
+    // load and read taps
+    logic [2:0] load_line;
+
+    assign load_line = ghost_line[LOAD_STAGE+1];
+
+    `INVARIANT(3, line_number_ghost, load_line != 3'd7, u_design.line_number == load_line[1:0])
+    `INVARIANT(3, line_number_wrap, 1'b1, u_design.line_number == ghost_wrap[LOAD_STAGE+1])
+    `INVARIANT(3, tap_flags_ghost, 1'b1,
+               load_line <= ghost_line[3] && u_design.load_in_line_q == in_line[LOAD_STAGE+1]
+               && u_design.read_in_line_q == in_line[READ_STAGE+1]
+               && u_design.active_stage == active[READ_STAGE+7:READ_STAGE+1])
+
+    // Layer 2: read side of the design
+
+    logic signed [13:0] newest;
+    logic               zero_line;
+    logic               cut_context;
+
+    // position of the window's newest entry, once the fetches in flight have arrived
+    assign newest = 14'(u_design.right_position) - 14'(u_design.fetch) - 14'(u_design.shift_stage[1])
+                  - 14'(u_design.shift_stage[2]) - 14'(u_design.shift_stage[3]);
+    assign zero_line = load_line == 3'd1 || load_line == 3'd2 && first_cut;
+    assign cut_context = load_line == 3'd1 && first_cut && first_done;
+
+    // a line read with translation 0 and step 65536: the first, and the second after a cut one
+    function automatic logic zero_stage(input int s);
+        return ghost_line[s] == 3'd1 || ghost_line[s] == 3'd2 && first_cut;
+    endfunction
+
+    function automatic logic zero_at(input int s);
+        return in_line[s] && (ghost_line[s] == 3'd1 || ghost_line[s] == 3'd2 && first_cut);
+    endfunction
+
+    // translation 0 and step 65536 for the first two lines
+    `INVARIANT(4, reset_settings, load_line <= 3'd1 || load_line == 3'd2 && first_cut,
+               u_design.start_position == 11'd0 && u_design.start_phase == 4'd0
+               && u_design.step == 17'd65536 && u_design.fraction == 16'd0)
+
+    // preload from every line start on the load tap
+    `INVARIANT(4, preload_first_ghost, 1'b1,
+               u_design.preload_first == line_start[LOAD_STAGE+1] && u_design.preload_count <= 4'd9)
+    `INVARIANT(4, fetch_ghost, u_design.fetch,
+               line_start[LOAD_STAGE+11:LOAD_STAGE+2] != '0 || active[READ_STAGE+1])
+
+    // the resampler's own hazard check: a fetch reads the write side's line or the one before
+    `INVARIANT(4, write_side_ahead, u_design.fetch, u_design.same_line || u_design.previous_line)
+
+    for (genvar j = 1; j <= 3; j++) begin : fetch_stage
+        `INVARIANT(4, shift_ghost, u_design.shift_stage[j],
+                   line_start[LOAD_STAGE+11+j:LOAD_STAGE+2+j] != '0 || active[READ_STAGE+1+j])
+    end
+
+    for (genvar c = 1; c <= 9; c++) begin : preload_count
+        `INVARIANT(4, preload_count_ghost, u_design.preload_count == 4'(c), line_start[LOAD_STAGE+11-c])
+    end
+
+    for (genvar d = 2; d <= 16; d++) begin : preload
+        `INVARIANT(4, preload_runs, line_start[LOAD_STAGE+d],
+                   !u_design.preload_first
+                   && u_design.preload_count == 4'(9 - (d - 2 < 9 ? d - 2 : 9))
+                   && u_design.right_position
+                      == 13'(u_design.start_position) + 13'(-4 + (d - 2 < 9 ? d - 2 : 9))
+                   && u_design.fetch == (d <= 11))
+    end
+
+    // the preload reads the first two positions of a line from the buffer
+    for (genvar d = 2; d <= 3; d++) begin : preload_read
+        `INVARIANT(4, preload_present, line_start[LOAD_STAGE+d] && zero_stage(LOAD_STAGE+d),
+                   u_design.present || cut_context && (first_width == 12'd0 || d == 3 && u_design.edge_first))
+
+        for (genvar j = 1; j <= 3; j++) begin : later
+            `INVARIANT(4, preload_read_kept, line_start[LOAD_STAGE+d+j] && zero_stage(LOAD_STAGE+d+j),
+                       !u_design.copy_stage[j] || cut_context && (first_width == 12'd0 || d == 3 && u_design.first_stage[j]))
         end
     end
 
+    // reading the first two lines: one new position for every output pixel
+    `INVARIANT(4, no_line_read, load_line == 3'd0,
+               u_design.right_position == 13'sd0 && !u_design.fetch && u_design.shift_stage == 3'd0)
+    `INVARIANT(4, positions_bounded, zero_line,
+               u_design.right_position <= 13'sd1925 && u_design.right_position >= -13'sd4)
+    `INVARIANT(4, positions_right, zero_line && line_start[LOAD_STAGE+15:LOAD_STAGE+1] == '0, newest >= 14'sd5)
+    `INVARIANT(4, read_position, zero_at(READ_STAGE),
+               u_design.preload_count == 4'd0 && !u_design.preload_first
+               && u_design.right_position == 13'(ghost_count[READ_STAGE]) + 13'sd5
+               && u_design.pixel_odd == ghost_count[READ_STAGE][0]
+               && u_design.fetch == active[READ_STAGE+1])
+
+    // the position that the read tap had j clocks ago, for the window that the filter takes
+    function automatic logic signed [13:0] position_before(input int j);
+        logic signed [13:0] position;
+        position = 14'(u_design.right_position);
+        if (j >= 1) begin
+            position -= 14'(u_design.fetch);
+        end
+        for (int i = 1; i < j; i++) begin
+            position -= 14'(u_design.shift_stage[i]);
+        end
+        return position;
+    endfunction
+
+    for (genvar j = 1; j <= 4; j++) begin : read_pipe
+        `INVARIANT(4, position_pipe, zero_at(READ_STAGE + j), position_before(j) == 14'(ghost_count[READ_STAGE+j]) + 14'sd5)
+    end
+
+    for (genvar j = 1; j <= 4; j++) begin : chroma_type
+        `INVARIANT(4, chroma_type_kept, zero_at(READ_STAGE + j), !u_design.odd_stage[j])
+    end
+
+    for (genvar j = 0; j < 3; j++) begin : phase_pipe
+        `INVARIANT(4, phase_zero, (ghost_line[LOAD_STAGE+2+j] <= 3'd1 || ghost_line[LOAD_STAGE+2+j] == 3'd2 && first_cut)
+                   && since_release > 12'(j),
+                   u_design.phase_stage[j] == 5'd0)
+    end
+
+    // The arms for odd widths run only on the cut line, the second one on position W + 1
+    // and the first one inside -3 .. W.
+    function automatic logic signed [13:0] fetched(input int j);
+        logic signed [13:0] position;
+        position = newest + 14'sd1;
+        for (int i = j + 1; i <= 3; i++) begin
+            position += 14'(u_design.shift_stage[i]);
+        end
+        return position;
+    endfunction
+
+    `INVARIANT(4, second_arm_fetch, u_design.fetch && !u_design.present && u_design.edge_second,
+               cut_context && u_design.right_position == 13'(first_width) + 13'sd1)
+    `INVARIANT(4, first_arm_fetch, u_design.fetch && !u_design.present && u_design.edge_first,
+               cut_context && u_design.right_position >= -13'sd3 && u_design.right_position <= $signed(13'(first_width)))
+
+    for (genvar j = 1; j <= 3; j++) begin : copy_arm
+        `INVARIANT(4, second_arm,
+                   u_design.shift_stage[j] && u_design.copy_stage[j] && u_design.second_stage[j]
+                   && !u_design.first_stage[j],
+                   cut_context && fetched(j) == 14'(first_width) + 14'sd1)
+        `INVARIANT(4, first_arm, u_design.shift_stage[j] && u_design.copy_stage[j] && u_design.first_stage[j],
+                   cut_context && fetched(j) >= -14'sd3 && fetched(j) <= $signed(14'(first_width)))
+    end
+
+    // Layer 3: the two copies
+
+    // the same state at power-up
+    logic same_start;
+
     always_comb begin
-        if (rst_n && u_design.active_stage[4]) begin
-            unused_copy : assert (tap_used == 4'd0);
+        same_start = u_design.write_data == u_mutant.write_data
+                     && u_design.read_address == u_mutant.read_address
+                     && u_design.read_word == u_mutant.read_word
+                     && u_design.phase_stage[0] == u_mutant.phase_stage[0]
+                     && u_design.phase_stage[1] == u_mutant.phase_stage[1]
+                     && u_design.phase_stage[2] == u_mutant.phase_stage[2]
+                     && u_design.odd_stage == u_mutant.odd_stage;
+        for (int i = 0; i < WINDOW; i++) begin
+            same_start &= u_design.window_y[i] == u_mutant.window_y[i]
+                          && u_design.window_c[i] == u_mutant.window_c[i];
+        end
+        if (first && (LAYER == 0 || LAYER >= 5)) begin
+            same_power_up : assume (same_start);
         end
     end
 
-    // The arm runs under these rules (task reach).
-    always_comb begin
-        if (rst_n) begin
-            arm_runs : cover (u_design.shift_stage[3] && u_design.copy_stage[3]
-                              && !u_design.first_stage[3] && u_design.second_stage[3]);
-        end
+    // every register outside the chroma window agrees
+    `INVARIANT(5, equal_write, 1'b1,
+               u_design.write_in_line == u_mutant.write_in_line && u_design.write_start == u_mutant.write_start
+               && u_design.write_enable == u_mutant.write_enable && u_design.write_address == u_mutant.write_address
+               && u_design.write_data == u_mutant.write_data && u_design.write_line == u_mutant.write_line
+               && u_design.write_count == u_mutant.write_count && u_design.write_previous == u_mutant.write_previous
+               && u_design.write_done == u_mutant.write_done)
+    `INVARIANT(5, equal_load, 1'b1,
+               u_design.load_in_line_q == u_mutant.load_in_line_q && u_design.load_address == u_mutant.load_address
+               && u_design.field_pending == u_mutant.field_pending && u_design.line_base == u_mutant.line_base
+               && u_design.line_number == u_mutant.line_number && u_design.start_position == u_mutant.start_position
+               && u_design.start_phase == u_mutant.start_phase && u_design.step == u_mutant.step)
+    `INVARIANT(5, equal_read, 1'b1,
+               u_design.read_in_line_q == u_mutant.read_in_line_q && u_design.pixel_odd_q == u_mutant.pixel_odd_q
+               && u_design.preload_first == u_mutant.preload_first && u_design.preload_count == u_mutant.preload_count
+               && u_design.fraction == u_mutant.fraction && u_design.right_position == u_mutant.right_position
+               && u_design.fetch == u_mutant.fetch)
+    `INVARIANT(5, equal_fetch, 1'b1,
+               u_design.read_enable == u_mutant.read_enable && u_design.underrun == u_mutant.underrun
+               && u_design.shift_stage == u_mutant.shift_stage && u_design.copy_stage == u_mutant.copy_stage
+               && u_design.left_odd_stage == u_mutant.left_odd_stage && u_design.first_stage == u_mutant.first_stage
+               && u_design.second_stage == u_mutant.second_stage && u_design.read_address == u_mutant.read_address
+               && u_design.read_word == u_mutant.read_word)
+    `INVARIANT(5, equal_stages, 1'b1,
+               u_design.phase_stage[0] == u_mutant.phase_stage[0] && u_design.phase_stage[1] == u_mutant.phase_stage[1]
+               && u_design.phase_stage[2] == u_mutant.phase_stage[2] && u_design.odd_stage == u_mutant.odd_stage
+               && u_design.active_stage == u_mutant.active_stage)
+
+    for (genvar i = 0; i < WINDOW; i++) begin : window_entry
+        logic signed [13:0] position;
+
+        assign position = newest - 14'(WINDOW - 1 - i);
+
+        `INVARIANT(5, equal_luma_entry, 1'b1, u_design.window_y[i] == u_mutant.window_y[i])
+
+        // A chroma entry differs only where no output pixel of the line takes it: left of the
+        // line's preload, or past W + 1 on the cut line.
+        `INVARIANT(5, difference_unused, u_design.window_c[i] != u_mutant.window_c[i],
+                   load_line == 3'd0 || u_design.preload_first && zero_line
+                   || zero_line && position <= -14'sd5
+                   || cut_context && (first_width == 12'd0 || position >= $signed(14'(first_width)) + 14'sd1))
     end
 
-    // unused outputs
-    logic unused;
-    assign unused = ^{out_de, out_h, out_v, out_f, out_y, out_c, underrun};
+    // The filters see the same phase, activity and luma pixels, and the same chroma pixel on
+    // every tap of nonzero coefficient whose output is shown.
+    logic [4:0] chroma_phase;
+
+    always_ff @(posedge clk) begin
+        chroma_phase <= {u_design.odd_stage[3], u_design.phase_stage[2][4:1]};
+    end
+
+    `INVARIANT(5, same_underrun, 1'b1, design_underrun == mutant_underrun)
+    `INVARIANT(5, same_luma_pixels, 1'b1, u_design.luma_pixels == u_mutant.luma_pixels)
+
+    for (genvar tap = 0; tap < 4; tap++) begin : chroma_input
+        logic signed [9:0] coefficient;
+
+        assign coefficient = CHROMA_4[(int'(chroma_phase) * 4 + tap) * 10 +: 10];
+
+        `INVARIANT(5, same_chroma_pixel, u_design.active_stage[4] && coefficient != 10'sd0,
+                   u_design.chroma_pixels[tap*10 +: 10] == u_mutant.chroma_pixels[tap*10 +: 10])
+    end
+
+    // Layer 0: a bounded run from reset on the outputs alone, which reaches the changed arm
+    if (LAYER == 0) begin : bounded
+        always_comb begin
+            write_side_ahead : assert (!u_design.fetch || u_design.same_line || u_design.previous_line);
+            same_underrun : assert (design_underrun == mutant_underrun);
+            same_luma_pixels : assert (u_design.luma_pixels == u_mutant.luma_pixels);
+`ifdef REACH
+            // fails once the changed arm runs where the two copies' choices differ
+            arm_not_run : assert (!(u_design.shift_stage[3] && u_design.copy_stage[3]
+                                    && u_design.second_stage[3] && !u_design.first_stage[3]
+                                    && u_design.window_c[WINDOW-1] != u_design.window_c[WINDOW-3]));
+`endif
+        end
+
+        for (genvar tap = 0; tap < 4; tap++) begin : chroma_tap
+            always_comb begin
+                if (u_design.active_stage[4] && chroma_input[tap].coefficient != 10'sd0) begin
+                    same_chroma_pixel : assert (u_design.chroma_pixels[tap*10 +: 10]
+                                                == u_mutant.chroma_pixels[tap*10 +: 10]);
+                end
+            end
+        end
+    end
 
 endmodule

@@ -1,5 +1,5 @@
-// The line buffer macro for proofs that do not depend on pixel values: the
-// read data are free on every clock, so every content of the buffer is allowed.
+// The line buffer macro with free read data. The proof script ties the
+// mutated copy's read data to the design's, since both read the same words.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
     input  wire        clk0,
     input  wire        csb0,

@@ -1,0 +1,18 @@
+// The resampler's filters with their ports only. edge_copy_filter.sv proves that two
+// filters agree whenever their pixels agree on every tap of nonzero coefficient.
+module polyphase_filter #(
+    parameter int TAPS = 8,
+    parameter logic [32*TAPS*10-1:0] TABLE = '0,
+    parameter logic [9:0] BLANK = 10'h040
+) (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic [4:0]        phase,
+    input  logic [TAPS*10-1:0] pixels,
+    input  logic              output_active,
+    output logic [9:0]        result
+);
+
+    assign result = BLANK;
+
+endmodule
