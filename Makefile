@@ -44,8 +44,8 @@ model-check:
 # Proofs of tests/formal: the loop unit's translation stays within 12 signed bits; it keeps
 # its reset values until a line that the release did not cut has run; the resampler and a
 # copy with a changed chroma edge copy give the same outputs, layer by layer, with the
-# filters apart. Task noreset must fail without the reset. Each task has its own work
-# folder, so that they run side by side (FORMAL_JOBS).
+# filters apart. Task noreset must fail without the reset, and so must the bounded tasks
+# below. Each task has its own work folder, so that they run side by side (FORMAL_JOBS).
 FORMAL_DIR := build/formal
 FORMAL_JOBS ?= 6
 EDGE_COPY_PROOFS := raster short_lines $(addprefix within_,0 1 2 3 4 5 6 7 8 9) write_side read_side copies
@@ -57,7 +57,8 @@ EDGE_COPY_RTL := $(FORMAL_DIR)/edge_copy/resampler.sv $(FORMAL_DIR)/edge_copy/re
 # Bounded runs from reset that must fail, each on its own assertion: reach (the changed arm
 # runs under the rules), exposed (without the reset translation rule its value reaches an
 # output), short_gap (with 181 clocks from a line's end to the start of the line after
-# next, the write side runs two lines ahead). They take longer than CI allows.
+# next, the write side runs two lines ahead). make formal runs them first, as they take
+# longest.
 FORMAL_BOUNDED := reach exposed short_gap
 BOUNDED_FAILS_reach := arm_not_run
 BOUNDED_FAILS_exposed := same_chroma_pixel
@@ -72,7 +73,7 @@ $(FORMAL_DIR)/edge_copy/resampler_mutant.sv: rtl/resampler.sv tests/formal/strip
 	python3 tests/formal/strip_assertions.py --mutant $< $@.new && mv $@.new $@
 
 formal: $(EDGE_COPY_RTL)
-	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-,$(FORMAL_RUNS))
+	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-bounded-,$(FORMAL_BOUNDED)) $(addprefix formal-,$(FORMAL_RUNS))
 
 formal-bounded: $(EDGE_COPY_RTL)
 	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-bounded-,$(FORMAL_BOUNDED))
