@@ -171,8 +171,8 @@ flag through that flag's two-flop synchronizer, so no flip-flop of the
 running domain changes asynchronously.
 
 For a request that is still high when ``rst_n`` is released, the timing
-after the release is fixed by the edges of the two clocks. We number the
-``clk`` rising edges from the first one that samples ``rst_n`` high. The
+after the release is fixed by the edges of the two clocks. Here the
+``clk`` rising edges are numbered from the first one that samples ``rst_n`` high. The
 access is made in the cycle after edge 5, the done flag rises on edge 6,
 and ``reg_ack`` rises on the third ``reg_clk`` rising edge after edge 6.
 This holds when ``reg_req`` was first sampled high at least two ``reg_clk``

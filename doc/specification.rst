@@ -942,7 +942,7 @@ A ``nand2_1``, the commonest gate at drive 1, drives 0.0296 pF at ss within
 the SDC's transition limit of 0.5 ns with its own input at that limit. One
 ``nand2_1`` pin takes 0.0023 pF, which leaves 0.0273 pF of wire. The long
 nets of the extracted so5 layout (two-pin nets over 700 um) carry 0.13 to
-0.15 fF/um, so the leg may be 182 um long, and we take a reach of 180 um.
+0.15 fF/um, so the leg may be 182 um long, and the plan takes a reach of 180 um.
 That leg adds about 0.5 ns and the spare itself about as much, which fits
 in the worst setup slack of every layout so far (at least 1.8 ns at ss), so
 the transition limit and not the period sets the reach.
@@ -1105,7 +1105,7 @@ replaced by sign-off's measured static IR drop.
 
 The planned power is about 80 mW: 40 mW for the eight SRAMs at 5 mW each,
 about 25 mW for the flip-flop clock pins before gating, and the rest for
-the logic. That is 80 mW / 1.8 V = 44 mA, which we take as 45 mA on each
+the logic. That is 80 mW / 1.8 V = 44 mA, which the plan takes as 45 mA on each
 net.
 
 The met5 sheet resistance is 0.0285 ohm per square, with a minimum width of

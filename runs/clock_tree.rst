@@ -197,8 +197,8 @@ Both targets are still missed in so6, skew by 0.03 ns and the cell count by
 middle of each sink's early and late arrival on the flow's extraction) and
 even ranks the trees the other way: 0.46 ns for the ct1 tree on the sp1
 placement, 0.48 ns for ct2 and 0.52 ns for ct3, against 0.68, 0.58 and
-0.43 ns. The two measures were within 0.01 ns of each other in so5. We
-have not traced which sinks sign-off's figure comes from, so we cannot say
+0.43 ns. The two measures were within 0.01 ns of each other in so5. Which
+sinks sign-off's figure comes from has not been traced, so it is not known
 which of the two the early SRAM pins of sp1 and the pad chains of ct3 move.
 The specification's target is held to ``make clock-report``, on which ct3
 is the best tree, and it was kept on that measure. On sign-off's measure it

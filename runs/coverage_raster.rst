@@ -3,9 +3,9 @@ Coverage: raster changes and lines under 256 pixels
 
 Sign-off's coverage of run so4 missed two kinds of input: a raster that
 changes in mid-stream, and lines under 256 pixels. Both are legal inputs, so
-we specified what the frozen RTL does with them, added them to the
-reference model and drove them in three of the twelve testbench runs. The
-RTL was not changed.
+the specification now gives what the frozen RTL does with them, the
+reference model has them, and three of the twelve testbench runs drive
+them. The RTL was not changed.
 
 Before
 ------
@@ -68,8 +68,8 @@ The shortest line
 -----------------
 
 The resampler needs the write side to be at most one line ahead of its
-read, so the lower limit on lines is a matter of clocks, not of pixels. We
-found it with probe cases outside the committed runs: two 256x32 fields,
+read, so the lower limit on lines is a matter of clocks, not of pixels. It
+was found with probe cases outside the committed runs: two 256x32 fields,
 then three fields of short lines at ``t`` = 0, with the case checks of the
 model and the testbench relaxed in a scratch copy. A run fails on the
 resampler's line-count assertion:
@@ -171,7 +171,7 @@ Widening, strip tag and interlace
 
 Three changes were still specified from reading the RTL only: a widening
 change, a change from progressive to interlaced, and a change of the strip
-tag. We drove them by extending two runs, so the bench keeps its twelve:
+tag. Two runs were extended to drive them, so the bench keeps its twelve:
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +240,8 @@ sentence that both fields of every output frame share one translation does
 not hold for this frame. A first field with ``f`` = 0 cannot be told from
 one more progressive frame at its own boundary.
 
-At first we wrote this into the specification as an exception and let
-the frame rule accept it for that frame. Since the plan requires both
+At first the specification gave this as an exception and the frame rule
+accepted it for that frame. Since the plan requires both
 fields of a frame to share one translation, the exception was taken out
 again and the loop unit was fixed (Fix in the loop unit, below).
 
@@ -280,7 +280,7 @@ tests, 34 of 34 wrong inputs caught).
 Figures
 ~~~~~~~
 
-We ran ``signoff run signoff/sinopia_dbc.toml --only bench,coverage -j 4``
+The runs were ``signoff run signoff/sinopia_dbc.toml --only bench,coverage -j 4``
 and ``--only mutants -j 4`` at 1804998 (``so_bench_before``,
 ``so_mut_before``) and at 5d7556b (``so_bench_after``, ``so_mut_after``).
 All four passed:
@@ -292,8 +292,8 @@ All four passed:
    PASS  mutants      2 of 2 items passed, 1045 s
 
 The machine carried other jobs, and the CPU time of the same twelve runs
-varied from 13.7 s to 21.3 s between repeats, so we also counted the
-instructions of each run with callgrind, which repeat exactly.
+varied from 13.7 s to 21.3 s between repeats, so the instructions of
+each run were also counted with callgrind, which repeat exactly.
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,8 @@ RTL proof of the resampler multipliers
 
 The sign-off RTL check passes 7 of 7 items, but it proves only 25,074 of
 its 25,135 compare points. The other 61 rest on 64 random runs of 20,000
-cycles. We rebuilt the layout of commit 5d4a0ad (``make synth``, then
-``make flow`` with the router on four threads) and ran the check alone:
+cycles. The layout of commit 5d4a0ad was rebuilt (``make synth``, then
+``make flow`` with the router on four threads) and the check run alone:
 
 .. code-block:: text
 
@@ -47,7 +47,7 @@ A configuration setting cannot raise that limit. A second run with
 ``patience = 8`` in place of 2 (not committed) ran the sweep with the same
 3,000 conflicts and left the same 61 points, in 888 s. The other way would
 be a netlist whose multipliers are built like the RTL's, which means a
-synthesis change and a new layout. We did not try it, because it changes
+synthesis change and a new layout. It was not tried, because it changes
 the netlist that every other check has passed on.
 
 The equivalence check
@@ -66,9 +66,9 @@ line is quoted in ``tools/README.rst``):
 
    registers paired: 8231 unpaired: [0, 0]
 
-To see that the paired job reaches these bits, we changed the ``xor2``
-that drives ``u_resampler_r.u_chroma.product_high[0][9]`` in a copy of the
-routed netlist into an ``or2``. The check refused the copy and named that
+To see that the paired job reaches these bits, a copy of the routed
+netlist had the ``xor2`` that drives
+``u_resampler_r.u_chroma.product_high[0][9]`` changed into an ``or2``. The check refused the copy and named that
 register's data as the point that differs. It gave no answer there rather
 than a counterexample, because its search for a trace ran out of time, and
 the script counts no answer as a failure.
