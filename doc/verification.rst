@@ -206,8 +206,9 @@ all mutants (27 of 30) and 95.0% of the control group (19 of 20), and the
 98.6% of branches. Once the testbench checked the crossing's exact edges,
 the ``bench,mutants`` run ``mut_check`` on commit ``139d0df`` of branch
 verif2 killed 96.7% of all mutants (29 of 30) and 95.0% of the control
-group (19 of 20). Two mutants survive, the translation bit that
-``make formal`` shows equivalent and the chroma edge copy.
+group (19 of 20). Two mutants survive, the translation bit and the chroma
+edge copy, and ``make formal`` proves both equivalent at the outputs under
+the input rules (Proofs below).
 
 .. list-table::
    :header-rows: 1
@@ -255,37 +256,19 @@ group (19 of 20). Two mutants survive, the translation bit that
      - ``registers`` in ``mut_check`` at ``139d0df``
    * - ``rtl/resampler.sv``: the select of the chroma edge copy for the
        second position past an odd-width line
-     - Not killed. The branch runs only for a line of odd width, which only
-       a line cut by the release of ``rst_n`` has. The resampler's settings
-       are reset with it, so that field is resampled with translation 0 and
-       step 65536, where every output pixel takes its chroma from one tap
-       (chroma phase 0 is 0, 256, 0, 0). No scale or phase reaches the
-       copied value, so we take the mutant as equivalent, but no proof has
-       landed: a k-induction proof of the resampler against a mutated copy,
-       with the raster and the write side as invariants, was attempted in
-       release 1.1 and did not close. It stays an open survivor, numbered 94
-       in run so6. The fields after a narrowing raster change in ``wide``,
-       ``clamp_1280`` and ``strips`` read past the end of many even-width
-       lines, and do not reach it either.
+     - Not killed; proved equivalent at the resampler's outputs under the
+       specification's input rules (Proofs, Chroma edge copy). The branch
+       runs only for a line of odd width, which only a line cut by the
+       release of ``rst_n`` has, and that line is resampled with
+       translation 0 and step 65536, where every output pixel takes its
+       chroma from one tap (chroma phase 0 is 0, 256, 0, 0), and the arm's
+       entry is never that tap. The bounded task ``reach`` shows the arm
+       running with the two selects giving different values, and
+       ``exposed`` shows that value reaching an output pixel once the reset
+       translation rule is dropped. Sign-off's mutation check, which knows
+       nothing of the proof, still counts it as survivor 94 of run so6.
      - ``cov``: both arms of the branch are covered, so the bench does
        reach the copy and the mutant stays unseen
-
-The proof behind ``make formal`` (``tests/formal/translation_range.sby``)
-runs the loop unit alone with every input free, the clock gate's output
-free, and ``rst_n`` low at power-up. It asserts that ``next_translation``
-and the loop's ``decided`` stay within -2048 to 2047 (``decided`` only once
-the loop has left ``TARGET``, because it has no reset), and that the right
-eye's start position is the same with and without bit 11 forced. The
-design's own assertions in the loop unit are removed, so that the inputs
-are freer than the design's. It passes by k-induction in about a second::
-
-    summary: engine_0 (smtbmc yices) returned pass for basecase
-    summary: engine_0 (smtbmc yices) returned pass for induction
-    summary: successful proof by k-induction.
-
-Without the reset at power-up the same proof fails in its base case on
-``translation_in_range`` and ``same_right_start``, and with bit 10 forced
-instead of bit 11 its induction fails on ``same_right_start``.
 
 Run so4 missed a width change in mid-stream and lines under 256 pixels.
 The ``wide``, ``clamp_1280`` and ``strips`` runs now cover both, and
@@ -320,6 +303,199 @@ every frame again except the first after a reset, ``black_cut`` passes, and
 progressive and steady interlaced runs are unchanged
 (``runs/coverage_raster.rst``).
 
+
+Proofs
+======
+
+``make formal`` runs the 23 tasks of ``tests/formal`` with SBY, Yosys,
+Yices and ABC, side by side (``FORMAL_JOBS``, 6 by default); CI runs it in
+a lane of its own. ``runs/edge_copy_proof.rst`` records a run.
+
+Translation range
+-----------------
+
+``tests/formal/translation_range.sby`` runs the loop unit alone with every input free, the clock gate's output
+free, and ``rst_n`` low at power-up. It asserts that ``next_translation``
+and the loop's ``decided`` stay within -2048 to 2047 (``decided`` only once
+the loop has left ``TARGET``, because it has no reset), and that the right
+eye's start position is the same with and without bit 11 forced. The
+design's own assertions in the loop unit are removed, so that the inputs
+are freer than the design's. It passes by k-induction in about a second::
+
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+
+Without the reset at power-up the same proof fails in its base case on
+``translation_in_range`` and ``same_right_start``, and with bit 10 forced
+instead of bit 11 its induction fails on ``same_right_start``.
+
+Reset translation
+-----------------
+
+``tests/formal/loop_reset.sby`` runs the capture and loop units as the
+block connects them, with every other input free (the statistics, the
+settings, both eyes' video) and ``rst_n`` low on the first clock only.
+Registers without a reset start free, which covers a later reset too. It
+asserts that ``next_translation`` is 0 and ``next_step`` 65536 until 200
+clocks after the first line start that the release did not cut (a line is
+cut when it already runs on the first clock that the capture register shows
+the pins). Only a measured line can move the translation: a width under 256
+gives translation 0 and step 65536, and the capture unit measures no line
+that the release cut. Eight supporting invariants (the capture's flags, a
+measured line starts after the first uncut line start, the width that the
+loop latches, its ``decided`` and ``held`` values and ``provisional``) make
+it inductive, and it passes by k-induction at depth 3 in about two seconds::
+
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+
+Task ``noreset`` holds ``rst_n`` high, so that every register starts free,
+and must fail: it does, in its base case (``reset_step``, ``line_flags``).
+
+Chroma edge copy
+----------------
+
+``tests/formal/edge_copy.sv`` runs the resampler and a mutated copy side by
+side, behind one capture register and flag delay as the block connects
+them. ``tests/formal/strip_assertions.py --mutant`` makes the copy from
+``rtl/resampler.sv``: the arm for the second position past an odd-width
+line holds ``window_c[WINDOW-1]`` instead of taking ``window_c[WINDOW-3]``,
+and the script fails unless it finds that arm exactly once. Both copies
+read the same line-buffer words, whose values are free, and start from
+one state at power-up with ``rst_n`` low on the first clock; ``rst_n`` is
+free after that, so later resets are covered. The field settings' clock
+gate becomes an enable. The design's own assertions are removed from both
+copies, so that no step rests on them. The filters are replaced by their
+ports, and a proof of their own covers them (below).
+
+The inputs follow the specification's rules:
+
+* every line, counted as the resampler counts lines (clocks with ``h``
+  and ``v`` low), has at most 1,920 pixels and, except the line that runs
+  when ``rst_n`` is released, an even number of at least 32;
+* ``de`` is low at most once in 11 clocks of a line (taken as three pixels
+  in a line's first four clocks);
+* horizontal blanking of at least 64 clocks;
+* from the last clock of a line to the first clock of the line after
+  next, at least 182 clocks: the short-line rule of the specification (a
+  line's active clocks plus twice the horizontal blanking), written for
+  rasters whose lines differ;
+* the loop unit's translation and step keep their reset values until 200
+  clocks after the first line start that the release did not cut, which
+  ``loop_reset`` proves. The two proofs count from the left eye's and the
+  resampler's own flags, which the input rules make equal.
+
+One more free input guesses the first line's final width at its start, and
+is assumed right at the line's end; every run has a guess that holds, so
+this removes no run. Ghost registers travel beside the flag delay with each
+clock's pixel count and line number since the release, so that the
+invariants can tie what the load and read taps see to what the write side
+counted. The invariants come in layers. Each task proves one layer by
+k-induction at depth 1, with the layers below it assumed; in layer 2 each
+group of stages assumes the other groups for the clock before only, so no
+group rests on itself. Times from ``make formal`` at ``89eb6fe``, six tasks
+side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Layer
+     - What it proves
+     - Time
+   * - ``raster``
+     - 1
+     - the flags of all 192 stages against the ghosts: pixel count and
+       line number continue or start at every clock, 64 clocks of
+       blanking ahead of every line start, stages before the release hold
+       the reset values, the line count modulo 4, the first line's width
+       and whether the release cut it, and the clocks since the first uncut
+       line start
+     - 209 s
+   * - ``short_lines``
+     - 1 (group 1)
+     - a line that ends at a stage has at most one line start within the
+       182 stages after it; so while the load tap is in a line's preload or
+       the read tap in its active clocks, at most one line start lies
+       between the write side and the load tap
+     - 35 s
+   * - ``within_0`` to ``within_9``
+     - 2
+     - the first line's pixel count stays within its final width, in ten
+       groups of 19 stages
+     - 20 to 36 s each
+   * - ``write_side``
+     - 3
+     - the write side's flags, line count and pixel counts, the load and
+       read taps' line number and flags, and an odd width only on the cut
+       line
+     - 17 s
+   * - ``read_side``
+     - 4
+     - the design's read side: the preload from every line start, one new
+       position for every output pixel on a line read with translation 0
+       and step 65536, the first two positions read from the buffer, the
+       arms for odd widths only on the cut line (the second one only on
+       position ``W + 1``), and the resampler's own hazard check: a fetch
+       reads the write side's line or the one before it
+     - 26 s
+   * - ``copies``
+     - 5
+     - every register of the two copies agrees except chroma window
+       entries that no shown pixel takes (left of a line's preload, or past
+       ``W + 1`` on the cut line); the luma pixels, phases, activity and
+       ``underrun`` agree, and the chroma filter's pixel agrees on every tap
+       of nonzero coefficient of a shown output pixel
+     - 47 s
+
+``tests/formal/edge_copy_filter.sv`` runs two copies of
+``polyphase_filter`` with the same phase and activity and pixels that may
+differ except on a tap of nonzero coefficient of a pixel that the output
+will show, and proves their results equal (k-induction at depth 2, with
+invariants on the coefficient, product, pair and level stages): task
+``chroma`` in 22 s, ``luma`` in 347 s. That the filter proof's
+rules are what layer 5 asserts (the filter's ``shown`` is
+``active_stage[4]``, its phase the registered chroma phase, its
+``output_active`` ``active_stage[7]``) is read from the code, not proved
+by a run. Together, the mutant's ``out_y``, ``out_c`` and ``underrun`` are
+the design's on every input within the rules.
+
+The short-line rule was a premise until this proof: the resampler's own
+line-count assertion stood in for it. Layer 4 now proves that assertion
+from the rule, and the bounded task ``short_gap`` shows that the figure 182
+is exact for this design.
+
+Three bounded tasks run from reset with ABC's ``bmc3`` to depth 200, each
+on a fixed raster with a single release after the first clock, so that the
+search runs over the pixels, the translation and the step alone; the input
+rules stay assumed, so a raster that broke them would leave no trace. Each
+must fail, and its make target checks that the log names the expected
+assertion (``make formal-bounded`` runs the three alone):
+
+* ``reach``: a cut line of 3 pixels. The changed arm runs with the two
+  selects giving different values (``arm_not_run``) at step 182, so
+  the proof does not hold merely because the arm never runs.
+* ``exposed``: the reset translation rule dropped, a cut line of 13 pixels.
+  The trace loads start position 18, phase 8/16 and step 0, so the whole
+  window lies past the line's end, and the changed value reaches a chroma
+  tap of nonzero coefficient of a shown pixel (``same_chroma_pixel``) at
+  step 189.
+* ``short_gap``: the rule at 181 clocks instead of 182: a cut line of one
+  clock, a second line of 52 pixels from clock 66, and a third line from
+  clock 183 (64 + 52 + 65 = 181 clocks between the cut line's end and the
+  third line's start). The write side's line count reaches 3 while a
+  fetch reads line 1 (``write_side_ahead``) at step 186.
+
+Each takes about five minutes. Without the fixed rasters the same
+searches had not passed step 175 after 15 minutes, and a search with Yices
+from reset reached step 86 in 30 minutes.
+
+The equivalence checker does not serve here: between the RTL and a netlist
+of the mutant it pairs registers and compares their next-state functions
+from any state, and it takes no reachable condition beyond constant inputs
+(``tools/README.rst``).
 
 Gate-level checks
 =================

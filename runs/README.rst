@@ -121,6 +121,16 @@ a full sign-off ran, KLayout's.
      - 
      - 
      - ``coverage_raster.rst`` (lines 99.2% to 99.5%, branches 98.4% to 99.0%)
+   * - edge_copy_proof: the chroma edge-copy survivor proved equivalent under the input rules
+     - 89eb6fe
+     - ``make formal`` (proofs and bounded traces)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``edge_copy_proof.rst``
    * - rtl_check: the RTL check alone, and the paired equivalence job
      - 5d4a0ad
      - sign-off ``rtl``; equivalence on the synthesized, stitched and routed netlists

@@ -19,6 +19,9 @@ matched), and the project's own checks passed on the same layout
 (`runs/release_1_1.rst`). Its layout is byte for byte the one of the full
 sign-off run so6, whose figures the table gives.
 
+Since the release, only the proofs of `tests/formal` and the documents
+changed; the RTL, constraints and layout scripts are those of ad6e82c.
+
 Release 1.0 is commit ac25ed5. Building that commit still gives the 1.0
 layout: `make flow` in a clean checkout of it wrote a DEF byte-identical to
 that of its sign-off run so5 (`runs/release_1_0.rst`).
@@ -75,7 +78,7 @@ figures and `runs/` records each run.
 | cell list | no listed cell in the routed netlist | audit: 464,678 instances in the DEF, none listed | met |
 | hold buffers | under 8% of cell area | 0.33% | met |
 | DRC, LVS | clean | 0 markers; LVS 12 of 12 | met |
-| function | testbench, coverage, mutants, gate simulation | 16 of 16 runs; lines 99.7%, branches 99.1%; mutants 96.7% and 95.0%; gate simulation 24 of 24 | met, with two survivors listed in `doc/verification.rst` |
+| function | testbench, coverage, mutants, gate simulation | 16 of 16 runs; lines 99.7%, branches 99.1%; mutants 96.7% and 95.0%; gate simulation 24 of 24 | met, with two survivors, both proved equivalent by `make formal` (`doc/verification.rst`) |
 | equivalence | final netlist equal to the synthesized one and the RTL | equiv 6 of 6; rtl 7 of 7, with 63 of 25,174 compare points resting on 20,000 random cycles there and proved register by register by the project's equivalence check on the synthesized netlist (CI) | met |
 
 ## Closed and open
@@ -107,11 +110,15 @@ Open or limited:
   bits in the resampler filters, to 20,000 random cycles, because its SAT
   sweep stops at a fixed conflict limit. The project's equivalence check
   proves those points register by register (`runs/rtl_proof.rst`).
-- Two mutants survive sign-off's mutation check. The translation bit
-  (`rtl/sinopia_dbc.sv:227`) is proved equivalent by `make formal`; the
-  chroma edge copy (`rtl/resampler.sv:343`) has neither a killing test nor
-  a proof: an inductive proof against a mutated copy was attempted and did
-  not close (`doc/verification.rst`).
+- Two mutants survive sign-off's mutation check, and `make formal`
+  proves both equivalent at the outputs: the translation bit
+  (`rtl/sinopia_dbc.sv:227`) over all inputs, and the chroma edge copy
+  (`rtl/resampler.sv:343`) under the specification's input rules, in
+  layers of invariants against a mutated copy of the resampler. No test
+  kills either, and sign-off still counts them. The edge-copy proof's
+  last step, that the filters' agreement rules are what its top layer
+  asserts, is read from the code rather than proved by a run
+  (`doc/verification.rst`, Proofs; `runs/edge_copy_proof.rst`).
 - An interlaced stream that starts with `f` = 0 right after a reset takes
   its first jump on a second field, because the field before it has no
   known `f`. The specification states it and the testbench excuses it.
@@ -129,8 +136,8 @@ plan and the reference model, runs `signoff run signoff/sinopia_dbc.toml --only 
 beside the layout steps, synthesizes, lays the design out through global
 placement, proves the netlist equal to the RTL, places the spare islands
 and legalizes, runs the early sign-off check on the placed design, holds
-the placement to the floorplan, scan and spare targets, and runs the
-four-state reset simulation. Other targets:
+the placement to the floorplan, scan and spare targets, runs the
+four-state reset simulation and the proofs of `make formal`. Other targets:
 
 | target | what it does |
 |---|---|
@@ -141,7 +148,7 @@ four-state reset simulation. Other targets:
 | `make clock-report` | insertion delay, skew, cells and power of the `clk` tree |
 | `make sram-hold` | hold at ff into every SRAM and from its outputs |
 | `make equivalence` | the synthesized netlist proved equal to the RTL, register by register |
-| `make formal` | the bounded and inductive proofs of `tests/formal` |
+| `make formal` | the proofs of `tests/formal`: translation range, reset translation, and the chroma edge copy against a mutated resampler, with three bounded runs that must fail on a named assertion (the changed copy reached, its value shown without the reset translation rule, the write side two lines ahead with 181 clocks instead of 182); 23 tasks side by side in about 6 minutes |
 | `make own-checks` | scan shift and a broken chain, four-state reset, hold share, floorplan and scan targets, spare check and its faults, cell-list audit |
 | `make spare-check` | the spare islands of the routed layout: mix, ties, reach; `make test-spare-check` feeds it eight faulty copies (the own checks use the placed layout's) |
 | `make bench` | the testbench runs in Verilator |
@@ -173,5 +180,5 @@ The project needs the sign-off command `signoff` (the project's sign-off;
 only SIGNOFF PASS is signed off), a synthesis tool, a place-and-route tool,
 a four-state simulator and an equivalence checker, named with their versions
 and the step each runs in `tools/README.rst`, plus OpenROAD, KLayout,
-Verilator, Yosys, Python 3 with NumPy, and the sky130A PDK with its SRAM
-macros under `$PDK_ROOT`.
+Verilator, Yosys with SBY, ABC and Yices for the proofs, Python 3 with
+NumPy, and the sky130A PDK with its SRAM macros under `$PDK_ROOT`.
