@@ -4,7 +4,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 design=${DESIGN_JSON:-design.json}
-out=build/bench
+out=${BENCH_OUT:-build/bench}
+cases=${BENCH_CASES:-tests/cases}
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 period_ns=12.2436
 tests=(workload strips tall wide clamp_1280 cut_interlaced flat mismatch registers resets black_cut settings_change)
@@ -35,7 +36,7 @@ printf '%-16s %8s  %s\n' run seconds result
 for test in "${tests[@]}"; do
     log=$out/logs/$test.log
     start=$(date +%s%N)
-    $out/verilator/Vsinopia_dbc_tb +test=$test +period_ns=$period_ns > "$log" 2>&1 || true
+    $out/verilator/Vsinopia_dbc_tb +test=$test +cases=$cases +period_ns=$period_ns > "$log" 2>&1 || true
     elapsed=$(( ($(date +%s%N) - start) / 1000000 ))
     total=$(( total + elapsed ))
 
