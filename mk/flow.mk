@@ -40,6 +40,9 @@ $(FLOW_DIR)/$(1).sum: $(3) flow/$(2).tcl $(4) $(FLOW_SHARED) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# FLOW_STAGES=no for a layout folder that these stages did not build, such
+# as the metal-only fix's, so that make reads it and rebuilds nothing there
+ifneq ($(FLOW_STAGES),no)
 $(eval $(call flow_stage,1_1_floorplan,floorplan,$(FLOW_NETLIST),flow/settings/floorplan.tcl flow/settings/pdn.tcl scripts/scan_swap.tcl))
 $(eval $(call flow_stage,1_2_tapcell,tapcell,$(FLOW_DIR)/1_1_floorplan.odb,flow/settings/pdn.tcl))
 $(eval $(call flow_stage,1_3_pdn,pdn,$(FLOW_DIR)/1_2_tapcell.odb,flow/settings/pdn.tcl))
@@ -54,6 +57,7 @@ $(eval $(call flow_stage,3_3_hold,repair_hold,$(FLOW_DIR)/3_2_repair.odb,flow/se
 $(eval $(call flow_stage,4_1_grt,global_route,$(FLOW_DIR)/3_3_hold.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,4_2_route,detail_route,$(FLOW_DIR)/4_1_grt.odb,flow/settings/cts.tcl flow/settings/route.tcl))
 $(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_2_route.odb,flow/settings/cts.tcl flow/settings/route.tcl))
+endif
 
 floorplan: $(FLOW_DIR)/1_4_scan.odb
 gpl: $(FLOW_DIR)/2_2_stitch.odb
@@ -116,7 +120,8 @@ test-checks: $(FLOW_DIR)/$(FLOOR_CHECK_STAGE).odb $(FLOW_DIR)/sinopia_dbc.odb
 SPARE_CHECK_STAGE ?= sinopia_dbc
 SPARE_SETTINGS ?= flow/settings/spares.tcl
 SPARE_PLAN ?= flow/settings/spare_plan.tcl
-SPARE_ENV = $(FLOW_ENV) SPARE_SETTINGS=$(SPARE_SETTINGS) SPARE_PLAN=$(SPARE_PLAN)
+SPARE_USED ?=
+SPARE_ENV = $(FLOW_ENV) SPARE_SETTINGS=$(SPARE_SETTINGS) SPARE_PLAN=$(SPARE_PLAN) SPARE_USED=$(SPARE_USED)
 SPARE_DEF = $(FLOW_DIR)/$(SPARE_CHECK_STAGE).def
 spare-check: $(FLOW_DIR)/$(SPARE_CHECK_STAGE).odb
 	$(SPARE_ENV) CHECK_DEF=$(SPARE_DEF) $(OPENROAD) -no_init -exit scripts/spare_check.tcl

@@ -1,0 +1,166 @@
+# Release 1.2: a metal-only fix on the routed layout of release 1.1.
+# The frozen sources stay as they are; the fix's RTL and test changes are
+# the patches in eco/, applied to copies under ECO_DIR. Every step is redone
+# when the content of its inputs changes, as in mk/flow.mk.
+
+ECO_DIR := build/eco
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_PATCH_TEST := eco/1_test_winners_read.patch
+ECO_PATCH_RTL := eco/2_rtl_field_started.patch
+ECO_SOURCES := design.json scripts/eco_source.py \
+    $(sort $(shell find rtl tb tests/cases model -type f -not -path '*__pycache__*' 2>/dev/null))
+ECO_BASE := $(FLOW_DIR)/sinopia_dbc.def
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/sinopia_dbc.v
+ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+# The failure that the new read gives on the 1.1 RTL, and nothing else
+ECO_OLD_ERROR := ERROR: 'read 4 4 0x25' read 0002, expected 0000
+
+.PHONY: eco eco-sources eco-tests eco-test-old eco-bench eco-model-check eco-synth eco-map eco-layout \
+    eco-views eco-own-checks eco-signoff eco-test-diff
+
+eco: eco-layout $(ECO_FLOW_DIR)/sinopia_dbc.gds $(ECO_FLOW_DIR)/sinopia_dbc.png
+
+# Content hash of a step's inputs: NAME, files
+define eco_sum
+$(ECO_DIR)/$(1).sum: $(2) FORCE
+	@mkdir -p $(ECO_DIR)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Patched copies: the test alone on the 1.1 RTL, and the test with the fix
+$(eval $(call eco_sum,old,$(ECO_SOURCES) $(ECO_PATCH_TEST)))
+$(eval $(call eco_sum,src,$(ECO_SOURCES) $(ECO_PATCH_TEST) $(ECO_PATCH_RTL)))
+
+$(ECO_DIR)/old/design.json: $(ECO_DIR)/old.sum
+	python3 scripts/eco_source.py $(ECO_DIR)/old $(ECO_PATCH_TEST)
+
+$(ECO_DIR)/src/design.json: $(ECO_DIR)/src.sum
+	python3 scripts/eco_source.py $(ECO_DIR)/src $(ECO_PATCH_TEST) $(ECO_PATCH_RTL)
+
+eco-sources: $(ECO_DIR)/old/design.json $(ECO_DIR)/src/design.json
+
+# The new read fails on the 1.1 RTL on exactly that read; with the fix every run passes
+eco-tests: eco-test-old eco-bench eco-model-check
+
+eco-test-old: $(ECO_DIR)/old/design.json
+	if DESIGN_JSON=$(ECO_DIR)/old/design.json BENCH_CASES=$(ECO_DIR)/old/tests/cases \
+	    BENCH_OUT=$(ECO_DIR)/bench_old scripts/run_bench.sh resets; then \
+	    echo "the new read passed on the 1.1 RTL"; exit 1; fi
+	grep '^ERROR' $(ECO_DIR)/bench_old/logs/resets.log
+	[ "$$(grep '^ERROR' $(ECO_DIR)/bench_old/logs/resets.log)" = "$(ECO_OLD_ERROR)" ]
+
+eco-bench: $(ECO_DIR)/src/design.json
+	DESIGN_JSON=$(ECO_DIR)/src/design.json BENCH_CASES=$(ECO_DIR)/src/tests/cases \
+	    BENCH_OUT=$(ECO_DIR)/bench scripts/run_bench.sh
+
+eco-model-check: $(ECO_DIR)/src/design.json
+	cd $(ECO_DIR)/src && python3 -m model.tests > /dev/null && python3 -m model.expect --check tests/cases/*.case
+
+# Synthesis of the patched RTL with the project's synthesis script
+eco-synth: $(ECO_NETLIST)
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_NETLIST): $(ECO_DIR)/src/design.json
+	$(MAKE) synth DESIGN_JSON=$(ECO_DIR)/src/design.json SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+
+# The changed registers, and the fix mapped onto spares of the 1.1 layout
+$(eval $(call eco_sum,diff,$(SYNTH_NETLIST) $(ECO_NETLIST) scripts/eco_diff.py))
+$(ECO_DIR)/diff.json: $(ECO_DIR)/diff.sum
+	python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --output $@
+
+$(ECO_DIR)/reach_buf_4.tcl: scripts/spare_plan.py constraints/sinopia_dbc.sdc
+	@mkdir -p $(ECO_DIR)
+	python3 scripts/spare_plan.py --driver buf_4 --output $@ > /dev/null
+
+$(eval $(call eco_sum,map,$(ECO_DIR)/diff.json $(ECO_BASE) $(ECO_DIR)/reach_buf_4.tcl scripts/eco_map.py \
+    scripts/eco_diff.py flow/settings/spare_plan.tcl flow/settings/eco.tcl))
+$(ECO_DIR)/fix.json: $(ECO_DIR)/map.sum $(FLOW_DIR)/sinopia_dbc.odb
+	python3 scripts/eco_map.py $(ECO_DIR)/diff.json --def $(ECO_BASE) --lef $(ECO_CELL_LEF) --liberty $(ECO_LIBERTY) \
+	    --reach flow/settings/spare_plan.tcl --buffer-reach $(ECO_DIR)/reach_buf_4.tcl --layers flow/settings/eco.tcl \
+	    --tcl $(ECO_DIR)/fix.tcl --output $@
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["spares"]))' $@ > $(ECO_DIR)/spares_used.txt
+
+eco-map: $(ECO_DIR)/fix.json
+
+# Layout stages on the 1.1 routed DEF: edits, route of the touched nets, splice, checks and timing
+ECO_NETS = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["nets"]))' $(ECO_DIR)/fix.json)
+ECO_ENV = FLOW_DIR=$(ECO_FLOW_DIR) SRAM_VIEWS=$(FLOW_SRAM_VIEWS) SDC_FILE=$(FLOW_SDC) DONT_USE_FILE=$(FLOW_CELL_LIST) \
+    ECO_EDITS=$(ECO_DIR)/fix.tcl ECO_NETS="$(ECO_NETS)"
+
+# Stage NAME: script, input, output, other inputs
+define eco_stage
+$(eval $(call eco_sum,$(1),$(3) flow/$(2).tcl $(5) $(FLOW_SHARED) $(ECO_DIR)/fix.json))
+$(4): $(ECO_DIR)/$(1).sum
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	@echo "stage $(1)"
+	@$$(ECO_ENV) STAGE_IN=$(3) STAGE_OUT=$$@ \
+	    /usr/bin/time -f '$(1) %e s %M kB' -o $(ECO_FLOW_DIR)/logs/$(1).time \
+	    $(PNR) flow/$(2).tcl > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -25 $(ECO_FLOW_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
+	@grep -h '^eco_' $(ECO_FLOW_DIR)/logs/$(1).log || true
+endef
+
+$(eval $(call eco_stage,eco_1_edit,eco_edit,$(ECO_BASE),$(ECO_FLOW_DIR)/eco_1_edit.def,$(ECO_DIR)/fix.tcl))
+$(eval $(call eco_stage,eco_2_route,eco_route,$(ECO_FLOW_DIR)/eco_1_edit.def,$(ECO_FLOW_DIR)/eco_2_route.def,flow/settings/eco.tcl flow/settings/route.tcl))
+
+$(eval $(call eco_sum,eco_3_splice,$(ECO_FLOW_DIR)/eco_1_edit.def $(ECO_FLOW_DIR)/eco_2_route.def scripts/eco_splice.py $(ECO_DIR)/fix.json))
+$(ECO_FLOW_DIR)/eco_3_splice.def: $(ECO_DIR)/eco_3_splice.sum
+	python3 scripts/eco_splice.py $(ECO_FLOW_DIR)/eco_1_edit.def $(ECO_FLOW_DIR)/eco_2_route.def $@ $(ECO_NETS)
+
+$(eval $(call eco_stage,eco_4_finish,eco_finish,$(ECO_FLOW_DIR)/eco_3_splice.def,$(ECO_FLOW_DIR)/sinopia_dbc.odb,flow/settings/cts.tcl flow/settings/route.tcl))
+
+eco-layout: $(ECO_FLOW_DIR)/sinopia_dbc.odb
+	cat $(ECO_FLOW_DIR)/reports/sinopia_dbc.txt
+
+# GDS and picture by the same steps as the 1.1 layout
+$(ECO_FLOW_DIR)/sinopia_dbc.gds: $(ECO_FLOW_DIR)/sinopia_dbc.odb flow/merge_gds.py flow/settings/common.tcl
+	$(FLOW_ENV) FLOW_DIR=$(ECO_FLOW_DIR) $(KLAYOUT) -zz -r flow/merge_gds.py \
+	    -rd def_file=$(ECO_FLOW_DIR)/sinopia_dbc.def -rd gds_file=$@ > $(ECO_FLOW_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	tail -3 $(ECO_FLOW_DIR)/logs/gds.log
+
+$(ECO_FLOW_DIR)/sinopia_dbc.png: $(ECO_FLOW_DIR)/sinopia_dbc.odb flow/picture.tcl
+	$(FLOW_ENV) FLOW_DIR=$(ECO_FLOW_DIR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW_DIR)/sinopia_dbc.def \
+	    PICTURE=$(abspath $@) PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) $(OPENROAD) -no_init -exit flow/picture.tcl \
+	    > $(ECO_FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/picture.log; exit 1; }
+
+# The comparison must find nothing between a netlist and itself, and a gate changed by hand
+eco-test-diff: $(ECO_NETLIST)
+	python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --output $(ECO_DIR)/diff_same.json | tee $(ECO_DIR)/diff_same.log
+	grep -q ' 0 changed' $(ECO_DIR)/diff_same.log
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(SYNTH_NETLIST) > $(ECO_DIR)/diff_fault.v
+	python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_DIR)/diff_fault.v --liberty $(ECO_LIBERTY) \
+	    --output $(ECO_DIR)/diff_fault.json | tee $(ECO_DIR)/diff_fault.log
+	grep -q ' [1-9][0-9]* changed' $(ECO_DIR)/diff_fault.log
+
+# Hand-off views and the project's own checks on the fixed layout. The
+# sub-make is told that the layout folder holds no flow stages, so that
+# nothing there is rebuilt from the 1.1 scripts.
+ECO_CHECK_VARS = FLOW_DIR=$(ECO_FLOW_DIR) FLOW_STAGES=no SYNTH_DIR=$(ECO_SYNTH_DIR) \
+    DESIGN_JSON=$(ECO_DIR)/src/design.json VIEWS_DIR=$(ECO_VIEWS_DIR) DFT_DIR=$(ECO_DIR)/dft
+
+eco-views: eco $(VIEWS_DIR)/sinopia_dbc.lef
+	cp $(FLOW_DIR)/hold_cells_*.txt $(ECO_FLOW_DIR)/
+	$(MAKE) $(ECO_CHECK_VARS) views scan-description
+	cmp $(VIEWS_DIR)/sinopia_dbc.lef $(ECO_VIEWS_DIR)/sinopia_dbc.lef && echo "abstract: identical to release 1.1"
+
+# The placement is that of 1.1, which [frozen] holds, so the floorplan and
+# placed-spare checks run on the 1.1 placed stage.
+eco-own-checks: eco
+	cp $(FLOW_DIR)/hold_cells_*.txt $(ECO_FLOW_DIR)/
+	$(MAKE) $(ECO_CHECK_VARS) SPARE_USED=$(abspath $(ECO_DIR)/spares_used.txt) \
+	    reset-x scan-sim scan-fault hold-share spare-check
+	$(MAKE) check-floorplan test-placed-spare-check
+	python3 scripts/audit_cells.py $(ECO_FLOW_DIR)/sinopia_dbc.v
+
+ECO_SIGNOFF_CONFIG := signoff/sinopia_dbc_eco.toml
+eco-signoff: eco-views
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) eco-own-checks
