@@ -187,6 +187,22 @@ proc check_spares {} {
     judge kinds [expr {[llength $unknown] == 0}] "[llength $unknown] spares of a kind outside SPARE_MIX, or whose cell differs from the name: [listing $unknown]"
     judge spares [expr {[llength $spares] > 0}] "[llength $spares] spares and [dict size $ties] ties in [dict size $islands] islands"
 
+    # Spares that a metal-only fix has taken, one name a line in SPARE_USED
+    set used {}
+    set used_file [environment SPARE_USED ""]
+    if {$used_file ne ""} {
+        if {![file readable $used_file]} { error "$used_file is missing" }
+        set file [open $used_file]
+        foreach line [split [read $file] \n] {
+            set line [string trim $line]
+            if {$line ne ""} { dict set used $line 1 }
+        }
+        close $file
+        if {[dict size $used] == 0} { error "$used_file names no spare" }
+    }
+    set known [lmap entry $spares { [lindex $entry 0] getName }]
+    set strange [lmap name [dict keys $used] { expr {$name in $known ? [continue] : $name} }]
+
     # Mix of each island
     set counts {}
     foreach entry $spares {
@@ -322,48 +338,58 @@ proc check_spares {} {
         dict lappend lines $y {*}$xs
     }
 
-    # Reach of each kind
-    set positions {}
-    foreach entry $spares {
-        lassign $entry inst island kind
-        if {[$inst getPlacementStatus] in {NONE UNPLACED}} { continue }
-        set box [$inst getBBox]
-        dict lappend positions $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set far {}
-    set reaches {}
-    set worst_kind ""
-    set worst -1.0
-    dict for {kind want} $mix {
-        if {![dict exists $positions $kind]} {
-            lappend far "$kind (none)"
-            dict set reaches $kind {}
-            continue
+    # Reach of each kind, over all spares as placed and over those a fix left
+    # free. The base layers are judged on the first; the second is reported,
+    # since a used spare leaves a wider gap for the next fix.
+    foreach set {all free} {
+        set positions {}
+        foreach entry $spares {
+            lassign $entry inst island kind
+            if {[$inst getPlacementStatus] in {NONE UNPLACED}} { continue }
+            if {$set eq "free" && [dict exists $used [$inst getName]]} { continue }
+            set box [$inst getBBox]
+            dict lappend positions $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        set sorted [lsort -integer -index 0 [dict get $positions $kind]]
-        set kind_worst -1.0
-        dict for {y xs} $lines {
-            lassign [line_worst [lsort -integer -unique $xs] $y $sorted] distance x
-            if {$distance > $kind_worst} {
-                set kind_worst $distance
-                set point [list $x $y]
+        set far {}
+        set reaches {}
+        set worst_kind ""
+        set worst -1.0
+        dict for {kind want} $mix {
+            if {![dict exists $positions $kind]} {
+                lappend far "$kind (none)"
+                dict set reaches $kind {}
+                continue
+            }
+            set sorted [lsort -integer -index 0 [dict get $positions $kind]]
+            set kind_worst -1.0
+            dict for {y xs} $lines {
+                lassign [line_worst [lsort -integer -unique $xs] $y $sorted] distance x
+                if {$distance > $kind_worst} {
+                    set kind_worst $distance
+                    set point [list $x $y]
+                }
+            }
+            set kind_worst [expr {$kind_worst / double($dbu)}]
+            dict set reaches $kind [list $kind_worst [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+            if {$kind_worst > $reach} { lappend far [format "%s %.1f um" $kind $kind_worst] }
+            if {$kind_worst > $worst} {
+                set worst $kind_worst
+                set worst_kind $kind
             }
         }
-        set kind_worst [expr {$kind_worst / double($dbu)}]
-        dict set reaches $kind [list $kind_worst [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
-        if {$kind_worst > $reach} { lappend far [format "%s %.1f um" $kind $kind_worst] }
-        if {$kind_worst > $worst} {
-            set worst $kind_worst
-            set worst_kind $kind
+        if {$worst_kind eq ""} {
+            set text "no kind has a spare"
+        } else {
+            set text [format "farthest row point from a spare of its kind %.1f um (%s)" $worst $worst_kind]
+        }
+        set text [format "%s, limit %s um, rows sampled every %.0f um: %s" $text $reach $::sample_step [listing $far]]
+        if {$set eq "all"} {
+            judge reach [expr {[llength $far] == 0}] $text
+            set reaches_all $reaches
+        } elseif {[dict size $used]} {
+            lappend ::results "NOTE reach of the spares left: $text"
         }
     }
-    if {$worst_kind eq ""} {
-        set text "no kind has a spare"
-    } else {
-        set text [format "farthest row point from a spare of its kind %.1f um (%s)" $worst $worst_kind]
-    }
-    judge reach [expr {[llength $far] == 0}] \
-        [format "%s, limit %s um, rows sampled every %.0f um: %s" $text $reach $::sample_step [listing $far]]
 
     # Connections of each spare
     set off_tie {}
@@ -374,11 +400,28 @@ proc check_spares {} {
     set driving {}
     set supplies {}
     set unplaced {}
+    set idle {}
     foreach entry $spares {
         lassign $entry inst island kind
         set name [$inst getName]
         set tie [expr {[dict exists $ties $island] ? [dict get $ties $island] : "NULL"}]
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} { lappend unplaced $name }
+        if {[dict exists $used $name]} {
+            # in use: every input driven by one source, the output loaded
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} { continue }
+                set net [$iterm getNet]
+                if {[$mterm getIoType] eq "OUTPUT"} {
+                    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                        lappend idle "$name/[$mterm getName] without a load"
+                    }
+                } elseif {$net eq "NULL" || [llength [drivers $net]] != 1} {
+                    lappend idle "$name/[$mterm getName] not driven by one source"
+                }
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             set pin [$mterm getName]
@@ -430,6 +473,10 @@ proc check_spares {} {
         }
     }
 
+    if {[dict size $used]} {
+        judge used [expr {[llength $strange] == 0 && [llength $idle] == 0}] \
+            "[dict size $used] spares in use ([listing [dict keys $used]]), [llength $strange] of them not spares, [llength $idle] pins unused or undriven: [listing [concat $strange $idle]]"
+    }
     judge inputs [expr {[llength $off_tie] == 0 && [llength $floating] == 0}] \
         "[llength $floating] spare inputs floating, [llength $off_tie] not driven by their island's tie alone: [listing [concat $floating $off_tie]]"
     judge clocks [expr {[llength $clocked] == 0}] "[llength $clocked] spare clock pins not tied: [listing $clocked]"
@@ -448,7 +495,12 @@ proc check_spares {} {
         dict incr by_region $kind,[lindex [dict get $islands $island] 0]
     }
     lappend ::table [format "islands: %d on the grid, %d beside SRAMs, %d added" {*}[dict values $regions]]
-    lappend ::table [format "%-10s %5s %5s %5s %5s %6s %12s  %s" kind each grid sram added total "farthest um" "at x, y um"]
+    if {[dict size $used]} {
+        lappend ::table "in use by a fix: [join [dict keys $used] {, }]"
+    }
+    set heading [format "%12s  %-16s" "farthest um" "at x, y um"]
+    if {[dict size $used]} { append heading [format "%12s  %-16s" "left, um" "at x, y um"] }
+    lappend ::table [format "%-10s %5s %5s %5s %5s %6s %s" kind each grid sram added total $heading]
     dict for {kind want} $mix {
         set found {}
         set total 0
@@ -458,11 +510,14 @@ proc check_spares {} {
             incr total $count
         }
         set columns [format "%5d %5d %5d %5d %6d" $want {*}$found $total]
-        set found [dict get $reaches $kind]
-        if {[llength $found]} {
-            set where [format "%12.1f  %.1f, %.1f" {*}$found]
-        } else {
-            set where [format "%12s" none]
+        set where ""
+        foreach source [expr {[dict size $used] ? [list $reaches_all $reaches] : [list $reaches_all]}] {
+            set found [dict get $source $kind]
+            if {[llength $found]} {
+                append where [format "%12.1f  %-16s" {*}[lrange $found 0 0] [format "%.1f, %.1f" {*}[lrange $found 1 2]]]
+            } else {
+                append where [format "%12s  %-16s" none ""]
+            }
         }
         lappend ::table [format "%-10s %s %s" $kind $columns $where]
     }
