@@ -9,7 +9,9 @@ ECO_PATCH_TEST := eco/1_test_winners_read.patch
 ECO_PATCH_RTL := eco/2_rtl_field_started.patch
 ECO_SOURCES := design.json scripts/eco_source.py \
     $(sort $(shell find rtl tb tests/cases model -type f -not -path '*__pycache__*' 2>/dev/null))
-ECO_BASE := $(FLOW_DIR)/sinopia_dbc.def
+ECO_BASE_DIR := $(FLOW_DIR)
+ECO_BASE := $(ECO_BASE_DIR)/sinopia_dbc.def
+ECO_BASE_NETLIST := $(SYNTH_NETLIST)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/sinopia_dbc.v
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -19,8 +21,11 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 # The failure that the new read gives on the 1.1 RTL, and nothing else
 ECO_OLD_ERROR := ERROR: 'read 4 4 0x25' read 0002, expected 0000
 
+# The sub-makes that read the fixed layout set FLOW_STAGES=no, and see none of these rules
+ifneq ($(FLOW_STAGES),no)
+
 .PHONY: eco eco-sources eco-tests eco-test-old eco-bench eco-model-check eco-synth eco-map eco-layout \
-    eco-views eco-own-checks eco-signoff eco-test-diff
+    eco-views eco-own-checks eco-signoff eco-signoff-ci eco-test-diff eco-test-spare-check
 
 eco: eco-layout $(ECO_FLOW_DIR)/sinopia_dbc.gds $(ECO_FLOW_DIR)/sinopia_dbc.png
 
@@ -70,9 +75,9 @@ $(ECO_NETLIST): $(ECO_DIR)/src/design.json
 endif
 
 # The changed registers, and the fix mapped onto spares of the 1.1 layout
-$(eval $(call eco_sum,diff,$(SYNTH_NETLIST) $(ECO_NETLIST) scripts/eco_diff.py))
+$(eval $(call eco_sum,diff,$(ECO_BASE_NETLIST) $(ECO_NETLIST) scripts/eco_diff.py))
 $(ECO_DIR)/diff.json: $(ECO_DIR)/diff.sum
-	python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --output $@
+	python3 scripts/eco_diff.py $(ECO_BASE_NETLIST) $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --output $@
 
 $(ECO_DIR)/reach_buf_4.tcl: scripts/spare_plan.py constraints/sinopia_dbc.sdc
 	@mkdir -p $(ECO_DIR)
@@ -80,7 +85,7 @@ $(ECO_DIR)/reach_buf_4.tcl: scripts/spare_plan.py constraints/sinopia_dbc.sdc
 
 $(eval $(call eco_sum,map,$(ECO_DIR)/diff.json $(ECO_BASE) $(ECO_DIR)/reach_buf_4.tcl scripts/eco_map.py \
     scripts/eco_diff.py flow/settings/spare_plan.tcl flow/settings/eco.tcl))
-$(ECO_DIR)/fix.json: $(ECO_DIR)/map.sum $(FLOW_DIR)/sinopia_dbc.odb
+$(ECO_DIR)/fix.json: $(ECO_DIR)/map.sum $(ECO_BASE_DIR)/sinopia_dbc.odb
 	python3 scripts/eco_map.py $(ECO_DIR)/diff.json --def $(ECO_BASE) --lef $(ECO_CELL_LEF) --liberty $(ECO_LIBERTY) \
 	    --reach flow/settings/spare_plan.tcl --buffer-reach $(ECO_DIR)/reach_buf_4.tcl --layers flow/settings/eco.tcl \
 	    --tcl $(ECO_DIR)/fix.tcl --output $@
@@ -132,13 +137,30 @@ $(ECO_FLOW_DIR)/sinopia_dbc.png: $(ECO_FLOW_DIR)/sinopia_dbc.odb flow/picture.tc
 
 # The comparison must find nothing between a netlist and itself, and a gate changed by hand
 eco-test-diff: $(ECO_NETLIST)
-	python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	python3 scripts/eco_diff.py $(ECO_BASE_NETLIST) $(ECO_BASE_NETLIST) --liberty $(ECO_LIBERTY) \
 	    --output $(ECO_DIR)/diff_same.json | tee $(ECO_DIR)/diff_same.log
 	grep -q ' 0 changed' $(ECO_DIR)/diff_same.log
-	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(SYNTH_NETLIST) > $(ECO_DIR)/diff_fault.v
-	python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_DIR)/diff_fault.v --liberty $(ECO_LIBERTY) \
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(ECO_BASE_NETLIST) > $(ECO_DIR)/diff_fault.v
+	python3 scripts/eco_diff.py $(ECO_BASE_NETLIST) $(ECO_DIR)/diff_fault.v --liberty $(ECO_LIBERTY) \
 	    --output $(ECO_DIR)/diff_fault.json | tee $(ECO_DIR)/diff_fault.log
 	grep -q ' [1-9][0-9]* changed' $(ECO_DIR)/diff_fault.log
+
+# The spare check on the fixed layout, and its rejection of the layout without
+# the list of used spares and of a list that names a spare still tied off
+ECO_SPARE_CHECK = $(SPARE_ENV) CHECK_DEF=$(ECO_FLOW_DIR)/sinopia_dbc.def SPARE_USED=$(1) \
+    $(OPENROAD) -no_init -exit scripts/spare_check.tcl
+
+eco-test-spare-check: $(ECO_FLOW_DIR)/sinopia_dbc.odb $(ECO_DIR)/fix.json
+	mkdir -p $(ECO_DIR)/faults
+	$(call ECO_SPARE_CHECK,$(ECO_DIR)/spares_used.txt) > $(ECO_DIR)/faults/spare_good.check 2>&1 \
+	    || { sed -n '/^spare check/,$$p' $(ECO_DIR)/faults/spare_good.check; exit 1; }
+	grep -E '^(PASS|NOTE) (reach|used)' $(ECO_DIR)/faults/spare_good.check
+	if $(call ECO_SPARE_CHECK,) > $(ECO_DIR)/faults/spare_unlisted.check 2>&1; then echo "spare check passed used spares as tied"; exit 1; fi
+	grep -E '^FAIL (inputs|outputs):' $(ECO_DIR)/faults/spare_unlisted.check
+	{ cat $(ECO_DIR)/spares_used.txt; echo spare_g00_00_xor2_2_0; } > $(ECO_DIR)/faults/spares_idle.txt
+	if $(call ECO_SPARE_CHECK,$(ECO_DIR)/faults/spares_idle.txt) > $(ECO_DIR)/faults/spare_idle.check 2>&1; then \
+	    echo "spare check passed a listed spare that is still tied"; exit 1; fi
+	grep '^FAIL used:' $(ECO_DIR)/faults/spare_idle.check
 
 # Hand-off views and the project's own checks on the fixed layout. The
 # sub-make is told that the layout folder holds no flow stages, so that
@@ -147,20 +169,28 @@ ECO_CHECK_VARS = FLOW_DIR=$(ECO_FLOW_DIR) FLOW_STAGES=no SYNTH_DIR=$(ECO_SYNTH_D
     DESIGN_JSON=$(ECO_DIR)/src/design.json VIEWS_DIR=$(ECO_VIEWS_DIR) DFT_DIR=$(ECO_DIR)/dft
 
 eco-views: eco $(VIEWS_DIR)/sinopia_dbc.lef
-	cp $(FLOW_DIR)/hold_cells_*.txt $(ECO_FLOW_DIR)/
+	mkdir -p $(ECO_DIR)/faults
+	cp $(ECO_BASE_DIR)/hold_cells_*.txt $(ECO_FLOW_DIR)/
 	$(MAKE) $(ECO_CHECK_VARS) views scan-description
-	cmp $(VIEWS_DIR)/sinopia_dbc.lef $(ECO_VIEWS_DIR)/sinopia_dbc.lef && echo "abstract: identical to release 1.1"
+	python3 scripts/compare_lef.py $(VIEWS_DIR)/sinopia_dbc.lef $(ECO_VIEWS_DIR)/sinopia_dbc.lef
+	sed '0,/RECT  [0-9]/s/RECT  \([0-9]\)/RECT  9\1/' $(ECO_VIEWS_DIR)/sinopia_dbc.lef > $(ECO_DIR)/faults/moved_pin.lef
+	! python3 scripts/compare_lef.py $(VIEWS_DIR)/sinopia_dbc.lef $(ECO_DIR)/faults/moved_pin.lef
 
 # The placement is that of 1.1, which [frozen] holds, so the floorplan and
 # placed-spare checks run on the 1.1 placed stage.
 eco-own-checks: eco
-	cp $(FLOW_DIR)/hold_cells_*.txt $(ECO_FLOW_DIR)/
+	cp $(ECO_BASE_DIR)/hold_cells_*.txt $(ECO_FLOW_DIR)/
 	$(MAKE) $(ECO_CHECK_VARS) SPARE_USED=$(abspath $(ECO_DIR)/spares_used.txt) \
 	    reset-x scan-sim scan-fault hold-share spare-check
 	$(MAKE) check-floorplan test-placed-spare-check
 	python3 scripts/audit_cells.py $(ECO_FLOW_DIR)/sinopia_dbc.v
 
 ECO_SIGNOFF_CONFIG := signoff/sinopia_dbc_eco.toml
+eco-signoff-ci: $(ECO_DIR)/src/design.json
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_eco_ci -j 8
+
 eco-signoff: eco-views
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) eco-own-checks
+
+endif
