@@ -9,9 +9,10 @@ ECO_PATCH_TEST := eco/1_test_winners_read.patch
 ECO_PATCH_RTL := eco/2_rtl_field_started.patch
 ECO_SOURCES := design.json scripts/eco_source.py \
     $(sort $(shell find rtl tb tests/cases model -type f -not -path '*__pycache__*' 2>/dev/null))
-ECO_BASE_DIR := $(FLOW_DIR)
+# The 1.1 build, by its own folders, whatever a sub-make sets
+ECO_BASE_DIR := build/flow
 ECO_BASE := $(ECO_BASE_DIR)/sinopia_dbc.def
-ECO_BASE_NETLIST := $(SYNTH_NETLIST)
+ECO_BASE_NETLIST := build/synth/sinopia_dbc.v
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/sinopia_dbc.v
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -25,7 +26,7 @@ ECO_OLD_ERROR := ERROR: 'read 4 4 0x25' read 0002, expected 0000
 ifneq ($(FLOW_STAGES),no)
 
 .PHONY: eco eco-sources eco-tests eco-test-old eco-bench eco-model-check eco-synth eco-map eco-layout \
-    eco-views eco-own-checks eco-signoff eco-signoff-ci eco-test-diff eco-test-spare-check
+    eco-views eco-own-checks eco-signoff eco-signoff-ci eco-test-diff eco-test-spare-check eco-equivalence
 
 eco: eco-layout $(ECO_FLOW_DIR)/sinopia_dbc.gds $(ECO_FLOW_DIR)/sinopia_dbc.png
 
@@ -144,6 +145,11 @@ eco-test-diff: $(ECO_NETLIST)
 	python3 scripts/eco_diff.py $(ECO_BASE_NETLIST) $(ECO_DIR)/diff_fault.v --liberty $(ECO_LIBERTY) \
 	    --output $(ECO_DIR)/diff_fault.json | tee $(ECO_DIR)/diff_fault.log
 	grep -q ' [1-9][0-9]* changed' $(ECO_DIR)/diff_fault.log
+
+# The fixed netlist proved equal to the patched RTL, register by register
+eco-equivalence: $(ECO_FLOW_DIR)/sinopia_dbc.odb
+	$(MAKE) equivalence-layout EQCHECK_LAYOUT_DB=$(ECO_FLOW_DIR)/sinopia_dbc.odb EQCHECK_LAYOUT_DIR=build/eqcheck_eco \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DIR)/src/design.json FLOW_STAGES=no
 
 # The spare check on the fixed layout, and its rejection of the layout without
 # the list of used spares and of a list that names a spare still tied off
