@@ -163,6 +163,22 @@ requirements.
        check, since ``constraints/sinopia_dbc.sdc`` applies
        ``constraints/sram_derate.tcl``. ``make check-sram-derate`` derives
        the factor again from the Liberty and fails on a difference.
+   * - 15
+     - Found by a reading of the release 1.1 RTL against the specification.
+       In the ``resets`` case ``rst_n`` is released 40 clocks into line 12
+       of field 3. The decimator resets its previous ``h`` and ``v`` to 1,
+       so the first clock after the release counts as a field and line
+       start, and the statistics unit accepts the winners of the next
+       lines. ``read 4 4 0x25`` gives 0002 where the specification gives
+       0000.
+     - low (only the status register is wrong, since the field is not good
+       and the loop unit does not use its bank)
+     - Release 1.2: the winner unit makes a winner only once the capture
+       unit's ``field_started`` is set, as a metal-only fix on one
+       ``mux2_2`` and one ``buf_4`` spare of the 1.1 layout.
+     - ``make eco-tests`` (fails on the 1.1 RTL on that read alone, passes
+       with the fix); sign-off of the fixed layout
+       (``runs/release_1_2.rst``)
 
 Clock structure review
 ======================

@@ -493,13 +493,59 @@ an ECO script on the routed database:
    of the ``clk`` tree and its ``RESET_B`` on the reset of the registers
    round it. A spare clock gate takes ``CLK`` from a leaf and drives the
    flip-flops that it gates.
-#. Route the touched nets again in incremental mode (``global_route
-   -start_incremental``, remove their wires, ``global_route
-   -end_incremental``, ``detailed_route``). Only metal and via layers
-   change.
+#. Route the touched nets again and nothing else. The router moves wires
+   that are in its way, so every other net is held as fixed shapes in a
+   scratch session, and only the touched nets' wiring is copied back into
+   the layout. Only metal and via layers change.
 #. Sign the fix off with its own configuration, the same limits and a
-   ``[frozen]`` table that excepts ``spare_*`` and the nets that the fix
-   names. A fix that adds a clock load must show hold at ff again.
+   ``[frozen]`` table that holds the base layers and the untouched masks
+   and excepts the spares and nets that the fix uses. A fix that adds a
+   clock load must show hold at ff again.
+
+``make eco`` does all of this by script for release 1.2, as the next
+section describes.
+
+Release 1.2
+===========
+
+Release 1.2 is the release 1.1 layout with one metal-only fix. In releases
+1.0 and 1.1 the statistics unit counts winners in the field in which
+``rst_n`` is released, so ``WINNERS`` reads a count after the first
+boundary where it should read 0 (``doc/specification.rst``, Statistics).
+Nothing that leaves the block through the video ports changes, since the
+loop unit never uses that field's bank. In 1.2 the winner unit gates its
+``bin_valid`` with the capture unit's ``field_started``.
+
+The gate is the ``mux2_2`` of island ``spare_g05_06_`` (``S`` on
+``u_capture.start_seen``, ``A1`` on the old next state of
+``u_estimator.u_winner.bin_valid``, ``A0`` left on the island's low tie),
+and the island's ``buf_4`` drives the 269 um leg to the register. Every
+other cell keeps its place, master and connections, the pins and the
+outline are those of 1.1, and the abstract is unchanged pin for pin, so a
+top built on the 1.1 views needs no change. The timing models rebuilt from
+the fixed layout give no port a slack more than 0.01 ns better than flat
+timing of that layout, at every corner (``make eco-views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - In release 1.2
+   * - li1, mcon, met1, via, met2, via2, met3
+     - changed: the fix's wires lie on met1 to met3, and its pin contacts
+       add mcon cuts with their li1 pads on the spares' and the register's
+       pins
+   * - via3, met4, via4, met5
+     - those of release 1.1, the grid straps among them
+   * - every base layer (wells, diffusion, poly, contacts)
+     - those of release 1.1
+
+Of the 1,937 spares, 2 are used and 1,935 are left. The island
+``spare_g05_06_`` keeps its other 12 spares. Without its ``mux2_2`` and
+``buf_4`` the farthest row point from a free spare of those two kinds is
+287.3 um, at (1462.4, 994.2) um, so a later fix near that island must take
+those kinds from a neighbouring island with a repeater. Every other kind is
+still within 160 um of every row point (``make eco-test-spare-check``).
 
 Cell-list audit
 ===============

@@ -303,7 +303,9 @@ plus 0x40. Signed values are two's complement.
      - ``WINNERS``
      - RO
      - 0
-     - confident winners of the last field
+     - confident winners of the last field; 0 for the field in which
+       ``rst_n`` is released (from release 1.2; releases 1.0 and 1.1 count
+       the winners of that field's lines after the release)
    * - 0x26
      - ``NEAR``
      - RO

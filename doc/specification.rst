@@ -314,6 +314,17 @@ field is counted when its start was seen, so nothing is binned in the field
 in which ``rst_n`` is released, and its ``WINNERS`` is 0. A field with an
 eye mismatch is binned as usual.
 
+Releases 1.0 and 1.1 bin that field. The decimator takes its reset state
+for a field and line start, so the winner unit makes winners from the
+first lines after the release, and the statistics unit accepts them. After
+the release in the middle of field 3 of the ``resets`` case, ``WINNERS``
+reads 2 at the next boundary instead of 0. The field is not good, so the
+loop unit does not use the bank, and only the register is wrong. Release
+1.2 fixes it in metal, on spare cells of the 1.1 layout: the winner unit
+makes a winner only once the capture unit has seen a field start
+(``field_started``, the flag behind a good field), as the patch
+``eco/2_rtl_field_started.patch`` gives it in RTL.
+
 A word keeps its count in bits 15:0 and bits 31:16 stay 0, because a field
 has at most 1,005 blocks (15 columns of 67 rows). Winners for one word on
 consecutive clocks each count. A winner that arrives from the boundary clock

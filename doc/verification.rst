@@ -303,6 +303,34 @@ every frame again except the first after a reset, ``black_cut`` passes, and
 progressive and steady interlaced runs are unchanged
 (``runs/coverage_raster.rst``).
 
+Winners after a reset (release 1.2)
+===================================
+
+The ``resets`` case releases ``rst_n`` in the middle of line 12 of field 3,
+after a 40-clock reset. The specification counts no winner in that field,
+so ``WINNERS`` must read 0 after its boundary. Releases 1.0 and 1.1 never
+read it there. The patch ``eco/1_test_winners_read.patch`` adds ``read 4 4
+0x25`` after the existing ``read 4 4 0x20``, with the expectation from the
+model, and lets the testbench take its case folder from ``+cases=``, so that
+sign-off and the bench can run the patched cases from the copy under
+``build/eco``.
+
+``make eco-tests`` runs the new read three ways:
+
+* ``eco-test-old``: the test patch alone on the 1.1 RTL. The run must fail,
+  and its only error must be ``ERROR: 'read 4 4 0x25' read 0002, expected
+  0000``.
+* ``eco-bench``: both patches, all twelve runs in Verilator. All must pass.
+* ``eco-model-check``: the model's own tests and every expectation of the
+  patched cases regenerated and compared.
+
+The fix touches ``rtl/winner.sv``, ``rtl/estimator.sv`` and
+``rtl/sinopia_dbc.sv``, none of which a task of ``make formal`` reads, so
+the proofs below hold for the patched RTL unchanged. Sign-off's bench,
+coverage and mutation checks run on the patched RTL through
+``signoff/sinopia_dbc_eco.toml`` (``runs/release_1_2.rst``). CI runs
+``make eco-tests`` and sign-off's ``lock``, ``design`` and ``bench`` checks
+on the patched RTL.
 
 Proofs
 ======

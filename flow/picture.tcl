@@ -13,4 +13,8 @@ set options {}
 foreach control {"Nets/Power" "Nets/Ground"} {
     lappend options -display_option [list $control false]
 }
+# A part of the die, in um (x1 y1 x2 y2)
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    lappend options -area $::env(PICTURE_AREA)
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)

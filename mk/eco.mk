@@ -28,7 +28,7 @@ ifneq ($(FLOW_STAGES),no)
 .PHONY: eco eco-sources eco-tests eco-test-old eco-bench eco-model-check eco-synth eco-map eco-layout \
     eco-views eco-own-checks eco-signoff eco-signoff-ci eco-test-diff eco-test-spare-check eco-equivalence
 
-eco: eco-layout $(ECO_FLOW_DIR)/sinopia_dbc.gds $(ECO_FLOW_DIR)/sinopia_dbc.png
+eco: eco-layout $(ECO_FLOW_DIR)/sinopia_dbc.gds $(ECO_FLOW_DIR)/sinopia_dbc.png $(ECO_FLOW_DIR)/eco_fix.png
 
 # Content hash of a step's inputs: NAME, files
 define eco_sum
@@ -135,6 +135,14 @@ $(ECO_FLOW_DIR)/sinopia_dbc.png: $(ECO_FLOW_DIR)/sinopia_dbc.odb flow/picture.tc
 	$(FLOW_ENV) FLOW_DIR=$(ECO_FLOW_DIR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW_DIR)/sinopia_dbc.def \
 	    PICTURE=$(abspath $@) PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) $(OPENROAD) -no_init -exit flow/picture.tcl \
 	    > $(ECO_FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/picture.log; exit 1; }
+
+# The fix's wires alone, from the scratch route where no other net has any:
+# island g05_06 and the winner register
+ECO_PICTURE_AREA := 1225 940 1485 1060
+$(ECO_FLOW_DIR)/eco_fix.png: $(ECO_FLOW_DIR)/eco_2_route.def flow/picture.tcl
+	$(FLOW_ENV) FLOW_DIR=$(ECO_FLOW_DIR) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$(abspath $@) \
+	    PICTURE_WIDTH=900 PICTURE_AREA="$(ECO_PICTURE_AREA)" $(OPENROAD) -no_init -exit flow/picture.tcl \
+	    > $(ECO_FLOW_DIR)/logs/picture_fix.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/picture_fix.log; exit 1; }
 
 # The comparison must find nothing between a netlist and itself, and a gate changed by hand
 eco-test-diff: $(ECO_NETLIST)
