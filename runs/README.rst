@@ -221,3 +221,23 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - 45.69%
      - ``release_1_1.rst``
+   * - eco1: metal-only fix of ``WINNERS`` on the 1.1 layout (``make eco``)
+     - 8f11690
+     - patched synthesis, ECO stages on the so6 DEF, GDS
+     - +1.894 (flow); +8.436 on the new legs
+     - 0
+     - +0.082 (flow, ff); +0.386 on the new legs
+     - 
+     - router 0 (5 nets, 538 um, 63 vias)
+     - 45.69%, no cell added, moved or resized
+     - ``eco_winners.rst``
+   * - ck1: sign-off's ``clocks`` check alone on the 1.1 layout
+     - 1830045 (layout of so6)
+     - sign-off ``--only clocks``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst`` (skew 0.517 ns: flip-flop sinks only, own extraction)

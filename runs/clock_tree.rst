@@ -197,9 +197,7 @@ Both targets are still missed in so6, skew by 0.03 ns and the cell count by
 middle of each sink's early and late arrival on the flow's extraction) and
 even ranks the trees the other way: 0.46 ns for the ct1 tree on the sp1
 placement, 0.48 ns for ct2 and 0.52 ns for ct3, against 0.68, 0.58 and
-0.43 ns. The two measures were within 0.01 ns of each other in so5. Which
-sinks sign-off's figure comes from has not been traced, so it is not known
-which of the two the early SRAM pins of sp1 and the pad chains of ct3 move.
+0.43 ns. The two measures were within 0.01 ns of each other in so5.
 The specification's target is held to ``make clock-report``, on which ct3
 is the best tree, and it was kept on that measure. On sign-off's measure it
 is the worst of the three, and its 0.2 ns of extra insertion delay buys
@@ -213,3 +211,97 @@ both limits; it needs room for the pads among the fill cells and was not
 tried. The cells are set by the builder: about 1,000 of the 1,260 are its
 leaves and levels at the 190 ps slew aim, and the pads add what balancing
 needs.
+
+Sign-off's skew figure
+^^^^^^^^^^^^^^^^^^^^^^
+
+Run ck1 on the release 1.1 layout (DEF MD5
+3e384673a55bc18273515a73279e9c13) is sign-off's ``clocks`` check alone on
+the layout of so6. It passed all 24 items and gave so6's figures again:
+
+.. code-block:: text
+
+   pass tree/func: 8238 clock pins
+   pass port_skew/func/ss_100C_1v60/clk: 0.2133 ns (at most 0.5), u_capture.cap_l_c[4]$_DFF_P_/CLK at 3.72, mean 3.933; 0 of 96 port registers over
+   figures: ... clock_latency_ns=3.933 clock_skew_ns=0.5174 port_skew_ns=0.2133 clock_slew_ps=112.02
+
+Sign-off extracts the layout itself at each corner, times it with
+propagated clocks and on-chip variation, and lists one arrival for each sink
+of each clock. Its sinks are the clock pins of the flip-flops that a clock
+reaches, 8,174 on ``clk`` and 48 on ``reg_clk``. The 16 SRAM clock pins are
+among the 8,238 pins of the tree item but are not sinks, and neither are the
+clock gates or the 298 spare flip-flops, whose clocks are tied. A sink's
+arrival is its rising arrival without the derate. On a tree of standard
+cells this is exactly the middle of the early and late arrival, since in
+the run's setup and hold paths every late clock arrival is 1.050 times the
+listed one and every early arrival 0.950 times (``u_reset_clk.released``,
+for example, at 4.140 ns late against 3.943 ns listed). No reconvergence
+credit enters an arrival. ``clock_skew_ns`` is the latest sink of ``clk``
+less the earliest at ss, and ``clock_latency_ns`` is their mean. Both are
+the same in the three modes. The slew figure is taken at tt.
+
+The arrival and the corner are therefore those of ``make clock-report``.
+Two things differ: the clock report also counts the SRAM clock pins, and it
+reads the flow's extraction. On sp1 the SRAM pins account for the gap. Four
+of them came 0.2 to 0.25 ns before the earliest flip-flop and gave 0.68 ns,
+while the flip-flops alone spread from 3.50 to 3.94 ns, 0.44 ns, against
+sign-off's 0.46 ns. The earliest sink of ct2 was not recorded, so its gap is
+not split. On the release 1.1 layout the SRAM pins lie inside the
+flip-flops' range (3.61 to 3.91 ns), and the whole gap comes from the
+extraction. The table compares the two on that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at ss
+     - ``make clock-report``
+     - Sign-off, ck1
+   * - Sinks
+     - 8,174 flip-flops and 16 SRAM clock pins
+     - 8,174 flip-flops
+   * - Extraction
+     - the flow's, with no resistance in the vias
+     - its own, with the PDK's resistance for each via cut
+   * - Earliest sink
+     - 3.606 ns (``u_estimator.u_decimator.across_column[0]``)
+     - 3.560 ns (the same flip-flop)
+   * - Latest sink
+     - 4.031 ns (``u_settings.u_pending_budget_far.q[11]``)
+     - 4.077 ns (``u_resampler_r.u_chroma.coefficient[2][2]``)
+   * - Mean insertion delay
+     - 3.900 ns
+     - 3.933 ns
+   * - Skew
+     - 0.425 ns
+     - 0.517 ns
+
+The technology LEF that the flow reads gives the via cuts no resistance.
+Sign-off sets the PDK's values before it extracts, from 9.3 ohm for an mcon
+cut down to 0.38 ohm for a via4 cut. Its clock nets carry 331 kohm in all
+against 150 kohm on the flow's extraction, and the upper trunk nets of the
+east half (``h1``, ``h10``, ``h11``) carry 8 to 10% more capacitance. Sink
+by sink, sign-off's arrivals differ from the clock report's by -0.05 to
++0.12 ns. The ungated trees below the west taps move by -0.05 to
++0.02 ns, and those below the east taps come 0.02 to 0.11 ns later. The
+change follows the east half of the trunk rather than the pad chains. The
+three east taps with a single pad (``h1001``, ``h1100``, ``h1101``) move by +0.04 to
++0.11 ns, and ``h0001`` and ``h0011``, with four pads each, come earlier.
+The balancing pass set ct3's pads on the flow's extraction, which leaves
+these delays out, so fine balancing there does not carry over to
+sign-off's measure.
+
+On sign-off's measure the ct1 tree is the better one, at 0.45 ns on the
+1.0 layout and 0.46 ns on the sp1 placement, against 0.48 ns for ct2 and
+0.52 ns for ct3. On sp1 it also has 0.19 ns less mean insertion delay than
+ct3 and 61 fewer cells. Sign-off leaves out the SRAM clock pins, which set
+the ct1 tree's figure in ``make clock-report`` and which ct3 pads, and it
+moves the east trees of ct3 later than the balance that the fine pads were
+set to. On sp1 sign-off's figure was only 0.02 ns above the flip-flops'
+spread on the flow's extraction. Neither tree meets 0.4 ns on sign-off's measure. The tree lies in
+the base layers and cannot change in a metal-only release, so release 1.1
+keeps ct3, and the choice of tree goes to the next release that changes the
+base layers.
+
+Not traced: why the upper east trunk nets carry more capacitance on
+sign-off's extraction, and why the two measures agreed in so5, whose
+layout was not measured again.
