@@ -94,6 +94,9 @@ $(ECO_DIR)/fix.json: $(ECO_DIR)/map.sum $(ECO_BASE_DIR)/sinopia_dbc.odb
 
 eco-map: $(ECO_DIR)/fix.json
 
+# The finish stage writes the 1.1 DEF beside its database
+$(ECO_BASE): $(ECO_BASE_DIR)/sinopia_dbc.odb ;
+
 # Layout stages on the 1.1 routed DEF: edits, route of the touched nets, splice, checks and timing
 ECO_NETS = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["nets"]))' $(ECO_DIR)/fix.json)
 ECO_ENV = FLOW_DIR=$(ECO_FLOW_DIR) SRAM_VIEWS=$(FLOW_SRAM_VIEWS) SDC_FILE=$(FLOW_SDC) DONT_USE_FILE=$(FLOW_CELL_LIST) \
