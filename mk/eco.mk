@@ -92,6 +92,8 @@ $(ECO_DIR)/fix.json: $(ECO_DIR)/map.sum $(ECO_BASE_DIR)/sinopia_dbc.odb
 	    --tcl $(ECO_DIR)/fix.tcl --output $@
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["spares"]))' $@ > $(ECO_DIR)/spares_used.txt
 
+$(ECO_DIR)/fix.tcl $(ECO_DIR)/spares_used.txt: $(ECO_DIR)/fix.json ;
+
 eco-map: $(ECO_DIR)/fix.json
 
 # The finish stage writes the 1.1 DEF beside its database
