@@ -241,3 +241,13 @@ a full sign-off ran, KLayout's.
      - 
      - 
      - ``clock_tree.rst`` (skew 0.517 ns: flip-flop sinks only, own extraction)
+   * - so7: sign-off of the fixed layout, SIGNOFF PASS
+     - layout e49ad05, recorded at the next commit
+     - ECO layout, sign-off with ``--record`` (``sinopia_dbc_eco.toml``)
+     - +2.139 (sign-off)
+     - 0
+     - +0.082 (sign-off, ff)
+     - as so6 (5 nets routed again)
+     - router 0, KLayout 0
+     - 45.69%, 0 cells added, moved or resized
+     - ``eco_winners.rst``

@@ -14,3 +14,18 @@ sinopia_dbc,setup_slack_ns,2.13932
 sinopia_dbc,synth_cells,41160
 sinopia_dbc,timed_endpoints,62036
 sinopia_dbc,wire_length_um,2.70426e+06
+sinopia_dbc_eco,bench_latency_cycles,192
+sinopia_dbc_eco,bench_pixels_per_clock,1
+sinopia_dbc_eco,cell_area_um2,574316
+sinopia_dbc_eco,core_area_um2,5.78484e+06
+sinopia_dbc_eco,die_area_um2,6.15033e+06
+sinopia_dbc_eco,excepted_endpoints,10966
+sinopia_dbc_eco,exceptions,16
+sinopia_dbc_eco,hold_slack_ns,0.081702
+sinopia_dbc_eco,max_delays_ns,12.2436
+sinopia_dbc_eco,period_ns,12.2436
+sinopia_dbc_eco,power_mw,123.789
+sinopia_dbc_eco,setup_slack_ns,2.13932
+sinopia_dbc_eco,synth_cells,39720
+sinopia_dbc_eco,timed_endpoints,62036
+sinopia_dbc_eco,wire_length_um,2.70456e+06
