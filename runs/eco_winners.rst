@@ -122,6 +122,13 @@ max rules at ss and the min rules at ff):
               -> spare_g05_06_buf_4_0 (0.113 ns) -> bin_valid/D   slack +0.386 ns
    hold, ff:  disparity_confident -> ... -> bin_valid/D          slack +0.550 ns
 
+The worst path through ``start_seen``'s net at ss ends elsewhere
+(``u_capture.field_height[10]``, +7.855 ns). Its own leg to the register,
+timed apart in a session on the same layout and extraction
+(``report_checks -from start_seen/CLK -to bin_valid/D``), has +9.049 ns at
+ss: ``start_seen/Q`` 0.905 ns, the ``mux2_2`` 0.644 ns, the ``buf_4`` 0.364
+ns.
+
 The whole layout keeps 1.1's figures in the flow's timing: setup +1.894 ns
 at ss, hold +0.082 ns at ff, no slew or capacitance miss.
 
