@@ -251,3 +251,13 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - 45.69%, 0 cells added, moved or resized
      - ``eco_winners.rst``
+   * - release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - 13e3e7a
+     - synthesis to GDS, the fix, both sets of views, sign-off ``--release`` of the fixed layout, own checks
+     - +2.139 (sign-off)
+     - 0
+     - +0.082 (sign-off, ff)
+     - as so7 (same DEF)
+     - router 0, KLayout 0
+     - 45.69%, 0 cells added, moved or resized
+     - ``release_1_2.rst``

@@ -11,12 +11,15 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: release 1.2, signed off on the layout of `make eco`.** Release
-1.2 is the release 1.1 layout with one metal-only fix on two spare cells.
-Its sign-off run so7 (`signoff run signoff/sinopia_dbc_eco.toml --record`)
-gave SIGNOFF PASS, `[frozen]` included, and the project's own checks
-passed on the same layout (`runs/eco_winners.rst`). The release run from a
-clean checkout is recorded in `runs/release_1_2.rst`.
+**Status: release 1.2, signed off.** Release 1.2 is the release 1.1
+layout with one metal-only fix on two spare cells. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 13e3e7a rebuilt
+the 1.1 layout, the fix and both sets of hand-off views and gave SIGNOFF
+PASS on the fixed layout with the release bars (31 groups passed,
+`[frozen]` and the recorded figures included, nothing pending), and the
+project's own checks passed on the same layout (`runs/release_1_2.rst`).
+Its layout is byte for byte the one of sign-off run so7
+(`runs/eco_winners.rst`), whose figures the table gives.
 
 Release 1.1 is commit ad6e82c. `make flow` at the current commit still
 builds the 1.1 layout byte for byte (DEF MD5
