@@ -37,7 +37,8 @@ fix is a patch and a script on that layout. Release 1.0 is commit ac25ed5.
   to a copy, and a metal-only change of the 1.1 routed layout by script
   (`make eco`): one `mux2_2` and one `buf_4` of spare island
   `spare_g05_06_`, five nets routed again on met1 to met3, no cell added,
-  moved or resized.
+  moved or resized. `doc/images/eco_fix.png` shows the fix's wires alone,
+  between the island and the register.
 - Masks: li1, mcon, met1, via, met2, via2 and met3 change (7), via3, met4,
   via4 and met5 and every base layer are those of 1.1. The abstract is
   unchanged pin for pin, and 1,935 of the 1,937 spares are left
