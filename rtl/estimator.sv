@@ -15,6 +15,7 @@ module estimator (
     input  logic [15:0] set_strip_blocks,
     input  logic [15:0] set_texture_min,
     input  logic [15:0] set_confidence_min,
+    input  logic        field_started,
     output logic        bin_valid,
     output logic [1:0]  bin_region,
     output logic [5:0]  bin_index
@@ -97,6 +98,7 @@ module estimator (
         .set_strip_blocks   (set_strip_blocks),
         .set_texture_min    (set_texture_min),
         .set_confidence_min (set_confidence_min),
+        .field_started      (field_started),
         .bin_valid          (bin_valid),
         .bin_region         (bin_region),
         .bin_index          (bin_index),

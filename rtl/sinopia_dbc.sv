@@ -292,6 +292,7 @@ module sinopia_dbc #(
         .set_strip_blocks  (set_strip_blocks),
         .set_texture_min   (set_texture_min),
         .set_confidence_min(set_confidence_min),
+        .field_started     (field_started),
         .bin_valid         (bin_valid),
         .bin_region        (bin_region),
         .bin_index         (bin_index)

@@ -18,6 +18,7 @@ module winner (
     input  logic [15:0] set_strip_blocks,
     input  logic [15:0] set_texture_min,
     input  logic [15:0] set_confidence_min,
+    input  logic        field_started,
     output logic        bin_valid,
     output logic [1:0]  bin_region,
     output logic [5:0]  bin_index,
@@ -241,11 +242,14 @@ module winner (
         end
     end
 
+    // The decimator takes its reset state for a field start, so the field in
+    // which rst_n is released makes winners too. They are dropped here until
+    // the capture unit has seen a field start.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_valid <= 1'b0;
         end else begin
-            bin_valid <= disparity_valid && disparity_confident;
+            bin_valid <= disparity_valid && disparity_confident && field_started;
         end
     end
 

@@ -173,6 +173,7 @@ module sinopia_dbc_tb;
 
   // case, expected results and coefficients
   initial begin
+    string case_folder;
     start = 1'b0;
     error_count = 0;
     message_count = '{default: 0};
@@ -187,9 +188,12 @@ module sinopia_dbc_tb;
       fail("no +test=NAME given");
       test_name = "";
     end else begin
-      load_case({"tests/cases/", test_name, ".case"});
-      load_expect({"tests/cases/", test_name, ".expect"});
-      load_coefficients("tests/cases/coefficients_luma.hex", "tests/cases/coefficients_chroma.hex");
+      if (!$value$plusargs("cases=%s", case_folder)) begin
+        case_folder = "tests/cases";
+      end
+      load_case({case_folder, "/", test_name, ".case"});
+      load_expect({case_folder, "/", test_name, ".expect"});
+      load_coefficients({case_folder, "/coefficients_luma.hex"}, {case_folder, "/coefficients_chroma.hex"});
     end
     if (error_count > 0) begin
       $display("BENCH FAIL: %0d errors reading the case", error_count);
