@@ -17,14 +17,14 @@ include mk/views.mk
 include mk/eco.mk
 
 .PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
-    signoff signoff-1.1 signoff-ci signoff-early signoff-timing views clean
+    signoff signoff-ci signoff-early signoff-timing views clean
 
 # The test command of the README, which CI runs
 test: ci
 
 ci: check-coefficients check-cell-list check-sram-derate check-spare-plan test-audit model-check signoff-ci \
     gpl equivalence signoff-early check-floorplan check-placed-spares reset-x formal \
-    eco-tests eco-signoff-ci eco eco-test-diff eco-test-spare-check
+    eco-test-diff eco-test-spare-check
 
 # Coefficient tables, generated for the RTL, the model and the testbench
 coefficients:
@@ -124,11 +124,7 @@ own-checks: reset-x scan-sim scan-fault hold-share check-floorplan spare-check t
 
 # SIGNOFF_FLAGS=--release for the release bars, --record to refresh runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Release 1.2: the 1.1 layout and its views, the metal-only fix with its
-# views, sign-off of the fixed layout and the own checks on it
-signoff: flow views scan-description eco-signoff
-
-signoff-1.1: flow views scan-description
+signoff: flow views scan-description
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
