@@ -57,6 +57,16 @@ set extra [expr {$aspect * ($margin_bottom + $margin_top) - $margin_left - $marg
 set core_height [expr {(-$extra + sqrt($extra * $extra + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "core for %.0f%% of the grown cells: %.2f x %.2f um" $::env(CORE_UTILIZATION) $core_width $core_height]
+
+# A held core keeps the die, the SRAM places and the pins of an earlier release
+if {[info exists ::env(CORE_SIZE)]} {
+    lassign $::env(CORE_SIZE) core_width core_height
+    set core_width [expr {round($core_width / $site_width) * $site_width}]
+    set core_height [expr {round($core_height / $row_height) * $row_height}]
+    set planned [expr {100.0 * ($grown_cells + $macro_area * (1.0 - $tap_share)) / ($core_width * $core_height) + 100.0 * $tap_share}]
+    puts [format "core held at %.2f x %.2f um: %.2f%% planned utilization" $core_width $core_height $planned]
+}
 set die_width [expr {$core_width + $margin_left + $margin_right}]
 set die_height [expr {$core_height + $margin_bottom + $margin_top}]
 

@@ -6,6 +6,10 @@ set ::env(CORE_UTILIZATION) 45
 # Die width over die height
 set ::env(DIE_ASPECT) 2.0
 
+# Core of release 1.1, held so that the die, the SRAM places and the pins
+# stay those of 1.1 while the cell area changes
+set ::env(CORE_SIZE) {3480.82 1661.92}
+
 # Share of cell area that repair and the scan enable tree add before the placed check
 set ::env(CELL_GROWTH) 0.25
 
