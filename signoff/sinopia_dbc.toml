@@ -11,3 +11,16 @@ flow = "build/flow"
 synth = "$synth/sinopia_dbc.v"
 def = "$flow/sinopia_dbc.def"
 gds = "$flow/sinopia_dbc.gds"
+
+# Power recovery of release 1.3: logic power at most 85% of release 1.2's
+# (123.789 mW less 72.034 mW of SRAMs, 51.755 mW, in run pw0), over the
+# whole workload of that run
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 43.99
+
+[[goal]]
+figure = "workload_ns"
+min = 4574067
+max = 4574068
