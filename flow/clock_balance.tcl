@@ -65,9 +65,14 @@ proc tree_means {} {
 
 proc pin_arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
 
+# Names made from generate-block instances lose their brackets, which the
+# router would otherwise escape into net names that SPEF readers refuse
+proc pad_name {name} { string map {[ _ ] _ \\ {}} $name }
+
 # A pad ahead of a net's loads, or of the given loads only. The router
 # appends a number to the name, so the pad is found as the loads' driver.
 proc add_pad {net cell name {loads {}}} {
+    set name [pad_name $name]
     set driver [[$net getFirstOutput] getInst]
     unset_dont_touch [get_cells [$driver getName]]
     unset_dont_touch [get_nets [$net getName]]
@@ -210,7 +215,7 @@ proc balance_clock_trees {stage} {
         unset_dont_touch [get_nets $root]
         set added {}
         for {set index 0} {$index < $missing} {incr index} {
-            set name [$driver getName]_${stage}_pad$index
+            set name [pad_name [$driver getName]_${stage}_pad$index]
             insert_buffer -net $root -buffer_cell $::env(CLOCK_PAD_BUFFER) -buffer_name $name -net_name ${name}_in
             lappend added [[$net getFirstOutput] getInst]
             incr pads
