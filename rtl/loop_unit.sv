@@ -168,6 +168,21 @@ module loop_unit (
     assign loop_rd_en = issuing;
     assign loop_rd_addr = {issue_region, issue_bin};
 
+    // loop clock
+    // Every register below loads only at a boundary or while the loop runs,
+    // so the gate is closed in the rest of the field.
+    logic loop_clk;
+    logic loop_active;
+
+    assign loop_active = (state != IDLE) || field_boundary;
+
+    clock_gate u_loop_gate (
+        .clk         (clk),
+        .enable      (loop_active),
+        .test_enable (scan_en),
+        .gated_clk   (loop_clk)
+    );
+
     // boundary snapshot: the settings still active here are the new bank's tags
     logic              good;
     logic              parity;
@@ -193,7 +208,7 @@ module loop_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge loop_clk) begin
         if (field_boundary && (state == IDLE)) begin
             good <= field_good;
             parity <= field_parity;
@@ -218,6 +233,7 @@ module loop_unit (
     logic [5:0]  sum_bin;
     logic [15:0] sum_difference;
     logic [16:0] sum_pair;
+    logic        reading;
     logic        unused_upper;
 
     assign unused_upper = ^{loop_rd_new[31:16], loop_rd_reference[31:16], set_control[15:1],
@@ -237,22 +253,27 @@ module loop_unit (
     end
 
     assign pipe_empty = !wait_valid && !data_valid && !sum_valid;
+    assign reading = issuing || !pipe_empty;
 
-    always_ff @(posedge clk) begin
-        wait_region <= issue_region;
-        wait_bin <= issue_bin;
-        data_region <= wait_region;
-        data_bin <= wait_bin;
-        data_new <= loop_rd_new[15:0];
-        data_reference <= loop_rd_reference[15:0];
-        sum_region <= data_region;
-        sum_bin <= data_bin;
-        if (data_new > data_reference) begin
-            sum_difference <= data_new - data_reference;
-        end else begin
-            sum_difference <= data_reference - data_new;
+    // The stages hold between passes instead of following the read port,
+    // whose data is used only under data_valid.
+    always_ff @(posedge loop_clk) begin
+        if (reading) begin
+            wait_region <= issue_region;
+            wait_bin <= issue_bin;
+            data_region <= wait_region;
+            data_bin <= wait_bin;
+            data_new <= loop_rd_new[15:0];
+            data_reference <= loop_rd_reference[15:0];
+            sum_region <= data_region;
+            sum_bin <= data_bin;
+            if (data_new > data_reference) begin
+                sum_difference <= data_new - data_reference;
+            end else begin
+                sum_difference <= data_reference - data_new;
+            end
+            sum_pair <= {1'b0, data_new} + {1'b0, data_reference};
         end
-        sum_pair <= {1'b0, data_new} + {1'b0, data_reference};
     end
 
     // first pass: field and strip totals and the cut test sums
@@ -265,7 +286,7 @@ module loop_unit (
 
     assign starting = (state == DRAIN) && (step == 8'd0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge loop_clk) begin
         if (starting) begin
             winners <= 16'd0;
             left_total <= 16'd0;
@@ -297,7 +318,7 @@ module loop_unit (
 
     assign min_count = (set_min_count == 16'd0) ? 16'd1 : set_min_count;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge loop_clk) begin
         if (state == PRODUCTS) begin
             field_valid <= good && (winners >= min_count);
             left_valid <= (left_total >= min_count);
@@ -353,7 +374,7 @@ module loop_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge loop_clk) begin
         if (state == PRODUCTS) begin
             if (step == 8'd0) begin
                 multiplicand <= multiplicand_select;
@@ -366,7 +387,7 @@ module loop_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge loop_clk) begin
         if ((state == PRODUCTS) && (step == PRODUCT_STEPS)) begin
             case (product_index)
                 3'd0: limit_near <= product_next[23:8];
@@ -402,7 +423,7 @@ module loop_unit (
 
     assign sum_disparity = bin_disparity(new_search, sum_bin);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge loop_clk) begin
         if (starting) begin
             running_field <= 16'd0;
             running_left <= 16'd0;
@@ -510,7 +531,7 @@ module loop_unit (
 
     // Each step takes one subtraction or one comparison, so that no step is
     // deeper than two carry chains.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge loop_clk) begin
         if (state == TARGET) begin
             case (step)
                 8'd0: begin
@@ -594,7 +615,7 @@ module loop_unit (
     assign withdraw = provisional && field_parity;
 
     // Without a cut the translation moves by at most 3/32 pixel a field.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge loop_clk) begin
         if (state == TARGET) begin
             case (step)
                 8'd4: begin
@@ -691,6 +712,7 @@ module loop_unit (
     ) u_divider (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .start    (divider_start),
         .dividend (dividend),
         .divisor  (divisor),
@@ -791,6 +813,7 @@ module loop_unit (
             boundary_while_idle: assert (!field_boundary || (state == IDLE));
             good_field_started: assert (!field_boundary || !field_good || field_started);
             withdraw_after_division: assert (!withdraw || !divider_busy);
+            reading_while_running: assert (!reading || loop_active);
         end
     end
 

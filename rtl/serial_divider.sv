@@ -5,6 +5,7 @@ module serial_divider #(
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
+    input  logic                      scan_en,
     input  logic                      start,
     input  logic [DIVIDEND_WIDTH-1:0] dividend,
     input  logic [DIVISOR_WIDTH-1:0]  divisor,
@@ -19,8 +20,18 @@ module serial_divider #(
     logic [DIVISOR_WIDTH-1:0] held_divisor;
     logic [DIVISOR_WIDTH:0]   trial;
     logic                     fits;
+    logic                     divide_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The gate also opens during reset, so that the count takes its reset
+    // value on a clock edge in a simulator that never shows the reset fall.
+    clock_gate u_divide_gate (
+        .clk         (clk),
+        .enable      (start || busy || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (divide_clk)
+    );
+
+    always_ff @(posedge divide_clk or negedge rst_n) begin
         if (!rst_n) begin
             steps_left <= '0;
         end else if (start) begin
@@ -36,7 +47,7 @@ module serial_divider #(
     assign trial = {remainder, quotient[DIVIDEND_WIDTH-1]};
     assign fits = (trial >= {1'b0, held_divisor});
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge divide_clk) begin
         if (start) begin
             remainder <= '0;
             held_divisor <= divisor;

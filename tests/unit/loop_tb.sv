@@ -139,6 +139,28 @@ module loop_tb;
         parity_before <= field_parity;
     end
 
+    // Clock gates: each must be closed while its registers have nothing to
+    // load, which no output shows. The counts give the share of open clocks.
+    longint clocks = 0;
+    longint loop_open = 0;
+    longint divide_open = 0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            clocks++;
+            loop_open += longint'(u_loop.u_loop_gate.enable);
+            divide_open += longint'(u_loop.u_divider.u_divide_gate.enable);
+            if (u_loop.u_loop_gate.enable && (u_loop.state == u_loop.IDLE) && !field_boundary) begin
+                $display("ERROR: loop clock gate open while the loop is idle");
+                errors++;
+            end
+            if (u_loop.u_divider.u_divide_gate.enable && !u_loop.u_divider.busy && !u_loop.u_divider.start) begin
+                $display("ERROR: divider clock gate open while the divider is idle");
+                errors++;
+            end
+        end
+    end
+
     task automatic check(input string name, input int got, input int expected);
         if (got != expected) begin
             $display("ERROR: field %0d: %s is %0d, model %0d", fields, name, got, expected);
@@ -330,6 +352,8 @@ module loop_tb;
         $display("FIGURE loop_clocks_max %0d", longest_loop);
         $display("FIGURE clear_clocks_max %0d", longest_clear);
         $display("FIGURE clamp_events %0d", clamps);
+        $display("FIGURE loop_gate_open %0d of %0d clocks", loop_open, clocks);
+        $display("FIGURE divide_gate_open %0d of %0d clocks", divide_open, clocks);
         if (fields == 0) begin
             $fatal(1, "no fields were run");
         end
