@@ -41,6 +41,7 @@ module estimator_tb;
         .set_strip_blocks   (set_strip_blocks),
         .set_texture_min    (set_texture_min),
         .set_confidence_min (set_confidence_min),
+        .field_started      (1'b1),
         .bin_valid          (bin_valid),
         .bin_region         (bin_region),
         .bin_index          (bin_index)
