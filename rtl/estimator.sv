@@ -86,6 +86,7 @@ module estimator (
     winner u_winner (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .sum_valid          (sum_valid),
         .sum_pass           (sum_pass),
         .sum_index          (sum_index),

@@ -6,6 +6,7 @@
 module winner (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        sum_valid,
     input  logic        sum_pass,
     input  logic [3:0]  sum_index,
@@ -55,6 +56,16 @@ module winner (
     assign second_pass = sum_valid && sum_pass;
     assign running_key = sum_index == 4'd0 ? 22'h3FFFFF : best_key;
 
+    // pass clock, both passes
+    logic pass_clk;
+
+    clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pass_clk)
+    );
+
     always_comb begin
         key_low = {sad[0], candidate[0]} < {sad[1], candidate[1]}
             ? {sad[0], candidate[0]} : {sad[1], candidate[1]};
@@ -62,7 +73,7 @@ module winner (
         key_lowest = key_low < key_high ? key_low : key_high;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pass_clk) begin
         if (first_pass) begin
             best_key <= key_lowest;
         end
@@ -100,7 +111,7 @@ module winner (
         second_high = eligible[2] < running_second ? eligible[2] : running_second;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pass_clk) begin
         if (second_pass) begin
             second <= second_low < second_high ? second_low : second_high;
             for (int lane = 0; lane < 3; lane++) begin
@@ -142,8 +153,23 @@ module winner (
 
     assign difference = {1'b0, left_neighbour} - {1'b0, right_neighbour};
 
+    // result clock, refinement to bin
+    logic result_clk;
+    logic result_load;
+    logic offset_valid;
+    logic disparity_valid;
+
+    assign result_load = passes_done_q || terms_valid || offset_valid || disparity_valid;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
     // The best SAD is the lowest of all, so the denominator is never negative.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge result_clk) begin
         if (passes_done_q) begin
             denominator <= {1'b0, left_neighbour} + {1'b0, right_neighbour} - {best, 1'b0};
             negative <= difference[16];
@@ -157,7 +183,6 @@ module winner (
     end
 
     // quarter-candidate offset and confidence
-    logic        offset_valid;
     logic [1:0]  offset;
     logic        offset_negative;
     logic        confident;
@@ -177,7 +202,7 @@ module winner (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge result_clk) begin
         if (terms_valid) begin
             if (edge_candidate || denominator == 17'd0 || {1'b0, four_magnitude} < {2'b00, denominator}) begin
                 offset <= 2'd0;
@@ -196,7 +221,6 @@ module winner (
     // refined disparity
     // Candidates 0 and 47 take no offset, so 4 kb + q stays within 0 .. 188
     // and the clamp to 0 .. 191 never acts.
-    logic       disparity_valid;
     logic [7:0] disparity;
     logic       disparity_confident;
     logic [3:0] disparity_block;
@@ -209,7 +233,7 @@ module winner (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge result_clk) begin
         if (offset_valid) begin
             disparity <= offset_negative
                 ? {offset_candidate, 2'b00} - {6'd0, offset}
@@ -253,7 +277,7 @@ module winner (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge result_clk) begin
         if (disparity_valid) begin
             bin_region <= region;
             bin_index <= bin_product[14:9];

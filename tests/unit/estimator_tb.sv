@@ -289,6 +289,32 @@ module estimator_tb;
         end
     end
 
+    // Clock gates: each opens only on a clock on which one of its registers
+    // loads, which no output shows.
+    longint clocks = 0;
+    longint gate_open [string];
+
+    function automatic void check_gate(input string name, input logic enable, input logic needed);
+        if (!gate_open.exists(name)) begin
+            gate_open[name] = 0;
+        end
+        gate_open[name] += longint'(enable === 1'b1);
+        if (enable !== 1'b0 && needed !== 1'b1) begin
+            $error("estimator_tb: %s clock gate open with nothing to load", name);
+            failures++;
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            clocks++;
+            check_gate("winner pass", u_dut.u_winner.u_pass_gate.enable, u_dut.u_winner.sum_valid);
+            check_gate("winner result", u_dut.u_winner.u_result_gate.enable,
+                u_dut.u_winner.passes_done_q || u_dut.u_winner.terms_valid
+                || u_dut.u_winner.offset_valid || u_dut.u_winner.disparity_valid);
+        end
+    end
+
     // Bins and the drain are counted on the raster's own v, so that a reset,
     // which shows blanking on the flags, does not end a field.
     always @(posedge clk) begin
@@ -367,6 +393,9 @@ module estimator_tb;
         end
         $display("estimator_tb: worst drain %0d clocks after the last active line ended, %0d after v rose",
             worst_from_line, worst_from_v);
+        foreach (gate_open[name]) begin
+            $display("estimator_tb: %s gate open %0d of %0d clocks", name, gate_open[name], clocks);
+        end
         if (failures != 0) begin
             $fatal(1, "estimator_tb: FAIL, %0d faults", failures);
         end
