@@ -178,21 +178,11 @@ module matcher (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // A compare is a step, so the window clock serves these.
+    always_ff @(posedge window_clk) begin
         if (compare) begin
             process_column <= step_column;
             current_left <= delayed_left;
-        end
-        if (process_a) begin
-            previous_left <= current_left;
-            start_low <= process_column[4:0] == 5'd0;
-            end_low <= process_column[4:0] == 5'd31;
-            block_low <= process_column[8:5];
-        end
-        if (process_b) begin
-            start_high <= start_low;
-            end_high <= end_low;
-            block_high <= block_low;
         end
     end
 
@@ -214,6 +204,21 @@ module matcher (
     always_ff @(posedge difference_clk) begin
         for (int u = 0; u < UNITS; u++) begin
             differences[u] <= distance(current_left, process_b ? window[u+UNITS] : window[u]);
+        end
+    end
+
+    // block flags, on the difference clock
+    always_ff @(posedge difference_clk) begin
+        if (process_a) begin
+            previous_left <= current_left;
+            start_low <= process_column[4:0] == 5'd0;
+            end_low <= process_column[4:0] == 5'd31;
+            block_low <= process_column[8:5];
+        end
+        if (process_b) begin
+            start_high <= start_low;
+            end_high <= end_low;
+            block_high <= block_low;
         end
     end
 
@@ -264,7 +269,7 @@ module matcher (
     logic [7:0]  texture_step;
     logic [12:0] texture;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge difference_clk) begin
         if (process_a) begin
             texture_step <= distance(current_left, previous_left);
         end
@@ -288,8 +293,8 @@ module matcher (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (process_c && end_high) begin
+    always_ff @(posedge high_clk) begin
+        if (end_high) begin
             done_block <= block_high;
         end
     end
@@ -362,6 +367,7 @@ module matcher (
     logic [15:0] stored1;
     logic [15:0] stored2;
     logic [31:0] unused_upper;
+    logic        sequence_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -373,7 +379,14 @@ module matcher (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      (sequence_active || read_valid || add_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk) begin
         if (sequence_active) begin
             read_taken <= issue_read;
             read_pass <= sequence_count[4];
@@ -404,7 +417,7 @@ module matcher (
     logic [15:0] base_texture;
     logic        write_valid;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sequence_clk) begin
         if (read_valid) begin
             addend0 <= read_pass ? 13'd0 : hold[6'(read_index)];
             addend1 <= read_pass ? 13'd0 : hold[6'(LANE) + 6'(read_index)];
@@ -428,7 +441,7 @@ module matcher (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sequence_clk) begin
         if (add_valid) begin
             sum_pass <= add_pass;
             sum_index <= add_index;

@@ -312,6 +312,8 @@ module estimator_tb;
             check_gate("winner result", u_dut.u_winner.u_result_gate.enable,
                 u_dut.u_winner.passes_done_q || u_dut.u_winner.terms_valid
                 || u_dut.u_winner.offset_valid || u_dut.u_winner.disparity_valid);
+            check_gate("matcher sequence", u_dut.u_matcher.u_sequence_gate.enable,
+                u_dut.u_matcher.sequence_active || u_dut.u_matcher.read_valid || u_dut.u_matcher.add_valid);
         end
     end
 
