@@ -6,6 +6,7 @@
 module decimator (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic [9:0] cap_l_y,
     input  logic [9:0] cap_r_y,
     input  logic       cap_de,
@@ -123,15 +124,22 @@ module decimator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (group_done) begin
-            across_odd <= line_now[0];
-            across_first <= column == 9'd0;
-            across_row_line <= line_now[3:1];
-            across_column <= column;
-            across_left <= group_left[11:4];
-            across_right <= group_right[11:4];
-        end
+    logic group_clk;
+
+    clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (group_done),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+        across_odd <= line_now[0];
+        across_first <= column == 9'd0;
+        across_row_line <= line_now[3:1];
+        across_column <= column;
+        across_left <= group_left[11:4];
+        across_right <= group_right[11:4];
     end
 
     // line memory
@@ -182,7 +190,16 @@ module decimator (
         .rd_data (memory_rd_data)
     );
 
-    always_ff @(posedge clk) begin
+    logic even_clk;
+
+    clock_gate u_even_gate (
+        .clk         (clk),
+        .enable      (capture_left || capture_right),
+        .test_enable (scan_en),
+        .gated_clk   (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
         if (capture_left) begin
             even_left <= memory_rd_data;
         end
@@ -210,13 +227,20 @@ module decimator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (average_valid) begin
-            pixel_first <= across_first;
-            pixel_left <= average_left[8:1];
-            pixel_right <= average_right[8:1];
-            row_line <= across_row_line;
-        end
+    logic pixel_clk;
+
+    clock_gate u_pixel_gate (
+        .clk         (clk),
+        .enable      (average_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+        pixel_first <= across_first;
+        pixel_left <= average_left[8:1];
+        pixel_right <= average_right[8:1];
+        row_line <= across_row_line;
     end
 
     // end of an odd line, two clocks behind the flags like the pixels

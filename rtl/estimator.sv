@@ -33,6 +33,7 @@ module estimator (
     decimator u_decimator (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .cap_l_y     (cap_l_y),
         .cap_r_y     (cap_r_y),
         .cap_de      (cap_de),

@@ -314,6 +314,12 @@ module estimator_tb;
                 || u_dut.u_winner.offset_valid || u_dut.u_winner.disparity_valid);
             check_gate("matcher sequence", u_dut.u_matcher.u_sequence_gate.enable,
                 u_dut.u_matcher.sequence_active || u_dut.u_matcher.read_valid || u_dut.u_matcher.add_valid);
+            check_gate("decimator group", u_dut.u_decimator.u_group_gate.enable,
+                u_dut.u_decimator.active && (u_dut.u_decimator.phase == 2'd3));
+            check_gate("decimator even", u_dut.u_decimator.u_even_gate.enable,
+                u_dut.u_decimator.capture_left || u_dut.u_decimator.capture_right);
+            check_gate("decimator pixel", u_dut.u_decimator.u_pixel_gate.enable,
+                u_dut.u_decimator.across_valid && u_dut.u_decimator.across_odd);
         end
     end
 
