@@ -94,6 +94,8 @@ module statistics (
     logic [15:0] base_count;
     logic        read_collides;
     logic        fill_rd_en;
+    logic        increment_clk;
+    logic        incrementing;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -109,7 +111,20 @@ module statistics (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The stage registers below are read only while a winner is in the
+    // fetch or add stage, so they need a clock only while one is on its way
+    // there. The older count is taken while the winner that reads it is in
+    // the fetch stage.
+    assign incrementing = bin_valid || accept_valid || fetch_valid || add_valid;
+
+    clock_gate u_increment_gate (
+        .clk         (clk),
+        .enable      (incrementing),
+        .test_enable (scan_en),
+        .gated_clk   (increment_clk)
+    );
+
+    always_ff @(posedge increment_clk) begin
         accept_addr <= {bin_region, bin_index};
         fetch_addr <= accept_addr;
         add_addr <= fetch_addr;
@@ -205,12 +220,9 @@ module statistics (
     // Counts never exceed the 1,005 blocks of a field, so the upper half of
     // every word stays zero and only the lower half is added.
     logic [15:0] fill_rd_data;
-    logic        unused_scan;
 
     assign fill_rd_data = fill_bank ? bank1_rd_data[15:0] : bank0_rd_data[15:0];
-    assign unused_scan = scan_en;
-
-    always_ff @(posedge clk) begin
+    always_ff @(posedge increment_clk) begin
         read_count <= fill_rd_data;
     end
 

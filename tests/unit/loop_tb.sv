@@ -144,18 +144,25 @@ module loop_tb;
     longint clocks = 0;
     longint loop_open = 0;
     longint divide_open = 0;
+    longint increment_open = 0;
 
     always @(posedge clk) begin
         if (rst_n) begin
             clocks++;
             loop_open += longint'(u_loop.u_loop_gate.enable);
             divide_open += longint'(u_loop.u_divider.u_divide_gate.enable);
+            increment_open += longint'(u_statistics.u_increment_gate.enable);
             if (u_loop.u_loop_gate.enable && (u_loop.state == u_loop.IDLE) && !field_boundary) begin
                 $display("ERROR: loop clock gate open while the loop is idle");
                 errors++;
             end
             if (u_loop.u_divider.u_divide_gate.enable && !u_loop.u_divider.busy && !u_loop.u_divider.start) begin
                 $display("ERROR: divider clock gate open while the divider is idle");
+                errors++;
+            end
+            if (u_statistics.u_increment_gate.enable && !bin_valid && !u_statistics.accept_valid
+                && !u_statistics.fetch_valid && !u_statistics.add_valid) begin
+                $display("ERROR: increment clock gate open with no winner in the pipeline");
                 errors++;
             end
         end
@@ -354,6 +361,7 @@ module loop_tb;
         $display("FIGURE clamp_events %0d", clamps);
         $display("FIGURE loop_gate_open %0d of %0d clocks", loop_open, clocks);
         $display("FIGURE divide_gate_open %0d of %0d clocks", divide_open, clocks);
+        $display("FIGURE increment_gate_open %0d of %0d clocks", increment_open, clocks);
         if (fields == 0) begin
             $fatal(1, "no fields were run");
         end
