@@ -7,6 +7,7 @@
 module input_capture (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [9:0]  vin_l_y,
     input  logic [9:0]  vin_l_c,
@@ -103,6 +104,25 @@ module input_capture (
     assign v_rise = ~last_v & cap_l_v;
     assign active = cap_l_de & ~cap_l_h & ~cap_l_v;
 
+    // measure clock
+    // The width, height, line count and boundary timer change only on a flag
+    // edge, a line's first pixel or while the timer runs. The gate also opens
+    // during reset, so that they take their reset values on a clock edge in a
+    // simulator that never shows the reset fall.
+    logic measure_clk;
+    logic measuring;
+    logic first_pixel;
+    logic timing;
+
+    assign measuring = h_rise || v_fall || v_rise || first_pixel || timing || !rst_n;
+
+    clock_gate u_measure_gate (
+        .clk         (clk),
+        .enable      (measuring),
+        .test_enable (scan_en),
+        .gated_clk   (measure_clk)
+    );
+
     // state since the release of reset
     logic running;
     logic armed;
@@ -110,7 +130,6 @@ module input_capture (
 
     // line width
     logic [10:0] pixel_count;
-    logic        first_pixel;
     logic        pixel_count_full;
 
     assign pixel_count_full = &pixel_count;
@@ -146,7 +165,7 @@ module input_capture (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge measure_clk or negedge rst_n) begin
         if (!rst_n) begin
             line_width <= 11'd0;
         end else if (h_rise && line_complete && pixel_count != 11'd0) begin
@@ -160,7 +179,7 @@ module input_capture (
 
     assign line_count_full = &line_count;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge measure_clk or negedge rst_n) begin
         if (!rst_n) begin
             line_count <= 11'd0;
         end else if (v_fall) begin
@@ -170,7 +189,7 @@ module input_capture (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge measure_clk or negedge rst_n) begin
         if (!rst_n) begin
             field_height <= 11'd0;
         end else if (v_rise && start_seen && line_count != 11'd0) begin
@@ -206,14 +225,13 @@ module input_capture (
     assign field_started = start_seen;
 
     // boundary timer
-    logic       timing;
     logic [7:0] delay_count;
     logic       delay_done;
     logic       mismatch_seen;
 
     assign delay_done = timing & (&delay_count);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge measure_clk or negedge rst_n) begin
         if (!rst_n) begin
             timing <= 1'b0;
             delay_count <= 8'd0;

@@ -90,6 +90,7 @@ module sinopia_dbc #(
     input_capture u_capture (
         .clk            (clk),
         .rst_n          (rst_clk_n),
+        .scan_en        (scan_en),
         .vin_l_y        (vin_l_y),
         .vin_l_c        (vin_l_c),
         .vin_l_de       (vin_l_de),

@@ -16,6 +16,7 @@ module input_capture_tb;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b1;
+    logic        scan_en = 1'b0;
 
     logic [9:0]  vin_l_y = '0;
     logic [9:0]  vin_l_c = '0;
@@ -56,6 +57,21 @@ module input_capture_tb;
     always #6.1218 clk = ~clk;
 
     input_capture dut (.*);
+
+    // The measure clock gate opens only for a flag edge, a line's first pixel,
+    // the boundary timer or reset, which no output shows.
+    int measure_open = 0;
+    int clocks = 0;
+
+    always @(posedge clk) begin
+        clocks++;
+        measure_open += int'(dut.u_measure_gate.enable === 1'b1);
+        if (dut.u_measure_gate.enable !== 1'b0 && rst_n && !dut.timing && !dut.first_pixel
+            && !dut.h_rise && !dut.v_rise && !dut.v_fall) begin
+            errors++;
+            $display("ERROR: measure clock gate open with nothing to load");
+        end
+    end
 
     // stimulus state
     int step = 0;
@@ -275,7 +291,8 @@ module input_capture_tb;
             $display("ERROR %0d boundaries, expected 9", seen.size());
         end
         if (errors == 0) begin
-            $display("PASS input_capture_tb: %0d checks", checks);
+            $display("PASS input_capture_tb: %0d checks, measure gate open %0d of %0d clocks",
+                     checks, measure_open, clocks);
         end else begin
             $display("FAIL input_capture_tb: %0d errors", errors);
         end

@@ -42,7 +42,8 @@ must_fail() {
     echo "$log failed as expected"
 }
 
-build input_capture_tb "$root/tests/unit/input_capture_tb.sv" "$root/rtl/input_capture.sv"
+build input_capture_tb "$root/tests/unit/input_capture_tb.sv" "$root/rtl/input_capture.sv" \
+    "$root/rtl/clock_gate.sv" "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v"
 
 build settings_tb "$root/tests/unit/settings_tb.sv" "$root/rtl/settings.sv" \
     "$root/rtl/setting_register.sv" "$root/rtl/data_register.sv" "$root/rtl/clock_gate.sv" \
