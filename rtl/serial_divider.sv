@@ -24,6 +24,7 @@ module serial_divider #(
 
     // The gate also opens during reset, so that the count takes its reset
     // value on a clock edge in a simulator that never shows the reset fall.
+    // The count subtracts busy, so that it holds at 0 on any other open clock.
     clock_gate u_divide_gate (
         .clk         (clk),
         .enable      (start || busy || !rst_n),
@@ -36,8 +37,8 @@ module serial_divider #(
             steps_left <= '0;
         end else if (start) begin
             steps_left <= COUNT_WIDTH'(DIVIDEND_WIDTH);
-        end else if (busy) begin
-            steps_left <= steps_left - 1'b1;
+        end else begin
+            steps_left <= steps_left - COUNT_WIDTH'(busy);
         end
     end
 
