@@ -131,6 +131,11 @@ module statistics (
         last_addr <= write_addr;
         last_count <= write_count;
         older_count <= last_count;
+    end
+
+    // The two forward flags stay on the free clock, so that they still
+    // follow the write and last stages on every clock.
+    always_ff @(posedge clk) begin
         forward_last <= write_valid && (write_addr == fetch_addr);
         forward_older <= last_valid && (last_addr == fetch_addr);
     end
