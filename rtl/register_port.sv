@@ -8,7 +8,6 @@
 module register_port (
     input  logic        reg_clk,
     input  logic        rst_reg_n,
-    input  logic        scan_en,
     input  logic        reg_req,
     input  logic        reg_we,
     input  logic [7:0]  reg_addr,
@@ -54,19 +53,12 @@ module register_port (
         end
     end
 
-    logic hold_clk;
-
-    clock_gate u_hold_gate (
-        .clk         (reg_clk),
-        .enable      (capture),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-        hold_we <= reg_we;
-        hold_addr <= reg_addr;
-        hold_wdata <= reg_wdata;
+    always_ff @(posedge reg_clk) begin
+        if (capture) begin
+            hold_we <= reg_we;
+            hold_addr <= reg_addr;
+            hold_wdata <= reg_wdata;
+        end
     end
 
     sync_2ff u_done_sync (
@@ -122,19 +114,12 @@ module register_port (
 
     // Taken over once per request; the holding registers are stable from
     // before the request flag rose until it falls.
-    logic access_clk;
-
-    clock_gate u_access_gate (
-        .clk         (clk),
-        .enable      (start),
-        .test_enable (scan_en),
-        .gated_clk   (access_clk)
-    );
-
-    always_ff @(posedge access_clk) begin
-        acc_we <= hold_we;
-        acc_addr <= hold_addr;
-        acc_wdata <= hold_wdata;
+    always_ff @(posedge clk) begin
+        if (start) begin
+            acc_we <= hold_we;
+            acc_addr <= hold_addr;
+            acc_wdata <= hold_wdata;
+        end
     end
 
 endmodule

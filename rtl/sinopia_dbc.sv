@@ -375,7 +375,6 @@ module sinopia_dbc #(
     register_port u_register_port (
         .reg_clk   (reg_clk),
         .rst_reg_n (rst_reg_n),
-        .scan_en   (scan_en),
         .reg_req   (reg_req),
         .reg_we    (reg_we),
         .reg_addr  (reg_addr),

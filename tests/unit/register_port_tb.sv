@@ -42,7 +42,6 @@ module register_port_tb;
     logic [7:0]  acc_addr;
     logic [15:0] acc_wdata;
     logic [15:0] acc_rdata;
-    logic        scan_en = 1'b0;
 
     int errors = 0;
     int checks = 0;
@@ -65,22 +64,6 @@ module register_port_tb;
     );
 
     register_port dut (.*);
-
-    // The holding and access clock gates open only on a capture or a start,
-    // which no output shows.
-    always @(posedge reg_clk) begin
-        if (dut.u_hold_gate.enable !== 1'b0 && dut.capture !== 1'b1) begin
-            errors++;
-            $display("ERROR %0t: holding clock gate open without a capture", $realtime);
-        end
-    end
-
-    always @(posedge clk) begin
-        if (dut.u_access_gate.enable !== 1'b0 && dut.start !== 1'b1) begin
-            errors++;
-            $display("ERROR %0t: access clock gate open without a start", $realtime);
-        end
-    end
 
     // clk side: register file with its own reset, logging every access
     logic [15:0] memory [256];

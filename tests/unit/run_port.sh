@@ -50,8 +50,7 @@ build settings_tb "$root/tests/unit/settings_tb.sv" "$root/rtl/settings.sv" \
     "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v"
 
 build register_port_tb "$root/tests/unit/register_port_tb.sv" "$root/rtl/register_port.sv" \
-    "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv" "$root/rtl/clock_gate.sv" \
-    "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v"
+    "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv"
 
 pass input_capture_tb input_capture
 pass settings_tb settings
