@@ -44,16 +44,17 @@ model-check:
 	python3 -m model.expect --check tests/cases/*.case
 
 # Proofs of tests/formal: the loop unit's translation stays within 12 signed bits; it keeps
-# its reset values until a line that the release did not cut has run; the resampler and a
-# copy with a changed chroma edge copy give the same outputs, layer by layer, with the
-# filters apart. Task noreset must fail without the reset, and so must the bounded tasks
+# its reset values until a line that the release did not cut has run; the gated flag delay
+# equals the ungated one; the resampler and a copy with a changed chroma edge copy give the
+# same outputs, layer by layer, with the filters apart. Task noreset must fail without the reset, and so must the bounded tasks
 # below. Each task has its own work folder, so that they run side by side (FORMAL_JOBS).
 FORMAL_DIR := build/formal
 FORMAL_JOBS ?= 6
 EDGE_COPY_PROOFS := raster short_lines $(addprefix within_,0 1 2 3 4 5 6 7 8 9) write_side read_side copies
 # the longest first
 FORMAL_RUNS := edge_copy_filter_luma edge_copy_raster translation_range loop_reset_proof loop_reset_noreset \
-    $(addprefix edge_copy_,$(filter-out raster,$(EDGE_COPY_PROOFS))) edge_copy_filter_chroma
+    $(addprefix edge_copy_,$(filter-out raster,$(EDGE_COPY_PROOFS))) edge_copy_filter_chroma \
+    flag_delay_proof flag_delay_short
 EDGE_COPY_RTL := $(FORMAL_DIR)/edge_copy/resampler.sv $(FORMAL_DIR)/edge_copy/resampler_mutant.sv
 
 # Bounded runs from reset that must fail, each on its own assertion: reach (the changed arm
@@ -79,6 +80,26 @@ formal: $(EDGE_COPY_RTL)
 
 formal-bounded: $(EDGE_COPY_RTL)
 	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-bounded-,$(FORMAL_BOUNDED))
+
+# The gated flag delay equals the one of release 1.2; a copy with counts one short must
+# fail on the stages.
+FLAG_DELAY_SHORT := $(FORMAL_DIR)/flag_delay/flag_delay_short.sv
+
+$(FLAG_DELAY_SHORT): rtl/flag_delay.sv tests/formal/flag_delay_short.py
+	@mkdir -p $(dir $@)
+	python3 tests/formal/flag_delay_short.py $< $@.new && mv $@.new $@
+
+formal-flag_delay_proof: $(FLAG_DELAY_SHORT)
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/flag_delay flag_delay_equal.sby proof > /dev/null \
+	    || { tail -20 $(FORMAL_DIR)/flag_delay_proof/logfile.txt; exit 1; }
+	@echo "$@: passed"
+
+formal-flag_delay_short: $(FLAG_DELAY_SHORT)
+	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/flag_delay flag_delay_equal.sby short > /dev/null \
+	    || { tail -20 $(FORMAL_DIR)/flag_delay_short/logfile.txt; exit 1; }
+	grep -q "Assert failed in flag_delay_equal: stages_equal" $(FORMAL_DIR)/flag_delay_short/logfile.txt \
+	    || { echo "short: the failure is not on stages_equal"; grep "Assert failed" $(FORMAL_DIR)/flag_delay_short/logfile.txt; exit 1; }
+	@echo "$@: failed as expected on stages_equal"
 
 formal-translation_range:
 	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/translation_range translation_range.sby > /dev/null \

@@ -169,6 +169,7 @@ module sinopia_dbc #(
     flag_delay u_flags_l (
         .clk     (clk),
         .rst_n   (rst_clk_n),
+        .scan_en (scan_en),
         .in_de   (cap_l_de),
         .in_h    (cap_l_h),
         .in_v    (cap_l_v),
@@ -229,6 +230,7 @@ module sinopia_dbc #(
     flag_delay u_flags_r (
         .clk     (clk),
         .rst_n   (rst_clk_n),
+        .scan_en (scan_en),
         .in_de   (cap_r_de),
         .in_h    (cap_r_h),
         .in_v    (cap_r_v),

@@ -130,7 +130,9 @@ module edge_copy
     logic out_v;
     logic out_f;
 
-    flag_delay u_flags (
+    // The ungated flag delay of release 1.2, which flag_delay_equal.sby proves equal to the RTL's
+    // stage by stage from reset; the proofs here do not follow its clock gates.
+    flag_delay_reference u_flags (
         .clk     (clk),
         .rst_n   (rst_n),
         .in_de   (cap_de),

@@ -68,6 +68,7 @@ module resampler_tb;
     flag_delay u_flags (
         .clk     (clk),
         .rst_n   (rst_n),
+        .scan_en (1'b0),
         .in_de   (cap_de),
         .in_h    (cap_h),
         .in_v    (cap_v),

@@ -1,0 +1,185 @@
+// Flag delay bench: lines with and without de gaps, random flags and resets in mid-traffic,
+// against a plain 191-stage shift register. Every clock the taps and outputs must match it,
+// and every gate must be open exactly when a shift would change its segment.
+module flag_delay_tb;
+
+    localparam int OUT_STAGE = 192;
+    localparam int SEGMENT = 16;
+    localparam int SEGMENTS = (OUT_STAGE - 1 + SEGMENT - 1) / SEGMENT;
+    localparam int CLOCKS = 200000;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic in_de = 1'b0;
+    logic in_h = 1'b1;
+    logic in_v = 1'b1;
+    logic in_f = 1'b0;
+    logic load_de, load_h, load_v, load_f;
+    logic read_de, read_h, read_v, read_f;
+    logic out_de, out_h, out_v, out_f;
+
+    flag_delay u_dut (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (1'b0),
+        .in_de   (in_de),
+        .in_h    (in_h),
+        .in_v    (in_v),
+        .in_f    (in_f),
+        .load_de (load_de),
+        .load_h  (load_h),
+        .load_v  (load_v),
+        .load_f  (load_f),
+        .read_de (read_de),
+        .read_h  (read_h),
+        .read_v  (read_v),
+        .read_f  (read_f),
+        .out_de  (out_de),
+        .out_h   (out_h),
+        .out_v   (out_v),
+        .out_f   (out_f)
+    );
+
+    always #5 clk = !clk;
+
+    // reference shift register, stage 1 being the input
+    logic [OUT_STAGE:2] de_stage;
+    logic [OUT_STAGE:2] h_stage;
+    logic [OUT_STAGE:2] v_stage;
+    logic [OUT_STAGE:2] f_stage;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            de_stage <= '0;
+            h_stage <= '1;
+            v_stage <= '1;
+            f_stage <= '0;
+        end else begin
+            de_stage <= {de_stage[OUT_STAGE-1:2], in_de};
+            h_stage <= {h_stage[OUT_STAGE-1:2], in_h};
+            v_stage <= {v_stage[OUT_STAGE-1:2], in_v};
+            f_stage <= {f_stage[OUT_STAGE-1:2], in_f};
+        end
+    end
+
+    // gate enables and the segments that a shift would change
+    logic [SEGMENTS-1:0] de_enable;
+    logic [SEGMENTS-1:0] timing_enable;
+    logic [SEGMENTS-1:0] de_changes;
+    logic [SEGMENTS-1:0] timing_changes;
+
+    function automatic logic changes(input logic [OUT_STAGE:1] chain, input int first, input int last);
+        changes = 1'b0;
+        for (int j = first; j <= last; j++) begin
+            if (chain[j] != chain[j-1]) begin
+                changes = 1'b1;
+            end
+        end
+    endfunction
+
+    for (genvar segment = 0; segment < SEGMENTS; segment++) begin : segments
+        localparam int FIRST = 2 + segment * SEGMENT;
+        localparam int LAST = FIRST + SEGMENT - 1 < OUT_STAGE ? FIRST + SEGMENT - 1 : OUT_STAGE;
+
+        assign de_enable[segment] = u_dut.segments[segment].de_enable;
+        assign timing_enable[segment] = u_dut.segments[segment].timing_enable;
+        assign de_changes[segment] = changes({de_stage, in_de}, FIRST, LAST);
+        assign timing_changes[segment] = changes({h_stage, in_h}, FIRST, LAST)
+                                      || changes({v_stage, in_v}, FIRST, LAST)
+                                      || changes({f_stage, in_f}, FIRST, LAST);
+    end
+
+    // stimulus
+    int    errors = 0;
+    int    tap_errors = 0;
+    int    enable_errors = 0;
+    int    cycle = 0;
+    int    line_clocks;
+    int    active_clocks;
+    int    position = 0;
+    int    line = 0;
+    bit    gaps;
+    bit    noise;
+    longint open_de = 0;
+    longint open_timing = 0;
+    longint checked = 0;
+
+    task automatic next_raster();
+        active_clocks = 32 + $urandom_range(0, 200);
+        line_clocks = active_clocks + 64 + $urandom_range(0, 40);
+        gaps = $urandom_range(0, 1);
+        noise = $urandom_range(0, 7) == 0;
+    endtask
+
+    initial begin
+        next_raster();
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        while (cycle < CLOCKS) begin
+            @(negedge clk);
+            cycle++;
+
+            // next flags: a raster, some lines with gaps, some with random flags
+            position++;
+            if (position == line_clocks) begin
+                position = 0;
+                line++;
+                if (line % 40 == 0) begin
+                    next_raster();
+                end
+            end
+            in_h = position >= active_clocks;
+            in_v = line % 40 < 4;
+            in_f = line % 80 >= 40;
+            in_de = !in_h && !in_v && !(gaps && position % 11 == 10);
+            if (noise) begin
+                {in_de, in_h, in_v, in_f} = 4'($urandom);
+            end
+            if ($urandom_range(0, 20000) == 0) begin
+                rst_n = 1'b0;
+            end else if (!rst_n && $urandom_range(0, 3) == 0) begin
+                rst_n = 1'b1;
+            end
+
+            // checks on the state and flags of the next edge
+            #1;
+            if ({load_de, load_h, load_v, load_f} != {de_stage[168], h_stage[168], v_stage[168], f_stage[168]}
+                || {read_de, read_h, read_v, read_f} != {de_stage[184], h_stage[184], v_stage[184], f_stage[184]}
+                || {out_de, out_h, out_v, out_f} != {de_stage[192], h_stage[192], v_stage[192], f_stage[192]}) begin
+                if (tap_errors < 5) begin
+                    $display("ERROR: cycle %0d: taps %b %b %b, expected %b %b %b", cycle,
+                             {load_de, load_h, load_v, load_f}, {read_de, read_h, read_v, read_f},
+                             {out_de, out_h, out_v, out_f},
+                             {de_stage[168], h_stage[168], v_stage[168], f_stage[168]},
+                             {de_stage[184], h_stage[184], v_stage[184], f_stage[184]},
+                             {de_stage[192], h_stage[192], v_stage[192], f_stage[192]});
+                end
+                tap_errors++;
+                errors++;
+            end
+            if (rst_n) begin
+                if (de_enable != de_changes || timing_enable != timing_changes) begin
+                    if (enable_errors < 5) begin
+                        $display("ERROR: cycle %0d: enables de %b timing %b, expected %b %b", cycle,
+                                 de_enable, timing_enable, de_changes, timing_changes);
+                    end
+                    enable_errors++;
+                    errors++;
+                end
+                open_de += $countones(de_enable);
+                open_timing += $countones(timing_enable);
+                checked++;
+            end
+        end
+        $display("gates open, of segment clocks: de %0.1f%%, timing %0.1f%%",
+                 100.0 * open_de / (checked * SEGMENTS), 100.0 * open_timing / (checked * SEGMENTS));
+        if (errors != 0) begin
+            $display("FAIL flag_delay_tb: %0d clocks with wrong taps, %0d with wrong enables", tap_errors,
+                     enable_errors);
+            $fatal(1);
+        end
+        $display("PASS flag_delay_tb: %0d clocks", cycle);
+        $finish;
+    end
+
+endmodule
