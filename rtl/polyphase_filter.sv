@@ -3,7 +3,9 @@
 // The phase arrives one clock before the pixels, so the coefficients are looked up while the
 // tap window settles. Each pixel is multiplied in two 5-bit halves whose products are
 // registered, the halves of each pair of taps are added in the second multiplier stage, and
-// the pair sums are added with the rounding constant before the clip to 4..1019.
+// the pair sums are added with the rounding constant before the clip to 4..1019. The
+// pipeline up to the level register sits behind a clock gate, which stays open for four clocks
+// after the phase or pixels move, until every stage holds what its input gives.
 module polyphase_filter #(
     parameter int TAPS = 8,
     parameter logic [32*TAPS*10-1:0] TABLE = '0,
@@ -11,6 +13,8 @@ module polyphase_filter #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
+    input  logic              input_changed,
     input  logic [4:0]        phase,
     input  logic [TAPS*10-1:0] pixels,
     input  logic              output_active,
@@ -51,10 +55,36 @@ module polyphase_filter #(
         end
     endfunction
 
+    // Pipeline gate
+    // input_changed is high in every clock whose phase or pixels may differ from those of the
+    // clock before. The count then keeps the gate open until the change has passed the level
+    // register; with the count at zero each stage already holds what a load would give it.
+    // The gate also opens during reset, as the registers without reset load there too.
+    logic [1:0] settle_count;
+    logic       pipeline_enable;
+    logic       pipeline_clk;
+
+    assign pipeline_enable = input_changed || settle_count != '0 || !rst_n;
+
+    clock_gate u_pipeline_gate (
+        .clk         (clk),
+        .enable      (pipeline_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pipeline_clk)
+    );
+
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_count <= '0;
+        end else begin
+            settle_count <= input_changed ? 2'd3 : settle_count - 2'd1;
+        end
+    end
+
     // coefficient lookup
     logic signed [9:0] coefficient [TAPS];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         for (int tap = 0; tap < TAPS; tap++) begin
             coefficient[tap] <= TABLE[(int'(phase) * TAPS + tap) * 10 +: 10];
         end
@@ -64,7 +94,7 @@ module polyphase_filter #(
     logic signed [14:0] product_low [TAPS];
     logic signed [14:0] product_high [TAPS];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         for (int tap = 0; tap < TAPS; tap++) begin
             product_low[tap] <= coefficient[tap] * $signed({1'b0, pixels[tap*10 +: 5]});
             product_high[tap] <= coefficient[tap] * $signed({1'b0, pixels[tap*10+5 +: 5]});
@@ -84,7 +114,7 @@ module polyphase_filter #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         pair_sum <= pair_next;
     end
 
@@ -99,7 +129,7 @@ module polyphase_filter #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         level <= total[SUM_WIDTH-1:8];
     end
 

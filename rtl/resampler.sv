@@ -327,11 +327,19 @@ module resampler
         read_word <= read_data[29:0];
     end
 
-    // Tap window
+    // Tap window, clocked only when it shifts
+    logic       window_clk;
     logic [9:0] window_y [WINDOW];
     logic [9:0] window_c [WINDOW];
 
-    always_ff @(posedge clk) begin
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (shift_stage[3]),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
         if (shift_stage[3]) begin
             for (int entry = 0; entry < WINDOW - 1; entry++) begin
                 window_y[entry] <= window_y[entry+1];
@@ -365,11 +373,18 @@ module resampler
         odd_stage <= {odd_stage[3:1], right_position[0] ^ 1'(RIGHT) ^ pixel_odd};
     end
 
+    // The filters' inputs move when the window shifts or a phase or chroma type moves on.
+    // Reset sets the flag, so that the filters settle after every reset.
+    logic filter_changed;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_stage <= '0;
+            filter_changed <= 1'b1;
         end else begin
             active_stage <= {active_stage[6:1], read_active};
+            filter_changed <= shift_stage[3] || phase_stage[1] != phase_stage[2]
+                           || odd_stage[2] != odd_stage[3] || odd_stage[3] != odd_stage[4];
         end
     end
 
@@ -393,6 +408,8 @@ module resampler
     ) u_luma (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .input_changed (filter_changed),
         .phase         (phase_stage[2]),
         .pixels        (luma_pixels),
         .output_active (active_stage[7]),
@@ -406,6 +423,8 @@ module resampler
     ) u_chroma (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .input_changed (filter_changed),
         .phase         ({odd_stage[3], phase_stage[2][4:1]}),
         .pixels        (chroma_pixels),
         .output_active (active_stage[7]),

@@ -52,6 +52,8 @@ module edge_copy_filter
     ) u_a (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
+        .input_changed (1'b1),
         .phase         (phase),
         .pixels        (pixels_a),
         .output_active (shown_stage[3]),
@@ -65,6 +67,8 @@ module edge_copy_filter
     ) u_b (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
+        .input_changed (1'b1),
         .phase         (phase),
         .pixels        (pixels_b),
         .output_active (shown_stage[3]),

@@ -7,12 +7,17 @@ module polyphase_filter #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
+    input  logic              input_changed,
     input  logic [4:0]        phase,
     input  logic [TAPS*10-1:0] pixels,
     input  logic              output_active,
     output logic [9:0]        result
 );
 
+    logic unused;
+
+    assign unused = ^{scan_en, input_changed};
     assign result = BLANK;
 
 endmodule

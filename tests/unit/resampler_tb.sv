@@ -270,6 +270,119 @@ module resampler_tb;
         lines_checked++;
     endtask
 
+    // Filters of release 1.2 beside the gated ones, on the same inputs. From the first reset
+    // on, every register of a gated filter must hold what the ungated one holds. After four
+    // clocks in which neither the window nor a phase or chroma type moved, both gates must be
+    // closed, and the window's gate is open exactly on its shifts.
+    localparam int LUMA_PAIRS = (LUMA_TAPS + 1) / 2;
+    localparam int LUMA_BITS = 32 * LUMA_TAPS * 10;
+    localparam logic [LUMA_BITS-1:0] LUMA_TABLE =
+        LUMA_TAPS == 6 ? LUMA_BITS'(LUMA_6) :
+        LUMA_TAPS == 10 ? LUMA_BITS'(LUMA_10) : LUMA_BITS'(LUMA_8);
+    logic [9:0] reference_y;
+    logic [9:0] reference_c;
+
+    polyphase_filter_reference #(
+        .TAPS  (LUMA_TAPS),
+        .TABLE (LUMA_TABLE),
+        .BLANK (10'h040)
+    ) u_reference_luma (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .phase         (u_dut.u_luma.phase),
+        .pixels        (u_dut.u_luma.pixels),
+        .output_active (u_dut.u_luma.output_active),
+        .result        (reference_y)
+    );
+
+    polyphase_filter_reference #(
+        .TAPS  (4),
+        .TABLE (CHROMA_4),
+        .BLANK (10'h200)
+    ) u_reference_chroma (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .phase         (u_dut.u_chroma.phase),
+        .pixels        (u_dut.u_chroma.pixels),
+        .output_active (u_dut.u_chroma.output_active),
+        .result        (reference_c)
+    );
+
+    bit filters_compared = 1'b0;
+    int filter_clocks = 0;
+    int quiet_clocks = 0;
+    int closed_clocks = 0;
+
+    function automatic bit luma_same();
+        luma_same = u_dut.u_luma.level == u_reference_luma.level && reference_y == out_y;
+        for (int tap = 0; tap < LUMA_TAPS; tap++) begin
+            luma_same &= u_dut.u_luma.coefficient[tap] == u_reference_luma.coefficient[tap]
+                      && u_dut.u_luma.product_low[tap] == u_reference_luma.product_low[tap]
+                      && u_dut.u_luma.product_high[tap] == u_reference_luma.product_high[tap];
+        end
+        for (int pair = 0; pair < LUMA_PAIRS; pair++) begin
+            luma_same &= u_dut.u_luma.pair_sum[pair] == u_reference_luma.pair_sum[pair];
+        end
+    endfunction
+
+    function automatic bit chroma_same();
+        chroma_same = u_dut.u_chroma.level == u_reference_chroma.level && reference_c == out_c;
+        for (int tap = 0; tap < 4; tap++) begin
+            chroma_same &= u_dut.u_chroma.coefficient[tap] == u_reference_chroma.coefficient[tap]
+                        && u_dut.u_chroma.product_low[tap] == u_reference_chroma.product_low[tap]
+                        && u_dut.u_chroma.product_high[tap] == u_reference_chroma.product_high[tap];
+        end
+        for (int pair = 0; pair < 2; pair++) begin
+            chroma_same &= u_dut.u_chroma.pair_sum[pair] == u_reference_chroma.pair_sum[pair];
+        end
+    endfunction
+
+    always @(negedge clk) begin
+        // the registers start from different random values, and both load during reset
+        if (!rst_n) begin
+            filters_compared = 1'b1;
+        end
+        if (filters_compared && rst_n) begin
+            filter_clocks++;
+            if (!luma_same() || !chroma_same()) begin
+                if (errors < 10) begin
+                    $error("a gated filter register differs from the ungated filter's");
+                end
+                errors++;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || u_dut.shift_stage[3] || u_dut.phase_stage[1] != u_dut.phase_stage[2]
+            || u_dut.odd_stage[2] != u_dut.odd_stage[3] || u_dut.odd_stage[3] != u_dut.odd_stage[4]) begin
+            quiet_clocks = 0;
+        end else begin
+            quiet_clocks++;
+        end
+    end
+
+    int window_errors = 0;
+
+    always @(negedge clk) begin
+        if (u_dut.u_window_gate.enable != u_dut.shift_stage[3]) begin
+            if (window_errors < 10) begin
+                $error("the window gate is open without a shift, or closed on one");
+            end
+            window_errors++;
+            errors++;
+        end
+        if (quiet_clocks >= 4) begin
+            closed_clocks++;
+            if (u_dut.u_luma.pipeline_enable || u_dut.u_chroma.pipeline_enable) begin
+                if (errors < 10) begin
+                    $error("a filter gate is open after %0d quiet clocks", quiet_clocks);
+                end
+                errors++;
+            end
+        end
+    end
+
     // Output check first (flags against the capture register 191 clocks earlier, blanking
     // values, each finished line against the reference), then the capture record.
     always @(posedge clk or negedge rst_n) begin
@@ -507,6 +620,12 @@ module resampler_tb;
         $display("FIGURE latency_cycles %0d", LATENCY);
         $display("resampler_tb: LUMA_TAPS %0d, %0d lines, %0d pixels, %0d flag clocks, %0d underrun pulses",
                  LUMA_TAPS, lines_checked, pixels_checked, flags_checked, underruns);
+        $display("resampler_tb: filter registers compared on %0d clocks, gates closed on %0d", filter_clocks,
+                 closed_clocks);
+        if (closed_clocks == 0) begin
+            $error("the filter gates were never seen closed");
+            errors++;
+        end
         if (errors != 0) begin
             $display("FAIL resampler_tb: %0d errors", errors);
             $fatal(1, "resampler_tb failed");

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Resampler bench at 6, 8 and 10 luma taps, and a run with a wrong reference that must fail.
+# Resampler bench at 6, 8 and 10 luma taps, and runs with a wrong reference and with filters
+# that miss the window shifts, which must fail.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,19 +9,23 @@ mkdir -p "$out"
 
 build() {
     taps=$1
+    filter=${2:-$root/rtl/polyphase_filter.sv}
+    name=${3:-$taps}
+    resampler=${4:-$root/rtl/resampler.sv}
     verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH \
-        --top-module resampler_tb -GLUMA_TAPS="$taps" --Mdir "$out/obj_$taps" -o resampler_tb \
+        --top-module resampler_tb -GLUMA_TAPS="$taps" --Mdir "$out/obj_$name" -o resampler_tb \
         -I"$root/rtl" -I"$root/rtl/sram" \
         "$root/rtl/resampler_coefficients.sv" \
         "$root/tests/unit/resampler_tb.sv" \
         "$root/rtl/flag_delay.sv" \
-        "$root/rtl/resampler.sv" \
-        "$root/rtl/polyphase_filter.sv" \
+        "$resampler" \
+        "$filter" \
+        "$root/tests/unit/polyphase_filter_reference.sv" \
         "$root/rtl/clock_gate.sv" \
         "$root/rtl/sram/sram_512x32.sv" \
         "$root/rtl/sram/sky130_sram_2kbyte_1rw1r_32x512_8_model.sv" \
         "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v" \
-        > "$out/build_$taps.log" 2>&1 || { tail -20 "$out/build_$taps.log"; exit 1; }
+        > "$out/build_$name.log" 2>&1 || { tail -20 "$out/build_$name.log"; exit 1; }
 }
 
 for taps in 6 8 10; do
@@ -52,3 +57,21 @@ grep -q 'expected' "$out/bad_reference.log" || {
     exit 1
 }
 echo "wrong reference flagged as expected"
+
+# A resampler whose filters miss the window shifts must fail the register comparison.
+sed 's/filter_changed <= shift_stage\[3\] || /filter_changed <= /' "$root/rtl/resampler.sv" > "$out/resampler_no_shift.sv"
+if cmp -s "$root/rtl/resampler.sv" "$out/resampler_no_shift.sv"; then
+    echo "FAIL: the filter flag of the resampler was not found"
+    exit 1
+fi
+build 8 "$root/rtl/polyphase_filter.sv" no_shift "$out/resampler_no_shift.sv"
+if "$out/obj_no_shift/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=8 > "$out/no_shift.log" 2>&1; then
+    echo "FAIL: filters that miss the window shifts passed"
+    exit 1
+fi
+grep -q 'gated filter register differs' "$out/no_shift.log" || {
+    echo "FAIL: the run without window shifts failed for another reason"
+    tail -5 "$out/no_shift.log"
+    exit 1
+}
+echo "filters missing the window shifts flagged as expected"
