@@ -83,9 +83,9 @@ formal-bounded: $(EDGE_COPY_RTL)
 
 # The gated flag delay equals the one of release 1.2; a copy with counts one short must
 # fail on the stages.
-FLAG_DELAY_SHORT := $(FORMAL_DIR)/flag_delay/flag_delay_short.sv
+FLAG_DELAY_SHORT := $(FORMAL_DIR)/flag_delay/flag_segment_short.sv
 
-$(FLAG_DELAY_SHORT): rtl/flag_delay.sv tests/formal/flag_delay_short.py
+$(FLAG_DELAY_SHORT): rtl/flag_segment.sv tests/formal/flag_delay_short.py
 	@mkdir -p $(dir $@)
 	python3 tests/formal/flag_delay_short.py $< $@.new && mv $@.new $@
 

@@ -7,6 +7,7 @@
     "rtl/decimator.sv",
     "rtl/estimator.sv",
     "rtl/flag_delay.sv",
+    "rtl/flag_segment.sv",
     "rtl/input_capture.sv",
     "rtl/loop_unit.sv",
     "rtl/matcher.sv",

@@ -1,10 +1,8 @@
 // Delays one eye's captured flags from the capture register (stage 1) to the output register
 // (stage 192), with two taps for the resampler's read side.
 //
-// The stages are cut into segments of 16, each behind clock gates of its own, one for de and
-// one for the timing flags. A segment's count is loaded when its input differs from its first
-// stage and counts down the clocks until that value has reached its last stage. At zero every
-// stage of the segment holds the input's value, so a closed gate leaves it as a shift would.
+// The stages are cut into segments of 16 (the last one 15), each with clock gates of its own
+// that open only while a flag edge is in the segment or entering it (flag_segment.sv).
 module flag_delay (
     input  logic clk,
     input  logic rst_n,
@@ -33,100 +31,232 @@ module flag_delay (
     localparam int LOAD_STAGE = 168;
     localparam int READ_STAGE = 184;
     localparam int OUT_STAGE = 192;
-    localparam int SEGMENT = 16;
-    localparam int SEGMENTS = (OUT_STAGE - 1 + SEGMENT - 1) / SEGMENT;
-    localparam int COUNT_BITS = $clog2(SEGMENT);
+    localparam int SEGMENTS = 12;
 
-    logic [OUT_STAGE:2] de_stage;
-    logic [OUT_STAGE:2] h_stage;
-    logic [OUT_STAGE:2] v_stage;
-    logic [OUT_STAGE:2] f_stage;
-    logic [OUT_STAGE:1] de_chain;
-    logic [OUT_STAGE:1] h_chain;
-    logic [OUT_STAGE:1] v_chain;
-    logic [OUT_STAGE:1] f_chain;
+    logic [OUT_STAGE:2]       de_stage;
+    logic [OUT_STAGE:2]       h_stage;
+    logic [OUT_STAGE:2]       v_stage;
+    logic [OUT_STAGE:2]       f_stage;
+    logic [SEGMENTS-1:0][1:0] segment_open;
+    logic [SEGMENTS-1:0][7:0] segment_count;
 
-    assign de_chain = {de_stage, in_de};
-    assign h_chain = {h_stage, in_h};
-    assign v_chain = {v_stage, in_v};
-    assign f_chain = {f_stage, in_f};
+    // Each segment is written out, so that no clock gate sits in a generate scope: the clock
+    // tree's buffers take the gate's name, and an index in it breaks the parasitics file.
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_0 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (in_de),
+        .h_before  (in_h),
+        .v_before  (in_v),
+        .f_before  (in_f),
+        .de_stage  (de_stage[17:2]),
+        .h_stage   (h_stage[17:2]),
+        .v_stage   (v_stage[17:2]),
+        .f_stage   (f_stage[17:2]),
+        .open      (segment_open[0]),
+        .count     (segment_count[0])
+    );
 
-    // Both gates also open during reset, so that the reset value is clocked in as well as set
-    // asynchronously; a simulator that starts with reset already low sees no reset edge.
-    for (genvar segment = 0; segment < SEGMENTS; segment++) begin : segments
-        localparam int FIRST = 2 + segment * SEGMENT;
-        localparam int LAST = FIRST + SEGMENT - 1 < OUT_STAGE ? FIRST + SEGMENT - 1 : OUT_STAGE;
-        localparam logic [COUNT_BITS-1:0] LENGTH = COUNT_BITS'(LAST - FIRST);
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_1 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[17]),
+        .h_before  (h_stage[17]),
+        .v_before  (v_stage[17]),
+        .f_before  (f_stage[17]),
+        .de_stage  (de_stage[33:18]),
+        .h_stage   (h_stage[33:18]),
+        .v_stage   (v_stage[33:18]),
+        .f_stage   (f_stage[33:18]),
+        .open      (segment_open[1]),
+        .count     (segment_count[1])
+    );
 
-        // data enable
-        logic [LAST:FIRST]     de_segment;
-        logic                  de_entering;
-        logic [COUNT_BITS-1:0] de_count;
-        logic                  de_enable;
-        logic                  de_clk;
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_2 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[33]),
+        .h_before  (h_stage[33]),
+        .v_before  (v_stage[33]),
+        .f_before  (f_stage[33]),
+        .de_stage  (de_stage[49:34]),
+        .h_stage   (h_stage[49:34]),
+        .v_stage   (v_stage[49:34]),
+        .f_stage   (f_stage[49:34]),
+        .open      (segment_open[2]),
+        .count     (segment_count[2])
+    );
 
-        assign de_entering = de_chain[FIRST-1] != de_stage[FIRST];
-        assign de_enable = de_entering || de_count != '0 || !rst_n;
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_3 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[49]),
+        .h_before  (h_stage[49]),
+        .v_before  (v_stage[49]),
+        .f_before  (f_stage[49]),
+        .de_stage  (de_stage[65:50]),
+        .h_stage   (h_stage[65:50]),
+        .v_stage   (v_stage[65:50]),
+        .f_stage   (f_stage[65:50]),
+        .open      (segment_open[3]),
+        .count     (segment_count[3])
+    );
 
-        clock_gate u_de_gate (
-            .clk         (clk),
-            .enable      (de_enable),
-            .test_enable (scan_en),
-            .gated_clk   (de_clk)
-        );
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_4 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[65]),
+        .h_before  (h_stage[65]),
+        .v_before  (v_stage[65]),
+        .f_before  (f_stage[65]),
+        .de_stage  (de_stage[81:66]),
+        .h_stage   (h_stage[81:66]),
+        .v_stage   (v_stage[81:66]),
+        .f_stage   (f_stage[81:66]),
+        .open      (segment_open[4]),
+        .count     (segment_count[4])
+    );
 
-        // shift, reset to blanking
-        always_ff @(posedge de_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                de_segment <= '0;
-                de_count <= '0;
-            end else begin
-                de_segment <= de_chain[LAST-1:FIRST-1];
-                de_count <= de_entering ? LENGTH : de_count - 1'b1;
-            end
-        end
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_5 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[81]),
+        .h_before  (h_stage[81]),
+        .v_before  (v_stage[81]),
+        .f_before  (f_stage[81]),
+        .de_stage  (de_stage[97:82]),
+        .h_stage   (h_stage[97:82]),
+        .v_stage   (v_stage[97:82]),
+        .f_stage   (f_stage[97:82]),
+        .open      (segment_open[5]),
+        .count     (segment_count[5])
+    );
 
-        assign de_stage[LAST:FIRST] = de_segment;
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_6 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[97]),
+        .h_before  (h_stage[97]),
+        .v_before  (v_stage[97]),
+        .f_before  (f_stage[97]),
+        .de_stage  (de_stage[113:98]),
+        .h_stage   (h_stage[113:98]),
+        .v_stage   (v_stage[113:98]),
+        .f_stage   (f_stage[113:98]),
+        .open      (segment_open[6]),
+        .count     (segment_count[6])
+    );
 
-        // timing flags
-        logic [LAST:FIRST]     h_segment;
-        logic [LAST:FIRST]     v_segment;
-        logic [LAST:FIRST]     f_segment;
-        logic                  timing_entering;
-        logic [COUNT_BITS-1:0] timing_count;
-        logic                  timing_enable;
-        logic                  timing_clk;
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_7 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[113]),
+        .h_before  (h_stage[113]),
+        .v_before  (v_stage[113]),
+        .f_before  (f_stage[113]),
+        .de_stage  (de_stage[129:114]),
+        .h_stage   (h_stage[129:114]),
+        .v_stage   (v_stage[129:114]),
+        .f_stage   (f_stage[129:114]),
+        .open      (segment_open[7]),
+        .count     (segment_count[7])
+    );
 
-        assign timing_entering = h_chain[FIRST-1] != h_stage[FIRST]
-                              || v_chain[FIRST-1] != v_stage[FIRST]
-                              || f_chain[FIRST-1] != f_stage[FIRST];
-        assign timing_enable = timing_entering || timing_count != '0 || !rst_n;
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_8 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[129]),
+        .h_before  (h_stage[129]),
+        .v_before  (v_stage[129]),
+        .f_before  (f_stage[129]),
+        .de_stage  (de_stage[145:130]),
+        .h_stage   (h_stage[145:130]),
+        .v_stage   (v_stage[145:130]),
+        .f_stage   (f_stage[145:130]),
+        .open      (segment_open[8]),
+        .count     (segment_count[8])
+    );
 
-        clock_gate u_timing_gate (
-            .clk         (clk),
-            .enable      (timing_enable),
-            .test_enable (scan_en),
-            .gated_clk   (timing_clk)
-        );
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_9 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[145]),
+        .h_before  (h_stage[145]),
+        .v_before  (v_stage[145]),
+        .f_before  (f_stage[145]),
+        .de_stage  (de_stage[161:146]),
+        .h_stage   (h_stage[161:146]),
+        .v_stage   (v_stage[161:146]),
+        .f_stage   (f_stage[161:146]),
+        .open      (segment_open[9]),
+        .count     (segment_count[9])
+    );
 
-        always_ff @(posedge timing_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                h_segment <= '1;
-                v_segment <= '1;
-                f_segment <= '0;
-                timing_count <= '0;
-            end else begin
-                h_segment <= h_chain[LAST-1:FIRST-1];
-                v_segment <= v_chain[LAST-1:FIRST-1];
-                f_segment <= f_chain[LAST-1:FIRST-1];
-                timing_count <= timing_entering ? LENGTH : timing_count - 1'b1;
-            end
-        end
+    flag_segment #(
+        .LENGTH (16)
+    ) u_segment_10 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[161]),
+        .h_before  (h_stage[161]),
+        .v_before  (v_stage[161]),
+        .f_before  (f_stage[161]),
+        .de_stage  (de_stage[177:162]),
+        .h_stage   (h_stage[177:162]),
+        .v_stage   (v_stage[177:162]),
+        .f_stage   (f_stage[177:162]),
+        .open      (segment_open[10]),
+        .count     (segment_count[10])
+    );
 
-        assign h_stage[LAST:FIRST] = h_segment;
-        assign v_stage[LAST:FIRST] = v_segment;
-        assign f_stage[LAST:FIRST] = f_segment;
-    end
+    flag_segment #(
+        .LENGTH (15)
+    ) u_segment_11 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .de_before (de_stage[177]),
+        .h_before  (h_stage[177]),
+        .v_before  (v_stage[177]),
+        .f_before  (f_stage[177]),
+        .de_stage  (de_stage[192:178]),
+        .h_stage   (h_stage[192:178]),
+        .v_stage   (v_stage[192:178]),
+        .f_stage   (f_stage[192:178]),
+        .open      (segment_open[11]),
+        .count     (segment_count[11])
+    );
 
     // taps
     assign load_de = de_stage[LOAD_STAGE];
@@ -141,5 +271,9 @@ module flag_delay (
     assign out_h = h_stage[OUT_STAGE];
     assign out_v = v_stage[OUT_STAGE];
     assign out_f = f_stage[OUT_STAGE];
+
+    // gate enables and counts, for the proofs and the unit bench
+    logic unused;
+    assign unused = ^{segment_open, segment_count};
 
 endmodule

@@ -118,6 +118,17 @@ module flag_delay_equal #(
         end
     endfunction
 
+    // the design's stages with its input as stage 1
+    logic [OUT_STAGE:1] design_de;
+    logic [OUT_STAGE:1] design_h;
+    logic [OUT_STAGE:1] design_v;
+    logic [OUT_STAGE:1] design_f;
+
+    assign design_de = {u_design.de_stage, in_de};
+    assign design_h = {u_design.h_stage, in_h};
+    assign design_v = {u_design.v_stage, in_v};
+    assign design_f = {u_design.f_stage, in_f};
+
     for (genvar segment = 0; segment < SEGMENTS; segment++) begin : segments
         localparam int FIRST = 2 + segment * SEGMENT;
         localparam int LAST = FIRST + SEGMENT - 1 < OUT_STAGE ? FIRST + SEGMENT - 1 : OUT_STAGE;
@@ -130,12 +141,12 @@ module flag_delay_equal #(
         int               de_count;
         int               timing_count;
 
-        assign de_chain = (SEGMENT + 1)'(u_design.de_chain[LAST:FIRST-1]);
-        assign h_chain = (SEGMENT + 1)'(u_design.h_chain[LAST:FIRST-1]);
-        assign v_chain = (SEGMENT + 1)'(u_design.v_chain[LAST:FIRST-1]);
-        assign f_chain = (SEGMENT + 1)'(u_design.f_chain[LAST:FIRST-1]);
-        assign de_count = int'(u_design.segments[segment].de_count);
-        assign timing_count = int'(u_design.segments[segment].timing_count);
+        assign de_chain = (SEGMENT + 1)'(design_de[LAST:FIRST-1]);
+        assign h_chain = (SEGMENT + 1)'(design_h[LAST:FIRST-1]);
+        assign v_chain = (SEGMENT + 1)'(design_v[LAST:FIRST-1]);
+        assign f_chain = (SEGMENT + 1)'(design_f[LAST:FIRST-1]);
+        assign de_count = int'(u_design.segment_count[segment][3:0]);
+        assign timing_count = int'(u_design.segment_count[segment][7:4]);
 
         always_comb begin
             de_held : assert (de_count < LENGTH && held(de_chain[SEGMENT:1], LENGTH, de_count)
@@ -147,8 +158,8 @@ module flag_delay_equal #(
                                       || behind(v_chain[SEGMENT:1], LENGTH, timing_count)
                                       || behind(f_chain[SEGMENT:1], LENGTH, timing_count)));
             if (rst_n) begin
-                de_enable_exact : assert (u_design.segments[segment].de_enable == !uniform(de_chain, LENGTH));
-                timing_enable_exact : assert (u_design.segments[segment].timing_enable
+                de_enable_exact : assert (u_design.segment_open[segment][0] == !uniform(de_chain, LENGTH));
+                timing_enable_exact : assert (u_design.segment_open[segment][1]
                                               == !(uniform(h_chain, LENGTH) && uniform(v_chain, LENGTH)
                                                    && uniform(f_chain, LENGTH)));
             end

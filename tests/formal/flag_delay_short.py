@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Copy rtl/flag_delay.sv with each segment's count one short, for a run that must fail."""
+"""Copy rtl/flag_segment.sv with each count one short, for a run that must fail."""
 import sys
 
-LOAD = "COUNT_BITS'(LAST - FIRST);"
-SHORT = "COUNT_BITS'(LAST - FIRST - 1);"
+LOAD = "LOAD = 4'(LENGTH - 1);"
+SHORT = "LOAD = 4'(LENGTH - 2);"
 
 
 def main(source, target):

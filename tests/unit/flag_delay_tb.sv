@@ -81,8 +81,8 @@ module flag_delay_tb;
         localparam int FIRST = 2 + segment * SEGMENT;
         localparam int LAST = FIRST + SEGMENT - 1 < OUT_STAGE ? FIRST + SEGMENT - 1 : OUT_STAGE;
 
-        assign de_enable[segment] = u_dut.segments[segment].de_enable;
-        assign timing_enable[segment] = u_dut.segments[segment].timing_enable;
+        assign de_enable[segment] = u_dut.segment_open[segment][0];
+        assign timing_enable[segment] = u_dut.segment_open[segment][1];
         assign de_changes[segment] = changes({de_stage, in_de}, FIRST, LAST);
         assign timing_changes[segment] = changes({h_stage, in_h}, FIRST, LAST)
                                       || changes({v_stage, in_v}, FIRST, LAST)

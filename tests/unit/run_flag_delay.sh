@@ -13,17 +13,18 @@ build() {
         --top-module flag_delay_tb --Mdir "$out/obj_$name" -o flag_delay_tb \
         "$root/tests/unit/flag_delay_tb.sv" \
         "$source" \
+        "$root/rtl/flag_delay.sv" \
         "$root/rtl/clock_gate.sv" \
         "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v" \
         > "$out/build_$name.log" 2>&1 || { tail -20 "$out/build_$name.log"; exit 1; }
 }
 
-build design "$root/rtl/flag_delay.sv"
+build design "$root/rtl/flag_segment.sv"
 "$out/obj_design/flag_delay_tb" +verilator+rand+reset+2 +verilator+seed+3 | tee "$out/flag_delay_tb.log"
 grep -q '^PASS flag_delay_tb' "$out/flag_delay_tb.log"
 
-python3 "$root/tests/formal/flag_delay_short.py" "$root/rtl/flag_delay.sv" "$out/flag_delay_short.sv"
-build short "$out/flag_delay_short.sv"
+python3 "$root/tests/formal/flag_delay_short.py" "$root/rtl/flag_segment.sv" "$out/flag_segment_short.sv"
+build short "$out/flag_segment_short.sv"
 if "$out/obj_short/flag_delay_tb" +verilator+rand+reset+2 +verilator+seed+3 > "$out/short.log" 2>&1; then
     echo "FAIL: the copy with counts one short passed"
     exit 1

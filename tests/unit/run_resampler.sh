@@ -17,6 +17,7 @@ build() {
         -I"$root/rtl" -I"$root/rtl/sram" \
         "$root/rtl/resampler_coefficients.sv" \
         "$root/tests/unit/resampler_tb.sv" \
+        "$root/rtl/flag_segment.sv" \
         "$root/rtl/flag_delay.sv" \
         "$resampler" \
         "$filter" \
