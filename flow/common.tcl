@@ -53,7 +53,11 @@ proc read_constraints {} {
 proc set_wire_rates {} {
     set tech [[ord::get_db] getTech]
     set dbu [$tech getDbUnitsPerMicron]
+    set cuts [set_cut_resistance]
     foreach corner $::env(CORNERS) {
+        foreach {name ohms} $cuts {
+            set_layer_rc -corner $corner -via $name -resistance [expr {$ohms / 1000.0}]
+        }
         lassign $::env(WIRE_RC_$corner) resistance capacitance
         foreach name {met1 met2 met3 met4 met5} {
             set layer [$tech findLayer $name]
@@ -62,6 +66,68 @@ proc set_wire_rates {} {
         }
         set_wire_rc -signal -corner $corner -resistance $resistance -capacitance $capacitance
         set_wire_rc -clock -corner $corner -layer $::env(MIN_CLK_ROUTING_LAYER)
+    }
+}
+
+# Resistance of each cut layer of the loaded technology, in ohms, read from
+# the kit's LEF; the loaded layers take it for extraction and estimates
+proc set_cut_resistance {} {
+    set file [open $::env(CUT_RESISTANCE_LEF)]
+    set text [read $file]
+    close $file
+    set found {}
+    set layer ""
+    foreach line [split $text \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER { set layer [lindex $words 1]; set type "" }
+            TYPE { set type [lindex $words 1] }
+            RESISTANCE {
+                if {$layer ne "" && $type eq "CUT" && [string is double -strict [lindex $words 1]]} {
+                    dict set found $layer [lindex $words 1]
+                }
+            }
+            END { if {[lindex $words 1] eq $layer} { set layer "" } }
+        }
+    }
+    set tech [[ord::get_db] getTech]
+    set cuts {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "CUT"} { continue }
+        set name [$layer getName]
+        if {![dict exists $found $name]} { error "no resistance for cut layer $name in $::env(CUT_RESISTANCE_LEF)" }
+        $layer setResistance [dict get $found $name]
+        lappend cuts $name [dict get $found $name]
+    }
+    if {[llength $cuts] == 0} { error "the technology has no cut layers" }
+    return $cuts
+}
+
+# Extraction of a saved DEF with one corner's rules. It runs in the extractor
+# that sign-off runs, because the router's own gives this layout's clock nets
+# from 25% less to 38% more capacitance with the same rules and cuts, and its
+# metal the resistance of the estimates (runs/clock_tree.rst).
+proc extract_layout {def rules spef} {
+    set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    set script [string map [list @def $def @rules $rules @spef $spef] {
+        source flow/common.tcl
+        if {[catch {
+            read_physical
+            read_def {@def}
+            set_cut_resistance
+            extract_parasitics -ext_model_file {@rules}
+            write_spef {@spef}
+        } message]} {
+            puts "Error: $message"
+            exit 1
+        }
+        exit
+    }]
+    file mkdir $::flow_dir/logs
+    set log $::flow_dir/logs/extract_[file rootname [file tail $spef]].log
+    file delete $spef
+    if {[catch {exec {*}$extractor -no_init -no_splash << $script >& $log}] || ![file isfile $spef]} {
+        error "extraction of $def to $spef failed, see $log"
     }
 }
 

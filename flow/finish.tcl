@@ -7,14 +7,13 @@ load_stage -tree
 global_connect
 check_placement
 
-# Saved ahead of extraction, which drops the router's patches
+# Saved ahead of extraction, which reads the DEF
 save_stage
 
 # Timing at each corner on its own extraction rules
-set lines {}
 foreach corner $::env(CORNERS) {
-    extract_parasitics -ext_model_file $::env(RCX_RULES_$corner)
-    write_spef $::flow_dir/$::env(DESIGN_NAME)_$corner.spef
+    extract_layout [file rootname $::env(STAGE_OUT)].def $::env(RCX_RULES_$corner) \
+        $::flow_dir/$::env(DESIGN_NAME)_$corner.spef
 }
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::flow_dir/$::env(DESIGN_NAME)_$corner.spef

@@ -30,8 +30,7 @@ switch $::env(VIEW) {
             file copy -force $flow_dir/${design}_$::env(VIEW_FLOW_CORNER_$corner).spef $spef
             file mtime $spef [clock seconds]
         } else {
-            extract_parasitics -ext_model_file $::env(VIEW_RC_RULES_$corner)
-            write_spef $spef
+            extract_layout $flow_dir/$design.def $::env(VIEW_RC_RULES_$corner) $spef
         }
         read_spef $spef
 

@@ -30,6 +30,10 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set ::env(RCX_RULES_ss) $rules/rules.openrcx.sky130A.max.calibre
 set ::env(RCX_RULES_ff) $rules/rules.openrcx.sky130A.min.calibre
 
+# Resistance of each via cut, which the flow's technology LEF leaves out: the
+# kit's nominal LEF, whose values sign-off sets at every corner
+set ::env(CUT_RESISTANCE_LEF) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
 # Wire capacitance for the estimates before extraction, per corner, in pF
 # per um. These are the averages over the signal nets of this design's
 # extracted layout (the max rules at ss, the min rules at ff); the LEF's own
