@@ -14,6 +14,7 @@ include mk/flow.mk
 include tools/sim.mk
 include tools/bench.mk
 include mk/views.mk
+include mk/clock.mk
 include mk/eco.mk
 
 .PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \

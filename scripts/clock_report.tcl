@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    if {![file isfile $::env(CLOCK_SPEF)]} { error "no file $::env(CLOCK_SPEF)" }
     read_spef $::env(CLOCK_SPEF)
     set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
 } else {
@@ -25,54 +26,12 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 
 set block [ord::get_db_block]
 
-# Walk the clk network from the port: buffers and gates, and the sinks behind each gate
-set buffers {}
-set loads {}
-set gates {}
-set sinks {}
-set group_of {}
-set pending [list [list [[$block findBTerm clk] getNet] ""]]
-while {[llength $pending] > 0} {
-    set pending [lassign $pending entry]
-    lassign $entry net group
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set name [$master getName]
-        if {[string match *clkp* $name]} {
-            lappend gates $inst
-            lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
-        } elseif {[$master isBlock] || [$master isSequential]} {
-            set pin [$inst getName]/[[$iterm getMTerm] getName]
-            lappend sinks $pin
-            dict set group_of $pin $group
-        } elseif {[regexp {__(clk)?(buf|inv)_} $name]} {
-            set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
-            if {[$output getNet] eq "NULL"} {
-                # an antenna repair's load cell
-                lappend loads $inst
-                continue
-            }
-            lappend buffers $inst
-            lappend pending [list [$output getNet] $group]
-        } else {
-            error "unexpected cell $name ([$inst getName]) in the clk network"
-        }
-    }
-}
-if {[llength $sinks] == 0} { error "no sinks found behind the clk port" }
-
-# Arrival of the rising edge: the middle of the early and late arrival under the derates
-proc arrival {pin} {
-    set object [get_pins $pin]
-    if {$object eq ""} { error "no pin $pin in the timing graph" }
-    set late [get_property $object arrival_max_rise]
-    set early [get_property $object arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
-        error "no clock arrival at $pin"
-    }
-    expr {($late + $early) / 2.0}
+# The clk network from the port
+source scripts/clock_network.tcl
+set network [clock_network]
+foreach key {buffers loads gates sinks group_of} { set $key [dict get $network $key] }
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    check_annotated [dict get $network nets] $::env(CLOCK_SPEF)
 }
 
 proc spread {values} {
@@ -81,20 +40,23 @@ proc spread {values} {
     list [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
+# Sink listing: pin, arrival, location (um) and kind
 set all {}
 set by_group {}
 set macro_pins {}
+set flop_pins {}
 set listing ""
 if {[info exists ::env(CLOCK_SINKS)]} { set listing [open $::env(CLOCK_SINKS) w] }
 foreach pin $sinks {
-    set value [arrival $pin]
+    set value [clock_arrival $pin]
+    set kind [expr {[is_macro_pin $pin] ? "sram" : "flop"}]
     if {$listing ne ""} {
-        set inst [[$block findInst [lindex [split $pin /] 0]] getLocation]
-        puts $listing [format "%s %.3f %.1f %.1f" $pin $value [expr {[lindex $inst 0] / 1000.0}] [expr {[lindex $inst 1] / 1000.0}]]
+        set inst [[$block findInst [file dirname $pin]] getLocation]
+        puts $listing [format "%s %.4f %.1f %.1f %s" $pin $value [expr {[lindex $inst 0] / 1000.0}] [expr {[lindex $inst 1] / 1000.0}] $kind]
     }
     lappend all $value
     dict lappend by_group [dict get $group_of $pin] $value
-    if {[string match *u_macro/* $pin]} { lappend macro_pins $value }
+    if {$kind eq "sram"} { lappend macro_pins $value } else { lappend flop_pins $value }
 }
 
 if {$listing ne ""} { close $listing }
@@ -109,6 +71,9 @@ lappend lines [format "insertion_max_ns %.3f" $high]
 lappend lines [format "skew_ns %.3f" [expr {$high - $low}]]
 lassign [spread $macro_pins] macro_mean macro_low macro_high
 lappend lines [format "sram_clock_pins_ns %.3f to %.3f" $macro_low $macro_high]
+lassign [spread $flop_pins] flop_mean flop_low flop_high
+lappend lines [format "flip_flops %d: mean %.3f, %.3f to %.3f, skew %.3f ns" [llength $flop_pins] \
+    $flop_mean $flop_low $flop_high [expr {$flop_high - $flop_low}]]
 
 set masters {}
 foreach inst $buffers { dict incr masters [[$inst getMaster] getName] }
@@ -121,7 +86,7 @@ foreach master [lsort [dict keys $masters]] {
 set trunk {}
 foreach inst $buffers {
     if {[string match clk_trunk* [$inst getName]]} {
-        lappend trunk [list [$inst getName] [arrival [$inst getName]/A]]
+        lappend trunk [list [$inst getName] [clock_arrival [$inst getName]/A]]
     }
 }
 if {[info exists ::env(CLOCK_TRUNK)]} {
