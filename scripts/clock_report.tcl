@@ -111,17 +111,20 @@ if {[info exists ::env(CLOCK_POWER)] && $::env(CLOCK_POWER) ne ""} {
     if {[lindex [split $header \t] end] ne "total_w"} { error "unexpected header in $::env(CLOCK_POWER)" }
     set tree 0.0
     set found 0
+    set seen {}
     while {[gets $file line] >= 0} {
         set fields [split $line \t]
         set power [lindex $fields end]
         if {[dict exists $names [lindex $fields 0]]} {
+            dict set seen [lindex $fields 0] 1
             set tree [expr {$tree + $power}]
             incr found
         }
     }
     close $file
     if {$found != [dict size $names]} {
-        error "[expr {[dict size $names] - $found}] clock cells missing from $::env(CLOCK_POWER)"
+        set absent [lmap name [dict keys $names] { expr {[dict exists $seen $name] ? [continue] : $name} }]
+        error "[llength $absent] clock cells missing from $::env(CLOCK_POWER), such as [lindex $absent 0]"
     }
     # The block's power from the run's own report, which adds the SRAMs' power
     set report [file join [file dirname [file dirname $::env(CLOCK_POWER)]] report.json]
