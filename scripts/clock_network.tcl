@@ -1,10 +1,11 @@
 # Walk of the clk network from its port, shared by the clock report and comparison
 
 # Buffers, antenna load cells, clock gates, nets and sinks behind the clk
-# port; each sink's gate is in group_of (empty for an ungated sink)
+# port; each sink's gate is in group_of (empty for an ungated sink), and
+# gated lists the buffers behind a gate
 proc clock_network {} {
     set block [ord::get_db_block]
-    set network [dict create buffers {} loads {} gates {} nets {} sinks {} group_of {}]
+    set network [dict create buffers {} gated {} loads {} gates {} nets {} sinks {} group_of {}]
     set pending [list [list [[$block findBTerm clk] getNet] ""]]
     while {[llength $pending] > 0} {
         set pending [lassign $pending entry]
@@ -30,6 +31,7 @@ proc clock_network {} {
                     continue
                 }
                 dict lappend network buffers $inst
+                if {$group ne ""} { dict lappend network gated $inst }
                 lappend pending [list [$output getNet] $group]
             } else {
                 error "unexpected cell $name ([$inst getName]) in the clk network"

@@ -77,7 +77,7 @@ lappend lines [format "flip_flops %d: mean %.3f, %.3f to %.3f, skew %.3f ns" [ll
 
 set masters {}
 foreach inst $buffers { dict incr masters [[$inst getMaster] getName] }
-lappend lines "buffers [llength $buffers]"
+lappend lines "buffers [llength $buffers] ([llength [dict get $network gated]] behind the clock gates)"
 lappend lines "antenna load cells [llength $loads]"
 foreach master [lsort [dict keys $masters]] {
     lappend lines "  $master [dict get $masters $master]"
@@ -132,7 +132,7 @@ if {[info exists ::env(CLOCK_POWER)] && $::env(CLOCK_POWER) ne ""} {
     set json [read $file]
     close $file
     if {![regexp {"power_mw":\s*([0-9.eE+-]+)} $json -> block]} { error "no power_mw in $report" }
-    lappend lines [format "clock_network_power_mw %.2f of %.2f (%.1f%%)" [expr {$tree * 1000}] $block \
+    lappend lines [format "clock_network_power_mw %.3f of %.2f (%.1f%%)" [expr {$tree * 1000}] $block \
         [expr {100.0 * $tree * 1000 / $block}]]
 }
 
