@@ -209,7 +209,10 @@ foreach inst $trunk_cells {
 
 # The builder below the taps, behind the clock gates and on reg_clk
 estimate_parasitics -placement
-set built_nets [concat $tap_nets $gated_nets [[$block findBTerm reg_clk] getNet]]
+# The gates' own nets get a tree too, as one inverter cannot drive dozens
+# of gates spread over a column in the slew limit
+set gate_nets [lsort -unique [concat [lmap tap $taps { lindex $tap 3 }] [lmap tap $taps { lindex $tap 4 }]]]
+set built_nets [concat $tap_nets $gate_nets $gated_nets [[$block findBTerm reg_clk] getNet]]
 clock_tree_synthesis \
     -clk_nets [lmap net $built_nets { $net getName }] \
     -buf_list $::env(CTS_BUF_LIST) \
