@@ -20,7 +20,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 FLOW_SHARED = flow/common.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_CELL_LIST) \
     $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lef $(FLOW_SRAM_VIEWS)/*.lib))
 
-.PHONY: flow floorplan place gpl cts route finish gds picture check-floorplan check-spare-plan hold-share test-checks flow-times clock-report sram-hold FORCE
+.PHONY: flow floorplan place gpl cts route recover test-recover-check finish gds picture check-floorplan check-spare-plan hold-share test-checks flow-times clock-report sram-hold FORCE
 FORCE:
 
 # Stage NAME: script, database before it, other inputs
@@ -56,14 +56,28 @@ $(eval $(call flow_stage,3_2_repair,repair_timing,$(FLOW_DIR)/3_1_cts.odb,flow/s
 $(eval $(call flow_stage,3_3_hold,repair_hold,$(FLOW_DIR)/3_2_repair.odb,flow/settings/cts.tcl))
 $(eval $(call flow_stage,4_1_grt,global_route,$(FLOW_DIR)/3_3_hold.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,4_2_route,detail_route,$(FLOW_DIR)/4_1_grt.odb,flow/settings/cts.tcl flow/settings/route.tcl))
-$(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_2_route.odb,flow/settings/cts.tcl flow/settings/route.tcl))
+$(eval $(call flow_stage,4_3_recover,recover_power,$(FLOW_DIR)/4_2_route.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/recover.tcl scripts/power_cell_check.py))
+$(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_3_recover.odb,flow/settings/cts.tcl flow/settings/route.tcl))
 endif
+
+# The cell-list check of power recovery must reject a listed cell among the swapped-in ones
+RECOVER_FAULT_CELL = $(shell grep -v '^\#' $(FLOW_CELL_LIST) | head -1)
+test-recover-check: $(FLOW_DIR)/4_3_recover.odb
+	mkdir -p $(FLOW_DIR)/faults
+	python3 scripts/power_cell_check.py $(FLOW_DIR)/recover_cells.txt $(FLOW_CELL_LIST)
+	{ cat $(FLOW_DIR)/recover_cells.txt; echo "resized recover_fault sky130_fd_sc_hd__inv_1 $(RECOVER_FAULT_CELL)"; } \
+	    > $(FLOW_DIR)/faults/recover_cells.txt
+	if python3 scripts/power_cell_check.py $(FLOW_DIR)/faults/recover_cells.txt $(FLOW_CELL_LIST) \
+	    > $(FLOW_DIR)/faults/recover.check 2>&1; then echo "cell-list check passed $(RECOVER_FAULT_CELL)"; exit 1; fi
+	cat $(FLOW_DIR)/faults/recover.check
+	grep -q '^FAIL listed cell swapped in: recover_fault $(RECOVER_FAULT_CELL)$$' $(FLOW_DIR)/faults/recover.check
 
 floorplan: $(FLOW_DIR)/1_4_scan.odb
 gpl: $(FLOW_DIR)/2_2_stitch.odb
 place: $(FLOW_DIR)/2_4_place.odb
 cts: $(FLOW_DIR)/3_3_hold.odb
 route: $(FLOW_DIR)/4_2_route.odb
+recover: $(FLOW_DIR)/4_3_recover.odb
 finish: $(FLOW_DIR)/sinopia_dbc.odb
 flow: gds picture hold-share check-floorplan
 
