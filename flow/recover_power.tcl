@@ -274,17 +274,11 @@ set before [check_lines]
 say "before"
 set first_cells [cell_state]
 
-# Round 1: smaller cells on the extracted wires, then the repeaters
+# Round 1: smaller cells on the extracted wires
 set cells $first_cells
 set nets [net_state]
 remove_fill
 global_route -start_incremental
-set candidates {}
-if {$::env(RECOVER_REPEATERS)} {
-    set candidates [repeater_candidates]
-    if {[llength $candidates] > 0} { remove_buffers [get_cells $candidates] }
-    say "[llength $candidates] repeaters removed"
-}
 repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)
 say "sized, on estimates"
 
@@ -298,15 +292,22 @@ mend
 set rewired [route_changes $cells $nets 1]
 read_extraction round1
 
-# Later rounds mend what the new wires broke
+# Round 2 takes out repeaters on the slack of the sized cells' new wires,
+# and later rounds mend what the new wires broke
 set round 1
-while {[round_needed] && $round < $::env(RECOVER_ROUNDS)} {
+set candidates {}
+while {$round < $::env(RECOVER_ROUNDS) && ([round_needed] || ($round == 1 && $::env(RECOVER_REPEATERS)))} {
     incr round
     say "round $round"
     set cells [cell_state]
     set nets [net_state]
     remove_fill
     global_route -start_incremental
+    if {$round == 2 && $::env(RECOVER_REPEATERS)} {
+        set candidates [repeater_candidates]
+        if {[llength $candidates] > 0} { remove_buffers [get_cells $candidates] }
+        say "[llength $candidates] repeaters removed"
+    }
     mend
     incr rewired [route_changes $cells $nets $round]
     read_extraction round$round

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 STAGES = ["1_4_scan", "2_1_gpl", "2_3_spares", "2_4_place", "3_1_cts", "3_2_repair", "3_3_hold",
-          "4_1_grt", "4_2_route", "sinopia_dbc"]
+          "4_1_grt", "4_2_route", "4_3_recover", "sinopia_dbc"]
 CELL = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\S+)\s*\(", re.M)
 MASTER = re.compile(r"^sky130_fd_sc_hd__(\w+?)_(\d+)$")
 NO_LOGIC = ("tapvpwrvgnd", "decap", "fill", "diode", "conb")
@@ -23,6 +23,7 @@ STAGE_STEP = {
     "3_2_repair": "repair_design and repair_timing behind the tree",
     "3_3_hold": "hold repair",
     "4_1_grt": "repair on global routes",
+    "4_3_recover": "power recovery",
 }
 
 

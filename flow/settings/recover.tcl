@@ -24,10 +24,10 @@ set ::env(RECOVER_SLEW_MARGIN) 20
 set ::env(RECOVER_CAP_MARGIN) 10
 
 # Rounds of edits and routing at most, the first included
-set ::env(RECOVER_ROUNDS) 3
+set ::env(RECOVER_ROUNDS) 4
 
-# Repeater removal ahead of sizing, 1 or 0
-set ::env(RECOVER_REPEATERS) 0
+# Repeater removal after sizing, 1 or 0
+set ::env(RECOVER_REPEATERS) 1
 
 # Worst paths per group under the margins whose resized cells a mend takes back
 set ::env(RECOVER_MEND_PATHS) 200
