@@ -20,7 +20,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 FLOW_SHARED = flow/common.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_CELL_LIST) \
     $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lef $(FLOW_SRAM_VIEWS)/*.lib))
 
-.PHONY: flow floorplan place gpl cts route recover test-recover-check finish gds picture check-floorplan check-spare-plan hold-share test-checks flow-times clock-report sram-hold FORCE
+.PHONY: flow floorplan place gpl cts route recover test-recover-check power-activity power-report finish gds picture check-floorplan check-spare-plan hold-share test-checks flow-times clock-report sram-hold FORCE
 FORCE:
 
 # Stage NAME: script, database before it, other inputs
@@ -71,6 +71,24 @@ test-recover-check: $(FLOW_DIR)/4_3_recover.odb
 	    > $(FLOW_DIR)/faults/recover.check 2>&1; then echo "cell-list check passed $(RECOVER_FAULT_CELL)"; exit 1; fi
 	cat $(FLOW_DIR)/faults/recover.check
 	grep -q '^FAIL listed cell swapped in: recover_fault $(RECOVER_FAULT_CELL)$$' $(FLOW_DIR)/faults/recover.check
+
+# Power at the typical corner on extracted wires, with the activity of a
+# gate-level workload run (power-activity, about 25 minutes) or, without
+# one, a default activity of 0.1; then repair's cells by origin with theirs
+POWER_DIR ?= build/power
+POWER_SAIF ?= $(POWER_DIR)/activity/workload.saif
+POWER_STAGE ?= sinopia_dbc
+power-activity: $(FLOW_DIR)/$(POWER_STAGE).odb
+	scripts/power_activity.sh $(FLOW_DIR)/$(POWER_STAGE).v $(POWER_DIR)/activity
+
+power-report: $(FLOW_DIR)/$(POWER_STAGE).odb
+	mkdir -p $(POWER_DIR)/$(POWER_STAGE)
+	$(FLOW_ENV) POWER_DB=$< POWER_OUT=$(POWER_DIR)/$(POWER_STAGE) POWER_SAIF=$(wildcard $(POWER_SAIF)) \
+	    $(PNR) scripts/power_report.tcl > $(POWER_DIR)/$(POWER_STAGE)/power.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/$(POWER_STAGE)/power.log; exit 1; }
+	grep -A10 '^activity' $(POWER_DIR)/$(POWER_STAGE)/power.log
+	python3 scripts/power_cells.py --flow $(FLOW_DIR) --final $(FLOW_DIR)/$(POWER_STAGE).v \
+	    --power $(POWER_DIR)/$(POWER_STAGE)/instances.json | tee $(POWER_DIR)/$(POWER_STAGE)/cells.txt
 
 floorplan: $(FLOW_DIR)/1_4_scan.odb
 gpl: $(FLOW_DIR)/2_2_stitch.odb
