@@ -288,6 +288,10 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::flow_dir/recover_before_$corner.spef
 }
 say "sized, on the old wires"
+
+# Sizing gave nothing at all under the tighter limit, so it comes in only
+# for the mends and the checks.
+set_max_transition $::env(RECOVER_MAX_SLEW) [current_design]
 mend
 set rewired [route_changes $cells $nets 1]
 read_extraction round1

@@ -19,12 +19,13 @@ set ::env(RECOVER_BUFFER_HOLD_SLACK) 0.25
 # leaves on one net, in um
 set ::env(RECOVER_BUFFER_SPAN) 60
 
-# Slew and load limits kept in hand on the nets that change, in percent
-set ::env(RECOVER_SLEW_MARGIN) 20
-set ::env(RECOVER_CAP_MARGIN) 10
+# Slew limit of the stage's checks, in ns, under the SDC's 0.5 ns: sign-off
+# read 0.512 ns at an SRAM data pin where the flow read under 0.5 (sizing
+# itself runs under the SDC's limit)
+set ::env(RECOVER_MAX_SLEW) 0.475
 
 # Rounds of edits and routing at most, the first included
-set ::env(RECOVER_ROUNDS) 4
+set ::env(RECOVER_ROUNDS) 6
 
 # Repeater removal after sizing, 1 or 0
 set ::env(RECOVER_REPEATERS) 1
