@@ -354,6 +354,7 @@ stage_report {*}[lmap line $before { string cat "before_" $line }] {*}[check_lin
     "cells_added [dict get $counts added]" "cells_removed [dict get $counts removed]" \
     "rounds $round" "nets_rerouted $rewired" "router_violations $violations" "antenna_nets $antennas"
 save_stage
+foreach spef [glob -nocomplain $::flow_dir/recover_*.spef] { file delete $spef }
 
 set faults {}
 if {$violations > 0} { lappend faults "$violations router violations" }
