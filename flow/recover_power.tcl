@@ -155,7 +155,7 @@ proc revert_cells {names} {
 }
 
 # The driver of a net that still breaks a limit takes the next drive of its
-# kind that the cell list allows
+# kind that the cell list allows, or a buffer behind it where it has none
 proc upsize_drivers {} {
     set count 0
     foreach net [limit_nets] {
@@ -163,18 +163,25 @@ proc upsize_drivers {} {
             set cell [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
             if {![regexp {^(.*_)([0-9]+)$} $master -> kind drive]} { continue }
+            set done 0
             foreach larger {1 2 4 6 8 12 16} {
                 if {$larger <= $drive || [dict exists $::listed $kind$larger]} { continue }
                 set target [get_lib_cells -quiet */$kind$larger]
                 if {$target eq ""} { continue }
                 replace_cell $cell [lindex $target 0]
-                incr count
+                set done 1
                 break
             }
+            if {!$done && ![[[$::block findInst [get_full_name $cell]] getMaster] isBlock]} {
+                set name recover_buffer_[incr ::recover_buffers]
+                insert_buffer -net $net -buffer_cell $::env(RECOVER_BUFFER_CELL) -buffer_name $name -net_name ${name}_net
+            }
+            incr count
         }
     }
     return $count
 }
+set recover_buffers 0
 
 # Takes back sizing until the limits and margins hold on the wires in use;
 # hold repair and larger drivers take what is left

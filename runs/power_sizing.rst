@@ -110,7 +110,7 @@ runs it alone (67 s). Each corner is extracted with its own rules, as in
    their old masters where a net of theirs breaks a limit or a path through
    them lies under the margin (1.20 ns setup, 0.05 ns hold), and drivers
    of nets still over a limit take the next drive that the cell list
-   allows. Slews are held to 0.475 ns there, 5% inside the SDC's limit.
+   allows, or a buf_4 behind them where there is none. Slews are held to 0.475 ns there, 5% inside the SDC's limit.
 5. Rounds go on, six at most, until setup at ss is at least 1.15 ns, hold
    is met and no slew, load or fanout limit is broken. The stage fails on
    any router violation or antenna net, on any of these, and on a listed
@@ -216,6 +216,12 @@ database unless named.
   to -29.3 ns and left 24,054 slew violations; ``repair_design`` then put
   back 4,362 buffers and left -2.66 ns. The 60 um span and the one-of-two
   rule came from this.
+- Repeaters with 2.0 ns of setup in hand and a 60 to 100 um span: 5,627
+  went, and the stage stopped after six rounds on ``_37072_``, a nor4_4
+  at 0.51 ns with no larger drive. Such a driver now gets a buf_4 behind
+  it. The stage then passed at 1.218 ns, but the drivers that had to grow
+  ate the gain: 82.37 against 82.40 mW. The thresholds stayed at 2.5 ns
+  and 60 um.
 - ``detailed_placement`` failed (DPL-0036) on cells that grew back while
   decap filled the gaps: ``remove_fillers`` leaves the decap cells, so the
   stage removes both kinds itself.

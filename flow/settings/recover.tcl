@@ -32,3 +32,6 @@ set ::env(RECOVER_REPEATERS) 1
 
 # Worst paths per group under the margins whose resized cells a mend takes back
 set ::env(RECOVER_MEND_PATHS) 200
+
+# Buffer behind a driver that breaks a limit at its largest drive
+set ::env(RECOVER_BUFFER_CELL) sky130_fd_sc_hd__buf_4
