@@ -1,0 +1,234 @@
+Power recovery (release 1.3)
+============================
+
+Release 1.3 changes every layer, so it is where we take back the power that
+the 1.2 layout spends for nothing. The target is on the logic alone: sign-off's
+``power_mw - macro_power_mw`` at most 85% of the same figure on the 1.2
+layout. Every figure below is sign-off's ``power`` check, run alone with its
+own ``--out``, from the one ``[power]`` table of the project
+(``mode = "func"``, no workload, window or corner key, so the whole
+``workload`` run at sign-off's default corner, tt_025C_1v80), unless a row
+says that it is the flow's estimate.
+
+Baseline: the 1.2 layout
+------------------------
+
+Run pw0 rebuilt release 1.2 from a clean clone of 13e3e7a (``make eco``;
+fixed DEF MD5 c10694bba84b950e1b4516f181d9612d, that of sign-off run so7)
+and ran ``signoff run signoff/sinopia_dbc_eco.toml --only power --out
+build/signoff_pw0``:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 209 s
+   figures: power_mw=123.79 internal_power_mw=62.805 switching_power_mw=20.865
+            leakage_power_mw=0.119 clock_power_mw=13.503 sequential_power_mw=22.679
+            combinational_power_mw=15.573 macro_power_mw=72.034 workload_ns=4574067.3
+
+``macro_power_mw`` is 72.034 mW, not the 40 mW of the eight SRAMs at 5 mW
+each: the SRAM rows of ``power/instances.tsv`` add 32.034 mW from the
+macros' Liberty on top of the locked 5 mW each. The logic figure is
+therefore 123.789 - 72.034 = 51.755 mW, and the target is 85% of it,
+43.99 mW, which ``signoff/sinopia_dbc.toml`` holds as the goal
+``logic_power_mw``. A second goal holds ``workload_ns`` at pw0's
+4,574,067 ns, so that a shorter or windowed run cannot pass.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` sums ``power/instances.tsv`` by group and by
+unit. It traces the clock network from ``clk`` and ``reg_clk`` through
+buffers, inverters and clock gates, so a flip-flop counts as gated when a
+clock gate lies on its clock path, and the tree cells are those of that
+trace. Repair cells are the ones that repair named (``rebuffer``,
+``load_slew``, ``remap``, ``hold``, ``max_cap``, ``wire``).
+
+.. list-table:: pw0 by group
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - flip-flops, free-running
+     - 5,396
+     - 21.700
+   * - flip-flops, gated
+     - 2,826
+     - 0.979
+   * - ``clk`` and ``reg_clk`` trees (22 gates included)
+     - 1,288
+     - 13.503
+   * - repair cells
+     - 22,973
+     - 9.735
+   * - synthesized logic, drive 2 and below
+     - 27,048
+     - 5.398
+   * - synthesized logic above drive 2
+     - 603
+     - 0.440
+   * - spares, fill, taps, decap, diodes
+     - 404,536
+     - 0.001
+   * - SRAMs (Liberty part)
+     - 8
+     - 32.034
+
+The repair cells split into 11,308 ``rebuffer`` buffers (5.386 mW), 8,304
+``load_slew`` buffers (3.372 mW), 2,484 ``remap`` cells (0.640 mW), 386
+``rebuffer`` gates (0.301 mW) and 467 hold buffers (0.019 mW).
+
+.. list-table:: pw0 flip-flops by unit
+   :header-rows: 1
+
+   * - Unit
+     - Free-running
+     - mW
+     - Gated
+     - mW
+   * - ``u_flags_l``, ``u_flags_r`` (each)
+     - 764
+     - 2.767
+     - 0
+     - 0
+   * - ``u_resampler_l``, ``_r`` (each, top)
+     - 400
+     - 2.06
+     - 32
+     - 0.000
+   * - ``u_resampler_*.u_luma`` (each)
+     - 522
+     - 2.13
+     - 0
+     - 0
+   * - ``u_resampler_*.u_chroma`` (each)
+     - 222
+     - 0.92
+     - 0
+     - 0
+   * - ``u_loop``
+     - 608
+     - 2.189
+     - 196
+     - 0.000
+   * - ``u_estimator.u_matcher``
+     - 305
+     - 1.197
+     - 2,213
+     - 0.979
+   * - ``u_estimator.u_winner``
+     - 207
+     - 0.829
+     - 0
+     - 0
+   * - ``u_estimator.u_decimator``
+     - 116
+     - 0.548
+     - 0
+     - 0
+   * - ``u_capture``
+     - 112
+     - 0.471
+     - 0
+     - 0
+   * - ``u_statistics``
+     - 97
+     - 0.324
+     - 0
+     - 0
+   * - ``u_register_port``
+     - 72
+     - 0.165
+     - 0
+     - 0
+   * - ``u_loop.u_divider``
+     - 50
+     - 0.181
+     - 0
+     - 0
+
+Synthesis is flat, so the synthesized logic keeps no unit name and is
+counted as one group. The 298 spare flip-flops have tied clocks and draw
+nothing.
+
+Causes, as read from the RTL and the netlists:
+
+* The flag delays shift four flags through 191 stages of each eye on every
+  clock (1,528 flip-flops with reset, 5.53 mW), while the flags change a few
+  times a line.
+* Registers that load on some clocks only are enabled flip-flops
+  (``sedfxtp``, a mux inside, clocked every cycle): 956 of drive 1 and 241 of
+  drive 2 (5.64 mW), in the resampler tops, the loop unit, the winner, the
+  matcher, the decimator and the register port. The loop unit and the
+  statistics work at field rate, the winner and matcher at block rate, and
+  the decimated luma at a quarter rate across and half down.
+* The free-running part of the ``clk`` tree drives those 5,396 flip-flops
+  on every clock. Its 1,266 buffers and inverters draw 13.5 mW, and every
+  flip-flop that moves behind a gate takes its load off that part.
+* Timing-driven global placement keeps the buffers and sizes of its two
+  repair passes (+19.4% of cell area by its own report in the 1.2 run),
+  which are the ``rebuffer`` cells. Repair then keeps 40% of each slew limit
+  in hand (``SLEW_MARGIN``), which found 6,666 slew misses at placement and
+  added 5,904 ``load_slew`` buffers there and 2,832 at global route. Setup
+  repair behind the tree sized 11,422 cells (7,856 up) for 247 endpoints,
+  and the layout was signed off with 2.14 ns of setup slack at ss.
+
+Repair settings at their cause
+------------------------------
+
+The first three attempts went at the repair cells through the flow's
+settings, on the 1.2 RTL with the held 1.1 core. The mainline run (pw1, the
+1.2 RTL through ``make flow`` at f74ee77) is their reference. Each was laid
+out to the end and measured by sign-off's ``power`` check. Slack and slew
+are sign-off's ``slack,electrical`` where the row says so, else the flow's
+final report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Logic mW
+     - Comb. mW
+     - Clock mW
+     - Setup at ss (ns)
+     - Slew
+   * - pw1
+     - none
+     - 51.349
+     - 15.274
+     - 13.421
+     - +1.633 (flow)
+     - 0 over (flow)
+   * - pwA
+     - ``SLEW_MARGIN`` 15, ``CAP_MARGIN`` 10, setup repair of few cells
+     - 50.271
+     - 14.082
+     - 13.215
+     - +1.235 (flow)
+     - 11 over (flow)
+   * - pwB
+     - as pwA, and global placement keeps no repair
+     - 49.607
+     - 12.686
+     - 14.061
+     - +0.949 (sign-off)
+     - 23 pins over 0.5 ns (sign-off)
+   * - pwC
+     - global placement keeps no repair, ``SLEW_MARGIN`` 25, ``CAP_MARGIN`` 15, setup repair to +1.2 ns
+     - 51.216
+     - 14.310
+     - 13.950
+     - +2.512 (sign-off)
+     - 8 clock pins over 0.5 ns (sign-off)
+
+Without the placer's repair (pwB) the loop unit's search path
+(``u_loop.new_search`` to ``u_loop.decided``) fell to +0.949 ns, under the
+guard of +1.1 ns, and long scan data nets broke the slew limit. Repairing
+setup to the guard instead (pwC) put back nearly every buffer that the
+placer had kept (4,917 ``rebuffer`` cells), so the logic figure came back
+to within 0.13 mW of pw1, and the tree moved enough to put eight clock
+gate pins 19 ps over the limit. The repair cells are the price of the
+guard, and none of the three settings was kept. The flow keeps the 1.2
+settings, and the recovery goes to the registers and the tree, which draw
+70% of the logic power.
