@@ -92,40 +92,40 @@ $(FLAG_DELAY_SHORT): rtl/flag_segment.sv tests/formal/flag_delay_short.py
 
 formal-flag_delay_proof: $(FLAG_DELAY_SHORT)
 	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/flag_delay flag_delay_equal.sby proof > /dev/null \
-	    || { tail -20 $(FORMAL_DIR)/flag_delay_proof/logfile.txt; exit 1; }
+	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/flag_delay_proof/logfile.txt; exit 1; }
 	@echo "$@: passed"
 
 formal-flag_delay_short: $(FLAG_DELAY_SHORT)
 	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/flag_delay flag_delay_equal.sby short > /dev/null \
-	    || { tail -20 $(FORMAL_DIR)/flag_delay_short/logfile.txt; exit 1; }
+	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/flag_delay_short/logfile.txt; exit 1; }
 	grep -q "Assert failed in flag_delay_equal: stages_equal" $(FORMAL_DIR)/flag_delay_short/logfile.txt \
 	    || { echo "short: the failure is not on stages_equal"; grep "Assert failed" $(FORMAL_DIR)/flag_delay_short/logfile.txt; exit 1; }
 	@echo "$@: failed as expected on stages_equal"
 
 formal-translation_range:
 	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/translation_range translation_range.sby > /dev/null \
-	    || { tail -20 $(FORMAL_DIR)/translation_range/logfile.txt; exit 1; }
+	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/translation_range/logfile.txt; exit 1; }
 	@echo "$@: passed"
 
 formal-loop_reset_%:
 	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/loop_reset_$* loop_reset.sby $* > /dev/null \
-	    || { tail -20 $(FORMAL_DIR)/loop_reset_$*_$*/logfile.txt; exit 1; }
+	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/loop_reset_$*_$*/logfile.txt; exit 1; }
 	@echo "$@: passed"
 
 formal-edge_copy_filter_%:
 	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_filter_$* edge_copy_filter.sby $* > /dev/null \
-	    || { tail -20 $(FORMAL_DIR)/edge_copy_filter_$*_$*/logfile.txt; exit 1; }
+	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/edge_copy_filter_$*_$*/logfile.txt; exit 1; }
 	@echo "$@: passed"
 
 formal-edge_copy_%: $(EDGE_COPY_RTL)
 	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_$* edge_copy.sby $* > /dev/null \
-	    || { tail -20 $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
+	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
 	@echo "$@: passed"
 
 # sby passes an expected failure, and the log must name the assertion
 formal-bounded-%: $(EDGE_COPY_RTL)
 	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_$* edge_copy.sby $* > /dev/null \
-	    || { tail -20 $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
+	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
 	grep -q "Assert failed in edge_copy:.*$(BOUNDED_FAILS_$*)" $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt \
 	    || { echo "$*: the failure is not on $(BOUNDED_FAILS_$*)"; grep "Assert failed" $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
 	@echo "$@: failed as expected on $(BOUNDED_FAILS_$*)"
