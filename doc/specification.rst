@@ -1350,22 +1350,68 @@ The gate runs do load the trunk: the large-gate inverters sit on the
 level-1 nets and the small ones on the level-3 nets, which delays the taps
 of a half with many gates by up to 0.2 ns.
 
-The RTL has 22 clock gates, each a ``clock_gate`` wrapper around
-sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``:
+The RTL has 86 clock gates, each a ``clock_gate`` wrapper around
+sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``. Release 1.3
+added 64 of them for power, so that a register that loads on some clocks
+only is clocked only then. Each gated register holds its value whenever its
+gate is closed, as it would with the clock running, so the function does
+not change. The flip-flop counts below are those of the final netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Gates
+     - Flip-flops
+     - Open while
+   * - flag delays (each eye)
+     - 24: a ``de`` gate and a timing gate for each of 12 segments of 16
+       stages
+     - 239 and 621
+     - a flag edge is entering the segment or still inside it (a count from
+       the segment's length to zero)
+   * - resamplers (each eye)
+     - 4: field, tap window, luma and chroma pipelines
+     - 32, 190, 514, 214
+     - a field boundary; the window shifts; the filter's phase or pixels
+       changed in the last four clocks
    * - matcher
-     - 5 (difference, high, hold, low, window)
+     - 6: difference, high, hold, low, window, sequence
+     - 233, 316, 637, 312, 777, 197
+     - a block step, a pass of the search, or a memory sequence runs
    * - loop unit
-     - 1 (status)
-   * - resamplers
-     - 2 (one field gate for each eye)
+     - 3: loop, status, divider
+     - 581, 196, 50
+     - the loop is not idle or a field boundary comes; it finishes or
+       withdraws; the divider starts or is busy
+   * - winner
+     - 2: pass, result
+     - 90, 112
+     - final sums arrive; a refinement stage is valid
+   * - decimator
+     - 3: group, even line, pixel
+     - 30, 16, 20
+     - the last pixel of a group of four; line-memory data return; an
+       averaged pair is ready
+   * - statistics
+     - 1: increment
+     - 80
+     - a winner arrives, or the accept, fetch or add stage runs
+   * - input capture
+     - 1: measure
+     - 42
+     - an ``h`` rise, a ``v`` edge, a line's first pixel, the boundary
+       timer, or reset
    * - settings
-     - 14 (the active copies, the 12 pending settings and the read data)
+     - 14: the active copies, the 12 pending settings and the read data
+     - 169, 8 to 16 each
+     - a boundary takes the pending values; a register write; a read
+
+The gates of the flag delays and of the filter pipelines also open while
+the reset is asserted, so that every register there is clocked during
+reset, those without a reset included.
+The register port keeps its free clock: behind gates its 48 ``reg_clk``
+flip-flops lost their tree (run teI3 in ``runs/power_recovery.rst``).
 
 Scan clocks
 -----------

@@ -262,11 +262,16 @@ proc remove_fill {} {
     }
 }
 
+proc limit_misses_added {} {
+    lassign $::limit_misses_before slew capacitance fanout
+    expr {[sta::max_slew_violation_count] > $slew || [sta::max_capacitance_violation_count] > $capacitance
+        || [sta::max_fanout_violation_count] > $fanout}
+}
+
 proc round_needed {} {
     expr {[worst_slack -max -corner ss] < $::env(RECOVER_SETUP_FLOOR)
         || [worst_slack -min -corner ff] < $::env(RECOVER_HOLD_FLOOR)
-        || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
-        || [sta::max_fanout_violation_count] > 0}
+        || [limit_misses_added]}
 }
 
 set listed {}
@@ -278,6 +283,11 @@ close $stream
 
 read_extraction before
 set before [check_lines]
+
+# Pins between the stage's own slew limit and the SDC's may already stand in
+# the routed layout; the stage must not add to them
+set ::limit_misses_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 say "before"
 set first_cells [cell_state]
 
@@ -370,7 +380,5 @@ if {[worst_slack -max -corner ss] < $::env(RECOVER_SETUP_FLOOR)} { lappend fault
 foreach corner $::env(CORNERS) {
     if {[worst_slack -min -corner $corner] < $::env(RECOVER_HOLD_FLOOR)} { lappend faults "hold at $corner" }
 }
-if {[sta::max_slew_violation_count] > 0} { lappend faults "slew violations" }
-if {[sta::max_capacitance_violation_count] > 0} { lappend faults "capacitance violations" }
-if {[sta::max_fanout_violation_count] > 0} { lappend faults "fanout violations" }
+if {[limit_misses_added]} { lappend faults "more slew, load or fanout misses than the routed layout had ($::limit_misses_before)" }
 if {[llength $faults] > 0} { error "power recovery: [join $faults {, }]" }
