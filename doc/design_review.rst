@@ -176,9 +176,25 @@ requirements.
      - Release 1.2: the winner unit makes a winner only once the capture
        unit's ``field_started`` is set, as a metal-only fix on one
        ``mux2_2`` and one ``buf_4`` spare of the 1.1 layout.
-     - ``make eco-tests`` (fails on the 1.1 RTL on that read alone, passes
-       with the fix); sign-off of the fixed layout
-       (``runs/release_1_2.rst``)
+     - The locked bench's ``resets`` case (``read 4 4 0x25``), which failed
+       on the 1.1 RTL on that read alone and passes with the fix
+       (``make eco-tests`` at 13e3e7a); sign-off of the fixed layout
+       (``runs/release_1_2.rst``). From release 1.3 the fix is in the RTL.
+   * - 16
+     - Found in run ck1 on the 1.1 layout. The flow's extraction gave the
+       via cuts no resistance (149 kohm on the ``clk`` nets against
+       sign-off's 329 kohm) and the router's own extractor put up to 38%
+       more or 22% less capacitance on clock nets, so the flow's ``clk``
+       arrivals at ss lay -0.05 to +0.12 ns from sign-off's and balancing
+       on them did not carry over.
+     - medium
+     - Every stage sets each cut's resistance from the kit's nominal
+       technology LEF at run time, and the finish stage, the views and the
+       power-recovery stage extract in the extractor that sign-off uses.
+       The flow's ss and ff SPEF are then sign-off's.
+     - ``make clock-compare`` (largest sink difference 0.0000 ns on run
+       ck3, limit 0.03 ns) and ``make test-clock-compare``
+       (``runs/clock_tree.rst``)
 
 Clock structure review
 ======================
@@ -283,3 +299,66 @@ the kit's Liberty files.
        sink with that delay and balance the SDI receiver and the output
        formatter against the mean arrival.
      - ``make views`` (``sinopia_dbc_arcs.txt``), ``doc/integration.rst``
+
+Release 1.3 plan review
+-----------------------
+
+The plan of release 1.3 (power recovery in a new base-layer release) was
+read against the requirements before work began. Each finding has a fix in
+the plan and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - Recovery could spend the setup slack down to a few tens of ps, but a
+       metal-only fix on the spares costs about 1.0 ns of it (0.94 to
+       1.0 ns in release 1.2) and cannot resize its way back.
+     - high
+     - The recovery keeps the worst setup slack at ss at +1.1 ns or more in
+       every mode. The sizing stage stops under +1.15 ns on the flow's
+       extraction, which is sign-off's.
+     - Worst ss setup slack of sign-off run so8 (``runs/signoff.csv``)
+   * - P2
+     - ``--release`` allows nothing pending, so a target that three
+       attempts miss would stop the release; and the locked bench holds
+       twelve runs, so a new test has no room there.
+     - medium
+     - Two release paths: ``--release`` when nothing is pending, else the
+       same clean-clone run without it (SIGNOFF OPEN with that row alone).
+       New mutants get tests in the unit benches and proofs.
+     - ``runs/release_1_3.rst``; ``make unit``, ``make formal``
+   * - P3
+     - A ``[power]`` table with a window, a shorter workload or a corner
+       key could shrink the power figure without a change in the design.
+     - high
+     - One ``[power]`` table, the one of 1.2 (``mode = "func"`` alone), and
+       goals that hold ``workload_ns`` at the baseline's 4,574,067 ns and
+       logic power at 85% of 1.2's.
+     - Sign-off's ``goals`` in so8; baseline pw0
+       (``runs/power_recovery.rst``)
+   * - P4
+     - The floorplan solved the core from the cell area, which the fix and
+       the recovery change, so the die, the SRAM places and the pins would
+       move and the top's views with them.
+     - high
+     - The core of 1.1 is held as fixed values (``CORE_SIZE``), from which
+       the SRAMs and pins are placed as before, and the abstract is compared
+       with 1.1's pin by pin.
+     - ``scripts/compare_lef.py`` on the 1.3 and 1.1 abstracts; floorplan
+       check
+   * - P5
+     - The gap between the flow's clock arrivals and sign-off's was put
+       down to via resistance alone, while the upper east trunk nets also
+       carried 8 to 10% more capacitance on sign-off's extraction.
+     - medium
+     - The capacitance was traced to the router's own extractor (row 16)
+       and the arrivals measured sink by sink against sign-off's.
+     - ``make clock-compare`` (``runs/clock_tree.rst``)
+

@@ -16,12 +16,15 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 
-# Each corner on its own extraction rules
+# Each corner on its own extraction rules, by the extractor that sign-off
+# uses, as the router's own reads some nets up to 38% apart from it
 proc read_extraction {tag} {
+    set def $::flow_dir/recover_${tag}.def
+    write_def $def
     foreach corner $::env(CORNERS) {
-        extract_parasitics -ext_model_file $::env(RCX_RULES_$corner)
-        write_spef $::flow_dir/recover_${tag}_$corner.spef
+        extract_layout $def $::env(RCX_RULES_$corner) $::flow_dir/recover_${tag}_$corner.spef
     }
+    file delete $def
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::flow_dir/recover_${tag}_$corner.spef
     }
@@ -144,7 +147,7 @@ proc mend_cells {} {
 proc revert_cells {names} {
     set count 0
     foreach name $names {
-        if {![dict exists $::first_cells $name]} { continue }
+        if {![dict exists $::first_cells $name] || [dict exists $::grown $name]} { continue }
         set old [lindex [dict get $::first_cells $name] 0]
         set inst [$::block findInst $name]
         if {$inst eq "NULL" || [[$inst getMaster] getName] eq $old} { continue }
@@ -169,6 +172,7 @@ proc upsize_drivers {} {
                 set target [get_lib_cells -quiet */$kind$larger]
                 if {$target eq ""} { continue }
                 replace_cell $cell [lindex $target 0]
+                dict set ::grown [get_full_name $cell] 1
                 set done 1
                 break
             }
@@ -182,6 +186,9 @@ proc upsize_drivers {} {
     return $count
 }
 set recover_buffers 0
+
+# Drivers that a mend made larger, which later mends leave at that size
+set grown {}
 
 # Takes back sizing until the limits and margins hold on the wires in use;
 # hold repair and larger drivers take what is left
@@ -262,16 +269,15 @@ proc remove_fill {} {
     }
 }
 
-proc limit_misses_added {} {
-    lassign $::limit_misses_before slew capacitance fanout
-    expr {[sta::max_slew_violation_count] > $slew || [sta::max_capacitance_violation_count] > $capacitance
-        || [sta::max_fanout_violation_count] > $fanout}
+proc limit_misses {} {
+    expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
+        || [sta::max_fanout_violation_count] > 0}
 }
 
 proc round_needed {} {
     expr {[worst_slack -max -corner ss] < $::env(RECOVER_SETUP_FLOOR)
         || [worst_slack -min -corner ff] < $::env(RECOVER_HOLD_FLOOR)
-        || [limit_misses_added]}
+        || [limit_misses]}
 }
 
 set listed {}
@@ -283,11 +289,6 @@ close $stream
 
 read_extraction before
 set before [check_lines]
-
-# Pins between the stage's own slew limit and the SDC's may already stand in
-# the routed layout; the stage must not add to them
-set ::limit_misses_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
 say "before"
 set first_cells [cell_state]
 
@@ -380,5 +381,7 @@ if {[worst_slack -max -corner ss] < $::env(RECOVER_SETUP_FLOOR)} { lappend fault
 foreach corner $::env(CORNERS) {
     if {[worst_slack -min -corner $corner] < $::env(RECOVER_HOLD_FLOOR)} { lappend faults "hold at $corner" }
 }
-if {[limit_misses_added]} { lappend faults "more slew, load or fanout misses than the routed layout had ($::limit_misses_before)" }
+if {[sta::max_slew_violation_count] > 0} { lappend faults "slew violations" }
+if {[sta::max_capacitance_violation_count] > 0} { lappend faults "capacitance violations" }
+if {[sta::max_fanout_violation_count] > 0} { lappend faults "fanout violations" }
 if {[llength $faults] > 0} { error "power recovery: [join $faults {, }]" }

@@ -19,10 +19,9 @@ set ::env(RECOVER_BUFFER_HOLD_SLACK) 0.25
 # leaves on one net, in um
 set ::env(RECOVER_BUFFER_SPAN) 60
 
-# Slew limit of the stage's checks, in ns, under the SDC's 0.5 ns: sign-off
-# read 0.512 ns at an SRAM data pin where the flow read under 0.5 (sizing
-# itself runs under the SDC's limit)
-set ::env(RECOVER_MAX_SLEW) 0.475
+# Slew limit of the stage's checks, in ns: the SDC's, since the stage now
+# reads the same extraction as sign-off
+set ::env(RECOVER_MAX_SLEW) 0.5
 
 # Rounds of edits and routing at most, the first included
 set ::env(RECOVER_ROUNDS) 6
