@@ -14,7 +14,9 @@ proc clock_tree_sinks {net} {
             lappend found [$inst getName]/[[$iterm getMTerm] getName]
         } else {
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} { lappend found {*}[clock_tree_sinks [$output getNet]] }
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[clock_tree_sinks [$output getNet]]
+                }
             }
         }
     }

@@ -105,7 +105,7 @@ proc set_cut_resistance {} {
 
 # Extraction of a saved DEF with one corner's rules. It runs in the extractor
 # that sign-off runs, because the router's own gives this layout's clock nets
-# from 25% less to 38% more capacitance with the same rules and cuts, and its
+# from 22% less to 38% more capacitance with the same rules and cuts, and its
 # metal the resistance of the estimates (runs/clock_tree.rst).
 proc extract_layout {def rules spef} {
     set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]

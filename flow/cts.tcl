@@ -186,6 +186,27 @@ foreach iterm $root_sinks {
     $iterm connect $best
 }
 
+# A node's inverter for small or large clock gates drives nothing where no
+# such gate lies nearest to its taps, so trunk cells left without loads are
+# removed.
+proc net_loads {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach net $trunk_nets {
+        if {[llength [net_loads $net]] > 0} { continue }
+        set inst [[$net getFirstOutput] getInst]
+        set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
+        set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set removed 1
+        break
+    }
+}
+
 # Every path from the port to a tap must pass an even number of inverters
 foreach tap $taps {
     set stages 0

@@ -36,8 +36,9 @@ set ::env(CUT_RESISTANCE_LEF) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/
 
 # Wire capacitance for the estimates before extraction, per corner, in pF
 # per um. These are the averages over the signal nets of this design's
-# extracted layout (the max rules at ss, the min rules at ff); the LEF's own
-# values come to less than half. Resistance in kohm per um, vias included.
+# extracted layout (the max rules at ss, the min rules at ff), measured on
+# the router's own extraction; the LEF's own values come to less than half.
+# Resistance in kohm per um, vias included.
 set ::env(WIRE_RC_ss) {0.00156 0.000184}
 set ::env(WIRE_RC_ff) {0.00107 0.000148}
 
