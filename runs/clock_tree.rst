@@ -305,3 +305,245 @@ base layers.
 Not traced: why the upper east trunk nets carry more capacitance on
 sign-off's extraction, and why the two measures agreed in so5, whose
 layout was not measured again.
+
+Release 1.3: one extraction for the flow and sign-off (ct4 to ct11)
+-------------------------------------------------------------------
+
+The runs below build the release 1.2 RTL with ``make flow``. Sign-off's
+figures come from ``signoff run signoff/sinopia_dbc.toml --only clocks``
+(ck2 to ck5) and ``--only power`` for the tree's power, each run with its
+own ``--out`` folder. The flow's come from ``make clock-report`` (with
+``CLOCK_POWER`` set to the power run's ``power/instances.tsv``) and
+``make clock-compare CLOCK_SIGNOFF=`` the sign-off run's folder.
+
+Cause of the difference
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ck2 is sign-off's ``clocks`` check on the layout of 95bbf0a (the ct3
+tree). Its SPEF and the flow's were compared net by net. Both extract the
+same DEF with the same rules file (``rules.openrcx.sky130A.max.calibre`` at
+ss, model 0), neither has metal fill, and sign-off keeps OpenRCX's default
+coupling threshold of 0.1 fF. Three things differed.
+
+* The finish stage extracted in the router, whose extraction is an engine
+  of its own, not OpenRCX. With the same rules and cuts it gave the clk nets
+  from 22% less to 38% more capacitance than sign-off, 13% more at the
+  median. Leaves with many pin vias came out high and the long met3 runs of
+  the trunk low, most of it in coupling: ``clk_trunk_h11_0_out`` had 71.0 fF
+  with 27.0 fF of coupling against sign-off's 79.1 and 32.7 fF, and the
+  other upper east trunk nets (``h1``, ``h10``, ``h110``, ``h1100``,
+  ``h1111``) 2 to 14% less. Over all nets it gave 10% more (501.7 against
+  455.8 pF).
+* The router's extraction takes each metal layer's resistance from
+  ``set_layer_rc``, which the flow sets from the LEF for its estimates,
+  instead of from the rules: 149 kohm on the clk nets, 239 kohm without
+  those settings.
+* The flow's technology LEF gives the cuts no resistance. Sign-off sets the
+  kit's nominal value for each cut before it extracts, at every corner.
+
+Neither the threshold (``-coupling_threshold 0.1``), the context depth, the
+coupling reach, reading the DEF instead of the database, nor the router's
+older extraction engines brought its capacitance to sign-off's. With the cut
+resistances and without the estimate's layer values the router's SPEF still
+put the flip-flops' arrivals -0.043 to +0.077 ns from sign-off's.
+
+Fix
+~~~
+
+Every stage reads the resistance of each cut layer from the kit's nominal
+technology LEF (``sky130_fd_sc_hd__nom.tlef`` in ``libs.ref``: 9.30 ohm for
+mcon, 4.50 for via, 3.41 for via2 and via3, 0.38 for via4), sets it in the
+loaded technology and gives it to the estimates with ``set_layer_rc -via``.
+The finish stage and the typical view write the DEF and extract it in
+OpenROAD (``extract_layout`` in ``flow/common.tcl``; ``tools/README.rst``
+gives the reason for the change of tool). The flow's ss and ff SPEF of the
+routed layout are then byte for byte sign-off's, apart from the header.
+
+``make clock-compare CLOCK_SIGNOFF=DIR`` runs the clock report on the
+flow's ss SPEF and on the one in a sign-off run's folder, and lists every
+flip-flop clock pin with both arrivals and their difference
+(``build/flow/reports/clock_compare/table.txt``). It fails above 0.03 ns
+(``CLOCK_COMPARE_LIMIT``). The clock report stops when a net of the clk
+network has no parasitics in the SPEF or the file is missing.
+``make test-clock-compare`` shows both stops and the comparison's refusal
+of a listing with a line cut short. Given ck2's SPEF, which is of another
+layout, with the ct11 layout the report stopped with "1127 clk nets without
+parasitics", and with ``CLOCK_COMPARE_LIMIT=-0.001`` the
+comparison failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flip-flop clock pins at ss, sign-off less flow
+     - before (95bbf0a, ck2)
+     - after (8037e16, ck3)
+   * - sinks compared
+     - 8,174
+     - 8,174
+   * - difference
+     - -0.027 to +0.091 ns
+     - 0.0000 ns (largest +0.0000)
+   * - skew, flow / sign-off
+     - 0.417 / 0.406 ns
+     - 0.384 / 0.384 ns
+   * - mean insertion, flow / sign-off
+     - 3.958 / 3.997 ns
+     - 3.898 / 3.898 ns
+
+The 1.2 layout of 95bbf0a reads 0.423 ns of skew in ``make clock-report``,
+whose SRAM clock pins then lay 3.760 to 4.183 ns.
+
+The tree on the agreed measure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one extraction, ``make clock-report`` and sign-off's
+``clock_skew_ns`` differ only by the SRAM clock pins, which the clock report
+counts and sign-off does not. Run ct4 is the ct3 tree on the flow of
+8037e16. Run ct5 rebuilt the ct1 tree (no fine balancing, coarse pads
+rounded to the nearest step) from the same commit. On the agreed measure
+ct1 is now the worse tree: 0.521 ns against 0.384 ns. Its lead in ck1 came
+from the router's extraction, not from the tree.
+
+The trials after ct4 each changed one thing, judged on the arrivals of the
+run before.
+
+* ct6: a tap with fewer than 12 sinks hands them to the nearest tap with
+  more. Three taps in the shadow of SRAMs had only an SRAM clock pin or
+  three sinks, each behind three coarse and two to four fine pads. Trunk
+  inverters that drive nothing (the gate inverters of nodes with no gate
+  nearest) are removed too.
+* ct7: the estimates' wire averages measured on the new extraction
+  (0.169 fF/um and 2.17 ohm/um at ss, 0.142 fF/um and 1.64 ohm/um at ff,
+  against 0.184 and 1.56, 0.148 and 1.07 from the router's extraction).
+* ct8: the builder given inverters only, because a clkbuf_8 draws about
+  3.6 times the internal power of a clkinv_8 (5.2 against 1.45 uW on
+  average at the workload in ct7).
+* ct9: ct8 without the hand-over of ct6; ct10: ct8 with no non-default
+  rule on the clock nets (``-apply_ndr none``).
+* ct11 (286c2b1): ct4 with only the removal of trunk cells that drive
+  nothing (9 clkinv_8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Skew, flip-flops (sign-off's measure)
+     - Skew with SRAM pins (clock report)
+     - Mean insertion
+     - Tree cells (behind gates)
+     - Tree power
+     - Setup ss / hold ff (flow)
+   * - ct4 (8037e16)
+     - 0.384 (sign-off 0.384, ck3)
+     - 0.384
+     - 3.898
+     - 1,218 (448)
+     - 13.503 mW of 123.45
+     - +1.657 / +0.079
+   * - ct5 (ct1 tree on 8037e16)
+     - 0.521
+     - 0.558
+     - 3.701
+     - 1,152 (403)
+     - not measured
+     - +1.795 / +0.080
+   * - ct6
+     - 0.388
+     - 0.439
+     - 3.817
+     - 1,186 (442)
+     - not measured
+     - +1.906 / +0.080
+   * - ct7
+     - 0.351 (sign-off 0.351, ck4)
+     - 0.351
+     - 3.990
+     - 1,345 (551)
+     - 13.517 mW of 123.92
+     - +1.851 / +0.062
+   * - ct8
+     - 0.427
+     - 0.448
+     - 3.733
+     - 1,198 (432)
+     - 13.272 mW of 122.93
+     - +1.512 / +0.083
+   * - ct9
+     - 0.374
+     - 0.470
+     - 3.737
+     - 1,199 (430)
+     - 13.247 mW of 123.20
+     - +1.933 / +0.082
+   * - ct10
+     - 0.392
+     - 0.414
+     - 3.716
+     - 1,198 (432)
+     - not measured
+     - +1.453 / +0.084
+   * - ct11 (286c2b1)
+     - 0.324
+     - 0.363
+     - 3.802
+     - 1,201 (439)
+     - 13.436 mW of 123.40 (10.9%)
+     - +2.183 / +0.078
+
+Skew and insertion delay are at ss in ns, tree power at the workload from
+sign-off's ``power`` check (``make clock-report CLOCK_POWER=...``). The
+trials were built from c5848ed with the changes named, and only ct11 was
+committed.
+
+The spread of these runs, 0.32 to 0.52 ns on the flip-flops, is the error
+of the estimates that the trees are balanced on. On the routed ct4 layout
+the global-route estimate put each tree's mean late arrival 0.42 to 0.78 ns
+above the extraction (standard deviation 0.086 ns over 38 trees), and the
+placement estimate 0.06 to 0.47 ns above. The wire averages of ct7 moved
+the global-route error to 0.26 to 0.59 ns but did not narrow it. The
+estimate overrates most the compact trees west of the centre and the
+single SRAM pins at the end of long legs, and least the small gated trees
+of ``u_settings``, whose long leaf wires carry more resistance than the
+estimate gives them (the extracted leaves average 2.9 ohm/um with their pin
+vias). Taking the non-default rule off the clock nets (ct10) did not change
+the picture. Each change of the tree therefore lands the tree means anywhere in
+this band, and the SRAM pins alone on a tree (ct9) or handed to a tree
+that came out early (ct6, ct8) set the clock report's figure. ct11 meets
+both skew targets by where it landed, not by a margin that the balancing
+controls. A balancing pass on the routed layout, with the extraction that
+sign-off reads, would remove the band; it needs an incremental route of
+the pads and was not tried.
+
+The cell count is set by the builder's leaves. At the 190 ps slew aim a
+leaf drives 9 to 13 flip-flops (``CTS-0016`` fanouts), so the 8,174
+flip-flops need about 750 leaves and the builder about 1,030 cells, to
+which the trunk adds 36 and balancing about 140 pads. A wider cluster
+(200 um against 120 um, tree stage only) gave the builder 1,138 cells
+instead of 1,032, and inverters alone (ct8) left the count where it was.
+The gated subtrees hold 439 of ct11's 1,201 cells (762 without them). In
+ct4 the small gates of ``u_settings`` took up to 9 cells each for 8 to 16
+flip-flops spread over up to 600 um of wire. A higher slew aim is the remaining
+lever: sign-off's clock slew at tt was 110 to 116 ps against its 150 ps
+limit in these runs, but ct3's trial at 220 ps cut only about 60 cells and
+added 0.38 ns of insertion delay. It was not tried again.
+
+ct11 is kept. Sign-off's ``clocks`` and ``power`` checks on its layout
+(run ck5) passed and gave:
+
+.. code-block:: text
+
+   figures: clock_latency_ns=3.802 clock_skew_ns=0.3242 port_skew_ns=0.1476 clock_slew_ps=113.12 power_mw=123.40
+
+``make clock-compare`` on that run lists the 8,174 flip-flops from 3.628 to
+3.953 ns on both extractions, with a largest difference of 0.0000 ns.
+
+What failed or was left open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Fewer than 1,000 tree cells: missed in every run (1,152 to 1,345).
+* Tree power below 13.5 mW: ct4 read 13.503 mW and ct7 13.517 mW; the
+  inverter-only builder of ct8 and ct9 brought it to 13.25 to 13.27 mW but
+  missed a skew target.
+* Balancing on the routed layout: not tried.
+* The metal-only fix stages of release 1.2 (``flow/eco_finish.tcl``) still
+  extract in the router; they were not run in this series.
