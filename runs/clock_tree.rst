@@ -357,7 +357,8 @@ loaded technology and gives it to the estimates with ``set_layer_rc -via``.
 The finish stage and the typical view write the DEF and extract it in
 OpenROAD (``extract_layout`` in ``flow/common.tcl``; ``tools/README.rst``
 gives the reason for the change of tool). The flow's ss and ff SPEF of the
-routed layout are then byte for byte sign-off's, apart from the header.
+routed layout are then byte for byte sign-off's, apart from the header, and
+so is the typical view's SPEF (``make views``, checked on ct11).
 
 ``make clock-compare CLOCK_SIGNOFF=DIR`` runs the clock report on the
 flow's ss SPEF and on the one in a sign-off run's folder, and lists every
