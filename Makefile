@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/bench.mk
 include mk/views.mk
 include mk/eco.mk
+include mk/power.mk
 
 .PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
     signoff signoff-1.1 signoff-ci signoff-early signoff-timing views clean
