@@ -67,11 +67,15 @@ $(POWER_NETLIST) $(POWER_DRIVERS) &: $(POWER_DB) scripts/power_netlist.tcl
 # Only the netlist's nets and the bench are traced: the cells' ports and
 # insides would take most of the run's time. A file with tracing off also
 # stops it in the instances it holds, so the bench's files keep theirs.
-$(POWER_TOP) $(POWER_TRACE) &: mk/power.mk
+# Both are rewritten only when their text changes, as the model build is long.
+$(POWER_TOP) $(POWER_TRACE) &: FORCE
 	@mkdir -p $(POWER_DIR)
-	$(file >$(POWER_TOP),$(POWER_TOP_TEXT))
-	printf '%s\n' '`verilator_config' > $(POWER_TRACE)
-	printf 'tracing_off -file "%s"\n' "$(POWER_KIT)/*" $(SRAM_MODELS) >> $(POWER_TRACE)
+	$(file >$(POWER_TOP).new,$(POWER_TOP_TEXT))
+	@printf '%s\n' '`verilator_config' > $(POWER_TRACE).new
+	@printf 'tracing_off -file "%s"\n' "$(POWER_KIT)/*" $(SRAM_MODELS) >> $(POWER_TRACE).new
+	@for file in $(POWER_TOP) $(POWER_TRACE); do \
+	    if cmp -s $$file.new $$file; then rm $$file.new; else mv $$file.new $$file; fi; \
+	done
 
 # Cell models without delays, as the gate runs of tools/sim.mk take them.
 # The C++ is built at -O1, which here halves the build against the default
