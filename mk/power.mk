@@ -1,7 +1,4 @@
-# Power of a stage database with the workload's activity: the stage's gate
-# netlist runs the testbench's workload case in Verilator, which writes the
-# switching activity of every net as SAIF, and the router reads it back on
-# the stage database at the typical corner. Included after mk/flow.mk.
+# Power of a stage with the workload's activity; included after mk/flow.mk
 
 POWER_STAGE ?= 3_3_hold
 POWER_DIR ?= build/power/$(POWER_STAGE)
@@ -37,7 +34,6 @@ POWER_BENCH_LOG = $(POWER_DIR)/bench.log
 POWER_REPORT = $(POWER_DIR)/power_$(POWER_PARASITICS).txt
 POWER_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 POWER_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-POWER_CELL_MODELS ?=
 power_time = /usr/bin/time -f '$(1) %e s %M kB' -o $(POWER_DIR)/$(1).time
 
 .PHONY: power-estimate power-netlist
@@ -78,14 +74,14 @@ $(POWER_TOP) $(POWER_TRACE) &: FORCE
 	done
 
 # Cell models without delays, as the gate runs of tools/sim.mk take them.
-# The C++ is built at -O1, which here halves the build against the default
-# for about the same run time.
-$(POWER_MODEL): $(POWER_NETLIST) $(POWER_TOP) $(POWER_TRACE) $(POWER_BENCH) $(SRAM_MODELS) $(POWER_CELL_MODELS)
+# Built at -O1 and in 16 groups, the model takes about 3 minutes, against
+# 10 with Verilator's defaults.
+$(POWER_MODEL): $(POWER_NETLIST) $(POWER_TOP) $(POWER_TRACE) $(POWER_BENCH) $(SRAM_MODELS)
 	$(call power_time,build) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) \
 	    --trace-saif --trace-underscore --output-groups 16 --output-split-cfuncs 1000 \
 	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 	    -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -Itb --top-module power_top -Mdir $(POWER_DIR)/verilator \
-	    $(POWER_TRACE) $(POWER_BENCH) $(SRAM_MODELS) $(POWER_CELL_MODELS) $(POWER_NETLIST) $(POWER_TOP) -v $(POWER_KIT)/primitives.v -v $(POWER_KIT)/sky130_fd_sc_hd.v \
+	    $(POWER_TRACE) $(POWER_BENCH) $(SRAM_MODELS) $(POWER_NETLIST) $(POWER_TOP) -v $(POWER_KIT)/primitives.v -v $(POWER_KIT)/sky130_fd_sc_hd.v \
 	    > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; exit 1; }
 
 $(POWER_NET_SAIF): $(POWER_MODEL) tests/cases/$(POWER_CASE).case
