@@ -74,12 +74,12 @@ $(POWER_TOP) $(POWER_TRACE) &: FORCE
 	done
 
 # Cell models without delays, as the gate runs of tools/sim.mk take them.
-# Built at -O1 and in 16 groups, the model takes about 3 minutes, against
-# 10 with Verilator's defaults.
+# Built at -O2 and in 16 groups, the model takes under 3 minutes, against
+# 10 with Verilator's defaults, and runs a fifth faster than at -O1.
 $(POWER_MODEL): $(POWER_NETLIST) $(POWER_TOP) $(POWER_TRACE) $(POWER_BENCH) $(SRAM_MODELS)
 	$(call power_time,build) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(POWER_THREADS) \
 	    --trace-saif --trace-underscore --output-groups 16 --output-split-cfuncs 1000 \
-	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2" \
 	    -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps -Itb --top-module power_top -Mdir $(POWER_DIR)/verilator \
 	    $(POWER_TRACE) $(POWER_BENCH) $(SRAM_MODELS) $(POWER_NETLIST) $(POWER_TOP) -v $(POWER_KIT)/primitives.v -v $(POWER_KIT)/sky130_fd_sc_hd.v \
 	    > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; exit 1; }
