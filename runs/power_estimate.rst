@@ -12,8 +12,8 @@ layout before sign-off sees the routed block. It runs in four steps:
 #. Verilator runs the locked testbench's ``workload`` case on that netlist
    with the kit's functional cell models (``-DFUNCTIONAL -DUNIT_DELAY=``),
    the SRAM models of ``rtl/sram`` and a small top above the bench that opens
-   the SAIF file. Only the netlist's nets are traced, since tracing the cells'
-   ports and insides took most of the run.
+   the SAIF file. The netlist's nets and the bench's signals are traced, but
+   not the cells' ports and insides, which took most of the run.
 #. The router takes activity from pins, not nets, so
    ``scripts/power_saif.py`` moves each net's activity to the pin that drives
    it, under the same scope (``power_top/bench/dut``).
@@ -34,16 +34,18 @@ nominal rules.
 
 Every net is counted by the origin of its driver's activity. The timer gives
 the pins of an ungated clock network the clock's own waveform ahead of any
-file, so those nets are counted apart. The target fails when the nets with
-neither fall under 99%, when a file, a power group or a count is missing, or
-when the workload run did not end.
+file, so those nets are counted apart. The target fails when fewer than 99%
+of the nets take their activity from the file or from a clock, when a file,
+a power group or a count is missing, or when the workload run did not end.
 
 Runs
 ----
 
-All runs are of commit 5911779 on the layout that ``make flow`` built from
-the mainline RTL (95bbf0a). Sign-off's figures are those of the 1.2 layout
-(the metal-only fix), with its own extraction at tt.
+The workload runs were made at commit 5911779 (model at -O1, built with
+``POWER_THREADS=4``), and the power steps were repeated at 37447cf with the
+same figures. All are on the layout that ``make flow`` built from the
+mainline RTL (95bbf0a). Sign-off's figures are those of the 1.2 layout (the
+metal-only fix), on its own extraction at tt.
 
 .. code-block:: sh
 
@@ -61,6 +63,12 @@ the mainline RTL (95bbf0a). Sign-off's figures are those of the 1.2 layout
      - sinopia_dbc, nominal extraction
      - sinopia_dbc, flow's ss SPEF
      - Sign-off, 1.2 layout
+   * - Total
+     - 83.42
+     - 84.45
+     - 84.17
+     - 85.34
+     - 123.79
    * - Internal
      - 62.14
      - 62.86
@@ -157,35 +165,63 @@ power is compared.
 Run time
 --------
 
-Times of the ``3_3_hold`` run, with two such runs side by side on a machine
-loaded to about 17 of its 15 cores, and the model built with 4 threads
-(``POWER_THREADS=4``; the default is 8):
+The workload run is most of the time. Its figures below are wall times of
+the ``3_3_hold`` model on one thread. The runs with the nets traced gave the
+same SAIF file, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Workload run (s)
+     - Load while it ran
+   * - No tracing, Verilator's default build
+     - 225
+     - falling from 18 to 6 (15 cores)
+   * - Every net and every cell port traced, -O1
+     - 1,030
+     - about 17
+   * - Nets traced, -O1 (the figures above)
+     - 595
+     - about 17
+   * - Nets traced, -O1, beside the next run
+     - 562
+     - about 9
+   * - Nets traced, -O2, beside the previous run
+     - 444
+     - about 9
+   * - Nets traced, -O1, ``--threads 4``
+     - over 660, stopped
+     - about 17
+
+The target now builds at -O2. A whole run of ``make power-estimate`` at
+813eeba, in a new folder (``POWER_DIR=build/power/final_3_3_hold``) with the
+default 8 build threads, on a machine loaded to about 9, gave the figures of
+the ``3_3_hold`` column again:
 
 ========================  =========
 Step                      Time (s)
 ========================  =========
-Netlist and drivers       0.3
-Verilator build           190
-Workload run              595
-SAIF to the drivers       1
-Power and checks          1.3
+Netlist and drivers       0.2
+Verilator build           114
+Workload run              391
+SAIF rewrite              under 1
+Power and checks          1.9
 ========================  =========
 
-The workload run is most of it. The same model without tracing ran in 265 s
-on a less loaded machine, and with all the cells' ports traced it took
-1,030 s. A model built with ``--threads 4`` was slower (not finished after
-660 s on 3.3 cores), so the run stays on one thread. A later
-``make power-estimate`` with another ``POWER_PARASITICS`` reruns only the
-last two steps, in a few seconds.
+That is about 8.5 minutes after each change to the layout. A second ``make
+power-estimate`` with another ``POWER_PARASITICS`` reruns only the report,
+in a few seconds.
 
 Faults seen
 -----------
 
-A scope that the file lacks stops the router::
+Both runs below are of 813eeba. A scope that the file lacks stops the
+router::
 
    $ make power-estimate POWER_SCOPE=power_top/dut
    [ERROR STA-0169] build/power/3_3_hold/activity.saif the file has no instance power_top/dut
-   make: *** [mk/power.mk:103: power-estimate] Error 1
+   make: *** [mk/power.mk:98: power-estimate] Error 1
 
 A scope that exists but is not the design's annotates nothing, and the
 share check fails::
@@ -196,14 +232,15 @@ share check fails::
    nets_unannotated 56616
    annotated_pct 1.27
    POWER FAIL: 1.27% of nets annotated or on an ungated clock, under 99.0%
+   make: *** [mk/power.mk:99: power-estimate] Error 1
 
 Open
 ----
 
-- In the gate run the bench fails on every register read (80 errors): the
-  read data reach ``reg_rdata`` one transfer late, and the bench sees
-  ``reg_ack`` after 6 ``reg_clk`` cycles, where sign-off's gate run of the
-  same case passes with 7. It fails the same way on ``2_4_place``, before
+- In the gate run the bench fails on every register read (80 errors). It
+  takes ``reg_rdata`` one ``reg_clk`` cycle before the data arrive, so each
+  read returns the value before, and it sees ``reg_ack`` after 6 ``reg_clk``
+  cycles, where sign-off's passing gate run of the same case sees 7. It fails the same way on ``2_4_place``, before
   the tree, and with the clock gate model of ``tests/models`` in place of
   the kit's. A three-flop netlist of kit cells shows the likely cause: in
   Verilator the kit's flip-flops (table primitives) change their outputs
@@ -211,6 +248,8 @@ Open
   already updated and others not. The register port's handful of nets are
   the ones touched, so the power is not held back by it. The report prints
   the bench's verdict, and only a run without one fails.
+- The macro power rests on the SRAMs' typical-only Liberty, and is an
+  estimate like sign-off's.
 - Not checked: the estimate on the 1.2 layout itself (its database is the
   metal-only fix's), glitch power (the run has no cell delays, as sign-off's
   has none), the SRAMs' internal activity beyond their pins, and the
