@@ -16,6 +16,7 @@ include tools/bench.mk
 include mk/views.mk
 include mk/clock.mk
 include mk/eco.mk
+include mk/power.mk
 
 .PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
