@@ -233,6 +233,7 @@ estimate_parasitics -placement
 # The gates' own nets get a tree too, as one inverter cannot drive dozens
 # of gates spread over a column in the slew limit
 set gate_nets [lsort -unique [concat [lmap tap $taps { lindex $tap 3 }] [lmap tap $taps { lindex $tap 4 }]]]
+set gate_nets [lmap net $gate_nets { expr {$net in $trunk_nets ? $net : [continue]} }]
 set built_nets [concat $tap_nets $gate_nets $gated_nets [[$block findBTerm reg_clk] getNet]]
 clock_tree_synthesis \
     -clk_nets [lmap net $built_nets { $net getName }] \
