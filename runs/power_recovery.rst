@@ -232,3 +232,82 @@ gate pins 19 ps over the limit. The repair cells are the price of the
 guard, and none of the three settings was kept. The flow keeps the 1.2
 settings, and the recovery goes to the registers and the tree, which draw
 70% of the logic power.
+
+Registers behind clock gates
+----------------------------
+
+The registers were then put behind explicit clock gates, unit by unit, each
+change at the cause that the breakdown named. Every gate is a
+``clock_gate`` wrapper with its test enable on ``scan_en``, and every
+gated register holds its value whenever its gate is closed, so the function
+does not change. The specification lists the 86 gates (Clock gates).
+
+* Flag delays: the 191 stages of each eye are cut into 12 segments of 16,
+  each with a gate for ``de`` and one for ``h``, ``v`` and ``f``. A
+  segment's 4-bit count is loaded when the stage before it differs from its
+  first stage and counts down until that edge has left the segment. At zero
+  every stage holds the same value, so a closed gate leaves the segment as a
+  shift would. ``make formal`` proves the gated delay equal to the 1.2 one
+  stage by stage from reset (``formal-flag_delay_proof``), and a copy with
+  the counts one short fails it (``formal-flag_delay_short``). Segments of
+  16 suit two flag edges a line: longer segments stay open longer for each
+  edge, shorter ones cost a gate and a count for fewer flip-flops.
+* Loop unit, winner, matcher, decimator, statistics and input capture:
+  registers that load at field, block or line rate, or on a quarter of the
+  clocks, are behind gates opened by their load conditions (the loop not
+  idle or a field boundary, final sums arriving, a memory sequence running,
+  the last pixel of a group of four, a winner arriving, an ``h`` or ``v``
+  edge). Each unit bench fails when a gate's enable is forced to 1.
+* Resamplers: the tap window is behind a gate opened by its shifts, and
+  each filter's pipeline behind a gate that closes four clocks after its
+  phase and pixels last changed. On the workload, whose blanking is short,
+  these save little (the luma filter of each eye from 2.14 to 1.98 mW).
+* The register port's gates were taken out again: behind them its 48
+  ``reg_clk`` flip-flops lost their tree (run teI3: 0.80 ns of slew at the
+  gate pins and 1.62 ns of port skew on ``reg_clk``) for 0.13 mW.
+
+Each row below is a layout of ``make flow`` measured by sign-off's
+``power`` check; the first two columns name the run and the commit whose
+RTL it built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Logic mW
+     - Clock mW
+     - Flip-flops mW
+     - Comb. mW
+   * - pw1
+     - f74ee77, the 1.2 RTL
+     - 51.349
+     - 13.421
+     - 22.654
+     - 15.274
+   * - pwI1
+     - f74ee77 with the loop unit, winner, matcher, decimator, statistics,
+       capture and register port gates (b62eb80 to 29a10f9)
+     - 44.711
+     - 11.129
+     - 17.813
+     - 15.768
+   * - pwI3
+     - as pwI1, with the flag delays' gates (436f18e) and d6476a4
+     - 38.022
+     - 9.315
+     - 12.597
+     - 16.110
+   * - pwM3
+     - f8ecf1a: every gate but the register port's, the builder on the
+       gates' feed nets, and the sizing stage
+     - 37.788
+     - 11.380
+     - 12.172
+     - 14.235
+
+From pw1 to pwI3 the free-running flip-flops fell from 5,396 (21.7 mW) to
+2,509 (11.1 mW). In pwI3 the gates' feed nets were single inverters, which
+broke the slew limit at the gates (run teI3). With the builder's trees on
+those nets (pwM3) the tree draws 2.1 mW more than in pwI3, and still less
+than the 13.4 mW of pw1.
