@@ -44,6 +44,13 @@ foreach gate $gates {
 puts [format "clk: %d sinks on the port net, %d clock gates, band %.1f to %.1f um" \
     [llength $root_sinks] [llength $gates] $band_low $band_high]
 
+# The gates take a larger drive, since each drives the first level of its
+# tree directly once the builder's root buffer is taken out (below)
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach gate $gates {
+    $gate swapMaster $gate_master
+}
+
 # Clock gates at the centre of the flip-flops that they gate, ahead of legalization
 foreach gate $gates net $gated_nets {
     set sum_x 0.0
@@ -222,6 +229,51 @@ clock_tree_synthesis \
     -max_slew $::env(CTS_MAX_SLEW) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -sink_buffer_max_cap_derate $::env(CTS_CAP_DERATE)
+
+# The builder starts each tree with a root buffer that has one driver and
+# one load, a trunk inverter or a clock gate. It costs a stage of about
+# 0.35 ns on every path, so it is taken out wherever its driver then holds
+# the slew at the tree's first level within CLOCK_ROOT_SLEW.
+estimate_parasitics -placement
+set roots_out 0
+foreach net [concat $tap_nets $gate_nets $gated_nets] {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} { continue }
+    set root [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$root getName]]} { continue }
+    set master [$root getMaster]
+    set name [$root getName]
+    set location [$root getLocation]
+    set output [[$root findITerm X] getNet]
+    set output_name [$output getName]
+    set level [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $output
+    foreach iterm $level { $iterm connect $net }
+    estimate_parasitics -placement
+    set slew 0.0
+    foreach iterm $level {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew <= $::env(CLOCK_ROOT_SLEW)} {
+        incr roots_out
+        continue
+    }
+    # Put back as it was
+    set root [odb::dbInst_create $block $master $name]
+    $root setLocation {*}$location
+    $root setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $output_name]
+    $output setSigType CLOCK
+    foreach iterm $level {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $output
+}
+puts "clk tree roots: $roots_out root buffers taken out"
 
 # Balance the trees, with the constraints read as behind the tree
 set ::clock_tree_built 1

@@ -2,8 +2,10 @@
 
 set ::env(CTS_BUF_LIST) {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set ::env(CTS_ROOT_BUF) sky130_fd_sc_hd__clkbuf_8
-set ::env(CTS_CLUSTER_SIZE) 30
-set ::env(CTS_CLUSTER_DIAMETER) 120
+# Leaf clusters: at most 24 registers, the fanout limit that power recovery
+# mends (with 40, it stacked six buffers ahead of a leaf of 25), over up to 200 um
+set ::env(CTS_CLUSTER_SIZE) 24
+set ::env(CTS_CLUSTER_DIAMETER) 200
 set ::env(CTS_BUF_DISTANCE) 600
 set ::env(CTS_CAP_DERATE) 1.0
 
@@ -22,6 +24,11 @@ set ::env(CLOCK_TRUNK_ROWS) 2
 
 # Clock gates with more flip-flops than this hang two inverters above their tap
 set ::env(CLOCK_GATE_LARGE) 100
+set ::env(CLOCK_GATE_CELL) sky130_fd_sc_hd__sdlclkp_4
+
+# Slew at a tree's first level (ns at ss, placement estimate) up to which the
+# builder's root buffer is taken out and its driver drives that level
+set ::env(CLOCK_ROOT_SLEW) 0.25
 
 # Balancing buffers at the roots of the builder's trees, and the delay of
 # one at ss with a light load and the late derate (ns)
