@@ -305,3 +305,127 @@ base layers.
 Not traced: why the upper east trunk nets carry more capacitance on
 sign-off's extraction, and why the two measures agreed in so5, whose
 layout was not measured again.
+
+Release 1.3: gated trees first (ct4)
+------------------------------------
+
+With the flag delays' 48 gates the tree has 86 clock gates, and 7,646 of
+the 8,376 flip-flops sit behind them. On ``clk`` the gated trees are now the
+tree. Run I5 measured 4.53 ns of mean insertion and 1,880 tree cells. The
+figures below are from the flow on this machine, from the tree stage's
+placement estimate unless marked routed.
+
+Where the time and the cells went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On main (06818b8) the trunk reaches its taps at 2.27 ns. The gates' own
+nets then take the builder three to four levels to spread over a column
+(``clk_trunk_h01_large``, 10 gates, 1.81 to 3.19 ns; ``clk_trunk_h100_small``,
+31 gates, 2.32 to 3.40 ns). The drive-1 gate adds 0.24 to 0.45 ns, and its
+tree three to five levels more, even for 20 registers. Every one of these
+trees, and the builder's trees below the taps, starts with a root buffer
+that has a single load. The latest tree, ``u_difference_gate`` with 233
+registers, reads as follows.
+
+.. code-block:: text
+
+   clk_trunk_h01_large_0/Y      1.810   two inverters above the taps
+   clkbuf_leaf_4_..._large/Y    3.194   four levels over 10 gates
+   u_difference_gate/GCLK       3.643   sdlclkp_1 into a clkbuf_8 root
+   clkbuf_0__00490_/X           4.222   root buffer, 0.58 ns
+   clkbuf_leaf_0__00490_/Y      5.051   three levels to the registers
+
+Without balancing the ungated trees end at 2.81 to 3.76 ns and the gated
+ones at 4.0 to 5.05 ns. Balancing brought all 102 trees up to the latest with
+214 coarse and 261 fine pads at the tree stage (mean 5.04 ns, 2,050 cells)
+and more at global routing. Of the 1,575 cells before the pads, 1,125 were
+behind the gates.
+
+Changes
+~~~~~~~
+
+* The builder's root buffer is taken out where its driver, a trunk
+  inverter or a gate, then holds the first level within 0.25 ns (55 of 111
+  trees).
+* The gates are placed at drive 4 (``sdlclkp_4``), so that they drive
+  their first level.
+* Leaf clusters of up to 24 registers over 200 um instead of 30 over
+  120 um.
+
+At the tree stage the latest tree moved from 5.30 to 4.60 ns (late
+arrival), the pads fell to 137 coarse and 166 fine, and the mean to
+4.39 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at ss
+     - main, 06818b8
+     - ct4, ff6149c
+   * - Tree stage: mean insertion
+     - 5.044 ns
+     - 4.386 ns
+   * - Tree stage: cells (behind the gates)
+     - 2,050 (1,483)
+     - 1,619 (1,202)
+   * - Tree stage: pads
+     - 475
+     - 303
+   * - Routed: mean insertion, flow / sign-off
+     - 4.53 ns (I5)
+     - 4.206 / 4.206 ns
+   * - Routed: skew, flow / sign-off
+     - 0.299 / 0.2987 ns (I5)
+     - 0.383 (flip-flops 0.355) / 0.355 ns
+   * - Routed: cells (behind the gates, outside them)
+     - 1,880 (1,226, 654) (I5)
+     - 1,706 (1,273, 433)
+   * - Clock slew at tt (sign-off)
+     - not measured
+     - 135 ps
+   * - Setup at ss, worst mode (sign-off)
+     - +1.94 ns (I5)
+     - +1.049 ns
+   * - Hold at ff (sign-off)
+     - not measured
+     - +0.080 ns
+
+The ct4 column is sign-off run ``hclk2_1`` (``slack``, ``electrical`` and
+``clocks``) with ``make clock-report`` on the same layout. ``clocks`` and
+``slack`` passed. ``electrical`` failed on the slew of 8 signal pins,
+worst 0.62 ns at ``_41923_/Y`` (an ``o21ai_1`` driving an ``xor2_4``).
+On main and on every layout of this run, power recovery stopped with slew
+violations on signal nets (0.54 ns behind ``remap27001`` on main), so these
+layouts were finished by running that stage again by hand and keeping its
+database. The worst setup path is ``rst_n`` to the gate of
+``u_resampler_l.u_luma.u_pipeline_gate`` in the scan modes, under the
+1.1 ns guard. On a layout with the same tree and other fine pads, that path
+had 1.76 ns and the flow's worst setup was 1.31 ns, so the figure moves with the
+reset net's repeaters more than with the tree.
+
+What failed
+~~~~~~~~~~~
+
+* Every gate on the large nets: those nets' trees grew to five levels
+  (48 gates on ``h10_large``) and the latest tree came at 5.07 ns.
+* A second builder call for the gates' nets with wider clusters: it traced
+  through the gates that were already built (3,530 sinks on one net) and
+  moved SRAM clock pins to 4.33 ns.
+* ``-balance_levels``: no change. Small nets split by row: the same latest
+  tree and 71 more pads. Roots taken out up to 0.30 ns: 81 out, the same
+  latest tree and more pads. Clusters of 300 um: latest tree 4.82 ns.
+* Clusters of 40 registers: one leaf drove 25 registers, over the fanout
+  limit of 24, and power recovery stacked six ``buf_8`` ahead of it
+  (5.15 ns at those registers).
+* Fine pads kept from overshooting the latest tree by more than 0.02 ns:
+  87 to 64 pads at global routing and 4.14 ns of mean, but the flip-flops spread over
+  0.454 ns, since a tap tree was left 0.45 ns early. Not kept.
+
+Still open: mean insertion (4.21 against 4.0 ns) and the cell count
+(1,706 against fewer than 1,000). The latest trees now have different
+causes. At the tree stage six trees end within 0.04 ns of each other:
+``u_flags_l`` timing gates 5 and 7, fed from ``clk_trunk_h100_small`` at
+3.4 ns, the two resampler window gates (five levels), a field gate and the
+divider's gate. Each trunk stage costs 0.3 to 0.4 ns. The pads, 303 at the
+tree stage and 87 at global routing, are the largest share that a
+structural change could still remove. Tree power was not measured on this layout.
