@@ -424,8 +424,8 @@ What failed
 Still open: mean insertion (4.21 against 4.0 ns) and the cell count
 (1,706 against fewer than 1,000). The latest trees now have different
 causes. At the tree stage six trees end within 0.04 ns of each other:
-``u_flags_l`` timing gates 5 and 7, fed from ``clk_trunk_h100_small`` at
-3.4 ns, the two resampler window gates (five levels), a field gate and the
-divider's gate. Each trunk stage costs 0.3 to 0.4 ns. The pads, 303 at the
+two flag-delay timing gates, whose clock pins the builder reaches about
+1.1 ns after the small nets' inverters, the two resampler window gates
+(five levels), a field gate and the divider's gate. Each trunk stage costs 0.3 to 0.4 ns. The pads, 303 at the
 tree stage and 87 at global routing, are the largest share that a
 structural change could still remove. Tree power was not measured on this layout.
