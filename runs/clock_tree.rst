@@ -389,9 +389,13 @@ arrival), the pads fell to 137 coarse and 166 fine, and the mean to
    * - Hold at ff (sign-off)
      - not measured
      - +0.080 ns
+   * - Tree cells' and gates' power at the workload
+     - 9.3 mW (a run like I5)
+     - 10.31 mW of 108.70 (sign-off ``clock_power_mw`` 10.35)
 
 The ct4 column is sign-off run ``hclk2_1`` (``slack``, ``electrical`` and
-``clocks``) with ``make clock-report`` on the same layout. ``clocks`` and
+``clocks``) and ``hclk2_2`` (``power``) with ``make clock-report`` on the
+same layout (DEF MD5 5501f258b4f1c220235c1af1d882acf0). ``clocks`` and
 ``slack`` passed. ``electrical`` failed on the slew of 8 signal pins,
 worst 0.62 ns at ``_41923_/Y`` (an ``o21ai_1`` driving an ``xor2_4``).
 On main and on every layout of this run, power recovery stopped with slew
@@ -428,4 +432,7 @@ two flag-delay timing gates, whose clock pins the builder reaches about
 1.1 ns after the small nets' inverters, the two resampler window gates
 (five levels), a field gate and the divider's gate. Each trunk stage costs 0.3 to 0.4 ns. The pads, 303 at the
 tree stage and 87 at global routing, are the largest share that a
-structural change could still remove. Tree power was not measured on this layout.
+structural change could still remove. The drive-4 gates cost setup time at their
+enable pins (0.264 against 0.207 ns at ss in the Liberty's first entry)
+and probably part of the 1 mW of tree power over the earlier run, which
+was not split by cell.
