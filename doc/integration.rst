@@ -42,8 +42,8 @@ another layout folder and ``VIEWS_DIR`` another output folder.
        ``sinopia_dbc_<corner>``
    * - ``sinopia_dbc__ss_100C_1v60.spef``,
        ``sinopia_dbc__ff_n40C_1v95.spef``
-     - parasitics of the flow's own extraction, with the kit's maximum and
-       minimum RC rules
+     - parasitics extracted in OpenROAD with the kit's maximum and minimum
+       RC rules and its via resistances, the same as sign-off's
    * - ``sinopia_dbc__tt_025C_1v80.spef``
      - parasitics with the kit's nominal RC rules, extracted for the typical
        model
@@ -502,8 +502,13 @@ an ECO script on the routed database:
    and excepts the spares and nets that the fix uses. A fix that adds a
    clock load must show hold at ff again.
 
-``make eco`` does all of this by script for release 1.2, as the next
-section describes.
+``make eco`` does all of this by script. Its stages take the base layout
+and netlist, the fix's test and RTL patches and its sign-off configuration
+as inputs (``ECO_BASE_DIR``, ``ECO_BASE_NETLIST``, ``ECO_PATCH_TEST``,
+``ECO_PATCH_RTL``, ``ECO_OLD_ERROR``, ``ECO_SIGNOFF_CONFIG``), so a fix on
+release 1.3 starts from the release 1.3 layout. Release 1.2's fix, the
+next section, was made with them from the 1.1 layout, and its commit
+(13e3e7a) rebuilds it.
 
 Release 1.2
 ===========

@@ -1340,15 +1340,15 @@ Each clock gate is moved to the centre of the flip-flops that it gates
 before the tree is built, and the builder puts a tree of its own behind it.
 A gate hung on a tap like a register would get the clock at the leaves'
 time and add its own cell and tree behind that, 0.6 to 1.5 ns late. So the
-seven gates with more than 100 flip-flops (the matcher's five, the loop
-unit's status gate and the active settings) take a run of their own beside
-each level-2 run, two inverters earlier than the taps, and the 15 small
-gates take one more inverter at each column, level with the taps. On the
-tree stage's estimate the gated trees then landed between 3.27 and 4.23 ns,
-inside the taps' spread of 2.94 to 4.11 ns, and the balancing pads both.
-The gate runs do load the trunk: the large-gate inverters sit on the
-level-1 nets and the small ones on the level-3 nets, which delays the taps
-of a half with many gates by up to 0.2 ns.
+gates with more than 100 flip-flops take a run of their own beside each
+level-2 run, two inverters earlier than the taps, and the small gates one
+more inverter at each column, level with the taps. With 86 gates one
+inverter cannot drive a column's gates within the slew limit, so the
+builder puts a tree on each of these feed nets too. The gates carry 7,646
+of the 8,376 flip-flops, so their trees are the latest, and the flow makes
+them shorter: the layout takes sdlclkp_4 for every gate, and the builder's
+single-load root buffer is taken out wherever the driver above holds the
+first level's slew within 0.25 ns (``CLOCK_ROOT_SLEW``).
 
 The RTL has 86 clock gates, each a ``clock_gate`` wrapper around
 sky130_fd_sc_hd__sdlclkp with its test enable on ``scan_en``. Release 1.3
