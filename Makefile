@@ -142,7 +142,7 @@ bench:
 # Sign-off: the whole run, the CI subset and the early check on the placed design
 # The project's own checks beside sign-off: scan shift, four-state reset, hold share,
 # floorplan and scan targets, and the cell-list audit of the routed netlist
-own-checks: reset-x scan-sim scan-fault hold-share check-floorplan spare-check test-placed-spare-check
+own-checks: reset-x scan-sim scan-fault hold-share check-floorplan spare-check test-placed-spare-check check-abstract-pins
 	python3 scripts/audit_cells.py $(FLOW_DIR)/sinopia_dbc.v
 
 # SIGNOFF_FLAGS=--release for the release bars, --record to refresh runs/signoff.csv

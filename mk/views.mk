@@ -148,3 +148,14 @@ test-views: $(VIEWS_FILES) $(VIEWS_FLAT)
 	if $(call compare_view,ff_n40C_1v95,$(VIEWS_DIR)/faults/faster.lib,$(VIEWS_DIR)/faults/compare.log); then \
 	    echo "comparison passed a model with fast outputs"; exit 1; fi
 	grep -q '^FAIL .*: vout setup slack .* better than flat$$' $(VIEWS_DIR)/faults/compare.log
+
+# The abstract keeps the size and every pin shape of release 1.1; a copy
+# with one pin moved must fail
+ABSTRACT_PINS := tests/abstract/release_1_1.pins
+.PHONY: check-abstract-pins
+check-abstract-pins: $(VIEWS_DIR)/sinopia_dbc.lef $(ABSTRACT_PINS)
+	python3 scripts/compare_lef.py --pins $(ABSTRACT_PINS) $(VIEWS_DIR)/sinopia_dbc.lef
+	mkdir -p $(VIEWS_DIR)/faults
+	sed '0,/RECT  0 /s/RECT  0 /RECT  0.46 /' $(VIEWS_DIR)/sinopia_dbc.lef > $(VIEWS_DIR)/faults/moved_pin.lef
+	! cmp -s $(VIEWS_DIR)/sinopia_dbc.lef $(VIEWS_DIR)/faults/moved_pin.lef
+	! python3 scripts/compare_lef.py --pins $(ABSTRACT_PINS) $(VIEWS_DIR)/faults/moved_pin.lef
