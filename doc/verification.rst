@@ -327,10 +327,84 @@ sign-off and the bench can run the patched cases from the copy under
 The fix touches ``rtl/winner.sv``, ``rtl/estimator.sv`` and
 ``rtl/sinopia_dbc.sv``, none of which a task of ``make formal`` reads, so
 the proofs below hold for the patched RTL unchanged. Sign-off's bench,
-coverage and mutation checks run on the patched RTL through
-``signoff/sinopia_dbc_eco.toml`` (``runs/release_1_2.rst``). CI runs
-``make eco-tests`` and sign-off's ``lock``, ``design`` and ``bench`` checks
-on the patched RTL.
+coverage and mutation checks ran on the patched RTL through the fix's own
+configuration (``runs/release_1_2.rst``). From release 1.3 the fix is in
+the RTL and the read in the locked ``resets`` case, so the mainline bench
+runs it; commit 13e3e7a keeps the patches and ``make eco-tests``.
+
+Clock gates (release 1.3)
+=========================
+
+Release 1.3 adds 64 clock gates for power
+(``doc/specification.rst``, Clock gates). A gated register must hold
+exactly what the free-running one would, so every gate has a check of its
+own besides the twelve testbench runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Check
+     - Seen to fail on
+   * - flag delays
+     - ``make formal``: ``formal-flag_delay_proof`` proves the gated delay
+       equal to the 1.2 one stage by stage from reset, and that each gate
+       opens exactly when a shift would change its segment;
+       ``tests/unit/run_flag_delay.sh`` against the 1.2 delay with random
+       flags
+     - a copy with the counts one short (``formal-flag_delay_short``
+       fails on ``stages_equal``; the unit bench too)
+   * - resampler window and filter pipelines
+     - ``tests/unit/run_filter.sh`` and ``run_resampler.sh``, against a
+       reference filter without the gate
+     - a filter count one short; filters that miss the window shifts; the
+       window gate tied open
+   * - loop unit, divider, statistics
+     - ``tests/unit/run_loop.sh``: each gate's enable checked against the
+       unit's state, the divider never open while idle;
+       ``tests/unit/run_divider.sh``: every divisor and 4,000 random
+       divisions against the integer quotient
+     - each enable forced to 1; the held divisor's bit 1 stuck at 0
+   * - winner, matcher, decimator, capture
+     - ``tests/unit/run_estimator.sh`` and ``run_port.sh`` with the gates'
+       enables checked
+     - each enable forced to 1
+
+The proofs of the loop unit and of the chroma edge copy read the gated RTL
+through ``tests/formal/clock_gate_open.v``, a gate model that passes every
+edge. That is exact because each register behind those gates holds its
+value whenever its gate's enable is low.
+
+Sign-off's mutation check on the gated RTL (run fnM, at f17992b) killed
+86.7% of all mutants (26 of 30, one proved equivalent, one set aside) and
+85.0% of the control group (17 of 20), against its bars of 85% and 70%.
+Lines reached 99.7% and branches 99.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor in fnM
+     - Why the bench misses it
+     - Killed by
+   * - 1 and 30: ``de_entering`` or ``timing_entering`` of a flag segment
+       inverted
+     - With the test inverted the count is reloaded on every quiet clock,
+       so the gate stays open and the segment shifts as before. Only an
+       edge that comes while the count is still at 0, on the first clocks
+       after a reset, is lost, and the twelve runs make none.
+     - ``run_flag_delay.sh``
+   * - 98: ``f_before != f_stage[0]`` stuck at 1 in a timing gate's enable;
+       102: ``filter_changed`` stuck at 1
+     - Power only: the gate stays open and the registers load what they
+       would anyway.
+     - ``run_flag_delay.sh`` and ``run_filter.sh``, which check the
+       enables themselves
+   * - 10: bit 1 of the divider's held divisor stuck at 0
+     - No divisor of the twelve runs has that bit set.
+     - ``run_divider.sh``
+   * - 19 and 95: the translation bit and the chroma edge copy, as in 1.2
+     - Equivalent at the outputs.
+     - ``make formal`` (Proofs)
 
 Proofs
 ======

@@ -261,3 +261,53 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - 45.69%, 0 cells added, moved or resized
      - ``release_1_2.rst``
+   * - pw0: sign-off's ``power`` alone on the 1.2 layout, the baseline
+     - 13e3e7a (layout of so7)
+     - ``make eco``, sign-off ``--only power``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - logic 51.755 mW
+     - ``power_recovery.rst``
+   * - pw1, pwA, pwB, pwC: the 1.2 RTL on the held core, and three repair settings
+     - f74ee77 and trials of it
+     - GDS, sign-off ``--only power`` (pwB, pwC also ``slack,electrical``)
+     - +1.633 (flow), +0.949 (pwB, sign-off), +2.512 (pwC, sign-off)
+     - 0
+     - 
+     - 
+     - router 0
+     - logic 51.349, 50.271, 49.607, 51.216 mW; none kept
+     - ``power_recovery.rst``
+   * - pwI1, pwI3, teI3 to teI5: unit gates, then the flag delays' gates, then trees on the gates' feed nets
+     - b62eb80 to 29a10f9, 436f18e, d6476a4, 25f721a
+     - GDS, sign-off ``--only power`` and ``slack,electrical,clocks``
+     - +2.093, +1.942 (sign-off)
+     - 0
+     - +0.051, +0.090 (sign-off)
+     - 
+     - router 0
+     - logic 44.711, 38.022 mW; teI3 failed slew and ``reg_clk`` port skew, teI4 slew, teI5 passed
+     - ``power_recovery.rst``
+   * - pwM3, teM3, teM5: every gate but the register port's, and the sizing stage
+     - f8ecf1a, 527ff4b
+     - GDS, sign-off ``--only power,slack,electrical,clocks``
+     - +1.195 (sign-off, teM5)
+     - 0
+     - +0.079 (sign-off)
+     - 
+     - router 0
+     - logic 37.788, 37.571 mW; teM3 failed slew on 3 pins (recovery on the router's extraction)
+     - ``power_recovery.rst``
+   * - c1 and m7: the tree of 0964b27 and ct4 on the gated RTL
+     - 0964b27, 62a13cb
+     - GDS, sign-off ``--only slack,electrical,clocks,power``
+     - +1.391, +1.206 (sign-off)
+     - 0
+     - +0.079, +0.080 (sign-off)
+     - 
+     - router 0
+     - logic 37.444, 36.370 mW; ``clk`` 4.834 / 0.454 and 4.222 / 0.313 ns latency / skew
+     - ``power_recovery.rst``, ``clock_tree.rst``

@@ -311,3 +311,105 @@ From pw1 to pwI3 the free-running flip-flops fell from 5,396 (21.7 mW) to
 broke the slew limit at the gates (run teI3). With the builder's trees on
 those nets (pwM3) the tree draws 2.1 mW more than in pwI3, and still less
 than the 13.4 mW of pw1.
+
+The tree
+--------
+
+Behind 86 gates the tree changed twice for this release
+(``runs/clock_tree.rst``). The gates' feed nets got trees of the builder,
+as single inverters broke the slew limit at the gates (pwM3), and the
+gated trees, now the latest, were shortened (ct4: no single-load root
+buffer where the driver holds the slew, gates at drive 4, leaf clusters of
+up to 24 registers). Both layouts below build the RTL of 0964b27, the
+first with the tree of 0964b27 (run c1), the second with ct4 (run m7, at
+62a13cb), each measured by sign-off's ``slack,electrical,clocks,power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Logic mW
+     - Clock mW
+     - ``clk`` latency / skew (sign-off, ns)
+     - Setup at ss (ns)
+   * - c1
+     - 37.444
+     - 11.314
+     - 4.834 / 0.454
+     - +1.391
+   * - m7
+     - 36.370
+     - 10.336
+     - 4.222 / 0.313
+     - +1.206
+
+Sizing on the routed layout
+---------------------------
+
+The stage ``4_3_recover`` (``runs/power_sizing.rst``) gives back the setup
+slack that the routed layout no longer needs: ``repair_timing
+-recover_power`` down to +1.20 ns on extracted wires, then the repeaters
+that hold 2.5 ns of setup and 0.25 ns of hold with their driver and loads
+within 60 um, each round routed again and judged. On the 1.2 RTL it took
+1.76 mW off sign-off's figure (123.59 to 121.83 mW, runs so-pw0 and so-pw5
+of that record). Two faults showed on the gated RTL and were fixed at their
+cause. The stage judged slew on the router's own extraction, which reads
+some nets up to 38% apart from sign-off's, so it passed a layout that
+sign-off failed on three pins (run teM3); it now extracts in sign-off's
+extractor and judges at the SDC's 0.5 ns. Its mend also took back, in the
+next pass, a driver that it had just made larger, and looped on one net;
+drivers that a mend grows now keep their size. In m7 the stage resized
+10,803 cells and removed 4,683 repeaters in three rounds
+(``build/flow/reports/4_3_recover.txt``), taking the flow's worst setup at
+ss from +2.267 to +1.205 ns, and sign-off's worst setup at ss is
++1.206 ns, over the +1.1 ns guard.
+
+The flow's estimate
+-------------------
+
+``make power-estimate`` (``runs/power_estimate.rst``) runs the workload on
+a stage's netlist and reports power at tt with the placement estimate. At
+the tree stage (``3_3_hold``) it read 51.38 mW of logic for the 1.2 RTL
+(95bbf0a) and 39.09 mW for the gated RTL with the tree of 0964b27, against
+sign-off's 51.35 and 37.44 mW on the routed layouts of the same commits
+(pw1, c1). In these gate-level runs the testbench reports 80 errors, all in
+register reads, where the register port's synchronizers race the bench in a
+simulation without cell delays; the video checks, the latency and the
+workload length agree with sign-off's run.
+
+Result
+------
+
+On the release layout (sign-off run so8, below), logic power is 36.37 mW,
+70.3% of the 1.2 layout's 51.755 mW, against the target of 85% (43.99 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - 1.2 (pw0)
+     - 1.3 (so8)
+   * - ``power_mw``
+     - 123.789
+     - 108.404
+   * - ``macro_power_mw``
+     - 72.034
+     - 72.034
+   * - logic (``power_mw - macro_power_mw``)
+     - 51.755
+     - 36.370
+   * - ``clock_power_mw``
+     - 13.503
+     - 10.336
+   * - ``sequential_power_mw``
+     - 22.679
+     - 12.142
+   * - ``combinational_power_mw``
+     - 15.573
+     - 13.893
+
+What was not done: the register port keeps its free clock, and the
+resampler's per-line registers (25 flip-flops an eye), the decimator's sums
+and the capture pins stay free-running, as each would save under 0.1 mW.
+Glitch power is not counted, since sign-off's activity comes from a run
+without cell delays.
