@@ -1,19 +1,20 @@
 name,figure,value
 sinopia_dbc,bench_latency_cycles,192
 sinopia_dbc,bench_pixels_per_clock,1
-sinopia_dbc,cell_area_um2,574316
+sinopia_dbc,cell_area_um2,552019
 sinopia_dbc,core_area_um2,5.78484e+06
 sinopia_dbc,die_area_um2,6.15033e+06
-sinopia_dbc,excepted_endpoints,10966
+sinopia_dbc,excepted_endpoints,11990
 sinopia_dbc,exceptions,16
-sinopia_dbc,hold_slack_ns,0.081702
+sinopia_dbc,hold_slack_ns,0.079496
+sinopia_dbc,logic_power_mw,36.3705
 sinopia_dbc,max_delays_ns,12.2436
 sinopia_dbc,period_ns,12.2436
-sinopia_dbc,power_mw,123.788
-sinopia_dbc,setup_slack_ns,2.13932
-sinopia_dbc,synth_cells,41160
-sinopia_dbc,timed_endpoints,62036
-sinopia_dbc,wire_length_um,2.70426e+06
+sinopia_dbc,power_mw,108.404
+sinopia_dbc,setup_slack_ns,1.20558
+sinopia_dbc,synth_cells,38304
+sinopia_dbc,timed_endpoints,64163
+sinopia_dbc,wire_length_um,2.80692e+06
 sinopia_dbc_eco,bench_latency_cycles,192
 sinopia_dbc_eco,bench_pixels_per_clock,1
 sinopia_dbc_eco,cell_area_um2,574316
