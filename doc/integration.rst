@@ -11,7 +11,8 @@ the full width of the block.
 
 Unless another command is named, every figure below was read from one run
 of ``make views`` and ``make scan-description`` on the routed layout of
-commit 6e8d9a5, which is the layout that sign-off run so6 judged. A
+commit 53e2e9a (release 1.3), which is the layout that sign-off run so8
+judged. A
 different layout run can move them slightly, so read them again from the
 views you are given.
 
@@ -335,7 +336,7 @@ outside the chains.
      - Flip-flops per chain
    * - 0 to 7 (``scan_in[0:7]`` to ``scan_out[0:7]``)
      - ``clk``
-     - 1,021 or 1,022
+     - 1,047
    * - 8 (``scan_in[8]`` to ``scan_out[8]``)
      - ``reg_clk``
      - 48
@@ -344,7 +345,8 @@ No chain crosses a clock domain, so there are no lockup latches, and no
 chain inverts. The chains are stitched by location after the first global
 placement. The RTL ties ``scan_out`` low, so the chains exist only in the
 layout netlist. The clock gates are sky130_fd_sc_hd__sdlclkp cells whose
-test enable is ``scan_en``, so every gate is open during shift.
+test enable is ``scan_en`` (sdlclkp_4 in the layout), so all 86 gates are
+open during shift.
 
 The chain description for the tester comes from the routed layout.
 ``make scan-description`` traces every chain of the routed DEF, through the
@@ -422,10 +424,11 @@ The static drop limit is 2% of the supply on each rail (36 mV at 1.80 V),
 with each SRAM taken at 5 mW. In a hierarchy the drops of the levels add.
 The block's sign-off reports its own static drop, from the feed points to
 every cell (the ``ir`` check in ``build/signoff/sinopia_dbc/report.json``).
-In run so6 it was 0.82%
-(14.7 mV) on the worse rail at 123.8 mW, fed at the 40 points of each net
+In run so8 it was 0.77%
+(13.9 mV) on ``VDD`` and 0.57% (10.3 mV) on ``VSS`` at 108.4 mW, fed at the
+40 points of each net
 listed above. The top's grid, from the pads to the block's feed points,
-must therefore stay within the remaining 1.18% (21.3 mV), and less where it
+must therefore stay within the remaining 1.23% (22.1 mV), and less where it
 joins only some of the ends.
 
 SRAM views
@@ -553,6 +556,48 @@ Of the 1,937 spares, 2 are used and 1,935 are left. The island
 those kinds from a neighbouring island with a repeater. Every other kind is
 still within 160 um of every row point (``make eco-test-spare-check``).
 
+Release 1.3
+===========
+
+Release 1.3 changes every layer. It takes the 1.2 fix into the RTL and
+adds 64 clock gates, so that logic power at the
+workload falls from 51.76 to 36.37 mW (sign-off runs pw0 and so8,
+``runs/power_recovery.rst``). The function, the latency of 192 clocks, the
+register map and the ports are those of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - For the chip
+     - Release 1.2
+     - Release 1.3
+   * - Die, pins, pin order, SRAM places
+     - 3,505.66 x 1,754.40 um
+     - unchanged; the abstract equals 1.1's pin for pin
+       (``make check-abstract-pins``)
+   * - Power at the workload, tt_025C_1v80 (one rail pair, ``VDD`` and
+       ``VSS``)
+     - 123.79 mW, of which the SRAMs 72.03 mW
+     - 108.40 mW, of which the SRAMs 72.03 mW and the clock tree 10.34 mW
+   * - Static drop, SRAMs at 5 mW
+     - 0.82% on the worse rail
+     - 0.77% on ``VDD``, 0.57% on ``VSS``
+   * - ``clk`` insertion at ss, tt, ff (models, early to late)
+     - 3.55 to 3.97, 1.96 to 2.18, 1.30 to 1.45 ns
+     - 3.84 to 4.28, 2.12 to 2.37, 1.41 to 1.58 ns
+   * - ``clk`` mean insertion and skew at ss (sign-off)
+     - 3.93 and 0.52 ns
+     - 4.22 and 0.31 ns
+   * - Scan chains
+     - 8 of 1,021 or 1,022 on ``clk``, 1 of 48 on ``reg_clk``
+     - 8 of 1,047 on ``clk``, 1 of 48 on ``reg_clk``
+
+The top's grid must carry the same supply pair, and its tree must take the
+block's ``clk`` pin about 0.3 ns later at ss than for 1.2, from the 1.3
+models. Nothing changes for the pins. The spare islands are placed again by
+the same plan, all 1,937 spares are free, and every row point lies within
+159.9 um of a spare of each kind.
+
 Cell-list audit
 ===============
 
@@ -561,8 +606,8 @@ installed Liberty by ``scripts/cell_list.py``. ``make views`` runs
 ``scripts/audit_cells.py`` on the hand-off netlist and on the routed DEF,
 which also holds the tap, decap and fill cells, and writes
 ``sinopia_dbc_audit.txt``. It fails the build on any listed cell. The run
-above found none among 62,248 instances of 156 masters in the netlist and
-464,678 instances of 163 masters in the DEF. The top must audit its own
+above found none among 57,495 instances of 165 masters in the netlist and
+464,911 instances of 172 masters in the DEF. The top must audit its own
 netlist against the same list, since the block's abstract hides its cells.
 
 What was not checked
