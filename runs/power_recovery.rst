@@ -408,6 +408,11 @@ On the release layout (sign-off run so8, below), logic power is 36.37 mW,
      - 15.573
      - 13.893
 
+By group (``scripts/power_breakdown.py`` on so8), the 762 free-running
+flip-flops draw 3.23 mW and the 7,662 gated ones 8.91 mW, the tree's 1,803
+cells (gates and ``reg_clk`` included) 10.34 mW, the 17,134 repair cells
+6.92 mW (9.74 mW in pw0) and the synthesized logic 6.97 mW.
+
 What was not done: the register port keeps its free clock, and the
 resampler's per-line registers (25 flip-flops an eye), the decimator's sums
 and the capture pins stay free-running, as each would save under 0.1 mW.

@@ -11,148 +11,124 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: release 1.2, signed off.** Release 1.2 is the release 1.1
-layout with one metal-only fix on two spare cells. `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 13e3e7a rebuilt
-the 1.1 layout, the fix and both sets of hand-off views and gave SIGNOFF
-PASS on the fixed layout with the release bars (31 groups passed,
-`[frozen]` and the recorded figures included, nothing pending), and the
-project's own checks passed on the same layout (`runs/release_1_2.rst`).
-Its layout is byte for byte the one of sign-off run so7
-(`runs/eco_winners.rst`), whose figures the table gives.
+**Status: release 1.3, signed off in run so8; the clean-clone release run
+is recorded in `runs/release_1_3.rst`.** Release 1.3 is a new base-layer
+release: the 1.2 fix is in the RTL, registers that load on some clocks only
+sit behind clock gates, repair's spare slack is given back on the routed
+layout, and the flow's extraction is sign-off's. The whole sign-off run
+so8 (`make signoff SIGNOFF_FLAGS=--record` on the layout of 53e2e9a, DEF
+MD5 09f8369f3a34a0704dccb92853a1bf8b) gave SIGNOFF PASS (29 groups passed,
+nothing pending) and the project's own checks passed on the same layout.
+Logic power at the workload fell from 51.76 to 36.37 mW (70.3%, target at
+most 85%).
 
-Release 1.1 is commit ad6e82c. `make flow` at the current commit still
-builds the 1.1 layout byte for byte (DEF MD5
-3e384673a55bc18273515a73279e9c13, that of its sign-off run so6), since the
-fix is a patch and a script on that layout. Release 1.0 is commit ac25ed5.
+Earlier releases rebuild from their own commits: release 1.2 (the 1.1
+layout with the metal-only `WINNERS` fix) from 13e3e7a, release 1.1 from
+ad6e82c and release 1.0 from ac25ed5, each with `make signoff`.
 
-## What changed from release 1.1
+## What changed from release 1.2
 
-- The field in which `rst_n` is released no longer counts winners, so
-  `WINNERS` reads 0 after its boundary, as the specification says. In 1.1
-  it read 2 in the `resets` case. Only that register was wrong
-  (`doc/specification.rst`, Statistics; `doc/design_review.rst`, row 15).
-- The fix gates the winner unit's `bin_valid` with the capture unit's
-  `field_started`. It is a patch of the RTL and the test in `eco/`, applied
-  to a copy, and a metal-only change of the 1.1 routed layout by script
-  (`make eco`): one `mux2_2` and one `buf_4` of spare island
-  `spare_g05_06_`, five nets routed again on met1 to met3, no cell added,
-  moved or resized. `doc/images/eco_fix.png` shows the fix's wires alone,
-  between the island and the register.
-- Masks: li1, mcon, met1, via, met2, via2 and met3 change (7), via3, met4,
-  via4 and met5 and every base layer are those of 1.1. The abstract is
-  unchanged pin for pin, and 1,935 of the 1,937 spares are left
-  (`doc/integration.rst`, Release 1.2).
+- RTL: the winner unit's `bin_valid` is gated by the capture unit's
+  `field_started` in the RTL itself (the 1.2 fix), and the testbench and
+  cases are the locked 1.2 ones with the `WINNERS` read in `resets`.
+- Power: 64 more clock gates (86 in all), each a `clock_gate` wrapper with
+  its test enable on `scan_en`: the flag delays in segments of 16 stages,
+  the loop unit, winner, matcher, decimator, statistics, input capture and
+  the resampler's window and filter pipelines (`doc/specification.rst`,
+  Clock gates). Free-running flip-flops fell from 5,396 to 762.
+- Sizing: stage `4_3_recover` gives the routed layout's spare setup slack
+  back (cells sized down, repeaters out) down to a guard of +1.2 ns in the
+  flow, with the changed nets routed again (`runs/power_sizing.rst`).
+- Extraction: every stage sets the kit's via resistance, and the finish,
+  recovery and view stages extract in sign-off's extractor, so the flow's
+  `clk` arrivals equal sign-off's sink by sink (`make clock-compare`,
+  `runs/clock_tree.rst`).
+- Tree: the builder also buffers the nets that feed the gates, the gates are
+  placed at drive 4, and single-load root buffers are taken out where the
+  slew allows.
+- Floorplan: the core of 1.1 is held (`CORE_SIZE`), so die, SRAM places and
+  pins are unchanged and the abstract equals 1.1's pin for pin
+  (`make check-abstract-pins`). Utilization is 45.30% routed (45.69% in
+  1.1).
+- The metal-only fix stages (`make eco`) now take their base layout,
+  netlist, patches and sign-off configuration as inputs.
 
-## What changed from release 1.0 to 1.1
-
-- Spare cells for metal-only fixes: 149 islands of 13 spare cells and a tie
-  cell, placed after global placement on a grid derived from the wire that
-  a drive-1 gate can add at ss, legalized and fixed, and checked by
-  `make spare-check` (`doc/specification.rst`, Spare cells;
-  `doc/integration.rst`, Spare cells; `runs/spare_cells.rst`).
-- RTL: a cut found in the first interlaced field after progressive frames
-  made the two fields of that frame differ. The loop unit now withdraws
-  such a jump when the next field's `f` rises and takes it at the next
-  boundary, as in any interlaced stream (`rtl/loop_unit.sv`; the failing
-  run and the fix are in `runs/coverage_raster.rst`).
-- The three raster changes that 1.0 specified from reading only (a
-  widening, progressive to interlaced, a change of the strip tag) are
-  driven in the `clamp_1280` and `black_cut` runs, with latency checked
-  across each change.
-- The `clk` tree is balanced in two passes, coarse pads and then measured
-  fine pads, with the SRAM clock pins padded on their own
-  (`runs/clock_tree.rst`). A deeper trunk was tried and not kept.
-- CI runs the bench, coverage and mutant checks beside the layout steps.
+For the chip: `doc/integration.rst`, Release 1.3 (power per rail, `clk`
+insertion per corner, nothing for the pins).
 
 ## Targets and results
 
-Figures are from the full sign-off run so7 (`signoff run
-signoff/sinopia_dbc_eco.toml --record` on the layout of `make eco` at
-e49ad05), from the project's own checks on that layout (`make
-eco-own-checks`), and, where the fix cannot change them, from run so6 and
-`make clock-report`, `make sram-hold` and `make spare-check` on the 1.1
-layout. `runs/signoff.csv` holds both runs' recorded figures and `runs/`
-records each run.
+Figures are from sign-off run so8 and from the project's own checks and
+`make clock-report`, `make sram-hold` and `make spare-check` on its layout.
+`runs/signoff.csv` holds so8's recorded figures (the `sinopia_dbc_eco`
+rows are release 1.2's), and `runs/` records each run.
 
-| target | specification | measured (so7) | status |
+| target | specification | measured (so8) | status |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | 81.675 MHz (12.2436 ns) | setup slack +2.139 ns worst over func, capture and shift | met |
-| hold at ff_n40C_1v95 (and every corner), 0.05 ns | >= 0 | +0.082 ns | met |
-| register clock, scan shift | 25 MHz | timed in func, capture and shift | met |
-| port budgets | 4.9 ns in (west), 5.5 ns out (east), 20 ns register port | in the SDC at the mean clock arrival (port registers within 0.213 ns of it); sdc, constrained and exceptions pass | met |
-| `clk` mean insertion delay at ss | at most 4.0 ns | 3.90 ns (sign-off 3.93 ns in so6 and so7; the fix leaves the tree alone), 3.64 ns (3.67) in 1.0 | met |
-| `clk` skew at ss, registers and SRAM clock pins | at most 0.4 ns | 0.43 ns (sign-off 0.52 ns), 0.46 ns (0.45) in 1.0 | missed |
-| `clk` tree cells | fewer than 1,000 | 1,260, 1,110 in 1.0 | missed |
-| clock slew at tt | at most 150 ps | 112 ps | met |
-| latency, every run | exactly 192 clocks | 192 in all twelve runs, and across each of the seven raster changes on both eyes | met |
+| core clock at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | 81.675 MHz (12.2436 ns) | setup slack +1.206 ns worst over func, capture and shift | met |
+| setup guard for a spare-cell fix | at least +1.1 ns at ss in every mode | +1.206 ns | met |
+| hold at ff_n40C_1v95 (and every corner), 0.05 ns | >= 0 | +0.079 ns | met |
+| logic power at the workload (`power_mw - macro_power_mw`) | at most 85% of 1.2's 51.755 mW (43.99 mW) | 36.37 mW (70.3%); 108.40 mW in all, SRAMs 72.03 mW | met |
+| workload of the power figure | that of 1.2, 4,574,067 ns | 4,574,067 ns | met |
+| `clk` mean insertion delay at ss | at most 4.0 ns | 4.22 ns (sign-off and flow) | missed |
+| `clk` skew at ss | at most 0.40 ns, sign-off and `make clock-report` | 0.313 ns in sign-off (flip-flops); 0.443 ns in `make clock-report` with the SRAM clock pins, which come at 3.89 ns | met in sign-off, missed with the SRAM pins |
+| `clk` tree cells | fewer than 1,000 | 1,796 (1,710 buffers and inverters, 1,279 of them behind the gates, and 86 gates); 431 buffers outside the gated trees | missed |
+| `clk` tree power | less than 1.2's 13.5 mW | 10.34 mW | met |
+| clock slew at tt | at most 150 ps | 136 ps | met |
+| port budgets | 4.9 ns in (west), 5.5 ns out (east), 20 ns register port | in the SDC at the mean clock arrival (port registers within 0.196 ns of it); sdc, constrained and exceptions pass | met |
+| latency, every run | exactly 192 clocks | 192 in all twelve runs | met |
 | throughput | 1 pixel per eye per clock | 1.0 | met |
-| size | about 39,000 instances | 41,168 synthesized at LUMA_TAPS = 10 for the layout (`build/synth/cell_counts.txt`, written by `scripts/cell_counts.py` in `make synth`); the patched RTL synthesizes to 39,728 (`build/eco/synth`) | met |
-| outline | about 2:1 at 45% utilization | 3,505.7 x 1,754.4 um die (6,150,330 um2, 2.00:1), 45.69% routed, 45.32% without the spares | met |
-| spare cells | islands within reach of every row point | 149 islands, 1,937 spares (4.4% of cell area); every row point within 159.9 um of each kind, limit 180 um; 2 used by the 1.2 fix, and the spares left reach 287.3 um for `mux2_2` and `buf_4` near that island | met |
-| pins | video west and east, register port north | floorplan check passes | met |
-| routing layers | signals met1 to met4, grid met4 and met5 | routing check and floorplan check pass | met |
-| static IR drop, SRAMs at 5 mW | within 2% per rail | 0.82% (14.7 mV) worst, 123.8 mW in all, of which the clock tree cells 13.5 mW | met (estimate) |
-| SRAM hold at ff with the 0.60 early derate | >= 0 | +0.223 ns into an SRAM, +6.198 ns from one | met (estimate) |
-| cell list | no listed cell in the routed netlist | audit: 464,678 instances in the DEF, none listed | met |
-| metal-only fix | no cell added, moved or resized; base layers, pins and outline of 1.1 | `[frozen]` 15 of 15: 0 cells added, removed, resized or moved, 5 nets routed again, via3 to met5 unchanged | met |
-| hold buffers | under 8% of cell area | 0.33% | met |
-| DRC, LVS | clean | 0 markers; LVS 12 of 12 | met |
-| function | testbench, coverage, mutants, gate simulation | 16 of 16 runs on the patched RTL, the new `WINNERS` read included; lines 99.7%, branches 99.1%; mutants 96.7% and 95.0%; gate simulation 24 of 24 | met, with two survivors, both proved equivalent by `make formal` (`doc/verification.rst`) |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv 6 of 6 against the patched synthesis; rtl 7 of 7, with 71 of 25,174 compare points resting on 20,000 random cycles there, and the fixed netlist proved equal to the patched RTL register by register by the project's own check (`make eco-equivalence`) | met |
+| size | about 39,000 instances | 38,304 synthesized (`build/synth/cell_counts.txt`) | met |
+| outline | 1.1's die, core, SRAM places and pins | 3,505.66 x 1,754.40 um die; abstract equal to 1.1's pin for pin; 45.30% routed | met |
+| spare cells | islands within reach of every row point | 149 islands, 1,937 spares; every row point within 159.9 um of each kind, limit 180 um | met |
+| static IR drop, SRAMs at 5 mW | within 2% per rail | 0.77% (13.9 mV) on `VDD`, 0.57% on `VSS` | met (estimate) |
+| SRAM hold at ff with the 0.60 early derate | >= 0 | +0.217 ns into an SRAM, +6.263 ns from one | met (estimate) |
+| cell list | no listed cell in the routed netlist | audit: 464,911 instances in the DEF, none listed | met |
+| hold buffers | under 8% of cell area | 0.52% | met |
+| DRC, LVS | clean | 0 markers (236 rules); LVS 12 of 12 | met |
+| function | testbench, coverage, mutants, gate simulation | 16 of 16 bench items; lines 99.7%, branches 99.0%; mutants 86.7% and 85.0% (bars 85% and 70%); gate simulation 24 of 24 | met, with survivors (below) |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv 6 of 6; rtl 7 of 7, with 24 of 8,424 register next states resting on random cycles there; `make equivalence` pairs all 8,510 registers | met |
 
 ## Closed and open
 
-Closed: the RTL (changed once since 1.0, at 2e9d25e, for the first
-interlaced frame, and in 1.2 by the patch in `eco/`), the testbench and
-reference model, synthesis with the cell list, the full layout to GDS with
-nine scan chains, a designed `clk` tree and 149 spare-cell islands, the
-metal-only fix of 1.2 by script on the 1.1 layout with its views, and
-sign-off in every mode and corner, with the project's own scan shift,
-four-state reset, floorplan, hold-share, spare and cell-list checks passing
-on the same layout.
+Closed: the RTL with the 1.2 fix and 86 clock gates, the locked testbench
+and reference model, the unit benches and proofs of every gate, synthesis
+with the cell list, the layout to GDS on the held 1.1 outline with nine
+scan chains, the designed `clk` tree, 149 spare islands and the recovery
+stage, sign-off in every mode and corner (so8), the hand-off views, and the
+project's own scan shift, four-state reset, floorplan, hold-share, spare,
+abstract and cell-list checks on the same layout.
 
 Open or limited:
 
-- The `clk` tree misses two of its own targets: skew is 0.43 ns against
-  0.4 ns, and it has 1,260 cells against fewer than 1,000. The earliest
-  sinks, three flip-flops and the line memory's `clk0` on one leaf, come
-  at 3.61 ns; without that leaf the sinks span 0.35 ns. Balancing works on
-  estimates and on whole trees, and the builder's leaves at the 190 ps slew
-  aim take about 1,000 cells (`runs/clock_tree.rst`). Sign-off's own skew
-  figure reads 0.52 ns for this tree and 0.46 ns for the 1.0 tree on the
-  same spares placement. It counts flip-flop clock pins only, not the SRAM
-  pins that the fine balancing padded, and its own extraction, with via
-  resistance, makes the east trees later than the flow's. On that basis
-  the 1.0 tree is the better one. The tree is in the base layers, so that
-  choice goes to the next release that changes them.
-- The SRAM timing and power rest on typical-only views, with derates of
-  0.60 (early) and 2.50 (late) on timing and 5 mW for each macro, so every
-  figure that involves an SRAM is an estimate. DRC and LVS treat the SRAMs
-  as black boxes, and DRC did not check density.
-- Sign-off's RTL check leaves 71 compare points of the patched RTL (63 in
-  1.1), product and pair-sum bits in the resampler filters, to 20,000
-  random cycles, because its SAT sweep stops at a fixed conflict limit. The
-  project's equivalence check proves the fixed netlist equal to the patched
-  RTL register by register (`make eco-equivalence`; `runs/rtl_proof.rst`).
-- The 1.2 fix took the `mux2_2` and `buf_4` of island `spare_g05_06_`, so
-  the nearest free spares of those two kinds are up to 287.3 um from the
-  rows there, beyond the 180 um reach; a later fix near it needs a
-  repeater. The other candidate place of the fix (the statistics unit's
-  acceptance) was measured from a hand-made entry of the mapper, not from
-  its synthesis (`runs/eco_winners.rst`).
-- Two mutants survive sign-off's mutation check, and `make formal`
-  proves both equivalent at the outputs: the translation bit
-  (`rtl/sinopia_dbc.sv:227`) over all inputs, and the chroma edge copy
-  (`rtl/resampler.sv:343`) under the specification's input rules, in
-  layers of invariants against a mutated copy of the resampler. No test
-  kills either, and sign-off still counts them. The edge-copy proof's
-  last step, that the filters' agreement rules are what its top layer
-  asserts, is read from the code rather than proved by a run
-  (`doc/verification.rst`, Proofs; `runs/edge_copy_proof.rst`).
-- An interlaced stream that starts with `f` = 0 right after a reset takes
-  its first jump on a second field, because the field before it has no
-  known `f`. The specification states it and the testbench excuses it.
+- The `clk` tree misses its insertion target (4.22 against 4.0 ns) and its
+  cell target (1,796 against fewer than 1,000), and skew with the SRAM
+  clock pins is 0.443 ns in `make clock-report` (0.313 ns on the
+  flip-flops, which sign-off counts). Behind 86 gates the gated trees are
+  the latest and set the insertion; the builder's leaves at the 190 ps slew
+  aim and the balancing pads take the cells. Eleven trees on the 1.2 RTL
+  and nine trials on the gated RTL are recorded in `runs/clock_tree.rst`.
+  A balancing pass on the routed, extracted layout, which would also pad
+  the early SRAM clock pins, was not tried.
+- Sign-off's mutation check counts seven survivors: two flag-segment edge
+  tests inverted (1, 30), two gate enables stuck open (98, 102), the
+  divider's held divisor bit 1 (10), and the translation bit and chroma
+  edge copy of 1.2 (19, 95). The unit benches kill the first five
+  (`tests/unit/run_flag_delay.sh`, `run_filter.sh`, `run_divider.sh`) and
+  `make formal` proves the last two equivalent; the locked twelve runs
+  reach none of them (`doc/verification.rst`).
+- Sign-off's RTL check leaves 24 register next states to random cycles;
+  the project's equivalence check proves every register
+  (`make equivalence`).
+- The SRAM timing and power rest on typical-only views, so every figure
+  that involves an SRAM is an estimate, and DRC and LVS treat the SRAMs as
+  black boxes.
+- In the gate-level runs of `make power-estimate` the testbench reports 80
+  register-read errors, races of the register port's synchronizers in a
+  simulation without cell delays; the power figures still agree with
+  sign-off's within 1% (`runs/power_estimate.rst`).
+- The register port keeps its free clock: behind gates its `reg_clk` tree
+  broke slew and port skew for 0.13 mW.
 
 ## Building and testing
 
@@ -166,27 +142,24 @@ beside the layout steps, synthesizes, lays the design out through global
 placement, proves the netlist equal to the RTL, places the spare islands
 and legalizes, runs the early sign-off check on the placed design, holds
 the placement to the floorplan, scan and spare targets, runs the
-four-state reset simulation and the proofs of `make formal`. For release
-1.2 it also runs the new `WINNERS` read on the 1.1 RTL (which must fail on
-it) and with the fix, sign-off's `lock`, `design` and `bench` checks on the
-patched RTL, the whole `make eco` from the 1.1 layout, the netlist
-comparison against a netlist with one gate changed, and the spare check on
-the fixed layout with its two faulty lists. Other targets:
+four-state reset simulation and the proofs of `make formal`, and tests the
+fix stages' netlist comparison against one changed gate and the spare
+check against faulty lists of used spares. Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis with the cell list, to `build/synth/` |
 | `make flow` | floorplan to GDS, to `build/flow/`, with the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan description, cell-list audit |
-| `make signoff` | release 1.2: the 1.1 layout and views, the fix and its views, the whole sign-off run of `signoff/sinopia_dbc_eco.toml`, then `make eco-own-checks`; `SIGNOFF_FLAGS=--release` for the release bars (`make signoff-1.1` signs off the 1.1 layout) |
-| `make eco` | the metal-only fix on the 1.1 routed layout: the patched sources, their synthesis, the changed registers and their spares, the edit, route, splice and check stages, GDS and pictures, to `build/eco/` |
-| `make eco-tests` | the new `WINNERS` read: it must fail on the 1.1 RTL on that read alone, and every run must pass with the fix |
-| `make eco-views`, `make eco-own-checks`, `make eco-equivalence` | the hand-off views of the fixed layout (abstract compared with 1.1's), the own checks on it, and its netlist proved equal to the patched RTL |
+| `make signoff` | the layout and views, the whole sign-off run, then `make own-checks`; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to refresh `runs/signoff.csv` |
+| `make eco` | a metal-only fix on a routed base layout (`ECO_BASE_DIR`, `ECO_BASE_NETLIST`, `ECO_PATCH_TEST`, `ECO_PATCH_RTL`, `ECO_SIGNOFF_CONFIG`): patched sources, their synthesis, the changed registers and their spares, edit, route, splice and check stages, to `build/eco/` |
+| `make power-estimate` | the workload on a stage's netlist (`POWER_STAGE`, default `3_3_hold`) and the flow's power at tt with that activity |
+| `make clock-compare` | the `clk` arrival of every flip-flop on the flow's SPEF and on a sign-off run's (`CLOCK_SIGNOFF`), failing above 0.03 ns |
 | `make clock-report` | insertion delay, skew, cells and power of the `clk` tree |
 | `make sram-hold` | hold at ff into every SRAM and from its outputs |
 | `make equivalence` | the synthesized netlist proved equal to the RTL, register by register |
-| `make formal` | the proofs of `tests/formal`: translation range, reset translation, and the chroma edge copy against a mutated resampler, with three bounded runs that must fail on a named assertion (the changed copy reached, its value shown without the reset translation rule, the write side two lines ahead with 181 clocks instead of 182); 23 tasks side by side in about 6 minutes |
-| `make own-checks` | scan shift and a broken chain, four-state reset, hold share, floorplan and scan targets, spare check and its faults, cell-list audit |
+| `make formal` | the proofs of `tests/formal`: translation range, reset translation, and the chroma edge copy against a mutated resampler, with the gated flag delay against the 1.2 one, with four runs that must fail on a named assertion (the changed copy reached, its value shown without the reset translation rule, the write side two lines ahead with 181 clocks instead of 182, a flag count one short); 25 tasks side by side |
+| `make own-checks` | scan shift and a broken chain, four-state reset, hold share, floorplan and scan targets, spare check and its faults, the abstract against 1.1's pins, cell-list audit |
 | `make spare-check` | the spare islands of the routed layout: mix, ties, reach; `make test-spare-check` feeds it eight faulty copies (the own checks use the placed layout's) |
 | `make bench` | the testbench runs in Verilator |
 | `make unit` | the unit benches |
