@@ -311,3 +311,13 @@ a full sign-off ran, KLayout's.
      - router 0
      - logic 37.444, 36.370 mW; ``clk`` 4.834 / 0.454 and 4.222 / 0.313 ns latency / skew
      - ``power_recovery.rst``, ``clock_tree.rst``
+   * - so8: whole sign-off of release 1.3, SIGNOFF PASS
+     - layout 53e2e9a (DEF MD5 09f8369f3a34a0704dccb92853a1bf8b), recorded there
+     - GDS, views, sign-off with ``--record``, own checks
+     - +1.206 (sign-off)
+     - 0
+     - +0.079 (sign-off, ff)
+     - 
+     - router 0, KLayout 0
+     - 45.30% of the 1.1 die; logic 36.37 mW
+     - ``power_recovery.rst``, ``release_1_3.rst``

@@ -679,3 +679,15 @@ structural change could still remove. The drive-4 gates cost setup time at their
 enable pins (0.264 against 0.207 ns at ss in the Liberty's first entry)
 and probably part of the 1 mW of tree power over the earlier run, which
 was not split by cell.
+
+On the release 1.3 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-compare CLOCK_SIGNOFF=build/signoff/sinopia_dbc`` on the
+layout of sign-off run so8 (53e2e9a) compared all 8,376 flip-flop clock
+pins at ss: the largest difference between sign-off's arrival and the
+flow's is +0.0000 ns (limit 0.03 ns), and both give a mean of 4.222 ns and
+a skew of 0.313 ns. ``make clock-report``, which also counts the 16 SRAM
+clock pins, reads 0.443 ns, since those pins come at 3.892 to 4.207 ns.
+The tree has 1,710 buffers and inverters, 1,279 of them behind the 86
+gates, and draws 10.34 mW (sign-off's ``clock_power_mw``).
