@@ -333,7 +333,8 @@ the plan and the run that covers it.
      - Two release paths: ``--release`` when nothing is pending, else the
        same clean-clone run without it (SIGNOFF OPEN with that row alone).
        New mutants get tests in the unit benches and proofs.
-     - ``runs/release_1_3.rst``; ``make unit``, ``make formal``
+     - ``runs/release_1_3.rst`` (``--release`` taken, nothing pending);
+       ``make unit``, ``make formal``
    * - P3
      - A ``[power]`` table with a window, a shorter workload or a corner
        key could shrink the power figure without a change in the design.

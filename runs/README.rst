@@ -321,3 +321,13 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - 45.30% of the 1.1 die; logic 36.37 mW
      - ``power_recovery.rst``, ``release_1_3.rst``
+   * - release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - 53e2e9a
+     - synthesis to GDS, views, sign-off ``--release``, own checks
+     - +1.206 (sign-off)
+     - 0
+     - +0.079 (sign-off, ff)
+     - as so8 (same DEF)
+     - router 0, KLayout 0
+     - 45.30%; logic 36.37 mW
+     - ``release_1_3.rst``

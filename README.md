@@ -11,16 +11,18 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: release 1.3, signed off in run so8; the clean-clone release run
-is recorded in `runs/release_1_3.rst`.** Release 1.3 is a new base-layer
+**Status: release 1.3, signed off.** Release 1.3 is a new base-layer
 release: the 1.2 fix is in the RTL, registers that load on some clocks only
 sit behind clock gates, repair's spare slack is given back on the routed
-layout, and the flow's extraction is sign-off's. The whole sign-off run
-so8 (`make signoff SIGNOFF_FLAGS=--record` on the layout of 53e2e9a, DEF
-MD5 09f8369f3a34a0704dccb92853a1bf8b) gave SIGNOFF PASS (29 groups passed,
-nothing pending) and the project's own checks passed on the same layout.
-Logic power at the workload fell from 51.76 to 36.37 mW (70.3%, target at
-most 85%).
+layout, and the flow's extraction is sign-off's. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 53e2e9a with an empty
+build folder gave SIGNOFF PASS with the release bars (30 groups passed, the
+recorded figures included, nothing pending), and the project's own checks
+passed on the same layout (`runs/release_1_3.rst`). Its DEF is byte for
+byte that of the whole sign-off run so8 (MD5
+09f8369f3a34a0704dccb92853a1bf8b), whose figures the table gives. Logic
+power at the workload fell from 51.76 to 36.37 mW (70.3%, target at most
+85%).
 
 Earlier releases rebuild from their own commits: release 1.2 (the 1.1
 layout with the metal-only `WINNERS` fix) from 13e3e7a, release 1.1 from
