@@ -2,8 +2,9 @@ kind = "block"
 kit = "sky130hd"
 cells = 78000
 
+# the block's share of the 2% per rail; a top's grid takes the rest
 [limits]
-ir_drop_pct = 2
+ir_drop_pct = 1.5
 
 [[corner]]
 name = "ss_100C_1v60"
