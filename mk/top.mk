@@ -1,0 +1,1 @@
+# Layout stages of the trial top
