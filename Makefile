@@ -17,6 +17,10 @@ include mk/views.mk
 include mk/clock.mk
 include mk/eco.mk
 include mk/power.mk
+include mk/bench_stages.mk
+include mk/top.mk
+include mk/flat_timing.mk
+include mk/top_checks.mk
 
 .PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean

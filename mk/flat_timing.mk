@@ -1,0 +1,1 @@
+# Flat timing of the trial top against its timing through the block models

@@ -1,0 +1,1 @@
+# Scan, reset and cell-list checks of the trial top
