@@ -91,6 +91,12 @@ define check_abstract
     status=$$?; grep -E '^(FAIL|\[ERROR|Error|abstract)' $(2); exit $$status )
 endef
 
+# Gate area on every input and diffusion area on every output of the abstract: abstract, log
+define check_abstract_antenna
+( $(FLOW_ENV) VIEWS_LEF=$(1) $(OPENROAD) -python -no_init -exit scripts/check_abstract_antenna.py > $(2) 2>&1; \
+    status=$$?; grep -E '^(FAIL|Error|Traceback|abstract antenna)' $(2); exit $$status )
+endef
+
 # Each mode's SDC read alone against the netlist, with the slow library its driving cell names
 define check_mode_sdc
 ( VIEWS_NETLIST=$(VIEWS_DIR)/sinopia_dbc.v VIEW_SDC=$(1) \
@@ -102,6 +108,7 @@ endef
 check-views: $(VIEWS_FILES)
 	$(call check_liberty,$(VIEWS_LIBERTY),$(VIEWS_DIR)/logs/check_liberty.log)
 	$(call check_abstract,$(VIEWS_DIR)/sinopia_dbc.lef,$(VIEWS_DIR)/logs/check_abstract.log)
+	$(call check_abstract_antenna,$(VIEWS_DIR)/sinopia_dbc.lef,$(VIEWS_DIR)/logs/check_abstract_antenna.log)
 	$(foreach mode,$(VIEWS_MODES),$(call check_mode_sdc,$(VIEWS_DIR)/sinopia_dbc.$(mode).sdc,$(VIEWS_DIR)/logs/check_sdc_$(mode).log) && ) true
 
 # Port slack of each timing view against flat timing of the netlist: corner, view, log
@@ -127,9 +134,9 @@ endef
 compare-views: $(VIEWS_FLAT) $(VIEWS_LIBERTY)
 	$(foreach corner,$(VIEWS_CORNERS),$(call compare_view,$(corner),$(VIEWS_DIR)/sinopia_dbc__$(corner).lib,$(VIEWS_COMPARE_DIR)/model_$(corner).log) && ) true
 
-# The checks must reject a view that lacks one port and constraints that name
-# a port the netlist lacks, and the comparison a model whose clock-to-output
-# arcs are 10% fast
+# The checks must reject a view that lacks one port, an abstract without its
+# antenna areas and constraints that name a port the netlist lacks, and the
+# comparison a model whose clock-to-output arcs are 10% fast
 test-views: $(VIEWS_FILES) $(VIEWS_FLAT)
 	mkdir -p $(VIEWS_DIR)/faults
 	python3 tests/cases/view_faults.py liberty $(VIEWS_DIR)/sinopia_dbc__ff_n40C_1v95.lib $(VIEWS_DIR)/faults/no_reg_ack.lib reg_ack
@@ -140,6 +147,13 @@ test-views: $(VIEWS_FILES) $(VIEWS_FLAT)
 	if $(call check_abstract,$(VIEWS_DIR)/faults/no_vin_l_y3.lef,$(VIEWS_DIR)/faults/abstract.log); then \
 	    echo "abstract check passed an abstract without vin_l_y[3]"; exit 1; fi
 	grep -q '^FAIL .*: no pin vin_l_y\[3\]$$' $(VIEWS_DIR)/faults/abstract.log
+	python3 tests/views/strip_antenna.py $(VIEWS_DIR)/sinopia_dbc.lef $(VIEWS_DIR)/faults/no_antenna.lef
+	if $(call check_abstract_antenna,$(VIEWS_DIR)/faults/no_antenna.lef,$(VIEWS_DIR)/faults/antenna.log); then \
+	    echo "antenna check passed an abstract without antenna areas"; exit 1; fi
+	grep -q '^FAIL .*: vin_l_y\[3\] has no antenna gate area$$' $(VIEWS_DIR)/faults/antenna.log
+	grep -q '^FAIL .*: reg_ack has no antenna diffusion area$$' $(VIEWS_DIR)/faults/antenna.log
+	test "$$(grep -c '^FAIL .* has no antenna \(gate\|diffusion\) area$$' $(VIEWS_DIR)/faults/antenna.log)" = \
+	    "$$(grep -c '^    USE SIGNAL ;$$' $(VIEWS_DIR)/sinopia_dbc.lef)"
 	python3 tests/cases/view_faults.py sdc $(VIEWS_DIR)/sinopia_dbc.func.sdc $(VIEWS_DIR)/faults/renamed_port.sdc 'vout_l_y[2]'
 	if $(call check_mode_sdc,$(VIEWS_DIR)/faults/renamed_port.sdc,$(VIEWS_DIR)/faults/sdc.log); then \
 	    echo "SDC check passed constraints on a port the netlist lacks"; exit 1; fi
