@@ -421,15 +421,33 @@ IR-drop budget
 --------------
 
 The static drop limit is 2% of the supply on each rail (36 mV at 1.80 V),
-with each SRAM taken at 5 mW. In a hierarchy the drops of the levels add.
-The block's sign-off reports its own static drop, from the feed points to
-every cell (the ``ir`` check in ``build/signoff/sinopia_dbc/report.json``).
-In run so8 it was 0.77%
+with each SRAM taken at 5 mW. The drops of the levels add, so the limit is
+shared out between them, and each share stands in its level's locked
+limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of each rail
+     - Measured from
+   * - the block
+     - 1.5% (27 mV)
+     - the block's feed points to every cell
+   * - the grid of the top that places it
+     - 0.5% (9 mV)
+     - the top's own feeds to the block's feed points
+
+The block's sign-off reports its own static drop (the ``ir`` check in
+``build/signoff/sinopia_dbc/report.json``). In run so8 it was 0.77%
 (13.9 mV) on ``VDD`` and 0.57% (10.3 mV) on ``VSS`` at 108.4 mW, fed at the
-40 points of each net
-listed above. The top's grid, from the pads to the block's feed points,
-must therefore stay within the remaining 1.23% (22.1 mV), and less where it
-joins only some of the ends.
+40 points of each net listed above, inside the block's share. That run was
+judged against the whole 2%, before the limit was shared out. Sign-off
+judges each level against its own share and does not add the two, so the
+sum for each rail is read from both levels' reports. The block's share
+holds only where the top joins every feed point. A top that joins only some
+of the ends sees more drop inside the block than the block's sign-off
+reports.
 
 SRAM views
 ==========
@@ -613,8 +631,37 @@ netlist against the same list, since the block's abstract hides its cells.
 What was not checked
 ====================
 
-* The abstract and the models have not been used in a top-level layout or
-  timed against a top, because no top exists yet.
+* A trial top, ``sinopia_trial_top``, now places the block with one
+  register stage of each neighbour (``doc/specification.rst``, Trial top).
+  Its RTL, constraints and sign-off configuration exist, and it has not
+  been laid out. The abstract and the models have therefore not yet been
+  used in a top-level layout or timed in a top. The runs planned on it are
+  these:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 45 55
+
+     * - Run
+       - What it checks
+     * - the block's twelve bench runs with one register stage on each side
+       - the latency of 194 clocks, the handshake and the resets as the
+         specification gives them at the top's pins
+     * - the top's layout, with the block placed from its abstract and GDS
+       - that the abstract's pins, blockages and supply straps serve the
+         top's floorplan, grid and router
+     * - sign-off of the top, after the block's PASS on the same GDS and RTL
+       - timing through the models in every mode at every corner, the
+         ``antenna`` check across the block's edge, the ``ir`` check of the
+         top's grid against its 0.5%, DRC and LVS with the block's GDS, and
+         the cell-list audit of the top's netlist
+     * - flat timing of the boundary paths with the block's final netlist
+         and parasitics under ``u_dbc``
+       - that no model slack is more than 10 ps better than flat timing
+         inside a top
+     * - scan shift through the top's eleven chains
+       - that the block's chains pass through and the scan chain
+         description holds at the top
 * The models were compared with flat timing of the block alone, not inside
   a top. They leave out the exceptions between the two clocks, which apply
   only to paths inside the block.

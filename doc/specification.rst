@@ -1110,9 +1110,27 @@ sign-off's configuration takes as the supply sources.
 Static drop budget
 ------------------
 
-The limit is 2% of 1.8 V, which is 36 mV on ``VDD`` and 36 mV on ``VSS``
-separately. The following is an estimate from the planned power, to be
-replaced by sign-off's measured static IR drop.
+The static drop limit is 2% of 1.8 V on each rail. A cell inside the block
+sees the drop of the grid above it at the block's feed points as well as the
+block's own, so the drops of the levels add, and the limit is shared out
+between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of each rail
+     - Locked in
+   * - the block, from its feed points to every cell
+     - 1.5% (27 mV on ``VDD`` and 27 mV on ``VSS`` separately)
+     - ``ir_drop_pct`` of ``signoff/sinopia_dbc.limits.toml``
+   * - the grid that feeds the block, the trial top's here
+     - 0.5% (9 mV)
+     - ``ir_drop_pct`` of ``signoff/sinopia_trial_top.limits.toml``
+
+The following is an estimate of the block's own drop from the planned
+power, which sign-off's measured figure at the end of this section
+replaces.
 
 The planned power is about 80 mW: 40 mW for the eight SRAMs at 5 mW each,
 about 25 mW for the flip-flop clock pins before gating, and the rest for
@@ -1139,29 +1157,33 @@ drops ``I R / 8`` at its middle.
    * - met5 strap
      - Resistance end to end
      - Drop at the middle
-     - Against 36 mV
+     - Against the block's 27 mV
    * - 1.6 um (minimum)
      - 0.0285 × 3,507 / 1.6 = 62.5 ohm
      - 5 mA × 62.5 / 8 = 39.0 mV
-     - misses by 3 mV
+     - misses by 12 mV
    * - 3.2 um
      - 0.0285 × 3,507 / 3.2 = 31.2 ohm
      - 5 mA × 31.2 / 8 = 19.5 mV
-     - meets it, 16.5 mV left
+     - meets it, 7.5 mV left
 
 Minimum straps fed only from the west and east would therefore miss the
-budget in met5 alone. The 3.2 um straps leave 16.5 mV for the met4 straps,
-the vias and the met1 rails, and the met4 feed points on the north and south
-edges carry part of the current, which the table does not count. An earlier
-analysis of the grid by OpenROAD at ss, with 20% activity and 5 mW for each
-SRAM (90 mW in all), gave a worst drop of 0.62% on ``VDD`` and 0.78% on
-``VSS`` (``runs/layout_closing.rst``). Sign-off's own check has not yet
-given a figure on this layout, because its power analysis stopped on the
-scan input buffers, whose bracketed names it could not match in the
-parasitics. Sign-off feeds each net at the sources that its configuration
-lists, or else over the block's met5 pins along their whole length, which
-would hide most of the drop computed here. Its figure therefore stands for
-this grid only when the feed points above are listed as its sources.
+block's share in met5 alone. The 3.2 um straps leave 7.5 mV for the met4
+straps, the vias and the met1 rails, and the met4 feed points on the north
+and south edges carry part of the current, which the table does not count.
+An earlier analysis of the grid by OpenROAD at ss, with 20% activity and
+5 mW for each SRAM (90 mW in all), gave a worst drop of 0.62% on ``VDD`` and
+0.78% on ``VSS`` (``runs/layout_closing.rst``).
+
+Sign-off feeds each net at the sources that its configuration lists, or
+else over the block's met5 pins along their whole length, which would hide
+most of the drop computed here. ``signoff/power_sources.toml`` therefore
+lists the 40 feed points of each net above. With them, sign-off's ``ir``
+check gave 0.77% (13.9 mV) on ``VDD`` and 0.57% (10.3 mV) on ``VSS`` in run
+so8 (release 1.3), with each SRAM at 5 mW, so the figure is an estimate.
+Both rails are inside the block's 1.5%. Run so8 was judged against the
+whole 2%, before the limit was shared out, and the block has not been
+signed off against the 1.5% since.
 
 Clocking
 ========
@@ -1570,7 +1592,247 @@ Flat timing across a hierarchy
 
 The block is closed as one flat level, ``sinopia_dbc``, with no hardened
 partition inside it. Its netlist, parasitics and constraints already cover
-every path, so sign-off's timing of the block is flat timing, and the
-flat-timing script that a hierarchy of hardened blocks needs does not
-apply. For the same reason the whole 2% static drop belongs to this one
-level. A chip that places the block shares its own drop budget with it.
+every path, so sign-off's timing of the block is flat timing.
+
+The trial top is the project's one hierarchy. Sign-off times it through the
+block's timing models, which leave out every path inside the block, so the
+boundary paths are also timed flat by the project's own script, with the
+top's netlist and parasitics and the block's final netlist and parasitics
+under ``u_dbc``, in every mode at every corner. A model slack more than
+10 ps better than the flat one is a fault of the views. The static drop
+limit is shared between the two levels (Power grid, Static drop budget).
+
+Trial top
+=========
+
+``sinopia_trial_top`` places the block among one register stage of each of
+its neighbours, so that the hand-off views (abstract, timing models per
+corner, GDS, scan chain description and cell-list audit) are used in a
+layout and a sign-off one level up. It is a test vehicle for the chip's
+integration and not part of the product. The block is hardened inside it
+from its own views, and the top's design file takes the block's RTL with no
+parameter override and lists the eight SRAMs at both levels. The RTL is in
+``rtl/trial_top/`` and the constraints in
+``constraints/sinopia_trial_top.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 14 14
+
+   * - Instance
+     - Module
+     - Function
+     - Clock
+     - Flip-flops
+   * - ``u_receiver``
+     - ``video_stage``
+     - last register stage of the SDI receiver: ``y``, ``c``, ``de``,
+       ``h``, ``v`` and ``f`` of both eyes, driving the block's ``vin_*``
+       pins
+     - ``clk``
+     - 48
+   * - ``u_dbc``
+     - ``sinopia_dbc``
+     - the block, hardened from its abstract, GDS and timing models
+     - ``clk``, ``reg_clk``
+     - 8,424 scan flip-flops in the release 1.3 layout (chains 0 to 8)
+   * - ``u_formatter``
+     - ``video_stage``
+     - first register stage of the output formatter, both eyes, taking the
+       block's ``vout_*`` pins
+     - ``clk``
+     - 48
+   * - ``u_host``
+     - ``host_stage``
+     - register stage of the host: ``reg_req``, ``reg_we``, ``reg_addr`` and
+       ``reg_wdata`` toward the block, ``reg_ack`` and ``reg_rdata`` back
+     - ``reg_clk``
+     - 43 (26 toward the block, 17 back)
+
+The top's ports are the block's, with the same names, edges, order along
+each edge, clocks, modes and port budgets, except that ``scan_in`` and
+``scan_out`` have 11 bits (Scan chains at the top). The stages carry no
+reset, as the neighbours' own registers would not, and no stage depends on
+a setting or on the raster. The top uses the block's cell list, and its
+netlist is audited against it, because the block's abstract hides the
+block's cells.
+
+The layout figures are given in the integration notes.
+
+Latency at the top
+------------------
+
+The video path of the top is 194 clocks long port to port: one stage in
+``u_receiver``, the block's 192 and one stage in ``u_formatter``. An input
+sampled by ``u_receiver`` on edge ``n`` is sampled by the block's capture
+register on edge ``n + 1``, leaves the block after edge ``n + 192``, and
+appears at the top's outputs after edge ``n + 193``, so the next register
+samples it on edge ``n + 194``. ``vout_E_de``, ``h``, ``v`` and ``f`` are
+the input flags delayed by 194 clocks, and every clock that is not an active
+pixel still shows 0x040 and 0x200.
+
+Register port at the top
+------------------------
+
+``u_host`` registers ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
+on their way to the block and ``reg_ack`` and ``reg_rdata`` on their way
+back. The handshake of ``interface.rst`` is unchanged at the top's pins,
+but each of its four edges takes one more ``reg_clk`` cycle. The block sees
+the request, with its address and data, one ``reg_clk`` edge after the host
+drives it, and the host sees ``reg_ack`` and ``reg_rdata`` one edge after
+the block drives them. Request, address and data pass through the same
+stage, so the host's rule to hold them until ``reg_ack`` is high still
+keeps them steady at the block's pins while the block needs them.
+
+The counts of ``interface.rst`` move as follows. Every outcome of a
+transfer that meets a reset stays as the interface gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event
+     - At the block's pins
+     - At the top's pins
+   * - ``reg_ack`` rises, counted from the edge that first samples
+       ``reg_req`` high
+     - at most 7 ``reg_clk`` edges
+     - at most 9 edges
+   * - whole transfer, from raising ``reg_req`` to ``reg_ack`` falling
+     - 12 to 13 cycles
+     - 16 to 17 cycles
+   * - request flag, when the host raises ``reg_req`` on edge ``R``
+     - rises on edge ``R + 2``
+     - rises on edge ``R + 3``
+   * - ``reg_ack``, after the done flag rises
+     - on the third ``reg_clk`` edge
+     - on the fourth edge
+   * - first sample of a held ``reg_req`` for the fixed ``reg_ack`` timing
+       after the ``rst_n`` release, at the latest
+     - two ``reg_clk`` edges before ``clk`` edge 1
+     - three edges before
+   * - ``reg_ack`` of an access made before ``rst_n`` asserted can still
+       rise
+     - on the first three ``reg_clk`` edges after the assertion
+     - on the first four edges
+   * - a high ``reg_ack`` falls after ``rst_n`` asserts
+     - within 4 cycles
+     - within 5 cycles
+   * - ``reg_ack`` low and ``reg_rdata`` 0 after ``reg_rst_n`` asserts
+     - at once
+     - from the first ``reg_clk`` edge after the assertion
+
+A host that aims a write at a given ``clk`` edge, such as the boundary
+clock of a field, must therefore raise ``reg_req`` one ``reg_clk`` period
+earlier at the top than at the block.
+
+Resets at the top
+-----------------
+
+``rst_n`` and ``reg_rst_n`` go from the top's pins straight to the block,
+which synchronizes them as before. The stages have no reset, so the top adds
+no reset path and no reset crossing, and a reset of either domain acts as
+it does at the block, seen through the stages.
+
+After ``rst_n`` falls, the block blanks its outputs at once, and
+``u_formatter`` takes the blanking on the next ``clk`` edge. The top's
+outputs therefore show the last output before the reset for one clock more
+than the block's pins do, and show blanking from the first ``clk`` edge
+after the fall. A monitor that samples the top's outputs sees blanking one
+edge later than at the block. The video reaches the block one clock after
+the top's pins, while ``rst_n`` reaches it directly, so a reset placed
+against the video at the top's pins falls and ends one clock earlier in
+the block's raster than the same reset at the block's pins.
+
+Because the stages have no reset, their outputs are unknown after power-up
+until the first edge of their clock. Both clocks must run during a reset
+for the top's outputs to show blanking and ``reg_ack`` to be low. After a
+scan test the top needs an ``rst_n`` reset, as the block does. The stages
+need none, since they take new values on every edge.
+
+Scan chains at the top
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flip-flops
+   * - 0 to 7
+     - ``scan_in[0:7]`` to ``scan_out[0:7]``
+     - ``clk``
+     - the block's chains, passed through
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``reg_clk``
+     - the block's chain, passed through
+   * - 9
+     - ``scan_in[9]`` to ``scan_out[9]``
+     - ``clk``
+     - 96, of ``u_receiver`` and ``u_formatter``
+   * - 10
+     - ``scan_in[10]`` to ``scan_out[10]``
+     - ``reg_clk``
+     - 43, of ``u_host``
+
+The block's nine chains go between the top's pins and the block's with
+nothing added. The stages' flip-flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement, as in
+the block, so the RTL ties ``scan_out[10:9]`` low and chains 9 and 10 exist
+only in the layout netlist. No chain crosses a clock domain. The 5% balance
+applies to the block's chains 0 to 7 only. The modes and the shift clocks
+are the block's.
+
+Timing and power at the top
+---------------------------
+
+The top's pins keep the block's budgets, and the stage registers now meet
+them. Between the stages and the block the block's own budgets apply, each
+counted from the block's mean register arrival: 4.9 ns from ``u_receiver``
+to the ``vin_*`` pins, 5.5 ns from the ``vout_*`` pins to ``u_formatter``,
+and 20 ns each way between ``u_host`` and the ``reg_*`` pins. The top's
+``clk`` tree therefore takes the block's ``clk`` pin as a sink with the
+models' insertion delay at each corner and balances the receiver and
+formatter registers against the block's mean register arrival, as the
+integration notes prescribe, and ``reg_clk`` is treated the same way. The
+constraints derate the block's instance by the same 5% as the top's own
+cells, because its models carry no variation in their clock tree and
+clock-to-output arcs. The boundary paths are also timed flat (Flat timing
+across a hierarchy).
+
+The top's ``VDD`` and ``VSS`` grid joins the block at the ends of its
+straps and is fed at the top's own die edges. Its drop, from those feeds to
+the block's feed points, has the 0.5% share of each rail, and the sum of
+both levels must stay within 2% (Power grid, Static drop budget).
+
+Testbench and sign-off
+----------------------
+
+The top is verified by the block's testbench with the number of register
+stages on each side as a setting (``REGISTER_STAGES``, 0 at the block and 1
+at the top). The setting moves the expected latency (192 or 194), the
+host's expected ``reg_ack`` edges and request timing, and the blanking
+window after ``rst_n`` by that count, and the same twelve cases run at
+either level.
+
+Sign-off runs the block whole first and then the top, whose ``levels``
+check needs the block's PASS on the same GDS and RTL. The top's layout
+needs the block's routed abstract, and its mutants take about as long as
+the block's, so CI runs only the top's lock, design, bench and coverage
+checks and the early check on its synthesized netlist. The top's mutants
+and layout run in ``make signoff``.
+
+What the top does not stand for
+-------------------------------
+
+The top stands for the chip only at the block's boundary. It has no pads,
+since its pins are the block's ports brought out to its die edges, where
+its grid is also fed. Each neighbour is a single register stage, without
+the logic of the SDI receiver, the output formatter or the register host,
+and the stages are clocked from the top's own ``clk`` and ``reg_clk`` pins
+through the top's trees, not as the neighbours are clocked in the chip. Its
+figures therefore show whether the views and the rules of the integration
+notes hold one level up. They are not figures of the chip's timing, power
+or drop.
