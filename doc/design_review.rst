@@ -363,3 +363,92 @@ the plan and the run that covers it.
        and the arrivals measured sink by sink against sign-off's.
      - ``make clock-compare`` (``runs/clock_tree.rst``)
 
+
+Trial top plan review
+=====================
+
+The plan of the trial top, ``sinopia_trial_top`` (the block hardened from
+its hand-off views, with one register stage of each neighbour, signed off
+one level up and timed flat against the models), was read against the
+requirements, the locked limits, the integration notes, the abstract, the
+testbench and sign-off's rules for hardened blocks. Each finding was checked
+against the project's files, and the plan was fixed before work on the top
+began. The last column names the test or run that is to cover each finding
+on the trial top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - The ``resets`` case keeps a read (``read 3 12 0x2A``) pending across
+       an ``rst_n`` pulse (``reset_clk 3 12 40``), and the bench's host
+       requires ``reg_ack`` on exactly the third ``reg_clk`` edge after the
+       done flag (``HELD_ACK_EDGES = 3``). Behind ``u_host`` it reaches the
+       top's pin one edge later, so the bench fails at the top, and
+       coverage, mutants and gate simulation fail with it. The request
+       timing (``REQUEST_REG_EDGES = 2``) is one edge short as well, and
+       the write aimed at the boundary clock misses it.
+     - high
+     - The bench takes the number of register stages on each side as a
+       setting (0 at the block, 1 at the top), which moves the expected
+       latency, the held-acknowledge count and the request timing. The
+       held-request check must fail at both settings on a design that is
+       one stage off, and the timing of the ``resets`` case is worked out
+       again for the top.
+     - ``make test-bench-stages`` (designs one stage off, at both
+       settings), and the twelve bench runs of the top
+   * - T2
+     - The monitor expects blanking from the first ``clk`` edge after
+       ``rst_n`` falls. The block blanks its outputs asynchronously, but a
+       plain ``u_formatter`` passes the last pixel before the reset for one
+       more clock, so ``resets`` fails at the top. A formatter reset to 0
+       fails too, because blanking is ``h`` and ``v`` high with ``y`` 0x040
+       and ``c`` 0x200.
+     - high
+     - The neighbours' stages have no reset, so the top adds no reset
+       crossing, and the bench's stage setting delays the expected blanking
+       by one clock at the top.
+     - The ``resets`` run of the top
+   * - T3
+     - The top's mutation check reruns the twelve runs on the block's RTL,
+       about 1,000 s on top of the block's 984 to 1,058 s, and the top's
+       flow through placement needs the block's abstract, which only a
+       routed block gives. CI would run well past 20 minutes and route the
+       block on every landing.
+     - medium
+     - CI runs the top's lock, design, bench and coverage checks and the
+       early check on the top's synthesized netlist. The top's mutants and
+       layout run in ``make signoff``.
+     - CI's top lane (lock, design, bench, coverage, and the early check on
+       the synthesized netlist), and the top's mutants and layout in
+       ``make signoff``
+   * - T4
+     - Only the top's share of the static drop had a limit (1.2%), and the
+       block kept the whole 2%. A relaid block at 1.0% would pass at both
+       levels while the rail reached 2.2%, which nothing but a sum in the
+       README would show.
+     - medium
+     - The 2% per rail is shared out in the locked limits: 1.5% for the
+       block (``ir_drop_pct`` in its limits, against 0.77% on ``VDD`` and
+       0.57% on ``VSS`` in run so8) and 0.5% for the top's grid.
+     - The ``ir`` checks of both levels in the release run, with their sum
+       for each rail
+   * - T5
+     - The antenna step relied on a stricter deck named in sign-off's
+       closing notes, which belongs to another kit. The sky130A decks hold
+       no antenna rules, so the step could not run, or would pass without
+       checking anything.
+     - low
+     - The abstract gives each input pin its gate area and each output pin
+       its diffusion area, so the top's router and sign-off's antenna check
+       at the top see both ends of a net that crosses the block's edge.
+       ``make check-views`` fails on a signal pin without them, which must
+       be seen once on a stripped copy of the abstract.
+     - ``make test-views`` with the stripped abstract, and the ``antenna``
+       check of the top
