@@ -85,6 +85,7 @@
       "+test=settings_change"
     ],
     "defines": [
+      "TRIAL_TOP",
       "REGISTER_STAGES=1"
     ]
   },

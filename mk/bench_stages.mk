@@ -1,1 +1,32 @@
 # Testbench at both register-stage settings, and its checks on designs one stage off
+
+BENCH_STAGES_DIR ?= build/bench_stages
+BENCH_STAGES_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-stages test-bench-stages
+
+# The twelve runs on the block at setting 0 and on the trial top at setting 1
+bench-stages:
+	tests/bench/run_stages.sh $(BENCH_STAGES_DIR)/block "" $(BENCH_STAGES_RUNS)
+	tests/bench/run_stages.sh $(BENCH_STAGES_DIR)/top TRIAL_TOP,REGISTER_STAGES=1 $(BENCH_STAGES_RUNS)
+
+# The trial top built with setting 0 has one stage more than the bench expects, and
+# the block built with setting 1 one fewer. On each, flat must fail the latency check
+# and resets the rule for a request held through rst_n, each with its own message.
+BENCH_STAGES_LATENCY_more := ERROR: latency 194 clocks, expected 192
+BENCH_STAGES_LATENCY_fewer := ERROR: latency 192 clocks, expected 194
+BENCH_STAGES_HELD_more := reg_ack still low 3 reg_clk edges after the done flag of a request held through rst_n
+BENCH_STAGES_HELD_fewer := reg_ack rose 3 reg_clk edges after the done flag of a request held through rst_n .*, expected 4
+BENCH_STAGES_DEFINES_more := TRIAL_TOP,REGISTER_STAGES=0
+BENCH_STAGES_DEFINES_fewer := REGISTER_STAGES=1
+
+test-bench-stages: $(addprefix test-bench-stages-,more fewer)
+
+test-bench-stages-%:
+	rm -rf $(BENCH_STAGES_DIR)/$*/logs
+	@if tests/bench/run_stages.sh $(BENCH_STAGES_DIR)/$* $(BENCH_STAGES_DEFINES_$*) flat resets; then \
+	    echo "FAIL: the bench passed a design with one register stage $* than it expects"; exit 1; fi
+	@test -s $(BENCH_STAGES_DIR)/$*/logs/flat.log && test -s $(BENCH_STAGES_DIR)/$*/logs/resets.log
+	grep -x '$(BENCH_STAGES_LATENCY_$*)' $(BENCH_STAGES_DIR)/$*/logs/flat.log
+	grep -m 1 '^ERROR: .*$(BENCH_STAGES_HELD_$*)' $(BENCH_STAGES_DIR)/$*/logs/resets.log
+	@echo "one stage $*: flat failed the latency check and resets the held-request rule, as expected"

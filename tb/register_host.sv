@@ -17,14 +17,17 @@ module register_host
   output logic        idle
 );
 
+  // Each host stage delays reg_req toward the block and reg_ack back by one reg_clk edge, so the
+  // limits and exact edges below move by one or two edges a stage.
   localparam int POWER_UP_CYCLES = 4;
-  localparam int ACK_LIMIT = 13;
-  localparam int ACK_LIMIT_AFTER_RESET = 20;
-  localparam int SETTLE_CYCLES = 4;
-  localparam int RELEASE_LIMIT = 16;
-  localparam int CLK_RESET_ACK_CYCLES = 4;
+  localparam int ACK_LIMIT = 13 + 2 * REGISTER_STAGES;
+  localparam int ACK_LIMIT_AFTER_RESET = 20 + 2 * REGISTER_STAGES;
+  localparam int SETTLE_CYCLES = 4 + REGISTER_STAGES;
+  localparam int RELEASE_LIMIT = 16 + 2 * REGISTER_STAGES;
+  localparam int CLK_RESET_ACK_CYCLES = 4 + REGISTER_STAGES;
   localparam int HELD_DONE_CLOCKS = 6;
-  localparam int HELD_ACK_EDGES = 3;
+  localparam int HELD_ACK_EDGES = 3 + REGISTER_STAGES;
+  localparam int HELD_REQUEST_CYCLES = 3 + REGISTER_STAGES;
 
   localparam int HOST_IDLE = 0;
   localparam int HOST_WAIT_ACK = 1;
@@ -33,8 +36,8 @@ module register_host
 
   // A request raised on a reg_clk edge is registered twice on reg_clk, then passes two clk flops, and
   // the access is made one clock later, so the write is taken on the fourth clk edge after the second
-  // reg_clk edge.
-  localparam int REQUEST_REG_EDGES = 2;
+  // reg_clk edge. A host stage adds one reg_clk edge.
+  localparam int REQUEST_REG_EDGES = 2 + REGISTER_STAGES;
   localparam int WRITE_CLK_EDGES = 4;
 
   int state;
@@ -98,9 +101,13 @@ module register_host
   end
 
   // clk edges, numbered as the bench's cycle count
+  // Both clocks' times are taken through a realtime variable, because Verilator multiplies $realtime
+  // itself in whole nanoseconds, which put a boundary write one clk edge off at the trial top.
   always @(posedge clk) begin
+    realtime now_ns;
     longint now;
-    now = longint'($realtime * 1000.0 + 0.5);
+    now_ns = $realtime;
+    now = longint'(now_ns * 1000.0);
     if (clk_time_ps >= 0)
       clk_period_ps = now - clk_time_ps;
     clk_time_ps = now;
@@ -177,7 +184,8 @@ module register_host
 
   // Request held through rst_n
   // Its access is made again after the release, and the done flag rises on the sixth clk edge that
-  // samples rst_n high. reg_ack must then rise on exactly the third reg_clk edge after that flag.
+  // samples rst_n high. reg_ack must then rise on exactly the third reg_clk edge after that flag, and
+  // one edge later for each host stage.
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       release_clocks = 0;
@@ -186,8 +194,8 @@ module register_host
     end else if (release_clocks < HELD_DONE_CLOCKS) begin
       release_clocks++;
       if (release_clocks == 1)
-        held_request = state == HOST_WAIT_ACK && request_cycles >= 3 && reg_req === 1'b1 && reg_rst_n === 1'b1
-                       && reg_reset_cycles == 0 && !ack_seen;
+        held_request = state == HOST_WAIT_ACK && request_cycles >= HELD_REQUEST_CYCLES && reg_req === 1'b1
+                       && reg_rst_n === 1'b1 && reg_reset_cycles == 0 && !ack_seen;
       if (release_clocks == HELD_DONE_CLOCKS && held_request) begin
         held_done_time = $realtime;
         held_edges = 0;
@@ -221,8 +229,10 @@ module register_host
 
   // the first edge applies the reset to flip-flops that saw no edge on it
   always @(posedge reg_clk) begin
+    realtime now_ns;
     longint now;
-    now = longint'($realtime * 1000.0 + 0.5);
+    now_ns = $realtime;
+    now = longint'(now_ns * 1000.0);
     if (reg_clk_time_ps >= 0)
       reg_clk_period_ps = now - reg_clk_time_ps;
     reg_clk_time_ps = now;
@@ -260,16 +270,16 @@ module register_host
       fail($sformatf("reg_ack unknown at %0.1f ns", $realtime), MESSAGE_REGISTER);
     if (rise && !previous_req)
       fail($sformatf("reg_ack rose at %0.1f ns without a request", $realtime), MESSAGE_REGISTER);
-    if (rise && (clk_reset_cycles > 0 || reg_reset_cycles > 0))
+    if (rise && (clk_reset_cycles > REGISTER_STAGES || reg_reset_cycles > REGISTER_STAGES))
       fail($sformatf("reg_ack rose at %0.1f ns while a domain is in reset", $realtime), MESSAGE_REGISTER);
-    if (ack && reg_reset_cycles > 1)
+    if (ack && reg_reset_cycles > 1 + REGISTER_STAGES)
       fail($sformatf("reg_ack high at %0.1f ns while reg_rst_n is low", $realtime), MESSAGE_REGISTER);
     if (ack && clk_reset_cycles > CLK_RESET_ACK_CYCLES)
       fail($sformatf("reg_ack still high at %0.1f ns, %0d cycles into rst_n", $realtime, clk_reset_cycles),
            MESSAGE_REGISTER);
     if (fall && previous_req && clk_reset_cycles == 0 && reg_reset_cycles == 0 && !disturbed)
       fail($sformatf("reg_ack fell at %0.1f ns while reg_req was still high", $realtime), MESSAGE_REGISTER);
-    if (ack && state == HOST_IDLE && reg_reset_cycles == 0 && clk_reset_cycles == 0)
+    if (ack && state == HOST_IDLE && reg_reset_cycles == 0 && clk_reset_cycles == 0 && quiet_cycles > REGISTER_STAGES)
       fail($sformatf("reg_ack high at %0.1f ns with no transfer", $realtime), MESSAGE_REGISTER);
     if (ack && current >= 0 && ack_seen && reg_rdata !== first_rdata)
       fail($sformatf("%s: reg_rdata changed from %h to %h while reg_ack was high", transfer_text(current),

@@ -51,9 +51,55 @@ module sinopia_dbc_tb;
   logic [15:0] reg_wdata;
   logic        reg_ack;
   logic [15:0] reg_rdata;
-  logic [8:0]  scan_out;
   logic        source_done;
   logic        host_idle;
+
+  // the block alone, or the trial top with its register stages
+`ifdef TRIAL_TOP
+  logic [10:0] scan_out;
+
+  sinopia_trial_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .vin_l_y   (vin_l_y),
+    .vin_l_c   (vin_l_c),
+    .vin_l_de  (vin_l_de),
+    .vin_l_h   (vin_l_h),
+    .vin_l_v   (vin_l_v),
+    .vin_l_f   (vin_l_f),
+    .vin_r_y   (vin_r_y),
+    .vin_r_c   (vin_r_c),
+    .vin_r_de  (vin_r_de),
+    .vin_r_h   (vin_r_h),
+    .vin_r_v   (vin_r_v),
+    .vin_r_f   (vin_r_f),
+    .vout_l_y  (vout_l_y),
+    .vout_l_c  (vout_l_c),
+    .vout_l_de (vout_l_de),
+    .vout_l_h  (vout_l_h),
+    .vout_l_v  (vout_l_v),
+    .vout_l_f  (vout_l_f),
+    .vout_r_y  (vout_r_y),
+    .vout_r_c  (vout_r_c),
+    .vout_r_de (vout_r_de),
+    .vout_r_h  (vout_r_h),
+    .vout_r_v  (vout_r_v),
+    .vout_r_f  (vout_r_f),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (1'b0),
+    .scan_mode (1'b0),
+    .scan_in   (11'd0),
+    .scan_out  (scan_out)
+  );
+`else
+  logic [8:0]  scan_out;
 
   sinopia_dbc dut (
     .clk       (clk),
@@ -95,6 +141,7 @@ module sinopia_dbc_tb;
     .scan_in   (9'd0),
     .scan_out  (scan_out)
   );
+`endif
 
   video_source u_source (
     .clk      (clk),
@@ -155,16 +202,25 @@ module sinopia_dbc_tb;
   );
 
   // clocks
+  function automatic real clk_period_ns();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value))
+      value = 12.2436;
+    return value;
+  endfunction
+
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 12.2436;
+    period_ns = clk_period_ns();
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A receiver stage moves every field boundary at the block's pins one clk cycle later. reg_clk moves
+  // with it, so that each boundary clock keeps the reg_clk phase that it has in the block's runs and a
+  // boundary write that one level can place the other can place too.
   initial begin
     reg_clk = 1'b0;
-    #(REG_CLK_PHASE_NS);
+    #(REG_CLK_PHASE_NS + REGISTER_STAGES * clk_period_ns());
     forever #(REG_CLK_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 

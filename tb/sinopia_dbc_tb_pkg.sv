@@ -1,13 +1,24 @@
 // Shared state and reference functions of the Sinopia-DBC testbench
 `ifndef SINOPIA_DBC_TB_PKG_SV
 `define SINOPIA_DBC_TB_PKG_SV
+
+// register stages on each side of the block: none for the block, one for the trial top
+`ifndef REGISTER_STAGES
+`ifdef TRIAL_TOP
+`define REGISTER_STAGES 1
+`else
+`define REGISTER_STAGES 0
+`endif
+`endif
+
 package sinopia_dbc_tb_pkg;
 
   localparam int MAX_FIELDS = 64;
   localparam int MAX_COMMANDS = 512;
   localparam int MAX_CHOICES = 8;
   localparam int HISTORY = 512;
-  localparam int LATENCY = 192;
+  localparam int REGISTER_STAGES = `REGISTER_STAGES;
+  localparam int LATENCY = 192 + 2 * REGISTER_STAGES;
   localparam int MAX_RESETS = 32;
   localparam int MESSAGE_LIMIT = 40;
 

@@ -70,7 +70,10 @@ module video_monitor
       change_latency[found][kind] = edge_now - input_edge;
   endfunction
 
-  // blanking while a reset wipes the pipeline, either value while the capture restarts
+  // Blanking while a reset wipes the pipeline, either value while the capture restarts. The edges are the
+  // block's own: the output edge before the formatter stage and the input sample after the receiver stage.
+  // Neither stage has a reset, so the blanking after rst_n falls, and its end after the release, come one
+  // clock later for each stage.
   function automatic int classify(int edge_now, int sample);
     int latest = -1;
     int assert_edge;
@@ -116,7 +119,7 @@ module video_monitor
 
     // the first edge applies the reset to flip-flops that saw no edge on it
     if (cycle >= 2) begin
-      state = classify(cycle, sample);
+      state = classify(cycle - REGISTER_STAGES, sample + REGISTER_STAGES);
 
       // expected pixel for the normal case
       active = 1'b0;

@@ -205,9 +205,9 @@ module video_source
     end
 
     // The capture registers v and its boundary timer starts on the next clock, so the boundary
-    // loads the active settings 258 edges after this one.
+    // loads the active settings 258 edges after this one, and one edge later for each receiver stage.
     if (running && !done && v && !previous_v)
-      boundary_load_edge = cycle + 258;
+      boundary_load_edge = cycle + 258 + REGISTER_STAGES;
     previous_v = v;
     if (!h && !v)
       input_active_clocks++;
