@@ -31,10 +31,17 @@ read_liberty $cell_kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach macro $sram_macros {
     read_liberty $sram_views/${macro}_TT_1p8V_25C.lib
 }
+# A hardened block (HARD_BLOCKS: its slow Liberty and LEF in pairs) stands as a cell
+foreach {liberty lef} [setting HARD_BLOCKS ""] {
+    read_liberty $liberty
+}
 read_lef $cell_kit/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $cell_kit/lef/sky130_fd_sc_hd.lef
 foreach macro $sram_macros {
     read_lef $sram_views/$macro.lef
+}
+foreach {liberty lef} [setting HARD_BLOCKS ""] {
+    read_lef $lef
 }
 
 # Yield-approved cells

@@ -60,3 +60,23 @@ equivalence-layout: $(EQCHECK_LAYOUT_DB) $(SRAM_VIEWS)
 # Equivalence of the routed netlist, the one that sign-off compares with the RTL
 equivalence-final: $(FLOW_DIR)/sinopia_dbc.odb
 	$(MAKE) equivalence-layout EQCHECK_LAYOUT_DB=$(FLOW_DIR)/sinopia_dbc.odb EQCHECK_LAYOUT_DIR=build/eqcheck_final
+
+# Synthesis of the trial top, with the block as a cell of its slow view
+TOP_SYNTH_DIR ?= build/top/synth
+TOP_SYNTH_NETLIST := $(TOP_SYNTH_DIR)/sinopia_trial_top.v
+TOP_SYNTH_RTL := rtl/trial_top/video_stage.sv rtl/trial_top/host_stage.sv rtl/trial_top/sinopia_trial_top.sv
+TOP_BLOCK_VIEWS ?= build/views
+TOP_HARD_BLOCKS = $(TOP_BLOCK_VIEWS)/sinopia_dbc__ss_100C_1v60.lib $(TOP_BLOCK_VIEWS)/sinopia_dbc.lef
+
+.PHONY: top-synth
+top-synth: $(TOP_SYNTH_NETLIST)
+
+$(TOP_SYNTH_NETLIST): tools/synth.tcl $(TOP_SYNTH_RTL) constraints/sinopia_trial_top.sdc flow/dont_use.txt $(SRAM_VIEWS) $(TOP_HARD_BLOCKS)
+	mkdir -p $(TOP_SYNTH_DIR)
+	rm -f $@
+	SYNTH_THREADS=4 SRAM_VIEWS=$(SRAM_VIEWS_DIR) SDC_FILE=constraints/sinopia_trial_top.sdc HARD_BLOCKS="$(TOP_HARD_BLOCKS)" \
+	    $(GATESYN) tools/synth.tcl $(TOP_SYNTH_DIR) sinopia_trial_top $(TOP_SYNTH_RTL) > $(TOP_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(TOP_SYNTH_DIR)/synth.log
+	python3 scripts/cell_counts.py $@ $(addprefix --liberty ,$(SYNTH_LIBERTY) $(firstword $(TOP_HARD_BLOCKS))) > $(TOP_SYNTH_DIR)/cell_counts.txt
+	head -14 $(TOP_SYNTH_DIR)/cell_counts.txt
