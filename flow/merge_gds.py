@@ -73,8 +73,13 @@ def merge_npc(layout, top):
 def main():
     values, macros = settings()
     sram_views = os.environ["SRAM_VIEWS"]
+    # A top names its hardened blocks' LEFs and GDS files in place of the SRAMs
+    block_lefs = os.environ.get("MERGE_BLOCK_LEFS", "").split()
+    block_gds = os.environ.get("MERGE_BLOCK_GDS", "").split()
+    if block_lefs:
+        macros = []
     # LEF paths would count from the DEF's folder, so they are made absolute
-    lefs = [os.path.abspath(path) for path in [values["TECH_LEF"], values["SC_LEF"]] + [f"{sram_views}/{macro}.lef" for macro in macros]]
+    lefs = [os.path.abspath(path) for path in [values["TECH_LEF"], values["SC_LEF"]] + [f"{sram_views}/{macro}.lef" for macro in macros] + block_lefs]
 
     options = pya.LoadLayoutOptions()
     config = options.lefdef_config
@@ -93,6 +98,12 @@ def main():
     # Swap each abstract for the cell's own layout
     kit_gds = [os.path.join(values["MACRO_GDS_DIR"], f"{macro}.gds") for macro in macros]
     missing = set(cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA") and "_VIA" not in cell.name)
+    blocks = []
+    for path in block_gds:
+        library = pya.Layout()
+        library.read(path)
+        blocks.append(library.top_cell().name)
+    missing -= set(blocks)
     for path in [values["SC_GDS"]] + kit_gds:
         library = pya.Layout()
         library.read(path)
@@ -105,6 +116,14 @@ def main():
     if missing:
         print(f"no layout for {len(missing)} cells: {sorted(missing)[:10]}")
         sys.exit(1)
+
+    # A block's own layout replaces its abstract whole. The cells that it
+    # shares with the top by name are the kit's, so either copy serves.
+    for path in block_gds:
+        options = pya.LoadLayoutOptions()
+        options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+        layout.read(path, options)
+    top = layout.cell(top.name)
 
     merge_npc(layout, top)
 

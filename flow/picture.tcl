@@ -6,6 +6,10 @@ read_lef $::env(SC_LEF)
 foreach macro $::env(MACRO_NAMES) {
     read_lef $::env(SRAM_VIEWS)/$macro.lef
 }
+# a top's hardened blocks
+if {[info exists ::env(PICTURE_LEFS)]} {
+    foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
+}
 read_def $::env(PICTURE_DEF)
 
 # Supply wires would hide the cells

@@ -65,12 +65,12 @@ proc trace_scan_chain {index} {
     }
 }
 
-proc write_scan_chains {file_name count enable} {
+proc write_scan_chains {file_name count enable {first 0}} {
     set file [open $file_name w]
     puts $file "\{"
     puts $file "  \"enable\": \"$enable\","
     puts $file "  \"chains\": \["
-    for {set index 0} {$index < $count} {incr index} {
+    for {set index $first} {$index < $count} {incr index} {
         set cells [trace_scan_chain $index]
         set clock [clock_port [clock_pin [lindex $cells 0]]]
         set names [lmap inst $cells { format "\"%s\"" [string map {\\ \\\\ \" \\\"} [$inst getName]] }]

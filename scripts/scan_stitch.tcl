@@ -214,8 +214,8 @@ proc stitch_chain {index flops} {
     connect_scan_out scan_out\[$index\] [lindex $flops end]
 }
 
-# Returns a list of chains, each {clock flops}
-proc stitch_scan_chains {chains_per_clock spare_clock column_width} {
+# Returns a list of chains, each {clock flops}; the first takes the number first_index
+proc stitch_scan_chains {chains_per_clock spare_clock column_width {first_index 0}} {
     set main_clock [lindex $chains_per_clock 0]
     set main_count [lindex $chains_per_clock 1]
     set domains {}
@@ -250,7 +250,7 @@ proc stitch_scan_chains {chains_per_clock spare_clock column_width} {
     lappend groups [list $spare_clock $spare]
 
     set chains {}
-    set index 0
+    set index $first_index
     foreach group $groups {
         lassign $group clock flops
         if {[llength $flops] == 0} { error "chain $index has no flops" }
