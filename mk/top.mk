@@ -67,3 +67,11 @@ $(TOP_FLOW_DIR)/sinopia_trial_top.png: $(TOP_FLOW_DIR)/sinopia_trial_top.odb flo
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FLOW_DIR)/sinopia_trial_top.def PICTURE=$(abspath $@) \
 	    PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) PICTURE_LEFS="$(TOP_BLOCK_VIEWS)/sinopia_dbc.lef" $(OPENROAD) -no_init -exit flow/picture.tcl \
 	    > $(TOP_FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_FLOW_DIR)/logs/picture.log; exit 1; }
+
+# Sign-off's power feed points of the top, copied from the grid the flow built
+top-power-sources: $(TOP_FLOW_DIR)/1_3_pdn.odb
+	{ head -4 signoff/trial_top_power_sources.toml; cat $(TOP_FLOW_DIR)/reports/power_sources.txt; } > build/trial_top_power_sources.toml
+	mv build/trial_top_power_sources.toml signoff/trial_top_power_sources.toml
+
+check-top-power-sources: $(TOP_FLOW_DIR)/1_3_pdn.odb
+	{ head -4 signoff/trial_top_power_sources.toml; cat $(TOP_FLOW_DIR)/reports/power_sources.txt; } | diff - signoff/trial_top_power_sources.toml
