@@ -386,13 +386,28 @@ Lines reached 99.7% and branches 99.0%.
    * - Survivor in fnM
      - Why the bench misses it
      - Killed by
-   * - 1 and 30: ``de_entering`` or ``timing_entering`` of a flag segment
-       inverted
-     - With the test inverted the count is reloaded on every quiet clock,
-       so the gate stays open and the segment shifts as before. Only an
-       edge that comes while the count is still at 0, on the first clocks
-       after a reset, is lost, and the twelve runs make none.
-     - ``run_flag_delay.sh``
+   * - 1 and 30: ``de_entering`` of segment 2 of the left eye's flag
+       delay, or the ``h`` and ``v`` part of ``timing_entering`` of
+       segment 9 of the right eye's, inverted
+     - No legal case reaches them. With the test inverted the count is
+       loaded on every clock on which the segment's input equals its first
+       stage, so the gate opens as before, and a shift is lost only once
+       the input has differed on 16 clocks in a row and the count has run
+       down to 0. A reset does not help, because the stages ahead of the
+       segment hold their reset values on the first clock after the
+       release, and that clock loads the count. Mutant 1 needs ``de`` to
+       toggle on 16 clocks in a row, which the specification allows only
+       outside active video and which the case files cannot express (the
+       raster options are ``de_in_blanking`` and ``early_v``, and the
+       model reads no other). Mutant 30 needs ``h`` or ``v`` to change on
+       16 clocks in a row, which no legal raster has. A copy of the
+       testbench at 6564fd5 that toggles ``de`` on every clock of
+       horizontal blanking fails ``flat`` on mutant 1 with flag errors,
+       passes on the design, and leaves mutant 30 alive. The ``resets``,
+       ``registers`` and ``flat`` runs pass on both mutants, applied by
+       hand to a copy of the RTL.
+     - ``run_flag_delay.sh``, whose enable check sees the gate open on
+       quiet clocks
    * - 98: ``f_before != f_stage[0]`` stuck at 1 in a timing gate's enable;
        102: ``filter_changed`` stuck at 1
      - Power only: the gate stays open and the registers load what they
@@ -400,8 +415,13 @@ Lines reached 99.7% and branches 99.0%.
      - ``run_flag_delay.sh`` and ``run_filter.sh``, which check the
        enables themselves
    * - 10: bit 1 of the divider's held divisor stuck at 0
-     - No divisor of the twelve runs has that bit set.
-     - ``run_divider.sh``
+     - No legal case reaches it. The loop unit divides by 13 (binary
+       1101) for the clamp and by the measured width for the step.
+       ``WIDTH`` counts the active pixels of a complete line, which the
+       raster rules make a multiple of 32, and is 0 before the first
+       complete line after a reset. Bit 1 is clear in every divisor, so
+       the stuck bit never changes the held value.
+     - ``run_divider.sh``, which divides by every divisor
    * - 19 and 95: the translation bit and the chroma edge copy, as in 1.2
      - Equivalent at the outputs.
      - ``make formal`` (Proofs)
