@@ -1,0 +1,167 @@
+# Boundary slack of the trial top in one mode and corner, flat or through the block's model, run from mk/flat_timing.mk
+
+set side $::env(FLAT_SIDE)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set table $::env(FLAT_TABLE)
+set top sinopia_trial_top
+set block u_dbc
+if {$side ni {flat model}} {
+    error "unknown FLAT_SIDE '$side'"
+}
+
+# Boundary groups: name, block pins, clock, the top stage at the far end
+set groups {
+    vin         {vin_*}                                 clk     u_receiver
+    vout        {vout_*}                                clk     u_formatter
+    reg_inputs  {reg_req reg_we reg_addr* reg_wdata*}   reg_clk u_host
+    reg_outputs {reg_ack reg_rdata*}                    reg_clk u_host
+}
+
+# Libraries and netlists
+foreach file $::env(FLAT_CELL_LIBERTY) {
+    read_liberty $file
+}
+if {$side eq "flat"} {
+    foreach file $::env(FLAT_SRAM_LIBERTY) {
+        read_liberty $file
+    }
+    read_verilog $::env(FLAT_BLOCK_NETLIST)
+} else {
+    read_liberty $::env(FLAT_BLOCK_LIBERTY)
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design $top
+
+# Parasitics
+# Without the top's extraction only the block's side of each boundary net is
+# annotated, and every table line says so.
+set top_spef [string trim $::env(FLAT_TOP_SPEF)]
+if {$top_spef ne ""} {
+    read_spef $top_spef
+    set top_parasitics extracted
+} else {
+    set top_parasitics none
+}
+if {$side eq "flat"} {
+    read_spef -path $block $::env(FLAT_BLOCK_SPEF)
+}
+
+# Constraints of the mode
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $::env(FLAT_TOP_SDC)
+
+# The SRAMs have a typical view only. Inside the flat block they take the
+# derates of the block's own constraints, which the model already carries.
+if {$side eq "flat"} {
+    source constraints/sram_derate.tcl
+    set_timing_derate -cell_delay -early $sram_fast_derate [get_lib_cells */sky130_sram_*]
+    set_timing_derate -cell_delay -late $sram_slow_derate [get_lib_cells */sky130_sram_*]
+    set_timing_derate -cell_check -late $sram_slow_derate [get_lib_cells */sky130_sram_*]
+}
+set_propagated_clock [all_clocks]
+
+# Block pins that a SPEF joins: ports of the block's own (instance empty), or
+# pins of the instance in the top's
+proc spef_pins {file instance} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set name $instance
+    if {$instance ne "" && [regexp -line "^(\\*\\d+) [string map {. \\.} $instance]\$" $text -> index]} {
+        set name $index
+    }
+    set found {}
+    if {$instance eq ""} {
+        foreach {line pin} [regexp -all -line -inline {^\*P (\S+) } $text] { dict set found [string map {\\ ""} $pin] 1 }
+    } else {
+        foreach {line pin} [regexp -all -line -inline "^\\*I [string map {* \\*} $name]:(\\S+) " $text] {
+            dict set found [string map {\\ ""} $pin] 1
+        }
+    }
+    return $found
+}
+
+# Every boundary net must carry parasitics, on both sides of the block pin
+# once the top's extraction is read. The timer's annotation report does not
+# see a missing half behind the block pin, so each SPEF is searched for it.
+set boundary_pins [get_pins [lmap {group patterns clock stage} $groups { lmap pattern $patterns { string cat $block/ $pattern } }]]
+set joined {}
+if {$side eq "flat"} {
+    dict set joined $::env(FLAT_BLOCK_SPEF) [spef_pins $::env(FLAT_BLOCK_SPEF) ""]
+}
+if {$top_spef ne ""} {
+    dict set joined $top_spef [spef_pins $top_spef $block]
+}
+dict for {file pins} $joined {
+    foreach pin $boundary_pins {
+        set name [string map {\\ ""} [file tail [get_full_name $pin]]]
+        if {![dict exists $pins $name]} { error "$file has no parasitics at [get_full_name $pin]" }
+    }
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+        set section [expr {$partial eq "" ? "none" : "partial"}]
+    } elseif {$section ne "" && [string trim $line] ne ""} {
+        dict set unannotated [string trim $line] $section
+    }
+}
+foreach pin $boundary_pins {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set name [get_full_name $driver]
+        if {![dict exists $unannotated $name]} { continue }
+        set state [dict get $unannotated $name]
+        if {$state eq "none" || $top_parasitics ne "none"} {
+            error "the net of [get_full_name $pin] has [expr {$state eq "none" ? "no" : "partial"}] parasitics at $name"
+        }
+    }
+}
+
+# Worst path through each block pin, setup and hold
+proc pin_path {pin delay} {
+    set paths [find_timing_paths -through [get_pins $pin] -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    set worst ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} { continue }
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set clocks [lmap end {startpoint_clock endpoint_clock} { get_name [get_property $path $end] }]
+            set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]] [join $clocks >]]
+        }
+    }
+    return $worst
+}
+
+file mkdir [file dirname $table]
+set file [open $table.new w]
+set source [expr {$side eq "flat" ? $::env(FLAT_BLOCK_SPEF) : $::env(FLAT_BLOCK_LIBERTY)}]
+puts $file "# $side $mode $corner top=$::env(FLAT_TOP_SOURCE) top_parasitics=$top_parasitics block=$source"
+set count 0
+foreach {group patterns clock stage} $groups {
+    set pins [get_pins [lmap pattern $patterns { string cat $block/ $pattern }]]
+    if {[llength $pins] == 0} {
+        error "no pin of $block matches $patterns"
+    }
+    foreach pin [lsort -dictionary [lmap pin $pins { get_full_name $pin }]] {
+        foreach delay {max min} {
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            set worst [pin_path $pin $delay]
+            if {$worst eq ""} {
+                puts $file [join [list $group [file tail $pin] $check none - - - $stage $clock] \t]
+            } else {
+                lassign $worst slack start end clocks
+                puts $file [join [list $group [file tail $pin] $check [format %.4f $slack] $start $end $clocks $stage $clock] \t]
+            }
+            incr count
+        }
+    }
+}
+close $file
+file rename -force $table.new $table
+puts "$side $mode $corner: $count pin checks written to $table (top parasitics: $top_parasitics)"
