@@ -9,7 +9,8 @@ TOP_CHECK_FLOW_DIR ?= $(CURDIR)/build/top/flow
 TOP_CHECK_NETLIST ?= $(TOP_CHECK_FLOW_DIR)/$(TOP_CHECK_STAGE).v
 TOP_CHECK_DEF ?= $(TOP_CHECK_FLOW_DIR)/$(TOP_CHECK_STAGE).def
 TOP_CHECK_SYNTH_NETLIST ?= $(CURDIR)/build/top/synth/sinopia_trial_top.v
-TOP_CHECK_RTL = $(shell python3 scripts/design_files.py files --design designs/sinopia_trial_top.json)
+TOP_CHECK_DESIGN = designs/sinopia_trial_top.json
+TOP_CHECK_RTL = $(if $(wildcard $(TOP_CHECK_DESIGN)),$(shell python3 scripts/design_files.py files --design $(TOP_CHECK_DESIGN)))
 
 BLOCK_CHECK_VIEWS ?= $(CURDIR)/build/views
 BLOCK_CHECK_NETLIST ?= $(CURDIR)/build/flow/sinopia_dbc.v
