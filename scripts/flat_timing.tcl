@@ -84,8 +84,9 @@ proc spef_pins {file instance} {
 }
 
 # Every boundary net must carry parasitics, on both sides of the block pin
-# once the top's extraction is read. The timer's annotation report does not
-# see a missing half behind the block pin, so each SPEF is searched for it.
+# once the top's extraction is read, else the block's side in the flat run.
+# The timer's annotation report does not see a missing half behind the block
+# pin, so each SPEF is also searched for it.
 set boundary_pins [get_pins [lmap {group patterns clock stage} $groups { lmap pattern $patterns { string cat $block/ $pattern } }]]
 set joined {}
 if {$side eq "flat"} {
@@ -115,7 +116,7 @@ foreach pin $boundary_pins {
         set name [get_full_name $driver]
         if {![dict exists $unannotated $name]} { continue }
         set state [dict get $unannotated $name]
-        if {$state eq "none" || $top_parasitics ne "none"} {
+        if {$top_parasitics ne "none" || ($side eq "flat" && $state eq "none")} {
             error "the net of [get_full_name $pin] has [expr {$state eq "none" ? "no" : "partial"}] parasitics at $name"
         }
     }
