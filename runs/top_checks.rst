@@ -3,12 +3,13 @@ Trial top: scan description, shift, four-state reset and cell-list audit
 
 The trial top's own checks (``make top-own-checks``) ran on the top's
 routed layout (``build/top/flow/sinopia_trial_top.def``, MD5
-``63405f4af044d76e3be1ff4d40203426``, netlist MD5
-``4f39b096b0da7a39173dc22357eda5c2``) with the block's routed netlist and
+``a32087591a0e95209dbd7a82b4e4757b``, netlist MD5
+``495efcef217feaf31169ada90c1bdff8``) with the block's routed netlist and
 views of release 1.3 (block DEF MD5 ``09f8369f3a34a0704dccb92853a1bf8b``).
-The whole target took 11 s. Before the routed top existed the same targets
-ran on its stage ``3_3_hold`` (``TOP_CHECK_STAGE=3_3_hold``) with the same
-results.
+The whole target took 11 s. The same targets gave the same results on the
+top's stage ``3_3_hold`` (``TOP_CHECK_STAGE=3_3_hold``) and on an earlier
+routed layout (DEF MD5 ``63405f4af044d76e3be1ff4d40203426``), where only the
+audit's instance counts differed.
 
 Scan description
 ----------------
@@ -123,8 +124,8 @@ Cell-list audit
 
 .. code-block:: text
 
-   AUDIT PASS: build/top/flow/sinopia_trial_top.v: 1064 instances of 19 masters, none listed
-   AUDIT PASS: build/top/flow/sinopia_trial_top.def: 113142 instances of 26 masters, none listed
+   AUDIT PASS: build/top/flow/sinopia_trial_top.v: 954 instances of 19 masters, none listed
+   AUDIT PASS: build/top/flow/sinopia_trial_top.def: 113024 instances of 26 masters, none listed
 
 The counts include the block as one instance. Its own cells were audited
 with the block. A copy of the top's netlist with its first buffer changed to
