@@ -27,6 +27,12 @@ if {[info exists ::env(SCAN_BLOCKS)]} {
 }
 read_def $::env(SCAN_DEF)
 set block [ord::get_db_block]
+dict for {instance description} $blocks {
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne [dict get $description design]} {
+        error "no instance $instance of [dict get $description design]"
+    }
+}
 
 # One chain for each scan_in port
 set chain_count 0
