@@ -39,7 +39,7 @@ define flat_session
 @mkdir -p $(dir $(5))
 @FLAT_SIDE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TABLE=$(5) FLAT_TOP_SDC=$(FLAT_TOP_SDC) \
     FLAT_TOP_SOURCE=$(FLAT_TOP_NETLIST) FLAT_TOP_NETLIST=$(call flat_input,$(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF="$(call flat_input,$(call flat_top_spef,$(3)))" \
-    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF_$(3)) FLAT_BLOCK_LIBERTY=$(4) \
+    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SDC=$(FLOW_SDC) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF_$(3)) FLAT_BLOCK_LIBERTY=$(4) \
     FLAT_CELL_LIBERTY=$(call flat_cells,$(3)) FLAT_SRAM_LIBERTY="$(FLAT_SRAM_LIBERTY)" \
     $(FLAT_TIMER) scripts/flat_timing.tcl > $(5:.tsv=.log) 2>&1 \
     || { tail -5 $(5:.tsv=.log); rm -f $(5); echo "flat timing $(1) $(2) $(3) failed, see $(5:.tsv=.log)"; }

@@ -52,13 +52,31 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(FLAT_TOP_SDC)
 
-# The SRAMs have a typical view only. Inside the flat block they take the
-# derates of the block's own constraints, which the model already carries.
+# The block's cells take the derates of the block's own constraints, which
+# its model already carries. The top's derates on the block's instance are
+# written for the model, and flat they reach every cell inside it and outrank
+# a library cell's, so they are set again here from the block's constraints:
+# its global derates on cell delays, none on register checks, and the
+# typical-only SRAMs' on each macro instance.
 if {$side eq "flat"} {
+    set handle [open $::env(FLAT_BLOCK_SDC)]
+    set block_sdc [read $handle]
+    close $handle
+    foreach edge {early late} {
+        if {![regexp -line "^set_timing_derate -$edge (\\S+)\$" $block_sdc -> factor]} {
+            error "$::env(FLAT_BLOCK_SDC) sets no global -$edge derate"
+        }
+        set_timing_derate -cell_delay -$edge $factor [get_cells $block]
+    }
+    set_timing_derate -cell_check -late 1.0 [get_cells $block]
     source constraints/sram_derate.tcl
-    set_timing_derate -cell_delay -early $sram_fast_derate [get_lib_cells */sky130_sram_*]
-    set_timing_derate -cell_delay -late $sram_slow_derate [get_lib_cells */sky130_sram_*]
-    set_timing_derate -cell_check -late $sram_slow_derate [get_lib_cells */sky130_sram_*]
+    set srams [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
+    if {[llength $srams] != 8} {
+        error "[llength $srams] SRAM instances in $block, not 8"
+    }
+    set_timing_derate -cell_delay -early $sram_fast_derate $srams
+    set_timing_derate -cell_delay -late $sram_slow_derate $srams
+    set_timing_derate -cell_check -late $sram_slow_derate $srams
 }
 set_propagated_clock [all_clocks]
 
