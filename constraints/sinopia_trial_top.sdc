@@ -112,9 +112,3 @@ set_input_delay {*}$register_clock 0.0 [get_ports reg_rst_n]
 set_max_delay 12.2436 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# Scan enable across the clocks
-# scan_en is timed on clk and also reaches the scan enables of the reg_clk flops (chains 8 and
-# 10). The clocks are asynchronous outside shift, so a clk period bounds it and hold is not
-# checked across.
-set_max_delay 12.2436 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

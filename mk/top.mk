@@ -42,7 +42,8 @@ $(eval $(call top_stage,3_2_repair,repair_timing,$(TOP_FLOW_DIR)/3_1_cts.odb,))
 $(eval $(call top_stage,3_3_hold,repair_hold,$(TOP_FLOW_DIR)/3_2_repair.odb,))
 $(eval $(call top_stage,4_1_grt,global_route,$(TOP_FLOW_DIR)/3_3_hold.odb,))
 $(eval $(call top_stage,4_2_route,detail_route,$(TOP_FLOW_DIR)/4_1_grt.odb,))
-$(eval $(call top_stage,sinopia_trial_top,finish,$(TOP_FLOW_DIR)/4_2_route.odb,))
+$(eval $(call top_stage,4_3_eco,eco,$(TOP_FLOW_DIR)/4_2_route.odb,))
+$(eval $(call top_stage,sinopia_trial_top,finish,$(TOP_FLOW_DIR)/4_3_eco.odb,))
 
 top-floorplan: $(TOP_FLOW_DIR)/1_4_scan.odb
 top-place: $(TOP_FLOW_DIR)/2_4_place.odb
@@ -75,3 +76,8 @@ top-power-sources: $(TOP_FLOW_DIR)/1_3_pdn.odb
 
 check-top-power-sources: $(TOP_FLOW_DIR)/1_3_pdn.odb
 	{ head -4 signoff/trial_top_power_sources.toml; cat $(TOP_FLOW_DIR)/reports/power_sources.txt; } | diff - signoff/trial_top_power_sources.toml
+
+# Hold cells of the top against 8% of its cell area
+top-hold-share: $(TOP_FLOW_DIR)/sinopia_trial_top.odb
+	$(TOP_ENV) CHECK_DEF=$(TOP_FLOW_DIR)/sinopia_trial_top.def HOLD_LISTS="$(wildcard $(TOP_FLOW_DIR)/hold_cells_*.txt)" \
+	    EXTRA_LEFS=$(TOP_BLOCK_VIEWS)/sinopia_dbc.lef $(OPENROAD) -no_init -exit scripts/hold_share.tcl

@@ -11,6 +11,10 @@ proc hold_share {} {
     foreach macro $::env(MACRO_NAMES) {
         read_lef $::env(SRAM_VIEWS)/$macro.lef
     }
+    # a top's hardened blocks
+    if {[info exists ::env(EXTRA_LEFS)]} {
+        foreach lef $::env(EXTRA_LEFS) { read_lef $lef }
+    }
     read_def $::env(CHECK_DEF)
 
     set patterns {}

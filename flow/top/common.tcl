@@ -47,3 +47,37 @@ proc extract_layout {def rules spef} {
         error "extraction of $def to $spef failed, see $log"
     }
 }
+
+# Hold repair of the top's misses alone. Without -hold_missed_only the repair
+# also pads every end that meets hold narrowly, for a share of the whole
+# area with the block's, which put 140 buffers on ends that had met hold.
+proc repair_hold {} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only \
+        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    set added [open $::flow_dir/hold_cells_[stage_name].txt w]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            puts $added "[$inst getName] [[$inst getMaster] getName]"
+            incr count
+        }
+    }
+    close $added
+    return $count
+}
+
+# The flow times the func mode with the test pins free, so scan_en, timed on
+# clk, also reaches the reg_clk flops' scan enables. The clocks are
+# asynchronous outside shift and sign-off's modes hold scan_en, so the flow
+# bounds that crossing by a clk period and leaves its hold unchecked.
+proc read_constraints {} {
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_max_delay 12.2436 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+    set_wire_rates
+}

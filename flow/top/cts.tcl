@@ -65,7 +65,7 @@ proc path_points {corners spacing} {
 proc add_inverter {load name location} {
     set net [$load getNet]
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(CLOCK_CHAIN_INVERTER)] $name]
-    set out [odb::dbNet_create $::block $name]
+    set out [odb::dbNet_create $::block ${name}_net]
     $out setSigType CLOCK
     $load disconnect
     [$inst findITerm A] connect $net
@@ -157,7 +157,7 @@ detailed_placement
 # buffers ahead of their roots, or ahead of the block's pin, to meet it.
 proc add_pad {load cell name location} {
     set pad [insert_buffer -load_pins [get_pins $load] -buffer_cell $cell \
-        -location $location -buffer_name $name -net_name $name]
+        -location $location -buffer_name $name -net_name ${name}_net]
     lappend ::held $pad
     return $pad
 }

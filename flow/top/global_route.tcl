@@ -18,6 +18,9 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 buffer_bare_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# Only true misses now: with a margin the repair strings long chains of
+# buffers for a few picoseconds on the routed estimate
+set ::env(HOLD_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN_ROUTED)
 repair_hold
 detailed_placement
 global_route -end_incremental

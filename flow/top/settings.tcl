@@ -34,6 +34,10 @@ set ::env(PDN_MET4_PITCH) 90.0
 set ::env(PDN_MET5_WIDTH) 3.2
 set ::env(PDN_MET5_PITCH) 180.0
 
+# Port buffers drive one stage register each, or a port from one: the
+# smallest buffer serves, and its delay is part of what input hold needs
+set ::env(PORT_BUFFER) sky130_fd_sc_hd__buf_1
+
 # Placement
 set ::env(PLACE_DENSITY) 0.30
 set ::env(PLACE_SEED) 1
@@ -68,6 +72,8 @@ set ::env(CLOCK_PAD_BUFFER) sky130_fd_sc_hd__clkbuf_2
 # Ahead of the block's clock pins, whose load is too much for the small pad
 set ::env(CLOCK_BLOCK_PAD_BUFFER) sky130_fd_sc_hd__clkbuf_8
 set ::env(CLOCK_TOLERANCE) 0.10
+# One clkbuf_2 pad on the routed top at ss, late derate included (ns)
+set ::env(CLOCK_PAD_STEP) 0.17
 set ::env(CTS_BUF_LIST) {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set ::env(CTS_ROOT_BUF) sky130_fd_sc_hd__clkbuf_8
 set ::env(CTS_CLUSTER_SIZE) 24
@@ -76,7 +82,16 @@ set ::env(CTS_MAX_SLEW) 0.19
 
 # Repair
 set ::env(SETUP_SLACK_MARGIN) 0.05
-set ::env(HOLD_SLACK_MARGIN) 0.03
+set ::env(HOLD_SLACK_MARGIN) 0.0
+# Below 0 at global route, since the router pads every narrow end there for a
+# share of the whole area, the block's included
+set ::env(HOLD_SLACK_MARGIN_ROUTED) 0.0
+# On the extracted routed top: rounds of the fix and its hold aim
+set ::env(ECO_ROUNDS) 3
+set ::env(HOLD_SLACK_MARGIN_ECO) 0.005
+set ::env(ECO_SLEW_MARGIN) 10
+set ::env(HOLD_BARRED_BUFFERS) {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4 */sky130_fd_sc_hd__clkbuf_8
+    */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__buf_4 */sky130_fd_sc_hd__buf_6 */sky130_fd_sc_hd__buf_8}
 set ::env(HOLD_BUFFER_PERCENT) 8
 
 # Routing
