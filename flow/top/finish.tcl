@@ -10,6 +10,8 @@ foreach corner $::env(CORNERS) {
     extract_layout [file rootname $::env(STAGE_OUT)].def $::env(RCX_RULES_$corner) \
         $::flow_dir/$::env(DESIGN_NAME)_$corner.spef
 }
+# and the typical corner's, for flat timing of the top there
+extract_layout [file rootname $::env(STAGE_OUT)].def $::env(RCX_RULES_tt) $::flow_dir/$::env(DESIGN_NAME)_tt.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::flow_dir/$::env(DESIGN_NAME)_$corner.spef
 }

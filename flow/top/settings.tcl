@@ -11,6 +11,9 @@ set ::env(BLOCK_LIB_ff) $::env(BLOCK_VIEWS)/sinopia_dbc__ff_n40C_1v95.lib
 set ::env(BLOCK_LEF) $::env(BLOCK_VIEWS)/sinopia_dbc.lef
 set ::env(BLOCK_GDS) $::env(BLOCK_VIEWS)/sinopia_dbc.gds
 
+# Extraction rules of the typical corner, which only flat timing reads
+set ::env(RCX_RULES_tt) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
 # Floorplan
 # Ring of rows round the block, in um, as whole sites and rows (doc/trial_top.rst)
 set ::env(RING_X) 100.74
