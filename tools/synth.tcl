@@ -72,6 +72,10 @@ set parameters {}
 if {[setting LUMA_TAPS ""] ne ""} {
     lappend parameters -parameter LUMA_TAPS=$::env(LUMA_TAPS)
 }
+# Modules left as instances (BLACKBOXES), such as a hardened block that has no views yet
+foreach module [setting BLACKBOXES ""] {
+    lappend parameters -blackbox $module
+}
 read_rtl -top $top {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 

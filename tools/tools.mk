@@ -80,3 +80,19 @@ $(TOP_SYNTH_NETLIST): tools/synth.tcl $(TOP_SYNTH_RTL) constraints/sinopia_trial
 	grep -E 'FLOW-040|PROOF-001' $(TOP_SYNTH_DIR)/synth.log
 	python3 scripts/cell_counts.py $@ $(addprefix --liberty ,$(SYNTH_LIBERTY) $(firstword $(TOP_HARD_BLOCKS))) > $(TOP_SYNTH_DIR)/cell_counts.txt
 	head -14 $(TOP_SYNTH_DIR)/cell_counts.txt
+
+# The trial top for CI's early check, with the block a black box of its RTL's
+# ports, since CI builds no block views
+TOP_EARLY_DIR ?= build/top/synth_early
+TOP_EARLY_NETLIST := $(TOP_EARLY_DIR)/sinopia_trial_top.v
+
+.PHONY: top-synth-early
+top-synth-early: $(TOP_EARLY_NETLIST)
+
+$(TOP_EARLY_NETLIST): tools/synth.tcl $(TOP_SYNTH_RTL) rtl/sinopia_dbc.sv constraints/sinopia_trial_top.sdc flow/dont_use.txt $(SRAM_VIEWS)
+	mkdir -p $(TOP_EARLY_DIR)
+	rm -f $@
+	SYNTH_THREADS=4 SRAM_VIEWS=$(SRAM_VIEWS_DIR) SDC_FILE=constraints/sinopia_trial_top.sdc BLACKBOXES=sinopia_dbc \
+	    $(GATESYN) tools/synth.tcl $(TOP_EARLY_DIR) sinopia_trial_top rtl/sinopia_dbc.sv $(TOP_SYNTH_RTL) > $(TOP_EARLY_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(TOP_EARLY_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(TOP_EARLY_DIR)/synth.log
