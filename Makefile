@@ -22,7 +22,7 @@ include mk/top.mk
 include mk/flat_timing.mk
 include mk/top_checks.mk
 
-.PHONY: own-checks check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
+.PHONY: own-checks top-own-checks-all signoff-top signoff-ci-top signoff-early-top check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
 
 # The test command of the README, which CI runs
@@ -30,7 +30,7 @@ test: ci
 
 ci: check-coefficients check-cell-list check-sram-derate check-spare-plan test-audit model-check signoff-ci \
     gpl equivalence signoff-early check-floorplan check-placed-spares reset-x formal \
-    eco-test-diff eco-test-spare-check
+    eco-test-diff eco-test-spare-check signoff-ci-top signoff-early-top test-bench-stages
 
 # Coefficient tables, generated for the RTL, the model and the testbench
 coefficients:
@@ -146,14 +146,28 @@ bench:
 # Sign-off: the whole run, the CI subset and the early check on the placed design
 # The project's own checks beside sign-off: scan shift, four-state reset, hold share,
 # floorplan and scan targets, and the cell-list audit of the routed netlist
-own-checks: reset-x scan-sim scan-fault hold-share check-floorplan spare-check test-placed-spare-check check-abstract-pins
+own-checks: reset-x scan-sim scan-fault hold-share check-floorplan spare-check test-placed-spare-check check-abstract-pins \
+    test-views
 	python3 scripts/audit_cells.py $(FLOW_DIR)/sinopia_dbc.v
 
+# The trial top's own checks: scan, four-state reset, audit, hold share, its
+# feed points and flat timing against the block models
+top-own-checks-all: top-own-checks top-hold-share check-top-power-sources flat-timing test-flat-timing
+
 # SIGNOFF_FLAGS=--release for the release bars, --record to refresh runs/signoff.csv
+# Both levels, the block first, since the top's levels check needs its run
 SIGNOFF_FLAGS ?=
+TOP_SIGNOFF_CONFIG := signoff/sinopia_trial_top.toml
+TOP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff: flow views scan-description
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) signoff-top
+
+signoff-top: top-flow
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -D synth=$(TOP_SYNTH_DIR) -D flow=$(TOP_FLOW_DIR) -D views=$(VIEWS_DIR) \
+	    -j 8 $(TOP_SIGNOFF_FLAGS)
+	$(MAKE) top-own-checks-all
 
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
@@ -166,6 +180,15 @@ check-placed-spares:
 
 test-placed-spare-check:
 	$(MAKE) test-spare-check SPARE_CHECK_STAGE=2_4_place
+
+signoff-ci-top:
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_top -j 8
+
+# The top's early check on its netlist with the block a black box, as CI builds no block views
+signoff-early-top: $(TOP_EARLY_NETLIST)
+	mkdir -p build/top/no_views
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --early $(TOP_EARLY_NETLIST) -D synth=$(TOP_EARLY_DIR) -D views=build/top/no_views \
+	    --out build/signoff_early_top -j 8
 
 signoff-early: $(FLOW_DIR)/2_4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/2_4_place.def --out build/signoff_early -j 8
