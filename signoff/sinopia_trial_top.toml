@@ -58,3 +58,25 @@ reason = "the stages' flops are swapped to scan flops after the floorplan and st
 
 [power]
 mode = "func"
+
+# Crossings at the block's pins; the block's own crossings are inside it
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+to = ["u_dbc.rst_n", "u_dbc.reg_rst_n"]
+modes = ["func"]
+reason = "each port reset goes straight to the block, which asserts it asynchronously and releases it through its own two-flop reset synchronizer; the block's own crossing check judges that synchronizer, which the top sees only as a pin"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+to = ["u_dbc.rst_n", "u_dbc.reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the block's reset synchronizers and the tester holds both resets steady while it clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_dbc.scan_in"]
+modes = ["func", "capture"]
+reason = "the chain inputs reach only the block's scan multiplexers, which scan_en holds on the functional path outside shift; the tester drives them in shift alone, where each is timed on its chain's clock"
