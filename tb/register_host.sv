@@ -265,25 +265,28 @@ module register_host
     if (quiet_cycles < SETTLE_CYCLES)
       disturbed = 1'b1;
 
-    // handshake rules
-    if ($isunknown(reg_ack))
-      fail($sformatf("reg_ack unknown at %0.1f ns", $realtime), MESSAGE_REGISTER);
-    if (rise && !previous_req)
-      fail($sformatf("reg_ack rose at %0.1f ns without a request", $realtime), MESSAGE_REGISTER);
-    if (rise && (clk_reset_cycles > REGISTER_STAGES || reg_reset_cycles > REGISTER_STAGES))
-      fail($sformatf("reg_ack rose at %0.1f ns while a domain is in reset", $realtime), MESSAGE_REGISTER);
-    if (ack && reg_reset_cycles > 1 + REGISTER_STAGES)
-      fail($sformatf("reg_ack high at %0.1f ns while reg_rst_n is low", $realtime), MESSAGE_REGISTER);
-    if (ack && clk_reset_cycles > CLK_RESET_ACK_CYCLES)
-      fail($sformatf("reg_ack still high at %0.1f ns, %0d cycles into rst_n", $realtime, clk_reset_cycles),
-           MESSAGE_REGISTER);
-    if (fall && previous_req && clk_reset_cycles == 0 && reg_reset_cycles == 0 && !disturbed)
-      fail($sformatf("reg_ack fell at %0.1f ns while reg_req was still high", $realtime), MESSAGE_REGISTER);
-    if (ack && state == HOST_IDLE && reg_reset_cycles == 0 && clk_reset_cycles == 0 && quiet_cycles > REGISTER_STAGES)
-      fail($sformatf("reg_ack high at %0.1f ns with no transfer", $realtime), MESSAGE_REGISTER);
-    if (ack && current >= 0 && ack_seen && reg_rdata !== first_rdata)
-      fail($sformatf("%s: reg_rdata changed from %h to %h while reg_ack was high", transfer_text(current),
-                     first_rdata, reg_rdata), MESSAGE_REGISTER);
+    // handshake rules, once the first reset has reached reg_ack. Behind the
+    // register stages the pre-reset value still shows for REGISTER_STAGES edges.
+    if (edges > 1 + REGISTER_STAGES) begin
+      if ($isunknown(reg_ack))
+        fail($sformatf("reg_ack unknown at %0.1f ns", $realtime), MESSAGE_REGISTER);
+      if (rise && !previous_req)
+        fail($sformatf("reg_ack rose at %0.1f ns without a request", $realtime), MESSAGE_REGISTER);
+      if (rise && (clk_reset_cycles > REGISTER_STAGES || reg_reset_cycles > REGISTER_STAGES))
+        fail($sformatf("reg_ack rose at %0.1f ns while a domain is in reset", $realtime), MESSAGE_REGISTER);
+      if (ack && reg_reset_cycles > 1 + REGISTER_STAGES)
+        fail($sformatf("reg_ack high at %0.1f ns while reg_rst_n is low", $realtime), MESSAGE_REGISTER);
+      if (ack && clk_reset_cycles > CLK_RESET_ACK_CYCLES)
+        fail($sformatf("reg_ack still high at %0.1f ns, %0d cycles into rst_n", $realtime, clk_reset_cycles),
+             MESSAGE_REGISTER);
+      if (fall && previous_req && clk_reset_cycles == 0 && reg_reset_cycles == 0 && !disturbed)
+        fail($sformatf("reg_ack fell at %0.1f ns while reg_req was still high", $realtime), MESSAGE_REGISTER);
+      if (ack && state == HOST_IDLE && reg_reset_cycles == 0 && clk_reset_cycles == 0 && quiet_cycles > REGISTER_STAGES)
+        fail($sformatf("reg_ack high at %0.1f ns with no transfer", $realtime), MESSAGE_REGISTER);
+      if (ack && current >= 0 && ack_seen && reg_rdata !== first_rdata)
+        fail($sformatf("%s: reg_rdata changed from %h to %h while reg_ack was high", transfer_text(current),
+                       first_rdata, reg_rdata), MESSAGE_REGISTER);
+    end
     previous_ack = ack;
     previous_req = reg_req;
 
