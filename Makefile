@@ -152,7 +152,8 @@ own-checks: reset-x scan-sim scan-fault hold-share check-floorplan spare-check t
 
 # The trial top's own checks: scan, four-state reset, audit, hold share, its
 # feed points and flat timing against the block models
-top-own-checks-all: top-own-checks top-hold-share check-top-power-sources flat-timing test-flat-timing
+top-own-checks-all: top-own-checks top-hold-share check-top-power-sources flat-timing test-flat-timing \
+    top-clock-spread test-top-clock-spread
 
 # SIGNOFF_FLAGS=--release for the release bars, --record to refresh runs/signoff.csv
 # Both levels, the block first, since the top's levels check needs its run

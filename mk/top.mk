@@ -81,3 +81,23 @@ check-top-power-sources: $(TOP_FLOW_DIR)/1_3_pdn.odb
 top-hold-share: $(TOP_FLOW_DIR)/sinopia_trial_top.odb
 	$(TOP_ENV) CHECK_DEF=$(TOP_FLOW_DIR)/sinopia_trial_top.def HOLD_LISTS="$(wildcard $(TOP_FLOW_DIR)/hold_cells_*.txt)" \
 	    EXTRA_LEFS=$(TOP_BLOCK_VIEWS)/sinopia_dbc.lef $(OPENROAD) -no_init -exit scripts/hold_share.tcl
+
+# Spread of the top's register clocks against the block's mean register
+# arrival at ss, from the flat timing's clock tables, against 0.40 ns; the
+# check must reject a table one register over and a missing table
+TOP_SPREAD_SESSIONS ?= build/top/flat_timing/sessions
+
+top-clock-spread:
+	python3 scripts/clock_spread.py --sessions $(TOP_SPREAD_SESSIONS)
+
+test-top-clock-spread:
+	rm -rf build/top/spread_faults && mkdir -p build/top/spread_faults/over build/top/spread_faults/missing
+	cp $(TOP_SPREAD_SESSIONS)/flat_*_ss_100C_1v60_clock.tsv build/top/spread_faults/over/
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "clk" { $$5 = "-0.4100" } { print }' $(TOP_SPREAD_SESSIONS)/flat_func_ss_100C_1v60_clock.tsv \
+	    > build/top/spread_faults/over/flat_func_ss_100C_1v60_clock.tsv
+	if python3 scripts/clock_spread.py --sessions build/top/spread_faults/over > build/top/spread_faults/over.log; then \
+	    echo "spread check passed a register 0.41 ns early"; exit 1; fi
+	grep '^FAIL func ss_100C_1v60 clk: .*worst -0.410' build/top/spread_faults/over.log
+	if python3 scripts/clock_spread.py --sessions build/top/spread_faults/missing > build/top/spread_faults/missing.log; then \
+	    echo "spread check passed without tables"; exit 1; fi
+	grep -c '^FAIL no clock table' build/top/spread_faults/missing.log

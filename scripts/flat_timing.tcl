@@ -184,3 +184,45 @@ foreach {group patterns clock stage} $groups {
 close $file
 file rename -force $table.new $table
 puts "$side $mode $corner: $count pin checks written to $table (top parasitics: $top_parasitics)"
+
+# Clock arrival of the top's registers against the mean of the block's own
+# registers (SRAMs and clock gates left out), each pin midway between its
+# early and late arrival, for each clock
+if {$side eq "flat"} {
+    set file [open [file rootname $table]_clock.tsv w]
+    puts $file "# $mode $corner clock arrival against the block's mean register arrival"
+    foreach clock {clk reg_clk} {
+        set block_times {}
+        set top_times {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match sky130_sram_* [get_property $cell ref_name]]} { continue }
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {![string is double -strict $early] || ![string is double -strict $late]} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            set time [expr {($early + $late) / 2.0}]
+            if {[string match $block/* [get_full_name $pin]]} {
+                lappend block_times $time
+            } else {
+                lappend top_times [list [get_full_name $pin] $time]
+            }
+        }
+        if {![llength $block_times] || ![llength $top_times]} {
+            error "clock $clock reaches [llength $block_times] block and [llength $top_times] top registers"
+        }
+        set mean [expr {[tcl::mathop::+ {*}$block_times] / [llength $block_times]}]
+        set worst 0.0
+        set worst_pin ""
+        foreach entry $top_times {
+            lassign $entry pin time
+            if {abs($time - $mean) >= abs($worst)} {
+                set worst [expr {$time - $mean}]
+                set worst_pin $pin
+            }
+        }
+        puts $file [join [list $clock [llength $block_times] [format %.4f $mean] [llength $top_times] [format %.4f $worst] $worst_pin] \t]
+    }
+    close $file
+}

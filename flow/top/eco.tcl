@@ -68,15 +68,22 @@ proc group_root {group} {
     return [lindex $found 0]
 }
 
+# Arrival of a clock pin midway between early and late, as sign-off takes it.
+# With both corners loaded the early arrival is the fast corner's, so the
+# slow corner's midway is taken as its late arrival over the late derate,
+# which the constraints put on every cell and net of the clock path.
+proc pin_arrival {pin} {
+    expr {[get_property [get_pins $pin] arrival_max_rise] / $::env(CLOCK_LATE_DERATE)}
+}
+
 proc mean_arrival {pins} {
     set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+    foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin]}] }
     expr {$sum / [llength $pins]}
 }
 
 proc block_arrival {clock} {
-    set pin [get_pins [[block_instance] getName]/$clock]
-    expr {[get_property $pin arrival_max_rise] + [dict get $::env(BLOCK_CLOCK_INSERTION) $clock]}
+    expr {[pin_arrival [[block_instance] getName]/$clock] + [dict get $::env(BLOCK_CLOCK_INSERTION) $clock]}
 }
 
 # Pads ahead of a load pin, at the load's cell. The clock cells are held

@@ -75,6 +75,8 @@ set ::env(CLOCK_PAD_BUFFER) sky130_fd_sc_hd__clkbuf_2
 # Ahead of the block's clock pins, whose load is too much for the small pad
 set ::env(CLOCK_BLOCK_PAD_BUFFER) sky130_fd_sc_hd__clkbuf_8
 set ::env(CLOCK_TOLERANCE) 0.10
+# The constraints' late derate, to take arrivals midway between early and late
+set ::env(CLOCK_LATE_DERATE) 1.05
 # One clkbuf_2 pad on the routed top at ss, late derate included (ns)
 set ::env(CLOCK_PAD_STEP) 0.17
 set ::env(CTS_BUF_LIST) {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
