@@ -28,18 +28,19 @@ def main():
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6:
+            if len(fields) != 7:
                 print(f"FAIL unread line in {path}: {line.strip()}")
                 failed += 1
                 continue
-            clock, block_count, mean, top_count, worst, pin = fields
+            clock, block_count, mean, top_count, worst, pin, at_pin = fields
             clocks.add(clock)
             rows += 1
             verdict = "PASS" if abs(float(worst)) <= args.limit else "FAIL"
             if verdict == "FAIL":
                 failed += 1
             print(f"{verdict} {mode} {args.corner} {clock}: block mean {float(mean):.3f} ns over {block_count} registers, "
-                  f"top registers {top_count}, worst {float(worst):+.3f} ns at {pin} (limit {args.limit:.2f})")
+                  f"{float(mean) - float(at_pin):.3f} ns behind its pin, top registers {top_count}, "
+                  f"worst {float(worst):+.3f} ns at {pin} (limit {args.limit:.2f})")
         for clock in ("clk", "reg_clk"):
             if clock not in clocks:
                 print(f"FAIL {path} has no line for {clock}")

@@ -222,7 +222,9 @@ if {$side eq "flat"} {
                 set worst_pin $pin
             }
         }
-        puts $file [join [list $clock [llength $block_times] [format %.4f $mean] [llength $top_times] [format %.4f $worst] $worst_pin] \t]
+        set pin [get_pins $block/$clock]
+        set at_pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        puts $file [join [list $clock [llength $block_times] [format %.4f $mean] [llength $top_times] [format %.4f $worst] $worst_pin [format %.4f $at_pin]] \t]
     }
     close $file
 }
