@@ -452,3 +452,103 @@ on the trial top.
        be seen once on a stripped copy of the abstract.
      - ``make test-views`` with the stripped abstract, and the ``antenna``
        check of the top
+
+What the trial top found
+========================
+
+The trial top used the block's hand-off views as a chip would. Each fault
+or gap that it showed in the views or the integration notes is listed with
+the run that found it and what now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Found by, and test or run
+   * - F1
+     - pdngen stops a top's met4 straps 0.6 um and its met5 straps 3.2 um
+       short of the block's obstruction, so a grid built on the block's
+       strap lines leaves all 164 strap ends on the block's edges open and
+       the block's supply pins cut off. The notes asked for straps in line
+       with the block's but did not say that the join must be drawn.
+     - high
+     - The top's grid stage draws a piece of each strap's width from every
+       strap end to the top's strap on its line (``flow/top/pdn.tcl``). The
+       notes describe the gap and the joins.
+     - tl1 (``runs/trial_top.rst``); the top's ``grid`` and ``ir`` checks,
+       and the stage's count of joined ends
+   * - F2
+     - The notes asked the top to take the block's ``clk`` pin as a sink
+       with the models' insertion delay. The tree builder, given that pin,
+       spread the stage registers from 3.18 to 10.13 ns, because the
+       formatter stage lies 5.4 mm round the block from the ``clk`` port.
+     - high
+     - The top roots each group of stage registers apart, feeds the far
+       one through a way of inverters round the block, and balances every
+       group against the block's mean register arrival on sign-off's
+       extraction. The notes describe this.
+     - tl1 to tl3; ``make top-clock-spread`` (0.40 ns at ss) on the flat
+       timing
+   * - F3
+     - The notes gave the block's mean ``clk`` insertion as 4.22 ns and the
+       models ``reg_clk`` 0.56 to 0.57 ns at ss. Behind pins driven as the
+       top drives them, flat timing put the block's mean register arrival
+       at 4.26 and 0.645 ns. A top balanced to the notes' figures clocked
+       its stages up to 0.155 ns and 0.079 ns early.
+     - medium
+     - The notes give the block's mean register arrival behind each pin at
+       every corner as flat timing at the top measured it, and the top
+       balances on those figures.
+     - flat timing (``runs/flat_timing.rst``); ``make top-clock-spread``
+   * - F4
+     - The notes asked the top to derate the block's instance by 0.95 and
+       1.05. In flat timing of the top that derate reaches every cell inside
+       the block, overrides the SRAMs' own derates (a SAD read at 1.05 in
+       place of 2.5) and adds 5% to the block's register checks: 16 of the
+       26 register-port inputs then missed setup by up to 16 ps.
+     - medium
+     - The notes say that the instance derate serves the models alone, and
+       flat timing keeps the block's own derates inside it.
+     - the first flat run (``runs/flat_timing.rst``); ``make flat-timing``
+   * - F5
+     - OpenSTA 3.1.0, given the block's SPEF under ``read_spef -path``,
+       leaves out the block's half of every boundary net.
+     - medium
+     - Flat timing runs in the router's timer, whose annotation is checked
+       on both halves of each boundary net. The notes say so.
+     - the first flat run; ``make flat-timing`` fails on a boundary net
+       without parasitics
+   * - F6
+     - Each input of a top that clocks its registers with the block's
+       insertion needs hold delay: the port budget's reference register
+       takes the early derate and the capturing register the late one with
+       no reconvergence credit, 0.14 ns short at ff. The first top put 311
+       hold cells, 15.4% of its cell area, 140 of them from the repair's
+       padding of ends that met hold.
+     - medium
+     - The top repairs hold misses alone with the smallest buffers, and
+       its input port buffers are ``buf_1``. The notes give the hold that
+       each input of a top needs.
+     - tl4; ``make top-hold-share`` (7.46%, limit 8%)
+   * - F7
+     - From a random start the top's host stage, which has no reset,
+       passes the block's pre-reset ``reg_ack`` for one ``reg_clk`` edge,
+       and the bench's host rules judged it: the top's gate simulation
+       failed all twelve runs from two of the three random starts.
+     - medium
+     - The bench's handshake rules start once the first reset has reached
+       ``reg_ack`` through the stages. The notes say that a neighbour's
+       register behind ``reg_ack`` holds no defined value until it has been
+       clocked once in reset.
+     - the top's ``gatesim`` check (``--only`` run t3); ``make
+       test-bench-stages`` still fails on designs one stage off
+   * - F8
+     - The abstract carried gate and diffusion areas on all 163 signal
+       pins, but nothing checked that it did.
+     - low
+     - ``make check-views`` fails on a signal pin without its antenna area.
+     - ``make test-views`` on a stripped copy; the top's ``antenna`` check

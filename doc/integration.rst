@@ -89,7 +89,11 @@ on a missing or extra port, on a wrong direction, on a port without a timing
 arc (``scan_en`` and ``scan_mode`` excepted, since func mode holds them
 constant), on a signal pin shape outside met1 to met4, and on a supply pin
 without a met5 shape. It also reads each mode SDC alone against the netlist
-and fails on any object that the file names and the netlist lacks.
+and fails on any object that the file names and the netlist lacks. The
+abstract is read into OpenROAD's database a second time, and the check
+fails on an input pin without an antenna gate area or an output pin
+without an antenna diffusion area. The abstract of the so8 layout carries
+both on all 163 signal pins.
 
 ``make compare-views`` times the netlist flat in OpenSTA with each corner's
 SPEF and the func constraints, then the same corner's model in a wrapper
@@ -97,8 +101,10 @@ under the same constraints, and fails where a port slack of the model is
 more than 10 ps better than flat. ``make test-views`` removes ``reg_ack``
 from a copy of the fast model and ``vin_l_y[3]`` from a copy of the
 abstract, renames ``vout_l_y[2]`` in a copy of the func SDC, and cuts the
-clock-to-output delays of another copy of the fast model by 10%. It passes
-only when the checks reject all four.
+clock-to-output delays of another copy of the fast model by 10%. It also
+strips the antenna areas from a copy of the abstract. It passes only when
+the checks reject all five, the stripped abstract on each of its 163 signal
+pins.
 
 Pins
 ====
@@ -201,6 +207,10 @@ constraints. Their clock tree paths and clock-to-output arcs do not, so the
 top must derate the block's instance as the block's constraints do
 (``set_timing_derate -early 0.95`` and ``-late 1.05``). OpenSTA applies such
 a derate to the model's delays and leaves its setup and hold arcs alone.
+The instance derate serves the models alone. In flat timing it reaches
+every cell inside the block, outranks the SRAMs' own derates and adds 5% to
+the block's register checks, so a flat run must keep the block's own
+derates inside ``u_dbc`` (as ``make flat-timing`` does).
 The table gives the arcs as the models hold them, over every pin of a
 group at zero input transition and with the clock-to-output delay at 20 fF,
 as ``sinopia_dbc_arcs.txt`` lists them. A negative setup time means that
@@ -250,7 +260,30 @@ The ``clk`` tree of the block is an inverter H-tree from the west pin to 16
 taps with the tree builder's trees below them (``doc/specification.rst``,
 Clocking). Its mean insertion delay is 4.22 ns at ss_100C_1v60 in sign-off
 (run so8), and the models give 3.84 to 4.28 ns at ss, 2.12 to 2.37 ns at tt
-and 1.41 to 1.58 ns at ff. The port budgets count from that mean arrival, not from
+and 1.41 to 1.58 ns at ff. Behind a pin driven as the trial top drives it (a
+``clkbuf_8`` and its wire), flat timing put the block's mean register
+arrival at the figures below, which a top should aim at rather than the
+zero-transition arcs of the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean register arrival behind the pin (ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 4.26
+     - 2.35
+     - 1.56
+   * - ``reg_clk``
+     - 0.645
+     - 0.362
+     - 0.244
+
+These come from ``make flat-timing`` on the trial top of release 1.4
+(``runs/flat_timing.rst``), each midway between early and late as sign-off
+takes clock arrivals. The port budgets count from that mean arrival, not from
 the pin. The top's clock tree must therefore take the block's ``clk`` pin
 as a sink with this insertion delay at each corner, and balance the SDI
 receiver's and the output formatter's registers against the block's
@@ -260,7 +293,22 @@ output budget (about 3.9 ns short at ss), and one that clocks the SDI
 receiver early fails the ``vin_*`` hold arcs at ff. The spread of the
 insertion between ss and ff (about 2.5 ns) is not a fixed offset, so the
 top's tree must track it like its own, and the 5% on-chip variation on
-the block's part of the path is the top's to count. The models also carry
+the block's part of the path is the top's to count. The tree builder
+alone did not manage this in the trial top. Given the block's pin as a sink
+with its insertion delay, it spread the stage registers from 3.2 to
+10.1 ns, because the output formatter's stage lies 5.4 mm round the block
+from the west ``clk`` port. The trial top roots each group of registers
+apart, reaches the formatter through a way of ``clkinv_8`` cells round the
+block's west and south edges, and pads each group and the block's pin to
+the latest of them on the extracted routed top, since the placement
+estimate read that way about 0.9 ns slower than its wires
+(``runs/trial_top.rst``).
+
+Each input of such a top needs hold delay. Its port budget counts from a
+reference register near the mean of the top's registers, and the check
+takes that register's clock path early and the capturing register's late,
+with no reconvergence credit. Behind 4.6 ns of insertion at ss, each input
+of the trial top was about 0.14 ns short of hold at ff before repair. The models also carry
 the internal limit of each clock as a minimum period (``clk`` 11.04 ns at
 ss_100C_1v60) and its pulse widths.
 
@@ -300,6 +348,12 @@ register transfer is acknowledged while either domain is in reset, and the
 outcome of a transfer that meets either reset is given in
 ``interface.rst``. After a scan test the block needs an ``rst_n`` reset
 before it carries video again.
+
+A neighbour's register that takes ``reg_ack`` or the video outputs without
+a reset of its own holds no defined value until it has been clocked once
+while the block is in reset. At power-up the top must therefore run both
+clocks during the reset, and judge the register port's handshake from the
+second ``reg_clk`` edge of the reset onwards.
 
 Scan
 ====
@@ -416,6 +470,14 @@ west and east edges, each at least 3.2 um wide, and its met4 straps in line
 with the block's met4 ends at the north and south edges. A top that joins
 only some of these ends sees more drop inside the block than the block's
 sign-off reports.
+
+pdngen does not draw these joins. It stops each strap of the top short of
+the block's obstruction, by 0.6 um on met4 and 3.2 um on met5, so a grid on
+the block's lines leaves every end open and the block's supply pins cut
+off from the top's grid. The trial top draws a piece of each strap's own
+width from every strap end on the block's edge to the top's strap on its
+line (``flow/top/pdn.tcl``), 164 joins in all, and checks the grid after
+them.
 
 IR-drop budget
 --------------
