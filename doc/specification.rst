@@ -1657,7 +1657,47 @@ a setting or on the raster. The top uses the block's cell list, and its
 netlist is audited against it, because the block's abstract hides the
 block's cells.
 
-The layout figures are given in the integration notes.
+Floorplan of the top
+--------------------
+
+The block sits at a fixed place in a ring of standard-cell rows, with the
+top's pins on the die edges in front of the block's pins of the same names.
+Each bus then runs straight from its pin through its stage to the block.
+``u_receiver`` stands beside the block's ``vin_*`` pins (y 510 to 1,215 um
+of the block), ``u_formatter`` beside its ``vout_*`` pins and ``u_host``
+beside its ``reg_*`` pins. The die is 3,707.14 by 1,955.68 um.
+
+The ring is 100.74 um wide at the west and east edges (219 sites) and
+100.64 um at the south and north edges (37 rows). It is made up of what it
+must hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, from the die edge inwards
+     - West and east (um)
+     - South and north (um)
+   * - pins and the feed ends of the grid, up to the core
+     - 10.12
+     - 10.88
+   * - rows, which must hold one ``VSS`` and one ``VDD`` strap of the
+       block's lines for the rails to reach the grid
+     - 86.02
+     - 85.16
+   * - hard keep-out round the block
+     - 4.60
+     - 4.60
+
+The block's met4 lines repeat every 90 um with the two nets 45 um apart, so
+rows 86 um wide always hold a strap of each net. The met5 lines repeat every
+180 um, and at these widths a ``VDD`` strap falls inside the south and north
+rows and both nets' straps run through the west and east rows, where they
+meet the block's. The rows hold the 139 stage registers, their port
+buffers and hold cells, and the ``clk`` way round the block to the
+formatter, in under 1% of their area, so their width is set by the grid
+and not by the cells. Each row is at least 14 um long, so every cell lies
+within reach of a tap. The layout figures are given in the integration
+notes.
 
 Latency at the top
 ------------------
