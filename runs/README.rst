@@ -331,3 +331,33 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - 45.30%; logic 36.37 mW
      - ``release_1_3.rst``
+   * - so9: whole sign-off of the block for release 1.4, SIGNOFF PASS
+     - 7df6f37 (layout of so8, DEF MD5 09f8369f3a34a0704dccb92853a1bf8b)
+     - sign-off, whole, against the 1.5% drop share
+     - +1.206 (sign-off)
+     - 0
+     - +0.079 (sign-off, ff)
+     -
+     - router 0, KLayout 0
+     - as so8; drop 0.77% ``VDD``, 0.57% ``VSS``
+     - ``release_1_4.rst``
+   * - tl1 to tl6: trial top layouts
+     - 493ae19 to 9a6adaf
+     - GDS, flat timing, ``--only`` sign-off runs t1 to t4
+     - +3.372 (tl6, flow)
+     - 0
+     - +0.009 (tl6, ff)
+     -
+     - router 0
+     - 3,707.14 x 1,955.68 um die; 160 hold cells (7.46%)
+     - ``trial_top.rst``, ``flat_timing.rst``
+   * - tso1: whole sign-off of the trial top, with ``--record``
+     - TSO1_COMMIT
+     - sign-off, whole
+     - TSO1_SETUP (sign-off)
+     - 0
+     - TSO1_HOLD (sign-off, ff)
+     -
+     - router 0, KLayout 0
+     - drop 0.13% ``VDD``, 0.10% ``VSS`` at the top
+     - ``release_1_4.rst``

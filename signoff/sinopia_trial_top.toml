@@ -80,3 +80,9 @@ from = ["scan_in"]
 to = ["u_dbc.scan_in"]
 modes = ["func", "capture"]
 reason = "the chain inputs reach only the block's scan multiplexers, which scan_en holds on the functional path outside shift; the tester drives them in shift alone, where each is timed on its chain's clock"
+
+# Mutants. The block is mutated in its own sign-off run with the same twelve runs, so at the
+# top it is simulated as written and the draw falls on the top's own logic.
+[[mutants.keep]]
+module = "sinopia_dbc"
+reason = "the hardened block, whose mutants the block's own sign-off run draws and judges with the same twelve runs"
