@@ -690,42 +690,73 @@ above found none among 57,495 instances of 165 masters in the netlist and
 464,911 instances of 172 masters in the DEF. The top must audit its own
 netlist against the same list, since the block's abstract hides its cells.
 
+Trial top
+=========
+
+The views of this release were used in a trial top, ``sinopia_trial_top``
+(``doc/specification.rst``, Trial top), as a chip would use them: the
+abstract and GDS in its floorplan, grid, router, DRC and LVS, the models in
+its timing, the scan description in its own, and the cell list in its
+audit. The block is placed at a fixed place in a ring of rows, with the
+top's pins in front of the block's and one register stage of each
+neighbour beside its pins. Both levels gave SIGNOFF PASS, the top with the
+block's PASS on the same GDS and RTL (runs so9 and tso2,
+``runs/release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - What the top used
+     - Result (tso2 and the top's own checks)
+   * - abstract: pins, blockages, supply straps
+     - every top port faces its block pin and routes straight on the pin's
+       layer; 0 router and 0 DRC markers; LVS 10 of 10 with the block's
+       GDS inside; 164 strap ends joined
+   * - abstract: antenna areas
+     - the top's ``antenna`` check passes across the block's edge, with two
+       diodes from the top's repair
+   * - models, every mode at every corner
+     - setup +3.832 ns, hold +0.009 ns; flat timing of every boundary pin no
+       more than 6.4 ps worse than the model's
+   * - insertion delays
+     - the top's registers within +0.022 ns (``clk``) and -0.079 ns
+       (``reg_clk``) of the block's mean register arrival at ss, with the
+       flat figures given under Clocks and port budgets
+   * - feed points and drop share
+     - the top's grid drops 0.13% on ``VDD`` and 0.10% on ``VSS``; with the
+       block's 0.77% and 0.57%, 0.90% and 0.67% per rail
+   * - scan chain description
+     - the top's description, traced through the block's, shifts all
+       eleven chains of the top's final netlist with the block's inside
+   * - cell list
+     - no listed cell among the top's 954 instances
+
+What the top found, and what changed in these notes and in the checks, is
+in ``doc/design_review.rst``, What the trial top found: the grid joins,
+the tree round the block, the insertion figures behind the pins, the
+instance derate in flat timing, the hold each input of such a top needs,
+a neighbour's register after power-up, and the antenna check of the
+abstract. No view had to change.
+
+Release 1.4
+===========
+
+The block's layout, netlist, pins and figures are those of release 1.3. For
+the chip, this release adds the notes above and the checked antenna areas,
+and shares the static drop out between the levels: the block is held to
+1.5% per rail, and the top's grid to 0.5%.
+
 What was not checked
 ====================
 
-* A trial top, ``sinopia_trial_top``, now places the block with one
-  register stage of each neighbour (``doc/specification.rst``, Trial top).
-  Its RTL, constraints and sign-off configuration exist, and it has not
-  been laid out. The abstract and the models have therefore not yet been
-  used in a top-level layout or timed in a top. The runs planned on it are
-  these:
-
-  .. list-table::
-     :header-rows: 1
-     :widths: 45 55
-
-     * - Run
-       - What it checks
-     * - the block's twelve bench runs with one register stage on each side
-       - the latency of 194 clocks, the handshake and the resets as the
-         specification gives them at the top's pins
-     * - the top's layout, with the block placed from its abstract and GDS
-       - that the abstract's pins, blockages and supply straps serve the
-         top's floorplan, grid and router
-     * - sign-off of the top, after the block's PASS on the same GDS and RTL
-       - timing through the models in every mode at every corner, the
-         ``antenna`` check across the block's edge, the ``ir`` check of the
-         top's grid against its 0.5%, DRC and LVS with the block's GDS, and
-         the cell-list audit of the top's netlist
-     * - flat timing of the boundary paths with the block's final netlist
-         and parasitics under ``u_dbc``
-       - that no model slack is more than 10 ps better than flat timing
-         inside a top
-     * - scan shift through the top's eleven chains
-       - that the block's chains pass through and the scan chain
-         description holds at the top
-* The models were compared with flat timing of the block alone, not inside
-  a top. They leave out the exceptions between the two clocks, which apply
-  only to paths inside the block.
+* The trial top stands for the chip's neighbours with one register stage
+  each. It does not stand for pads, the neighbours' own logic or clocking,
+  a chip-level grid fed from bumps, or a chip's own floorplan around the
+  block. Its grid is fed at its die edges.
+* Flat timing at the top covers the boundary paths. Paths inside the block
+  are judged by the block's own sign-off, not again at the top.
+* The models leave out the exceptions between the two clocks, which apply
+  only to paths inside the block. They are written in func mode, and the
+  top's shift and capture modes were timed through the same models.
 * The GDS copy is checked by the block's sign-off (DRC and LVS), not by
   ``make views``.

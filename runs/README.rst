@@ -351,12 +351,12 @@ a full sign-off ran, KLayout's.
      - router 0
      - 3,707.14 x 1,955.68 um die; 160 hold cells (7.46%)
      - ``trial_top.rst``, ``flat_timing.rst``
-   * - tso1: whole sign-off of the trial top, with ``--record``
-     - TSO1_COMMIT
-     - sign-off, whole
-     - TSO1_SETUP (sign-off)
+   * - tso2: whole sign-off of the trial top, with ``--record``
+     - 1a16f3d (tso1 at 9a6adaf failed mutants alone)
+     - sign-off, whole, SIGNOFF PASS
+     - +3.832 (sign-off)
      - 0
-     - TSO1_HOLD (sign-off, ff)
+     - +0.009 (sign-off, ff)
      -
      - router 0, KLayout 0
      - drop 0.13% ``VDD``, 0.10% ``VSS`` at the top

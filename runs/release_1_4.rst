@@ -1,0 +1,136 @@
+Release 1.4 runs
+================
+
+Release 1.4 keeps the block's layout of release 1.3 (run so8, DEF MD5
+09f8369f3a34a0704dccb92853a1bf8b) and proves its hand-off views in the
+trial top ``sinopia_trial_top``. The lock of this release shares the static
+drop out between the levels (1.5% per rail for the block, 0.5% for the
+top's grid) and adds the top's limits.
+
+Block
+=====
+
+Run so9 (``signoff run signoff/sinopia_dbc.toml``, whole, at 7df6f37) judged
+the so8 layout against the new lock and gave SIGNOFF PASS, 30 groups
+passed, the ``record`` comparison with so8's figures included (18 of 18).
+Its drop was 0.77% on ``VDD`` and 0.57% on ``VSS``, within the block's
+1.5%. DRC took 2,053 of its 2,130 s. Run so10 repeated it with
+``--record`` (SO10_LINE).
+
+Trial top
+=========
+
+The top's layout runs are recorded in ``trial_top.rst``. The first whole
+run of the top, tso1, passed 29 groups and failed ``mutants``: the draw
+fell on the block's RTL, and six of its 30 mutants survived the twelve runs
+(80%, bar 85%). The block is mutated in its own run, so the top now keeps
+the block as written (``[[mutants.keep]]``) and the draw falls on the top's
+own logic, where all 50 mutants were caught. The six survivors of the first
+draw are listed in ``doc/verification.rst``.
+
+Run tso2 (whole, with ``--record``, at 1a16f3d's configuration on the tl6
+layout) gave SIGNOFF PASS, 30 groups passed, in 480 s, with the block's
+PASS on the same GDS and RTL (``levels``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      3 of 3 items passed, 166 s
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  ir           2 of 2 items passed, 157 s
+    PASS  lvs          10 of 10 items passed, 350 s
+    PASS  drc          3 of 3 items passed, 477 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS sinopia_trial_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tso2)
+     - Value
+   * - setup slack, worst over modes at ss
+     - +3.832 ns
+   * - hold slack, worst over modes, ff
+     - +0.009 ns (ss +0.174, tt +0.056)
+   * - clock latency and skew of the top's registers (sign-off)
+     - 4.623 ns, skew 0.124 ns; port registers within 0.064 ns of the mean
+   * - static drop of the top's grid
+     - 0.13% (2.42 mV) on ``VDD``, 0.10% (1.86 mV) on ``VSS``
+   * - drop of both levels added (so9 and tso2)
+     - 0.90% on ``VDD``, 0.67% on ``VSS``, against 2%
+   * - power at the workload, the block's own run included
+     - 110.02 mW (108.40 mW of it the block's)
+   * - cells of the top (synthesized, placed)
+     - 142, 944; 8,358 um2 of cells; die 3,707.14 x 1,955.68 um
+   * - wire length, vias, router and DRC markers
+     - 94,509 um, 4,929, 0, 0
+
+Own checks of the top
+=====================
+
+On the same layout: ``make top-own-checks`` (scan description of eleven
+chains, scan shift through all of them and the broken-chain faults,
+four-state reset on RTL, synthesized and final netlists and its fault runs,
+cell-list audit and its fault), ``make top-hold-share`` (160 hold cells,
+7.46% of cell area), ``make check-top-power-sources``, ``make flat-timing``
+and ``make test-flat-timing``, ``make top-clock-spread`` and ``make
+test-top-clock-spread`` all passed.
+
+Flat timing against the models (every boundary pin, func mode shown; shift
+and capture agree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check
+     - ss flat / model (ns)
+     - ff flat / model (ns)
+     - worst model minus flat
+   * - ``vin_*`` setup
+     - 6.831 / 6.800
+     - 10.233 / 10.215
+     - -0.028
+   * - ``vin_*`` hold
+     - 1.491 / 1.491
+     - 0.406 / 0.406
+     - +0.006
+   * - ``vout_*`` setup
+     - 8.589 / 8.589
+     - 10.882 / 10.883
+     - +0.002
+   * - ``vout_*`` hold
+     - 0.799 / 0.797
+     - 0.108 / 0.107
+     - -0.002
+   * - ``reg_*`` inputs setup
+     - 36.661 / 36.605
+     - 38.729 / 38.715
+     - -0.017
+   * - ``reg_*`` inputs hold
+     - 1.282 / 1.281
+     - 0.352 / 0.352
+     - +0.006
+   * - ``reg_ack``, ``reg_rdata`` setup
+     - 36.466 / 36.465
+     - 38.592 / 38.592
+     - -0.001
+   * - ``reg_ack``, ``reg_rdata`` hold
+     - 1.599 / 1.599
+     - 0.496 / 0.496
+     - +0.000
+
+No model slack was more than 10 ps better than flat (the largest, +6.4 ps,
+on a register-port input's hold at ss), over 2,502 pin checks in three modes
+at three corners. The top's registers against the block's mean register
+arrival at ss: ``clk`` +0.022 ns at worst, ``reg_clk`` -0.079 ns (limit
+0.40 ns).
+
+Release run
+===========
+
+The clean-clone run of ``make signoff SIGNOFF_FLAGS=--release`` had not been
+recorded when this file was written.

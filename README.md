@@ -11,61 +11,93 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: release 1.3, signed off.** Release 1.3 is a new base-layer
-release: the 1.2 fix is in the RTL, registers that load on some clocks only
-sit behind clock gates, repair's spare slack is given back on the routed
-layout, and the flow's extraction is sign-off's. `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit 53e2e9a with an empty
-build folder gave SIGNOFF PASS with the release bars (30 groups passed, the
-recorded figures included, nothing pending), and the project's own checks
-passed on the same layout (`runs/release_1_3.rst`). Its DEF is byte for
-byte that of the whole sign-off run so8 (MD5
-09f8369f3a34a0704dccb92853a1bf8b), whose figures the table gives. Logic
-power at the workload fell from 51.76 to 36.37 mW (70.3%, target at most
-85%).
+The trial top, with the block from its abstract in a ring of rows (`doc/images/trial_top.png`):
 
-Earlier releases rebuild from their own commits: release 1.2 (the 1.1
-layout with the metal-only `WINNERS` fix) from 13e3e7a, release 1.1 from
-ad6e82c and release 1.0 from ac25ed5, each with `make signoff`.
+![Trial top](doc/images/trial_top.png)
 
-## What changed from release 1.2
+**Status: release 1.4, both levels signed off.** Release 1.4 keeps the block's layout of
+release 1.3 (DEF MD5 09f8369f3a34a0704dccb92853a1bf8b) and proves its
+hand-off views in a trial top, `sinopia_trial_top`, that places the block
+from its abstract, timing models and GDS with one register stage of each
+neighbour. Both levels are signed off: the block in run so9 (SIGNOFF PASS,
+30 groups, against the new 1.5% drop share) and so10 (`--record`), the top
+in run tso2 (SIGNOFF PASS, 30 groups, `--record`, with the block's PASS on
+the same GDS and RTL). The clean-clone release run of both levels is
+recorded in `runs/release_1_4.rst`.
 
-- RTL: the winner unit's `bin_valid` is gated by the capture unit's
-  `field_started` in the RTL itself (the 1.2 fix), and the testbench and
-  cases are the locked 1.2 ones with the `WINNERS` read in `resets`.
-- Power: 64 more clock gates (86 in all), each a `clock_gate` wrapper with
-  its test enable on `scan_en`: the flag delays in segments of 16 stages,
-  the loop unit, winner, matcher, decimator, statistics, input capture and
-  the resampler's window and filter pipelines (`doc/specification.rst`,
-  Clock gates). Free-running flip-flops fell from 5,396 to 762.
-- Sizing: stage `4_3_recover` gives the routed layout's spare setup slack
-  back (cells sized down, repeaters out) down to a guard of +1.2 ns in the
-  flow, with the changed nets routed again (`runs/power_sizing.rst`).
-- Extraction: every stage sets the kit's via resistance, and the finish,
-  recovery and view stages extract in sign-off's extractor, so the flow's
-  `clk` arrivals equal sign-off's sink by sink (`make clock-compare`,
-  `runs/clock_tree.rst`).
-- Tree: the builder also buffers the nets that feed the gates, the gates are
-  placed at drive 4, and single-load root buffers are taken out where the
-  slew allows.
-- Floorplan: the core of 1.1 is held (`CORE_SIZE`), so die, SRAM places and
-  pins are unchanged and the abstract equals 1.1's pin for pin
-  (`make check-abstract-pins`). Utilization is 45.30% routed (45.69% in
-  1.1).
-- The metal-only fix stages (`make eco`) now take their base layout,
-  netlist, patches and sign-off configuration as inputs.
+Earlier releases rebuild from their own commits with `make signoff`:
+release 1.3 from 53e2e9a, 1.2 (the 1.1 layout with the metal-only
+`WINNERS` fix) from 13e3e7a, 1.1 from ad6e82c and 1.0 from ac25ed5. They
+were signed off against the lock of their day, in which the block held the
+whole 2% static drop per rail and there was no top, so their `lock` check
+fails against today's locked limits. Release 1.4 is signed off against the
+current lock (the block at 1.5% per rail, the top's grid at 0.5%).
 
-For the chip: `doc/integration.rst`, Release 1.3 (power per rail, `clk`
-insertion per corner, nothing for the pins).
+## What changed from release 1.3
+
+- The block is unchanged: the same RTL, netlist and layout, and its views
+  are built by the same scripts. `make check-views` now also fails on a
+  signal pin of the abstract without its antenna area (all 163 carry one).
+- Trial top (`rtl/trial_top`, `designs/sinopia_trial_top.json`,
+  `constraints/sinopia_trial_top.sdc`, `signoff/sinopia_trial_top.toml`):
+  the block with the SDI receiver's last register stage, the output
+  formatter's first and the register host's stage, none with a reset, 194
+  clocks port to port (`doc/specification.rst`, Trial top).
+- Its layout (`mk/top.mk`, `flow/top/`): the block fixed in a ring of rows
+  about 100 um wide, the top's pins facing the block's, a grid on the
+  block's strap lines joined to all 164 strap ends, clock roots by group
+  with a way of inverters round the block, and a fix stage that balances
+  the clocks and mends hold on the extracted routed top
+  (`runs/trial_top.rst`).
+- Testbench: the number of register stages on each side is a setting
+  (`REGISTER_STAGES`, 0 for the block, 1 for the top), and the same twelve
+  runs pass at both levels; `make test-bench-stages` shows the latency check
+  and the held-request rule failing on a design one stage off at both
+  settings.
+- Own checks of the top: flat timing of every boundary pin against the
+  models (`make flat-timing`), the clock spread against the block's mean
+  register arrival (`make top-clock-spread`), scan description and shift
+  through its eleven chains, four-state reset, cell-list audit and hold
+  share.
+- What the top found is fixed in the notes and checks (`doc/design_review.rst`,
+  What the trial top found): the grid joins that pdngen leaves out, a tree
+  builder that cannot balance a stage round the block, the block's mean
+  register arrival behind its pins (4.26 ns `clk`, 0.645 ns `reg_clk` at
+  ss, where the notes and models gave 4.22 and 0.56 to 0.57), the instance
+  derate that must not reach the block in flat timing, the hold every input
+  of such a top needs, the host stage's first `reg_ack` after power-up, and
+  the abstract's antenna check.
+- `make signoff` signs off both levels, block first; CI gains a top lane
+  (lock, design, bench, coverage, the bench at both settings) and the top's
+  early check on its netlist with the block a black box.
+
+For the chip: `doc/integration.rst`, Trial top and Release 1.4.
+
+## Trial top
+
+| figure | limit | measured (tso2 and its own checks) |
+|---|---|---|
+| setup slack, ss, every mode | >= 0 | +3.832 ns |
+| hold slack, every corner | >= 0 | +0.009 ns (ff) |
+| boundary paths, model slack against flat | model not more than 10 ps better | worst +6.4 ps (register-port input hold, ss), 2,502 pin checks, three modes, three corners |
+| top registers against the block's mean register arrival, ss | within 0.40 ns | `clk` +0.022 ns, `reg_clk` -0.079 ns |
+| static drop of the top's grid | 0.5% per rail | 0.13% `VDD`, 0.10% `VSS`; with the block's (so9) 0.90% and 0.67% |
+| hold buffers | under 8% of the top's cell area | 7.46% (160 cells) |
+| DRC, LVS with the block's GDS inside | clean | 0 markers; LVS 10 of 10 |
+| antenna across the block's edge | clean | `antenna` passes; abstract areas on all 163 pins |
+| listed cells in the top's netlist | none | none (954 instances, audit) |
+| latency at the top | 194 clocks | 194 in all twelve runs |
+| scan | every chain shifts | eleven chains (8 x 1,047, 48, 96, 43) shift through the final netlists |
 
 ## Targets and results
 
-Figures are from sign-off run so8 and from the project's own checks and
-`make clock-report`, `make sram-hold` and `make spare-check` on its layout.
-`runs/signoff.csv` holds so8's recorded figures (the `sinopia_dbc_eco`
-rows are release 1.2's), and `runs/` records each run.
+Block figures are from sign-off run so9 on the so8 layout (the same DEF),
+whose figures equal so8's, and from the project's own checks and
+`make clock-report`, `make sram-hold` and `make spare-check` on that layout.
+`runs/signoff.csv` holds the recorded figures of both levels (the
+`sinopia_dbc_eco` rows are release 1.2's), and `runs/` records each run.
 
-| target | specification | measured (so8) | status |
+| target | specification | measured (so9) | status |
 |---|---|---|---|
 | core clock at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | 81.675 MHz (12.2436 ns) | setup slack +1.206 ns worst over func, capture and shift | met |
 | setup guard for a spare-cell fix | at least +1.1 ns at ss in every mode | +1.206 ns | met |
@@ -83,7 +115,7 @@ rows are release 1.2's), and `runs/` records each run.
 | size | about 39,000 instances | 38,304 synthesized (`build/synth/cell_counts.txt`) | met |
 | outline | 1.1's die, core, SRAM places and pins | 3,505.66 x 1,754.40 um die; abstract equal to 1.1's pin for pin; 45.30% routed | met |
 | spare cells | islands within reach of every row point | 149 islands, 1,937 spares; every row point within 159.9 um of each kind, limit 180 um | met |
-| static IR drop, SRAMs at 5 mW | within 2% per rail | 0.77% (13.9 mV) on `VDD`, 0.57% on `VSS` | met (estimate) |
+| static IR drop, SRAMs at 5 mW | 2% per rail, the block's share 1.5% | block 0.77% (13.9 mV) on `VDD`, 0.57% on `VSS`; with the trial top's grid 0.90% and 0.67% | met (estimate) |
 | SRAM hold at ff with the 0.60 early derate | >= 0 | +0.217 ns into an SRAM, +6.263 ns from one | met (estimate) |
 | cell list | no listed cell in the routed netlist | audit: 464,911 instances in the DEF, none listed | met |
 | hold buffers | under 8% of cell area | 0.52% | met |
@@ -93,13 +125,14 @@ rows are release 1.2's), and `runs/` records each run.
 
 ## Closed and open
 
-Closed: the RTL with the 1.2 fix and 86 clock gates, the locked testbench
-and reference model, the unit benches and proofs of every gate, synthesis
-with the cell list, the layout to GDS on the held 1.1 outline with nine
-scan chains, the designed `clk` tree, 149 spare islands and the recovery
-stage, sign-off in every mode and corner (so8), the hand-off views, and the
-project's own scan shift, four-state reset, floorplan, hold-share, spare,
-abstract and cell-list checks on the same layout.
+Closed: the RTL with the 1.2 fix and 86 clock gates, the testbench at both
+register-stage settings and the reference model, the unit benches and
+proofs of every gate, synthesis with the cell list, the layout to GDS on
+the held 1.1 outline with nine scan chains, the designed `clk` tree, 149
+spare islands and the recovery stage, sign-off of the block in every mode
+and corner (so9, so10), the hand-off views with their checks, and the
+trial top: its layout, its sign-off (tso2) and its own checks, with what it
+found fixed in the notes and checks.
 
 Open or limited:
 
@@ -107,24 +140,27 @@ Open or limited:
   cell target (1,796 against fewer than 1,000), and skew with the SRAM
   clock pins is 0.443 ns in `make clock-report` (0.313 ns on the
   flip-flops, which sign-off counts). Behind 86 gates the gated trees are
-  the latest and set the insertion; the builder's leaves at the 190 ps slew
-  aim and the balancing pads take the cells. Eleven trees on the 1.2 RTL
-  and nine trials on the gated RTL are recorded in `runs/clock_tree.rst`.
-  A balancing pass on the routed, extracted layout, which would also pad
-  the early SRAM clock pins, was not tried.
-- Sign-off's mutation check counts seven survivors: two flag-segment edge
-  tests inverted (1, 30), two gate enables stuck open (98, 102), the
-  divider's held divisor bit 1 (10), and the translation bit and chroma
-  edge copy of 1.2 (19, 95). The unit benches kill the first five
-  (`tests/unit/run_flag_delay.sh`, `run_filter.sh`, `run_divider.sh`) and
-  `make formal` proves the last two equivalent; the locked twelve runs
-  reach none of them (`doc/verification.rst`).
+  the latest and set the insertion (`runs/clock_tree.rst`). The block's
+  layout was kept for this release, so these stand as in 1.3.
+- Mutants: sign-off's draw over the block counts seven survivors (1, 30,
+  98, 102, 10, 19, 95). Unit benches kill 1, 30, 98, 102 and 10, and `make
+  formal` proves 19 and 95 equivalent. No legal case of the twelve runs
+  reaches 1, 30 or 10 (`doc/verification.rst`). A first draw at the trial
+  top, over the block's RTL, left six more alive under the twelve runs
+  (loop unit, luma filter, winner, resampler, matcher); the top's draw now
+  keeps the block as written, since its own run judges it, and those six
+  are answered by unit benches where a legal input reaches them
+  (`doc/verification.rst`).
+- The trial top's hold at ff is +0.009 ns after the fix stage, and its hold
+  cells take 7.46% of its cell area against 8%: every input of a top that
+  clocks its registers with the block's 4.6 ns insertion needs hold delay.
 - Sign-off's RTL check leaves 24 register next states to random cycles;
   the project's equivalence check proves every register
   (`make equivalence`).
 - The SRAM timing and power rest on typical-only views, so every figure
   that involves an SRAM is an estimate, and DRC and LVS treat the SRAMs as
-  black boxes.
+  black boxes. The trial top's timing through the block's models agrees
+  with flat timing, whose SRAM figures are estimates too.
 - In the gate-level runs of `make power-estimate` the testbench reports 80
   register-read errors, races of the register port's synchronizers in a
   simulation without cell delays; the power figures still agree with
@@ -140,20 +176,27 @@ The test command, which CI runs, is
 
 It checks the generated tables, the cell list and its audit, the spare
 plan and the reference model, runs `signoff run signoff/sinopia_dbc.toml --only lock,design,bench,coverage,mutants`
-beside the layout steps, synthesizes, lays the design out through global
+and the trial top's `--only lock,design,bench,coverage` with the bench at
+both stage settings beside the layout steps, synthesizes, lays the design out through global
 placement, proves the netlist equal to the RTL, places the spare islands
 and legalizes, runs the early sign-off check on the placed design, holds
 the placement to the floorplan, scan and spare targets, runs the
 four-state reset simulation and the proofs of `make formal`, and tests the
 fix stages' netlist comparison against one changed gate and the spare
-check against faulty lists of used spares. Other targets:
+check against faulty lists of used spares. It ends with the trial top's
+synthesis with the block a black box and its early sign-off check. Other
+targets:
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis with the cell list, to `build/synth/` |
 | `make flow` | floorplan to GDS, to `build/flow/`, with the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan description, cell-list audit |
-| `make signoff` | the layout and views, the whole sign-off run, then `make own-checks`; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to refresh `runs/signoff.csv` |
+| `make signoff` | both levels: the block's layout and views, its whole sign-off run and `make own-checks`, then the trial top's layout, its whole sign-off run and its own checks; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to refresh `runs/signoff.csv` |
+| `make top-flow` | the trial top from its synthesis to GDS and picture, to `build/top/flow/`, with the block from `build/views` |
+| `make flat-timing` | every boundary pin of the trial top timed flat and through the block's models in each mode and corner; `make test-flat-timing` shows it failing on a model with clock-to-output arcs cut by 10% |
+| `make top-own-checks-all` | the trial top's scan description and shift, four-state reset, audit, hold share, feed points, flat timing and clock spread, with their fault runs |
+| `make test-bench-stages` | the testbench on designs one register stage off at both settings, which must fail the latency check and the held-request rule |
 | `make eco` | a metal-only fix on a routed base layout (`ECO_BASE_DIR`, `ECO_BASE_NETLIST`, `ECO_PATCH_TEST`, `ECO_PATCH_RTL`, `ECO_SIGNOFF_CONFIG`): patched sources, their synthesis, the changed registers and their spares, edit, route, splice and check stages, to `build/eco/` |
 | `make power-estimate` | the workload on a stage's netlist (`POWER_STAGE`, default `3_3_hold`) and the flow's power at tt with that activity |
 | `make clock-compare` | the `clk` arrival of every flip-flop on the flow's SPEF and on a sign-off run's (`CLOCK_SIGNOFF`), failing above 0.03 ns |
