@@ -426,6 +426,92 @@ Lines reached 99.7% and branches 99.0%.
      - Equivalent at the outputs.
      - ``make formal`` (Proofs)
 
+The first whole sign-off run of the trial top (tso1) drew its 30 mutants
+from the block's RTL, and six of them survived the twelve testbench runs.
+Each of the six changes an output of its own unit under inputs that the
+specification allows, so none is redundant logic. Each now has a unit
+bench in ``tests/unit`` whose script applies the mutant to a copy under
+``build/unit/NAME`` with a small edit, and fails when the copy passes or
+fails for a reason other than the expected one. ``make unit`` runs them
+with the other unit benches and passed at 1f92045. These benches are not
+among sign-off's twelve runs, so sign-off still counts the six as
+survivors whenever a draw falls on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor in tso1
+     - What it changes, and why the testbench misses it
+     - Killed by
+   * - 1: ``loop_unit.sv:781``, bit 0 of the step loaded by a withdrawal
+       inverted
+     - From the ``v`` fall that withdraws a jump until the next boundary,
+       ``s`` is one count off and no longer equals 65536 - ``ZOOM``.
+       ``run_loop.sh`` checks the step only after each loop finish, which
+       loads it again. At the outputs, one count moves the source position
+       of pixel ``x`` by ``x / 65536`` pixel, which changes a pixel only
+       where its phase crosses a 1/32 step.
+     - ``run_loop_status.sh``: a provisional jump from -400 to 1040 is
+       withdrawn when ``f`` rises, and three clocks later the bench expects
+       ``t`` = -400 and ``s`` = 64683 (the copy gives 64682). It also holds
+       ``s`` = 65536 - ``ZOOM`` on every clock.
+   * - 2: ``polyphase_filter.sv:76``, bit 1 of the right eye's luma settle
+       count stuck at 0
+     - A load of 3 reads as 1, so the gate closes two clocks after the last
+       change, before the pair sums and the level register take it. With
+       ``input_changed`` high exactly on the clocks whose inputs moved, as
+       the filter's own rule allows, the output repeats the old level when
+       the inputs then hold for two clocks. In the resampler the filter's
+       flag also carries the chroma-type terms. A run of the
+       ``run_resampler.sh`` stimulus with a gated filter without the mutant
+       beside the mutated luma filter saw no difference at ``out_y`` (at
+       7df6f37, not kept as a test), so the resampler may well hide it. We
+       have no proof either way.
+     - ``run_filter_settle.sh``: the filter's output alone against the
+       ungated filter, with the inputs held for 0 to 5 clocks after each
+       burst of changes
+   * - 3: ``winner.sv:119``, bit 1 of ``sad`` stuck at 1 where it loads the
+       left neighbour
+     - Synthesis places ``sad[2]`` in the lowest 16 bits of the array, so
+       this is bit 1 of lane 2 (candidates 32 to 47). A left neighbour 2
+       higher moves the offset only next to a threshold of the refinement
+       rule, and the bin only when ``d`` then crosses a multiple of 3.
+     - ``run_winner.sh``: 3,000 blocks against the specification's rules,
+       with the far neighbour within 2 of a threshold, and a fixed block at
+       candidate 39 with neighbours 200 and 268 (bin 51, the copy gives 52).
+       The copy fails in each of the three lanes.
+   * - 4: ``resampler.sv:188``, ``!read_v`` stuck at 1 in the read tap's
+       line flag
+     - The read tap takes a clock with ``de`` high and ``h`` low in vertical
+       blanking as a pixel, so the output shows a filtered value there in
+       place of 0x040 and 0x200. The specification counts only ``de`` = 1
+       with ``h`` and ``v`` at 0 as a pixel and allows ``de`` elsewhere, but
+       no case file can set ``de`` while ``v`` is 1 (``de_in_blanking``
+       applies only while ``v`` is 0).
+     - ``run_resampler_blanking.sh``: ``de`` high on about 7 of 8 clocks of every
+       vertical blanking line's active part, ``t`` = 0 and ``s`` = 65536,
+       and every output clock compared with the capture register 191 clocks
+       earlier
+   * - 8: ``matcher.sv:194``, bit 1 of ``current_left`` inverted in the
+       ``a - b`` of one difference unit
+     - The mutant list does not say which of the 24 units. It adds or takes
+       2 from each difference of that unit's two candidates where the left
+       pixel is the larger. The matching candidate has differences of 0 and
+       keeps its SAD, so the winner seldom moves.
+     - ``run_matcher.sh``: every final SAD and texture of seven block rows
+       (widths 64 to 128, search starts 5 to -60) against the
+       specification's sums. The copy is tried in each of the 24 units and
+       fails in all of them.
+   * - 25: ``loop_unit.sv:770``, ``target_status[2]`` stuck at 1 on the hold
+       arm of ``TARGET``
+     - A field that computes no target (auto mode, field not valid) sets bit
+       2 of ``TARGET``, which must hold. ``run_loop.sh`` catches it too
+       (``target is 4, model 0`` at its first field, on a copy at
+       7df6f37), but no sign-off run includes that bench.
+     - ``run_loop_status.sh``: ``TARGET`` read after three fields without a
+       target, where the copy gives 4, 65140 and 1044 in place of 0, 65136
+       and 1040
+
 Proofs
 ======
 
