@@ -148,9 +148,9 @@ Open or limited:
   reaches 1, 30 or 10 (`doc/verification.rst`). A first draw at the trial
   top, over the block's RTL, left six more alive under the twelve runs
   (loop unit, luma filter, winner, resampler, matcher); the top's draw now
-  keeps the block as written, since its own run judges it, and those six
-  are answered by unit benches where a legal input reaches them
-  (`doc/verification.rst`).
+  keeps the block as written, since its own run judges it. Unit benches
+  now kill those six, and six more that its control draw left (70% bar met)
+  have no answer yet (`doc/verification.rst`, The trial top).
 - The trial top's hold at ff is +0.009 ns after the fix stage, and its hold
   cells take 7.46% of its cell area against 8%: every input of a top that
   clocks its registers with the block's 4.6 ns insertion needs hold delay.
