@@ -699,7 +699,8 @@ abstract and GDS in its floorplan, grid, router, DRC and LVS, the models in
 its timing, the scan description in its own, and the cell list in its
 audit. The block is placed at a fixed place in a ring of rows, with the
 top's pins in front of the block's and one register stage of each
-neighbour beside its pins. Both levels gave SIGNOFF PASS, the top with the
+neighbour beside its pins (``doc/images/trial_top.png``, the routed top
+with the block drawn from its abstract). Both levels gave SIGNOFF PASS, the top with the
 block's PASS on the same GDS and RTL (runs so9 and tso2,
 ``runs/release_1_4.rst``).
 

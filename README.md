@@ -11,10 +11,6 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-The trial top, with the block from its abstract in a ring of rows (`doc/images/trial_top.png`):
-
-![Trial top](doc/images/trial_top.png)
-
 **Status: release 1.4, both levels signed off.** Release 1.4 keeps the block's layout of
 release 1.3 (DEF MD5 09f8369f3a34a0704dccb92853a1bf8b) and proves its
 hand-off views in a trial top, `sinopia_trial_top`, that places the block
