@@ -15,7 +15,8 @@ the so8 layout against the new lock and gave SIGNOFF PASS, 30 groups
 passed, the ``record`` comparison with so8's figures included (18 of 18).
 Its drop was 0.77% on ``VDD`` and 0.57% on ``VSS``, within the block's
 1.5%. DRC took 2,053 of its 2,130 s. Run so10 repeated it with
-``--record`` (SO10_LINE).
+``--record`` (SIGNOFF PASS, 29 groups, 2,064 s): the 18 recorded figures came
+out as so8's, and ``runs/signoff.csv`` kept its block rows unchanged.
 
 Trial top
 =========

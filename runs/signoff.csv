@@ -30,3 +30,18 @@ sinopia_dbc_eco,setup_slack_ns,2.13932
 sinopia_dbc_eco,synth_cells,39720
 sinopia_dbc_eco,timed_endpoints,62036
 sinopia_dbc_eco,wire_length_um,2.70456e+06
+sinopia_trial_top,bench_latency_cycles,194
+sinopia_trial_top,bench_pixels_per_clock,1
+sinopia_trial_top,cell_area_um2,8358.02
+sinopia_trial_top,core_area_um2,7.13017e+06
+sinopia_trial_top,die_area_um2,7.24998e+06
+sinopia_trial_top,excepted_endpoints,100
+sinopia_trial_top,exceptions,12
+sinopia_trial_top,hold_slack_ns,0.009142
+sinopia_trial_top,max_delays_ns,12.2436
+sinopia_trial_top,period_ns,12.2436
+sinopia_trial_top,power_mw,110.022
+sinopia_trial_top,setup_slack_ns,3.83226
+sinopia_trial_top,synth_cells,142
+sinopia_trial_top,timed_endpoints,1317
+sinopia_trial_top,wire_length_um,94508.7
