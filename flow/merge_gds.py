@@ -135,7 +135,11 @@ def main():
         drawing = layout.layer(number, 20)
         top.shapes(drawing).insert(top.shapes(pins))
 
-    layout.write(gds_file)
+    # No time stamps, so that the same DEF gives the same GDS byte for byte:
+    # a top's sign-off takes the block's run only on the GDS that it judged
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print(f"wrote {gds_file}: top {top.name}, {layout.cells()} cells")
 
 

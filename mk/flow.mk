@@ -17,8 +17,11 @@ $(if $(PNR),,$(error PNR, the router's command line, is not set))
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
     DONT_USE_FILE=$(FLOW_CELL_LIST) SRAM_VIEWS=$(FLOW_SRAM_VIEWS)
+# The SRAM views by name, not by wildcard: a wildcard read before they are
+# built leaves them out of the stage hashes, and a later make then redoes
+# every stage
 FLOW_SHARED = flow/common.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_CELL_LIST) \
-    $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lef $(FLOW_SRAM_VIEWS)/*.lib))
+    $(sort $(foreach macro,$(SRAM_MACROS),$(FLOW_SRAM_VIEWS)/$(macro).lef $(FLOW_SRAM_VIEWS)/$(macro)_TT_1p8V_25C.lib))
 
 .PHONY: flow floorplan place gpl cts route recover test-recover-check power-activity power-report finish gds picture check-floorplan check-spare-plan hold-share test-checks flow-times clock-report sram-hold FORCE
 FORCE:
