@@ -133,5 +133,32 @@ arrival at ss: ``clk`` +0.022 ns at worst, ``reg_clk`` -0.079 ns (limit
 Release run
 ===========
 
-The clean-clone run of ``make signoff SIGNOFF_FLAGS=--release`` had not been
-recorded when this file was written.
+First attempt, at f1ae853
+-------------------------
+
+A clean clone of f1ae853 beside the project, with an empty build folder,
+ran ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt the block to a DEF
+byte for byte that of so8 (MD5 09f8369f3a34a0704dccb92853a1bf8b), and the
+block's run with the release bars gave SIGNOFF PASS, 30 groups passed, the
+record included (18 of 18), DRC 1,791 s. The trial top's DEF also came out
+byte for byte that of tso2 (MD5 333f503a53a5f0db1daf773f7e852115).
+
+The top's release run then stopped on ``lvs``::
+
+    ERROR lvs          10 of 11 items passed, 220 s
+            error inside/sinopia_dbc: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Between the two runs, ``make own-checks`` had redone every layout stage of
+the block. The stage hashes took the SRAM views by wildcard, and when make
+first read the makefiles of the clean clone those files did not exist yet,
+so the hashes of the first build left them out and those of the second
+make held them. The stages gave the same DEF again, but the GDS was written
+anew with a new time stamp in its header, so no block run had judged the
+GDS that the top then read. Commit 6d06cd9 names the SRAM views in the
+hashes and writes the GDS without time stamps, so that the same DEF gives
+the same GDS byte for byte.
+
+Second attempt, at 6d06cd9
+--------------------------
+
+RELEASE_SECOND
