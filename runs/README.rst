@@ -361,3 +361,13 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0
      - drop 0.13% ``VDD``, 0.10% ``VSS`` at the top
      - ``release_1_4.rst``
+   * - release 1.4: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, both levels
+     - 6d06cd9 (a first attempt at f1ae853 stopped on the top's LVS)
+     - synthesis to GDS of both levels, views, sign-off ``--release`` of both, own checks
+     - +1.206 block, +3.832 top (sign-off)
+     - 0
+     - +0.079 block, +0.009 top (sign-off, ff)
+     -
+     - router 0, KLayout 0 at both levels
+     - DEFs byte for byte so8's and tso2's; drop 0.90% / 0.67% per rail for both levels
+     - ``release_1_4.rst``

@@ -161,4 +161,74 @@ the same GDS byte for byte.
 Second attempt, at 6d06cd9
 --------------------------
 
-RELEASE_SECOND
+A clean clone of 6d06cd9 beside the project, with an empty build folder,
+ran ``make signoff SIGNOFF_FLAGS=--release`` in 3,091 s from the clone to
+the end of both levels' own checks (exit 0). Nothing was pending at either
+level, so the release bars applied.
+
+- Block: the DEF is byte for byte so8's (MD5
+  09f8369f3a34a0704dccb92853a1bf8b). SIGNOFF PASS with the release bars, 30
+  groups passed, record 18 of 18, DRC 1,804 s. The own checks passed (scan
+  shift of nine chains, four-state reset, hold share 0.52%, floorplan and
+  scan targets, spares, abstract against 1.1's 165 pins, ``test-views``
+  with the stripped abstract failing on all 163 signal pins, audit). The
+  GDS was not written again after the block's run (MD5
+  6271f83177e86a57778be4aea7da7c32 in ``build/flow`` and ``build/views``).
+- Trial top: the DEF is byte for byte tso2's (MD5
+  333f503a53a5f0db1daf773f7e852115). SIGNOFF PASS with the release bars, 31
+  groups passed, ``levels`` on the block's run of the same GDS and RTL,
+  record 17 of 17. Its own checks passed: eleven chains shifted, four-state
+  reset on RTL and both netlists, audit, hold share 7.46%, feed points,
+  flat timing (2,502 pin checks, none more than 10 ps better through the
+  model) and its fault run, and the clock spread (``clk`` +0.022 ns,
+  ``reg_clk`` -0.079 ns at ss) and its fault runs.
+
+The top's lines:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 2 s
+    PASS  equiv        6 of 6 items passed, 3 s
+    PASS  crossings    7 of 7 items passed, 43 s
+    PASS  antenna      1 of 1 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 44 s
+    PASS  rtl          6 of 6 items passed, 45 s
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  parasitics   3 of 3 items passed, 70 s
+    PASS  electrical   19 of 19 items passed, 70 s
+    PASS  slack        54 of 54 items passed, 70 s
+    PASS  corners      15 of 15 items passed, 72 s
+    PASS  routing      6 of 6 items passed, 78 s
+    PASS  coverage     3 of 3 items passed, 82 s
+    PASS  power        4 of 4 items passed, 83 s
+    PASS  macros       7 of 7 items passed, 83 s
+    PASS  bench        16 of 16 items passed, 88 s
+    PASS  clocks       24 of 24 items passed, 89 s
+    PASS  constrained  26 of 26 items passed, 89 s
+    PASS  exceptions   3 of 3 items passed, 89 s
+    PASS  sdc          30 of 30 items passed, 89 s
+    PASS  gatesim      24 of 24 items passed, 95 s
+    PASS  ir           2 of 2 items passed, 103 s
+    PASS  mutants      3 of 3 items passed, 221 s
+    PASS  lvs          10 of 10 items passed, 311 s
+    PASS  drc          3 of 3 items passed, 447 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sinopia_trial_top: 31 passed; not applicable: frozen, reb
+    PASS hold cells take 7.46% of cell area, under 8.0%
+    PASS func ss_100C_1v60 clk: block mean 4.612 ns over 8376 registers, 4
+    PASS func ss_100C_1v60 reg_clk: block mean 2.021 ns over 48 registers,
+    PASS shift ss_100C_1v60 clk: block mean 4.612 ns over 8376 registers, 
+    PASS shift ss_100C_1v60 reg_clk: block mean 2.021 ns over 48 registers
+    PASS capture ss_100C_1v60 clk: block mean 4.612 ns over 8376 registers
+    PASS capture ss_100C_1v60 reg_clk: block mean 2.021 ns over 48 registe
+
+Not run in this record: ``make formal``, ``make unit`` and the clean-checkout
+CI, which ran on their own (CI on a clean clone of 7df6f37: 0 failed, 899 s).

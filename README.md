@@ -18,8 +18,14 @@ from its abstract, timing models and GDS with one register stage of each
 neighbour. Both levels are signed off: the block in run so9 (SIGNOFF PASS,
 30 groups, against the new 1.5% drop share) and so10 (`--record`), the top
 in run tso2 (SIGNOFF PASS, 30 groups, `--record`, with the block's PASS on
-the same GDS and RTL). The clean-clone release run of both levels is
-recorded in `runs/release_1_4.rst`.
+the same GDS and RTL). `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of commit 6d06cd9 with an empty build folder gave SIGNOFF PASS
+with the release bars at both levels (block 30 groups, record 18 of 18;
+top 31 groups, record 17 of 17), both DEFs byte for byte those of so8 and
+tso2, and both levels' own checks passed, in 3,091 s
+(`runs/release_1_4.rst`). An earlier release attempt, at f1ae853, stopped
+on the top's LVS after the block's GDS had been written a second time; the
+fix made rebuilds byte for byte.
 
 Earlier releases rebuild from their own commits with `make signoff`:
 release 1.3 from 53e2e9a, 1.2 (the 1.1 layout with the metal-only
