@@ -12,6 +12,8 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/sinopia_dbc.v
 SYNTH_THREADS ?= 8
 LUMA_TAPS ?=
+# A speed grade's SDC sources the block's
+SYNTH_SDC ?= constraints/sinopia_dbc.sdc
 
 # Read only when design.json exists, so that other targets work without it
 SYNTH_TOP = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 scripts/design_files.py top --design $(DESIGN_JSON)))
@@ -25,10 +27,10 @@ SYNTH_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(SYNTH_RTL) constraints/sinopia_dbc.sdc flow/dont_use.txt $(SRAM_VIEWS)
+$(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(SYNTH_RTL) $(sort constraints/sinopia_dbc.sdc $(SYNTH_SDC)) flow/dont_use.txt $(SRAM_VIEWS)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@
-	LUMA_TAPS=$(LUMA_TAPS) SYNTH_THREADS=$(SYNTH_THREADS) SRAM_VIEWS=$(SRAM_VIEWS_DIR) \
+	LUMA_TAPS=$(LUMA_TAPS) SYNTH_THREADS=$(SYNTH_THREADS) SRAM_VIEWS=$(SRAM_VIEWS_DIR) SDC_FILE=$(SYNTH_SDC) \
 	    $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_TOP) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
