@@ -11,8 +11,15 @@ if {$sdc_mode ni {func shift capture}} {
     error "unknown SIGNOFF_MODE '$sdc_mode'"
 }
 
+# Video clock period and port budgets. A speed grade's SDC sets ::video_grade (period,
+# input, output) before it sources this file, and every one-period bound below follows it.
+array set video_timing {period 12.2436 input 4.9 output 5.5}
+if {[info exists ::video_grade]} {
+    array set video_timing $::video_grade
+}
+
 # Clocks
-set video_period [expr {$sdc_mode eq "shift" ? 40.0 : 12.2436}]
+set video_period [expr {$sdc_mode eq "shift" ? 40.0 : $video_timing(period)}]
 create_clock -name clk -period $video_period [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.37 [all_clocks]
@@ -66,12 +73,12 @@ set in_shift [expr {$sdc_mode eq "shift"}]
 
 # Video in, west edge: the SDI receiver
 set video_inputs [get_ports vin_*]
-set_input_delay {*}$video_clock -max [expr {$in_shift ? 20.0 : 4.9}] $video_inputs
+set_input_delay {*}$video_clock -max [expr {$in_shift ? 20.0 : $video_timing(input)}] $video_inputs
 set_input_delay {*}$video_clock -min 0.0 $video_inputs
 
 # Video out, east edge: the output formatter
 set video_outputs [get_ports vout_*]
-set_output_delay {*}$video_clock -max [expr {$in_shift ? 20.0 : 5.5}] $video_outputs
+set_output_delay {*}$video_clock -max [expr {$in_shift ? 20.0 : $video_timing(output)}] $video_outputs
 set_output_delay {*}$video_clock -min 0.0 $video_outputs
 
 # Register port, north edge
@@ -105,9 +112,9 @@ if {$in_shift} {
     set_output_delay {*}$register_clock 0.0 $register_chain_output
     # Outside shift the tester leaves the chain pins idle and no budget applies. A clk period bounds
     # the first and last flop of each chain, and hold is not checked at the pins.
-    set_max_delay 12.2436 -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay $video_timing(period) -ignore_clock_latency -from [get_ports scan_in*]
     set_false_path -hold -from [get_ports scan_in*]
-    set_max_delay 12.2436 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay $video_timing(period) -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
 }
 
@@ -117,14 +124,14 @@ set_input_delay {*}$register_clock 0.0 [get_ports reg_rst_n]
 # Both resets are asynchronous and released through two-flop synchronizers, which scan mode
 # bypasses while the tester holds them. A clk period bounds assertion and removal is not
 # checked at the pins.
-set_max_delay 12.2436 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $video_timing(period) -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Crossings between clk and reg_clk
 # The clocks are asynchronous. Every crossing goes through a two-flop synchronizer or is held
 # data qualified by one, so a clk period bounds it and hold is not checked across. In shift no
 # chain crosses, and the functional paths that the scan muxes deselect are bounded the same way.
-set_max_delay 12.2436 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 12.2436 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $video_timing(period) -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $video_timing(period) -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
