@@ -22,7 +22,25 @@ VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_MODEL_SDC)
 VIEWS_REFERENCE_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     $(sort $(wildcard $(FLOW_SRAM_VIEWS)/*.lib))
 
-.PHONY: views check-views compare-views test-views
+.PHONY: views check-views compare-views test-views test-views-hash
+
+# A view is rebuilt when the content of its inputs changes, not their dates, and
+# comment lines of scripts do not count: name, inputs to build first, files hashed
+define views_inputs
+$(VIEWS_DIR)/sums/$(1).sum: $(2) FORCE
+	@mkdir -p $(VIEWS_DIR)/sums
+	@python3 scripts/content_hash.py $(or $(3),$(2)) > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call views_inputs,gds,$(FLOW_DIR)/sinopia_dbc.gds))
+$(eval $(call views_inputs,netlist,$(VIEWS_ROUTED),$(FLOW_DIR)/sinopia_dbc.v))
+$(eval $(call views_inputs,abstract,$(VIEWS_ROUTED) $(VIEWS_SCRIPTS)))
+$(eval $(call views_inputs,model_sdc,$(FLOW_SDC)))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_inputs,model_$(corner),\
+    $(VIEWS_ROUTED) $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPTS) constraints/sram_derate.tcl)))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_inputs,sdc_$(mode),\
+    $(VIEWS_ROUTED) $(FLOW_SDC) $(VIEWS_SCRIPTS) constraints/sram_derate.tcl)))
 
 views: $(VIEWS_FILES) $(VIEWS_DIR)/sinopia_dbc_audit.txt $(VIEWS_DIR)/sinopia_dbc_arcs.txt $(VIEWS_DIR)/sinopia_dbc_spares.txt \
     check-views compare-views
@@ -36,15 +54,15 @@ define views_session
 endef
 
 # Layout and netlist
-$(VIEWS_DIR)/sinopia_dbc.gds: $(FLOW_DIR)/sinopia_dbc.gds
+$(VIEWS_DIR)/sinopia_dbc.gds: $(VIEWS_DIR)/sums/gds.sum
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(FLOW_DIR)/sinopia_dbc.gds $@
 
-$(VIEWS_DIR)/sinopia_dbc.v: $(VIEWS_ROUTED)
+$(VIEWS_DIR)/sinopia_dbc.v: $(VIEWS_DIR)/sums/netlist.sum
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_DIR)/sinopia_dbc.v $@
 
-$(VIEWS_DIR)/sinopia_dbc.lef: $(VIEWS_ROUTED) $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/sinopia_dbc.lef: $(VIEWS_DIR)/sums/abstract.sum
 	$(call views_session,abstract,VIEW=abstract)
 
 # Cell-list audit of the hand-off netlist and of the routed DEF, fill and taps included
@@ -60,13 +78,12 @@ $(VIEWS_DIR)/sinopia_dbc_spares.txt: $(VIEWS_ROUTED) scripts/spare_list.py
 	mv $@.new $@
 
 # Timing views, one session a corner, each with its SPEF
-$(VIEWS_MODEL_SDC): $(FLOW_SDC)
+$(VIEWS_MODEL_SDC): $(VIEWS_DIR)/sums/model_sdc.sum
 	@mkdir -p $(dir $@)
-	@test "$$(grep -c '^set_driving_cell' $<)" = 1 || { echo "$< must hold exactly one set_driving_cell line"; exit 1; }
-	grep -v '^set_driving_cell' $< > $@
+	@test "$$(grep -c '^set_driving_cell' $(FLOW_SDC))" = 1 || { echo "$(FLOW_SDC) must hold exactly one set_driving_cell line"; exit 1; }
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
 
-$(VIEWS_DIR)/sinopia_dbc__%.lib $(VIEWS_DIR)/sinopia_dbc__%.spef: $(VIEWS_ROUTED) $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPTS) \
-    constraints/sram_derate.tcl
+$(VIEWS_DIR)/sinopia_dbc__%.lib $(VIEWS_DIR)/sinopia_dbc__%.spef: $(VIEWS_DIR)/sums/model_%.sum
 	$(call views_session,model_$*,VIEW=model VIEW_CORNER=$*)
 
 # Port arcs of the timing views, for the integration notes
@@ -75,7 +92,7 @@ $(VIEWS_DIR)/sinopia_dbc_arcs.txt: $(VIEWS_LIBERTY) scripts/view_arcs.py
 	mv $@.new $@
 
 # Constraints by mode, with each port budget's reference register written out
-$(VIEWS_DIR)/sinopia_dbc.%.sdc: $(VIEWS_ROUTED) $(FLOW_SDC) $(VIEWS_SCRIPTS) constraints/sram_derate.tcl
+$(VIEWS_DIR)/sinopia_dbc.%.sdc: $(VIEWS_DIR)/sums/sdc_%.sum
 	$(call views_session,sdc_$*,VIEW=constraints VIEW_MODE=$*)
 
 # Every port in each timing view and in the abstract: views, log
@@ -173,3 +190,21 @@ check-abstract-pins: $(VIEWS_DIR)/sinopia_dbc.lef $(ABSTRACT_PINS)
 	sed '0,/RECT  0 /s/RECT  0 /RECT  0.46 /' $(VIEWS_DIR)/sinopia_dbc.lef > $(VIEWS_DIR)/faults/moved_pin.lef
 	! cmp -s $(VIEWS_DIR)/sinopia_dbc.lef $(VIEWS_DIR)/faults/moved_pin.lef
 	! python3 scripts/compare_lef.py --pins $(ABSTRACT_PINS) $(VIEWS_DIR)/faults/moved_pin.lef
+
+# The views' input hash must ignore a comment line added to a script and see a
+# changed command
+test-views-hash:
+	mkdir -p $(VIEWS_DIR)/faults/hash
+	cp flow/views.tcl $(VIEWS_DIR)/faults/hash/views.tcl
+	python3 scripts/content_hash.py $(VIEWS_DIR)/faults/hash/views.tcl > $(VIEWS_DIR)/faults/hash/before.sum
+	sed '1a\    # a new note' $(VIEWS_DIR)/faults/hash/views.tcl > $(VIEWS_DIR)/faults/hash/commented.tcl
+	mv $(VIEWS_DIR)/faults/hash/commented.tcl $(VIEWS_DIR)/faults/hash/views.tcl
+	python3 scripts/content_hash.py $(VIEWS_DIR)/faults/hash/views.tcl > $(VIEWS_DIR)/faults/hash/commented.sum
+	cmp $(VIEWS_DIR)/faults/hash/before.sum $(VIEWS_DIR)/faults/hash/commented.sum
+	sed 's/-bloat_occupied_layers/-bloat_factor 1/' $(VIEWS_DIR)/faults/hash/views.tcl > $(VIEWS_DIR)/faults/hash/changed.tcl
+	! cmp -s $(VIEWS_DIR)/faults/hash/views.tcl $(VIEWS_DIR)/faults/hash/changed.tcl
+	mv $(VIEWS_DIR)/faults/hash/changed.tcl $(VIEWS_DIR)/faults/hash/views.tcl
+	python3 scripts/content_hash.py $(VIEWS_DIR)/faults/hash/views.tcl > $(VIEWS_DIR)/faults/hash/changed.sum
+	if cmp -s $(VIEWS_DIR)/faults/hash/before.sum $(VIEWS_DIR)/faults/hash/changed.sum; then \
+	    echo "FAIL: the views' input hash missed a changed command"; exit 1; fi
+	@echo "views' input hash: comment ignored, changed command seen"
