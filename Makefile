@@ -21,6 +21,7 @@ include mk/bench_stages.mk
 include mk/top.mk
 include mk/flat_timing.mk
 include mk/top_checks.mk
+include mk/grade.mk
 
 .PHONY: own-checks top-own-checks-all signoff-top signoff-ci-top signoff-early-top check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean

@@ -1,17 +1,4 @@
-# Modes, macros, scan and crossings of the block, shared by the configurations of each release
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/sinopia_dbc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sinopia_dbc.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/sinopia_dbc.sdc"]
+# Macros, scan and crossings of the block, shared by its configurations and the speed grade's
 
 # SRAM macros: the layout uses run-time LEF copies with antenna gate areas
 [[macro]]

@@ -12,6 +12,19 @@ synth = "$synth/sinopia_dbc.v"
 def = "$flow/sinopia_dbc.def"
 gds = "$flow/sinopia_dbc.gds"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sinopia_dbc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sinopia_dbc.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/sinopia_dbc.sdc"]
+
 # Power recovery of release 1.3: logic power at most 85% of release 1.2's
 # (123.789 mW less 72.034 mW of SRAMs, 51.755 mW, in run pw0), over the
 # whole workload of that run

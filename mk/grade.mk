@@ -1,0 +1,46 @@
+# The 92.8125 MHz grade: the block's RTL, floorplan and flow at the grade's period and
+# port budgets, in folders of its own, so that the block's build is left as it is
+
+GRADE_DESIGN := designs/sinopia_dbc_93.json
+GRADE_SDC := constraints/sinopia_dbc_93.sdc
+GRADE_CONFIG := signoff/sinopia_dbc_93.toml
+GRADE_DIR ?= build/grade93
+GRADE_FLOW_DIR = $(GRADE_DIR)/flow
+GRADE_MAKE = $(MAKE) DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) \
+    FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_NETLIST=$(GRADE_DIR)/synth/sinopia_dbc.v FLOW_SDC=$(GRADE_SDC)
+
+.PHONY: grade-synth grade-place grade-grt grade-timing signoff-ci-93 signoff-early-93 signoff-early-93-placed
+
+grade-synth:
+	$(GRADE_MAKE) synth
+
+grade-place:
+	$(GRADE_MAKE) place
+
+# Clock tree, repair and global route; the grade is not routed in detail
+grade-grt:
+	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/4_1_grt.odb
+
+# Setup in each mode at ss and hold at ff on the global route's parasitics, with the
+# failing paths by class against the spare-fix guard
+GRADE_TIMING_DIR = $(GRADE_DIR)/timing
+grade-timing: grade-grt
+	@mkdir -p $(GRADE_TIMING_DIR)
+	$(foreach mode,func shift capture,\
+	    SIGNOFF_MODE=$(mode) FLOW_DIR=$(GRADE_FLOW_DIR) SDC_FILE=$(GRADE_SDC) SRAM_VIEWS=$(FLOW_SRAM_VIEWS) \
+	    TIMING_DB=$(GRADE_FLOW_DIR)/4_1_grt.odb TIMING_OUT=$(GRADE_TIMING_DIR)/$(mode) \
+	    $(PNR) scripts/grade_timing.tcl > $(GRADE_TIMING_DIR)/$(mode).log 2>&1 \
+	    || { tail -20 $(GRADE_TIMING_DIR)/$(mode).log; exit 1; };)
+	python3 scripts/grade_classes.py $(GRADE_TIMING_DIR) | tee $(GRADE_TIMING_DIR)/classes.txt
+
+signoff-ci-93:
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_93 -j 8
+
+# The grade's constraints held to its limits on its synthesized netlist, and on its placement
+signoff-early-93: grade-synth
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_DIR)/synth/sinopia_dbc.v -D synth=$(GRADE_DIR)/synth \
+	    --out build/signoff_early_93 -j 8
+
+signoff-early-93-placed: grade-place
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_FLOW_DIR)/2_4_place.def -D synth=$(GRADE_DIR)/synth \
+	    -D flow=$(GRADE_FLOW_DIR) --out build/signoff_early_93_placed -j 8
