@@ -9,7 +9,7 @@ GRADE_FLOW_DIR = $(GRADE_DIR)/flow
 GRADE_MAKE = $(MAKE) DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) \
     FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_NETLIST=$(GRADE_DIR)/synth/sinopia_dbc.v FLOW_SDC=$(GRADE_SDC)
 
-.PHONY: grade-synth grade-place grade-grt grade-timing signoff-ci-93 signoff-early-93 signoff-early-93-placed
+.PHONY: grade-synth grade-place grade-grt grade-timing test-grade-classes signoff-ci-93 signoff-early-93 signoff-early-93-placed
 
 grade-synth:
 	$(GRADE_MAKE) synth
@@ -44,3 +44,12 @@ signoff-early-93: grade-synth
 signoff-early-93-placed: grade-place
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_FLOW_DIR)/2_4_place.def -D synth=$(GRADE_DIR)/synth \
 	    -D flow=$(GRADE_FLOW_DIR) --out build/signoff_early_93_placed -j 8
+
+# The class summary must fail on a report that lost a path's slack line
+test-grade-classes: grade-timing
+	rm -rf $(GRADE_TIMING_DIR)/faults && mkdir -p $(GRADE_TIMING_DIR)/faults
+	cp $(GRADE_TIMING_DIR)/*.figures $(GRADE_TIMING_DIR)/*.paths $(GRADE_TIMING_DIR)/faults/
+	tac $(GRADE_TIMING_DIR)/func.paths | sed '0,/slack (/{/slack (/d}' | tac > $(GRADE_TIMING_DIR)/faults/func.paths
+	if python3 scripts/grade_classes.py $(GRADE_TIMING_DIR)/faults > $(GRADE_TIMING_DIR)/faults/classes.txt 2>&1; then \
+	    echo "FAIL: the class summary passed a report without a slack line"; exit 1; fi
+	grep '^FAIL: .*func.paths: the last path has no slack line' $(GRADE_TIMING_DIR)/faults/classes.txt
