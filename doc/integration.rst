@@ -160,6 +160,17 @@ Each output pin of an eye sits at the height of the matching input pin,
 so the two video buses can run straight across the chip. Buses run from
 bit 0 upward or eastward.
 
+Video input
+===========
+
+The receiver must deliver a raster that meets the input rules of the
+specification (``doc/specification.rst``, Raster conventions). The rule on
+the data-enable allows ``vin_*_de`` low at most once in any 5 clocks of
+active video, which takes in both fabrics that use this block. The
+81.675 MHz fabric holds it low for one clock in 11, and the 92.8125 MHz
+grade for one clock in 5. Denser gaps are outside the rules that the block
+is verified against.
+
 Clocks and port budgets
 =======================
 

@@ -83,11 +83,18 @@ The block supports widths from 256 to 1920 that are multiples of 32, heights
 from 32 to 1080 lines a field, and requires:
 
 * every line of a field has the same width,
-* in active video ``de`` is low at most once in any 11 clocks,
+* in active video ``de`` is low at most once in any 5 clocks,
 * horizontal blanking of at least 64 clocks,
 * vertical blanking of at least 1,024 clocks,
 * the two eyes' flags equal on every clock (a mismatch is detected, see
   below).
+
+The rule on ``de`` serves both products that are built from this RTL. The
+81.675 MHz video fabric runs at 11/10 of the 74.25 MHz pixel rate and holds
+``de`` low for one clock in 11 of active video. The 92.8125 MHz grade runs at
+5/4 of the pixel rate and holds it low for one clock in 5. Every figure below
+that depends on the rule is worked at one gap in 5, the most that the rule
+allows.
 
 The raster may change in vertical blanking, for example from 1080i fields
 to 720p frames at a program switch, with no reset and no register write
@@ -181,6 +188,15 @@ input rules above this does not happen. A position past the end of the line
 reads the line's own last pixel, which the write side has always completed
 by then because the output runs 176 clocks behind the input.
 
+Within a line the same 176 clocks keep the write side ahead of the read side.
+At one gap in 5 they carry 176 × 4/5 = 140.8 pixels on average and never
+fewer than 140 (160 at one gap in 11). The read side needs about 80. The
+translation is at most 1,181 (``floor(8 W / 13)`` at 1920 pixels), so ``p0``
+is at most 73.8 pixels, and with ``s <= 1`` output pixel ``x`` has ``n <= x +
+73``. The window reaches ``n + 5`` with 10 luma taps, and the fetch made for
+pixel ``x`` already brings in the newest position of pixel ``x + 1``, which
+is at most ``x + 79``.
+
 Bits 29:20 of each word hold the luma of the pixel written before it. Word 1
 of a line therefore carries the luma of pixel 0 beside the chroma of pixel 1,
 and one read serves a position left of the line of either type. A word is
@@ -194,7 +210,9 @@ to an odd width, which only a line cut by a reset can have.
 The buffer holds every position that the read side needs as long as ``(W -
 1) * (65536 - s) / 65536`` stays below 300 pixels, so a 1920-pixel line needs
 ``s >= 55300``. The loop unit's steps are never below 63016. A smaller step
-reads words that the write side has already replaced.
+reads words that the write side has already replaced. Gaps in ``de`` only
+shorten the write side's lead, so this bound holds at every gap rate that
+the input rules allow.
 
 Resampler timing
 ----------------
@@ -640,8 +658,9 @@ Runs at 32, 64 and 128 pixels show that a line's active clocks plus twice
 the horizontal blanking must be at least 182 clocks. With less, the write
 side runs two lines ahead, the resampler repeats its window edge instead of
 reading the line, and its assertion on the line count fires. With the
-minimum blanking of 64 clocks every width from 64 pixels works, and 32-pixel
-lines need 75 clocks of blanking.
+minimum blanking of 64 clocks every width from 64 pixels works, and a
+32-pixel line without gaps needs 75 clocks of blanking. Gaps add active
+clocks, so they only help here.
 
 Settings and register port
 ==========================

@@ -465,6 +465,43 @@ Lines reached 99.7% and branches 99.0%.
      - Equivalent at the outputs.
      - ``make formal`` (Proofs)
 
+The input rule on ``de`` was widened from one gap in 11 clocks to one gap in
+5, so that one RTL serves both fabrics, and each answer above that rests on
+the input rules was judged again against it. ``make formal`` ran again
+under the new rule, and all 25 tasks gave their expected result
+(``runs/formal_cadence.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What the answer rests on
+     - Under one gap in 5
+   * - 1 (fnM)
+     - ``de`` changing on 16 clocks in a row, which only blanking allows
+     - Stands. In active video ``de`` can now change on two clocks of any
+       five (low, then high again), so 16 changes in a row still need
+       blanking.
+   * - 30 (fnM)
+     - ``h`` or ``v`` changing on 16 clocks in a row
+     - Stands. The rule on ``de`` does not enter.
+   * - 10 (fnM)
+     - every divisor is 13 or a width that is a multiple of 32
+     - Stands. A gap adds a clock but no pixel, so ``WIDTH`` is unchanged.
+   * - 98 and 102 (fnM)
+     - a gate held open, power only
+     - Stands. No input rule enters.
+   * - 19 (fnM), the translation bit
+     - ``translation_range`` with every input free
+     - Stands. The proof takes no raster, and it passed again.
+   * - 95 (fnM) and 94 (so6), the chroma edge copy
+     - the edge-copy proof, which takes from the rule only three pixels in
+       a line's first four clocks
+     - Stands. One gap in 5 allows at most one low ``de`` in any four
+       clocks. Every proof task passed again, and ``reach``, ``exposed``
+       and ``short_gap`` failed on their own assertions at steps 182, 189
+       and 186, as before.
+
 The first whole sign-off run of the trial top (tso1) drew its 30 mutants
 from the block's RTL, and six of them survived the twelve testbench runs.
 Each of the six changes an output of its own unit under inputs that the
@@ -554,7 +591,7 @@ survivors whenever a draw falls on them.
 Proofs
 ======
 
-``make formal`` runs the 23 tasks of ``tests/formal`` with SBY, Yosys,
+``make formal`` runs the 25 tasks of ``tests/formal`` with SBY, Yosys,
 Yices and ABC, side by side (``FORMAL_JOBS``, 6 by default); CI runs it in
 a lane of its own. ``runs/edge_copy_proof.rst`` records a run.
 
@@ -622,8 +659,9 @@ The inputs follow the specification's rules:
 * every line, counted as the resampler counts lines (clocks with ``h``
   and ``v`` low), has at most 1,920 pixels and, except the line that runs
   when ``rst_n`` is released, an even number of at least 32;
-* ``de`` is low at most once in 11 clocks of a line (taken as three pixels
-  in a line's first four clocks);
+* ``de`` is low at most once in any 5 clocks of a line, of which the proof
+  takes only that three of a line's first four clocks carry pixels (one
+  gap in 11 gives the same);
 * horizontal blanking of at least 64 clocks;
 * from the last clock of a line to the first clock of the line after
   next, at least 182 clocks: the short-line rule of the specification (a

@@ -131,6 +131,16 @@ a full sign-off ran, KLayout's.
      - 
      - 
      - ``edge_copy_proof.rst``
+   * - formal_cadence: the proofs again under one gap in 5
+     - 7cb1af4 and the new rule's comments
+     - ``make formal`` (proofs and bounded traces)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``formal_cadence.rst``
    * - rtl_check: the RTL check alone, and the paired equivalence job
      - 5d4a0ad
      - sign-off ``rtl``; equivalence on the synthesized, stitched and routed netlists

@@ -17,8 +17,8 @@
 // Input rules, from the specification:
 //  * lines of at most 1,920 pixels and, except the line that runs when rst_n is released,
 //    an even number of at least 32;
-//  * de low at most once in 11 clocks of a line (here: three of a line's first four clocks
-//    carry pixels);
+//  * de low at most once in any 5 clocks of a line; only its consequence is assumed here,
+//    that three of a line's first four clocks carry pixels;
 //  * horizontal blanking of at least 64 clocks;
 //  * from the last clock of a line to the first clock of the line after next, at least
 //    GAP = 182 clocks (a line's active clocks plus twice the horizontal blanking);
@@ -368,9 +368,9 @@ module edge_copy
 `endif
 
         // Lines hold at most 1,920 pixels and, except the line that runs when rst_n is
-        // released, an even number of at least 32. de is low at most once in 11 clocks of a
-        // line, so three of a line's first four clocks carry pixels. Horizontal blanking
-        // lasts 64 clocks at least.
+        // released, an even number of at least 32. de is low at most once in any 5 clocks of
+        // a line, so three of a line's first four clocks carry pixels, and that is all the
+        // proof takes from the rule. Horizontal blanking lasts 64 clocks at least.
         line_width_limit : assume (line_pixels <= 12'd1920);
         if (!in_line[1] && in_line[2] && !line_cut) begin
             legal_width : assume (!line_pixels[0] && line_pixels >= 12'd32);
