@@ -5,11 +5,11 @@ GRADE_DESIGN := designs/sinopia_dbc_93.json
 GRADE_SDC := constraints/sinopia_dbc_93.sdc
 GRADE_CONFIG := signoff/sinopia_dbc_93.toml
 GRADE_DIR ?= build/grade93
-GRADE_FLOW_DIR = $(GRADE_DIR)/flow
+GRADE_FLOW_DIR ?= $(GRADE_DIR)/flow
 GRADE_MAKE = $(MAKE) DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) \
     FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_NETLIST=$(GRADE_DIR)/synth/sinopia_dbc.v FLOW_SDC=$(GRADE_SDC)
 
-.PHONY: grade-synth grade-place grade-grt grade-timing test-grade-classes signoff-ci-93 signoff-early-93 signoff-early-93-placed
+.PHONY: grade-synth grade-place grade-grt grade-timing grade-timing-only grade-guard-grt grade-guard-timing test-grade-classes signoff-ci-93 signoff-early-93 signoff-early-93-placed
 
 grade-synth:
 	$(GRADE_MAKE) synth
@@ -21,10 +21,22 @@ grade-place:
 grade-grt:
 	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/4_1_grt.odb
 
+# The same with setup repair aimed at the 1.1 ns guard rather than at 0.05 ns, to measure what
+# sizing alone gives each class
+GRADE_GUARD_DIR = $(GRADE_DIR)/guard
+grade-guard-grt:
+	$(GRADE_MAKE) FLOW_DIR=$(GRADE_GUARD_DIR)/flow GRADE_SETUP_MARGIN=1.1 $(GRADE_GUARD_DIR)/flow/4_1_grt.odb
+
+grade-guard-timing: grade-guard-grt
+	$(MAKE) grade-timing-only GRADE_FLOW_DIR=$(GRADE_GUARD_DIR)/flow GRADE_TIMING_DIR=$(GRADE_GUARD_DIR)/timing
+
 # Setup in each mode at ss and hold at ff on the global route's parasitics, with the
 # failing paths by class against the spare-fix guard
-GRADE_TIMING_DIR = $(GRADE_DIR)/timing
+GRADE_TIMING_DIR ?= $(GRADE_DIR)/timing
 grade-timing: grade-grt
+	$(MAKE) grade-timing-only
+
+grade-timing-only:
 	@mkdir -p $(GRADE_TIMING_DIR)
 	$(foreach mode,func shift capture,\
 	    SIGNOFF_MODE=$(mode) FLOW_DIR=$(GRADE_FLOW_DIR) SDC_FILE=$(GRADE_SDC) SRAM_VIEWS=$(FLOW_SRAM_VIEWS) \

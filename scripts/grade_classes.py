@@ -72,22 +72,28 @@ def parse(path):
     return paths
 
 
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufinv|dlygate|dlymetal)")
+
+
 def delays(path):
+    """Launch time, cells and logic levels after the launch, and their cell and wire delays."""
     pins = path["pins"]
+    launch = pins[0]["numbers"][-1]
     logic = wire = 0.0
-    cells = 0
+    cells = depth = 0
     # the first pin is the launching register's clock pin or the input port
-    for pin in pins[1:]:
+    for index, pin in enumerate(pins[1:], 1):
         delay = pin["numbers"][-2]
         if pin["output"]:
             logic += delay
+            # the launching register's clock-to-output is logic delay but no cell of the path
+            if index == 1 and "/" in pins[0]["pin"]:
+                continue
             cells += 1
+            depth += 0 if BUFFER.match(pin["cell"]) else 1
         else:
             wire += delay
-    # the launching register's clock-to-output is counted as logic, not as a cell of depth
-    if len(pins) > 1 and pins[1]["output"]:
-        cells -= 1
-    return cells, logic, wire
+    return launch, cells, depth, logic, wire
 
 
 def classify(path):
@@ -96,7 +102,7 @@ def classify(path):
     end_cell = path["pins"][-1]["cell"]
     end_pin = path["pins"][-1]["pin"].rsplit("/", 1)[-1]
     if start in RESETS:
-        return "reset port to recovery check" if end_pin == "RESET_B" else "reset port to data pin"
+        return "reset port to recovery check" if end_pin in ("RESET_B", "SET_B") else "reset port to data pin"
     if path["group"] == "asynchronous" or end_pin in ("RESET_B", "SET_B"):
         return f"reset distribution from {unit_of(start) or start}"
     if "/" not in path["pins"][0]["pin"] or start_cell in ("in", "inout"):
@@ -142,25 +148,27 @@ def main(argv=None):
         print(f"{mode:8} {float(figures['setup_ss_ns']):9.3f} {float(figures['hold_ff_ns']):8.3f} "
               f"{figures['endpoints_failing']:>8} {figures['endpoints_under_guard']:>12}")
         for path in paths:
-            cells, logic, wire = delays(path)
             entry = classes.setdefault(classify(path), {"modes": set(), "ends": set(), "worst": None})
             entry["modes"].add(mode)
             entry["ends"].add(path["end"])
             if entry["worst"] is None or path["slack"] < entry["worst"]["slack"]:
-                entry["worst"] = dict(path, cells=cells, logic=logic, wire=wire, mode=mode)
+                entry["worst"] = dict(path, mode=mode)
 
     print()
-    print(f"{'class':52} {'ends':>5} {'worst':>7} {'short':>6} {'cells':>5} {'logic':>6} {'wire':>6}  modes; worst path")
+    print(f"{'class':50} {'ends':>4} {'worst':>6} {'short':>5} {'launch':>6} {'cells':>5} {'depth':>5} {'logic':>5}"
+          f" {'wire':>5}  modes; worst path")
     for name, entry in sorted(classes.items(), key=lambda item: item[1]["worst"]["slack"]):
         worst = entry["worst"]
+        launch, cells, depth, logic, wire = delays(worst)
         shortfall = max(0.0, arguments.guard - worst["slack"])
         modes = ",".join(mode for mode in MODES if mode in entry["modes"])
-        print(f"{name:52} {len(entry['ends']):5d} {worst['slack']:7.3f} {shortfall:6.3f} {worst['cells']:5d} "
-              f"{worst['logic']:6.2f} {worst['wire']:6.2f}  {modes}; {worst['start']} -> {worst['end']}")
+        print(f"{name:50} {len(entry['ends']):4d} {worst['slack']:6.3f} {shortfall:5.3f} {launch:6.2f} {cells:5d} {depth:5d}"
+              f" {logic:5.2f} {wire:5.2f}  {modes}; {worst['start']} -> {worst['end']}")
 
     # The worst path of each named class in any mode, under the guard or not
     print()
-    print(f"{'named class':20} {'mode':8} {'worst':>7} {'short':>6} {'cells':>5} {'logic':>6} {'wire':>6}  worst path")
+    print(f"{'named class':18} {'mode':8} {'worst':>6} {'short':>5} {'launch':>6} {'cells':>5} {'depth':>5} {'logic':>5}"
+          f" {'wire':>5}  worst path")
     for name in NAMED:
         worst = None
         for mode in MODES:
@@ -177,12 +185,12 @@ def main(argv=None):
                 if worst is None or path["slack"] < worst["slack"]:
                     worst = dict(path, mode=mode)
         if worst is None:
-            print(f"{name:20} {'-':8} no path in any mode")
+            print(f"{name:18} {'-':8} no path in any mode")
             continue
-        cells, logic, wire = delays(worst)
+        launch, cells, depth, logic, wire = delays(worst)
         shortfall = max(0.0, arguments.guard - worst["slack"])
-        print(f"{name:20} {worst['mode']:8} {worst['slack']:7.3f} {shortfall:6.3f} {cells:5d} {logic:6.2f} {wire:6.2f}"
-              f"  {worst['start']} -> {worst['end']}")
+        print(f"{name:18} {worst['mode']:8} {worst['slack']:6.3f} {shortfall:5.3f} {launch:6.2f} {cells:5d} {depth:5d}"
+              f" {logic:5.2f} {wire:5.2f}  {worst['start']} -> {worst['end']}")
     return 0
 
 

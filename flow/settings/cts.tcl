@@ -43,7 +43,8 @@ set ::env(CLOCK_FINE_TOLERANCE) 0.08
 # Longest trunk run between two buffers, in um
 set ::env(CLOCK_TRUNK_SPAN) 1000
 
-set ::env(SETUP_SLACK_MARGIN) 0.05
+# A speed grade's exploration can aim repair at its spare-fix guard (GRADE_SETUP_MARGIN), in a layout folder of its own
+set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(GRADE_SETUP_MARGIN)] ? $::env(GRADE_SETUP_MARGIN) : 0.05}]
 set ::env(TNS_END_PERCENT) 100
 set ::env(HOLD_SLACK_MARGIN) 0.10
 set ::env(HOLD_BUFFER_PERCENT) 8
