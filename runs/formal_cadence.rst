@@ -200,6 +200,8 @@ What was not checked
   65536.
 * No run tried a weaker premise than three pixels in a line's first four
   clocks, so whether the edge-copy proof needs even that is not known.
-* The unit benches of ``tests/unit`` and the reference model still drive
-  one gap in 11 (``resampler_tb.sv`` calls it the highest allowed rate),
-  and the testbench's cadence at one gap in 5 is not part of this run.
+* The testbench's cadence at one gap in 5 is not part of this run. The unit
+  benches of the flag delay, input capture, resampler, resampler blanking
+  and estimator were given it afterwards, with the first gap after each of
+  the four pixels of a group, and all passed (``doc/verification.rst``,
+  Unit benches at one gap in 5).

@@ -56,6 +56,8 @@ module estimator_tb;
     int hblank;
     int vblank;
     int gaps;
+    int gap_cycle;
+    int gap_first;
     int field_count;
     int seed [MAX_FIELDS];
     int disparity [MAX_FIELDS][3];
@@ -131,6 +133,17 @@ module estimator_tb;
         end
         $fclose(handle);
 
+        // A raster with gaps has one gap clock after pixel gap_first, gap_first + gap_cycle - 1
+        // and so on, the last pixel included; one gap in 11 after pixel 10 unless the run asks.
+        gap_cycle = 11;
+        void'($value$plusargs("gap_cycle=%d", gap_cycle));
+        if (!$value$plusargs("gap_first=%d", gap_first)) begin
+            gap_first = gap_cycle - 1;
+        end
+        if (gap_cycle < 2 || gap_first < 1 || gap_first > gap_cycle - 1) begin
+            $fatal(1, "estimator_tb: the first gap must come after 1 to %0d pixels", gap_cycle - 1);
+        end
+
         handle = $fopen(expect_path, "r");
         if (handle == 0) begin
             $fatal(1, "estimator_tb: cannot open %s", expect_path);
@@ -190,7 +203,7 @@ module estimator_tb;
             raster_r_y = active_line ? luma(field, field_line, x - shift_of(field, x)) : 10'd64;
             clock_out(field, line, clock_of_line);
             clock_of_line++;
-            if (gaps != 0 && (x + 1) % 10 == 0) begin
+            if (gaps != 0 && x + 1 >= gap_first && (x + 1 - gap_first) % (gap_cycle - 1) == 0) begin
                 raster_de = 1'b0;
                 clock_out(field, line, clock_of_line);
                 clock_of_line++;

@@ -98,20 +98,41 @@ module flag_delay_tb;
     int    active_clocks;
     int    position = 0;
     int    line = 0;
+    int    gaps_sent = 0;
+    int    gap_cycle = 11;
+    int    gap_first = 10;
     bit    gaps;
     bit    noise;
     longint open_de = 0;
     longint open_timing = 0;
     longint checked = 0;
 
+    // A line with gaps has a gap clock after pixel gap_first, gap_first + gap_cycle - 1 and so
+    // on, the last pixel included (+gap_cycle=, +gap_first=).
+    function automatic int gaps_after(int pixels);
+        return pixels < gap_first ? 0 : (pixels - gap_first) / (gap_cycle - 1) + 1;
+    endfunction
+
     task automatic next_raster();
-        active_clocks = 32 + $urandom_range(0, 200);
-        line_clocks = active_clocks + 64 + $urandom_range(0, 40);
+        int pixels;
+        int blanking;
+        pixels = 32 + $urandom_range(0, 200);
+        blanking = 64 + $urandom_range(0, 40);
         gaps = $urandom_range(0, 1);
         noise = $urandom_range(0, 7) == 0;
+        active_clocks = gaps ? pixels + gaps_after(pixels) : pixels;
+        line_clocks = active_clocks + blanking;
     endtask
 
     initial begin
+        void'($value$plusargs("gap_cycle=%d", gap_cycle));
+        if (!$value$plusargs("gap_first=%d", gap_first)) begin
+            gap_first = gap_cycle - 1;
+        end
+        if (gap_cycle < 2 || gap_first < 1 || gap_first > gap_cycle - 1) begin
+            $fatal(1, "flag_delay_tb: the first gap must come after 1 to %0d pixels", gap_cycle - 1);
+        end
+        $display("flag_delay_tb: one gap in %0d, the first after pixel %0d", gap_cycle, gap_first);
         next_raster();
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
@@ -131,7 +152,14 @@ module flag_delay_tb;
             in_h = position >= active_clocks;
             in_v = line % 40 < 4;
             in_f = line % 80 >= 40;
-            in_de = !in_h && !in_v && !(gaps && position % 11 == 10);
+            if (position == 0) begin
+                gaps_sent = 0;
+            end
+            in_de = !in_h && !in_v;
+            if (in_de && gaps && gaps_after(position - gaps_sent) > gaps_sent) begin
+                in_de = 1'b0;
+                gaps_sent++;
+            end
             if (noise) begin
                 {in_de, in_h, in_v, in_f} = 4'($urandom);
             end

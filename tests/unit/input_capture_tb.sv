@@ -107,14 +107,16 @@ module input_capture_tb;
         step++;
     endtask
 
-    // Active part then horizontal blanking; a gap clock after every 10 pixels when asked.
-    task automatic line(input int pixels, input logic v, input logic f, input bit gaps);
+    // Active part then horizontal blanking. With a gap cycle N, a gap clock follows pixel
+    // first, first + (N - 1) and so on up to the last pixel, which may take one too.
+    task automatic line(input int pixels, input logic v, input logic f, input int gap_cycle,
+                        input int gap_first);
         int sent;
         sent = 0;
         while (sent < pixels) begin
             drive(pixels > 0 && !v, 1'b0, v, f);
             sent++;
-            if (gaps && sent % 10 == 0 && sent < pixels) begin
+            if (gap_cycle != 0 && sent >= gap_first && (sent - gap_first) % (gap_cycle - 1) == 0) begin
                 drive(1'b0, 1'b0, v, f);
             end
         end
@@ -125,18 +127,18 @@ module input_capture_tb;
     int vrise_step = -1;
 
     task automatic field(input logic f, input int lines, input int last_width, input int empty_line,
-                         input bit gaps, input int mismatch_offset);
+                         input int gap_cycle, input int gap_first, input int mismatch_offset);
         vrise_step = step + 1;
         if (mismatch_offset != 0) begin
             mismatch_step.push_back(vrise_step + mismatch_offset);
         end
-        repeat (VBLANK) line(WIDTH, 1'b1, f, 1'b0);
+        repeat (VBLANK) line(WIDTH, 1'b1, f, 0, 0);
         for (int i = 0; i < lines; i++) begin
             if (i == empty_line) begin
                 for (int k = 0; k < WIDTH; k++) drive(1'b0, 1'b0, 1'b0, f);
                 repeat (HBLANK) drive(1'b0, 1'b1, 1'b0, f);
             end else begin
-                line(i == lines - 1 ? last_width : WIDTH, 1'b0, f, gaps);
+                line(i == lines - 1 ? last_width : WIDTH, 1'b0, f, gap_cycle, gap_first);
             end
         end
     endtask
@@ -246,35 +248,41 @@ module input_capture_tb;
         // field has no height and is not good.
         fork
             reset_between(0, VBLANK * line_clocks + 2 * line_clocks + 10);
-            field(1'b0, HEIGHT, WIDTH, -1, 1'b0, 0);
+            field(1'b0, HEIGHT, WIDTH, -1, 0, 0, 0);
         join
         // a good field of odd parity
-        field(1'b1, HEIGHT, WIDTH, -1, 1'b0, 0);
+        field(1'b1, HEIGHT, WIDTH, -1, 0, 0, 0);
         // a one-clock mismatch inside the active lines
-        field(1'b0, HEIGHT, WIDTH, -1, 1'b0, VBLANK * line_clocks + 70);
+        field(1'b0, HEIGHT, WIDTH, -1, 0, 0, VBLANK * line_clocks + 70);
         // an empty line, a short last line and a mismatch on the boundary clock
         // of this field, which counts for the next one
-        field(1'b1, HEIGHT, 40, 3, 1'b0, 0);
+        field(1'b1, HEIGHT, 40, 3, 0, 0, 0);
         mismatch_step.push_back(step + 1 + 256);
         // gaps, good apart from the mismatch above
-        field(1'b0, HEIGHT, WIDTH, -1, 1'b1, 0);
+        field(1'b0, HEIGHT, WIDTH, -1, 11, 10, 0);
         // mismatch on the clock before the boundary of this field
-        field(1'b1, HEIGHT, WIDTH, -1, 1'b0, 0);
+        field(1'b1, HEIGHT, WIDTH, -1, 0, 0, 0);
         mismatch_step.push_back(step + 256);
-        field(1'b0, HEIGHT, WIDTH, -1, 1'b0, 0);
+        field(1'b0, HEIGHT, WIDTH, -1, 0, 0, 0);
         // reset in vertical blanking after the boundary: the next field is good
         fork
             reset_between(step + 300, step + 340);
-            field(1'b1, HEIGHT, WIDTH, -1, 1'b0, 0);
+            field(1'b1, HEIGHT, WIDTH, -1, 0, 0, 0);
         join
         // reset between v rising and the boundary: the field before has no boundary,
         // and the first field after the release is seen but spoilt by a mismatch
         fork
             reset_between(step + 30, step + 60);
-            field(1'b0, HEIGHT, WIDTH, -1, 1'b0, VBLANK * line_clocks + 70);
+            field(1'b0, HEIGHT, WIDTH, -1, 0, 0, VBLANK * line_clocks + 70);
         join
-        field(1'b1, HEIGHT, WIDTH, -1, 1'b0, 0);
-        repeat (VBLANK) line(WIDTH, 1'b1, 1'b0, 1'b0);
+        field(1'b1, HEIGHT, WIDTH, -1, 0, 0, 0);
+        // one gap in 5, the first gap after each of the four pixels of a group in turn; the
+        // last field ends its lines on a gap
+        field(1'b0, HEIGHT, WIDTH, -1, 5, 1, 0);
+        field(1'b1, HEIGHT, WIDTH, -1, 5, 2, 0);
+        field(1'b0, HEIGHT, WIDTH, -1, 5, 3, 0);
+        field(1'b1, HEIGHT, 40, -1, 5, 4, 0);
+        repeat (VBLANK) line(WIDTH, 1'b1, 1'b0, 0, 0);
 
         expect_boundary(0, WIDTH, 0, 1'b0, 1'b0, 1'b0);
         expect_boundary(1, WIDTH, HEIGHT, 1'b1, 1'b1, 1'b1);
@@ -285,10 +293,14 @@ module input_capture_tb;
         expect_boundary(6, WIDTH, HEIGHT, 1'b1, 1'b0, 1'b1);
         expect_boundary(7, WIDTH, HEIGHT, 1'b0, 1'b0, 1'b1);
         expect_boundary(8, WIDTH, HEIGHT, 1'b1, 1'b1, 1'b1);
+        expect_boundary(9, WIDTH, HEIGHT, 1'b1, 1'b0, 1'b1);
+        expect_boundary(10, WIDTH, HEIGHT, 1'b1, 1'b1, 1'b1);
+        expect_boundary(11, WIDTH, HEIGHT, 1'b1, 1'b0, 1'b1);
+        expect_boundary(12, 40, HEIGHT, 1'b1, 1'b1, 1'b1);
         checks++;
-        if (seen.size() != 9) begin
+        if (seen.size() != 13) begin
             errors++;
-            $display("ERROR %0d boundaries, expected 9", seen.size());
+            $display("ERROR %0d boundaries, expected 13", seen.size());
         end
         if (errors == 0) begin
             $display("PASS input_capture_tb: %0d checks, measure gate open %0d of %0d clocks",

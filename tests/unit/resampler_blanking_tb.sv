@@ -164,21 +164,25 @@ module resampler_blanking_tb;
     end
 
     // One field: blanking lines whose active part carries de and data with v high, then
-    // active lines with one de gap after every 10 pixels when gaps are on.
-    task automatic drive_field(int width, int blanking_lines, int lines, bit gaps, bit field_odd);
+    // active lines. With a gap cycle N, active lines have a de gap after pixel first,
+    // first + (N - 1) and so on, the last pixel included.
+    task automatic drive_field(int width, int blanking_lines, int lines, int gap_cycle, int gap_first,
+                               bit field_odd);
         int since_gap;
         for (int line = 0; line < blanking_lines + lines; line++) begin
             bit blank_line;
+            bit gaps;
             blank_line = line < blanking_lines;
-            since_gap = 0;
-            for (int pixel = 0; pixel < width; ) begin
+            gaps = !blank_line && gap_cycle != 0;
+            since_gap = gap_cycle - 1 - gap_first;
+            for (int pixel = 0; pixel < width || (gaps && since_gap == gap_cycle - 1); ) begin
                 @(negedge clk);
                 vin_h = 1'b0;
                 vin_v = blank_line;
                 vin_f = field_odd;
                 vin_y = 10'($urandom_range(4, 1019));
                 vin_c = 10'($urandom_range(4, 1019));
-                if (!blank_line && gaps && since_gap == 10) begin
+                if (gaps && since_gap == gap_cycle - 1) begin
                     vin_de = 1'b0;
                     since_gap = 0;
                 end else begin
@@ -204,11 +208,17 @@ module resampler_blanking_tb;
         rst_n = 1'b1;
         repeat (20) @(negedge clk);
 
-        drive_field(256, 4, 3, 1'b0, 1'b0);
-        drive_field(256, 4, 3, 1'b1, 1'b1);
-        drive_field(1280, 2, 3, 1'b1, 1'b0);
-        drive_field(1920, 2, 2, 1'b0, 1'b1);
-        drive_field(512, 3, 4, 1'b1, 1'b0);
+        drive_field(256, 4, 3, 0, 0, 1'b0);
+        drive_field(256, 4, 3, 11, 10, 1'b1);
+        drive_field(1280, 2, 3, 11, 10, 1'b0);
+        drive_field(1920, 2, 2, 0, 0, 1'b1);
+        drive_field(512, 3, 4, 11, 10, 1'b0);
+
+        // one gap in 5, the first gap after each pixel of a group of four in turn
+        drive_field(256, 4, 3, 5, 1, 1'b1);
+        drive_field(1280, 2, 3, 5, 2, 1'b0);
+        drive_field(512, 3, 4, 5, 3, 1'b1);
+        drive_field(1920, 2, 2, 5, 4, 1'b0);
         repeat (LATENCY + 400) @(negedge clk);
 
         $display("resampler_blanking_tb: %0d pixels, %0d blanking clocks with de high", pixels_checked,

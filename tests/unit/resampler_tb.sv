@@ -455,6 +455,8 @@ module resampler_tb;
 
     // stimulus
     int seed = 1;
+    int gap_cycle = 11;
+    int gap_first = 10;
 
     function automatic int random_below(int limit);
         return int'({$random(seed)} % limit);
@@ -472,8 +474,9 @@ module resampler_tb;
 
     // One field: vertical blanking lines, then active lines. The settings for the field are
     // applied when its blanking starts, as the loop unit does. Gaps: 0 none, 1 one clock
-    // after every 10 pixels, 2 random at the highest allowed rate, 3 as 2 and also on the
-    // first and last clock of each line. A varied field gives each line its own width.
+    // after pixel gap_first, gap_first + gap_cycle - 1 and so on, the last pixel included,
+    // 2 random but never closer than gap_cycle - 1 pixels, 3 as 2 and also on the first and
+    // last clock of each line. A varied field gives each line its own width.
     task automatic drive_field(int width, int lines, int gaps, int shift, int stride,
                                bit field_odd, bit narrow_values, bit varied = 1'b0);
         int since_gap;
@@ -483,14 +486,14 @@ module resampler_tb;
         for (int line = 0; line < 2 + lines; line++) begin
             bit blank_line;
             blank_line = line < 2;
-            since_gap = gaps == 3 ? 10 : 0;
+            since_gap = gaps == 3 ? gap_cycle - 1 : gaps == 1 ? gap_cycle - 1 - gap_first : 0;
             line_width = varied && !blank_line ? 256 + random_below(1665) : width;
             for (int pixel = 0; pixel < line_width; ) begin
                 @(negedge clk);
                 vin_h = 1'b0;
                 vin_v = blank_line;
                 vin_f = field_odd;
-                if (!blank_line && gaps != 0 && since_gap >= 10
+                if (!blank_line && gaps != 0 && since_gap >= gap_cycle - 1
                     && (gaps == 1 || random_below(3) == 0 || (gaps == 3 && pixel == 0))) begin
                     vin_de = 1'b0;
                     since_gap = 0;
@@ -507,7 +510,7 @@ module resampler_tb;
                     pixel++;
                 end
             end
-            if (!blank_line && gaps == 3 && since_gap >= 10) begin
+            if (!blank_line && (gaps == 1 || gaps == 3) && since_gap >= gap_cycle - 1) begin
                 @(negedge clk);
                 vin_de = 1'b0;
             end
@@ -538,6 +541,14 @@ module resampler_tb;
             bad_reference = 1'b1;
         end
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("gap_cycle=%d", gap_cycle));
+        if (!$value$plusargs("gap_first=%d", gap_first)) begin
+            gap_first = gap_cycle - 1;
+        end
+        if (gap_cycle < 2 || gap_first < 1 || gap_first > gap_cycle - 1) begin
+            $fatal(1, "resampler_tb: the first gap must come after 1 to %0d pixels", gap_cycle - 1);
+        end
+        $display("resampler_tb: one gap in %0d, the first after pixel %0d", gap_cycle, gap_first);
         if ($value$plusargs("dump=%s", dump_name)) begin
             dump_file = $fopen(dump_name, "w");
         end

@@ -1,9 +1,10 @@
 #!/bin/sh
-# Builds the estimator unit bench and runs it on every estimator case.
+# Builds the estimator unit bench and runs it on every estimator case, those with gaps at one gap
+# in 11 and in 5.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/estimator/bench
+out=${1:-$root/build/estimator/bench}
 mkdir -p "$out"
 cd "$root"
 
@@ -28,6 +29,22 @@ for case in tests/cases/estimator_*.fields; do
         echo "$name: FAIL"
         tail -20 "$out/$name/run.log"
         status=1
+    fi
+
+    # A raster with gaps runs again at one gap in 5, with the first gap after each pixel of the
+    # decimator's group of four.
+    if [ "$(awk 'NR == 1 { print $5 }' "$out/$name/stimulus.txt")" != 0 ]; then
+        for first in 1 2 3 4; do
+            log=$out/$name/run_5_$first.log
+            if "$out/obj/estimator_tb" +stimulus="$out/$name/stimulus.txt" +expect="$out/$name/expect.txt" \
+                +gap_cycle=5 +gap_first=$first +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1; then
+                echo "$name, one gap in 5 after pixel $first: PASS, $(grep -h "worst drain" "$log" | sed "s/estimator_tb: //")"
+            else
+                echo "$name, one gap in 5 after pixel $first: FAIL"
+                tail -20 "$log"
+                status=1
+            fi
+        done
     fi
 done
 

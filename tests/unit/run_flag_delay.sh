@@ -1,5 +1,6 @@
 #!/bin/sh
-# Flag delay bench, and the same bench on a copy whose counts are one short, which must fail.
+# Flag delay bench at one gap in 11 and in 5, and the same bench on a copy whose counts are one
+# short, which must fail.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -22,6 +23,18 @@ build() {
 build design "$root/rtl/flag_segment.sv"
 "$out/obj_design/flag_delay_tb" +verilator+rand+reset+2 +verilator+seed+3 | tee "$out/flag_delay_tb.log"
 grep -q '^PASS flag_delay_tb' "$out/flag_delay_tb.log"
+
+# densest input cadence, one gap in 5
+for first in 1 4; do
+    "$out/obj_design/flag_delay_tb" +verilator+rand+reset+2 +verilator+seed+3 +gap_cycle=5 +gap_first=$first \
+        > "$out/flag_delay_tb_5_$first.log" 2>&1 || true
+    grep -q '^PASS flag_delay_tb' "$out/flag_delay_tb_5_$first.log" || {
+        grep -m 10 'ERROR' "$out/flag_delay_tb_5_$first.log"
+        tail -3 "$out/flag_delay_tb_5_$first.log"
+        exit 1
+    }
+    echo "one gap in 5, first gap after pixel $first: $(grep "^PASS" "$out/flag_delay_tb_5_$first.log"), $(grep "^gates open" "$out/flag_delay_tb_5_$first.log")"
+done
 
 python3 "$root/tests/formal/flag_delay_short.py" "$root/rtl/flag_segment.sv" "$out/flag_segment_short.sv"
 build short "$out/flag_segment_short.sv"

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Resampler bench at 6, 8 and 10 luma taps, and runs with a wrong reference and with filters
-# that miss the window shifts, which must fail.
+# Resampler bench at 6, 8 and 10 luma taps, each at one gap in 11 and in 5, and runs with a wrong
+# reference and with filters that miss the window shifts, which must fail.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -37,6 +37,20 @@ for taps in 6 8 10; do
     grep -q '^PASS resampler_tb' "$out/resampler_tb_$taps.log"
     # the same lines through the reference model
     python3 "$root/tests/unit/resampler_model_check.py" --luma-taps "$taps" "$out/lines_$taps.txt"
+
+    # densest input cadence, one gap in 5, with the first gap after each pixel of a group of four
+    for first in 1 2 3 4; do
+        name=${taps}_5_$first
+        "$out/obj_$taps/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=$taps \
+            +gap_cycle=5 +gap_first=$first +dump="$out/lines_$name.txt" > "$out/resampler_tb_$name.log" 2>&1 || true
+        grep -q '^PASS resampler_tb' "$out/resampler_tb_$name.log" || {
+            grep -m 10 'Error\|ERROR' "$out/resampler_tb_$name.log"
+            tail -3 "$out/resampler_tb_$name.log"
+            exit 1
+        }
+        echo "one gap in 5, first gap after pixel $first: $(grep -m 1 'lines,' "$out/resampler_tb_$name.log" | sed 's/^resampler_tb: //')"
+        python3 "$root/tests/unit/resampler_model_check.py" --luma-taps "$taps" "$out/lines_$name.txt"
+    done
 done
 
 # A changed output pixel must fail the model check.

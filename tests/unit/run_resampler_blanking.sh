@@ -1,5 +1,6 @@
 #!/bin/sh
-# Resampler with de high in vertical blanking, and a copy whose read tap ignores v, which must fail.
+# Resampler with de high in vertical blanking and gaps at one in 11 and one in 5, and a copy whose
+# read tap ignores v, which must fail.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
