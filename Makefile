@@ -18,6 +18,7 @@ include mk/clock.mk
 include mk/eco.mk
 include mk/power.mk
 include mk/bench_stages.mk
+include mk/bench_cadence.mk
 include mk/top.mk
 include mk/flat_timing.mk
 include mk/top_checks.mk
@@ -32,7 +33,7 @@ test: ci
 ci: check-coefficients check-cell-list check-sram-derate check-spare-plan test-audit model-check signoff-ci \
     gpl equivalence signoff-early check-floorplan check-placed-spares reset-x formal \
     eco-test-diff eco-test-spare-check signoff-ci-top signoff-early-top test-bench-stages test-views-hash \
-    signoff-ci-93 signoff-early-93
+    signoff-ci-93 signoff-early-93 test-bench-cadence bench-boundary-write
 
 # Coefficient tables, generated for the RTL, the model and the testbench
 coefficients:
@@ -49,7 +50,8 @@ check-coefficients:
 # Reference model: its own tests, and the committed expectations regenerated
 model-check:
 	python3 -m model.tests
-	python3 -m model.expect --check tests/cases/*.case
+	python3 -m model.expect --check
+	python3 -m model.expect --design designs/sinopia_dbc_93.json --check
 
 # Proofs of tests/formal: the loop unit's translation stays within 12 signed bits; it keeps
 # its reset values until a line that the release did not cut has run; the gated flag delay

@@ -79,7 +79,7 @@
       "+test=registers",
       "+test=resets",
       "+test=black_cut",
-      "+test=settings_change"
+      "+test=settings_change +gap_cycle=11 +gap_first=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,7 +82,7 @@
       "+test=registers",
       "+test=resets",
       "+test=black_cut",
-      "+test=settings_change"
+      "+test=settings_change +gap_cycle=11 +gap_first=9"
     ],
     "defines": [
       "TRIAL_TOP",

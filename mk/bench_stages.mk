@@ -1,7 +1,7 @@
 # Testbench at both register-stage settings, and its checks on designs one stage off
 
 BENCH_STAGES_DIR ?= build/bench_stages
-BENCH_STAGES_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_STAGES_RUNS = $(shell python3 -m model.design runs)
 
 .PHONY: bench-stages test-bench-stages
 

@@ -3,7 +3,8 @@
 import math
 from dataclasses import dataclass, field as dataclass_field
 
-CLK_PERIOD_NS = 12.2436
+from .design import GAP_CYCLE, GAP_FIRST, gaps_after, run_for_case
+
 REG_CLK_PERIOD_NS = 40.0
 BOUNDARY_DELAY = 256
 MIN_WIDTH = 32
@@ -27,10 +28,12 @@ class Raster:
     gaps: bool
     de_in_blanking: bool = False
     early_v: bool = False
+    gap_cycle: int = GAP_CYCLE
+    gap_first: int = GAP_FIRST
 
     @property
     def active_clocks(self):
-        return self.width + (self.width // 10 if self.gaps else 0)
+        return self.width + (gaps_after(self.width, self.gap_cycle, self.gap_first) if self.gaps else 0)
 
     @property
     def line_clocks(self):
@@ -63,6 +66,7 @@ class Command:
 @dataclass
 class Case:
     name: str
+    clk_period_ns: float
     raster: Raster = None
     fields: list = dataclass_field(default_factory=list)
     commands: list = dataclass_field(default_factory=list)
@@ -81,8 +85,10 @@ def number(text):
     return int(text, 0)
 
 
-def parse(path, name=None):
-    case = Case(name=name or path)
+def parse(path, name=None, run=None):
+    """A case as its run gives it: the run's cadence and clk period, by default those of design.json."""
+    run = run or run_for_case(path)
+    case = Case(name=name or path, clk_period_ns=run.period_ns)
     with open(path) as handle:
         for line_number, raw in enumerate(handle, 1):
             text = raw.split("#", 1)[0].strip()
@@ -102,7 +108,8 @@ def parse(path, name=None):
                         raise CaseError(f"unknown raster option {sorted(options - RASTER_OPTIONS)}")
                     width, height, hblank, vblank, interlaced, gaps = (number(a) for a in arguments[:6])
                     raster = Raster(width, height, hblank, vblank, bool(interlaced), bool(gaps),
-                                    "de_in_blanking" in options, "early_v" in options)
+                                    "de_in_blanking" in options, "early_v" in options,
+                                    run.gap_cycle, run.gap_first)
                     case.raster = case.raster or raster
                     case.sections.append((len(case.fields), raster))
                 elif kind == "field":
@@ -161,5 +168,5 @@ def check(case):
             raise CaseError(f"{case.name}: '{command.text}' lies outside the test")
 
 
-def clk_cycles_of_reg_cycles(cycles):
-    return math.ceil(cycles * REG_CLK_PERIOD_NS / CLK_PERIOD_NS)
+def clk_cycles_of_reg_cycles(cycles, clk_period_ns):
+    return math.ceil(cycles * REG_CLK_PERIOD_NS / clk_period_ns)

@@ -5,6 +5,7 @@ import os
 import sys
 
 from .case import parse
+from .design import DEFAULT_DESIGN, run_for_case
 from .pictures import field_picture
 from .resampler import load_coefficients, resample_line
 from .simulate import expected
@@ -29,9 +30,10 @@ def main(argv=None):
     parser.add_argument("line", type=int, help="active line of the field, from 0")
     parser.add_argument("--eye", choices=("l", "r"), default="l")
     parser.add_argument("--taps", type=int, help="LUMA_TAPS (default: that of the testbench's table)")
+    parser.add_argument("--design", default=DEFAULT_DESIGN, help="design file of the run (default: design.json)")
     arguments = parser.parse_args(argv)
 
-    case = parse(arguments.case)
+    case = parse(arguments.case, run=run_for_case(arguments.case, arguments.design))
     fields, _, _ = expected(case)
     _, translation, step, _ = fields[arguments.field]
     if arguments.eye == "r":

@@ -14,8 +14,7 @@ from .pictures import field_picture
 
 RESET_SYNC_CLOCKS = 2
 REG_RESET_SYNC_CYCLES = 2
-TRANSACTION_MIN = clk_cycles_of_reg_cycles(10) - 1
-TRANSACTION_MAX = clk_cycles_of_reg_cycles(20)
+TRANSACTION_REG_CYCLES = (10, 20)
 LOOP_CLOCKS = 600
 OUTPUT_DELAY = 192
 LOAD_TAP = 168
@@ -85,6 +84,9 @@ class Simulation:
         self.case = case
         self.layout = Layout(case)
         self.field_count = len(case.fields)
+        # a transaction in clk cycles, from its reg_clk cycles at the case's clk period
+        self.transaction_min = clk_cycles_of_reg_cycles(TRANSACTION_REG_CYCLES[0], case.clk_period_ns) - 1
+        self.transaction_max = clk_cycles_of_reg_cycles(TRANSACTION_REG_CYCLES[1], case.clk_period_ns)
         self.clk_resets = []
         self.reg_resets = []
         for command in case.commands:
@@ -93,7 +95,7 @@ class Simulation:
                 self.clk_resets.append((start, start + command.values[0] + RESET_SYNC_CLOCKS))
             elif command.kind == "reset_reg":
                 cycles = command.values[0] + REG_RESET_SYNC_CYCLES
-                self.reg_resets.append((start, start + clk_cycles_of_reg_cycles(cycles)))
+                self.reg_resets.append((start, start + clk_cycles_of_reg_cycles(cycles, case.clk_period_ns)))
         self.statistics_cache = {}
         self.windows = self.place_accesses()
 
@@ -121,8 +123,8 @@ class Simulation:
                     raise CaseError(f"'{command.text}' must open its line's train, away from resets")
                 windows.append(Window(command, train, slot, place, place, [place]))
                 continue
-            low = start + TRANSACTION_MIN * slot
-            high = start + TRANSACTION_MAX * (slot + 1)
+            low = start + self.transaction_min * slot
+            high = start + self.transaction_max * (slot + 1)
             placements = [low]
             for reset_start, reset_end, domain in resets:
                 if reset_start <= low < reset_end:
@@ -131,7 +133,7 @@ class Simulation:
                     placements = [low]
                 elif low < reset_start <= high:
                     # the access is made before the reset or again after it
-                    high += reset_end - reset_start + TRANSACTION_MAX
+                    high += reset_end - reset_start + self.transaction_max
                     placements.append(reset_end)
                     if domain == "reg":
                         placements.append(NEVER)

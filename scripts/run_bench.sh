@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the testbench in Verilator and run its cases (all, or those named)
+# Build the testbench in Verilator and run a design file's runs (all, or those named)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,8 +7,8 @@ design=${DESIGN_JSON:-design.json}
 out=${BENCH_OUT:-build/bench}
 cases=${BENCH_CASES:-tests/cases}
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-period_ns=12.2436
-tests=(workload strips tall wide clamp_1280 cut_interlaced flat mismatch registers resets black_cut settings_change)
+period_ns=$(python3 -m model.design --design "$design" period)
+read -r -a tests <<< "$(python3 -m model.design --design "$design" runs)"
 if [ $# -gt 0 ]; then
     tests=("$@")
 fi
@@ -24,7 +24,7 @@ done
 
 # The clock gate wrapper instantiates a kit cell, so the kit's functional models come in as a library.
 mkdir -p $out/logs
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     -DFUNCTIONAL -DUNIT_DELAY= $includes \
     --top-module sinopia_dbc_tb -Mdir $out/verilator \
     $bench $rtl $models -v $kit/primitives.v -v $kit/sky130_fd_sc_hd.v \
@@ -35,8 +35,9 @@ total=0
 printf '%-16s %8s  %s\n' run seconds result
 for test in "${tests[@]}"; do
     log=$out/logs/$test.log
+    plusargs=$(python3 -m model.design --design "$design" plusargs "$test")
     start=$(date +%s%N)
-    $out/verilator/Vsinopia_dbc_tb +test=$test +cases=$cases +period_ns=$period_ns > "$log" 2>&1 || true
+    $out/verilator/Vsinopia_dbc_tb +cases=$cases $plusargs +period_ns=$period_ns > "$log" 2>&1 || true
     elapsed=$(( ($(date +%s%N) - start) / 1000000 ))
     total=$(( total + elapsed ))
 

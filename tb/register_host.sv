@@ -25,6 +25,7 @@ module register_host
   localparam int SETTLE_CYCLES = 4 + REGISTER_STAGES;
   localparam int RELEASE_LIMIT = 16 + 2 * REGISTER_STAGES;
   localparam int CLK_RESET_ACK_CYCLES = 4 + REGISTER_STAGES;
+  localparam int CLK_RESET_RISE_EDGES = 3 + REGISTER_STAGES;
   localparam int HELD_DONE_CLOCKS = 6;
   localparam int HELD_ACK_EDGES = 3 + REGISTER_STAGES;
   localparam int HELD_REQUEST_CYCLES = 3 + REGISTER_STAGES;
@@ -272,7 +273,9 @@ module register_host
         fail($sformatf("reg_ack unknown at %0.1f ns", $realtime), MESSAGE_REGISTER);
       if (rise && !previous_req)
         fail($sformatf("reg_ack rose at %0.1f ns without a request", $realtime), MESSAGE_REGISTER);
-      if (rise && (clk_reset_cycles > REGISTER_STAGES || reg_reset_cycles > REGISTER_STAGES))
+      // An access made before rst_n asserted may still raise reg_ack on the first three edges after it,
+      // while its done flag leaves the synchronizer.
+      if (rise && (clk_reset_cycles > CLK_RESET_RISE_EDGES || reg_reset_cycles > REGISTER_STAGES))
         fail($sformatf("reg_ack rose at %0.1f ns while a domain is in reset", $realtime), MESSAGE_REGISTER);
       if (ack && reg_reset_cycles > 1 + REGISTER_STAGES)
         fail($sformatf("reg_ack high at %0.1f ns while reg_rst_n is low", $realtime), MESSAGE_REGISTER);

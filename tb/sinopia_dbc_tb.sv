@@ -11,6 +11,7 @@ module sinopia_dbc_tb;
 
   localparam real REG_CLK_PERIOD_NS = 40.0;
   localparam real REG_CLK_PHASE_NS = 7.3;
+  localparam real BLOCK_PERIOD_NS = 12.2436;
   localparam int DRAIN_CYCLES = 400;
 
   logic clk;
@@ -215,12 +216,23 @@ module sinopia_dbc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // A receiver stage moves every field boundary at the block's pins one clk cycle later. reg_clk moves
-  // with it, so that each boundary clock keeps the reg_clk phase that it has in the block's runs and a
-  // boundary write that one level can place the other can place too.
+  // A boundary write lands only from the one reg_clk edge, if any, that falls in the right clk period
+  // before its boundary clock. reg_clk is therefore moved by as much as that boundary clock moves against
+  // the block's runs at the default cadence and 12.2436 ns, so that it keeps the reg_clk phase that it has
+  // there. A receiver stage moves it by one clk period, and the cadence and period by the clocks and
+  // nanoseconds of the fields before it.
+  function automatic real reg_clk_phase_ns();
+    int field = write_boundary_field();
+    int now = boundary_edge(field, gap_cycle, gap_first, REGISTER_STAGES);
+    int block = boundary_edge(field, DEFAULT_GAP_CYCLE, DEFAULT_GAP_FIRST, 0);
+    real phase = REG_CLK_PHASE_NS + (now + 0.5) * clk_period_ns() - (block + 0.5) * BLOCK_PERIOD_NS;
+    return phase - REG_CLK_PERIOD_NS * $floor(phase / REG_CLK_PERIOD_NS);
+  endfunction
+
   initial begin
     reg_clk = 1'b0;
-    #(REG_CLK_PHASE_NS + REGISTER_STAGES * clk_period_ns());
+    wait (loaded === 1'b1);
+    #(reg_clk_phase_ns());
     forever #(REG_CLK_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
@@ -230,6 +242,8 @@ module sinopia_dbc_tb;
   // case, expected results and coefficients
   initial begin
     string case_folder;
+    string expect_folder;
+    bit cadence_given;
     start = 1'b0;
     error_count = 0;
     message_count = '{default: 0};
@@ -240,6 +254,7 @@ module sinopia_dbc_tb;
     output_active_pixels = 0;
     for (int j = 0; j <= MAX_FIELDS; j++)
       field_mismatches[j] = 0;
+    cadence_given = read_cadence();
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
       test_name = "";
@@ -247,16 +262,22 @@ module sinopia_dbc_tb;
       if (!$value$plusargs("cases=%s", case_folder)) begin
         case_folder = "tests/cases";
       end
+      if (!$value$plusargs("expect_folder=%s", expect_folder)) begin
+        expect_folder = case_folder;
+      end
       load_case({case_folder, "/", test_name, ".case"});
-      load_expect({case_folder, "/", test_name, ".expect"});
+      load_expect({expect_folder, "/", test_name, ".expect"});
       load_coefficients({case_folder, "/coefficients_luma.hex"}, {case_folder, "/coefficients_chroma.hex"});
     end
+    loaded = 1'b1;
     if (error_count > 0) begin
       $display("BENCH FAIL: %0d errors reading the case", error_count);
       $finish;
     end else begin
       $display("NOTE: test %s, %0dx%0d, %0d fields, %0d commands, %0d luma taps", test_name, width, height,
                field_count, command_count, luma_taps);
+      if (cadence_given)
+        $display("NOTE: gaps after every %0d pixels of a line, the first after %0d", gap_cycle - 1, gap_first);
       start = 1'b1;
     end
   end
@@ -280,6 +301,71 @@ module sinopia_dbc_tb;
       fail($sformatf("watchdog: the run did not end within %0d clk cycles (%0d register transfers still queued)",
                      limit_cycles, register_queue.size()), MESSAGE_RULE);
       finish_run();
+    end
+  end
+
+  // Gap cadence at the inputs
+  // Every active line must carry its width in pixels with a gap after exactly the pixel counts that the
+  // cadence names, and de may be low at most once in any 5 clocks of active video. The first misplaced
+  // gap or pixel of a line is reported, and the line's counts at its end.
+  localparam int RULE_CLOCKS = 5;
+
+  int line_pixels;
+  int line_gap_count;
+  int clocks_since_gap;
+  int line_field;
+  int line_number;
+  bit in_line;
+  bit line_misplaced;
+
+  initial in_line = 1'b0;
+
+  function automatic void check_line_end();
+    int width = field_width[line_field];
+    int expected = gaps_due(width, field_gaps[line_field]);
+    if (line_pixels != width || line_gap_count != expected)
+      fail($sformatf("input field %0d line %0d: %0d pixels and %0d gaps, expected %0d and %0d", line_field,
+                     line_number, line_pixels, line_gap_count, width, expected), MESSAGE_INPUT);
+    in_line = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    int slot;
+    bit active_video;
+    bit gap_due;
+    slot = cycle % HISTORY;
+    active_video = vin_l_h === 1'b0 && vin_l_v === 1'b0;
+    if (in_line && !active_video)
+      check_line_end();
+    if (active_video) begin
+      if (!in_line) begin
+        in_line = 1'b1;
+        line_field = history_field[slot];
+        line_number = history_line[slot];
+        line_pixels = 0;
+        line_gap_count = 0;
+        clocks_since_gap = RULE_CLOCKS;
+        line_misplaced = 1'b0;
+      end
+      clocks_since_gap++;
+      gap_due = gaps_due(line_pixels, field_gaps[line_field]) > line_gap_count;
+      if (vin_l_de === 1'b1) begin
+        if (gap_due && !line_misplaced)
+          fail($sformatf("input field %0d line %0d: pixel %0d sent where a gap is due", line_field, line_number,
+                         line_pixels), MESSAGE_INPUT);
+        line_misplaced |= gap_due;
+        line_pixels++;
+      end else begin
+        if (!gap_due && !line_misplaced)
+          fail($sformatf("input field %0d line %0d: a gap after %0d pixels, where none is due", line_field,
+                         line_number, line_pixels), MESSAGE_INPUT);
+        line_misplaced |= !gap_due;
+        if (clocks_since_gap < RULE_CLOCKS)
+          fail($sformatf("input field %0d line %0d: de low twice within %0d clocks of active video", line_field,
+                         line_number, RULE_CLOCKS), MESSAGE_INPUT);
+        line_gap_count++;
+        clocks_since_gap = 0;
+      end
     end
   end
 

@@ -22,6 +22,15 @@ package sinopia_dbc_tb_pkg;
   localparam int MAX_RESETS = 32;
   localparam int MESSAGE_LIMIT = 40;
 
+  // source timing, as clk edges: the source starts field 0 on FIRST_FIELD_EDGE, and a boundary loads the
+  // active settings BOUNDARY_LOAD_EDGES after the edge that drives the v rise before it, plus one edge a stage
+  localparam int FIRST_FIELD_EDGE = 52;
+  localparam int BOUNDARY_LOAD_EDGES = 258;
+
+  // gap cadence when a run gives none
+  localparam int DEFAULT_GAP_CYCLE = 11;
+  localparam int DEFAULT_GAP_FIRST = 10;
+
   localparam int COMMAND_WRITE = 0;
   localparam int COMMAND_READ = 1;
   localparam int COMMAND_READ_ANY = 2;
@@ -35,8 +44,12 @@ package sinopia_dbc_tb_pkg;
   // run
   string test_name;
   int error_count;
-  int message_count [3];
+  int message_count [4];
   bit loaded;
+
+  // gap cadence of the run: a gap after every gap_cycle - 1 pixels, the first after gap_first pixels
+  int gap_cycle = DEFAULT_GAP_CYCLE;
+  int gap_first = DEFAULT_GAP_FIRST;
 
   // raster of the field being driven
   int width;
@@ -131,14 +144,50 @@ package sinopia_dbc_tb_pkg;
   localparam int MESSAGE_VIDEO = 0;
   localparam int MESSAGE_REGISTER = 1;
   localparam int MESSAGE_RULE = 2;
+  localparam int MESSAGE_INPUT = 3;
 
   function automatic void fail(string message, int kind = MESSAGE_VIDEO);
+    string names [4] = '{"video", "register", "rule", "input"};
     error_count++;
     if (kind == MESSAGE_RULE || message_count[kind] < MESSAGE_LIMIT)
       $display("ERROR: %s", message);
     else if (message_count[kind] == MESSAGE_LIMIT)
-      $display("ERROR: further %s errors are counted but not printed", kind == MESSAGE_VIDEO ? "video" : "register");
+      $display("ERROR: further %s errors are counted but not printed", names[kind]);
     message_count[kind]++;
+  endfunction
+
+  // Gap cadence
+  // A line of width pixels has a gap after each pixel count first + j (cycle - 1) up to the width, a gap after
+  // its last pixel included. The source, the input check, the raster timing and the reference model all
+  // count gaps this way.
+  function automatic int gaps_after(int pixels, int cycle, int first);
+    if (pixels < first)
+      return 0;
+    return (pixels - first) / (cycle - 1) + 1;
+  endfunction
+
+  function automatic int gaps_due(int pixels, bit gaps);
+    return gaps ? gaps_after(pixels, gap_cycle, gap_first) : 0;
+  endfunction
+
+  function automatic bit read_cadence();
+    int value;
+    bit given = 0;
+    if ($value$plusargs("gap_cycle=%d", value)) begin
+      gap_cycle = value;
+      given = 1;
+    end
+    if ($value$plusargs("gap_first=%d", value)) begin
+      gap_first = value;
+      given = 1;
+    end
+    if (gap_cycle < 2 || gap_first < 1 || gap_first > gap_cycle - 1) begin
+      fail($sformatf("gap cadence %0d, first gap after %0d pixels: the first gap must come after 1 to %0d pixels",
+                     gap_cycle, gap_first, gap_cycle - 1));
+      gap_cycle = DEFAULT_GAP_CYCLE;
+      gap_first = DEFAULT_GAP_FIRST;
+    end
+    return given;
   endfunction
 
   // text
@@ -355,7 +404,7 @@ package sinopia_dbc_tb_pkg;
 
   // A line and the next blanking must last 182 clocks, or the line buffer write runs two lines ahead of the read.
   function automatic void check_raster(string path);
-    active_clocks = width + (gaps ? width / 10 : 0);
+    active_clocks = width + gaps_due(width, gaps);
     line_clocks = active_clocks + hblank;
     field_lines = vblank + height;
     if (width < 32 || width > 1920 || width % 32 != 0 || height < 32 || height > 1080 || hblank < 64
@@ -385,20 +434,44 @@ package sinopia_dbc_tb_pkg;
     gaps = field_gaps[field];
     de_in_blanking = field_de_in_blanking[field];
     early_v = field_early_v[field];
-    active_clocks = width + (gaps ? width / 10 : 0);
+    active_clocks = width + gaps_due(width, gaps);
     line_clocks = active_clocks + hblank;
     field_lines = vblank + height;
   endfunction
 
   // clocks from the start of field 0 to the end of the closing blanking
   function automatic int case_clocks();
+    return clocks_before(field_count + 1, gap_cycle, gap_first);
+  endfunction
+
+  // clocks from the start of field 0 to the start of field last, at a given cadence
+  function automatic int clocks_before(int last, int cycle, int first);
     int total = 0;
-    for (int field = 0; field <= field_count; field++) begin
+    for (int field = 0; field < last; field++) begin
       int lines = field_vblank[field] + (field < field_count ? field_height[field] : 0);
-      int clocks = field_width[field] + (field_gaps[field] ? field_width[field] / 10 : 0) + field_hblank[field];
-      total += lines * clocks;
+      int gaps = field_gaps[field] ? gaps_after(field_width[field], cycle, first) : 0;
+      total += lines * (field_width[field] + gaps + field_hblank[field]);
     end
     return total;
+  endfunction
+
+  // clk edge on which the boundary of a field loads the active settings, at a given cadence
+  function automatic int boundary_edge(int field, int cycle, int first, int stages);
+    return FIRST_FIELD_EDGE + clocks_before(field + 1, cycle, first) + BOUNDARY_LOAD_EDGES + stages;
+  endfunction
+
+  // field whose boundary the first boundary write of the case waits for, else field 0
+  function automatic int write_boundary_field();
+    for (int i = 0; i < command_count; i++)
+      if (command_on_boundary[i]) begin
+        int field = command_field[i];
+        int clocks = field_width[field] + gaps_due(field_width[field], field_gaps[field]) + field_hblank[field];
+        int start = FIRST_FIELD_EDGE + clocks_before(field, gap_cycle, gap_first) + command_line[i] * clocks;
+        if (field > 0 && boundary_edge(field - 1, gap_cycle, gap_first, 0) > start)
+          return field - 1;
+        return field;
+      end
+    return 0;
   endfunction
 
   function automatic bit width_changed(int field);

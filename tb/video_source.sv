@@ -24,11 +24,11 @@ module video_source
 );
 
   localparam int RESET_RELEASE_EDGE = 20;
-  localparam int FIRST_FIELD_EDGE = 52;
 
   int field;
   int line;
   int position;
+  int gaps_sent;
   int reset_clocks_left;
   bit field_reset_seen;
   bit running;
@@ -43,6 +43,7 @@ module video_source
     field = 0;
     line = 0;
     position = 0;
+    gaps_sent = 0;
     reset_clocks_left = 0;
     field_reset_seen = 1'b0;
     previous_de = 1'b0;
@@ -139,8 +140,13 @@ module video_source
       right_f = f;
       if (field < field_count && field_mismatch[field] && line == vblank - 1)
         right_f = !f;
-      gap = gaps && (position % 11 == 10);
-      x = gaps ? position - position / 11 : position;
+      // The gaps run on into horizontal blanking, where x only picks the data under de_in_blanking.
+      if (position == 0)
+        gaps_sent = 0;
+      x = position - gaps_sent;
+      gap = gaps_due(x, gaps) > gaps_sent;
+      if (gap)
+        gaps_sent++;
       de = !h && !v && !gap;
 
       // Data under de in horizontal blanking is no pixel, so it carries texture that must not show.
@@ -207,7 +213,7 @@ module video_source
     // The capture registers v and its boundary timer starts on the next clock, so the boundary
     // loads the active settings 258 edges after this one, and one edge later for each receiver stage.
     if (running && !done && v && !previous_v)
-      boundary_load_edge = cycle + 258 + REGISTER_STAGES;
+      boundary_load_edge = cycle + BOUNDARY_LOAD_EDGES + REGISTER_STAGES;
     previous_v = v;
     if (!h && !v)
       input_active_clocks++;

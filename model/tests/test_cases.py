@@ -1,25 +1,35 @@
 import contextlib
 import io
+import json
 import os
 import shutil
 import tempfile
 import unittest
 
 from model.case import CaseError, parse
+from model.design import DesignError, Run, gaps_after, load
 from model.expect import main as expect_main
-from model.simulate import expected
+from model.simulate import Simulation, expected
 from model.tests import pick
 
 RASTER = "raster 256 32 64 4 0 1\n"
 SHOT = "field 7 8 8 8\n"
 
 
-def run_case(text):
+def run_case(text, run=None):
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "probe.case")
         with open(path, "w") as handle:
             handle.write(text)
-        return expected(parse(path))
+        return expected(parse(path, run=run))
+
+
+def parse_text(text, run):
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "probe.case")
+        with open(path, "w") as handle:
+            handle.write(text)
+        return parse(path, run=run)
 
 
 def reads_of(text):
@@ -168,6 +178,47 @@ class CaseTest(unittest.TestCase):
             run_case(short)
         fields, _, _ = run_case(short.replace(" 64 ", f" {pick('short_line', 75, 74)} "))
         self.assertEqual(fields[1], (1, 0, 65536, False))
+
+    def test_gap_cadence(self):
+        # a gap after pixel counts k, k + N - 1, ... up to the width, the last pixel included
+        self.assertEqual(gaps_after(256, 11, 10), 25)
+        self.assertEqual(gaps_after(250, 11, 10), 25)
+        self.assertEqual(gaps_after(256, 11, pick("gap_first", 1, 10)), 26)
+        self.assertEqual([gaps_after(256, 5, first) for first in range(1, 5)], [64] * 4)
+        self.assertEqual(gaps_after(3, 5, 4), 0)
+        grade = Run("probe", "+test=probe", 10.7744, 5, 2)
+        case = parse_text(RASTER + SHOT * 2, grade)
+        self.assertEqual(case.raster.line_clocks, 384)
+        self.assertEqual(parse_text(RASTER + SHOT * 2, Run("probe", "", 12.2436)).raster.line_clocks, 345)
+
+    def test_period_sets_register_timing(self):
+        # a transfer of 10 to 20 reg_clk cycles spans 37 to 75 clocks at 10.7744 ns, 32 to 66 at 12.2436 ns
+        period = pick("period", 10.7744, 12.2436)
+        simulation = Simulation(parse_text(RASTER + SHOT * 2, Run("probe", "", period, 5, 2)))
+        self.assertEqual((simulation.transaction_min, simulation.transaction_max), (37, 75))
+        simulation = Simulation(parse_text(RASTER + SHOT * 2, Run("probe", "", 12.2436)))
+        self.assertEqual((simulation.transaction_min, simulation.transaction_max), (32, 66))
+
+    def test_design_file_runs(self):
+        entries = ["+test=flat +gap_cycle=5 +gap_first=3 +expect_folder=tests/cases/grade", "+test=tall"]
+        design = {"clocks": [{"port": "clk", "period_ns": 10.7744}], "bench": {"plusargs": entries}}
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "design.json")
+            with open(path, "w") as handle:
+                json.dump(design, handle)
+            period_ns, runs = load(path)
+            self.assertEqual(period_ns, 10.7744)
+            self.assertEqual([(run.name, run.gap_cycle, run.gap_first) for run in runs],
+                             [("flat", 5, 3), ("tall", 11, 10)])
+            self.assertTrue(runs[0].expect_folder.endswith(os.path.join("tests", "cases", "grade")))
+            # one gap in 4 clocks breaks the raster rule, and a first gap must come within the cycle
+            for wrong in (pick("rule", "+gap_cycle=4 +gap_first=3", "+gap_cycle=5 +gap_first=3"), "+gap_first=11",
+                          "+gap_first=0"):
+                design["bench"]["plusargs"] = [f"+test=flat {wrong}"]
+                with open(path, "w") as handle:
+                    json.dump(design, handle)
+                with self.assertRaises(DesignError):
+                    load(path)
 
     def test_check_mode_finds_a_changed_expect(self):
         folder = tempfile.mkdtemp()

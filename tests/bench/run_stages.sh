@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
-# Build the testbench at one register-stage setting and run some of its cases
+# Build the testbench with sign-off's options and run some of a design file's runs
 #
-#   tests/bench/run_stages.sh OUT DEFINES CASE...
+#   tests/bench/run_stages.sh OUT DEFINES RUN...
 #
-# DEFINES is a comma-separated list such as TRIAL_TOP,REGISTER_STAGES=0. With
-# TRIAL_TOP the RTL is that of designs/sinopia_trial_top.json, else design.json.
-# RTL_COPY, when set, names a folder that replaces rtl/ (a copy with one change).
+# DEFINES is a comma-separated list such as TRIAL_TOP,REGISTER_STAGES=0. The design file is
+# DESIGN when set, else designs/sinopia_trial_top.json with TRIAL_TOP and design.json without.
+# Each run takes its plusargs from the design file and +period_ns from its first clock. A run
+# named with plusargs of its own, such as registers+gap_first=9, takes those ahead of the
+# design file's, and the first of two equal plusargs counts.
+# RTL_COPY, when set, names a folder that replaces rtl/ (a copy with one change), and
+# SOURCE_COPY a file that replaces tb/video_source.sv.
 # The script prints one line a run and exits 1 if any run fails.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -13,8 +17,7 @@ cd "$(dirname "$0")/../.."
 out=$1
 defines=$2
 shift 2
-tests=("$@")
-period_ns=12.2436
+runs=("$@")
 
 design=design.json
 flags=""
@@ -22,6 +25,8 @@ for define in ${defines//,/ }; do
     flags="$flags -D$define"
     [ "$define" = TRIAL_TOP ] && design=designs/sinopia_trial_top.json
 done
+design=${DESIGN:-$design}
+period_ns=$(python3 -m model.design --design "$design" period)
 
 rtl=$(python3 scripts/design_files.py files --design "$design")
 if [ -n "${RTL_COPY:-}" ]; then
@@ -31,6 +36,9 @@ if [ -n "${RTL_COPY:-}" ]; then
     done)
 fi
 bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+if [ -n "${SOURCE_COPY:-}" ]; then
+    bench=${bench//tb\/video_source.sv/$SOURCE_COPY}
+fi
 
 # the same options as sign-off's bench, with the clock gate cell's model of the unit benches
 mkdir -p "$out/logs"
@@ -41,14 +49,17 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
     > "$out/logs/build.log" 2>&1 || { tail -20 "$out/logs/build.log"; exit 1; }
 
 failed=0
-for test in "${tests[@]}"; do
-    log=$out/logs/$test.log
-    "$out/verilator/Vsinopia_dbc_tb" +verilator+seed+1 +test="$test" +period_ns=$period_ns > "$log" 2>&1 || true
+for run in "${runs[@]}"; do
+    log=$out/logs/$run.log
+    name=${run%%+*}
+    own=${run#"$name"}
+    plusargs=$(python3 -m model.design --design "$design" plusargs "$name")
+    "$out/verilator/Vsinopia_dbc_tb" +verilator+seed+1 ${own//+/ +} $plusargs +period_ns=$period_ns > "$log" 2>&1 || true
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
-        printf '%-16s pass\n' "$test"
+        printf '%-16s pass\n' "$run"
     else
-        printf '%-16s FAIL (%s)\n' "$test" "$last"
+        printf '%-16s FAIL (%s)\n' "$run" "$last"
         failed=$(( failed + 1 ))
     fi
 done
