@@ -23,6 +23,7 @@ include mk/top.mk
 include mk/flat_timing.mk
 include mk/top_checks.mk
 include mk/grade.mk
+include mk/survivors.mk
 
 .PHONY: own-checks top-own-checks-all signoff-top signoff-ci-top signoff-early-top check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
@@ -33,7 +34,7 @@ test: ci
 ci: check-coefficients check-cell-list check-sram-derate check-spare-plan test-audit model-check signoff-ci \
     gpl equivalence signoff-early check-floorplan check-placed-spares reset-x formal \
     eco-test-diff eco-test-spare-check signoff-ci-top signoff-early-top test-bench-stages test-views-hash \
-    signoff-ci-93 signoff-early-93 test-bench-cadence bench-boundary-write
+    signoff-ci-93 signoff-early-93 test-bench-cadence bench-boundary-write test-survivors
 
 # Coefficient tables, generated for the RTL, the model and the testbench
 coefficients:

@@ -552,3 +552,96 @@ the run that found it and what now covers it.
      - low
      - ``make check-views`` fails on a signal pin without its antenna area.
      - ``make test-views`` on a stripped copy; the top's ``antenna`` check
+
+Release 1.5 plan review
+=======================
+
+The plan of release 1.5 (the fabric's cadence in the testbench, the
+configuration of a 92.8125 MHz grade, the present RTL timed at that grade,
+the open survivors) and the grade's section of the specification's plan
+were read against the requirements, the locked limits of both clocks, the
+1.4 testbench, cases, constraints and design file, and sign-off's rules for
+the bench. Each finding was checked against the project's files, and the
+plan was fixed before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - Sign-off runs the bench with ``+period_ns`` from the design file's
+       first clock and its twelve plusargs, and the bench, model and power
+       rules took 12.2436 ns, so the grade's ``bench``, ``coverage`` and
+       power on the block's design file would rerun the block's runs at
+       81.675 MHz and pass under the grade's name.
+     - high
+     - The grade has its own design file, ``designs/sinopia_dbc_93.json``
+       (the same RTL, ``clk`` at 10.7744 ns, one gap in 5 with a first gap
+       in each run), and the bench, the model (``python3 -m model.design``)
+       and the power rules take the period from the design file they run.
+     - ``make signoff-ci-93`` (the grade's ``lock``, ``design``, ``bench``
+       and ``coverage``) in CI; ``make model-check`` checks both sets of
+       expected results; the grade's power estimate at 10.7744 ns
+   * - G2
+     - Only the period and port budgets were to become a setting, so the
+       SDC's five one-period ``set_max_delay`` bounds (resets, both
+       crossings, idle scan pins) would stay at 12.2436 ns, and the reset
+       path from ``rst_n`` through the scan bypass would pass at the grade
+       under the block's bound.
+     - high
+     - Every one-period bound follows the period (``video_timing`` in
+       ``constraints/sinopia_dbc.sdc``, set by
+       ``constraints/sinopia_dbc_93.sdc``), and the grade's locked limits
+       hold the longest ``set_max_delay`` to 10.7744 ns.
+     - ``make signoff-early-93`` in CI (``sdc`` passed, ``max_delays_ns``
+       10.774); the reset class in ``runs/grade_93_timing.rst``
+   * - G3
+     - A first gap moved to reach the decimator's other positions breaks
+       lines whose width is not a multiple of ``N - 1``: a 256-pixel line
+       at ``N`` = 11 with its first gap after pixel 1 holds 26 gaps in 281
+       clocks and carries 255 pixels.
+     - high
+     - A line has ``floor((W - k) / (N - 1)) + 1`` gaps, a gap after the
+       last pixel included, from one definition that the source, the
+       raster check, the case timing and the model share, and ``k`` is a
+       setting of each run.
+     - The bench's count of gaps and pixels on every active line, and
+       ``make test-bench-cadence`` (the 1.4 source at ``N`` = 5, a source
+       that ignores ``k``, and ``N`` = 4, each failing with its own message)
+   * - G4
+     - The specification allowed ``de`` low at most once in any 11 clocks,
+       so the grade's bench would drive illegal input, and the proofs and
+       the answers of unreachable survivors would rest on the wrong rule.
+     - high
+     - The rule is at most once in any 5 clocks, which takes in one in 11
+       and relaxes nothing. The look-ahead is restated (140.8 pixels against
+       about 80 needed), and ``make formal`` and the survivors' answers were
+       judged again under it.
+     - ``make formal`` (``runs/formal_cadence.rst``); the survivors' table
+       in ``doc/verification.rst``; the unit benches at one gap in 5
+   * - G5
+     - The host lands the ``registers`` case's boundary write only from a
+       ``reg_clk`` edge that puts it on the boundary clock, and a
+       384-clock line at one gap in 5 gives none with the 1.4 phase. The
+       ``resets`` case's trains are sized for about 106 ``reg_clk`` cycles
+       a line, where the grade has 103.4.
+     - medium
+     - The ``reg_clk`` phase follows the cadence and the period as it
+       follows the register stages. The ``resets`` trains were checked
+       at the grade's ratio of the clocks.
+     - ``make bench-boundary-write`` (the boundary write requested at
+       both cadences and every first gap used); the grade's ``resets`` run
+       and the case's notes
+   * - G6
+     - The plan offered a smaller spare-fix guard as a way to close the
+       grade, which relaxes the 1.1 ns guard: at the 1.2 sizing only 0.7 ns
+       would fit, under the 1.0 ns that a spare fix costs.
+     - medium
+     - The grade keeps the 1.1 ns guard, so its paths must come to
+       9.30 ns, and the exploration gives each class's shortfall against it.
+     - ``runs/grade_93_timing.rst``; the grade's sign-off in release 2.0

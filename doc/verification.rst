@@ -38,12 +38,20 @@ A flat picture has ``y = 512`` and ``c = 512`` on every pixel of both eyes.
 Test rasters
 ============
 
-A line is an active part (``h`` = 0) of ``W`` pixel clocks, plus one clock
-with ``de`` low after every 10th pixel when gaps are on, followed by
-``HBLANK`` clocks with ``h`` = 1 and ``de`` = 0. The gap after the line's
-last pixel is kept when ``W`` is a multiple of 10, so every line lasts ``W +
-floor(W / 10) + HBLANK`` clocks with gaps and ``W + HBLANK`` without. A
-blanking line has the same clocks with ``de`` low throughout. ``v`` and ``f`` change on
+A line is an active part (``h`` = 0) of ``W`` pixel clocks, plus the gaps
+when gaps are on, followed by ``HBLANK`` clocks with ``h`` = 1 and ``de`` =
+0. A gap is one clock with ``de`` low. The gaps follow a cadence that each
+run sets with two plusargs, ``+gap_cycle=N`` and ``+gap_first=K`` (11 and 10
+when a run gives none): a gap comes after ``K`` pixels, and then after every
+``N - 1`` pixels, up to and including the line's last pixel. A line with gaps
+therefore has ``floor((W - K) / (N - 1)) + 1`` of them, and lasts ``W`` plus
+that many plus ``HBLANK`` clocks. At 11 and 10 this is one clock in 11, the
+81.675 MHz fabric's, with ``floor(W / 10)`` gaps, and at ``N`` = 5 one clock
+in 5, the 92.8125 MHz fabric's. For example, a 256-pixel line has 25 gaps
+at 11 and 10 (281 active clocks) and 64 at ``N`` = 5 for every ``K`` (320).
+A blanking line has the same clocks with ``de`` low throughout. The cadence
+applies to every raster of the run that has gaps on, and the specification
+allows ``N`` down to 5. ``v`` and ``f`` change on
 the first clock of a line's active part. A field is ``VBLANK`` lines with
 ``v`` = 1 followed by ``H`` lines with ``v`` = 0. In an interlaced raster
 ``f`` is the lowest bit of the field's number in the case, and otherwise 0.
@@ -90,7 +98,8 @@ active part.
      - the raster, first, and again ahead of the first field of each later
        raster. ``W`` is a multiple of 32 from 32 to 1920, ``H`` from 32 to
        1080, ``HBLANK`` at least 64, ``VBLANK`` lines at least 1,024 clocks,
-       and a line's clocks plus ``HBLANK`` at least 182. The options
+       and a line's clocks plus ``HBLANK`` at least 182. ``GAPS`` turns the
+       run's gap cadence on (1) or holds ``de`` high (0). The options
        ``de_in_blanking`` and ``early_v`` apply to that raster's fields
    * - ``field SEED D0 D1 D2 [flat] [mismatch]``
      - one line per field in order: shot seed, the three disparities, a flat
@@ -107,9 +116,12 @@ active part.
    * - ``reset_reg FIELD LINE CYCLES``
      - ``reg_rst_n`` low for that many ``reg_clk`` cycles
 
-The reference model reads a case and writes ``tests/cases/NAME.expect``
-(generated, committed, with a header naming its generator). Each line is one
-of:
+The reference model reads a case with the cadence and ``clk`` period of its
+run in a design file, and writes ``NAME.expect`` (generated, committed, with
+a header naming its generator). The runs of ``design.json`` keep theirs in
+``tests/cases``, and those of the speed grade's
+``designs/sinopia_dbc_93.json`` in ``tests/cases/sinopia_dbc_93``, which the
+grade's runs name with ``+expect_folder``. Each line is one of:
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +163,9 @@ which field boundary a write precedes and which values a read can see.
 Commands on one line form a train, made one after another in file order. A
 transaction, from one request to the next, takes 10 to 20 ``reg_clk``
 cycles, so access ``k`` (from 0) of a train is made between ``32 k`` and
-``66 (k + 1)`` clocks after the line starts. The testbench raises each
+``66 (k + 1)`` clocks after the line starts at 12.2436 ns, and between
+``37 k`` and ``75 (k + 1)`` at 10.7744 ns. The model takes the ``clk``
+period from the first clock of the design file. The testbench raises each
 request within one ``reg_clk`` cycle of the previous acknowledge falling. An
 access that would start during either reset is made after the release, and
 one that meets the start of a reset may be made before it or again after
@@ -180,12 +194,19 @@ at every boundary, so a 1920x540 field takes about 0.3 s.
 
    * - Command
      - Use
-   * - ``python3 -m model.expect [CASE ...]``
-     - writes ``NAME.expect`` beside each case (all of ``tests/cases`` by
-       default), ``--trace`` prints the loop unit's decision at every boundary
-   * - ``python3 -m model.expect --check``
-     - regenerates every ``.expect`` in a temporary folder and fails on any
-       difference from the committed files
+   * - ``python3 -m model.expect [--design FILE] [CASE ...]``
+     - writes the ``.expect`` file of each run of the design file
+       (``design.json`` by default) into the run's folder, or of the cases
+       named, with the ``clk`` period and each run's cadence from that
+       file. ``--trace`` prints the loop unit's decision at every boundary
+   * - ``python3 -m model.expect [--design FILE] --check``
+     - regenerates the design file's ``.expect`` files in a temporary folder
+       and fails on any difference from the committed ones (``make
+       model-check`` checks ``design.json``'s, ``make model-check-grade`` the
+       grade's)
+   * - ``python3 -m model.design [--design FILE] period|runs|plusargs``
+     - prints the ``clk`` period, the run names, or a run's plusargs, which
+       the bench scripts pass on
    * - ``python3 -m model.line CASE FIELD LINE --eye l``
      - prints the expected luma and chroma of one output line
    * - ``python3 -m model.tests``
@@ -314,33 +335,104 @@ all twelve runs passed with a latency of 194 clocks, coverage of the RTL was
 The top's first whole run, tso1, drew its mutants over the block's RTL as
 well. Six of the 30 in the general draw survived (80% against 85%), which
 the unit benches of the survivors section below now kill. Six of the 20 in
-the control draw survived too (70% bar met), none of them answered yet:
+the control draw survived too (70% bar met). Five of them change what their
+unit does under legal inputs, two of them only in power, and are killed by
+unit benches. Mutant 101 is equivalent to the design:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant (tso1)
      - Place and change
+     - What it changes, and the answer
    * - 92
      - ``rtl/decimator.sv:62``: the constant in ``in_line <= 1'b0`` inverted
+     - ``in_line`` stays high from the first line start on, so ``line_end``
+       is high on every clock of blanking after an odd line and ``busy``
+       never falls. The matcher takes only the first ``line_end`` of a line,
+       and ``busy`` feeds only the drain assertion. The decimated pixels
+       change only where ``v`` falls in the middle of a line's active part,
+       which no BT.1120 raster and no case has. Killed by
+       ``run_decimator.sh``, which checks every decimated pixel against the
+       specification's averages and exactly one ``line_end`` for each odd
+       line, at cadences 5 (first gap after pixel 0 to 3) and 11 and across
+       two resets in mid-line: ``line_end high where no odd line ends`` on
+       30,600 clocks.
    * - 93
      - ``rtl/statistics.sv:43``: ``u_statistics.state`` never reset
+     - A reset leaves the unit in its state. Released in ``FILL``, it fills
+       bank 0 without clearing it, so the next good field counts on top of
+       what that bank holds. Released in ``LOOP``, it drops every winner
+       until the next loop ends. The ``resets`` case has at most four
+       winners a field, under ``MIN_COUNT``, so no field there is valid and
+       no bank reaches an output. Killed by ``run_loop.sh``, whose sequence
+       resets in vertical blanking and then runs a good field, which the
+       copy counts on top of the field before: ``winners is 1200, model
+       500`` at field 54.
    * - 95
      - ``rtl/settings.sv:111``: ``acc_addr == ADDR_EDGE_NEAR`` stuck at 0
+     - ``EDGE_NEAR`` keeps its reset value 0. The only case that writes it
+       (``resets``, field 5) asserts ``rst_n`` before reading it back, which
+       sets it to 0 anyway. Killed by the settings bench of
+       ``run_port.sh``, which writes every setting and reads it back:
+       ``active output of 0x0c is 0x0000``.
    * - 101
      - ``rtl/loop_unit.sv:618``: ``u_loop.jump_wanted`` inverted
+     - Sign-off inverts the register's output, which its hold path also
+       reads, so the register loads at step 5 of ``TARGET`` and then
+       toggles on every clock of the loop. The decision takes it only at
+       step 7 and in ``FINISH`` (step 33, after 25 clocks of ``DIVIDE``), and
+       on odd steps it holds the design's value. Equivalent:
+       ``tests/formal/jump_wanted.sby`` proves by k-induction, with every
+       input free and the kit's clock gate model, that the copy's register
+       equals the design's on both clocks.
    * - 109
      - ``rtl/resampler.sv:387``: ``odd_stage[2] != odd_stage[3]`` inverted
+     - The left eye's filter flag is high while the chroma type holds, so
+       both filter gates stay open on quiet clocks. Where the type changes
+       with nothing else moving, the flag is low for one clock after a high
+       one, and the settle count keeps the gate open. Power only. Killed by
+       the gate check of ``run_resampler.sh``: ``a filter gate is open after
+       4 quiet clocks``. The copy, run to the end, shows no other error, so
+       no filter register and no output differs there.
    * - 111
      - ``rtl/flag_segment.sv:38``: ``h_stage[0]`` inverted in
-       ``h_before != h_stage[0]`` of one segment
+       ``h_before != h_stage[0]`` of segment 8 of the right eye
+     - The segment's timing gate opens on every clock on which ``h`` holds.
+       A shift is lost only after ``h`` has changed on 16 clocks in a row,
+       which lines of at least 256 pixels and horizontal blanking of at
+       least 64 clocks rule out. Power only. Killed by the enable check of
+       ``run_flag_delay.sh``: the copy has wrong enables and 0 clocks with
+       wrong taps.
+
+``make test-survivors`` (``mk/survivors.mk``) runs these answers in about
+75 seconds. ``tests/unit/survivor_copies.py`` makes each copy from
+``rtl/`` by exact text substitution and stops unless each text is found
+once. ``run_decimator.sh`` and ``run_survivors.sh`` run each bench on the
+RTL, where it must pass, and on its copy, where it must fail on the check
+quoted above. The proof starts from ``rst_n`` low, leaves later resets free
+and passes in about a second. Its task ``reads`` runs a copy whose hold path
+is left as the design's from step 5 of ``TARGET`` and must fail on
+``same_when_read``, which it does at the first read, step 7.
+
+A run of sign-off's mutants check alone with the top's configuration as it
+was before ``[[mutants.keep]]`` drew the same 50 mutants on the present RTL,
+with the same verdicts. Its mutated netlist shows how each mutant is
+applied, and the copies follow it. With the design's own assertions
+removed, as sign-off removes them, all twelve testbench runs pass on every
+copy. With the assertions in, the drain assertion fails on 92 in every run
+and ``no_winner_while_closed`` on 93 in ``resets``. The copy of 111 changes
+segment 8 of both eyes there. None of the answers rests on the raster rule
+for ``de``. The unit benches are not among sign-off's twelve runs, so
+sign-off still counts 92, 93, 95, 109 and 111 as survivors whenever a draw
+falls on them.
 
 The block's own sign-off run draws and judges the block's mutants with the
 same twelve runs, so the top's draw now keeps the block as written
 (``[[mutants.keep]]``) and falls on the top's own logic: in tso2 all 30 of
-the general draw and all 20 of the control draw were caught. The twelve
-mutants above remain weaknesses of the bench on the block's RTL that the
-block's own draw did not happen to pick.
+the general draw and all 20 of the control draw were caught. The eleven
+killed mutants above remain weaknesses of the bench on the block's RTL that
+the block's own draw did not happen to pick.
 
 Winners after a reset (release 1.2)
 ===================================
@@ -587,6 +679,40 @@ survivors whenever a draw falls on them.
      - ``run_loop_status.sh``: ``TARGET`` read after three fields without a
        target, where the copy gives 4, 65140 and 1044 in place of 0, 65136
        and 1040
+
+Unit benches at one gap in 5
+============================
+
+The unit benches that drive ``de`` with gaps take the cadence as the
+testbench does (``+gap_cycle=N``, ``+gap_first=K``, 11 and 10 by default),
+with the same count of gaps in a line. Each also runs at one gap in 5, the
+most that the input rule allows, with the first gap after each of the four
+pixels of a group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - At one gap in 5
+   * - ``flag_delay``
+     - K = 1 and 4 (the unit does not group pixels)
+   * - ``input_capture``
+     - four fields with K = 1 to 4, one with a 40-pixel last line and lines
+       that end on a gap
+   * - ``resampler`` (6, 8 and 10 taps)
+     - K = 1 to 4 at each tap count, each through the reference-model check
+   * - ``resampler_blanking``
+     - four fields of 256, 1280, 512 and 1920 pixels with K = 1 to 4
+   * - ``estimator``
+     - the four cases with gaps, each at K = 1 to 4
+
+All passed, and the runs at one gap in 11 keep their checks. A decimator
+copy that adds the held pixel on gap clocks at odd positions passes every
+run at one gap in 11 (whose gaps fall only after the second and fourth
+pixel of a group) and the runs at K = 2 and 4, and fails at K = 1 and 3
+with one to four histogram bins wrong a field. That copy was a one-off run
+and is not part of ``make unit``. ``matcher_tb`` is unchanged, since it
+feeds decimated pixels 4 to 6 clocks apart, which covers both cadences.
 
 Proofs
 ======
