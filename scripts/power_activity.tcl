@@ -15,6 +15,16 @@ if {$::env(POWER_TREE)} {
     load_stage
 }
 
+# clk at the design file's period, at which the bench ran. A grade's period
+# replaces the constraints' own, and only the clock waveform matters here.
+set period [get_property [get_clocks clk] period]
+if {abs($period - $::env(POWER_PERIOD)) > 1e-4} {
+    create_clock -name clk -period $::env(POWER_PERIOD) [get_ports clk]
+    if {$::env(POWER_TREE)} {
+        set_propagated_clock [get_clocks clk]
+    }
+}
+
 # Wires: the placement estimate, a SPEF file, or the routed layout
 # extracted with the nominal rules
 switch $::env(POWER_PARASITICS) {
@@ -66,4 +76,5 @@ set file [open $::env(POWER_OUT)/annotation.txt w]
 puts $file "nets_annotated $annotated"
 puts $file "nets_clock $clocked"
 puts $file "nets_unannotated [llength $missing]"
+puts $file "clock_period_ns [get_property [get_clocks clk] period]"
 close $file

@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--bench-log", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--parasitics", required=True)
+    parser.add_argument("--period", type=float, required=True, help="clk period of the design file, ns")
     parser.add_argument("--min-annotated", type=float, default=99.0, help="least annotated share of nets, %%")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -61,10 +62,16 @@ def main():
                 fail(f"{args.power} has no {part} power for {group}")
         milliwatts[group] = {part: 1e3 * float(power[group][part]) for part in PARTS}
 
-    counts = dict(re.findall(r"^(nets_\w+) (\d+)$", read_text(args.annotation), re.M))
+    annotation = read_text(args.annotation)
+    counts = dict(re.findall(r"^(nets_\w+) (\d+)$", annotation, re.M))
     for key in ("nets_annotated", "nets_clock", "nets_unannotated"):
         if key not in counts:
             fail(f"{args.annotation} has no {key}")
+    period = re.search(r"^clock_period_ns ([0-9.]+)$", annotation, re.M)
+    if not period:
+        fail(f"{args.annotation} has no clock_period_ns")
+    if abs(float(period.group(1)) - args.period) > 1e-4:
+        fail(f"clk is {period.group(1)} ns in the power report and {args.period} ns in the design file")
     annotated = int(counts["nets_annotated"])
     clocked = int(counts["nets_clock"])
     unannotated = int(counts["nets_unannotated"])
@@ -73,17 +80,18 @@ def main():
         fail("no nets counted")
     share = 100.0 * (annotated + clocked) / nets
 
-    # In the gate run the bench sees register reads one transfer late, so the
-    # verdict is reported, and only a run that did not end fails.
     bench_lines = [line for line in read_text(args.bench_log).splitlines() if line.startswith("BENCH ")]
     if not bench_lines:
         fail(f"{args.bench_log} has no BENCH verdict; the workload run did not end")
     bench = bench_lines[-1]
+    if bench != "BENCH PASS":
+        fail(f"the workload run ended in {bench}")
 
     total = milliwatts["Total"]
     lines = [
         f"stage {args.stage}",
         "corner tt_025C_1v80",
+        f"period_ns {args.period:g}",
         f"parasitics {args.parasitics}",
         f"workload_ns {saif_duration_ns(args.saif):.0f}",
         f"bench {bench}",
