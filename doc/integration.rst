@@ -758,6 +758,24 @@ the chip, this release adds the notes above and the checked antenna areas,
 and shares the static drop out between the levels: the block is held to
 1.5% per rail, and the top's grid to 0.5%.
 
+Release 1.5
+===========
+
+The block's layout, netlist, pins, views and figures are again those of
+release 1.3, and the views are rebuilt from the same database only when the
+content of their inputs changes. For the chip, two things are new. The
+input rule on ``vin_*_de`` is wider (at most one gap in any 5 clocks, see
+Video input), so a receiver that runs either fabric meets it. The SDC takes
+the video period and the ``vin_*``/``vout_*`` budgets as a setting that a
+speed grade's SDC gives (``constraints/sinopia_dbc_93.sdc``), and every
+one-period bound follows it. Without the setting the constraints are the
+block's, and so are the mode SDCs in the views.
+
+The 92.8125 MHz grade is not a product yet. Its first timing on the present
+RTL is in ``runs/grade_93_timing.rst``. A chip that plans for it should
+keep the same hole, pins and port shares (4.31 ns in, 4.85 ns out), and
+expect the grade's own views in release 2.0.
+
 What was not checked
 ====================
 

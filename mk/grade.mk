@@ -9,7 +9,7 @@ GRADE_FLOW_DIR ?= $(GRADE_DIR)/flow
 GRADE_MAKE = $(MAKE) DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) \
     FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_NETLIST=$(GRADE_DIR)/synth/sinopia_dbc.v FLOW_SDC=$(GRADE_SDC)
 
-.PHONY: grade-synth grade-place grade-grt grade-timing grade-timing-only grade-guard-grt grade-guard-timing test-grade-classes signoff-ci-93 signoff-early-93 signoff-early-93-placed
+.PHONY: grade-synth grade-place grade-grt grade-power grade-power-block grade-timing grade-timing-only grade-guard-grt grade-guard-timing test-grade-classes signoff-ci-93 signoff-early-93 signoff-early-93-placed
 
 grade-synth:
 	$(GRADE_MAKE) synth
@@ -65,3 +65,12 @@ test-grade-classes: grade-timing
 	if python3 scripts/grade_classes.py $(GRADE_TIMING_DIR)/faults > $(GRADE_TIMING_DIR)/faults/classes.txt 2>&1; then \
 	    echo "FAIL: the class summary passed a report without a slack line"; exit 1; fi
 	grep '^FAIL: .*func.paths: the last path has no slack line' $(GRADE_TIMING_DIR)/faults/classes.txt
+
+# Power at the grade's clock: the workload's gate-level activity at 10.7744 ns on the netlist
+# after global route, with placement-estimated wires; GRADE_POWER_BLOCK gives the block's
+# layout at the same stage for comparison
+grade-power: grade-grt
+	$(GRADE_MAKE) power-estimate POWER_STAGE=4_1_grt POWER_DIR=$(GRADE_DIR)/power POWER_THREADS=4
+
+grade-power-block:
+	$(MAKE) power-estimate POWER_STAGE=4_1_grt POWER_DIR=$(GRADE_DIR)/power_block POWER_THREADS=4

@@ -291,8 +291,43 @@ here need the grade's own routed sign-off in release 2.0.
 Power
 =====
 
-Not yet measured at the grade's clock: see the power section below when
-filled in.
+``make grade-power`` runs the workload through the gate-level netlist of
+gr1 after global route at 10.7744 ns (the grade's design file gives the
+period and the run) and reports power at tt with that activity and
+placement-estimated wires. ``make grade-power-block`` does the same on the
+block's own layout at the same stage at 12.2436 ns. Both benches passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW at tt
+     - block, 4_1_grt, 12.2436 ns
+     - gr1, 4_1_grt, 10.7744 ns
+   * - total
+     - 70.99
+     - 80.31
+   * - logic (total less SRAMs)
+     - 38.94
+     - 43.91
+   * - clock network
+     - 10.68
+     - 11.36
+   * - sequential / combinational
+     - 12.24 / 16.02
+     - 13.93 / 18.63
+   * - SRAMs (typical-only views)
+     - 32.04
+     - 36.40
+   * - workload
+     - 4,574,067 ns
+     - 4,024,906 ns
+
+Power rises by 13.1%, about as the clock (13.6%), since the workload runs
+the same clocks at the faster rate. The grade's extra cells from synthesis
+and repair show in its combinational power. The SRAM figure rests on their
+typical-only views, as every SRAM figure does. The block's figures at this
+stage are above its sign-off's 36.37 mW of logic on the recovered routed
+layout, since power recovery runs after detailed routing.
 
 Not checked
 ===========
