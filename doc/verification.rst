@@ -116,6 +116,14 @@ active part.
    * - ``reset_reg FIELD LINE CYCLES``
      - ``reg_rst_n`` low for that many ``reg_clk`` cycles
 
+A ``write``, ``read`` or ``read_any`` can end in ``before_reset=N``. Its
+request is then held back until the first reset of either domain that starts
+after the command's line is at most ``N`` ``reg_clk`` edges away, so that the
+reset meets the access at the same cycle of its handshake at any clock ratio.
+An access that its train reaches later than that is requested at once. The
+``resets`` case marks the last access of each train that must meet its reset
+with ``reg_ack`` high, which at 10.7744 ns no train length does.
+
 The reference model reads a case with the cadence and ``clk`` period of its
 run in a design file, and writes ``NAME.expect`` (generated, committed, with
 a header naming its generator). The runs of ``design.json`` keep theirs in
@@ -170,7 +178,9 @@ request within one ``reg_clk`` cycle of the previous acknowledge falling. An
 access that would start during either reset is made after the release, and
 one that meets the start of a reset may be made before it or again after
 the release. A write that meets the start of a ``reg_rst_n`` reset may
-also be lost.
+also be lost. An access with ``before_reset=N`` is made no earlier than
+``N`` ``reg_clk`` cycles, in whole clocks rounded up, before the reset that
+holds it back, and the accesses after it in its train follow on from there.
 
 A setting's active copy changes at the boundary, and the values that the
 loop unit reports change at some clock within 600 clocks after it.

@@ -4,7 +4,7 @@ BENCH_CADENCE_DIR ?= build/bench_cadence
 GRADE_DESIGN := designs/sinopia_dbc_93.json
 GRADE_RUNS = $(shell python3 -m model.design --design $(GRADE_DESIGN) runs)
 
-.PHONY: bench-grade model-check-grade bench-boundary-write test-bench-cadence
+.PHONY: bench-grade model-check-grade bench-boundary-write test-bench-cadence test-bench-reset-rise
 
 # The grade's twelve runs, at 10.7744 ns and N = 5
 bench-grade:
@@ -64,3 +64,19 @@ test-bench-cadence-%:
 	    echo "FAIL: the bench passed the fault $*"; exit 1; fi
 	grep -m 1 '$(CADENCE_FAULT_MESSAGE_$*)' '$(BENCH_CADENCE_DIR)/fault_$*/logs/$(CADENCE_FAULT_RUN_$*).log'
 	@echo "$*: $(CADENCE_FAULT_RUN_$*) failed on the gap cadence, as expected"
+
+# A register port whose done flag reaches reg_ack two reg_clk edges late. In the block's resets
+# run the access met by rst_n at field 4, line 15 then raises reg_ack on the fourth reg_clk edge
+# after rst_n asserts, one past the three that the host allows, and the run must fail that rule.
+# The held-request rule fails earlier in the same run, at field 2, line 1.
+RESET_RISE_DIR := $(BENCH_CADENCE_DIR)/reset_rise
+RESET_RISE_MESSAGE := ^ERROR: reg_ack rose at [0-9.]* ns while a domain is in reset$$
+
+test-bench-reset-rise:
+	rm -rf $(RESET_RISE_DIR)/logs
+	@mkdir -p $(RESET_RISE_DIR)/rtl
+	python3 tests/bench/late_ack.py rtl/register_port.sv $(RESET_RISE_DIR)/rtl/register_port.sv
+	@if RTL_COPY=$(RESET_RISE_DIR)/rtl tests/bench/run_stages.sh $(RESET_RISE_DIR) "" resets; then \
+	    echo "FAIL: the bench passed a register port whose reg_ack is two reg_clk edges late"; exit 1; fi
+	grep -m 1 '$(RESET_RISE_MESSAGE)' $(RESET_RISE_DIR)/logs/resets.log
+	@echo "late reg_ack: resets failed the rule for reg_ack rising during rst_n, as expected"

@@ -13,6 +13,9 @@ MIN_TWO_BLANKS = 182
 # de_in_blanking and early_v change no pixel, line or boundary, so the model only reads them
 RASTER_OPTIONS = {"de_in_blanking", "early_v"}
 
+# an access requested no earlier than this many reg_clk edges before the next reset
+BEFORE_RESET = "before_reset="
+
 
 class CaseError(Exception):
     pass
@@ -61,6 +64,7 @@ class Command:
     order: int
     text: str
     on_boundary: bool = False
+    before_reset: int = None
 
 
 @dataclass
@@ -122,13 +126,20 @@ def parse(path, name=None, run=None):
                 elif kind in ("write", "write_boundary", "read", "read_any", "reset_clk", "reset_reg"):
                     counts = {"write": 4, "write_boundary": 4, "read": 3, "read_any": 3, "reset_clk": 3,
                               "reset_reg": 3}
+                    before_reset = None
+                    if (kind in ("write", "read", "read_any") and len(arguments) == counts[kind] + 1
+                            and arguments[-1].startswith(BEFORE_RESET)):
+                        before_reset = number(arguments.pop()[len(BEFORE_RESET):])
+                        if before_reset < 1:
+                            raise CaseError(f"{BEFORE_RESET} takes a count of 1 or more reg_clk edges")
                     if len(arguments) != counts[kind]:
                         raise CaseError(f"{kind} takes {counts[kind]} numbers")
                     values = tuple(number(a) for a in arguments)
                     # the testbench times a boundary write so that it lands on the next boundary clock
                     on_boundary = kind == "write_boundary"
                     case.commands.append(Command("write" if on_boundary else kind, values[0], values[1],
-                                                 values[2:], len(case.commands), text, on_boundary))
+                                                 values[2:], len(case.commands), text, on_boundary,
+                                                 before_reset))
                 else:
                     raise CaseError(f"unknown command {kind}")
             except (ValueError, IndexError) as error:

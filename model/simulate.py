@@ -107,6 +107,7 @@ class Simulation:
         """Window of each register access, and the distinct places a write can land."""
         windows = []
         slots = {}
+        held = {}
         resets = sorted([(start, end, "clk") for start, end in self.clk_resets]
                         + [(start, end, "reg") for start, end in self.reg_resets])
         boundaries = [self.layout.boundary(index) for index in range(self.field_count)]
@@ -125,6 +126,17 @@ class Simulation:
                 continue
             low = start + self.transaction_min * slot
             high = start + self.transaction_max * (slot + 1)
+            if command.before_reset is not None:
+                # requested no earlier than its edges before the next reset, which it may meet
+                later = [reset_start for reset_start, _, _ in resets if reset_start > start]
+                if not later:
+                    raise CaseError(f"'{command.text}' has no reset after it")
+                earliest = later[0] - clk_cycles_of_reg_cycles(command.before_reset, self.case.clk_period_ns)
+                held[train] = (slot, max(low, earliest), max(high, earliest + self.transaction_max))
+            if train in held and held[train][0] <= slot:
+                first, held_low, held_high = held[train]
+                low = max(low, held_low + self.transaction_min * (slot - first))
+                high = max(high, held_high + self.transaction_max * (slot - first))
             placements = [low]
             for reset_start, reset_end, domain in resets:
                 if reset_start <= low < reset_end:

@@ -34,6 +34,7 @@ module register_host
   localparam int HOST_WAIT_ACK = 1;
   localparam int HOST_WAIT_RELEASE = 2;
   localparam int HOST_WAIT_BOUNDARY = 3;
+  localparam int HOST_WAIT_RESET = 4;
 
   // A request raised on a reg_clk edge is registered twice on reg_clk, then passes two clk flops, and
   // the access is made one clock later, so the write is taken on the fourth clk edge after the second
@@ -67,6 +68,7 @@ module register_host
   longint reg_clk_time_ps;
   longint reg_clk_period_ps;
   int boundary_wait_from;
+  int reset_wait_edges;
 
   initial begin
     reg_rst_n = 1'b1;
@@ -99,6 +101,7 @@ module register_host
     reg_clk_time_ps = -1;
     reg_clk_period_ps = 0;
     boundary_wait_from = 0;
+    reset_wait_edges = 0;
   end
 
   // clk edges, numbered as the bench's cycle count
@@ -120,6 +123,14 @@ module register_host
     longint request_time = reg_clk_time_ps + REQUEST_REG_EDGES * reg_clk_period_ps;
     int first = clk_edges - 1 + int'((request_time - clk_time_ps) / clk_period_ps) + 1;
     return first + WRITE_CLK_EDGES - 1;
+  endfunction
+
+  // reg_clk edges from this one to the first that sees a reset asserted on a given clk edge
+  function automatic int edges_to_reset(int reset_edge);
+    longint reset_time = clk_time_ps + longint'(reset_edge - (clk_edges - 1)) * clk_period_ps;
+    if (reset_time < reg_clk_time_ps)
+      return 0;
+    return int'((reset_time - reg_clk_time_ps) / reg_clk_period_ps) + 1;
   endfunction
 
   task automatic raise_request();
@@ -284,7 +295,8 @@ module register_host
              MESSAGE_REGISTER);
       if (fall && previous_req && clk_reset_cycles == 0 && reg_reset_cycles == 0 && !disturbed)
         fail($sformatf("reg_ack fell at %0.1f ns while reg_req was still high", $realtime), MESSAGE_REGISTER);
-      if (ack && state == HOST_IDLE && reg_reset_cycles == 0 && clk_reset_cycles == 0 && quiet_cycles > REGISTER_STAGES)
+      if (ack && (state == HOST_IDLE || state == HOST_WAIT_RESET) && reg_reset_cycles == 0 && clk_reset_cycles == 0
+          && quiet_cycles > REGISTER_STAGES)
         fail($sformatf("reg_ack high at %0.1f ns with no transfer", $realtime), MESSAGE_REGISTER);
       if (ack && current >= 0 && ack_seen && reg_rdata !== first_rdata)
         fail($sformatf("%s: reg_rdata changed from %h to %h while reg_ack was high", transfer_text(current),
@@ -364,8 +376,26 @@ module register_host
         if (command_on_boundary[current]) begin
           state = HOST_WAIT_BOUNDARY;
           boundary_wait_from = clk_edges;
+        end else if (command_before_reset[current] >= 0) begin
+          state = HOST_WAIT_RESET;
+          reset_wait_edges = 0;
         end else begin
           raise_request();
+        end
+      end
+
+      // An access timed against its train's reset is held back until that reset is at most its given
+      // number of reg_clk edges away, so that the reset meets the same cycle of the handshake whatever
+      // the clock ratio. It is requested at once when its train already runs that late.
+      if (state == HOST_WAIT_RESET && start_next) begin
+        int edges_left = edges_to_reset(command_reset_edge[current]);
+        if (edges_left <= command_before_reset[current]) begin
+          if (reset_wait_edges > 0)
+            $display("NOTE: %s held back %0d reg_clk edges, requested %0d edges before its reset",
+                     transfer_text(current), reset_wait_edges, edges_left);
+          raise_request();
+        end else begin
+          reset_wait_edges++;
         end
       end
 

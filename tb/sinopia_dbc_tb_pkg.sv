@@ -89,6 +89,8 @@ package sinopia_dbc_tb_pkg;
   int command_value [MAX_COMMANDS];
   string command_text [MAX_COMMANDS];
   bit command_on_boundary [MAX_COMMANDS];
+  int command_before_reset [MAX_COMMANDS];
+  int command_reset_edge [MAX_COMMANDS];
   int expect_count [MAX_COMMANDS];
   int expect_value [MAX_COMMANDS][MAX_CHOICES];
 
@@ -340,6 +342,7 @@ package sinopia_dbc_tb_pkg;
         int kind;
         int numbers;
         bit on_boundary = 0;
+        int before_reset = -1;
         if (words[0] == "write") begin
           kind = COMMAND_WRITE;
           numbers = 4;
@@ -363,12 +366,23 @@ package sinopia_dbc_tb_pkg;
           fail($sformatf("%s:%0d: unknown command %s", path, line_number, words[0]));
           continue;
         end
+        if (count == numbers + 2 && kind <= COMMAND_READ_ANY && !on_boundary && words[count - 1].len() > 13
+            && words[count - 1].substr(0, 12) == "before_reset=") begin
+          if (!parse_number(words[count - 1].substr(13, words[count - 1].len() - 1), before_reset)
+              || before_reset < 1) begin
+            fail($sformatf("%s:%0d: bad %s line", path, line_number, words[0]));
+            continue;
+          end
+          count--;
+        end
         if (count != numbers + 1 || !parse_numbers(words, 1, numbers, values) || command_count >= MAX_COMMANDS) begin
           fail($sformatf("%s:%0d: bad %s line", path, line_number, words[0]));
           continue;
         end
         command_kind[command_count] = kind;
         command_on_boundary[command_count] = on_boundary;
+        command_before_reset[command_count] = before_reset;
+        command_reset_edge[command_count] = -1;
         command_field[command_count] = values[0];
         command_line[command_count] = values[1];
         command_address[command_count] = (kind == COMMAND_RESET_CLK || kind == COMMAND_RESET_REG) ? 0 : values[2] & 'hFF;
@@ -399,6 +413,12 @@ package sinopia_dbc_tb_pkg;
       if (command_line[i] < 0 || command_line[i] >= limit)
         fail($sformatf("%s: '%s' lies outside the test", path, command_text[i]));
     end
+    for (int i = 0; i < command_count; i++)
+      if (command_before_reset[i] >= 0) begin
+        command_reset_edge[i] = next_reset_edge(i);
+        if (command_reset_edge[i] < 0)
+          fail($sformatf("%s: '%s' has no reset after it", path, command_text[i]));
+      end
     select_raster(0);
   endtask
 
@@ -460,13 +480,31 @@ package sinopia_dbc_tb_pkg;
     return FIRST_FIELD_EDGE + clocks_before(field + 1, cycle, first) + BOUNDARY_LOAD_EDGES + stages;
   endfunction
 
+  // clk edge on which the source starts a line, at the run's cadence
+  function automatic int line_start_edge(int field, int line);
+    int clocks = field_width[field] + gaps_due(field_width[field], field_gaps[field]) + field_hblank[field];
+    return FIRST_FIELD_EDGE + clocks_before(field, gap_cycle, gap_first) + line * clocks;
+  endfunction
+
+  // clk edge of the first reset, of either domain, that starts after the line of command index
+  function automatic int next_reset_edge(int index);
+    int start = line_start_edge(command_field[index], command_line[index]);
+    int found = -1;
+    for (int i = 0; i < command_count; i++)
+      if (command_kind[i] == COMMAND_RESET_CLK || command_kind[i] == COMMAND_RESET_REG) begin
+        int edge_number = line_start_edge(command_field[i], command_line[i]);
+        if (edge_number > start && (found < 0 || edge_number < found))
+          found = edge_number;
+      end
+    return found;
+  endfunction
+
   // field whose boundary the first boundary write of the case waits for, else field 0
   function automatic int write_boundary_field();
     for (int i = 0; i < command_count; i++)
       if (command_on_boundary[i]) begin
         int field = command_field[i];
-        int clocks = field_width[field] + gaps_due(field_width[field], field_gaps[field]) + field_hblank[field];
-        int start = FIRST_FIELD_EDGE + clocks_before(field, gap_cycle, gap_first) + command_line[i] * clocks;
+        int start = line_start_edge(field, command_line[i]);
         if (field > 0 && boundary_edge(field - 1, gap_cycle, gap_first, 0) > start)
           return field - 1;
         return field;

@@ -104,6 +104,19 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(reads["read 0 12 0x06"], [300])
         self.assertEqual(reads["read 1 5 0x46"], [300])
 
+    def test_access_timed_against_its_reset(self):
+        # Raised at once, the write is made two lines before rst_n and lost with the settings. Held back
+        # to 9 reg_clk edges before the reset, it may be made before the reset or again after it.
+        option = pick("before_reset", " before_reset=9", "")
+        text = (RASTER + SHOT * 3 + f"write 1 5 0x06 300{option}\n"
+                + "reset_clk 1 7 20\nread_any 2 4 0x06\n")
+        self.assertEqual(reads_of(text)["read_any 2 4 0x06"], [300, 512])
+        self.assertEqual(reads_of(text.replace(option, ""))["read_any 2 4 0x06"], [512])
+        with self.assertRaises(CaseError):
+            run_case(text.replace("reset_clk 1 7", "reset_clk 1 3"))
+        with self.assertRaises(CaseError):
+            run_case(text.replace("write 1 5 0x06 300", "read 1 5 0x06 before_reset=0"))
+
     def test_raster_change(self):
         # 315 is the clamp at 512 pixels, and the first boundary at 256 clamps it to 157
         text = ("raster 512 32 64 2 0 1\n" + SHOT * 2 + pick("raster_change", "raster 256 32 64 4 0 1\n", "")
