@@ -141,6 +141,26 @@ a full sign-off ran, KLayout's.
      - 
      - 
      - ``formal_cadence.rst``
+   * - gr1: speed grade 93, the present RTL at 10.7744 ns, repair to 0.05 ns
+     - 161b082
+     - global route (``make grade-timing``)
+     - +0.576 (func, router's timer)
+     - 0
+     - +0.070
+     - 114 tracks on 103 edges, 0 short
+     - 
+     - 46.06%, 41,385 cells synthesized
+     - ``grade_93_timing.rst``
+   * - gr2: speed grade 93, repair aimed at the 1.1 ns guard
+     - 161b082
+     - global route (``make grade-guard-timing``)
+     - +0.459 (shift, router's timer)
+     - 0
+     - +0.071
+     - 129 tracks on 122 edges, 0 short
+     - 
+     - 46.25%
+     - ``grade_93_timing.rst``
    * - rtl_check: the RTL check alone, and the paired equivalence job
      - 5d4a0ad
      - sign-off ``rtl``; equivalence on the synthesized, stitched and routed netlists

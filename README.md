@@ -11,69 +11,91 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: release 1.4, both levels signed off.** Release 1.4 keeps the block's layout of
-release 1.3 (DEF MD5 09f8369f3a34a0704dccb92853a1bf8b) and proves its
-hand-off views in a trial top, `sinopia_trial_top`, that places the block
-from its abstract, timing models and GDS with one register stage of each
-neighbour. Both levels are signed off: the block in run so9 (SIGNOFF PASS,
-30 groups, against the new 1.5% drop share) and so10 (`--record`), the top
-in run tso2 (SIGNOFF PASS, 30 groups, `--record`, with the block's PASS on
-the same GDS and RTL). `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone of commit 6d06cd9 with an empty build folder gave SIGNOFF PASS
-with the release bars at both levels (block 30 groups, record 18 of 18;
-top 31 groups, record 17 of 17), both DEFs byte for byte those of so8 and
-tso2, and both levels' own checks passed, in 3,091 s
-(`runs/release_1_4.rst`). An earlier release attempt, at f1ae853, stopped
-on the top's LVS after the block's GDS had been written a second time; the
-fix made rebuilds byte for byte.
+**Status: release 1.5.** Release 1.5 keeps the
+layouts of release 1.4 at both levels (block DEF MD5
+09f8369f3a34a0704dccb92853a1bf8b, trial top
+333f503a53a5f0db1daf773f7e852115). It adds the video fabric's gap cadence
+to the testbench, the configuration of a 92.8125 MHz speed grade with the
+first timing of the present RTL at that grade, answers to the last six
+mutants without one, and a gate-level power run without errors.
+The block's sign-off runs of its bench, coverage and mutants on the new
+testbench (so11, so12) kept every kill (86.7% and 85.0%), and the release
+run from a clean clone is recorded in `runs/release_1_5.rst`.
 
 Earlier releases rebuild from their own commits with `make signoff`:
-release 1.3 from 53e2e9a, 1.2 (the 1.1 layout with the metal-only
-`WINNERS` fix) from 13e3e7a, 1.1 from ad6e82c and 1.0 from ac25ed5. They
-were signed off against the lock of their day, in which the block held the
-whole 2% static drop per rail and there was no top, so their `lock` check
-fails against today's locked limits. Release 1.4 is signed off against the
-current lock (the block at 1.5% per rail, the top's grid at 0.5%).
+release 1.4 from 6d06cd9, 1.3 from 53e2e9a, 1.2 (the 1.1 layout with the
+metal-only `WINNERS` fix) from 13e3e7a, 1.1 from ad6e82c and 1.0 from
+ac25ed5. Releases 1.0 to 1.3 were signed off against the lock of their day,
+in which the block held the whole 2% static drop per rail and there was no
+top, so their `lock` check fails against today's locked limits. Releases
+1.4 and 1.5 are signed off against the current lock (the block at 1.5% per
+rail, the top's grid at 0.5%).
 
-## What changed from release 1.3
+## What changed from release 1.4
 
-- The block is unchanged: the same RTL, netlist and layout, and its views
-  are built by the same scripts. `make check-views` now also fails on a
-  signal pin of the abstract without its antenna area (all 163 carry one).
-- Trial top (`rtl/trial_top`, `designs/sinopia_trial_top.json`,
-  `constraints/sinopia_trial_top.sdc`, `signoff/sinopia_trial_top.toml`):
-  the block with the SDI receiver's last register stage, the output
-  formatter's first and the register host's stage, none with a reset, 194
-  clocks port to port (`doc/specification.rst`, Trial top).
-- Its layout (`mk/top.mk`, `flow/top/`): the block fixed in a ring of rows
-  about 100 um wide, the top's pins facing the block's, a grid on the
-  block's strap lines joined to all 164 strap ends, clock roots by group
-  with a way of inverters round the block, and a fix stage that balances
-  the clocks and mends hold on the extracted routed top
-  (`runs/trial_top.rst`).
-- Testbench: the number of register stages on each side is a setting
-  (`REGISTER_STAGES`, 0 for the block, 1 for the top), and the same twelve
-  runs pass at both levels; `make test-bench-stages` shows the latency check
-  and the held-request rule failing on a design one stage off at both
-  settings.
-- Own checks of the top: flat timing of every boundary pin against the
-  models (`make flat-timing`), the clock spread against the block's mean
-  register arrival (`make top-clock-spread`), scan description and shift
-  through its eleven chains, four-state reset, cell-list audit and hold
-  share.
-- What the top found is fixed in the notes and checks (`doc/design_review.rst`,
-  What the trial top found): the grid joins that pdngen leaves out, a tree
-  builder that cannot balance a stage round the block, the block's mean
-  register arrival behind its pins (4.26 ns `clk`, 0.645 ns `reg_clk` at
-  ss, where the notes and models gave 4.22 and 0.56 to 0.57), the instance
-  derate that must not reach the block in flat timing, the hold every input
-  of such a top needs, the host stage's first `reg_ack` after power-up, and
-  the abstract's antenna check.
-- `make signoff` signs off both levels, block first; CI gains a top lane
-  (lock, design, bench, coverage, the bench at both settings) and the top's
-  early check on its netlist with the block a black box.
+- Input rule: in active video `de` is low at most once in any 5 clocks
+  (it was 11), so that one RTL serves the 81.675 MHz fabric (one gap in 11)
+  and a 92.8125 MHz fabric (one gap in 5). Nothing in the RTL depends on
+  the rate: the look-ahead holds 140.8 pixels at one gap in 5 against the
+  80 needed, and `make formal` passed all 25 tasks again under the new
+  rule (`runs/formal_cadence.rst`).
+- Testbench: a run sets the cadence (`+gap_cycle=N`, `+gap_first=k`), and
+  every part takes a line's gaps from one definition,
+  `floor((W - k) / (N - 1)) + 1` with a gap after the last pixel. The
+  input check counts each line's gaps and pixels and holds `de` to the
+  rule, and `make test-bench-cadence` shows it failing on three bad
+  sources. The block's `settings_change` moved to `k` = 9 so that gaps
+  fall after every pixel position of the decimator's group of four; the
+  other eleven block logs are line for line those of 1.4, and the mutant
+  draw keeps all its kills. The `reg_clk` phase follows the cadence and
+  the period, and an access may wait for its reset (`before_reset=`), so
+  the `registers` and `resets` cases reach their states at both clocks.
+  The unit benches run at one gap in 5 too (`doc/verification.rst`).
+- Speed grade 93: `designs/sinopia_dbc_93.json` (the same RTL, `clk` at
+  10.7744 ns, the twelve runs at one gap in 5 with `k` = 1 to 4),
+  `signoff/sinopia_dbc_93.toml` with the grade's locked limits, and
+  `constraints/sinopia_dbc_93.sdc`, which sets the period and port budgets
+  of the block's SDC; every one-period bound follows the period. CI checks
+  the grade's lock, design, bench and coverage and its early sign-off on
+  its synthesized netlist at every landing.
+- The present RTL timed at the grade, to global route on the block's
+  floorplan (`runs/grade_93_timing.rst`, below).
+- Survivors: the six of the trial top's first control draw are answered,
+  five by unit benches and one (101) by a proof (`make test-survivors`).
+- Power: the gate-level run of `make power-estimate` passes with no error.
+  The simulator had turned the kit's flip-flop primitives into blocking
+  updates, so the bench read `reg_ack` an edge early; the run now uses
+  cell models generated from the Liberty functions, checked against the
+  kit's (`runs/power_estimate.rst`).
+- The views are rebuilt by the content of their inputs, without the
+  scripts' comment lines, as the layout stages are (`make test-views-hash`).
 
-For the chip: `doc/integration.rst`, Trial top and Release 1.4.
+For the chip: `doc/integration.rst`, Release 1.5.
+
+## Speed grade 93, first timing
+
+The grade is the block at 92.8125 MHz in the same hole. Synthesized at its
+SDC (41,385 cells against the block's 38,312) and laid out on the block's
+floorplan through global route, the present RTL meets 10.7744 ns in every
+mode but not the 1.1 ns guard for a spare-cell fix that the grade keeps
+(paths of at most 9.30 ns). Figures from `make grade-timing` (gr1) and
+`make grade-guard-timing` (gr2, repair aimed at the guard):
+
+| figure | gr1 | gr2 |
+|---|---|---|
+| setup at ss, func / shift / capture | +0.576 / +0.607 / +0.576 ns | +0.992 / +0.459 / +0.459 ns |
+| endpoints under the guard | 66 / 95 / 161 | 2 / 594 / 596 |
+| hold at ff | +0.070 ns | +0.071 ns |
+| utilization after global route | 46.06% | 46.25% |
+| power at tt, workload at 10.7744 ns | 80.31 mW (logic 43.91) | not run |
+
+What the grade calls for: a balanced tree for the reset behind the scan
+bypass (`rst_n` to recovery checks and clock-gate enables, 0.49 ns short
+in gr1 and worse with sizing), repair aimed at the guard, which closes the
+loop unit, the chroma filter, the matcher and the SRAM writes, and one RTL
+stage in the luma filter's level adder (0.108 ns short after sizing),
+taken out of a delay line so that the latency stays 192. The SRAM reads,
+the crossings and every port meet the guard with at least 0.9 ns over.
 
 ## Trial top
 
@@ -128,13 +150,14 @@ whose figures equal so8's, and from the project's own checks and
 ## Closed and open
 
 Closed: the RTL with the 1.2 fix and 86 clock gates, the testbench at both
-register-stage settings and the reference model, the unit benches and
-proofs of every gate, synthesis with the cell list, the layout to GDS on
-the held 1.1 outline with nine scan chains, the designed `clk` tree, 149
-spare islands and the recovery stage, sign-off of the block in every mode
-and corner (so9, so10), the hand-off views with their checks, and the
-trial top: its layout, its sign-off (tso2) and its own checks, with what it
-found fixed in the notes and checks.
+register-stage settings and both fabric cadences, with the reference model
+at both clocks, the unit benches and proofs of every gate, synthesis with
+the cell list, the layout to GDS on the held 1.1 outline with nine scan
+chains, the designed `clk` tree, 149 spare islands and the recovery stage,
+sign-off of the block in every mode and corner, the hand-off views with
+their checks, the trial top with its layout, sign-off and own checks, the
+speed grade's configuration with its CI checks and its first timing, and
+an answer to every survivor of every draw so far.
 
 Open or limited:
 
@@ -144,15 +167,21 @@ Open or limited:
   flip-flops, which sign-off counts). Behind 86 gates the gated trees are
   the latest and set the insertion (`runs/clock_tree.rst`). The block's
   layout was kept for this release, so these stand as in 1.3.
+- The speed grade is explored, not closed: it misses the 1.1 ns guard by
+  up to 0.52 ns at global route, and needs the reset tree, guard-aimed
+  repair and one luma stage above, then its own detailed routing and
+  sign-off (release 2.0). Its figures are the router's timer on global
+  route estimates. Its `resets` run makes the write held through `rst_n`
+  before the reset meets it, so at the grade that case is exercised only
+  by reads; the write case is exercised at the block.
 - Mutants: sign-off's draw over the block counts seven survivors (1, 30,
-  98, 102, 10, 19, 95). Unit benches kill 1, 30, 98, 102 and 10, and `make
+  98, 102, 10, 19, 95); unit benches kill 1, 30, 98, 102 and 10, and `make
   formal` proves 19 and 95 equivalent. No legal case of the twelve runs
-  reaches 1, 30 or 10 (`doc/verification.rst`). A first draw at the trial
-  top, over the block's RTL, left six more alive under the twelve runs
-  (loop unit, luma filter, winner, resampler, matcher); the top's draw now
-  keeps the block as written, since its own run judges it. Unit benches
-  now kill those six, and six more that its control draw left (70% bar met)
-  have no answer yet (`doc/verification.rst`, The trial top).
+  reaches 1, 30 or 10. The trial top's first draw over the block's RTL left
+  six in its general draw and six in its control draw: unit benches kill
+  eleven and a proof shows 101 equivalent (`doc/verification.rst`). Unit
+  benches do not count in sign-off, so a later draw that lands on one of
+  them still reports it.
 - The trial top's hold at ff is +0.009 ns after the fix stage, and its hold
   cells take 7.46% of its cell area against 8%: every input of a top that
   clocks its registers with the block's 4.6 ns insertion needs hold delay.
@@ -163,10 +192,14 @@ Open or limited:
   that involves an SRAM is an estimate, and DRC and LVS treat the SRAMs as
   black boxes. The trial top's timing through the block's models agrees
   with flat timing, whose SRAM figures are estimates too.
-- In the gate-level runs of `make power-estimate` the testbench reports 80
-  register-read errors, races of the register port's synchronizers in a
-  simulation without cell delays; the power figures still agree with
-  sign-off's within 1% (`runs/power_estimate.rst`).
+- `make power-estimate` on the routed layout gives 36.74 mW of logic power
+  against sign-off's 36.37 mW (+1.0%), mostly combinational switching, not
+  traced further. The older activity run of `make power-activity` still
+  uses the kit's cell models and shows the register-read errors, so
+  `make power-estimate` replaces it.
+- The four-state simulator's gate runs (`reset-x`, `scan-sim`) use the
+  kit's cell models; they pass, but were not examined for the race that
+  the two-state power run showed.
 - The register port keeps its free clock: behind gates its `reg_clk` tree
   broke slew and port skew for 0.13 mW.
 
@@ -186,8 +219,11 @@ the placement to the floorplan, scan and spare targets, runs the
 four-state reset simulation and the proofs of `make formal`, and tests the
 fix stages' netlist comparison against one changed gate and the spare
 check against faulty lists of used spares. It ends with the trial top's
-synthesis with the block a black box and its early sign-off check. Other
-targets:
+synthesis with the block a black box and its early sign-off check, the
+speed grade's `--only lock,design,bench,coverage`, its synthesis and its
+early sign-off check, the bench's cadence faults, boundary-write and
+reset-rise runs, the survivors' benches and proof, and the views' hash
+test. Other targets:
 
 | target | what it does |
 |---|---|
@@ -200,7 +236,10 @@ targets:
 | `make top-own-checks-all` | the trial top's scan description and shift, four-state reset, audit, hold share, feed points, flat timing and clock spread, with their fault runs |
 | `make test-bench-stages` | the testbench on designs one register stage off at both settings, which must fail the latency check and the held-request rule |
 | `make eco` | a metal-only fix on a routed base layout (`ECO_BASE_DIR`, `ECO_BASE_NETLIST`, `ECO_PATCH_TEST`, `ECO_PATCH_RTL`, `ECO_SIGNOFF_CONFIG`): patched sources, their synthesis, the changed registers and their spares, edit, route, splice and check stages, to `build/eco/` |
-| `make power-estimate` | the workload on a stage's netlist (`POWER_STAGE`, default `3_3_hold`) and the flow's power at tt with that activity |
+| `make power-estimate` | the workload on a stage's netlist (`POWER_STAGE`, by default the routed `sinopia_dbc`) with cell models from Liberty, and the flow's power at tt with that activity; the period and run come from `DESIGN_JSON` |
+| `make grade-timing` | the speed grade synthesized and laid out to global route (`build/grade93/`), each mode timed and the paths under the guard sorted by class; `make grade-guard-timing` with repair aimed at the guard, `make grade-power` its power |
+| `make test-bench-cadence` | the bench on sources that ignore the cadence or break the rule, which must fail the gap count; `make bench-boundary-write` the boundary write at every first gap used |
+| `make test-survivors` | the survivors' unit benches on the RTL and on hand-applied copies, and the proof of survivor 101 |
 | `make clock-compare` | the `clk` arrival of every flip-flop on the flow's SPEF and on a sign-off run's (`CLOCK_SIGNOFF`), failing above 0.03 ns |
 | `make clock-report` | insertion delay, skew, cells and power of the `clk` tree |
 | `make sram-hold` | hold at ff into every SRAM and from its outputs |
