@@ -48,7 +48,9 @@ grade-timing-only:
 signoff-ci-93:
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_93 -j 8
 
-# The grade's constraints held to its limits on its synthesized netlist, and on its placement
+# The grade's constraints held to its limits on its synthesized netlist, and on its placement.
+# On the netlist the scan pins' exceptions match no path before the chains are stitched, which
+# signoff/pending lists as the sign-off command's; the placed design is judged in full.
 signoff-early-93: grade-synth
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_DIR)/synth/sinopia_dbc.v -D synth=$(GRADE_DIR)/synth \
 	    --out build/signoff_early_93 -j 8
