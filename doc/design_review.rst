@@ -632,11 +632,15 @@ plan was fixed before work began.
        a line, where the grade has 103.4.
      - medium
      - The ``reg_clk`` phase follows the cadence and the period as it
-       follows the register stages. The ``resets`` trains were checked
-       at the grade's ratio of the clocks.
+       follows the register stages. At the grade's ratio of the clocks two
+       of the ``resets`` case's three-line trains ended before their
+       resets, so an access may now wait for its reset (``before_reset=``),
+       which holds nothing back at the block and the top.
      - ``make bench-boundary-write`` (the boundary write requested at
-       both cadences and every first gap used); the grade's ``resets`` run
-       and the case's notes
+       both cadences and every first gap used); the grade's ``resets`` log
+       (every reset meets its access in the state its note names, except
+       the write held through ``rst_n``, made before the reset at the
+       grade); ``make test-bench-reset-rise``
    * - G6
      - The plan offered a smaller spare-fix guard as a way to close the
        grade, which relaxes the 1.1 ns guard: at the 1.2 sizing only 0.7 ns
