@@ -401,3 +401,23 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0 at both levels
      - DEFs byte for byte so8's and tso2's; drop 0.90% / 0.67% per rail for both levels
      - ``release_1_4.rst``
+   * - so11, so12: the block's function checks on the cadence testbench
+     - b778c29, f3bafeb
+     - ``--only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 86.7% / 85.0%, as so9
+     - ``release_1_5.rst``
+   * - release 1.5: ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, both levels
+     - 1525207
+     - synthesis to GDS of both levels, views, sign-off ``--release`` of both, own checks
+     - +1.206 block, +3.832 top (sign-off)
+     - 0
+     - +0.079 block, +0.009 top (sign-off, ff)
+     - 
+     - router 0, KLayout 0 at both levels
+     - DEFs byte for byte so8's and tso2's, block GDS 1.4's
+     - ``release_1_5.rst``

@@ -11,16 +11,20 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: release 1.5.** Release 1.5 keeps the
+**Status: release 1.5, both levels signed off.** Release 1.5 keeps the
 layouts of release 1.4 at both levels (block DEF MD5
 09f8369f3a34a0704dccb92853a1bf8b, trial top
 333f503a53a5f0db1daf773f7e852115). It adds the video fabric's gap cadence
 to the testbench, the configuration of a 92.8125 MHz speed grade with the
 first timing of the present RTL at that grade, answers to the last six
 mutants without one, and a gate-level power run without errors.
-The block's sign-off runs of its bench, coverage and mutants on the new
-testbench (so11, so12) kept every kill (86.7% and 85.0%), and the release
-run from a clean clone is recorded in `runs/release_1_5.rst`.
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+1525207 with an empty build folder gave SIGNOFF PASS with the release bars
+at both levels (block 30 groups, record 18 of 18; top 31 groups, record 17
+of 17), both DEFs byte for byte those of so8 and tso2 and the block's GDS
+that of 1.4, and both levels' own checks passed, in 3,622 s
+(`runs/release_1_5.rst`). On the new testbench the block's draw kept every
+kill (86.7% and 85.0%).
 
 Earlier releases rebuild from their own commits with `make signoff`:
 release 1.4 from 6d06cd9, 1.3 from 53e2e9a, 1.2 (the 1.1 layout with the
@@ -116,7 +120,7 @@ the crossings and every port meet the guard with at least 0.9 ns over.
 ## Targets and results
 
 Block figures are from sign-off run so9 on the so8 layout (the same DEF),
-whose figures equal so8's, and from the project's own checks and
+whose figures equal so8's and those of the release 1.5 run, and from the project's own checks and
 `make clock-report`, `make sram-hold` and `make spare-check` on that layout.
 `runs/signoff.csv` holds the recorded figures of both levels (the
 `sinopia_dbc_eco` rows are release 1.2's), and `runs/` records each run.
