@@ -27,6 +27,9 @@
     "rtl/sinopia_dbc.sv"
   ],
   "inc": [],
+  "defines": [
+    "LUMA_LEVEL_STAGE"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -10,6 +10,10 @@ module polyphase_filter #(
     parameter int TAPS = 8,
     parameter logic [32*TAPS*10-1:0] TABLE = '0,
     parameter logic [9:0] BLANK = 10'h040
+`ifdef LUMA_LEVEL_STAGE
+    ,
+    parameter bit LEVEL_STAGE = 1'b0
+`endif
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -60,7 +64,11 @@ module polyphase_filter #(
     // clock before. The count then keeps the gate open until the change has passed the level
     // register; with the count at zero each stage already holds what a load would give it.
     // The gate also opens during reset, as the registers without reset load there too.
+`ifdef LUMA_LEVEL_STAGE
+    logic [2:0] settle_count;
+`else
     logic [1:0] settle_count;
+`endif
     logic       pipeline_enable;
     logic       pipeline_clk;
 
@@ -77,7 +85,12 @@ module polyphase_filter #(
         if (!rst_n) begin
             settle_count <= '0;
         end else begin
+`ifdef LUMA_LEVEL_STAGE
+            // one more clock open for the level stage's register
+            settle_count <= input_changed ? 3'd3 + 3'(LEVEL_STAGE) : settle_count - 3'd1;
+`else
             settle_count <= input_changed ? 2'd3 : settle_count - 2'd1;
+`endif
         end
     end
 
@@ -122,12 +135,33 @@ module polyphase_filter #(
     logic signed [SUM_WIDTH-1:0] total;
     logic signed [SUM_WIDTH-9:0] level;
 
+`ifdef LUMA_LEVEL_STAGE
+    // Level stage
+    // At the faster clock the pair sums are registered once more ahead of the level adder.
+    logic signed [SUM_WIDTH-1:0] level_input [PAIRS];
+
+    if (LEVEL_STAGE) begin : g_level_stage
+        always_ff @(posedge pipeline_clk) begin
+            level_input <= pair_sum;
+        end
+    end else begin : g_level_direct
+        assign level_input = pair_sum;
+    end
+
+    always_comb begin
+        total = SUM_WIDTH'(128);
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            total += level_input[pair];
+        end
+    end
+`else
     always_comb begin
         total = SUM_WIDTH'(128);
         for (int pair = 0; pair < PAIRS; pair++) begin
             total += pair_sum[pair];
         end
     end
+`endif
 
     always_ff @(posedge pipeline_clk) begin
         level <= total[SUM_WIDTH-1:8];

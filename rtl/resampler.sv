@@ -401,6 +401,53 @@ module resampler
         end
     end
 
+`ifdef LUMA_LEVEL_STAGE
+    // The luma filter's level stage delays its result by a clock, so its activity comes from
+    // one stage later and the chroma result passes one more register.
+    logic       active_late;
+    logic [9:0] chroma_result;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_late <= 1'b0;
+            out_c <= 10'h200;
+        end else begin
+            active_late <= active_stage[7];
+            out_c <= chroma_result;
+        end
+    end
+
+    polyphase_filter #(
+        .TAPS        (LUMA_TAPS),
+        .TABLE       (LUMA_TABLE),
+        .BLANK       (10'h040),
+        .LEVEL_STAGE (1'b1)
+    ) u_luma (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .input_changed (filter_changed),
+        .phase         (phase_stage[2]),
+        .pixels        (luma_pixels),
+        .output_active (active_late),
+        .result        (out_y)
+    );
+
+    polyphase_filter #(
+        .TAPS  (4),
+        .TABLE (CHROMA_4),
+        .BLANK (10'h200)
+    ) u_chroma (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .input_changed (filter_changed),
+        .phase         ({odd_stage[3], phase_stage[2][4:1]}),
+        .pixels        (chroma_pixels),
+        .output_active (active_stage[7]),
+        .result        (chroma_result)
+    );
+`else
     polyphase_filter #(
         .TAPS  (LUMA_TAPS),
         .TABLE (LUMA_TABLE),
@@ -430,6 +477,7 @@ module resampler
         .output_active (active_stage[7]),
         .result        (out_c)
     );
+`endif
 
     // unused inputs and memory bits
     logic unused;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print one field of design.json for make: the top, or the RTL files and include folders."""
+"""Print one field of design.json for make: the top, the RTL files, include folders or defines."""
 
 import argparse
 import json
@@ -9,7 +9,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("field", choices=["top", "files", "inc"])
+    parser.add_argument("field", choices=["top", "files", "inc", "defines"])
     parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
 
@@ -27,6 +27,11 @@ def main():
         return
 
     value = value or []
+    if args.field == "defines":
+        if not isinstance(value, list) or not all(isinstance(name, str) and name.strip() for name in value):
+            sys.exit(f"error: {args.design}: defines must be a list of names")
+        print(" ".join(value))
+        return
     missing = [path for path in value if not os.path.exists(path)]
     if missing:
         sys.exit(f"error: {args.design} lists missing paths: {' '.join(missing)}")

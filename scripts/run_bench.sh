@@ -21,11 +21,15 @@ for folder in $(python3 scripts/design_files.py inc --design "$design") \
               $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design"); do
     includes="$includes -I$folder"
 done
+defines=""
+for name in $(python3 scripts/design_files.py defines --design "$design"); do
+    defines="$defines -D$name"
+done
 
 # The clock gate wrapper instantiates a kit cell, so the kit's functional models come in as a library.
 mkdir -p $out/logs
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    -DFUNCTIONAL -DUNIT_DELAY= $includes \
+    -DFUNCTIONAL -DUNIT_DELAY= $includes $defines \
     --top-module sinopia_dbc_tb -Mdir $out/verilator \
     $bench $rtl $models -v $kit/primitives.v -v $kit/sky130_fd_sc_hd.v \
     > $out/logs/build.log 2>&1 || { tail -20 $out/logs/build.log; exit 1; }
