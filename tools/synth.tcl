@@ -72,6 +72,10 @@ set parameters {}
 if {[setting LUMA_TAPS ""] ne ""} {
     lappend parameters -parameter LUMA_TAPS=$::env(LUMA_TAPS)
 }
+# RTL settings from the design file (RTL_DEFINES)
+foreach define [setting RTL_DEFINES ""] {
+    lappend parameters -define $define
+}
 # Modules left as instances (BLACKBOXES), such as a hardened block that has no views yet
 foreach module [setting BLACKBOXES ""] {
     lappend parameters -blackbox $module

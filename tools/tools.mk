@@ -18,6 +18,7 @@ SYNTH_SDC ?= constraints/sinopia_dbc.sdc
 # Read only when design.json exists, so that other targets work without it
 SYNTH_TOP = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 scripts/design_files.py top --design $(DESIGN_JSON)))
 SYNTH_RTL = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 scripts/design_files.py files --design $(DESIGN_JSON)))
+RTL_DEFINES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 scripts/design_files.py defines --design $(DESIGN_JSON)))
 
 SYNTH_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(patsubst %,$(SRAM_VIEWS_DIR)/%_TT_1p8V_25C.lib,$(SRAM_MACROS))
@@ -30,7 +31,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(SYNTH_RTL) $(sort constraints/sinopia_dbc.sdc $(SYNTH_SDC)) flow/dont_use.txt $(SRAM_VIEWS)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@
-	LUMA_TAPS=$(LUMA_TAPS) SYNTH_THREADS=$(SYNTH_THREADS) SRAM_VIEWS=$(SRAM_VIEWS_DIR) SDC_FILE=$(SYNTH_SDC) \
+	LUMA_TAPS=$(LUMA_TAPS) RTL_DEFINES="$(RTL_DEFINES)" SYNTH_THREADS=$(SYNTH_THREADS) SRAM_VIEWS=$(SRAM_VIEWS_DIR) SDC_FILE=$(SYNTH_SDC) \
 	    $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_TOP) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log

@@ -28,6 +28,9 @@ parameters=()
 if [ -n "${LUMA_TAPS:-}" ]; then
     parameters=(-G "LUMA_TAPS=$LUMA_TAPS")
 fi
+for name in $(python3 scripts/design_files.py defines --design "$design"); do
+    parameters+=(-D "$name")
+done
 lib_words=()
 for lib in $libs; do
     lib_words+=(--lib "$lib")
