@@ -137,23 +137,34 @@ module polyphase_filter #(
 
 `ifdef LUMA_LEVEL_STAGE
     // Level stage
-    // At the faster clock the pair sums are registered once more ahead of the level adder.
-    logic signed [SUM_WIDTH-1:0] level_input [PAIRS];
+    // At the faster clock the level adder is cut in two: the rounding and the first half of the
+    // pair sums, and the other half, are registered and then added.
+    localparam int FIRST_PAIRS = (PAIRS + 1) / 2;
+
+    logic signed [SUM_WIDTH-1:0] part_next [2];
+    logic signed [SUM_WIDTH-1:0] part_sum [2];
+
+    always_comb begin
+        part_next[0] = SUM_WIDTH'(128);
+        part_next[1] = '0;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            if (pair < FIRST_PAIRS) begin
+                part_next[0] += pair_sum[pair];
+            end else begin
+                part_next[1] += pair_sum[pair];
+            end
+        end
+    end
 
     if (LEVEL_STAGE) begin : g_level_stage
         always_ff @(posedge pipeline_clk) begin
-            level_input <= pair_sum;
+            part_sum <= part_next;
         end
     end else begin : g_level_direct
-        assign level_input = pair_sum;
+        assign part_sum = part_next;
     end
 
-    always_comb begin
-        total = SUM_WIDTH'(128);
-        for (int pair = 0; pair < PAIRS; pair++) begin
-            total += level_input[pair];
-        end
-    end
+    assign total = part_sum[0] + part_sum[1];
 `else
     always_comb begin
         total = SUM_WIDTH'(128);
