@@ -3,8 +3,11 @@ module filter_settle_tb;
 
     import resampler_coefficients::*;
 
+    parameter bit LEVEL_STAGE = 1'b0;
+
     localparam int TAPS = 8;
     localparam int CLOCKS = 40000;
+    localparam int LONGEST_HOLD = 5 + int'(LEVEL_STAGE);
     localparam logic [32*TAPS*10-1:0] TABLE = (32*TAPS*10)'(LUMA_8);
 
     logic               clk = 1'b0;
@@ -19,8 +22,12 @@ module filter_settle_tb;
     always #5 clk = !clk;
 
     polyphase_filter #(
-        .TAPS  (TAPS),
-        .TABLE (TABLE)
+        .TAPS        (TAPS),
+        .TABLE       (TABLE)
+`ifdef LUMA_LEVEL_STAGE
+        ,
+        .LEVEL_STAGE (LEVEL_STAGE)
+`endif
     ) u_dut (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -33,8 +40,9 @@ module filter_settle_tb;
     );
 
     polyphase_filter_reference #(
-        .TAPS  (TAPS),
-        .TABLE (TABLE)
+        .TAPS        (TAPS),
+        .TABLE       (TABLE),
+        .LEVEL_STAGE (LEVEL_STAGE)
     ) u_reference (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -48,13 +56,19 @@ module filter_settle_tb;
     int quiet_runs = 0;
 
     // Each burst moves the phase or the pixels for a few clocks, then holds everything for
-    // 0 to 5 clocks. The output stays active throughout, so a stage that misses its last
-    // load shows at the output once the held inputs have passed the pipeline.
+    // 0 to 5 clocks (6 with the level stage, one more than the registers behind the gate). The
+    // output stays active throughout, so a stage that misses its last load shows at the output
+    // once the held inputs have passed the pipeline.
     initial begin
         int hold;
         logic [4:0]         phase_before;
         logic [TAPS*10-1:0] pixels_before;
 
+`ifndef LUMA_LEVEL_STAGE
+        if (LEVEL_STAGE) begin
+            $fatal(1, "filter_settle_tb: LEVEL_STAGE needs the filter built with LUMA_LEVEL_STAGE");
+        end
+`endif
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         @(negedge clk);
@@ -85,7 +99,7 @@ module filter_settle_tb;
                     end
                 endcase
                 if ($urandom_range(0, 3) == 0) begin
-                    hold = $urandom_range(0, 5);
+                    hold = $urandom_range(0, LONGEST_HOLD);
                     quiet_runs += int'(hold >= 2);
                 end
             end

@@ -1,14 +1,16 @@
 // Gated resampler filter against the filter of release 1.2, on random phases and pixels that
 // hold for random stretches, with input_changed high exactly when they moved. Every register
 // must match the ungated filter's after the first reset, and the gate must be closed after
-// four clocks without a move.
+// four clocks without a move, or five with the level stage.
 module filter_tb;
 
     import resampler_coefficients::*;
 
     parameter int TAPS = 8;
+    parameter bit LEVEL_STAGE = 1'b0;
 
     localparam int PAIRS = (TAPS + 1) / 2;
+    localparam int SETTLE_CLOCKS = 4 + int'(LEVEL_STAGE);
     localparam int CLOCKS = 100000;
     localparam logic [32*TAPS*10-1:0] TABLE =
         TAPS == 4 ? (32*TAPS*10)'(CHROMA_4) : TAPS == 6 ? (32*TAPS*10)'(LUMA_6) :
@@ -26,8 +28,12 @@ module filter_tb;
     always #5 clk = !clk;
 
     polyphase_filter #(
-        .TAPS  (TAPS),
-        .TABLE (TABLE)
+        .TAPS        (TAPS),
+        .TABLE       (TABLE)
+`ifdef LUMA_LEVEL_STAGE
+        ,
+        .LEVEL_STAGE (LEVEL_STAGE)
+`endif
     ) u_dut (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -40,8 +46,9 @@ module filter_tb;
     );
 
     polyphase_filter_reference #(
-        .TAPS  (TAPS),
-        .TABLE (TABLE)
+        .TAPS        (TAPS),
+        .TABLE       (TABLE),
+        .LEVEL_STAGE (LEVEL_STAGE)
     ) u_reference (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -51,6 +58,7 @@ module filter_tb;
         .result        (reference_result)
     );
 
+    // A level stage's own registers are checked through level, which loads only from them.
     function automatic bit same();
         same = u_dut.level == u_reference.level && result == reference_result;
         for (int tap = 0; tap < TAPS; tap++) begin
@@ -73,6 +81,15 @@ module filter_tb;
 
     // The resampler's flag is set in reset and at the first clock after it, as here.
     initial begin
+        string setting;
+        setting = "";
+`ifdef LUMA_LEVEL_STAGE
+        setting = $sformatf(", LEVEL_STAGE %0d", LEVEL_STAGE);
+`else
+        if (LEVEL_STAGE) begin
+            $fatal(1, "filter_tb: LEVEL_STAGE needs the filter built with LUMA_LEVEL_STAGE");
+        end
+`endif
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         for (int cycle = 0; cycle < CLOCKS; cycle++) begin
@@ -107,7 +124,7 @@ module filter_tb;
             quiet = input_changed ? 0 : quiet + 1;
 
             #1;
-            if (quiet >= 4) begin
+            if (quiet >= SETTLE_CLOCKS) begin
                 closed++;
                 if (u_dut.pipeline_enable) begin
                     if (errors < 5) begin
@@ -117,7 +134,7 @@ module filter_tb;
                 end
             end
         end
-        $display("filter_tb: TAPS %0d, gate checked closed on %0d clocks", TAPS, closed);
+        $display("filter_tb: TAPS %0d%s, gate checked closed on %0d clocks", TAPS, setting, closed);
         if (errors != 0 || closed == 0) begin
             $display("FAIL filter_tb: %0d errors", errors);
             $fatal(1);

@@ -3,6 +3,14 @@
 // and every gate must be open exactly when a shift would change its segment.
 module flag_delay_tb;
 
+    // The luma level stage moves both taps one stage earlier.
+`ifdef LUMA_LEVEL_STAGE
+    localparam int LOAD_STAGE = 167;
+    localparam int READ_STAGE = 183;
+`else
+    localparam int LOAD_STAGE = 168;
+    localparam int READ_STAGE = 184;
+`endif
     localparam int OUT_STAGE = 192;
     localparam int SEGMENT = 16;
     localparam int SEGMENTS = (OUT_STAGE - 1 + SEGMENT - 1) / SEGMENT;
@@ -61,6 +69,15 @@ module flag_delay_tb;
             f_stage <= {f_stage[OUT_STAGE-1:2], in_f};
         end
     end
+
+    // taps of the reference, de first
+    logic [3:0] load_expected;
+    logic [3:0] read_expected;
+    logic [3:0] out_expected;
+
+    assign load_expected = {de_stage[LOAD_STAGE], h_stage[LOAD_STAGE], v_stage[LOAD_STAGE], f_stage[LOAD_STAGE]};
+    assign read_expected = {de_stage[READ_STAGE], h_stage[READ_STAGE], v_stage[READ_STAGE], f_stage[READ_STAGE]};
+    assign out_expected = {de_stage[OUT_STAGE], h_stage[OUT_STAGE], v_stage[OUT_STAGE], f_stage[OUT_STAGE]};
 
     // gate enables and the segments that a shift would change
     logic [SEGMENTS-1:0] de_enable;
@@ -171,16 +188,13 @@ module flag_delay_tb;
 
             // checks on the state and flags of the next edge
             #1;
-            if ({load_de, load_h, load_v, load_f} != {de_stage[168], h_stage[168], v_stage[168], f_stage[168]}
-                || {read_de, read_h, read_v, read_f} != {de_stage[184], h_stage[184], v_stage[184], f_stage[184]}
-                || {out_de, out_h, out_v, out_f} != {de_stage[192], h_stage[192], v_stage[192], f_stage[192]}) begin
+            if ({load_de, load_h, load_v, load_f} != load_expected
+                || {read_de, read_h, read_v, read_f} != read_expected
+                || {out_de, out_h, out_v, out_f} != out_expected) begin
                 if (tap_errors < 5) begin
                     $display("ERROR: cycle %0d: taps %b %b %b, expected %b %b %b", cycle,
                              {load_de, load_h, load_v, load_f}, {read_de, read_h, read_v, read_f},
-                             {out_de, out_h, out_v, out_f},
-                             {de_stage[168], h_stage[168], v_stage[168], f_stage[168]},
-                             {de_stage[184], h_stage[184], v_stage[184], f_stage[184]},
-                             {de_stage[192], h_stage[192], v_stage[192], f_stage[192]});
+                             {out_de, out_h, out_v, out_f}, load_expected, read_expected, out_expected);
                 end
                 tap_errors++;
                 errors++;

@@ -1,9 +1,11 @@
 // Resampler filter of release 1.2, every register clocked on every clock; the reference that
-// resampler_tb.sv holds the gated filters to, register by register.
+// resampler_tb.sv holds the gated filters to, register by register. LEVEL_STAGE delays the
+// level by a clock, as the filter's level stage does, here by registering the pair sums again.
 module polyphase_filter_reference #(
     parameter int TAPS = 8,
     parameter logic [32*TAPS*10-1:0] TABLE = '0,
-    parameter logic [9:0] BLANK = 10'h040
+    parameter logic [9:0] BLANK = 10'h040,
+    parameter bit LEVEL_STAGE = 1'b0
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -84,6 +86,17 @@ module polyphase_filter_reference #(
         pair_sum <= pair_next;
     end
 
+    // level stage
+    logic signed [SUM_WIDTH-1:0] level_input [PAIRS];
+
+    if (LEVEL_STAGE) begin : g_level_stage
+        always_ff @(posedge clk) begin
+            level_input <= pair_sum;
+        end
+    end else begin : g_level_direct
+        assign level_input = pair_sum;
+    end
+
     // sum and rounding
     logic signed [SUM_WIDTH-1:0] total;
     logic signed [SUM_WIDTH-9:0] level;
@@ -91,7 +104,7 @@ module polyphase_filter_reference #(
     always_comb begin
         total = SUM_WIDTH'(128);
         for (int pair = 0; pair < PAIRS; pair++) begin
-            total += pair_sum[pair];
+            total += level_input[pair];
         end
     end
 

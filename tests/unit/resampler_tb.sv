@@ -273,7 +273,16 @@ module resampler_tb;
     // Filters of release 1.2 beside the gated ones, on the same inputs. From the first reset
     // on, every register of a gated filter must hold what the ungated one holds. After four
     // clocks in which neither the window nor a phase or chroma type moved, both gates must be
-    // closed, and the window's gate is open exactly on its shifts.
+    // closed, and the window's gate is open exactly on its shifts. Under LUMA_LEVEL_STAGE the
+    // luma filter has one more register behind its gate, which then closes a clock later, and
+    // the chroma result passes one more register on its way to out_c.
+`ifdef LUMA_LEVEL_STAGE
+    localparam bit LEVEL_STAGE = 1'b1;
+`else
+    localparam bit LEVEL_STAGE = 1'b0;
+`endif
+    localparam int CHROMA_SETTLE = 4;
+    localparam int LUMA_SETTLE = CHROMA_SETTLE + int'(LEVEL_STAGE);
     localparam int LUMA_PAIRS = (LUMA_TAPS + 1) / 2;
     localparam int LUMA_BITS = 32 * LUMA_TAPS * 10;
     localparam logic [LUMA_BITS-1:0] LUMA_TABLE =
@@ -283,9 +292,10 @@ module resampler_tb;
     logic [9:0] reference_c;
 
     polyphase_filter_reference #(
-        .TAPS  (LUMA_TAPS),
-        .TABLE (LUMA_TABLE),
-        .BLANK (10'h040)
+        .TAPS        (LUMA_TAPS),
+        .TABLE       (LUMA_TABLE),
+        .BLANK       (10'h040),
+        .LEVEL_STAGE (LEVEL_STAGE)
     ) u_reference_luma (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -308,11 +318,24 @@ module resampler_tb;
         .result        (reference_c)
     );
 
+`ifdef LUMA_LEVEL_STAGE
+    logic [9:0] reference_c_late;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reference_c_late <= 10'h200;
+        end else begin
+            reference_c_late <= reference_c;
+        end
+    end
+`endif
+
     bit filters_compared = 1'b0;
     int filter_clocks = 0;
     int quiet_clocks = 0;
     int closed_clocks = 0;
 
+    // A level stage's own registers are checked through level, which loads only from them.
     function automatic bit luma_same();
         luma_same = u_dut.u_luma.level == u_reference_luma.level && reference_y == out_y;
         for (int tap = 0; tap < LUMA_TAPS; tap++) begin
@@ -326,7 +349,12 @@ module resampler_tb;
     endfunction
 
     function automatic bit chroma_same();
+`ifdef LUMA_LEVEL_STAGE
+        chroma_same = u_dut.u_chroma.level == u_reference_chroma.level
+                   && reference_c == u_dut.u_chroma.result && reference_c_late == out_c;
+`else
         chroma_same = u_dut.u_chroma.level == u_reference_chroma.level && reference_c == out_c;
+`endif
         for (int tap = 0; tap < 4; tap++) begin
             chroma_same &= u_dut.u_chroma.coefficient[tap] == u_reference_chroma.coefficient[tap]
                         && u_dut.u_chroma.product_low[tap] == u_reference_chroma.product_low[tap]
@@ -372,9 +400,10 @@ module resampler_tb;
             window_errors++;
             errors++;
         end
-        if (quiet_clocks >= 4) begin
-            closed_clocks++;
-            if (u_dut.u_luma.pipeline_enable || u_dut.u_chroma.pipeline_enable) begin
+        if (quiet_clocks >= CHROMA_SETTLE) begin
+            closed_clocks += int'(quiet_clocks >= LUMA_SETTLE);
+            if ((quiet_clocks >= LUMA_SETTLE && u_dut.u_luma.pipeline_enable)
+                || u_dut.u_chroma.pipeline_enable) begin
                 if (errors < 10) begin
                     $error("a filter gate is open after %0d quiet clocks", quiet_clocks);
                 end

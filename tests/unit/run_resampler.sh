@@ -1,18 +1,21 @@
 #!/bin/sh
-# Resampler bench at 6, 8 and 10 luma taps, each at one gap in 11 and in 5, and runs with a wrong
-# reference and with filters that miss the window shifts, which must fail.
+# Resampler bench at 6, 8 and 10 luma taps, each at one gap in 11 and in 5, without and with
+# LUMA_LEVEL_STAGE, and runs with a wrong reference and with filters that miss the window shifts,
+# which must fail.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/resampler}
-mkdir -p "$out"
+
+# the setting's define, empty for the block
+defines=""
 
 build() {
     taps=$1
     filter=${2:-$root/rtl/polyphase_filter.sv}
     name=${3:-$taps}
     resampler=${4:-$root/rtl/resampler.sv}
-    verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH \
+    verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH $defines \
         --top-module resampler_tb -GLUMA_TAPS="$taps" --Mdir "$out/obj_$name" -o resampler_tb \
         -I"$root/rtl" -I"$root/rtl/sram" \
         "$root/rtl/resampler_coefficients.sv" \
@@ -29,29 +32,39 @@ build() {
         > "$out/build_$name.log" 2>&1 || { tail -20 "$out/build_$name.log"; exit 1; }
 }
 
-for taps in 6 8 10; do
-    build "$taps"
-    # random start state of every flop and of the line buffer
-    "$out/obj_$taps/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=$taps \
-        +dump="$out/lines_$taps.txt" | tee "$out/resampler_tb_$taps.log"
-    grep -q '^PASS resampler_tb' "$out/resampler_tb_$taps.log"
-    # the same lines through the reference model
-    python3 "$root/tests/unit/resampler_model_check.py" --luma-taps "$taps" "$out/lines_$taps.txt"
-
-    # densest input cadence, one gap in 5, with the first gap after each pixel of a group of four
-    for first in 1 2 3 4; do
-        name=${taps}_5_$first
+# Every luma tap count at one gap in 11, then at one gap in 5 with the first gap after each pixel
+# of a group of four.
+run_taps() {
+    mkdir -p "$out"
+    for taps in 6 8 10; do
+        build "$taps"
+        # random start state of every flop and of the line buffer
         "$out/obj_$taps/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=$taps \
-            +gap_cycle=5 +gap_first=$first +dump="$out/lines_$name.txt" > "$out/resampler_tb_$name.log" 2>&1 || true
-        grep -q '^PASS resampler_tb' "$out/resampler_tb_$name.log" || {
-            grep -m 10 'Error\|ERROR' "$out/resampler_tb_$name.log"
-            tail -3 "$out/resampler_tb_$name.log"
-            exit 1
-        }
-        echo "one gap in 5, first gap after pixel $first: $(grep -m 1 'lines,' "$out/resampler_tb_$name.log" | sed 's/^resampler_tb: //')"
-        python3 "$root/tests/unit/resampler_model_check.py" --luma-taps "$taps" "$out/lines_$name.txt"
+            +dump="$out/lines_$taps.txt" | tee "$out/resampler_tb_$taps.log"
+        grep -q '^PASS resampler_tb' "$out/resampler_tb_$taps.log"
+        # the same lines through the reference model
+        python3 "$root/tests/unit/resampler_model_check.py" --luma-taps "$taps" "$out/lines_$taps.txt"
+
+        # densest input cadence, one gap in 5, with the first gap after each pixel of a group of four
+        for first in 1 2 3 4; do
+            name=${taps}_5_$first
+            "$out/obj_$taps/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=$taps \
+                +gap_cycle=5 +gap_first=$first +dump="$out/lines_$name.txt" > "$out/resampler_tb_$name.log" 2>&1 || true
+            grep -q '^PASS resampler_tb' "$out/resampler_tb_$name.log" || {
+                grep -m 10 'Error\|ERROR' "$out/resampler_tb_$name.log"
+                tail -3 "$out/resampler_tb_$name.log"
+                exit 1
+            }
+            echo "one gap in 5, first gap after pixel $first: $(grep -m 1 'lines,' "$out/resampler_tb_$name.log" | sed 's/^resampler_tb: //')"
+            python3 "$root/tests/unit/resampler_model_check.py" --luma-taps "$taps" "$out/lines_$name.txt"
+        done
     done
-done
+}
+
+# block setting
+base=$out
+out=$base/block
+run_taps
 
 # A changed output pixel must fail the model check.
 sed '1s/^\([0-9]* [-0-9]* [0-9]* [0-9]* [0-9]*\) \([0-9]*\)/\1 1023/' "$out/lines_8.txt" > "$out/lines_bad.txt"
@@ -90,3 +103,9 @@ grep -q 'gated filter register differs' "$out/no_shift.log" || {
     exit 1
 }
 echo "filters missing the window shifts flagged as expected"
+
+# LUMA_LEVEL_STAGE
+echo "LUMA_LEVEL_STAGE:"
+out=$base/level_stage
+defines=-DLUMA_LEVEL_STAGE
+run_taps
