@@ -297,7 +297,9 @@ foreach net [concat $tap_nets $gate_nets $gated_nets] {
 }
 puts "clk tree roots: $roots_out root buffers taken out"
 
-# Balance the trees, with the constraints read as behind the tree
+# Balance the trees, with the constraints read as behind the tree. Taking
+# a pad out again can take a trunk net with it, so the nets are held by name.
+set trunk_net_names [lmap net $trunk_nets { $net getName }]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -308,8 +310,8 @@ balance_clock_fine cts -placement
 foreach inst $trunk_cells {
     set_dont_touch [get_cells [$inst getName]]
 }
-foreach net $trunk_nets {
-    set_dont_touch [get_nets [$net getName]]
+foreach name $trunk_net_names {
+    if {[$block findNet $name] ne "NULL"} { set_dont_touch [get_nets $name] }
 }
 
 # A clock with only a few registers can be left without a tree; its port
