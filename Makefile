@@ -60,6 +60,7 @@ model-check:
 # equals the ungated one; the resampler and a copy with a changed chroma edge copy give the
 # same outputs, layer by layer, with the filters apart. Task noreset must fail without the reset, and so must the bounded tasks
 # below. Each task has its own work folder, so that they run side by side (FORMAL_JOBS).
+# The .sby files find the generated copies through FORMAL_DIR in their environment.
 FORMAL_DIR := build/formal
 FORMAL_JOBS ?= 6
 EDGE_COPY_PROOFS := raster short_lines $(addprefix within_,0 1 2 3 4 5 6 7 8 9) write_side read_side copies
@@ -79,6 +80,16 @@ BOUNDED_FAILS_reach := arm_not_run
 BOUNDED_FAILS_exposed := same_chroma_pixel
 BOUNDED_FAILS_short_gap := write_side_ahead
 
+# Every task that reads the flag delay, the resampler or the filter runs again at the
+# setting LUMA_LEVEL_STAGE (task name ending in _grade), where the flag delay's taps are
+# 167 and 183 and the luma filter has its level stage. Its short_gap twin takes the rule at
+# 180 clocks, as the read tap one stage earlier leaves the write side one clock more.
+FORMAL_GRADE_BOUNDED := $(addsuffix _grade,$(FORMAL_BOUNDED))
+FORMAL_GRADE_RUNS := $(addsuffix _grade,$(filter edge_copy_% flag_delay_%,$(FORMAL_RUNS)))
+BOUNDED_FAILS_reach_grade := arm_not_run
+BOUNDED_FAILS_exposed_grade := same_chroma_pixel
+BOUNDED_FAILS_short_gap_grade := write_side_ahead
+
 $(FORMAL_DIR)/edge_copy/resampler.sv: rtl/resampler.sv tests/formal/strip_assertions.py
 	@mkdir -p $(dir $@)
 	python3 tests/formal/strip_assertions.py $< $@.new && mv $@.new $@
@@ -87,11 +98,17 @@ $(FORMAL_DIR)/edge_copy/resampler_mutant.sv: rtl/resampler.sv tests/formal/strip
 	@mkdir -p $(dir $@)
 	python3 tests/formal/strip_assertions.py --mutant $< $@.new && mv $@.new $@
 
+# each setting's task beside the block's, so that the long ones start first
 formal: $(EDGE_COPY_RTL)
-	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-bounded-,$(FORMAL_BOUNDED)) $(addprefix formal-,$(FORMAL_RUNS))
+	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-bounded-,$(FORMAL_BOUNDED) $(FORMAL_GRADE_BOUNDED)) \
+	    $(addprefix formal-,$(foreach run,$(FORMAL_RUNS),$(run) $(filter $(run)_grade,$(FORMAL_GRADE_RUNS))))
 
 formal-bounded: $(EDGE_COPY_RTL)
 	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-bounded-,$(FORMAL_BOUNDED))
+
+.PHONY: formal-grade
+formal-grade: $(EDGE_COPY_RTL)
+	$(MAKE) -j$(FORMAL_JOBS) $(addprefix formal-bounded-,$(FORMAL_GRADE_BOUNDED)) $(addprefix formal-,$(FORMAL_GRADE_RUNS))
 
 # The gated flag delay equals the one of release 1.2; a copy with counts one short must
 # fail on the stages.
@@ -101,16 +118,16 @@ $(FLAG_DELAY_SHORT): rtl/flag_segment.sv tests/formal/flag_delay_short.py
 	@mkdir -p $(dir $@)
 	python3 tests/formal/flag_delay_short.py $< $@.new && mv $@.new $@
 
-formal-flag_delay_proof: $(FLAG_DELAY_SHORT)
-	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/flag_delay flag_delay_equal.sby proof > /dev/null \
-	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/flag_delay_proof/logfile.txt; exit 1; }
+formal-flag_delay_proof formal-flag_delay_proof_grade: formal-flag_delay_%: $(FLAG_DELAY_SHORT)
+	cd tests/formal && FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/flag_delay flag_delay_equal.sby $* > /dev/null \
+	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/flag_delay_$*/logfile.txt; exit 1; }
 	@echo "$@: passed"
 
-formal-flag_delay_short: $(FLAG_DELAY_SHORT)
-	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/flag_delay flag_delay_equal.sby short > /dev/null \
-	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/flag_delay_short/logfile.txt; exit 1; }
-	grep -q "Assert failed in flag_delay_equal: stages_equal" $(FORMAL_DIR)/flag_delay_short/logfile.txt \
-	    || { echo "short: the failure is not on stages_equal"; grep "Assert failed" $(FORMAL_DIR)/flag_delay_short/logfile.txt; exit 1; }
+formal-flag_delay_short formal-flag_delay_short_grade: formal-flag_delay_%: $(FLAG_DELAY_SHORT)
+	cd tests/formal && FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/flag_delay flag_delay_equal.sby $* > /dev/null \
+	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/flag_delay_$*/logfile.txt; exit 1; }
+	grep -q "Assert failed in flag_delay_equal: stages_equal" $(FORMAL_DIR)/flag_delay_$*/logfile.txt \
+	    || { echo "$*: the failure is not on stages_equal"; grep "Assert failed" $(FORMAL_DIR)/flag_delay_$*/logfile.txt; exit 1; }
 	@echo "$@: failed as expected on stages_equal"
 
 formal-translation_range:
@@ -129,13 +146,13 @@ formal-edge_copy_filter_%:
 	@echo "$@: passed"
 
 formal-edge_copy_%: $(EDGE_COPY_RTL)
-	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_$* edge_copy.sby $* > /dev/null \
+	cd tests/formal && FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_$* edge_copy.sby $* > /dev/null \
 	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
 	@echo "$@: passed"
 
 # sby passes an expected failure, and the log must name the assertion
 formal-bounded-%: $(EDGE_COPY_RTL)
-	cd tests/formal && sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_$* edge_copy.sby $* > /dev/null \
+	cd tests/formal && FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f --prefix $(CURDIR)/$(FORMAL_DIR)/edge_copy_$* edge_copy.sby $* > /dev/null \
 	    || { tail -20 $(CURDIR)/$(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
 	grep -q "Assert failed in edge_copy:.*$(BOUNDED_FAILS_$*)" $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt \
 	    || { echo "$*: the failure is not on $(BOUNDED_FAILS_$*)"; grep "Assert failed" $(FORMAL_DIR)/edge_copy_$*_$*/logfile.txt; exit 1; }
@@ -162,13 +179,15 @@ top-own-checks-all: top-own-checks top-hold-share check-top-power-sources flat-t
     top-clock-spread test-top-clock-spread
 
 # SIGNOFF_FLAGS=--release for the release bars, --record to refresh runs/signoff.csv
-# Both levels, the block first, since the top's levels check needs its run
+# The block, the grade and the trial top; the block first, since the top's levels check needs its run
 SIGNOFF_FLAGS ?=
 TOP_SIGNOFF_CONFIG := signoff/sinopia_trial_top.toml
 TOP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff: flow views scan-description
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) signoff-93
 	$(MAKE) signoff-top
 
 signoff-top: top-flow

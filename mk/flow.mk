@@ -43,6 +43,12 @@ $(FLOW_DIR)/$(1).sum: $(3) flow/$(2).tcl $(4) $(FLOW_SHARED) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# RESET_TREE=1 adds a stage between the clock tree and repair that builds
+# the nets behind the scan bypass muxes of the resets as trees (a speed
+# grade's setting; the block's stages are the same without it)
+RESET_TREE ?=
+REPAIR_FROM = $(if $(filter 1,$(RESET_TREE)),3_1_reset,3_1_cts)
+
 # FLOW_STAGES=no for a layout folder that these stages did not build, such
 # as the metal-only fix's, so that make reads it and rebuilds nothing there
 ifneq ($(FLOW_STAGES),no)
@@ -55,12 +61,21 @@ $(eval $(call flow_stage,2_2_stitch,scan_stitch,$(FLOW_DIR)/2_1_gpl.odb,flow/set
 $(eval $(call flow_stage,2_3_spares,spares,$(FLOW_DIR)/2_2_stitch.odb,flow/settings/place.tcl flow/settings/spares.tcl flow/settings/spare_plan.tcl))
 $(eval $(call flow_stage,2_4_place,detail_place,$(FLOW_DIR)/2_3_spares.odb,flow/settings/place.tcl))
 $(eval $(call flow_stage,3_1_cts,cts,$(FLOW_DIR)/2_4_place.odb,flow/settings/cts.tcl flow/clock_balance.tcl))
-$(eval $(call flow_stage,3_2_repair,repair_timing,$(FLOW_DIR)/3_1_cts.odb,flow/settings/place.tcl flow/settings/cts.tcl))
+ifeq ($(RESET_TREE),1)
+$(eval $(call flow_stage,3_1_reset,reset_tree,$(FLOW_DIR)/3_1_cts.odb,flow/settings/place.tcl flow/settings/reset_tree.tcl))
+endif
+$(eval $(call flow_stage,3_2_repair,repair_timing,$(FLOW_DIR)/$(REPAIR_FROM).odb,flow/settings/place.tcl flow/settings/cts.tcl))
 $(eval $(call flow_stage,3_3_hold,repair_hold,$(FLOW_DIR)/3_2_repair.odb,flow/settings/cts.tcl))
 $(eval $(call flow_stage,4_1_grt,global_route,$(FLOW_DIR)/3_3_hold.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,4_2_route,detail_route,$(FLOW_DIR)/4_1_grt.odb,flow/settings/cts.tcl flow/settings/route.tcl))
 $(eval $(call flow_stage,4_3_recover,recover_power,$(FLOW_DIR)/4_2_route.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/recover.tcl scripts/power_cell_check.py))
+# FLOW_ECO=yes adds a timing ECO on the routed database ahead of the finish
+ifeq ($(FLOW_ECO),yes)
+$(eval $(call flow_stage,4_4_eco,eco_timing,$(FLOW_DIR)/4_3_recover.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco_timing.tcl))
+$(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_4_eco.odb,flow/settings/cts.tcl flow/settings/route.tcl))
+else
 $(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_3_recover.odb,flow/settings/cts.tcl flow/settings/route.tcl))
+endif
 endif
 
 # The cell-list check of power recovery must reject a listed cell among the swapped-in ones

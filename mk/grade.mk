@@ -6,13 +6,37 @@ GRADE_SDC := constraints/sinopia_dbc_93.sdc
 GRADE_CONFIG := signoff/sinopia_dbc_93.toml
 GRADE_DIR ?= build/grade93
 GRADE_FLOW_DIR ?= $(GRADE_DIR)/flow
+GRADE_VIEWS_DIR ?= $(GRADE_DIR)/views
+# The resets behind their scan bypass muxes as trees built for the latest arrival (0 leaves repair's buffering)
+GRADE_RESET_TREE ?= 1
+# Setup repair aims at the 1.1 ns spare-fix guard and 0.2 ns more, as detailed routing
+# and extraction moved the block's slack by up to 0.1 ns
+GRADE_SETUP_MARGIN ?= 1.3
 GRADE_MAKE = $(MAKE) DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) \
-    FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_NETLIST=$(GRADE_DIR)/synth/sinopia_dbc.v FLOW_SDC=$(GRADE_SDC)
+    FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_NETLIST=$(GRADE_DIR)/synth/sinopia_dbc.v FLOW_SDC=$(GRADE_SDC) \
+    GRADE_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) RESET_TREE=$(GRADE_RESET_TREE) FLOW_ECO=yes VIEWS_DIR=$(GRADE_VIEWS_DIR) DFT_DIR=$(GRADE_DIR)/dft EQCHECK_LAYOUT_DIR=$(GRADE_DIR)/eqcheck_layout
 
-.PHONY: grade-synth grade-place grade-grt grade-power grade-power-block grade-timing grade-timing-only grade-guard-grt grade-guard-timing test-grade-classes signoff-ci-93 signoff-early-93 signoff-early-93-placed
+.PHONY: grade-reset-report grade-flow grade-views grade-own-checks signoff-93 signoff-93-timing grade-stage-registers test-grade-stage-registers grade-equivalence grade-synth grade-place grade-grt grade-power grade-power-block grade-timing grade-timing-only grade-guard-grt grade-guard-timing test-grade-classes signoff-ci-93 signoff-early-93 signoff-early-93-placed
 
 grade-synth:
 	$(GRADE_MAKE) synth
+
+# The grade's netlist against the block's, register by unit: the luma level stage (two partial sums of
+# 20 bits in each eye) and its matching registers in the resamplers, nothing elsewhere
+GRADE_STAGE_BITS = 40
+grade-stage-registers: grade-synth synth
+	python3 scripts/unit_registers.py $(GRADE_DIR)/synth/sinopia_dbc.v --base $(SYNTH_NETLIST) \
+	    --stage-bits $(GRADE_STAGE_BITS) | tee $(GRADE_DIR)/synth/stage_registers.txt
+
+# The block's netlist in the grade's place must fail the check
+test-grade-stage-registers: synth
+	if python3 scripts/unit_registers.py $(SYNTH_NETLIST) --base $(SYNTH_NETLIST) \
+	    --stage-bits $(GRADE_STAGE_BITS) > build/stage_registers_fault.txt; then \
+	    echo "FAIL: the block's netlist passed as the grade's"; exit 1; fi
+	grep '^FAIL: u_resampler_l.u_luma holds 0 level stage registers' build/stage_registers_fault.txt
+
+grade-equivalence: grade-synth
+	$(GRADE_MAKE) equivalence EQCHECK_DIR=$(GRADE_DIR)/eqcheck
 
 grade-place:
 	$(GRADE_MAKE) place
@@ -45,6 +69,16 @@ grade-timing-only:
 	    || { tail -20 $(GRADE_TIMING_DIR)/$(mode).log; exit 1; };)
 	python3 scripts/grade_classes.py $(GRADE_TIMING_DIR) | tee $(GRADE_TIMING_DIR)/classes.txt
 
+# The reset paths by kind of end in shift and capture, with the tree's cells and its delay from the pin
+grade-reset-report:
+	@mkdir -p $(GRADE_TIMING_DIR)
+	$(foreach mode,shift capture,\
+	    SIGNOFF_MODE=$(mode) FLOW_DIR=$(GRADE_FLOW_DIR) SDC_FILE=$(GRADE_SDC) SRAM_VIEWS=$(FLOW_SRAM_VIEWS) \
+	    TIMING_DB=$(GRADE_FLOW_DIR)/4_1_grt.odb RESET_REPORT=$(GRADE_TIMING_DIR)/reset_$(mode).txt \
+	    $(PNR) scripts/reset_tree_report.tcl > $(GRADE_TIMING_DIR)/reset_$(mode).log 2>&1 \
+	    || { tail -20 $(GRADE_TIMING_DIR)/reset_$(mode).log; exit 1; };)
+	cat $(GRADE_TIMING_DIR)/reset_shift.txt $(GRADE_TIMING_DIR)/reset_capture.txt
+
 signoff-ci-93:
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_93 -j 8
 
@@ -76,3 +110,22 @@ grade-power: grade-grt
 
 grade-power-block:
 	$(MAKE) power-estimate POWER_STAGE=4_1_grt POWER_DIR=$(GRADE_DIR)/power_block POWER_THREADS=4
+
+# The grade laid out to GDS on the block's floorplan, its hand-off views and own checks
+grade-flow:
+	$(GRADE_MAKE) flow
+
+grade-views:
+	$(GRADE_MAKE) views scan-description
+
+grade-own-checks:
+	$(GRADE_MAKE) own-checks
+
+# The grade's whole sign-off, and its timing and electrical checks between layouts
+signoff-93: grade-flow grade-views
+	$(SIGNOFF) run $(GRADE_CONFIG) -D synth=$(GRADE_DIR)/synth -D flow=$(GRADE_FLOW_DIR) -j 8 $(GRADE_SIGNOFF_FLAGS)
+	$(MAKE) grade-own-checks
+
+signoff-93-timing:
+	$(SIGNOFF) run $(GRADE_CONFIG) --only slack,electrical -D synth=$(GRADE_DIR)/synth -D flow=$(GRADE_FLOW_DIR) \
+	    --out build/signoff_timing_93 -j 8
