@@ -40,7 +40,8 @@ $(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(SYNTH_RTL) $(sort constraints
 
 # Equivalence of a gate netlist with the RTL; the synthesis stages guide the proof
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR ?= build/eqcheck
+EQUIVALENCE_DIR ?= build/eqcheck
+EQCHECK_DIR ?= $(EQUIVALENCE_DIR)
 
 equivalence: $(EQCHECK_NETLIST) $(SRAM_VIEWS)
 	DESIGN_JSON=$(DESIGN_JSON) LUMA_TAPS=$(LUMA_TAPS) \
@@ -48,8 +49,10 @@ equivalence: $(EQCHECK_NETLIST) $(SRAM_VIEWS)
 
 # Equivalence of the placed design with its scan chains, the last netlist that CI builds
 FLOW_DIR ?= build/flow
-EQCHECK_LAYOUT_DB ?= $(FLOW_DIR)/2_2_stitch.odb
-EQCHECK_LAYOUT_DIR ?= build/eqcheck_layout
+EQUIVALENCE_LAYOUT_DB ?= $(FLOW_DIR)/2_2_stitch.odb
+EQCHECK_LAYOUT_DB ?= $(EQUIVALENCE_LAYOUT_DB)
+EQUIVALENCE_LAYOUT_DIR ?= build/eqcheck_layout
+EQCHECK_LAYOUT_DIR ?= $(EQUIVALENCE_LAYOUT_DIR)
 EQCHECK_LAYOUT_NETLIST = $(EQCHECK_LAYOUT_DIR)/netlist/sinopia_dbc.v
 
 equivalence-layout: $(EQCHECK_LAYOUT_DB) $(SRAM_VIEWS)
