@@ -177,7 +177,7 @@ eco-test-diff: $(ECO_BASE_NETLIST)
 
 # The fixed netlist proved equal to the patched RTL, register by register
 eco-equivalence: $(ECO_FLOW_DIR)/sinopia_dbc.odb
-	$(MAKE) equivalence-layout EQCHECK_LAYOUT_DB=$(ECO_FLOW_DIR)/sinopia_dbc.odb EQCHECK_LAYOUT_DIR=build/eqcheck_eco \
+	$(MAKE) equivalence-layout EQUIVALENCE_LAYOUT_DB=$(ECO_FLOW_DIR)/sinopia_dbc.odb EQUIVALENCE_LAYOUT_DIR=build/equivalence_eco \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DIR)/src/design.json FLOW_STAGES=no
 
 # The list of used spares on the base layout's placed stage, where every

@@ -14,7 +14,7 @@ GRADE_RESET_TREE ?= 1
 GRADE_SETUP_MARGIN ?= 1.3
 GRADE_MAKE = $(MAKE) DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) \
     FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_NETLIST=$(GRADE_DIR)/synth/sinopia_dbc.v FLOW_SDC=$(GRADE_SDC) \
-    GRADE_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) RESET_TREE=$(GRADE_RESET_TREE) FLOW_ECO=yes VIEWS_DIR=$(GRADE_VIEWS_DIR) DFT_DIR=$(GRADE_DIR)/dft EQCHECK_LAYOUT_DIR=$(GRADE_DIR)/eqcheck_layout
+    GRADE_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) RESET_TREE=$(GRADE_RESET_TREE) FLOW_ECO=yes VIEWS_DIR=$(GRADE_VIEWS_DIR) DFT_DIR=$(GRADE_DIR)/dft EQUIVALENCE_LAYOUT_DIR=$(GRADE_DIR)/equivalence_layout
 
 .PHONY: grade-reset-report grade-flow grade-views grade-own-checks signoff-93 signoff-93-timing grade-stage-registers test-grade-stage-registers grade-equivalence grade-synth grade-place grade-grt grade-power grade-power-block grade-timing grade-timing-only grade-guard-grt grade-guard-timing test-grade-classes signoff-ci-93 signoff-early-93 signoff-early-93-placed
 
@@ -36,7 +36,7 @@ test-grade-stage-registers: synth
 	grep '^FAIL: u_resampler_l.u_luma holds 0 level stage registers' build/stage_registers_fault.txt
 
 grade-equivalence: grade-synth
-	$(GRADE_MAKE) equivalence EQCHECK_DIR=$(GRADE_DIR)/eqcheck
+	$(GRADE_MAKE) equivalence EQUIVALENCE_DIR=$(GRADE_DIR)/equivalence
 
 grade-place:
 	$(GRADE_MAKE) place

@@ -129,7 +129,7 @@ list's first cell, swapped in:
    FAIL 1 of 9858 swapped-in cells are on the cell list
 
 The two added cells are antenna diodes of the router. The whole routed
-netlist also passes ``scripts/audit_cells.py``, and eqcheck proves it equal
+netlist also passes ``scripts/audit_cells.py``, and the equivalence checker proves it equal
 to the RTL (``make equivalence-final``, 8,244 registers paired, as on the
 layout before the stage).
 
