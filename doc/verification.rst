@@ -301,6 +301,46 @@ the input rules (Proofs below).
      - ``cov``: both arms of the branch are covered, so the bench does
        reach the copy and the mutant stays unseen
 
+The synchronizer mutant survives at the speed grade. Sign-off's mutation
+check on ``signoff/sinopia_dbc_93.toml`` (output ``build/so_m20_grade``)
+drew it as mutant 4 of the general draw, and all twelve runs passed on it.
+The mutant shows at the ports only when a ``reg_clk`` edge falls between
+``clk`` edges 5 and 6 after the release, and at 10.7744 ns no held request
+of ``resets`` has one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held request in ``resets``
+     - Block, 12.2436 ns
+     - Grade, 10.7744 ns
+   * - ``read 2 1 0x01`` (``reset_clk 2 1 30``)
+     - next ``reg_clk`` edge 18.566 ns after edge 6
+     - 0.640 ns after edge 6
+   * - ``read 3 12 0x2A`` (``reset_clk 3 12 40``)
+     - 0.334 ns before edge 6, killed
+     - 3.748 ns after edge 6
+   * - ``read 4 14 0x00`` and ``write 4 19 0x0D 77``
+     - 21.526 and 20.626 ns after edge 6
+     - not held, made before the reset
+
+The register port bench now holds a request through ``rst_n`` 240 times,
+released at phases spread over both clocks, and requires ``reg_ack`` on
+exactly the third ``reg_clk`` edge after edge 6. A case whose release lies
+within 0.05 ns of a ``clk`` edge, or with a ``reg_clk`` edge that close to
+edge 6, is made but not timed.
+``run_survivors.sh`` runs the bench at the grade's clocks
+(``+clk_period=10.7744 +reg_phase=30.907``), where 63 of the 238 timed
+cases have a ``reg_clk`` edge between edges 5 and 6. The copy from
+``survivor_copies.py`` fails all 61 such cases of its own run with
+``held request: reg_ack rose on reg_clk edge 2 after the done flag`` and
+no other check. In the locked case, ``reset_clk 2 1 23`` in place of
+``reset_clk 2 1 30`` would put a ``reg_clk`` edge 3.94 ns before edge 6 of
+``read 2 1 0x01`` at the grade. With that line sign-off's mutated bench of
+the grade fails on that read, and the design passes ``resets`` at the block,
+the trial top and the grade with the ``.expect`` files unchanged. Until the
+case changes, sign-off counts the mutant as a survivor of the grade.
+
 Run so4 missed a width change in mid-stream and lines under 256 pixels.
 The ``wide``, ``clamp_1280`` and ``strips`` runs now cover both, and
 coverage rose to 99.5% of lines and 99.0% of branches in the coverage run

@@ -1,7 +1,8 @@
-# Answers to the control-draw survivors of the trial top's run tso1. The unit benches pass on the
-# RTL and fail on copies with mutants 92, 93, 95, 109 and 111 applied by hand; the proof shows that
-# mutant 101 gives the design's jump_wanted on every clock that reads it, and must fail on a copy
-# whose hold path is left as the design's.
+# Answers to the control-draw survivors of the trial top's run tso1 and to survivor 4 of the speed
+# grade's draw. The unit benches pass on the RTL and fail on copies with mutants 92, 93, 95, 109
+# and 111 of tso1 and the grade's 4 applied by hand; the proof shows that mutant 101 gives the
+# design's jump_wanted on every clock that reads it, and must fail on a copy whose hold path is
+# left as the design's.
 SURVIVORS_DIR := build/survivors
 SURVIVORS_101 := $(SURVIVORS_DIR)/mutant_101/loop_unit.sv
 SURVIVORS_101_READS := $(SURVIVORS_DIR)/formal/loop_unit_reads.sv

@@ -1,32 +1,50 @@
 // Unit bench of the register port: random traffic, each reset alone asserted
-// at every phase of a read and of a write, and requests raised in the first
-// cycles after each reset ends. The clk side is a register file that answers
-// as the settings do, with the read data on the clock after acc_valid.
+// at every phase of a read and of a write, requests raised in the first cycles
+// after each reset ends, and requests held through rst_n, whose reg_ack must
+// come on an exact edge. The clk side is a register file that answers as the
+// settings do, with the read data on the clock after acc_valid.
 `timescale 1ns/100fs
 module register_port_tb;
 
-    localparam realtime CLK_HALF = 6.1218;
     localparam realtime HOST_DELAY = 5.0;
 
     // The port runs at 40 ns, and the handshake holds down to 25 ns, where
     // races between the handshake and the resets come closest. rst_n pulses
     // last at least eight clk cycles. +ack_limit=N and +clk_reset_min=NS
     // change the ack latency the bench accepts and the shortest rst_n pulse.
+    // +clk_period=NS and +reg_phase=NS set the clk period and the delay before
+    // reg_clk starts to toggle, so that the speed grade's clocks can be given
+    // as its testbench runs them (10.7744 ns and 30.907 ns).
+    realtime clk_period = 12.2436;
     realtime reg_period = 40.0;
+    realtime reg_phase = 0.0;
     int      ack_limit = 12;
-    realtime clk_reset_min = 8 * 2 * CLK_HALF;
+    realtime clk_reset_min;
+
+    logic clk = 1'b0;
+    logic reg_clk = 1'b0;
 
     initial begin
+        void'($value$plusargs("clk_period=%f", clk_period));
         void'($value$plusargs("reg_period=%f", reg_period));
+        void'($value$plusargs("reg_phase=%f", reg_phase));
+        clk_reset_min = 8 * clk_period;
         if (reg_period < 40.0) begin
             ack_limit = 6 + int'($ceil(80.0 / reg_period));
         end
         void'($value$plusargs("ack_limit=%d", ack_limit));
         void'($value$plusargs("clk_reset_min=%f", clk_reset_min));
+
+        // clocks
+        fork
+            forever #(clk_period / 2) clk = ~clk;
+            begin
+                #(reg_phase);
+                forever #(reg_period / 2) reg_clk = ~reg_clk;
+            end
+        join_none
     end
 
-    logic        clk = 1'b0;
-    logic        reg_clk = 1'b0;
     logic        rst_n = 1'b1;
     logic        reg_rst_n = 1'b1;
     logic        rst_clk_n;
@@ -45,9 +63,6 @@ module register_port_tb;
 
     int errors = 0;
     int checks = 0;
-
-    always #(CLK_HALF) clk = ~clk;
-    always #(reg_period / 2) reg_clk = ~reg_clk;
 
     reset_sync u_reset_clk (
         .clk       (clk),
@@ -467,6 +482,142 @@ module register_port_tb;
         host_idle(20);
     endtask
 
+    // Requests held through rst_n
+    // Counting clk edges from the first that samples rst_n high, the access is
+    // made after edge 5, the done flag rises on edge 6 and reg_ack on the third
+    // reg_clk edge after it (interface.rst). A request synchronizer whose first
+    // stage samples the request during the reset takes it one clk cycle
+    // earlier, which shows only when a reg_clk edge falls between edges 5 and
+    // 6, so the release is swept over both clocks' phases. A case whose release
+    // lies within SETTLE_WINDOW of a clk edge, or with a reg_clk edge that close
+    // to edge 6, is made but not timed, since the order of the two is then a
+    // simulation race.
+    localparam realtime SETTLE_WINDOW = 0.05;
+    localparam int HELD_ACK_EDGES = 3;
+    localparam int HELD_CASES = 240;
+    localparam int HELD_WINDOW_MIN = 20;
+
+    realtime last_clk_edge = -1.0e9;
+    realtime last_reg_edge = -1.0e9;
+    int      held_timed = 0;
+    int      held_window = 0;
+    int      held_untimed = 0;
+
+    always @(posedge clk) last_clk_edge = $realtime;
+    always @(posedge reg_clk) last_reg_edge = $realtime;
+
+    task automatic held_case(input logic we, input realtime offset);
+        logic [7:0]  address;
+        logic [15:0] data;
+        logic [15:0] want;
+        realtime     release_time;
+        realtime     clk_before;
+        realtime     edge_1;
+        realtime     edge_5;
+        realtime     edge_6;
+        realtime     reg_before;
+        realtime     reg_after;
+        bit          timed;
+        bit          acked;
+        int          ack_edge;
+        int          from;
+        int          count;
+        int          second_count;
+        realtime     last;
+
+        address = we ? 8'($urandom_range(0, 127)) : 8'($urandom_range(128, 255));
+        data = 16'($urandom);
+        want = we ? 16'd0 : reset_pattern(address);
+        from = log_we.size();
+
+        // request raised during rst_n, sampled high on four reg_clk edges before the release
+        @(posedge reg_clk);
+        #(HOST_DELAY);
+        rst_n = 1'b0;
+        @(posedge reg_clk);
+        #(HOST_DELAY);
+        host_raise(we, address, data);
+        repeat (4) @(posedge reg_clk);
+        #(offset);
+        rst_n = 1'b1;
+        release_time = $realtime;
+        clk_before = last_clk_edge;
+
+        @(posedge clk);
+        edge_1 = $realtime;
+        repeat (4) @(posedge clk);
+        edge_5 = $realtime;
+        @(posedge clk);
+        edge_6 = $realtime;
+        reg_before = last_reg_edge;
+
+        // reg_clk edges after edge 6, up to the one on which reg_ack rises
+        acked = 1'b0;
+        ack_edge = 0;
+        reg_after = -1.0;
+        while (!acked && ack_edge < 2 * HELD_ACK_EDGES) begin
+            @(posedge reg_clk);
+            ack_edge++;
+            if (reg_after < 0.0) begin
+                reg_after = $realtime;
+            end
+            #0.01;
+            acked = reg_ack;
+        end
+        host_rdata = reg_rdata;
+        #(HOST_DELAY - 0.01);
+        reg_req = 1'b0;
+        reg_we = 1'bx;
+        reg_addr = 8'bx;
+        reg_wdata = 16'bx;
+        host_idle(20);
+        repeat (4) @(posedge reg_clk);
+
+        timed = release_time - clk_before > SETTLE_WINDOW && edge_1 - release_time > SETTLE_WINDOW
+                && edge_6 - reg_before > SETTLE_WINDOW && reg_after - edge_6 > SETTLE_WINDOW;
+        if (timed) begin
+            held_timed++;
+            if (reg_before > edge_5) begin
+                held_window++;
+            end
+            checks++;
+            if (acked && ack_edge != HELD_ACK_EDGES) begin
+                errors++;
+                $display(
+                    "ERROR %0t: held request: reg_ack rose on reg_clk edge %0d after the done flag (%0.3f ns), expected %0d",
+                    $realtime, ack_edge, edge_6, HELD_ACK_EDGES);
+            end
+        end else begin
+            held_untimed++;
+        end
+
+        checks++;
+        if (!acked) begin
+            errors++;
+            $display("ERROR %0t: held request: no reg_ack within %0d reg_clk edges of the done flag", $realtime,
+                     2 * HELD_ACK_EDGES);
+        end else if (host_rdata !== want) begin
+            errors++;
+            $display("ERROR %0t: held request: %0s 0x%02h returned 0x%04h, expected 0x%04h", $realtime,
+                     we ? "write" : "read", address, host_rdata, want);
+        end
+        check_log(from, we, address, data, 1'b0, 8'h00, count, last, second_count);
+        checks++;
+        if (count != 1 || last < clk_release) begin
+            errors++;
+            $display("ERROR %0t: held request: %0d accesses, the last at %0.3f ns, release at %0.3f ns", $realtime,
+                     count, last, clk_release);
+        end
+        if (we) begin
+            checks++;
+            if (memory[address] !== data) begin
+                errors++;
+                $display("ERROR %0t: held request: 0x%02h holds 0x%04h after the write of 0x%04h", $realtime,
+                         address, memory[address], data);
+            end
+        end
+    endtask
+
     initial begin
         #1;
         rst_n = 1'b0;
@@ -521,6 +672,19 @@ module register_port_tb;
         for (int i = 0; i < 50; i++) begin
             random_transfer();
         end
+
+        // requests held through rst_n, released at every phase of the two clocks
+        for (int i = 0; i < HELD_CASES; i++) begin
+            held_case(1'(i % 2), real'((i * 29) % 400) / 10.0);
+        end
+        checks++;
+        if (held_window < HELD_WINDOW_MIN) begin
+            errors++;
+            $display("ERROR: only %0d held requests with a reg_clk edge between clk edges 5 and 6, %0d needed",
+                     held_window, HELD_WINDOW_MIN);
+        end
+        $display("held requests: %0d timed, %0d with a reg_clk edge between clk edges 5 and 6, %0d not timed",
+                 held_timed, held_window, held_untimed);
 
         if (errors == 0) begin
             $display("PASS register_port_tb: %0d checks, %0d acks, reg_ack after at most %0d reg_clk edges",

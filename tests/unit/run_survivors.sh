@@ -1,14 +1,14 @@
 #!/bin/sh
-# Unit benches that kill four control-draw survivors of the trial top's run tso1, each run on the
-# RTL, where it must pass, and on its mutant copy from survivor_copies.py, where it must fail on
-# the expected check.
+# Unit benches that kill four control-draw survivors of the trial top's run tso1 and survivor 4 of
+# the speed grade's draw, each run on the RTL, where it must pass, and on its mutant copy from
+# survivor_copies.py, where it must fail on the expected check.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/survivors/unit}
 mkdir -p "$out"
 
-python3 "$root/tests/unit/survivor_copies.py" "$root/rtl" "$out" 93 95 109 111 > /dev/null
+python3 "$root/tests/unit/survivor_copies.py" "$root/rtl" "$out" 4 93 95 109 111 > /dev/null
 
 verilate() {
     name=$1
@@ -107,5 +107,23 @@ flags design_111 "$root/rtl/flag_segment.sv" "$root/rtl/flag_delay.sv"
 flags mutant_111 "$out/mutant_111/flag_segment.sv" "$out/mutant_111/flag_delay.sv"
 passes design_111 flag_delay_tb +verilator+rand+reset+2 +verilator+seed+3
 fails mutant_111 flag_delay_tb 'FAIL flag_delay_tb: 0 clocks with wrong taps' +verilator+rand+reset+2 +verilator+seed+3
+
+# 4 (grade): the first stage of the request synchronizer never reset. A request held through
+# rst_n is taken one clk cycle early, which moves reg_ack one reg_clk edge early when a reg_clk
+# edge falls between clk edges 5 and 6 after the release. The port bench runs at the grade's
+# clocks as its testbench gives them, and only the exact-edge check may fail on the copy.
+port() {
+    verilate "$1" register_port_tb "$root/tests/unit/register_port_tb.sv" "$2" "$3" "$root/rtl/reset_sync.sv"
+}
+port design_4 "$root/rtl/register_port.sv" "$root/rtl/sync_2ff.sv"
+port mutant_4 "$out/mutant_4/register_port.sv" "$out/mutant_4/sync_2ff.sv"
+passes design_4 register_port_tb +clk_period=10.7744 +reg_phase=30.907
+fails mutant_4 register_port_tb 'held request: reg_ack rose on reg_clk edge 2 after the done flag' \
+    +clk_period=10.7744 +reg_phase=30.907
+if grep 'ERROR' "$out/mutant_4.log" | grep -v -q 'held request: reg_ack rose on reg_clk edge 2 '; then
+    grep 'ERROR' "$out/mutant_4.log" | grep -v -m 5 'held request: reg_ack rose on reg_clk edge 2 '
+    echo "FAIL: the 4 copy failed another check"
+    exit 1
+fi
 
 echo "PASS survivor benches"

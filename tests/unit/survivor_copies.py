@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Mutant copies of the RTL for the control-draw survivors of the trial top's run tso1."""
+"""Mutant copies of the RTL for the control-draw survivors of the trial top's run tso1, and for
+survivor 4 of the speed grade's draw."""
 
 import argparse
 import pathlib
@@ -7,6 +8,37 @@ import sys
 
 # number: {file: [(old, new), ...]}
 MUTANTS = {
+    # Grade survivor 4: the first stage of the request synchronizer alone has no reset, so it keeps
+    # sampling the request during rst_n, as the register without a reset that sign-off makes does.
+    # The done synchronizer keeps the design's module.
+    4: {
+        "sync_2ff.sv": [
+            ("module sync_2ff (", "module sync_2ff_request ("),
+            ("    always_ff @(posedge clk or negedge rst_n) begin\n"
+             "        if (!rst_n) begin\n"
+             "            meta <= 1'b0;\n"
+             "            q <= 1'b0;\n"
+             "        end else begin\n"
+             "            meta <= d;\n"
+             "            q <= meta;\n"
+             "        end\n"
+             "    end\n",
+             "    always_ff @(posedge clk) begin\n"
+             "        meta <= d;\n"
+             "    end\n"
+             "\n"
+             "    always_ff @(posedge clk or negedge rst_n) begin\n"
+             "        if (!rst_n) begin\n"
+             "            q <= 1'b0;\n"
+             "        end else begin\n"
+             "            q <= meta;\n"
+             "        end\n"
+             "    end\n"),
+        ],
+        "register_port.sv": [
+            ("    sync_2ff u_request_sync (", "    sync_2ff_request u_request_sync ("),
+        ],
+    },
     92: {"decimator.sv": [
         ("            end else if (line_stop) begin\n"
          "                in_line <= 1'b0;\n",
@@ -66,7 +98,7 @@ MUTANTS = {
     },
 }
 
-BESIDE_ORIGINAL = {(111, "flag_segment.sv")}
+BESIDE_ORIGINAL = {(4, "sync_2ff.sv"), (111, "flag_segment.sv")}
 
 
 def substitute(text, edits, name):
