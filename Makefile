@@ -82,8 +82,8 @@ BOUNDED_FAILS_short_gap := write_side_ahead
 
 # Every task that reads the flag delay, the resampler or the filter runs again at the
 # setting LUMA_LEVEL_STAGE (task name ending in _grade), where the flag delay's taps are
-# 167 and 183 and the luma filter has its level stage. Its short_gap twin takes the rule at
-# 180 clocks, as the read tap one stage earlier leaves the write side one clock more.
+# 167 and 183 and the luma filter has its level stage. The short_gap twin takes the rule at
+# 180 clocks, since with the read tap one stage earlier the block's raster at 181 does not fail.
 FORMAL_GRADE_BOUNDED := $(addsuffix _grade,$(FORMAL_BOUNDED))
 FORMAL_GRADE_RUNS := $(addsuffix _grade,$(filter edge_copy_% flag_delay_%,$(FORMAL_RUNS)))
 BOUNDED_FAILS_reach_grade := arm_not_run

@@ -774,7 +774,12 @@ block's, and so are the mode SDCs in the views.
 The 92.8125 MHz grade is not a product yet. Its first timing on the present
 RTL is in ``runs/grade_93_timing.rst``. A chip that plans for it should
 keep the same hole, pins and port shares (4.31 ns in, 4.85 ns out), and
-expect the grade's own views in release 2.0.
+expect the grade's own views in release 2.0. The grade's RTL setting
+(``LUMA_LEVEL_STAGE``) adds a register inside the luma filters and moves the
+resampler's taps on the flag delay one stage earlier, so the latency stays
+192 clocks and the look-ahead within a line is 175 clocks (140 pixels at one
+gap in 5) where the block has 176, still far above the 80 pixels that the
+read side needs. The input rules are therefore the same for both products.
 
 What was not checked
 ====================

@@ -188,14 +188,34 @@ input rules above this does not happen. A position past the end of the line
 reads the line's own last pixel, which the write side has always completed
 by then because the output runs 176 clocks behind the input.
 
-Within a line the same 176 clocks keep the write side ahead of the read side.
-At one gap in 5 they carry 176 × 4/5 = 140.8 pixels on average and never
-fewer than 140 (160 at one gap in 11). The read side needs about 80. The
-translation is at most 1,181 (``floor(8 W / 13)`` at 1920 pixels), so ``p0``
-is at most 73.8 pixels, and with ``s <= 1`` output pixel ``x`` has ``n <= x +
-73``. The window reaches ``n + 5`` with 10 luma taps, and the fetch made for
-pixel ``x`` already brings in the newest position of pixel ``x + 1``, which
-is at most ``x + 79``.
+Within a line the same clocks keep the write side ahead of the read side.
+This look-ahead is 176 clocks at the block and 175 at the setting
+``LUMA_LEVEL_STAGE``, whose read tap is one stage earlier (see Resampler
+timing). Worked at one gap in 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Look-ahead
+     - Pixels on average
+     - Fewest pixels
+   * - block
+     - 176 clocks
+     - 176 × 4/5 = 140.8
+     - 140
+   * - ``LUMA_LEVEL_STAGE`` (92.8125 MHz grade)
+     - 175 clocks
+     - 175 × 4/5 = 140
+     - 140
+
+At one gap in 11 the block's 176 clocks carry 160 pixels. The read side
+needs about 80 at either setting. The translation is at most 1,181
+(``floor(8 W / 13)`` at 1920 pixels), so ``p0`` is at most 73.8 pixels, and
+with ``s <= 1`` output pixel ``x`` has ``n <= x + 73``. The window reaches
+``n + 5`` with 10 luma taps, and the fetch made for pixel ``x`` already
+brings in the newest position of pixel ``x + 1``, which is at most ``x +
+79``.
 
 Bits 29:20 of each word hold the luma of the pixel written before it. Word 1
 of a line therefore carries the luma of pixel 0 beside the chroma of pixel 1,
@@ -233,6 +253,42 @@ Each resampler takes ``t`` and ``s`` at the first line start of every field
 on its load tap, the first line start after a reset included. Until then a
 reset leaves ``t = 0`` and ``s = 65536``. A step above 65536 is taken as
 65536.
+
+The 92.8125 MHz speed grade builds the same RTL with the setting
+``LUMA_LEVEL_STAGE``, an RTL define that only the grade's design file gives.
+It cuts the level adder of both eyes' luma filters in two: the rounding
+constant with the first half of the pair sums, and the other half, are
+registered, and the two parts are added in the next clock. The resampler is
+then one clock longer from the read tap to its output register, and both taps
+move one stage earlier, so every output keeps its 192 clocks. The chroma
+result passes one more register in the resampler to stay level with the
+luma, and the luma filter takes its output activity a clock later than
+``active_stage[7]``. Without the define the RTL is the block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - ``LUMA_LEVEL_STAGE``
+   * - load tap
+     - stage 168
+     - stage 167
+   * - read tap
+     - stage 184
+     - stage 183
+   * - read tap to output register
+     - 8 clocks
+     - 9 clocks
+   * - gated stages of the luma filter
+     - 4
+     - 5 (the level stage added)
+   * - luma filter's settle count after a change
+     - 3
+     - 4
+   * - latency, input pins to output pins
+     - 192 clocks
+     - 192 clocks
 
 Disparity estimator
 ===================
@@ -660,7 +716,9 @@ side runs two lines ahead, the resampler repeats its window edge instead of
 reading the line, and its assertion on the line count fires. With the
 minimum blanking of 64 clocks every width from 64 pixels works, and a
 32-pixel line without gaps needs 75 clocks of blanking. Gaps add active
-clocks, so they only help here.
+clocks, so they only help here. The rule is the same at the setting
+``LUMA_LEVEL_STAGE``, whose read tap is one stage earlier and leaves one
+clock to spare.
 
 Settings and register port
 ==========================

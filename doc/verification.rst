@@ -610,7 +610,7 @@ Lines reached 99.7% and branches 99.0%.
 The input rule on ``de`` was widened from one gap in 11 clocks to one gap in
 5, so that one RTL serves both fabrics, and each answer above that rests on
 the input rules was judged again against it. ``make formal`` ran again
-under the new rule, and all 25 tasks gave their expected result
+under the new rule, and all 25 tasks of that release gave their expected result
 (``runs/formal_cadence.rst``).
 
 .. list-table::
@@ -767,9 +767,13 @@ feeds decimated pixels 4 to 6 clocks apart, which covers both cadences.
 Proofs
 ======
 
-``make formal`` runs the 25 tasks of ``tests/formal`` with SBY, Yosys,
+``make formal`` runs the 47 tasks of ``tests/formal`` with SBY, Yosys,
 Yices and ABC, side by side (``FORMAL_JOBS``, 6 by default); CI runs it in
-a lane of its own. ``runs/edge_copy_proof.rst`` records a run.
+a lane of its own. ``runs/edge_copy_proof.rst`` records a run. Every task
+that reads the flag delay, the resampler or the filters runs twice, at the
+block's setting and at ``LUMA_LEVEL_STAGE`` (tasks ending in ``_grade``,
+``make formal-grade`` alone), and ``runs/formal_level_stage.rst`` records
+both.
 
 Translation range
 -----------------
@@ -948,6 +952,12 @@ assertion (``make formal-bounded`` runs the three alone):
   clock 183 (64 + 52 + 65 = 181 clocks between the cut line's end and the
   third line's start). The write side's line count reaches 3 while a
   fetch reads line 1 (``write_side_ahead``) at step 186.
+
+At ``LUMA_LEVEL_STAGE`` the read tap is one stage earlier, and ``short_gap``
+at 181 clocks ran to depth 200 without failing, so its twin takes 180 clocks
+(the third line from clock 182) and fails at step 185. The proofs at the
+setting still assume the rule of 182 clocks; whether 181 would do there was
+not proved.
 
 Each takes about five minutes. Without the fixed rasters the same
 searches had not passed step 175 after 15 minutes, and a search with Yices

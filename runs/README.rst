@@ -141,6 +141,16 @@ a full sign-off ran, KLayout's.
      - 
      - 
      - ``formal_cadence.rst``
+   * - formal_level_stage: the proofs at ``LUMA_LEVEL_STAGE`` beside the block's, 47 tasks
+     - fa0e866 and the proofs' twins
+     - ``make formal`` (proofs and bounded traces, both settings)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``formal_level_stage.rst``
    * - gr1: speed grade 93, the present RTL at 10.7744 ns, repair to 0.05 ns
      - 161b082
      - global route (``make grade-timing``)

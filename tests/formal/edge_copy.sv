@@ -81,8 +81,14 @@ module edge_copy
     localparam int LUMA_TAPS = 10;
     localparam int WINDOW = 10;
     localparam int RIGHT = 5;
+    // the flag delay's taps, one stage earlier with the luma level stage
+`ifdef LUMA_LEVEL_STAGE
+    localparam int LOAD_STAGE = 167;
+    localparam int READ_STAGE = 183;
+`else
     localparam int LOAD_STAGE = 168;
     localparam int READ_STAGE = 184;
+`endif
     localparam int LAST = 192;
 
     // rst_n is low at power-up

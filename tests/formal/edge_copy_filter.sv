@@ -18,6 +18,15 @@ module edge_copy_filter
         TAPS == 4 ? (32*TAPS*10)'(CHROMA_4) : (32*TAPS*10)'(LUMA_10);
     localparam logic [9:0] BLANK = TAPS == 4 ? 10'h200 : 10'h040;
 
+    // With the luma level stage the luma filter registers its sum in two parts, and the
+    // resampler shows its pixel a clock later.
+`ifdef LUMA_LEVEL_STAGE
+    localparam bit LEVEL_STAGE = TAPS != 4;
+`else
+    localparam bit LEVEL_STAGE = 1'b0;
+`endif
+    localparam int SHOWN = 3 + int'(LEVEL_STAGE);
+
     // rst_n is low at power-up
     logic first = 1'b1;
 
@@ -26,15 +35,15 @@ module edge_copy_filter
     end
 
     // The output register shows a pixel three clocks after its taps, as active_stage does
-    // in the resampler.
-    logic [3:1] shown_stage;
+    // in the resampler (four with the level stage, as active_late does).
+    logic [SHOWN:1] shown_stage;
     logic [4:0] phase_before;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             shown_stage <= '0;
         end else begin
-            shown_stage <= {shown_stage[2:1], shown};
+            shown_stage <= {shown_stage[SHOWN-1:1], shown};
         end
     end
 
@@ -49,6 +58,10 @@ module edge_copy_filter
         .TAPS  (TAPS),
         .TABLE (TABLE),
         .BLANK (BLANK)
+`ifdef LUMA_LEVEL_STAGE
+        ,
+        .LEVEL_STAGE (LEVEL_STAGE)
+`endif
     ) u_a (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -56,7 +69,7 @@ module edge_copy_filter
         .input_changed (1'b1),
         .phase         (phase),
         .pixels        (pixels_a),
-        .output_active (shown_stage[3]),
+        .output_active (shown_stage[SHOWN]),
         .result        (result_a)
     );
 
@@ -64,6 +77,10 @@ module edge_copy_filter
         .TAPS  (TAPS),
         .TABLE (TABLE),
         .BLANK (BLANK)
+`ifdef LUMA_LEVEL_STAGE
+        ,
+        .LEVEL_STAGE (LEVEL_STAGE)
+`endif
     ) u_b (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -71,7 +88,7 @@ module edge_copy_filter
         .input_changed (1'b1),
         .phase         (phase),
         .pixels        (pixels_b),
-        .output_active (shown_stage[3]),
+        .output_active (shown_stage[SHOWN]),
         .result        (result_b)
     );
 
@@ -101,6 +118,9 @@ module edge_copy_filter
         for (int pair = 0; pair < (TAPS + 1) / 2; pair++) begin
             same_start &= u_a.pair_sum[pair] == u_b.pair_sum[pair];
         end
+`ifdef LUMA_LEVEL_STAGE
+        same_start &= u_a.part_sum[0] == u_b.part_sum[0] && u_a.part_sum[1] == u_b.part_sum[1];
+`endif
         if (first) begin
             reset_at_start : assume (!rst_n);
             same_power_up : assume (same_start);
@@ -130,8 +150,20 @@ module edge_copy_filter
             coefficients_agree : assert (same_coefficients);
             products_agree : assert (!shown_stage[1] || same_products);
             pairs_agree : assert (!shown_stage[2] || same_pairs);
-            levels_agree : assert (!shown_stage[3] || u_a.level == u_b.level);
+            levels_agree : assert (!shown_stage[SHOWN] || u_a.level == u_b.level);
         end
     end
+
+`ifdef LUMA_LEVEL_STAGE
+    // the level stage's two registered parts of the sum
+    if (LEVEL_STAGE) begin : level_stage
+        always_comb begin
+            if (!first) begin
+                parts_agree : assert (!shown_stage[3]
+                                      || u_a.part_sum[0] == u_b.part_sum[0] && u_a.part_sum[1] == u_b.part_sum[1]);
+            end
+        end
+    end
+`endif
 
 endmodule

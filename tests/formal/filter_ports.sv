@@ -4,6 +4,10 @@ module polyphase_filter #(
     parameter int TAPS = 8,
     parameter logic [32*TAPS*10-1:0] TABLE = '0,
     parameter logic [9:0] BLANK = 10'h040
+`ifdef LUMA_LEVEL_STAGE
+    ,
+    parameter bit LEVEL_STAGE = 1'b0
+`endif
 ) (
     input  logic              clk,
     input  logic              rst_n,

@@ -24,8 +24,14 @@ module flag_delay_reference (
     // The resampler runs 8 clocks from the read tap to its output register and preloads its
     // tap window from the load tap, 16 clocks ahead of the read tap. Moving a tap means
     // changing the resampler's pipeline to match.
+`ifdef LUMA_LEVEL_STAGE
+    // the luma level stage's taps, one stage earlier
+    localparam int LOAD_STAGE = 167;
+    localparam int READ_STAGE = 183;
+`else
     localparam int LOAD_STAGE = 168;
     localparam int READ_STAGE = 184;
+`endif
     localparam int OUT_STAGE = 192;
 
     logic [OUT_STAGE:2] de_stage;
