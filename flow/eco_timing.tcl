@@ -36,9 +36,43 @@ proc misses {} {
     list [llength $setup] [llength $hold]
 }
 
+# Drivers of register clock pins whose slew at ss is over the limit that
+# keeps sign-off's limit at tt
+proc clock_slew_drivers {} {
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[lindex [$pin vertices] 0] slew rise max] <= $::env(ECO_CLOCK_SLEW) * 1e-9} { continue }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} { continue }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+
 proc eco_lines {} {
     lassign [misses] setup hold
-    concat [timing_lines] [list "setup_under_guard $setup" "hold_under_margin $hold"]
+    concat [timing_lines] [list "setup_under_guard $setup" "hold_under_margin $hold" \
+        "clock_slew_drivers [llength [clock_slew_drivers]]"]
+}
+
+# A clock driver takes the next size of its own kind, balancing pads too
+proc upsize_clock_driver {name} {
+    set cell [get_cells $name]
+    if {![regexp {^(.*_)([0-9]+)$} [get_property $cell ref_name] -> kind drive]} { return 0 }
+    foreach larger {2 4 8} {
+        if {$larger <= $drive} { continue }
+        set target [get_lib_cells -quiet */$kind$larger]
+        if {$target eq ""} { continue }
+        set fixed [[$::block findInst $name] isDoNotTouch]
+        if {$fixed} { unset_dont_touch $cell }
+        replace_cell $cell [lindex $target 0]
+        if {$fixed} { set_dont_touch $cell }
+        puts "eco: $name from $kind$drive to $kind$larger"
+        return 1
+    }
+    return 0
 }
 
 proc cell_state {} {
@@ -57,11 +91,12 @@ read_extraction before
 set before [eco_lines]
 puts "eco, before: [join $before {, }]"
 lassign [misses] setup_misses hold_misses
+set clock_drivers [clock_slew_drivers]
 
 set edited 0
 set rewired 0
 set violations 0
-if {$setup_misses > 0 || $hold_misses > 0} {
+if {$setup_misses > 0 || $hold_misses > 0 || [llength $clock_drivers] > 0} {
     set cells [cell_state]
     set nets {}
     foreach net [$block getNets] {
@@ -74,6 +109,7 @@ if {$setup_misses > 0 || $hold_misses > 0} {
         if {[[$inst getMaster] getName] in $masters} { odb::dbInst_destroy $inst }
     }
     global_route -start_incremental
+    foreach name $clock_drivers { upsize_clock_driver $name }
     if {$setup_misses > 0} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_GUARD) -repair_tns 100
     }

@@ -4,3 +4,7 @@
 # fix on the spares, and the hold margin at ff
 set ::env(ECO_SETUP_GUARD) 1.1
 set ::env(ECO_HOLD_MARGIN) 0.02
+
+# Slew at register clock pins at ss (ns): sign-off's 150 ps at tt times
+# 1.485, the ss/tt ratio that the extracted clock leaves showed, less 3.5%
+set ::env(ECO_CLOCK_SLEW) 0.215
