@@ -120,6 +120,7 @@ grade-views:
 
 grade-own-checks:
 	$(GRADE_MAKE) own-checks
+	$(MAKE) grade-compare-abstract
 
 # The grade's whole sign-off, and its timing and electrical checks between layouts
 signoff-93: grade-flow grade-views
@@ -129,3 +130,15 @@ signoff-93: grade-flow grade-views
 signoff-93-timing:
 	$(SIGNOFF) run $(GRADE_CONFIG) --only slack,electrical -D synth=$(GRADE_DIR)/synth -D flow=$(GRADE_FLOW_DIR) \
 	    --out build/signoff_timing_93 -j 8
+
+# The grade's abstract against the block's: size, pins, obstructions and every other line the
+# same, antenna figures aside, since they follow each layout's own wiring; a moved obstruction
+# must fail
+.PHONY: grade-compare-abstract
+grade-compare-abstract:
+	diff <(grep -v ANTENNA $(VIEWS_DIR)/sinopia_dbc.lef) <(grep -v ANTENNA $(GRADE_VIEWS_DIR)/sinopia_dbc.lef)
+	@echo "grade abstract: the block's, antenna figures aside"
+	mkdir -p $(GRADE_VIEWS_DIR)/faults
+	awk '/^ *OBS/ { obs = 1 } obs && !done && sub(/RECT  0 /, "RECT  0.46 ") { done = 1 } { print }' \
+	    $(GRADE_VIEWS_DIR)/sinopia_dbc.lef > $(GRADE_VIEWS_DIR)/faults/moved_obstruction.lef
+	! diff -q <(grep -v ANTENNA $(VIEWS_DIR)/sinopia_dbc.lef) <(grep -v ANTENNA $(GRADE_VIEWS_DIR)/faults/moved_obstruction.lef)

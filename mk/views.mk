@@ -36,11 +36,13 @@ endef
 $(eval $(call views_inputs,gds,$(FLOW_DIR)/sinopia_dbc.gds))
 $(eval $(call views_inputs,netlist,$(VIEWS_ROUTED),$(FLOW_DIR)/sinopia_dbc.v))
 $(eval $(call views_inputs,abstract,$(VIEWS_ROUTED) $(VIEWS_SCRIPTS)))
-$(eval $(call views_inputs,model_sdc,$(FLOW_SDC)))
+# A speed grade's SDC sources the block's, so both count
+VIEWS_SDC_SOURCES := $(sort $(FLOW_SDC) constraints/sinopia_dbc.sdc)
+$(eval $(call views_inputs,model_sdc,$(VIEWS_SDC_SOURCES)))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_inputs,model_$(corner),\
     $(VIEWS_ROUTED) $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPTS) constraints/sram_derate.tcl)))
 $(foreach mode,$(VIEWS_MODES),$(eval $(call views_inputs,sdc_$(mode),\
-    $(VIEWS_ROUTED) $(FLOW_SDC) $(VIEWS_SCRIPTS) constraints/sram_derate.tcl)))
+    $(VIEWS_ROUTED) $(VIEWS_SDC_SOURCES) $(VIEWS_SCRIPTS) constraints/sram_derate.tcl)))
 
 views: $(VIEWS_FILES) $(VIEWS_DIR)/sinopia_dbc_audit.txt $(VIEWS_DIR)/sinopia_dbc_arcs.txt $(VIEWS_DIR)/sinopia_dbc_spares.txt \
     check-views compare-views
@@ -80,8 +82,10 @@ $(VIEWS_DIR)/sinopia_dbc_spares.txt: $(VIEWS_ROUTED) scripts/spare_list.py
 # Timing views, one session a corner, each with its SPEF
 $(VIEWS_MODEL_SDC): $(VIEWS_DIR)/sums/model_sdc.sum
 	@mkdir -p $(dir $@)
-	@test "$$(grep -c '^set_driving_cell' $(FLOW_SDC))" = 1 || { echo "$(FLOW_SDC) must hold exactly one set_driving_cell line"; exit 1; }
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
+	sed -e '/^source constraints\/sinopia_dbc.sdc$$/{r constraints/sinopia_dbc.sdc' -e 'd}' $(FLOW_SDC) > $@.full
+	@test "$$(grep -c '^set_driving_cell' $@.full)" = 1 || { echo "$(FLOW_SDC) must hold exactly one set_driving_cell line"; exit 1; }
+	grep -v '^set_driving_cell' $@.full > $@
+	rm $@.full
 
 $(VIEWS_DIR)/sinopia_dbc__%.lib $(VIEWS_DIR)/sinopia_dbc__%.spef: $(VIEWS_DIR)/sums/model_%.sum
 	$(call views_session,model_$*,VIEW=model VIEW_CORNER=$*)
