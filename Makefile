@@ -35,7 +35,7 @@ ci: check-coefficients check-cell-list check-sram-derate check-spare-plan test-a
     gpl equivalence signoff-early check-floorplan check-placed-spares reset-x formal \
     eco-test-diff eco-test-spare-check signoff-ci-top signoff-early-top test-bench-stages test-views-hash \
     signoff-ci-93 signoff-early-93 test-bench-cadence bench-boundary-write test-bench-reset-rise test-survivors \
-    signoff-early-93-placed
+    signoff-early-93-placed grade-stage-registers test-grade-stage-registers grade-equivalence
 
 # Coefficient tables, generated for the RTL, the model and the testbench
 coefficients:
