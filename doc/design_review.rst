@@ -649,3 +649,81 @@ plan was fixed before work began.
      - The grade keeps the 1.1 ns guard, so its paths must come to
        9.30 ns, and the exploration gives each class's shortfall against it.
      - ``runs/grade_93_timing.rst``; the grade's sign-off in release 2.0
+
+Release 2.0 plan review
+=======================
+
+The plan of release 2.0 (the grade closed by a luma stage setting, scan-mode
+reset trees and setup repair at the guard, laid out and signed off beside
+the block) was read against the requirements, the grade's locked limits,
+the 1.5 timing record, the RTL of the resampler, filters, flag delay and
+reset synchronizers, the design files and sign-off's rules. Each finding was
+checked against the project's files, and the plan was fixed before work
+began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The stage would edit existing expressions (the flag delay's
+       ``READ_STAGE``, the filter's settle count, the resampler's stage
+       taps). Sign-off draws mutants from each expression's text, the block
+       stands exactly at 26 of 30 and the bench is locked, so one new
+       survivor fails the block and the top. A fifth register under the
+       2-bit settle count of 3 also loses the last pixel before every quiet
+       spell.
+     - high
+     - New code only in branches that the block's setting leaves out, with
+       every existing expression's text kept, and a 3-bit settle count in
+       the new code. The block's and the grade's mutant checks ran right
+       after the change. A survivor that only the locked bench could catch
+       gets a unit bench and a pending row.
+     - The block's draw after the change (the same mutants and verdicts as
+       1.5) and the grade's (the same survivors as on the 1.5 RTL), in
+       ``runs/grade_function_checks.rst``; the filter settle bench at the
+       setting, failing on a copy whose count loads 3
+   * - H2
+     - A parameter beside ``LUMA_TAPS`` cannot be set by the grade's design
+       file, so the grade's bench, coverage, mutants and gate runs would run
+       the block's setting under the grade's name, and the ``rtl`` check
+       would compare a staged netlist with unstaged RTL.
+     - high
+     - The setting is the define ``LUMA_LEVEL_STAGE``, given once in
+       ``designs/sinopia_dbc_93.json``, which the bench script, synthesis and
+       the equivalence reference read too.
+     - The grade's ``rtl`` and ``equiv`` checks in its sign-off; ``make
+       grade-stage-registers`` (40 stage registers in each luma filter,
+       nothing changed outside the resamplers), failing on the block's
+       netlist
+   * - H3
+     - A reset tree balanced for skew from the centre cannot beat the chains
+       by the 0.5 to 0.7 ns needed: the ``clk`` trunk takes 2.35 ns to its
+       taps, five levels of ``buf_16`` counted stage delay alone with a
+       listed cell, and balancing pads the near gate enables.
+     - high
+     - Trees for the latest arrival from the bypass muxes, of ``clkinv_8``
+       and ``buf_8``, with the clock gates' reset term on an early branch
+       and the muxes placed for the trees, held through repair and hold
+       fixing.
+     - ``runs/grade_reset_tree.rst`` (three attempts, each reset class before
+       and after); the reset classes in the grade's sign-off
+   * - H4
+     - The draft named this section as the home of its findings before it
+       was written.
+     - low
+     - This section.
+     - These rows
+
+The first grade layout showed that the stage as planned, a register of the
+five pair sums ahead of the level adder, leaves the adder whole: the path
+from the new register to ``level`` held 28 cells and 9.32 ns of logic
+(+0.567 ns at global route). The stage now cuts the adder instead, with the
+rounding and the first three pair sums in one register and the last two in
+another (40 flops per eye in place of 100), and the same clock taken out of
+the flag delay's taps. The checks of H1 and H2 were run again on this form.

@@ -771,15 +771,73 @@ speed grade's SDC gives (``constraints/sinopia_dbc_93.sdc``), and every
 one-period bound follows it. Without the setting the constraints are the
 block's, and so are the mode SDCs in the views.
 
-The 92.8125 MHz grade is not a product yet. Its first timing on the present
-RTL is in ``runs/grade_93_timing.rst``. A chip that plans for it should
-keep the same hole, pins and port shares (4.31 ns in, 4.85 ns out), and
-expect the grade's own views in release 2.0. The grade's RTL setting
-(``LUMA_LEVEL_STAGE``) adds a register inside the luma filters and moves the
-resampler's taps on the flag delay one stage earlier, so the latency stays
-192 clocks and the look-ahead within a line is 175 clocks (140 pixels at one
-gap in 5) where the block has 176, still far above the 80 pixels that the
-read side needs. The input rules are therefore the same for both products.
+The 92.8125 MHz grade was not a product in this release. Its first timing
+on the 1.5 RTL is in ``runs/grade_93_timing.rst``.
+
+Release 2.0
+===========
+
+Release 2.0 delivers two products from one commit. The 81.675 MHz block
+keeps the layout, netlist, pins, views and figures of release 1.3. The
+92.8125 MHz grade, ``sinopia_dbc`` at a 10.7744 ns ``clk``, is a layout of
+its own on the same floorplan. Its abstract equals the block's in size,
+pins and obstructions (``make grade-compare-abstract`` finds only the
+antenna figures different, which follow each layout's own wiring), so a
+chip can take either into the same hole.
+
+A chip changes three things to take the grade:
+
+* Constraints: the block's SDC with ``::video_grade`` set to
+  ``{period 10.7744 input 4.31 output 4.85}``, as
+  ``constraints/sinopia_dbc_93.sdc`` does. Every one-period bound follows
+  the period, and the neighbours keep their 40% and 45% shares of the
+  cycle.
+* Views: the grade's own set from ``make grade-views`` in
+  ``build/grade93/views``, built by the block's rules (abstract, timing
+  models at the grade's period at each corner, netlist, SPEF, mode SDCs,
+  scan description, spares and cell-list audit). The block's views do not
+  serve the grade, because its netlist and clock tree differ.
+* Input cadence: at 92.8125 MHz ``vin_*_de`` is low once in 5 clocks of
+  active video, which the rule of Video input takes in.
+
+The ports, registers, reset behaviour, scan ports and latency (192 clocks)
+are the same. The grade's RTL setting (``LUMA_LEVEL_STAGE``) cuts the luma
+filters' level adder with a register and moves the resampler's taps on the
+flag delay one stage earlier, so the look-ahead within a line is 175 clocks
+(140 pixels at one gap in 5) where the block has 176, still far above the
+80 pixels that the read side needs. The input rules are therefore the same
+for both products. The grade's scan chains keep the block's count and
+clocks (eight of 1,060 or 1,061 flops on ``clk``, 48 on ``reg_clk``), and
+its description is in its own views.
+
+.. list-table:: The grade's figures (sign-off at the grade's period)
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Grade
+   * - ``clk`` period
+     - 12.2436 ns
+     - 10.7744 ns
+   * - ``vin_*`` / ``vout_*`` budgets
+     - 4.9 / 5.5 ns
+     - 4.31 / 4.85 ns
+   * - setup slack at ss, worst mode
+     - +1.206 ns
+     - +1.203 ns
+   * - hold slack at ff
+     - +0.079 ns
+     - +0.084 ns
+   * - ``clk`` mean insertion at ss
+     - 4.22 ns
+     - 4.27 ns
+   * - port registers against the mean clock arrival
+     - within 0.196 ns
+     - within 0.357 ns
+
+The grade is not proven in a top of its own: the trial top was built and
+signed off with the block's views only, so flat timing across the grade's
+edge and the top's hold with the grade's models were not run.
 
 What was not checked
 ====================
