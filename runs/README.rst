@@ -431,3 +431,63 @@ a full sign-off ran, KLayout's.
      - router 0, KLayout 0 at both levels
      - DEFs byte for byte so8's and tso2's, block GDS 1.4's
      - ``release_1_5.rst``
+   * - g0, m20: the grade's function checks on the 1.5 RTL and after the level stage, and the block's after it
+     - 21a32cb, 1692db1
+     - ``--only design,bench,gatesim,coverage,mutants`` (grade), ``--only design,bench,coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     - grade mutants 83.3% / 85.0% both times (survivor 4); block 86.7% / 85.0%, its 1.5 draw
+     - ``grade_function_checks.rst``
+   * - grade reset trees: three attempts at global route
+     - 5057029
+     - global route
+     - +1.572 / +1.717 / +1.572 (func / shift / capture, router's timer)
+     - 0
+     - +0.114
+     - 84 tracks on 82 edges
+     -
+     - 46.33% after global route
+     - ``grade_reset_tree.rst``
+   * - t1: grade, five pair sums registered, no reset tree
+     - a8777bb (RTL of 1692db1)
+     - power recovery (stopped)
+     - +0.567 at global route (luma level adder)
+     - 0
+     - +0.103
+     -
+     - router 0
+     -
+     - ``grade_93_layout.rst``
+   * - t2: grade, level adder cut, to GDS
+     - a8777bb
+     - GDS, sign-off ``--only slack,electrical``
+     - +1.211 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     -
+     - router 0
+     -
+     - ``grade_93_layout.rst``
+   * - f1, g1: grade with the final reset tree, whole sign-off
+     - 062be93
+     - GDS, every sign-off check
+     - +1.211 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 81 tracks on 78 edges
+     - router 0
+     - 45.52% placed; clock slew 151.68 ps at tt on 16 pins (failed)
+     - ``grade_93_layout.rst``
+   * - e1: grade, timing ECO with clock slew on f1's routed database
+     - a8ed403
+     - GDS, sign-off ``--only slack,electrical,clocks``
+     - +1.203 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     -
+     - router 0
+     - clock slew 131.47 ps at tt; two pads to ``clkbuf_8``
+     - ``grade_93_layout.rst``
