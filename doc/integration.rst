@@ -824,16 +824,16 @@ its description is in its own views.
      - 4.31 / 4.85 ns
    * - setup slack at ss, worst mode
      - +1.206 ns
-     - +1.203 ns
+     - +1.247 ns
    * - hold slack at ff
      - +0.079 ns
-     - +0.084 ns
+     - +0.081 ns
    * - ``clk`` mean insertion at ss
      - 4.22 ns
-     - 4.27 ns
+     - 4.30 ns
    * - port registers against the mean clock arrival
      - within 0.196 ns
-     - within 0.357 ns
+     - within 0.352 ns
 
 The grade is not proven in a top of its own: the trial top was built and
 signed off with the block's views only, so flat timing across the grade's

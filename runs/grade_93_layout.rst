@@ -71,6 +71,11 @@ Layouts
      - the ECO stage taking clock slew too, on f1's routed database
      - sign-off +1.203 / +1.204 / +1.203, hold +0.084 ns
      - ``slack``, ``electrical`` and ``clocks`` passed
+   * - f2
+     - ``make grade-flow`` again from repair on, with the ECO stage of e1
+     - sign-off +1.247 ns, hold +0.081 ns
+     - ``slack``, ``electrical`` and ``clocks`` passed; the layout that
+       release 2.0 rebuilds
 
 In t1 the luma level adder was still the worst path, because a register of
 the five pair sums ahead of the adder leaves the adder whole. The stage was
@@ -101,10 +106,20 @@ database it changed two pads to ``clkbuf_8`` and routed four nets again::
 and sign-off's ``slack``, ``electrical`` and ``clocks`` then passed (largest
 clock slew at tt 131.47 ps).
 
-Classes at global route (f1)
+While f1 ran, a global-route trial with repair aimed at 1.1 ns wrote its
+repair and hold stages into the same folder, so f1's routed stages may rest
+on that trial's repair rather than on the committed settings. ``make grade-flow`` then rebuilt every stage from repair
+on (f2, repair aimed at 1.3 ns), and the ECO stage changed three pads to
+``clkbuf_8``. Run twice from the same database, the repair stage gave the
+same DEF byte for byte. f1's whole sign-off run (g1) is kept for what it
+found: every check but ``clocks`` passed there, ``drc`` with 0 markers and
+``lvs`` 12 of 12, static drop 0.885% on ``VDD`` and 0.657% on ``VSS``.
+
+Classes at global route (f2)
 ============================
 
-From ``make grade-timing-only`` on f1's global route (the router's timer),
+From ``make grade-timing-only`` on f2's global route (the same figures as
+measured on f1's) (the router's timer),
 every named class in its worst mode:
 
 .. list-table::
@@ -161,12 +176,12 @@ Figures of the final layout
    * - cells after synthesis
      - 38,312
      - 39,229
-   * - setup at ss, the worst mode (sign-off)
-     - +1.206 ns
-     - +1.203 ns (e1)
+   * - setup at ss, func / shift / capture (sign-off)
+     - +1.206 ns worst
+     - +1.247 / +2.588 / +1.247 ns (f2)
    * - hold at ff (sign-off)
      - +0.079 ns
-     - +0.084 ns (e1)
+     - +0.081 ns (f2)
    * - hold cells, share of cell area
      - 0.52%
      - 0.59% (178 cells)
@@ -175,13 +190,13 @@ Figures of the final layout
      - 45.52%
    * - ``clk`` mean insertion at ss, target 4.0 ns
      - 4.22 ns
-     - 4.27 ns (missed)
+     - 4.30 ns in sign-off, 4.27 ns in ``make clock-report`` (missed)
    * - ``clk`` skew at ss, target 0.40 ns
      - 0.313 ns
-     - 0.532 ns (missed)
+     - 0.488 ns in sign-off, 0.532 ns in ``make clock-report`` (missed)
    * - clock slew at tt, limit 150 ps
      - 136 ps
-     - 131.47 ps (e1)
+     - 120.04 ps (f2)
    * - spare reach, limit 180 um
      - 159.9 um
      - 159.9 um
@@ -193,5 +208,5 @@ The grade's skew comes from one ungated cluster around (1,350, 560 to
 810 um), whose flops (``u_capture.cap_l_*``, the winner's valid flags) get
 the clock at 3.91 ns where the rest arrive from 4.07 ns on; the
 balancing pass does not reach that cluster. Sign-off's own clock checks
-pass (port skew 0.357 ns), and the project's targets of 4.0 ns and 0.40 ns
+pass (port skew 0.352 ns), and the project's targets of 4.0 ns and 0.40 ns
 stand missed at both products.
