@@ -134,7 +134,13 @@ signoff-93-timing:
 # The grade's abstract against the block's: size, pins, obstructions and every other line the
 # same, antenna figures aside, since they follow each layout's own wiring; a moved obstruction
 # must fail
-.PHONY: grade-compare-abstract
+.PHONY: grade-compare-abstract grade-clock-report
+
+# The grade's clk tree at ss on its routed layout; the grade's settings must reach make, or the
+# block's stage list would rebuild the grade's folder from repair on
+grade-clock-report:
+	$(GRADE_MAKE) clock-report
+
 grade-compare-abstract:
 	diff <(grep -v ANTENNA $(VIEWS_DIR)/sinopia_dbc.lef) <(grep -v ANTENNA $(GRADE_VIEWS_DIR)/sinopia_dbc.lef)
 	@echo "grade abstract: the block's, antenna figures aside"

@@ -61,14 +61,15 @@ Layouts
      - t2 with the first form of the reset tree, to GDS
      - sign-off +1.211 ns, hold +0.084 ns
      - ``slack`` and ``electrical`` passed
-   * - f1
-     - the final reset tree, to GDS
+   * - f1, g1
+     - the final reset tree, to GDS, and a whole sign-off run
      - +1.632 / +1.709 / +1.632 at global route, hold +0.110 ns; sign-off
        +1.211 ns
      - sign-off's ``clocks`` failed: 16 clock pins at 151.68 ps against
        150 ps at tt
    * - e1
-     - the ECO stage taking clock slew too, on f1's routed database
+     - the ECO stage taking clock slew too, on a copy of the folder's
+       routed database (see below)
      - sign-off +1.203 / +1.204 / +1.203, hold +0.084 ns
      - ``slack``, ``electrical`` and ``clocks`` passed
    * - f2
@@ -87,7 +88,7 @@ layout that comes in under it cannot meet. It now gives a balancing pad a
 larger clock buffer where the pad's net breaks the slew limit, and a
 layout that comes in under the floor may lose at most 50 ps.
 
-f1's sign-off failed the clock slew at tt on the 16 scan flops behind one
+g1 failed the clock slew at tt on the 16 scan flops behind one
 ``clkbuf_4`` pad of ``u_estimator.u_decimator.u_even_gate``, which repair
 had made ``sedfxtp_4`` and so heavier on the clock::
 
@@ -96,7 +97,7 @@ had made ``sedfxtp_4`` and so heavier on the clock::
 
 The ECO stage now takes register clock pins over 0.215 ns at ss (150 ps at
 tt times the 1.485 ratio that these leaves showed, less 3.5%) and gives
-each such leaf's driver the next size of its kind. On a copy of f1's routed
+each such leaf's driver the next size of its kind. On a copy of the folder's routed
 database it changed two pads to ``clkbuf_8`` and routed four nets again::
 
     eco: u_estimator.u_decimator.u_even_gate.u_cell_cts_pad324147 from sky130_fd_sc_hd__clkbuf_4 to sky130_fd_sc_hd__clkbuf_8
@@ -106,14 +107,20 @@ database it changed two pads to ``clkbuf_8`` and routed four nets again::
 and sign-off's ``slack``, ``electrical`` and ``clocks`` then passed (largest
 clock slew at tt 131.47 ps).
 
-While f1 ran, a global-route trial with repair aimed at 1.1 ns wrote its
-repair and hold stages into the same folder, so f1's routed stages may rest
-on that trial's repair rather than on the committed settings. ``make grade-flow`` then rebuilt every stage from repair
-on (f2, repair aimed at 1.3 ns), and the ECO stage changed three pads to
-``clkbuf_8``. Run twice from the same database, the repair stage gave the
-same DEF byte for byte. f1's whole sign-off run (g1) is kept for what it
-found: every check but ``clocks`` passed there, ``drc`` with 0 markers and
-``lvs`` 12 of 12, static drop 0.885% on ``VDD`` and 0.657% on ``VSS``.
+While g1 ran on f1, a clock report was asked of the grade's folder without
+the grade's settings on make's command line. Make then read the block's
+stage list (no reset tree stage, repair at 0.05 ns, no ECO stage) and
+rebuilt the folder's stages from repair on under g1. The checks of g1 that
+read the layout after that point, and e1, whose routed database was copied
+from the folder then, rest on that layout and not on f1. The DRC of g1 ran
+on a copy of f1's GDS made before the rebuild. ``make grade-flow`` then
+rebuilt every stage from repair on with the grade's settings (f2), and the
+ECO stage changed three pads to ``clkbuf_8``. The release run rebuilt the
+grade from a clean clone to the same DEF byte for byte (MD5
+82e92535034bfbb86555e73b74809e50), and its whole sign-off is the grade's
+record (``runs/release_2_0.rst``). ``make grade-clock-report`` now passes the
+grade's settings, so a report cannot rebuild the folder. Run twice from the
+same database, the repair stage gave the same DEF byte for byte.
 
 Classes at global route (f2)
 ============================
@@ -190,10 +197,10 @@ Figures of the final layout
      - 45.52%
    * - ``clk`` mean insertion at ss, target 4.0 ns
      - 4.22 ns
-     - 4.30 ns in sign-off, 4.27 ns in ``make clock-report`` (missed)
+     - 4.30 ns in sign-off and ``make grade-clock-report`` (missed)
    * - ``clk`` skew at ss, target 0.40 ns
      - 0.313 ns
-     - 0.488 ns in sign-off, 0.532 ns in ``make clock-report`` (missed)
+     - 0.488 ns in sign-off and ``make grade-clock-report`` (missed)
    * - clock slew at tt, limit 150 ps
      - 136 ps
      - 120.04 ps (f2)
@@ -204,9 +211,10 @@ Figures of the final layout
      - none
      - none (468,216 instances in the DEF)
 
-The grade's skew comes from one ungated cluster around (1,350, 560 to
+The grade's skew comes from an ungated cluster around (1,350, 560 to
 810 um), whose flops (``u_capture.cap_l_*``, the winner's valid flags) get
-the clock at 3.91 ns where the rest arrive from 4.07 ns on; the
-balancing pass does not reach that cluster. Sign-off's own clock checks
-pass (port skew 0.352 ns), and the project's targets of 4.0 ns and 0.40 ns
-stand missed at both products.
+the clock from 3.94 ns (114 flip-flops before 4.05 ns) where the mean is
+4.30 ns; the balancing pass evens out the trees' roots, not the leaves
+within one tree. Sign-off's own clock checks pass (port skew 0.352 ns
+against 0.5), and the project's targets of 4.0 ns and 0.40 ns stand missed
+at both products.
