@@ -479,9 +479,9 @@ a full sign-off ran, KLayout's.
      - +0.084 (sign-off)
      - 81 tracks on 78 edges
      - router 0
-     - 45.52% placed; clock slew 151.68 ps at tt on 16 pins (failed)
+     - 45.52% placed; clock slew 151.68 ps at tt on 16 pins (failed); its later checks read a rebuild of the folder with the block's stage list
      - ``grade_93_layout.rst``
-   * - e1: grade, timing ECO with clock slew on f1's routed database
+   * - e1: grade, timing ECO with clock slew on a copy of the folder's routed database
      - a8ed403
      - GDS, sign-off ``--only slack,electrical,clocks``
      - +1.203 (sign-off)
@@ -491,3 +491,23 @@ a full sign-off ran, KLayout's.
      - router 0
      - clock slew 131.47 ps at tt; two pads to ``clkbuf_8``
      - ``grade_93_layout.rst``
+   * - f2: grade rebuilt from repair on with its settings and the clock-slew ECO
+     - a8ed403
+     - GDS, sign-off ``--only slack,electrical,clocks``
+     - +1.247 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 81 tracks on 78 edges
+     - router 0
+     - DEF 82e92535034bfbb86555e73b74809e50; three pads to ``clkbuf_8``; clock slew 120 ps at tt
+     - ``grade_93_layout.rst``
+   * - release 2.0: ``make signoff SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--record`` from a clean clone, three levels
+     - e5dd967
+     - synthesis to GDS of the block, the grade and the top, views, sign-off, own checks
+     - +1.206 block, +1.247 grade, +3.832 top (sign-off)
+     - 0
+     - +0.079 block, +0.081 grade, +0.009 top (sign-off, ff)
+     -
+     - KLayout 0 at every level
+     - block and top PASS with release bars; grade OPEN (mutants row), 28 passed; DEFs so8's, f2's, tso2's
+     - ``release_2_0.rst``

@@ -15,6 +15,21 @@ sinopia_dbc,setup_slack_ns,1.20558
 sinopia_dbc,synth_cells,38304
 sinopia_dbc,timed_endpoints,64163
 sinopia_dbc,wire_length_um,2.80692e+06
+sinopia_dbc_93,bench_latency_cycles,192
+sinopia_dbc_93,bench_pixels_per_clock,1
+sinopia_dbc_93,cell_area_um2,571823
+sinopia_dbc_93,core_area_um2,5.78484e+06
+sinopia_dbc_93,die_area_um2,6.15033e+06
+sinopia_dbc_93,excepted_endpoints,12094
+sinopia_dbc_93,exceptions,16
+sinopia_dbc_93,hold_slack_ns,0.081103
+sinopia_dbc_93,max_delays_ns,10.7744
+sinopia_dbc_93,period_ns,10.7744
+sinopia_dbc_93,power_mw,125.008
+sinopia_dbc_93,setup_slack_ns,1.24714
+sinopia_dbc_93,synth_cells,39221
+sinopia_dbc_93,timed_endpoints,64877
+sinopia_dbc_93,wire_length_um,2.83127e+06
 sinopia_dbc_eco,bench_latency_cycles,192
 sinopia_dbc_eco,bench_pixels_per_clock,1
 sinopia_dbc_eco,cell_area_um2,574316

@@ -11,95 +11,95 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: release 1.5, both levels signed off.** Release 1.5 keeps the
-layouts of release 1.4 at both levels (block DEF MD5
+**Status: release 2.0, two products from one commit.** The 81.675 MHz
+block and the trial top keep the layouts of release 1.4 (block DEF MD5
 09f8369f3a34a0704dccb92853a1bf8b, trial top
-333f503a53a5f0db1daf773f7e852115). It adds the video fabric's gap cadence
-to the testbench, the configuration of a 92.8125 MHz speed grade with the
-first timing of the present RTL at that grade, answers to the last six
-mutants without one, and a gate-level power run without errors.
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
-1525207 with an empty build folder gave SIGNOFF PASS with the release bars
-at both levels (block 30 groups, record 18 of 18; top 31 groups, record 17
-of 17), both DEFs byte for byte those of so8 and tso2 and the block's GDS
-that of 1.4, and both levels' own checks passed, in 3,622 s
-(`runs/release_1_5.rst`). On the new testbench the block's draw kept every
-kill (86.7% and 85.0%).
+333f503a53a5f0db1daf773f7e852115) and are signed off with the release bars.
+The new 92.8125 MHz speed grade is the same RTL with one setting, laid out
+on the block's floorplan in the same hole, and every sign-off check of it
+passes but one: its mutant draw catches 25 of 30 against a bar of 26, and
+the one mutant more than the block's survivors can only be reached by a
+case of the locked testbench (below). It is therefore released with
+SIGNOFF OPEN on that one pending row, by `make signoff` without
+`--release`. `make signoff SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--record`
+from a clean clone of e5dd967 with an empty build folder gave SIGNOFF PASS
+with the release bars for the block (30 groups, record 18 of 18) and the
+trial top (31 groups, record 17 of 17), both DEFs byte for byte so8's and
+tso2's, and SIGNOFF OPEN for the grade with 28 groups passed and only its
+mutant row open; every level's own checks passed, in 6,863 s
+(`runs/release_2_0.rst`).
 
 Earlier releases rebuild from their own commits with `make signoff`:
-release 1.4 from 6d06cd9, 1.3 from 53e2e9a, 1.2 (the 1.1 layout with the
-metal-only `WINNERS` fix) from 13e3e7a, 1.1 from ad6e82c and 1.0 from
-ac25ed5. Releases 1.0 to 1.3 were signed off against the lock of their day,
-in which the block held the whole 2% static drop per rail and there was no
-top, so their `lock` check fails against today's locked limits. Releases
-1.4 and 1.5 are signed off against the current lock (the block at 1.5% per
-rail, the top's grid at 0.5%).
+release 1.5 from 1525207, 1.4 from 6d06cd9, 1.3 from 53e2e9a, 1.2 (the 1.1
+layout with the metal-only `WINNERS` fix) from 13e3e7a, 1.1 from ad6e82c and
+1.0 from ac25ed5. Releases 1.0 to 1.3 were signed off against the lock of
+their day, in which the block held the whole 2% static drop per rail and
+there was no top, so their `lock` check fails against today's locked
+limits. Releases 1.4 to 2.0 are signed off against the current lock (the
+block at 1.5% per rail, the top's grid at 0.5%).
 
-## What changed from release 1.4
+## What changed from release 1.5
 
-- Input rule: in active video `de` is low at most once in any 5 clocks
-  (it was 11), so that one RTL serves the 81.675 MHz fabric (one gap in 11)
-  and a 92.8125 MHz fabric (one gap in 5). Nothing in the RTL depends on
-  the rate: the look-ahead holds 140.8 pixels at one gap in 5 against the
-  80 needed, and `make formal` passed all 25 tasks again under the new
-  rule (`runs/formal_cadence.rst`).
-- Testbench: a run sets the cadence (`+gap_cycle=N`, `+gap_first=k`), and
-  every part takes a line's gaps from one definition,
-  `floor((W - k) / (N - 1)) + 1` with a gap after the last pixel. The
-  input check counts each line's gaps and pixels and holds `de` to the
-  rule, and `make test-bench-cadence` shows it failing on three bad
-  sources. The block's `settings_change` moved to `k` = 9 so that gaps
-  fall after every pixel position of the decimator's group of four; the
-  other eleven block logs are line for line those of 1.4, and the mutant
-  draw keeps all its kills. The `reg_clk` phase follows the cadence and
-  the period, and an access may wait for its reset (`before_reset=`), so
-  the `registers` and `resets` cases reach their states at both clocks.
-  The unit benches run at one gap in 5 too (`doc/verification.rst`).
-- Speed grade 93: `designs/sinopia_dbc_93.json` (the same RTL, `clk` at
-  10.7744 ns, the twelve runs at one gap in 5 with `k` = 1 to 4),
-  `signoff/sinopia_dbc_93.toml` with the grade's locked limits, and
-  `constraints/sinopia_dbc_93.sdc`, which sets the period and port budgets
-  of the block's SDC; every one-period bound follows the period. CI checks
-  the grade's lock, design, bench and coverage and its early sign-off on
-  its synthesized netlist at every landing.
-- The present RTL timed at the grade, to global route on the block's
-  floorplan (`runs/grade_93_timing.rst`, below).
-- Survivors: the six of the trial top's first control draw are answered,
-  five by unit benches and one (101) by a proof (`make test-survivors`).
-- Power: the gate-level run of `make power-estimate` passes with no error.
-  The simulator had turned the kit's flip-flop primitives into blocking
-  updates, so the bench read `reg_ack` an edge early; the run now uses
-  cell models generated from the Liberty functions, checked against the
-  kit's (`runs/power_estimate.rst`).
-- The views are rebuilt by the content of their inputs, without the
-  scripts' comment lines, as the layout stages are (`make test-views-hash`).
+- The luma level stage as an RTL setting: the define `LUMA_LEVEL_STAGE`,
+  given only in `designs/sinopia_dbc_93.json`, cuts the level adder of both
+  eyes' luma filters with a register (the rounding and three pair sums,
+  and the other two), delays the chroma result and the output activity by
+  one register and moves the flag delay's taps one stage earlier, so every
+  output keeps 192 clocks. New code stands only in branches that the
+  block leaves out: the block's netlist and DEF are byte for byte those of
+  1.5, and its mutant draw is the same. The first form, a register of the
+  five pair sums ahead of the adder, left the adder whole and was replaced
+  after the first grade layout (`runs/grade_93_layout.rst`).
+- Synthesis, the equivalence reference and the bench script take the
+  design file's defines; `make grade-stage-registers` shows the stage by
+  unit in the grade's netlist (40 registers in each luma filter, nothing
+  changed outside the resamplers).
+- Reset trees: at the grade a flow stage rebuilds the nets behind the scan
+  bypass muxes of `rst_n` and `reg_rst_n` as inverter trees for the latest
+  arrival, with the clock gates' reset term at their enable pins, held
+  through repair, hold fixing and recovery (`runs/grade_reset_tree.rst`).
+- The grade's flow: setup repair aimed at the 1.1 ns guard plus 0.2 ns, a
+  timing ECO stage on the routed database (setup, hold and clock slew),
+  its views, own checks and sign-off (`make grade-flow`, `grade-views`,
+  `grade-own-checks`, `signoff-93`), and its abstract held to the block's.
+- Proofs at the setting: every proof that reads the flag delay, the
+  resampler or the filters runs at both settings, 47 tasks
+  (`runs/formal_level_stage.rst`); the look-ahead is 175 clocks (140
+  pixels at one gap in 5) at the setting. The unit benches of the filter,
+  resampler and flag delay run at both settings.
+- The grade's survivor 4 is killed by a register port bench at the grade's
+  clocks, and `signoff/pending` gives the case line that the locked bench
+  would need (`runs/grade_function_checks.rst`).
 
-For the chip: `doc/integration.rst`, Release 1.5.
+For the chip: `doc/integration.rst`, Release 2.0.
 
-## Speed grade 93, first timing
+## Speed grade 93
 
-The grade is the block at 92.8125 MHz in the same hole. Synthesized at its
-SDC (41,385 cells against the block's 38,312) and laid out on the block's
-floorplan through global route, the present RTL meets 10.7744 ns in every
-mode but not the 1.1 ns guard for a spare-cell fix that the grade keeps
-(paths of at most 9.30 ns). Figures from `make grade-timing` (gr1) and
-`make grade-guard-timing` (gr2, repair aimed at the guard):
+The grade is the block at 92.8125 MHz (10.7744 ns, `vin_*` at 4.31 ns and
+`vout_*` at 4.85 ns) in the same hole, with the same ports, registers and
+latency. It costs 917 cells more than the block after synthesis
+(39,229, of them 106 registers for the stage), the reset trees' 534 cells
+and 0.08 points of utilization, and 6.65 mW more logic power at its faster
+clock. Figures from the release run on DEF
+82e92535034bfbb86555e73b74809e50 and the grade's own checks:
 
-| figure | gr1 | gr2 |
-|---|---|---|
-| setup at ss, func / shift / capture | +0.576 / +0.607 / +0.576 ns | +0.992 / +0.459 / +0.459 ns |
-| endpoints under the guard | 66 / 95 / 161 | 2 / 594 / 596 |
-| hold at ff | +0.070 ns | +0.071 ns |
-| utilization after global route | 46.06% | 46.25% |
-| power at tt, workload at 10.7744 ns | 80.31 mW (logic 43.91) | not run |
+![Grade layout](doc/images/grade93.png)
 
-What the grade calls for: a balanced tree for the reset behind the scan
-bypass (`rst_n` to recovery checks and clock-gate enables, 0.49 ns short
-in gr1 and worse with sizing), repair aimed at the guard, which closes the
-loop unit, the chroma filter, the matcher and the SRAM writes, and one RTL
-stage in the luma filter's level adder (0.108 ns short after sizing),
-taken out of a delay line so that the latency stays 192. The SRAM reads,
-the crossings and every port meet the guard with at least 0.9 ns over.
+| target | grade's limit | measured | status |
+|---|---|---|---|
+| setup at ss, 5% OCV, 0.37 ns uncertainty, every mode | 10.7744 ns, and the 1.1 ns spare guard | +1.247 ns (func, capture), +2.588 ns (shift) | met |
+| hold at ff | >= 0 | +0.081 ns | met |
+| static drop, SRAMs at 5.7 mW | 1.5% per rail | 0.885% `VDD`, 0.657% `VSS` | met (estimate) |
+| logic power at tt, workload at 10.7744 ns | reported against the block's 36.37 mW | 43.02 mW (125.01 mW in all) | recorded |
+| utilization on the block's die | about 46.5% | 45.64% (sign-off) | met |
+| hold cells | under 8% of cell area | 0.59% | met |
+| `clk` insertion / skew at ss | the block's own 4.0 ns / 0.40 ns | 4.30 ns / 0.488 ns | missed |
+| clock slew at tt | 150 ps | 120 ps | met |
+| spare reach | 180 um | 159.9 um | met |
+| listed cells | none | none | met |
+| abstract | the block's size, pins and obstructions | equal, antenna figures aside | met |
+| DRC, LVS | clean | 0 markers; LVS 12 of 12 | met |
+| function | the block's bars | bench 16 of 16, lines 99.7%, branches 99.0%, mutants 83.3% (bar 85%) and 85.0% | open (pending row) |
 
 ## Trial top
 
@@ -120,7 +120,7 @@ the crossings and every port meet the guard with at least 0.9 ns over.
 ## Targets and results
 
 Block figures are from sign-off run so9 on the so8 layout (the same DEF),
-whose figures equal so8's and those of the release 1.5 run, and from the project's own checks and
+whose figures equal so8's and those of the release 2.0 run, and from the project's own checks and
 `make clock-report`, `make sram-hold` and `make spare-check` on that layout.
 `runs/signoff.csv` holds the recorded figures of both levels (the
 `sinopia_dbc_eco` rows are release 1.2's), and `runs/` records each run.
@@ -153,15 +153,17 @@ whose figures equal so8's and those of the release 1.5 run, and from the project
 
 ## Closed and open
 
-Closed: the RTL with the 1.2 fix and 86 clock gates, the testbench at both
-register-stage settings and both fabric cadences, with the reference model
-at both clocks, the unit benches and proofs of every gate, synthesis with
-the cell list, the layout to GDS on the held 1.1 outline with nine scan
+Closed: the RTL with the 1.2 fix and 86 clock gates, and the level stage
+as the grade's setting, the testbench at both register-stage settings and
+both fabric cadences, with the reference model at both clocks, the unit
+benches and proofs of every gate at both settings, synthesis with the cell
+list, the block's layout to GDS on the held 1.1 outline with nine scan
 chains, the designed `clk` tree, 149 spare islands and the recovery stage,
 sign-off of the block in every mode and corner, the hand-off views with
 their checks, the trial top with its layout, sign-off and own checks, the
-speed grade's configuration with its CI checks and its first timing, and
-an answer to every survivor of every draw so far.
+speed grade's layout on the same floorplan with its reset trees, timing
+ECO, views and own checks, and an answer to every survivor of every draw
+so far.
 
 Open or limited:
 
@@ -171,13 +173,27 @@ Open or limited:
   flip-flops, which sign-off counts). Behind 86 gates the gated trees are
   the latest and set the insertion (`runs/clock_tree.rst`). The block's
   layout was kept for this release, so these stand as in 1.3.
-- The speed grade is explored, not closed: it misses the 1.1 ns guard by
-  up to 0.52 ns at global route, and needs the reset tree, guard-aimed
-  repair and one luma stage above, then its own detailed routing and
-  sign-off (release 2.0). Its figures are the router's timer on global
-  route estimates. Its `resets` run makes the write held through `rst_n`
-  before the reset meets it, so at the grade that case is exercised only
-  by reads; the write case is exercised at the block.
+- The grade's mutant draw catches 25 of 30 against the bar of 26.
+  Survivor 4 (the request synchronizer's first stage without its reset)
+  shows only when a `reg_clk` edge falls between two given `clk` edges
+  after `rst_n` is released with a request held, which at the grade's
+  clock ratio no case of the locked testbench gives. A unit bench at the
+  grade's clocks kills it, and `signoff/pending` names the case line that
+  the bench would need (`reset_clk 2 1 23` in place of `reset_clk 2 1 30`,
+  checked on a scratch copy, not by sign-off). The grade is therefore
+  SIGNOFF OPEN on that row and is released without `--release`.
+- The grade's `clk` tree misses the block's own targets as the block's
+  does: mean insertion 4.30 ns in sign-off (target 4.0) and skew 0.488 ns
+  (target 0.40), from one ungated cluster at about (1,350, 560 to 810) um that
+  gets the clock from 3.94 ns. Sign-off's clock checks pass (port skew
+  0.352 ns against 0.5).
+- The grade is not proven in a top of its own; the trial top holds the
+  block. At the grade the `resets` run makes the write held through
+  `rst_n` before the reset meets it, so that case is exercised only by
+  reads there.
+- The grade's reset tree (534 cells with the enable gates and ties) is
+  larger than the 100 to 150 cells planned, because 2,845 reset pins at 16
+  a leaf take about 180 leaves (`runs/grade_reset_tree.rst`).
 - Mutants: sign-off's draw over the block counts seven survivors (1, 30,
   98, 102, 10, 19, 95); unit benches kill 1, 30, 98, 102 and 10, and `make
   formal` proves 19 and 95 equivalent. No legal case of the twelve runs
@@ -226,29 +242,33 @@ check against faulty lists of used spares. It ends with the trial top's
 synthesis with the block a black box and its early sign-off check, the
 speed grade's `--only lock,design,bench,coverage`, its synthesis and its
 early sign-off check, the bench's cadence faults, boundary-write and
-reset-rise runs, the survivors' benches and proof, and the views' hash
-test. Other targets:
+reset-rise runs, the survivors' benches and proof, the views' hash test,
+and the grade's level stage by unit and its equivalence with the RTL at
+the setting. Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis with the cell list, to `build/synth/` |
 | `make flow` | floorplan to GDS, to `build/flow/`, with the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, scan description, cell-list audit |
-| `make signoff` | both levels: the block's layout and views, its whole sign-off run and `make own-checks`, then the trial top's layout, its whole sign-off run and its own checks; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to refresh `runs/signoff.csv` |
+| `make signoff` | every level: the block's layout and views, its whole sign-off run and `make own-checks`, then the grade's (`make signoff-93`), then the trial top's layout, its whole sign-off run and its own checks; `SIGNOFF_FLAGS=--release` for the release bars (`GRADE_SIGNOFF_FLAGS` for the grade, by default the same), `--record` to refresh `runs/signoff.csv` |
+| `make grade-flow` | the speed grade from its synthesis (`LUMA_LEVEL_STAGE`, the grade's SDC) to GDS on the block's floorplan, with the reset tree stage, repair at the guard plus 0.2 ns and the timing ECO stage, to `build/grade93/flow/` |
+| `make grade-views`, `make grade-own-checks` | the grade's hand-off views in `build/grade93/views/`, and its own checks with the abstract held to the block's (`make grade-compare-abstract`) |
+| `make grade-stage-registers` | the level stage's registers by unit in the grade's netlist against the block's; `make test-grade-stage-registers` shows it failing on the block's netlist |
 | `make top-flow` | the trial top from its synthesis to GDS and picture, to `build/top/flow/`, with the block from `build/views` |
 | `make flat-timing` | every boundary pin of the trial top timed flat and through the block's models in each mode and corner; `make test-flat-timing` shows it failing on a model with clock-to-output arcs cut by 10% |
 | `make top-own-checks-all` | the trial top's scan description and shift, four-state reset, audit, hold share, feed points, flat timing and clock spread, with their fault runs |
 | `make test-bench-stages` | the testbench on designs one register stage off at both settings, which must fail the latency check and the held-request rule |
 | `make eco` | a metal-only fix on a routed base layout (`ECO_BASE_DIR`, `ECO_BASE_NETLIST`, `ECO_PATCH_TEST`, `ECO_PATCH_RTL`, `ECO_SIGNOFF_CONFIG`): patched sources, their synthesis, the changed registers and their spares, edit, route, splice and check stages, to `build/eco/` |
 | `make power-estimate` | the workload on a stage's netlist (`POWER_STAGE`, by default the routed `sinopia_dbc`) with cell models from Liberty, and the flow's power at tt with that activity; the period and run come from `DESIGN_JSON` |
-| `make grade-timing` | the speed grade synthesized and laid out to global route (`build/grade93/`), each mode timed and the paths under the guard sorted by class; `make grade-guard-timing` with repair aimed at the guard, `make grade-power` its power |
+| `make grade-timing` | the speed grade to global route, each mode timed and the paths under the guard sorted by class; `make grade-reset-report` the reset paths by kind of end with the tree's cells and delays |
 | `make test-bench-cadence` | the bench on sources that ignore the cadence or break the rule, which must fail the gap count; `make bench-boundary-write` the boundary write at every first gap used |
 | `make test-survivors` | the survivors' unit benches on the RTL and on hand-applied copies, and the proof of survivor 101 |
 | `make clock-compare` | the `clk` arrival of every flip-flop on the flow's SPEF and on a sign-off run's (`CLOCK_SIGNOFF`), failing above 0.03 ns |
 | `make clock-report` | insertion delay, skew, cells and power of the `clk` tree |
 | `make sram-hold` | hold at ff into every SRAM and from its outputs |
 | `make equivalence` | the synthesized netlist proved equal to the RTL, register by register |
-| `make formal` | the proofs of `tests/formal`: translation range, reset translation, and the chroma edge copy against a mutated resampler, with the gated flag delay against the 1.2 one, with four runs that must fail on a named assertion (the changed copy reached, its value shown without the reset translation rule, the write side two lines ahead with 181 clocks instead of 182, a flag count one short); 25 tasks side by side |
+| `make formal` | the proofs of `tests/formal`: translation range, reset translation, and the chroma edge copy against a mutated resampler, with the gated flag delay against the 1.2 one, with four runs that must fail on a named assertion (the changed copy reached, its value shown without the reset translation rule, the write side two lines ahead with 181 clocks instead of 182, a flag count one short); each that reads the flag delay, resampler or filters again at `LUMA_LEVEL_STAGE`; 47 tasks side by side |
 | `make own-checks` | scan shift and a broken chain, four-state reset, hold share, floorplan and scan targets, spare check and its faults, the abstract against 1.1's pins, cell-list audit |
 | `make spare-check` | the spare islands of the routed layout: mix, ties, reach; `make test-spare-check` feeds it eight faulty copies (the own checks use the placed layout's) |
 | `make bench` | the testbench runs in Verilator |
