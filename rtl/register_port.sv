@@ -4,7 +4,8 @@
 // direction held on the reg_clk side are taken over when it arrives. A done
 // flag crosses back to raise reg_ack, with the read data taken over in the same
 // way. A reset of either side reaches the other only as the fall of its own
-// handshake flag through that flag's synchronizer.
+// handshake flag through that flag's synchronizer, and each request is
+// acknowledged once across a reset of either side.
 module register_port (
     input  logic        reg_clk,
     input  logic        rst_reg_n,
@@ -33,11 +34,15 @@ module register_port (
     logic [15:0] hold_wdata;
     logic        done;
     logic        done_seen;
+    logic        acknowledged;
+    logic        ack_rose;
+    logic        served;
 
     // A new transfer is taken from the registered request once the previous
-    // one has returned to idle, so a request still high after a reset is
-    // served afresh and one raised before reg_ack fell waits for it.
-    assign capture = request_in & ~request & ~reg_ack;
+    // one has returned to idle, so one raised before reg_ack fell waits for
+    // it. A request that the host has seen acknowledged is not taken again
+    // after reg_rst_n, however long reg_req stays high.
+    assign capture = request_in & ~request & ~reg_ack & ~acknowledged & ~served;
 
     always_ff @(posedge reg_clk or negedge rst_reg_n) begin
         if (!rst_reg_n) begin
@@ -51,6 +56,32 @@ module register_port (
                 request <= 1'b0;
             end
         end
+    end
+
+    // The acknowledged flag rises with reg_ack and falls one edge after the
+    // request flag, also when reg_rst_n clears the request, so the clk side
+    // never sees the request without it after the acknowledge. It crosses to
+    // clk so that a clk side that leaves rst_n with the request still high
+    // does not make the access again. It needs no reset of its own.
+    always_ff @(posedge reg_clk) begin
+        acknowledged <= request & (acknowledged | done_seen);
+    end
+
+    // Served is set on the edge on which the host first samples a new
+    // reg_ack high, and cleared when it lowers reg_req, so a request raised
+    // while the last reg_ack is still high is not taken as served. It has no
+    // reset because it must outlast reg_rst_n, and it clears itself while
+    // reg_req is low.
+    always_ff @(posedge reg_clk or negedge rst_reg_n) begin
+        if (!rst_reg_n) begin
+            ack_rose <= 1'b0;
+        end else begin
+            ack_rose <= done_seen & ~reg_ack;
+        end
+    end
+
+    always_ff @(posedge reg_clk) begin
+        served <= reg_req & (served | ack_rose);
     end
 
     always_ff @(posedge reg_clk) begin
@@ -87,6 +118,7 @@ module register_port (
 
     // clk side
     logic request_seen;
+    logic acknowledged_seen;
     logic request_taken;
     logic start;
 
@@ -97,7 +129,17 @@ module register_port (
         .q     (request_seen)
     );
 
-    assign start = request_seen & ~request_taken;
+    sync_2ff u_acknowledged_sync (
+        .clk   (clk),
+        .rst_n (rst_clk_n),
+        .d     (acknowledged),
+        .q     (acknowledged_seen)
+    );
+
+    // After rst_n the flags are sampled again at least ten clk periods after
+    // the assertion, later than an acknowledge whose done flag was already
+    // in the synchronizer can raise the acknowledged flag.
+    assign start = request_seen & ~acknowledged_seen & ~request_taken;
 
     always_ff @(posedge clk or negedge rst_clk_n) begin
         if (!rst_clk_n) begin

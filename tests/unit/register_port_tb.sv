@@ -394,6 +394,11 @@ module register_port_tb;
                 first_rdata = host_rdata;
                 if (!clk_side && !keep_request && reg_reset_seen) begin
                     second = 1'b1;
+                    // a request that was acknowledged ends with reg_req low on an edge
+                    if (first_acked) begin
+                        @(posedge reg_clk);
+                        #(HOST_DELAY);
+                    end
                     host_raise(1'b0, second_address, ~data);
                     host_finish(200, 1'b0);
                     checks++;
