@@ -219,6 +219,33 @@ module resampler
     assign preload_more = preload_count != '0;
     assign advance = preload_more || (read_active && fraction_sum[16]);
 
+    // Preload start
+    // Past the end of a line the window repeats its own entries, so the line's last two pixels
+    // must be fetched first. A window that starts at or past the last pixel of a complete line
+    // starts instead at W - 3 or W - 2, with the parity of its first position, and takes two
+    // more entries. Every position from W - 1 on reads the same pixels as any other of its
+    // parity, so the window ends with the same contents.
+    logic               same_line;
+    logic               previous_line;
+    logic [11:0]        available;
+    logic               complete;
+    logic signed [12:0] first_position;
+    logic signed [12:0] tail_position;
+    logic               past_tail;
+    logic signed [12:0] preload_position;
+    logic [3:0]         preload_length;
+
+    assign same_line = line_number == write_line;
+    assign previous_line = line_number == write_line - 2'd1;
+    assign available = same_line ? write_count : previous_line ? write_previous : 12'd0;
+    assign complete = same_line ? write_done : 1'b1;
+    assign first_position = 13'(start_position) - 13'(LEFT);
+    assign tail_position = 13'(available) - 13'sd3;
+    assign past_tail = complete && first_position > tail_position + 13'sd1;
+    assign preload_position = past_tail ? tail_position + 13'(first_position[0] ^ tail_position[0])
+                                        : first_position;
+    assign preload_length = past_tail ? 4'(WINDOW + 1) : 4'(WINDOW - 1);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             preload_first <= 1'b0;
@@ -229,9 +256,9 @@ module resampler
         end else begin
             preload_first <= load_start;
             if (preload_first) begin
-                preload_count <= 4'(WINDOW - 1);
+                preload_count <= preload_length;
                 fraction <= {start_phase, 12'd0};
-                right_position <= 13'(start_position) - 13'(LEFT);
+                right_position <= preload_position;
                 fetch <= 1'b1;
             end else begin
                 if (preload_more) begin
@@ -254,10 +281,6 @@ module resampler
     // to pixel W - 1 and to chroma W - 2 + (p & 1), and before the write side has reached the
     // position, an underrun. An odd width (a line cut by a reset) swaps the chroma of the
     // first two positions past the end, so those take the newest and the third newest.
-    logic        same_line;
-    logic        previous_line;
-    logic [11:0] available;
-    logic        complete;
     logic        left_of_line;
     logic [11:0] needed;
     logic        present;
@@ -265,10 +288,6 @@ module resampler
     logic        edge_first;
     logic        edge_second;
 
-    assign same_line = line_number == write_line;
-    assign previous_line = line_number == write_line - 2'd1;
-    assign available = same_line ? write_count : previous_line ? write_previous : 12'd0;
-    assign complete = same_line ? write_done : 1'b1;
     assign left_of_line = right_position < 0;
     assign needed = left_of_line ? {11'd0, right_position[0]} : right_position[11:0];
     assign present = needed < available;
