@@ -42,7 +42,7 @@ module register_port (
     // one has returned to idle, so one raised before reg_ack fell waits for
     // it. A request that the host has seen acknowledged is not taken again
     // after reg_rst_n, however long reg_req stays high.
-    assign capture = request_in & ~request & ~reg_ack & ~acknowledged & ~served;
+    assign capture = request_in & ~request & ~reg_ack & ~served;
 
     always_ff @(posedge reg_clk or negedge rst_reg_n) begin
         if (!rst_reg_n) begin

@@ -1,15 +1,18 @@
 #!/bin/sh
 # Input capture, settings and register port benches: builds, passing runs and runs that must fail.
+# PORT_RTL gives another register_port.sv, and PORT_PRE_REPAIR the copy of release 2.0's that the
+# reset handshake bench must fail on (by default taken from git).
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/port}
+port_rtl=${PORT_RTL:-$root/rtl/register_port.sv}
 mkdir -p "$out"
 
 build() {
     top=$1
     shift
-    verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH \
+    verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH \
         --top-module "$top" --Mdir "$out/obj_$top" -o "$top" "$@" \
         > "$out/build_$top.log" 2>&1 || { tail -20 "$out/build_$top.log"; exit 1; }
     printf '%s\n' "$@" > "$out/$top.f"
@@ -49,7 +52,10 @@ build settings_tb "$root/tests/unit/settings_tb.sv" "$root/rtl/settings.sv" \
     "$root/rtl/setting_register.sv" "$root/rtl/data_register.sv" "$root/rtl/clock_gate.sv" \
     "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v"
 
-build register_port_tb "$root/tests/unit/register_port_tb.sv" "$root/rtl/register_port.sv" \
+build register_port_tb "$root/tests/unit/register_port_tb.sv" "$port_rtl" \
+    "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv"
+
+build register_port_reset_tb "$root/tests/unit/register_port_reset_tb.sv" "$port_rtl" \
     "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv"
 
 pass input_capture_tb input_capture
@@ -57,10 +63,39 @@ pass settings_tb settings
 pass register_port_tb register_port_40ns
 pass register_port_tb register_port_25ns +reg_period=25
 
+# acknowledged once across resets, at the block's clk and the speed grade's
+for clk_period in 12.2436 10.7744; do
+    for reg_period in 25 28.5 32 36 40; do
+        for seed in 1 2 3; do
+            pass register_port_reset_tb "register_port_reset_${clk_period}_${reg_period}_$seed" \
+                +clk_period=$clk_period +reg_period=$reg_period +seed=$seed
+        done
+    done
+done
+
 must_fail input_capture_tb input_capture_wrong_delay +boundary_delay=255
 must_fail settings_tb settings_wrong_id +block_id=5DBD
 must_fail register_port_tb register_port_short_limit +ack_limit=5
 must_fail register_port_tb register_port_short_reset +clk_reset_min=1
+
+# Release 2.0's port acknowledged a request again after a reset, so the reset handshake bench must
+# fail on it. A checkout without that commit must give the copy in PORT_PRE_REPAIR.
+pre_repair=$out/pre_repair
+mkdir -p "$pre_repair"
+if [ -n "${PORT_PRE_REPAIR:-}" ]; then
+    cp "$PORT_PRE_REPAIR" "$pre_repair/register_port.sv"
+elif ! git -C "$root" show 5cdd652:rtl/register_port.sv > "$pre_repair/register_port.sv" 2> /dev/null; then
+    echo "FAIL register_port_reset_pre_repair: no copy of release 2.0's register_port.sv (5cdd652)"
+    exit 1
+fi
+(
+    out=$pre_repair
+    build register_port_reset_tb "$root/tests/unit/register_port_reset_tb.sv" "$pre_repair/register_port.sv" \
+        "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv"
+    must_fail register_port_reset_tb register_port_reset_pre_repair
+    grep -m 2 'ERROR' "$out/register_port_reset_pre_repair.log"
+    grep 'runs with errors' "$out/register_port_reset_pre_repair.log"
+)
 
 # four-state runs: every flop starts unknown
 for top in input_capture_tb settings_tb register_port_tb; do
