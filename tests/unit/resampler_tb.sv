@@ -224,6 +224,7 @@ module resampler_tb;
         int width;
         int y;
         int c;
+        int line_errors = 0;
         if (captured.size() == 0) begin
             $error("output line %0d has no captured line", output_lines);
             errors++;
@@ -264,8 +265,13 @@ module resampler_tb;
                            output_luma[x], output_chroma[x], y, c);
                 end
                 errors++;
+                line_errors++;
             end
             pixels_checked++;
+        end
+        if (line_errors != 0) begin
+            $display("resampler_tb: line %0d of %0d pixels (t %0d, s %0d): %0d pixels differ", output_lines,
+                     width, record.shift, record.stride, line_errors);
         end
         lines_checked++;
     endtask
@@ -400,7 +406,8 @@ module resampler_tb;
             window_errors++;
             errors++;
         end
-        if (quiet_clocks >= CHROMA_SETTLE) begin
+        // Both gates open as rst_n falls, before the next edge clears the quiet count.
+        if (rst_n && quiet_clocks >= CHROMA_SETTLE) begin
             closed_clocks += int'(quiet_clocks >= LUMA_SETTLE);
             if ((quiet_clocks >= LUMA_SETTLE && u_dut.u_luma.pipeline_enable)
                 || u_dut.u_chroma.pipeline_enable) begin
@@ -505,9 +512,11 @@ module resampler_tb;
     // applied when its blanking starts, as the loop unit does. Gaps: 0 none, 1 one clock
     // after pixel gap_first, gap_first + gap_cycle - 1 and so on, the last pixel included,
     // 2 random but never closer than gap_cycle - 1 pixels, 3 as 2 and also on the first and
-    // last clock of each line. A varied field gives each line its own width.
+    // last clock of each line. A varied field gives each line its own width. Horizontal blanking
+    // lasts blanking clocks plus 0 to 7.
     task automatic drive_field(int width, int lines, int gaps, int shift, int stride,
-                               bit field_odd, bit narrow_values, bit varied = 1'b0);
+                               bit field_odd, bit narrow_values, bit varied = 1'b0,
+                               int blanking = 64);
         int since_gap;
         int line_width;
         translation = 16'(shift);
@@ -543,7 +552,7 @@ module resampler_tb;
                 @(negedge clk);
                 vin_de = 1'b0;
             end
-            for (int clock = 0; clock < 64 + random_below(8); clock++) begin
+            for (int clock = 0; clock < blanking + random_below(8); clock++) begin
                 @(negedge clk);
                 vin_h = 1'b1;
                 vin_de = 1'b0;
@@ -555,11 +564,52 @@ module resampler_tb;
         vin_v = 1'b1;
     endtask
 
+    // Narrow lines after a wide field keep the wide field's translation and step, as the first
+    // field of a new raster does. The translation puts the preload's first position, n(0) - 3
+    // (n(0) - 4 at 10 taps), at first, with a random phase.
+    localparam int PRELOAD_LEFT = LUMA_TAPS > 8 ? LUMA_TAPS / 2 - 1 : 3;
+    localparam int WIDE_TRANSLATION = 1181;
+
+    function automatic int translation_for(int first);
+        return 16 * (first + PRELOAD_LEFT) + random_below(16);
+    endfunction
+
+    task automatic narrow_after_wide(int width, int shift, int gaps, bit field_odd);
+        int stride;
+        stride = step_for(shift, 1920);
+        drive_field(1920, 1, 1, shift, stride, field_odd, 1'b0);
+        drive_field(width, 2, gaps, shift, stride, !field_odd, 1'b0, 1'b0, 75);
+    endtask
+
+    // A reset cuts the first narrow line after a wide field, after its pixel cut_after. The line
+    // restarts three pixels later, so a 64-pixel line keeps 60 - cut_after pixels.
+    task automatic cut_after_wide(int cut_after, int shift);
+        int stride;
+        int pixels;
+        stride = step_for(shift, 1920);
+        drive_field(1920, 1, 1, shift, stride, 1'b0, 1'b0);
+        pixels = 0;
+        fork
+            drive_field(64, 2, 0, shift, stride, 1'b1, 1'b0, 1'b0, 75);
+            begin
+                while (pixels <= cut_after) begin
+                    @(posedge clk);
+                    pixels += int'(vin_de && !vin_h && !vin_v);
+                end
+                @(negedge clk);
+                rst_n = 1'b0;
+                repeat (3) @(negedge clk);
+                rst_n = 1'b1;
+            end
+        join
+    endtask
+
     task automatic drain();
         repeat (LATENCY + 400) @(posedge clk);
     endtask
 
     int widths[3] = '{256, 1280, 1920};
+    int narrow_widths[2] = '{32, 64};
 
     initial begin
         string dump_name;
@@ -650,6 +700,30 @@ module resampler_tb;
         skip_data = 1'b0;
         if (underruns == 0) begin
             $error("no underrun pulse for a translation of 200 pixels");
+            errors++;
+        end
+        expected_underruns = underruns;
+
+        // narrow lines after a wide field, the first preload position from W - 4 to far past W - 1
+        foreach (narrow_widths[index]) begin
+            width = narrow_widths[index];
+            for (int first = width - 4; first <= width + 2; first++) begin
+                shift = first == width + 2 ? WIDE_TRANSLATION : translation_for(first);
+                narrow_after_wide(width, shift, first & 3, first[0]);
+                narrow_after_wide(width, -shift, (first + 1) & 3, !first[0]);
+            end
+        end
+        drain();
+
+        // lines cut by a reset to 33 and 31 pixels after a wide field
+        for (int first = 32; first <= 34; first++) begin
+            cut_after_wide(27, translation_for(first));
+            drain();
+        end
+        cut_after_wide(29, WIDE_TRANSLATION);
+        drain();
+        if (underruns != expected_underruns) begin
+            $error("%0d underrun pulses on narrow lines", underruns - expected_underruns);
             errors++;
         end
 

@@ -1,11 +1,12 @@
 #!/bin/sh
 # Resampler bench at 6, 8 and 10 luma taps, each at one gap in 11 and in 5, without and with
 # LUMA_LEVEL_STAGE, and runs with a wrong reference and with filters that miss the window shifts,
-# which must fail.
+# which must fail. RESAMPLER names another resampler source to test in place of rtl/resampler.sv.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/resampler}
+source_file=${RESAMPLER:-$root/rtl/resampler.sv}
 
 # the setting's define, empty for the block
 defines=""
@@ -14,7 +15,7 @@ build() {
     taps=$1
     filter=${2:-$root/rtl/polyphase_filter.sv}
     name=${3:-$taps}
-    resampler=${4:-$root/rtl/resampler.sv}
+    resampler=${4:-$source_file}
     verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-DECLFILENAME -Wno-LATCH $defines \
         --top-module resampler_tb -GLUMA_TAPS="$taps" --Mdir "$out/obj_$name" -o resampler_tb \
         -I"$root/rtl" -I"$root/rtl/sram" \
@@ -87,8 +88,8 @@ grep -q 'expected' "$out/bad_reference.log" || {
 echo "wrong reference flagged as expected"
 
 # A resampler whose filters miss the window shifts must fail the register comparison.
-sed 's/filter_changed <= shift_stage\[3\] || /filter_changed <= /' "$root/rtl/resampler.sv" > "$out/resampler_no_shift.sv"
-if cmp -s "$root/rtl/resampler.sv" "$out/resampler_no_shift.sv"; then
+sed 's/filter_changed <= shift_stage\[3\] || /filter_changed <= /' "$source_file" > "$out/resampler_no_shift.sv"
+if cmp -s "$source_file" "$out/resampler_no_shift.sv"; then
     echo "FAIL: the filter flag of the resampler was not found"
     exit 1
 fi
@@ -109,3 +110,27 @@ echo "LUMA_LEVEL_STAGE:"
 out=$base/level_stage
 defines=-DLUMA_LEVEL_STAGE
 run_taps
+
+# Release 2.0's resampler kept the previous line's pixels in a window that starts past the end of
+# a narrow line, so the narrow lines must fail on it. A checkout without that commit must give the
+# copy in RESAMPLER_PRE_REPAIR.
+out=$base/pre_repair
+defines=""
+mkdir -p "$out"
+if [ -n "${RESAMPLER_PRE_REPAIR:-}" ]; then
+    cp "$RESAMPLER_PRE_REPAIR" "$out/resampler.sv"
+elif ! git -C "$root" show 5cdd652:rtl/resampler.sv > "$out/resampler.sv" 2> /dev/null; then
+    echo "FAIL: no copy of release 2.0's resampler.sv (5cdd652)"
+    exit 1
+fi
+build 10 "$root/rtl/polyphase_filter.sv" pre_repair "$out/resampler.sv"
+if "$out/obj_pre_repair/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=10 > "$out/pre_repair.log" 2>&1; then
+    echo "FAIL: release 2.0's resampler passed the narrow lines"
+    exit 1
+fi
+grep -q 'pixel 0 of 32' "$out/pre_repair.log" || {
+    echo "FAIL: release 2.0's resampler failed for another reason"
+    tail -5 "$out/pre_repair.log"
+    exit 1
+}
+echo "release 2.0's resampler failed the narrow lines, as expected"
