@@ -30,3 +30,29 @@ test-bench-stages-%:
 	grep -x '$(BENCH_STAGES_LATENCY_$*)' $(BENCH_STAGES_DIR)/$*/logs/flat.log
 	grep -m 1 '^ERROR: .*$(BENCH_STAGES_HELD_$*)' $(BENCH_STAGES_DIR)/$*/logs/resets.log
 	@echo "one stage $*: flat failed the latency check and resets the held-request rule, as expected"
+
+# Cases beyond the design files' twelve runs, at the block, the grade and the trial top. The
+# narrow lines after a wide field must fail on release 2.0's resampler.
+BENCH_CASES_DIR ?= build/bench_cases
+BENCH_CASES := narrow_after_wide
+BENCH_CASES_GRADE := $(addsuffix +gap_cycle=5+gap_first=1+expect_folder=tests/cases/sinopia_dbc_93,$(BENCH_CASES))
+
+.PHONY: bench-cases test-bench-cases
+
+bench-cases:
+	python3 -m model.expect --check $(addprefix tests/cases/,$(addsuffix .case,$(BENCH_CASES)))
+	python3 -m model.expect --design designs/sinopia_dbc_93.json --out tests/cases/sinopia_dbc_93 \
+	    --check $(addprefix tests/cases/,$(addsuffix .case,$(BENCH_CASES)))
+	tests/bench/run_stages.sh $(BENCH_CASES_DIR)/block "" $(BENCH_CASES)
+	DESIGN=designs/sinopia_dbc_93.json tests/bench/run_stages.sh $(BENCH_CASES_DIR)/grade LUMA_LEVEL_STAGE \
+	    $(BENCH_CASES_GRADE)
+	tests/bench/run_stages.sh $(BENCH_CASES_DIR)/top TRIAL_TOP,REGISTER_STAGES=1 $(BENCH_CASES)
+
+test-bench-cases:
+	rm -rf $(BENCH_CASES_DIR)/pre_repair
+	mkdir -p $(BENCH_CASES_DIR)/pre_repair/rtl
+	git show 5cdd652:rtl/resampler.sv > $(BENCH_CASES_DIR)/pre_repair/rtl/resampler.sv
+	@if RTL_COPY=$(BENCH_CASES_DIR)/pre_repair/rtl tests/bench/run_stages.sh $(BENCH_CASES_DIR)/pre_repair "" \
+	    narrow_after_wide; then echo "FAIL: release 2.0's resampler passed narrow_after_wide"; exit 1; fi
+	grep -q 'eye l field 1 line 0 pixel 0: ' $(BENCH_CASES_DIR)/pre_repair/logs/narrow_after_wide.log
+	@echo "narrow_after_wide failed on release 2.0's resampler, as expected"

@@ -90,7 +90,7 @@ def main(argv=None):
                 fresh = expect_path(case_path, scratch)
                 with open(fresh, "w") as handle:
                     handle.write(text)
-                committed = expect_path(case_path, run.expect_folder)
+                committed = expect_path(case_path, arguments.out or run.expect_folder)
                 if not os.path.exists(committed):
                     print(f"FAIL {committed}: missing", file=sys.stderr)
                     failed += 1

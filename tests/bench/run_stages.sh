@@ -9,7 +9,8 @@
 # named with plusargs of its own, such as registers+gap_first=9, takes those ahead of the
 # design file's, and the first of two equal plusargs counts.
 # RTL_COPY, when set, names a folder that replaces rtl/ (a copy with one change), and
-# SOURCE_COPY a file that replaces tb/video_source.sv.
+# SOURCE_COPY a file that replaces tb/video_source.sv. A case of tests/cases that the design
+# file does not run is run with +test=NAME.
 # The script prints one line a run and exits 1 if any run fails.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -50,10 +51,17 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 failed=0
 for run in "${runs[@]}"; do
-    log=$out/logs/$run.log
+    log=$out/logs/${run//\//_}.log
     name=${run%%+*}
     own=${run#"$name"}
-    plusargs=$(python3 -m model.design --design "$design" plusargs "$name")
+    # a case that no run of the design file names runs as +test=NAME
+    if ! plusargs=$(python3 -m model.design --design "$design" plusargs "$name" 2> /dev/null); then
+        if [ ! -f "tests/cases/$name.case" ]; then
+            echo "no run or case named $name"
+            exit 1
+        fi
+        plusargs="+test=$name"
+    fi
     "$out/verilator/Vsinopia_dbc_tb" +verilator+seed+1 ${own//+/ +} $plusargs +period_ns=$period_ns > "$log" 2>&1 || true
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
