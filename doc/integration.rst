@@ -354,9 +354,13 @@ checked for hold. The models show this as a setup arc from ``rst_n`` to
 asynchronous input.
 
 A reset of one domain leaves the other running. While ``rst_n`` is low the
-outputs show blanking (``vout_*_de`` low, luma 0x040, chroma 0x200). No
-register transfer is acknowledged while either domain is in reset, and the
-outcome of a transfer that meets either reset is given in
+outputs show blanking (``vout_*_de`` low, luma 0x040, chroma 0x200). An
+access made before ``rst_n`` asserted can still raise ``reg_ack`` on the
+first three ``reg_clk`` edges after the assertion. Apart from that, no
+register transfer is acknowledged while either domain is in reset, and
+every request is acknowledged exactly once. ``rst_n`` must stay low for at
+least 8 ``clk`` cycles and ``reg_rst_n`` for at least one ``reg_clk``
+period. The outcome of a transfer that meets either reset is given in
 ``interface.rst``. After a scan test the block needs an ``rst_n`` reset
 before it carries video again.
 

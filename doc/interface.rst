@@ -114,10 +114,15 @@ until ``reg_ack`` is high. It then lowers ``reg_req`` and waits for
 on every ``reg_clk`` edge and takes address, data and direction into its
 holding registers one edge after it first samples ``reg_req`` high, which the
 host cannot observe because it holds them. ``reg_ack`` rises at most 7
-``reg_clk`` edges after ``reg_req`` is first sampled high, and a whole
-transfer takes 12 to 13 ``reg_clk`` cycles. ``reg_rdata`` holds the read
-data while ``reg_ack`` is high (0 for a write) and keeps it while
-``reg_ack`` is low. ``reg_clk`` periods down to 25 ns are supported.
+``reg_clk`` edges after ``reg_req`` is first sampled high, at every period.
+A whole transfer, counted from the ``reg_clk`` edge after which ``reg_req``
+rises to the first edge that samples ``reg_ack`` low, takes 12 to 13
+cycles at 40 ns and 12 to 14 cycles over 25 to 40 ns, since the ``clk``
+side's cycles take more ``reg_clk`` cycles at a faster ``reg_clk``.
+``reg_req`` must be low on at least one ``reg_clk`` edge between two
+requests. ``reg_rdata`` holds the read data while ``reg_ack`` is high (0 for
+a write) and keeps it while ``reg_ack`` is low. ``reg_clk`` periods down to
+25 ns are supported.
 
 Counted in edges of the two clocks, the crossing has no spread. When the
 host raises ``reg_req`` on ``reg_clk`` edge R, the request flag rises on
@@ -129,13 +134,23 @@ boundary clock of a field (``specification.rst``, "Settings and register
 port"). The same setup and hold caveat applies as for the reset timing
 below.
 
-``rst_n`` must stay low for at least 8 ``clk`` cycles. A shorter pulse can
-reload the read data while an old done flag is still crossing, so that a
-read returns changing data.
+``rst_n`` must stay low for at least 8 ``clk`` cycles, and ``reg_rst_n``
+for at least one ``reg_clk`` period. A shorter ``rst_n`` pulse can reload
+the read data while an old done flag is still crossing, so that a read
+returns changing data, and can let the ``clk`` side sample the request
+before it has seen the acknowledge.
 
-No transfer is started while either domain is in reset, and from the fourth
-``reg_clk`` edge after ``rst_n`` asserts none is acknowledged until both are
-out of reset. The outcomes of a transfer that meets a reset are:
+Every request is acknowledged exactly once, whichever domain is reset and
+however long the host holds ``reg_req`` after ``reg_ack``. A request whose
+``reg_ack`` the host has sampled high is not made or acknowledged again. A
+request that was still waiting for ``reg_ack`` when a reset came is made
+afresh and acknowledged once after both domains are out of reset.
+
+No transfer is started while either domain is in reset. An access made
+before ``rst_n`` asserted can still raise ``reg_ack`` on the first three
+``reg_clk`` edges after the assertion, because its done flag was already in
+the synchronizer. Apart from that, no transfer is acknowledged while either
+domain is in reset. The outcomes of a transfer that meets a reset are:
 
 .. list-table::
    :header-rows: 1
@@ -150,29 +165,33 @@ out of reset. The outcomes of a transfer that meets a reset are:
        request is executed afresh with the held address and data and
        acknowledged once, at a fixed count of edges given below. A write
        made before the reset is lost with the reset of the settings.
-   * - ``rst_n`` asserted while ``reg_ack`` is high
-     - ``reg_ack`` falls within 4 ``reg_clk`` cycles. If ``reg_req`` is still
-       high after the release, the access is made again and acknowledged
-       again.
+   * - ``rst_n`` asserted while ``reg_ack`` is high, or while its done flag
+       is in the synchronizer
+     - ``reg_ack`` falls within 4 ``reg_clk`` cycles. The access is not made
+       again, however long ``reg_req`` stays high. The next request is served
+       normally once ``reg_req`` has been low on an edge.
    * - ``reg_rst_n`` asserted during a transfer
      - ``reg_ack`` falls and stays low while ``reg_rst_n`` is low, and
        ``reg_rdata`` reads 0. A write whose request had already reached the
        ``clk`` side is made in full with the held address and data;
        otherwise it is not made. It is never made in part. A request still
        high when the reset ends is served as a new transfer and acknowledged
-       once.
+       once, unless the host had sampled ``reg_ack`` high for it. Such a
+       request is not made again, and the port waits for ``reg_req`` to be
+       low on an edge.
    * - first ``reg_clk`` cycle after ``reg_rst_n`` is released, or first
        ``clk`` cycle after ``rst_n`` is released
      - A request raised then is served normally; ``reg_ack`` waits until both
        domains are out of reset.
 
 Each reset reaches the other domain only as the fall of its own handshake
-flag through that flag's two-flop synchronizer, so no flip-flop of the
-running domain changes asynchronously.
+flags through their two-flop synchronizers, so no flip-flop of the running
+domain changes asynchronously.
 
-For a request that is still high when ``rst_n`` is released, the timing
-after the release is fixed by the edges of the two clocks. Here the
-``clk`` rising edges are numbered from the first one that samples ``rst_n`` high. The
+For a request that is still high and not yet acknowledged when ``rst_n`` is
+released, the timing after the release is fixed by the edges of the two
+clocks. Here the ``clk`` rising edges are numbered from the first one that
+samples ``rst_n`` high. The
 access is made in the cycle after edge 5, the done flag rises on edge 6,
 and ``reg_ack`` rises on the third ``reg_clk`` rising edge after edge 6.
 This holds when ``reg_req`` was first sampled high at least two ``reg_clk``
@@ -378,7 +397,8 @@ raster and ``W_k`` its width, the ports and registers show:
      - the new height from the rise of ``v`` after field ``k``
    * - ``TRANSLATION``, ``ZOOM``
      - after the boundary of field ``k``, clamped to ``+-floor(8 W_k / 13)``
-       and with the step of ``W_k``; 0 and 0 while ``WIDTH`` is below 256
+       and with the step of ``W_k``; 0 and 0 from the boundary of a field whose
+       ``WIDTH`` is below 256
    * - ``STATUS``
      - ``CLAMP`` is not set by the clamp of a held translation; ``jump
        deferred`` is set when the last interlaced field had ``f`` = 1 and a

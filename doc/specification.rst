@@ -75,8 +75,9 @@ first active pixel.
   its number of active pixels.
 * A field starts where ``v`` falls and ends where ``v`` rises. Its lines are
   numbered from 0. The height ``H`` is its number of lines that carried at
-  least one active pixel. The field's ``f`` is the value of ``f`` when ``v``
-  falls.
+  least one active pixel. The field's ``f`` is the value of ``f`` on the
+  first clock with ``v = 0``. A change of ``f`` at any other time only
+  passes to ``vout_E_f``.
 * The left eye's flags time everything that both eyes share.
 
 The block supports widths from 256 to 1920 that are multiples of 32, heights
@@ -118,7 +119,9 @@ register stages long at every setting: the capture register at the west pins,
 ``vout_E_de``, ``h``, ``v`` and ``f`` are the input flags delayed this way.
 When the delayed clock is not an active pixel, ``vout_E_y`` is 0x040 and
 ``vout_E_c`` is 0x200. During reset the outputs show blanking (``de`` 0,
-``h`` 1, ``v`` 1, ``f`` 0, ``y`` 0x040, ``c`` 0x200).
+``h`` 1, ``v`` 1, ``f`` 0, ``y`` 0x040, ``c`` 0x200). The reset clears every
+stage, so after the release the outputs show blanking until the first input
+sampled after the release reaches them.
 
 Resampling
 ----------
@@ -150,6 +153,7 @@ output is
 
 for ``k = 0 .. T-1``, ``T = LUMA_TAPS``, where ``pos`` clamps a position to
 ``0 .. W-1`` (the edge pixel repeats) and ``>>`` is an arithmetic shift.
+The block is built with ``T = 10``.
 
 The chroma output of pixel ``x`` is of the type of ``x`` (Cb for even ``x``,
 Cr for odd). With ``m = (n ^ x) & 1``, the base position is ``b = n - m``,
@@ -244,6 +248,18 @@ two multiplier stages, the sum and the clip. At each line start on the load
 tap, 16 clocks before the read tap sees it, the resampler preloads its tap
 window with positions ``n(0) - 3 .. n(0) + 4`` (``n(0) - 4 .. n(0) + 5`` for
 10 luma taps), one buffer read a clock.
+
+A position past the end of a complete line is not read from the buffer. The
+window takes the luma of its newest entry and the chroma of the entry two
+back, which are ``y[W-1]`` and ``c[W-2 + (p & 1)]`` once positions ``W - 2``
+and ``W - 1`` of the same line have entered it. When the first position of
+the preload is at or past ``W - 1``, which 32- and 64-pixel lines after a
+wide field can give, the preload starts instead at ``W - 3`` or ``W - 2``,
+whichever has the parity of the first position, and reads two more
+positions. Every position from ``W - 1`` on gives the same pixels as any
+other of its parity, so the window ends with the contents of the positions
+asked for. The longer preload ends 3 clocks before the read tap's line
+start.
 
 For the resampler a line starts on the first clock with ``h`` and ``v`` both
 low after a clock on which either was high. For every raster that meets the
@@ -425,8 +441,9 @@ boundary. A reset in those 256 clocks loses that boundary, and ``FIELDS``
 does not count it.
 
 An eye mismatch is any clock out of reset on which the two eyes' ``de``,
-``h``, ``v`` or ``f`` differ. It sets the sticky status bit at once and
-spoils the field whose boundary comes next.
+``h``, ``v`` or ``f`` differ. It sets the sticky status bit on the ``clk``
+edge after the one on which the capture registers take the differing flags,
+and spoils the field whose boundary comes next.
 
 The boundary is the 256th clock after the one on which the capture register
 first holds ``v`` = 1. A further rise of ``v`` within those clocks starts the
@@ -511,8 +528,8 @@ Let ``t`` be the translation currently in force.
    (a settings change): ``t`` holds, and the cut test is skipped.
 5. Auto mode, valid field, matching reference: the cut test decides.
 
-On a cut ``t`` jumps to the clamped target. Without one it moves towards the
-target by at most 3/32 pixel. With the rounding of ``s``, no source position
+On a cut ``t`` jumps to the clamped target. Without one it moves 3/32 pixel
+towards the target, or onto it when it is nearer. With the rounding of ``s``, no source position
 then moves more than 7/32 of a pixel per field, inside the quarter pixel that
 the plan allows.
 
@@ -589,7 +606,9 @@ at once, not at the boundary.
 complete when its ``h`` fall was sampled after the release of ``rst_n``,
 and a field when its start was seen. ``WIDTH`` is updated at the end of
 each complete line and ``HEIGHT`` when ``v`` rises after each complete
-field. Until the first complete line after a reset ``WIDTH`` is 0, which
+field. ``WIDTH`` changes on the ``clk`` edge after the one on which the
+capture register takes the rise of ``h``, and ``HEIGHT`` on the edge after
+the one on which it takes the rise of ``v``. Until the first complete line after a reset ``WIDTH`` is 0, which
 forces ``t`` to 0 and ``s`` to 65536.
 
 Bank roles
@@ -751,28 +770,54 @@ value until the next access, which is what the register port carries back
 to ``reg_clk``.
 
 The port takes a request from its registered copy of ``reg_req`` once it is
-idle, that is with no request outstanding and ``reg_ack`` low. Address, data
+idle, that is with no request outstanding, ``reg_ack`` low and the last
+request's acknowledge record clear (below). Address, data
 and direction are loaded on that edge, one ``reg_clk`` edge after the one
 that first samples ``reg_req`` high. ``reg_ack`` follows the done flag, so it
 rises at most 7 ``reg_clk`` edges after ``reg_req`` is first sampled high, and
 falls about 5 cycles after ``reg_req`` falls, when the clk side has seen the
-request withdrawn. A whole transfer, from raising ``reg_req`` to ``reg_ack``
-falling, takes 12 to 13 ``reg_clk`` cycles. A request raised before
+request withdrawn. A whole transfer, counted from the ``reg_clk`` edge after
+which ``reg_req`` rises to the first edge that samples ``reg_ack`` low, takes
+12 to 13 cycles at 40 ns and 12 to 14 cycles over 25 to 40 ns. A request
+raised before
 ``reg_ack`` has fallen is taken once it falls. ``reg_rdata`` keeps its value
 while ``reg_ack`` is low and is 0 after ``reg_rst_n``.
 
+Each request is acknowledged once, across a reset of either side, by two
+records of the acknowledge on the ``reg_clk`` side:
+
+* The acknowledged flag rises on the edge on which ``reg_ack`` rises and
+  falls one edge after the request flag, and it crosses to ``clk`` beside
+  the request flag. The ``clk`` side starts an access only for a request
+  flag that is high without it, so a ``clk`` side that leaves ``rst_n``
+  with the request still high does not make the access again.
+* The served flag is set on the edge on which the host first samples a new
+  ``reg_ack`` high and cleared on the first edge that samples ``reg_req``
+  low. It has no reset, so a request that the host still holds after
+  ``reg_rst_n`` is not taken again. It clears itself at power-up, since
+  ``reg_req`` is low during the reset.
+
+The acknowledged flag rises at most two ``reg_clk`` edges after ``rst_n``
+asserts (when the done flag was already in the synchronizer), at most 80 ns
+at 40 ns. The ``clk`` side samples it again at least ten ``clk`` periods
+after the assertion (the eight-cycle pulse and the release through the
+reset synchronizer), 107.7 ns at the speed grade and 122.4 ns at the block.
+
 The reset of the ``reg_clk`` side reaches the ``clk`` side only as the fall of
-the request flag through its synchronizer, and the reset of the ``clk`` side
-reaches the ``reg_clk`` side only as the fall of the done flag through its
-synchronizer. This gives the following outcomes.
+the request and acknowledged flags through their synchronizers, and the reset
+of the ``clk`` side reaches the ``reg_clk`` side only as the fall of the done
+flag through its synchronizer. This gives the following outcomes.
 
 * An access made before ``rst_n`` asserted can still raise ``reg_ack`` on
   the first three ``reg_clk`` edges after the assertion, because its done
   flag was already in the synchronizer. After those edges ``reg_ack`` does not
   rise until the ``clk`` side is out of reset, and a high ``reg_ack`` falls
   within four ``reg_clk`` cycles of the assertion.
-* A request that is still high when either reset ends is served as a new
-  transfer, with the address and data present then, and acknowledged once.
+* A request that is still high when either reset ends, and for which the
+  host has not sampled ``reg_ack`` high, is served as a new transfer with
+  the address and data present then, and acknowledged once. One that the
+  host has seen acknowledged is not made again, and the next request is
+  taken once ``reg_req`` has been low on an edge.
 * A write whose request reached the ``clk`` side before ``reg_rst_n``
   asserted is made in full with the held address and data, since the
   holding registers have no reset and load only when a request is taken.
@@ -781,10 +826,10 @@ These outcomes rely on two ``reg_clk`` periods being longer than four
 ``clk`` periods, so that after ``reg_rst_n`` the done synchronizer first
 samples again when the ``clk`` side has cleared the done flag of a withdrawn
 request. ``reg_clk`` may therefore run at periods down to 25 ns. ``rst_n``
-must stay low for at least eight ``clk`` cycles. After a shorter pulse a
-request that is still high can be made again while the done flag of the
-first access is still in the synchronizer, and ``reg_rdata`` could then take
-read data that is changing.
+must stay low for at least eight ``clk`` cycles, and ``reg_rst_n`` for at
+least one ``reg_clk`` period. After a shorter ``rst_n`` pulse the ``clk``
+side can sample a request before the acknowledged flag has risen, and
+``reg_rdata`` could take read data that is changing.
 
 RTL freeze
 ==========
@@ -1815,9 +1860,10 @@ transfer that meets a reset stays as the interface gives it.
        ``reg_req`` high
      - at most 7 ``reg_clk`` edges
      - at most 9 edges
-   * - whole transfer, from raising ``reg_req`` to ``reg_ack`` falling
-     - 12 to 13 cycles
-     - 16 to 17 cycles
+   * - whole transfer, from the ``reg_clk`` edge after which ``reg_req``
+       rises to the first edge that samples ``reg_ack`` low
+     - 12 to 13 cycles at 40 ns, 12 to 14 over 25 to 40 ns
+     - 16 to 17 cycles at 40 ns, 16 to 18 over 25 to 40 ns
    * - request flag, when the host raises ``reg_req`` on edge ``R``
      - rises on edge ``R + 2``
      - rises on edge ``R + 3``
