@@ -25,7 +25,7 @@ include mk/top_checks.mk
 include mk/grade.mk
 include mk/survivors.mk
 
-.PHONY: own-checks top-own-checks-all signoff-top signoff-ci-top signoff-early-top check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
+.PHONY: unit-port unit-resampler own-checks top-own-checks-all signoff-top signoff-ci-top signoff-early-top check-placed-spares test-placed-spare-check unit test ci coefficients check-coefficients model-check bench formal formal-bounded reset-x \
     signoff signoff-ci signoff-early signoff-timing views clean
 
 # The test command of the README, which CI runs
@@ -35,7 +35,8 @@ ci: check-coefficients check-cell-list check-sram-derate check-spare-plan test-a
     gpl equivalence signoff-early check-floorplan check-placed-spares reset-x formal \
     eco-test-diff eco-test-spare-check signoff-ci-top signoff-early-top test-bench-stages test-views-hash \
     signoff-ci-93 signoff-early-93 test-bench-cadence bench-boundary-write test-bench-reset-rise test-survivors \
-    signoff-early-93-placed grade-stage-registers test-grade-stage-registers grade-equivalence
+    signoff-early-93-placed grade-stage-registers test-grade-stage-registers grade-equivalence \
+    bench-cases test-bench-cases unit-port unit-resampler
 
 # Coefficient tables, generated for the RTL, the model and the testbench
 coefficients:
@@ -161,6 +162,13 @@ formal-bounded-%: $(EDGE_COPY_RTL)
 # Unit benches of the RTL's units
 unit:
 	for script in tests/unit/run_*.sh; do bash $$script || exit 1; done
+
+# the register port's and the resampler's benches alone, with their runs that must fail
+unit-port:
+	bash tests/unit/run_port.sh $(CURDIR)/build/port
+
+unit-resampler:
+	bash tests/unit/run_resampler.sh $(CURDIR)/build/resampler
 
 # Testbench runs in Verilator, outside sign-off
 bench:

@@ -32,7 +32,8 @@ test-bench-stages-%:
 	@echo "one stage $*: flat failed the latency check and resets the held-request rule, as expected"
 
 # Cases beyond the design files' twelve runs, at the block, the grade and the trial top. The
-# narrow lines after a wide field must fail on release 2.0's resampler.
+# narrow lines after a wide field must fail on a resampler that preloads from the first position
+# whatever the line's width.
 BENCH_CASES_DIR ?= build/bench_cases
 BENCH_CASES := narrow_after_wide
 BENCH_CASES_GRADE := $(addsuffix +gap_cycle=5+gap_first=1+expect_folder=tests/cases/sinopia_dbc_93,$(BENCH_CASES))
@@ -49,10 +50,12 @@ bench-cases:
 	tests/bench/run_stages.sh $(BENCH_CASES_DIR)/top TRIAL_TOP,REGISTER_STAGES=1 $(BENCH_CASES)
 
 test-bench-cases:
-	rm -rf $(BENCH_CASES_DIR)/pre_repair
-	mkdir -p $(BENCH_CASES_DIR)/pre_repair/rtl
-	git show 5cdd652:rtl/resampler.sv > $(BENCH_CASES_DIR)/pre_repair/rtl/resampler.sv
-	@if RTL_COPY=$(BENCH_CASES_DIR)/pre_repair/rtl tests/bench/run_stages.sh $(BENCH_CASES_DIR)/pre_repair "" \
-	    narrow_after_wide; then echo "FAIL: release 2.0's resampler passed narrow_after_wide"; exit 1; fi
-	grep -q 'eye l field 1 line 0 pixel 0: ' $(BENCH_CASES_DIR)/pre_repair/logs/narrow_after_wide.log
-	@echo "narrow_after_wide failed on release 2.0's resampler, as expected"
+	rm -rf $(BENCH_CASES_DIR)/fixed_start
+	mkdir -p $(BENCH_CASES_DIR)/fixed_start/rtl
+	sed "s/assign past_tail = complete && /assign past_tail = 1'b0 \&\& /" rtl/resampler.sv \
+	    > $(BENCH_CASES_DIR)/fixed_start/rtl/resampler.sv
+	! cmp -s rtl/resampler.sv $(BENCH_CASES_DIR)/fixed_start/rtl/resampler.sv
+	@if RTL_COPY=$(BENCH_CASES_DIR)/fixed_start/rtl tests/bench/run_stages.sh $(BENCH_CASES_DIR)/fixed_start "" \
+	    narrow_after_wide; then echo "FAIL: a preload from the first position passed narrow_after_wide"; exit 1; fi
+	grep -q 'eye l field 1 line 0 pixel 0: ' $(BENCH_CASES_DIR)/fixed_start/logs/narrow_after_wide.log
+	@echo "narrow_after_wide failed with a preload from the first position, as expected"

@@ -1,7 +1,6 @@
 #!/bin/sh
 # Input capture, settings and register port benches: builds, passing runs and runs that must fail.
-# PORT_RTL gives another register_port.sv, and PORT_PRE_REPAIR the copy of release 2.0's that the
-# reset handshake bench must fail on (by default taken from git).
+# PORT_RTL gives another register_port.sv.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -78,24 +77,30 @@ must_fail settings_tb settings_wrong_id +block_id=5DBD
 must_fail register_port_tb register_port_short_limit +ack_limit=5
 must_fail register_port_tb register_port_short_reset +clk_reset_min=1
 
-# Release 2.0's port acknowledged a request again after a reset, so the reset handshake bench must
-# fail on it. A checkout without that commit must give the copy in PORT_PRE_REPAIR.
-pre_repair=$out/pre_repair
-mkdir -p "$pre_repair"
-if [ -n "${PORT_PRE_REPAIR:-}" ]; then
-    cp "$PORT_PRE_REPAIR" "$pre_repair/register_port.sv"
-elif ! git -C "$root" show 5cdd652:rtl/register_port.sv > "$pre_repair/register_port.sv" 2> /dev/null; then
-    echo "FAIL register_port_reset_pre_repair: no copy of release 2.0's register_port.sv (5cdd652)"
-    exit 1
-fi
-(
-    out=$pre_repair
-    build register_port_reset_tb "$root/tests/unit/register_port_reset_tb.sv" "$pre_repair/register_port.sv" \
-        "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv"
-    must_fail register_port_reset_tb register_port_reset_pre_repair
-    grep -m 2 'ERROR' "$out/register_port_reset_pre_repair.log"
-    grep 'runs with errors' "$out/register_port_reset_pre_repair.log"
-)
+# Without either record of the acknowledge the port makes a request again after a reset, as
+# release 2.0's did, so the reset handshake bench must fail on each copy.
+without_record() {
+    name=$1
+    pattern=$2
+    copy=$out/$name
+    mkdir -p "$copy"
+    sed "$pattern" "$port_rtl" > "$copy/register_port.sv"
+    if cmp -s "$port_rtl" "$copy/register_port.sv"; then
+        echo "FAIL $name: the acknowledge record was not found"
+        exit 1
+    fi
+    (
+        out=$copy
+        build register_port_reset_tb "$root/tests/unit/register_port_reset_tb.sv" "$copy/register_port.sv" \
+            "$root/rtl/sync_2ff.sv" "$root/rtl/reset_sync.sv"
+        must_fail register_port_reset_tb "$name"
+        grep -m 2 'ERROR' "$out/$name.log"
+        grep 'runs with errors' "$out/$name.log"
+    )
+}
+
+without_record register_port_without_served 's/ & ~served;$/;/'
+without_record register_port_without_acknowledged 's/ & ~acknowledged_seen & / \& /'
 
 # four-state runs: every flop starts unknown
 for top in input_capture_tb settings_tb register_port_tb; do

@@ -111,26 +111,25 @@ out=$base/level_stage
 defines=-DLUMA_LEVEL_STAGE
 run_taps
 
-# Release 2.0's resampler kept the previous line's pixels in a window that starts past the end of
-# a narrow line, so the narrow lines must fail on it. A checkout without that commit must give the
-# copy in RESAMPLER_PRE_REPAIR.
-out=$base/pre_repair
+# A resampler that preloads from the first position whatever the line's width keeps the previous
+# line's pixels in a window that starts past the end of a narrow line, as release 2.0's did, so
+# the narrow lines must fail on it.
+out=$base/fixed_start
 defines=""
 mkdir -p "$out"
-if [ -n "${RESAMPLER_PRE_REPAIR:-}" ]; then
-    cp "$RESAMPLER_PRE_REPAIR" "$out/resampler.sv"
-elif ! git -C "$root" show 5cdd652:rtl/resampler.sv > "$out/resampler.sv" 2> /dev/null; then
-    echo "FAIL: no copy of release 2.0's resampler.sv (5cdd652)"
+sed 's/assign past_tail = complete && /assign past_tail = 1'"'"'b0 \&\& /' "$source_file" > "$out/resampler.sv"
+if cmp -s "$source_file" "$out/resampler.sv"; then
+    echo "FAIL: the preload start of the resampler was not found"
     exit 1
 fi
-build 10 "$root/rtl/polyphase_filter.sv" pre_repair "$out/resampler.sv"
-if "$out/obj_pre_repair/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=10 > "$out/pre_repair.log" 2>&1; then
-    echo "FAIL: release 2.0's resampler passed the narrow lines"
+build 10 "$root/rtl/polyphase_filter.sv" fixed_start "$out/resampler.sv"
+if "$out/obj_fixed_start/resampler_tb" +verilator+rand+reset+2 +verilator+seed+5 +seed=10 > "$out/fixed_start.log" 2>&1; then
+    echo "FAIL: a preload from the first position passed the narrow lines"
     exit 1
 fi
-grep -q 'pixel 0 of 32' "$out/pre_repair.log" || {
-    echo "FAIL: release 2.0's resampler failed for another reason"
-    tail -5 "$out/pre_repair.log"
+grep -q 'pixel 0 of 32' "$out/fixed_start.log" || {
+    echo "FAIL: the run with a preload from the first position failed for another reason"
+    tail -5 "$out/fixed_start.log"
     exit 1
 }
-echo "release 2.0's resampler failed the narrow lines, as expected"
+echo "a preload from the first position failed the narrow lines, as expected"
