@@ -164,10 +164,10 @@ proc upsize_drivers {} {
     foreach net [limit_nets] {
         foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
             set cell [get_cells -of_objects $pin]
-            # Fixed cells stay as built, but for the clock trees' balancing pads, which
-            # may take a larger drive of their own kind
+            # Fixed cells stay as built, but for the clock trees' balancing pads and
+            # delay buffers, which may take a larger drive of their own kind
             set fixed [[$::block findInst [get_full_name $cell]] isDoNotTouch]
-            if {$fixed && ![regexp {_cts_pad|grt_fine} [get_full_name $cell]]} { continue }
+            if {$fixed && ![regexp {_cts_pad|_cts_fine|grt_fine} [get_full_name $cell]]} { continue }
             set master [get_property $cell ref_name]
             if {![regexp {^(.*_)([0-9]+)$} $master -> kind drive]} { continue }
             set done 0
