@@ -764,6 +764,53 @@ with one to four histogram bins wrong a field. That copy was a one-off run
 and is not part of ``make unit``. ``matcher_tb`` is unchanged, since it
 feeds decimated pixels 4 to 6 clocks apart, which covers both cadences.
 
+Register port resets and narrow lines
+=====================================
+
+Two benches and one case check the register port's one acknowledge per
+request and the resampler's preload past the end of a line. The twelve
+sign-off runs do not reach either: the locked host lowers ``reg_req`` on
+the edge after ``reg_ack`` and drops its request in ``reg_rst_n``, and no
+case has lines under 256 pixels after a wide field at a large translation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench or case
+     - What it drives and checks
+     - Must fail on
+   * - ``register_port_reset_tb`` (``make unit-port``)
+     - A host that holds ``reg_req`` for 0 to 60 ``reg_clk`` cycles after
+       each acknowledge, and 1,500 resets a run (``rst_n`` of 8 to 60
+       ``clk`` cycles, ``reg_rst_n`` of 1 to 3 ``reg_clk`` periods) placed
+       around the access, the done flag's crossing, the acknowledge and the
+       request's fall, plus three directed sequences: a 9-cycle ``rst_n``
+       as the done flag of a write enters the synchronizer, and ``rst_n``
+       or ``reg_rst_n`` while an acknowledged read is held. Every access and
+       every acknowledge must belong to the current request, read data must
+       be its own, and no request may wait more than 24 cycles once both
+       domains are out of reset. ``reg_clk`` at 25, 28.5, 32, 36 and 40 ns,
+       ``clk`` at 12.2436 and 10.7744 ns, three seeds each.
+     - a port without the served record (every ``reg_rst_n`` sequence) and
+       one without the acknowledged flag in the ``clk`` side's start (every
+       short ``rst_n`` and every held request)
+   * - ``resampler_tb`` (``make unit-resampler``)
+     - One 1920-pixel line, then 32- and 64-pixel lines with 75 clocks of
+       blanking, the wide line's translation and step, and first preload
+       positions from ``W - 4`` to ``W + 1`` and at ``t = 1181``, both
+       signs, plus lines cut by a reset to 31 and 33 pixels; every output
+       pixel against the bench's reference and no underrun pulse, at 6, 8
+       and 10 taps, without and with ``LUMA_LEVEL_STAGE``.
+     - a resampler that preloads from the first position whatever the
+       width (line 119, pixel 0 of 32)
+   * - ``narrow_after_wide`` (``make bench-cases``)
+     - The testbench at the block, the grade and the trial top: a 1920 x 32
+       field at manual translation 1181, two 32 x 32 fields with 75 clocks
+       of horizontal blanking, and the same at -1181, with reads of
+       ``TRANSLATION``, ``ZOOM``, ``WIDTH`` and ``STATUS``. It runs outside
+       sign-off, whose bench holds twelve runs.
+     - the same resampler (``make test-bench-cases``, 2,048 pixels wrong)
+
 Proofs
 ======
 
