@@ -482,7 +482,7 @@ module edge_copy
                    at_most_one(line_start & ((((LAST)'(1) << (e - 1)) - 1'b1) & ~(((LAST)'(1) << (FIRST - 1)) - 1'b1))))
     end
 
-    `GAP_INVARIANT(taps_apart, line_start[LOAD_STAGE+11:LOAD_STAGE+2] != '0 || active[READ_STAGE+1],
+    `GAP_INVARIANT(taps_apart, line_start[LOAD_STAGE+14:LOAD_STAGE+2] != '0 || active[READ_STAGE+1],
                at_most_one({line_start[LOAD_STAGE:3], 2'b00}))
 
     // the wrap-around line count down the delay
@@ -585,31 +585,60 @@ module edge_copy
                u_design.start_position == 11'd0 && u_design.start_phase == 4'd0
                && u_design.step == 17'd65536 && u_design.fraction == 16'd0)
 
-    // preload from every line start on the load tap
+    // first position and length of the last preload, as the design chose them
+    logic signed [12:0] preload_base;
+    logic [3:0]         preload_size;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            preload_base <= -13'sd4;
+            preload_size <= 4'd9;
+        end else if (u_design.preload_first) begin
+            preload_base <= u_design.preload_position;
+            preload_size <= u_design.preload_length;
+        end
+    end
+
+    // ten positions from -4 on a line read with translation 0
+    `INVARIANT(4, zero_preload, load_line <= 3'd1 || load_line == 3'd2 && first_cut,
+               preload_base == -13'sd4 && preload_size == 4'd9)
+
+    // Preload from every line start on the load tap. One that starts past the end of a line
+    // takes up to 13 fetches, so its last fetch comes with the line start at LOAD_STAGE + 14.
     `INVARIANT(4, preload_first_ghost, 1'b1,
-               u_design.preload_first == line_start[LOAD_STAGE+1] && u_design.preload_count <= 4'd9)
+               u_design.preload_first == line_start[LOAD_STAGE+1] && u_design.preload_count <= preload_size
+               && preload_size <= 4'd12)
     `INVARIANT(4, fetch_ghost, u_design.fetch,
-               line_start[LOAD_STAGE+11:LOAD_STAGE+2] != '0 || active[READ_STAGE+1])
+               line_start[LOAD_STAGE+14:LOAD_STAGE+2] != '0 || active[READ_STAGE+1])
 
     // the resampler's own hazard check: a fetch reads the write side's line or the one before
     `INVARIANT(4, write_side_ahead, u_design.fetch, u_design.same_line || u_design.previous_line)
 
     for (genvar j = 1; j <= 3; j++) begin : fetch_stage
         `INVARIANT(4, shift_ghost, u_design.shift_stage[j],
-                   line_start[LOAD_STAGE+11+j:LOAD_STAGE+2+j] != '0 || active[READ_STAGE+1+j])
+                   line_start[LOAD_STAGE+14+j:LOAD_STAGE+2+j] != '0 || active[READ_STAGE+1+j])
     end
 
-    for (genvar c = 1; c <= 9; c++) begin : preload_count
-        `INVARIANT(4, preload_count_ghost, u_design.preload_count == 4'(c), line_start[LOAD_STAGE+11-c])
+    for (genvar c = 1; c <= 12; c++) begin : preload_count
+        `INVARIANT(4, preload_count_ghost, u_design.preload_count == 4'(c),
+                   line_start[LOAD_STAGE + 2 + int'(preload_size) - c])
     end
 
     for (genvar d = 2; d <= 16; d++) begin : preload
+        logic [3:0] loaded;
+
+        assign loaded = 4'(d - 2) < preload_size ? 4'(d - 2) : preload_size;
+
         `INVARIANT(4, preload_runs, line_start[LOAD_STAGE+d],
                    !u_design.preload_first
-                   && u_design.preload_count == 4'(9 - (d - 2 < 9 ? d - 2 : 9))
-                   && u_design.right_position
-                      == 13'(u_design.start_position) + 13'(-4 + (d - 2 < 9 ? d - 2 : 9))
-                   && u_design.fetch == (d <= 11))
+                   && u_design.preload_count == preload_size - loaded
+                   && u_design.right_position == preload_base + 13'(loaded)
+                   && u_design.fetch == (4'(d - 2) <= preload_size))
+
+        for (genvar j = 1; j <= 3 && j <= d - 2; j++) begin : shift
+            `INVARIANT(4, preload_shifts, line_start[LOAD_STAGE+d],
+                       u_design.shift_stage[j] == (4'(d - 2 - j) <= preload_size))
+        end
     end
 
     // the preload reads the first two positions of a line from the buffer
