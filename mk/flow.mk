@@ -69,7 +69,9 @@ $(eval $(call flow_stage,3_3_hold,repair_hold,$(FLOW_DIR)/3_2_repair.odb,flow/se
 $(eval $(call flow_stage,4_1_grt,global_route,$(FLOW_DIR)/3_3_hold.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,4_2_route,detail_route,$(FLOW_DIR)/4_1_grt.odb,flow/settings/cts.tcl flow/settings/route.tcl))
 $(eval $(call flow_stage,4_3_recover,recover_power,$(FLOW_DIR)/4_2_route.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/recover.tcl scripts/power_cell_check.py))
-# FLOW_ECO=yes adds a timing ECO on the routed database ahead of the finish
+# FLOW_ECO=yes adds a timing ECO on the routed database ahead of the finish,
+# which the block and the grade both take
+FLOW_ECO ?= yes
 ifeq ($(FLOW_ECO),yes)
 $(eval $(call flow_stage,4_4_eco,eco_timing,$(FLOW_DIR)/4_3_recover.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco_timing.tcl))
 $(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_4_eco.odb,flow/settings/cts.tcl flow/settings/route.tcl))

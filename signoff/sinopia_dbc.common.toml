@@ -42,8 +42,8 @@ reason = "scan_mode bypasses the reset synchronizers and the tester holds both r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request", "u_register_port.done"]
-reason = "the four-phase request and done flags of the register port cross through two-flop synchronizers"
+from = ["u_register_port.request", "u_register_port.done", "u_register_port.acknowledged"]
+reason = "the four-phase request and done flags of the register port, and the acknowledged flag beside the request, cross through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
