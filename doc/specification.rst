@@ -1315,8 +1315,8 @@ Clocks and trees
 
 ``clk`` enters in the middle of the west edge, beside ``rst_n`` and between
 the two eyes' input buses, and ``reg_clk`` enters on the north edge with
-the register port. ``reg_clk`` has 48 flip-flops beside its pins and gets a
-small tree from the builder. The ``clk`` tree has 8,190 sinks (8,174
+the register port. ``reg_clk`` has 51 flip-flops beside its pins and gets a
+small tree from the builder. The ``clk`` tree has 8,394 sinks (8,378
 flip-flops and the 16 clock pins of the SRAMs) spread over the whole
 logic band between the SRAM rows, 3,482 um wide and 796 um high, so it is
 built in two parts by ``flow/cts.tcl`` with the settings of
@@ -1554,7 +1554,7 @@ not change. The flip-flop counts below are those of the final netlist.
 The gates of the flag delays and of the filter pipelines also open while
 the reset is asserted, so that every register there is clocked during
 reset, those without a reset included.
-The register port keeps its free clock: behind gates its 48 ``reg_clk``
+The register port keeps its free clock: behind gates its ``reg_clk``
 flip-flops lost their tree (run teI3 in ``runs/power_recovery.rst``).
 
 Scan clocks
@@ -1563,7 +1563,7 @@ Scan clocks
 In shift both clocks run at 40 ns from their own pins through the same
 trees. ``scan_en`` opens every clock gate, and ``scan_mode`` passes both
 port resets straight through their synchronizers. Each chain stays on one
-tree (1,020 or 1,021 flip-flops on each ``clk`` chain and 48 on the
+tree (1,047 or 1,048 flip-flops on each ``clk`` chain and 51 on the
 ``reg_clk`` chain in the measured layout), so the two trees need no
 balancing against each other. In capture ``clk`` runs at speed
 (12.2436 ns). The flow times func mode with ``scan_en`` and ``scan_mode``

@@ -811,6 +811,19 @@ case has lines under 256 pixels after a wide field at a large translation.
        sign-off, whose bench holds twelve runs.
      - the same resampler (``make test-bench-cases``, 2,048 pixels wrong)
 
+Sign-off's draw over the repaired RTL adds two survivors at the block.
+Survivor 9 inverts bit 2 of the preload length 12 in the branch for a
+preload past the end of a line of odd width, so that the window takes 9
+entries for 13. At the block's ports only a line cut by an ``rst_n``
+release has an odd width, and the release resets its translation to 0, so
+no legal case reaches the branch; the resampler bench kills it on a
+33-pixel line (``run_survivors.sh``, ``line 191 pixel 0 of 33``). Control
+survivor 93 holds the acknowledged flag's synchronizer at 0, which is the
+port without the acknowledged flag that ``run_port.sh`` must see fail.
+The other survivors are the earlier draw's under new numbers: 11 is the
+divider's bit (10 above), 96 the chroma edge copy (95), 99 and 103 the gate
+enables (98 and 102). The grade's draw keeps its survivors, 4 among them.
+
 Proofs
 ======
 
