@@ -511,3 +511,63 @@ a full sign-off ran, KLayout's.
      - KLayout 0 at every level
      - block and top PASS with release bars; grade OPEN (mutants row), 28 passed; DEFs so8's, f2's, tso2's
      - ``release_2_0.rst``
+   * - l1: block on the repaired RTL
+     - 46fde83
+     - power recovery (stopped on two slew violations of one clock net)
+     - +1.222 (flow)
+     - 0
+     - +0.099
+     - 118 tracks
+     - router 0
+     - a ``clkbuf_1`` delay buffer of the tree stage drove a ``clkinv_8`` 41 um away at 0.54 ns slew
+     - ``function_repairs_2_1.rst``
+   * - l2: block, recovery may enlarge the tree stage's delay buffers
+     - fc75c2f
+     - GDS
+     - +1.216 (flow)
+     - 0
+     - +0.103
+     - 118 tracks
+     - router 0
+     - 45.37% utilization; DEF 836870f10cd315e69ced6b89d53a5cbc
+     - ``function_repairs_2_1.rst``
+   * - r1: ``make signoff SIGNOFF_FLAGS=--record GRADE_SIGNOFF_FLAGS=--record`` from a clean clone of af41e33 (stopped after the block)
+     - af41e33
+     - block sign-off: FAIL on clocks and crossings, OPEN on mutants, 26 groups passed
+     - sign-off slack passed
+     -
+     - sign-off slack passed
+     - 118 tracks
+     - KLayout 0
+     - clock slew 153.91 ps at tt on 8 of 8,429 clock pins (limit 150 ps); the acknowledged flag's crossing not listed; DEF byte for byte l2's
+     - ``function_repairs_2_1.rst``
+   * - l3: block with the timing ECO stage
+     - f6ce67c
+     - GDS; sign-off ``--only crossings,clocks,slack,electrical`` passed
+     - +1.214 (flow)
+     - 0
+     - +0.103
+     - 118 tracks
+     - router 0
+     - four balancing pads behind gates to ``clkbuf_8``; DEF 8e9764eef15732358c76188886b1f3e1
+     - ``function_repairs_2_1.rst``
+   * - g1: grade on the repaired RTL
+     - fc75c2f
+     - GDS
+     - +1.428 (flow)
+     - 0
+     - +0.077
+     - 94 tracks
+     - router 0
+     - timing ECO 3 cells; DEF df2410d6387342167ec365da1d54116b
+     - ``function_repairs_2_1.rst``
+   * - t1 (2.1): trial top with the l2 block
+     - fc75c2f
+     - GDS
+     - +3.837 (flow)
+     - 0
+     - +0.013
+     -
+     - router 0
+     - DEF 568aedfd4076e979270674b20a09e4a7
+     - ``function_repairs_2_1.rst``
