@@ -9,12 +9,12 @@ register port on the north edge and the scan pins on the south edge. Signals
 use met1 to met4. The supply grid uses met4 and met5, and its met5 straps run
 the full width of the block.
 
-Unless another command is named, every figure below was read from one run
-of ``make views`` and ``make scan-description`` on the routed layout of
-commit 53e2e9a (release 1.3), which is the layout that sign-off run so8
-judged. A
-different layout run can move them slightly, so read them again from the
-views you are given.
+Unless another command or release is named, every figure below was read
+from one run of ``make views`` and ``make scan-description`` on the routed
+layout of commit 53e2e9a (release 1.3), which is the layout that sign-off
+run so8 judged. Release 2.1 is a new layout of the same floorplan, whose
+main figures are in Release 2.1 below. A different layout run can move
+the others slightly, so read them again from the views you are given.
 
 Views
 =====
@@ -405,10 +405,10 @@ outside the chains.
      - Flip-flops per chain
    * - 0 to 7 (``scan_in[0:7]`` to ``scan_out[0:7]``)
      - ``clk``
-     - 1,047
+     - 1,047 or 1,048
    * - 8 (``scan_in[8]`` to ``scan_out[8]``)
      - ``reg_clk``
-     - 48
+     - 51
 
 No chain crosses a clock domain, so there are no lockup latches, and no
 chain inverts. The chains are stitched by location after the first global
@@ -781,8 +781,8 @@ on the 1.5 RTL is in ``runs/grade_93_timing.rst``.
 Release 2.0
 ===========
 
-Release 2.0 delivers two products from one commit. The 81.675 MHz block
-keeps the layout, netlist, pins, views and figures of release 1.3. The
+Release 2.0 delivered two products from one commit. The 81.675 MHz block
+kept the layout, netlist, pins, views and figures of release 1.3. The
 92.8125 MHz grade, ``sinopia_dbc`` at a 10.7744 ns ``clk``, is a layout of
 its own on the same floorplan. Its abstract equals the block's in size,
 pins and obstructions (``make grade-compare-abstract`` finds only the
@@ -811,10 +811,38 @@ flag delay one stage earlier, so the look-ahead within a line is 175 clocks
 (140 pixels at one gap in 5) where the block has 176, still far above the
 80 pixels that the read side needs. The input rules are therefore the same
 for both products. The grade's scan chains keep the block's count and
-clocks (eight of 1,060 or 1,061 flops on ``clk``, 48 on ``reg_clk``), and
-its description is in its own views.
+clocks (eight of 1,060 or 1,061 flops on ``clk``, 51 on ``reg_clk``), and its description is in its own views.
 
-.. list-table:: The grade's figures (sign-off at the grade's period)
+The grade's clock, budgets and figures at its period are in Release 2.1
+below, beside the block's.
+
+The grade is not proven in a top of its own: the trial top was built and
+signed off with the block's views only, so flat timing across the grade's
+edge and the top's hold with the grade's models were not run.
+
+Release 2.1
+===========
+
+Release 2.1 repairs two defects of the RTL that the block, the grade and
+the trial top share, and lays the block and the grade out again on their
+floorplans. Pins, abstract size, obstructions and the SDC are unchanged,
+so a chip takes the new views into the same hole.
+
+* Register port: every request is acknowledged exactly once, whichever
+  domain is reset and however long the host holds ``reg_req`` after
+  ``reg_ack``. A host must hold ``reg_req`` low on at least one ``reg_clk``
+  edge between two requests, which the four-phase handshake already
+  implies. After ``rst_n`` or ``reg_rst_n`` an acknowledged request is not
+  made again; a request still waiting for its acknowledge is made afresh
+  and acknowledged once (``interface.rst``, reset outcomes).
+* Narrow lines: a field of lines under 256 pixels after a wide field now
+  repeats each line's own last pixel where the translation puts a source
+  position past its end.
+* Views: the netlist, timing models, SPEF and scan description are new.
+  The ``reg_clk`` chain has 51 flip-flops, and the ``clk`` chains 1,047
+  or 1,048.
+
+.. list-table:: Main figures of the release 2.1 layouts (sign-off)
    :header-rows: 1
 
    * - Figure
@@ -827,21 +855,23 @@ its description is in its own views.
      - 4.9 / 5.5 ns
      - 4.31 / 4.85 ns
    * - setup slack at ss, worst mode
-     - +1.206 ns
-     - +1.247 ns
+     - +1.276 ns
+     - +1.429 ns
    * - hold slack at ff
-     - +0.079 ns
-     - +0.081 ns
-   * - ``clk`` mean insertion at ss
-     - 4.22 ns
-     - 4.30 ns
+     - +0.103 ns
+     - +0.077 ns
+   * - ``clk`` mean insertion and skew at ss
+     - 4.08 and 0.515 ns
+     - 4.16 and 0.490 ns
    * - port registers against the mean clock arrival
-     - within 0.196 ns
-     - within 0.352 ns
-
-The grade is not proven in a top of its own: the trial top was built and
-signed off with the block's views only, so flat timing across the grade's
-edge and the top's hold with the grade's models were not run.
+     - within 0.277 ns
+     - within 0.283 ns
+   * - static drop, SRAMs at 5 mW (grade 5.7 mW)
+     - 0.77% on ``VDD``, 0.57% on ``VSS``
+     - 0.88% on ``VDD``, 0.66% on ``VSS``
+   * - power at tt on the workload
+     - 107.71 mW, of which the SRAMs 72.03 mW and the clock tree 10.04 mW
+     - 123.67 mW, of which the SRAMs 81.99 mW and the clock tree 11.62 mW
 
 What was not checked
 ====================
