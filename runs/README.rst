@@ -571,3 +571,23 @@ a full sign-off ran, KLayout's.
      - router 0
      - DEF 568aedfd4076e979270674b20a09e4a7
      - ``function_repairs_2_1.rst``
+   * - release 2.1: ``make signoff SIGNOFF_FLAGS=--record GRADE_SIGNOFF_FLAGS=--record`` from a clean clone, three levels
+     - f6ce67c
+     - synthesis to GDS of the block, the grade and the top, views, sign-off, own checks (stopped in the top's on its hold share)
+     - +1.276 block, +1.429 grade, +3.851 top (sign-off)
+     - 0
+     - +0.103 block, +0.077 grade, +0.014 top (sign-off, ff)
+     -
+     - KLayout 0 at every level
+     - block OPEN (mutants), 28 passed; grade OPEN (mutants), 28 passed; top OPEN (levels), 29 passed; top hold cells 10.93%; DEFs l3's and g1's
+     - ``release_2_1.rst``
+   * - t2 (2.1): trial top aimed at the new block's register arrival, ``make signoff-top SIGNOFF_FLAGS=--record`` in the same clone
+     - 8dbef60
+     - GDS, sign-off, own checks with ``-k``
+     - +4.080 (sign-off)
+     - 0
+     - +0.014 (sign-off, ff)
+     -
+     - KLayout 0
+     - OPEN (levels), 29 passed; hold cells 219, 10.75% of cell area (limit 8%); flat timing and clock spread passed; DEF 7edd56f4a5f821f6f7235c036ff6994d
+     - ``release_2_1.rst``
