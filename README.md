@@ -115,7 +115,7 @@ df2410d6387342167ec365da1d54116b and the grade's own checks:
 | top registers against the block's mean register arrival, ss | within 0.40 ns | `clk` +0.030 ns, `reg_clk` +0.240 ns |
 | static drop of the top's grid | 0.5% per rail | 0.16% `VDD`, 0.10% `VSS` |
 | hold buffers | under 8% of the top's cell area | 10.75% (219 cells), missed |
-| DRC, LVS with the block's GDS inside | clean | 0 markers; LVS passes |
+| DRC, LVS with the block's GDS inside | clean | 0 markers; LVS 10 of 10 |
 | antenna across the block's edge | clean | `antenna` passes |
 | listed cells in the top's netlist | none | none (860 instances, audit) |
 | latency at the top | 194 clocks | 194 in all twelve runs and in `narrow_after_wide` |
