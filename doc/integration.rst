@@ -368,7 +368,11 @@ A neighbour's register that takes ``reg_ack`` or the video outputs without
 a reset of its own holds no defined value until it has been clocked once
 while the block is in reset. At power-up the top must therefore run both
 clocks during the reset, and judge the register port's handshake from the
-second ``reg_clk`` edge of the reset onwards.
+second ``reg_clk`` edge of the reset onwards. The top must also hold
+``reg_req`` low on at least one ``reg_clk`` edge of the power-up reset: the
+port's served flag has no reset and is cleared only by an edge that samples
+``reg_req`` low, so a request held high through the whole power-up reset
+may never be acknowledged.
 
 Scan
 ====
@@ -832,7 +836,8 @@ so a chip takes the new views into the same hole.
   domain is reset and however long the host holds ``reg_req`` after
   ``reg_ack``. A host must hold ``reg_req`` low on at least one ``reg_clk``
   edge between two requests, which the four-phase handshake already
-  implies. After ``rst_n`` or ``reg_rst_n`` an acknowledged request is not
+  implies, and on at least one ``reg_clk`` edge of the power-up reset
+  (Resets). After ``rst_n`` or ``reg_rst_n`` an acknowledged request is not
   made again; a request still waiting for its acknowledge is made afresh
   and acknowledged once (``interface.rst``, reset outcomes).
 * Narrow lines: a field of lines under 256 pixels after a wide field now

@@ -120,9 +120,10 @@ rises to the first edge that samples ``reg_ack`` low, takes 12 to 13
 cycles at 40 ns and 12 to 14 cycles over 25 to 40 ns, since the ``clk``
 side's cycles take more ``reg_clk`` cycles at a faster ``reg_clk``.
 ``reg_req`` must be low on at least one ``reg_clk`` edge between two
-requests. ``reg_rdata`` holds the read data while ``reg_ack`` is high (0 for
-a write) and keeps it while ``reg_ack`` is low. ``reg_clk`` periods down to
-25 ns are supported.
+requests, and on at least one ``reg_clk`` edge of the power-up reset.
+``reg_rdata`` holds the read data while ``reg_ack`` is high (0 for a write)
+and keeps it while ``reg_ack`` is low. ``reg_clk`` periods down to 25 ns are
+supported.
 
 Counted in edges of the two clocks, the crossing has no spread. When the
 host raises ``reg_req`` on ``reg_clk`` edge R, the request flag rises on
@@ -144,7 +145,8 @@ Every request is acknowledged exactly once, whichever domain is reset and
 however long the host holds ``reg_req`` after ``reg_ack``. A request whose
 ``reg_ack`` the host has sampled high is not made or acknowledged again. A
 request that was still waiting for ``reg_ack`` when a reset came is made
-afresh and acknowledged once after both domains are out of reset.
+afresh and acknowledged once after both domains are out of reset, provided
+``reg_req`` was low on at least one ``reg_clk`` edge of the power-up reset.
 
 No transfer is started while either domain is in reset. An access made
 before ``rst_n`` asserted can still raise ``reg_ack`` on the first three

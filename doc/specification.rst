@@ -794,8 +794,10 @@ records of the acknowledge on the ``reg_clk`` side:
 * The served flag is set on the edge on which the host first samples a new
   ``reg_ack`` high and cleared on the first edge that samples ``reg_req``
   low. It has no reset, so a request that the host still holds after
-  ``reg_rst_n`` is not taken again. It clears itself at power-up, since
-  ``reg_req`` is low during the reset.
+  ``reg_rst_n`` is not taken again. It powers up unknown and is
+  cleared by the first edge that samples ``reg_req`` low, so the host must
+  hold ``reg_req`` low on at least one ``reg_clk`` edge of the power-up
+  reset (``interface.rst``, Register handshake).
 
 The acknowledged flag rises at most two ``reg_clk`` edges after ``rst_n``
 asserts (when the done flag was already in the synchronizer), at most 80 ns

@@ -54,7 +54,8 @@ against the current lock (the block at 1.5% per rail, the top's grid at
   without reset keeps a request that is held through `reg_rst_n` from
   being taken again. A request still waiting for its acknowledge is made
   afresh after the reset, as before. `reg_req` must be low on at least one
-  `reg_clk` edge between requests.
+  `reg_clk` edge between requests and on at least one edge of the power-up
+  reset.
 - Resampler: a preload whose first position lies at or past the last
   pixel of a complete line starts at `W - 3` or `W - 2` (at an odd width
   `W - 2`) and fetches two or three more entries, so that the window holds
