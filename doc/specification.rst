@@ -259,7 +259,8 @@ whichever has the parity of the first position, and reads two more
 positions. Every position from ``W - 1`` on gives the same pixels as any
 other of its parity, so the window ends with the contents of the positions
 asked for. The longer preload ends 3 clocks before the read tap's line
-start.
+start. A line of odd width, which only a line cut by a reset can have, is
+read with ``t = 0``, so its preload always starts left of the line.
 
 For the resampler a line starts on the first clock with ``h`` and ``v`` both
 low after a clock on which either was high. For every raster that meets the

@@ -798,7 +798,9 @@ case has lines under 256 pixels after a wide field at a large translation.
      - One 1920-pixel line, then 32- and 64-pixel lines with 75 clocks of
        blanking, the wide line's translation and step, and first preload
        positions from ``W - 4`` to ``W + 1`` and at ``t = 1181``, both
-       signs, plus lines cut by a reset to 31 and 33 pixels; every output
+       signs, plus lines cut by a reset to 31 and 33 pixels, which the
+       reset leaves at translation 0 and step 65536, as the block's loop
+       unit does; every output
        pixel against the bench's reference and no underrun pulse, at 6, 8
        and 10 taps, without and with ``LUMA_LEVEL_STAGE``.
      - a resampler that preloads from the first position whatever the
@@ -967,7 +969,7 @@ group rests on itself. Times are from a run of every task on the RTL of
      - 4
      - the design's read side: the preload from every line start, with
        the first position and length that the design chose (10 positions
-       from -4 on a line read with translation 0, up to 13 on a preload
+       from -4 on a line read with translation 0, up to 12 on a preload
        past the end of a line), one new position for every output pixel
        on a line read with translation 0 and step 65536, the first two
        positions read from the buffer, the arms for odd widths only on the

@@ -224,9 +224,7 @@ module resampler
     // must be fetched first. A window that starts at or past the last pixel of a complete line
     // starts instead at W - 3 or W - 2, with the parity of its first position, and takes two
     // more entries. Every position from W - 1 on reads the same pixels as any other of its
-    // parity, so the window ends with the same contents. At an odd width (a line cut by a
-    // reset) that holds from W on, so a window that starts past W - 1 with its parity starts
-    // at W - 2 and takes three more.
+    // parity, so the window ends with the same contents.
     logic               same_line;
     logic               previous_line;
     logic [11:0]        available;
@@ -234,7 +232,6 @@ module resampler
     logic signed [12:0] first_position;
     logic signed [12:0] tail_position;
     logic               past_tail;
-    logic               odd_past_tail;
     logic signed [12:0] preload_position;
     logic [3:0]         preload_length;
 
@@ -245,14 +242,9 @@ module resampler
     assign first_position = 13'(start_position) - 13'(LEFT);
     assign tail_position = 13'(available) - 13'sd1;
     assign past_tail = complete && first_position >= tail_position;
-    assign odd_past_tail = past_tail && available[0] && first_position > tail_position
-                        && first_position[0] == tail_position[0];
 
     always_comb begin
-        if (odd_past_tail) begin
-            preload_position = tail_position - 13'sd1;
-            preload_length = 4'(WINDOW + 2);
-        end else if (past_tail) begin
+        if (past_tail) begin
             preload_position = tail_position - 13'sd2 + 13'(first_position[0] ^ tail_position[0]);
             preload_length = 4'(WINDOW + 1);
         end else begin

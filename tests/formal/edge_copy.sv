@@ -482,7 +482,7 @@ module edge_copy
                    at_most_one(line_start & ((((LAST)'(1) << (e - 1)) - 1'b1) & ~(((LAST)'(1) << (FIRST - 1)) - 1'b1))))
     end
 
-    `GAP_INVARIANT(taps_apart, line_start[LOAD_STAGE+14:LOAD_STAGE+2] != '0 || active[READ_STAGE+1],
+    `GAP_INVARIANT(taps_apart, line_start[LOAD_STAGE+13:LOAD_STAGE+2] != '0 || active[READ_STAGE+1],
                at_most_one({line_start[LOAD_STAGE:3], 2'b00}))
 
     // the wrap-around line count down the delay
@@ -604,27 +604,27 @@ module edge_copy
                preload_base == -13'sd4 && preload_size == 4'd9)
 
     // Preload from every line start on the load tap. One that starts past the end of a line
-    // takes up to 13 fetches, so its last fetch comes with the line start at LOAD_STAGE + 14.
+    // takes up to 12 fetches, so its last fetch comes with the line start at LOAD_STAGE + 13.
     `INVARIANT(4, preload_first_ghost, 1'b1,
                u_design.preload_first == line_start[LOAD_STAGE+1] && u_design.preload_count <= preload_size
-               && preload_size <= 4'd12)
+               && preload_size <= 4'd11)
     `INVARIANT(4, fetch_ghost, u_design.fetch,
-               line_start[LOAD_STAGE+14:LOAD_STAGE+2] != '0 || active[READ_STAGE+1])
+               line_start[LOAD_STAGE+13:LOAD_STAGE+2] != '0 || active[READ_STAGE+1])
 
     // the resampler's own hazard check: a fetch reads the write side's line or the one before
     `INVARIANT(4, write_side_ahead, u_design.fetch, u_design.same_line || u_design.previous_line)
 
     for (genvar j = 1; j <= 3; j++) begin : fetch_stage
         `INVARIANT(4, shift_ghost, u_design.shift_stage[j],
-                   line_start[LOAD_STAGE+14+j:LOAD_STAGE+2+j] != '0 || active[READ_STAGE+1+j])
+                   line_start[LOAD_STAGE+13+j:LOAD_STAGE+2+j] != '0 || active[READ_STAGE+1+j])
     end
 
-    for (genvar c = 1; c <= 12; c++) begin : preload_count
+    for (genvar c = 1; c <= 11; c++) begin : preload_count
         `INVARIANT(4, preload_count_ghost, u_design.preload_count == 4'(c),
                    line_start[LOAD_STAGE + 2 + int'(preload_size) - c])
     end
 
-    for (genvar d = 2; d <= 16; d++) begin : preload
+    for (genvar d = 2; d <= 15; d++) begin : preload
         logic [3:0] loaded;
 
         assign loaded = 4'(d - 2) < preload_size ? 4'(d - 2) : preload_size;

@@ -582,7 +582,8 @@ module resampler_tb;
     endtask
 
     // A reset cuts the first narrow line after a wide field, after its pixel cut_after. The line
-    // restarts three pixels later, so a 64-pixel line keeps 60 - cut_after pixels.
+    // restarts three pixels later, so a 64-pixel line keeps 60 - cut_after pixels. As the block's
+    // loop unit does, the reset leaves translation 0 and step 65536 until the next field.
     task automatic cut_after_wide(int cut_after, int shift);
         int stride;
         int pixels;
@@ -598,6 +599,8 @@ module resampler_tb;
                 end
                 @(negedge clk);
                 rst_n = 1'b0;
+                translation = 16'd0;
+                step = 17'd65536;
                 repeat (3) @(negedge clk);
                 rst_n = 1'b1;
             end
@@ -715,7 +718,8 @@ module resampler_tb;
         end
         drain();
 
-        // lines cut by a reset to 33 and 31 pixels after a wide field
+        // lines cut by a reset to 33 and 31 pixels after a wide field, at the wide field's
+        // translations of the 32-pixel cases above; the cut lines are read at translation 0
         for (int first = 32; first <= 34; first++) begin
             cut_after_wide(27, translation_for(first));
             drain();

@@ -1,15 +1,14 @@
 #!/bin/sh
-# Unit benches that kill four control-draw survivors of the trial top's run tso1, survivor 4 of
-# the speed grade's draw and survivor 9 of the block's draw over the repaired RTL, each run on the
-# RTL, where it must pass, and on its mutant copy from survivor_copies.py, where it must fail on
-# the expected check.
+# Unit benches that kill four control-draw survivors of the trial top's run tso1 and survivor 4
+# of the speed grade's draw, each run on the RTL, where it must pass, and on its mutant copy from
+# survivor_copies.py, where it must fail on the expected check.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/survivors/unit}
 mkdir -p "$out"
 
-python3 "$root/tests/unit/survivor_copies.py" "$root/rtl" "$out" 4 9 93 95 109 111 > /dev/null
+python3 "$root/tests/unit/survivor_copies.py" "$root/rtl" "$out" 4 93 95 109 111 > /dev/null
 
 verilate() {
     name=$1
@@ -82,7 +81,7 @@ fails mutant_95 settings_tb 'ERROR active output of 0x0c is 0x0000'
 # clocks. The copy runs to the end, so that the log also shows that no filter register and no
 # output differs.
 resampler() {
-    verilate "$1" resampler_tb -GLUMA_TAPS=${taps:-8} "$root/rtl/resampler_coefficients.sv" "$root/tests/unit/resampler_tb.sv" \
+    verilate "$1" resampler_tb -GLUMA_TAPS=8 "$root/rtl/resampler_coefficients.sv" "$root/tests/unit/resampler_tb.sv" \
         "$root/rtl/flag_segment.sv" "$root/rtl/flag_delay.sv" "$2" "$root/rtl/polyphase_filter.sv" \
         "$root/tests/unit/polyphase_filter_reference.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sram/sram_512x32.sv" \
         "$root/rtl/sram/sky130_sram_2kbyte_1rw1r_32x512_8_model.sv" "$root/tests/models/sky130_fd_sc_hd__sdlclkp_1.v"
@@ -97,17 +96,6 @@ if grep -v 'filter gate is open' "$out/mutant_109.log" | grep -q 'Assertion fail
     echo "FAIL: the 109 copy changed more than the filter gates"
     exit 1
 fi
-
-# 9: the odd-width preload past the end of a line takes 9 entries for 13, so the window stands
-# four positions off. Only a line of odd width with a translation past its end reaches it, which
-# the block's ports give only for a line cut by an rst_n release, at translation 0. The bench's
-# lines cut to 33 pixels at first positions past W - 1 show it at the block's 10 taps.
-taps=10
-resampler design_9 "$root/rtl/resampler.sv"
-resampler mutant_9 "$out/mutant_9/resampler.sv"
-taps=8
-passes design_9 resampler_tb +verilator+rand+reset+2 +verilator+seed+5 +seed=10
-fails mutant_9 resampler_tb 'pixel 0 of 33' +verilator+rand+reset+2 +verilator+seed+5 +seed=10
 
 # 111: h_stage[0] inverted in the timing gate's flag of segment 8. The gate is open on quiet
 # clocks, and the taps stay right.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Mutant copies of the RTL for the control-draw survivors of the trial top's run tso1, for
-survivor 4 of the speed grade's draw and for survivor 9 of the block's draw over the repaired RTL."""
+"""Mutant copies of the RTL for the control-draw survivors of the trial top's run tso1 and for
+survivor 4 of the speed grade's draw."""
 
 import argparse
 import pathlib
@@ -78,12 +78,6 @@ MUTANTS = {
          "            jump_stored <= jump_wanted;\n"
          "        end\n"
          "    end\n"),
-    ]},
-    # Block survivor 9 of the repaired RTL's draw: the preload length of the odd-width start past
-    # the end of a line, bit 2 of 12 inverted.
-    9: {"resampler.sv": [
-        ("            preload_length = 4'(WINDOW + 2);",
-         "            preload_length = 4'd8;"),
     ]},
     109: {"resampler.sv": [
         ("|| odd_stage[2] != odd_stage[3] ||",

@@ -57,9 +57,9 @@ against the current lock (the block at 1.5% per rail, the top's grid at
   `reg_clk` edge between requests and on at least one edge of the power-up
   reset.
 - Resampler: a preload whose first position lies at or past the last
-  pixel of a complete line starts at `W - 3` or `W - 2` (at an odd width
-  `W - 2`) and fetches two or three more entries, so that the window holds
-  the line's last pixels before it repeats them.
+  pixel of a complete line starts at `W - 3` or `W - 2` and fetches two
+  more entries, so that the window holds the line's last pixels before it
+  repeats them.
 - Tests: the register port's reset bench, the resampler bench's narrow
   lines and the case `narrow_after_wide` at all three levels fail on the
   code without the repairs and pass with them (`make unit-port`,
