@@ -48,13 +48,38 @@ proc extract_layout {def rules spef} {
     }
 }
 
+# Hold at the input ports, one buffer at a time, each round timed before the
+# next. The resizer's hold repair puts three buf_1 before a register whose
+# input misses hold by 0.03 ns, since it counts a buffer's delay without the
+# wire that the buffer then drives, where one is enough. Each round estimates
+# the new wires as the stage does (-placement or -global_routing); on an
+# extracted layout (none) they count as having no wire, which leaves the
+# delay short.
+proc repair_input_hold {estimate} {
+    set cell [lindex [get_lib_cells */$::env(HOLD_INPUT_BUFFER)] 0]
+    for {set round 1} {$round <= $::env(HOLD_INPUT_ROUNDS)} {incr round} {
+        set ends {}
+        foreach port [all_inputs] {
+            set path [find_timing_paths -from $port -path_delay min]
+            if {![llength $path] || [get_property $path slack] >= $::env(HOLD_SLACK_MARGIN)} { continue }
+            lappend ends [get_property $path endpoint]
+        }
+        if {![llength $ends]} { return }
+        foreach end $ends {
+            insert_buffer -load_pins [list $end] -buffer_cell $cell -buffer_name hold_input -net_name hold_input
+        }
+        if {$estimate ne "none"} { estimate_parasitics $estimate }
+    }
+}
+
 # Hold repair of the top's misses alone. Without -hold_missed_only the repair
 # also pads every end that meets hold narrowly, for a share of the whole
 # area with the block's, which put 140 buffers on ends that had met hold.
-proc repair_hold {} {
+proc repair_hold {{estimate -placement}} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    repair_input_hold $estimate
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only \
         -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
     set added [open $::flow_dir/hold_cells_[stage_name].txt w]

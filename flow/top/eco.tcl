@@ -222,7 +222,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set barred [get_lib_cells $::env(HOLD_BARRED_BUFFERS)]
         set_dont_use $barred
         set ::env(HOLD_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN_ECO)
-        lappend lines "round $round hold_cells [repair_hold]"
+        lappend lines "round $round hold_cells [repair_hold none]"
         unset_dont_use $barred
     }
     lappend lines "round $round rewired [route_changes $cells $nets]"

@@ -21,7 +21,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # Only true misses now: with a margin the repair strings long chains of
 # buffers for a few picoseconds on the routed estimate
 set ::env(HOLD_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN_ROUTED)
-repair_hold
+repair_hold -global_routing
 detailed_placement
 global_route -end_incremental
 

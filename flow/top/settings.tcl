@@ -101,6 +101,9 @@ set ::env(ECO_SLEW_MARGIN) 10
 set ::env(HOLD_BARRED_BUFFERS) {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4 */sky130_fd_sc_hd__clkbuf_8
     */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__buf_4 */sky130_fd_sc_hd__buf_6 */sky130_fd_sc_hd__buf_8}
 set ::env(HOLD_BUFFER_PERCENT) 8
+# Rounds of one hold buffer on each input port that misses, and its cell
+set ::env(HOLD_INPUT_ROUNDS) 6
+set ::env(HOLD_INPUT_BUFFER) sky130_fd_sc_hd__buf_1
 
 # Routing
 set ::env(ROUTING_LAYER_ADJUSTMENTS) {met1 0.30 met2 0.25 met3 0.15 met4 0.10}
