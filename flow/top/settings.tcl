@@ -55,12 +55,10 @@ set ::env(SCAN_SPARE_CLOCK) reg_clk
 set ::env(SCAN_COLUMN_WIDTH) 40
 
 # Clock tree
-# The block's mean register arrival behind each clock pin at ss: sign-off of
-# the release 2.1 block gives 4.085 ns for clk and 0.866 ns for reg_clk, and
-# flat timing of the top (runs/flat_timing.rst) put the earlier block's
-# figures 0.04 and 0.08 ns short, which is added here. The stage registers
-# aim at the pin's arrival plus this.
-set ::env(BLOCK_CLOCK_INSERTION) {clk 4.125 reg_clk 0.946}
+# The block's mean register arrival behind each clock pin at ss, as flat
+# timing of the top measures it (make flat-timing, clock tables). The stage
+# registers aim at the pin's arrival plus this.
+set ::env(BLOCK_CLOCK_INSERTION) {clk 4.604 reg_clk 0.916}
 # Stage register groups by clock, each with a root of its own
 set ::env(CLOCK_GROUPS) {
     clk receiver u_receiver.*
