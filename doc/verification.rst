@@ -809,22 +809,25 @@ case has lines under 256 pixels after a wide field at a large translation.
      - The testbench at the block, the grade and the trial top: a 1920 x 32
        field at manual translation 1181, two 32 x 32 fields with 75 clocks
        of horizontal blanking, and the same at -1181, with reads of
-       ``TRANSLATION``, ``ZOOM``, ``WIDTH`` and ``STATUS``. It runs outside
-       sign-off, whose bench holds twelve runs.
+       ``TRANSLATION``, ``ZOOM``, ``WIDTH`` and ``STATUS``. Sign-off's
+       bench holds twelve runs, so the block's sign-off runs it as an
+       extra bench, for the mutant draw and coverage only.
      - the same resampler (``make test-bench-cases``, 2,048 pixels wrong)
 
-Sign-off's draw over the repaired RTL adds two survivors at the block.
-Survivor 9 inverts bit 2 of the preload length 12 in the branch for a
-preload past the end of a line of odd width, so that the window takes 9
-entries for 13. At the block's ports only a line cut by an ``rst_n``
-release has an odd width, and the release resets its translation to 0, so
-no legal case reaches the branch; the resampler bench kills it on a
-33-pixel line (``run_survivors.sh``, ``line 191 pixel 0 of 33``). Control
-survivor 93 holds the acknowledged flag's synchronizer at 0, which is the
-port without the acknowledged flag that ``run_port.sh`` must see fail.
+Sign-off's draw over the repaired RTL catches 25 of 30 at the block on
+the design file's twelve runs. The survivor that release 2.0's draw did
+not have, 10, inverts bit 3 of ``tail_position`` in the left eye's
+resampler, which moves a preload past the end of a line by eight
+positions, and no locked run has narrow lines after a wide field.
+``signoff/sinopia_dbc.toml`` runs the case ``narrow_after_wide`` as an
+extra bench, which kills it, so the draw catches 26 of 30. Sign-off does
+not count an extra bench in a run with ``--release``, where the draw stays
+at 25 of 30. Control survivor 93 holds the acknowledged flag's
+synchronizer at 0, which is the port without the acknowledged flag that
+``run_port.sh`` must see fail.
 The other survivors are the earlier draw's under new numbers: 11 is the
-divider's bit (10 above), 96 the chroma edge copy (95), 99 and 103 the gate
-enables (98 and 102). The grade's draw keeps its survivors, 4 among them.
+divider's bit (numbered 10 in the table above), 96 the chroma edge copy
+(95), 99 and 103 the gate enables (98 and 102). The grade's draw keeps its survivors, 4 among them.
 
 Proofs
 ======
