@@ -926,7 +926,7 @@ counted. The invariants come in layers. Each task proves one layer by
 k-induction at depth 1, with the layers below it assumed; in layer 2 each
 group of stages assumes the other groups for the clock before only, so no
 group rests on itself. Times are from a run of every task on the RTL of
-``46fde83``, four tasks side by side, with the block's tap stages and with
+``4201f3d``, six tasks side by side, with the block's tap stages and with
 ``LUMA_LEVEL_STAGE`` (the ``_grade`` twins):
 
 .. list-table::
@@ -945,28 +945,28 @@ group rests on itself. Times are from a run of every task on the RTL of
        the reset values, the line count modulo 4, the first line's width
        and whether the release cut it, and the clocks since the first uncut
        line start
-     - 337 s
-     - 313 s
+     - 258 s
+     - 261 s
    * - ``short_lines``
      - 1 (group 1)
      - a line that ends at a stage has at most one line start within the
        182 stages after it; so while the load tap is in a line's preload or
        the read tap in its active clocks, at most one line start lies
        between the write side and the load tap
-     - 48 s
-     - 35 s
+     - 44 s
+     - 38 s
    * - ``within_0`` to ``within_9``
      - 2
      - the first line's pixel count stays within its final width, in ten
        groups of 19 stages
-     - 22 to 40 s each
-     - 23 to 39 s each
+     - 22 to 38 s each
+     - 23 to 35 s each
    * - ``write_side``
      - 3
      - the write side's flags, line count and pixel counts, the load and
        read taps' line number and flags, and an odd width only on the cut
        line
-     - 18 s
+     - 19 s
      - 18 s
    * - ``read_side``
      - 4
@@ -979,7 +979,7 @@ group rests on itself. Times are from a run of every task on the RTL of
        cut line (the second one only on position ``W + 1``), and the
        resampler's own hazard check: a fetch reads the write side's line
        or the one before it
-     - 39 s
+     - 43 s
      - 43 s
    * - ``copies``
      - 5
@@ -988,8 +988,8 @@ group rests on itself. Times are from a run of every task on the RTL of
        ``W + 1`` on the cut line); the luma pixels, phases, activity and
        ``underrun`` agree, and the chroma filter's pixel agrees on every tap
        of nonzero coefficient of a shown output pixel
-     - 56 s
-     - 65 s
+     - 57 s
+     - 62 s
 
 ``tests/formal/edge_copy_filter.sv`` runs two copies of
 ``polyphase_filter`` with the same phase and activity and pixels that may
@@ -1035,7 +1035,7 @@ at 181 clocks ran to depth 200 without failing, so its twin takes 180 clocks
 setting still assume the rule of 182 clocks; whether 181 would do there was
 not proved.
 
-In the run of the table above each took 398 to 435 s. Without the fixed
+In the run of the table above each took 312 to 345 s. Without the fixed
 rasters the same searches had not passed step 175 after 15 minutes, and a
 search with Yices from reset reached step 86 in 30 minutes.
 
