@@ -93,31 +93,10 @@ puts "eco, before: [join $before {, }]"
 lassign [misses] setup_misses hold_misses
 set clock_drivers [clock_slew_drivers]
 
-set edited 0
-set rewired 0
-set violations 0
-if {$setup_misses > 0 || $hold_misses > 0 || [llength $clock_drivers] > 0} {
-    set cells [cell_state]
-    set nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} { dict set nets [$net getName] [net_pins $net] }
-    }
-
-    # Fill out, so that new and larger cells find room beside their nets
-    set masters [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $masters} { odb::dbInst_destroy $inst }
-    }
-    global_route -start_incremental
-    foreach name $clock_drivers { upsize_clock_driver $name }
-    if {$setup_misses > 0} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_GUARD) -repair_tns 100
-    }
-    if {$hold_misses > 0} {
-        repair_hold
-    }
-
-    # Legal places for the new and resized cells alone
+# Legal places for the new and resized cells alone, new wires for the nets
+# whose pins or cells changed, fill, and detailed routing
+proc route_edits {cells nets} {
+    set block $::block
     set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
     set held {}
     foreach inst [$block getInsts] {
@@ -132,6 +111,7 @@ if {$setup_misses > 0 || $hold_misses > 0 || [llength $clock_drivers] > 0} {
     foreach inst $held { $inst setPlacementStatus PLACED }
 
     # A net loses its wires when its pins, or a cell on it, changed
+    set rewired 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} { continue }
         set name [$net getName]
@@ -161,15 +141,63 @@ if {$setup_misses > 0 || $hold_misses > 0 || [llength $clock_drivers] > 0} {
         -or_seed $::env(ROUTE_SEED) \
         -output_drc $::flow_dir/reports/4_4_eco_drc.rpt \
         -verbose 1
-    set violations [detailed_route_num_drvs]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match FILL_* $name]} { continue }
-        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-            incr edited
-        }
+    return [list $rewired [detailed_route_num_drvs]]
+}
+
+proc net_state {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} { dict set nets [$net getName] [net_pins $net] }
     }
+    return $nets
+}
+
+# Fill out, so that new and larger cells find room beside their nets
+proc remove_fill {} {
+    set masters [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] in $masters} { odb::dbInst_destroy $inst }
+    }
+}
+
+set start [cell_state]
+set rewired 0
+set violations 0
+if {$setup_misses > 0 || $hold_misses > 0 || [llength $clock_drivers] > 0} {
+    set cells [cell_state]
+    set nets [net_state]
+    remove_fill
+    global_route -start_incremental
+    foreach name $clock_drivers { upsize_clock_driver $name }
+    if {$setup_misses > 0} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_GUARD) -repair_tns 100
+    }
+    if {$hold_misses > 0} {
+        repair_hold
+    }
+    lassign [route_edits $cells $nets] rewired violations
     read_extraction after
+
+    # The router moves the neighbours of the nets that it routes again, which
+    # can take a data net over the slew limit: a second round repairs those
+    if {[sta::max_slew_violation_count] > 0} {
+        set cells [cell_state]
+        set nets [net_state]
+        remove_fill
+        global_route -start_incremental
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+        lassign [route_edits $cells $nets] again violations
+        incr rewired $again
+        read_extraction slew
+    }
+}
+set edited 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILL_* $name]} { continue }
+    if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+        incr edited
+    }
 }
 
 set antennas [check_antennas -report_file $::flow_dir/reports/4_4_eco_antenna.rpt]
