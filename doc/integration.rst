@@ -235,43 +235,43 @@ the data may arrive after the clock edge at the pin.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` insertion delay of the rising edge, early to late
-     - 3.84 to 4.28
-     - 2.12 to 2.37
-     - 1.41 to 1.58
+     - 4.22 to 4.69
+     - 2.34 to 2.59
+     - 1.55 to 1.71
    * - ``vin_*`` setup to ``clk``
-     - -2.84 to -0.51
-     - -1.63 to -0.39
-     - -1.10 to -0.32
+     - -3.11 to -0.48
+     - -1.76 to -0.36
+     - -1.18 to -0.28
    * - ``vin_*`` hold to ``clk``
-     - 1.42 to 3.45
-     - 0.85 to 1.93
-     - 0.60 to 1.29
+     - 1.43 to 3.74
+     - 0.84 to 2.10
+     - 0.58 to 1.40
    * - ``clk`` to ``vout_*``
-     - 5.32 to 6.44
-     - 2.90 to 3.48
-     - 1.91 to 2.28
+     - 5.55 to 6.88
+     - 3.05 to 3.78
+     - 2.02 to 2.47
    * - ``reg_clk`` insertion delay of the rising edge
-     - 0.56 to 0.57
-     - 0.32 to 0.32
-     - 0.22 to 0.22
+     - 0.87 to 0.88
+     - 0.49 to 0.49
+     - 0.33 to 0.34
    * - ``reg_*`` inputs, setup to ``reg_clk``
-     - -0.05 to 1.17
-     - -0.07 to 0.53
-     - -0.07 to 0.29
+     - -0.11 to 1.18
+     - -0.13 to 0.54
+     - -0.12 to 0.29
    * - ``reg_*`` inputs, hold to ``reg_clk``
-     - -0.86 to 0.21
-     - -0.37 to 0.15
-     - -0.20 to 0.12
+     - -0.80 to 0.35
+     - -0.35 to 0.22
+     - -0.18 to 0.17
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 2.22 to 2.96
-     - 1.19 to 1.60
-     - 0.78 to 1.04
+     - 2.73 to 3.67
+     - 1.44 to 1.96
+     - 0.94 to 1.26
 
 The ``clk`` tree of the block is an inverter H-tree from the west pin to 16
 taps with the tree builder's trees below them (``doc/specification.rst``,
-Clocking). Its mean insertion delay is 4.22 ns at ss_100C_1v60 in sign-off
-(run so8), and the models give 3.84 to 4.28 ns at ss, 2.12 to 2.37 ns at tt
-and 1.41 to 1.58 ns at ff. Behind a pin driven as the trial top drives it (a
+Clocking). Its mean insertion delay is 4.57 ns at ss_100C_1v60 in the
+release 2.2 sign-off, and the models give 4.22 to 4.69 ns at ss, 2.34 to
+2.59 ns at tt and 1.55 to 1.71 ns at ff. Behind a pin driven as the trial top drives it (a
 ``clkbuf_8`` and its wire), flat timing put the block's mean register
 arrival at the figures below, which a top should aim at rather than the
 zero-transition arcs of the table above:
@@ -284,23 +284,23 @@ zero-transition arcs of the table above:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 4.26
-     - 2.35
-     - 1.56
+     - 4.605
+     - 2.537
+     - 1.678
    * - ``reg_clk``
-     - 0.645
-     - 0.362
-     - 0.244
+     - 0.916
+     - 0.512
+     - 0.346
 
-These come from ``make flat-timing`` on the trial top of release 1.4
-(``runs/flat_timing.rst``), each midway between early and late as sign-off
+These come from ``make flat-timing`` on the trial top of release 2.2, each
+midway between early and late as sign-off
 takes clock arrivals. The port budgets count from that mean arrival, not from
 the pin. The top's clock tree must therefore take the block's ``clk`` pin
 as a sink with this insertion delay at each corner, and balance the SDI
 receiver's and the output formatter's registers against the block's
 registers, not against its pin. A top that clocks the output formatter at
-the time of the block's pin loses the whole insertion delay from the 5.5 ns
-output budget (about 3.9 ns short at ss), and one that clocks the SDI
+the time of the block's pin loses the whole insertion delay (about 4.6 ns
+at ss) from the 5.5 ns output budget, and one that clocks the SDI
 receiver early fails the ``vin_*`` hold arcs at ff. The spread of the
 insertion between ss and ff (about 2.5 ns) is not a fixed offset, so the
 top's tree must track it like its own, and the 5% on-chip variation on
@@ -318,8 +318,11 @@ estimate read that way about 0.9 ns slower than its wires
 Each input of such a top needs hold delay. Its port budget counts from a
 reference register near the mean of the top's registers, and the check
 takes that register's clock path early and the capturing register's late,
-with no reconvergence credit. Behind 4.6 ns of insertion at ss, each input
-of the trial top was about 0.14 ns short of hold at ff before repair. The models also carry
+with no reconvergence credit. The trial top places each input register
+beside the block pin that it drives, so that the port's own wire carries
+most of that delay. Its ``vin_*`` inputs were then 0.03 ns short of hold
+at ff before repair, and one ``buf_1`` at placement and one at global
+routing mended each (``runs/trial_top_hold.rst``). The models also carry
 the internal limit of each clock as a minimum period (``clk`` 11.04 ns at
 ss_100C_1v60) and its pulse widths.
 
@@ -877,6 +880,43 @@ so a chip takes the new views into the same hole.
    * - power at tt on the workload
      - 107.71 mW, of which the SRAMs 72.03 mW and the clock tree 10.04 mW
      - 123.67 mW, of which the SRAMs 81.99 mW and the clock tree 11.62 mW
+
+Release 2.2
+===========
+
+Release 2.2 takes out of the resampler a preload branch that no input
+reaches, lays the block and the grade out again from synthesis, and
+builds the trial top again. Pins, abstract size, obstructions, the SDC and
+the function at the ports are unchanged, so a chip takes the new views into
+the same hole. The block's ``clk`` tree is about 0.5 ns later than release
+2.1's (its fine balancing padded every trunk tap), so a top must aim its
+registers at the new arrival in the table of Clocking above (4.605 ns
+behind the ``clk`` pin at ss, where release 2.1's trial top used 4.125 ns).
+
+.. list-table:: Main figures of the release 2.2 layouts (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Grade
+   * - setup slack at ss, worst mode
+     - +1.450 ns
+     - +1.585 ns
+   * - hold slack at ff
+     - +0.101 ns
+     - +0.073 ns
+   * - ``clk`` mean insertion and skew at ss
+     - 4.57 and 0.434 ns
+     - 4.28 and 0.558 ns
+   * - port registers against the mean clock arrival
+     - within 0.257 ns
+     - within 0.402 ns
+   * - static drop, SRAMs at 5 mW (grade 5.7 mW)
+     - 0.77% on ``VDD``, 0.57% on ``VSS``
+     - 0.88% on ``VDD``, 0.65% on ``VSS``
+   * - power at tt on the workload
+     - 107.89 mW, of which the SRAMs 72.03 mW and the clock tree 10.09 mW
+     - 124.38 mW, of which the SRAMs 81.99 mW and the clock tree 12.19 mW
 
 What was not checked
 ====================

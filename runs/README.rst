@@ -591,3 +591,73 @@ a full sign-off ran, KLayout's.
      - KLayout 0
      - OPEN (levels), 29 passed; hold cells 219, 10.75% of cell area (limit 8%); flat timing and clock spread passed; DEF 7edd56f4a5f821f6f7235c036ff6994d
      - ``release_2_1.rst``
+   * - t0 (2.2): release 2.0's trial top built again, for comparison
+     - 5cdd652
+     - GDS
+     -
+     -
+     -
+     -
+     - router 0
+     - 166 hold cells (143 at placement, 23 in the ECO); receivers 71.0 um from their ports
+     - ``trial_top_hold.rst``
+   * - l4: block on the RTL without the odd-width branch
+     - 4201f3d
+     - GDS; sign-off ``--only slack,electrical`` and ``--only mutants`` passed (26 of 30 with the extra bench)
+     - +1.448 (flow), +1.450 (sign-off)
+     - 0
+     - +0.101
+     -
+     - router 0
+     - 45.38% utilization; ``clk`` insertion 4.567 ns; DEF c4ea1fbb1a708d47a5579b42faf9ca7d
+     - ``release_2_2.rst``
+   * - g2: grade on the same RTL
+     - 4201f3d
+     - GDS; sign-off ``--only mutants`` OPEN as in 2.1 (survivor 4)
+     - +1.583 (flow)
+     - 0
+     - +0.073
+     -
+     - router 0
+     - 2 slew misses on the flow's extraction after the timing ECO, not judged then; DEF 117a9778a3f4da1caf7a086e73b022ec
+     - ``release_2_2.rst``
+   * - t3 to t5 (2.2): trial top with the l4 block
+     - 4201f3d to 09a8fef
+     - GDS, own checks
+     - +3.560 (flow), +3.561 (sign-off ``--only slack``, t5)
+     - 0
+     - +0.005 (flow), +0.0116 (sign-off, t5)
+     -
+     - router 0
+     - hold cells 211 (t3), 114 (t4: input stages beside the block, one buffer at a time), 110 (t5: aimed at 4.604 ns, 5.64%)
+     - ``trial_top_hold.rst``
+   * - r2: ``make signoff SIGNOFF_FLAGS=--record GRADE_SIGNOFF_FLAGS=--record`` from a clean clone of 09a8fef (stopped after the grade)
+     - 09a8fef
+     - block sign-off PASS (29 passed) and own checks; grade sign-off FAIL on electrical, OPEN on mutants, 27 passed
+     - +1.450 block (sign-off)
+     - 0
+     - +0.101 block (sign-off)
+     -
+     - KLayout 0 at the block
+     - grade slew 0.5039 ns at ss on one net (limit 0.5) after its ECO; DEFs l4's and g2's
+     - ``release_2_2.rst``
+   * - g3: grade with the ECO's second round for slew
+     - 560e602
+     - GDS; sign-off ``--only slack,electrical`` passed
+     - +1.583 (flow), +1.586 (sign-off)
+     - 0
+     - +0.073
+     -
+     - router 0
+     - ECO 90 cells, 207 nets routed again; DEF ade0e137dfbcf0b425fa576c0ced161b
+     - ``release_2_2.rst``
+   * - release 2.2: ``make signoff SIGNOFF_FLAGS=--record GRADE_SIGNOFF_FLAGS=--record`` from a clean clone, three levels
+     - 560e602
+     - synthesis to GDS of the block, the grade and the top, views, sign-off, own checks, exit 0 in 6,458 s
+     - +1.450 block, +1.585 grade, +3.561 top (sign-off)
+     - 0
+     - +0.101 block, +0.073 grade, +0.012 top (sign-off, ff)
+     -
+     - KLayout 0 at every level
+     - block PASS, 29 passed; grade OPEN (mutants), 28 passed; top PASS, 30 passed; top hold cells 5.64%; DEFs l4's, g3's and t5's
+     - ``release_2_2.rst``

@@ -1,35 +1,35 @@
 name,figure,value
 sinopia_dbc,bench_latency_cycles,192
 sinopia_dbc,bench_pixels_per_clock,1
-sinopia_dbc,cell_area_um2,555904
+sinopia_dbc,cell_area_um2,556689
 sinopia_dbc,core_area_um2,5.78484e+06
 sinopia_dbc,die_area_um2,6.15033e+06
 sinopia_dbc,excepted_endpoints,12008
 sinopia_dbc,exceptions,16
-sinopia_dbc,hold_slack_ns,0.102825
-sinopia_dbc,logic_power_mw,35.6738
+sinopia_dbc,hold_slack_ns,0.101017
+sinopia_dbc,logic_power_mw,35.8518
 sinopia_dbc,max_delays_ns,12.2436
 sinopia_dbc,period_ns,12.2436
-sinopia_dbc,power_mw,107.709
-sinopia_dbc,setup_slack_ns,1.2756
-sinopia_dbc,synth_cells,39556
+sinopia_dbc,power_mw,107.886
+sinopia_dbc,setup_slack_ns,1.45043
+sinopia_dbc,synth_cells,42531
 sinopia_dbc,timed_endpoints,64202
-sinopia_dbc,wire_length_um,2.79545e+06
+sinopia_dbc,wire_length_um,2.79231e+06
 sinopia_dbc_93,bench_latency_cycles,192
 sinopia_dbc_93,bench_pixels_per_clock,1
-sinopia_dbc_93,cell_area_um2,570687
+sinopia_dbc_93,cell_area_um2,576497
 sinopia_dbc_93,core_area_um2,5.78484e+06
 sinopia_dbc_93,die_area_um2,6.15033e+06
 sinopia_dbc_93,excepted_endpoints,12112
 sinopia_dbc_93,exceptions,16
-sinopia_dbc_93,hold_slack_ns,0.077226
+sinopia_dbc_93,hold_slack_ns,0.073142
 sinopia_dbc_93,max_delays_ns,10.7744
 sinopia_dbc_93,period_ns,10.7744
-sinopia_dbc_93,power_mw,123.668
-sinopia_dbc_93,setup_slack_ns,1.42872
-sinopia_dbc_93,synth_cells,39466
+sinopia_dbc_93,power_mw,124.375
+sinopia_dbc_93,setup_slack_ns,1.58548
+sinopia_dbc_93,synth_cells,39960
 sinopia_dbc_93,timed_endpoints,64916
-sinopia_dbc_93,wire_length_um,2.82508e+06
+sinopia_dbc_93,wire_length_um,2.86273e+06
 sinopia_dbc_eco,bench_latency_cycles,192
 sinopia_dbc_eco,bench_pixels_per_clock,1
 sinopia_dbc_eco,cell_area_um2,574316
@@ -47,16 +47,16 @@ sinopia_dbc_eco,timed_endpoints,62036
 sinopia_dbc_eco,wire_length_um,2.70456e+06
 sinopia_trial_top,bench_latency_cycles,194
 sinopia_trial_top,bench_pixels_per_clock,1
-sinopia_trial_top,cell_area_um2,7648.59
+sinopia_trial_top,cell_area_um2,7322.02
 sinopia_trial_top,core_area_um2,7.13017e+06
 sinopia_trial_top,die_area_um2,7.24998e+06
 sinopia_trial_top,excepted_endpoints,100
 sinopia_trial_top,exceptions,12
-sinopia_trial_top,hold_slack_ns,0.013715
+sinopia_trial_top,hold_slack_ns,0.011583
 sinopia_trial_top,max_delays_ns,12.2436
 sinopia_trial_top,period_ns,12.2436
-sinopia_trial_top,power_mw,109.085
-sinopia_trial_top,setup_slack_ns,4.08003
+sinopia_trial_top,power_mw,109.261
+sinopia_trial_top,setup_slack_ns,3.56113
 sinopia_trial_top,synth_cells,142
 sinopia_trial_top,timed_endpoints,1317
-sinopia_trial_top,wire_length_um,68818.6
+sinopia_trial_top,wire_length_um,64934.7
