@@ -12,9 +12,11 @@ the full width of the block.
 Unless another command or release is named, every figure below was read
 from one run of ``make views`` and ``make scan-description`` on the routed
 layout of commit 53e2e9a (release 1.3), which is the layout that sign-off
-run so8 judged. Release 2.1 is a new layout of the same floorplan, whose
-main figures are in Release 2.1 below. A different layout run can move
-the others slightly, so read them again from the views you are given.
+run so8 judged. Releases 2.1 and 2.2 are new layouts of the same
+floorplan, whose main figures are in Release 2.1 and Release 2.2 below.
+The model arcs and clock arrivals in Clocks and port budgets are release
+2.2's. A different layout run can move the others slightly, so read them
+again from the views you are given.
 
 Views
 =====
@@ -820,8 +822,8 @@ flag delay one stage earlier, so the look-ahead within a line is 175 clocks
 for both products. The grade's scan chains keep the block's count and
 clocks (eight of 1,060 or 1,061 flops on ``clk``, 51 on ``reg_clk``), and its description is in its own views.
 
-The grade's clock, budgets and figures at its period are in Release 2.1
-below, beside the block's.
+The grade's clock and budgets are in Release 2.1 below, and its figures
+at its period in Release 2.1 and Release 2.2, beside the block's.
 
 The grade is not proven in a top of its own: the trial top was built and
 signed off with the block's views only, so flat timing across the grade's
@@ -890,7 +892,7 @@ builds the trial top again. Pins, abstract size, obstructions, the SDC and
 the function at the ports are unchanged, so a chip takes the new views into
 the same hole. The block's ``clk`` tree is about 0.5 ns later than release
 2.1's (its fine balancing padded every trunk tap), so a top must aim its
-registers at the new arrival in the table of Clocking above (4.605 ns
+registers at the new arrival in Clocks and port budgets above (4.605 ns
 behind the ``clk`` pin at ss, where release 2.1's trial top used 4.125 ns).
 
 .. list-table:: Main figures of the release 2.2 layouts (sign-off)
