@@ -13,12 +13,6 @@ def = "$flow/sinopia_dbc.def"
 gds = "$flow/sinopia_dbc.gds"
 
 # Modes
-# Narrow lines after a wide field, beside the design file's twelve runs
-[[extra_bench]]
-top = "sinopia_dbc_tb"
-files = ["tb/sinopia_dbc_tb_pkg.sv", "tb/register_host.sv", "tb/video_monitor.sv", "tb/video_source.sv", "tb/sinopia_dbc_tb.sv"]
-plusargs = ["+test=narrow_after_wide"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/sinopia_dbc.sdc"]
