@@ -103,9 +103,12 @@ proc trunk_buffer {name x y input} {
 
 # A straight run from one trunk point to the next, with an inverter at its
 # start and more wherever the run is longer than the trunk span
-proc trunk_run {name from_x from_y to_x to_y input} {
+proc run_pieces {from_x from_y to_x to_y} {
     set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    set pieces [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_SPAN))))}]
+    return [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_SPAN))))}]
+}
+proc trunk_run {name from_x from_y to_x to_y input {pieces 0}} {
+    if {$pieces == 0} { set pieces [run_pieces $from_x $from_y $to_x $to_y] }
     set net $input
     for {set piece 0} {$piece < $pieces} {incr piece} {
         set share [expr {double($piece) / $pieces}]
@@ -134,6 +137,7 @@ proc h_tree {name x y width height columns rows input {large_net ""} {small_net 
             set net [trunk_run ${name}$side $x $y $child_x $y $input]
             if {$columns == 4} {
                 set large_net [trunk_run ${name}${side}_large $x $y $child_x $y $input]
+                set ::large_origin([$large_net getName]) [list $x $y $input [run_pieces $x $y $child_x $y]]
             }
             h_tree ${name}$side $child_x $y [expr {$width / 2.0}] $height [expr {$columns / 2}] $rows $net $large_net
         }
@@ -193,6 +197,37 @@ foreach iterm $root_sinks {
     $iterm connect $best
 }
 
+# A large gate's tree is the deepest below the trunk, so the builder's
+# tree over a large net, three levels where its gates spread over a
+# quarter of the band, came on top of it and set the latest arrival.
+# Each large gate takes a run of its own from the node where its large
+# net starts. The runs of one node start behind one inverter there, which
+# takes the large net's place on the node's net, and each has as many
+# inverters as keep its clock at the taps' polarity.
+set direct 0
+set direct_nets {}
+foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set origin [$net getName]
+    if {![info exists large_origin($origin)]} { continue }
+    lassign $large_origin($origin) from_x from_y input large_pieces
+    if {![info exists gate_fan($origin)]} {
+        set gate_fan($origin) [trunk_buffer ${origin}_gates $from_x $from_y $input]
+    }
+    set box [$clock_pin getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pieces [run_pieces $from_x $from_y $x $y]
+    if {(1 + $pieces - $large_pieces) % 2 != 0} { incr pieces }
+    $clock_pin disconnect
+    set run [trunk_run clk_trunk_gate$direct $from_x $from_y $x $y $gate_fan($origin) $pieces]
+    $clock_pin connect $run
+    lappend direct_nets $run
+    incr direct
+}
+puts "clk: $direct large clock gates on runs of their own"
+
 # A node's inverter for small or large clock gates drives nothing where no
 # such gate lies nearest to its taps, so trunk cells left without loads are
 # removed.
@@ -214,16 +249,17 @@ while {$removed} {
     }
 }
 
-# Every path from the port to a tap must pass an even number of inverters
-foreach tap $taps {
+# Every path from the port to a tap or a large gate must pass an even
+# number of inverters
+foreach net [concat [lmap tap $taps { lindex $tap 2 }] $direct_nets] {
     set stages 0
-    set net [lindex $tap 2]
+    set tap_net $net
     while {$net ne [[$port_buffer findITerm X] getNet]} {
         set driver [$net getFirstOutput]
         set net [[[$driver getInst] findITerm A] getNet]
         incr stages
     }
-    if {$stages % 2 != 0} { error "tap [[lindex $tap 2] getName] is $stages inverters from the port" }
+    if {$stages % 2 != 0} { error "trunk net [$tap_net getName] is $stages inverters from the port" }
 }
 puts [format "clk trunk: %d buffers, %d taps, centre %.1f %.1f um" \
     [llength $trunk_cells] [llength $tap_nets] $centre_x $centre_y]
