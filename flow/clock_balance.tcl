@@ -227,3 +227,169 @@ proc balance_clock_trees {stage} {
     }
     puts "clk balance ($stage): $pads pad buffers, latest tree mean [format %.3f $latest] ns"
 }
+
+# Balancing on the routed layout's extracted wires. The tree stage and
+# global routing balance on estimates, and the routed trees part from them
+# by tree: a tap's tree came up to 0.43 ns earlier than the tree stage had
+# it, while the gated trees kept within 0.07 ns. Each tree (or SRAM clock
+# pin) whose mean lies more than the tolerance from the sink-weighted mean
+# of all gets the pads, or loses the pad, that bring it nearest to that
+# mean. A pad's delay is measured on the pads already in the layout.
+proc pad_delays {} {
+    set sums {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {_(cts|grt)_(fine|pad)} [$inst getName]]} { continue }
+        set master [[$inst getMaster] getName]
+        if {![string match *clkbuf_* $master]} { continue }
+        set name [$inst getName]
+        set delay [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+        dict lappend sums $master $delay
+    }
+    set delays {}
+    foreach cell $::env(CLOCK_FINE_BUFFERS) {
+        if {![dict exists $sums $cell]} { continue }
+        set values [dict get $sums $cell]
+        set sum 0.0
+        foreach value $values { set sum [expr {$sum + $value}] }
+        dict set delays $cell [expr {$sum / [llength $values]}]
+    }
+    return $delays
+}
+
+# A tree's pads: those ahead of its root net's driver (a tap's) and those
+# that the root net feeds one behind the other (a gate's)
+proc root_pads {net} {
+    set pattern {_(cts|grt|eco)_(fine|pad)}
+    set pads {}
+    set inst [[$net getFirstOutput] getInst]
+    while {[regexp $pattern [$inst getName]] && [$inst findITerm A] ne "NULL"} {
+        lappend pads $inst
+        set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    }
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} { break }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp $pattern [$inst getName]] || [$inst findITerm X] eq "NULL"} { break }
+        lappend pads $inst
+        set net [[$inst findITerm X] getNet]
+    }
+    return $pads
+}
+
+# The set of up to two pads whose delay is nearest the lack
+proc pad_choice {delays lack} {
+    set best {}
+    set best_error [expr {abs($lack)}]
+    set cells [dict keys $delays]
+    foreach first $cells {
+        foreach second [concat [list ""] $cells] {
+            set chosen [expr {$second eq "" ? [list $first] : [list $first $second]}]
+            set sum 0.0
+            foreach cell $chosen { set sum [expr {$sum + [dict get $delays $cell]}] }
+            if {abs($lack - $sum) < $best_error} {
+                set best $chosen
+                set best_error [expr {abs($lack - $sum)}]
+            }
+        }
+    }
+    return $best
+}
+
+# The plan: {add ROOT_NET CELLS}, {add_pin PIN CELLS} and {remove PAD} entries
+proc routed_balance_plan {} {
+    set limit $::env(CLOCK_FINE_TOLERANCE)
+    set delays [pad_delays]
+    puts "clk balance (routed): pad delays $delays"
+    set means [tree_means]
+    set weighted 0.0
+    set count 0
+    foreach entry $means {
+        lassign $entry root mean sinks
+        set weighted [expr {$weighted + $mean * $sinks}]
+        incr count $sinks
+    }
+    set target [expr {$weighted / $count}]
+    set plan {}
+    # What the plan moves each tree by, which the SRAM clock pins on it take too
+    set shift {}
+    foreach entry $means {
+        lassign $entry root mean sinks
+        # An SRAM clock pin alone behind a tap is taken with the pins below
+        set flops 0
+        foreach pin [clock_tree_sinks $root] {
+            set inst [[ord::get_db_block] findInst [file dirname $pin]]
+            if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} { incr flops }
+        }
+        if {$flops == 0} { continue }
+        set error [expr {$mean - $target}]
+        if {abs($error) <= $limit} { continue }
+        if {$error < 0} {
+            set cells [pad_choice $delays [expr {-$error}]]
+            if {[llength $cells]} { lappend plan [list add [[driver_net $root] getName] $cells] }
+            dict set shift [$root getName] [tcl::mathop::+ 0.0 {*}[lmap cell $cells { dict get $delays $cell }]]
+            puts [format "tree %-50s %.3f ns, %+.3f from the mean: %s" [$root getName] $mean $error [expr {[llength $cells] ? "pads $cells" : "no pad"}]]
+        } else {
+            # The pad whose removal brings the tree nearest the mean
+            set best ""
+            set best_error $error
+            foreach pad [root_pads $root] {
+                set name [$pad getName]
+                set delay [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+                if {abs($error - $delay) < $best_error} {
+                    set best $name
+                    set best_error [expr {abs($error - $delay)}]
+                }
+            }
+            if {$best ne ""} {
+                lappend plan [list remove $best]
+                dict set shift [$root getName] [expr {[pin_arrival $best/A] - [pin_arrival $best/X]}]
+            }
+            puts [format "tree %-50s %.3f ns, %+.3f from the mean: %s" [$root getName] $mean $error [expr {$best ne "" ? "pad $best out" : "no pad to take out"}]]
+        }
+    }
+    foreach net [clock_tree_roots] {
+        foreach pin [clock_tree_sinks $net] {
+            set inst [[ord::get_db_block] findInst [file dirname $pin]]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { continue }
+            set moved [expr {[dict exists $shift [$net getName]] ? [dict get $shift [$net getName]] : 0.0}]
+            set error [expr {[pin_arrival $pin] + $moved - $target}]
+            if {$error >= -$limit} { continue }
+            set cells [pad_choice $delays [expr {-$error}]]
+            if {[llength $cells]} { lappend plan [list add_pin $pin $cells] }
+            puts [format "sram pin %-50s %+.3f from the mean: pads %s" $pin $error $cells]
+        }
+    }
+    puts [format "clk balance (routed): mean of the trees %.3f ns, %d edits" $target [llength $plan]]
+    return $plan
+}
+
+proc apply_balance_plan {plan} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach edit $plan {
+        switch [lindex $edit 0] {
+            add {
+                lassign $edit kind root cells
+                foreach cell $cells {
+                    set net [$block findNet $root]
+                    set driver [[$net getFirstOutput] getInst]
+                    add_pad $net $cell [$driver getName]_eco_fine$index
+                    incr index
+                }
+            }
+            add_pin {
+                lassign $edit kind pin cells
+                set stem [string map {. _} [file dirname $pin]]_[file tail $pin]
+                foreach cell $cells {
+                    set leaf [[$block findITerm $pin] getNet]
+                    add_pad $leaf $cell ${stem}_eco_pad$index $pin
+                    incr index
+                }
+            }
+            remove {
+                remove_pad [$block findInst [lindex $edit 1]]
+            }
+        }
+    }
+}

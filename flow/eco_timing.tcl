@@ -6,6 +6,7 @@ source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/eco_timing.tcl
+source flow/clock_balance.tcl
 load_stage -tree
 set block [ord::get_db_block]
 
@@ -163,6 +164,22 @@ proc remove_fill {} {
 set start [cell_state]
 set rewired 0
 set violations 0
+
+# First the clk trees, balanced on the extracted wires; the timing misses
+# are then taken on the extraction of the balanced trees
+set plan [routed_balance_plan]
+if {[llength $plan] > 0} {
+    set cells [cell_state]
+    set nets [net_state]
+    remove_fill
+    global_route -start_incremental
+    apply_balance_plan $plan
+    lassign [route_edits $cells $nets] rewired violations
+    read_extraction clock
+    lassign [misses] setup_misses hold_misses
+    set clock_drivers [clock_slew_drivers]
+    puts "eco, clock trees balanced: [join [eco_lines] {, }]"
+}
 if {$setup_misses > 0 || $hold_misses > 0 || [llength $clock_drivers] > 0} {
     set cells [cell_state]
     set nets [net_state]
@@ -175,7 +192,8 @@ if {$setup_misses > 0 || $hold_misses > 0 || [llength $clock_drivers] > 0} {
     if {$hold_misses > 0} {
         repair_hold
     }
-    lassign [route_edits $cells $nets] rewired violations
+    lassign [route_edits $cells $nets] again violations
+    incr rewired $again
     read_extraction after
 
     # The router moves the neighbours of the nets that it routes again, which

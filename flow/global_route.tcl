@@ -20,12 +20,11 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format end > $::flow_dir/reports/4_1_grt_paths.txt
 set before [timing_lines]
 
-# Repair on the routed estimates; cells that move are routed again
-# The clk trees again, on routed wires
+# Repair on the routed estimates; cells that move are routed again. The clk
+# trees are balanced on the routed layout's extraction (timing ECO stage),
+# since the global route's estimate parts from it by up to 0.14 ns between
+# a tap's tree and a gate's, more than a fine pad.
 global_route -start_incremental
-balance_clock_trees grt
-balance_clock_fine grt -global_routing
-estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 buffer_bare_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -73,7 +73,7 @@ $(eval $(call flow_stage,4_3_recover,recover_power,$(FLOW_DIR)/4_2_route.odb,flo
 # which the block and the grade both take
 FLOW_ECO ?= yes
 ifeq ($(FLOW_ECO),yes)
-$(eval $(call flow_stage,4_4_eco,eco_timing,$(FLOW_DIR)/4_3_recover.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco_timing.tcl))
+$(eval $(call flow_stage,4_4_eco,eco_timing,$(FLOW_DIR)/4_3_recover.odb,flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco_timing.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_4_eco.odb,flow/settings/cts.tcl flow/settings/route.tcl))
 else
 $(eval $(call flow_stage,sinopia_dbc,finish,$(FLOW_DIR)/4_3_recover.odb,flow/settings/cts.tcl flow/settings/route.tcl))
