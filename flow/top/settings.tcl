@@ -58,7 +58,7 @@ set ::env(SCAN_COLUMN_WIDTH) 40
 # The block's mean register arrival behind each clock pin at ss, as flat
 # timing of the top measures it (make flat-timing, clock tables). The stage
 # registers aim at the pin's arrival plus this.
-set ::env(BLOCK_CLOCK_INSERTION) {clk 4.604 reg_clk 0.916}
+set ::env(BLOCK_CLOCK_INSERTION) {clk 4.042 reg_clk 0.916}
 # Stage register groups by clock, each with a root of its own
 set ::env(CLOCK_GROUPS) {
     clk receiver u_receiver.*
