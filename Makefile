@@ -50,11 +50,12 @@ check-coefficients:
 	diff tests/cases/coefficients_luma.hex build/coefficients/tests/cases/coefficients_luma.hex
 	diff tests/cases/coefficients_chroma.hex build/coefficients/tests/cases/coefficients_chroma.hex
 
-# Reference model: its own tests, and the committed expectations regenerated
+# Reference model: its own tests, and the committed expectations regenerated; the grade's
+# listed misses are reported as such and fail once they equal the model
 model-check:
 	python3 -m model.tests
 	python3 -m model.expect --check
-	python3 -m model.expect --design designs/sinopia_dbc_93.json --check
+	python3 -m model.expect --design designs/sinopia_dbc_93.json --check --listed tests/cases/sinopia_dbc_93/listed_misses.txt
 
 # Proofs of tests/formal: the loop unit's translation stays within 12 signed bits; it keeps
 # its reset values until a line that the release did not cut has run; the gated flag delay

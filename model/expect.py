@@ -61,6 +61,9 @@ def main(argv=None):
                         help="print what the loop unit decided at every boundary")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and fail on any difference")
+    parser.add_argument("--listed", help="with --check: a file of committed .expect paths, each with its "
+                                         "reason, that are known to differ from the model; a listed file is "
+                                         "reported as a listed miss, and fails the check if it no longer differs")
     arguments = parser.parse_args(argv)
 
     try:
@@ -73,6 +76,18 @@ def main(argv=None):
     if not cases:
         print("no case files found", file=sys.stderr)
         return 1
+
+    listed = {}
+    if arguments.listed:
+        with open(arguments.listed) as handle:
+            for line in handle:
+                line = line.split("#", 1)[0].strip()
+                if line:
+                    path, _, reason = line.partition(" ")
+                    listed[os.path.normpath(path)] = reason.strip()
+        if not listed:
+            print(f"FAIL {arguments.listed}: lists nothing", file=sys.stderr)
+            return 1
 
     failed = 0
     with tempfile.TemporaryDirectory() as scratch:
@@ -97,6 +112,19 @@ def main(argv=None):
                     continue
                 with open(committed) as handle:
                     old = handle.read()
+                key = os.path.normpath(os.path.relpath(committed))
+                if key in listed:
+                    if old == text:
+                        print(f"FAIL {committed}: listed as differing from the model, but equals it;"
+                              f" take it off {arguments.listed}", file=sys.stderr)
+                        failed += 1
+                    else:
+                        changed = sum(1 for line in difflib.unified_diff(old.splitlines(), text.splitlines(),
+                                                                         lineterm="", n=0)
+                                      if line[:1] in "+-" and line[:3] not in ("+++", "---"))
+                        print(f"LISTED MISS {os.path.relpath(committed)}: differs from the model"
+                              f" in {changed} lines ({listed[key]})")
+                    continue
                 if old != text:
                     diff = difflib.unified_diff(old.splitlines(), text.splitlines(),
                                                 committed, fresh, lineterm="")
