@@ -1,20 +1,20 @@
 name,figure,value
 sinopia_dbc,bench_latency_cycles,192
 sinopia_dbc,bench_pixels_per_clock,1
-sinopia_dbc,cell_area_um2,556689
+sinopia_dbc,cell_area_um2,555942
 sinopia_dbc,core_area_um2,5.78484e+06
 sinopia_dbc,die_area_um2,6.15033e+06
 sinopia_dbc,excepted_endpoints,12008
 sinopia_dbc,exceptions,16
-sinopia_dbc,hold_slack_ns,0.101017
+sinopia_dbc,hold_slack_ns,0.102499
 sinopia_dbc,logic_power_mw,35.8518
 sinopia_dbc,max_delays_ns,12.2436
 sinopia_dbc,period_ns,12.2436
-sinopia_dbc,power_mw,107.886
-sinopia_dbc,setup_slack_ns,1.45043
+sinopia_dbc,power_mw,107.967
+sinopia_dbc,setup_slack_ns,1.13332
 sinopia_dbc,synth_cells,42531
 sinopia_dbc,timed_endpoints,64202
-sinopia_dbc,wire_length_um,2.79231e+06
+sinopia_dbc,wire_length_um,2.80231e+06
 sinopia_dbc_93,bench_latency_cycles,192
 sinopia_dbc_93,bench_pixels_per_clock,1
 sinopia_dbc_93,cell_area_um2,576497
