@@ -1424,8 +1424,20 @@ the root of every early tree in two passes:
 The clock pins of the SRAMs are single sinks at the end of long legs and
 came 0.3 to 0.6 ns before their trees' registers, so the fine pass pads
 each early SRAM clock pin on its own leaf net in the same way. Both passes
-run at the tree stage on the placement estimate, before hold repair, and
-again at global routing on the routed estimate.
+run at the tree stage on the placement estimate, before hold repair.
+
+The routed trees part from any estimate by tree: on the release 2.3
+layout a tap's tree came 0.43 ns earlier than the tree stage had it while
+the gates' trees kept within 0.07 ns, and the global route's estimate was
+0.56 ns late at the taps' trees and 0.43 ns at the gates'. So global
+routing pads nothing, and the timing ECO stage balances the trees again
+on the routed layout's extraction, before it takes the timing misses:
+each tree, and each SRAM clock pin, more than 0.08 ns from the
+sink-weighted mean of the trees gets the one or two fine pads whose delay
+comes nearest its lack, or loses the pad nearest its excess. A pad's delay
+is the mean of the pads of its size already in the layout, and an SRAM
+clock pin counts the shift that its tree is given. The new pads are placed
+and routed with the ECO's other edits, and the layout is extracted again.
 
 Measured
 ~~~~~~~~
@@ -1487,11 +1499,15 @@ Each clock gate is moved to the centre of the flip-flops that it gates
 before the tree is built, and the builder puts a tree of its own behind it.
 A gate hung on a tap like a register would get the clock at the leaves'
 time and add its own cell and tree behind that, 0.6 to 1.5 ns late. So the
-gates with more than 100 flip-flops take a run of their own beside each
-level-2 run, two inverters earlier than the taps, and the small gates one
-more inverter at each column, level with the taps. With 86 gates one
-inverter cannot drive a column's gates within the slew limit, so the
-builder puts a tree on each of these feed nets too. The gates carry 7,646
+gates with more than 100 flip-flops, whose own trees are the deepest,
+each take a run of their own from the node of the level-2 runs: one
+inverter there starts the runs of that node, and each run has the
+inverters that keep its clock at the taps' polarity, which the script
+checks with the taps. A shared net with a builder's tree over such gates
+had put three levels, 1 ns, ahead of the deepest trees. The small gates
+take one more inverter at each column, level with the taps; with 86 gates
+one inverter cannot drive a column's small gates within the slew limit,
+so the builder puts a tree on each of these feed nets. The gates carry 7,646
 of the 8,376 flip-flops, so their trees are the latest, and the flow makes
 them shorter: the layout takes sdlclkp_4 for every gate, and the builder's
 single-load root buffer is taken out wherever the driver above holds the

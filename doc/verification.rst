@@ -767,11 +767,12 @@ feeds decimated pixels 4 to 6 clocks apart, which covers both cadences.
 Register port resets and narrow lines
 =====================================
 
-Two benches and one case check the register port's one acknowledge per
-request and the resampler's preload past the end of a line. The twelve
-sign-off runs do not reach either: the locked host lowers ``reg_req`` on
-the edge after ``reg_ack`` and drops its request in ``reg_rst_n``, and no
-case has lines under 256 pixels after a wide field at a large translation.
+Two benches and two cases check the register port's one acknowledge per
+request and the resampler's preload past the end of a line. The locked
+host lowers ``reg_req`` on the edge after ``reg_ack`` and drops its request
+in ``reg_rst_n``, so the twelve sign-off runs do not reach the first. The
+locked ``wide`` case ends with narrow lines after a wide field at
+translation +1181 and -1181, so they reach the second.
 
 .. list-table::
    :header-rows: 1
@@ -809,20 +810,19 @@ case has lines under 256 pixels after a wide field at a large translation.
      - The testbench at the block, the grade and the trial top: a 1920 x 32
        field at manual translation 1181, two 32 x 32 fields with 75 clocks
        of horizontal blanking, and the same at -1181, with reads of
-       ``TRANSLATION``, ``ZOOM``, ``WIDTH`` and ``STATUS``. Sign-off's
-       bench holds twelve runs, so the block's sign-off runs it as an
-       extra bench, for the mutant draw and coverage only.
+       ``TRANSLATION``, ``ZOOM``, ``WIDTH`` and ``STATUS``. The locked
+       ``wide`` case ends with the same sequence, so sign-off's twelve
+       runs include it.
      - the same resampler (``make test-bench-cases``, 2,048 pixels wrong)
 
-Sign-off's draw over the repaired RTL catches 25 of 30 at the block on
-the design file's twelve runs. The survivor that release 2.0's draw did
-not have, 10, inverts bit 3 of ``tail_position`` in the left eye's
+Sign-off's draw over the repaired RTL catches 26 of 30 at the block on
+the design file's twelve runs (``signoff run signoff/sinopia_dbc.toml
+--only mutants``, no extra bench). The survivor that release 2.0's draw
+did not have, 10, inverts bit 3 of ``tail_position`` in the left eye's
 resampler, which moves a preload past the end of a line by eight
-positions, and no locked run has narrow lines after a wide field.
-``signoff/sinopia_dbc.toml`` runs the case ``narrow_after_wide`` as an
-extra bench, which kills it, so the draw catches 26 of 30. Sign-off does
-not count an extra bench in a run with ``--release``, where the draw stays
-at 25 of 30. Control survivor 93 holds the acknowledged flag's
+positions; the locked ``wide`` case, which now ends with narrow lines
+after a wide field at both signs, kills it. The record and a run with
+``--release`` count the same runs. Control survivor 93 holds the acknowledged flag's
 synchronizer at 0, which is the port without the acknowledged flag that
 ``run_port.sh`` must see fail.
 The other survivors are the earlier draw's under new numbers: 11 is the

@@ -691,3 +691,110 @@ a skew of 0.313 ns. ``make clock-report``, which also counts the 16 SRAM
 clock pins, reads 0.443 ns, since those pins come at 3.892 to 4.207 ns.
 The tree has 1,710 buffers and inverters, 1,279 of them behind the 86
 gates, and draws 10.34 mW (sign-off's ``clock_power_mw``).
+
+Release 2.3: large gates on runs of their own, balancing on the routed layout (ct12 to ct15)
+-------------------------------------------------------------------------------------------
+
+Release 2.2's layouts, made from 4201f3d, had the ``clk`` tree at 4.567 ns
+of mean insertion, flip-flops from 4.311 to 4.745 ns (skew 0.434 ns),
+0.467 ns with the SRAM clock pins, and 1,851 buffers and inverters with
+the 86 gates (``make clock-report``, flow's extraction at ss); the grade
+4.28 ns and 0.558 ns. Every figure below is ``make clock-report`` (the
+grade's ``make grade-clock-report``) on the flow's routed layout, and the
+tree-stage figures are from the stage's log. The block's placement is the
+same in every run.
+
+Where the 0.5 ns came from
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At release 2.2's tree stage the latest trees were the matcher's sequence
+gate (197 flip-flops, 4.861 ns) and the loop unit's gate (581, 4.725 ns),
+then the matcher's low, high and hold gates (4.57 to 4.61 ns); the other
+trees ended at 2.49 to 4.43 ns, so all of them, the 16 taps' trees among
+them, were padded up to 4.861 ns: 229 coarse and 246 fine pads. All six
+latest gates hung on the h01 large net, over which the builder had put
+three levels for its eight gates spread across a quarter of the band; it
+brought their clock pins to 2.92 to 3.00 ns, where the resampler gates
+hung on the h10 large net alone got theirs at 1.88 ns. The gates' own
+trees then took 1.2 to 1.5 ns.
+
+The same flow on release 2.1's netlist (f6ce67c synthesized again, placed
+and built to the tree stage with 2.2's scripts) gave that large net two
+levels (clock pins at 2.46 to 2.53 ns) and a latest tree of 4.33 ns. So
+the synthesis change moved the gates, and the shared tree over them turned
+the move into half a nanosecond on every register.
+
+The synthesis change itself: 2.2's RTL gives 42,539 instances against
+39,564 for 2.1's, with the same 8,429 registers and 86 gates. Inverters go
+from 2,556 to 6,148 and the other logic from 28,257 to 27,485 cells:
+1,408 pairs of one inverter driving only another (174 in 2.1), 1,033 of
+them with the second driving fewer than five pins, mostly behind weak
+cells (``o21ai_0``, ``a21boi_0``, ``nor2_1``). The synthesis estimate's
+area is 0.38% larger and the routed cell area within 0.2% of 2.1's. The
+synthesis script and the cell list are unchanged, so these pairs are the
+synthesis's own choice of drive on the changed RTL; the project has no
+setting that addresses them, and with the tree no longer depending on
+where the large gates fall, synthesis was left as it is.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree stage
+     - Routed: mean, flip-flops, with SRAM pins, cells
+   * - ct12 (0a48e88)
+     - each gate of more than 100 flip-flops on a run of its own from one
+       inverter at the node of its large net (a first try that fed the
+       runs from the node's net itself loaded it with eight more inputs and
+       made the whole trunk 0.36 ns slower)
+     - latest tree 4.410 ns (sequence gate), 119 coarse and 162 fine pads
+     - 4.220 ns; 3.796 to 4.449 ns (0.653 ns); 0.653 ns; 1,695 + 86
+   * - ct13
+     - the timing ECO stage balances the trees on the extraction first
+     - as ct12
+     - 4.216 ns; 4.076 to 4.330 ns (0.254 ns); 0.523 ns (one SRAM pin
+       padded twice, once on its own and once with its tap's tree);
+       1,722 + 86
+   * - ct14
+     - global routing pads nothing
+     - as ct12
+     - 4.006 ns; 3.860 to 4.107 ns (0.248 ns); 0.581 ns (two SRAM pins
+       padded on top of their taps' trees); 1,596 + 86
+   * - ct15 (8152815)
+     - an SRAM pin counts the shift planned for its tree
+     - as ct12
+     - 4.005 ns; 3.860 to 4.107 ns (0.248 ns); 0.248 ns (SRAM pins 3.945
+       to 4.106 ns); 1,589 + 86 = 1,675
+   * - grade, 8152815
+     - the same scripts
+     - latest tree 4.638 ns, 162 coarse and 234 fine pads
+     - 4.187 ns; 4.033 to 4.335 ns (0.301 ns with the SRAM pins,
+       4.093 to 4.281 ns); 1,815 + 86
+
+In ct12 the spread came from the estimates that the trees are balanced on.
+Against the routed layout, the global route's estimate was late by
+0.563 ns on the taps' trees and 0.425 ns on the gates' (spread 0.098 and
+0.074 ns), and the tree stage's placement estimate by 0.123 ns on the
+taps' (spread 0.135 ns) and 0.005 ns on the gates' (0.074 ns). The tap
+h0011's tree came 0.43 ns earlier than the tree stage had it and two
+settings gates 0.23 ns later than the mean. So global routing's 108 pads
+followed an error larger than a fine pad, and ct13 to ct15 balance on the
+extraction instead. In ct15 the ECO made 21 edits (nine pads at six
+taps, one at each of two gates and of three SRAM pins, and one pad taken
+out at each of ten gates). On the new extraction no endpoint was under
+the setup guard or the hold margin, and the timing round took four clock
+drivers one size up for slew (two of the new SRAM pads among them); the
+router left 0 violations and 0 antenna nets.
+
+Against release 2.0's figures (4.22 ns, skew 0.313 ns over the flip-flops
+and 0.443 ns with the SRAM pins, 1,796 cells) ct15 is better on each; the
+4.0 ns target is missed by 0.005 ns and the 1,000-cell target by 675. The
+grade's 4.187 ns and 0.301 ns are within release 2.0's 4.30 and 0.488 ns.
+Its latest tree at the tree stage is a flag segment's timing gate on the
+h101 small net, whose builder tree put its root 390 um north of the
+net's inverter and came back to the gate: clock pin at 3.57 ns, where the
+other small gates have 3.0 to 3.2 ns. That was not changed.
