@@ -12,10 +12,9 @@ the full width of the block.
 Unless another command or release is named, every figure below was read
 from one run of ``make views`` and ``make scan-description`` on the routed
 layout of commit 53e2e9a (release 1.3), which is the layout that sign-off
-run so8 judged. Releases 2.1 and 2.2 are new layouts of the same
-floorplan, whose main figures are in Release 2.1 and Release 2.2 below.
-The model arcs and clock arrivals in Clocks and port budgets are release
-2.2's. A different layout run can move the others slightly, so read them
+run so8 judged. Releases 2.1, 2.2 and 2.3 are new layouts of the same
+floorplan, whose main figures are in their sections below. The model arcs
+and clock arrivals in Clocks and port budgets are release 2.3's. A different layout run can move the others slightly, so read them
 again from the views you are given.
 
 Views
@@ -237,43 +236,43 @@ the data may arrive after the clock edge at the pin.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` insertion delay of the rising edge, early to late
-     - 4.22 to 4.69
-     - 2.34 to 2.59
-     - 1.55 to 1.71
+     - 3.81 to 4.05
+     - 2.11 to 2.28
+     - 1.39 to 1.52
    * - ``vin_*`` setup to ``clk``
-     - -3.11 to -0.48
-     - -1.76 to -0.36
-     - -1.18 to -0.28
+     - -2.65 to 0.08
+     - -1.52 to -0.09
+     - -1.02 to -0.11
    * - ``vin_*`` hold to ``clk``
-     - 1.43 to 3.74
-     - 0.84 to 2.10
-     - 0.58 to 1.40
+     - 0.86 to 3.22
+     - 0.56 to 1.82
+     - 0.40 to 1.21
    * - ``clk`` to ``vout_*``
-     - 5.55 to 6.88
-     - 3.05 to 3.78
-     - 2.02 to 2.47
+     - 5.02 to 6.35
+     - 2.76 to 3.48
+     - 1.83 to 2.28
    * - ``reg_clk`` insertion delay of the rising edge
      - 0.87 to 0.88
      - 0.49 to 0.49
-     - 0.33 to 0.34
+     - 0.33 to 0.33
    * - ``reg_*`` inputs, setup to ``reg_clk``
-     - -0.11 to 1.18
-     - -0.13 to 0.54
-     - -0.12 to 0.29
+     - -0.10 to 1.21
+     - -0.13 to 0.56
+     - -0.12 to 0.30
    * - ``reg_*`` inputs, hold to ``reg_clk``
-     - -0.80 to 0.35
-     - -0.35 to 0.22
-     - -0.18 to 0.17
+     - -0.83 to 0.36
+     - -0.37 to 0.22
+     - -0.19 to 0.17
    * - ``reg_clk`` to ``reg_ack``, ``reg_rdata``
-     - 2.73 to 3.67
-     - 1.44 to 1.96
-     - 0.94 to 1.26
+     - 2.61 to 3.54
+     - 1.37 to 1.88
+     - 0.90 to 1.23
 
 The ``clk`` tree of the block is an inverter H-tree from the west pin to 16
 taps with the tree builder's trees below them (``doc/specification.rst``,
-Clocking). Its mean insertion delay is 4.57 ns at ss_100C_1v60 in the
-release 2.2 sign-off, and the models give 4.22 to 4.69 ns at ss, 2.34 to
-2.59 ns at tt and 1.55 to 1.71 ns at ff. Behind a pin driven as the trial top drives it (a
+Clocking). Its mean insertion delay is 4.005 ns at ss_100C_1v60 in the
+release 2.3 sign-off, and the models give 3.81 to 4.05 ns at ss, 2.11 to
+2.28 ns at tt and 1.39 to 1.52 ns at ff. Behind a pin driven as the trial top drives it (a
 ``clkbuf_8`` and its wire), flat timing put the block's mean register
 arrival at the figures below, which a top should aim at rather than the
 zero-transition arcs of the table above:
@@ -286,22 +285,22 @@ zero-transition arcs of the table above:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 4.605
-     - 2.537
-     - 1.678
+     - 4.042
+     - 2.244
+     - 1.488
    * - ``reg_clk``
-     - 0.916
-     - 0.512
-     - 0.346
+     - 0.914
+     - 0.510
+     - 0.345
 
-These come from ``make flat-timing`` on the trial top of release 2.2, each
+These come from ``make flat-timing`` on the trial top of release 2.3, each
 midway between early and late as sign-off
 takes clock arrivals. The port budgets count from that mean arrival, not from
 the pin. The top's clock tree must therefore take the block's ``clk`` pin
 as a sink with this insertion delay at each corner, and balance the SDI
 receiver's and the output formatter's registers against the block's
 registers, not against its pin. A top that clocks the output formatter at
-the time of the block's pin loses the whole insertion delay (about 4.6 ns
+the time of the block's pin loses the whole insertion delay (about 4.0 ns
 at ss) from the 5.5 ns output budget, and one that clocks the SDI
 receiver early fails the ``vin_*`` hold arcs at ff. The spread of the
 insertion between ss and ff (about 2.5 ns) is not a fixed offset, so the
@@ -325,7 +324,7 @@ beside the block pin that it drives, so that the port's own wire carries
 most of that delay. Its ``vin_*`` inputs were then 0.03 ns short of hold
 at ff before repair, and one ``buf_1`` at placement and one at global
 routing mended each (``runs/trial_top_hold.rst``). The models also carry
-the internal limit of each clock as a minimum period (``clk`` 11.04 ns at
+the internal limit of each clock as a minimum period (``clk`` 11.11 ns at
 ss_100C_1v60) and its pulse widths.
 
 The insertion delays stand in the models as clock tree paths of the clock
@@ -890,10 +889,9 @@ Release 2.2 takes out of the resampler a preload branch that no input
 reaches, lays the block and the grade out again from synthesis, and
 builds the trial top again. Pins, abstract size, obstructions, the SDC and
 the function at the ports are unchanged, so a chip takes the new views into
-the same hole. The block's ``clk`` tree is about 0.5 ns later than release
-2.1's (its fine balancing padded every trunk tap), so a top must aim its
-registers at the new arrival in Clocks and port budgets above (4.605 ns
-behind the ``clk`` pin at ss, where release 2.1's trial top used 4.125 ns).
+the same hole. The block's ``clk`` tree was about 0.5 ns later than release
+2.1's, and its trial top aimed its registers 4.605 ns behind the ``clk``
+pin at ss (release 2.1's used 4.125 ns).
 
 .. list-table:: Main figures of the release 2.2 layouts (sign-off)
    :header-rows: 1
@@ -919,6 +917,49 @@ behind the ``clk`` pin at ss, where release 2.1's trial top used 4.125 ns).
    * - power at tt on the workload
      - 107.89 mW, of which the SRAMs 72.03 mW and the clock tree 10.09 mW
      - 124.38 mW, of which the SRAMs 81.99 mW and the clock tree 12.19 mW
+
+Release 2.3
+===========
+
+Release 2.3 rebuilds the ``clk`` tree of the block and the grade: each
+clock gate of more than 100 flip-flops takes a run of its own from the
+trunk, and the trees are balanced again on the routed layout's
+extraction. Pins, abstract size, obstructions, the SDC and the function at
+the ports are unchanged, so a chip takes the new views into the same
+hole. The block's registers now come 0.56 ns earlier behind ``clk`` than
+in release 2.2, so a top must aim its registers at the arrivals in Clocks
+and port budgets above (4.042 ns behind the ``clk`` pin at ss), and take
+the new arcs: the ``vin_*`` hold arcs are up to 0.57 ns shorter and the
+``clk`` to ``vout_*`` arcs up to 0.53 ns shorter at ss. The locked
+``wide`` case now ends with narrow fields after a wide one. The lock holds
+the grade's expected result for that case from before the change, so the
+grade's ``wide`` run fails reading it and the grade is not signed off on
+its function this release (its layout checks pass).
+
+.. list-table:: Main figures of the release 2.3 layouts (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Grade
+   * - setup slack at ss, worst mode
+     - +1.133 ns
+     - +1.257 ns
+   * - hold slack at ff
+     - +0.102 ns
+     - +0.070 ns
+   * - ``clk`` mean insertion and skew at ss
+     - 4.005 and 0.248 ns
+     - 4.187 and 0.301 ns
+   * - port registers against the mean clock arrival
+     - within 0.102 ns
+     - within 0.143 ns
+   * - static drop, SRAMs at 5 mW (grade 5.7 mW)
+     - 0.77% on ``VDD``, 0.57% on ``VSS``
+     - 0.88% on ``VDD``, 0.65% on ``VSS``
+   * - power at tt on the workload
+     - 107.97 mW, of which the SRAMs 72.03 mW and the clock tree 10.17 mW
+     - 124.52 mW, of which the SRAMs 81.99 mW and the clock tree 12.48 mW
 
 What was not checked
 ====================

@@ -661,3 +661,43 @@ a full sign-off ran, KLayout's.
      - KLayout 0 at every level
      - block PASS, 29 passed; grade OPEN (mutants), 28 passed; top PASS, 30 passed; top hold cells 5.64%; DEFs l4's, g3's and t5's
      - ``release_2_2.rst``
+   * - ct12 to ct15: block with large gates on runs of their own and balancing on the routed extraction
+     - 0a48e88 to 8152815
+     - GDS; ``make clock-report``; sign-off ``--only slack,electrical,clocks`` passed (ct15)
+     - +1.131 (flow), +1.133 (sign-off, ct15)
+     - 0
+     - +0.103
+     -
+     - router 0
+     - ``clk`` 4.005 ns, flip-flops 0.248 ns, with SRAM pins 0.248 ns, 1,675 tree cells (ct15); DEF 838ed97cdfb1dbb96886678d74a95b89
+     - ``clock_tree.rst``
+   * - g4: grade with the same scripts
+     - 8152815
+     - GDS; sign-off ``--only slack,electrical,clocks`` passed
+     - +1.256 (flow), +1.257 (sign-off)
+     - 0
+     - +0.070
+     -
+     - router 0
+     - ``clk`` 4.187 ns, skew 0.301 ns with the SRAM pins; DEF f7fbebb9b4dbcc382c9603f143c34d3f
+     - ``clock_tree.rst``
+   * - t6: trial top aimed at 4.042 ns
+     - a31f1c2
+     - GDS, own checks; sign-off ``--only slack,electrical,clocks`` passed
+     - +2.547 (flow), +4.129 (sign-off)
+     - 0
+     - +0.006
+     -
+     - router 0
+     - hold cells 4.84%; clock spread ``clk`` +0.022 ns, ``reg_clk`` -0.076 ns; DEF 3eed1731711a309e84d8df3ff7f82af8
+     - ``release_2_3.rst``
+   * - release 2.3: ``make signoff SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--record TOP_SIGNOFF_FLAGS=--record`` from a clean clone, then the top with ``--release``
+     - 9fedfc2
+     - synthesis to GDS of the block, the grade and the top, views, sign-off, own checks, exit 0 in 5,792 s; top ``--release`` 409 s
+     - +1.133 block, +1.257 grade, +4.129 top (sign-off)
+     - 0
+     - +0.102 block, +0.070 grade, +0.006 top (sign-off, ff)
+     -
+     - KLayout 0 at every level
+     - block PASS at the release bars, 30 passed; grade OPEN (bench, coverage, mutants, gatesim on the lock's old ``wide.expect``), 25 passed; top PASS at the release bars, 31 passed; DEFs ct15's, g4's and t6's
+     - ``release_2_3.rst``

@@ -11,33 +11,63 @@ cell list and eight kit SRAM macros, at 81.675 MHz.
 
 ![Routed layout](doc/images/layout.png)
 
-**Status: release 2.2, signed off at the block and the trial top.**
-Release 2.2 is release 2.1 with the resampler's preload branch for lines of
-odd width past their end taken out, since no input that the documents
-allow reaches it, and with the trial top's hold cells mended. The block
-and the 92.8125 MHz speed grade were laid out again from synthesis on
-their own floorplans, and the trial top was built again around the new
-block. `make signoff SIGNOFF_FLAGS=--record GRADE_SIGNOFF_FLAGS=--record`
-from a clean clone of 560e602 with an empty build folder ran every level
-in 6,458 s (`runs/release_2_2.rst`): SIGNOFF PASS at the block (29 passed)
-and at the trial top (30 passed), SIGNOFF OPEN at the grade on its
-listed mutant row as in releases 2.0 and 2.1, and every level's own checks
-passed. The block's general mutant draw reaches its bar (26 of 30) only
-with the case `narrow_after_wide`, which the block's sign-off runs as an
-extra bench. A run with `--release` does not count an extra bench, so at
-the release bars the block's draw is 25 of 30, and such a run, which was
-not made, would leave the block and the top OPEN. Release 2.0 (e5dd967) is
-the last signed off with the release bars.
+**Status: release 2.3, signed off at the release bars at the block and the trial top; the grade is not signed off.**
+Release 2.3 is release 2.2 with the locked `wide` case, which now ends
+with narrow fields after a wide one at translation +1181 and -1181, and
+with the `clk` tree rebuilt: each large clock gate takes a run of its own
+from the trunk, and the trees are balanced again on the routed layout's
+extraction rather than on the global route's estimate. The block and the
+92.8125 MHz speed grade were laid out again from synthesis on their own
+floorplans, and the trial top was built again around the new block.
+`make signoff SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--record
+TOP_SIGNOFF_FLAGS=--record` from a clean clone of 9fedfc2 with an empty
+build folder ran every level in 5,792 s, and the trial top was then
+signed off again with `--release` in the same clone
+(`runs/release_2_3.rst`): SIGNOFF PASS at the block with `--release`
+(30 passed) and at the trial top with `--release` (31 passed), SIGNOFF
+OPEN at the grade (25 passed) on its listed rows, and every level's own
+checks passed. The grade's rows are all one cause: the lock holds the
+grade's `wide.expect` for the `wide` case before its change, so the
+grade's `wide` run fails reading the case in the bench and in both gate
+simulations, and coverage and the mutant draw, which need every run to
+pass, did not run at the grade. The model's result for the locked case
+passes the run, but a copy of it fails the lock at every level.
 
 Earlier releases rebuild from their own commits with `make signoff`:
-release 2.1 from f6ce67c (its trial top from 8dbef60), 2.0 from 5cdd652,
-1.5 from 1525207, 1.4 from 6d06cd9, 1.3 from 53e2e9a, 1.2 (the 1.1 layout
-with the metal-only `WINNERS` fix) from 13e3e7a, 1.1 from ad6e82c and 1.0
-from ac25ed5. Releases 1.0 to 1.3 were signed off against the lock of
-their day, in which the block held the whole 2% static drop per rail and
-there was no top, so their `lock` check fails against today's locked
-limits. Releases 1.4 to 2.2 are signed off against the current lock (the
-block at 1.5% per rail, the top's grid at 0.5%).
+release 2.2 from 560e602, 2.1 from f6ce67c (its trial top from 8dbef60),
+2.0 from 5cdd652, 1.5 from 1525207, 1.4 from 6d06cd9, 1.3 from 53e2e9a,
+1.2 (the 1.1 layout with the metal-only `WINNERS` fix) from 13e3e7a, 1.1
+from ad6e82c and 1.0 from ac25ed5. Releases 1.0 to 1.3 were signed off
+against the lock of their day, in which the block held the whole 2% static
+drop per rail and there was no top, so their `lock` check fails against
+today's locked limits; releases 1.4 to 2.2 fail it on the changed `wide`
+case.
+
+## What changed from release 2.2
+
+- Tests: the locked `wide` case and the block's `wide.expect` are the
+  lock's new ones. The case kills the survivor in the resampler's
+  `tail_position` that only narrow lines after a wide field show, so the
+  block's sign-off no longer runs `narrow_after_wide` as an extra bench,
+  and the record and a release count the same twelve runs (general draw
+  26 of 30, control draw 16 of 20). The lock still holds the grade's
+  `wide.expect` for the old case, so the grade's `wide` run fails reading
+  it (see Closed and open).
+- Clock tree: each clock gate of more than 100 flip-flops takes a run of
+  its own from one inverter at its trunk node, in place of a builder's
+  tree shared by the gates of a quarter of the band, which had put three
+  levels, about 1 ns, ahead of the deepest gated trees and so, through
+  the balancing, ahead of every register. Global routing no longer pads
+  the trees; the timing ECO stage balances them, and the SRAM clock pins,
+  on the routed layout's extraction before it takes the timing misses
+  (`runs/clock_tree.rst`, ct12 to ct15).
+- Trial top: its registers aim at the new block's arrival, 4.042 ns
+  behind `clk` at ss.
+- Model check: `make model-check` reports the grade's `wide.expect` as a
+  listed miss against the model, and fails once it equals the model.
+
+For the chip: `doc/integration.rst`, Release 2.3, and the arcs and
+arrivals in its Clocks and port budgets.
 
 ## What changed from release 2.1
 
@@ -54,8 +84,6 @@ block at 1.5% per rail, the top's grid at 0.5%).
   on the inputs that miss before the resizer takes the rest. Hold cells
   fell from 219 (10.75%) to 110 (5.64%). Its registers aim at the new block's
   register arrival as flat timing measures it (`runs/trial_top_hold.rst`).
-- Block sign-off: the case `narrow_after_wide` runs as an extra bench,
-  which kills the draw's survivor in the resampler's `tail_position`.
 - Flow: when the timing ECO's routing takes a data net over the slew
   limit, a second round repairs it on the extracted wires (the grade's
   first release run failed sign-off's `electrical` on one such net at
@@ -104,78 +132,78 @@ latency. Sign-off counts 39,960 synthesized cells at the grade and 42,531
 at the block (`synth_cells` in `runs/signoff.csv`): the grade's 106 stage
 registers do not show in the totals, since synthesis of the two settings
 differs across the netlist by more than that. Its reset trees add 539
-cells, and its logic power is 6.54 mW above the block's at its faster
-clock. Figures from the release 2.2 run on DEF
-ade0e137dfbcf0b425fa576c0ced161b and the grade's own checks:
+cells, and its logic power is 6.60 mW above the block's at its faster
+clock. Figures from the release 2.3 run on DEF
+f7fbebb9b4dbcc382c9603f143c34d3f and the grade's own checks:
 
 ![Grade layout](doc/images/grade93.png)
 
 | target | grade's limit | measured | status |
 |---|---|---|---|
-| setup at ss, 5% OCV, 0.37 ns uncertainty, every mode | 10.7744 ns, and the 1.1 ns spare guard | +1.585 ns (func, capture), +2.914 ns (shift) | met |
-| hold at ff | >= 0 | +0.073 ns | met |
-| static drop, SRAMs at 5.7 mW | 1.5% per rail | 0.881% `VDD`, 0.653% `VSS` | met (estimate) |
-| logic power at tt, workload at 10.7744 ns | reported against the block's 35.85 mW | 42.39 mW (124.38 mW in all) | recorded |
-| utilization on the block's die | about 46.5% | 45.72% (sign-off) | met |
-| hold cells | under 8% of cell area | 0.53% | met |
-| `clk` insertion / skew at ss | the block's own 4.0 ns / 0.40 ns | 4.28 ns / 0.558 ns | missed |
-| clock slew at tt | 150 ps | 121 ps | met |
+| setup at ss, 5% OCV, 0.37 ns uncertainty, every mode | 10.7744 ns, and the 1.1 ns spare guard | +1.257 ns | met |
+| hold at ff | >= 0 | +0.070 ns | met |
+| static drop, SRAMs at 5.7 mW | 1.5% per rail | 0.882% `VDD`, 0.654% `VSS` | met (estimate) |
+| logic power at tt, workload at 10.7744 ns | reported against the block's 35.93 mW | 42.53 mW (124.52 mW in all) | recorded |
+| utilization on the block's die | about 46.5% | 45.66% (sign-off) | met |
+| hold cells | under 8% of cell area | 0.94% | met |
+| `clk` insertion / skew at ss | the block's own 4.0 ns / 0.40 ns; release 2.0's 4.30 / 0.488 ns | 4.187 ns / 0.301 ns | skew met, insertion missed (better than 2.0) |
+| clock slew at tt | 150 ps | 130 ps | met |
 | spare reach | 180 um | 159.9 um | met |
 | listed cells | none | none | met |
 | abstract | the block's size, pins and obstructions | equal, antenna figures aside | met |
 | DRC, LVS | clean | 0 markers; LVS 12 of 12 | met |
-| function | the block's bars | bench 16 of 16, lines 99.4%, branches 98.8%, mutants 83.3% (bar 85%) and 80.0% | open (pending row) |
+| function | the block's bars | bench 15 of 16: the `wide` run fails reading the lock's old `wide.expect`, and with it both gate simulations; coverage and mutants not run | open (pending rows) |
 
 ## Trial top
 
-| figure | limit | measured (release 2.2 run, DEF e54b47c99fe039a264f905676efc96e8, and its own checks) |
+| figure | limit | measured (release 2.3 run, DEF 3eed1731711a309e84d8df3ff7f82af8, and its own checks) |
 |---|---|---|
-| setup slack, ss, every mode | >= 0 | +3.561 ns |
-| hold slack, every corner | >= 0 | +0.012 ns (ff) |
+| setup slack, ss, every mode | >= 0 | +4.129 ns |
+| hold slack, every corner | >= 0 | +0.006 ns (ff) |
 | boundary paths, model slack against flat | model not more than 10 ps better | none more than 10 ps better, 2,502 pin checks, three modes, three corners |
-| top registers against the block's mean register arrival, ss | within 0.40 ns | `clk` -0.088 ns, `reg_clk` -0.069 ns |
+| top registers against the block's mean register arrival, ss | within 0.40 ns | `clk` +0.022 ns, `reg_clk` -0.076 ns |
 | static drop of the top's grid | 0.5% per rail | 0.12% `VDD`, 0.10% `VSS` |
-| hold buffers | under 8% of the top's cell area | 5.64% (110 cells) |
+| hold buffers | under 8% of the top's cell area | 4.84% |
 | DRC, LVS with the block's GDS inside | clean | 0 markers; LVS 10 of 10 |
 | antenna across the block's edge | clean | `antenna` passes |
-| listed cells in the top's netlist | none | none (780 instances, audit) |
+| listed cells in the top's netlist | none | none (940 instances, audit) |
 | latency at the top | 194 clocks | 194 in all twelve runs and in `narrow_after_wide` |
 | scan | every chain shifts | eleven chains shift through the final netlists |
 
 ## Targets and results
 
-Block figures are from the release 2.2 run's sign-off of the block
-(`runs/release_2_2.rst`, DEF c4ea1fbb1a708d47a5579b42faf9ca7d) and from the
-project's own checks in that run; `make clock-report` and `make sram-hold`
-ran on the same DEF. `runs/signoff.csv` holds the recorded figures of every
-level (the `sinopia_dbc_eco` rows are release 1.2's), and `runs/` records
-each run.
+Block figures are from the release 2.3 run's sign-off of the block with
+the release bars (`runs/release_2_3.rst`, DEF
+838ed97cdfb1dbb96886678d74a95b89) and from the project's own checks in
+that run; `make clock-report` and `make sram-hold` ran on the same DEF.
+`runs/signoff.csv` holds the recorded figures of every level (the
+`sinopia_dbc_eco` rows are release 1.2's), and `runs/` records each run.
 
-| target | specification | measured (release 2.2 run) | status |
+| target | specification | measured (release 2.3 run) | status |
 |---|---|---|---|
-| core clock at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | 81.675 MHz (12.2436 ns) | setup slack +1.450 ns worst over func, capture and shift | met |
-| setup guard for a spare-cell fix | at least +1.1 ns at ss in every mode | +1.450 ns | met |
-| hold at ff_n40C_1v95 (and every corner), 0.05 ns | >= 0 | +0.101 ns | met |
-| logic power at the workload (`power_mw - macro_power_mw`) | at most 85% of 1.2's 51.755 mW (43.99 mW) | 35.85 mW (69.3%); 107.89 mW in all, SRAMs 72.04 mW | met |
+| core clock at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | 81.675 MHz (12.2436 ns) | setup slack +1.133 ns worst over func, capture and shift | met |
+| setup guard for a spare-cell fix | at least +1.1 ns at ss in every mode | +1.133 ns | met |
+| hold at ff_n40C_1v95 (and every corner), 0.05 ns | >= 0 | +0.102 ns | met |
+| logic power at the workload (`power_mw - macro_power_mw`) | at most 85% of 1.2's 51.755 mW (43.99 mW) | 35.93 mW (69.4%); 107.97 mW in all, SRAMs 72.03 mW | met |
 | workload of the power figure | that of 1.2, 4,574,067 ns | 4,574,067 ns | met |
-| `clk` mean insertion delay at ss | at most 4.0 ns | 4.57 ns (sign-off) | missed |
-| `clk` skew at ss | at most 0.40 ns | 0.434 ns over the flip-flops in sign-off and in `make clock-report` (4.31 to 4.75 ns), 0.467 ns with the 16 SRAM clock pins (4.28 to 4.63 ns) | missed |
-| `clk` tree cells | fewer than 1,000 | 1,937 (1,851 buffers and inverters, 1,450 of them behind the gates, and 86 gates) | missed |
-| `clk` tree power | less than 1.2's 13.5 mW | 10.09 mW | met |
-| clock slew at tt | at most 150 ps | 116 ps | met |
-| port budgets | 4.9 ns in (west), 5.5 ns out (east), 20 ns register port | in the SDC at the mean clock arrival (port registers within 0.257 ns of it); sdc, constrained and exceptions pass | met |
+| `clk` mean insertion delay at ss | at most 4.0 ns | 4.005 ns (sign-off and `make clock-report`) | missed by 0.005 ns |
+| `clk` skew at ss | at most 0.40 ns | 0.248 ns over the flip-flops in sign-off and in `make clock-report` (3.860 to 4.107 ns), 0.248 ns with the 16 SRAM clock pins (3.945 to 4.106 ns) | met |
+| `clk` tree cells | fewer than 1,000 | 1,675 (1,589 buffers and inverters, 1,206 of them behind the gates, and 86 gates) | missed |
+| `clk` tree power | less than 1.2's 13.5 mW | 10.17 mW | met |
+| clock slew at tt | at most 150 ps | 134 ps | met |
+| port budgets | 4.9 ns in (west), 5.5 ns out (east), 20 ns register port | in the SDC at the mean clock arrival (port registers within 0.102 ns of it); sdc, constrained and exceptions pass | met |
 | latency, every run | exactly 192 clocks | 192 in all twelve runs, and in `narrow_after_wide` | met |
 | throughput | 1 pixel per eye per clock | 1.0 | met |
 | size | about 39,000 instances | 42,531 synthesized (sign-off's `synth_cells`) | met |
-| outline | 1.1's die, core, SRAM places and pins | 3,505.66 x 1,754.40 um die; abstract equal to 1.1's pin for pin; 45.38% routed | met |
+| outline | 1.1's die, core, SRAM places and pins | 3,505.66 x 1,754.40 um die; abstract equal to 1.1's pin for pin; 45.37% routed | met |
 | spare cells | islands within reach of every row point | every row point within 159.9 um of each kind, limit 180 um | met |
 | static IR drop, SRAMs at 5 mW | 2% per rail, the block's share 1.5% | 0.77% (13.8 mV) on `VDD`, 0.57% on `VSS` | met (estimate) |
-| SRAM hold at ff with the 0.60 early derate | >= 0 | +0.176 ns into an SRAM, +6.272 ns from one | met (estimate) |
-| cell list | no listed cell in the routed netlist | audit: 466,415 instances in the DEF, none listed | met |
-| hold buffers | under 8% of cell area | 0.78% | met |
+| SRAM hold at ff with the 0.60 early derate | >= 0 | +0.230 ns into an SRAM, +6.318 ns from one | met (estimate) |
+| cell list | no listed cell in the routed netlist | audit: 466,402 instances in the DEF, none listed | met |
+| hold buffers | under 8% of cell area | 0.62% | met |
 | DRC, LVS | clean | 0 markers (236 rules); LVS 12 of 12 | met |
-| function | testbench, coverage, mutants, gate simulation | 16 of 16 bench items; lines 99.7%, branches 99.0%; mutants 86.7% and 80.0% (bars 85% and 70%) with the extra bench, 83.3% and 80.0% on the twelve runs alone; gate simulation 24 of 24 | met (not at the release bars) |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv 6 of 6; rtl 7 of 7, with 2 of 8,429 register next states resting on random cycles there; `make equivalence` pairs every register | met |
+| function | testbench, coverage, mutants, gate simulation | 16 of 16 bench items; lines 99.7%, branches 99.0%; mutants 86.7% and 80.0% (bars 85% and 70%) on the design file's twelve runs; gate simulation 24 of 24 | met |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv 6 of 6; rtl 6 of 6, every one of the 8,429 registers' next states proved; `make equivalence` pairs every register | met |
 
 ## Closed and open
 
@@ -186,74 +214,82 @@ at both register-stage settings and both fabric cadences, with the
 reference model at both clocks, the unit benches and proofs of every gate
 at both settings, and the benches and case of both repairs; synthesis
 with the cell list, the block's layout to GDS on the held 1.1 outline with
-nine scan chains, the designed `clk` tree, 149 spare islands, the recovery
-stage and the timing ECO stage with its second round for slew; SIGNOFF
-PASS of the block in every mode and corner; the hand-off views with their
-checks; the trial top with its layout, SIGNOFF PASS and own checks, its
-hold cells under the limit; the speed grade's layout on the same
-floorplan with its reset trees, timing ECO, views and own checks; and a
-unit bench, a proof or an extra bench for every survivor of every draw so
-far.
+nine scan chains, the designed `clk` tree with its large gates on runs of
+their own and its balancing on the routed extraction, 149 spare islands,
+the recovery stage and the timing ECO stage with its second round for
+slew; SIGNOFF PASS of the block and of the trial top at the release bars,
+in every mode and corner; the hand-off views with their checks; the trial
+top with its layout and own checks, its hold cells under the limit; the
+speed grade's layout on the same floorplan with its reset trees, timing
+ECO, views and own checks; and a unit bench, a proof or a locked case for
+every survivor of the block's draws.
 
 Open or limited:
 
-- The block's general mutant draw catches 26 of 30 only with the case
-  `narrow_after_wide` as an extra bench. On the design file's twelve runs
-  alone it catches 25 of 30 (83.3%, bar 85%), which is what a run with
-  `--release` counts, so the block and the trial top are not signed off
-  at the release bars. The twelve runs and their cases are locked. The
-  survivor that the extra bench kills, 10, inverts bit 3 of
-  `tail_position` in the left eye's resampler. Survivors 1, 11, 19 and 30
-  are release 2.0's (1, 10, 19 and 30 there); unit benches kill 1, 11 and
-  30, and `make formal` proves 19 equivalent. In the control draw (16 of
-  20, bar 14) `make unit-port` kills 93 (the acknowledged flag's
-  synchronizer held at 0), unit benches kill 99 and 103, and
-  `make formal` proves 96 equivalent.
-- The grade's general draw catches 25 of 30, as in releases 2.0 and 2.1,
-  and it is SIGNOFF OPEN on that row. Survivor 4 (the request
-  synchronizer's first stage without its reset) shows only when a
-  `reg_clk` edge falls between two given `clk` edges after `rst_n` is
-  released with a request held, which at the grade's clock ratio no case
-  of the locked testbench gives. A unit bench at the grade's clocks kills
-  it, and `signoff/pending` names the case line that the bench would need
-  (`reset_clk 2 1 23` in place of `reset_clk 2 1 30`, checked on a scratch
-  copy, not by sign-off). The grade's `clk` tree misses the block's own
-  targets (4.28 ns, skew 0.558 ns), and its reset tree (539 cells) is larger than the
-  100 to 150 planned, since 2,915 reset pins at 16 a leaf take about 180
-  leaves (`runs/grade_reset_tree.rst`). The grade is not proven in a top
-  of its own, and at the grade the `resets` run makes the write held
-  through `rst_n` before the reset meets it, so that case is exercised
-  only by reads there.
-- The `clk` tree misses its targets by more than in release 2.1: mean
-  insertion 4.57 against 4.0 ns (4.08 in 2.1), skew 0.434 against
-  0.40 ns (flip-flops from 4.31 to 4.75 ns) and 1,937 cells against fewer
-  than 1,000. On this netlist the tree stage's fine balancing padded all
-  16 trunk taps twice, which adds about 0.4 ns to every register (the
-  grade's three times); the cause was not traced further. Sign-off's
-  clock checks pass (port registers within 0.257 ns of the mean arrival),
-  and the trial top aims at the new arrival.
-- The trial top's hold at ff is +0.012 ns in sign-off, with a margin of
-  0.005 ns in its flow's last repair.
-- Sign-off's RTL check leaves 2 register next states to random cycles;
-  the project's equivalence check proves every register
-  (`make equivalence`).
+- The grade is not signed off. The lock holds
+  `tests/cases/sinopia_dbc_93/wide.expect` as the grade's result for the
+  `wide` case before the case gained its narrow fields after a wide one,
+  while the locked `wide.case` has them. On that file the grade's `wide`
+  run fails reading the case, in the bench and in both gate simulations,
+  and coverage and the mutant draw, which need every run to pass, do not
+  run at the grade; `signoff/pending` lists the five items. The model's
+  result for the locked case (`python3 -m model.expect --design
+  designs/sinopia_dbc_93.json`) passes the run (sign-off's design and bench
+  checks with it in place: 16 of 16), but a copy of it fails the lock
+  check at every level, which sign-off does not let a pending row hold
+  open. `make model-check` reports the file as a listed miss. The grade's
+  general mutant draw, when it last ran (release 2.2), caught 25 of 30
+  (bar 26); its listed survivor 4 (the request synchronizer's first stage
+  without its reset) is killed by a unit bench at the grade's clocks
+  (`make test-survivors`), and `signoff/pending` keeps that row. The grade's
+  reset tree (539 cells) is larger than the 100 to 150 planned, since
+  2,915 reset pins at 16 a leaf take about 180 leaves
+  (`runs/grade_reset_tree.rst`). The grade is not proven in a top of its
+  own, and at the grade the `resets` run makes the write held through
+  `rst_n` before the reset meets it, so that case is exercised only by
+  reads there.
+- The `clk` tree misses two of its targets: mean insertion 4.005 against
+  4.0 ns, and 1,675 cells against fewer than 1,000 (the skew target is
+  met). Both are better than release 2.0's listed figures (4.22 ns,
+  1,796 cells). The latest trees at the tree stage, which set the level
+  that the others are padded to, are now the matcher's sequence gate and
+  the loop unit's gate on their own runs (1.4 to 1.5 ns below the gate),
+  and the builder's trees are most of the count (about 1,240 cells named
+  by the builder, 283 balancing pads and 75 trunk cells in the netlist)
+  (`runs/clock_tree.rst`, ct12 to ct15). At the grade the tree is at
+  4.187 ns and 0.301 ns; its latest tree at the tree stage is a flag
+  segment's gate whose small net's builder tree starts 390 um north of its
+  inverter and comes back to the gate.
+- The trial top's hold at ff is +0.006 ns in sign-off, with a margin of
+  0.005 ns in its flow's last repair. Its cell area (8,459 um2) and wire
+  (103,157 um) grew against release 2.2's top (7,322 um2, 64,935 um), with
+  more repair buffers after its placement moved; not traced.
+- Synthesis gives 42,531 cells for the RTL of release 2.2 and 2.3,
+  2,975 more than for release 2.1's and 4,227 more than for release
+  2.0's, with the same script: 1,408 pairs of an inverter driving only
+  another (174 for release 2.1's), most behind weak cells, with 772 fewer
+  other logic cells and the same registers. The synthesis estimate's area
+  is 0.38% larger and the routed cell area within 0.2% of release 2.1's.
+  The script has no setting that addresses the pairs, and it was left as
+  it is (`runs/clock_tree.rst`).
 - The SRAM timing and power rest on typical-only views, so every figure
   that involves an SRAM is an estimate, and DRC and LVS treat the SRAMs as
   black boxes. The trial top's timing through the block's models agrees
   with flat timing, whose SRAM figures are estimates too.
 - `make power-estimate` and the older `make power-activity` were not run
-  on the release 2.1 and 2.2 layouts. The older activity run uses the kit's cell
-  models and shows the register-read errors, so `make power-estimate`
-  replaces it.
+  on the layouts of releases 2.1 to 2.3. The older activity run uses the
+  kit's cell models and shows the register-read errors, so
+  `make power-estimate` replaces it.
 - The four-state simulator's gate runs (`reset-x`, `scan-sim`) use the
   kit's cell models; they pass, but were not examined for the race that
   the two-state power run showed.
 - The register port keeps its free clock: behind gates its `reg_clk` tree
   broke slew and port skew for 0.13 mW.
-- Synthesis gives 42,531 cells for release 2.2's RTL, 2,975 more than for
-  release 2.1's and 4,227 more than for release 2.0's, with the same script;
-  the routed cell area is within 0.2% of release 2.1's. The difference was
-  not traced to a unit.
+- Sign-off's early run of the grade on its synthesized netlist, whose scan
+  chains are not stitched yet, fails the four scan-pin exceptions as
+  matching no path; `signoff/pending` keeps the row with its reason
+  starting 'tool:', and the early run on the grade's placed design passes
+  them (tried again for this release, with the same result).
 
 ## Building and testing
 
