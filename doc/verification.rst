@@ -129,7 +129,13 @@ run in a design file, and writes ``NAME.expect`` (generated, committed, with
 a header naming its generator). The runs of ``design.json`` keep theirs in
 ``tests/cases``, and those of the speed grade's
 ``designs/sinopia_dbc_93.json`` in ``tests/cases/sinopia_dbc_93``, which the
-grade's runs name with ``+expect_folder``. Each line is one of:
+grade's runs name with ``+expect_folder``. One committed file is not the
+model's: the lock holds ``tests/cases/sinopia_dbc_93/wide.expect`` as the
+result of the ``wide`` case before it gained its narrow fields after a
+wide one, so the grade's ``wide`` run fails reading the case, and
+``make model-check`` reports the file as a listed miss
+(``tests/cases/sinopia_dbc_93/listed_misses.txt``) and fails once it
+equals the model. Each line is one of:
 
 .. list-table::
    :header-rows: 1
@@ -827,7 +833,9 @@ synchronizer at 0, which is the port without the acknowledged flag that
 ``run_port.sh`` must see fail.
 The other survivors are the earlier draw's under new numbers: 11 is the
 divider's bit (numbered 10 in the table above), 96 the chroma edge copy
-(95), 99 and 103 the gate enables (98 and 102). The grade's draw keeps its survivors, 4 among them.
+(95), 99 and 103 the gate enables (98 and 102). The grade's draw did not
+run in release 2.3, since the grade's ``wide`` run fails on the lock's
+``.expect``; in release 2.2 it kept its survivors, 4 among them.
 
 Proofs
 ======
