@@ -732,9 +732,9 @@ them with the second driving fewer than five pins, mostly behind weak
 cells (``o21ai_0``, ``a21boi_0``, ``nor2_1``). The synthesis estimate's
 area is 0.38% larger and the routed cell area within 0.2% of 2.1's. The
 synthesis script and the cell list are unchanged, so these pairs are the
-synthesis's own choice of drive on the changed RTL; the project has no
-setting that addresses them, and with the tree no longer depending on
-where the large gates fall, synthesis was left as it is.
+synthesis's own choice of drive on the changed RTL. No synthesis setting
+was tried against them: with the tree no longer depending on where the
+large gates fall, synthesis was left as it is.
 
 Runs
 ~~~~

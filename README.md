@@ -270,8 +270,8 @@ Open or limited:
   another (174 for release 2.1's), most behind weak cells, with 772 fewer
   other logic cells and the same registers. The synthesis estimate's area
   is 0.38% larger and the routed cell area within 0.2% of release 2.1's.
-  The script has no setting that addresses the pairs, and it was left as
-  it is (`runs/clock_tree.rst`).
+  No synthesis setting was tried against the pairs, and synthesis was left
+  as it is (`runs/clock_tree.rst`).
 - The SRAM timing and power rest on typical-only views, so every figure
   that involves an SRAM is an estimate, and DRC and LVS treat the SRAMs as
   black boxes. The trial top's timing through the block's models agrees
