@@ -23,7 +23,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 FLOW_SHARED = flow/common.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_CELL_LIST) \
     $(sort $(foreach macro,$(SRAM_MACROS),$(FLOW_SRAM_VIEWS)/$(macro).lef $(FLOW_SRAM_VIEWS)/$(macro)_TT_1p8V_25C.lib))
 
-.PHONY: flow floorplan place gpl cts route recover test-recover-check power-activity power-report finish gds picture check-floorplan check-spare-plan hold-share test-checks flow-times clock-report sram-hold FORCE
+.PHONY: flow floorplan place gpl cts route recover test-recover-check power-activity power-report finish gds picture check-floorplan check-spare-plan hold-share test-checks flow-times clock-report test-clock-bounds sram-hold FORCE
 FORCE:
 
 # Stage NAME: script, database before it, other inputs
@@ -219,12 +219,28 @@ check-spare-plan:
 # stage with CLOCK_STAGE, on extracted wires for the routed block
 CLOCK_STAGE ?= sinopia_dbc
 CLOCK_POWER ?=
-clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
+# The routed tree is held to the figures at which its missed targets were
+# listed in release 2.0 (insertion 4.22 ns, skew 0.40 ns over the flip-flops
+# and 0.443 ns with the SRAM clock pins, 1,796 cells); the grade passes its own
+CLOCK_BOUNDS ?= --mean 4.22 --skew-flops 0.40 --skew 0.443 --cells 1796
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb scripts/clock_report.tcl scripts/clock_bounds.py
 	$(FLOW_ENV) CLOCK_DEF=$(FLOW_DIR)/$(CLOCK_STAGE).def CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt \
 	    CLOCK_TRUNK=1 CLOCK_SINKS=$(FLOW_DIR)/reports/clock_$(CLOCK_STAGE)_sinks.txt CLOCK_SPEF=$(if $(filter sinopia_dbc,$(CLOCK_STAGE)),$(FLOW_DIR)/sinopia_dbc_ss.spef) CLOCK_POWER=$(CLOCK_POWER) \
 	    $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$(CLOCK_STAGE).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/clock_$(CLOCK_STAGE).log; exit 1; }
 	cat $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt
+	python3 scripts/clock_bounds.py $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt $(CLOCK_BOUNDS)
+
+# The bounds must fail on the report with release 2.2's tree figures put in
+test-clock-bounds: clock-report
+	mkdir -p $(FLOW_DIR)/faults
+	sed -e 's/^insertion_mean_ns .*/insertion_mean_ns 4.567/' -e 's/^skew_ns .*/skew_ns 0.467/' \
+	    -e 's/skew [0-9.]* ns$$/skew 0.434 ns/' -e 's/^buffers [0-9]*/buffers 1851/' \
+	    $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt > $(FLOW_DIR)/faults/clock_release_2_2.txt
+	if python3 scripts/clock_bounds.py $(FLOW_DIR)/faults/clock_release_2_2.txt $(CLOCK_BOUNDS) \
+	    > $(FLOW_DIR)/faults/clock_bounds.log; then echo "clock bounds passed release 2.2's tree"; exit 1; fi
+	cat $(FLOW_DIR)/faults/clock_bounds.log
+	grep -q '^FAIL mean 4.567' $(FLOW_DIR)/faults/clock_bounds.log
 
 # Hold at ff at every SRAM's inputs and on the paths from its outputs
 sram-hold: $(FLOW_DIR)/sinopia_dbc.odb scripts/sram_hold.tcl

@@ -136,10 +136,12 @@ signoff-93-timing:
 # must fail
 .PHONY: grade-compare-abstract grade-clock-report
 
+# The grade's clk tree bounds: release 2.0's listed figures, 4.30 ns and 0.488 ns
+GRADE_CLOCK_BOUNDS = --mean 4.30 --skew 0.488
 # The grade's clk tree at ss on its routed layout; the grade's settings must reach make, or the
 # block's stage list would rebuild the grade's folder from repair on
 grade-clock-report:
-	$(GRADE_MAKE) clock-report
+	$(GRADE_MAKE) clock-report CLOCK_BOUNDS="$(GRADE_CLOCK_BOUNDS)"
 
 grade-compare-abstract:
 	diff <(grep -v ANTENNA $(VIEWS_DIR)/sinopia_dbc.lef) <(grep -v ANTENNA $(GRADE_VIEWS_DIR)/sinopia_dbc.lef)

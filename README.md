@@ -335,7 +335,7 @@ targets:
 | `make test-bench-cadence` | the bench on sources that ignore the cadence or break the rule, which must fail the gap count; `make bench-boundary-write` the boundary write at every first gap used |
 | `make test-survivors` | the survivors' unit benches on the RTL and on hand-applied copies, and the proof of survivor 101 |
 | `make clock-compare` | the `clk` arrival of every flip-flop on the flow's SPEF and on a sign-off run's (`CLOCK_SIGNOFF`), failing above 0.03 ns |
-| `make clock-report` | insertion delay, skew, cells and power of the `clk` tree |
+| `make clock-report` | insertion delay, skew, cells and power of the `clk` tree, held to release 2.0's listed figures (`make grade-clock-report` the grade's, to 4.30 ns and 0.488 ns); `make test-clock-bounds` shows the bounds failing on release 2.2's figures |
 | `make sram-hold` | hold at ff into every SRAM and from its outputs |
 | `make equivalence` | the synthesized netlist proved equal to the RTL, register by register |
 | `make formal` | the proofs of `tests/formal`: translation range, reset translation, and the chroma edge copy against a mutated resampler, with the gated flag delay against the 1.2 one, with four runs that must fail on a named assertion (the changed copy reached, its value shown without the reset translation rule, the write side two lines ahead with 181 clocks instead of 182, a flag count one short); each that reads the flag delay, resampler or filters again at `LUMA_LEVEL_STAGE`; 47 tasks side by side |
